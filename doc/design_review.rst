@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each finding comes with
+a concrete case that fails, and the plan was fixed before the specification was written. Findings
+R1 to R10 are from the first review, and S1 to S4 from a second review of the plan against the
+requirements. The table names no people.
+
+The test or run in the last column has not been made yet for any row. A row stays open until its
+run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 17 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - A tap saturated at +2,097,151 rounds to 32,768 at a shift of 6, which does not fit 16 bits.
+       With shifts of 0 to 6 only, no shift fits and the stored phasor wraps and flips sign.
+     - high
+     - Shift range 0 to 7. A shift of 7 always fits.
+     - saturate: segments longer than 8,192 full-scale beats, taps at 2,097,120 to 2,097,151,
+       word by word against the model
+     - run pending
+   * - R2
+     - One head delay with fixed tap depths cannot serve an odd ``seg_offset``. At offset 1, tap 1
+       needs lag 2 (samples 0 and 2 at depth 1) but its wiring gives lag 1, so every odd offset
+       shifts the window by a sample.
+     - high
+     - ``W + 1`` physical taps at the even base lag 2 floor(offset/2). The window starts at
+       physical tap (offset mod 2).
+     - offsets: 0, 1, 2, 62, 63 and random offsets, bit-exact
+     - run pending
+   * - R3
+     - With every AHB input registered at the boundary, the slave sees the address phase a cycle
+       late. Its ``ahb_readyout`` register rests at 1 for IDLE, so a read completes at once with
+       stale data, and the two-cycle ERROR cannot start in time.
+     - high
+     - The address-phase inputs reach the ``ahb_readyout`` and ``ahb_resp`` registers through the
+       decode directly. Outputs stay registered.
+     - ahb: zero-wait OKAY on IDLE, wait states on each access, two-cycle ERROR, read after
+       write
+     - run pending
+   * - R4
+     - A registered ``aoa_ready`` loses a record when ready falls while valid is high, and repeats
+       one when ready is high for a single cycle.
+     - high
+     - ``aoa_ready`` drives the update of the output register directly.
+     - ready: random ``aoa_ready``, every record counted once
+     - run pending
+   * - R5
+     - AMBA releases ``hresetn`` synchronously, and a master may start at the first edge after it.
+       Behind a two-stage synchronizer the slave is still in reset for two edges, so those
+       transfers complete with OKAY and are lost.
+     - high
+     - The AHB slave takes ``hresetn`` directly, timed as an ``hclk`` input with the AHB budget.
+     - resets: read and write in the first cycle after ``hresetn`` ends
+     - run pending
+   * - R6
+     - A fabric reset that clears the bridge asynchronously while the ``clk`` half writes CTRL or
+       a steering word can leave a mix of old, new and zero bits, or write a vector to grid point
+       0. ``rst_n`` against the ``hclk`` half does the same.
+     - high
+     - Each half takes the other domain's reset through a synchronizer that asserts and releases
+       on its own clock. Holding registers have no reset, the ``clk`` half commits in one cycle,
+       and the SRAM enables are reset synchronously.
+     - resets: each reset alone, asserted at each phase of a write in flight, each register and
+       SRAM word old or new, datapath running under ``hresetn``
+     - run pending
+   * - R7
+     - The CORDIC gain of 1.647 overflows 16-bit phasors (30,000 and -8,000 rotated by 0 gives
+       49,403), and a plain CORDIC converges only within about 100 degrees while drift angles span
+       the whole circle.
+     - high
+     - 18-bit ``x`` and ``y`` with a quadrant pre-rotation in both modes, and 8 by 18-bit steering
+       products.
+     - cordic: full-scale phasors in every quadrant, drift near plus and minus pi
+     - run pending
+   * - R8
+     - The slot count never resynchronizes. One lost segment, or a reset released in mid-frame,
+       shifts all later frames, which then fail the antenna check and give no record.
+     - medium
+     - A frame starts at the first ``seg_start`` after an idle time longer than FRAME_GAP. After a
+       marker error, segments are dropped until such a gap.
+     - markers: one segment dropped, then the next frame's record checked
+     - run pending
+   * - R9
+     - The register count was 3,100, but the registers the plan names come to 3,450 and about
+       4,300 in all, and the 976 tied SRAM pins add about 1,000 tie cells. The planned outline
+       would start at 59%, not 54%.
+     - medium
+     - Recounted to about 4,300 registers and 0.58 mm2 of cells, with the outline derived again
+       (1,879.68 x 1,345.68 um). Since S4 the tied pins are 880.
+     - First synthesis, with a cell and area count by unit at 24, 32 and 40 taps
+     - open
+   * - R10
+     - The fallback for rotated SRAMs moved only two of the three, and ``u_cir5`` overlapped
+       ``u_cir4`` at the east end.
+     - medium
+     - The fallback has no rotated macro, with ``u_cir4`` beside ``u_cir5`` under the notch.
+       ``u_cir5`` stays 50 um clear of ``u_cir4``.
+     - First floorplan run: global route and the grid check on the rotated SRAMs, then the
+       fallback if either fails
+     - open
+   * - S1
+     - A frame gap counted in beats never expires when the receiver stops sending. A receiver that
+       stops 20 beats after slot 7 and resumes 1 ms later delivers what looks like a ninth
+       segment. That is a marker error, and all later segments are dropped until reset.
+     - high
+     - The gap counter counts ``clk`` cycles since the last ``seg_start`` or ``seg_end`` beat,
+       whether or not beats arrive.
+     - frame_gap: frames separated by periods without beats, gaps of FRAME_GAP and FRAME_GAP + 1
+     - run pending
+   * - S2
+     - An asynchronously asserted core reset can write a wrong SRAM word. ``rst_n`` falls just
+       before an edge while a steering write enters the pin registers. The logic upstream clears
+       at once, so the enable is captured as 1 while some address bits are already 0, and point 72
+       is written instead of point 200. Zero-delay simulation and static timing do not show it.
+     - high
+     - The core reset is asserted synchronously. ``rst_early_n`` blocks the SRAM enables one cycle
+       before ``rst_core_n`` resets the rest of the core, so both are timed as ordinary
+       synchronous paths.
+     - resets: ``rst_n`` at each phase of a steering write, only the addressed word may change.
+       Static timing of the reset paths.
+     - run pending
+   * - S3
+     - With the signs aligned to the first path, even offset 0 puts the path in tap 0, among the
+       noise taps. With 4 noise taps, a scale of 8, power P in tap 0 and a reflection of 3P in tap
+       6, the threshold is at least 2P, tap 0 is rejected and the reflection sets the angle.
+     - medium
+     - The first path is searched from tap ``2^noise_log2`` upwards, and the front end sets
+       ``seg_offset`` so that the expected first path sits at window tap 8 or later.
+     - noise: first path at window tap 8 and later, signal in the noise taps
+     - run pending
+   * - S4
+     - With every SRAM bit mask tied, each steering write replaces all 48 bits while AHB supplies
+       32. Staging one half and committing on the other corrupts the table when software
+       recalibrates one antenna: the staged half of point 255 lands in antennas 0 and 1 of point
+       10.
+     - high
+     - The steering SRAMs' bit masks are driven from the AHB antenna lane, so each write changes
+       only its own 16 bits, in any order.
+     - ahb: writes to single antennas in any order, read back
+     - run pending

@@ -1,0 +1,370 @@
+Lory-AOA interface
+==================
+
+Lory-AOA has four interfaces. The receive stream (beats, STS signs and segment markers) and the
+angle record run on the core clock ``clk``. Software reaches the registers and the two SRAM
+windows through an AHB-Lite slave on ``hclk``. Clocks, resets and scan ports complete the set. The
+datapath rules are given in *Lory-AOA specification*.
+
+Ports
+-----
+
+Budgets are the delays outside the block at the slow corner, measured from the clock's mean
+arrival at the registers. Minimum delays are 0. Each port is driven by ``sg13g2_buf_4`` and loaded
+with 20 fF. In shift mode all ports get 40% of the 40 ns period each way. All outputs come from
+a register.
+
+================  ===  =====  ========  ==========  ====================================================
+Port              Dir  Width  Clock     Budget      Meaning
+================  ===  =====  ========  ==========  ====================================================
+``clk``           in   1                            Core clock, 7.518 ns
+``rst_n``         in   1                async       Core reset, active low, asynchronous at the pin
+``hclk``          in   1                            AHB clock, 20 ns, asynchronous to ``clk``
+``hresetn``       in   1      ``hclk``  in 10 ns    AHB reset, active low, released synchronously
+``rx_valid``      in   1      ``clk``   in 2.7 ns   Beat valid
+``rx_data``       in   64     ``clk``   in 2.7 ns   Samples 0 to 3, sample ``k`` at ``[16k+15:16k]``, I
+                                                    high byte, Q low byte, sample 0 first in time
+``sts_sign``      in   2      ``clk``   in 3.4 ns   Bit ``j`` is the sign of the pulse on sample ``2j``,
+                                                    1 for negative
+``seg_start``     in   1      ``clk``   in 2.7 ns   First beat of a segment
+``seg_end``       in   1      ``clk``   in 2.7 ns   Last beat of a segment, may be the ``seg_start``
+                                                    beat
+``seg_antenna``   in   3      ``clk``   in 2.7 ns   Antenna of the segment, taken on the ``seg_start``
+                                                    beat
+``seg_offset``    in   6      ``clk``   in 2.7 ns   Lag of window tap 0 in samples, taken on the
+                                                    ``seg_start`` beat
+``ahb_sel``       in   1      ``hclk``  in 10 ns    HSEL
+``ahb_addr``      in   16     ``hclk``  in 10 ns    HADDR, byte address
+``ahb_trans``     in   2      ``hclk``  in 10 ns    HTRANS
+``ahb_write``     in   1      ``hclk``  in 10 ns    HWRITE
+``ahb_size``      in   3      ``hclk``  in 10 ns    HSIZE, only 2 (32 bits) is legal
+``ahb_burst``     in   3      ``hclk``  in 10 ns    HBURST, not decoded
+``ahb_prot``      in   4      ``hclk``  in 10 ns    HPROT, not decoded
+``ahb_mastlock``  in   1      ``hclk``  in 10 ns    HMASTLOCK, not decoded
+``ahb_wdata``     in   32     ``hclk``  in 10 ns    HWDATA
+``ahb_ready``     in   1      ``hclk``  in 10 ns    HREADY
+``ahb_rdata``     out  32     ``hclk``  out 10 ns   HRDATA, valid in the last cycle of an OKAY read
+``ahb_readyout``  out  1      ``hclk``  out 10 ns   HREADYOUT
+``ahb_resp``      out  1      ``hclk``  out 10 ns   HRESP, 1 for ERROR
+``aoa_valid``     out  1      ``clk``   out 3.8 ns  Angle record valid
+``aoa_record``    out  64     ``clk``   out 3.8 ns  Angle record, meaningful while ``aoa_valid`` is 1
+``aoa_ready``     in   1      ``clk``   in 2.7 ns   Record accepted at an edge with ``aoa_valid``
+``scan_en``       in   1      ``clk``   40%         Scan shift enable and clock-gate test enable
+``scan_mode``     in   1      ``clk``   40%         Scan mode, bypasses the reset synchronizers
+``scan_in``       in   9      both      40%         Chains 0 to 7 on ``clk``, chain 8 on ``hclk``
+``scan_out``      out  9      both      40%         Chain outputs, 0 until the chains are stitched
+================  ===  =====  ========  ==========  ====================================================
+
+Beats, signs and markers go straight into registers at the pins. ``aoa_ready`` and the AHB inputs
+pass a few gates of handshake logic before their first register, because both protocols need the
+answer in the cycle after the request is sampled. In functional operation ``scan_en`` and
+``scan_mode`` are tied to 0.
+
+Receive stream
+--------------
+
+The stream has no back-pressure, so the block takes each beat. Markers and signs are looked at
+only on beats with ``rx_valid = 1``, and ``seg_antenna`` and ``seg_offset`` only on the
+``seg_start`` beat. Beats outside an accepted segment are ignored.
+
+The unload of a segment ends within 136 cycles of its ``seg_end`` beat at the pins. A ``seg_start``
+that arrives 136 cycles or more after the previous ``seg_end`` therefore never meets a running
+unload. The front end's segments are 4,096 beats long with gaps of 128 beats (512 chips), and
+frames are separated by idle time longer than FRAME_GAP.
+
+Angle record
+------------
+
+A record is loaded into the output register when the search of a frame ends. ``aoa_valid`` then
+stays high and ``aoa_record`` stable until the record is accepted, which happens at a ``clk`` edge
+with ``aoa_valid = 1`` and ``aoa_ready = 1``. ``aoa_ready`` acts in the same cycle, with no
+register in between, so a record is never lost or repeated by a change of ``aoa_ready``.
+``aoa_ready`` may be high while ``aoa_valid`` is low.
+
+A new record that arrives in a cycle with ``aoa_valid = 1`` and ``aoa_ready = 0`` is dropped. It
+sets STATUS.record_overrun and adds 1 to COUNTS.dropped. If ``aoa_ready = 1`` in that cycle, the
+old record leaves and the new one is loaded. Each record produced, delivered or dropped, is copied
+to RECORD_LO and RECORD_HI and adds 1 to COUNTS.records. The field layout is given in the
+specification, section *Record*.
+
+AHB-Lite slave
+--------------
+
+A transfer is sampled in its address phase, at an ``hclk`` edge with ``ahb_sel = 1`` and
+``ahb_ready = 1``. The decode of the address phase feeds the ``ahb_readyout`` and ``ahb_resp``
+registers directly, so the answer starts in the first data-phase cycle.
+
+============================================================  =======================
+Transfer                                                      Response
+============================================================  =======================
+``ahb_sel = 0``, or ``ahb_trans`` IDLE or BUSY                OKAY with no wait state
+NONSEQ or SEQ, legal                                          Wait states, then OKAY
+NONSEQ or SEQ, ``ahb_size`` other than 2                      ERROR
+NONSEQ or SEQ, ``ahb_addr[1:0]`` other than 0                 ERROR
+NONSEQ or SEQ to an unmapped address (steering lanes 6 and    ERROR
+7 included)
+NONSEQ or SEQ write to the CIR window                         ERROR
+NONSEQ or SEQ while the ``hclk`` half sees the core in reset  ERROR
+Legal transfer whose handshake is cut by a core reset         ERROR
+============================================================  =======================
+
+A legal transfer holds ``ahb_readyout = 0`` until the ``clk`` half has done the access, then
+completes with ``ahb_readyout = 1`` and ``ahb_resp = 0``. Read data is valid in that cycle. The
+write data is taken in the data phase, which the master holds stable through the wait states. A
+register access takes one handshake, about 6 to 10 ``hclk`` cycles. An SRAM access also waits for
+a free cycle of its SRAM, which is at most one unload's run of writes (about ``W + 2`` ``clk``
+cycles), and then 3 ``clk`` cycles for read data.
+
+ERROR takes two cycles: one with ``ahb_readyout = 0`` and ``ahb_resp = 1``, then one with
+``ahb_readyout = 1`` and ``ahb_resp = 1``. A write to a read-only register is legal and completes
+with OKAY, without effect.
+
+The slave handles one transfer at a time. SEQ beats of a burst are separate transfers with their
+own wait states. A transfer whose address phase arrives while the previous handshake is still
+closing gets wait states until the handshake is closed.
+
+Address map
+-----------
+
+================  =====================================  =======================================
+Byte address      Content                                Access
+================  =====================================  =======================================
+0x000 to 0x033    Registers below                        As listed
+0x034 to 0x1FFF   Unmapped                               ERROR
+0x2000 to 0x37FF  CIR window, antennas 0 to 5            Read, a write gets ERROR
+0x3800 to 0x3FFF  Unmapped (antennas 6 and 7)            ERROR
+0x4000 to 0x5FFF  Steering window, lanes 0 to 5 of each  Read and write, lanes 6 and 7 get ERROR
+                  point
+0x6000 to 0xFFFF  Unmapped                               ERROR
+================  =====================================  =======================================
+
+Registers live in the ``clk`` domain. Bits not listed read 0 and ignore writes. Sticky status bits
+(W1C) are cleared by writing 1 and keep their value when 0 is written.
+
+CTRL (0x000)
+~~~~~~~~~~~~
+
+======  ====  ======  =====  =========================================================
+Field   Bits  Access  Reset  Meaning
+======  ====  ======  =====  =========================================================
+enable  0     RW      0      Segments are taken. Looked at on each ``seg_start`` beat.
+======  ====  ======  =====  =========================================================
+
+STATUS (0x004)
+~~~~~~~~~~~~~~
+
+===============  ====  ======  =====  ==================================================================
+Field            Bits  Access  Reset  Meaning
+===============  ====  ======  =====  ==================================================================
+marker_error     0     W1C     0      A marker error or antenna mismatch
+overrun          1     W1C     0      A segment met a running unload, or a frame's finder met busy
+                                      post-processing
+record_overrun   2     W1C     0      A record was dropped because the output was full
+frame_abandoned  3     W1C     0      A started frame was cut by a new frame after a gap
+saturated        4     W1C     0      A segment of an accepted frame saturated
+schedule_error   5     W1C     0      A frame started with an invalid schedule
+frame_active     8     RO      0      Frame control is in IN_FRAME
+post_busy        9     RO      0      Post-processing runs, from the finder's start to the record
+aoa_valid        10    RO      0      Copy of the ``aoa_valid`` port
+===============  ====  ======  =====  ==================================================================
+
+SCHEDULE (0x008)
+~~~~~~~~~~~~~~~~
+
+=====  ====  ======  ========  =========================================================================
+Field  Bits  Access  Reset     Meaning
+=====  ====  ======  ========  =========================================================================
+slots  23:0  RW      0x163088  Antenna of slot ``s`` at ``[3s+2:3s]``, ``s`` = 0 to 7. The reset value
+                               puts antennas 0, 1, 2, 0, 3, 4, 5, 0 in slots 0 to 7.
+=====  ====  ======  ========  =========================================================================
+
+REFERENCE (0x00C)
+~~~~~~~~~~~~~~~~~
+
+=========  ====  ======  =====  ========================================================================
+Field      Bits  Access  Reset  Meaning
+=========  ====  ======  =====  ========================================================================
+reference  2:0   RW      0      Reference antenna
+mid_slot   6:4   RW      3      Midway slot ``m``, 1 to 6. A write of 0 or 7 leaves the field as it was,
+                                while the same write still sets ``reference``.
+=========  ====  ======  =====  ========================================================================
+
+FRAME_GAP (0x010)
+~~~~~~~~~~~~~~~~~
+
+=====  ====  ======  =====  ============================================================================
+Field  Bits  Access  Reset  Meaning
+=====  ====  ======  =====  ============================================================================
+gap    15:0  RW      256    A ``seg_start`` after more than this many ``clk`` cycles without a marker
+                            beat starts a frame
+=====  ====  ======  =====  ============================================================================
+
+DETECT (0x014)
+~~~~~~~~~~~~~~
+
+==========  ====  ======  =====  ==================================================================
+Field       Bits  Access  Reset  Meaning
+==========  ====  ======  =====  ==================================================================
+scale       7:0   RW      0x40   Threshold over the mean noise power, unsigned with 4 fraction bits
+noise_log2  9:8   RW      2      The first ``2^noise_log2`` taps are the noise taps
+==========  ====  ======  =====  ==================================================================
+
+SEARCH (0x018)
+~~~~~~~~~~~~~~
+
+==========  ====  ======  =====  ============================================================
+Field       Bits  Access  Reset  Meaning
+==========  ====  ======  =====  ============================================================
+az_log2     2:0   RW      5      Azimuth count of the grid is ``2^az_log2``
+beam_shift  11:8  RW      8      Rounding shift of the beam sums before saturation to 16 bits
+==========  ====  ======  =====  ============================================================
+
+SCHEDULE, REFERENCE, DETECT and SEARCH are taken at the first ``seg_start`` of a frame, so a
+write takes effect from the next frame. CTRL and FRAME_GAP act at once.
+
+SHIFT0 (0x01C) and SHIFT1 (0x020)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======  ====  ======  =====  ===========================================================================
+Field   Bits  Access  Reset  Meaning
+======  ====  ======  =====  ===========================================================================
+shifts  23:0  RO      0      Unload shift of slot ``s`` at ``[3s+2:3s]``, for frame parity 0 (SHIFT0) or
+                             1 (SHIFT1)
+======  ====  ======  =====  ===========================================================================
+
+RECORD_LO (0x024), RECORD_HI (0x028), COUNTS (0x02C) and INFO (0x030)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  =======  =====  ======  =====  ================================================
+Register   Field    Bits   Access  Reset  Meaning
+=========  =======  =====  ======  =====  ================================================
+RECORD_LO  record   31:0   RO      0      Bits 31:0 of the last record produced
+RECORD_HI  record   31:0   RO      0      Bits 63:32 of the last record produced
+COUNTS     records  15:0   RO      0      Records produced, delivered or dropped, wrapping
+COUNTS     dropped  31:16  RO      0      Records dropped, wrapping
+INFO       taps     7:0    RO      W      ``WINDOW_TAPS``
+=========  =======  =====  ======  =====  ================================================
+
+CIR and steering windows
+------------------------
+
+The CIR window reads word ``w`` (0 to 255) of ``u_cir<a>`` (``a`` = 0 to 5) at
+``0x2000 + a * 0x400 + w * 4``. The word is ``{I[15:0], Q[15:0]}`` as the unload wrote it, at the
+address given in the specification, section *Unload*. Words are kept through reset and are not
+defined before they are first written.
+
+The steering window reaches lane ``a`` (0 to 5) of grid point ``g`` (0 to 255) at
+``0x4000 + g * 32 + a * 4``. Bits 15:8 are the I coefficient and bits 7:0 the Q coefficient. Bits
+31:16 read 0 and are ignored on a write. A write changes only the addressed lane, because the SRAM
+bit mask is driven from the lane, so partial updates may be made in any order. The testbench loads
+a point with six writes.
+
+Conflicts
+---------
+
+Where two requests meet on one address or resource, the outcome is as follows.
+
+====================================  ==================================================================
+Requests                              Outcome
+====================================  ==================================================================
+Unload, post-processing and AHB on a  The unload is served first and never refused, then the
+CIR SRAM                              post-processing, then AHB. The others wait for a free cycle.
+Search and AHB on a steering SRAM     The search is served first, AHB waits for a free cycle.
+Steering write during a search        Points not yet read take the new value in this search, points
+                                      already read keep the old one. The record of that search may mix
+                                      both. Software loads the table while CTRL.enable = 0.
+CIR read of the frame being written   Returns what the SRAM holds at that moment, the new word if it was
+                                      written before the read, else the old one.
+Post-processing of a frame and the    Order free. A frame that starts two frame starts later
+frame two starts later                writes the same parity half. With the front end's segment lengths
+                                      the record is out long before, so only a test with short segments
+                                      and failing frames can meet this, and that record is then not
+                                      defined.
+Register write and frame snapshot in  The snapshot takes the value before the write.
+one cycle
+Status event and W1C clear of the     The bit stays set.
+same bit in one cycle
+Register read and its update in one   Returns the value before the update. RECORD_LO and
+cycle                                 RECORD_HI are two transfers and may come from different records,
+                                      which COUNTS.records read before and after shows.
+CTRL.enable written during a frame    Acts at the next ``seg_start`` beat.
+FRAME_GAP written while counting      The next ``seg_start`` is compared with the new value.
+Record that finds the output full     See *Angle record*.
+Two AHB transfers                     Served one after the other by the bridge.
+====================================  ==================================================================
+
+Segment errors
+--------------
+
+A failed frame gives no record, its post-processing stops, and control waits for a gap. An unload
+that has started always completes.
+
+=======================================  ===============  ==============================================
+Case                                     Status           Outcome
+=======================================  ===============  ==============================================
+``seg_start`` while a segment is open    marker_error     Frame fails, segment dropped, the open segment
+                                                          closed without an unload
+``seg_start`` of a ninth segment (no     marker_error     Segment dropped. The completed frame keeps
+gap after slot 7)                                         its record. Control stays in COMPLETE.
+``seg_end`` with no segment open, in a   marker_error     Frame fails
+frame
+``seg_antenna`` differs from the         marker_error     Frame fails, segment dropped
+schedule
+Invalid schedule at a frame start        schedule_error   Frame fails, segment dropped. The parity has
+                                                          already toggled.
+``seg_start`` while the previous unload  overrun          Frame fails, segment dropped, the unload
+runs                                                      completes
+Finder start while the previous frame's  overrun          This frame fails. The previous frame keeps
+post-processing is busy                                   its record.
+``seg_start`` after a gap while a frame  frame_abandoned  The open frame gives no record, a new frame
+is open                                                   starts
+``seg_start`` with CTRL.enable = 0       none             Segment dropped. A frame in IN_FRAME fails, a
+                                                          completed frame keeps its record.
+``seg_start`` while waiting for a gap    none             Segment dropped
+``seg_end`` while waiting for a gap or   none             Ignored
+after slot 7
+=======================================  ===============  ==============================================
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset. Both clocks must run while
+either reset is asserted.
+
+===============================  ======================================================================
+Event                            Outcome
+===============================  ======================================================================
+``rst_n`` alone                  Beats are dropped and ``aoa_valid`` is 0 while the core is in reset.
+                                 Registers return to their reset values and frame control to WAIT with
+                                 the gap count at 0. The first frame after reset has parity 0. A
+                                 pending record and any post-processing are lost. SRAM contents are
+                                 kept. The AHB slave answers ERROR until the core is out of reset.
+Transfer in flight at ``rst_n``  Ends with ERROR if it has not completed. An SRAM word holds its old or
+                                 its new value, and no other word changes, because the SRAM enables are
+                                 blocked one cycle before the rest of the core is reset.
+First access after ``rst_n``     ERROR until the ``hclk`` half's copy of the core reset is released, 3
+                                 or 4 ``hclk`` edges after ``rst_n`` rises, which is always after the
+                                 core (3 or 4 ``clk`` edges). From then on OKAY with correct data.
+``hresetn`` alone                The AHB slave and the ``hclk`` half reset at once, holding
+                                 ``ahb_readyout`` at 1 and ``ahb_resp`` at 0. The datapath keeps running
+                                 and the registers keep their values.
+Transfer in flight at            Done once or without effect. A register or SRAM word holds its old or
+``hresetn``                      its new value.
+First access after ``hresetn``   Accepted in the first cycle after release and completed with OKAY
+                                 after the handshake.
+===============================  ======================================================================
+
+Integration rules
+-----------------
+
+* The front end sets ``seg_offset`` so that the expected first path sits at window tap 8 or later,
+  that is at a lag of ``seg_offset + 8`` samples or more. A path closer to the signs than 8
+  samples needs a fixed delay of the samples against the signs. Taps below ``2^noise_log2`` are
+  never taken as the first path.
+* The ``rst_n`` pulse lasts at least 4 ``hclk`` cycles, and ``clk`` runs for at least 3 cycles
+  with ``rst_n`` low.
+* ``hresetn`` is released synchronously to ``hclk``, as AMBA requires of the system.
+* The steering table is loaded while CTRL.enable = 0.
+* A ``seg_start`` follows the previous ``seg_end`` by 136 cycles or more.
+* FRAME_GAP lies above the longest gap between the segments of a frame and below the shortest gap
+  between frames.
