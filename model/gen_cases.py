@@ -1,0 +1,714 @@
+#!/usr/bin/env python3
+import argparse
+import cmath
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import lory_model as model
+from lory_model import CTRL, DETECT, FRAME_GAP, REFERENCE, SCHEDULE, SEARCH
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SEGMENT_GAP = model.OVERRUN_SAFE    # cycles from seg_end to the next seg_start
+FRAME_MARGIN = 24                   # cycles beyond FRAME_GAP between frames
+PULSE_SHAPE = ((-1, 0.15), (0, 1.0), (1, 0.15))
+
+
+# ARRAY AND STEERING TABLE
+
+# Antenna positions in half wavelengths, two rows of three.
+POSITIONS = [(a % 3, a // 3) for a in range(model.ANTENNAS)]
+
+
+def grid_direction(index, az_log2):
+    az_count = 1 << az_log2
+    el_count = model.GRID_POINTS >> az_log2
+    azimuth = math.radians(-60 + 120 * ((index & (az_count - 1)) + 0.5) / az_count)
+    elevation = math.radians(-50 + 100 * ((index >> az_log2) + 0.5) / el_count)
+    return math.sin(azimuth) * math.cos(elevation), math.sin(elevation)
+
+
+def array_phases(direction):
+    u, v = direction
+    return [math.pi * (x * u + y * v) for x, y in POSITIONS]
+
+
+def steering_table(az_log2, amplitude):
+    rows = []
+    for g in range(model.GRID_POINTS):
+        row = []
+        for psi in array_phases(grid_direction(g, az_log2)):
+            ci = model.clamp(round(amplitude * math.cos(-psi)), -128, 127)
+            cq = model.clamp(round(amplitude * math.sin(-psi)), -128, 127)
+            row.append((ci, cq))
+        rows.append(row)
+    return rows
+
+
+# SIGNALS
+
+def quantize(value):
+    return model.clamp(int(math.floor(value + 0.5)), -128, 127)
+
+
+def noise_beat(rng, sigma):
+    samples = [(quantize(rng.gauss(0, sigma)), quantize(rng.gauss(0, sigma))) for _ in range(4)]
+    return rng.randrange(4), model.pack_samples(samples)
+
+
+def segment_beats(rng, count, offset, paths, noise, pulses=None, shape=PULSE_SHAPE):
+    """Beats of one segment: (signs, data) each.
+
+    paths holds (window tap, complex amplitude); the pulse on sample 2q reaches
+    lag offset + tap with a short pulse shape around it."""
+    if pulses is None:
+        pulses = [rng.choice((1, -1)) for _ in range(2 * count)]
+    samples = 4 * count
+    real = [0.0] * samples
+    imag = [0.0] * samples
+    for tap, amplitude in paths:
+        for spread, gain in shape:
+            ar = amplitude.real * gain
+            ai = amplitude.imag * gain
+            base = offset + tap + spread
+            for q, w in enumerate(pulses):
+                n = 2 * q + base
+                if 0 <= n < samples:
+                    real[n] += w * ar
+                    imag[n] += w * ai
+    beats = []
+    for b in range(count):
+        quad = []
+        for n in range(4 * b, 4 * b + 4):
+            quad.append((quantize(real[n] + rng.gauss(0, noise)), quantize(imag[n] + rng.gauss(0, noise))))
+        signs = (pulses[2 * b] < 0) | ((pulses[2 * b + 1] < 0) << 1)
+        beats.append((signs, model.pack_samples(quad)))
+    return beats
+
+
+class Scene:
+    """A source in one direction with a few paths, seen by all six antennas."""
+
+    def __init__(self, rng, direction, paths, drift, noise, phase=None, gains=True, visits=None,
+                 shape=PULSE_SHAPE):
+        self.direction = direction
+        self.shape = shape
+        self.paths = paths                  # (tap, amplitude, direct)
+        self.noise = noise
+        self.phase = rng.uniform(-math.pi, math.pi) if phase is None else phase
+        if visits is None:
+            self.slot_phase = [self.phase + drift * s for s in range(model.SLOTS)]
+        else:
+            self.slot_phase = visit_phases(self.phase, *visits)
+        self.gain = [rng.uniform(0.85, 1.15) if gains else 1.0 for _ in range(model.ANTENNAS)]
+        self.scatter = [[rng.uniform(-math.pi, math.pi) for _ in paths] for _ in range(model.ANTENNAS)]
+
+    def channel(self, antenna, slot):
+        psi = array_phases(self.direction)[antenna]
+        taps = []
+        for k, (tap, amplitude, direct) in enumerate(self.paths):
+            angle = (psi if direct else self.scatter[antenna][k]) + self.slot_phase[slot]
+            taps.append((tap, amplitude * self.gain[antenna] * cmath.exp(1j * angle)))
+        return taps
+
+
+def visit_phases(phase, mid_slot, first_step, second_step):
+    """Carrier phase per slot, linear between the reference visits."""
+    phases = []
+    for s in range(model.SLOTS):
+        if s <= mid_slot:
+            phases.append(phase + first_step * s / mid_slot)
+        else:
+            phases.append(phase + first_step + second_step * (s - mid_slot) / (model.SLOTS - 1 - mid_slot))
+    return phases
+
+
+# STIMULUS STREAM
+
+class Stream:
+    def __init__(self, rng, duty=True, filler_noise=6):
+        self.rng = rng
+        self.duty = duty
+        self.filler_noise = filler_noise
+        self.beats = []
+        self.cycle = 0
+        self.pending = 0
+        self.trailing = 0
+        self.last_end = None
+
+    def idle(self, cycles):
+        self.pending += cycles
+        self.cycle += cycles
+
+    def beat(self, signs, data, start=False, end=False, antenna=None, offset=None):
+        if self.duty and self.cycle % 16 == 15:
+            self.idle(1)
+        if self.pending > 0xFFFF:
+            raise ValueError("idle time too long for one line")
+        if not start:
+            antenna = self.rng.randrange(8)
+            offset = self.rng.randrange(64)
+        cycle = self.cycle
+        self.beats.append(model.Beat(self.pending, int(start), int(end), antenna, offset, signs, data))
+        self.pending = 0
+        self.cycle += 1
+        if end:
+            self.last_end = cycle
+        return cycle
+
+    def filler_until(self, cycle):
+        while self.cycle < cycle:
+            self.beat(*noise_beat(self.rng, self.filler_noise))
+
+    def idle_until(self, cycle):
+        if self.cycle < cycle:
+            self.idle(cycle - self.cycle)
+
+    def segment(self, beats, antenna, offset, stray_start=None, pause=None):
+        last = len(beats) - 1
+        for b, (signs, data) in enumerate(beats):
+            if pause and pause[0] == b:
+                self.idle(pause[1])
+            if stray_start == b:
+                self.beat(signs, data, start=True, antenna=antenna, offset=offset)
+                continue
+            self.beat(signs, data, start=(b == 0), end=(b == last), antenna=antenna, offset=offset)
+
+    def finish(self, trailing=2000):
+        self.trailing = max(0, self.last_end + trailing - self.cycle)
+        self.cycle += self.trailing
+
+
+def emit_frame(stream, rng, schedule, scene, lengths, offsets, gap_fill=True, options=None):
+    """Eight segments with SEGMENT_GAP cycles or more between them.
+
+    options per slot: antenna (sent instead of the schedule's), skip, overrun
+    (seg_start two cycles after the previous seg_end), stray_start (beat index),
+    stray_end (cycles after seg_end), pause (idle cycles before a beat index),
+    gap (cycles before seg_start), beats (given beats)."""
+    options = options or {}
+    for slot in range(model.SLOTS):
+        option = options.get(slot, {})
+        if option.get("skip"):
+            continue
+        antenna = schedule[slot]
+        offset = offsets[slot]
+        if "beats" in option:
+            beats = option["beats"]
+        else:
+            beats = segment_beats(rng, lengths[slot], offset, scene.channel(antenna, slot), scene.noise,
+                                  shape=scene.shape)
+        if stream.last_end is not None and slot > 0:
+            if option.get("overrun"):
+                stream.idle_until(stream.last_end + 2)
+            else:
+                target = stream.last_end + option.get("gap", SEGMENT_GAP + rng.randrange(8))
+                if gap_fill:
+                    stream.filler_until(target)
+                else:
+                    stream.idle_until(target)
+        stream.segment(beats, option.get("antenna", antenna), offset, option.get("stray_start"),
+                       option.get("pause"))
+        if "stray_end" in option:
+            stream.filler_until(stream.last_end + option["stray_end"])
+            stream.beat(*noise_beat(rng, stream.filler_noise), end=True)
+
+
+def frame_gap(stream, registers_gap, fill=True, extra=0):
+    target = stream.last_end + registers_gap + FRAME_MARGIN + extra
+    if fill:
+        stream.filler_until(target)
+    else:
+        stream.idle_until(target)
+
+
+def lead_in(stream, registers_gap):
+    stream.idle(registers_gap + FRAME_MARGIN + 16)
+
+
+# CASE FILES
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def run_model(writes, steering, stream, window_taps):
+    return model.simulate(writes, steering, stream.beats, stream.trailing, window_taps)
+
+
+def write_case(root, name, writes, steering, stream, window_taps):
+    result = run_model(writes, steering, stream, window_taps)
+    directory = os.path.join(root, name)
+    os.makedirs(directory, exist_ok=True)
+
+    lines = []
+    for address, data in writes:
+        lines += ["%08x" % address, "%08x" % data]
+    lines.append("ffffffff")
+    write_lines(os.path.join(directory, "regs.hex"), lines)
+
+    write_lines(os.path.join(directory, "steer.hex"),
+                ["%024x" % ((model.steer_word(row[3:]) << 48) | model.steer_word(row[:3])) for row in steering])
+
+    lines = [model.stim_line(beat) for beat in stream.beats]
+    if stream.trailing:
+        lines.append("%024x" % ((stream.trailing << 80) | model.IDLE_ONLY_FLAG))
+    lines.append("f" * 24)
+    write_lines(os.path.join(directory, "stim.hex"), lines)
+
+    write_lines(os.path.join(directory, "records.hex"),
+                ["%016x" % record for record in result.records] + ["f" * 16])
+
+    write_lines(os.path.join(directory, "cir.hex"),
+                ["%012x" % ((antenna << 44) | (address << 32) | result.cir[(antenna, address)])
+                 for antenna, address in sorted(result.cir)] + ["f" * 12])
+
+    write_lines(os.path.join(directory, "final.hex"), ["%08x" % value for value in result.final_registers()])
+
+    checked, problems = model.check_case(directory, window_taps)
+    if problems:
+        raise AssertionError("%s: files do not reproduce: %s" % (name, "; ".join(problems)))
+    return result
+
+
+def default_writes(fields=None):
+    fields = fields or {}
+    writes = []
+    for address in (SCHEDULE, REFERENCE, FRAME_GAP, DETECT, SEARCH):
+        if address in fields:
+            writes.append((address, fields[address]))
+    writes.append((CTRL, 1))
+    return writes
+
+
+def reference_field(reference, mid_slot):
+    return (mid_slot << 4) | reference
+
+
+def random_lengths(rng, low=64, high=256):
+    return [rng.randint(low, high) for _ in range(model.SLOTS)]
+
+
+def require(condition, text):
+    if not condition:
+        raise AssertionError(text)
+
+
+# CASES
+
+def case_frames(rng, window_taps):
+    writes = default_writes()
+    schedule = model.schedule_slots(0x163088)
+    stream = Stream(rng)
+    lead_in(stream, 256)
+
+    az_log2 = 5
+    targets = [(3 << az_log2) | 13, (5 << az_log2) | 20]
+    offsets = [20, 37]
+    first_taps = [10, 9]
+    for k in range(2):
+        direction = grid_direction(targets[k], az_log2)
+        paths = [(first_taps[k], 36.0, True), (first_taps[k] + 3, 95.0, False),
+                 (first_taps[k] + 8, 28.0, False), (first_taps[k] + 14, 16.0, False)]
+        scene = Scene(rng, direction, paths, drift=0.35 * (1 - 2 * k), noise=5.0)
+        if k:
+            frame_gap(stream, 256)
+        emit_frame(stream, rng, schedule, scene, random_lengths(rng, 128, 256), [offsets[k]] * 8)
+    stream.finish()
+
+    # Copy the first frame's best vector to a later grid index, so that the
+    # best power appears twice and the lower index must win.
+    steering = steering_table(az_log2, 40)
+    first = run_model(writes, steering, stream, window_taps)
+    best = first.details[0]["index"]
+    duplicate = 255 if best < 200 else 17
+    require(duplicate > best, "tie index must follow the best index")
+    steering[duplicate] = list(steering[best])
+    result = run_model(writes, steering, stream, window_taps)
+    detail = result.details[0]
+    require(detail["ties"] == [best, duplicate], "frames: tie not formed %s" % detail["ties"])
+    for k, detail in enumerate(result.details):
+        require(not detail["no_path"] and detail["tap"] == first_taps[k],
+                "frames: first path %d (no_path %d)" % (detail["tap"], detail["no_path"]))
+    return writes, steering, stream
+
+
+def standard_scene(rng, target, az_log2, first_tap, drift, strength=1.0, noise=5.0, visits=None):
+    paths = [(first_tap, 50.0 * strength, True), (first_tap + 3, 95.0 * strength, False),
+             (first_tap + 8, 28.0 * strength, False), (first_tap + 14, 16.0 * strength, False)]
+    return Scene(rng, grid_direction(target, az_log2), paths, drift, noise, visits=visits)
+
+
+def check_paths(name, result, taps):
+    require(len(result.details) == len(taps), "%s: %d records" % (name, len(result.details)))
+    for detail, tap in zip(result.details, taps):
+        require(not detail["no_path"] and detail["tap"] == tap,
+                "%s: frame %d first path %d (no_path %d), expected %d"
+                % (name, detail["frame"], detail["tap"], detail["no_path"], tap))
+
+
+def case_workload(rng, window_taps):
+    schedule = [2, 5, 3, 0, 2, 1, 4, 2]
+    writes = default_writes({SCHEDULE: model.pack_schedule(schedule), REFERENCE: reference_field(2, 4)})
+    az_log2 = 5
+    stream = Stream(rng)
+    lead_in(stream, 256)
+    targets = [(2 << az_log2) | 7, (6 << az_log2) | 25]
+    for k, target in enumerate(targets):
+        if k:
+            frame_gap(stream, 256)
+        scene = standard_scene(rng, target, az_log2, 11, drift=0.08, strength=0.7, noise=8.0)
+        scene.shape = ((0, 1.0),)
+        emit_frame(stream, rng, schedule, scene, [4096] * 8, [24 + 5 * k] * 8)
+    stream.finish()
+    steering = steering_table(az_log2, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    check_paths("workload", result, [11, 11])
+    require(result.final_registers()[2] == 0, "workload: status set")
+    return writes, steering, stream
+
+
+def case_offsets(rng, window_taps):
+    schedule = [1, 4, 1, 0, 5, 2, 3, 1]
+    writes = default_writes({SCHEDULE: model.pack_schedule(schedule), REFERENCE: reference_field(1, 2),
+                               DETECT: (3 << 8) | 0x60, SEARCH: (9 << 8) | 4})
+    az_log2 = 4
+    stream = Stream(rng)
+    lead_in(stream, 256)
+    frames = [[0, 1, 2, 62, 63, 33, 8, 45],
+              [63, 62, 2, 1, 0, 17, 50, 29],
+              [rng.randrange(64) for _ in range(8)]]
+    taps = [12, 14, 13]
+    for k, offsets in enumerate(frames):
+        if k:
+            frame_gap(stream, 256)
+        scene = standard_scene(rng, rng.randrange(256), az_log2, taps[k], drift=-0.2 + 0.15 * k)
+        emit_frame(stream, rng, schedule, scene, random_lengths(rng, 96, 256), offsets)
+    stream.finish()
+    steering = steering_table(az_log2, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    check_paths("offsets", result, taps)
+    return writes, steering, stream
+
+
+def strong_beats(rng, count, offset, tap, amplitude):
+    """A single noise-free path of full-scale samples."""
+    return segment_beats(rng, count, offset, [(tap, amplitude)], 0.0, shape=((0, 1.0),))
+
+
+def set_tap_value(beats, offset, window_tap, target):
+    """Shortens the segment and sets the I samples of its last beat so that
+    the window tap ends exactly at target, without a clamp on the way."""
+    j = (offset & 1) + window_tap
+    depth = offset // 2 + (j >> 1)
+    weights, sample_i, _ = model.segment_streams(beats)
+    terms = model.tap_terms(weights, sample_i, offset // 2, j)
+    total = 0
+    for last, term in enumerate(terms):
+        if total + 254 >= target:
+            break
+        total += term
+    require(0 < target - total <= 254 and total < model.ACC_MAX, "tap value out of reach")
+    beats = beats[:last + 1]
+    need = target - total
+    signs, data = beats[last]
+    samples = model.beat_samples(data)
+    first = min(need, 127)
+    p = j & 1
+    q = 2 * last - depth
+    samples[p] = (weights[q] * first, samples[p][1])
+    samples[p + 2] = (weights[q + 1] * (need - first), samples[p + 2][1])
+    beats[last] = (signs, model.pack_samples(samples))
+    return beats
+
+
+def case_saturate(rng, window_taps):
+    schedule = [4, 0, 1, 2, 3, 4, 5, 4]
+    writes = default_writes({SCHEDULE: model.pack_schedule(schedule), REFERENCE: reference_field(4, 5),
+                               DETECT: (1 << 8) | 0xC0, SEARCH: (12 << 8) | 5})
+    az_log2 = 5
+    stream = Stream(rng)
+    lead_in(stream, 256)
+    offset = 30
+    tap = 12
+
+    # slot 1: 8,800 full-scale beats drive window tap 12 to +2^21 - 1
+    saturating = strong_beats(rng, 8800, offset, tap, 127.0)
+    # slot 3: window tap 12 ends at 2,097,135, which needs shift 7 without saturating
+    near = set_tap_value(strong_beats(rng, 8300, offset, tap, 127.0), offset, tap, 2097135)
+    after, _, flags = model.accumulate(near, offset, window_taps)
+    require(after[(offset & 1) + tap] == 2097135 and not any(flags), "saturate: tap value")
+
+    scene = standard_scene(rng, (4 << az_log2) | 9, az_log2, tap, drift=0.1)
+    lengths = random_lengths(rng, 64, 128)
+    emit_frame(stream, rng, schedule, scene, lengths, [offset] * 8,
+               options={1: {"beats": saturating}, 3: {"beats": near}})
+    frame_gap(stream, 256)
+    scene = standard_scene(rng, (1 << az_log2) | 22, az_log2, tap, drift=0.1)
+    emit_frame(stream, rng, schedule, scene, random_lengths(rng, 64, 128), [offset + 1] * 8)
+    stream.finish()
+    steering = steering_table(az_log2, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    require(len(result.records) == 2, "saturate: records")
+    first, second = [model.unpack_record(r) for r in result.records]
+    require(first["saturated"] and first["shift"] == 7, "saturate: first record")
+    require(not second["saturated"], "saturate: second record")
+    require(result.shift_table[0][1] == 7 and result.shift_table[0][3] == 7, "saturate: shifts")
+    require(result.cir[(0, tap)] >> 16 == 16384, "saturate: saturated word")
+    require(result.cir[(2, tap)] >> 16 == 16384, "saturate: rounded word")
+    return writes, steering, stream
+
+
+def quadrant(word):
+    i, q = model.split_word(word)
+    return (i < 0) * 2 + ((i < 0) != (q < 0))
+
+
+class AxisScene:
+    """One noise-free full-scale path whose phase per antenna and slot is given."""
+
+    def __init__(self, tap, phases):
+        self.tap = tap
+        self.phases = phases                # degrees, by (antenna, slot)
+        self.noise = 0.0
+        self.shape = ((0, 1.0),)
+
+    def channel(self, antenna, slot):
+        return [(self.tap, 127.0 * cmath.exp(1j * math.radians(self.phases[(antenna, slot)])))]
+
+
+def axis_phases(schedule, reference, mid_slot):
+    """Phasors close to the axes, one quadrant after the other, and reference
+    visits 174.6 and -172.8 degrees apart."""
+    phases = {}
+    angle = 5.0
+    for slot, antenna in enumerate(schedule):
+        if antenna != reference:
+            phases[(antenna, slot)] = angle
+            angle += 92.0
+    for slot in range(model.SLOTS):
+        if slot <= mid_slot:
+            phases[(reference, slot)] = -3.0 + 174.6 * slot / mid_slot
+        else:
+            phases[(reference, slot)] = 171.6 - 172.8 * (slot - mid_slot) / (model.SLOTS - 1 - mid_slot)
+    return phases
+
+
+def cordic_case(rng, window_taps, name, schedule, reference, mid_slot, steps, detect, search):
+    writes = default_writes({SCHEDULE: model.pack_schedule(schedule),
+                             REFERENCE: reference_field(reference, mid_slot),
+                             DETECT: detect, SEARCH: search})
+    az_log2 = search & 7
+    stream = Stream(rng)
+    lead_in(stream, 256)
+    tap = 10
+    for k, (first_step, second_step) in enumerate(steps):
+        if k:
+            frame_gap(stream, 256)
+        paths = [(tap, 110.0, True), (tap + 4, 30.0, False), (tap + 9, 18.0, False)]
+        # an ideal pulse keeps the taps beside the strong first path clean
+        scene = Scene(rng, grid_direction(rng.randrange(model.GRID_POINTS), az_log2), paths, 0.0, 4.0,
+                      phase=math.pi / 2 * k + 0.3, visits=(mid_slot, first_step, second_step),
+                      shape=((0, 1.0),))
+        emit_frame(stream, rng, schedule, scene, random_lengths(rng, 64, 256), [rng.randrange(40)] * 8)
+
+    # 136 beats at offset 20 put 257 pulses on window tap 10, 257 x 127 = 32,639
+    frame_gap(stream, 256)
+    emit_frame(stream, rng, schedule, AxisScene(tap, axis_phases(schedule, reference, mid_slot)),
+               [136] * 8, [20] * 8)
+    stream.finish()
+    steering = steering_table(az_log2, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    check_paths(name, result, [tap] * (len(steps) + 1))
+    quadrants = set()
+    peak = 0
+    detail = result.details[-1]
+    for antenna in range(model.ANTENNAS):
+        for visit in range(3 if antenna == reference else 1):
+            word = result.cir[(antenna, model.cir_address(detail["parity"], visit, tap, window_taps))]
+            quadrants.add(quadrant(word))
+            peak = max(peak, max(abs(v) for v in model.split_word(word)))
+    require(quadrants == {0, 1, 2, 3} and peak > 32000, "%s: quadrants %s, peak %d" % (name, quadrants, peak))
+    drifts = [d for detail in result.details for d in (detail["d1"], detail["d2"])]
+    require(max(drifts) > 31000 and min(drifts) < -31000, "%s: drifts %s" % (name, drifts))
+    require(len(set(d["power"] for d in result.details)) == len(result.details), "%s: beam saturates" % name)
+    return writes, steering, stream
+
+
+NEAR_PI = math.pi * 0.97
+
+
+def case_cordic(rng, window_taps):
+    steps = [(NEAR_PI, -NEAR_PI), (-NEAR_PI, NEAR_PI), (math.pi * 0.99, math.pi * 0.985),
+             (-math.pi * 0.99, -math.pi * 0.985)]
+    return cordic_case(rng, window_taps, "cordic", [3, 3, 5, 0, 4, 1, 2, 3], 3, 1, steps,
+                       0x2C0, (11 << 8) | 6)
+
+
+def case_cordic_m6(rng, window_taps):
+    steps = [(NEAR_PI, -NEAR_PI), (-NEAR_PI, NEAR_PI), (math.pi * 0.99, math.pi * 0.985)]
+    return cordic_case(rng, window_taps, "cordic_m6", [5, 4, 2, 0, 3, 1, 5, 5], 5, 6, steps,
+                       0xA0, (10 << 8) | 3)
+
+
+def case_markers(rng, window_taps):
+    gap = 1600
+    writes = default_writes({FRAME_GAP: gap, DETECT: (2 << 8) | 0x80})
+    schedule = model.schedule_slots(0x163088)
+    az_log2 = 5
+    stream = Stream(rng)
+    lead_in(stream, gap)
+    plans = [
+        ("ninth segment after a good frame", {}),
+        ("antenna mismatch in slot 2", {2: {"antenna": 4}}),
+        ("seg_start inside slot 3", {3: {"stray_start": 30}}),
+        ("seg_end after slot 4 without a segment", {4: {"stray_end": 40}}),
+        ("overrun in slot 5", {5: {"overrun": True}}),
+        ("slot 3 lost", {3: {"skip": True}}),
+        ("slot 7 lost, abandoned", {7: {"skip": True}}),
+        ("good frame", {}),
+        ("good frame", {}),
+    ]
+    for k, (_, options) in enumerate(plans):
+        if k:
+            frame_gap(stream, gap)
+        scene = standard_scene(rng, rng.randrange(256), az_log2, 10, drift=0.2)
+        emit_frame(stream, rng, schedule, scene, random_lengths(rng, 64, 96), [16 + k] * 8, options=options)
+        if k == 0:
+            stream.filler_until(stream.last_end + model.POST_DONE + 100)
+            ninth = segment_beats(rng, 64, 16, scene.channel(0, 7), scene.noise)
+            stream.segment(ninth, 0, 16)
+    stream.finish()
+    steering = steering_table(az_log2, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    check_paths("markers", result, [10, 10, 10])
+    status = model.STATUS_MARKER_ERROR | model.STATUS_OVERRUN | model.STATUS_FRAME_ABANDONED
+    require(result.final_registers()[2] == status, "markers: status %02x" % result.final_registers()[2])
+    return writes, steering, stream
+
+
+def case_schedule(rng, window_taps):
+    schedule = [0, 1, 2, 0, 3, 4, 4, 0]
+    writes = default_writes({SCHEDULE: model.pack_schedule(schedule), REFERENCE: 0x70})
+    stream = Stream(rng)
+    lead_in(stream, 256)
+    for k in range(2):
+        if k:
+            frame_gap(stream, 256)
+        scene = standard_scene(rng, rng.randrange(256), 5, 10, drift=0.2)
+        emit_frame(stream, rng, schedule, scene, random_lengths(rng, 64, 96), [12] * 8)
+    stream.finish()
+    steering = steering_table(5, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    require(not result.records and result.final_registers() == [0, 0, model.STATUS_SCHEDULE_ERROR, 0],
+            "schedule: unexpected result")
+    return writes, steering, stream
+
+
+def case_frame_gap(rng, window_taps):
+    gap = 300
+    writes = default_writes({FRAME_GAP: gap, DETECT: (2 << 8) | 0x60})
+    schedule = model.schedule_slots(0x163088)
+    az_log2 = 5
+    stream = Stream(rng)
+    lead_in(stream, gap)
+    for k in range(3):
+        options = {}
+        if k == 0:
+            # a long pause inside a segment and a gap just under FRAME_GAP between two
+            options = {2: {"pause": (50, 1000)}, 5: {"gap": gap - 20}}
+        if k == 1:
+            stream.idle_until(stream.last_end + 3000)
+        if k == 2:
+            frame_gap(stream, gap, fill=True, extra=6)
+        scene = standard_scene(rng, rng.randrange(256), az_log2, 10, drift=0.2)
+        emit_frame(stream, rng, schedule, scene, random_lengths(rng, 64, 128), [22] * 8,
+                   gap_fill=(k != 1), options=options)
+    stream.finish()
+    steering = steering_table(az_log2, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    check_paths("frame_gap", result, [10, 10, 10])
+    require(result.final_registers()[2] == 0, "frame_gap: status set")
+    return writes, steering, stream
+
+
+def impulse_beats(count, sample_index, value):
+    """All samples zero except one; every pulse positive."""
+    beats = []
+    for b in range(count):
+        quad = [(0, 0)] * 4
+        if 4 * b <= sample_index < 4 * b + 4:
+            quad[sample_index - 4 * b] = value
+        beats.append((0, model.pack_samples(quad)))
+    return beats
+
+
+def case_noise(rng, window_taps):
+    writes = default_writes({DETECT: (2 << 8) | 0xC0, SEARCH: 7})
+    schedule = model.schedule_slots(0x163088)
+    stream = Stream(rng)
+    lead_in(stream, 256)
+    silent = Scene(rng, (0.0, 0.0), [], 0.0, 20.0)
+    empty = Scene(rng, (0.0, 0.0), [], 0.0, 0.0)
+
+    # noise only, then an impulse that gives every odd tap the same power, then zeros
+    emit_frame(stream, rng, schedule, silent, random_lengths(rng, 64, 256), [8] * 8)
+    frame_gap(stream, 256)
+    options = {}
+    for slot, antenna in enumerate(schedule):
+        value = (90 - 10 * antenna, 20 * antenna - 50)
+        options[slot] = {"beats": impulse_beats(64, 253, value)}
+    emit_frame(stream, rng, schedule, silent, [64] * 8, [10] * 8, options=options)
+    frame_gap(stream, 256)
+    emit_frame(stream, rng, schedule, empty, random_lengths(rng, 64, 96), [41] * 8)
+    stream.finish()
+    steering = steering_table(7, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    require(len(result.details) == 3 and all(d["no_path"] for d in result.details), "noise: paths found")
+    tie = result.details[1]
+    require(tie["tap"] == 5 and tie["powers"][5] == tie["powers"][7] == max(tie["powers"][4:]),
+            "noise: tap tie %d" % tie["tap"])
+    require(result.details[2]["tap"] == 4 and result.details[2]["power"] == 0, "noise: zero frame")
+    return writes, steering, stream
+
+
+CASES = [
+    ("frames", case_frames, 1),
+    ("workload", case_workload, 2),
+    ("offsets", case_offsets, 3),
+    ("saturate", case_saturate, 4),
+    ("cordic", case_cordic, 5),
+    ("cordic_m6", case_cordic_m6, 6),
+    ("markers", case_markers, 7),
+    ("schedule", case_schedule, 8),
+    ("frame_gap", case_frame_gap, 9),
+    ("noise", case_noise, 10),
+]
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--window-taps", type=int, default=model.DEFAULT_WINDOW_TAPS)
+    parser.add_argument("--output", default=os.path.join(REPOSITORY, "tests", "cases"))
+    args = parser.parse_args(argv)
+    known = [name for name, _, _ in CASES]
+    for name in args.names:
+        if name not in known:
+            parser.error("unknown case %s (known: %s)" % (name, ", ".join(known)))
+    for name, build, seed in CASES:
+        if args.names and name not in args.names:
+            continue
+        writes, steering, stream = build(random.Random(seed), args.window_taps)
+        result = write_case(args.output, name, writes, steering, stream, args.window_taps)
+        print("%-10s %3d records %7d cycles  status %02x" % (name, len(result.records), result.cycle,
+                                                         result.final_registers()[2]))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

@@ -1,0 +1,180 @@
+import math
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import lory_model as model
+
+
+def beat(samples, signs):
+    return (signs, model.pack_samples(samples))
+
+
+class ArcTable(unittest.TestCase):
+    def test_values(self):
+        self.assertEqual(model.ARC_TABLE,
+                         [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0])
+
+    def test_reciprocals(self):
+        self.assertEqual(model.RECIPROCAL[1:], [65536, 32768, 21845, 16384, 13107, 10923])
+
+
+class Normalize(unittest.TestCase):
+    def test_shift_boundaries(self):
+        self.assertEqual(model.normalize_shift([2097151]), 7)
+        self.assertEqual(model.normalize_shift([2097120]), 7)
+        self.assertEqual(model.normalize_shift([2097119]), 6)
+        self.assertEqual(model.normalize_shift([-2097152]), 6)
+        self.assertEqual(model.normalize_shift([32767, -32768]), 0)
+        self.assertEqual(model.normalize_shift([32768]), 1)
+        self.assertEqual(model.normalize_shift([-32769]), 1)
+
+    def test_round_half_up(self):
+        self.assertEqual(model.round_shift(2097151, 7), 16384)
+        self.assertEqual(model.round_shift(2097119, 6), 32767)
+        self.assertEqual(model.round_shift(-2097152, 6), -32768)
+        self.assertEqual(model.round_shift(-3, 1), -1)
+        self.assertEqual(model.round_shift(-1, 1), 0)
+        self.assertEqual(model.round_shift(3, 1), 2)
+
+    def test_word_layout(self):
+        shift, words = model.unload([65536, -1], [-65537, 3])
+        self.assertEqual(shift, 2)
+        self.assertEqual(words, [0x4000C000, 0x00000001])
+
+
+class Accumulate(unittest.TestCase):
+    # Signs: pulses 0 and 3 positive, 1 and 2 negative.
+    segment = [
+        beat([(10, 3), (-20, 1), (30, 4), (-40, 1)], 0b10),
+        beat([(50, 5), (-60, 9), (70, 2), (-128, 6)], 0b01),
+    ]
+
+    def test_two_beats_even_offset(self):
+        tap_i, tap_q, saturated = model.accumulate(self.segment, 0, 4)
+        self.assertEqual(tap_i, [0, -48, -90, 148, -20])
+        self.assertEqual(tap_q, [-4, -3, -3, -14, 3])
+        self.assertEqual(saturated, [False] * 5)
+        self.assertEqual(model.window_of(tap_i, 0, 4), [0, -48, -90, 148])
+
+    def test_two_beats_odd_offset(self):
+        tap_i, _, _ = model.accumulate(self.segment, 1, 4)
+        self.assertEqual(model.window_of(tap_i, 1, 4), [-48, -90, 148, -20])
+
+    def test_head_delay(self):
+        tap_i, tap_q, _ = model.accumulate(self.segment, 2, 4)
+        self.assertEqual(tap_i, [-90, 148, -20, 68, 70])
+        self.assertEqual(tap_q, [-3, -14, 3, 3, 2])
+
+    def test_saturation(self):
+        full = beat([(127, 0), (0, 0), (127, 0), (0, 0)], 0)
+        tap_i, _, saturated = model.accumulate([full] * 8257, 0, 2)
+        self.assertEqual(tap_i[0], model.ACC_MAX)
+        self.assertTrue(saturated[0])
+        tap_i, _, saturated = model.accumulate([full] * 8256, 0, 2)
+        self.assertEqual(tap_i[0], 2097024)
+        self.assertFalse(saturated[0])
+
+    def test_saturation_recovers(self):
+        up = beat([(127, 0), (0, 0), (127, 0), (0, 0)], 0)
+        down = beat([(-128, 0), (0, 0), (-128, 0), (0, 0)], 0)
+        tap_i, _, saturated = model.accumulate([up] * 8300 + [down], 0, 2)
+        self.assertEqual(tap_i[0], model.ACC_MAX - 256)
+        self.assertTrue(saturated[0])
+
+
+class Cordic(unittest.TestCase):
+    def test_rotation_gain(self):
+        x, y = model.cordic_rotation(10000, 0, 0)
+        self.assertEqual((x, y), (16470, 0))
+        self.assertAlmostEqual(x / 10000, 1.6468, places=3)
+
+    def test_rotation_quadrants(self):
+        self.assertEqual(model.cordic_rotation(10000, 0, 0x4000), (0, 16472))
+        self.assertEqual(model.cordic_rotation(10000, 0, 0x8000), (-16471, 1))
+        self.assertEqual(model.cordic_rotation(10000, 0, 0xC000), (-1, -16471))
+        for angle in range(0, 65536, 1024):
+            x, y = model.cordic_rotation(10000, 0, angle)
+            radians = angle / 65536 * 2 * math.pi
+            self.assertLess(abs(x - 16467.6 * math.cos(radians)), 10, angle)
+            self.assertLess(abs(y - 16467.6 * math.sin(radians)), 10, angle)
+
+    def test_rotation_full_scale(self):
+        x, y = model.cordic_rotation(-32768, -32768, 0)
+        self.assertEqual((x, y), (-53958, -53962))
+        self.assertLess(max(abs(x), abs(y)), 1 << 17)
+
+    def test_vectoring(self):
+        for x, y in [(30000, 0), (0, 30000), (-30000, 0), (0, -30000), (-32768, -32768),
+                     (32767, -32768), (-32768, 5), (123, -4567)]:
+            theta = model.cordic_vectoring(x, y)
+            exact = math.atan2(y, x) / (2 * math.pi) * 65536
+            error = (theta - exact + 32768) % 65536 - 32768
+            self.assertLess(abs(error), 4, (x, y, theta))
+
+    def test_drift_phases(self):
+        phases, d1, d2 = model.drift_phases(0x7000, 0xF000, 0x7800, 3)
+        self.assertEqual((d1, d2), (-32768, -30720))
+        self.assertEqual(phases[0], 0)
+        # phi_m misses D1 by one because R[3] is rounded down
+        self.assertEqual(phases[3], (-32767) % 65536)
+        self.assertEqual(phases[1], ((-32768 * 21845 + 32768) >> 16) % 65536)
+        self.assertEqual(phases[7], (-32768 - 30720) % 65536)
+
+
+class Finder(unittest.TestCase):
+    def test_threshold(self):
+        powers = [10, 10, 10, 10, 39, 40, 41, 500]
+        self.assertEqual(model.first_path(powers, 2, 0x40), (6, False))
+
+    def test_no_path_tie(self):
+        powers = [10, 10, 10, 10, 7, 9, 9, 3]
+        self.assertEqual(model.first_path(powers, 2, 0x40), (5, True))
+
+
+class Steering(unittest.TestCase):
+    def test_tie_goes_to_lowest(self):
+        phasors = [(1000, -200)] * model.ANTENNAS
+        table = model.empty_steering()
+        table[5] = [(100, 20)] * model.ANTENNAS
+        table[9] = [(100, 20)] * model.ANTENNAS
+        table[2] = [(10, 2)] * model.ANTENNAS
+        index, power, powers = model.steering_search(phasors, table, 8)
+        self.assertEqual(index, 5)
+        self.assertEqual(powers[9], power)
+
+    def test_all_zero(self):
+        index, power, _ = model.steering_search([(0, 0)] * model.ANTENNAS, model.empty_steering(), 8)
+        self.assertEqual((index, power), (0, 0))
+
+    def test_beam_saturation(self):
+        self.assertEqual(model.beam_round(5000000, 0), 32767)
+        self.assertEqual(model.beam_round(-384, 8), -1)
+        self.assertEqual(model.beam_round(-385, 8), -2)
+
+
+class Record(unittest.TestCase):
+    def test_fields(self):
+        record = model.pack_record(True, True, 5, 12, 0xA7, 0x12345678, 5)
+        self.assertEqual(record, 0x170C050712345678)
+
+
+class Registers(unittest.TestCase):
+    def test_mid_slot_write(self):
+        registers = model.Registers()
+        registers.write(model.REFERENCE, 0x72)
+        self.assertEqual((registers.reference, registers.mid_slot), (2, 3))
+        registers.write(model.REFERENCE, 0x15)
+        self.assertEqual((registers.reference, registers.mid_slot), (5, 1))
+
+    def test_default_schedule(self):
+        slots = model.schedule_slots(0x163088)
+        self.assertEqual(slots, [0, 1, 2, 0, 3, 4, 5, 0])
+        self.assertTrue(model.schedule_valid(slots, 0, 3))
+        self.assertFalse(model.schedule_valid([0, 1, 2, 0, 3, 4, 4, 0], 0, 3))
+
+
+if __name__ == "__main__":
+    unittest.main()
