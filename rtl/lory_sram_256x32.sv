@@ -1,0 +1,63 @@
+// CIR SRAM with registers at the macro pins.
+module lory_sram_256x32 (
+  input  logic        clk,
+  input  logic        rst_early_n,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  logic        enable_pin;
+  logic        write_pin;
+  logic        read_pin;
+  logic [7:0]  address_pin;
+  logic [31:0] data_pin;
+  logic [31:0] macro_data;
+
+  // PIN REGISTERS
+  // The enable clears synchronously, so that a reset never starts an access.
+  always_ff @(posedge clk) begin
+    if (!rst_early_n) begin
+      enable_pin <= 1'b0;
+    end else begin
+      enable_pin <= enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_pin   <= write;
+    read_pin    <= !write;
+    address_pin <= address;
+    data_pin    <= write_data;
+  end
+
+  // MACRO
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable_pin),
+    .A_WEN       (write_pin),
+    .A_REN       (read_pin),
+    .A_ADDR      (address_pin),
+    .A_DIN       (data_pin),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_data),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0)
+  );
+
+  // READ DATA
+  // The macro output changes only on a read, so the register holds the last read word.
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
+endmodule
