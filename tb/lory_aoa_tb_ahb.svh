@@ -1,0 +1,603 @@
+  // EXPECTED STATE FOR AHB SEQUENCES
+  logic [15:0] steer_shadow [256][6];
+  logic        steer_shadow_known [256][6];
+
+  function automatic string register_name(input logic [15:0] address);
+    case (address)
+      CTRL:      return "CTRL";
+      STATUS:    return "STATUS";
+      SCHEDULE:  return "SCHEDULE";
+      REFERENCE: return "REFERENCE";
+      FRAME_GAP: return "FRAME_GAP";
+      DETECT:    return "DETECT";
+      SEARCH:    return "SEARCH";
+      SHIFT0:    return "SHIFT0";
+      SHIFT1:    return "SHIFT1";
+      RECORD_LO: return "RECORD_LO";
+      RECORD_HI: return "RECORD_HI";
+      COUNTS:    return "COUNTS";
+      INFO:      return "INFO";
+      default:   return $sformatf("%h", address);
+    endcase
+  endfunction
+
+  // Walks a finished sequence in bus order: response and wait states of
+  // every transfer, write effects applied to the expected state, and read
+  // data compared where the value is known.
+  task automatic check_sequence(input string label);
+    logic [15:0] address;
+    logic [31:0] expected;
+    logic        known;
+    if (bus_aborted)
+      fail({label, ": sequence aborted"});
+    for (int i = 0; i < xf_count; i++) begin
+      address = xf_addr[i];
+      checks = checks + 1;
+      if (!xf_sel[i])
+        continue;
+      if (!xf_trans[i][1]) begin
+        if (xf_waits[i] != 0 || xf_resp[i] !== 1'b0)
+          fail($sformatf("%s #%0d: IDLE/BUSY got %0d waits, resp %b", label, i, xf_waits[i], xf_resp[i]));
+        continue;
+      end
+      if (!transfer_legal(address, xf_write[i], xf_size[i])) begin
+        if (xf_resp[i] !== 1'b1 || xf_waits[i] != 1)
+          fail($sformatf("%s #%0d: illegal %s of %h size %0d: expected ERROR after 1 wait, got resp %b after %0d",
+                         label, i, xf_write[i] ? "write" : "read", address, xf_size[i], xf_resp[i], xf_waits[i]));
+        continue;
+      end
+      if (xf_resp[i] !== 1'b0 || xf_waits[i] < 1) begin
+        fail($sformatf("%s #%0d: %s of %h: expected OKAY after wait states, got resp %b after %0d waits",
+                       label, i, xf_write[i] ? "write" : "read", address, xf_resp[i], xf_waits[i]));
+        continue;
+      end
+      if (xf_write[i]) begin
+        if (address <= INFO)
+          track_register_write(address, xf_wdata[i]);
+        else if (address >= 16'h4000) begin
+          steer_shadow[address[12:5]][address[4:2]] = xf_wdata[i][15:0];
+          steer_shadow_known[address[12:5]][address[4:2]] = 1'b1;
+        end
+        continue;
+      end
+      known = 1'b0;
+      expected = 32'h0;
+      if (address <= INFO && (writable_mask(address) != 32'h0)) begin
+        known = 1'b1;
+        expected = reg_shadow[address / 4];
+      end else if (address == INFO) begin
+        known = 1'b1;
+        expected = 32'(window_taps);
+      end else if (address >= 16'h4000 && steer_shadow_known[address[12:5]][address[4:2]]) begin
+        known = 1'b1;
+        expected = {16'h0, steer_shadow[address[12:5]][address[4:2]]};
+      end
+      if (known && xf_rdata[i] !== expected)
+        fail($sformatf("%s #%0d: read of %h: expected %h, actual %h", label, i, address, expected, xf_rdata[i]));
+    end
+  endtask
+
+  task automatic run_single(input string label, input logic write, input logic [15:0] address,
+                            input logic [31:0] wdata, input logic [2:0] size = 3'd2);
+    xf_clear();
+    xf_push(1'b1, 2'b10, write, size, address, wdata);
+    bus_run();
+    check_sequence(label);
+  endtask
+
+  // RESET VALUES
+  task automatic ahb_reset_values();
+    for (int i = 0; i < REGISTER_COUNT; i++) begin
+      if (16'(i * 4) == INFO)
+        continue;
+      expect_read({"reset value of ", register_name(16'(i * 4))}, 16'(i * 4), reset_value(16'(i * 4)));
+    end
+    shadow_reset();
+  endtask
+
+  // READ-WRITE AND READ-ONLY REGISTERS
+  task automatic write_and_check(input logic [15:0] address, input logic [31:0] data);
+    xf_clear();
+    xf_push_write(address, data);
+    xf_push_read(address);
+    bus_run();
+    check_sequence({"register ", register_name(address)});
+  endtask
+
+  task automatic ahb_register_access();
+    logic [15:0] rw_registers [6] = '{CTRL, SCHEDULE, REFERENCE, FRAME_GAP, DETECT, SEARCH};
+    logic [15:0] ro_registers [7] = '{STATUS, SHIFT0, SHIFT1, RECORD_LO, RECORD_HI, COUNTS, INFO};
+    logic [31:0] previous;
+
+    foreach (rw_registers[i]) begin
+      write_and_check(rw_registers[i], 32'hFFFF_FFFF);
+      write_and_check(rw_registers[i], 32'h0000_0000);
+      write_and_check(rw_registers[i], 32'hA5A5_5A5A);
+      write_and_check(rw_registers[i], rand32());
+      write_and_check(rw_registers[i], rand32());
+    end
+
+    // midway slot: 0 and 7 leave the field unchanged
+    write_and_check(REFERENCE, 32'h0000_0055);
+    write_and_check(REFERENCE, 32'h0000_0072);
+    write_and_check(REFERENCE, 32'h0000_0004);
+    write_and_check(REFERENCE, 32'hFFFF_FF81);
+    write_and_check(REFERENCE, 32'h0000_0016);
+    write_and_check(REFERENCE, 32'h0000_0063);
+    expect_read("REFERENCE after midway writes of 0 and 7", REFERENCE, 32'h0000_0063);
+
+    foreach (ro_registers[i]) begin
+      reg_read(ro_registers[i], previous);
+      reg_write(ro_registers[i], 32'hFFFF_FFFF);
+      expect_read({"read-only ", register_name(ro_registers[i]), " after writing ones"}, ro_registers[i], previous);
+      reg_write(ro_registers[i], rand32() & 32'hFFFF_F8C0);
+      expect_read({"read-only ", register_name(ro_registers[i]), " after writing noise"}, ro_registers[i], previous);
+    end
+
+    foreach (rw_registers[i])
+      write_and_check(rw_registers[i], reset_value(rw_registers[i]));
+  endtask
+
+  // ILLEGAL TRANSFERS
+  task automatic ahb_illegal_transfers();
+    logic [15:0] addresses [$];
+    logic        writes [$];
+    logic [2:0]  sizes [$];
+    logic [31:0] cir_before [3];
+    logic [95:0] point_before [4];
+    int          points [4] = '{0, 3, 128, 255};
+
+    write_and_check(CTRL, 32'h0);
+    write_and_check(FRAME_GAP, 32'h0000_1234);
+    write_and_check(SCHEDULE, 32'h0016_3088);
+    foreach (points[i]) begin
+      steer_write_point(points[i], {rand32(), rand32(), rand32()});
+      steer_read_point(points[i], point_before[i]);
+    end
+    reg_read(cir_address(0, 0), cir_before[0]);
+    reg_read(cir_address(5, 255), cir_before[1]);
+    reg_read(cir_address(3, 128), cir_before[2]);
+
+    // size
+    addresses = '{CTRL, CTRL, STATUS, FRAME_GAP, SCHEDULE, steer_address(3, 1), cir_address(2, 5), SEARCH, DETECT,
+                  FRAME_GAP};
+    writes    = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+    sizes     = '{3'd0, 3'd1, 3'd3, 3'd1, 3'd0, 3'd1, 3'd0, 3'd4, 3'd7, 3'd0};
+    // alignment
+    addresses = {addresses, 16'h0001, 16'h0002, 16'h000B, 16'h2002, 16'h4001, 16'h4006, 16'h0013};
+    writes    = {writes, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+    sizes     = {sizes, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2};
+    // unmapped
+    addresses = {addresses, 16'h0034, 16'h0034, 16'h0038, 16'h0100, 16'h1FFC, 16'h3800, 16'h3BFC, 16'h3C00,
+                 16'h3FFC, 16'h6000, 16'h6000, 16'h8000, 16'hFFFC, 16'hFFFC};
+    writes    = {writes, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
+    sizes     = {sizes, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2};
+    // CIR writes and steering antennas 6 and 7
+    addresses = {addresses, cir_address(0, 0), cir_address(5, 255), cir_address(3, 128), 16'h4018, 16'h4018,
+                 16'h401C, 16'h401C, steer_address(255, 6), steer_address(128, 7), steer_address(3, 6)};
+    writes    = {writes, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
+    sizes     = {sizes, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2};
+
+    foreach (addresses[i])
+      run_single($sformatf("illegal transfer %0d", i), writes[i], addresses[i], 32'hFFFF_FFFF, sizes[i]);
+
+    // the same transfers back to back, legal reads in between
+    xf_clear();
+    for (int i = 0; i < addresses.size() && xf_count < XF_MAX - 2; i += 3) begin
+      xf_push(1'b1, 2'b10, writes[i], sizes[i], addresses[i], 32'hFFFF_FFFF);
+      xf_push_read(FRAME_GAP);
+    end
+    bus_run();
+    check_sequence("illegal transfers back to back");
+
+    // nothing was changed by them
+    expect_read("CTRL after illegal writes", CTRL, 32'h0);
+    expect_read("FRAME_GAP after illegal writes", FRAME_GAP, 32'h0000_1234);
+    expect_read("SCHEDULE after illegal writes", SCHEDULE, 32'h0016_3088);
+    expect_read("CIR a0 w0 after illegal writes", cir_address(0, 0), cir_before[0]);
+    expect_read("CIR a5 w255 after illegal writes", cir_address(5, 255), cir_before[1]);
+    expect_read("CIR a3 w128 after illegal writes", cir_address(3, 128), cir_before[2]);
+    foreach (points[i]) begin
+      logic [95:0] after;
+      steer_read_point(points[i], after);
+      check_equal($sformatf("steering point %0d after illegal writes", points[i]), 64'(after[63:0]),
+                  64'(point_before[i][63:0]));
+      check_equal($sformatf("steering point %0d after illegal writes (antennas 4, 5)", points[i]),
+                  64'(after[95:64]), 64'(point_before[i][95:64]));
+    end
+    write_and_check(FRAME_GAP, reset_value(FRAME_GAP));
+  endtask
+
+  // PIPELINED SEQUENCES
+  task automatic ahb_sequences();
+    logic [31:0] x;
+
+    // read after write, back to back
+    xf_clear();
+    xf_push_write(SCHEDULE, 32'h00AB_CDEF);
+    xf_push_read(SCHEDULE);
+    xf_push_write(FRAME_GAP, 32'h0000_0777);
+    xf_push_read(FRAME_GAP);
+    xf_push_read(SCHEDULE);
+    xf_push(1'b1, 2'b00, 1'b0, 3'd2, FRAME_GAP, 32'h0);
+    xf_push_read(FRAME_GAP);
+    xf_push_write(DETECT, 32'h0000_0123);
+    xf_push_write(DETECT, 32'h0000_0321);
+    xf_push_read(DETECT);
+    bus_run();
+    check_sequence("read after write");
+
+    // INCR4 write burst with a BUSY beat, then an INCR read burst
+    xf_clear();
+    xf_push(1'b1, 2'b10, 1'b1, 3'd2, SCHEDULE, 32'h0012_3456, 3'd3);
+    xf_push(1'b1, 2'b01, 1'b1, 3'd2, REFERENCE, 32'h0000_0000, 3'd3);
+    xf_push(1'b1, 2'b11, 1'b1, 3'd2, REFERENCE, 32'h0000_0052, 3'd3);
+    xf_push(1'b1, 2'b11, 1'b1, 3'd2, FRAME_GAP, 32'h0000_4321, 3'd3);
+    xf_push(1'b1, 2'b11, 1'b1, 3'd2, DETECT, 32'h0000_02F0, 3'd3);
+    xf_push(1'b1, 2'b10, 1'b0, 3'd2, SCHEDULE, 32'h0, 3'd1);
+    xf_push(1'b1, 2'b11, 1'b0, 3'd2, REFERENCE, 32'h0, 3'd1);
+    xf_push(1'b1, 2'b01, 1'b0, 3'd2, FRAME_GAP, 32'h0, 3'd1);
+    xf_push(1'b1, 2'b11, 1'b0, 3'd2, FRAME_GAP, 32'h0, 3'd1);
+    xf_push(1'b1, 2'b11, 1'b0, 3'd2, DETECT, 32'h0, 3'd1);
+    xf_push(1'b1, 2'b11, 1'b0, 3'd2, SEARCH, 32'h0, 3'd1);
+    xf_push(1'b1, 2'b11, 1'b0, 3'd2, SHIFT0, 32'h0, 3'd1);
+    bus_run();
+    check_sequence("bursts");
+
+    // legal and illegal transfers interleaved
+    xf_clear();
+    xf_push_read(STATUS);
+    xf_push(1'b1, 2'b10, 1'b1, 3'd0, CTRL, 32'hFFFF_FFFF);
+    xf_push_read(FRAME_GAP);
+    xf_push_write(16'h6000, 32'hFFFF_FFFF);
+    xf_push_write(FRAME_GAP, 32'h0000_0099);
+    xf_push_write(cir_address(1, 7), 32'h1234_5678);
+    xf_push_read(FRAME_GAP);
+    xf_push_read(16'h4000 + 16'h001C);
+    xf_push_read(CTRL);
+    bus_run();
+    check_sequence("legal and illegal interleaved");
+
+    // transfers to another slave, which inserts its own wait states: this
+    // slave stays at zero-wait OKAY and holds our next address phase
+    xf_clear();
+    xf_push(1'b0, 2'b10, 1'b1, 3'd2, CTRL, 32'h1, 3'd0, 3);
+    xf_push_read(FRAME_GAP);
+    xf_push(1'b0, 2'b00, 1'b1, 3'd2, FRAME_GAP, 32'hFFFF_FFFF);
+    xf_push(1'b0, 2'b10, 1'b0, 3'd2, SCHEDULE, 32'h0, 3'd0, 0);
+    xf_push_write(FRAME_GAP, 32'h0000_0456);
+    xf_push(1'b1, 2'b00, 1'b0, 3'd2, STATUS, 32'h0);
+    xf_push(1'b0, 2'b10, 1'b1, 3'd2, FRAME_GAP, 32'hFFFF_FFFF, 3'd0, 5);
+    xf_push_read(FRAME_GAP);
+    xf_push(1'b0, 2'b10, 1'b1, 3'd2, CTRL, 32'h1, 3'd0, 2);
+    xf_push_read(CTRL);
+    bus_run();
+    check_sequence("another slave on the bus");
+    expect_read("CTRL after writes addressed to another slave", CTRL, 32'h0);
+
+    x = rand32();
+    write_and_check(SEARCH, x);
+    foreach (reg_shadow[i])
+      if (writable_mask(16'(i * 4)) != 32'h0)
+        write_and_check(16'(i * 4), reset_value(16'(i * 4)));
+  endtask
+
+  // STEERING WINDOW
+  task automatic steer_fill(input int order);
+    int lanes [6];
+    logic [31:0] noise;
+    case (order)
+      0: lanes = '{0, 1, 2, 3, 4, 5};
+      1: lanes = '{5, 4, 3, 2, 1, 0};
+      2: lanes = '{3, 4, 5, 0, 1, 2};
+      default: lanes = '{5, 0, 4, 1, 3, 2};
+    endcase
+    for (int g = order; g < 256; g += 4) begin
+      xf_clear();
+      foreach (lanes[i]) begin
+        noise = rand32();
+        xf_push_write(steer_address(g, lanes[i]), noise);
+      end
+      bus_run();
+      check_sequence($sformatf("steering fill, point %0d", g));
+    end
+  endtask
+
+  task automatic steer_check_point(input string label, input int point);
+    xf_clear();
+    for (int a = 0; a < 6; a++)
+      xf_push_read(steer_address(point, a));
+    bus_run();
+    check_sequence(label);
+  endtask
+
+  task automatic ahb_steering_window();
+    int g;
+    int a;
+    foreach (steer_shadow_known[i, j])
+      steer_shadow_known[i][j] = 1'b0;
+    for (int order = 0; order < 4; order++)
+      steer_fill(order);
+    for (int p = 0; p < 256; p++)
+      steer_check_point($sformatf("steering read-back, point %0d", p), p);
+
+    // one antenna alone: the other five lanes of the word are untouched
+    run_single("steering point 10 antenna 2", 1'b1, steer_address(10, 2), 32'hDEAD_7E57);
+    steer_check_point("steering point 10 after antenna 2 alone", 10);
+    for (int i = 0; i < 12; i++) begin
+      g = rand_range(0, 255);
+      a = rand_range(0, 5);
+      run_single($sformatf("steering point %0d antenna %0d", g, a), 1'b1, steer_address(g, a), rand32());
+      steer_check_point($sformatf("steering point %0d after antenna %0d alone", g, a), g);
+    end
+
+    // the two SRAM halves of a point, in either order
+    xf_clear();
+    for (int k = 3; k < 6; k++)
+      xf_push_write(steer_address(20, k), rand32());
+    for (int k = 0; k < 3; k++)
+      xf_push_write(steer_address(20, k), rand32());
+    for (int k = 0; k < 3; k++)
+      xf_push_write(steer_address(21, k), rand32());
+    for (int k = 3; k < 6; k++)
+      xf_push_write(steer_address(21, k), rand32());
+    for (int k = 0; k < 6; k++)
+      xf_push_read(steer_address(20, k));
+    for (int k = 0; k < 6; k++)
+      xf_push_read(steer_address(21, k));
+    bus_run();
+    check_sequence("steering halves in either order");
+
+    // an INCR8 read burst across two points
+    xf_clear();
+    for (int k = 0; k < 8; k++)
+      xf_push(1'b1, k == 0 ? 2'b10 : 2'b11, 1'b0, 3'd2, 16'h4000 + 16'(30 * 32 + k * 4), 32'h0, 3'd5);
+    xf_push(1'b1, 2'b10, 1'b0, 3'd2, steer_address(31, 0), 32'h0, 3'd5);
+    bus_run();
+    check_sequence("steering INCR8 burst");
+  endtask
+
+  // CIR WINDOW
+  task automatic ahb_cir_window();
+    int words [6] = '{0, 1, 127, 128, 254, 255};
+    for (int a = 0; a < 6; a++) begin
+      xf_clear();
+      foreach (words[i])
+        xf_push_read(cir_address(a, words[i]));
+      bus_run();
+      check_sequence($sformatf("CIR window antenna %0d", a));
+    end
+    xf_clear();
+    for (int k = 0; k < 6; k++)
+      xf_push(1'b1, k == 0 ? 2'b10 : 2'b11, 1'b0, 3'd2, cir_address(5, 252) + 16'(k * 4), 32'h0, 3'd1);
+    bus_run();
+    check_sequence("CIR burst into the unmapped antenna 6");
+  endtask
+
+  // STATUS EVENTS AND W1C
+  task automatic send_beat(input logic first, input logic last, input int antenna, input int offset,
+                           input logic [1:0] signs, input logic [63:0] data);
+    logic [95:0] line;
+    line = 96'h0;
+    line[79] = first;
+    line[78] = last;
+    line[77:75] = 3'(antenna);
+    line[74:69] = 6'(offset);
+    line[68:67] = signs;
+    line[63:0] = data;
+    clk_edge();
+    pins_beat(line);
+    clk_edge();
+    pins_idle();
+  endtask
+
+  task automatic send_long_segment(input int antenna, input int beats, input logic [63:0] data);
+    logic [95:0] line;
+    for (int b = 0; b < beats; b++) begin
+      line = 96'h0;
+      line[79] = (b == 0);
+      line[78] = (b == beats - 1);
+      line[77:75] = 3'(antenna);
+      line[63:0] = data;
+      clk_edge();
+      pins_beat(line);
+    end
+    clk_edge();
+    pins_idle();
+  endtask
+
+  task automatic expect_status(input string label, input logic [31:0] expected, input logic [31:0] mask);
+    expect_read({"STATUS ", label}, STATUS, expected, mask);
+  endtask
+
+  task automatic ahb_status_events();
+    logic [31:0] sticky;
+    write_and_check(FRAME_GAP, 32'd300);
+
+    // disabled: a frame start is dropped without a trace
+    idle_cycles(400);
+    send_beat(1'b1, 1'b1, 0, 0, 2'b00, 64'h0102_0304_0506_0708);
+    expect_status("with CTRL.enable low", 32'h0, 32'h0000_013F);
+
+    write_and_check(CTRL, 32'h1);
+    idle_cycles(400);
+    send_beat(1'b1, 1'b1, 0, 0, 2'b00, 64'h0102_0304_0506_0708);
+    expect_status("in a frame", 32'h0000_0100, 32'h0000_013F);
+
+    idle_cycles(400);
+    send_beat(1'b1, 1'b1, 0, 0, 2'b00, 64'h0102_0304_0506_0708);
+    expect_status("after an abandoned frame", 32'h0000_0108, 32'h0000_013F);
+
+    idle_cycles(200);
+    send_beat(1'b1, 1'b1, 2, 0, 2'b00, 64'h0102_0304_0506_0708);
+    expect_status("after a wrong antenna", 32'h0000_0009, 32'h0000_013F);
+
+    idle_cycles(400);
+    send_beat(1'b1, 1'b1, 0, 0, 2'b00, 64'h0102_0304_0506_0708);
+    idle_cycles(3);
+    send_beat(1'b1, 1'b1, 1, 0, 2'b00, 64'h0102_0304_0506_0708);
+    expect_status("after a segment during the unload", 32'h0000_000B, 32'h0000_003F);
+
+    // -256 on every tap and beat reaches -2^21 after 8192 beats
+    idle_cycles(400);
+    send_long_segment(0, 8200, 64'h8080_8080_8080_8080);
+    idle_cycles(200);
+    expect_status("after a saturating segment", 32'h0000_001B, 32'h0000_003F);
+
+    write_and_check(SCHEDULE, 32'h0);
+    idle_cycles(400);
+    send_beat(1'b1, 1'b1, 0, 0, 2'b00, 64'h0102_0304_0506_0708);
+    expect_status("after an invalid schedule", 32'h0000_003B, 32'h0000_003F);
+    write_and_check(SCHEDULE, reset_value(SCHEDULE));
+
+    // write one to clear, sticky bits one at a time
+    sticky = 32'h0000_003B;
+    reg_write(STATUS, 32'h0000_0000);
+    expect_status("after writing 0", sticky, 32'h0000_003F);
+    reg_write(STATUS, 32'hFFFF_FFC4);
+    expect_status("after writing read-only and clear bits", sticky, 32'h0000_003F);
+    for (int k = 0; k < 6; k++) begin
+      if (!sticky[k])
+        continue;
+      reg_write(STATUS, 32'h1 << k);
+      sticky[k] = 1'b0;
+      expect_status($sformatf("after clearing bit %0d", k), sticky, 32'h0000_003F);
+    end
+  endtask
+
+  // TWO RECORDED FRAMES
+  // One-beat segments give windows with only taps 0 and 1 set, so every
+  // CIR word follows from the beat alone, and the record is fixed: no path
+  // (first tap N = 4, zero power), shift 0, grid index 0.
+  localparam logic [63:0] ZERO_POWER_RECORD = 64'h0104_0000_0000_0000;
+
+  function automatic int sample_value(input logic [63:0] data, input int k, input logic quadrature);
+    logic [7:0] b;
+    b = quadrature ? data[16 * k +: 8] : data[16 * k + 8 +: 8];
+    return int'($signed(b));
+  endfunction
+
+  function automatic logic [31:0] one_beat_word(input logic [63:0] data, input logic [1:0] signs, input int offset,
+                                                input int tap);
+    int h;
+    int j;
+    int d;
+    int p;
+    int q0;
+    int q1;
+    int w0;
+    int w1;
+    int vi;
+    int vq;
+    h = offset / 2;
+    j = offset % 2 + tap;
+    d = j / 2;
+    p = j % 2;
+    q0 = -h - d;
+    q1 = 1 - h - d;
+    w0 = (q0 == 0) ? (signs[0] ? -1 : 1) : (q0 == 1) ? (signs[1] ? -1 : 1) : 0;
+    w1 = (q1 == 0) ? (signs[0] ? -1 : 1) : (q1 == 1) ? (signs[1] ? -1 : 1) : 0;
+    vi = w0 * sample_value(data, p, 1'b0) + w1 * sample_value(data, p + 2, 1'b0);
+    vq = w0 * sample_value(data, p, 1'b1) + w1 * sample_value(data, p + 2, 1'b1);
+    return {16'(vi), 16'(vq)};
+  endfunction
+
+  task automatic ahb_record_frames();
+    int          antennas [8] = '{0, 1, 2, 0, 3, 4, 5, 0};
+    int          offsets [8] = '{0, 1, 2, 3, 1, 0, 2, 63};
+    int          visits [8] = '{0, 0, 0, 1, 0, 0, 0, 2};
+    logic [63:0] data [8];
+    logic [1:0]  signs [8];
+    logic [31:0] value;
+    int          waited;
+
+    foreach (data[s]) begin
+      data[s] = {rand32(), rand32()};
+      signs[s] = 2'(s);
+    end
+
+    // core reset alone, so that the first frame has parity 0
+    #(2.3);
+    rst_n = 1'b0;
+    #(150.0);
+    rst_n = 1'b1;
+    read_when_ready(STATUS, value, waited);
+    shadow_reset();
+    expect_status("after the core reset", 32'h0, 32'hFFFF_FFFF);
+    write_and_check(CTRL, 32'h1);
+    write_and_check(FRAME_GAP, 32'd300);
+
+    record_total = 2;
+    record_mem[0] = ZERO_POWER_RECORD;
+    record_mem[1] = ZERO_POWER_RECORD;
+    record_next = 0;
+    records_accepted = 0;
+    records_skipped = 0;
+    record_allow_drop = 1'b1;
+    ready_mode = READY_LOW;
+
+    for (int frame = 0; frame < 2; frame++) begin
+      idle_cycles(400);
+      for (int s = 0; s < 8; s++) begin
+        send_beat(1'b1, 1'b1, antennas[s], offsets[s], signs[s], data[s]);
+        if (s < 7)
+          idle_cycles(200);
+      end
+      expect_status($sformatf("after slot 7 of frame %0d", frame), 32'h0000_0200, 32'h0000_0300);
+      waited = 0;
+      do begin
+        reg_read(COUNTS, value);
+        waited = waited + 1;
+      end while (value[15:0] != 16'(frame + 1) && waited < 200);
+      check_equal($sformatf("COUNTS after frame %0d", frame), 64'(value), 64'({16'(frame), 16'(frame + 1)}));
+      check_equal($sformatf("held record after frame %0d", frame), aoa_record, ZERO_POWER_RECORD);
+      check_equal($sformatf("aoa_valid after frame %0d", frame), 64'(aoa_valid), 64'h1);
+      expect_read("RECORD_LO", RECORD_LO, ZERO_POWER_RECORD[31:0]);
+      expect_read("RECORD_HI", RECORD_HI, ZERO_POWER_RECORD[63:32]);
+      expect_status($sformatf("with a record held after frame %0d", frame),
+                    frame == 0 ? 32'h0000_0400 : 32'h0000_0404, 32'h0000_073F);
+    end
+
+    ready_mode = READY_ALWAYS;
+    idle_cycles(10);
+    check_equal("records delivered after ready", 64'(records_accepted), 64'h1);
+    expect_status("after the held record left", 32'h0000_0004, 32'h0000_073F);
+    reg_write(STATUS, 32'h0000_0004);
+    expect_status("after clearing record_overrun", 32'h0, 32'h0000_003F);
+    expect_read("SHIFT0 after unshifted frames", SHIFT0, 32'h0);
+    expect_read("SHIFT1 after unshifted frames", SHIFT1, 32'h0);
+
+    for (int frame = 0; frame < 2; frame++)
+      for (int s = 0; s < 8; s++) begin
+        xf_clear();
+        for (int k = 0; k < window_taps; k++)
+          if (k < 4 || k == window_taps - 1 || (frame == 1 && s == 3))
+            xf_push_read(cir_address(antennas[s], frame * 128 + visits[s] * window_taps + k));
+        bus_run();
+        for (int i = 0; i < xf_count; i++) begin
+          int k;
+          k = int'(xf_addr[i][9:2]) - frame * 128 - visits[s] * window_taps;
+          check_equal($sformatf("CIR of frame %0d slot %0d (antenna %0d, offset %0d) tap %0d", frame, s,
+                                antennas[s], offsets[s], k),
+                      64'(xf_rdata[i]), 64'(one_beat_word(data[s], signs[s], offsets[s], k)));
+        end
+      end
+    record_allow_drop = 1'b0;
+  endtask
+
+  task automatic run_ahb();
+    watchdog_after(6.0e6);
+    reset_both();
+    ahb_check_on = 1'b1;
+    record_check_on = 1'b1;
+    shadow_reset();
+    read_window_taps();
+    ahb_reset_values();
+    ahb_register_access();
+    ahb_illegal_transfers();
+    ahb_sequences();
+    ahb_steering_window();
+    ahb_cir_window();
+    ahb_status_events();
+    ahb_record_frames();
+  endtask

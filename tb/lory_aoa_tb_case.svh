@@ -1,0 +1,619 @@
+  // CASE FILES
+  localparam int STIM_MAX   = 1 << 20;
+  localparam int RECORD_MAX = 4096;
+  localparam int CIR_MAX    = 6 * 256 + 1;
+  localparam int REGS_MAX   = 1024;
+
+  localparam logic [95:0] STIM_END   = {96{1'b1}};
+  localparam logic [95:0] STIM_UNSET = {24{4'hA}};
+  localparam logic [63:0] RECORD_END = {64{1'b1}};
+  localparam logic [47:0] CIR_END    = {48{1'b1}};
+  localparam logic [31:0] REGS_END   = 32'hFFFF_FFFF;
+
+  string       case_name = "";
+  logic [95:0] stim_mem   [STIM_MAX];
+  logic [63:0] record_mem [RECORD_MAX];
+  logic [47:0] cir_mem    [CIR_MAX];
+  logic [31:0] regs_mem   [REGS_MAX];
+  logic [95:0] steer_mem  [256];
+  logic [31:0] final_mem  [4];
+  int          stim_lines = 0;
+  int          record_total = 0;
+  int          cir_total = 0;
+  int          regs_total = 0;
+  longint      stim_cycles = 0;
+
+  logic [31:0] cir_expect [6][256];
+  logic        cir_known  [6][256];
+
+  int          window_taps = 32;
+  logic [31:0] shadow_frame_gap = 32'd256;
+  int          shadow_mid_slot = 3;
+
+  function automatic logic file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string directory;
+    logic  found;
+    directory = {"tests/cases/", name, "/"};
+    case_name = name;
+    foreach (stim_mem[i]) stim_mem[i] = STIM_UNSET;
+    foreach (record_mem[i]) record_mem[i] = 64'h0;
+    foreach (cir_mem[i]) cir_mem[i] = 48'h0;
+    foreach (regs_mem[i]) regs_mem[i] = 32'h0;
+    foreach (steer_mem[i]) steer_mem[i] = 96'h0;
+    foreach (final_mem[i]) final_mem[i] = 32'h0;
+
+    found = 1'b1;
+    foreach (case_file_names[i])
+      if (!file_exists({directory, case_file_names[i]})) begin
+        fail($sformatf("case %s: file %s%s is missing", name, directory, case_file_names[i]));
+        found = 1'b0;
+      end
+    if (!found)
+      finish_run();
+
+    // sentinel values are checked after each read, so a short file is
+    // caught rather than read past its end
+    record_mem[RECORD_MAX - 1] = 64'h0;
+    $readmemh({directory, "stim.hex"}, stim_mem);
+    $readmemh({directory, "records.hex"}, record_mem);
+    $readmemh({directory, "cir.hex"}, cir_mem);
+    $readmemh({directory, "regs.hex"}, regs_mem);
+    $readmemh({directory, "steer.hex"}, steer_mem);
+    $readmemh({directory, "final.hex"}, final_mem);
+
+    stim_lines = -1;
+    stim_cycles = 0;
+    for (int i = 0; i < STIM_MAX; i++) begin
+      if (stim_mem[i] === STIM_END) begin
+        stim_lines = i;
+        break;
+      end
+      if (stim_mem[i] === STIM_UNSET) begin
+        fail($sformatf("case %s: stim.hex has no end line", name));
+        finish_run();
+      end
+      stim_cycles = stim_cycles + stim_mem[i][95:80] + (stim_mem[i][66] ? 0 : 1);
+    end
+    if (stim_lines < 0) begin
+      fail($sformatf("case %s: stim.hex longer than %0d lines", name, STIM_MAX));
+      finish_run();
+    end
+
+    record_total = -1;
+    for (int i = 0; i < RECORD_MAX; i++)
+      if (record_mem[i] === RECORD_END) begin
+        record_total = i;
+        break;
+      end
+    cir_total = -1;
+    for (int i = 0; i < CIR_MAX; i++)
+      if (cir_mem[i] === CIR_END) begin
+        cir_total = i;
+        break;
+      end
+    regs_total = -1;
+    for (int i = 0; i < REGS_MAX; i += 2)
+      if (regs_mem[i] === REGS_END) begin
+        regs_total = i / 2;
+        break;
+      end
+    if (record_total < 0 || cir_total < 0 || regs_total < 0) begin
+      fail($sformatf("case %s: an end line is missing (records %0d, cir %0d, regs %0d)",
+                     name, record_total, cir_total, regs_total));
+      finish_run();
+    end
+
+    foreach (cir_known[a, w]) begin
+      cir_known[a][w] = 1'b0;
+      cir_expect[a][w] = 32'h0;
+    end
+    for (int i = 0; i < cir_total; i++) begin
+      if (cir_mem[i][47:44] > 4'd5 || cir_mem[i][43:32] > 12'd255) begin
+        fail($sformatf("case %s: cir.hex line %0d out of range: %h", name, i, cir_mem[i]));
+        continue;
+      end
+      cir_known[cir_mem[i][47:44]][cir_mem[i][39:32]] = 1'b1;
+      cir_expect[cir_mem[i][47:44]][cir_mem[i][39:32]] = cir_mem[i][31:0];
+    end
+    note($sformatf("case %s: %0d stimulus lines (%0d cycles), %0d records, %0d CIR words, %0d register writes",
+                   name, stim_lines, stim_cycles, record_total, cir_total, regs_total));
+  endtask
+
+  string case_file_names [6] = '{"stim.hex", "records.hex", "cir.hex", "regs.hex", "steer.hex", "final.hex"};
+
+  // RESETS
+  // Both resets at once, with clocks running throughout.
+  task automatic reset_both();
+    bus_idle_for_reset();
+    #(1.7);
+    hresetn = 1'b0;
+    rst_n = 1'b0;
+    repeat (6) hclk_edge();
+    hresetn = 1'b1;
+    #(4.1);
+    rst_n = 1'b1;
+    repeat (8) hclk_edge();
+  endtask
+
+  task automatic bus_idle_for_reset();
+    hclk_edge();
+    drive_idle();
+    data_phase_other = 1'b1;
+    other_ready = 1'b1;
+  endtask
+
+  // CASE SET-UP
+  task automatic read_window_taps();
+    logic [31:0] info;
+    reg_read(INFO, info);
+    if (info[31:8] !== 24'h0 || info[7:0] < 8'd24 || info[7:0] > 8'd40)
+      fail($sformatf("INFO reads %h, expected WINDOW_TAPS in 24..40", info));
+    else
+      window_taps = int'(info[7:0]);
+  endtask
+
+  task automatic load_steering_from_case();
+    for (int g = 0; g < 256; g++)
+      steer_write_point(g, steer_mem[g]);
+  endtask
+
+  logic [31:0] reg_shadow [REGISTER_COUNT];
+
+  task automatic shadow_reset();
+    for (int i = 0; i < REGISTER_COUNT; i++)
+      reg_shadow[i] = reset_value(16'(i * 4));
+    shadow_frame_gap = 32'd256;
+    shadow_mid_slot = 3;
+  endtask
+
+  // Keeps the expected value of every read-write register.
+  task automatic track_register_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    if (address > INFO || writable_mask(address) == 32'h0)
+      return;
+    value = data & writable_mask(address);
+    if (address == REFERENCE && (data[6:4] == 3'd0 || data[6:4] == 3'd7))
+      value[6:4] = reg_shadow[REFERENCE / 4][6:4];
+    reg_shadow[address / 4] = value;
+    if (address == FRAME_GAP)
+      shadow_frame_gap = value;
+    if (address == REFERENCE)
+      shadow_mid_slot = int'(value[6:4]);
+  endtask
+
+  task automatic write_case_registers();
+    logic ctrl_written;
+    ctrl_written = 1'b0;
+    shadow_reset();
+    for (int i = 0; i < regs_total; i++) begin
+      reg_write(regs_mem[2 * i][15:0], regs_mem[2 * i + 1]);
+      track_register_write(regs_mem[2 * i][15:0], regs_mem[2 * i + 1]);
+      if (regs_mem[2 * i][15:0] == CTRL)
+        ctrl_written = 1'b1;
+    end
+    if (!ctrl_written) begin
+      reg_write(CTRL, 32'h1);
+      track_register_write(CTRL, 32'h1);
+    end
+  endtask
+
+  // Reset, steering table, registers: the state every case starts from.
+  task automatic prepare_case(input logic load_steering = 1'b1);
+    reset_both();
+    ahb_check_on = 1'b1;
+    record_check_on = 1'b1;
+    read_window_taps();
+    if (load_steering)
+      load_steering_from_case();
+    write_case_registers();
+    plan_unload_measurements();
+    record_next = 0;
+    records_accepted = 0;
+    records_skipped = 0;
+  endtask
+
+  // STIMULUS
+  logic   stim_stop = 1'b0;
+  logic   stim_done = 1'b0;
+  int     stim_line_now = 0;
+  logic   beat_slot7_end = 1'b0;       // travels with the beat, for the latency figure
+  logic   beat_measured_end = 1'b0;    // seg_end of a segment whose unload is timed
+
+  task automatic pins_idle();
+    logic [31:0] noise;
+    noise = rand32();
+    rx_valid = 1'b0;
+    rx_data = {noise, noise ^ 32'h5A5A_C3C3};
+    sts_sign = noise[1:0];
+    seg_start = noise[2];
+    seg_end = noise[3];
+    seg_antenna = noise[6:4];
+    seg_offset = noise[12:7];
+    beat_slot7_end = 1'b0;
+    beat_measured_end = 1'b0;
+  endtask
+
+  task automatic pins_beat(input logic [95:0] line);
+    rx_valid = 1'b1;
+    rx_data = line[63:0];
+    sts_sign = line[68:67];
+    seg_start = line[79];
+    seg_end = line[78];
+    seg_antenna = line[77:75];
+    seg_offset = line[74:69];
+  endtask
+
+  // Frame and slot tracking from the stimulus alone (gap rule of the
+  // frame control), used for the figures only.
+  int     track_gap = 65535;
+  int     track_slot = -1;
+  int     track_frames = 0;
+  int     track_antenna = 0;
+  logic   track_open = 1'b0;
+  logic   cir_touched [6][256];     // words a played segment may have written
+
+  task automatic track_reset();
+    track_gap = 65535;
+    track_slot = -1;
+    track_frames = 0;
+    track_open = 1'b0;
+  endtask
+
+  task automatic track_idle(input int cycles);
+    if (!track_open)
+      track_gap = (track_gap + cycles > 65535) ? 65535 : track_gap + cycles;
+  endtask
+
+  task automatic track_beat(input logic [95:0] line, output logic slot7_end);
+    slot7_end = 1'b0;
+    if (line[79]) begin
+      if (track_gap > int'(shadow_frame_gap)) begin
+        track_slot = 0;
+        track_frames = track_frames + 1;
+      end else if (track_slot >= 0 && track_slot < 7) begin
+        track_slot = track_slot + 1;
+      end else begin
+        track_slot = -1;
+      end
+      track_open = 1'b1;
+      track_antenna = int'(line[77:75]);
+    end
+    if (line[78]) begin
+      if (track_open && track_slot == 7)
+        slot7_end = 1'b1;
+      if (track_open && track_slot >= 0)
+        mark_touched();
+      track_open = 1'b0;
+    end
+    if (line[79] || line[78])
+      track_gap = 0;
+    else
+      track_idle(1);
+  endtask
+
+  task automatic mark_touched();
+    int base;
+    if (track_antenna > 5)
+      return;
+    base = ((track_frames - 1) % 2) * 128
+           + ((track_slot == 7) ? 2 : (track_slot == shadow_mid_slot) ? 1 : 0) * window_taps;
+    for (int k = 0; k < window_taps && base + k < 256; k++)
+      cir_touched[track_antenna][base + k] = 1'b1;
+  endtask
+
+  task automatic play_stim();
+    logic [95:0] line;
+    logic        slot7_end;
+    int          idle;
+    stim_done = 1'b0;
+    stim_stop = 1'b0;
+    track_reset();
+    foreach (cir_touched[a, w])
+      cir_touched[a][w] = 1'b0;
+    for (int i = 0; i < stim_lines && !stim_stop; i++) begin
+      line = stim_mem[i];
+      stim_line_now = i;
+      idle = int'(line[95:80]);
+      for (int k = 0; k < idle && !stim_stop; k++) begin
+        clk_edge();
+        pins_idle();
+      end
+      track_idle(idle);
+      if (line[66] || stim_stop)
+        continue;
+      track_beat(line, slot7_end);
+      if (line[79])
+        unload_segment_started(i);
+      clk_edge();
+      pins_beat(line);
+      beat_slot7_end = slot7_end;
+      beat_measured_end = line[78] && measuring_segment;
+      if (line[78])
+        measuring_segment = 1'b0;
+    end
+    clk_edge();
+    pins_idle();
+    stim_done = 1'b1;
+  endtask
+
+  task automatic idle_cycles(input int count);
+    for (int k = 0; k < count; k++) begin
+      clk_edge();
+      pins_idle();
+    end
+  endtask
+
+  // RECORD MONITOR
+  logic        record_check_on = 1'b0;
+  logic        record_allow_drop = 1'b0;
+  int          record_next = 0;
+  int          records_accepted = 0;
+  int          records_skipped = 0;
+  logic        record_held = 1'b0;
+  logic [63:0] record_held_value = 64'h0;
+  logic        valid_before = 1'b0;
+  int          rst_low_cycles = 0;
+  int          rst_high_cycles = 0;
+  longint      slot7_end_cycle = -1;
+  int          latency_worst = -1;
+  int          latency_count = 0;
+  int          latency_limit = 1200;
+
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1) begin
+      rst_low_cycles = rst_low_cycles + 1;
+      rst_high_cycles = 0;
+    end else begin
+      rst_high_cycles = rst_high_cycles + 1;
+      rst_low_cycles = 0;
+    end
+
+    if (rx_valid === 1'b1 && seg_end === 1'b1) begin
+      if (beat_slot7_end)
+        slot7_end_cycle = cycle;
+      if (beat_measured_end)
+        unload_segment_ended(cycle);
+    end
+
+    if (record_check_on) begin
+      if (rst_low_cycles > 0) begin
+        // aoa_valid must be low once the reset has passed the synchronizer
+        if (rst_low_cycles > 3 && aoa_valid !== 1'b0)
+          fail($sformatf("aoa_valid is %b with rst_n low for %0d cycles", aoa_valid, rst_low_cycles));
+        record_held = 1'b0;
+        valid_before = 1'b0;
+      end else if (rst_high_cycles > 1) begin
+        if ($isunknown(aoa_valid) || (aoa_valid === 1'b1 && $isunknown(aoa_record)))
+          fail($sformatf("record output unknown: valid %b record %h", aoa_valid, aoa_record));
+        if (record_held && (aoa_valid !== 1'b1 || aoa_record !== record_held_value))
+          fail($sformatf("record not held until accepted: held %h, now valid %b record %h",
+                         record_held_value, aoa_valid, aoa_record));
+        if (aoa_valid === 1'b1 && !valid_before && slot7_end_cycle >= 0) begin
+          record_latency(int'(cycle - slot7_end_cycle));
+          slot7_end_cycle = -1;
+        end
+        if (aoa_valid === 1'b1 && aoa_ready === 1'b1)
+          record_accepted(aoa_record);
+        record_held = (aoa_valid === 1'b1) && (aoa_ready !== 1'b1);
+        record_held_value = aoa_record;
+        valid_before = (aoa_valid === 1'b1);
+      end
+    end
+  end
+
+  task automatic record_latency(input int latency);
+    latency_count = latency_count + 1;
+    if (latency > latency_worst)
+      latency_worst = latency;
+    if (latency > latency_limit)
+      fail($sformatf("angle latency %0d cycles exceeds %0d", latency, latency_limit));
+  endtask
+
+  task automatic record_accepted(input logic [63:0] value);
+    int match;
+    checks = checks + 1;
+    records_accepted = records_accepted + 1;
+    if (record_next >= record_total) begin
+      fail($sformatf("unexpected record %h (all %0d expected records already seen)", value, record_total));
+      return;
+    end
+    if (!record_allow_drop) begin
+      if (value !== record_mem[record_next])
+        fail($sformatf("record %0d: expected %h, actual %h", record_next, record_mem[record_next], value));
+      record_next = record_next + 1;
+      return;
+    end
+    // with drops allowed the delivered records must be an ordered subsequence
+    match = -1;
+    for (int i = record_next; i < record_total; i++)
+      if (record_mem[i] === value) begin
+        match = i;
+        break;
+      end
+    if (match < 0) begin
+      fail($sformatf("record %h is not among the expected records from index %0d (next expected %h)",
+                     value, record_next, record_mem[record_next]));
+      return;
+    end
+    records_skipped = records_skipped + (match - record_next);
+    record_next = match + 1;
+  endtask
+
+  // Waits for every expected record, then for a quiet time in which no
+  // further record may appear.
+  task automatic wait_for_records(input int timeout_cycles, input int quiet_cycles);
+    int waited;
+    waited = 0;
+    while (record_next < record_total && waited < timeout_cycles) begin
+      clk_edge();
+      pins_idle();
+      waited = waited + 1;
+    end
+    if (record_next < record_total && !record_allow_drop)
+      fail($sformatf("case %s: only %0d of %0d records after %0d cycles", case_name, record_next, record_total,
+                     timeout_cycles));
+    idle_cycles(quiet_cycles);
+  endtask
+
+  // CHECKS AFTER A CASE
+  task automatic check_cir_contents();
+    int lines [$];
+    int mismatches;
+    mismatches = 0;
+    for (int i = 0; i < cir_total; i += 16) begin
+      xf_clear();
+      for (int k = i; k < i + 16 && k < cir_total; k++)
+        xf_push_read(cir_address(int'(cir_mem[k][47:44]), int'(cir_mem[k][39:32])));
+      bus_run();
+      for (int k = 0; k < xf_count; k++) begin
+        checks = checks + 1;
+        if (xf_resp[k] !== 1'b0 || bus_aborted)
+          fail($sformatf("CIR read %h: ERROR", xf_addr[k]));
+        else if (xf_rdata[k] !== cir_mem[i + k][31:0]) begin
+          mismatches = mismatches + 1;
+          fail($sformatf("CIR antenna %0d word %0d: expected %h, actual %h", cir_mem[i + k][47:44],
+                         cir_mem[i + k][39:32], cir_mem[i + k][31:0], xf_rdata[k]));
+        end
+      end
+    end
+    note($sformatf("case %s: %0d CIR words compared, %0d mismatches", case_name, cir_total, mismatches));
+  endtask
+
+  task automatic check_final_registers(input int dropped = 0);
+    logic [31:0] status_expected;
+    logic [31:0] counts_expected;
+    logic [63:0] last_record;
+    status_expected = final_mem[2] & STICKY_MASK;
+    counts_expected = final_mem[3];
+    if (dropped > 0) begin
+      status_expected[2] = 1'b1;
+      counts_expected[31:16] = counts_expected[31:16] + 16'(dropped);
+    end
+    expect_read({case_name, " SHIFT0"}, SHIFT0, final_mem[0]);
+    expect_read({case_name, " SHIFT1"}, SHIFT1, final_mem[1]);
+    expect_read({case_name, " STATUS sticky bits"}, STATUS, status_expected, STICKY_MASK);
+    expect_read({case_name, " COUNTS"}, COUNTS, counts_expected);
+    last_record = (record_total > 0) ? record_mem[record_total - 1] : 64'h0;
+    expect_read({case_name, " RECORD_LO"}, RECORD_LO, last_record[31:0]);
+    expect_read({case_name, " RECORD_HI"}, RECORD_HI, last_record[63:32]);
+    expect_read({case_name, " STATUS post_busy and aoa_valid"}, STATUS, 32'h0, 32'h0000_0600);
+  endtask
+
+  task automatic check_records_complete();
+    checks = checks + 1;
+    if (record_next != record_total)
+      fail($sformatf("case %s: %0d of %0d records delivered", case_name, record_next, record_total));
+  endtask
+
+  // UNLOAD TIMING
+  // The last SRAM write of an unload is not visible at the pins. The bench
+  // takes the last window word (tap W-1) of a segment whose final CIR value
+  // is known, reads its old value while the segment runs, and after seg_end
+  // reads it until the new value returns. unload_cycles counts from the clk
+  // cycle with the seg_end beat on the pins to the clk cycle in which that
+  // read completes on AHB, so it includes the bridge's return path and is an
+  // upper bound of the time to the last write (exact when the unload writes
+  // in ascending tap order).
+  localparam int MEASURE_MAX = 64;
+
+  logic        unload_measure_on = 1'b0;
+  int          measure_line    [MEASURE_MAX];
+  int          measure_antenna [MEASURE_MAX];
+  int          measure_word    [MEASURE_MAX];
+  int          measure_total = 0;
+  int          measure_next = 0;
+  logic        measuring_segment = 1'b0;
+  int          meas_state = 0;          // 0 none, 1 old value wanted, 2 old value held, 3 ended, 4 missed
+  int          meas_index = 0;
+  logic [31:0] meas_old = 32'h0;
+  longint      meas_end_cycle = 0;
+  int          unload_worst = -1;
+  int          unload_count = 0;
+  int          unload_missed = 0;
+
+  localparam int MEAS_NONE  = 0;
+  localparam int MEAS_WANT  = 1;
+  localparam int MEAS_HELD  = 2;
+  localparam int MEAS_ENDED = 3;
+  localparam int MEAS_MISSED = 4;
+
+  task automatic plan_unload_measurements();
+    int          last_writer [6][256];
+    logic [95:0] line;
+    logic        slot7_end;
+    int          antenna;
+    int          parity;
+    int          visit;
+    int          word;
+    measure_total = 0;
+    measure_next = 0;
+    meas_state = MEAS_NONE;
+    measuring_segment = 1'b0;
+    if (!unload_measure_on)
+      return;
+    foreach (last_writer[a, w])
+      last_writer[a][w] = -1;
+    track_reset();
+    for (int i = 0; i < stim_lines; i++) begin
+      line = stim_mem[i];
+      track_idle(int'(line[95:80]));
+      if (line[66])
+        continue;
+      track_beat(line, slot7_end);
+      if (line[79] && track_slot >= 0 && line[77:75] < 3'd6) begin
+        antenna = int'(line[77:75]);
+        parity = (track_frames - 1) % 2;
+        visit = (track_slot == 7) ? 2 : (track_slot == shadow_mid_slot) ? 1 : 0;
+        word = parity * 128 + visit * window_taps + window_taps - 1;
+        if (word < 256)
+          last_writer[antenna][word] = i;
+      end
+    end
+    for (int i = 0; i < stim_lines; i++) begin
+      line = stim_mem[i];
+      if (!line[79] || line[66] || line[77:75] >= 3'd6)
+        continue;
+      for (int w = 0; w < 256; w++)
+        if (last_writer[line[77:75]][w] == i && cir_known[line[77:75]][w] && measure_total < MEASURE_MAX) begin
+          measure_line[measure_total] = i;
+          measure_antenna[measure_total] = int'(line[77:75]);
+          measure_word[measure_total] = w;
+          measure_total = measure_total + 1;
+        end
+    end
+    note($sformatf("unload timing planned on %0d segments", measure_total));
+  endtask
+
+  task automatic unload_segment_started(input int line_index);
+    measuring_segment = 1'b0;
+    if (!unload_measure_on || measure_next >= measure_total)
+      return;
+    if (measure_line[measure_next] != line_index)
+      return;
+    if (meas_state == MEAS_NONE) begin
+      meas_index = measure_next;
+      meas_state = MEAS_WANT;
+      measuring_segment = 1'b1;
+    end else begin
+      unload_missed = unload_missed + 1;
+    end
+    measure_next = measure_next + 1;
+  endtask
+
+  task automatic unload_segment_ended(input longint end_cycle);
+    if (meas_state == MEAS_HELD) begin
+      meas_end_cycle = end_cycle;
+      meas_state = MEAS_ENDED;
+    end else if (meas_state == MEAS_WANT) begin
+      meas_state = MEAS_MISSED;
+    end
+  endtask

@@ -1,0 +1,349 @@
+  // FABRIC RESET DURING A CASE
+  // hresetn cuts a register write (of the value the register already holds),
+  // then a read is placed in the first cycle after release.
+  task automatic fabric_reset_cut();
+    xf_clear();
+    xf_push_write(SEARCH, reg_shadow[SEARCH / 4]);
+    xf_push_read(SCHEDULE);
+    xf_push_read(COUNTS);
+    fork
+      bus_run();
+      begin
+        #(37.3);
+        hresetn = 1'b0;
+      end
+    join
+    note($sformatf("hresetn asserted during a transfer (sequence %s)", bus_aborted ? "cut" : "finished"));
+    repeat (4) hclk_edge();
+    hclk_edge();
+    hresetn = 1'b1;
+    xf_clear();
+    xf_push_read(SCHEDULE);
+    xf_push_read(REFERENCE);
+    xf_push_read(SEARCH);
+    bus_run(1'b1);
+    check_sequence("first access after hresetn during the case");
+  endtask
+
+  task automatic fabric_reset_case();
+    longint start;
+    note("resets: hresetn alone while the case plays");
+    fork
+      play_stim();
+      begin
+        start = cycle;
+        while (cycle - start < stim_cycles * 2 / 5 && !stim_done)
+          traffic_step();
+        if (!stim_done)
+          fabric_reset_cut();
+        else
+          fail("resets: the stimulus ended before hresetn could be asserted");
+        ahb_traffic();
+      end
+    join
+    wait_for_records(6000, 1500);
+    check_records_complete();
+    check_cir_contents();
+    check_final_registers();
+    for (int i = 0; i < REGISTER_COUNT; i++)
+      if (writable_mask(16'(i * 4)) != 32'h0)
+        expect_read({register_name(16'(i * 4)), " kept through hresetn"}, 16'(i * 4), reg_shadow[i]);
+  endtask
+
+  // CORE RESET DURING A CASE
+  function automatic int middle_of_third_segment();
+    int starts;
+    int first;
+    starts = 0;
+    first = -1;
+    for (int i = 0; i < stim_lines; i++) begin
+      if (stim_mem[i][66])
+        continue;
+      if (stim_mem[i][79]) begin
+        starts = starts + 1;
+        if (starts == 3)
+          first = i;
+      end
+      if (first >= 0 && stim_mem[i][78])
+        return (first + i) / 2;
+    end
+    return stim_lines / 3;
+  endfunction
+
+  task automatic core_reset_cut();
+    real         fall_ns;
+    logic [31:0] data;
+    int          attempts;
+
+    // a write in flight when rst_n falls: it ends with OKAY or ERROR
+    xf_clear();
+    xf_push_write(DETECT, reg_shadow[DETECT / 4]);
+    xf_push_read(STATUS);
+    xf_push_read(COUNTS);
+    fork
+      bus_run();
+      begin
+        #(23.9);
+        rst_n = 1'b0;
+        fall_ns = $realtime;
+      end
+    join
+    for (int i = 0; i < xf_count; i++)
+      if (!xf_done[i])
+        fail($sformatf("transfer %0d cut by rst_n did not complete", i));
+
+    // every transfer while the core is in reset gets ERROR
+    while ($realtime < fall_ns + 5.0 * HCLK_PERIOD_NS)
+      hclk_edge();
+    xf_clear();
+    xf_push_read(STATUS);
+    xf_push_write(CTRL, 32'h1);
+    xf_push_read(SCHEDULE);
+    xf_push_write(steer_address(7, 1), 32'h0000_5A5A);
+    bus_run();
+    for (int i = 0; i < xf_count; i++) begin
+      checks = checks + 1;
+      if (xf_resp[i] !== 1'b1 || xf_waits[i] != 1)
+        fail($sformatf("transfer %0d to %h while the core is in reset: resp %b after %0d waits, expected ERROR",
+                       i, xf_addr[i], xf_resp[i], xf_waits[i]));
+    end
+    while ($realtime < fall_ns + 10.0 * HCLK_PERIOD_NS)
+      hclk_edge();
+
+    // a write in the first cycle after rst_n rises still finds the core in reset
+    hclk_edge();
+    xf_clear();
+    xf_push_write(FRAME_GAP, 32'h0000_1234);
+    fork
+      bus_run(1'b1);
+      begin
+        #(2.5);
+        rst_n = 1'b1;
+      end
+    join
+    checks = checks + 1;
+    if (xf_resp[0] !== 1'b1 || xf_waits[0] != 1)
+      fail($sformatf("write in the first cycle after rst_n rises: resp %b after %0d waits, expected ERROR",
+                     xf_resp[0], xf_waits[0]));
+    read_when_ready(STATUS, data, attempts);
+    note($sformatf("core answered OKAY at the %0d. read after rst_n rose", attempts));
+    checks = checks + 1;
+    if (attempts > 3)
+      fail($sformatf("core still answered ERROR %0d transfers after rst_n rose", attempts - 1));
+    check_equal("STATUS after rst_n", 64'(data), 64'h0);
+
+    // registers at reset values, the refused write without effect
+    shadow_reset();
+    for (int i = 0; i < REGISTER_COUNT; i++) begin
+      if (16'(i * 4) == INFO)
+        continue;
+      expect_read({register_name(16'(i * 4)), " after rst_n"}, 16'(i * 4), reset_value(16'(i * 4)));
+    end
+  endtask
+
+  task automatic core_reset_case();
+    int          cut_line;
+    int          kept;
+    int          points [16];
+    logic [95:0] word;
+    note("resets: rst_n alone in the middle of a frame");
+    reset_both();
+    read_window_taps();
+    write_case_registers();
+    record_next = 0;
+    records_accepted = 0;
+    cut_line = middle_of_third_segment();
+    fork
+      play_stim();
+      begin
+        while (stim_line_now < cut_line && !stim_done)
+          traffic_step();
+        if (stim_done)
+          fail("resets: the stimulus ended before rst_n could be asserted");
+        else
+          core_reset_cut();
+        stim_stop = 1'b1;
+      end
+    join
+    idle_cycles(200);
+
+    // SRAM contents kept: every expected CIR word that no segment before
+    // the cut could have written still holds the previous case's value
+    kept = 0;
+    for (int i = 0; i < cir_total; i++) begin
+      if (cir_touched[cir_mem[i][47:44]][cir_mem[i][39:32]])
+        continue;
+      expect_read($sformatf("CIR antenna %0d word %0d kept through rst_n", cir_mem[i][47:44], cir_mem[i][39:32]),
+                  cir_address(int'(cir_mem[i][47:44]), int'(cir_mem[i][39:32])), cir_mem[i][31:0]);
+      kept = kept + 1;
+      if (kept >= 64)
+        break;
+    end
+    points = '{0, 1, 2, 3, 64, 85, 127, 128, 129, 170, 200, 230, 252, 253, 254, 255};
+    foreach (points[i]) begin
+      steer_read_point(points[i], word);
+      check_equal($sformatf("steering point %0d kept through rst_n (antennas 0 to 3)", points[i]),
+                  word[63:0], steer_mem[points[i]][63:0]);
+      check_equal($sformatf("steering point %0d kept through rst_n (antennas 4, 5)", points[i]),
+                  64'(word[95:64]), 64'(steer_mem[points[i]][95:64]));
+    end
+    note($sformatf("resets: %0d CIR words and %0d steering points compared after rst_n", kept, 16));
+  endtask
+
+  // DATAPATH AFTER THE CORE RESET
+  task automatic core_reset_replay();
+    note("resets: the case again after rst_n, steering table not reloaded");
+    write_case_registers();
+    record_next = 0;
+    records_accepted = 0;
+    play_case_and_check();
+  endtask
+
+  // RESET SWEEP OVER A WRITE IN FLIGHT
+  // The reset falls at a stepped delay after the write starts, which walks
+  // it over address phase, wait states, both handshake edges and the return
+  // to idle. Afterwards the target holds its old or its new value in full.
+  int sweep_new_after_core_reset = 0;
+  int sweep_cut = 0;
+
+  task automatic sweep_one(input logic fabric, input logic steering, input real delay_ns, input int point,
+                           input int antenna);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic        completed;
+    logic [15:0] address;
+    int          attempts;
+    string       label;
+
+    if (steering) begin
+      address = steer_address(point, antenna);
+      old_value = {16'h0, steer_shadow[point][antenna]};
+      new_value = {16'h0, ~steer_shadow[point][antenna]};
+    end else begin
+      address = SCHEDULE;
+      if (fabric) begin
+        old_value = rand32() & 32'h00FF_FFFF;
+        reg_write(SCHEDULE, old_value);
+      end else begin
+        old_value = reset_value(SCHEDULE);
+      end
+      new_value = ~old_value & 32'h00FF_FFFF;
+    end
+    label = $sformatf("%s asserted %0.1f ns into a write of %s", fabric ? "hresetn" : "rst_n", delay_ns,
+                      steering ? $sformatf("steering g %0d a %0d", point, antenna) : "SCHEDULE");
+
+    xf_clear();
+    xf_push_write(address, new_value);
+    fork
+      bus_run();
+      begin
+        #(delay_ns);
+        if (fabric)
+          hresetn = 1'b0;
+        else
+          rst_n = 1'b0;
+      end
+    join
+    completed = xf_done[0] && !bus_aborted && xf_resp[0] === 1'b0;
+    if (!completed)
+      sweep_cut = sweep_cut + 1;
+
+    if (fabric) begin
+      repeat (3) hclk_edge();
+      hclk_edge();
+      hresetn = 1'b1;
+      xf_clear();
+      xf_push_read(address);
+      bus_run(1'b1);
+      value = xf_rdata[0];
+      checks = checks + 1;
+      if (xf_resp[0] !== 1'b0 || bus_aborted)
+        fail({label, ": read in the first cycle after hresetn got ERROR"});
+    end else begin
+      repeat (5) hclk_edge();
+      #(real'(rand_range(0, 190)) / 10.0);
+      rst_n = 1'b1;
+      read_when_ready(address, value, attempts);
+    end
+
+    checks = checks + 1;
+    if (steering) begin
+      if (value !== old_value && value !== new_value)
+        fail($sformatf("%s: word reads %h, neither old %h nor new %h", label, value, old_value, new_value));
+      else if (completed && value !== new_value)
+        fail($sformatf("%s: write answered OKAY but the word holds the old %h", label, value));
+      steer_shadow[point][antenna] = value[15:0];
+      steer_check_point({label, ", whole point"}, point);
+      if (point != 0 && antenna == 0)
+        steer_check_point({label, ", grid point 0"}, 0);
+    end else if (fabric) begin
+      if (value !== old_value && value !== new_value)
+        fail($sformatf("%s: register reads %h, neither old %h nor new %h", label, value, old_value, new_value));
+      else if (completed && value !== new_value)
+        fail($sformatf("%s: write answered OKAY but the register holds the old %h", label, value));
+      reg_shadow[SCHEDULE / 4] = value;
+    end else begin
+      if (value !== reset_value(SCHEDULE) && value !== new_value)
+        fail($sformatf("%s: register reads %h, neither the reset value nor new %h", label, value, new_value));
+      if (value === new_value)
+        sweep_new_after_core_reset = sweep_new_after_core_reset + 1;
+      reg_shadow[SCHEDULE / 4] = value;
+    end
+  endtask
+
+  task automatic reset_sweeps(input int steps);
+    int points [8] = '{0, 1, 2, 85, 127, 128, 200, 255};
+    foreach (steer_shadow_known[i, j])
+      steer_shadow_known[i][j] = 1'b0;
+    foreach (points[i]) begin
+      steer_write_point(points[i], {rand32(), rand32(), rand32()});
+      for (int a = 0; a < 6; a++) begin
+        steer_shadow_known[points[i]][a] = 1'b1;
+        steer_shadow[points[i]][a] = 16'h0;
+      end
+    end
+    foreach (points[i])
+      for (int a = 0; a < 6; a++) begin
+        xf_clear();
+        xf_push_read(steer_address(points[i], a));
+        bus_run();
+        steer_shadow[points[i]][a] = xf_rdata[0][15:0];
+      end
+
+    for (int kind = 0; kind < 4; kind++)
+      for (int step = 0; step < steps; step++)
+        sweep_one(kind[0], kind[1], 0.4 + 2.9 * real'(step), points[step % 8], (step / 8 + step) % 6);
+    note($sformatf("sweeps: %0d of %0d writes cut, %0d SCHEDULE writes landed after rst_n",
+                   sweep_cut, 4 * steps, sweep_new_after_core_reset));
+
+    // a write in the first cycle after hresetn rises
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] gap;
+      gap = rand32() & 32'hFFFF;
+      hclk_edge();
+      #(real'(rand_range(1, 180)) / 10.0);
+      hresetn = 1'b0;
+      repeat (3) hclk_edge();
+      hclk_edge();
+      hresetn = 1'b1;
+      xf_clear();
+      xf_push_write(FRAME_GAP, gap);
+      xf_push_read(FRAME_GAP);
+      bus_run(1'b1);
+      check_sequence($sformatf("write in the first cycle after hresetn, %0d", i));
+    end
+  endtask
+
+  task automatic run_resets();
+    string name;
+    if (!$value$plusargs("case=%s", name))
+      name = "frames";
+    load_case(name);
+    watchdog_after(8.0e6 + 5.0 * real'(stim_cycles) * clk_period_ns);
+    prepare_case();
+    fabric_reset_case();
+    core_reset_case();
+    core_reset_replay();
+    reset_sweeps(80);
+  endtask
