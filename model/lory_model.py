@@ -5,7 +5,7 @@ import os
 import sys
 from collections import namedtuple
 
-DEFAULT_WINDOW_TAPS = 32
+DEFAULT_WINDOW_TAPS = 24
 ACC_MIN = -(1 << 21)
 ACC_MAX = (1 << 21) - 1
 WORD_MIN = -(1 << 15)

@@ -1,6 +1,6 @@
 // Angle-of-arrival processor: correlation bank, CIR memories, post-processing and AHB registers.
 module lory_aoa #(
-  parameter int WINDOW_TAPS = 32
+  parameter int WINDOW_TAPS = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

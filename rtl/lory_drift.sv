@@ -1,6 +1,6 @@
 // Drift corrector: reference phases, interpolated slot phases and the six corrected phasors.
 module lory_drift #(
-  parameter int WINDOW_TAPS = 32
+  parameter int WINDOW_TAPS = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // First-path finder: summed power over the six aligned windows, noise threshold, first tap.
 module lory_first_path #(
-  parameter int WINDOW_TAPS = 32
+  parameter int WINDOW_TAPS = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Segment acceptance, frame schedule, gap counter, shift table and post-processing triggers.
 module lory_frame_control #(
-  parameter int WINDOW_TAPS = 32
+  parameter int WINDOW_TAPS = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Register file of the core, written and read through the bridge.
 module lory_registers #(
-  parameter int WINDOW_TAPS = 32
+  parameter int WINDOW_TAPS = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // STS pulse history with a variable head delay, giving the weight pair of every tap depth.
 module lory_sign_history #(
-  parameter int WINDOW_TAPS = 32
+  parameter int WINDOW_TAPS = 24
 ) (
   input  logic       clk,
   input  logic       rst_n,

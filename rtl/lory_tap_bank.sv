@@ -1,6 +1,6 @@
 // Bank of correlator taps with per-quarter sample copies and a pipelined read port.
 module lory_tap_bank #(
-  parameter int WINDOW_TAPS = 32
+  parameter int WINDOW_TAPS = 24
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

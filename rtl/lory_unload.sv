@@ -1,6 +1,6 @@
 // Window normalization: shift search over the window, then rounded writes to the CIR SRAM.
 module lory_unload #(
-  parameter int WINDOW_TAPS = 32
+  parameter int WINDOW_TAPS = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
