@@ -375,11 +375,17 @@ module lory_frame_control #(
   end
 
   // SHIFT TABLE
+  // The entry is decoded by a loop, because a part-select whose offset varies on the left of an
+  // assignment is read differently by different simulators once synthesized.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_table <= '0;
     end else if (unload_done) begin
-      shift_table[24*unload_parity+3*unload_slot+:3] <= unload_shift;
+      for (int entry = 0; entry < 16; entry++) begin
+        if (entry == {unload_parity, unload_slot}) begin
+          shift_table[3*entry+:3] <= unload_shift;
+        end
+      end
     end
   end
 
