@@ -1,0 +1,47 @@
+# TOOLS
+SYNTH ?= gatesyn
+OPENROAD_EXE ?= /usr/local/bin/laypnr
+SIM ?= poppy sim
+VERILATE ?= poppy verilate
+EQUIV ?= eqcheck
+export OPENROAD_EXE
+
+# DESIGN
+TOP ?= lory_aoa
+WINDOW_TAPS ?=
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+# SYNTHESIS
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_THREADS ?= 4
+SYNTH_EFFORT ?= medium
+
+# EQUIVALENCE
+EQUIV_DIR ?= build/equiv
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_BUDGET_S ?= 3600
+
+.PHONY: synth equiv synth-settings
+
+synth: $(SYNTH_NETLIST)
+
+# The netlist is built again when a setting on the command line changes.
+SYNTH_SETTINGS = $(TOP) $(WINDOW_TAPS) $(SYNTH_SDC) $(SYNTH_EFFORT) $(RTL_FILES)
+
+$(SYNTH_DIR)/settings.txt: synth-settings
+	@mkdir -p $(SYNTH_DIR)
+	@echo '$(SYNTH_SETTINGS)' | cmp -s - $@ || echo '$(SYNTH_SETTINGS)' > $@
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) constraints/common.sdc $(SYNTH_DIR)/settings.txt
+	$(SYNTH) tools/synth.tcl top $(TOP) taps "$(WINDOW_TAPS)" sdc $(SYNTH_SDC) \
+	    netlist $@ stages $(SYNTH_DIR)/stages reports $(SYNTH_DIR)/reports \
+	    threads $(SYNTH_THREADS) effort $(SYNTH_EFFORT) files "$(RTL_FILES)" \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log
+	@column -t $(SYNTH_DIR)/reports/units.tsv
+
+equiv: $(EQUIV_NETLIST)
+	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" sh tools/equiv.sh $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) "$(WINDOW_TAPS)" \
+	    $(EQUIV_BUDGET_S) $(RTL_FILES)
