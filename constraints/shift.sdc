@@ -1,0 +1,34 @@
+# CLOCKS
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name hclk -period 40.0 [get_ports hclk]
+
+# MODE
+# Scan shift holds the shift enable on and the reset synchronizers bypassed.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# PORT BUDGETS
+# The tester gets 40% of the shift period at every port.
+set beat_delay 16.0
+set sign_delay 16.0
+set ready_delay 16.0
+set record_delay 16.0
+set ahb_delay 16.0
+set core_scan_delay 16.0
+set ahb_scan_delay 16.0
+
+# SHARED CONSTRAINTS
+# The layout flow reads a copy of this file in a folder of its own, so the shared part is found
+# beside the original that SDC_FILE names. Other tools read it from the project's root.
+set shared constraints/common.sdc
+if {[info exists ::env(SDC_FILE)] && [file exists [file join [file dirname $::env(SDC_FILE)] common.sdc]]} {
+    set shared [file join [file dirname $::env(SDC_FILE)] common.sdc]
+}
+source $shared
+
+# CORE RESET
+# The tester drives rst_n as a clk input, and the bypass takes it straight to the reset pins of
+# both halves. Its path into the hclk half is a crossing whose bound counts the port delay.
+set_input_delay {*}$core_clock -max 16.0 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+set_max_delay [expr {16.0 + $crossing_bound}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk]
