@@ -1,0 +1,82 @@
+# LAYOUT FLOW
+# Runs OpenROAD-flow-scripts from the synthesized netlist through detailed
+# placement into build/flow. OPENROAD_EXE names the place-and-route binary.
+LAYOUT_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+LAYOUT_PROJECT_DIR := $(patsubst %/,%,$(dir $(LAYOUT_DIR)))
+LAYOUT_WORK_DIR ?= $(LAYOUT_PROJECT_DIR)/build/flow
+LAYOUT_RESULTS_DIR := $(LAYOUT_WORK_DIR)/results/ihp-sg13g2/lory_aoa/base
+
+LAYOUT_NETLIST ?= $(LAYOUT_PROJECT_DIR)/build/synth/lory_aoa.v
+LAYOUT_SDC ?= $(LAYOUT_PROJECT_DIR)/constraints/flow.sdc
+LAYOUT_SCRIPTS := $(filter-out %/picture.tcl,$(wildcard $(LAYOUT_DIR)/*.tcl)) $(LAYOUT_DIR)/config.mk
+
+FLOORPLAN_DEF := $(LAYOUT_WORK_DIR)/lory_aoa_floorplan.def
+PLACED_DEF := $(LAYOUT_WORK_DIR)/lory_aoa_placed.def
+PLACED_PICTURE ?= $(LAYOUT_PROJECT_DIR)/runs/lory_aoa_placed.png
+LAYOUT_VIEWER ?= openroad
+
+LAYOUT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+
+# The netlist and constraints are copied in as the flow's synthesis
+# results, which make is told never to remake.
+ORFS = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set))$(MAKE) --no-print-directory \
+	-C $(LAYOUT_WORK_DIR) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(LAYOUT_DIR)/config.mk WORK_HOME=$(LAYOUT_WORK_DIR) \
+	OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
+	-o $(LAYOUT_RESULTS_DIR)/1_2_yosys.v -o $(LAYOUT_RESULTS_DIR)/1_2_yosys.sdc
+
+.PHONY: flow-floorplan flow-place flow-check flow-clean
+
+flow-floorplan: $(FLOORPLAN_DEF)
+
+flow-place: $(FLOORPLAN_DEF) $(PLACED_DEF) $(PLACED_PICTURE)
+
+flow-check: $(FLOORPLAN_DEF) $(PLACED_DEF)
+	python3 $(LAYOUT_PROJECT_DIR)/scripts/check_floorplan.py \
+		--floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) --lef $(LAYOUT_LEFS) \
+		--config $(LAYOUT_DIR)/config.mk --limits $(LAYOUT_PROJECT_DIR)/signoff/lory_aoa.limits.toml
+
+flow-clean:
+	rm -rf $(LAYOUT_WORK_DIR)/results $(LAYOUT_WORK_DIR)/logs $(LAYOUT_WORK_DIR)/reports \
+		$(LAYOUT_WORK_DIR)/objects $(FLOORPLAN_DEF) $(PLACED_DEF)
+
+# INPUTS
+# The flow does not track its hook scripts, so a new netlist, constraint
+# file or flow script starts the layout afresh.
+$(LAYOUT_RESULTS_DIR)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SCRIPTS)
+	rm -rf $(LAYOUT_WORK_DIR)/results $(LAYOUT_WORK_DIR)/logs $(LAYOUT_WORK_DIR)/reports $(LAYOUT_WORK_DIR)/objects
+	mkdir -p $(LAYOUT_RESULTS_DIR)
+	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS_DIR)/1_2_yosys.sdc
+	cp $(LAYOUT_NETLIST) $@
+
+# FLOORPLAN
+$(LAYOUT_RESULTS_DIR)/2_floorplan.odb: $(LAYOUT_RESULTS_DIR)/1_2_yosys.v
+	$(ORFS) floorplan
+
+$(FLOORPLAN_DEF): $(LAYOUT_RESULTS_DIR)/2_floorplan.odb
+	$(ORFS) 2_floorplan.odb.def
+	cp $(LAYOUT_RESULTS_DIR)/2_floorplan.odb.def $@
+
+# PLACEMENT
+# A constraint that matches nothing is only a warning to the timer, so the
+# logs are searched for it.
+$(LAYOUT_RESULTS_DIR)/3_place.odb: $(LAYOUT_RESULTS_DIR)/2_floorplan.odb
+	$(ORFS) place
+	if grep -H "WARNING STA-.* not found" $(LAYOUT_WORK_DIR)/logs/ihp-sg13g2/lory_aoa/base/*.log; then \
+		rm -f $@; exit 1; fi
+
+$(PLACED_DEF): $(LAYOUT_RESULTS_DIR)/3_place.odb
+	$(ORFS) 3_place.odb.def
+	cp $(LAYOUT_RESULTS_DIR)/3_place.odb.def $@
+
+# PICTURE
+# The picture is drawn by OpenROAD from the DEF. save_image ends without an
+# error when it cannot write, so the file is checked.
+$(PLACED_PICTURE): $(PLACED_DEF)
+	rm -f $@
+	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		$(LAYOUT_VIEWER) -no_init -exit $(LAYOUT_DIR)/picture.tcl
+	test -s $@
