@@ -6,12 +6,18 @@ a concrete case that fails, and the plan was fixed before the specification was 
 R1 to R10 are from the first review, and S1 to S4 from a second review of the plan against the
 requirements. The table names no people.
 
-The test or run in the last column has not been made yet for any row. A row stays open until its
-run passes.
+The last two columns name the test or run that checks each fix as the design now stands, and its
+outcome. Bench runs are those of the sign-off bench, which passed all twelve runs at commit
+d01a0b0. A row stays open until its run passes.
+
+The implementation departs from the reviewed plan in two places, which have not been reviewed
+yet: one clock gate for all post-processing instead of one for each unit, and a power grid
+without Metal5 straps over the rows (specification, sections *Modes and clock gates* and *Power
+grid and IR drop*).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 27 17 8
+   :widths: 5 29 7 24 27 8
 
    * - ID
      - Failing case
@@ -24,9 +30,10 @@ run passes.
        With shifts of 0 to 6 only, no shift fits and the stored phasor wraps and flips sign.
      - high
      - Shift range 0 to 7. A shift of 7 always fits.
-     - saturate: segments longer than 8,192 full-scale beats, taps at 2,097,120 to 2,097,151,
-       word by word against the model
-     - run pending
+     - saturate: a segment of 8,800 full-scale beats (window tap 12 at 2,097,151) and one that
+       ends at 2,097,135, both stored at shift 7, word by word against the model. ahb: a
+       saturating segment sets STATUS.saturated.
+     - passes
    * - R2
      - One head delay with fixed tap depths cannot serve an odd ``seg_offset``. At offset 1, tap 1
        needs lag 2 (samples 0 and 2 at depth 1) but its wiring gives lag 1, so every odd offset
@@ -34,8 +41,9 @@ run passes.
      - high
      - ``W + 1`` physical taps at the even base lag 2 floor(offset/2). The window starts at
        physical tap (offset mod 2).
-     - offsets: 0, 1, 2, 62, 63 and random offsets, bit-exact
-     - run pending
+     - offsets: 0, 1, 2, 62, 63 and random offsets, bit-exact. ahb: one-beat segments at offsets
+       0 to 3 and 63, word by word.
+     - passes
    * - R3
      - With every AHB input registered at the boundary, the slave sees the address phase a cycle
        late. Its ``ahb_readyout`` register rests at 1 for IDLE, so a read completes at once with
@@ -43,24 +51,28 @@ run passes.
      - high
      - The address-phase inputs reach the ``ahb_readyout`` and ``ahb_resp`` registers through the
        decode directly. Outputs stay registered.
-     - ahb: zero-wait OKAY on IDLE, wait states on each access, two-cycle ERROR, read after
-       write
-     - run pending
+     - ahb: zero-wait OKAY on IDLE and BUSY, wait states on each access, two-cycle ERROR of each
+       kind, pipelined bursts, read after write. A protocol monitor checks every transfer of
+       every run.
+     - passes
    * - R4
      - A registered ``aoa_ready`` loses a record when ready falls while valid is high, and repeats
        one when ready is high for a single cycle.
      - high
      - ``aoa_ready`` drives the update of the output register directly.
-     - ready: random ``aoa_ready``, every record counted once
-     - run pending
+     - ahb: a record held with ``aoa_ready`` low, the next one dropped and counted, one record
+       delivered when ready rises. The record monitor of every run. The random-ready run
+       (``ready``) is in the testbench but not among the sign-off runs.
+     - partly
    * - R5
      - AMBA releases ``hresetn`` synchronously, and a master may start at the first edge after it.
        Behind a two-stage synchronizer the slave is still in reset for two edges, so those
        transfers complete with OKAY and are lost.
      - high
      - The AHB slave takes ``hresetn`` directly, timed as an ``hclk`` input with the AHB budget.
-     - resets: read and write in the first cycle after ``hresetn`` ends
-     - run pending
+     - resets: writes and reads in the first cycle after ``hresetn`` rises, after each of the
+       ``hresetn`` sweep steps and eight times more
+     - passes
    * - R6
      - A fabric reset that clears the bridge asynchronously while the ``clk`` half writes CTRL or
        a steering word can leave a mix of old, new and zero bits, or write a vector to grid point
@@ -69,9 +81,10 @@ run passes.
      - Each half takes the other domain's reset through a synchronizer that asserts and releases
        on its own clock. Holding registers have no reset, the ``clk`` half commits in one cycle,
        and the SRAM enables are reset synchronously.
-     - resets: each reset alone, asserted at each phase of a write in flight, each register and
-       SRAM word old or new, datapath running under ``hresetn``
-     - run pending
+     - resets: each reset alone while a case plays, each reset at 80 stepped delays into SCHEDULE
+       and steering writes, the target old or new, the rest of the point and grid point 0
+       unchanged, the case played again after ``rst_n``
+     - passes
    * - R7
      - The CORDIC gain of 1.647 overflows 16-bit phasors (30,000 and -8,000 rotated by 0 gives
        49,403), and a plain CORDIC converges only within about 100 degrees while drift angles span
@@ -79,33 +92,39 @@ run passes.
      - high
      - 18-bit ``x`` and ``y`` with a quadrant pre-rotation in both modes, and 8 by 18-bit steering
        products.
-     - cordic: full-scale phasors in every quadrant, drift near plus and minus pi
-     - run pending
+     - cordic and cordic_m6: drift near plus and minus pi, phasors up to 32,639 in every
+       quadrant, records bit-exact
+     - passes
    * - R8
      - The slot count never resynchronizes. One lost segment, or a reset released in mid-frame,
        shifts all later frames, which then fail the antenna check and give no record.
      - medium
      - A frame starts at the first ``seg_start`` after an idle time longer than FRAME_GAP. After a
        marker error, segments are dropped until such a gap.
-     - markers: one segment dropped, then the next frame's record checked
-     - run pending
+     - markers: each segment error followed by good frames and their records. frame_gap: frames
+       after gaps without beats.
+     - passes
    * - R9
      - The register count was 3,100, but the registers the plan names come to 3,450 and about
        4,300 in all, and the 976 tied SRAM pins add about 1,000 tie cells. The planned outline
        would start at 59%, not 54%.
      - medium
-     - Recounted to about 4,300 registers and 0.58 mm2 of cells, with the outline derived again
-       (1,879.68 x 1,345.68 um). Since S4 the tied pins are 880.
-     - First synthesis, with a cell and area count by unit at 24, 32 and 40 taps
-     - open
+     - Recounted to about 4,300 registers and 0.58 mm2 of cells, with the outline derived again.
+       Since S4 the tied pins are 880. Since the first synthesis the floorplan derives the outline
+       from the netlist's own area.
+     - Synthesis at 24, 32 and 40 taps (run record *Sizing by window length*): 33,387, 37,135 and
+       40,525 logic cells, so ``W = 24``. First layout run (commit e633b6f): 54.0% over the L at
+       the floorplan, 55.3% after placement.
+     - passes
    * - R10
      - The fallback for rotated SRAMs moved only two of the three, and ``u_cir5`` overlapped
        ``u_cir4`` at the east end.
      - medium
      - The fallback has no rotated macro, with ``u_cir4`` beside ``u_cir5`` under the notch.
        ``u_cir5`` stays 50 um clear of ``u_cir4``.
-     - First floorplan run: global route and the grid check on the rotated SRAMs, then the
-       fallback if either fails
+     - First layout run (commit e633b6f): rotated SRAMs kept, macros legal, every supply shape
+       connected by the grid check, placement through detailed placement without the fallback.
+       Routing, which shows pin access to the rotated SRAMs, has not run.
      - open
    * - S1
      - A frame gap counted in beats never expires when the receiver stops sending. A receiver that
@@ -114,8 +133,11 @@ run passes.
      - high
      - The gap counter counts ``clk`` cycles since the last ``seg_start`` or ``seg_end`` beat,
        whether or not beats arrive.
-     - frame_gap: frames separated by periods without beats, gaps of FRAME_GAP and FRAME_GAP + 1
-     - run pending
+     - frame_gap: a 1,000-cycle pause inside a segment and a 280-cycle gap between segments stay
+       in the frame (FRAME_GAP 300), frames after 3,000 cycles without beats and after 330
+       cycles of beats without markers. The boundary itself is not tested, because the model
+       refuses a ``seg_start`` within 8 cycles of FRAME_GAP.
+     - passes
    * - S2
      - An asynchronously asserted core reset can write a wrong SRAM word. ``rst_n`` falls just
        before an edge while a steering write enters the pin registers. The logic upstream clears
@@ -125,9 +147,13 @@ run passes.
      - The core reset is asserted synchronously. ``rst_early_n`` blocks the SRAM enables one cycle
        before ``rst_core_n`` resets the rest of the core, so both are timed as ordinary
        synchronous paths.
-     - resets: ``rst_n`` at each phase of a steering write, only the addressed word may change.
-       Static timing of the reset paths.
-     - run pending
+     - resets: ``rst_n`` at 80 stepped delays into steering writes, only the addressed lane may
+       change. This shows the order of the two resets in zero-delay simulation, not the race of
+       the failing case, which needs real delays. That race is excluded by the structure of the
+       reset synchronizer, whose two outputs come from flops on ``clk``, and by timing both
+       reset nets as synchronous paths. Placed timing with ideal clocks includes them, and routed
+       timing has not run.
+     - partly
    * - S3
      - With the signs aligned to the first path, even offset 0 puts the path in tap 0, among the
        noise taps. With 4 noise taps, a scale of 8, power P in tap 0 and a reflection of 3P in tap
@@ -135,8 +161,10 @@ run passes.
      - medium
      - The first path is searched from tap ``2^noise_log2`` upwards, and the front end sets
        ``seg_offset`` so that the expected first path sits at window tap 8 or later.
-     - noise: first path at window tap 8 and later, signal in the noise taps
-     - run pending
+     - noise: first path searched from tap ``N`` with signal in the noise taps, no path, the
+       fallback's tie rule. frames and the other cases: first paths at window tap 8 or later, as
+       the integration rule asks.
+     - passes
    * - S4
      - With every SRAM bit mask tied, each steering write replaces all 48 bits while AHB supplies
        32. Staging one half and committing on the other corrupts the table when software
@@ -145,5 +173,6 @@ run passes.
      - high
      - The steering SRAMs' bit masks are driven from the AHB antenna lane, so each write changes
        only its own 16 bits, in any order.
-     - ahb: writes to single antennas in any order, read back
-     - run pending
+     - ahb: antenna 2 of point 10 written alone and the whole point read back, twelve random
+       single lanes, the two SRAM halves of a point in either order
+     - passes

@@ -8,51 +8,61 @@ supply from the chip's TopMetal2 straps and keeps its signals on Metal1 to Metal
 Outline and notch
 -----------------
 
-The outline is derived in the specification, section *Outline*, from the plan's area estimates.
-The first synthesis replaces those estimates, and the figures below then change with them.
+The outline is derived in the specification, section *Outline*, from the area of the synthesized
+netlist. The figures below are those of the first layout run (commit e633b6f), which went through
+detailed placement.
 
 ==========================  ==================================================================
-Item                        Value (estimate before the first synthesis)
+Item                        Value
 ==========================  ==================================================================
-Bounding box                1,879.68 x 1,345.68 um, origin at the lower-left corner
-Notch                       939.84 x 672.84 um, x from 939.84 to 1,879.68 um, y from 672.84 to
-                            1,345.68 um
-Block area (the L)          1.897 mm2
-Layers used by the block    Metal1 to Metal5 for signals, Metal5 and TopMetal1 for supply
+Bounding box                1,906.56 x 1,360.80 um, origin at the lower-left corner
+Notch                       953.28 x 680.40 um, x from 953.28 to 1,906.56 um, y from 680.40 to
+                            1,360.80 um
+Block area (the L)          1.946 mm2
+Layers used by the block    Metal1 to Metal5 for signals, TopMetal1 for supply, Metal5 for
+                            supply over the upright SRAMs only
 ==========================  ==================================================================
 
-The notch holds no cell, wire, grid or pin of ours. The LEF abstract gives the bounding box as its
-size and the L as its outline, and has no obstruction over the notch.
+The notch holds no cell, wire, grid or pin of ours. The LEF abstract is to give the bounding box as
+its size and the L as its outline, with no obstruction over the notch.
 
 Pins
 ----
 
-======================================================  ============================================
-Ports                                                   Edge
-======================================================  ============================================
-Beats, signs and markers (``rx_*``, ``sts_sign``,       Inner edges of the notch, within about 250 um
-``seg_*``)                                              of its corner (notch west edge on Metal3,
-                                                        notch south edge on Metal2)
-AHB (``ahb_*``) and angle record (``aoa_*``)            South edge between x = 596.48 and 1,283.20
-                                                        um, on Metal2
-``clk``, ``rst_n``, ``hclk``, ``hresetn``, scan ports   West edge between y = 595.42 and 770.26 um,
-                                                        on Metal3
-======================================================  ============================================
+Pins are 1 um long, on Metal2 on horizontal edges and on Metal3 on vertical edges, spread evenly
+over these spans (pin centres in the first layout run):
 
-If the first floorplan has to use the fallback without rotated SRAMs, the beat, sign and marker
-pins move to the notch's west edge only. The port budgets are given in the interface specification
-(*Lory-AOA interface*, section *Ports*).
+============================================================  =====================================
+Ports                                                         Edge and span
+============================================================  =====================================
+Beats, signs and markers (``rx_*``, ``sts_sign``, ``seg_*``)  Notch south edge, x from 963.36 to
+                                                              1,193.28 um, and notch west edge, y
+                                                              from 690.48 to 920.22 um, 39 pins
+                                                              each
+AHB (``ahb_*``) and angle record (``aoa_*``)                  South edge, x from 636.48 to
+                                                              1,270.08 um
+``clk``, ``rst_n``, ``hclk``, ``hresetn``, scan ports         West edge, y from 615.72 to 745.92 um
+============================================================  =====================================
+
+Routing has not been run. If it fails at the pins of the rotated SRAMs, the fallback floorplan
+moves the beat, sign and marker pins to the notch's west edge only. The port budgets are given in
+the interface specification (*Lory-AOA interface*, section *Ports*).
 
 Supply
 ------
 
 * The supply pins are ``VDD`` and ``VSS`` on TopMetal1 vertical straps, 2.2 um wide, a pair every
-  75.6 um over the L.
+  37.8 um over the L.
+* The block's grid has no Metal5 straps over the rows, only over the upright SRAMs. The rails reach
+  the TopMetal1 straps through via stacks. This departs from the plan's grid, which meshed the
+  TopMetal1 straps with Metal5 straps over the rows, and stays open until the IR analysis of the
+  grid as built has run.
 * TopMetal2 belongs to the chip. We assume chip straps of TopMetal2 running horizontally across the
   block at a 150 um pitch for each net, connected to our straps by TopVia2 at every crossing. The
   IR analysis of the block feeds the grid at these crossings only.
 * The limit of 3% static IR drop per rail is our share. The chip's grid and ours add, so the drop
-  from the chip's supply to the TopMetal2 feed comes on top of it.
+  from the chip's supply to the TopMetal2 feed comes on top of it. The block's own drop is to be
+  measured.
 * If the chip's TopMetal2 pitch differs from 150 um, the IR analysis of the block is run again at
   the real pitch.
 
@@ -74,9 +84,9 @@ Clocks and resets
 Scan
 ----
 
-* ``scan_in[8:0]`` and ``scan_out[8:0]`` carry nine chains. Chains 0 to 7 are on ``clk``, about 560
-  flops each, and chain 8 is on ``hclk``, about 90 flops (estimates until the chains are
-  stitched).
+* ``scan_in[8:0]`` and ``scan_out[8:0]`` carry nine chains. Chains 0 to 7 are on ``clk``, 619 or
+  620 flops each in the first layout run, and chain 8 is on ``hclk``, 79 flops. The chains are
+  stitched by location, so their members change with each placement.
 * ``scan_en`` selects shift and enables the clock gates. ``scan_mode`` bypasses the reset
   synchronizers, so the tester drives ``rst_n`` and ``hresetn`` directly and holds them high while
   shifting.
@@ -85,7 +95,8 @@ Scan
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database.
+These views are to be built by the Makefile from the routed database. Routing has not been run,
+so none of them exists yet.
 
 ===========  ==========================================================================================
 View         Content

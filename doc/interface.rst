@@ -67,10 +67,11 @@ The stream has no back-pressure, so the block takes each beat. Markers and signs
 only on beats with ``rx_valid = 1``, and ``seg_antenna`` and ``seg_offset`` only on the
 ``seg_start`` beat. Beats outside an accepted segment are ignored.
 
-The unload of a segment ends within 136 cycles of its ``seg_end`` beat at the pins. A ``seg_start``
-that arrives 136 cycles or more after the previous ``seg_end`` therefore never meets a running
-unload. The front end's segments are 4,096 beats long with gaps of 128 beats (512 chips), and
-frames are separated by idle time longer than FRAME_GAP.
+The unload of a segment issues its last SRAM write ``2W + 6`` cycles (54) after its ``seg_end``
+beat at the pins, well within the 136 cycles of the 512-chip gap. A ``seg_start`` that arrives 1 to
+``2W + 5`` cycles after the previous ``seg_end`` meets the running unload and is an overrun. The
+front end's segments are 4,096 beats long with gaps of 128 beats (512 chips), and frames are
+separated by idle time longer than FRAME_GAP.
 
 Angle record
 ------------
@@ -94,19 +95,18 @@ A transfer is sampled in its address phase, at an ``hclk`` edge with ``ahb_sel =
 ``ahb_ready = 1``. The decode of the address phase feeds the ``ahb_readyout`` and ``ahb_resp``
 registers directly, so the answer starts in the first data-phase cycle.
 
-============================================================  =======================
-Transfer                                                      Response
-============================================================  =======================
-``ahb_sel = 0``, or ``ahb_trans`` IDLE or BUSY                OKAY with no wait state
-NONSEQ or SEQ, legal                                          Wait states, then OKAY
-NONSEQ or SEQ, ``ahb_size`` other than 2                      ERROR
-NONSEQ or SEQ, ``ahb_addr[1:0]`` other than 0                 ERROR
-NONSEQ or SEQ to an unmapped address (steering lanes 6 and    ERROR
-7 included)
-NONSEQ or SEQ write to the CIR window                         ERROR
-NONSEQ or SEQ while the ``hclk`` half sees the core in reset  ERROR
-Legal transfer whose handshake is cut by a core reset         ERROR
-============================================================  =======================
+=========================================================================  =======================
+Transfer                                                                   Response
+=========================================================================  =======================
+``ahb_sel = 0``, or ``ahb_trans`` IDLE or BUSY                             OKAY with no wait state
+NONSEQ or SEQ, legal                                                       Wait states, then OKAY
+NONSEQ or SEQ, ``ahb_size`` other than 2                                   ERROR
+NONSEQ or SEQ, ``ahb_addr[1:0]`` other than 0                              ERROR
+NONSEQ or SEQ to an unmapped address (steering lanes 6 and 7 included)     ERROR
+NONSEQ or SEQ write to the CIR window                                      ERROR
+NONSEQ or SEQ while the ``hclk`` half sees the core in reset               ERROR
+Legal transfer whose handshake is cut by a core reset                      ERROR
+=========================================================================  =======================
 
 A legal transfer holds ``ahb_readyout = 0`` until the ``clk`` half has done the access, then
 completes with ``ahb_readyout = 1`` and ``ahb_resp = 0``. Read data is valid in that cycle. The
@@ -157,11 +157,13 @@ STATUS (0x004)
 Field            Bits  Access  Reset  Meaning
 ===============  ====  ======  =====  ==================================================================
 marker_error     0     W1C     0      A marker error or antenna mismatch
-overrun          1     W1C     0      A segment met a running unload, or a frame's finder met busy
-                                      post-processing
+overrun          1     W1C     0      A segment met a running unload, or the last non-reference
+                                      slot of a frame ended while the previous frame's
+                                      post-processing was busy
 record_overrun   2     W1C     0      A record was dropped because the output was full
 frame_abandoned  3     W1C     0      A started frame was cut by a new frame after a gap
-saturated        4     W1C     0      A segment of an accepted frame saturated
+saturated        4     W1C     0      A saturated segment was unloaded, whether or not its frame
+                                      then gives a record
 schedule_error   5     W1C     0      A frame started with an invalid schedule
 frame_active     8     RO      0      Frame control is in IN_FRAME
 post_busy        9     RO      0      Post-processing runs, from the finder's start to the record
@@ -242,7 +244,7 @@ RECORD_LO  record   31:0   RO      0      Bits 31:0 of the last record produced
 RECORD_HI  record   31:0   RO      0      Bits 63:32 of the last record produced
 COUNTS     records  15:0   RO      0      Records produced, delivered or dropped, wrapping
 COUNTS     dropped  31:16  RO      0      Records dropped, wrapping
-INFO       taps     7:0    RO      W      ``WINDOW_TAPS``
+INFO       taps     7:0    RO      24     ``WINDOW_TAPS``
 =========  =======  =====  ======  =====  ================================================
 
 CIR and steering windows
@@ -264,34 +266,45 @@ Conflicts
 
 Where two requests meet on one address or resource, the outcome is as follows.
 
-====================================  ==================================================================
-Requests                              Outcome
-====================================  ==================================================================
-Unload, post-processing and AHB on a  The unload is served first and never refused, then the
-CIR SRAM                              post-processing, then AHB. The others wait for a free cycle.
-Search and AHB on a steering SRAM     The search is served first, AHB waits for a free cycle.
-Steering write during a search        Points not yet read take the new value in this search, points
-                                      already read keep the old one. The record of that search may mix
-                                      both. Software loads the table while CTRL.enable = 0.
-CIR read of the frame being written   Returns what the SRAM holds at that moment, the new word if it was
-                                      written before the read, else the old one.
-Post-processing of a frame and the    Order free. A frame that starts two frame starts later
-frame two starts later                writes the same parity half. With the front end's segment lengths
-                                      the record is out long before, so only a test with short segments
-                                      and failing frames can meet this, and that record is then not
-                                      defined.
-Register write and frame snapshot in  The snapshot takes the value before the write.
-one cycle
-Status event and W1C clear of the     The bit stays set.
-same bit in one cycle
-Register read and its update in one   Returns the value before the update. RECORD_LO and
-cycle                                 RECORD_HI are two transfers and may come from different records,
-                                      which COUNTS.records read before and after shows.
-CTRL.enable written during a frame    Acts at the next ``seg_start`` beat.
-FRAME_GAP written while counting      The next ``seg_start`` is compared with the new value.
-Record that finds the output full     See *Angle record*.
-Two AHB transfers                     Served one after the other by the bridge.
-====================================  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests
+     - Outcome
+   * - Unload, post-processing and AHB on a CIR SRAM
+     - The unload is served first and never refused, then the post-processing, then AHB. The
+       others wait for a free cycle.
+   * - Search and AHB on a steering SRAM
+     - The search is served first, AHB waits for a free cycle.
+   * - Steering write during a search
+     - Points not yet read take the new value in this search, points already read keep the old
+       one. The record of that search may mix both. Software loads the table while
+       CTRL.enable = 0.
+   * - CIR read of the frame being written
+     - Returns what the SRAM holds at that moment, the new word if it was written before the
+       read, else the old one.
+   * - Post-processing of a frame and the frame two starts later
+     - Order free. A frame that starts two frame starts later writes the same parity half. With
+       the front end's segment lengths the record is out long before, so only a test with short
+       segments and failing frames can meet this, and that record is then not defined.
+   * - Register write and frame snapshot in one cycle
+     - The snapshot takes the value before the write. SCHEDULE and REFERENCE reach the schedule
+       check through a register, so for them a write one cycle before the snapshot is not taken
+       either.
+   * - Status event and W1C clear of the same bit in one cycle
+     - The bit stays set.
+   * - Register read and its update in one cycle
+     - Returns the value before the update. RECORD_LO and RECORD_HI are two transfers and may
+       come from different records, which COUNTS.records read before and after shows.
+   * - CTRL.enable written during a frame
+     - Acts at the next ``seg_start`` beat.
+   * - FRAME_GAP written while counting
+     - The next ``seg_start`` is compared with the new value.
+   * - Record that finds the output full
+     - See *Angle record*.
+   * - Two AHB transfers
+     - Served one after the other by the bridge.
 
 Segment errors
 --------------
@@ -299,31 +312,48 @@ Segment errors
 A failed frame gives no record, its post-processing stops, and control waits for a gap. An unload
 that has started always completes.
 
-=======================================  ===============  ==============================================
-Case                                     Status           Outcome
-=======================================  ===============  ==============================================
-``seg_start`` while a segment is open    marker_error     Frame fails, segment dropped, the open segment
-                                                          closed without an unload
-``seg_start`` of a ninth segment (no     marker_error     Segment dropped. The completed frame keeps
-gap after slot 7)                                         its record. Control stays in COMPLETE.
-``seg_end`` with no segment open, in a   marker_error     Frame fails
-frame
-``seg_antenna`` differs from the         marker_error     Frame fails, segment dropped
-schedule
-Invalid schedule at a frame start        schedule_error   Frame fails, segment dropped. The parity has
-                                                          already toggled.
-``seg_start`` while the previous unload  overrun          Frame fails, segment dropped, the unload
-runs                                                      completes
-Finder start while the previous frame's  overrun          This frame fails. The previous frame keeps
-post-processing is busy                                   its record.
-``seg_start`` after a gap while a frame  frame_abandoned  The open frame gives no record, a new frame
-is open                                                   starts
-``seg_start`` with CTRL.enable = 0       none             Segment dropped. A frame in IN_FRAME fails, a
-                                                          completed frame keeps its record.
-``seg_start`` while waiting for a gap    none             Segment dropped
-``seg_end`` while waiting for a gap or   none             Ignored
-after slot 7
-=======================================  ===============  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - Case
+     - Status
+     - Outcome
+   * - ``seg_start`` while a segment is open
+     - marker_error
+     - Frame fails, segment dropped, the open segment closed without an unload
+   * - ``seg_start`` of a ninth segment (no gap after slot 7)
+     - marker_error
+     - Segment dropped, control stays in COMPLETE. A post-processing that still runs is stopped
+       and the frame gives no record. A record already in the output register stays.
+   * - ``seg_end`` with no segment open, in a frame
+     - marker_error
+     - Frame fails
+   * - ``seg_antenna`` differs from the schedule
+     - marker_error
+     - Frame fails, segment dropped
+   * - Invalid schedule at a frame start
+     - schedule_error
+     - Frame fails, segment dropped. The parity has already toggled.
+   * - ``seg_start`` while the previous unload runs
+     - overrun
+     - Frame fails, segment dropped, the unload completes
+   * - ``seg_end`` of the last non-reference slot ``L`` while the previous frame's
+       post-processing is busy
+     - overrun
+     - Slot ``L`` is unloaded, then the frame fails. The previous frame keeps its record.
+   * - ``seg_start`` after a gap while a frame is open
+     - frame_abandoned
+     - The open frame gives no record, a new frame starts
+   * - ``seg_start`` with CTRL.enable = 0
+     - none
+     - Segment dropped. A frame in IN_FRAME fails, a completed frame keeps its record.
+   * - ``seg_start`` while waiting for a gap
+     - none
+     - Segment dropped
+   * - ``seg_end`` while waiting for a gap or after slot 7
+     - none
+     - Ignored
 
 Resets
 ------
@@ -342,14 +372,16 @@ Event                            Outcome
 Transfer in flight at ``rst_n``  Ends with ERROR if it has not completed. An SRAM word holds its old or
                                  its new value, and no other word changes, because the SRAM enables are
                                  blocked one cycle before the rest of the core is reset.
-First access after ``rst_n``     ERROR until the ``hclk`` half's copy of the core reset is released, 3
-                                 or 4 ``hclk`` edges after ``rst_n`` rises, which is always after the
-                                 core (3 or 4 ``clk`` edges). From then on OKAY with correct data.
+First access after ``rst_n``     ERROR for an address phase sampled at the first two ``hclk`` edges
+                                 after ``rst_n`` rises (three when the synchronizer's first stage
+                                 misses the rise). From the next edge on, at least 40 ns after the
+                                 rise, OKAY with correct data. The core leaves reset at the third or
+                                 fourth ``clk`` edge, at most 30.1 ns after the rise.
 ``hresetn`` alone                The AHB slave and the ``hclk`` half reset at once, holding
                                  ``ahb_readyout`` at 1 and ``ahb_resp`` at 0. The datapath keeps running
                                  and the registers keep their values.
-Transfer in flight at            Done once or without effect. A register or SRAM word holds its old or
-``hresetn``                      its new value.
+Transfer in flight, ``hresetn``  Done once or without effect. A register or SRAM word holds its old or
+                                 its new value.
 First access after ``hresetn``   Accepted in the first cycle after release and completed with OKAY
                                  after the handshake.
 ===============================  ======================================================================

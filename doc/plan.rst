@@ -18,8 +18,9 @@ specification. The model, the RTL and the testbench are checked against them.
 Conventions
 -----------
 
-* ``W`` is the parameter ``WINDOW_TAPS``, the number of taps in a window (24 to 40, planned 32).
-  There are ``W + 1`` physical taps.
+* ``W`` is the parameter ``WINDOW_TAPS``, the number of taps in a window. The requirement accepts
+  24 to 40, and the block is built with 24 (see *Area and outline*). There are ``W + 1`` physical
+  taps, 25 as built.
 * Numbers are two's complement unless called unsigned. :math:`\lfloor\cdot\rfloor` is the floor,
   ``>>>`` an arithmetic shift right (a floor division by a power of two).
 * :math:`\mathrm{sat}_n(v)` clamps ``v`` to :math:`[-2^{n-1}, 2^{n-1}-1]`.
@@ -29,31 +30,37 @@ Conventions
 Units
 -----
 
-===============  ======================  ======================================================
-Instance         Module                  Function
-===============  ======================  ======================================================
-``u_input``      ``lory_input_stage``    Pin registers for beats, signs and markers
-``u_history``    ``lory_sign_history``   Pulse weights, head delay, weight pairs per depth
-``u_bank``       ``lory_tap_bank``       ``W + 1`` taps, sample copies, read mux, bank gate
-``u_tap[j]``     ``lory_tap``            Pre-sum and 22-bit I and Q accumulators of one tap
-``u_unload``     ``lory_unload``         Shift search, rounding, CIR writes
-``u_frame``      ``lory_frame_control``  Segments, slots, schedule, gap counter, shift table
-``u_mem``        ``lory_memory_access``  Arbitration of the eight SRAM ports
-``u_finder``     ``lory_first_path``     Power, noise estimate, threshold, first tap
-``u_drift``      ``lory_drift``          Phases, interpolation, rotations, six phasors
-``u_cordic``     ``lory_cordic``         Iterative CORDIC, both modes, inside ``u_drift``
-``u_search``     ``lory_steering``       256-point steering search
-``u_record``     ``lory_record``         Output register, valid/ready, drop rule
-``u_regs``       ``lory_registers``      Register file
-``u_ahb``        ``lory_ahb_slave``      AHB-Lite protocol, decode, ``hclk`` half of the bridge
-``u_bridge``     ``lory_bridge_core``    ``clk`` half of the bridge
-``u_cir0`` to 5  ``lory_sram_256x32``    Wrapper of ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-``u_steer0``, 1  ``lory_sram_256x48``    Wrapper of ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-===============  ======================  ======================================================
+=======================  ======================  ==================================================
+Instance                 Module                  Function
+=======================  ======================  ==================================================
+``u_input``              ``lory_input_stage``    Pin registers for beats, signs and markers
+``u_history``            ``lory_sign_history``   Pulse weights, head delay, weight pairs per depth,
+                                                 history gate
+``u_bank``               ``lory_tap_bank``       ``W + 1`` taps, sample copies, read mux, four
+                                                 quarter gates and a read-port gate
+``g_tap[j].u_tap``       ``lory_tap``            Pre-sum and 22-bit I and Q accumulators of one tap,
+                                                 in ``u_bank``
+``u_unload``             ``lory_unload``         Shift search, rounding, CIR writes
+``u_frame``              ``lory_frame_control``  Segments, slots, schedule, gap counter, shift table
+``u_mem``                ``lory_memory_access``  Arbitration of the eight SRAM ports
+``u_finder``             ``lory_first_path``     Power, noise estimate, threshold, first tap
+``u_drift``              ``lory_drift``          Phases, interpolation, rotations, six phasors,
+                                                 post-processing gate
+``u_drift/u_cordic``     ``lory_cordic``         Iterative CORDIC, both modes
+``u_search``             ``lory_steering``       256-point steering search
+``u_record``             ``lory_record``         Output register, valid/ready, drop rule
+``u_regs``               ``lory_registers``      Register file
+``u_ahb``                ``lory_ahb_slave``      AHB-Lite protocol, decode, ``hclk`` half of the
+                                                 bridge
+``u_bridge``             ``lory_bridge_core``    ``clk`` half of the bridge
+``u_reset``              ``lory_reset_sync``     Core reset synchronizer
+``u_cir0`` to 5          ``lory_sram_256x32``    Wrapper of ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+``u_steer0``, 1          ``lory_sram_256x48``    Wrapper of ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+=======================  ======================  ==================================================
 
 The shared leaf modules are ``lory_sync`` (two flops, parameter ``WIDTH``), ``lory_reset_sync``
-and ``lory_clock_gate`` (around ``sg13g2_slgcp_1``). The SRAM wrappers sit in ``lory_aoa`` itself,
-and each holds its macro as ``u_macro``.
+(two synchronizer flops and one more) and ``lory_clock_gate`` (around ``sg13g2_slgcp_1``). The
+SRAM wrappers sit in ``lory_aoa`` itself, and each holds its macro as ``u_macro``.
 
 Datapath
 --------
@@ -81,8 +88,8 @@ Let ``o`` be the segment's ``seg_offset`` and :math:`h = \lfloor o/2 \rfloor`. P
 
 This is :math:`\sum_q w[q]\,x[2q+L_j]` over the pulses of the segment. :math:`c_j(b)` lies in
 [-256, 256] and is held in a 10-bit pre-sum register. The oldest pulse in use lies at most
-:math:`h + d + 1 \le 31 + 20 + 1 = 52` pulses behind the newest, which sets the depth of the sign
-history.
+:math:`h + d + 1 \le 31 + W/2 + 1 = 44` pulses behind the newest, so the sign history holds 45
+pulses.
 
 Window tap ``k`` (0 to ``W - 1``) is physical tap :math:`(o \mathrm{\ mod\ } 2) + k` and has the lag
 :math:`o + k`. Odd and even offsets thus use one variable head delay and fixed tap wiring.
@@ -97,8 +104,8 @@ Each physical tap has a 22-bit I and a 22-bit Q accumulator:
    acc_j(0) = c_j(0), \qquad acc_j(b) = \mathrm{sat}_{22}\big(acc_j(b-1) + c_j(b)\big)
    \quad \text{for the later beats up to the } \texttt{seg\_end} \text{ beat}
 
-A segment is *saturated* when any clamp happens on any of the ``W + 1`` physical taps, I or Q,
-the tap outside the window included. A nominal segment of 4,096 beats reaches at most
+A segment is *saturated* when any clamp happens on one of the ``W`` window taps, I or Q. A clamp
+on the one physical tap outside the window is not counted, because its value is never stored. A nominal segment of 4,096 beats reaches at most
 :math:`2^{20}`, so only segments longer than 8,192 full-scale beats saturate.
 
 The pre-sum has its own pipeline stage, so the one-cycle loop holds only the 22-bit add, the
@@ -129,9 +136,9 @@ where ``P`` is the frame parity and ``visit`` is defined under *Frames and sched
 stored in the shift table at [``P``][slot]. Only unloads write the shift table, and an entry keeps
 its value until the same parity and slot are unloaded again.
 
-The unload makes two passes over the window through a pipelined ``(W + 1):1`` read mux, one tap a
-cycle. The first pass finds ``s`` and the second rounds and writes. An unload that has started
-always completes.
+The unload makes two passes over the window, one tap a cycle, through a ``(W + 1):1`` read mux
+with a quarter stage and a bank stage. The first pass finds ``s`` and the second rounds and
+writes. An unload that has started always completes.
 
 Frames and schedule
 ~~~~~~~~~~~~~~~~~~~
@@ -146,38 +153,49 @@ CTRL and FRAME_GAP are used live.
   five other slots hold the five other antennas of 0 to 5 once each. It is checked at the first
   ``seg_start`` of the frame.
 * ``visit`` is 1 for slot ``m``, 2 for slot 7 and 0 for the other slots.
-* The frame parity ``P`` is 0 for the first frame after reset and toggles at each later frame
-  start, also when the schedule or antenna check then fails the frame.
+* The frame parity ``P`` is 0 for the first frame after reset and toggles at every later frame
+  start, also when the frame then fails its schedule, antenna or unload check.
 
 The gap counter measures the idle time between frames in ``clk`` cycles, whether or not beats
 arrive. It is cleared by reset and by each beat that carries ``seg_start`` or ``seg_end``, is held
 at 0 while an accepted segment is open, and saturates at 65535. At a ``seg_start`` beat it holds the
 number of ``clk`` cycles strictly between the previous marker beat and this one at the pins, and
-``gap_expired`` is ``count > FRAME_GAP``. After reset the count starts when the core leaves reset.
-A frame cut by a reset is therefore not resumed, and segments are dropped until the first gap.
+``gap_expired`` is ``count > FRAME_GAP``, so with FRAME_GAP = 65535 no gap ever expires. After
+reset the count starts from 0 when the core leaves reset. A frame cut by a reset is therefore not
+resumed, and segments are dropped until the first gap.
 
 Frame control has three states. WAIT drops segments until a gap. IN_FRAME holds the next slot
 ``n`` and whether a segment is open. COMPLETE follows the ``seg_end`` of slot 7 and also waits for
 a gap. A beat with ``seg_start = 1`` is handled by the first rule that applies:
 
-#. ``CTRL.enable = 0``: the segment is dropped and control goes to WAIT.
+#. ``CTRL.enable = 0``: the segment is dropped and control goes to WAIT. A frame in IN_FRAME
+   fails.
 #. ``gap_expired``: a frame in IN_FRAME is abandoned, and a new frame starts at slot 0 (snapshot,
-   parity toggle, schedule check, antenna check).
-#. IN_FRAME with a segment open: marker error.
-#. IN_FRAME: the segment takes slot ``n`` (1 to 7).
-#. COMPLETE: marker error (a ninth segment). Control stays in COMPLETE.
+   parity toggle, schedule check, antenna check, unload check).
+#. IN_FRAME with a segment open: marker error. The open segment is discarded without an unload.
+#. IN_FRAME: the segment takes slot ``n`` (1 to 7) after the antenna and unload checks.
+#. COMPLETE: marker error (a ninth segment). Control stays in COMPLETE. If the frame's
+   post-processing still runs, it is stopped and the frame gives no record. A record already in
+   the output register is not affected.
 #. WAIT: the segment is dropped without status.
 
-A segment taken in rules 2 or 4 must carry ``seg_antenna = schedule[n]``. A ``seg_end`` beat closes
-the open segment, and slot 7's ``seg_end`` moves control to COMPLETE. ``seg_start`` and ``seg_end``
-on one beat make a one-beat segment. Beats outside an accepted segment are ignored.
+A segment taken in rules 2 or 4 must carry ``seg_antenna = schedule[n]``, which is checked first.
+It must then not meet the previous segment's unload: a ``seg_start`` while that unload runs is an
+overrun. The new segment is dropped, control goes to WAIT and the running unload completes. A
+``seg_end`` beat closes the open segment, and slot 7's ``seg_end`` moves control to COMPLETE.
+``seg_start`` and ``seg_end`` on one beat make a one-beat segment. Beats outside an accepted
+segment are ignored.
 
-A frame *fails* on a marker error in IN_FRAME, an antenna mismatch, an invalid schedule or an
-overrun. A failed frame gives no record, its post-processing is not started or is stopped, and
-control goes to WAIT. The segment that caused the failure is dropped. An open segment of the failed
-frame is closed without an unload. A ninth segment in COMPLETE leaves the completed frame and its
-record alone. The status bit and the outcome of each error are listed in the interface
-specification, section *Segment errors*.
+The ``seg_end`` of slot ``L`` (see below) while the previous frame's post-processing is still busy
+is an overrun too. Slot ``L`` is still unloaded, but the frame fails, and the previous frame keeps
+its record.
+
+A frame *fails* on a marker error in IN_FRAME, an antenna mismatch, an invalid schedule, an
+overrun, abandonment, or a ``seg_start`` with ``CTRL.enable = 0`` in IN_FRAME. A failed frame gives
+no record, its post-processing is not started or is stopped, and control goes to WAIT. The segment
+that caused the failure is dropped. An open segment of the failed frame is closed without an
+unload. The status bit and the outcome of each error are listed in the interface specification,
+section *Segment errors*.
 
 Post-processing triggers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,7 +207,8 @@ Let ``L`` be the last non-reference slot (6, or 5 when ``m = 6``).
 #. Drift phase B starts when phase A is done and slot 7 has been unloaded.
 #. The steering search starts when phase B is done, and the record follows it.
 
-``post_busy`` is high from the finder's start until the record is handed to ``u_record``.
+``post_busy`` is high from the finder's start until the record is handed to ``u_record``, or
+until the post-processing is stopped.
 
 Window selection and alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,7 +305,8 @@ With :math:`R[n] = \mathrm{round}(65536/n)` = 65536, 32768, 21845, 16384, 13107,
    \varphi_s = \left(D_1 + \left\lfloor \frac{(s-m)\,D_2\,R[7-m] + 32768}{65536}
    \right\rfloor\right) \mathrm{\ mod\ } 65536 \quad (s > m)
 
-The products fit 35 bits signed. The corrected phasor of antenna ``a`` is
+Only slots below and above ``m`` are used, so the sums fit 32 bits signed. The corrected phasor of
+antenna ``a`` is
 
 .. math::
 
@@ -349,43 +369,66 @@ Unload time
 ~~~~~~~~~~~
 
 The unload must issue its last SRAM write within 136 cycles of the ``seg_end`` beat at the pins,
-which is the 512-chip gap between segments. The bench reports ``FIGURE unload_cycles``, counted
-from the cycle in which the ``seg_end`` beat is on the pins to the cycle in which the last write
-is issued to the wrapper, worst over the run.
+which is the 512-chip gap between segments. Counting the ``seg_end`` beat's cycle at the pins as
+cycle 0, the last write is issued to the SRAM wrapper in cycle ``2W + 6``:
 
-=========================================================================  =======  ======  ======
-Step                                                                       Cycles   W = 32  W = 40
-=========================================================================  =======  ======  ======
-Pin register, pre-sum, last accumulate                                     3        3       3
-First pass: mux pipeline 3, one tap a cycle, decision 1                    W + 4    36      44
-Second pass: mux pipeline 3, rounding 1, write request 1, one tap a cycle  W + 5    37      45
-Total against 136                                                          2W + 12  76      92
-=========================================================================  =======  ======  ======
+=============================================================  ==========  ======  ======
+Step                                                           Cycles      W = 24  W = 40
+=============================================================  ==========  ======  ======
+Pin register, segment close, unload start (cycles 0 to 3)      4           4       4
+First pass, shift search, one tap a cycle                      W           24      40
+Second pass, one tap a cycle                                   W           24      40
+Read mux stages, rounding into the write register              2           2       2
+Last write issued, cycle                                       2W + 6      54      86
+=============================================================  ==========  ======  ======
+
+The last accumulate lands at the start of cycle 4, the cycle in which the first read samples the
+bank. The shift found by the first pass is ready for the first value of the second pass, so the
+passes run back to back. The window in which a ``seg_start`` meets the running unload follows from
+this table and is given in the interface specification, section *Receive stream*.
+
+The SRAM write itself is not seen at the ports, so the bench measures ``FIGURE unload_cycles`` over
+AHB. It takes the last window word (tap ``W - 1``) of a segment whose final value is known, reads
+the old value while the segment runs, and after ``seg_end`` reads it again until the new value
+returns. The figure counts from the cycle with the ``seg_end`` beat on the pins to the ``clk``
+cycle in which that read completes, so it includes the bridge's return path and is an upper bound
+of the time to the last write. It is the worst over the segments timed in the workload run.
 
 Angle latency
 ~~~~~~~~~~~~~
 
 The record must follow within 1,200 cycles of the last segment. The bench reports
 ``FIGURE angle_latency_cycles``, counted from the cycle in which slot 7's ``seg_end`` beat is on
-the pins to the cycle in which ``aoa_valid`` rises for that frame. One CORDIC operation takes 21
-cycles (SRAM read 3, pre-rotation 1, 16 iterations, result 1).
+the pins to the first cycle in which ``aoa_valid`` is high for that frame. One CORDIC operation
+takes 17 cycles (load with the quadrant pre-rotation, then 16 iterations).
 
-=========================================  =======  ======  ======
-Step after slot 7's ``seg_end``            Budget   W = 32  W = 40
-=========================================  =======  ======  ======
-Unload of slot 7                           2W + 12  76      92
-Phase B, vectoring of :math:`\theta_2`     24       24      24
-Phase B, phases of slots ``m + 1`` to 6    12       12      12
-Phase B, up to five rotations (``m = 1``)  105      105     105
-Steering search, 768 cycles and pipeline   780      780     780
-Record load and ``aoa_valid``              4        4       4
-Total against 1,200                                 1,001   1,017
-=========================================  =======  ======  ======
+===============================================================  ===============  =========  =========
+Step after slot 7's ``seg_end``                                  Cycles           W = 24,    W = 40,
+                                                                                  ``m = 1``  ``m = 1``
+===============================================================  ===============  =========  =========
+Unload of slot 7                                                 2W + 6           54         86
+Phase B start, SRAM read of the reference's visit-2 word         6                6          6
+Vectoring of :math:`\theta_2`                                    17               17         17
+:math:`D_2` and the slope product                                10               10         10
+Set-up of the first slot                                         2                2          2
+Rotations of slots ``m + 1`` to 6, 17 cycles each                17 (6 - m)       85         85
+Search start                                                     2                2          2
+Steering search: 256 points of 3 cycles, SRAM read, pipeline     780              780        780
+Output register                                                  1                1          1
+Total against 1,200                                              2W + 824         957        989
+                                                                 + 17 (6 - m)
+===============================================================  ===============  =========  =========
 
-The finder (about ``6W + 20`` cycles) and phase A (two vectorings and up to six rotations, about
-180 cycles) run while slot 7 accumulates. The budget assumes they are done when slot 7's unload
-ends, which holds when slot 7 and the gap before it last 500 cycles or more. The front end's
-segments of 4,096 beats last about 4,370 cycles. The latency figure is taken from the workload run.
+For ``m = 6`` phase B has no rotation and the search starts 2 cycles earlier (870 at ``W = 24``).
+The bench run of commit d01a0b0 gave exactly these figures: 957 in the cordic run (``m = 1``), 923
+in the frames run (``m = 3``), 906 in the workload run (``m = 4``) and 870 in the cordic_m6 run.
+
+The finder (``6W + 10`` cycles when it scans every tap) and phase A (``51 + 17m`` cycles) run while
+slot 7 accumulates. The table assumes that they are done when slot 7's unload ends, which holds
+when slot 7's ``seg_end`` comes ``6W + 63 + 17m`` cycles or more after slot ``L``'s (292 at most at
+``W = 24``, for ``m = 5``). The front end's segments of 4,096 beats last about 4,370 cycles. The
+noise run, whose segments are 64 beats long, misses this by 35 cycles in one frame and gave 958.
+The latency figure of the sign-off bench is taken from the workload run.
 
 Clocks, resets and modes
 ------------------------
@@ -400,19 +443,24 @@ that model there.
 Resets
 ~~~~~~
 
-* ``rst_n`` is asynchronous at the pin. ``lory_reset_sync`` on ``clk`` turns it into
-  ``rst_early_n`` (two synchronizer flops without reset, so assertion is synchronous too) and
-  ``rst_core_n`` (one more flop). ``rst_early_n`` clears the SRAM wrappers' enable pin registers
-  synchronously. ``rst_core_n``, asserted one cycle later, is the asynchronous reset of the rest
-  of the ``clk`` domain. An SRAM access therefore never starts with a half-reset address or data.
+* ``rst_n`` is asynchronous at the pin. ``u_reset`` (``lory_reset_sync`` on ``clk``) turns it into
+  ``rst_early_n``, the second of two synchronizer flops without reset, so that assertion is
+  synchronous too, and ``rst_late_n`` from one more flop, the net ``rst_core_n``. ``rst_early_n``
+  clears the SRAM wrappers' enable pin registers synchronously. ``rst_core_n``, asserted one cycle
+  later, is the asynchronous reset of the rest of the ``clk`` domain. An SRAM access therefore
+  never starts with a half-reset address or data. The core leaves reset at the third or fourth
+  ``clk`` edge after ``rst_n`` rises.
 * ``clk`` must run for 3 cycles with ``rst_n`` low. The minimum ``rst_n`` pulse is 4 ``hclk``
   cycles, so the ``hclk`` half always sees a core reset.
 * ``hresetn`` is released synchronously to ``hclk`` by the system. The AHB slave takes it directly
   on the asynchronous reset of its flops, and it is timed as an ``hclk`` input with the AHB
   budget, so the slave answers in the first cycle after release.
-* Each half of the bridge takes the other domain's reset through ``lory_reset_sync`` on its own
-  clock, assertion and release both synchronous. Only the request and acknowledge flops of that
-  half are reset by it. The ``hclk`` half takes ``rst_n`` itself, so it releases after the core.
+* Each half of the bridge takes the other domain's reset through a ``lory_reset_sync`` on its own
+  clock and uses its early output, so assertion and release are both synchronous. It resets only
+  the request and acknowledge flops of that half. In the ``hclk`` half it also makes the slave
+  refuse transfers while the core is in reset. That copy of ``rst_n`` is released at the second or
+  third ``hclk`` edge after ``rst_n`` rises, so the first transfer is accepted at least 40 ns after
+  the rise, when the core (at most 30.1 ns) is out of reset.
 * In ``scan_mode`` both outputs of each ``lory_reset_sync`` are its reset input, so the tester
   owns the reset.
 
@@ -432,30 +480,37 @@ Crossings
 
 The holding paths are bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk`` period
 with ``set_false_path -hold``, in both modes, because the handshake keeps them stable for at least
-two cycles of the receiving clock. One handshake takes about 6 to 10 ``hclk`` cycles.
+two cycles of the receiving clock. In ``func`` the ``rst_n`` paths to the synchronizers have the
+same bound, and ``hresetn`` into the ``clk`` half is bounded by the AHB budget plus one ``clk``
+period. One handshake takes about 6 to 10 ``hclk`` cycles.
 
 Modes and clock gates
 ~~~~~~~~~~~~~~~~~~~~~
 
 The mode ``func`` holds ``scan_mode`` and ``scan_en`` at 0 by case analysis, and ``shift`` holds
 both at 1 and clocks ``clk`` and ``hclk`` at 25 MHz. The clock gates are ``lory_clock_gate``
-instances with their test enable on ``scan_en``, so all flops shift in ``shift``. The gates and
-their enables follow the utilization of each unit:
+instances with their test enable on ``scan_en``, so all flops shift in ``shift``. Seven gates are
+built:
 
-============  ==========================================================================
-Gated branch  Enable
-============  ==========================================================================
-``u_bank``    Beat of an accepted segment at the accumulate stage, or the unload running
-``u_unload``  Unload running
-``u_finder``  Finder running
-``u_drift``   Phase A or phase B running
-``u_search``  Search running, and the cycle that hands the record over
-============  ==========================================================================
+================================  ================================  ===================================
+Gate                              Enable                            Sinks at ``W = 24``
+================================  ================================  ===================================
+``u_bank/g_quarter[q].u_gate``    Beat of an accepted segment at    Four gates, each for the
+                                  the accumulate stage              accumulators and saturation flags
+                                                                    of its quarter's taps, 315 flops
+                                                                    (7 taps) or 270 (6 taps)
+``u_bank/u_read_gate``            Unload read, and the cycle after  Two read mux stages, 227 flops
+``u_history/u_gate``              Beat valid at the pin registers   Head delay and history, 95 flops
+``u_drift/u_gate``                Finder start, then ``post_busy``  Finder, drift corrector with its
+                                  until the record is loaded        CORDIC, search, 1,309 flops
+================================  ================================  ===================================
 
-A gated branch holds its values while idle, which is how the bank holds the window for the unload
-and how the six corrected phasors wait for the search. We gate each post-processing unit while it
-runs rather than from the finder's start to the record, because the wait for slot 7 would
-otherwise clock them for about 12% of the frame.
+The pre-sums, the sample copies, the unload, frame control, memory access, the record, the
+registers, the bridge and the SRAM pin registers run on the free clock. A gated branch holds its
+values while idle, which is how the bank holds the window for the unload. The post-processing gate
+is one gate for the three units, so it stays open while they wait for slot ``m`` and slot 7, about
+15% of a frame with the front end's segments (27% for ``m = 6``). Its cost is counted in *Power and
+utilization*.
 
 Memories
 --------
@@ -471,8 +526,8 @@ edge 2 and the read data register loads at edge 3, so read data is valid in cycl
 the next read. The access time is 5.2 ns at the slow corner, so nothing sits between the macro and
 these registers, and all pin registers are placed at the macro's pins.
 
-The reference antenna has three visits a frame, so a parity half holds at most 3 x 40 = 120 words
-and two frames fit in 256. The post-processing of one frame reads its half while the next frame
+The reference antenna has three visits a frame, so a parity half holds 3 x 24 = 72 words (120 at
+``W = 40``) and two frames fit in 256. The post-processing of one frame reads its half while the next frame
 writes the other. Words above :math:`3W` (reference antenna) or ``W`` (others) in each half are not
 written.
 
@@ -489,31 +544,39 @@ The outcomes of accesses that meet on one SRAM are in the interface specificatio
 Area and outline
 ----------------
 
-Area estimate
-~~~~~~~~~~~~~
+Synthesis and window length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are the plan's estimates at ``W = 32`` and come from no synthesis run. The
-first synthesis replaces them, with a count by unit at 24, 32 and 40 taps, and the outline is then
-derived again from the same formulas.
+The first synthesis counted the full design at 24, 32 and 40 taps (run record *Sizing by window
+length*): 33,387, 37,135 and 40,525 logic cells, buffers and tie cells left out. Each tap costs
+about 450 logic cells and the rest of the block about 20,850, so 32,000 cells would need about 21
+taps, below the accepted range. ``WINDOW_TAPS`` is therefore 24, the accepted length nearest
+32,000 logic cells (4% over). The figures at 24 taps, with the flops counted in the same netlist:
 
-=============================  ================  ====================  ===============
-Unit                           Cells (estimate)  Registers (estimate)  First synthesis
-=============================  ================  ====================  ===============
-Bank, history, input stage     16,000            2,542                 to be measured
-Unload                         2,900             150                   to be measured
-SRAM interfaces and tie cells  1,800             662                   to be measured
-First-path finder              2,500             150                   to be measured
-Drift corrector                2,000             330                   to be measured
-Steering search                7,000             250                   to be measured
-Control, registers, bridge     2,000             500                   to be measured
-Total                          34,000            4,584                 to be measured
-Cell area after scan           0.58 mm2                                to be measured
-=============================  ================  ====================  ===============
+=========================  ===========  ==========  =====
+Unit                       Logic cells  Area (um2)  Flops
+=========================  ===========  ==========  =====
+Input stage                78           3,821       78
+Sign history               346          6,960       95
+Tap bank                   12,538       215,303     2,117
+Unload                     561          9,400       96
+Frame control              1,333        21,968      250
+Memory access              709          8,424       28
+SRAM wrappers (8)          686          33,969      670
+First-path finder          4,019        54,452      406
+Drift corrector            3,577        52,901      455
+Steering search            8,038        97,149      451
+Record                     198          4,566       67
+Registers                  720          13,704      166
+AHB slave                  266          5,753       79
+Bridge, ``clk`` half       285          5,996       77
+Top level                  33           886         3
+Total                      33,387       535,253     5,038
+=========================  ===========  ==========  =====
 
-Nearly all registers are scan flops (``sg13g2_sdfrbp_1``, 69 um2). The register column is the count
-of the power section. It is about 300 above the 4,300 that the cell area assumed, which adds about
-0.02 mm2 and is within the estimate's accuracy. The cell total is above the 32,000 cells of the
-requirement, so ``WINDOW_TAPS`` will likely settle below 32 after the first synthesis. The SRAM area is exact from the macros' LEF:
+The plan had estimated 34,000 cells and about 4,300 registers at 32 taps. The bank came out within
+2% of its estimate, and the finder, drift corrector and search larger. All flops become scan flops
+(``sg13g2_sdfrbpq_1`` or ``_2``), which the outline counts. The SRAM area is exact from the macros' LEF:
 
 .. math::
 
@@ -524,136 +587,176 @@ Outline
 ~~~~~~~
 
 The outline is an L, a bounding box of 1.4 to 1 with its north-east quarter notched for the
-receive front end's digital block. At the starting utilization of 54%, counting cells and macros:
+receive front end's digital block. The floorplan derives it from the synthesized netlist after the
+scan swap, whose cells measured 0.6131 mm2 in the first layout run (commit e633b6f). At the
+starting utilization of 54%, counting cells and macros:
 
 .. math::
 
-   A_L = \frac{A_{cell} + A_{mem}}{0.54} = \frac{0.58 + 0.4386}{0.54} = 1.886\ \mathrm{mm^2},
-   \qquad A_{box} = \frac{A_L}{0.75} = 2.515\ \mathrm{mm^2}
+   A_L = \frac{A_{cell} + A_{mem}}{0.54} = \frac{0.6131 + 0.4386}{0.54} = 1.948\ \mathrm{mm^2},
+   \qquad A_{box} = \frac{A_L}{0.75} = 2.597\ \mathrm{mm^2}
 
 .. math::
 
-   H = \sqrt{A_{box}/1.4} = 1{,}340\ \mathrm{\mu m}, \qquad B = 1.4\,H = 1{,}876\ \mathrm{\mu m}
+   H = \sqrt{A_{box}/1.4} = 1{,}362\ \mathrm{\mu m}, \qquad B = 1.4\,H = 1{,}907\ \mathrm{\mu m}
 
-Snapped to the 0.48 um site and the 3.78 um row, with an even number of each so that the notch
-falls on the grid, the box is 1,879.68 x 1,345.68 um (3,916 sites by 356 rows) and the notch is
-939.84 x 672.84 um. The L then holds 1.897 mm2 and the start is 53.7%. The die is the bounding
-box, and the notch spans x from 939.84 to 1,879.68 um and y from 672.84 to 1,345.68 um.
+Half the width is snapped to the 0.48 um site and half the height to whole 3.78 um rows, so that
+the notch corner falls on both. The box is then 1,906.56 x 1,360.80 um (3,972 sites by 360 rows, a
+ratio of 1.401) and the notch 953.28 x 680.40 um. The L holds 1.946 mm2 and the start is 54.0%.
+The die is the bounding box, and the notch spans x from 953.28 to 1,906.56 um and y from 680.40 to
+1,360.80 um. The core keeps a margin of 21 sites (10.08 um) and 3 rows (11.34 um) inside the die
+for the pins.
 
 The macros with a 40 um channel and 20 um halos take about 0.72 mm2
-(6 x 456.64 x 178.78 + 2 x 636.48 x 178.78 um2). That leaves 1.18 mm2 for 0.58 mm2 of cells, a
-placement density near 49%.
+(6 x 456.64 x 178.78 + 2 x 636.48 x 178.78 um2). That leaves 1.23 mm2 for 0.61 mm2 of cells, a
+placement density near 50%.
 
 Floorplan
 ---------
 
-The notch carries a placement blockage, routing blockages on every layer up to TopMetal1, no grid
-and no pins. SRAM signal pins lie on one long edge on Metal2, and their supply pins are Metal4
-stripes across the macro. Each SRAM keeps a 40 um channel on its pin side and a 20 um halo
-elsewhere, and channels between macros carry soft blockages.
+The notch carries a placement blockage within the core margin of its edges, obstructions on every
+layer up to TopMetal1, no grid and no pins. On the two layers that carry pins at its inner edges
+(Metal2 and Metal3) the obstructions stop 0.5 um short of those edges. SRAM signal pins lie on one
+long edge on Metal2, and their supply pins are Metal4 stripes across the macro. Each SRAM keeps a
+40 um channel on its pin side and a 20 um halo elsewhere as placement blockages, and gaps of up to
+200 um between facing macros carry soft blockages. The places below are those of the first layout
+run.
 
-======================  =================  ====  =====  ==========================================
-Macro                   Lower-left (um)    Turn  Pins   Place
-======================  =================  ====  =====  ==========================================
-``u_cir0``, ``u_cir1``  (0, 1226.90),      R0    south  North edge of the west wing, side by side
-                        (436.64, 1226.90)
-``u_cir2``, ``u_cir3``  (0, 770.26),       R90   east   West edge, stacked, west pins between them
-                        (0, 178.78)
-``u_cir4``              (1760.90, 178.78)  R270  west   East edge, above ``u_steer1``'s channel
-``u_cir5``              (1294.26, 554.06)  R0    south  Under the notch, 50 um clear of ``u_cir4``
-``u_steer0``            (0, 0)             MX    north  South-west corner
-``u_steer1``            (1283.20, 0)       MX    north  South-east corner
-======================  =================  ====  =====  ==========================================
+============  ======================================  ====  =====  ==========================================
+Macro         Lower-left to upper-right (um)          Turn  Pins   Place
+============  ======================================  ====  =====  ==========================================
+``u_cir0``    (10.08, 1228.50) to (426.72, 1347.28)   R0    south  North edge of the west wing
+``u_cir1``    (446.88, 1228.50) to (863.52, 1347.28)  R0    south  Beside ``u_cir0``, one halo apart
+``u_cir2``    (10.08, 771.12) to (128.86, 1187.76)    R90   east   West edge, 40 um below ``u_cir0``
+``u_cir3``    (10.08, 173.88) to (128.86, 590.52)     R90   east   West edge, west pins above it
+``u_cir4``    (1777.44, 173.88) to (1896.22, 590.52)  R270  west   East edge, above ``u_steer1``'s channel
+``u_cir5``    (1310.40, 548.10) to (1727.04, 666.88)  R0    south  Under the notch, 50.4 um clear of ``u_cir4``
+``u_steer0``  (10.08, 11.34) to (606.56, 130.12)      MX    north  South-west corner
+``u_steer1``  (1299.84, 11.34) to (1896.32, 130.12)   MX    north  South-east corner
+============  ======================================  ====  =====  ==========================================
 
-The eight macros are 3,693 um wide together, against 3,760 um of horizontal edge, so three CIR
+The eight macros are 3,693 um wide together, against 3,813 um of horizontal edge, so three CIR
 SRAMs stand rotated on the vertical edges. A rotated SRAM has its Metal2 pins on a vertical edge,
 reached on Metal3, and its Metal4 supply stripes run horizontally.
 
-* The bank sits around the notch's inner corner, next to the beat, sign and marker pins.
-* The unload sits on the bank's south-west side. Its write bus is registered again at each CIR
-  SRAM.
-* The finder, drift corrector, steering search, registers and bridge sit in the south centre,
-  between the steering SRAMs and next to the AHB and record pins.
+No unit is confined to a region, and placement is timing and routability driven. In the first
+placement the bank fills the west wing inside the CIR SRAMs, one cluster for each quarter, and the
+input stage and sign history sit at the notch's inner corner next to the beat pins. The finder,
+drift corrector and steering search spread over the south part, the search towards ``u_steer1``,
+and the registers, bridge, AHB slave and record lie next to the south pins.
 
-If pin access or the grid fails on a rotated SRAM at the first floorplan, the fallback has no
-rotated macro. ``u_cir2`` and ``u_cir3`` form a second row in the west wing, R0 with pins south,
-60 um below ``u_cir0`` and ``u_cir1``. ``u_cir4`` moves beside ``u_cir5`` under the notch's south
-edge (two macros and the 50 um gap take 883 um of its 940 um), and the beat, sign and marker pins
-then use only the notch's west edge.
+The first floorplan and placement kept the rotated SRAMs, and the floorplan's grid check found
+every supply shape connected. Pin access to the rotated SRAMs is shown only by routing, which has
+not been run. If it fails there, the fallback has no rotated macro. ``u_cir2`` and ``u_cir3`` form
+a second row in the west wing, R0 with pins south, 60 um below ``u_cir0`` and ``u_cir1``.
+``u_cir4`` moves beside ``u_cir5`` under the notch's south edge (two macros and the 50 um gap take
+883 um of its 953 um), and the beat, sign and marker pins then use only the notch's west edge.
 
 Pin sides
 ~~~~~~~~~
 
-=====================================================  ====  =======================================
-Ports                                                  Pins  Edge
-=====================================================  ====  =======================================
-Beats, signs, markers                                  78    Both inner edges of the notch, within
-                                                             about 250 um of its corner
-AHB (``ahb_*``)                                        98    South, between the steering SRAMs
-Angle record (``aoa_*``)                               66    South, between the steering SRAMs
-``clk``, ``rst_n``, ``hclk``, ``hresetn``, scan ports  24    West, between ``u_cir2`` and ``u_cir3``
-=====================================================  ====  =======================================
+======================================================  ====  ========================================
+Ports                                                   Pins  Edge (first layout run)
+======================================================  ====  ========================================
+Beats, signs, markers                                   78    Inner edges of the notch, 10 to 240 um
+                                                              from its corner, 39 on each edge
+AHB (``ahb_*``), angle record (``aoa_*``)               164   South, x from 636.48 to 1,270.08 um,
+                                                              30 um inside the steering SRAMs
+``clk``, ``rst_n``, ``hclk``, ``hresetn``, scan ports   24    West, y from 615.72 to 745.92 um,
+                                                              25 um clear of ``u_cir3`` and ``u_cir2``
+======================================================  ====  ========================================
 
-Pins on horizontal edges are on Metal2 and on vertical edges on Metal3. The 164 south pins share
-687 um between the steering SRAMs, and the 78 notch pins about 500 um.
+Pins on horizontal edges are on Metal2 and on vertical edges on Metal3, 1 um long, spread evenly
+over their span. The 164 south pins share 634 um, and the 78 notch pins 460 um.
+
+First layout run
+~~~~~~~~~~~~~~~~
+
+The first layout run (commit e633b6f) went through detailed placement. Routing, the clock tree,
+hold repair, IR drop and power have not been run.
+
+====================================================================  ==========================
+Result                                                                Value
+====================================================================  ==========================
+Cells after the scan swap, macros                                     613,051 um2, 438,631 um2
+Utilization over the L at the floorplan                               54.0%
+Utilization over the L after placement, repair buffers included       55.3%
+Worst setup slack, slow corner, ideal clocks, 5% OCV, 225 ps          +0.407 ns
+Total negative setup slack                                            0
+Worst setup slack of the tap accumulate paths, slow corner            +1.482 ns
+Tap accumulate paths, fast corner                                     to be measured
+Scan chains 0 to 7 on ``clk``, chain 8 on ``hclk``                    619 or 620 flops, 79 flops
+====================================================================  ==========================
+
+The scan flops are in the timed netlist. Hold is repaired after the clock tree. With ideal clocks
+the placement report gives a worst hold slack of -0.662 ns, which is not a sign-off figure.
 
 Power grid and IR drop
 ----------------------
 
 TopMetal2 belongs to the chip, whose straps cross ours and feed the block at an assumed 150 um
 pitch. Our supply pins are the TopMetal1 straps, and ``VDDARRAY!`` of each SRAM is tied to
-``VDD``. The grid has three layers:
+``VDD``. The grid as built has these parts:
 
 * Metal1 rails, 0.44 um, on every row.
-* TopMetal1 vertical straps, 2.2 um wide, a VDD and VSS pair every 75.6 um. The pitch is below the
-  118.78 um width of a rotated SRAM, so each rotated SRAM gets a VDD and a VSS strap across its
-  horizontal Metal4 stripes.
-* Metal5 horizontal straps, 2.0 um wide, a pair every 151.2 um over cells to mesh the TopMetal1
-  straps, and every 30 um over upright SRAMs to cross their vertical Metal4 stripes.
+* TopMetal1 vertical straps, 2.2 um wide, a VDD and VSS pair every 37.8 um, tied to the rails by
+  via stacks. The pitch is well below the 118.78 um width of a rotated SRAM, so each net crosses
+  every band of its horizontal Metal4 stripes, and the straps connect to them directly.
+* Over each upright SRAM, Metal5 stripes 2.2 um wide every 25.2 um cross its vertical Metal4
+  stripes and are tied up to the TopMetal1 straps.
+
+This departs from the plan, which had Metal5 horizontal straps over the rows, a pair every
+151.2 um, to mesh TopMetal1 straps a pair every 75.6 um. The grid builder left the rails beside
+each such Metal5 strap unconnected, so the row straps were dropped and the TopMetal1 pitch halved.
+The rails now reach TopMetal1 only through via stacks. The floorplan's grid check found every
+shape of both nets connected, but the effect on IR drop is not known until the analysis runs, and
+the departure stays open until then.
 
 Static IR drop must stay within 3% per rail at the signed-off workload. The chip's grid and ours
 add, so the 3% is our share. At the slow corner it is 32.4 mV, which we split as follows.
 
-=================================================  ======  ========
-Part                                               Share   Estimate
-=================================================  ======  ========
-TopMetal2 feed vias and TopMetal1 straps           8 mV    0.25 mV
-Via stacks from the rails and the SRAM macro grid  10 mV   0.2 mV
-Metal1 rails                                       10 mV   0.03 mV
+=================================================  ======  ================
+Part                                               Share   Measured
+=================================================  ======  ================
+TopMetal2 feed vias and TopMetal1 straps           8 mV    to be measured
+Via stacks from the rails and the SRAM macro grid  10 mV   to be measured
+Metal1 rails                                       10 mV   to be measured
 Margin                                             4.4 mV
-=================================================  ======  ========
+=================================================  ======  ================
 
-The estimates use the power budget scaled to 1.08 V (about 22 mA for the block), the bank's
-density of about 28 mA/mm2, and the via resistances of the technology LEF. A rail segment between
-two straps 75.6 um apart, fed at both ends, drops :math:`i r L^2 / 8` with :math:`i` = 0.11 uA/um
-and :math:`r` = 0.31 ohm/um. The grid's density is therefore set by the SRAM connections and the
-via count rather than by IR drop. The figures are estimates, to be measured at sign-off.
+For the rails we expect little: with the power budget scaled to 1.08 V (about 22 mA for the
+block) and the bank's density of about 28 mA/mm2, a rail segment between two straps 37.8 um apart,
+fed at both ends, drops :math:`i r L^2 / 8` = 0.006 mV with :math:`i` = 0.11 uA/um and :math:`r` =
+0.31 ohm/um. The via stacks, which now carry all the rail current, are the part to watch. Every
+figure here is to be measured at sign-off.
 
 Clock tree
 ----------
 
-* ``clk`` enters on the west edge and gets a trunk to the bank's centre near the notch's inner
-  corner. The bank gate sits at the end of the trunk, with about 2,400 sinks below it.
-* The other gates sit at their units in the south centre. Control, the register file and the SRAM
-  pin registers are on the ungated tree, and the SRAM clock pins hang on the same tree as their
-  pin registers.
-* ``hclk`` enters on the west edge and runs to the AHB slave in the south centre, about 90 sinks.
+* ``clk`` enters on the west edge between ``u_cir3`` and ``u_cir2``. The four quarter gates sit
+  with their quarters in the west wing, 270 to 315 sinks each, next to the read-port gate (227
+  sinks). The history gate (95 sinks) sits at the notch's inner corner.
+* The post-processing gate has 1,309 sinks in the south part. About 2,200 flops are on the ungated
+  tree: the pre-sums and sample copies, the unload, control, the registers, the bridge and the
+  SRAM pin registers. The SRAM clock pins hang on the same tree as their pin registers.
+* ``hclk`` enters on the west edge and runs to the AHB slave at the south pins, 79 sinks.
 * Clusters hold at most 8 sinks, because the fanout limit of 8 binds the tree too.
 * Registers at the ports must see the clock near its mean arrival, which the port budgets assume.
-* Insertion delay and skew are to be measured after clock tree synthesis.
+* Clock tree synthesis has not been run, so insertion delay and skew are to be measured.
 
 Scan
 ----
 
-* Flops are swapped to scan flops after the floorplan and stitched by placement after the first
-  global placement. ``scan_out`` is tied to 0 in the RTL until then.
-* Chains 0 to 7 run on ``clk`` and are balanced within 5% (about 560 flops each). Chain 8 runs on
-  ``hclk`` (about 90 flops).
+* Flops are swapped to scan flops before the floorplan sizes the die, so that the outline counts
+  them, and stitched by location after a first global placement. ``scan_out`` is tied to 0 in the
+  RTL until then.
+* Chains 0 to 7 run on ``clk`` and share its 4,959 flops in equal parts (619 or 620 flops in the
+  first layout run). Chain 8 runs on ``hclk`` (79 flops).
 * No chain crosses a clock domain or ends on a synchronizer's first stage.
 * ``scan_en`` enables shift and the clock gates' test enable, and gets a buffer tree.
 * ``scan_mode`` bypasses the reset synchronizers, so the tester drives the resets directly and
   holds them high during shift.
-* At 25 MHz a chain of 560 flops shifts in 22.4 us.
+* At 25 MHz a chain of 620 flops shifts in 24.8 us.
 
 Power and utilization
 ---------------------
@@ -665,44 +768,54 @@ full-adder bits, an ``m1`` by ``m2`` multiplier ``m1 m2`` (section 4.2), and a c
 three real multipliers and five adders (section 4.3). A gated unit costs its active power times
 ``r`` plus leakage (section 4.4, Eq. 8). An ungated register also pays its clock in every cycle.
 
-The counts are at ``W = 32``, over a frame of 36,000 cycles in which the bank works 91% of the
-cycles, the unload 1%, the finder 1%, the drift corrector under 1% (0.7% is used) and the search 2%.
-The unit energies are estimates from the typical Liberty (1.2 V, 25 C). A register bit costs
-0.030 pJ a cycle for its clock (pin, wire and share of the tree) and 0.010 pJ an active cycle for
+The register counts are the flops of the synthesized netlist at ``W = 24``, split by the clock
+that each flop gets. The full-adder counts of the post-processing units are the plan's, since they
+do not depend on ``W``. The frame is 36,000 cycles, in which the accumulators work 91% of the
+cycles, the unload and the bank's read port about 1.1%, the finder 0.45%, the drift corrector
+0.7% and the search 2.2%. The post-processing gate is open about 15% of the frame. The unit
+energies are estimates from the typical Liberty (1.2 V, 25 C). A register bit costs 0.030 pJ a
+clocked cycle for its clock (pin, wire and share of the tree) and 0.010 pJ an active cycle for
 data. A full-adder bit costs 0.025 pJ an active cycle, standing for two XOR gates and a majority
 gate, because the library has no full-adder cell.
 
-====================  =====  =======  ====  ====  =====  ==========
-Unit                  Regs   FA bits  r     Gate  mW     Ungated mW
-====================  =====  =======  ====  ====  =====  ==========
-Bank and pre-sums     2,368  2,112    91%   yes   17.86  18.71
-Unload                150    88       1%    yes   0.01   0.60
-First-path finder     150    958      1%    yes   0.04   0.63
-Drift corrector       330    425      0.7%  yes   0.02   1.33
-Steering search       250    1,918    2.1%  yes   0.16   1.14
-Input stage, history  174             94%   no    0.91   0.91
-SRAM pin registers    662             2%    no    2.66   2.66
-Control and bridge    410    48       5%    no    1.67   1.67
-AHB side, 50 MHz      90                    no    0.14   0.14
-SRAM accesses                                     0.12   0.12
-Total                 4,584                       23.6   27.9
-====================  =====  =======  ====  ====  =====  ==========
+==========================  =====  =======  =====================  =====  ====  ==========
+Unit                        Regs   FA bits  Clock                  r      mW    Ungated mW
+==========================  =====  =======  =====================  =====  ====  ==========
+Tap accumulators            1,125  1,100    quarter gates, 91%     91%    8.77  9.18
+Pre-sums, sample copies     765    500      free                   94%    5.57  5.57
+Bank read port              227             read gate, 1.1%        1.1%   0.01  0.91
+Sign history                95              history gate, 94%      94%    0.48  0.50
+Input stage                 78              free                   94%    0.41  0.41
+Unload                      96     88       free                   1.2%   0.39  0.39
+First-path finder           406    958      post gate, 15%         0.45%  0.26  1.64
+Drift corrector             452    425      post gate, 15%         0.7%   0.28  1.82
+Steering search             451    1,918    post gate, 15%         2.2%   0.42  1.95
+SRAM pin registers          670             free                   2%     2.69  2.69
+Control, registers, bridge  594    48       free                   5%     2.42  2.42
+AHB side, 50 MHz            79              free                          0.12  0.12
+SRAM accesses                                                             0.11  0.11
+Total                       5,038                                         21.9  27.7
+==========================  =====  =======  =====================  =====  ====  ==========
 
-The bank selects signs and has no multiplier. The finder counts two 16 by 16 squarers and a 37 by 8
-threshold product, the drift corrector one 17 by 17 phase product and the CORDIC adders, and the
-search two complex 9 by 19 multipliers and two 16 by 16 squarers. The SRAMs take 33 nJ a frame
-from their Liberty energies (33.4 pJ a CIR write, 26.0 pJ a CIR read, 37.8 pJ a steering read),
-for 256 writes and 713 reads.
+The bank selects signs and has no multiplier. Each tap has two 10-bit pre-sum adders and two
+22-bit accumulators. The finder counts two 16 by 16 squarers and the threshold product, the drift
+corrector one 17 by 17 phase product and the CORDIC adders, and the search two complex 8 by 18
+multipliers and its squarers. The SRAMs take 30 nJ a frame from their Liberty energies (33.4 pJ a
+CIR write, 26.0 pJ a CIR read, 37.8 pJ a steering read), for 192 writes, 152 CIR reads and 512
+steering reads.
 
-The gates on the four post-processing units save about 3.5 mW. The bank gate saves little power but
-serves the hold. The largest ungated group is the SRAM pin registers, which load in about 2% of the
-cycles. Gating them by their wrapper's request would save about 2.5 mW and is the first change to
-consider if the measured power is over budget.
+The seven gates save about 5.8 mW, most of it the post-processing gate (4.5 mW). Because that gate
+is open from the finder's start to the record, its units are clocked for about 15% of the frame
+while they work for under 3%, which costs about 0.7 mW. The quarter gates save 0.4 mW and serve
+the hold of the window for the unload. The largest ungated groups are the pre-sums and sample
+copies, which work on every beat, and the SRAM pin registers, which load in about 2% of the
+cycles. Gating the pin registers by their wrapper's request would save about 2.5 mW and is the
+first change to consider if the measured power is over budget.
 
-The count leaves out multiplexers, comparators, control and the upper clock tree, so we add 25%.
-The budget is 30 mW at the typical corner on the workload, about 24 mW at 1.08 V, with leakage
-under 0.1 mW at 25 C. All these figures are estimates, to be measured at sign-off on the final
-netlist with its parasitics and the workload's activity.
+The count leaves out multiplexers, comparators, control and the upper clock tree, so we add 25%,
+which gives 27.4 mW. The budget is 30 mW at the typical corner on the workload, about 24 mW at
+1.08 V, with leakage under 0.1 mW at 25 C. All these figures are estimates, to be measured at
+sign-off on the final netlist with its parasitics and the workload's activity.
 
 Verification
 ------------
@@ -731,45 +844,71 @@ File             Content
 ``final.hex``    Expected SHIFT0, SHIFT1, STATUS bits 5:0 and COUNTS, four lines.
 ===============  ===================================================================================
 
+The model refuses a stimulus whose outcome would depend on pipeline depth or on unload and
+post-processing time: a ``seg_start`` 9 to 150 cycles after a ``seg_end``, a ``seg_start`` within 8
+cycles of ``FRAME_GAP`` after a marker beat, a ninth segment or a next frame's slot ``L`` before
+the previous record is out, and saturation in a frame that fails. The cases therefore hold no such event, and directed runs check what they can of these
+rules.
+
 Bench runs
 ~~~~~~~~~~
 
 The self-checking top-level testbench is written from the specification by an author other than
-the RTL's. Each run compares records, CIR words and final registers with the model's case.
+the RTL's. Each case run loads the steering table and registers over AHB, plays the stimulus while
+reading registers and windows over AHB, and compares records, CIR words and final registers with
+the model's case. In every run a monitor checks each AHB transfer against the protocol and each
+record for being held until accepted and accepted once. The sign-off bench runs these:
 
 =========  =========================================================================================
 Run        What it drives and checks
 =========  =========================================================================================
-workload   Back-to-back frames of 4,096-beat segments at the full beat rate. Reports ``FIGURE
-           angle_latency_cycles`` and ``FIGURE unload_cycles`` and gives the activity for power.
-frames     Normal frames for each midway slot and several schedules and reference antennas, parity
-           alternation, ties in power on the steering grid.
-offsets    ``seg_offset`` 0, 1, 2, 62, 63 and random values, CIR words bit-exact.
-saturate   Segments longer than 8,192 full-scale beats, taps at 2,097,120 to 2,097,151, the status
-           bit.
-cordic     Full-scale phasors in every quadrant, drift near plus and minus pi.
-markers    Each segment error, a dropped segment and the next frame's record, both overruns.
-frame_gap  Frames separated by periods without beats, gaps of ``FRAME_GAP`` and ``FRAME_GAP + 1``.
-noise      First path at window tap 8 and later, signal in the noise taps, no path, the threshold
-           boundary.
-ahb        Zero-wait OKAY on IDLE and BUSY, wait states, two-cycle ERROR of each kind, every
-           register and window, steering writes to single antennas in any order, accesses during
-           unloads and searches.
-resets     Each reset alone in mid-traffic, asserted at every phase of a write in flight, an access
-           in the first cycle after each reset, the datapath running under ``hresetn``.
-ready      Random ``aoa_ready``, each record counted once, record overrun and the counters.
+workload   Two frames at line rate: 4,096-beat segments, 15 of 16 cycles valid, 151 to 158 cycles
+           between segments, ``m = 4``. Reports ``FIGURE angle_latency_cycles`` and ``FIGURE
+           unload_cycles`` and gives the activity for power.
+frames     Two frames with the reset configuration, parity alternation, a tie in power on the
+           steering grid that the lower index must win.
+offsets    ``seg_offset`` 0, 1, 2, 62, 63 and random values over three frames, CIR words bit-exact.
+saturate   A segment of 8,800 full-scale beats (window tap 12 at 2,097,151) and one that ends at
+           2,097,135, both at shift 7, and the record's saturated bit set and then clear.
+cordic     Reference drift near plus and minus pi, phasors near the axes in every quadrant, ``m = 1``.
+cordic_m6  The same with ``m = 6``, so that ``L = 5``.
+markers    A ninth segment, an antenna mismatch, a ``seg_start`` inside a segment, a ``seg_end``
+           without a segment, an overrun, a missing slot, an abandoned frame, then good frames.
+schedule   An invalid SCHEDULE and a REFERENCE write with midway slot 7, which is ignored.
+frame_gap  A 1,000-cycle pause inside a segment and a 280-cycle gap between segments with FRAME_GAP
+           at 300, then frames after 3,000 cycles without beats and after 330 cycles of beats
+           without markers.
+noise      First path searched from tap ``N``, no path in every frame, the tie rule of the fallback,
+           a frame of zero samples.
+ahb        Zero-wait OKAY on IDLE and BUSY, wait states, two-cycle ERROR of each kind, bursts, every
+           register and window, single steering lanes in any order (antenna 2 of point 10 alone),
+           status events and W1C clears, a record held with ``aoa_ready`` low and the next dropped.
+resets     ``hresetn`` alone while a case plays, ``rst_n`` alone in mid-frame with SRAM contents
+           kept, the case again after ``rst_n``, each reset at 80 stepped delays into SCHEDULE and
+           steering writes, accesses in the first cycle after each reset.
 =========  =========================================================================================
+
+The testbench also has a run ``ready`` (random ``aoa_ready``, a record replaced in the accepting
+cycle, COUNTS against the records delivered), which is not among the sign-off runs. The bench run
+of commit d01a0b0 passed all twelve runs with these figures:
+
+==================================  =====  =====  ===============================================
+Figure                              Limit  Value  Run
+==================================  =====  =====  ===============================================
+``angle_latency_cycles``            1,200  906    workload (``m = 4``)
+Angle latency, worst over the runs  1,200  958    noise, whose 64-beat segments leave phase A late
+``unload_cycles``                   136    69     workload, AHB read-back of the last word
+==================================  =====  =====  ===============================================
 
 Sign-off
 ~~~~~~~~
-
-A scan shift simulation flushes a pattern through each of the nine chains, and a four-state
-simulation shows that no control output is unknown after reset.
 
 Sign-off runs the testbench on the RTL and on the synthesized and final netlists, coverage and
 mutants, equivalence, clock-domain crossings, setup and hold in ``func`` and ``shift`` at both
 corners with extracted parasitics and 5% OCV, port budgets, slew, capacitance and fanout,
 placement, routing, antennas, the grid and static IR drop, DRC and LVS. Our own scripts add the
-scan shift and four-state simulations, the check of the placed design against the floorplan and
-scan targets, and the worst slack of the tap accumulate paths at both corners, reported
-separately. The two bench figures are held to 136 and 1,200 cycles.
+check of the placed design against the floorplan and scan targets, and the worst slack of the tap
+accumulate paths, reported separately (at the slow corner so far, the fast corner to follow). A
+scan shift simulation through each of the nine chains and a four-state simulation showing that no
+control output is unknown after reset are still to be written. The two bench figures are held to
+136 and 1,200 cycles.

@@ -523,7 +523,7 @@ class LoryModel:
         if self.last_marker is None:
             elapsed = None
         else:
-            elapsed = min(cycle - self.last_marker, GAP_COUNT_MAX)
+            elapsed = min(cycle - self.last_marker - 1, GAP_COUNT_MAX)
         frame_gap = self.registers.frame_gap
         if elapsed is None:
             if cycle <= frame_gap + GAP_MARGIN:
@@ -601,9 +601,7 @@ class LoryModel:
         window_i = window_of(tap_i, segment.offset, window_taps)
         window_q = window_of(tap_q, segment.offset, window_taps)
         window_saturated = window_of(tap_saturated, segment.offset, window_taps)
-        saturated = any(tap_saturated)
-        if saturated and not any(window_saturated):
-            raise StimulusError("cycle %d: only the tap outside the window saturates" % self.cycle)
+        saturated = any(window_saturated)
         shift, words = unload(window_i, window_q)
         visit = slot_visit(segment.slot, config["mid_slot"])
         for k, word in enumerate(words):
