@@ -66,14 +66,14 @@
       "+test=frames",
       "+test=offsets",
       "+test=saturate",
-      "+test=cordic",
-      "+test=cordic_m6",
+      "+test=cordic,cordic_m6",
       "+test=markers",
-      "+test=schedule",
-      "+test=frame_gap",
+      "+test=schedule,frame_gap",
       "+test=noise",
       "+test=ahb",
-      "+test=resets"
+      "+test=resets",
+      "+test=ready +seed=1",
+      "+test=ready +seed=2 +case=cordic_m6"
     ]
   },
   "spec": "doc/plan.rst",

@@ -18,8 +18,6 @@ module lory_ahb_monitor (
   logic error_first = 1'b0;
   int   stall = 0;
   int   longest_stall = 0;
-  int   transfers = 0;
-  int   errors_seen = 0;
 
   // Signals are sampled at the falling edge, half a cycle away from every
   // driving edge, so that netlists with any flop model give the same view.
@@ -62,11 +60,6 @@ module lory_ahb_monitor (
       error_first = ahb_resp && !ahb_readyout;
 
       // NEXT DATA PHASE
-      if (phase_active && ahb_ready) begin
-        transfers = transfers + 1;
-        if (ahb_resp)
-          errors_seen = errors_seen + 1;
-      end
       if (ahb_ready) begin
         phase_ours = ahb_sel;
         phase_active = ahb_sel && ahb_trans[1];

@@ -107,20 +107,23 @@ module lory_aoa_tb;
   );
 
   // RESULT BOOKKEEPING
-  int errors = 0;
-  int checks = 0;
-  int max_errors = 20;
+  int    errors = 0;
+  int    checks = 0;
+  int    max_errors = 20;
   string test_name = "workload";
+  real   watchdog_ns = 3.0e6;
 
   task automatic fail(input string message);
     errors = errors + 1;
     if (errors <= max_errors)
       $display("BENCH ERROR at %0.1f ns: %s", $realtime, message);
-    if (errors == max_errors) begin
+  endtask
+
+  always @(errors)
+    if (errors >= max_errors) begin
       $display("BENCH ERROR limit of %0d reached, stopping", max_errors);
       finish_run();
     end
-  endtask
 
   task automatic check_equal(input string what, input logic [63:0] actual, input logic [63:0] expected);
     checks = checks + 1;
@@ -133,7 +136,8 @@ module lory_aoa_tb;
   endtask
 
   // PSEUDO-RANDOM NUMBERS
-  // An own generator keeps runs alike across simulators and reseeding.
+  // The bench keeps its own generator, so that a run draws the same values
+  // in every simulator and whatever $urandom is seeded with.
   logic [31:0] prng = 32'h1234_5679;
 
   function automatic logic [31:0] rand32();
@@ -177,8 +181,6 @@ module lory_aoa_tb;
   `include "lory_aoa_tb_resets.svh"
 
   // WATCHDOG
-  real watchdog_ns = 3.0e6;
-
   initial begin
     forever begin
       #(10000.0);
@@ -191,25 +193,66 @@ module lory_aoa_tb;
   end
 
   // RUN SELECTION
+  // Each run is a process of its own, which keeps the compiled bench small.
+  localparam int RUN_NONE     = 0;
+  localparam int RUN_WORKLOAD = 1;
+  localparam int RUN_AHB      = 2;
+  localparam int RUN_RESETS   = 3;
+  localparam int RUN_READY    = 4;
+  localparam int RUN_CASES    = 5;
+
+  int run_id = RUN_NONE;
+
   initial begin
     int seed;
-    if ($value$plusargs("test=%s", test_name))
-      ;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
     if ($value$plusargs("seed=%d", seed))
-      prng = 32'h9e37_79b9 ^ seed;
-    if ($value$plusargs("max_errors=%d", max_errors))
-      ;
+      prng = 32'h9E37_79B9 ^ seed;
     if (prng == 0)
       prng = 32'h1;
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 20;
     note($sformatf("run %s, clk period %0.3f ns", test_name, clk_period_ns));
+    if (test_name == "workload")
+      run_id = RUN_WORKLOAD;
+    else if (test_name == "ahb")
+      run_id = RUN_AHB;
+    else if (test_name == "resets")
+      run_id = RUN_RESETS;
+    else if (test_name == "ready")
+      run_id = RUN_READY;
+    else
+      run_id = RUN_CASES;
+  end
 
-    case (test_name)
-      "workload": run_workload();
-      "ahb":      run_ahb();
-      "resets":   run_resets();
-      "ready":    run_ready();
-      default:    run_case_list(test_name);
-    endcase
+  initial begin
+    wait (run_id == RUN_WORKLOAD);
+    run_workload();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_id == RUN_AHB);
+    run_ahb();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_id == RUN_RESETS);
+    run_resets();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_id == RUN_READY);
+    run_ready();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_id == RUN_CASES);
+    run_case_list(test_name);
     finish_run();
   end
 

@@ -30,32 +30,32 @@
     logic        known;
     if (bus_aborted)
       fail({label, ": sequence aborted"});
-    for (int i = 0; i < xf_count; i++) begin
-      address = xf_addr[i];
+    for (int i = 0; i < transfer_count; i++) begin
+      address = transfer_addr[i];
       checks = checks + 1;
-      if (!xf_sel[i])
+      if (!transfer_sel[i])
         continue;
-      if (!xf_trans[i][1]) begin
-        if (xf_waits[i] != 0 || xf_resp[i] !== 1'b0)
-          fail($sformatf("%s #%0d: IDLE/BUSY got %0d waits, resp %b", label, i, xf_waits[i], xf_resp[i]));
+      if (!transfer_trans[i][1]) begin
+        if (transfer_waits[i] != 0 || transfer_resp[i] !== 1'b0)
+          fail($sformatf("%s #%0d: IDLE/BUSY got %0d waits, resp %b", label, i, transfer_waits[i], transfer_resp[i]));
         continue;
       end
-      if (!transfer_legal(address, xf_write[i], xf_size[i])) begin
-        if (xf_resp[i] !== 1'b1 || xf_waits[i] != 1)
+      if (!transfer_legal(address, transfer_write[i], transfer_size[i])) begin
+        if (transfer_resp[i] !== 1'b1 || transfer_waits[i] != 1)
           fail($sformatf("%s #%0d: illegal %s of %h size %0d: expected ERROR after 1 wait, got resp %b after %0d",
-                         label, i, xf_write[i] ? "write" : "read", address, xf_size[i], xf_resp[i], xf_waits[i]));
+                         label, i, transfer_write[i] ? "write" : "read", address, transfer_size[i], transfer_resp[i], transfer_waits[i]));
         continue;
       end
-      if (xf_resp[i] !== 1'b0 || xf_waits[i] < 1) begin
+      if (transfer_resp[i] !== 1'b0 || transfer_waits[i] < 1) begin
         fail($sformatf("%s #%0d: %s of %h: expected OKAY after wait states, got resp %b after %0d waits",
-                       label, i, xf_write[i] ? "write" : "read", address, xf_resp[i], xf_waits[i]));
+                       label, i, transfer_write[i] ? "write" : "read", address, transfer_resp[i], transfer_waits[i]));
         continue;
       end
-      if (xf_write[i]) begin
+      if (transfer_write[i]) begin
         if (address <= INFO)
-          track_register_write(address, xf_wdata[i]);
+          track_register_write(address, transfer_wdata[i]);
         else if (address >= 16'h4000) begin
-          steer_shadow[address[12:5]][address[4:2]] = xf_wdata[i][15:0];
+          steer_shadow[address[12:5]][address[4:2]] = transfer_wdata[i][15:0];
           steer_shadow_known[address[12:5]][address[4:2]] = 1'b1;
         end
         continue;
@@ -72,17 +72,16 @@
         known = 1'b1;
         expected = {16'h0, steer_shadow[address[12:5]][address[4:2]]};
       end
-      if (known && xf_rdata[i] !== expected)
-        fail($sformatf("%s #%0d: read of %h: expected %h, actual %h", label, i, address, expected, xf_rdata[i]));
+      if (known && transfer_rdata[i] !== expected)
+        fail($sformatf("%s #%0d: read of %h: expected %h, actual %h", label, i, address, expected, transfer_rdata[i]));
     end
   endtask
 
   task automatic run_single(input string label, input logic write, input logic [15:0] address,
                             input logic [31:0] wdata, input logic [2:0] size = 3'd2);
-    xf_clear();
-    xf_push(1'b1, 2'b10, write, size, address, wdata);
-    bus_run();
-    check_sequence(label);
+    transfers_clear();
+    transfer_push(1'b1, 2'b10, write, size, address, wdata);
+    run_checked(label);
   endtask
 
   // RESET VALUES
@@ -97,11 +96,10 @@
 
   // READ-WRITE AND READ-ONLY REGISTERS
   task automatic write_and_check(input logic [15:0] address, input logic [31:0] data);
-    xf_clear();
-    xf_push_write(address, data);
-    xf_push_read(address);
-    bus_run();
-    check_sequence({"register ", register_name(address)});
+    transfers_clear();
+    transfer_push_write(address, data);
+    transfer_push_read(address);
+    run_checked({"register ", register_name(address)});
   endtask
 
   task automatic ahb_register_access();
@@ -139,14 +137,27 @@
   endtask
 
   // ILLEGAL TRANSFERS
+  localparam int ILLEGAL_MAX = 48;
+
+  logic [15:0] illegal_address [ILLEGAL_MAX];
+  logic        illegal_write   [ILLEGAL_MAX];
+  logic [2:0]  illegal_size    [ILLEGAL_MAX];
+  int          illegal_count = 0;
+
+  task automatic add_illegal(input logic [15:0] address, input logic write, input logic [2:0] size = 3'd2);
+    illegal_address[illegal_count] = address;
+    illegal_write[illegal_count] = write;
+    illegal_size[illegal_count] = size;
+    illegal_count = illegal_count + 1;
+  endtask
+
   task automatic ahb_illegal_transfers();
-    logic [15:0] addresses [$];
-    logic        writes [$];
-    logic [2:0]  sizes [$];
     logic [31:0] cir_before [3];
     logic [95:0] point_before [4];
-    int          points [4] = '{0, 3, 128, 255};
+    logic [95:0] after;
+    int          points [4];
 
+    points = '{0, 3, 128, 255};
     write_and_check(CTRL, 32'h0);
     write_and_check(FRAME_GAP, 32'h0000_1234);
     write_and_check(SCHEDULE, 32'h0016_3088);
@@ -159,36 +170,63 @@
     reg_read(cir_address(3, 128), cir_before[2]);
 
     // size
-    addresses = '{CTRL, CTRL, STATUS, FRAME_GAP, SCHEDULE, steer_address(3, 1), cir_address(2, 5), SEARCH, DETECT,
-                  FRAME_GAP};
-    writes    = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
-    sizes     = '{3'd0, 3'd1, 3'd3, 3'd1, 3'd0, 3'd1, 3'd0, 3'd4, 3'd7, 3'd0};
+    illegal_count = 0;
+    add_illegal(CTRL, 1'b1, 3'd0);
+    add_illegal(CTRL, 1'b1, 3'd1);
+    add_illegal(STATUS, 1'b0, 3'd3);
+    add_illegal(FRAME_GAP, 1'b1, 3'd1);
+    add_illegal(SCHEDULE, 1'b0, 3'd0);
+    add_illegal(steer_address(3, 1), 1'b1, 3'd1);
+    add_illegal(cir_address(2, 5), 1'b0, 3'd0);
+    add_illegal(SEARCH, 1'b1, 3'd4);
+    add_illegal(DETECT, 1'b0, 3'd7);
+    add_illegal(FRAME_GAP, 1'b1, 3'd0);
     // alignment
-    addresses = {addresses, 16'h0001, 16'h0002, 16'h000B, 16'h2002, 16'h4001, 16'h4006, 16'h0013};
-    writes    = {writes, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
-    sizes     = {sizes, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2};
+    add_illegal(16'h0001, 1'b1);
+    add_illegal(16'h0002, 1'b0);
+    add_illegal(16'h000B, 1'b1);
+    add_illegal(16'h2002, 1'b0);
+    add_illegal(16'h4001, 1'b1);
+    add_illegal(16'h4006, 1'b0);
+    add_illegal(16'h0013, 1'b1);
     // unmapped
-    addresses = {addresses, 16'h0034, 16'h0034, 16'h0038, 16'h0100, 16'h1FFC, 16'h3800, 16'h3BFC, 16'h3C00,
-                 16'h3FFC, 16'h6000, 16'h6000, 16'h8000, 16'hFFFC, 16'hFFFC};
-    writes    = {writes, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
-    sizes     = {sizes, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2};
-    // CIR writes and steering antennas 6 and 7
-    addresses = {addresses, cir_address(0, 0), cir_address(5, 255), cir_address(3, 128), 16'h4018, 16'h4018,
-                 16'h401C, 16'h401C, steer_address(255, 6), steer_address(128, 7), steer_address(3, 6)};
-    writes    = {writes, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
-    sizes     = {sizes, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2};
+    add_illegal(16'h0034, 1'b0);
+    add_illegal(16'h0034, 1'b1);
+    add_illegal(16'h0038, 1'b0);
+    add_illegal(16'h0100, 1'b1);
+    add_illegal(16'h1FFC, 1'b0);
+    add_illegal(16'h3800, 1'b0);
+    add_illegal(16'h3BFC, 1'b1);
+    add_illegal(16'h3C00, 1'b1);
+    add_illegal(16'h3FFC, 1'b0);
+    add_illegal(16'h6000, 1'b0);
+    add_illegal(16'h6000, 1'b1);
+    add_illegal(16'h8000, 1'b1);
+    add_illegal(16'hFFFC, 1'b0);
+    add_illegal(16'hFFFC, 1'b1);
+    // CIR writes, steering antennas 6 and 7
+    add_illegal(cir_address(0, 0), 1'b1);
+    add_illegal(cir_address(5, 255), 1'b1);
+    add_illegal(cir_address(3, 128), 1'b1);
+    add_illegal(16'h4018, 1'b0);
+    add_illegal(16'h4018, 1'b1);
+    add_illegal(16'h401C, 1'b0);
+    add_illegal(16'h401C, 1'b1);
+    add_illegal(steer_address(255, 6), 1'b1);
+    add_illegal(steer_address(128, 7), 1'b0);
+    add_illegal(steer_address(3, 6), 1'b1);
 
-    foreach (addresses[i])
-      run_single($sformatf("illegal transfer %0d", i), writes[i], addresses[i], 32'hFFFF_FFFF, sizes[i]);
+    for (int i = 0; i < illegal_count; i++)
+      run_single($sformatf("illegal transfer %0d", i), illegal_write[i], illegal_address[i], 32'hFFFF_FFFF,
+                 illegal_size[i]);
 
     // the same transfers back to back, legal reads in between
-    xf_clear();
-    for (int i = 0; i < addresses.size() && xf_count < XF_MAX - 2; i += 3) begin
-      xf_push(1'b1, 2'b10, writes[i], sizes[i], addresses[i], 32'hFFFF_FFFF);
-      xf_push_read(FRAME_GAP);
+    transfers_clear();
+    for (int i = 0; i < illegal_count && transfer_count < TRANSFER_MAX - 2; i += 3) begin
+      transfer_push(1'b1, 2'b10, illegal_write[i], illegal_size[i], illegal_address[i], 32'hFFFF_FFFF);
+      transfer_push_read(FRAME_GAP);
     end
-    bus_run();
-    check_sequence("illegal transfers back to back");
+    run_checked("illegal transfers back to back");
 
     // nothing was changed by them
     expect_read("CTRL after illegal writes", CTRL, 32'h0);
@@ -198,7 +236,6 @@
     expect_read("CIR a5 w255 after illegal writes", cir_address(5, 255), cir_before[1]);
     expect_read("CIR a3 w128 after illegal writes", cir_address(3, 128), cir_before[2]);
     foreach (points[i]) begin
-      logic [95:0] after;
       steer_read_point(points[i], after);
       check_equal($sformatf("steering point %0d after illegal writes", points[i]), 64'(after[63:0]),
                   64'(point_before[i][63:0]));
@@ -210,73 +247,69 @@
 
   // PIPELINED SEQUENCES
   task automatic ahb_sequences();
-    logic [31:0] x;
+    logic [31:0] value;
 
     // read after write, back to back
-    xf_clear();
-    xf_push_write(SCHEDULE, 32'h00AB_CDEF);
-    xf_push_read(SCHEDULE);
-    xf_push_write(FRAME_GAP, 32'h0000_0777);
-    xf_push_read(FRAME_GAP);
-    xf_push_read(SCHEDULE);
-    xf_push(1'b1, 2'b00, 1'b0, 3'd2, FRAME_GAP, 32'h0);
-    xf_push_read(FRAME_GAP);
-    xf_push_write(DETECT, 32'h0000_0123);
-    xf_push_write(DETECT, 32'h0000_0321);
-    xf_push_read(DETECT);
-    bus_run();
-    check_sequence("read after write");
+    transfers_clear();
+    transfer_push_write(SCHEDULE, 32'h00AB_CDEF);
+    transfer_push_read(SCHEDULE);
+    transfer_push_write(FRAME_GAP, 32'h0000_0777);
+    transfer_push_read(FRAME_GAP);
+    transfer_push_read(SCHEDULE);
+    transfer_push(1'b1, 2'b00, 1'b0, 3'd2, FRAME_GAP, 32'h0);
+    transfer_push_read(FRAME_GAP);
+    transfer_push_write(DETECT, 32'h0000_0123);
+    transfer_push_write(DETECT, 32'h0000_0321);
+    transfer_push_read(DETECT);
+    run_checked("read after write");
 
     // INCR4 write burst with a BUSY beat, then an INCR read burst
-    xf_clear();
-    xf_push(1'b1, 2'b10, 1'b1, 3'd2, SCHEDULE, 32'h0012_3456, 3'd3);
-    xf_push(1'b1, 2'b01, 1'b1, 3'd2, REFERENCE, 32'h0000_0000, 3'd3);
-    xf_push(1'b1, 2'b11, 1'b1, 3'd2, REFERENCE, 32'h0000_0052, 3'd3);
-    xf_push(1'b1, 2'b11, 1'b1, 3'd2, FRAME_GAP, 32'h0000_4321, 3'd3);
-    xf_push(1'b1, 2'b11, 1'b1, 3'd2, DETECT, 32'h0000_02F0, 3'd3);
-    xf_push(1'b1, 2'b10, 1'b0, 3'd2, SCHEDULE, 32'h0, 3'd1);
-    xf_push(1'b1, 2'b11, 1'b0, 3'd2, REFERENCE, 32'h0, 3'd1);
-    xf_push(1'b1, 2'b01, 1'b0, 3'd2, FRAME_GAP, 32'h0, 3'd1);
-    xf_push(1'b1, 2'b11, 1'b0, 3'd2, FRAME_GAP, 32'h0, 3'd1);
-    xf_push(1'b1, 2'b11, 1'b0, 3'd2, DETECT, 32'h0, 3'd1);
-    xf_push(1'b1, 2'b11, 1'b0, 3'd2, SEARCH, 32'h0, 3'd1);
-    xf_push(1'b1, 2'b11, 1'b0, 3'd2, SHIFT0, 32'h0, 3'd1);
-    bus_run();
-    check_sequence("bursts");
+    transfers_clear();
+    transfer_push(1'b1, 2'b10, 1'b1, 3'd2, SCHEDULE, 32'h0012_3456, 3'd3);
+    transfer_push(1'b1, 2'b01, 1'b1, 3'd2, REFERENCE, 32'h0000_0000, 3'd3);
+    transfer_push(1'b1, 2'b11, 1'b1, 3'd2, REFERENCE, 32'h0000_0052, 3'd3);
+    transfer_push(1'b1, 2'b11, 1'b1, 3'd2, FRAME_GAP, 32'h0000_4321, 3'd3);
+    transfer_push(1'b1, 2'b11, 1'b1, 3'd2, DETECT, 32'h0000_02F0, 3'd3);
+    transfer_push(1'b1, 2'b10, 1'b0, 3'd2, SCHEDULE, 32'h0, 3'd1);
+    transfer_push(1'b1, 2'b11, 1'b0, 3'd2, REFERENCE, 32'h0, 3'd1);
+    transfer_push(1'b1, 2'b01, 1'b0, 3'd2, FRAME_GAP, 32'h0, 3'd1);
+    transfer_push(1'b1, 2'b11, 1'b0, 3'd2, FRAME_GAP, 32'h0, 3'd1);
+    transfer_push(1'b1, 2'b11, 1'b0, 3'd2, DETECT, 32'h0, 3'd1);
+    transfer_push(1'b1, 2'b11, 1'b0, 3'd2, SEARCH, 32'h0, 3'd1);
+    transfer_push(1'b1, 2'b11, 1'b0, 3'd2, SHIFT0, 32'h0, 3'd1);
+    run_checked("bursts");
 
     // legal and illegal transfers interleaved
-    xf_clear();
-    xf_push_read(STATUS);
-    xf_push(1'b1, 2'b10, 1'b1, 3'd0, CTRL, 32'hFFFF_FFFF);
-    xf_push_read(FRAME_GAP);
-    xf_push_write(16'h6000, 32'hFFFF_FFFF);
-    xf_push_write(FRAME_GAP, 32'h0000_0099);
-    xf_push_write(cir_address(1, 7), 32'h1234_5678);
-    xf_push_read(FRAME_GAP);
-    xf_push_read(16'h4000 + 16'h001C);
-    xf_push_read(CTRL);
-    bus_run();
-    check_sequence("legal and illegal interleaved");
+    transfers_clear();
+    transfer_push_read(STATUS);
+    transfer_push(1'b1, 2'b10, 1'b1, 3'd0, CTRL, 32'hFFFF_FFFF);
+    transfer_push_read(FRAME_GAP);
+    transfer_push_write(16'h6000, 32'hFFFF_FFFF);
+    transfer_push_write(FRAME_GAP, 32'h0000_0099);
+    transfer_push_write(cir_address(1, 7), 32'h1234_5678);
+    transfer_push_read(FRAME_GAP);
+    transfer_push_read(16'h4000 + 16'h001C);
+    transfer_push_read(CTRL);
+    run_checked("legal and illegal interleaved");
 
     // transfers to another slave, which inserts its own wait states: this
     // slave stays at zero-wait OKAY and holds our next address phase
-    xf_clear();
-    xf_push(1'b0, 2'b10, 1'b1, 3'd2, CTRL, 32'h1, 3'd0, 3);
-    xf_push_read(FRAME_GAP);
-    xf_push(1'b0, 2'b00, 1'b1, 3'd2, FRAME_GAP, 32'hFFFF_FFFF);
-    xf_push(1'b0, 2'b10, 1'b0, 3'd2, SCHEDULE, 32'h0, 3'd0, 0);
-    xf_push_write(FRAME_GAP, 32'h0000_0456);
-    xf_push(1'b1, 2'b00, 1'b0, 3'd2, STATUS, 32'h0);
-    xf_push(1'b0, 2'b10, 1'b1, 3'd2, FRAME_GAP, 32'hFFFF_FFFF, 3'd0, 5);
-    xf_push_read(FRAME_GAP);
-    xf_push(1'b0, 2'b10, 1'b1, 3'd2, CTRL, 32'h1, 3'd0, 2);
-    xf_push_read(CTRL);
-    bus_run();
-    check_sequence("another slave on the bus");
+    transfers_clear();
+    transfer_push(1'b0, 2'b10, 1'b1, 3'd2, CTRL, 32'h1, 3'd0, 3);
+    transfer_push_read(FRAME_GAP);
+    transfer_push(1'b0, 2'b00, 1'b1, 3'd2, FRAME_GAP, 32'hFFFF_FFFF);
+    transfer_push(1'b0, 2'b10, 1'b0, 3'd2, SCHEDULE, 32'h0, 3'd0, 0);
+    transfer_push_write(FRAME_GAP, 32'h0000_0456);
+    transfer_push(1'b1, 2'b00, 1'b0, 3'd2, STATUS, 32'h0);
+    transfer_push(1'b0, 2'b10, 1'b1, 3'd2, FRAME_GAP, 32'hFFFF_FFFF, 3'd0, 5);
+    transfer_push_read(FRAME_GAP);
+    transfer_push(1'b0, 2'b10, 1'b1, 3'd2, CTRL, 32'h1, 3'd0, 2);
+    transfer_push_read(CTRL);
+    run_checked("another slave on the bus");
     expect_read("CTRL after writes addressed to another slave", CTRL, 32'h0);
 
-    x = rand32();
-    write_and_check(SEARCH, x);
+    value = rand32();
+    write_and_check(SEARCH, value);
     foreach (reg_shadow[i])
       if (writable_mask(16'(i * 4)) != 32'h0)
         write_and_check(16'(i * 4), reset_value(16'(i * 4)));
@@ -293,29 +326,25 @@
       default: lanes = '{5, 0, 4, 1, 3, 2};
     endcase
     for (int g = order; g < 256; g += 4) begin
-      xf_clear();
+      transfers_clear();
       foreach (lanes[i]) begin
         noise = rand32();
-        xf_push_write(steer_address(g, lanes[i]), noise);
+        transfer_push_write(steer_address(g, lanes[i]), noise);
       end
-      bus_run();
-      check_sequence($sformatf("steering fill, point %0d", g));
+      run_checked($sformatf("steering fill, point %0d", g));
     end
   endtask
 
   task automatic steer_check_point(input string label, input int point);
-    xf_clear();
+    transfers_clear();
     for (int a = 0; a < 6; a++)
-      xf_push_read(steer_address(point, a));
-    bus_run();
-    check_sequence(label);
+      transfer_push_read(steer_address(point, a));
+    run_checked(label);
   endtask
 
   task automatic ahb_steering_window();
     int g;
     int a;
-    foreach (steer_shadow_known[i, j])
-      steer_shadow_known[i][j] = 1'b0;
     for (int order = 0; order < 4; order++)
       steer_fill(order);
     for (int p = 0; p < 256; p++)
@@ -332,46 +361,42 @@
     end
 
     // the two SRAM halves of a point, in either order
-    xf_clear();
+    transfers_clear();
     for (int k = 3; k < 6; k++)
-      xf_push_write(steer_address(20, k), rand32());
+      transfer_push_write(steer_address(20, k), rand32());
     for (int k = 0; k < 3; k++)
-      xf_push_write(steer_address(20, k), rand32());
+      transfer_push_write(steer_address(20, k), rand32());
     for (int k = 0; k < 3; k++)
-      xf_push_write(steer_address(21, k), rand32());
+      transfer_push_write(steer_address(21, k), rand32());
     for (int k = 3; k < 6; k++)
-      xf_push_write(steer_address(21, k), rand32());
+      transfer_push_write(steer_address(21, k), rand32());
     for (int k = 0; k < 6; k++)
-      xf_push_read(steer_address(20, k));
+      transfer_push_read(steer_address(20, k));
     for (int k = 0; k < 6; k++)
-      xf_push_read(steer_address(21, k));
-    bus_run();
-    check_sequence("steering halves in either order");
+      transfer_push_read(steer_address(21, k));
+    run_checked("steering halves in either order");
 
     // an INCR8 read burst across two points
-    xf_clear();
+    transfers_clear();
     for (int k = 0; k < 8; k++)
-      xf_push(1'b1, k == 0 ? 2'b10 : 2'b11, 1'b0, 3'd2, 16'h4000 + 16'(30 * 32 + k * 4), 32'h0, 3'd5);
-    xf_push(1'b1, 2'b10, 1'b0, 3'd2, steer_address(31, 0), 32'h0, 3'd5);
-    bus_run();
-    check_sequence("steering INCR8 burst");
+      transfer_push(1'b1, k == 0 ? 2'b10 : 2'b11, 1'b0, 3'd2, 16'h4000 + 16'(30 * 32 + k * 4), 32'h0, 3'd5);
+    transfer_push(1'b1, 2'b10, 1'b0, 3'd2, steer_address(31, 0), 32'h0, 3'd5);
+    run_checked("steering INCR8 burst");
   endtask
 
   // CIR WINDOW
   task automatic ahb_cir_window();
     int words [6] = '{0, 1, 127, 128, 254, 255};
     for (int a = 0; a < 6; a++) begin
-      xf_clear();
+      transfers_clear();
       foreach (words[i])
-        xf_push_read(cir_address(a, words[i]));
-      bus_run();
-      check_sequence($sformatf("CIR window antenna %0d", a));
+        transfer_push_read(cir_address(a, words[i]));
+      run_checked($sformatf("CIR window antenna %0d", a));
     end
-    xf_clear();
+    transfers_clear();
     for (int k = 0; k < 6; k++)
-      xf_push(1'b1, k == 0 ? 2'b10 : 2'b11, 1'b0, 3'd2, cir_address(5, 252) + 16'(k * 4), 32'h0, 3'd1);
-    bus_run();
-    check_sequence("CIR burst into the unmapped antenna 6");
+      transfer_push(1'b1, k == 0 ? 2'b10 : 2'b11, 1'b0, 3'd2, cir_address(5, 252) + 16'(k * 4), 32'h0, 3'd1);
+    run_checked("CIR burst into the unmapped antenna 6");
   endtask
 
   // STATUS EVENTS AND W1C
@@ -569,17 +594,17 @@
 
     for (int frame = 0; frame < 2; frame++)
       for (int s = 0; s < 8; s++) begin
-        xf_clear();
+        transfers_clear();
         for (int k = 0; k < window_taps; k++)
           if (k < 4 || k == window_taps - 1 || (frame == 1 && s == 3))
-            xf_push_read(cir_address(antennas[s], frame * 128 + visits[s] * window_taps + k));
+            transfer_push_read(cir_address(antennas[s], frame * 128 + visits[s] * window_taps + k));
         bus_run();
-        for (int i = 0; i < xf_count; i++) begin
+        for (int i = 0; i < transfer_count; i++) begin
           int k;
-          k = int'(xf_addr[i][9:2]) - frame * 128 - visits[s] * window_taps;
+          k = int'(transfer_addr[i][9:2]) - frame * 128 - visits[s] * window_taps;
           check_equal($sformatf("CIR of frame %0d slot %0d (antenna %0d, offset %0d) tap %0d", frame, s,
                                 antennas[s], offsets[s], k),
-                      64'(xf_rdata[i]), 64'(one_beat_word(data[s], signs[s], offsets[s], k)));
+                      64'(transfer_rdata[i]), 64'(one_beat_word(data[s], signs[s], offsets[s], k)));
         end
       end
     record_allow_drop = 1'b0;
@@ -591,6 +616,8 @@
     ahb_check_on = 1'b1;
     record_check_on = 1'b1;
     shadow_reset();
+    foreach (steer_shadow_known[i, j])
+      steer_shadow_known[i][j] = 1'b0;
     read_window_taps();
     ahb_reset_values();
     ahb_register_access();

@@ -61,68 +61,65 @@
   endfunction
 
   // TRANSFER LIST
-  localparam int XF_MAX = 64;
+  localparam int TRANSFER_MAX = 64;
 
-  logic        xf_sel        [XF_MAX];
-  logic [1:0]  xf_trans      [XF_MAX];
-  logic        xf_write      [XF_MAX];
-  logic [2:0]  xf_size       [XF_MAX];
-  logic [2:0]  xf_burst      [XF_MAX];
-  logic [15:0] xf_addr       [XF_MAX];
-  logic [31:0] xf_wdata      [XF_MAX];
-  int          xf_other_wait [XF_MAX];
-  logic [31:0] xf_rdata      [XF_MAX];
-  logic        xf_resp       [XF_MAX];
-  logic        xf_done       [XF_MAX];
-  int          xf_waits      [XF_MAX];
-  longint      xf_end_cycle  [XF_MAX];
-  real         xf_start_ns   [XF_MAX];   // edge that sampled the address phase
-  int          xf_count = 0;
+  logic        transfer_sel        [TRANSFER_MAX];
+  logic [1:0]  transfer_trans      [TRANSFER_MAX];
+  logic        transfer_write      [TRANSFER_MAX];
+  logic [2:0]  transfer_size       [TRANSFER_MAX];
+  logic [2:0]  transfer_burst      [TRANSFER_MAX];
+  logic [15:0] transfer_addr       [TRANSFER_MAX];
+  logic [31:0] transfer_wdata      [TRANSFER_MAX];
+  int          transfer_other_wait [TRANSFER_MAX];
+  logic [31:0] transfer_rdata      [TRANSFER_MAX];
+  logic        transfer_resp       [TRANSFER_MAX];
+  logic        transfer_done       [TRANSFER_MAX];
+  int          transfer_waits      [TRANSFER_MAX];
+  longint      transfer_end_cycle  [TRANSFER_MAX];
+  int          transfer_count = 0;
   logic        bus_aborted = 1'b0;
-  logic        bus_busy = 1'b0;
   int          bus_transfers = 0;
-  int          bus_longest_wait = 0;
 
-  task automatic xf_clear();
-    xf_count = 0;
+  task automatic transfers_clear();
+    transfer_count = 0;
   endtask
 
-  task automatic xf_push(input logic sel, input logic [1:0] trans, input logic write, input logic [2:0] size,
+  task automatic transfer_push(input logic sel, input logic [1:0] trans, input logic write, input logic [2:0] size,
                          input logic [15:0] address, input logic [31:0] wdata,
                          input logic [2:0] burst = 3'd0, input int other_wait = 0);
-    if (xf_count >= XF_MAX) begin
+    if (transfer_count >= TRANSFER_MAX) begin
       fail("bench: transfer list full");
       return;
     end
-    xf_sel[xf_count] = sel;
-    xf_trans[xf_count] = trans;
-    xf_write[xf_count] = write;
-    xf_size[xf_count] = size;
-    xf_burst[xf_count] = burst;
-    xf_addr[xf_count] = address;
-    xf_wdata[xf_count] = wdata;
-    xf_other_wait[xf_count] = other_wait;
-    xf_count = xf_count + 1;
+    transfer_sel[transfer_count] = sel;
+    transfer_trans[transfer_count] = trans;
+    transfer_write[transfer_count] = write;
+    transfer_size[transfer_count] = size;
+    transfer_burst[transfer_count] = burst;
+    transfer_addr[transfer_count] = address;
+    transfer_wdata[transfer_count] = wdata;
+    transfer_other_wait[transfer_count] = other_wait;
+    transfer_count = transfer_count + 1;
   endtask
 
-  task automatic xf_push_read(input logic [15:0] address);
-    xf_push(1'b1, 2'b10, 1'b0, 3'd2, address, 32'h0);
+  task automatic transfer_push_read(input logic [15:0] address);
+    transfer_push(1'b1, 2'b10, 1'b0, 3'd2, address, 32'h0);
   endtask
 
-  task automatic xf_push_write(input logic [15:0] address, input logic [31:0] data);
-    xf_push(1'b1, 2'b10, 1'b1, 3'd2, address, data);
+  task automatic transfer_push_write(input logic [15:0] address, input logic [31:0] data);
+    transfer_push(1'b1, 2'b10, 1'b1, 3'd2, address, data);
   endtask
 
   // BUS DRIVE
   task automatic drive_address(input int i);
     logic [31:0] noise;
     noise = rand32();
-    ahb_sel = xf_sel[i];
-    ahb_trans = xf_trans[i];
-    ahb_write = xf_write[i];
-    ahb_size = xf_size[i];
-    ahb_burst = xf_burst[i];
-    ahb_addr = xf_addr[i];
+    ahb_sel = transfer_sel[i];
+    ahb_trans = transfer_trans[i];
+    ahb_write = transfer_write[i];
+    ahb_size = transfer_size[i];
+    ahb_burst = transfer_burst[i];
+    ahb_addr = transfer_addr[i];
     ahb_prot = noise[3:0];
     ahb_mastlock = noise[7];
   endtask
@@ -145,8 +142,29 @@
   // Runs the transfer list as one pipelined sequence. Each address phase
   // overlaps the previous data phase, as on a real AHB-Lite bus. The
   // sequence ends when the last data phase has completed, or at once when
-  // hresetn is asserted (the master is reset too).
+  // hresetn is asserted (the master is reset too). With start_now the first
+  // address phase goes out at once, for a caller just past a driving edge.
+  // The master is one process, so that its code exists once however many
+  // places start a sequence.
+  logic  bus_request = 1'b0;
+  logic  bus_start_now = 1'b0;
+  string bus_check_label = "";
+
   task automatic bus_run(input logic start_now = 1'b0);
+    if (bus_request)
+      fail("bench: two processes on the AHB master");
+    bus_start_now = start_now;
+    bus_request = 1'b1;
+    wait (bus_request == 1'b0);
+  endtask
+
+  // Runs the list and checks it with check_sequence.
+  task automatic run_checked(input string label);
+    bus_check_label = label;
+    bus_run();
+  endtask
+
+  always begin : master
     int          address_index;
     int          data_index;
     int          other_left;
@@ -155,26 +173,23 @@
     logic        resp_sample;
     logic [31:0] rdata_sample;
 
-    if (bus_busy)
-      fail("bench: two processes on the AHB master");
-    bus_busy = 1'b1;
+    wait (bus_request == 1'b1);
     bus_aborted = 1'b0;
-    for (int i = 0; i < xf_count; i++) begin
-      xf_done[i] = 1'b0;
-      xf_waits[i] = 0;
-      xf_resp[i] = 1'b0;
-      xf_rdata[i] = 32'h0;
-      xf_end_cycle[i] = 0;
-      xf_start_ns[i] = 0.0;
+    for (int i = 0; i < transfer_count; i++) begin
+      transfer_done[i] = 1'b0;
+      transfer_waits[i] = 0;
+      transfer_resp[i] = 1'b0;
+      transfer_rdata[i] = 32'h0;
+      transfer_end_cycle[i] = 0;
     end
     address_index = 0;
     data_index = -1;
     other_left = 0;
     stall = 0;
 
-    if (!start_now)
+    if (!bus_start_now)
       hclk_edge();
-    if (xf_count > 0)
+    if (transfer_count > 0)
       drive_address(0);
     else
       drive_idle();
@@ -195,31 +210,28 @@
       hclk_edge();
       if (data_index >= 0) begin
         if (ready_sample !== 1'b1) begin
-          xf_waits[data_index] = xf_waits[data_index] + 1;
+          transfer_waits[data_index] = transfer_waits[data_index] + 1;
         end else begin
-          xf_done[data_index] = 1'b1;
-          xf_resp[data_index] = resp_sample;
-          xf_rdata[data_index] = rdata_sample;
-          xf_end_cycle[data_index] = cycle;
-          if (xf_waits[data_index] > bus_longest_wait)
-            bus_longest_wait = xf_waits[data_index];
+          transfer_done[data_index] = 1'b1;
+          transfer_resp[data_index] = resp_sample;
+          transfer_rdata[data_index] = rdata_sample;
+          transfer_end_cycle[data_index] = cycle;
         end
       end
 
       if (ready_sample === 1'b1) begin
         stall = 0;
-        data_index = (address_index < xf_count) ? address_index : -1;
+        data_index = (address_index < transfer_count) ? address_index : -1;
         address_index = address_index + 1;
-        if (address_index < xf_count)
+        if (address_index < transfer_count)
           drive_address(address_index);
         else
           drive_idle();
         if (data_index >= 0) begin
-          xf_start_ns[data_index] = $realtime;
           bus_transfers = bus_transfers + 1;
-          ahb_wdata = xf_write[data_index] ? xf_wdata[data_index] : rand32();
-          data_phase_other = !xf_sel[data_index];
-          other_left = (!xf_sel[data_index] && xf_trans[data_index][1]) ? xf_other_wait[data_index] : 0;
+          ahb_wdata = transfer_write[data_index] ? transfer_wdata[data_index] : rand32();
+          data_phase_other = !transfer_sel[data_index];
+          other_left = (!transfer_sel[data_index] && transfer_trans[data_index][1]) ? transfer_other_wait[data_index] : 0;
           other_ready = (other_left == 0);
         end else begin
           data_phase_other = 1'b1;
@@ -232,7 +244,7 @@
         other_ready = (other_left == 0);
         stall = stall + 1;
         if (stall > 200) begin
-          fail($sformatf("AHB transfer to %h never completed", xf_addr[data_index]));
+          fail($sformatf("AHB transfer to %h never completed", transfer_addr[data_index]));
           drive_idle();
           data_phase_other = 1'b1;
           other_ready = 1'b1;
@@ -241,17 +253,22 @@
         end
       end
     end
-    bus_busy = 1'b0;
-  endtask
+
+    if (bus_check_label != "") begin
+      check_sequence(bus_check_label);
+      bus_check_label = "";
+    end
+    bus_request = 1'b0;
+  end
 
   // SINGLE TRANSFERS
   task automatic ahb_transfer(input logic write, input logic [15:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output logic resp);
-    xf_clear();
-    xf_push(1'b1, 2'b10, write, 3'd2, address, wdata);
+    transfers_clear();
+    transfer_push(1'b1, 2'b10, write, 3'd2, address, wdata);
     bus_run();
-    rdata = xf_rdata[0];
-    resp = bus_aborted ? 1'b1 : xf_resp[0];
+    rdata = transfer_rdata[0];
+    resp = bus_aborted ? 1'b1 : transfer_resp[0];
   endtask
 
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
@@ -294,13 +311,13 @@
 
   // STEERING WINDOW
   task automatic steer_write_point(input int point, input logic [95:0] word);
-    xf_clear();
+    transfers_clear();
     for (int a = 0; a < 6; a++)
-      xf_push_write(steer_address(point, a), {16'h0, steer_lane(word, a)});
+      transfer_push_write(steer_address(point, a), {16'h0, steer_lane(word, a)});
     bus_run();
     for (int a = 0; a < 6; a++) begin
       checks = checks + 1;
-      if (xf_resp[a] !== 1'b0 || bus_aborted)
+      if (transfer_resp[a] !== 1'b0 || bus_aborted)
         fail($sformatf("steering write g %0d a %0d: ERROR", point, a));
     end
   endtask
@@ -310,16 +327,16 @@
   endfunction
 
   task automatic steer_read_point(input int point, output logic [95:0] word);
-    xf_clear();
+    transfers_clear();
     for (int a = 0; a < 6; a++)
-      xf_push_read(steer_address(point, a));
+      transfer_push_read(steer_address(point, a));
     bus_run();
     for (int a = 0; a < 6; a++) begin
       checks = checks + 1;
-      if (xf_resp[a] !== 1'b0 || bus_aborted)
+      if (transfer_resp[a] !== 1'b0 || bus_aborted)
         fail($sformatf("steering read g %0d a %0d: ERROR", point, a));
-      if (xf_rdata[a][31:16] !== 16'h0)
-        fail($sformatf("steering read g %0d a %0d: bits 31:16 read %h", point, a, xf_rdata[a][31:16]));
-      word[a * 16 +: 16] = xf_rdata[a][15:0];
+      if (transfer_rdata[a][31:16] !== 16'h0)
+        fail($sformatf("steering read g %0d a %0d: bits 31:16 read %h", point, a, transfer_rdata[a][31:16]));
+      word[a * 16 +: 16] = transfer_rdata[a][15:0];
     end
   endtask

@@ -26,9 +26,69 @@
   logic [31:0] cir_expect [6][256];
   logic        cir_known  [6][256];
 
+  string       case_file_names [6] = '{"stim.hex", "records.hex", "cir.hex", "regs.hex", "steer.hex", "final.hex"};
   int          window_taps = 32;
   logic [31:0] shadow_frame_gap = 32'd256;
   int          shadow_mid_slot = 3;
+  logic [31:0] reg_shadow [REGISTER_COUNT];
+
+  // STIMULUS STATE
+  logic   stim_stop = 1'b0;
+  logic   stim_done = 1'b0;
+  int     stim_line_now = 0;
+  logic   beat_slot7_end = 1'b0;       // travels with the beat, for the latency figure
+  logic   beat_measured_end = 1'b0;    // seg_end of a segment whose unload is timed
+  logic   stim_request = 1'b0;
+  logic   idle_noise_on = 1'b1;
+
+  // Frame and slot tracking from the stimulus alone (gap rule of the
+  // frame control), used for the figures only.
+  int     track_gap = 65535;
+  int     track_slot = -1;
+  int     track_frames = 0;
+  int     track_antenna = 0;
+  logic   track_open = 1'b0;
+  logic   cir_touched [6][256];     // words a played segment may have written
+
+  // RECORD MONITOR STATE
+  logic        record_check_on = 1'b0;
+  logic        record_allow_drop = 1'b0;
+  int          record_next = 0;
+  int          records_accepted = 0;
+  int          records_skipped = 0;
+  logic        record_held = 1'b0;
+  logic [63:0] record_held_value = 64'h0;
+  logic        valid_before = 1'b0;
+  int          rst_low_cycles = 0;
+  int          rst_high_cycles = 0;
+  longint      slot7_end_cycle = -1;
+  int          latency_worst = -1;
+  int          latency_count = 0;
+  int          latency_limit = 1200;
+
+  // UNLOAD TIMING STATE
+  localparam int MEASURE_MAX = 64;
+
+  logic        unload_measure_on = 1'b0;
+  int          measure_line    [MEASURE_MAX];
+  int          measure_antenna [MEASURE_MAX];
+  int          measure_word    [MEASURE_MAX];
+  int          measure_total = 0;
+  int          measure_next = 0;
+  logic        measuring_segment = 1'b0;
+  int          measure_state = 0;          // 0 none, 1 old value wanted, 2 old value held, 3 ended, 4 missed
+  int          measure_index = 0;
+  logic [31:0] measure_old = 32'h0;
+  longint      measure_end_cycle = 0;
+  int          unload_worst = -1;
+  int          unload_count = 0;
+  int          unload_missed = 0;
+
+  localparam int MEASURE_NONE   = 0;
+  localparam int MEASURE_WANT   = 1;
+  localparam int MEASURE_HELD   = 2;
+  localparam int MEASURE_ENDED  = 3;
+  localparam int MEASURE_MISSED = 4;
 
   function automatic logic file_exists(input string path);
     int fd;
@@ -60,9 +120,8 @@
     if (!found)
       finish_run();
 
-    // sentinel values are checked after each read, so a short file is
-    // caught rather than read past its end
-    record_mem[RECORD_MAX - 1] = 64'h0;
+    // a file without its end line is caught below, since the unread part
+    // of each memory keeps a fill value that is not the end line
     $readmemh({directory, "stim.hex"}, stim_mem);
     $readmemh({directory, "records.hex"}, record_mem);
     $readmemh({directory, "cir.hex"}, cir_mem);
@@ -128,8 +187,6 @@
                    name, stim_lines, stim_cycles, record_total, cir_total, regs_total));
   endtask
 
-  string case_file_names [6] = '{"stim.hex", "records.hex", "cir.hex", "regs.hex", "steer.hex", "final.hex"};
-
   // RESETS
   // Both resets at once, with clocks running throughout.
   task automatic reset_both();
@@ -166,8 +223,6 @@
       steer_write_point(g, steer_mem[g]);
   endtask
 
-  logic [31:0] reg_shadow [REGISTER_COUNT];
-
   task automatic shadow_reset();
     for (int i = 0; i < REGISTER_COUNT; i++)
       reg_shadow[i] = reset_value(16'(i * 4));
@@ -190,19 +245,12 @@
       shadow_mid_slot = int'(value[6:4]);
   endtask
 
+  // The last pair of every case sets CTRL.enable.
   task automatic write_case_registers();
-    logic ctrl_written;
-    ctrl_written = 1'b0;
     shadow_reset();
     for (int i = 0; i < regs_total; i++) begin
       reg_write(regs_mem[2 * i][15:0], regs_mem[2 * i + 1]);
       track_register_write(regs_mem[2 * i][15:0], regs_mem[2 * i + 1]);
-      if (regs_mem[2 * i][15:0] == CTRL)
-        ctrl_written = 1'b1;
-    end
-    if (!ctrl_written) begin
-      reg_write(CTRL, 32'h1);
-      track_register_write(CTRL, 32'h1);
     end
   endtask
 
@@ -222,24 +270,23 @@
   endtask
 
   // STIMULUS
-  logic   stim_stop = 1'b0;
-  logic   stim_done = 1'b0;
-  int     stim_line_now = 0;
-  logic   beat_slot7_end = 1'b0;       // travels with the beat, for the latency figure
-  logic   beat_measured_end = 1'b0;    // seg_end of a segment whose unload is timed
-
+  // Between beats the other inputs carry noise, which the design must
+  // ignore. The workload holds them instead, so that its activity is that
+  // of a real front end.
   task automatic pins_idle();
     logic [31:0] noise;
-    noise = rand32();
     rx_valid = 1'b0;
+    beat_slot7_end = 1'b0;
+    beat_measured_end = 1'b0;
+    if (!idle_noise_on)
+      return;
+    noise = rand32();
     rx_data = {noise, noise ^ 32'h5A5A_C3C3};
     sts_sign = noise[1:0];
     seg_start = noise[2];
     seg_end = noise[3];
     seg_antenna = noise[6:4];
     seg_offset = noise[12:7];
-    beat_slot7_end = 1'b0;
-    beat_measured_end = 1'b0;
   endtask
 
   task automatic pins_beat(input logic [95:0] line);
@@ -251,15 +298,6 @@
     seg_antenna = line[77:75];
     seg_offset = line[74:69];
   endtask
-
-  // Frame and slot tracking from the stimulus alone (gap rule of the
-  // frame control), used for the figures only.
-  int     track_gap = 65535;
-  int     track_slot = -1;
-  int     track_frames = 0;
-  int     track_antenna = 0;
-  logic   track_open = 1'b0;
-  logic   cir_touched [6][256];     // words a played segment may have written
 
   task automatic track_reset();
     track_gap = 65535;
@@ -314,8 +352,6 @@
     logic [95:0] line;
     logic        slot7_end;
     int          idle;
-    stim_done = 1'b0;
-    stim_stop = 1'b0;
     track_reset();
     foreach (cir_touched[a, w])
       cir_touched[a][w] = 1'b0;
@@ -345,6 +381,25 @@
     stim_done = 1'b1;
   endtask
 
+  // The stimulus plays in a process of its own, beside whatever the run
+  // does on AHB meanwhile.
+  always begin : player
+    wait (stim_request == 1'b1);
+    play_stim();
+    stim_request = 1'b0;
+  end
+
+  task automatic start_stim();
+    stim_done = 1'b0;
+    stim_stop = 1'b0;
+    stim_line_now = 0;
+    stim_request = 1'b1;
+  endtask
+
+  task automatic wait_stim();
+    wait (stim_request == 1'b0);
+  endtask
+
   task automatic idle_cycles(input int count);
     for (int k = 0; k < count; k++) begin
       clk_edge();
@@ -353,21 +408,6 @@
   endtask
 
   // RECORD MONITOR
-  logic        record_check_on = 1'b0;
-  logic        record_allow_drop = 1'b0;
-  int          record_next = 0;
-  int          records_accepted = 0;
-  int          records_skipped = 0;
-  logic        record_held = 1'b0;
-  logic [63:0] record_held_value = 64'h0;
-  logic        valid_before = 1'b0;
-  int          rst_low_cycles = 0;
-  int          rst_high_cycles = 0;
-  longint      slot7_end_cycle = -1;
-  int          latency_worst = -1;
-  int          latency_count = 0;
-  int          latency_limit = 1200;
-
   always @(negedge clk) begin
     if (rst_n !== 1'b1) begin
       rst_low_cycles = rst_low_cycles + 1;
@@ -466,22 +506,21 @@
 
   // CHECKS AFTER A CASE
   task automatic check_cir_contents();
-    int lines [$];
     int mismatches;
     mismatches = 0;
     for (int i = 0; i < cir_total; i += 16) begin
-      xf_clear();
+      transfers_clear();
       for (int k = i; k < i + 16 && k < cir_total; k++)
-        xf_push_read(cir_address(int'(cir_mem[k][47:44]), int'(cir_mem[k][39:32])));
+        transfer_push_read(cir_address(int'(cir_mem[k][47:44]), int'(cir_mem[k][39:32])));
       bus_run();
-      for (int k = 0; k < xf_count; k++) begin
+      for (int k = 0; k < transfer_count; k++) begin
         checks = checks + 1;
-        if (xf_resp[k] !== 1'b0 || bus_aborted)
-          fail($sformatf("CIR read %h: ERROR", xf_addr[k]));
-        else if (xf_rdata[k] !== cir_mem[i + k][31:0]) begin
+        if (transfer_resp[k] !== 1'b0 || bus_aborted)
+          fail($sformatf("CIR read %h: ERROR", transfer_addr[k]));
+        else if (transfer_rdata[k] !== cir_mem[i + k][31:0]) begin
           mismatches = mismatches + 1;
           fail($sformatf("CIR antenna %0d word %0d: expected %h, actual %h", cir_mem[i + k][47:44],
-                         cir_mem[i + k][39:32], cir_mem[i + k][31:0], xf_rdata[k]));
+                         cir_mem[i + k][39:32], cir_mem[i + k][31:0], transfer_rdata[k]));
         end
       end
     end
@@ -523,29 +562,6 @@
   // read completes on AHB, so it includes the bridge's return path and is an
   // upper bound of the time to the last write (exact when the unload writes
   // in ascending tap order).
-  localparam int MEASURE_MAX = 64;
-
-  logic        unload_measure_on = 1'b0;
-  int          measure_line    [MEASURE_MAX];
-  int          measure_antenna [MEASURE_MAX];
-  int          measure_word    [MEASURE_MAX];
-  int          measure_total = 0;
-  int          measure_next = 0;
-  logic        measuring_segment = 1'b0;
-  int          meas_state = 0;          // 0 none, 1 old value wanted, 2 old value held, 3 ended, 4 missed
-  int          meas_index = 0;
-  logic [31:0] meas_old = 32'h0;
-  longint      meas_end_cycle = 0;
-  int          unload_worst = -1;
-  int          unload_count = 0;
-  int          unload_missed = 0;
-
-  localparam int MEAS_NONE  = 0;
-  localparam int MEAS_WANT  = 1;
-  localparam int MEAS_HELD  = 2;
-  localparam int MEAS_ENDED = 3;
-  localparam int MEAS_MISSED = 4;
-
   task automatic plan_unload_measurements();
     int          last_writer [6][256];
     logic [95:0] line;
@@ -554,9 +570,10 @@
     int          parity;
     int          visit;
     int          word;
+    int          position;
     measure_total = 0;
     measure_next = 0;
-    meas_state = MEAS_NONE;
+    measure_state = MEASURE_NONE;
     measuring_segment = 1'b0;
     if (!unload_measure_on)
       return;
@@ -578,18 +595,22 @@
           last_writer[antenna][word] = i;
       end
     end
-    for (int i = 0; i < stim_lines; i++) begin
-      line = stim_mem[i];
-      if (!line[79] || line[66] || line[77:75] >= 3'd6)
-        continue;
+    // timed segments in stimulus order
+    for (int a = 0; a < 6; a++)
       for (int w = 0; w < 256; w++)
-        if (last_writer[line[77:75]][w] == i && cir_known[line[77:75]][w] && measure_total < MEASURE_MAX) begin
-          measure_line[measure_total] = i;
-          measure_antenna[measure_total] = int'(line[77:75]);
-          measure_word[measure_total] = w;
+        if (last_writer[a][w] >= 0 && cir_known[a][w] && measure_total < MEASURE_MAX) begin
+          position = measure_total;
+          while (position > 0 && measure_line[position - 1] > last_writer[a][w]) begin
+            measure_line[position] = measure_line[position - 1];
+            measure_antenna[position] = measure_antenna[position - 1];
+            measure_word[position] = measure_word[position - 1];
+            position = position - 1;
+          end
+          measure_line[position] = last_writer[a][w];
+          measure_antenna[position] = a;
+          measure_word[position] = w;
           measure_total = measure_total + 1;
         end
-    end
     note($sformatf("unload timing planned on %0d segments", measure_total));
   endtask
 
@@ -599,9 +620,9 @@
       return;
     if (measure_line[measure_next] != line_index)
       return;
-    if (meas_state == MEAS_NONE) begin
-      meas_index = measure_next;
-      meas_state = MEAS_WANT;
+    if (measure_state == MEASURE_NONE) begin
+      measure_index = measure_next;
+      measure_state = MEASURE_WANT;
       measuring_segment = 1'b1;
     end else begin
       unload_missed = unload_missed + 1;
@@ -610,10 +631,10 @@
   endtask
 
   task automatic unload_segment_ended(input longint end_cycle);
-    if (meas_state == MEAS_HELD) begin
-      meas_end_cycle = end_cycle;
-      meas_state = MEAS_ENDED;
-    end else if (meas_state == MEAS_WANT) begin
-      meas_state = MEAS_MISSED;
+    if (measure_state == MEASURE_HELD) begin
+      measure_end_cycle = end_cycle;
+      measure_state = MEASURE_ENDED;
+    end else if (measure_state == MEASURE_WANT) begin
+      measure_state = MEASURE_MISSED;
     end
   endtask

@@ -1,46 +1,75 @@
+  // RESET AGENT
+  // Asserts or releases a reset at a set delay while the run goes on with
+  // a transfer.
+  localparam int CUT_FABRIC       = 1;
+  localparam int CUT_CORE         = 2;
+  localparam int CUT_CORE_RELEASE = 3;
+
+  logic cut_armed = 1'b0;
+  int   cut_kind = 0;
+  real  cut_delay_ns = 0.0;
+  real  cut_time_ns = 0.0;
+
+  always begin : reset_agent
+    wait (cut_armed == 1'b1);
+    #(cut_delay_ns);
+    case (cut_kind)
+      CUT_FABRIC:       hresetn = 1'b0;
+      CUT_CORE:         rst_n = 1'b0;
+      default:          rst_n = 1'b1;
+    endcase
+    cut_time_ns = $realtime;
+    cut_armed = 1'b0;
+  end
+
+  task automatic arm_reset(input int kind, input real delay_ns);
+    cut_kind = kind;
+    cut_delay_ns = delay_ns;
+    cut_armed = 1'b1;
+  endtask
+
+  task automatic wait_reset_agent();
+    wait (cut_armed == 1'b0);
+  endtask
+
   // FABRIC RESET DURING A CASE
   // hresetn cuts a register write (of the value the register already holds),
   // then a read is placed in the first cycle after release.
   task automatic fabric_reset_cut();
-    xf_clear();
-    xf_push_write(SEARCH, reg_shadow[SEARCH / 4]);
-    xf_push_read(SCHEDULE);
-    xf_push_read(COUNTS);
-    fork
-      bus_run();
-      begin
-        #(37.3);
-        hresetn = 1'b0;
-      end
-    join
-    note($sformatf("hresetn asserted during a transfer (sequence %s)", bus_aborted ? "cut" : "finished"));
-    repeat (4) hclk_edge();
-    hclk_edge();
+    transfers_clear();
+    transfer_push_write(SEARCH, reg_shadow[SEARCH / 4]);
+    transfer_push_read(SCHEDULE);
+    transfer_push_read(COUNTS);
+    arm_reset(CUT_FABRIC, 37.3);
+    bus_run();
+    wait_reset_agent();
+    if (bus_aborted)
+      note("hresetn cut the sequence in flight");
+    else
+      note("hresetn came after the sequence had finished");
+    repeat (5) hclk_edge();
     hresetn = 1'b1;
-    xf_clear();
-    xf_push_read(SCHEDULE);
-    xf_push_read(REFERENCE);
-    xf_push_read(SEARCH);
+    transfers_clear();
+    transfer_push_read(SCHEDULE);
+    transfer_push_read(REFERENCE);
+    transfer_push_read(SEARCH);
+    bus_check_label = "first access after hresetn during the case";
     bus_run(1'b1);
-    check_sequence("first access after hresetn during the case");
   endtask
 
   task automatic fabric_reset_case();
     longint start;
     note("resets: hresetn alone while the case plays");
-    fork
-      play_stim();
-      begin
-        start = cycle;
-        while (cycle - start < stim_cycles * 2 / 5 && !stim_done)
-          traffic_step();
-        if (!stim_done)
-          fabric_reset_cut();
-        else
-          fail("resets: the stimulus ended before hresetn could be asserted");
-        ahb_traffic();
-      end
-    join
+    start_stim();
+    start = cycle;
+    while (cycle - start < stim_cycles * 2 / 5 && !stim_done)
+      traffic_step();
+    if (!stim_done)
+      fabric_reset_cut();
+    else
+      fail("resets: the stimulus ended before hresetn could be asserted");
+    ahb_traffic();
+    wait_stim();
     wait_for_records(6000, 1500);
     check_records_complete();
     check_cir_contents();
@@ -51,9 +80,17 @@
   endtask
 
   // CORE RESET DURING A CASE
-  function automatic int middle_of_third_segment();
+  // Middle of slot 3 of the last frame, so that an earlier record can be
+  // held at the output when the reset falls.
+  function automatic int core_cut_line();
     int starts;
+    int target;
     int first;
+    starts = 0;
+    for (int i = 0; i < stim_lines; i++)
+      if (!stim_mem[i][66] && stim_mem[i][79])
+        starts = starts + 1;
+    target = (starts >= 12) ? starts - 4 : 3;
     starts = 0;
     first = -1;
     for (int i = 0; i < stim_lines; i++) begin
@@ -61,7 +98,7 @@
         continue;
       if (stim_mem[i][79]) begin
         starts = starts + 1;
-        if (starts == 3)
+        if (starts == target)
           first = i;
       end
       if (first >= 0 && stim_mem[i][78])
@@ -76,57 +113,49 @@
     int          attempts;
 
     // a write in flight when rst_n falls: it ends with OKAY or ERROR
-    xf_clear();
-    xf_push_write(DETECT, reg_shadow[DETECT / 4]);
-    xf_push_read(STATUS);
-    xf_push_read(COUNTS);
-    fork
-      bus_run();
-      begin
-        #(23.9);
-        rst_n = 1'b0;
-        fall_ns = $realtime;
-      end
-    join
-    for (int i = 0; i < xf_count; i++)
-      if (!xf_done[i])
+    transfers_clear();
+    transfer_push_write(DETECT, reg_shadow[DETECT / 4]);
+    transfer_push_read(STATUS);
+    transfer_push_read(COUNTS);
+    arm_reset(CUT_CORE, 23.9);
+    bus_run();
+    wait_reset_agent();
+    fall_ns = cut_time_ns;
+    for (int i = 0; i < transfer_count; i++)
+      if (!transfer_done[i])
         fail($sformatf("transfer %0d cut by rst_n did not complete", i));
 
     // every transfer while the core is in reset gets ERROR
     while ($realtime < fall_ns + 5.0 * HCLK_PERIOD_NS)
       hclk_edge();
-    xf_clear();
-    xf_push_read(STATUS);
-    xf_push_write(CTRL, 32'h1);
-    xf_push_read(SCHEDULE);
-    xf_push_write(steer_address(7, 1), 32'h0000_5A5A);
+    transfers_clear();
+    transfer_push_read(STATUS);
+    transfer_push_write(CTRL, 32'h1);
+    transfer_push_read(SCHEDULE);
+    transfer_push_write(steer_address(7, 1), 32'h0000_5A5A);
     bus_run();
-    for (int i = 0; i < xf_count; i++) begin
+    for (int i = 0; i < transfer_count; i++) begin
       checks = checks + 1;
-      if (xf_resp[i] !== 1'b1 || xf_waits[i] != 1)
+      if (transfer_resp[i] !== 1'b1 || transfer_waits[i] != 1)
         fail($sformatf("transfer %0d to %h while the core is in reset: resp %b after %0d waits, expected ERROR",
-                       i, xf_addr[i], xf_resp[i], xf_waits[i]));
+                       i, transfer_addr[i], transfer_resp[i], transfer_waits[i]));
     end
     while ($realtime < fall_ns + 10.0 * HCLK_PERIOD_NS)
       hclk_edge();
 
     // a write in the first cycle after rst_n rises still finds the core in reset
     hclk_edge();
-    xf_clear();
-    xf_push_write(FRAME_GAP, 32'h0000_1234);
-    fork
-      bus_run(1'b1);
-      begin
-        #(2.5);
-        rst_n = 1'b1;
-      end
-    join
+    transfers_clear();
+    transfer_push_write(FRAME_GAP, 32'h0000_1234);
+    arm_reset(CUT_CORE_RELEASE, 2.5);
+    bus_run(1'b1);
+    wait_reset_agent();
     checks = checks + 1;
-    if (xf_resp[0] !== 1'b1 || xf_waits[0] != 1)
+    if (transfer_resp[0] !== 1'b1 || transfer_waits[0] != 1)
       fail($sformatf("write in the first cycle after rst_n rises: resp %b after %0d waits, expected ERROR",
-                     xf_resp[0], xf_waits[0]));
+                     transfer_resp[0], transfer_waits[0]));
     read_when_ready(STATUS, data, attempts);
-    note($sformatf("core answered OKAY at the %0d. read after rst_n rose", attempts));
+    note($sformatf("core answered OKAY on read %0d after rst_n rose", attempts));
     checks = checks + 1;
     if (attempts > 3)
       fail($sformatf("core still answered ERROR %0d transfers after rst_n rose", attempts - 1));
@@ -152,19 +181,21 @@
     write_case_registers();
     record_next = 0;
     records_accepted = 0;
-    cut_line = middle_of_third_segment();
-    fork
-      play_stim();
-      begin
-        while (stim_line_now < cut_line && !stim_done)
-          traffic_step();
-        if (stim_done)
-          fail("resets: the stimulus ended before rst_n could be asserted");
-        else
-          core_reset_cut();
-        stim_stop = 1'b1;
-      end
-    join
+    cut_line = core_cut_line();
+    ready_mode = READY_LOW;
+    start_stim();
+    while (stim_line_now < cut_line && !stim_done)
+      traffic_step();
+    checks = checks + 1;
+    if (record_total > 1 && aoa_valid !== 1'b1)
+      fail("resets: no record held at the output when rst_n falls");
+    if (stim_done)
+      fail("resets: the stimulus ended before rst_n could be asserted");
+    else
+      core_reset_cut();
+    ready_mode = READY_ALWAYS;
+    stim_stop = 1'b1;
+    wait_stim();
     idle_cycles(200);
 
     // SRAM contents kept: every expected CIR word that no segment before
@@ -230,35 +261,30 @@
       end
       new_value = ~old_value & 32'h00FF_FFFF;
     end
-    label = $sformatf("%s asserted %0.1f ns into a write of %s", fabric ? "hresetn" : "rst_n", delay_ns,
-                      steering ? $sformatf("steering g %0d a %0d", point, antenna) : "SCHEDULE");
+    if (steering)
+      label = $sformatf("%s asserted %0.1f ns into a write of steering g %0d a %0d", fabric ? "hresetn" : "rst_n",
+                        delay_ns, point, antenna);
+    else
+      label = $sformatf("%s asserted %0.1f ns into a write of SCHEDULE", fabric ? "hresetn" : "rst_n", delay_ns);
 
-    xf_clear();
-    xf_push_write(address, new_value);
-    fork
-      bus_run();
-      begin
-        #(delay_ns);
-        if (fabric)
-          hresetn = 1'b0;
-        else
-          rst_n = 1'b0;
-      end
-    join
-    completed = xf_done[0] && !bus_aborted && xf_resp[0] === 1'b0;
+    transfers_clear();
+    transfer_push_write(address, new_value);
+    arm_reset(fabric ? CUT_FABRIC : CUT_CORE, delay_ns);
+    bus_run();
+    wait_reset_agent();
+    completed = transfer_done[0] && !bus_aborted && transfer_resp[0] === 1'b0;
     if (!completed)
       sweep_cut = sweep_cut + 1;
 
     if (fabric) begin
-      repeat (3) hclk_edge();
-      hclk_edge();
+      repeat (4) hclk_edge();
       hresetn = 1'b1;
-      xf_clear();
-      xf_push_read(address);
+      transfers_clear();
+      transfer_push_read(address);
       bus_run(1'b1);
-      value = xf_rdata[0];
+      value = transfer_rdata[0];
       checks = checks + 1;
-      if (xf_resp[0] !== 1'b0 || bus_aborted)
+      if (transfer_resp[0] !== 1'b0 || bus_aborted)
         fail({label, ": read in the first cycle after hresetn got ERROR"});
     end else begin
       repeat (5) hclk_edge();
@@ -305,10 +331,10 @@
     end
     foreach (points[i])
       for (int a = 0; a < 6; a++) begin
-        xf_clear();
-        xf_push_read(steer_address(points[i], a));
+        transfers_clear();
+        transfer_push_read(steer_address(points[i], a));
         bus_run();
-        steer_shadow[points[i]][a] = xf_rdata[0][15:0];
+        steer_shadow[points[i]][a] = transfer_rdata[0][15:0];
       end
 
     for (int kind = 0; kind < 4; kind++)
@@ -324,14 +350,13 @@
       hclk_edge();
       #(real'(rand_range(1, 180)) / 10.0);
       hresetn = 1'b0;
-      repeat (3) hclk_edge();
-      hclk_edge();
+      repeat (4) hclk_edge();
       hresetn = 1'b1;
-      xf_clear();
-      xf_push_write(FRAME_GAP, gap);
-      xf_push_read(FRAME_GAP);
+      transfers_clear();
+      transfer_push_write(FRAME_GAP, gap);
+      transfer_push_read(FRAME_GAP);
+      bus_check_label = $sformatf("write in the first cycle after hresetn, %0d", i);
       bus_run(1'b1);
-      check_sequence($sformatf("write in the first cycle after hresetn, %0d", i));
     end
   endtask
 

@@ -61,8 +61,7 @@
   end
 
   // AHB TRAFFIC DURING A CASE
-  logic traffic_stop = 1'b0;
-  int   traffic_reads = 0;
+  int traffic_reads = 0;
 
   task automatic traffic_check_register(input logic [15:0] address, input logic [31:0] data);
     logic [31:0] sticky_allowed;
@@ -85,46 +84,46 @@
     int          point;
     int          antenna;
     noise = rand32();
-    xf_clear();
+    transfers_clear();
     case (noise[2:0])
-      3'd0, 3'd1: xf_push_read(STATUS);
-      3'd2:       xf_push_read(COUNTS);
-      3'd3:       xf_push_read(16'(noise[7:4] % 7) * 4);
-      3'd4, 3'd5: xf_push_read(cir_address(int'(noise[10:8]) % 6, int'(noise[18:11])));
-      3'd6:       xf_push_read(steer_address(int'(noise[18:11]), int'(noise[10:8]) % 6));
+      3'd0, 3'd1: transfer_push_read(STATUS);
+      3'd2:       transfer_push_read(COUNTS);
+      3'd3:       transfer_push_read(16'(noise[7:4] % 7) * 4);
+      3'd4, 3'd5: transfer_push_read(cir_address(int'(noise[10:8]) % 6, int'(noise[18:11])));
+      3'd6:       transfer_push_read(steer_address(int'(noise[18:11]), int'(noise[10:8]) % 6));
       default: begin
         // a short pipelined burst, only while no unload is being timed
-        if (meas_state == MEAS_NONE) begin
-          xf_push(1'b1, 2'b10, 1'b0, 3'd2, STATUS, 32'h0, 3'd1);
-          xf_push(1'b1, 2'b11, 1'b0, 3'd2, 16'h008, 32'h0, 3'd1);
-          xf_push(1'b1, 2'b01, 1'b0, 3'd2, 16'h00C, 32'h0, 3'd1);
-          xf_push(1'b1, 2'b11, 1'b0, 3'd2, 16'h00C, 32'h0, 3'd1);
-          xf_push(1'b1, 2'b10, 1'b0, 3'd2, cir_address(int'(noise[10:8]) % 6, int'(noise[18:11])), 32'h0, 3'd1);
+        if (measure_state == MEASURE_NONE) begin
+          transfer_push(1'b1, 2'b10, 1'b0, 3'd2, STATUS, 32'h0, 3'd1);
+          transfer_push(1'b1, 2'b11, 1'b0, 3'd2, 16'h008, 32'h0, 3'd1);
+          transfer_push(1'b1, 2'b01, 1'b0, 3'd2, 16'h00C, 32'h0, 3'd1);
+          transfer_push(1'b1, 2'b11, 1'b0, 3'd2, 16'h00C, 32'h0, 3'd1);
+          transfer_push(1'b1, 2'b10, 1'b0, 3'd2, cir_address(int'(noise[10:8]) % 6, int'(noise[18:11])), 32'h0, 3'd1);
         end else begin
-          xf_push_read(STATUS);
+          transfer_push_read(STATUS);
         end
       end
     endcase
     bus_run();
     if (bus_aborted)
       return;
-    for (int i = 0; i < xf_count; i++) begin
-      if (!xf_trans[i][1])
+    for (int i = 0; i < transfer_count; i++) begin
+      if (!transfer_trans[i][1])
         continue;
       traffic_reads = traffic_reads + 1;
       checks = checks + 1;
-      if (xf_resp[i] !== 1'b0) begin
-        fail($sformatf("read of %h during case %s: ERROR", xf_addr[i], case_name));
+      if (transfer_resp[i] !== 1'b0) begin
+        fail($sformatf("read of %h during case %s: ERROR", transfer_addr[i], case_name));
         continue;
       end
-      address = xf_addr[i];
+      address = transfer_addr[i];
       if (address <= INFO)
-        traffic_check_register(address, xf_rdata[i]);
+        traffic_check_register(address, transfer_rdata[i]);
       if (address >= 16'h4000) begin
         point = int'(address[12:5]);
         antenna = int'(address[4:2]);
-        if (xf_rdata[i] !== {16'h0, steer_lane(steer_mem[point], antenna)})
-          fail($sformatf("steering g %0d a %0d reads %h during case %s, expected %h", point, antenna, xf_rdata[i],
+        if (transfer_rdata[i] !== {16'h0, steer_lane(steer_mem[point], antenna)})
+          fail($sformatf("steering g %0d a %0d reads %h during case %s, expected %h", point, antenna, transfer_rdata[i],
                          case_name, steer_lane(steer_mem[point], antenna)));
       end
     end
@@ -132,10 +131,10 @@
 
   task automatic measure_read_old();
     logic [31:0] data;
-    reg_read(cir_address(measure_antenna[meas_index], measure_word[meas_index]), data);
-    if (meas_state == MEAS_WANT) begin
-      meas_old = data;
-      meas_state = MEAS_HELD;
+    reg_read(cir_address(measure_antenna[measure_index], measure_word[measure_index]), data);
+    if (measure_state == MEASURE_WANT) begin
+      measure_old = data;
+      measure_state = MEASURE_HELD;
     end
   endtask
 
@@ -144,58 +143,56 @@
     logic [31:0] data;
     logic [15:0] address;
     int          took;
-    address = cir_address(measure_antenna[meas_index], measure_word[meas_index]);
-    expected = cir_expect[measure_antenna[meas_index]][measure_word[meas_index]];
-    if (meas_old === expected) begin
+    address = cir_address(measure_antenna[measure_index], measure_word[measure_index]);
+    expected = cir_expect[measure_antenna[measure_index]][measure_word[measure_index]];
+    if (measure_old === expected) begin
       unload_missed = unload_missed + 1;
-      meas_state = MEAS_NONE;
+      measure_state = MEASURE_NONE;
       return;
     end
     forever begin
       reg_read(address, data);
       if (data === expected) begin
-        took = int'(xf_end_cycle[0] - meas_end_cycle);
+        took = int'(transfer_end_cycle[0] - measure_end_cycle);
         unload_count = unload_count + 1;
         if (took > unload_worst)
           unload_worst = took;
         break;
       end
       checks = checks + 1;
-      if (data !== meas_old) begin
+      if (data !== measure_old) begin
         fail($sformatf("CIR antenna %0d word %0d after seg_end: %h is neither the old %h nor the new %h",
-                       measure_antenna[meas_index], measure_word[meas_index], data, meas_old, expected));
+                       measure_antenna[measure_index], measure_word[measure_index], data, measure_old, expected));
         break;
       end
-      if (cycle - meas_end_cycle > 3000) begin
+      if (cycle - measure_end_cycle > 3000) begin
         fail($sformatf("CIR antenna %0d word %0d still old 3000 cycles after seg_end",
-                       measure_antenna[meas_index], measure_word[meas_index]));
+                       measure_antenna[measure_index], measure_word[measure_index]));
         break;
       end
     end
-    meas_state = MEAS_NONE;
+    measure_state = MEASURE_NONE;
   endtask
 
   task automatic ahb_traffic();
-    traffic_stop = 1'b0;
-    while (!stim_done && !traffic_stop) begin
-      case (meas_state)
-        MEAS_WANT:   measure_read_old();
-        MEAS_ENDED:  measure_poll();
-        MEAS_MISSED: begin
+    while (!stim_done) begin
+      case (measure_state)
+        MEASURE_WANT:   measure_read_old();
+        MEASURE_ENDED:  measure_poll();
+        MEASURE_MISSED: begin
           unload_missed = unload_missed + 1;
-          meas_state = MEAS_NONE;
+          measure_state = MEASURE_NONE;
         end
-        default:     traffic_step();
+        default:        traffic_step();
       endcase
     end
   endtask
 
   // ONE CASE
   task automatic play_case_and_check(input int dropped = 0);
-    fork
-      play_stim();
-      ahb_traffic();
-    join
+    start_stim();
+    ahb_traffic();
+    wait_stim();
     wait_for_records(6000, 1500);
     if (!record_allow_drop)
       check_records_complete();
@@ -225,6 +222,7 @@
   // WORKLOAD
   task automatic run_workload();
     unload_measure_on = 1'b1;
+    idle_noise_on = 1'b0;
     load_case("workload");
     watchdog_for_case();
     prepare_case();
@@ -288,20 +286,18 @@
   endtask
 
   task automatic run_ready();
-    string name;
+    string       name;
     logic [31:0] counts;
-    int dropped;
+    int          dropped;
     if (!$value$plusargs("case=%s", name))
-      name = "workload";
+      name = "cordic";
     load_case(name);
     watchdog_for_case();
     prepare_case();
     record_allow_drop = 1'b1;
-    fork
-      play_stim();
-      ready_sequence();
-    join
-    wait (ready_mode == READY_RANDOM);
+    start_stim();
+    ready_sequence();
+    wait_stim();
     wait_for_records(6000, 1500);
     ready_mode = READY_ALWAYS;
     idle_cycles(50);
