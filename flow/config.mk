@@ -42,9 +42,26 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/place_report.tcl
 
+# CLOCK TREE
+# Leaves of at most 8 sinks, the library's fanout limit. Repair waits for
+# the hook after the tree, which reads the constraints again first.
+export PRE_CTS_TCL = $(LAYOUT_DIR)/clock_prepare.tcl
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LAYOUT_DIR)/clock_finish.tcl
+export LAYOUT_SDC_FILE = $(SDC_FILE)
+
 # TIMING REPAIR
+# Hold into the SRAMs needs the margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/route_report.tcl
+
+# Fill cells only: the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_FINAL_REPORT_TCL = $(LAYOUT_DIR)/final_report.tcl
 
 # RUN
 export OR_SEED = 1
-export NUM_CORES = 4
+export NUM_CORES = 8

@@ -1,6 +1,10 @@
 # LAYOUT FLOW
-# Runs OpenROAD-flow-scripts from the synthesized netlist through detailed
-# placement into build/flow. OPENROAD_EXE names the place-and-route binary.
+# Runs OpenROAD-flow-scripts from the synthesized netlist to the routed
+# layout and its GDS in build/flow. OPENROAD_EXE names the place-and-route
+# binary. Each stage keeps its database, and a changed script reruns the
+# flow from the stage that reads it: floorplan and placement scripts and
+# config.mk from the floorplan, clock scripts from the clock tree, routing
+# scripts from global routing and report scripts from the final report.
 LAYOUT_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 LAYOUT_PROJECT_DIR := $(patsubst %/,%,$(dir $(LAYOUT_DIR)))
 LAYOUT_WORK_DIR ?= $(LAYOUT_PROJECT_DIR)/build/flow
@@ -8,11 +12,19 @@ LAYOUT_RESULTS_DIR := $(LAYOUT_WORK_DIR)/results/ihp-sg13g2/lory_aoa/base
 
 LAYOUT_NETLIST ?= $(LAYOUT_PROJECT_DIR)/build/synth/lory_aoa.v
 LAYOUT_SDC ?= $(LAYOUT_PROJECT_DIR)/constraints/flow.sdc
-LAYOUT_SCRIPTS := $(filter-out %/picture.tcl,$(wildcard $(LAYOUT_DIR)/*.tcl)) $(LAYOUT_DIR)/config.mk
+CTS_SCRIPTS := $(addprefix $(LAYOUT_DIR)/,clock_prepare.tcl clock_finish.tcl clock_report.tcl timing_report.tcl)
+ROUTE_SCRIPTS := $(addprefix $(LAYOUT_DIR)/,route_report.tcl)
+FINAL_SCRIPTS := $(addprefix $(LAYOUT_DIR)/,final_report.tcl)
+LAYOUT_SCRIPTS := $(filter-out %/picture.tcl $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS),$(wildcard $(LAYOUT_DIR)/*.tcl)) \
+	$(LAYOUT_DIR)/config.mk
 
 FLOORPLAN_DEF := $(LAYOUT_WORK_DIR)/lory_aoa_floorplan.def
 PLACED_DEF := $(LAYOUT_WORK_DIR)/lory_aoa_placed.def
 PLACED_PICTURE ?= $(LAYOUT_PROJECT_DIR)/runs/lory_aoa_placed.png
+FINAL_DEF := $(LAYOUT_WORK_DIR)/lory_aoa_final.def
+FINAL_GDS := $(LAYOUT_WORK_DIR)/lory_aoa_final.gds
+FINAL_NETLIST := $(LAYOUT_WORK_DIR)/lory_aoa_final.v
+FINAL_PICTURE ?= $(LAYOUT_PROJECT_DIR)/runs/lory_aoa.png
 LAYOUT_VIEWER ?= openroad
 
 LAYOUT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -28,11 +40,17 @@ ORFS = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set))$(MAKE) --no-print
 	OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
 	-o $(LAYOUT_RESULTS_DIR)/1_2_yosys.v -o $(LAYOUT_RESULTS_DIR)/1_2_yosys.sdc
 
-.PHONY: flow-floorplan flow-place flow-check flow-clean
+.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-check flow-clean
 
 flow-floorplan: $(FLOORPLAN_DEF)
 
 flow-place: $(FLOORPLAN_DEF) $(PLACED_DEF) $(PLACED_PICTURE)
+
+flow-cts: $(LAYOUT_RESULTS_DIR)/4_cts.odb
+
+flow-route: $(LAYOUT_RESULTS_DIR)/5_route.odb
+
+flow-final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_PICTURE)
 
 flow-check: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	python3 $(LAYOUT_PROJECT_DIR)/scripts/check_floorplan.py \
@@ -41,11 +59,11 @@ flow-check: $(FLOORPLAN_DEF) $(PLACED_DEF)
 
 flow-clean:
 	rm -rf $(LAYOUT_WORK_DIR)/results $(LAYOUT_WORK_DIR)/logs $(LAYOUT_WORK_DIR)/reports \
-		$(LAYOUT_WORK_DIR)/objects $(FLOORPLAN_DEF) $(PLACED_DEF)
+		$(LAYOUT_WORK_DIR)/objects $(FLOORPLAN_DEF) $(PLACED_DEF) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
 
 # INPUTS
 # The flow does not track its hook scripts, so a new netlist, constraint
-# file or flow script starts the layout afresh.
+# file, floorplan or placement script starts the layout afresh.
 $(LAYOUT_RESULTS_DIR)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SCRIPTS)
 	rm -rf $(LAYOUT_WORK_DIR)/results $(LAYOUT_WORK_DIR)/logs $(LAYOUT_WORK_DIR)/reports $(LAYOUT_WORK_DIR)/objects
 	mkdir -p $(LAYOUT_RESULTS_DIR)
@@ -72,10 +90,46 @@ $(PLACED_DEF): $(LAYOUT_RESULTS_DIR)/3_place.odb
 	$(ORFS) 3_place.odb.def
 	cp $(LAYOUT_RESULTS_DIR)/3_place.odb.def $@
 
+# CLOCK TREE
+# The do- targets run a stage without the flow's own dependency check,
+# which knows nothing of the hook scripts. The stage reads the constraints
+# again, so its log is searched as well.
+$(LAYOUT_RESULTS_DIR)/4_cts.odb: $(LAYOUT_RESULTS_DIR)/3_place.odb $(CTS_SCRIPTS)
+	$(ORFS) do-cts
+	if grep -H "WARNING STA-.* not found" $(LAYOUT_WORK_DIR)/logs/ihp-sg13g2/lory_aoa/base/4_1_cts.log; then \
+		rm -f $@; exit 1; fi
+
+# ROUTING
+# Global and detailed routing, antenna repair and fill cells.
+$(LAYOUT_RESULTS_DIR)/5_route.odb: $(LAYOUT_RESULTS_DIR)/4_cts.odb $(ROUTE_SCRIPTS)
+	$(ORFS) do-route
+
+# FINAL REPORT AND GDS
+# The final DEF is written from the final database and the GDS is merged
+# from it by KLayout.
+$(LAYOUT_RESULTS_DIR)/6_final.odb: $(LAYOUT_RESULTS_DIR)/5_route.odb $(FINAL_SCRIPTS)
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+$(FINAL_DEF): $(LAYOUT_RESULTS_DIR)/6_final.odb
+	cp $(LAYOUT_RESULTS_DIR)/6_final.def $@
+
+$(FINAL_GDS): $(LAYOUT_RESULTS_DIR)/6_final.odb
+	cp $(LAYOUT_RESULTS_DIR)/6_final.gds $@
+
+$(FINAL_NETLIST): $(LAYOUT_RESULTS_DIR)/6_final.odb
+	cp $(LAYOUT_RESULTS_DIR)/6_final.v $@
+
 # PICTURE
 # The picture is drawn by OpenROAD from the DEF. save_image ends without an
 # error when it cannot write, so the file is checked.
 $(PLACED_PICTURE): $(PLACED_DEF)
+	rm -f $@
+	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		$(LAYOUT_VIEWER) -no_init -exit $(LAYOUT_DIR)/picture.tcl
+	test -s $@
+
+$(FINAL_PICTURE): $(FINAL_DEF)
 	rm -f $@
 	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		$(LAYOUT_VIEWER) -no_init -exit $(LAYOUT_DIR)/picture.tcl

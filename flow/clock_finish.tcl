@@ -1,0 +1,94 @@
+# REGISTER LEAVES
+# A leaf is a net of the tree that drives register clock pins only.
+proc leaf_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    set io [[$iterm getMTerm] getIoType]
+    if {$io eq "OUTPUT"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+      return -1
+    }
+    incr loads
+  }
+  return $loads
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each SRAM joins the nearest leaf that clocks its own wrapper's registers,
+# which stand at its pins, so that both see the same latency. A leaf keeps
+# at most 8 loads, the library's fanout limit; where the wrapper's leaves
+# are full, the nearest leaf with room anywhere is taken.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set max_loads 8
+foreach name $::sram_clock_pins {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm A_CLK]
+  lassign [iterm_centre $pin] pin_x pin_y
+  regexp {^(u_[a-z]+[0-9])} [string map {\\ ""} $name] -> wrapper
+  set best ""
+  foreach scope [list wrapper design] {
+    set best_distance 1e12
+    foreach reg [$block getInsts] {
+      if {![regexp {^sg13g2_s?df} [[$reg getMaster] getName]]} {
+        continue
+      }
+      if {$scope eq "wrapper" && ![string match "${wrapper}/*" [string map {\\ ""} [$reg getName]]]} {
+        continue
+      }
+      set net [[$reg findITerm CLK] getNet]
+      set loads [leaf_loads $net]
+      if {$loads < 0 || $loads >= $max_loads} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+          lassign [iterm_centre $iterm] x y
+          set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+          }
+        }
+      }
+    }
+    if {$best ne ""} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 975 "No register leaf with room for the clock pin of $name"
+  }
+  $pin connect $best
+  utl::info FLW 976 [format "%s clocked from leaf %s (%s), %.1f um away" $name [$best getName] $scope \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# CONSTRAINTS AGAIN
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only now, so the constraints are read once more with the tree in
+# place. The stage has lost SDC_FILE, so the path comes under a name of
+# its own.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+set ::env(SDC_FILE) $::env(LAYOUT_SDC_FILE)
+source $::env(LAYOUT_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# REPAIR AFTER THE TREE
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+set ::timing_stage "after the clock tree"
+source [file join [file dirname [info script]] timing_report.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
