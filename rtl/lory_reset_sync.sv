@@ -22,4 +22,9 @@ module lory_reset_sync (
   assign rst_early_n = scan_mode ? rst_n : second;
   assign rst_late_n  = scan_mode ? rst_n : third;
 
+  // RESET ORDER
+  // The core reset may only start a cycle after the SRAM enables were blocked, so that no
+  // access starts from address or data registers that are being cleared.
+  assert property (@(posedge clk) disable iff (scan_mode) $fell(rst_late_n) |-> $past(!rst_early_n));
+
 endmodule

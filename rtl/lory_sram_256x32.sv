@@ -26,6 +26,8 @@ module lory_sram_256x32 (
     end
   end
 
+  assert property (@(posedge clk) !rst_early_n |=> !enable_pin);
+
   always_ff @(posedge clk) begin
     write_pin   <= write;
     read_pin    <= !write;
