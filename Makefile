@@ -9,7 +9,7 @@ SIGNOFF_CORES ?= 8
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: help cases check-cases model-test bench mutants coverage early floorplan-check placed-equiv ci signoff
+.PHONY: help cases check-cases model-test bench mutants coverage early floorplan-check placed-equiv power-sources ci signoff
 
 help:
 	@echo "make model-test check-cases bench mutants synth flow-place floorplan-check placed-equiv early ci signoff"
@@ -54,5 +54,10 @@ placed-equiv: $(PLACED_NETLIST)
 ci: model-test check-cases bench mutants synth flow-place floorplan-check placed-equiv early
 
 # SIGN-OFF
-signoff:
+# The chip's TopMetal2 straps feed the grid where they cross ours; the feed points follow
+# the final layout.
+power-sources: $(FINAL_DEF)
+	python3 scripts/power_sources.py $(FINAL_DEF) signoff/$(TOP).power.toml
+
+signoff: flow-final power-sources
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
