@@ -51,7 +51,7 @@ placed-equiv: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
 # CONTINUOUS INTEGRATION
-ci: model-test check-cases bench mutants synth flow-place floorplan-check placed-equiv early
+ci: model-test check-cases bench mutants coverage synth flow-place floorplan-check placed-equiv early
 
 # SIGN-OFF
 # The chip's TopMetal2 straps feed the grid where they cross ours; the feed points follow

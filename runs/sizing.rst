@@ -3,7 +3,7 @@ Sizing by window length
 
 The window length sets the size of the tap bank, and with it most of the block. We synthesized
 the full design at ``WINDOW_TAPS`` 24, 32 and 40 to choose it. The figures come from the
-synthesis run of 2026-12-20 (17:39 UTC). Each run was made with
+synthesis run of 2026-12-20 (17:39 UTC), on the RTL of commit f460bd6. Each run was made with
 
 .. code-block:: sh
 

@@ -1,0 +1,23 @@
+Runs
+====
+
+One row per layout run that decided something. Slack is in ns: setup at the slow corner
+(1.08 V, 125 C), hold at the fast corner (1.32 V, -40 C, SRAMs at -55 C). Before the clock tree
+the clocks are ideal, and hold is not repaired yet. Area is standard-cell area in um2 (no
+fill), with utilization of cells and SRAMs over the L-shaped area. Each run's record names the
+commit of its scripts.
+
+===========  =========================  ======  ===  ======  ========  ===  =================  =======
+Record       Stage reached              WNS     TNS  Hold    Overflow  DRC  Area, util.        Commit
+===========  =========================  ======  ===  ======  ========  ===  =================  =======
+sizing       synthesis, 24 taps         n/a     n/a  n/a     n/a       n/a  535,253 (no scan)  f460bd6
+placement_1  placement, 32 taps         +0.705  0    -0.667  n/a       n/a  not read, 55.5%    c4660c3
+placement_1  placement, 24 taps         +0.410  0    -0.666  n/a       n/a  633,454, 55.2%     371b6af
+cts_1        clock tree, repair         +0.815  0    +0.100  n/a       n/a  659,456, 56.5%     6ac93f3
+route_1      global route               +0.944  0    +0.101  0         n/a  661,782, 56.7%     6ac93f3
+final_1      detailed route, extracted  +0.968  0    +0.053  0         0    661,821, 56.7%     6ac93f3
+final_1      sign-off slack check       +0.908  0    +0.037  n/a       n/a  n/a                6ac93f3
+===========  =========================  ======  ===  ======  ========  ===  =================  =======
+
+The CTS row's worst setup endpoint is a crossing bound from ``scan_mode``, which the flow's
+constraints leave free; the worst register-to-register path there has +0.962 ns.
