@@ -8,11 +8,12 @@ SIGNOFF_CORES ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/checks.mk
 
 .PHONY: help cases check-cases model-test bench mutants coverage early floorplan-check placed-equiv power-sources ci signoff
 
 help:
-	@echo "make model-test check-cases bench mutants synth flow-place floorplan-check placed-equiv early ci signoff"
+	@echo "make model-test check-cases bench mutants coverage xcheck synth flow-place floorplan-check placed-equiv scan-check early ci signoff"
 
 # MODEL AND CASES
 cases:
@@ -51,7 +52,7 @@ placed-equiv: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
 # CONTINUOUS INTEGRATION
-ci: model-test check-cases bench mutants coverage synth flow-place floorplan-check placed-equiv early
+ci: model-test check-cases bench mutants coverage xcheck synth flow-place floorplan-check placed-equiv scan-check-placed early
 
 # SIGN-OFF
 # The chip's TopMetal2 straps feed the grid where they cross ours; the feed points follow
@@ -60,4 +61,5 @@ power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) signoff/$(TOP).power.toml
 
 signoff: flow-final power-sources
+	$(MAKE) --no-print-directory xcheck scan-check
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
