@@ -148,17 +148,6 @@ module lory_drift #(
   assign word_arrives = grant_pipe[2] && cir_read_valid;
   assign reads_complete = (return_index == read_count);
 
-  // PHASORS
-  logic signed [17:0] phasor_x [6];
-  logic signed [17:0] phasor_y [6];
-
-  always_comb begin
-    for (int a = 0; a < 6; a++) begin
-      phasor_i[18*a +: 18] = phasor_x[a];
-      phasor_q[18*a +: 18] = phasor_y[a];
-    end
-  end
-
   // SLOT OWNER AND ALIGNMENT
   logic [2:0]         slot;
   logic [2:0]         slot_owner;
@@ -187,33 +176,33 @@ module lory_drift #(
   always_comb begin
     case (selected_antenna)
       3'd0: begin
-        selected_x = phasor_x[0][15:0];
-        selected_y = phasor_y[0][15:0];
+        selected_x = phasor_i[0 +: 16];
+        selected_y = phasor_q[0 +: 16];
         antenna_shift = post_shift[2:0];
       end
       3'd1: begin
-        selected_x = phasor_x[1][15:0];
-        selected_y = phasor_y[1][15:0];
+        selected_x = phasor_i[18 +: 16];
+        selected_y = phasor_q[18 +: 16];
         antenna_shift = post_shift[5:3];
       end
       3'd2: begin
-        selected_x = phasor_x[2][15:0];
-        selected_y = phasor_y[2][15:0];
+        selected_x = phasor_i[36 +: 16];
+        selected_y = phasor_q[36 +: 16];
         antenna_shift = post_shift[8:6];
       end
       3'd3: begin
-        selected_x = phasor_x[3][15:0];
-        selected_y = phasor_y[3][15:0];
+        selected_x = phasor_i[54 +: 16];
+        selected_y = phasor_q[54 +: 16];
         antenna_shift = post_shift[11:9];
       end
       3'd4: begin
-        selected_x = phasor_x[4][15:0];
-        selected_y = phasor_y[4][15:0];
+        selected_x = phasor_i[72 +: 16];
+        selected_y = phasor_q[72 +: 16];
         antenna_shift = post_shift[14:12];
       end
       default: begin
-        selected_x = phasor_x[5][15:0];
-        selected_y = phasor_y[5][15:0];
+        selected_x = phasor_i[90 +: 16];
+        selected_y = phasor_q[90 +: 16];
         antenna_shift = post_shift[17:15];
       end
     endcase
@@ -334,10 +323,8 @@ module lory_drift #(
       issue_index <= '0;
       return_index <= '0;
       grant_pipe <= '0;
-      for (int a = 0; a < 6; a++) begin
-        phasor_x[a] <= '0;
-        phasor_y[a] <= '0;
-      end
+      phasor_i <= '0;
+      phasor_q <= '0;
       slot <= '0;
       next_antenna <= '0;
       next_angle <= '0;
@@ -363,8 +350,8 @@ module lory_drift #(
         return_index <= return_index + 3'd1;
         for (int a = 0; a < 6; a++) begin
           if (return_index == 3'(a + 1)) begin
-            phasor_x[a] <= {{2{cir_read_data[31]}}, cir_read_data[31:16]};
-            phasor_y[a] <= {{2{cir_read_data[15]}}, cir_read_data[15:0]};
+            phasor_i[18*a +: 18] <= {{2{cir_read_data[31]}}, cir_read_data[31:16]};
+            phasor_q[18*a +: 18] <= {{2{cir_read_data[15]}}, cir_read_data[15:0]};
           end
         end
       end
@@ -387,8 +374,8 @@ module lory_drift #(
       if (state == ROTATE && cordic_done) begin
         for (int a = 0; a < 6; a++) begin
           if (rotate_antenna == 3'(a)) begin
-            phasor_x[a] <= cordic_x_out;
-            phasor_y[a] <= cordic_y_out;
+            phasor_i[18*a +: 18] <= cordic_x_out;
+            phasor_q[18*a +: 18] <= cordic_y_out;
           end
         end
         rotate_running <= 1'b0;
