@@ -10,6 +10,9 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 
+# The layout reads the synthesized netlist by its absolute path.
+$(LAYOUT_NETLIST): $(SYNTH_NETLIST) ;
+
 .PHONY: help cases check-cases model-test bench mutants coverage early floorplan-check placed-equiv power-sources ci signoff
 
 help:
