@@ -15,6 +15,36 @@ proc leaf_loads {net} {
   return $loads
 }
 
+# A leaf on the free clock traces back through buffers to the root without
+# passing a clock gate, so an SRAM hung on it is clocked in every cycle.
+proc on_free_clock {net} {
+  for {set level 0} {$level < 64} {incr level} {
+    if {[$net getName] eq "clock_root_net" || [$net getName] eq "clk"} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match "sg13g2_*lgcp*" [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return 0
+    }
+    set net $input
+  }
+  return 0
+}
+
 proc iterm_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -24,7 +54,7 @@ proc iterm_centre {iterm} {
 # Each SRAM joins the nearest leaf that clocks its own wrapper's registers,
 # which stand at its pins, so that both see the same latency. A leaf keeps
 # at most 8 loads, the library's fanout limit; where the wrapper's leaves
-# are full, the nearest leaf with room anywhere is taken.
+# are full, the nearest leaf with room on the free clock is taken.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set max_loads 8
@@ -45,7 +75,7 @@ foreach name $::sram_clock_pins {
       }
       set net [[$reg findITerm CLK] getNet]
       set loads [leaf_loads $net]
-      if {$loads < 0 || $loads >= $max_loads} {
+      if {$loads < 0 || $loads >= $max_loads || ![on_free_clock $net]} {
         continue
       }
       foreach iterm [$net getITerms] {
