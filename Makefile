@@ -13,7 +13,7 @@ include tools/checks.mk
 # The layout reads the synthesized netlist by its absolute path.
 $(LAYOUT_NETLIST): $(SYNTH_NETLIST) ;
 
-.PHONY: help cases check-cases model-test bench mutants coverage early floorplan-check placed-equiv power-sources ci signoff
+.PHONY: help cases check-cases model-test bench mutants coverage early floorplan-check placed-equiv power-sources handoff ci signoff
 
 help:
 	@echo "make model-test check-cases bench mutants coverage xcheck synth flow-place floorplan-check placed-equiv scan-check early ci signoff"
@@ -56,6 +56,9 @@ placed-equiv: $(PLACED_NETLIST)
 
 # CONTINUOUS INTEGRATION
 ci: model-test check-cases bench mutants coverage xcheck synth flow-place floorplan-check placed-equiv scan-check-placed early
+
+# HAND-OFF VIEWS
+handoff: flow-handoff
 
 # SIGN-OFF
 # The chip's TopMetal2 straps feed the grid where they cross ours; the feed points follow

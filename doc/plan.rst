@@ -908,7 +908,11 @@ mutants, equivalence, clock-domain crossings, setup and hold in ``func`` and ``s
 corners with extracted parasitics and 5% OCV, port budgets, slew, capacitance and fanout,
 placement, routing, antennas, the grid and static IR drop, DRC and LVS. Our own scripts add the
 check of the placed design against the floorplan and scan targets, and the worst slack of the tap
-accumulate paths, reported separately (at the slow corner so far, the fast corner to follow). A
-scan shift simulation through each of the nine chains and a four-state simulation showing that no
-control output is unknown after reset are still to be written. The two bench figures are held to
-136 and 1,200 cycles.
+accumulate paths, reported separately at both corners by the layout flow's final report. A scan
+shift simulation (``make scan-check``) traces the nine chains in the placed and final netlists,
+checks their lengths against the placement log, and shifts a random pattern through every chain
+in shift mode. A four-state simulation of the RTL (``make xcheck``) applies and releases each
+reset with the clocks running, and checks that ``aoa_valid``, ``ahb_readyout`` and ``ahb_resp``
+are never unknown and hold their idle values. ``aoa_record`` and ``ahb_rdata`` are left free after
+reset by the interface, so only the control outputs are checked. The two bench figures are held
+to 136 and 1,200 cycles.

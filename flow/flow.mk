@@ -5,6 +5,7 @@
 # flow from the stage that reads it: floorplan and placement scripts and
 # config.mk from the floorplan, clock scripts from the clock tree, routing
 # scripts from global routing and report scripts from the final report.
+# The hand-off scripts remake only the hand-off views.
 LAYOUT_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 LAYOUT_PROJECT_DIR := $(patsubst %/,%,$(dir $(LAYOUT_DIR)))
 LAYOUT_WORK_DIR ?= $(LAYOUT_PROJECT_DIR)/build/flow
@@ -15,7 +16,8 @@ LAYOUT_SDC ?= $(LAYOUT_PROJECT_DIR)/constraints/flow.sdc
 CTS_SCRIPTS := $(addprefix $(LAYOUT_DIR)/,clock_prepare.tcl clock_finish.tcl clock_report.tcl timing_report.tcl)
 ROUTE_SCRIPTS := $(addprefix $(LAYOUT_DIR)/,route_report.tcl)
 FINAL_SCRIPTS := $(addprefix $(LAYOUT_DIR)/,final_report.tcl)
-LAYOUT_SCRIPTS := $(filter-out %/picture.tcl $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS),$(wildcard $(LAYOUT_DIR)/*.tcl)) \
+HANDOFF_SCRIPTS := $(addprefix $(LAYOUT_DIR)/,handoff_lef.tcl handoff_lef_check.tcl handoff_timing.tcl)
+LAYOUT_SCRIPTS := $(filter-out %/picture.tcl $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS) $(HANDOFF_SCRIPTS),$(wildcard $(LAYOUT_DIR)/*.tcl)) \
 	$(LAYOUT_DIR)/config.mk
 
 FLOORPLAN_DEF := $(LAYOUT_WORK_DIR)/lory_aoa_floorplan.def
@@ -134,3 +136,76 @@ $(FINAL_PICTURE): $(FINAL_DEF)
 	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		$(LAYOUT_VIEWER) -no_init -exit $(LAYOUT_DIR)/picture.tcl
 	test -s $@
+
+# HAND-OFF VIEWS
+# The chip's views of the routed block, in build/handoff. Each Liberty
+# model is written in a session of its own corner, from the functional
+# constraints without the driving cell. The kit's extraction rules give one
+# RC corner, so both corners get the same parasitics.
+HANDOFF_DIR ?= $(LAYOUT_PROJECT_DIR)/build/handoff
+HANDOFF_DATABASE := $(LAYOUT_RESULTS_DIR)/6_final.odb
+HANDOFF_SPEF := $(LAYOUT_RESULTS_DIR)/6_final.spef
+HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/lory_aoa_model.sdc
+HANDOFF_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_SRAM_LIBS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist)
+HANDOFF_SLOW_LIBS := $(HANDOFF_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(addsuffix _slow_1p08V_125C.lib,$(HANDOFF_SRAM_LIBS))
+HANDOFF_FAST_LIBS := $(HANDOFF_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(addsuffix _fast_1p32V_m55C.lib,$(HANDOFF_SRAM_LIBS))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/lory_aoa,.gds .v .lef _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+HANDOFF_RUN = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set))$(OPENROAD_EXE) -no_init -exit
+
+.PHONY: flow-handoff
+
+flow-handoff: $(HANDOFF_VIEWS)
+	ls -l $^
+
+$(HANDOFF_DIR)/lory_aoa.gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+# The final netlist is written without physical-only cells, which the
+# search for fill confirms.
+$(HANDOFF_DIR)/lory_aoa.v: $(FINAL_NETLIST)
+	mkdir -p $(@D)
+	if grep -n "sg13g2_fill\|sg13g2_decap" $<; then exit 1; fi
+	cp $< $@
+
+$(HANDOFF_DIR)/lory_aoa_slow.spef $(HANDOFF_DIR)/lory_aoa_fast.spef: $(HANDOFF_DATABASE)
+	test -s $(HANDOFF_SPEF)
+	mkdir -p $(@D)
+	cp $(HANDOFF_SPEF) $@
+
+$(HANDOFF_DIR)/lory_aoa_func.sdc $(HANDOFF_DIR)/lory_aoa_shift.sdc: $(HANDOFF_DIR)/lory_aoa_%.sdc: \
+		$(LAYOUT_PROJECT_DIR)/constraints/%.sdc $(LAYOUT_PROJECT_DIR)/constraints/common.sdc $(LAYOUT_DIR)/handoff_sdc.py
+	mkdir -p $(@D)
+	python3 $(LAYOUT_DIR)/handoff_sdc.py $< $(LAYOUT_PROJECT_DIR)/constraints/common.sdc $@
+
+$(HANDOFF_MODEL_SDC): $(LAYOUT_PROJECT_DIR)/constraints/func.sdc $(LAYOUT_PROJECT_DIR)/constraints/common.sdc \
+		$(LAYOUT_DIR)/handoff_sdc.py
+	mkdir -p $(@D)
+	python3 $(LAYOUT_DIR)/handoff_sdc.py --drop set_driving_cell $< $(LAYOUT_PROJECT_DIR)/constraints/common.sdc $@
+
+# A constraint that matches nothing is only a warning, so the log is
+# searched for it.
+$(HANDOFF_DIR)/lory_aoa_slow.lib: HANDOFF_LIBS = $(HANDOFF_SLOW_LIBS)
+$(HANDOFF_DIR)/lory_aoa_fast.lib: HANDOFF_LIBS = $(HANDOFF_FAST_LIBS)
+$(HANDOFF_DIR)/lory_aoa_slow.lib $(HANDOFF_DIR)/lory_aoa_fast.lib: $(HANDOFF_DIR)/lory_aoa_%.lib: \
+		$(HANDOFF_DATABASE) $(HANDOFF_MODEL_SDC) $(LAYOUT_DIR)/handoff_timing.tcl
+	rm -f $@
+	HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS)" HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
+		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_LIBERTY=$@ \
+		$(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_timing.tcl > $(HANDOFF_DIR)/lory_aoa_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/lory_aoa_$*.log; rm -f $@; exit 1; }
+	if grep -H "WARNING STA-.* not found" $(HANDOFF_DIR)/lory_aoa_$*.log; then rm -f $@; exit 1; fi
+	test -s $@
+
+# The abstract is read back and compared with the netlist's ports.
+$(HANDOFF_DIR)/lory_aoa.lef: $(HANDOFF_DATABASE) $(HANDOFF_DIR)/lory_aoa.v \
+		$(LAYOUT_DIR)/handoff_lef.tcl $(LAYOUT_DIR)/handoff_lef_check.tcl
+	rm -f $@
+	HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_LEF=$@ \
+		$(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_lef.tcl > $(HANDOFF_DIR)/lory_aoa_lef.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/lory_aoa_lef.log; rm -f $@; exit 1; }
+	HANDOFF_TECH_LEF=$(firstword $(LAYOUT_LEFS)) HANDOFF_LEF=$@ HANDOFF_NETLIST=$(HANDOFF_DIR)/lory_aoa.v \
+		$(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_lef_check.tcl >> $(HANDOFF_DIR)/lory_aoa_lef.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/lory_aoa_lef.log; rm -f $@; exit 1; }
+	tail -1 $(HANDOFF_DIR)/lory_aoa_lef.log
