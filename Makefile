@@ -66,6 +66,6 @@ handoff: flow-handoff
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) signoff/$(TOP).power.toml
 
-signoff: flow-final power-sources
-	$(MAKE) --no-print-directory xcheck scan-check
+signoff: flow-final power-sources handoff
+	$(MAKE) --no-print-directory xcheck scan-check floorplan-check
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
