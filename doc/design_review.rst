@@ -123,9 +123,10 @@ grid and IR drop*).
      - The fallback has no rotated macro, with ``u_cir4`` beside ``u_cir5`` under the notch.
        ``u_cir5`` stays 50 um clear of ``u_cir4``.
      - First layout run (commit e633b6f): rotated SRAMs kept, macros legal, every supply shape
-       connected by the grid check, placement through detailed placement without the fallback.
-       Routing, which shows pin access to the rotated SRAMs, has not run.
-     - open
+       connected by the grid check. Routing (run record *Routing, run 1*) reached every pin of the
+       rotated SRAMs with no router marker, and the first whole sign-off run (run record *First
+       whole sign-off run*) passed routing, grid, DRC and LVS, so the fallback was not needed.
+     - passes
    * - S1
      - A frame gap counted in beats never expires when the receiver stops sending. A receiver that
        stops 20 beats after slot 7 and resumes 1 ms later delivers what looks like a ninth
@@ -151,9 +152,11 @@ grid and IR drop*).
        change. This shows the order of the two resets in zero-delay simulation, not the race of
        the failing case, which needs real delays. That race is excluded by the structure of the
        reset synchronizer, whose two outputs come from flops on ``clk``, and by timing both
-       reset nets as synchronous paths. Placed timing with ideal clocks includes them, and routed
-       timing has not run.
-     - partly
+       reset nets as synchronous paths, which the sign-off timing of the routed layout passes. An
+       assertion in the reset synchronizer fails the bench if the core reset ever starts without
+       the SRAM enables blocked a cycle earlier; it was seen to fail on a copy whose late reset
+       came from the second stage.
+     - passes
    * - S3
      - With the signs aligned to the first path, even offset 0 puts the path in tap 0, among the
        noise taps. With 4 noise taps, a scale of 8, power P in tap 0 and a reflection of 3P in tap
