@@ -67,9 +67,9 @@
       "+test=offsets",
       "+test=saturate",
       "+test=cordic,cordic_m6",
-      "+test=markers",
-      "+test=schedule,frame_gap",
-      "+test=noise",
+      "+test=markers,antenna",
+      "+test=schedule,frame_gap,snapshot",
+      "+test=noise,threshold0,threshold1,threshold3",
       "+test=ahb",
       "+test=resets",
       "+test=ready +seed=1",

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import cmath
+import itertools
 import math
 import os
 import random
@@ -565,6 +567,7 @@ def case_markers(rng, window_taps):
     plans = [
         ("ninth segment after a good frame", {}),
         ("antenna mismatch in slot 2", {2: {"antenna": 4}}),
+        ("antenna mismatch in slot 0", {0: {"antenna": 5}}),
         ("seg_start inside slot 3", {3: {"stray_start": 30}}),
         ("seg_end after slot 4 without a segment", {4: {"stray_end": 40}}),
         ("overrun in slot 5", {5: {"overrun": True}}),
@@ -588,6 +591,28 @@ def case_markers(rng, window_taps):
     check_paths("markers", result, [10, 10, 10])
     status = model.STATUS_MARKER_ERROR | model.STATUS_OVERRUN | model.STATUS_FRAME_ABANDONED
     require(result.final_registers()[2] == status, "markers: status %02x" % result.final_registers()[2])
+    return writes, steering, stream
+
+
+def case_antenna(rng, window_taps):
+    """Antenna mismatches alone, so that a frame left open by one would show
+    as abandoned when the next frame starts."""
+    writes = default_writes({DETECT: (2 << 8) | 0x80})
+    schedule = model.schedule_slots(0x163088)
+    stream = Stream(rng)
+    lead_in(stream, 256)
+    plans = [{}, {0: {"antenna": 3}}, {}, {3: {"antenna": 1}}, {1: {"antenna": 0}}, {7: {"antenna": 5}}, {}]
+    for k, options in enumerate(plans):
+        if k:
+            frame_gap(stream, 256)
+        scene = standard_scene(rng, rng.randrange(256), 5, 10, drift=0.2)
+        emit_frame(stream, rng, schedule, scene, random_lengths(rng, 64, 96), [18 + k] * 8, options=options)
+    stream.finish()
+    steering = steering_table(5, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    check_paths("antenna", result, [10, 10, 10])
+    require(result.final_registers()[2] == model.STATUS_MARKER_ERROR,
+            "antenna: status %02x" % result.final_registers()[2])
     return writes, steering, stream
 
 
@@ -676,6 +701,210 @@ def case_noise(rng, window_taps):
     return writes, steering, stream
 
 
+
+# THRESHOLD CASES
+
+def shaped_beats(offset, taps, count=16):
+    """Beats whose window tap k ends at exactly taps[k] (I, Q).
+
+    Every pulse is positive, so a sample at index n adds to each lag of its
+    parity up to n. The sample at lag L is then the difference of the taps at
+    L and L + 2."""
+    samples = [[0, 0] for _ in range(4 * count)]
+    width = len(taps)
+    require(offset + width <= 4 * count, "shaped segment too short")
+    for k in range(width):
+        for part in range(2):
+            later = taps[k + 2][part] if k + 2 < width else 0
+            value = taps[k][part] - later
+            require(-128 <= value <= 127, "shaped sample %d out of range" % value)
+            samples[offset + k][part] = value
+    return [(0, model.pack_samples([tuple(samples[4 * b + n]) for n in range(4)])) for b in range(count)]
+
+
+def quarter_turns(value, turns):
+    i, q = value
+    for _ in range(turns % 4):
+        i, q = -q, i
+    return i, q
+
+
+class ShapedScene:
+    """The same window magnitudes on every antenna and slot, turned by quarter
+    turns per antenna and slot, so that all six antennas give equal power."""
+
+    def __init__(self, taps):
+        self.taps = taps
+        self.noise = 0.0
+        self.shape = ((0, 1.0),)
+
+    def beats(self, antenna, slot, offset):
+        return shaped_beats(offset, [quarter_turns(v, antenna + slot) for v in self.taps])
+
+
+def magnitude(value):
+    return value[0] * value[0] + value[1] * value[1]
+
+
+PAIR_POWERS = sorted((i * i + q * q, (i, q)) for i in range(128) for q in range(128))
+
+
+def threshold_pairs(target):
+    """(I, Q) with the largest power not above target, preferring exactly
+    target, and the one with the smallest power above it."""
+    index = bisect.bisect_right(PAIR_POWERS, (target, (128, 128)))
+    require(0 < index < len(PAIR_POWERS), "threshold out of reach")
+    return PAIR_POWERS[index - 1][1], PAIR_POWERS[index][1]
+
+
+def threshold_frame(window_taps, noise_log2, scale, noise_setting, tap_n, later=None, rising=False):
+    """Window of one threshold frame.
+
+    The noise taps rise to their last one, which weighs most in NOISE, and
+    noise_setting gives their level and a trim of tap 0. tap_n is "at" (on
+    the threshold, or just under it when no pair of integers hits it),
+    "above" (the smallest power over it) or "under". later puts a tap just
+    over the threshold at that tap, and rising makes every tap from N on
+    weaker than the threshold and stronger than the one before it, so the
+    fallback ends on the last tap."""
+    noise_taps = 1 << noise_log2
+    taps = [(1, 0)] * window_taps
+    level, trim = noise_setting
+    for t in range(noise_taps):
+        weight = 2 if t == noise_taps - 1 else 1
+        taps[t] = (weight * level, (weight * level) // 2 + t + (trim if t == 0 else 0))
+    noise = sum(magnitude(taps[t]) for t in range(noise_taps))
+    target = noise * scale / float(1 << (4 + noise_log2))
+    if rising:
+        for t in range(noise_taps, window_taps):
+            taps[t] = (int(math.sqrt(target * (t + 1) / (window_taps + 1))), 0)
+        return taps
+    at, above = threshold_pairs(int(math.floor(target)))
+    taps[noise_taps] = {"at": at, "above": above, "under": (at[0] // 2, at[1] // 2)}[tap_n]
+    if later is not None:
+        taps[later] = above
+    return taps
+
+
+def noise_level(window_taps, noise_log2, scale, power):
+    """Largest noise level whose threshold stays under the given power,
+    preferring one whose threshold a pair of integers hits exactly."""
+    fits = []
+    for setting in itertools.product(range(64, 1, -1), range(16)):
+        taps = threshold_frame(window_taps, noise_log2, scale, setting, None, rising=True)
+        noise = sum(magnitude(taps[t]) for t in range(1 << noise_log2))
+        if noise * scale >= power << (4 + noise_log2):
+            continue
+        fits.append(setting)
+        if noise * scale % (1 << (4 + noise_log2)) == 0:
+            at, _ = threshold_pairs(noise * scale >> (4 + noise_log2))
+            if magnitude(at) << (4 + noise_log2) == noise * scale:
+                return setting
+    require(fits, "no noise level fits")
+    return fits[0]
+
+
+def threshold_case(rng, window_taps, name, noise_log2, scale):
+    writes = default_writes({DETECT: (noise_log2 << 8) | scale, SEARCH: (6 << 8) | 5})
+    schedule = model.schedule_slots(0x163088)
+    noise_taps = 1 << noise_log2
+    stream = Stream(rng)
+    lead_in(stream, 256)
+
+    # High and low noise alternate, so that a threshold left over from the
+    # previous frame or from part of the noise taps gives another first path.
+    strong = noise_level(window_taps, noise_log2, scale, 12000)
+    weak = noise_level(window_taps, noise_log2, scale, 1200)
+    frames = [
+        (threshold_frame(window_taps, noise_log2, scale, strong, "at", later=noise_taps + 1), noise_taps + 1, False),
+        (threshold_frame(window_taps, noise_log2, scale, weak, "above"), noise_taps, False),
+        (threshold_frame(window_taps, noise_log2, scale, strong, "at", later=noise_taps + 5), noise_taps + 5, False),
+        (threshold_frame(window_taps, noise_log2, scale, strong, None, rising=True), window_taps - 1, True),
+        (threshold_frame(window_taps, noise_log2, scale, weak, "above"), noise_taps, False),
+        (threshold_frame(window_taps, noise_log2, scale, weak, "under", later=window_taps - 1), window_taps - 1, False),
+    ]
+    for k, (taps, _, _) in enumerate(frames):
+        if k:
+            frame_gap(stream, 256)
+        scene = ShapedScene(taps)
+        offsets = [8 + 3 * k + (s & 1) for s in range(model.SLOTS)]
+        options = {s: {"beats": scene.beats(schedule[s], s, offsets[s])} for s in range(model.SLOTS)}
+        emit_frame(stream, rng, schedule, scene, [16] * 8, offsets, options=options)
+    stream.finish()
+    steering = steering_table(5, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    require(len(result.details) == len(frames), "%s: %d records" % (name, len(result.details)))
+    for detail, (_, tap, no_path) in zip(result.details, frames):
+        require(detail["tap"] == tap and detail["no_path"] == no_path,
+                "%s: frame %d first path %d (no_path %d), expected %d (%d)"
+                % (name, detail["frame"], detail["tap"], detail["no_path"], tap, no_path))
+        require(detail["frame_shift"] == 0, "%s: shifted window" % name)
+    for k in (0, 2):
+        detail = result.details[k]
+        noise = sum(detail["powers"][:noise_taps])
+        require(detail["powers"][noise_taps] << (4 + noise_log2) == noise * scale,
+                "%s: frame %d not on the threshold" % (name, k))
+    return writes, steering, stream
+
+
+def case_threshold0(rng, window_taps):
+    return threshold_case(rng, window_taps, "threshold0", 0, 0x20)
+
+
+def case_threshold1(rng, window_taps):
+    return threshold_case(rng, window_taps, "threshold1", 1, 0x50)
+
+
+def case_threshold3(rng, window_taps):
+    return threshold_case(rng, window_taps, "threshold3", 3, 0x90)
+
+
+
+# SNAPSHOT CASES
+
+SNAPSHOT_GAP = 170
+SNAPSHOT_SEED = 14
+SNAPSHOT_SETTINGS = [
+    {DETECT: 0x240, SEARCH: (8 << 8) | 5},
+    {DETECT: (1 << 8) | 0x30, SEARCH: (10 << 8) | 3},
+]
+
+
+def snapshot_case(rng, window_taps, settings):
+    """Three frames whose next frame starts about 200 cycles after slot 7,
+    while the record is still being computed."""
+    fields = dict(SNAPSHOT_SETTINGS[settings])
+    fields[FRAME_GAP] = SNAPSHOT_GAP
+    writes = default_writes(fields)
+    schedule = model.schedule_slots(0x163088)
+    stream = Stream(rng)
+    lead_in(stream, SNAPSHOT_GAP)
+    for k in range(3):
+        if k:
+            frame_gap(stream, SNAPSHOT_GAP)
+        scene = standard_scene(rng, rng.randrange(64, 256), 5, 10, drift=0.25)
+        emit_frame(stream, rng, schedule, scene, random_lengths(rng, 64, 96), [14 + k] * 8)
+    stream.finish()
+    steering = steering_table(5, 40)
+    return writes, steering, stream
+
+
+def case_snapshot(rng, window_taps):
+    writes, steering, stream = snapshot_case(rng, window_taps, 0)
+    first = run_model(writes, steering, stream, window_taps)
+    other_writes, _, _ = snapshot_case(random.Random(SNAPSHOT_SEED), window_taps, 1)
+    other = run_model(other_writes, steering, stream, window_taps)
+    require(len(first.records) == len(other.records) == 3, "snapshot: records")
+    require(all(a != b for a, b in zip(first.records, other.records)), "snapshot: settings do not show")
+    require(first.cir == other.cir and first.final_registers() == other.final_registers(),
+            "snapshot: settings change more than the records")
+    return writes, steering, stream
+
+
+def case_snapshot_next(rng, window_taps):
+    return snapshot_case(rng, window_taps, 1)
+
+
 CASES = [
     ("frames", case_frames, 1),
     ("workload", case_workload, 2),
@@ -684,9 +913,15 @@ CASES = [
     ("cordic", case_cordic, 5),
     ("cordic_m6", case_cordic_m6, 6),
     ("markers", case_markers, 7),
+    ("antenna", case_antenna, 15),
     ("schedule", case_schedule, 8),
     ("frame_gap", case_frame_gap, 9),
     ("noise", case_noise, 10),
+    ("threshold0", case_threshold0, 11),
+    ("threshold1", case_threshold1, 12),
+    ("threshold3", case_threshold3, 13),
+    ("snapshot", case_snapshot, SNAPSHOT_SEED),
+    ("snapshot_next", case_snapshot_next, SNAPSHOT_SEED),
 ]
 
 

@@ -342,6 +342,12 @@
     run_checked(label);
   endtask
 
+  task automatic steer_check_neighbours(input string label, input int point);
+    for (int p = point - 1; p <= point + 1; p++)
+      if (p >= 0 && p < 256)
+        steer_check_point($sformatf("%s, point %0d", label, p), p);
+  endtask
+
   task automatic ahb_steering_window();
     int g;
     int a;
@@ -350,14 +356,15 @@
     for (int p = 0; p < 256; p++)
       steer_check_point($sformatf("steering read-back, point %0d", p), p);
 
-    // one antenna alone: the other five lanes of the word are untouched
+    // one antenna alone: the other five lanes of the word and the points on
+    // either side are untouched
     run_single("steering point 10 antenna 2", 1'b1, steer_address(10, 2), 32'hDEAD_7E57);
-    steer_check_point("steering point 10 after antenna 2 alone", 10);
-    for (int i = 0; i < 12; i++) begin
-      g = rand_range(0, 255);
-      a = rand_range(0, 5);
+    steer_check_neighbours("steering point 10 after antenna 2 alone", 10);
+    for (int i = 0; i < 24; i++) begin
+      g = (i < 6) ? 11 : (i < 12) ? 254 - i : rand_range(0, 255);
+      a = (i < 12) ? (i * 5) % 6 : rand_range(0, 5);
       run_single($sformatf("steering point %0d antenna %0d", g, a), 1'b1, steer_address(g, a), rand32());
-      steer_check_point($sformatf("steering point %0d after antenna %0d alone", g, a), g);
+      steer_check_neighbours($sformatf("steering point %0d after antenna %0d alone", g, a), g);
     end
 
     // the two SRAM halves of a point, in either order
@@ -463,9 +470,11 @@
     send_beat(1'b1, 1'b1, 1, 0, 2'b00, 64'h0102_0304_0506_0708);
     expect_status("after a segment during the unload", 32'h0000_000B, 32'h0000_003F);
 
-    // -256 on every tap and beat reaches -2^21 after 8192 beats
+    // Even taps see -256 in I and +254 in Q on every beat, odd taps +254 and
+    // -256, so I and Q clamp at both ends (-2^21 after 8192 beats, 2^21 - 1
+    // after 8257).
     idle_cycles(400);
-    send_long_segment(0, 8200, 64'h8080_8080_8080_8080);
+    send_long_segment(0, 8300, 64'h7F80_807F_7F80_807F);
     idle_cycles(200);
     expect_status("after a saturating segment", 32'h0000_001B, 32'h0000_003F);
 
@@ -610,6 +619,434 @@
     record_allow_drop = 1'b0;
   endtask
 
+  // OVERRUNS WITH ONE-BEAT FRAMES
+  // Segments 70 cycles apart are clear of the unload (54 cycles), and a frame
+  // takes about 560 cycles, well under the angle latency.
+  localparam int SHORT_SPACING = 70;
+
+  int          frame_antennas [8] = '{0, 1, 2, 0, 3, 4, 5, 0};
+  int          frame_offsets [8] = '{0, 1, 2, 3, 1, 0, 2, 63};
+  int          frame_visits [8] = '{0, 0, 0, 1, 0, 0, 0, 2};
+  logic [63:0] frame_data [8];
+  logic [1:0]  frame_signs [8];
+  int          frame_parity = 0;      // parity of the next frame start
+
+  task automatic new_frame_data();
+    foreach (frame_data[s]) begin
+      frame_data[s] = {rand32(), rand32()};
+      frame_signs[s] = 2'(rand32());
+    end
+  endtask
+
+  function automatic logic [15:0] frame_word_address(input int slot, input int parity, input int tap);
+    return cir_address(frame_antennas[slot], parity * 128 + frame_visits[slot] * window_taps + tap);
+  endfunction
+
+  // Slots first to last of one frame, with the given cycles from each
+  // seg_end to the next seg_start.
+  // Beats after the first carry zero samples, so a longer segment gives the
+  // same window as its first beat alone.
+  int frame_beats [8] = '{1, 1, 1, 1, 1, 1, 1, 1};
+
+  task automatic send_short_frame(input int first, input int last, input int spacing);
+    for (int s = first; s <= last; s++) begin
+      if (s > first)
+        idle_cycles(spacing - 2);
+      for (int b = 0; b < frame_beats[s]; b++) begin
+        clk_edge();
+        pins_beat({16'h0, b == 0, b == frame_beats[s] - 1, 3'(frame_antennas[s]), 6'(frame_offsets[s]),
+                   b == 0 ? frame_signs[s] : 2'(rand32()), 3'b000, b == 0 ? frame_data[s] : 64'h0});
+      end
+      clk_edge();
+      pins_idle();
+    end
+  endtask
+
+  // Taps 0 to 3 and W - 1 of a slot's window: the unloaded one-beat word, or
+  // the words read earlier.
+  task automatic check_slot_words(input string label, input int slot, input int parity, input logic written,
+                                  input logic [31:0] earlier [5]);
+    int taps [5];
+    taps = '{0, 1, 2, 3, window_taps - 1};
+    transfers_clear();
+    foreach (taps[i])
+      transfer_push_read(frame_word_address(slot, parity, taps[i]));
+    bus_run();
+    foreach (taps[i])
+      check_equal($sformatf("%s: slot %0d (antenna %0d, parity %0d) tap %0d", label, slot, frame_antennas[slot],
+                            parity, taps[i]), 64'(transfer_rdata[i]),
+                  written ? 64'(one_beat_word(frame_data[slot], frame_signs[slot], frame_offsets[slot], taps[i]))
+                          : 64'(earlier[i]));
+  endtask
+
+  task automatic read_slot_words(input int slot, input int parity, output logic [31:0] words [5]);
+    int taps [5];
+    taps = '{0, 1, 2, 3, window_taps - 1};
+    transfers_clear();
+    foreach (taps[i])
+      transfer_push_read(frame_word_address(slot, parity, taps[i]));
+    bus_run();
+    foreach (taps[i])
+      words[i] = transfer_rdata[i];
+  endtask
+
+  task automatic expect_records(input int count, input string label);
+    int waited;
+    waited = 0;
+    while (record_next < count && waited < 3000) begin
+      clk_edge();
+      pins_idle();
+      waited = waited + 1;
+    end
+    check_equal({"records delivered ", label}, 64'(record_next), 64'(count));
+  endtask
+
+  // POST-PROCESSING OVERRUN AT THE RECORD
+  // Frame Q, then a frame whose slot 6 (one beat) is on the pins k cycles
+  // before the first cycle of Q's record (k > 0) or after it (k <= 0). The
+  // latency of Q is measured first on a frame of the same shape.
+  task automatic send_timed_slot(input int slot, input longint at_cycle);
+    while (cycle < at_cycle - 1) begin
+      clk_edge();
+      pins_idle();
+    end
+    clk_edge();
+    pins_beat({16'h0, 1'b1, 1'b1, 3'(frame_antennas[slot]), 6'(frame_offsets[slot]), frame_signs[slot], 3'b000,
+               frame_data[slot]});
+    checks = checks + 1;
+    if (cycle != at_cycle)
+      fail($sformatf("bench: slot %0d on the pins in cycle %0d, wanted %0d", slot, cycle, at_cycle));
+    clk_edge();
+    pins_idle();
+  endtask
+
+  task automatic post_edge_pair(input int latency, input int k, output logic overrun, output logic recorded);
+    longint      last_end;
+    longint      target;
+    logic [31:0] status;
+    int          delivered;
+    reg_write(STATUS, STICKY_MASK);
+    idle_cycles(400);
+    new_frame_data();
+    send_short_frame(0, 7, SHORT_SPACING);
+    last_end = cycle - 1;
+    target = last_end + latency - k;
+    delivered = record_next;
+    for (int s = 0; s <= 7; s++)
+      send_timed_slot(s, target + (s - 6) * SHORT_SPACING);
+    idle_cycles(1200);
+    reg_read(STATUS, status);
+    overrun = status[1];
+    recorded = (record_next - delivered) == 2;
+  endtask
+
+  // POST-PROCESSING STOPPED OR KEPT
+  // A ninth segment and a wrong antenna in slot 7 stop the running
+  // post-processing, so the frame gives no record. A seg_start with
+  // CTRL.enable low leaves a completed frame its record. A normal frame
+  // follows each of them.
+  task automatic ahb_post_stops();
+    int     delays [3] = '{40, 62, 90};
+    int     delivered;
+    longint last_end;
+    foreach (record_mem[i])
+      if (i < 64)
+        record_mem[i] = ZERO_POWER_RECORD;
+    record_total = 64;
+    record_next = 0;
+    write_and_check(FRAME_GAP, 32'd100);
+    for (int kind = 0; kind < 3; kind++) begin
+      reg_write(STATUS, STICKY_MASK);
+      idle_cycles(400);
+      new_frame_data();
+      delivered = record_next;
+      if (kind == 2)
+        frame_antennas[7] = 3;
+      send_short_frame(0, 7, SHORT_SPACING);
+      frame_antennas[7] = 0;
+      case (kind)
+        0: begin
+          idle_cycles(SHORT_SPACING - 2);
+          send_short_frame(0, 0, SHORT_SPACING);
+        end
+        1: begin
+          reg_write(CTRL, 32'h0);
+          send_short_frame(0, 0, SHORT_SPACING);
+          reg_write(CTRL, 32'h1);
+        end
+        default: ;
+      endcase
+      idle_cycles(1500);
+      check_equal($sformatf("records of the frame with %s", kind == 0 ? "a ninth segment" :
+                            kind == 1 ? "a seg_start while disabled" : "a wrong antenna in slot 7"),
+                  64'(record_next - delivered), kind == 1 ? 64'd1 : 64'd0);
+      expect_status($sformatf("after post-processing case %0d", kind), kind == 1 ? 32'h0 : 32'h1, 32'h0000_033F);
+      reg_write(STATUS, STICKY_MASK);
+      idle_cycles(400);
+      new_frame_data();
+      delivered = record_next;
+      send_short_frame(0, 7, SHORT_SPACING);
+      idle_cycles(1500);
+      check_equal($sformatf("records of the frame after post-processing case %0d", kind), 64'(record_next - delivered),
+                  64'd1);
+      expect_status($sformatf("after the frame that follows post-processing case %0d", kind), 32'h0, 32'h0000_033F);
+    end
+
+    // a frame abandoned in the unload of slot 6, before its finder starts,
+    // and just after: its post-processing must not run on
+    foreach (delays[i]) begin
+      reg_write(STATUS, STICKY_MASK);
+      idle_cycles(400);
+      new_frame_data();
+      delivered = record_next;
+      send_short_frame(0, 6, SHORT_SPACING);
+      last_end = cycle - 1;
+      reg_write(FRAME_GAP, 32'd10);
+      while (cycle < last_end + delays[i] - 1) begin
+        clk_edge();
+        pins_idle();
+      end
+      send_short_frame(0, 0, SHORT_SPACING);
+      reg_write(FRAME_GAP, 32'd100);
+      idle_cycles(1500);
+      check_equal($sformatf("records after a frame abandoned %0d cycles after slot 6", delays[i]),
+                  64'(record_next - delivered), 64'd0);
+      expect_status($sformatf("after a frame abandoned %0d cycles after slot 6", delays[i]),
+                    delays[i] < 54 ? 32'h0000_000A : 32'h0000_0108, 32'h0000_033F);
+      reg_write(STATUS, STICKY_MASK);
+      idle_cycles(400);
+      new_frame_data();
+      delivered = record_next;
+      send_short_frame(0, 7, SHORT_SPACING);
+      idle_cycles(1500);
+      check_equal($sformatf("records of the frame after one abandoned %0d cycles after slot 6", delays[i]),
+                  64'(record_next - delivered), 64'd1);
+      expect_status($sformatf("after the frame that follows one abandoned %0d cycles after slot 6", delays[i]),
+                    delays[i] < 54 ? 32'h0 : 32'h0000_0008, 32'h0000_033F);
+    end
+
+    // post_busy from the finder's start, through the wait for slot 7, to the
+    // record
+    write_and_check(FRAME_GAP, 32'd2000);
+    reg_write(STATUS, STICKY_MASK);
+    idle_cycles(2100);
+    new_frame_data();
+    delivered = record_next;
+    send_short_frame(0, 5, SHORT_SPACING);
+    expect_status("before slot 6", 32'h0000_0100, 32'h0000_033F);
+    idle_cycles(SHORT_SPACING);
+    send_short_frame(6, 6, SHORT_SPACING);
+    last_end = cycle - 1;
+    while (cycle < last_end + 1400) begin
+      expect_status($sformatf("%0d cycles after slot 6, waiting for slot 7", cycle - last_end),
+                    cycle - last_end < 60 ? 32'h0000_0100 : 32'h0000_0300,
+                    (cycle - last_end > 40 && cycle - last_end < 80) ? 32'h0000_013F : 32'h0000_033F);
+      idle_cycles(90);
+    end
+    send_short_frame(7, 7, SHORT_SPACING);
+    idle_cycles(1500);
+    check_equal("records of the frame with a late slot 7", 64'(record_next - delivered), 64'd1);
+    expect_status("after the frame with a late slot 7", 32'h0, 32'h0000_033F);
+    write_and_check(FRAME_GAP, 32'd100);
+    record_total = record_next;
+  endtask
+
+  task automatic ahb_post_edge();
+    longint last_end;
+    int     latency;
+    logic   overrun;
+    logic   recorded;
+    int     ks [10] = '{6, 3, 2, 1, 0, -1, -2, -4, 12, 40};
+    foreach (record_mem[i])
+      if (i < 64)
+        record_mem[i] = ZERO_POWER_RECORD;
+    record_total = 64;
+    record_next = 0;
+    write_and_check(FRAME_GAP, 32'd100);
+    idle_cycles(400);
+    new_frame_data();
+    send_short_frame(0, 7, SHORT_SPACING);
+    last_end = cycle - 1;
+    wait (valid_rise_cycle > last_end);
+    latency = int'(valid_rise_cycle - last_end);
+    idle_cycles(200);
+    note($sformatf("post edge: record %0d cycles after slot 7", latency));
+    foreach (ks[i]) begin
+      post_edge_pair(latency, ks[i], overrun, recorded);
+      note($sformatf("post edge: slot 6 %0d cycles before the record: overrun %b, record %b", ks[i], overrun,
+                     recorded));
+      // One cycle before the record the outcome depends on how late post_busy
+      // falls against the output register, which the specification leaves open.
+      checks = checks + 1;
+      if (ks[i] >= 2 && (overrun !== 1'b1 || recorded !== 1'b0))
+        fail($sformatf("slot 6 ended %0d cycles before the previous record: overrun %b, record %b, expected an overrun",
+                       ks[i], overrun, recorded));
+      if (ks[i] <= 0 && (overrun !== 1'b0 || recorded !== 1'b1))
+        fail($sformatf("slot 6 ended %0d cycles after the previous record: overrun %b, record %b, expected a record",
+                       -ks[i], overrun, recorded));
+    end
+    record_total = record_next;
+  endtask
+
+  task automatic ahb_overrun_frames();
+    logic [31:0] earlier [5];
+    logic [31:0] unused [5];
+    logic [31:0] counts;
+    int          records;
+    int          beats;
+
+    reg_read(COUNTS, counts);
+    records = int'(counts[15:0]);
+    foreach (record_mem[i])
+      if (i < 8)
+        record_mem[i] = ZERO_POWER_RECORD;
+    record_total = 8;
+    record_next = 0;
+    records_accepted = 0;
+    record_allow_drop = 1'b0;
+    ready_mode = READY_ALWAYS;
+    frame_parity = 0;
+    write_and_check(FRAME_GAP, 32'd100);
+    reg_write(STATUS, STICKY_MASK);
+
+    // frame A, then frame B, whose slot 6 ends while A is still processed
+    idle_cycles(400);
+    new_frame_data();
+    send_short_frame(0, 7, SHORT_SPACING);
+    frame_parity = frame_parity ^ 1;
+    read_slot_words(7, frame_parity, earlier);
+    idle_cycles(118);
+    new_frame_data();
+    frame_beats[6] = 12;
+    send_short_frame(0, 6, SHORT_SPACING);
+    frame_beats[6] = 1;
+    checks = checks + 1;
+    if (aoa_valid === 1'b1 || record_next > 0)
+      fail("overrun frames: frame A's record came before frame B's slot 6, so no overrun is tested");
+    idle_cycles(SHORT_SPACING - 2);
+    send_short_frame(7, 7, SHORT_SPACING);
+    expect_records(1, "after frame A");
+    idle_cycles(1500);
+    check_equal("records after the frame that ended in a post-processing overrun", 64'(record_next), 64'd1);
+    expect_status("after a post-processing overrun", 32'h0000_0002, 32'h0000_033F);
+    expect_read("COUNTS after a post-processing overrun", COUNTS, {counts[31:16], 16'(records + 1)});
+    check_slot_words("frame B, unloaded before the overrun", 0, frame_parity, 1'b1, unused);
+    check_slot_words("frame B, slot 6 unloaded at the overrun", 6, frame_parity, 1'b1, unused);
+    check_slot_words("frame B, slot 7 dropped after the overrun", 7, frame_parity, 1'b0, earlier);
+    frame_parity = frame_parity ^ 1;
+
+    // frame C, clear of any post-processing
+    reg_write(STATUS, STICKY_MASK);
+    idle_cycles(400);
+    new_frame_data();
+    send_short_frame(0, 7, SHORT_SPACING);
+    frame_parity = frame_parity ^ 1;
+    expect_records(2, "after frame C");
+    expect_status("after frame C", 32'h0, 32'h0000_033F);
+
+    // frame D, then frame E, whose slot 6 starts while D is processed and
+    // ends once D's record is out: E is no overrun
+    idle_cycles(400);
+    new_frame_data();
+    send_short_frame(0, 7, SHORT_SPACING);
+    frame_parity = frame_parity ^ 1;
+    idle_cycles(118);
+    new_frame_data();
+    frame_data[6] = 64'h0;
+    send_short_frame(0, 5, SHORT_SPACING);
+    idle_cycles(SHORT_SPACING - 2);
+    checks = checks + 1;
+    if (aoa_valid === 1'b1 || record_next > 2)
+      fail("overrun frames: frame D's record came before frame E's slot 6 started");
+    beats = 0;
+    while ((record_next < 3 && beats < 3000) || beats < 2) begin
+      clk_edge();
+      pins_beat({16'h0, beats == 0, 1'b0, 3'(frame_antennas[6]), 6'(frame_offsets[6]), 2'b00, 3'b000, 64'h0});
+      beats = beats + 1;
+    end
+    for (int b = 0; b < 30; b++) begin
+      clk_edge();
+      pins_beat({16'h0, 1'b0, b == 29, 3'(frame_antennas[6]), 6'(frame_offsets[6]), 2'b00, 3'b000, 64'h0});
+    end
+    clk_edge();
+    pins_idle();
+    idle_cycles(SHORT_SPACING - 2);
+    send_short_frame(7, 7, SHORT_SPACING);
+    frame_parity = frame_parity ^ 1;
+    expect_records(4, "after frame E, whose slot 6 outlasted frame D's post-processing");
+    expect_status("after frame E", 32'h0, 32'h0000_033F);
+    check_slot_words("frame E, last slot", 7, frame_parity ^ 1, 1'b1, unused);
+
+    // a frame start while the unload of the segment before runs: with
+    // FRAME_GAP at 10 the segment 30 cycles later starts a frame (F abandoned),
+    // which fails with an overrun, and the running unload completes
+    write_and_check(FRAME_GAP, 32'd10);
+    idle_cycles(400);
+    new_frame_data();
+    read_slot_words(0, frame_parity ^ 1, earlier);
+    send_short_frame(0, 0, SHORT_SPACING);
+    frame_parity = frame_parity ^ 1;
+    idle_cycles(28);
+    send_beat(1'b1, 1'b1, frame_antennas[0], frame_offsets[1], frame_signs[1], frame_data[1]);
+    frame_parity = frame_parity ^ 1;
+    idle_cycles(200);
+    expect_status("after a frame start during an unload", 32'h0000_000A, 32'h0000_033F);
+    check_slot_words("frame F, slot 0 unloaded", 0, frame_parity, 1'b1, unused);
+    check_slot_words("frame G, slot 0 dropped by the overrun", 0, frame_parity ^ 1, 1'b0, earlier);
+
+    // frame H after the failed one, in the parity that follows
+    write_and_check(FRAME_GAP, 32'd100);
+    reg_write(STATUS, STICKY_MASK);
+    idle_cycles(400);
+    new_frame_data();
+    send_short_frame(0, 7, SHORT_SPACING);
+    expect_records(5, "after frame H");
+    expect_status("after frame H", 32'h0, 32'h0000_033F);
+    check_slot_words("frame H, midway slot", 3, frame_parity, 1'b1, unused);
+    check_slot_words("frame H, last slot", 7, frame_parity, 1'b1, unused);
+    expect_read("COUNTS after the overrun frames", COUNTS, {counts[31:16], 16'(records + 5)});
+    record_total = 5;
+    check_records_complete();
+  endtask
+
+  // The same overrun with midway slot 6, where slot 5 is the last
+  // non-reference slot: a one-beat slot 5, a long one, and a frame that
+  // stops after slot 6.
+  task automatic ahb_overrun_m6();
+    int delivered;
+    frame_antennas = '{0, 1, 2, 3, 4, 5, 0, 0};
+    frame_visits = '{0, 0, 0, 0, 0, 0, 1, 2};
+    write_and_check(SCHEDULE, 32'({3'd0, 3'd0, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0}));
+    write_and_check(REFERENCE, 32'h0000_0060);
+    write_and_check(FRAME_GAP, 32'd100);
+    foreach (record_mem[i])
+      if (i < 64)
+        record_mem[i] = ZERO_POWER_RECORD;
+    record_total = 64;
+    record_next = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      reg_write(STATUS, STICKY_MASK);
+      idle_cycles(400);
+      new_frame_data();
+      send_short_frame(0, 7, SHORT_SPACING);
+      delivered = record_next;
+      idle_cycles(118);
+      new_frame_data();
+      if (kind == 1)
+        frame_beats[5] = 12;
+      send_short_frame(0, 5, SHORT_SPACING);
+      frame_beats[5] = 1;
+      idle_cycles(SHORT_SPACING - 2);
+      send_short_frame(6, kind == 2 ? 6 : 7, SHORT_SPACING);
+      idle_cycles(1500);
+      check_equal($sformatf("records after an overrun in slot 5 with midway slot 6, case %0d", kind),
+                  64'(record_next - delivered), 64'd1);
+      expect_status($sformatf("after an overrun in slot 5 with midway slot 6, case %0d", kind), 32'h0000_0002,
+                    32'h0000_033F);
+    end
+    record_total = record_next;
+  endtask
+
   task automatic run_ahb();
     watchdog_after(6.0e6);
     reset_both();
@@ -627,4 +1064,8 @@
     ahb_cir_window();
     ahb_status_events();
     ahb_record_frames();
+    ahb_overrun_frames();
+    ahb_post_edge();
+    ahb_post_stops();
+    ahb_overrun_m6();
   endtask

@@ -451,6 +451,7 @@
   end
 
   task automatic record_latency(input int latency);
+    note($sformatf("record %0d cycles after slot 7", latency));
     latency_count = latency_count + 1;
     if (latency > latency_worst)
       latency_worst = latency;

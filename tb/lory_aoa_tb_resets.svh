@@ -360,6 +360,206 @@
     end
   endtask
 
+  // CORE RESET DURING AN UNLOAD
+  // A segment of random beats opens a frame at slot 0 (antenna 0, parity 0,
+  // words 0 to W - 1), and rst_n falls at a stepped delay after its seg_end.
+  // Every word of the window then holds its old or its new value, and the
+  // words beside it keep theirs. The steps start and end with cuts inside
+  // the unload, and each is followed by a frame start after reset.
+  localparam int CUT_BEATS = 24;
+  localparam int CUT_WORDS = 40;
+
+  logic [63:0] cut_data [CUT_BEATS];
+  logic [1:0]  cut_signs [CUT_BEATS];
+
+  function automatic int cut_weight(input int pulse);
+    if (pulse < 0)
+      return 0;
+    return cut_signs[pulse / 2][pulse % 2] ? -1 : 1;
+  endfunction
+
+  // Window tap value of the segment in cut_data, I or Q.
+  function automatic int cut_tap_value(input int offset, input int tap, input logic quadrature);
+    int h;
+    int j;
+    int d;
+    int p;
+    int sum;
+    h = offset / 2;
+    j = offset % 2 + tap;
+    d = j / 2;
+    p = j % 2;
+    sum = 0;
+    for (int b = 0; b < CUT_BEATS; b++)
+      sum = sum + cut_weight(2 * b - h - d) * sample_value(cut_data[b], p, quadrature)
+                + cut_weight(2 * b + 1 - h - d) * sample_value(cut_data[b], p + 2, quadrature);
+    return sum;
+  endfunction
+
+  function automatic int round_shift(input int value, input int shift);
+    if (shift == 0)
+      return value;
+    return (value + (1 << (shift - 1))) >>> shift;
+  endfunction
+
+  task automatic cut_window(input int offset, output logic [31:0] words [CUT_WORDS]);
+    int values [2 * CUT_WORDS];
+    int shift;
+    logic fits;
+    for (int k = 0; k < window_taps; k++) begin
+      values[2 * k] = cut_tap_value(offset, k, 1'b0);
+      values[2 * k + 1] = cut_tap_value(offset, k, 1'b1);
+    end
+    for (shift = 0; shift < 7; shift++) begin
+      fits = 1'b1;
+      for (int i = 0; i < 2 * window_taps; i++)
+        if (round_shift(values[i], shift) > 32767 || round_shift(values[i], shift) < -32768)
+          fits = 1'b0;
+      if (fits)
+        break;
+    end
+    for (int k = 0; k < window_taps; k++)
+      words[k] = {16'(round_shift(values[2 * k], shift)), 16'(round_shift(values[2 * k + 1], shift))};
+  endtask
+
+  // Window of antenna 0 at parity 0, then words beside it.
+  logic [15:0] cut_addresses [CUT_WORDS + 8];
+
+  task automatic cut_read(output logic [31:0] words [CUT_WORDS + 8]);
+    int others [4];
+    others = '{window_taps, window_taps + 1, 127, 128};
+    transfers_clear();
+    for (int k = 0; k < window_taps; k++)
+      transfer_push_read(cir_address(0, k));
+    foreach (others[i])
+      transfer_push_read(cir_address(0, others[i]));
+    for (int a = 1; a <= 5; a++)
+      transfer_push_read(cir_address(a, a == 1 ? 0 : (a == 5) ? 255 : window_taps - 1));
+    bus_run();
+    for (int i = 0; i < transfer_count; i++)
+      cut_addresses[i] = transfer_addr[i];
+    for (int i = 0; i < transfer_count; i++) begin
+      checks = checks + 1;
+      if (transfer_resp[i] !== 1'b0 || bus_aborted)
+        fail($sformatf("CIR read %h after a reset during an unload: ERROR", transfer_addr[i]));
+      words[i] = transfer_rdata[i];
+    end
+  endtask
+
+  task automatic core_reset_pulse();
+    logic [31:0] data;
+    int          attempts;
+    clk_edge();
+    #(1.3);
+    rst_n = 1'b0;
+    repeat (5) hclk_edge();
+    rst_n = 1'b1;
+    read_when_ready(STATUS, data, attempts);
+  endtask
+
+  task automatic unload_cut_step(input int delay, output int kept, output int written);
+    logic [31:0] old_words [CUT_WORDS + 8];
+    logic [31:0] now_words [CUT_WORDS + 8];
+    logic [31:0] new_words [CUT_WORDS];
+    logic [95:0] line;
+    logic [31:0] data;
+    int          offset;
+    int          attempts;
+    string       label;
+
+    reg_write(CTRL, 32'h1);
+    cut_read(old_words);
+    offset = rand_range(0, 63);
+    for (int b = 0; b < CUT_BEATS; b++) begin
+      cut_data[b] = {rand32(), rand32()};
+      cut_signs[b] = 2'(rand32());
+    end
+    cut_window(offset, new_words);
+    idle_cycles(300);
+
+    for (int b = 0; b < CUT_BEATS; b++) begin
+      line = 96'h0;
+      line[79] = (b == 0);
+      line[78] = (b == CUT_BEATS - 1);
+      line[74:69] = 6'(offset);
+      line[68:67] = cut_signs[b];
+      line[63:0] = cut_data[b];
+      clk_edge();
+      pins_beat(line);
+    end
+    repeat (delay) begin
+      clk_edge();
+      pins_idle();
+    end
+    #(1.3);
+    rst_n = 1'b0;
+    clk_edge();
+    pins_idle();
+    repeat (5) hclk_edge();
+    rst_n = 1'b1;
+    read_when_ready(STATUS, data, attempts);
+    cut_read(now_words);
+
+    label = $sformatf("rst_n %0d cycles after seg_end", delay);
+    kept = 0;
+    written = 0;
+    for (int k = 0; k < window_taps; k++) begin
+      checks = checks + 1;
+      if (now_words[k] === new_words[k] && new_words[k] !== old_words[k])
+        written = written + 1;
+      else if (now_words[k] === old_words[k] && new_words[k] !== old_words[k])
+        kept = kept + 1;
+      else if (now_words[k] !== new_words[k])
+        fail($sformatf("%s: CIR antenna 0 word %0d reads %h, neither old %h nor new %h", label, k, now_words[k],
+                       old_words[k], new_words[k]));
+    end
+    for (int i = window_taps; i < window_taps + 9; i++)
+      check_equal($sformatf("%s: CIR word at %h beside the window", label, cut_addresses[i]),
+                  64'(now_words[i]), 64'(old_words[i]));
+    if (delay >= 64) begin
+      checks = checks + 1;
+      if (kept > 0)
+        fail($sformatf("%s: %0d words of the window not written, the unload should have ended", label, kept));
+    end
+  endtask
+
+  logic [31:0] unused_words [5];
+
+  task automatic unload_cut_sweep();
+    int delays [18] = '{20, 64, 0, 4, 8, 12, 16, 24, 28, 32, 36, 40, 44, 48, 52, 56, 72, 30};
+    int kept;
+    int written;
+    int partial;
+    note("resets: rst_n during unloads");
+    partial = 0;
+    core_reset_pulse();
+    shadow_reset();
+    foreach (delays[i]) begin
+      unload_cut_step(delays[i], kept, written);
+      if (kept > 0 && written > 0)
+        partial = partial + 1;
+      note($sformatf("rst_n %0d cycles after seg_end: %0d window words written, %0d kept", delays[i], written,
+                     kept));
+    end
+    note($sformatf("resets: %0d of %0d cut unloads left part of the window written", partial, 18));
+
+    // a whole frame after the last cut: record, no overrun
+    reg_write(CTRL, 32'h1);
+    record_total = 1;
+    record_mem[0] = ZERO_POWER_RECORD;
+    record_next = 0;
+    records_accepted = 0;
+    record_allow_drop = 1'b0;
+    ready_mode = READY_ALWAYS;
+    new_frame_data();
+    idle_cycles(300);
+    send_short_frame(0, 7, 200);
+    expect_records(1, "in the frame after a reset during an unload");
+    expect_status("after the frame that follows a reset during an unload", 32'h0, 32'h0000_033F);
+    expect_read("COUNTS after the frame that follows a reset during an unload", COUNTS, 32'h0000_0001);
+    check_slot_words("frame after a reset during an unload", 0, 0, 1'b1, unused_words);
+  endtask
+
   task automatic run_resets();
     string name;
     if (!$value$plusargs("case=%s", name))
@@ -370,5 +570,6 @@
     fabric_reset_case();
     core_reset_case();
     core_reset_replay();
+    unload_cut_sweep();
     reset_sweeps(80);
   endtask

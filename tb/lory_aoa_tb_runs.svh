@@ -200,6 +200,97 @@
     check_final_registers(dropped);
   endtask
 
+  // SETTINGS WRITTEN DURING THE FRAMES
+  // The case snapshot plays while DETECT and SEARCH are switched, once in
+  // every frame, to the settings of the case snapshot_next and back. Each
+  // frame must keep the settings it started with, so its record comes from
+  // the case whose settings were live at its first seg_start, even though the
+  // next frame starts while the record is still being computed.
+  localparam int FRAME_STARTS_MAX = 64;
+
+  logic [63:0] other_records [RECORD_MAX];
+
+  function automatic logic [31:0] case_register(input logic [15:0] address);
+    logic [31:0] value;
+    value = reset_value(address);
+    for (int i = 0; i < regs_total; i++)
+      if (regs_mem[2 * i][15:0] == address)
+        value = regs_mem[2 * i + 1];
+    return value;
+  endfunction
+
+  task automatic frame_start_lines(output int starts [FRAME_STARTS_MAX], output int count);
+    logic [95:0] line;
+    logic        slot7_end;
+    int          known;
+    count = 0;
+    track_reset();
+    for (int i = 0; i < stim_lines; i++) begin
+      line = stim_mem[i];
+      track_idle(int'(line[95:80]));
+      if (line[66])
+        continue;
+      known = track_frames;
+      track_beat(line, slot7_end);
+      if (track_frames != known && count < FRAME_STARTS_MAX) begin
+        starts[count] = i;
+        count = count + 1;
+      end
+    end
+    track_reset();
+  endtask
+
+  task automatic run_snapshot();
+    logic [31:0] settings [2][2];
+    int          starts [FRAME_STARTS_MAX];
+    int          frames;
+    int          frame;
+    int          other_total;
+
+    load_case("snapshot_next");
+    foreach (other_records[i])
+      other_records[i] = record_mem[i];
+    other_total = record_total;
+    settings[1][0] = case_register(DETECT);
+    settings[1][1] = case_register(SEARCH);
+    load_case("snapshot");
+    settings[0][0] = case_register(DETECT);
+    settings[0][1] = case_register(SEARCH);
+    note($sformatf("snapshot: DETECT %h and SEARCH %h, then %h and %h", settings[0][0], settings[0][1],
+                   settings[1][0], settings[1][1]));
+    check_equal("snapshot: records in both cases", 64'(other_total), 64'(record_total));
+    for (int i = 1; i < record_total; i += 2)
+      record_mem[i] = other_records[i];
+    watchdog_for_case();
+    prepare_case();
+    frame_start_lines(starts, frames);
+    check_equal("snapshot: frames", 64'(frames), 64'(record_total));
+
+    start_stim();
+    frame = 0;
+    while (!stim_done) begin
+      if (frame + 1 < frames && stim_line_now > starts[frame]) begin
+        reg_write(DETECT, settings[(frame + 1) % 2][0]);
+        track_register_write(DETECT, settings[(frame + 1) % 2][0]);
+        reg_write(SEARCH, settings[(frame + 1) % 2][1]);
+        track_register_write(SEARCH, settings[(frame + 1) % 2][1]);
+        checks = checks + 1;
+        if (stim_line_now >= starts[frame + 1])
+          fail($sformatf("snapshot: settings of frame %0d written after it started", frame + 1));
+        frame = frame + 1;
+      end else begin
+        traffic_step();
+      end
+    end
+    wait_stim();
+    wait_for_records(6000, 1500);
+    check_records_complete();
+    check_cir_contents();
+    check_final_registers();
+    expect_read("snapshot: DETECT at the end", DETECT, settings[(frames - 1) % 2][0]);
+    expect_read("snapshot: SEARCH at the end", SEARCH, settings[(frames - 1) % 2][1]);
+  endtask
+
   task automatic run_case_list(input string list);
     string name;
     int    start;
@@ -210,10 +301,14 @@
         start = i + 1;
         if (name.len() == 0)
           continue;
-        load_case(name);
-        watchdog_for_case();
-        prepare_case();
-        play_case_and_check();
+        if (name == "snapshot") begin
+          run_snapshot();
+        end else begin
+          load_case(name);
+          watchdog_for_case();
+          prepare_case();
+          play_case_and_check();
+        end
         note($sformatf("case %s done: %0d records checked", name, record_next));
       end
     end
@@ -236,15 +331,18 @@
   endtask
 
   // RANDOM READY
-  int   valid_rises = 0;
+  int     valid_rises = 0;
+  longint valid_rise_cycle = -1;
   int   replace_seen = 0;
   logic ready_valid_before = 1'b0;
   logic ready_accept_before = 1'b0;
 
   always @(negedge clk) begin
     if (record_check_on && rst_n === 1'b1) begin
-      if (aoa_valid === 1'b1 && !ready_valid_before)
+      if (aoa_valid === 1'b1 && !ready_valid_before) begin
         valid_rises = valid_rises + 1;
+        valid_rise_cycle = cycle;
+      end
       if (ready_accept_before && aoa_valid === 1'b1)
         replace_seen = replace_seen + 1;
     end
