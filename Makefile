@@ -68,4 +68,4 @@ power-sources: $(FINAL_DEF)
 
 signoff: flow-final power-sources handoff
 	$(MAKE) --no-print-directory xcheck scan-check floorplan-check
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
