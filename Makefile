@@ -13,6 +13,7 @@ include tools/checks.mk
 # The layout reads the synthesized netlist by its absolute path.
 $(LAYOUT_NETLIST): $(SYNTH_NETLIST) ;
 
+
 .PHONY: help cases check-cases model-test bench mutants coverage early floorplan-check placed-equiv power-sources handoff ci signoff
 
 help:
@@ -53,6 +54,10 @@ $(PLACED_NETLIST): $(PLACED_DEF)
 
 placed-equiv: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST)
+
+# The scan checks read the netlists that the layout writes.
+scan-check-placed: $(PLACED_NETLIST)
+scan-check-final: $(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
 ci: model-test check-cases bench mutants coverage xcheck synth flow-place floorplan-check placed-equiv scan-check-placed early
