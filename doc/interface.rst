@@ -12,7 +12,8 @@ Ports
 Budgets are the delays outside the block at the slow corner, measured from the clock's mean
 arrival at the registers. Minimum delays are 0. Each port is driven by ``sg13g2_buf_4`` and loaded
 with 20 fF. In shift mode all ports get 40% of the 40 ns period each way. All outputs come from
-a register.
+a register. The first whole sign-off run, on the routed layout of commit 6ac93f3, met every budget
+in both modes. Its port skew is given in *Lory-AOA specification*, section *Clock tree*.
 
 ================  ===  =====  ========  ==========  ====================================================
 Port              Dir  Width  Clock     Budget      Meaning
@@ -52,7 +53,8 @@ Port              Dir  Width  Clock     Budget      Meaning
 ``scan_en``       in   1      ``clk``   40%         Scan shift enable and clock-gate test enable
 ``scan_mode``     in   1      ``clk``   40%         Scan mode, bypasses the reset synchronizers
 ``scan_in``       in   9      both      40%         Chains 0 to 7 on ``clk``, chain 8 on ``hclk``
-``scan_out``      out  9      both      40%         Chain outputs, 0 until the chains are stitched
+``scan_out``      out  9      both      40%         Chain outputs, tied to 0 in the RTL and driven by
+                                                    the chains in the layout
 ================  ===  =====  ========  ==========  ====================================================
 
 Beats, signs and markers go straight into registers at the pins. ``aoa_ready`` and the AHB inputs

@@ -420,15 +420,17 @@ Total against 1,200                                              2W + 824       
 ===============================================================  ===============  =========  =========
 
 For ``m = 6`` phase B has no rotation and the search starts 2 cycles earlier (870 at ``W = 24``).
-The bench run of commit d01a0b0 gave exactly these figures: 957 in the cordic run (``m = 1``), 923
-in the frames run (``m = 3``), 906 in the workload run (``m = 4``) and 870 in the cordic_m6 run.
+The bench of commit 8fa8c8b gave exactly these figures: 957 in the cordic case (``m = 1``), 923 in
+the frames case (``m = 3``), 906 in the workload case (``m = 4``) and 870 in the cordic_m6 case.
 
 The finder (``6W + 10`` cycles when it scans every tap) and phase A (``51 + 17m`` cycles) run while
 slot 7 accumulates. The table assumes that they are done when slot 7's unload ends, which holds
 when slot 7's ``seg_end`` comes ``6W + 63 + 17m`` cycles or more after slot ``L``'s (292 at most at
 ``W = 24``, for ``m = 5``). The front end's segments of 4,096 beats last about 4,370 cycles. The
-noise run, whose segments are 64 beats long, misses this by 35 cycles in one frame and gave 958.
-The latency figure of the sign-off bench is taken from the workload run.
+noise case, whose segments are 64 beats long, misses this by 35 cycles in one frame and gave 958.
+The threshold cases have segments of 16 beats, and in the two frames of each in which the finder
+scans every tap up to tap 23 the record came 1,024 cycles after slot 7. The latency figure of the
+sign-off bench is taken from the workload run.
 
 Clocks, resets and modes
 ------------------------
@@ -588,28 +590,37 @@ Outline
 
 The outline is an L, a bounding box of 1.4 to 1 with its north-east quarter notched for the
 receive front end's digital block. The floorplan derives it from the synthesized netlist after the
-scan swap, whose cells measured 0.6131 mm2 in the first layout run (commit e633b6f). At the
-starting utilization of 54%, counting cells and macros:
+scan swap. For the frozen RTL (commit 9eef4b4) its cells measure 608,573 um2 and the macros
+438,631 um2, 1,047,204 um2 together. At the starting utilization of 54%, counting cells and macros:
 
 .. math::
 
-   A_L = \frac{A_{cell} + A_{mem}}{0.54} = \frac{0.6131 + 0.4386}{0.54} = 1.948\ \mathrm{mm^2},
-   \qquad A_{box} = \frac{A_L}{0.75} = 2.597\ \mathrm{mm^2}
+   A_L = \frac{A_{cell} + A_{mem}}{0.54} = \frac{0.6086 + 0.4386}{0.54} = 1.939\ \mathrm{mm^2},
+   \qquad A_{box} = \frac{A_L}{0.75} = 2.586\ \mathrm{mm^2}
 
 .. math::
 
-   H = \sqrt{A_{box}/1.4} = 1{,}362\ \mathrm{\mu m}, \qquad B = 1.4\,H = 1{,}907\ \mathrm{\mu m}
+   H = \sqrt{A_{box}/1.4} = 1{,}359\ \mathrm{\mu m}, \qquad B = 1.4\,H = 1{,}903\ \mathrm{\mu m}
 
 Half the width is snapped to the 0.48 um site and half the height to whole 3.78 um rows, so that
-the notch corner falls on both. The box is then 1,906.56 x 1,360.80 um (3,972 sites by 360 rows, a
-ratio of 1.401) and the notch 953.28 x 680.40 um. The L holds 1.946 mm2 and the start is 54.0%.
-The die is the bounding box, and the notch spans x from 953.28 to 1,906.56 um and y from 680.40 to
-1,360.80 um. The core keeps a margin of 21 sites (10.08 um) and 3 rows (11.34 um) inside the die
-for the pins.
+the notch corner falls on both. The box is then 1,902.72 x 1,360.80 um (3,964 sites by 360 rows, a
+ratio of 1.398) and the notch 951.36 x 680.40 um. The L holds 1,941,916 um2 and the start is
+53.9%. The die is the bounding box, and the notch spans from (951.36, 680.40) um to the die's
+north-east corner. The core keeps a margin of 21 sites (10.08 um) and 3 rows (11.34 um) inside the
+die for the pins, so it runs from (10.08, 11.34) to (1,892.64, 1,349.46) um, 1,882.56 x
+1,338.12 um.
 
 The macros with a 40 um channel and 20 um halos take about 0.72 mm2
-(6 x 456.64 x 178.78 + 2 x 636.48 x 178.78 um2). That leaves 1.23 mm2 for 0.61 mm2 of cells, a
+(6 x 456.64 x 178.78 + 2 x 636.48 x 178.78 um2). That leaves 1.22 mm2 for 0.61 mm2 of cells, a
 placement density near 50%.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 9eef4b4. A later change to it needs a reason from a report, a review or
+a failing test, and the commit message gives that reason. The outline derived above is frozen with
+it: a die of 1,902.72 x 1,360.80 um and a core of 1,882.56 x 1,338.12 um, sized for a utilization
+of 54% over the L. Its current layout was built with the layout scripts of commit ab204b1.
 
 Floorplan
 ---------
@@ -619,8 +630,9 @@ layer up to TopMetal1, no grid and no pins. On the two layers that carry pins at
 (Metal2 and Metal3) the obstructions stop 0.5 um short of those edges. SRAM signal pins lie on one
 long edge on Metal2, and their supply pins are Metal4 stripes across the macro. Each SRAM keeps a
 40 um channel on its pin side and a 20 um halo elsewhere as placement blockages, and gaps of up to
-200 um between facing macros carry soft blockages. The places below are those of the first layout
-run.
+200 um between facing macros carry soft blockages. The places and figures in this section come
+from the routed layout of the frozen RTL (layout scripts of commit ab204b1) unless another run is
+named.
 
 ============  ======================================  ====  =====  ==========================================
 Macro         Lower-left to upper-right (um)          Turn  Pins   Place
@@ -629,13 +641,13 @@ Macro         Lower-left to upper-right (um)          Turn  Pins   Place
 ``u_cir1``    (446.88, 1228.50) to (863.52, 1347.28)  R0    south  Beside ``u_cir0``, one halo apart
 ``u_cir2``    (10.08, 771.12) to (128.86, 1187.76)    R90   east   West edge, 40 um below ``u_cir0``
 ``u_cir3``    (10.08, 173.88) to (128.86, 590.52)     R90   east   West edge, west pins above it
-``u_cir4``    (1777.44, 173.88) to (1896.22, 590.52)  R270  west   East edge, above ``u_steer1``'s channel
-``u_cir5``    (1310.40, 548.10) to (1727.04, 666.88)  R0    south  Under the notch, 50.4 um clear of ``u_cir4``
+``u_cir4``    (1773.60, 173.88) to (1892.38, 590.52)  R270  west   East edge, above ``u_steer1``'s channel
+``u_cir5``    (1306.56, 548.10) to (1723.20, 666.88)  R0    south  Under the notch, 50.4 um clear of ``u_cir4``
 ``u_steer0``  (10.08, 11.34) to (606.56, 130.12)      MX    north  South-west corner
-``u_steer1``  (1299.84, 11.34) to (1896.32, 130.12)   MX    north  South-east corner
+``u_steer1``  (1296.00, 11.34) to (1892.48, 130.12)   MX    north  South-east corner
 ============  ======================================  ====  =====  ==========================================
 
-The eight macros are 3,693 um wide together, against 3,813 um of horizontal edge, so three CIR
+The eight macros are 3,693 um wide together, against 3,805 um of horizontal edge, so three CIR
 SRAMs stand rotated on the vertical edges. A rotated SRAM has its Metal2 pins on a vertical edge,
 reached on Metal3, and its Metal4 supply stripes run horizontally.
 
@@ -645,51 +657,54 @@ input stage and sign history sit at the notch's inner corner next to the beat pi
 drift corrector and steering search spread over the south part, the search towards ``u_steer1``,
 and the registers, bridge, AHB slave and record lie next to the south pins.
 
-The first floorplan and placement kept the rotated SRAMs, and the floorplan's grid check found
-every supply shape connected. Pin access to the rotated SRAMs is shown only by routing, which has
-not been run. If it fails there, the fallback has no rotated macro. ``u_cir2`` and ``u_cir3`` form
-a second row in the west wing, R0 with pins south, 60 um below ``u_cir0`` and ``u_cir1``.
-``u_cir4`` moves beside ``u_cir5`` under the notch's south edge (two macros and the 50 um gap take
-883 um of its 953 um), and the beat, sign and marker pins then use only the notch's west edge.
+The rotated SRAMs are kept. Routing reached all their pins with no router marker (run record
+*Routing, run 1*), and the first whole sign-off run passed routing, the grid, DRC and LVS (run
+record *First whole sign-off run*). The fallback floorplan was therefore not used. It has no
+rotated macro: ``u_cir2`` and ``u_cir3`` would form a second row in the west wing, and ``u_cir4``
+would move beside ``u_cir5`` under the notch's south edge, with the beat, sign and marker pins on
+the notch's west edge only.
 
 Pin sides
 ~~~~~~~~~
 
 ======================================================  ====  ========================================
-Ports                                                   Pins  Edge (first layout run)
+Ports                                                   Pins  Edge
 ======================================================  ====  ========================================
 Beats, signs, markers                                   78    Inner edges of the notch, 10 to 240 um
                                                               from its corner, 39 on each edge
-AHB (``ahb_*``), angle record (``aoa_*``)               164   South, x from 636.48 to 1,270.08 um,
+AHB (``ahb_*``), angle record (``aoa_*``)               164   South, x from 636.48 to 1,266.24 um,
                                                               30 um inside the steering SRAMs
 ``clk``, ``rst_n``, ``hclk``, ``hresetn``, scan ports   24    West, y from 615.72 to 745.92 um,
                                                               25 um clear of ``u_cir3`` and ``u_cir2``
 ======================================================  ====  ========================================
 
 Pins on horizontal edges are on Metal2 and on vertical edges on Metal3, 1 um long, spread evenly
-over their span. The 164 south pins share 634 um, and the 78 notch pins 460 um.
+over their span. The 164 south pins share 630 um, and the 78 notch pins 460 um.
 
-First layout run
-~~~~~~~~~~~~~~~~
+Routed layout
+~~~~~~~~~~~~~
 
-The first layout run (commit e633b6f) went through detailed placement. Routing, the clock tree,
-hold repair, IR drop and power have not been run.
+The layout of the frozen RTL went through placement, the clock tree with its repair, routing and
+extraction. Timing below comes from the flow's final report on its own extraction of the routed
+wires, at both corners with 5% OCV. The routed utilization comes from run record *Final layout,
+run 1*, on the RTL before the freeze.
 
 ====================================================================  ==========================
 Result                                                                Value
 ====================================================================  ==========================
-Cells after the scan swap, macros                                     613,051 um2, 438,631 um2
-Utilization over the L at the floorplan                               54.0%
-Utilization over the L after placement, repair buffers included       55.3%
-Worst setup slack, slow corner, ideal clocks, 5% OCV, 225 ps          +0.407 ns
-Total negative setup slack                                            0
-Worst setup slack of the tap accumulate paths, slow corner            +1.482 ns
-Tap accumulate paths, fast corner                                     to be measured
+Utilization over the L after placement, repair buffers included       55.3% (1,073,778 um2)
+Utilization over the L routed, with the tree and repair               56.7%
+Worst setup slack, slow corner and fast corner                        +0.804 ns, +2.945 ns
+Worst hold slack, fast corner and slow corner                         +0.088 ns, +0.210 ns
+Tap accumulate paths, setup, slow corner and fast corner              +1.230 ns, +4.764 ns
+Tap accumulate paths, hold, slow corner and fast corner               +0.588 ns, +0.215 ns
+Detailed routing markers, antenna violations                          0, 0
 Scan chains 0 to 7 on ``clk``, chain 8 on ``hclk``                    619 or 620 flops, 79 flops
 ====================================================================  ==========================
 
-The scan flops are in the timed netlist. Hold is repaired after the clock tree. With ideal clocks
-the placement report gives a worst hold slack of -0.662 ns, which is not a sign-off figure.
+The scan flops are in the timed netlist. Hold is repaired after the clock tree with a margin of
+0.1 ns on estimated wires. Sign-off figures of this layout are to be measured by the release run.
+Those of the first whole sign-off run, on an earlier layout, are given under *Sign-off*.
 
 Power grid and IR drop
 ----------------------
@@ -709,40 +724,67 @@ This departs from the plan, which had Metal5 horizontal straps over the rows, a 
 151.2 um, to mesh TopMetal1 straps a pair every 75.6 um. The grid builder left the rails beside
 each such Metal5 strap unconnected, so the row straps were dropped and the TopMetal1 pitch halved.
 The rails now reach TopMetal1 only through via stacks. The floorplan's grid check found every
-shape of both nets connected, but the effect on IR drop is not known until the analysis runs, and
-the departure stays open until then.
+shape of both nets connected, and the drop measured at sign-off (below) is far under the limit, so
+the grid as built is kept.
 
 Static IR drop must stay within 3% per rail at the signed-off workload. The chip's grid and ours
 add, so the 3% is our share. At the slow corner it is 32.4 mV, which we split as follows.
 
-=================================================  ======  ================
-Part                                               Share   Measured
-=================================================  ======  ================
-TopMetal2 feed vias and TopMetal1 straps           8 mV    to be measured
-Via stacks from the rails and the SRAM macro grid  10 mV   to be measured
-Metal1 rails                                       10 mV   to be measured
+=================================================  =======  ==================
+Part                                               Share    Measured
+=================================================  =======  ==================
+TopMetal2 feed vias and TopMetal1 straps           8 mV     not separated
+Via stacks from the rails and the SRAM macro grid  10 mV    not separated
+Metal1 rails                                       10 mV    not separated
 Margin                                             4.4 mV
-=================================================  ======  ================
+Total                                              32.4 mV  0.69 mV (0.058%)
+=================================================  =======  ==================
 
 For the rails we expect little: with the power budget scaled to 1.08 V (about 22 mA for the
 block) and the bank's density of about 28 mA/mm2, a rail segment between two straps 37.8 um apart,
 fed at both ends, drops :math:`i r L^2 / 8` = 0.006 mV with :math:`i` = 0.11 uA/um and :math:`r` =
-0.31 ohm/um. The via stacks, which now carry all the rail current, are the part to watch. Every
-figure here is to be measured at sign-off.
+0.31 ohm/um. The via stacks, which now carry all the rail current, are the part to watch.
+
+The first whole sign-off run (layout of commit 6ac93f3, the same grid) feeds the grid at 644 points,
+where the chip's straps, assumed 150 um apart for each rail, cross our TopMetal1 straps. It found a
+worst static drop of 0.058% (0.69 mV). The run reports the total only, so the parts are not
+separated, but none of them can exceed the total.
 
 Clock tree
 ----------
 
-* ``clk`` enters on the west edge between ``u_cir3`` and ``u_cir2``. The four quarter gates sit
-  with their quarters in the west wing, 270 to 315 sinks each, next to the read-port gate (227
-  sinks). The history gate (95 sinks) sits at the notch's inner corner.
+* ``clk`` enters on the west edge between ``u_cir3`` and ``u_cir2``. The tree grows from a root
+  buffer of its own at the mean place of the tap bank's registers, so that the trunk runs from the
+  pin to the bank (run record *Clock tree, run 1*).
+* The four quarter gates sit with their quarters in the west wing, 270 to 315 sinks each, next to
+  the read-port gate (227 sinks). The history gate (95 sinks) sits at the notch's inner corner.
 * The post-processing gate has 1,309 sinks in the south part. About 2,200 flops are on the ungated
   tree: the pre-sums and sample copies, the unload, control, the registers, the bridge and the
-  SRAM pin registers. The SRAM clock pins hang on the same tree as their pin registers.
+  SRAM pin registers.
+* The SRAM clock pins are kept off the tree while it is built, so that they get no short branch
+  of their own. Each is then hung on the nearest leaf of the free clock with room, a leaf of its
+  own wrapper's registers where one has room. A candidate leaf is traced back to the root and
+  refused if a clock gate lies on the way (commit ab204b1). Before that check, a layout of the
+  frozen RTL hung four SRAMs on gated leaves, which would clock them only with beats, and the
+  sign-off equivalence check caught it.
+* In the layout of the frozen RTL six SRAMs found no leaf of their own wrapper with room. The
+  flow's final report puts the SRAM clock pins 0.03 to 0.14 ns after the register mean at the slow
+  corner.
 * ``hclk`` enters on the west edge and runs to the AHB slave at the south pins, 79 sinks.
 * Clusters hold at most 8 sinks, because the fanout limit of 8 binds the tree too.
 * Registers at the ports must see the clock near its mean arrival, which the port budgets assume.
-* Clock tree synthesis has not been run, so insertion delay and skew are to be measured.
+
+The first whole sign-off run measured these figures on the tree of an earlier layout (commit
+6ac93f3). Those of the frozen RTL's layout are to be measured by the release run.
+
+==================================================  ========
+Figure                                              Value
+==================================================  ========
+``clk`` mean latency at the registers, slow corner  1.421 ns
+``clk`` skew at the registers, slow corner          0.114 ns
+Port skew                                           0.048 ns
+Clock slew at the register pins, typical corner     78.5 ps
+==================================================  ========
 
 Scan
 ----
@@ -751,7 +793,7 @@ Scan
   them, and stitched by location after a first global placement. ``scan_out`` is tied to 0 in the
   RTL until then.
 * Chains 0 to 7 run on ``clk`` and share its 4,959 flops in equal parts (619 or 620 flops in the
-  first layout run). Chain 8 runs on ``hclk`` (79 flops).
+  layout of the frozen RTL). Chain 8 runs on ``hclk`` (79 flops).
 * No chain crosses a clock domain or ends on a synchronizer's first stage.
 * ``scan_en`` enables shift and the clock gates' test enable, and gets a buffer tree.
 * ``scan_mode`` bypasses the reset synchronizers, so the tester drives the resets directly and
@@ -814,8 +856,11 @@ first change to consider if the measured power is over budget.
 
 The count leaves out multiplexers, comparators, control and the upper clock tree, so we add 25%,
 which gives 27.4 mW. The budget is 30 mW at the typical corner on the workload, about 24 mW at
-1.08 V, with leakage under 0.1 mW at 25 C. All these figures are estimates, to be measured at
-sign-off on the final netlist with its parasitics and the workload's activity.
+1.08 V, with leakage under 0.1 mW at 25 C. All these figures are estimates. The first whole
+sign-off run measured 29.6 mW at the typical corner on the workload, with the final netlist of an
+earlier layout (commit 6ac93f3), its parasitics and the workload's activity. That is 2.2 mW above
+the estimate and 0.4 mW within the budget, so the margin is small. The power of the frozen RTL's
+layout is to be measured by the release run.
 
 Verification
 ------------
@@ -859,44 +904,61 @@ reading registers and windows over AHB, and compares records, CIR words and fina
 the model's case. In every run a monitor checks each AHB transfer against the protocol and each
 record for being held until accepted and accepted once. The sign-off bench runs these:
 
-=========  =========================================================================================
-Run        What it drives and checks
-=========  =========================================================================================
-workload   Two frames at line rate: 4,096-beat segments, 15 of 16 cycles valid, 151 to 158 cycles
-           between segments, ``m = 4``. Reports ``FIGURE angle_latency_cycles`` and ``FIGURE
-           unload_cycles`` and gives the activity for power.
-frames     Two frames with the reset configuration, parity alternation, a tie in power on the
-           steering grid that the lower index must win.
-offsets    ``seg_offset`` 0, 1, 2, 62, 63 and random values over three frames, CIR words bit-exact.
-saturate   A segment of 8,800 full-scale beats (window tap 12 at 2,097,151) and one that ends at
-           2,097,135, both at shift 7, and the record's saturated bit set and then clear.
-cordic     Reference drift near plus and minus pi, phasors near the axes in every quadrant, ``m = 1``.
-cordic_m6  The same with ``m = 6``, so that ``L = 5``.
-markers    A ninth segment, an antenna mismatch, a ``seg_start`` inside a segment, a ``seg_end``
-           without a segment, an overrun, a missing slot, an abandoned frame, then good frames.
-schedule   An invalid SCHEDULE and a REFERENCE write with midway slot 7, which is ignored.
-frame_gap  A 1,000-cycle pause inside a segment and a 280-cycle gap between segments with FRAME_GAP
-           at 300, then frames after 3,000 cycles without beats and after 330 cycles of beats
-           without markers.
-noise      First path searched from tap ``N``, no path in every frame, the tie rule of the fallback,
-           a frame of zero samples.
-ahb        Zero-wait OKAY on IDLE and BUSY, wait states, two-cycle ERROR of each kind, bursts, every
-           register and window, single steering lanes in any order (antenna 2 of point 10 alone),
-           status events and W1C clears, a record held with ``aoa_ready`` low and the next dropped.
-resets     ``hresetn`` alone while a case plays, ``rst_n`` alone in mid-frame with SRAM contents
-           kept, the case again after ``rst_n``, each reset at 80 stepped delays into SCHEDULE and
-           steering writes, accesses in the first cycle after each reset.
-=========  =========================================================================================
+======================  ==============================================================================
+Run                     What it drives and checks
+======================  ==============================================================================
+workload                Two frames at line rate: 4,096-beat segments, 15 of 16 cycles valid, 151 to
+                        158 cycles between segments, ``m = 4``. Reports ``FIGURE
+                        angle_latency_cycles`` and ``FIGURE unload_cycles`` and gives the activity for
+                        power.
+frames                  Two frames with the reset configuration, parity alternation, a tie in power on
+                        the steering grid that the lower index must win.
+offsets                 ``seg_offset`` 0, 1, 2, 62, 63 and random values over three frames, CIR words
+                        bit-exact.
+saturate                A segment of 8,800 full-scale beats (window tap 12 at 2,097,151) and one that
+                        ends at 2,097,135, both at shift 7, and the record's saturated bit set and
+                        then clear.
+cordic, cordic_m6       Reference drift near plus and minus pi and phasors near the axes in every
+                        quadrant, first with ``m = 1``, then with ``m = 6`` so that ``L = 5``.
+markers, antenna        A ninth segment, an antenna mismatch, a ``seg_start`` inside a segment, a
+                        ``seg_end`` without a segment, an overrun, a missing slot, an abandoned frame,
+                        then good frames. Then antenna mismatches alone in slots 0, 3, 1 and 7 between
+                        good frames, the one in slot 7 after the finder has started.
+schedule, frame_gap,    An invalid SCHEDULE and a REFERENCE write with midway slot 7, which is
+snapshot                ignored. A 1,000-cycle pause inside a segment and a 280-cycle gap between
+                        segments with FRAME_GAP at 300, then frames after 3,000 cycles without beats
+                        and after 330 cycles of beats without markers. Frames that start about 195
+                        cycles after the previous slot 7, while its record is computed, with DETECT
+                        and SEARCH changed in every frame, so that the records alternate between the
+                        snapshot and snapshot_next cases.
+noise, threshold0,      First path searched from tap ``N``, no path in every frame, the tie rule of
+threshold1, threshold3  the fallback, a frame of zero samples. Then 16-beat segments with 1, 2 and 8
+                        noise taps: tap ``N`` exactly on the threshold (not taken) and just over it,
+                        the fallback to tap 23, and tap 23 as the only tap over the threshold.
+ahb                     Zero-wait OKAY on IDLE and BUSY, wait states, two-cycle ERROR of each kind,
+                        bursts, every register and window, single steering lanes in any order with
+                        their neighbours checked, status events and W1C clears, a record held with
+                        ``aoa_ready`` low and the next dropped, post-processing overruns and stops, a
+                        frame start during an unload.
+resets                  ``hresetn`` alone while a case plays, ``rst_n`` alone in mid-frame with SRAM
+                        contents kept, the case again after ``rst_n``, ``rst_n`` at 18 delays into an
+                        unload, each reset at 80 stepped delays into SCHEDULE and steering writes,
+                        accesses in the first cycle after each reset.
+ready, seed 1           Random ``aoa_ready`` on the cordic case: records held, a record dropped behind
+                        a held one, a record replaced in the accepting cycle, COUNTS against the
+                        records delivered.
+ready, seed 2,          The same with another seed on the cordic_m6 case.
+cordic_m6
+======================  ==============================================================================
 
-The testbench also has a run ``ready`` (random ``aoa_ready``, a record replaced in the accepting
-cycle, COUNTS against the records delivered), which is not among the sign-off runs. The bench run
-of commit d01a0b0 passed all twelve runs with these figures:
+The bench of commit 8fa8c8b passed all twelve runs with these figures:
 
 ==================================  =====  =====  ===============================================
 Figure                              Limit  Value  Run
 ==================================  =====  =====  ===============================================
 ``angle_latency_cycles``            1,200  906    workload (``m = 4``)
-Angle latency, worst over the runs  1,200  958    noise, whose 64-beat segments leave phase A late
+Angle latency, worst over the runs  1,200  1,024  threshold cases, whose 16-beat segments leave
+                                                  the finder late when it scans every tap
 ``unload_cycles``                   136    69     workload, AHB read-back of the last word
 ==================================  =====  =====  ===============================================
 
@@ -916,3 +978,45 @@ reset with the clocks running, and checks that ``aoa_valid``, ``ahb_readyout`` a
 are never unknown and hold their idle values. ``aoa_record`` and ``ahb_rdata`` are left free after
 reset by the interface, so only the control outputs are checked. The two bench figures are held
 to 136 and 1,200 cycles.
+
+The first whole sign-off run (run record *First whole sign-off run*) read the routed layout of
+commit 6ac93f3 and ran every check in both modes at the slow, typical and fast corners. It failed
+the comparison of the final netlist's registers with the RTL, which led to the RTL change of commit
+9eef4b4, and the check of the run record, which did not exist yet. Every other check passed. Power,
+IR drop and the clock tree's figures are given in their own sections, the others here:
+
+=====================================  =========
+Figure                                 Value
+=====================================  =========
+Setup slack, ``func``, slow corner     +0.908 ns
+Hold slack, fast corner                +0.037 ns
+DRC violations                         0
+LVS                                    clean
+Router violations, antenna violations  0, 0
+=====================================  =========
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off coverage and mutation checks of commit 8fa8c8b give these results:
+
+==============================================  =========
+Figure                                          Value
+==============================================  =========
+Lines covered                                   99.85%
+Branches covered                                99.43%
+Mutants caught, all modules                     30 of 30
+Mutants caught, control logic                   18 of 20
+==============================================  =========
+
+Two items are not covered. The default state of the drift corrector cannot be reached. The
+``scan_mode`` bypass of the reset synchronizer is not driven by any bench run, and the scan shift
+check drives it on the netlist instead.
+
+Two mutants survive, and we list them as known weaknesses of the testbench:
+
+* In ``lory_first_path``, the flag that marks the threshold as still being computed
+  (``threshold_busy``). The threshold seems always ready within the six cycles that each tap
+  takes, so no test at the ports tells the mutant apart. This is not proved.
+* In ``lory_frame_control``, the flag ``post_busy_seen``. The post-processing overrun is still
+  detected with it stuck at 0 in every scenario tried.
