@@ -8,12 +8,13 @@ requirements. The table names no people.
 
 The last two columns name the test or run that checks each fix as the design now stands, and its
 outcome. Bench runs are those of the sign-off bench, which passed all twelve runs at commit
-d01a0b0. A row stays open until its run passes.
+8fa8c8b. A row stays open until its run passes.
 
-The implementation departs from the reviewed plan in two places, which have not been reviewed
-yet: one clock gate for all post-processing instead of one for each unit, and a power grid
-without Metal5 straps over the rows (specification, sections *Modes and clock gates* and *Power
-grid and IR drop*).
+The implementation departs from the reviewed plan in two places, which have not had a review of
+their own yet: the bank's clock is gated by quarter, with separate gates for the unload's read
+port and the sign history, and the power grid has no Metal5 straps over the rows (specification,
+sections *Modes and clock gates* and *Power grid and IR drop*). The first whole sign-off run
+passed clocks, grid and IR drop with both.
 
 .. list-table::
    :header-rows: 1
@@ -61,9 +62,9 @@ grid and IR drop*).
      - high
      - ``aoa_ready`` drives the update of the output register directly.
      - ahb: a record held with ``aoa_ready`` low, the next one dropped and counted, one record
-       delivered when ready rises. The record monitor of every run. The random-ready run
-       (``ready``) is in the testbench but not among the sign-off runs.
-     - partly
+       delivered when ready rises. The record monitor of every run. The two random-ready runs
+       (``ready``, seeds 1 and 2): every record exactly once and in order, drops counted.
+     - passes
    * - R5
      - AMBA releases ``hresetn`` synchronously, and a master may start at the first edge after it.
        Behind a two-stage synchronizer the slave is still in reset for two edges, so those
