@@ -51,10 +51,12 @@ proc iterm_centre {iterm} {
 }
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM joins the nearest leaf that clocks its own wrapper's registers,
-# which stand at its pins, so that both see the same latency. A leaf keeps
-# at most 8 loads, the library's fanout limit; where the wrapper's leaves
-# are full, the nearest leaf with room on the free clock is taken.
+# Each SRAM joins the nearest leaf of the free clock that clocks its own
+# wrapper's registers, which stand at its pins, so that both see nearly the
+# same latency. A leaf keeps at most 8 loads, the library's fanout limit.
+# Where that leaf is full, a buffer placed beside the SRAM's pin registers takes
+# the SRAM and the wrapper register nearest to it off the leaf, so the leaf
+# keeps its load count and no clock wire runs far across the die.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set max_loads 8
@@ -64,41 +66,62 @@ foreach name $::sram_clock_pins {
   lassign [iterm_centre $pin] pin_x pin_y
   regexp {^(u_[a-z]+[0-9])} [string map {\\ ""} $name] -> wrapper
   set best ""
-  foreach scope [list wrapper design] {
-    set best_distance 1e12
-    foreach reg [$block getInsts] {
-      if {![regexp {^sg13g2_s?df} [[$reg getMaster] getName]]} {
-        continue
-      }
-      if {$scope eq "wrapper" && ![string match "${wrapper}/*" [string map {\\ ""} [$reg getName]]]} {
-        continue
-      }
-      set net [[$reg findITerm CLK] getNet]
-      set loads [leaf_loads $net]
-      if {$loads < 0 || $loads >= $max_loads || ![on_free_clock $net]} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-          lassign [iterm_centre $iterm] x y
-          set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-          if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $net
-          }
-        }
-      }
+  set best_register ""
+  set best_distance 1e12
+  foreach reg [$block getInsts] {
+    if {![regexp {^sg13g2_s?df} [[$reg getMaster] getName]]} {
+      continue
     }
-    if {$best ne ""} {
-      break
+    if {![string match "${wrapper}/*" [string map {\\ ""} [$reg getName]]]} {
+      continue
+    }
+    set clock_pin [$reg findITerm CLK]
+    set net [$clock_pin getNet]
+    if {[leaf_loads $net] < 0 || ![on_free_clock $net]} {
+      continue
+    }
+    lassign [iterm_centre $clock_pin] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+      set best_register $clock_pin
     }
   }
   if {$best eq ""} {
-    utl::error FLW 975 "No register leaf with room for the clock pin of $name"
+    utl::error FLW 975 "No free-clock leaf clocks the registers of $wrapper"
   }
-  $pin connect $best
-  utl::info FLW 976 [format "%s clocked from leaf %s (%s), %.1f um away" $name [$best getName] $scope \
-    [expr {double($best_distance) / $dbu}]]
+  if {[leaf_loads $best] < $max_loads} {
+    $pin connect $best
+    utl::info FLW 976 [format "%s clocked from leaf %s, %.1f um away" $name [$best getName] \
+      [expr {double($best_distance) / $dbu}]]
+    continue
+  }
+  set driver ""
+  foreach iterm [$best getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] clock_${wrapper}_sram]
+  set buffer_net [odb::dbNet_create $block clock_${wrapper}_sram_net]
+  $buffer_net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    set io [[$iterm getMTerm] getIoType]
+    if {$io eq "INPUT"} {
+      $iterm connect $best
+    } elseif {$io eq "OUTPUT"} {
+      $iterm connect $buffer_net
+    }
+  }
+  $best_register disconnect
+  $best_register connect $buffer_net
+  $pin connect $buffer_net
+  lassign [[$best_register getInst] getLocation] register_x register_y
+  $buffer setLocation $register_x $register_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 977 [format "%s clocked by %s from leaf %s, with %s" $name [$buffer getName] [$best getName] \
+    [[$best_register getInst] getName]]
 }
 
 # CONSTRAINTS AGAIN
