@@ -74,7 +74,8 @@ Clocks and resets
   other. In shift mode both run at 25 MHz.
 * The first whole sign-off run measured a mean ``clk`` latency of 1.421 ns from the pin to the
   registers at the slow corner, with 0.114 ns of skew. These figures come from an earlier layout
-  (commit 6ac93f3), and those of the frozen RTL's layout are to be measured by the release run.
+  (commit 6ac93f3). On the frozen RTL's layout the release run (commit 7a3e28a) measured 1.464 ns
+  and 0.230 ns.
 * ``rst_n`` is asynchronous at the pin and is synchronized inside. Its pulse lasts at least 4
   ``hclk`` cycles, and ``clk`` runs for at least 3 cycles while it is low.
 * ``hresetn`` is released synchronously to ``hclk``, as AMBA requires of the system, and meets the

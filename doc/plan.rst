@@ -703,8 +703,10 @@ Scan chains 0 to 7 on ``clk``, chain 8 on ``hclk``                    619 or 620
 ====================================================================  ==========================
 
 The scan flops are in the timed netlist. Hold is repaired after the clock tree with a margin of
-0.1 ns on estimated wires. Sign-off figures of this layout are to be measured by the release run.
-Those of the first whole sign-off run, on an earlier layout, are given under *Sign-off*.
+0.1 ns on estimated wires. The release run of ``make signoff`` (commit 7a3e28a, run record
+*Release run of make signoff*) timed the final layout of the frozen RTL at +0.784 ns of setup
+slack and +0.049 ns of hold slack in both modes. The figures of the first whole sign-off run, on
+an earlier layout, are given under *Sign-off*.
 
 Power grid and IR drop
 ----------------------
@@ -775,7 +777,10 @@ Clock tree
 * Registers at the ports must see the clock near its mean arrival, which the port budgets assume.
 
 The first whole sign-off run measured these figures on the tree of an earlier layout (commit
-6ac93f3). Those of the frozen RTL's layout are to be measured by the release run.
+6ac93f3). On the frozen RTL's layout the release run (commit 7a3e28a) measured a mean latency
+of 1.464 ns, 0.230 ns of skew, 0.066 ns of port skew and 59.4 ps of clock slew. The SRAMs there
+hang on a buffer beside their pin registers and are clocked 0.12 to 0.19 ns after the register
+mean, which hold repair covers.
 
 ==================================================  ========
 Figure                                              Value
@@ -859,8 +864,8 @@ which gives 27.4 mW. The budget is 30 mW at the typical corner on the workload, 
 1.08 V, with leakage under 0.1 mW at 25 C. All these figures are estimates. The first whole
 sign-off run measured 29.6 mW at the typical corner on the workload, with the final netlist of an
 earlier layout (commit 6ac93f3), its parasitics and the workload's activity. That is 2.2 mW above
-the estimate and 0.4 mW within the budget, so the margin is small. The power of the frozen RTL's
-layout is to be measured by the release run.
+the estimate and 0.4 mW within the budget, so the margin is small. The release run measured
+29.1 mW on the frozen RTL's layout (commit 7a3e28a).
 
 Verification
 ------------
@@ -994,6 +999,12 @@ DRC violations                         0
 LVS                                    clean
 Router violations, antenna violations  0, 0
 =====================================  =========
+
+The release run of ``make signoff`` on a clean checkout of commit 7a3e28a (run record *Release
+run of make signoff*) rebuilt the layout of the frozen RTL, ran our own checks and then every
+sign-off check, and gave SIGNOFF PASS. A run before it failed only the clock slew limit, at 11
+register pins on leaves that also clocked far SRAMs, which led to the clock script's change in
+that commit.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
