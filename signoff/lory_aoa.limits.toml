@@ -79,3 +79,7 @@ max = 1200
 [[goal]]
 figure = "bench_unload_cycles"
 max = 136
+
+[[goal]]
+figure = "die_area_um2"
+max = 2590000
