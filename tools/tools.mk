@@ -27,14 +27,23 @@ EQUIV_BUDGET_S ?= 3600
 
 synth: $(SYNTH_NETLIST)
 
-# The netlist is built again when a setting on the command line changes.
+# The netlist is built again when a setting on the command line or an
+# input's content changes, not its date. Both lists are rewritten only when
+# they differ. The + lets make -n write them too, or it would take the
+# netlist as out of date.
 SYNTH_SETTINGS = $(TOP) $(WINDOW_TAPS) $(SYNTH_SDC) $(SYNTH_EFFORT) $(RTL_FILES)
+SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) constraints/common.sdc
 
 $(SYNTH_DIR)/settings.txt: synth-settings
-	@mkdir -p $(SYNTH_DIR)
-	@echo '$(SYNTH_SETTINGS)' | cmp -s - $@ || echo '$(SYNTH_SETTINGS)' > $@
+	+@mkdir -p $(SYNTH_DIR)
+	+@echo '$(SYNTH_SETTINGS)' | cmp -s - $@ || echo '$(SYNTH_SETTINGS)' > $@
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) constraints/common.sdc $(SYNTH_DIR)/settings.txt
+$(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) synth-settings
+	+@mkdir -p $(SYNTH_DIR)
+	+@sha256sum $(sort $(SYNTH_INPUTS)) > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/settings.txt
 	$(SYNTH) tools/synth.tcl top $(TOP) taps "$(WINDOW_TAPS)" sdc $(SYNTH_SDC) \
 	    netlist $@ stages $(SYNTH_DIR)/stages reports $(SYNTH_DIR)/reports \
 	    threads $(SYNTH_THREADS) effort $(SYNTH_EFFORT) files "$(RTL_FILES)" \
