@@ -1,11 +1,11 @@
 # LAYOUT FLOW
 # Runs OpenROAD-flow-scripts from the synthesized netlist to the routed
 # layout and its GDS in build/flow. OPENROAD_EXE names the place-and-route
-# binary. Each stage keeps its database, and a changed script reruns the
-# flow from the stage that reads it: floorplan and placement scripts and
-# config.mk from the floorplan, clock scripts from the clock tree, routing
-# scripts from global routing and report scripts from the final report.
-# The hand-off scripts remake only the hand-off views.
+# binary. Each stage keeps its database, and a changed input reruns the
+# flow from the stage that reads it: the netlist, constraints, floorplan and
+# placement scripts and config.mk from the floorplan, clock scripts from the
+# clock tree, routing scripts from global routing and report scripts from
+# the final report. The hand-off scripts remake only the hand-off views.
 LAYOUT_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 LAYOUT_PROJECT_DIR := $(patsubst %/,%,$(dir $(LAYOUT_DIR)))
 LAYOUT_WORK_DIR ?= $(LAYOUT_PROJECT_DIR)/build/flow
@@ -33,6 +33,30 @@ LAYOUT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+
+# INPUT STAMPS
+# Each stage depends on a list of its inputs' hashes, rewritten only when it
+# differs, so a fresh checkout over a kept build reruns nothing. The + lets
+# make -n write the lists too, or it would take every stage as out of date.
+LAYOUT_STAMP_DIR := $(LAYOUT_WORK_DIR)/stamps
+LAYOUT_STAMP = $(LAYOUT_STAMP_DIR)/$(1).sha256
+LAYOUT_STAMPS := $(call LAYOUT_STAMP,floorplan) $(call LAYOUT_STAMP,cts) $(call LAYOUT_STAMP,route) \
+	$(call LAYOUT_STAMP,final) $(call LAYOUT_STAMP,placed_picture) $(call LAYOUT_STAMP,final_picture) \
+	$(call LAYOUT_STAMP,handoff_func_sdc) $(call LAYOUT_STAMP,handoff_shift_sdc) \
+	$(call LAYOUT_STAMP,handoff_timing) $(call LAYOUT_STAMP,handoff_lef)
+
+.PHONY: layout-stamps-check
+
+$(LAYOUT_STAMPS): $(LAYOUT_STAMP_DIR)/%.sha256: layout-stamps-check
+	+@mkdir -p $(@D)
+	+@cd $(LAYOUT_PROJECT_DIR) && sha256sum $(sort $(patsubst $(LAYOUT_PROJECT_DIR)/%,%,$(filter-out layout-stamps-check,$^))) > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(call LAYOUT_STAMP,floorplan): $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_PROJECT_DIR)/constraints/common.sdc \
+	$(LAYOUT_SCRIPTS)
+$(call LAYOUT_STAMP,cts): $(CTS_SCRIPTS)
+$(call LAYOUT_STAMP,route): $(ROUTE_SCRIPTS)
+$(call LAYOUT_STAMP,final): $(FINAL_SCRIPTS)
 
 # The netlist and constraints are copied in as the flow's synthesis
 # results, which make is told never to remake.
@@ -66,7 +90,7 @@ flow-clean:
 # INPUTS
 # The flow does not track its hook scripts, so a new netlist, constraint
 # file, floorplan or placement script starts the layout afresh.
-$(LAYOUT_RESULTS_DIR)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SCRIPTS)
+$(LAYOUT_RESULTS_DIR)/1_2_yosys.v: $(call LAYOUT_STAMP,floorplan)
 	rm -rf $(LAYOUT_WORK_DIR)/results $(LAYOUT_WORK_DIR)/logs $(LAYOUT_WORK_DIR)/reports $(LAYOUT_WORK_DIR)/objects
 	mkdir -p $(LAYOUT_RESULTS_DIR)
 	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS_DIR)/1_2_yosys.sdc
@@ -96,20 +120,20 @@ $(PLACED_DEF): $(LAYOUT_RESULTS_DIR)/3_place.odb
 # The do- targets run a stage without the flow's own dependency check,
 # which knows nothing of the hook scripts. The stage reads the constraints
 # again, so its log is searched as well.
-$(LAYOUT_RESULTS_DIR)/4_cts.odb: $(LAYOUT_RESULTS_DIR)/3_place.odb $(CTS_SCRIPTS)
+$(LAYOUT_RESULTS_DIR)/4_cts.odb: $(LAYOUT_RESULTS_DIR)/3_place.odb $(call LAYOUT_STAMP,cts)
 	$(ORFS) do-cts
 	if grep -H "WARNING STA-.* not found" $(LAYOUT_WORK_DIR)/logs/ihp-sg13g2/lory_aoa/base/4_1_cts.log; then \
 		rm -f $@; exit 1; fi
 
 # ROUTING
 # Global and detailed routing, antenna repair and fill cells.
-$(LAYOUT_RESULTS_DIR)/5_route.odb: $(LAYOUT_RESULTS_DIR)/4_cts.odb $(ROUTE_SCRIPTS)
+$(LAYOUT_RESULTS_DIR)/5_route.odb: $(LAYOUT_RESULTS_DIR)/4_cts.odb $(call LAYOUT_STAMP,route)
 	$(ORFS) do-route
 
 # FINAL REPORT AND GDS
 # The final DEF is written from the final database and the GDS is merged
 # from it by KLayout.
-$(LAYOUT_RESULTS_DIR)/6_final.odb: $(LAYOUT_RESULTS_DIR)/5_route.odb $(FINAL_SCRIPTS)
+$(LAYOUT_RESULTS_DIR)/6_final.odb: $(LAYOUT_RESULTS_DIR)/5_route.odb $(call LAYOUT_STAMP,final)
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
@@ -124,16 +148,21 @@ $(FINAL_NETLIST): $(LAYOUT_RESULTS_DIR)/6_final.odb
 
 # PICTURE
 # The picture is drawn by OpenROAD from the DEF. save_image ends without an
-# error when it cannot write, so the file is checked.
-$(PLACED_PICTURE): $(PLACED_DEF)
+# error when it cannot write, so the file is checked. The pictures are kept
+# in runs/, where a checkout renews their dates, so they follow the stamp of
+# the DEF's content.
+$(call LAYOUT_STAMP,placed_picture): $(PLACED_DEF) $(LAYOUT_DIR)/picture.tcl
+$(call LAYOUT_STAMP,final_picture): $(FINAL_DEF) $(LAYOUT_DIR)/picture.tcl
+
+$(PLACED_PICTURE): $(call LAYOUT_STAMP,placed_picture)
 	rm -f $@
-	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		$(LAYOUT_VIEWER) -no_init -exit $(LAYOUT_DIR)/picture.tcl
 	test -s $@
 
-$(FINAL_PICTURE): $(FINAL_DEF)
+$(FINAL_PICTURE): $(call LAYOUT_STAMP,final_picture)
 	rm -f $@
-	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		$(LAYOUT_VIEWER) -no_init -exit $(LAYOUT_DIR)/picture.tcl
 	test -s $@
 
@@ -174,22 +203,29 @@ $(HANDOFF_DIR)/lory_aoa_slow.spef $(HANDOFF_DIR)/lory_aoa_fast.spef: $(HANDOFF_D
 	mkdir -p $(@D)
 	cp $(HANDOFF_SPEF) $@
 
-$(HANDOFF_DIR)/lory_aoa_func.sdc $(HANDOFF_DIR)/lory_aoa_shift.sdc: $(HANDOFF_DIR)/lory_aoa_%.sdc: \
-		$(LAYOUT_PROJECT_DIR)/constraints/%.sdc $(LAYOUT_PROJECT_DIR)/constraints/common.sdc $(LAYOUT_DIR)/handoff_sdc.py
-	mkdir -p $(@D)
-	python3 $(LAYOUT_DIR)/handoff_sdc.py $< $(LAYOUT_PROJECT_DIR)/constraints/common.sdc $@
+$(call LAYOUT_STAMP,handoff_func_sdc): $(LAYOUT_PROJECT_DIR)/constraints/func.sdc \
+	$(LAYOUT_PROJECT_DIR)/constraints/common.sdc $(LAYOUT_DIR)/handoff_sdc.py
+$(call LAYOUT_STAMP,handoff_shift_sdc): $(LAYOUT_PROJECT_DIR)/constraints/shift.sdc \
+	$(LAYOUT_PROJECT_DIR)/constraints/common.sdc $(LAYOUT_DIR)/handoff_sdc.py
+$(call LAYOUT_STAMP,handoff_timing): $(LAYOUT_DIR)/handoff_timing.tcl
+$(call LAYOUT_STAMP,handoff_lef): $(LAYOUT_DIR)/handoff_lef.tcl $(LAYOUT_DIR)/handoff_lef_check.tcl
 
-$(HANDOFF_MODEL_SDC): $(LAYOUT_PROJECT_DIR)/constraints/func.sdc $(LAYOUT_PROJECT_DIR)/constraints/common.sdc \
-		$(LAYOUT_DIR)/handoff_sdc.py
+$(HANDOFF_DIR)/lory_aoa_func.sdc $(HANDOFF_DIR)/lory_aoa_shift.sdc: $(HANDOFF_DIR)/lory_aoa_%.sdc: \
+		$(call LAYOUT_STAMP,handoff_%_sdc)
 	mkdir -p $(@D)
-	python3 $(LAYOUT_DIR)/handoff_sdc.py --drop set_driving_cell $< $(LAYOUT_PROJECT_DIR)/constraints/common.sdc $@
+	python3 $(LAYOUT_DIR)/handoff_sdc.py $(LAYOUT_PROJECT_DIR)/constraints/$*.sdc $(LAYOUT_PROJECT_DIR)/constraints/common.sdc $@
+
+$(HANDOFF_MODEL_SDC): $(call LAYOUT_STAMP,handoff_func_sdc)
+	mkdir -p $(@D)
+	python3 $(LAYOUT_DIR)/handoff_sdc.py --drop set_driving_cell $(LAYOUT_PROJECT_DIR)/constraints/func.sdc \
+		$(LAYOUT_PROJECT_DIR)/constraints/common.sdc $@
 
 # A constraint that matches nothing is only a warning, so the log is
 # searched for it.
 $(HANDOFF_DIR)/lory_aoa_slow.lib: HANDOFF_LIBS = $(HANDOFF_SLOW_LIBS)
 $(HANDOFF_DIR)/lory_aoa_fast.lib: HANDOFF_LIBS = $(HANDOFF_FAST_LIBS)
 $(HANDOFF_DIR)/lory_aoa_slow.lib $(HANDOFF_DIR)/lory_aoa_fast.lib: $(HANDOFF_DIR)/lory_aoa_%.lib: \
-		$(HANDOFF_DATABASE) $(HANDOFF_MODEL_SDC) $(LAYOUT_DIR)/handoff_timing.tcl
+		$(HANDOFF_DATABASE) $(HANDOFF_MODEL_SDC) $(call LAYOUT_STAMP,handoff_timing)
 	rm -f $@
 	HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS)" HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
 		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_LIBERTY=$@ \
@@ -199,8 +235,7 @@ $(HANDOFF_DIR)/lory_aoa_slow.lib $(HANDOFF_DIR)/lory_aoa_fast.lib: $(HANDOFF_DIR
 	test -s $@
 
 # The abstract is read back and compared with the netlist's ports.
-$(HANDOFF_DIR)/lory_aoa.lef: $(HANDOFF_DATABASE) $(HANDOFF_DIR)/lory_aoa.v \
-		$(LAYOUT_DIR)/handoff_lef.tcl $(LAYOUT_DIR)/handoff_lef_check.tcl
+$(HANDOFF_DIR)/lory_aoa.lef: $(HANDOFF_DATABASE) $(HANDOFF_DIR)/lory_aoa.v $(call LAYOUT_STAMP,handoff_lef)
 	rm -f $@
 	HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_LEF=$@ \
 		$(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_lef.tcl > $(HANDOFF_DIR)/lory_aoa_lef.log 2>&1 \
