@@ -11,7 +11,7 @@ SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	$(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CHECK_SIM_OPTIONS := -DFUNCTIONAL --threads $(CHECKS_THREADS)
 
-.PHONY: checks scan-check xcheck $(addprefix xcheck-,four_state two_state_random)
+.PHONY: checks scan-check xcheck gate-checks $(addprefix xcheck-,four_state two_state_random)
 
 checks: scan-check xcheck
 
@@ -81,3 +81,8 @@ $(XCHECK_TARGETS): xcheck-%:
 	    $(addprefix -v ,$(CELL_MODELS) $(SRAM_MODELS)) \
 	    2>&1 | tee $(CHECKS_DIR)/xcheck/$*.log
 	grep -q '^RESET XCHECK PASSED' $(CHECKS_DIR)/xcheck/$*.log
+
+# CLOCK GATE CHECKS
+# Every bench run again, with a checker of the gated clocks bound in.
+gate-checks:
+	SIM="$(SIM)" MODELS="$(CELL_MODELS) $(SRAM_MODELS)" sh tests/review/run_gate_checks.sh $(CHECKS_DIR)/gates
