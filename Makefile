@@ -8,6 +8,7 @@ SIGNOFF_CORES ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tools/checks.mk
 
 # The layout reads the synthesized netlist by its absolute path.

@@ -41,16 +41,18 @@ LAYOUT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 LAYOUT_STAMP_DIR := $(LAYOUT_WORK_DIR)/stamps
 LAYOUT_STAMP = $(LAYOUT_STAMP_DIR)/$(1).sha256
 LAYOUT_STAMPS := $(call LAYOUT_STAMP,floorplan) $(call LAYOUT_STAMP,cts) $(call LAYOUT_STAMP,route) \
-	$(call LAYOUT_STAMP,final) $(call LAYOUT_STAMP,placed_picture) $(call LAYOUT_STAMP,final_picture) \
-	$(call LAYOUT_STAMP,handoff_func_sdc) $(call LAYOUT_STAMP,handoff_shift_sdc) \
-	$(call LAYOUT_STAMP,handoff_timing) $(call LAYOUT_STAMP,handoff_lef)
+	$(call LAYOUT_STAMP,final) $(call LAYOUT_STAMP,placed_picture) $(call LAYOUT_STAMP,final_picture)
 
 .PHONY: layout-stamps-check
 
+define LAYOUT_STAMP_RECIPE
++@mkdir -p $(@D)
++@cd $(LAYOUT_PROJECT_DIR) && sha256sum $(sort $(patsubst $(LAYOUT_PROJECT_DIR)/%,%,$(filter-out layout-stamps-check,$^))) > $@.new
++@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 $(LAYOUT_STAMPS): $(LAYOUT_STAMP_DIR)/%.sha256: layout-stamps-check
-	+@mkdir -p $(@D)
-	+@cd $(LAYOUT_PROJECT_DIR) && sha256sum $(sort $(patsubst $(LAYOUT_PROJECT_DIR)/%,%,$(filter-out layout-stamps-check,$^))) > $@.new
-	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(LAYOUT_STAMP_RECIPE)
 
 $(call LAYOUT_STAMP,floorplan): $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_PROJECT_DIR)/constraints/common.sdc \
 	$(LAYOUT_SCRIPTS)
@@ -66,7 +68,7 @@ ORFS = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set))$(MAKE) --no-print
 	OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
 	-o $(LAYOUT_RESULTS_DIR)/1_2_yosys.v -o $(LAYOUT_RESULTS_DIR)/1_2_yosys.sdc
 
-.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-check flow-clean
+.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-check placed-check flow-clean
 
 flow-floorplan: $(FLOORPLAN_DEF)
 
@@ -78,10 +80,18 @@ flow-route: $(LAYOUT_RESULTS_DIR)/5_route.odb
 
 flow-final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_PICTURE)
 
+# The placed-design check; placed-check reads the DEFs as they are built.
+define PLACED_CHECK
+python3 $(LAYOUT_PROJECT_DIR)/scripts/check_floorplan.py \
+	--floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) --lef $(LAYOUT_LEFS) \
+	--config $(LAYOUT_DIR)/config.mk --limits $(LAYOUT_PROJECT_DIR)/signoff/lory_aoa.limits.toml
+endef
+
 flow-check: $(FLOORPLAN_DEF) $(PLACED_DEF)
-	python3 $(LAYOUT_PROJECT_DIR)/scripts/check_floorplan.py \
-		--floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) --lef $(LAYOUT_LEFS) \
-		--config $(LAYOUT_DIR)/config.mk --limits $(LAYOUT_PROJECT_DIR)/signoff/lory_aoa.limits.toml
+	$(PLACED_CHECK)
+
+placed-check:
+	$(PLACED_CHECK)
 
 flow-clean:
 	rm -rf $(LAYOUT_WORK_DIR)/results $(LAYOUT_WORK_DIR)/logs $(LAYOUT_WORK_DIR)/reports \
@@ -165,82 +175,3 @@ $(FINAL_PICTURE): $(call LAYOUT_STAMP,final_picture)
 	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		$(LAYOUT_VIEWER) -no_init -exit $(LAYOUT_DIR)/picture.tcl
 	test -s $@
-
-# HAND-OFF VIEWS
-# The chip's views of the routed block, in build/handoff. Each Liberty
-# model is written in a session of its own corner, from the functional
-# constraints without the driving cell. The kit's extraction rules give one
-# RC corner, so both corners get the same parasitics.
-HANDOFF_DIR ?= $(LAYOUT_PROJECT_DIR)/build/handoff
-HANDOFF_DATABASE := $(LAYOUT_RESULTS_DIR)/6_final.odb
-HANDOFF_SPEF := $(LAYOUT_RESULTS_DIR)/6_final.spef
-HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/lory_aoa_model.sdc
-HANDOFF_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-HANDOFF_SRAM_LIBS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist)
-HANDOFF_SLOW_LIBS := $(HANDOFF_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(addsuffix _slow_1p08V_125C.lib,$(HANDOFF_SRAM_LIBS))
-HANDOFF_FAST_LIBS := $(HANDOFF_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(addsuffix _fast_1p32V_m55C.lib,$(HANDOFF_SRAM_LIBS))
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/lory_aoa,.gds .v .lef _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
-HANDOFF_RUN = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set))$(OPENROAD_EXE) -no_init -exit
-
-.PHONY: flow-handoff
-
-flow-handoff: $(HANDOFF_VIEWS)
-	ls -l $^
-
-$(HANDOFF_DIR)/lory_aoa.gds: $(FINAL_GDS)
-	mkdir -p $(@D)
-	cp $< $@
-
-# The final netlist is written without physical-only cells, which the
-# search for fill confirms.
-$(HANDOFF_DIR)/lory_aoa.v: $(FINAL_NETLIST)
-	mkdir -p $(@D)
-	if grep -n "sg13g2_fill\|sg13g2_decap" $<; then exit 1; fi
-	cp $< $@
-
-$(HANDOFF_DIR)/lory_aoa_slow.spef $(HANDOFF_DIR)/lory_aoa_fast.spef: $(HANDOFF_DATABASE)
-	test -s $(HANDOFF_SPEF)
-	mkdir -p $(@D)
-	cp $(HANDOFF_SPEF) $@
-
-$(call LAYOUT_STAMP,handoff_func_sdc): $(LAYOUT_PROJECT_DIR)/constraints/func.sdc \
-	$(LAYOUT_PROJECT_DIR)/constraints/common.sdc $(LAYOUT_DIR)/handoff_sdc.py
-$(call LAYOUT_STAMP,handoff_shift_sdc): $(LAYOUT_PROJECT_DIR)/constraints/shift.sdc \
-	$(LAYOUT_PROJECT_DIR)/constraints/common.sdc $(LAYOUT_DIR)/handoff_sdc.py
-$(call LAYOUT_STAMP,handoff_timing): $(LAYOUT_DIR)/handoff_timing.tcl
-$(call LAYOUT_STAMP,handoff_lef): $(LAYOUT_DIR)/handoff_lef.tcl $(LAYOUT_DIR)/handoff_lef_check.tcl
-
-$(HANDOFF_DIR)/lory_aoa_func.sdc $(HANDOFF_DIR)/lory_aoa_shift.sdc: $(HANDOFF_DIR)/lory_aoa_%.sdc: \
-		$(call LAYOUT_STAMP,handoff_%_sdc)
-	mkdir -p $(@D)
-	python3 $(LAYOUT_DIR)/handoff_sdc.py $(LAYOUT_PROJECT_DIR)/constraints/$*.sdc $(LAYOUT_PROJECT_DIR)/constraints/common.sdc $@
-
-$(HANDOFF_MODEL_SDC): $(call LAYOUT_STAMP,handoff_func_sdc)
-	mkdir -p $(@D)
-	python3 $(LAYOUT_DIR)/handoff_sdc.py --drop set_driving_cell $(LAYOUT_PROJECT_DIR)/constraints/func.sdc \
-		$(LAYOUT_PROJECT_DIR)/constraints/common.sdc $@
-
-# A constraint that matches nothing is only a warning, so the log is
-# searched for it.
-$(HANDOFF_DIR)/lory_aoa_slow.lib: HANDOFF_LIBS = $(HANDOFF_SLOW_LIBS)
-$(HANDOFF_DIR)/lory_aoa_fast.lib: HANDOFF_LIBS = $(HANDOFF_FAST_LIBS)
-$(HANDOFF_DIR)/lory_aoa_slow.lib $(HANDOFF_DIR)/lory_aoa_fast.lib: $(HANDOFF_DIR)/lory_aoa_%.lib: \
-		$(HANDOFF_DATABASE) $(HANDOFF_MODEL_SDC) $(call LAYOUT_STAMP,handoff_timing)
-	rm -f $@
-	HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS)" HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
-		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_LIBERTY=$@ \
-		$(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_timing.tcl > $(HANDOFF_DIR)/lory_aoa_$*.log 2>&1 \
-		|| { tail -20 $(HANDOFF_DIR)/lory_aoa_$*.log; rm -f $@; exit 1; }
-	if grep -H "WARNING STA-.* not found" $(HANDOFF_DIR)/lory_aoa_$*.log; then rm -f $@; exit 1; fi
-	test -s $@
-
-# The abstract is read back and compared with the netlist's ports.
-$(HANDOFF_DIR)/lory_aoa.lef: $(HANDOFF_DATABASE) $(HANDOFF_DIR)/lory_aoa.v $(call LAYOUT_STAMP,handoff_lef)
-	rm -f $@
-	HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_LEF=$@ \
-		$(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_lef.tcl > $(HANDOFF_DIR)/lory_aoa_lef.log 2>&1 \
-		|| { tail -20 $(HANDOFF_DIR)/lory_aoa_lef.log; rm -f $@; exit 1; }
-	HANDOFF_TECH_LEF=$(firstword $(LAYOUT_LEFS)) HANDOFF_LEF=$@ HANDOFF_NETLIST=$(HANDOFF_DIR)/lory_aoa.v \
-		$(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_lef_check.tcl >> $(HANDOFF_DIR)/lory_aoa_lef.log 2>&1 \
-		|| { tail -20 $(HANDOFF_DIR)/lory_aoa_lef.log; rm -f $@; exit 1; }
-	tail -1 $(HANDOFF_DIR)/lory_aoa_lef.log

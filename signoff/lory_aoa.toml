@@ -63,3 +63,17 @@ reason = "read data holding register of the clk half, stable while the acknowled
 what = "unread_input"
 names = ["ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_trans[0]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
 reason = "the slave treats bursts as single transfers and needs neither protection nor lock; NONSEQ and SEQ are told from IDLE and BUSY by ahb_trans[1]; no register is wider than 24 bits and steering words take 16"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "handoff/lory_aoa.lef"
+built = "build/handoff/lory_aoa.lef"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_slow.lib"
+built = "build/handoff/lory_aoa_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_fast.lib"
+built = "build/handoff/lory_aoa_fast.lib"
+

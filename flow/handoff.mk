@@ -1,0 +1,157 @@
+# HAND-OFF VIEWS
+# The chip's views of the routed block, in build/handoff. Each Liberty
+# model is written in a session of its own corner, from the functional
+# constraints without the driving cell. The kit's extraction rules give one
+# RC corner, so both corners get the same parasitics.
+HANDOFF_DIR ?= $(LAYOUT_PROJECT_DIR)/build/handoff
+HANDOFF_SCRIPTS_DIR := $(LAYOUT_DIR)/handoff
+HANDOFF_DATABASE := $(LAYOUT_RESULTS_DIR)/6_final.odb
+HANDOFF_SPEF := $(LAYOUT_RESULTS_DIR)/6_final.spef
+HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/lory_aoa_model.sdc
+HANDOFF_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_SRAM_LIBS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist)
+HANDOFF_LIBS_slow := $(HANDOFF_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(addsuffix _slow_1p08V_125C.lib,$(HANDOFF_SRAM_LIBS))
+HANDOFF_LIBS_fast := $(HANDOFF_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(addsuffix _fast_1p32V_m55C.lib,$(HANDOFF_SRAM_LIBS))
+HANDOFF_RUN = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set))$(OPENROAD_EXE) -no_init -exit
+HANDOFF_OPENROAD ?= openroad
+HANDOFF_STA ?= sta
+
+# One SDC for each mode and corner, since the port budgets count from a
+# register that is chosen at each corner.
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
+HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
+HANDOFF_SDCS := $(HANDOFF_CASES:%=$(HANDOFF_DIR)/lory_aoa_%.sdc)
+HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/sdc
+HANDOFF_CONSTRAINTS := $(addprefix $(LAYOUT_PROJECT_DIR)/constraints/,common.sdc $(HANDOFF_MODES:%=%.sdc))
+handoff_mode = $(firstword $(subst _, ,$*))
+handoff_corner = $(lastword $(subst _, ,$*))
+
+# INPUT STAMP
+# Constraints and hand-off scripts remake every hand-off view when their
+# content changes.
+HANDOFF_INPUTS := $(call LAYOUT_STAMP,handoff)
+
+$(HANDOFF_INPUTS): $(HANDOFF_CONSTRAINTS) $(LAYOUT_DIR)/handoff_sdc.py $(HANDOFF_SCRIPTS) \
+		$(wildcard $(HANDOFF_SCRIPTS_DIR)/*) layout-stamps-check
+	$(LAYOUT_STAMP_RECIPE)
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/lory_aoa,.gds .v .lef _slow.lib _fast.lib _slow.spef _fast.spef) $(HANDOFF_SDCS)
+
+# The abstract and the Liberty models are committed in handoff/ too. The
+# first line, which names the tool that wrote them, is replaced by this one.
+HANDOFF_STAMP := Written by make handoff from the routed layout; do not edit.
+
+.PHONY: flow-handoff handoff-sdc-check handoff-lef-check
+
+flow-handoff: $(HANDOFF_VIEWS) handoff-sdc-check
+	ls -l $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/lory_aoa.gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+# NETLIST
+# Written from the routed database without fill. The antenna diodes stay in,
+# so that the netlist holds every instance that the SPEF names.
+$(HANDOFF_DIR)/lory_aoa.v: $(HANDOFF_DATABASE) $(HANDOFF_INPUTS)
+	mkdir -p $(@D)
+	rm -f $@
+	HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_NETLIST=$@ \
+		$(HANDOFF_RUN) $(HANDOFF_SCRIPTS_DIR)/netlist.tcl > $(HANDOFF_DIR)/lory_aoa_netlist.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/lory_aoa_netlist.log; rm -f $@; exit 1; }
+	if grep -n "sg13g2_fill\|sg13g2_decap" $@; then rm -f $@; exit 1; fi
+	test -s $@
+
+$(HANDOFF_DIR)/lory_aoa_slow.spef $(HANDOFF_DIR)/lory_aoa_fast.spef: $(HANDOFF_DATABASE)
+	test -s $(HANDOFF_SPEF)
+	mkdir -p $(@D)
+	cp $(HANDOFF_SPEF) $@
+
+# CONSTRAINTS
+# OpenROAD reads the routed DEF with the mode's own constraints at one
+# corner, as sign-off does, and records the reference pins that the port
+# budgets got, and the slack. It stands in for the router's timer, which
+# takes the early clock arrival at a reference pin for an output's setup
+# where OpenSTA takes the late one (0.1 ns apart on this block). The SDC is
+# then written with these pins and every variable resolved.
+$(HANDOFF_CHECK_DIR)/%_project.tsv: $(FINAL_DEF) $(HANDOFF_DATABASE) $(HANDOFF_INPUTS)
+	mkdir -p $(@D)
+	rm -f $@
+	HANDOFF_LEFS="$(LAYOUT_LEFS)" HANDOFF_LIBS="$(HANDOFF_LIBS_$(handoff_corner))" HANDOFF_DEF=$(FINAL_DEF) \
+		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_MODE_SDC=$(LAYOUT_PROJECT_DIR)/constraints/$(handoff_mode).sdc \
+		SDC_FILE=$(LAYOUT_PROJECT_DIR)/constraints/$(handoff_mode).sdc HANDOFF_FIGURES=$@.partial \
+		$(HANDOFF_OPENROAD) -no_init -exit $(HANDOFF_SCRIPTS_DIR)/reference.tcl > $(@:.tsv=.log) 2>&1 \
+		|| { tail -20 $(@:.tsv=.log); rm -f $@.partial; exit 1; }
+	mv $@.partial $@
+
+# rst_n is asynchronous in the functional mode and has a bound but no port
+# delay, as sign-off wants it. check_setup counts such a port and its
+# endpoints as unconstrained, so the hand-off SDC also gives it a delay of 0
+# on clk, which the bound overrides.
+HANDOFF_ASYNCHRONOUS := rst_n=clk
+
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/lory_aoa_%.sdc: $(HANDOFF_CHECK_DIR)/%_project.tsv $(HANDOFF_INPUTS)
+	python3 $(LAYOUT_DIR)/handoff_sdc.py --references $< --corner $(handoff_corner) \
+		$(addprefix --asynchronous ,$(HANDOFF_ASYNCHRONOUS)) \
+		--title "Lory-AOA, mode $(handoff_mode), $(handoff_corner) corner. $(HANDOFF_STAMP)" \
+		$(LAYOUT_PROJECT_DIR)/constraints/$(handoff_mode).sdc $(LAYOUT_PROJECT_DIR)/constraints/common.sdc $@
+
+$(HANDOFF_MODEL_SDC): $(HANDOFF_INPUTS)
+	mkdir -p $(@D)
+	python3 $(LAYOUT_DIR)/handoff_sdc.py --drop set_driving_cell $(LAYOUT_PROJECT_DIR)/constraints/func.sdc \
+		$(LAYOUT_PROJECT_DIR)/constraints/common.sdc $@
+
+# CONSTRAINTS CHECK
+# OpenSTA reads each hand-off SDC on the hand-off netlist and SPEF. It must
+# give no warning and a clean check_setup, and the same slack as the
+# project's constraints on the routed layout, within 5 ps.
+$(HANDOFF_CHECK_DIR)/%_handoff.tsv: $(HANDOFF_DIR)/lory_aoa_%.sdc $(HANDOFF_DIR)/lory_aoa.v \
+		$(HANDOFF_DIR)/lory_aoa_slow.spef $(HANDOFF_DIR)/lory_aoa_fast.spef $(HANDOFF_INPUTS)
+	mkdir -p $(@D)
+	rm -f $@
+	HANDOFF_LIBS="$(HANDOFF_LIBS_$(handoff_corner))" HANDOFF_NETLIST=$(HANDOFF_DIR)/lory_aoa.v \
+		HANDOFF_SPEF=$(HANDOFF_DIR)/lory_aoa_$(handoff_corner).spef HANDOFF_SDC=$< HANDOFF_FIGURES=$@.partial \
+		$(HANDOFF_STA) -no_init -exit $(HANDOFF_SCRIPTS_DIR)/check_sdc.tcl > $(@:.tsv=.log) 2>&1 \
+		|| { tail -20 $(@:.tsv=.log); rm -f $@.partial; exit 1; }
+	mv $@.partial $@
+
+handoff-sdc-check: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECK_DIR)/$(case)_project.tsv $(HANDOFF_CHECK_DIR)/$(case)_handoff.tsv)
+	python3 $(HANDOFF_SCRIPTS_DIR)/compare_sdc.py --tolerance 0.005 $(HANDOFF_CASES:%=$(HANDOFF_CHECK_DIR)/%)
+
+# TIMING MODELS
+# A constraint that matches nothing is only a warning, so the log is
+# searched for it. OpenSTA reads each model back.
+$(HANDOFF_DIR)/lory_aoa_slow.lib $(HANDOFF_DIR)/lory_aoa_fast.lib: $(HANDOFF_DIR)/lory_aoa_%.lib: \
+		$(HANDOFF_DATABASE) $(HANDOFF_MODEL_SDC) $(HANDOFF_INPUTS)
+	rm -f $@ $@.model
+	HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
+		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_LIBERTY=$@.model \
+		$(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_timing.tcl > $(HANDOFF_DIR)/lory_aoa_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/lory_aoa_$*.log; rm -f $@.model; exit 1; }
+	if grep -H "WARNING STA-.* not found" $(HANDOFF_DIR)/lory_aoa_$*.log; then rm -f $@.model; exit 1; fi
+	test -s $@.model
+	sed -e '1i /* $(HANDOFF_STAMP) */' -e '1{/generated-by:/d;}' $@.model > $@
+	rm $@.model
+	printf 'read_liberty %s\nputs "model [get_name [get_lib_cells */lory_aoa]]"\n' $@ \
+		| $(HANDOFF_STA) -no_init > $(HANDOFF_DIR)/lory_aoa_$*_read.log 2>&1
+	if grep -H -i "warning\|error" $(HANDOFF_DIR)/lory_aoa_$*_read.log \
+		|| ! grep -q "^model lory_aoa$$" $(HANDOFF_DIR)/lory_aoa_$*_read.log; then rm -f $@; exit 1; fi
+
+# ABSTRACT
+# The abstract is read back and compared with the netlist's ports.
+$(HANDOFF_DIR)/lory_aoa.lef: $(HANDOFF_DATABASE) $(HANDOFF_DIR)/lory_aoa.v $(HANDOFF_INPUTS)
+	rm -f $@
+	HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_LEF=$@ \
+		$(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_lef.tcl > $(HANDOFF_DIR)/lory_aoa_lef.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/lory_aoa_lef.log; rm -f $@; exit 1; }
+	sed -i -e '1i # $(HANDOFF_STAMP)' -e '1{/generated-by:/d;}' $@
+	HANDOFF_TECH_LEF=$(firstword $(LAYOUT_LEFS)) HANDOFF_LEF=$@ HANDOFF_NETLIST=$(HANDOFF_DIR)/lory_aoa.v \
+		$(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_lef_check.tcl >> $(HANDOFF_DIR)/lory_aoa_lef.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/lory_aoa_lef.log; rm -f $@; exit 1; }
+	tail -1 $(HANDOFF_DIR)/lory_aoa_lef.log
+
+# The abstract's check alone, on the abstract as built.
+handoff-lef-check:
+	HANDOFF_TECH_LEF=$(firstword $(LAYOUT_LEFS)) HANDOFF_LEF=$(HANDOFF_DIR)/lory_aoa.lef \
+		HANDOFF_NETLIST=$(HANDOFF_DIR)/lory_aoa.v $(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_lef_check.tcl
