@@ -10,11 +10,11 @@ The last two columns name the test or run that checks each fix as the design now
 outcome. Bench runs are those of the sign-off bench, which passed all twelve runs at commit
 8fa8c8b. A row stays open until its run passes.
 
-The implementation departs from the reviewed plan in two places, which have not had a review of
-their own yet: the bank's clock is gated by quarter, with separate gates for the unload's read
-port and the sign history, and the power grid has no Metal5 straps over the rows (specification,
-sections *Modes and clock gates* and *Power grid and IR drop*). The first whole sign-off run
-passed clocks, grid and IR drop with both.
+The implementation departs from the reviewed plan in two places: the bank's clock is gated by
+quarter, with separate gates for the unload's read port and the sign history, and the power grid
+has no Metal5 straps over the rows (specification, sections *Modes and clock gates* and *Power
+grid and IR drop*). Both had a review of their own after the first whole sign-off run, which is
+given after the table.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +180,78 @@ passed clocks, grid and IR drop with both.
      - ahb: antenna 2 of point 10 written alone and the whole point read back, twelve random
        single lanes, the two SRAM halves of a point in either order
      - passes
+
+Review of the departures
+------------------------
+
+The two departures were reviewed against the requirements and the specification on the routed
+layout of commit d590027 and its whole sign-off run, with the same brief as the plan's reviews:
+work concrete cases, recompute the budgets, and report only faults shown by a failing case. No
+case failed, so there are no findings. The cases worked, each with the test or run that covers
+it, are these (D1 to D6):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 37 20
+
+   * - ID
+     - Case
+     - Test or run
+     - Outcome
+   * - D1
+     - A quarter of the bank misses an edge it needs: the first accumulate of a segment, the last
+       one, the clear, or the unload's read. Back-to-back segments at the overrun bound (a gap of
+       54 cycles, the first one taken), one-beat segments, a lost segment and a reset during an
+       unload.
+     - ``make gate-checks``: all twelve bench runs with a checker bound in
+       (``tests/review/gate_checks.sv``) that counts gated edges against enabled cycles for each
+       gate, keeps an ungated copy of the 25 taps and compares it with the bank every cycle,
+       and compares each unload write with the window that the first read saw. Squeezed cases
+       from ``tests/review/squeeze_case.py`` (gaps of 54 and 53 cycles) and one-beat segments
+       from ``tests/review/short_segments_case.py`` were run once the same way.
+     - no fault. The checker was seen to fail on a missed clear, an extra edge during a read and
+       a shortened read gate, each forced in the checker's own file; the bench failed too. A gap
+       of 53 cycles raises the overrun flag, as *Receive stream* in the interface specification
+       says.
+   * - D2
+     - A gate enable glitches or comes from logic that is not registered.
+     - ``tests/review/gated_flops.py`` on the final netlist: every enable is a flop or an OR of
+       two flops into the gate cell's latch. Gate enable timing on the routed layout
+       (``tests/review/gate_timing.tcl``).
+     - no fault. Gating setup +5.313 ns at the slow corner, gating hold +0.487 ns at the fast
+       corner, flow's extraction.
+   * - D3
+     - Scan shift through gated branches: a gate closed during shift, or a gated flop left out
+       of the chains.
+     - ``tests/review/gated_flops.py``: every gate's test enable comes from ``scan_en`` with an
+       even number of inversions, and the 2,756 flops behind the seven gates are all in the
+       chains. ``make scan-check`` on the final netlist.
+     - no fault. 5,038 scan flops, all in the nine chains, SCAN SHIFT PASSED.
+   * - D4
+     - Via stacks from the rails to TopMetal1 block routing or the pin access of the SRAM
+       channels.
+     - Global route of the layout: 0 overflow, Metal2 at 36% use; the tightest area is in the
+       core centre, not in an SRAM channel. Detailed route 0 violations, 0 pin without access
+       point. Sign-off routing, LVS and macros pass.
+     - no fault. The 9,294 stacks take 13 to 15% of the vertical Metal2 and Metal4 tracks by
+       estimate.
+   * - D5
+     - The chip's TopMetal2 straps are wider apart than the 150 um assumed for the IR figure.
+     - ``tests/review/ir_sources.py`` and ``tests/review/ir_pitch_openroad.tcl``: static IR of
+       the routed layout with the sign-off run's instance powers (29.11 mW), fed at the strap
+       crossings for pitches of 150, 200, 300 and 400 um.
+     - no fault. Worst drop 0.90/0.90, 1.15/0.91, 1.28/1.41 and 1.33/2.00 mV (VDD/VSS) at the four
+       pitches, against a limit of 32.4 mV. This model reads about 1.5 times the sign-off figure
+       at 150 um (0.597/0.522 mV). Worst via-stack current 2.7% of the LEF's limit.
+   * - D6
+     - The budget arithmetic of *Power grid and IR drop*.
+     - Recomputed by hand from the grid's geometry.
+     - no fault. The Metal1 rail figure was half the right value, because each VDD rail serves
+       two rows; the specification now gives 0.012 mV against the 10 mV share.
+
+Two weaknesses were noted without a failing case. ``scan_en`` is held by case analysis in both
+signed-off modes, so its paths are not timed; timed freely at the shift clocks they meet with
+20.5 ns of setup and 0.244 ns of hold, and a capture mode would need an ``hclk`` input delay on
+``scan_en`` for chain 8. The bench has no run at the overrun bound and no one-beat segment, since
+the model's case generator refuses gaps of 9 to 150 cycles; the review's squeezed cases cover
+them in ``make gate-checks`` runs by hand, not in the bench.

@@ -744,8 +744,9 @@ Total                                              32.4 mV  0.69 mV (0.058%)
 
 For the rails we expect little: with the power budget scaled to 1.08 V (about 22 mA for the
 block) and the bank's density of about 28 mA/mm2, a rail segment between two straps 37.8 um apart,
-fed at both ends, drops :math:`i r L^2 / 8` = 0.006 mV with :math:`i` = 0.11 uA/um and :math:`r` =
-0.31 ohm/um. The via stacks, which now carry all the rail current, are the part to watch.
+fed at both ends, drops :math:`i r L^2 / 8` = 0.012 mV with :math:`i` = 0.21 uA/um and :math:`r` =
+0.31 ohm/um. Each VDD rail serves the two rows beside it, so it carries the current of a band
+7.56 um high. The via stacks, which now carry all the rail current, are the part to watch.
 
 The first whole sign-off run (layout of commit 6ac93f3, the same grid) feeds the grid at 644 points,
 where the chip's straps, assumed 150 um apart for each rail, cross our TopMetal1 straps. It found a

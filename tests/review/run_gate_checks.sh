@@ -1,0 +1,32 @@
+#!/bin/sh
+# Runs every bench run of design.json with the gate checks bound in.
+# Usage: SIM="simulator command" MODELS="model files" sh tests/review/run_gate_checks.sh OUT_DIR [plusargs]
+set -u
+out=$1
+shift
+mkdir -p "$out"
+python3 -c "
+import json
+d = json.load(open('design.json'))
+print('\n'.join(d['files'] + d['bench']['files']))" > "$out/files.f"
+printf "%s\n" $MODELS >> "$out/files.f"
+echo tests/review/gate_checks.sv >> "$out/files.f"
+python3 -c "
+import json
+for p in json.load(open('design.json'))['bench']['plusargs']:
+    print(p)" > "$out/runs.txt"
+failed=0
+while read -r run; do
+  name=$(echo "$run" | tr ' +=,' '_..-' | sed 's/^\.//')
+  $SIM -f "$out/files.f" -Itb -Irtl -DFUNCTIONAL -DUNIT_DELAY= --top lory_aoa_tb \
+    --timescale 1ns/1ps --threads 4 --cache "$out/cache" $run "$@" > "$out/$name.log" 2>&1
+  status=$?
+  bench=$(grep -E '^BENCH (PASS|FAIL)' "$out/$name.log" | tail -1)
+  review=$(grep '^REVIEW CHECKS:' "$out/$name.log" | tail -1)
+  echo "$run | exit $status | ${bench:-no bench verdict} | ${review:-no review summary}"
+  if [ $status -ne 0 ] || [ -z "$review" ] || ! echo "$review" | grep -q '^REVIEW CHECKS: 0 errors'; then
+    failed=$((failed + 1))
+  fi
+done < "$out/runs.txt"
+echo "runs failing: $failed"
+[ $failed -eq 0 ]
