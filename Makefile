@@ -18,7 +18,7 @@ $(LAYOUT_NETLIST): $(SYNTH_NETLIST) ;
 .PHONY: help cases check-cases model-test bench mutants coverage early floorplan-check placed-equiv power-sources handoff ci signoff
 
 help:
-	@echo "make model-test check-cases bench mutants coverage xcheck synth flow-place floorplan-check placed-equiv scan-check early ci signoff"
+	@echo "make model-test check-cases bench mutants coverage xcheck synth flow-place floorplan-check placed-equiv scan-check early ci signoff targets"
 
 # MODEL AND CASES
 cases:
@@ -75,3 +75,44 @@ power-sources: $(FINAL_DEF)
 signoff: flow-final power-sources handoff
 	$(MAKE) --no-print-directory xcheck scan-check floorplan-check
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory targets
+
+# TARGETS
+# The targets that sign-off does not measure, read from the built design and from the sign-off
+# run. Each TARGETS_ file may be pointed at another copy, and TARGETS_ONLY picks some of the
+# groups size, utilization, outline and timing. The timing reports come from sessions on
+# sign-off's own layout, parasitics and Liberty, one for each mode and corner, unless
+# TARGETS_TIMING names a folder of reports.
+TARGETS_DIR ?= build/targets
+TARGETS_SIGNOFF ?= build/signoff/$(TOP)
+TARGETS_REPORT ?= $(TARGETS_SIGNOFF)/report.json
+TARGETS_NETLIST ?= $(SYNTH_NETLIST)
+TARGETS_SYNTH_SETTINGS ?= $(SYNTH_DIR)/settings.txt
+TARGETS_FLOORPLAN_DEF ?= $(FLOORPLAN_DEF)
+TARGETS_DEF ?= $(FINAL_DEF)
+TARGETS_TIMING ?= $(TARGETS_DIR)/timing
+TARGETS_ONLY ?=
+TARGETS_RUN ?= commit $(shell git rev-parse --short HEAD 2>/dev/null), sign-off run $(abspath $(TARGETS_SIGNOFF))
+TARGETS_SESSIONS := $(foreach mode,func shift,$(addprefix $(TARGETS_DIR)/timing/$(mode)_,\
+	slow_1p08V_125C.rpt fast_1p32V_m40C.rpt))
+
+.PHONY: targets
+
+TARGETS_TIMED := $(and $(filter $(TARGETS_DIR)/timing,$(TARGETS_TIMING)),$(if $(TARGETS_ONLY),$(filter timing,$(TARGETS_ONLY)),all))
+
+targets: $(if $(TARGETS_TIMED),$(TARGETS_SESSIONS))
+	python3 -B scripts/check_targets.py --run "$(TARGETS_RUN)" --netlist $(TARGETS_NETLIST) \
+		--synth-settings $(TARGETS_SYNTH_SETTINGS) --rtl rtl/$(TOP).sv --sizing runs/sizing.rst \
+		--floorplan-def $(TARGETS_FLOORPLAN_DEF) --def $(TARGETS_DEF) --lef $(LAYOUT_LEFS) \
+		--report $(TARGETS_REPORT) --timing $(TARGETS_TIMING) $(if $(TARGETS_ONLY),--only $(TARGETS_ONLY))
+
+# A session that cannot read sign-off's files leaves no report, which the check then fails.
+$(TARGETS_SESSIONS): $(TARGETS_DIR)/timing/%.rpt: $(wildcard $(TARGETS_REPORT)) flow/tap_report.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	name=$*; mode=$${name%%_*}; corner=$${name#*_}; \
+	TAP_MODE=$$mode TAP_CORNER=$$corner TAP_SESSION=$(TARGETS_SIGNOFF)/timing/$$mode/$$corner \
+		TAP_SPEF=$(TARGETS_SIGNOFF)/parasitics/$$corner.spef TAP_DEF=$(TARGETS_SIGNOFF)/layout/final.def \
+		TAP_LEFS="$(LAYOUT_LEFS)" TAP_ROOT=$(CURDIR) TAP_SDC=constraints/$$mode.sdc TAP_REPORT=$(abspath $@) \
+		$(OPENROAD_EXE) -no_init -threads 1 -exit flow/tap_report.tcl > $(@:.rpt=.log) 2>&1 \
+		|| tail -3 $(@:.rpt=.log)

@@ -777,6 +777,54 @@ Clock tree
 * Clusters hold at most 8 sinks, because the fanout limit of 8 binds the tree too.
 * Registers at the ports must see the clock near its mean arrival, which the port budgets assume.
 
+Clock budgets
+~~~~~~~~~~~~~
+
+The tree is held to four budgets, derived from the port budgets, the uncertainty and the 5% OCV
+of the requirements. They hold at both corners.
+
+* Port registers. The port budgets count from the mean clock arrival at the registers, so a port
+  register clocked off the mean gains or loses that offset inside the block. The record outputs
+  leave the block 3.49 ns of the period (7.518 - 3.8 - 0.225 ns) and the signs 3.89 ns. Sign-off
+  allows port registers 2% of the period or 300 ps, and in a block with macros 3% or 500 ps, which
+  is 0.5 ns on ``clk``. We keep the 2% and drop the floor, so every port register must be within
+  0.150 ns of the mean on ``clk`` and 0.400 ns on ``hclk``.
+* Skew. Every register is held to the same 2% either side of the mean, so the skew from the
+  earliest to the latest register is at most 4% of the period: 0.301 ns on ``clk`` and 0.800 ns on
+  ``hclk``.
+* Latency. The chip's tree shares no buffer with ours, so a path between a chip register and one of
+  our ports carries the 5% derate on our whole insertion delay, early on one side and late on the
+  other. That costs 10% of the mean latency, which must fit into the setup uncertainty of 0.225 ns
+  on ``clk`` and 0.6 ns on ``hclk``. The mean latency is therefore at most 2.25 ns on ``clk`` and
+  6.0 ns on ``hclk``.
+* SRAM clock pins. An SRAM clocked after its pin registers needs that much more hold delay at its
+  inputs, whose Liberty hold times reach 0.36 ns at the fast corner, and the worst hold slack of
+  the layout is at an SRAM input. We allow each SRAM clock pin 3% of the period either side of the
+  register mean, 0.226 ns. That is the percentage of sign-off's bar for macros, which it applies
+  only to macros on port paths, so it does not judge our SRAMs.
+
+``make targets`` measures these figures in functional mode on the routed layout, with the
+parasitics, Liberty files and constraints of the sign-off run, and takes each clock pin's arrival
+midway between its early and late arrival. The port registers are those that a functional port
+reaches through logic, or that reach one, found by walking the netlist past everything but the
+SRAMs and clock gates. Sign-off's own clock check finds a wider set (160 port registers on
+``clk``) and measured 0.046 ns off the mean at the slow corner in the same run. Its figure
+``port_skew_ns`` (0.066 ns) comes from shift mode, in which nearly every register is on a port
+path. In the whole sign-off run of commit d590027 the figures were:
+
+=============================================  ========  ===========  ===========
+Figure                                         Budget    Slow corner  Fast corner
+=============================================  ========  ===========  ===========
+``clk`` mean latency at the registers          2.25 ns   1.464 ns     0.630 ns
+``clk`` skew at the registers                  0.301 ns  0.230 ns     0.103 ns
+``clk`` port registers off the mean (148)      0.150 ns  0.038 ns     0.010 ns
+SRAM clock pins after the register mean        0.226 ns  0.103 to     0.035 to
+                                                         0.164 ns     0.072 ns
+``hclk`` mean latency at the registers         6.0 ns    0.762 ns     0.353 ns
+``hclk`` skew at the registers                 0.800 ns  0.007 ns     0.009 ns
+``hclk`` port registers off the mean (77)      0.400 ns  0.004 ns     0.005 ns
+=============================================  ========  ===========  ===========
+
 The first whole sign-off run measured these figures on the tree of an earlier layout (commit
 6ac93f3). On the frozen RTL's layout the release run (commit 7a3e28a) measured a mean latency
 of 1.464 ns, 0.230 ns of skew, 0.066 ns of port skew and 59.4 ps of clock slew. The SRAMs there
@@ -984,6 +1032,108 @@ reset with the clocks running, and checks that ``aoa_valid``, ``ahb_readyout`` a
 are never unknown and hold their idle values. ``aoa_record`` and ``ahb_rdata`` are left free after
 reset by the interface, so only the control outputs are checked. The two bench figures are held
 to 136 and 1,200 cycles.
+
+Targets that sign-off does not measure
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+After the sign-off run, ``make targets`` holds the design to the targets that sign-off does not
+measure. It reads the synthesized netlist, the floorplan and final DEF and the sign-off report,
+and times the routed layout again in one session for each mode and corner. Each session reads the
+DEF that sign-off extracted, sign-off's SPEF of that corner, the Liberty files that sign-off's
+timing session of that mode and corner read, and the mode's constraints with their 5% derates.
+The step prints every figure with its bound and the file that it comes from, and fails when a
+target is missed or when a file, a report section or a line cannot be read.
+
+===============================================  ========================================  =================
+Target                                           Bound                                     Read from
+===============================================  ========================================  =================
+Logic cells, buffers and tie cells left out      32,000 +/- 10%, equal to sign-off's       Netlist, report
+                                                 ``logic_cells``
+Cells of the netlist without the SRAMs           Equal to sign-off's ``synth_cells``       Netlist, report
+``WINDOW_TAPS`` in the RTL, synthesis and bank   The accepted length nearest 32,000 logic  RTL, netlist,
+                                                 cells in *Sizing by window length*        run record
+Utilization over the L at the floorplan          54% +/- 1 point                           Floorplan DEF
+Utilization over the L, routed                   At most 61.7%                             Final DEF
+Bounding box                                     1.4 to 1 +/- 1%, the floorplan's die      Final DEF
+North-east quarter                               No cell, pin, wire or via of ours         Final DEF
+Tap accumulate paths, setup and hold, both       Not negative                              Timing sessions
+modes, both corners
+Clock tree                                       Section *Clock budgets*                   Timing sessions
+===============================================  ========================================  =================
+
+The size check of sign-off holds the netlist to 1.5 times the 64,000 cells of the locked limits,
+so the requirement of about 32,000 cells is held here. The logic cells are counted as sign-off's
+size check counts them, and both this count and that of all cells but the SRAMs must equal
+sign-off's own figures (``logic_cells`` and ``synth_cells``). The window length must be the one
+that the sizing runs give: of 24, 32 and 40 taps, 24 gives the count nearest 32,000. The bank has
+one tap more than the window, so the netlist holds 25 taps.
+
+Utilization counts the area of cells and SRAMs over the L, which is the die less its north-east
+quarter (1,941,916 um2). Fill and decap cells are left out, and the kit needs no tap cells.
+Routing adds the clock tree, repair and hold buffers and antenna diodes. Placement keeps every
+cell out of the macro halos and channels (about 0.72 mm2, section *Outline*) and aims at a density
+of 62% in the 1.22 mm2 left, so the cells can fill at most 0.759 mm2. With the SRAMs that is
+61.7% of the L, the bound on the routed utilization.
+
+The north-east quarter is searched for components, pin shapes, supply wires and vias, and the
+routed wires and vias of every signal net. A wire counts with its width and its end extension, a
+via with its shapes from the technology LEF, and a patch with its rectangle. Shapes may touch the
+quarter's edges, where the beat, sign and marker pins sit.
+
+The tap accumulate paths end at the data pins of the bank's 1,100 accumulator registers, found
+as the flow's final report finds them, and are timed in both modes. Each session's worst setup
+and hold slack over the whole design is compared with sign-off's figure of that mode and corner
+and must agree within 5 ps. Our timer derates the clock at an output's reference pin early where
+sign-off derates it late, so the worst setup slack of an output port may come out lower here by
+up to twice the derate on the mean latency. This is accepted only at an output port.
+
+On the whole sign-off run of commit d590027 (SIGNOFF PASS), ``make targets`` took 44 s and
+found one miss. The figures below come from that run's netlist, DEF files and parasitics.
+
+=========================================  ===================  ==================================
+Target                                     Bound                Figure
+=========================================  ===================  ==================================
+Logic cells                                28,800 to 35,200     33,387 (+4.3%), as sign-off's
+``WINDOW_TAPS``                            24                   24 in the RTL, synthesis and bank
+Utilization over the L, floorplan          53% to 55%           54.2%
+Utilization over the L, routed             At most 61.7%        56.7% (58,599 fill cells aside)
+Bounding box                               1.386 to 1.414       1.398 (1,902.72 x 1,360.80 um)
+North-east quarter                         Nothing of ours      Two Metal3 patches (missed)
+Tap paths, setup, slow and fast corner     Not negative         +1.238 ns, +4.815 ns
+Tap paths, hold, slow and fast corner      Not negative         +0.595 ns, +0.209 ns
+=========================================  ===================  ==================================
+
+The tap figures are the same in both modes, except setup in shift mode (+33.7 and +37.3 ns at its
+40 ns period). Every session agreed with sign-off's worst setup and hold slack within 1 ps, except
+setup in ``func`` at the fast corner, where our session gives +3.132 ns at ``aoa_valid`` against
+sign-off's +3.171 ns. That is the reference-pin difference above, 39 ps against an allowance of
+63 ps.
+
+The miss is in the notch. Two Metal3 patches of the router, on ``seg_antenna[1]`` and
+``seg_antenna[2]``, reach 0.085 um into the notch at its west edge, at y = 706.0 and 753.5 um. They
+sit on via stacks of wires that run along the edge 0.48 um inside the L, and reach into the
+0.5 um strip that the notch's Metal2 and Metal3 obstructions leave free for the pins (section
+*Floorplan*). The GDS shows the same two shapes. The notch obstructions must reach the edge, or
+the router must be kept out of that strip, before the target is met.
+
+Each target was seen to fail on a planted input. The scripts in ``tests/faults`` damage a copy of
+an input, and the step reads the copy through its ``TARGETS_`` variables:
+
+=========================  ==================================================  ======================
+Script                     Damage                                              Fails
+=========================  ==================================================  ======================
+``extra_cells.py``         4,000 unconnected NAND gates in the netlist         ``synth_cells``,
+                                                                               ``logic_cells``
+``floorplan_wide.py``      The die a fifth wider (floorplan DEF or final DEF)  Utilization, aspect
+                                                                               ratio
+``notch_cell.py``          A placed cell moved into the notch                  ``notch``
+``late_port_register.py``  ``clk`` port registers 0.2 ns after the mean        ``port_offset``
+``tap_negative.py``        A tap setup slack of -10 ps in ``shift``            ``tap_setup``
+=========================  ==================================================  ======================
+
+A sign-off folder without parasitics and a timing report cut short also failed the step. Not
+checked by the step: the pin sides and the other floorplan targets, which ``make floorplan-check``
+holds, and the typical corner.
 
 The first whole sign-off run (run record *First whole sign-off run*) read the routed layout of
 commit 6ac93f3 and ran every check in both modes at the slow, typical and fast corners. It failed

@@ -191,13 +191,14 @@ foreach unit $units {
 # NOTCH
 # The front end's block takes the north-east quarter. No cell stands within
 # the core margin of it, and no wire of ours on any layer up to TopMetal1.
-# The pin layers' obstructions stop 0.5 um short of the edges that carry
-# pins (Metal2 on the south edge, Metal3 on the west edge), so that each pin
-# keeps its spacing and stays reachable from the notch.
+# The pin layers' obstructions stop one minimum spacing (0.21 um) short of
+# the edges that carry pins (Metal2 on the south edge, Metal3 on the west
+# edge), so that each pin keeps its spacing. A wider gap let the router put
+# patches beside the pins over the edge.
 create_blockage -region [list [expr {$half_width - $margin_x}] [expr {$half_height - $margin_y}] $die_width $die_height]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
-  set x0 [expr {$layer eq "Metal3" ? $half_width + 0.5 : $half_width}]
-  set y0 [expr {$layer eq "Metal2" ? $half_height + 0.5 : $half_height}]
+  set x0 [expr {$layer eq "Metal3" ? $half_width + 0.21 : $half_width}]
+  set y0 [expr {$layer eq "Metal2" ? $half_height + 0.21 : $half_height}]
   create_obstruction -layer $layer -region [list $x0 $y0 $die_width $die_height]
 }
 
