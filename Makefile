@@ -107,12 +107,16 @@ targets: $(if $(TARGETS_TIMED),$(TARGETS_SESSIONS))
 		--report $(TARGETS_REPORT) --timing $(TARGETS_TIMING) $(if $(TARGETS_ONLY),--only $(TARGETS_ONLY))
 
 # A session that cannot read sign-off's files leaves no report, which the check then fails.
-$(TARGETS_SESSIONS): $(TARGETS_DIR)/timing/%.rpt: $(wildcard $(TARGETS_REPORT)) flow/tap_report.tcl
+# OpenROAD times them, as sign-off does: the router's timer takes the early clock arrival at an
+# output's reference pin, which made func setup at the fast corner 39 ps lower than sign-off's.
+TARGETS_TIMER ?= openroad
+
+$(TARGETS_SESSIONS): $(TARGETS_DIR)/timing/%.rpt: $(wildcard $(TARGETS_REPORT)) scripts/tap_report.tcl
 	@mkdir -p $(@D)
 	rm -f $@
 	name=$*; mode=$${name%%_*}; corner=$${name#*_}; \
 	TAP_MODE=$$mode TAP_CORNER=$$corner TAP_SESSION=$(TARGETS_SIGNOFF)/timing/$$mode/$$corner \
 		TAP_SPEF=$(TARGETS_SIGNOFF)/parasitics/$$corner.spef TAP_DEF=$(TARGETS_SIGNOFF)/layout/final.def \
 		TAP_LEFS="$(LAYOUT_LEFS)" TAP_ROOT=$(CURDIR) TAP_SDC=constraints/$$mode.sdc TAP_REPORT=$(abspath $@) \
-		$(OPENROAD_EXE) -no_init -threads 1 -exit flow/tap_report.tcl > $(@:.rpt=.log) 2>&1 \
+		$(TARGETS_TIMER) -no_init -threads 1 -exit scripts/tap_report.tcl > $(@:.rpt=.log) 2>&1 \
 		|| tail -3 $(@:.rpt=.log)

@@ -77,3 +77,52 @@ built = "build/handoff/lory_aoa_slow.lib"
 committed = "handoff/lory_aoa_fast.lib"
 built = "build/handoff/lory_aoa_fast.lib"
 
+# FAULTS
+# Each of the project's own checks fails on a planted fault.
+[[fault]]
+name = "cut_scan_chain"
+build = "python3 tests/faults/cut_scan_chain.py build/flow/lory_aoa_final.v"
+command = "make --no-print-directory scan-sim-final"
+says = "SCAN SHIFT FAILED"
+needs = ["build/flow/lory_aoa_final.v", "build/checks/scan/final/scan_chains.svh"]
+release = true
+
+[[fault]]
+name = "unreset_valid"
+patch = "tests/faults/unreset_valid.patch"
+command = "make --no-print-directory xcheck-four_state"
+says = "RESET XCHECK FAILED"
+
+[[fault]]
+name = "placed_cell_in_notch"
+build = "python3 tests/faults/notch_cell.py build/flow/lory_aoa_placed.def build/flow/lory_aoa_placed.def"
+command = "make --no-print-directory placed-check"
+says = "FAIL placed_notch_cells"
+needs = ["build/flow/lory_aoa_floorplan.def", "build/flow/lory_aoa_placed.def"]
+
+[[fault]]
+name = "routed_cell_in_notch"
+build = "python3 tests/faults/notch_cell.py build/flow/lory_aoa_final.def build/flow/lory_aoa_final.def"
+command = "make --no-print-directory targets TARGETS_ONLY=outline"
+says = "FAIL notch"
+needs = ["build/flow/lory_aoa_final.def"]
+
+[[fault]]
+name = "floorplan_too_wide"
+build = "python3 tests/faults/floorplan_wide.py build/flow/lory_aoa_floorplan.def build/flow/lory_aoa_floorplan.def"
+command = "make --no-print-directory targets TARGETS_ONLY=utilization"
+says = "FAIL floorplan_utilization"
+needs = ["build/flow/lory_aoa_floorplan.def", "build/flow/lory_aoa_final.def"]
+
+[[fault]]
+name = "abstract_without_pin"
+build = "python3 tests/faults/drop_abstract_pin.py build/handoff/lory_aoa.lef"
+command = "make --no-print-directory handoff-lef-check"
+says = "of the netlist has no pin in the abstract"
+needs = ["build/handoff/lory_aoa.lef", "build/handoff/lory_aoa.v"]
+
+[[fault]]
+name = "early_core_reset"
+patch = "tests/faults/early_core_reset.patch"
+fails = "bench"
+release = true

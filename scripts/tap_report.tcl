@@ -1,0 +1,182 @@
+# SIGN-OFF VIEW OF THE LAYOUT
+# One mode at one corner: the routed DEF that sign-off extracted, its SPEF of this corner and
+# the Liberty files that its timing session of this mode and corner read (TAP_SESSION/sta.tcl).
+foreach lef $::env(TAP_LEFS) {
+  read_lef $lef
+}
+read_def $::env(TAP_DEF)
+
+set session_file [file join $::env(TAP_SESSION) sta.tcl]
+if {![file exists $session_file]} {
+  utl::error FLW 971 "No timing session of sign-off in $::env(TAP_SESSION)"
+}
+set session [open $session_file]
+set session_text [read $session]
+close $session
+if {![regexp -line {^set ::so::libs \[list (.*)\]$} $session_text -> libraries] || [llength $libraries] == 0} {
+  utl::error FLW 972 "No Liberty list in $session_file"
+}
+foreach library $libraries {
+  read_liberty $library
+}
+
+if {![file exists $::env(TAP_SPEF)]} {
+  utl::error FLW 973 "No sign-off parasitics $::env(TAP_SPEF)"
+}
+read_spef $::env(TAP_SPEF)
+
+# CONSTRAINTS AS SIGNED OFF
+# The mode's SDC is read from the project's root after the tree is marked as built, clocks
+# are then propagated, and the parasitics are read again because the SDC's mean-arrival
+# query freezes the reduced net models before the port loads are set.
+set ::clock_tree_built 1
+set here [pwd]
+cd $::env(TAP_ROOT)
+foreach sdc $::env(TAP_SDC) {
+  source $sdc
+}
+cd $here
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set ::sta_recovery_removal_checks_enabled 1
+set ::sta_gated_clock_checks_enabled 1
+read_spef $::env(TAP_SPEF)
+
+set report [open $::env(TAP_REPORT).tmp w]
+puts $report "mode $::env(TAP_MODE)"
+puts $report "corner $::env(TAP_CORNER)"
+
+# WORST PATHS
+proc worst_path {report label side args} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set endpoint [get_full_name [get_property $path endpoint]]
+    }
+  }
+  if {$worst eq ""} {
+    puts $report "$label none"
+  } else {
+    puts $report [format "%s %.4f %s" $label $worst $endpoint]
+  }
+}
+
+worst_path $report "design setup" max
+worst_path $report "design hold" min
+
+# TAP ACCUMULATE PATHS
+# The data inputs of the bank's accumulator registers, found as the flow's timing report
+# finds them.
+set accumulators [get_cells -hierarchical u_bank/*accumulator_*]
+set accumulate_pins [get_pins -of_objects $accumulators -filter "name == D"]
+puts $report "tap registers [llength $accumulators]"
+worst_path $report "tap setup" max -to $accumulate_pins
+worst_path $report "tap hold" min -to $accumulate_pins
+
+# CLOCK ARRIVAL
+# Midway between the early and the late arrival of the rising edge at each clock pin, so
+# that the derates do not count as skew.
+proc clock_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# PORT REGISTERS
+# Registers that a functional port reaches through logic, or that reach one, found by
+# walking the netlist past everything but SRAMs, clock gates and clock pins.
+proc is_register {inst} {
+  return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+}
+
+set port_registers {}
+set seen {}
+set queue {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getNet] ne "NULL"
+      && ![regexp {^(clk|hclk|rst_n|scan_.*)$} [$bterm getName]]} {
+    lappend queue [list [$bterm getNet] [$bterm getIoType]]
+  }
+}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue item]
+  lassign $item net direction
+  if {[dict exists $seen "[$net getName] $direction"]} {
+    continue
+  }
+  dict set seen "[$net getName] $direction" 1
+  foreach iterm [$net getITerms] {
+    set io [[$iterm getMTerm] getIoType]
+    if {$io ne $direction} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst isBlock] || [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
+        || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    if {[is_register $inst]} {
+      dict set port_registers [string map {\\ ""} [$inst getName]] 1
+      continue
+    }
+    set next [expr {$direction eq "INPUT" ? "OUTPUT" : "INPUT"}]
+    foreach other [$inst getITerms] {
+      if {[[$other getMTerm] getIoType] eq $next && [$other getNet] ne "NULL"
+          && [[$other getNet] getSigType] eq "SIGNAL"} {
+        lappend queue [list [$other getNet] $direction]
+      }
+    }
+  }
+}
+
+foreach clock {clk hclk} {
+  set registers {}
+  set at_ports {}
+  set srams {}
+  set unread 0
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set time [clock_arrival $pin $clock]
+    if {$time eq ""} {
+      incr unread
+      continue
+    }
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+      lappend srams [list [get_full_name $cell] $time]
+    } else {
+      lappend registers $time
+      if {[dict exists $port_registers [string map {\\ ""} [get_full_name $cell]]]} {
+        lappend at_ports $time
+      }
+    }
+  }
+  if {[llength $registers] == 0} {
+    puts $report "clock $clock registers none"
+    continue
+  }
+  set sorted [lsort -real $registers]
+  set mean [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
+  puts $report [format "clock %s registers %d %d %.4f %.4f %.4f" $clock [llength $sorted] $unread [lindex $sorted 0] \
+    $mean [lindex $sorted end]]
+  if {[llength $at_ports] > 0} {
+    set sorted [lsort -real $at_ports]
+    puts $report [format "clock %s ports %d %.4f %.4f" $clock [llength $sorted] [lindex $sorted 0] [lindex $sorted end]]
+  }
+  foreach sram [lsort -index 0 $srams] {
+    puts $report [format "clock %s sram %s %.4f" $clock {*}$sram]
+  }
+}
+
+puts $report "end"
+close $report
+file rename -force $::env(TAP_REPORT).tmp $::env(TAP_REPORT)
