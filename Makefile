@@ -15,7 +15,7 @@ include tools/checks.mk
 $(LAYOUT_NETLIST): $(SYNTH_NETLIST) ;
 
 
-.PHONY: help cases check-cases model-test bench mutants coverage early floorplan-check placed-equiv power-sources handoff ci signoff
+.PHONY: help cases check-cases model-test bench mutants coverage early floorplan-check placed-equiv power-sources handoff ci signoff mutant-proofs
 
 help:
 	@echo "make model-test check-cases bench mutants coverage xcheck synth flow-place floorplan-check placed-equiv scan-check early ci signoff targets"
@@ -73,9 +73,16 @@ power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) signoff/$(TOP).power.toml
 
 signoff: flow-final power-sources handoff
-	$(MAKE) --no-print-directory xcheck scan-check floorplan-check
+	$(MAKE) --no-print-directory xcheck scan-check floorplan-check gate-checks mutant-proofs
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory targets
+	$(MAKE) --no-print-directory -j 4 targets
+
+# MUTANT PROOFS
+# The finder's threshold-ready mutant is equivalent to the design: the noise tap count changes
+# only with finder_start, and under that the two finders' outputs are equal by induction.
+mutant-proofs:
+	sh tests/mutants/prove.sh noise_steady design
+	sh tests/mutants/prove.sh finder_pair mutant
 
 # TARGETS
 # The targets that sign-off does not measure, read from the built design and from the sign-off

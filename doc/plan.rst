@@ -1158,10 +1158,32 @@ Two items are not covered. The default state of the drift corrector cannot be re
 ``scan_mode`` bypass of the reset synchronizer is not driven by any bench run, and the scan shift
 check drives it on the netlist instead.
 
-Two mutants survive, and we list them as known weaknesses of the testbench:
+Two mutants of the control draw survive the mutation check. Neither changes any output of the
+block in the runs tried, so no bench run tells them apart, and we tried to prove each equivalent
+to the design. The proofs are in ``tests/mutants`` and run as ``tests/mutants/prove.sh PROOF
+TASK``; ``make mutant-proofs`` runs the two that decide the first mutant. The flow's equivalence
+checker, run on the whole block from reset, reported both mutants as different on registers it
+could not pair, and reported a mutant that does change the outputs the same way, so it cannot
+decide this and a model checker takes the step.
 
-* In ``lory_first_path``, the flag that marks the threshold as still being computed
-  (``threshold_busy``). The threshold seems always ready within the six cycles that each tap
-  takes, so no test at the ports tells the mutant apart. This is not proved.
-* In ``lory_frame_control``, the flag ``post_busy_seen``. The post-processing overrun is still
-  detected with it stuck at 0 in every scenario tried.
+* ``lory_first_path``, ``threshold_busy`` inverted at the compare of a noise tap other than the
+  last. The threshold then runs extra steps during the noise taps. The compare of the last noise
+  tap clears it and restarts its four steps in both designs, and only taps from ``N`` on read it.
+  This holds because the noise tap count changes only with ``finder_start``: frame control loads
+  both on the same edge, and the gated clock ticks in every cycle with ``finder_start``. A reset
+  brings both designs to the same state. ``prove.sh noise_steady design`` proves the first fact,
+  and ``prove.sh finder_pair mutant`` proves every finder output equal under it by k-induction.
+  The same proof fails on a finder whose flag is never set at the last noise tap (outputs differ
+  at step 23), and the first proof fails on a frame control that also loads the tap count at the
+  end of an unload. This mutant is proved equivalent. The step from the gated clock and the reset
+  to the proof's model (``async2sync``, zero initial state) is argued here, not machine-checked.
+* ``lory_frame_control``, ``post_busy_seen`` stuck at 0. Ownership of the post-processing then
+  ends only at the next frame start, not when the record is handed over. ``prove.sh frame_pair
+  mutant`` shows that the only difference at frame control's ports is an extra ``post_abort``,
+  which comes only while ``post_busy`` and ``finder_start`` are low, when the post-processing clock
+  stands and the drift corrector's mid and last flags are already clear. That is the case of a
+  ninth segment after the record. The proof fails with the flag stuck at 1. It assumes, without
+  proof, that the drift corrector takes slot ``m`` before slot 7 and only while ``post_busy`` is
+  high, that the record follows phase B, that an unload ends once for each start, and that the
+  midway slot is 1 to 6. This mutant is therefore not proved equivalent, and it stays listed as a
+  weakness of the testbench.
