@@ -61,7 +61,7 @@ scan-check-placed: $(PLACED_NETLIST)
 scan-check-final: $(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
-ci: model-test check-cases bench mutants coverage xcheck synth flow-place floorplan-check placed-equiv scan-check-placed early
+ci: model-test check-cases bench mutants coverage xcheck gate-checks mutant-proofs synth flow-place floorplan-check placed-equiv scan-check-placed early
 
 # HAND-OFF VIEWS
 handoff: flow-handoff
