@@ -99,7 +99,7 @@ TARGETS_FLOORPLAN_DEF ?= $(FLOORPLAN_DEF)
 TARGETS_DEF ?= $(FINAL_DEF)
 TARGETS_TIMING ?= $(TARGETS_DIR)/timing
 TARGETS_ONLY ?=
-TARGETS_RUN ?= commit $(shell git rev-parse --short HEAD 2>/dev/null), sign-off run $(abspath $(TARGETS_SIGNOFF))
+TARGETS_RUN ?= commit $(or $(shell git rev-parse --short HEAD 2>/dev/null),not known), sign-off run $(abspath $(TARGETS_SIGNOFF))
 TARGETS_SESSIONS := $(foreach mode,func shift,$(addprefix $(TARGETS_DIR)/timing/$(mode)_,\
 	slow_1p08V_125C.rpt fast_1p32V_m40C.rpt))
 
