@@ -620,7 +620,8 @@ RTL freeze
 The RTL is frozen at commit 9eef4b4. A later change to it needs a reason from a report, a review or
 a failing test, and the commit message gives that reason. The outline derived above is frozen with
 it: a die of 1,902.72 x 1,360.80 um and a core of 1,882.56 x 1,338.12 um, sized for a utilization
-of 54% over the L. Its current layout was built with the layout scripts of commit ab204b1.
+of 54% over the L. The released layout is that of commit e5adc5e, whose floorplan script changed
+last at commit 36ac233 (the notch obstructions, section *Floorplan*).
 
 Floorplan
 ---------
@@ -632,8 +633,7 @@ that a pin keeps its spacing and no wire or patch of ours fits beyond the edge. 
 long edge on Metal2, and their supply pins are Metal4 stripes across the macro. Each SRAM keeps a
 40 um channel on its pin side and a 20 um halo elsewhere as placement blockages, and gaps of up to
 200 um between facing macros carry soft blockages. The places and figures in this section come
-from the routed layout of the frozen RTL (layout scripts of commit ab204b1) unless another run is
-named.
+from the released layout (commit e5adc5e) unless another run is named.
 
 ============  ======================================  ====  =====  ==========================================
 Macro         Lower-left to upper-right (um)          Turn  Pins   Place
@@ -687,27 +687,25 @@ Routed layout
 
 The layout of the frozen RTL went through placement, the clock tree with its repair, routing and
 extraction. Timing below comes from the flow's final report on its own extraction of the routed
-wires, at both corners with 5% OCV. The routed utilization comes from run record *Final layout,
-run 1*, on the RTL before the freeze.
+wires, at both corners with 5% OCV, for the released layout (commit e5adc5e). The routed
+utilization is that of ``make targets`` on the same layout.
 
 ====================================================================  ==========================
 Result                                                                Value
 ====================================================================  ==========================
 Utilization over the L after placement, repair buffers included       55.3% (1,073,778 um2)
-Utilization over the L routed, with the tree and repair               56.7%
-Worst setup slack, slow corner and fast corner                        +0.804 ns, +2.945 ns
-Worst hold slack, fast corner and slow corner                         +0.088 ns, +0.210 ns
-Tap accumulate paths, setup, slow corner and fast corner              +1.230 ns, +4.764 ns
-Tap accumulate paths, hold, slow corner and fast corner               +0.588 ns, +0.215 ns
+Utilization over the L routed, with the tree and repair               56.8%
+Worst setup slack, slow corner and fast corner                        +0.811 ns, +2.886 ns
+Worst hold slack, fast corner and slow corner                         +0.069 ns, +0.172 ns
+Tap accumulate paths, setup, slow corner and fast corner              +1.132 ns, +4.730 ns
+Tap accumulate paths, hold, slow corner and fast corner               +0.600 ns, +0.212 ns
 Detailed routing markers, antenna violations                          0, 0
 Scan chains 0 to 7 on ``clk``, chain 8 on ``hclk``                    619 or 620 flops, 79 flops
 ====================================================================  ==========================
 
 The scan flops are in the timed netlist. Hold is repaired after the clock tree with a margin of
-0.1 ns on estimated wires. The release run of ``make signoff`` (commit 7a3e28a, run record
-*Release run of make signoff*) timed the final layout of the frozen RTL at +0.784 ns of setup
-slack and +0.049 ns of hold slack in both modes. The figures of the first whole sign-off run, on
-an earlier layout, are given under *Sign-off*.
+0.1 ns on estimated wires. Sign-off's own extraction of the released layout gives +0.712 ns of
+setup slack and +0.058 ns of hold slack in both modes (section *Sign-off*).
 
 Power grid and IR drop
 ----------------------
@@ -809,28 +807,27 @@ parasitics, Liberty files and constraints of the sign-off run, and takes each cl
 midway between its early and late arrival. The port registers are those that a functional port
 reaches through logic, or that reach one, found by walking the netlist past everything but the
 SRAMs and clock gates. Sign-off's own clock check finds a wider set (160 port registers on
-``clk``) and measured 0.046 ns off the mean at the slow corner in the same run. Its figure
-``port_skew_ns`` (0.066 ns) comes from shift mode, in which nearly every register is on a port
-path. In the whole sign-off run of commit d590027 the figures were:
+``clk``) and measured 0.046 ns off the mean at the slow corner in the run of commit d590027. Its
+figure ``port_skew_ns`` (0.069 ns in the run of commit e5adc5e) comes from shift mode, in which
+nearly every register is on a port path. In the whole sign-off run of commit e5adc5e, the released layout, the figures were:
 
 =============================================  ========  ===========  ===========
 Figure                                         Budget    Slow corner  Fast corner
 =============================================  ========  ===========  ===========
-``clk`` mean latency at the registers          2.25 ns   1.464 ns     0.630 ns
-``clk`` skew at the registers                  0.301 ns  0.230 ns     0.103 ns
-``clk`` port registers off the mean (148)      0.150 ns  0.038 ns     0.010 ns
-SRAM clock pins after the register mean        0.226 ns  0.103 to     0.035 to
-                                                         0.164 ns     0.072 ns
-``hclk`` mean latency at the registers         6.0 ns    0.762 ns     0.353 ns
-``hclk`` skew at the registers                 0.800 ns  0.007 ns     0.009 ns
-``hclk`` port registers off the mean (77)      0.400 ns  0.004 ns     0.005 ns
+``clk`` mean latency at the registers          2.25 ns   1.520 ns     0.648 ns
+``clk`` skew at the registers                  0.301 ns  0.244 ns     0.102 ns
+``clk`` port registers off the mean (148)      0.150 ns  0.023 ns     0.015 ns
+SRAM clock pins after the register mean        0.226 ns  0.058 to     0.038 to
+                                                         0.175 ns     0.068 ns
+``hclk`` mean latency at the registers         6.0 ns    0.784 ns     0.333 ns
+``hclk`` skew at the registers                 0.800 ns  0.010 ns     0.005 ns
+``hclk`` port registers off the mean (77)      0.400 ns  0.007 ns     0.003 ns
 =============================================  ========  ===========  ===========
 
-The first whole sign-off run measured these figures on the tree of an earlier layout (commit
-6ac93f3). On the frozen RTL's layout the release run (commit 7a3e28a) measured a mean latency
-of 1.464 ns, 0.230 ns of skew, 0.066 ns of port skew and 59.4 ps of clock slew. The SRAMs there
-hang on a buffer beside their pin registers and are clocked 0.12 to 0.19 ns after the register
-mean, which hold repair covers.
+The SRAMs hang on a buffer beside their pin registers and are clocked after the register mean,
+which hold repair covers. Sign-off's own figures for the released layout are in section
+*Sign-off*. The first whole sign-off run measured these on the tree of an earlier layout (commit
+6ac93f3):
 
 ==================================================  ========
 Figure                                              Value
@@ -1096,8 +1093,7 @@ two shapes. They sat on via stacks of wires that run along the edge 0.48 um insi
 obstructions now stop one minimum spacing (0.21 um) short of the pin edges (section *Floorplan*),
 so no shape of ours fits beyond the edge, and the routed layout of the next commit had nothing in
 the notch, with no router marker. Every other target passed in that first run, and every session
-agreed with sign-off's worst slack within 1 ps. The figures of the release run are in section
-*Release run*.
+agreed with sign-off's worst slack within 1 ps. 
 
 Each target was seen to fail on a planted input. The scripts in ``tests/faults`` damage a copy of
 an input, and the step reads the copy through its ``TARGETS_`` variables:
@@ -1134,7 +1130,7 @@ LVS                                    clean
 Router violations, antenna violations  0, 0
 =====================================  =========
 
-The release run of ``make signoff`` on a clean checkout of commit 7a3e28a (run record *Release
+The first release run of ``make signoff`` on a clean checkout of commit 7a3e28a (run record *Release
 run of make signoff*) rebuilt the layout of the frozen RTL, ran our own checks and then every
 sign-off check, and gave SIGNOFF PASS. A run before it failed only the clock slew limit, at 11
 register pins on leaves that also clocked far SRAMs, which led to the clock script's change in

@@ -19,11 +19,13 @@ final_1      detailed route, extracted  +0.968  0    +0.053  0         0    661,
 signoff_1    whole sign-off, 2 fails    +0.908  0    +0.037  n/a       0    661,821, 56.7%     6ac93f3
 signoff_2    routed, clocks fail        +0.804  0    +0.088  0         0    not read           ab204b1
 signoff_2    release, SIGNOFF PASS      +0.784  0    +0.049  0         0    661,548, 56.7%     7a3e28a
+signoff_3    whole run, notch missed    +0.784  0    +0.049  0         0    661,548, 56.7%     d590027
+signoff_3    whole run, views stale     +0.712  0    +0.058  0         0    663,860, 56.8%     e5adc5e
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
 The CTS row's worst setup endpoint is a crossing bound from ``scan_mode``, which the flow's
 constraints leave free; the worst register-to-register path there has +0.962 ns.
 
-The signoff_1 and release rows are sign-off's own extraction (maximum RC at the slow corner,
-minimum at the fast); the other rows are the flow's. The ab204b1 row is the flow's final report
+The signoff_1, release and signoff_3 rows are sign-off's own extraction (maximum RC at the slow
+corner, minimum at the fast); the other rows are the flow's. The ab204b1 row is the flow's final report
 on the layout whose sign-off clocks check failed (run record *Release run of make signoff*).

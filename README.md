@@ -12,63 +12,76 @@ in an L-shaped outline with eight SRAMs.
 
 ## Targets and results
 
-Figures from the release run of commit 7a3e28a (`make signoff` on a clean checkout,
-recorded in `runs/signoff.csv` and `runs/signoff_2.rst`): setup at the slow corner (1.08 V, 125 C),
-hold at the fast corner, with extracted parasitics and 5% OCV, in both modes.
+Figures from the whole sign-off run of commit e5adc5e (`make signoff` on a clean checkout, run
+record `runs/signoff_3.rst`, recorded in `runs/signoff.csv`), the layout that is released, and from
+`make targets` on the same build: setup at the slow corner (1.08 V, 125 C), hold at the fast
+corner, with sign-off's extracted parasitics and 5% OCV, in both modes.
 
 | Target | Required | Measured |
 |---|---|---|
-| Core clock, `func` and `shift` | 7.518 ns (133 MHz), 25 MHz in shift | setup slack +0.784 ns, hold +0.049 ns |
-| Tap accumulate paths, no exception | worst slack at both corners | setup +1.247 ns slow, +4.772 ns fast; hold +0.577 ns slow, +0.208 ns fast (flow's extraction) |
+| Core clock, `func` and `shift` | 7.518 ns (133 MHz), 25 MHz in shift | setup slack +0.712 ns, hold +0.058 ns |
+| Tap accumulate paths, no exception | not negative at both corners, both modes | setup +1.125 ns slow, +4.787 ns fast; hold +0.609 ns slow, +0.206 ns fast (sign-off's parasitics) |
 | Angle latency after the last segment | 1,200 cycles | 906 cycles (workload), 1,024 worst of all runs |
 | Unload within the segment gap | 136 cycles | 69 cycles (bound measured over AHB) |
-| Size | about 32,000 cells | 33,387 logic cells at `WINDOW_TAPS` = 24 |
-| Outline | L, box 1.4:1, north-east quarter notched | 1902.72 x 1360.80 um, notch 951.36 x 680.40 um |
-| Utilization over the L | 54% at the start | 54.2% at the floorplan, 56.7% routed |
-| Static IR drop | 3% per rail | 0.050% (0.60 mV), fed where the chip's TopMetal2 straps cross ours at an assumed 150 um pitch |
+| Size | about 32,000 cells (held to +/- 10%) | 33,387 logic cells (+4.3%) at `WINDOW_TAPS` = 24, the accepted length nearest 32,000 |
+| Outline | L, box 1.4:1, north-east quarter notched | 1902.72 x 1360.80 um (1.398:1, 2,589,221 um2 against the locked 2,590,000), nothing of ours in the notch |
+| Utilization over the L | 54% at the start | 54.2% at the floorplan, 56.8% routed (bound 61.7%) |
+| Clock tree (`clk`, slow corner) | budgets derived in the specification | latency 1.520 ns (2.25), skew 0.244 ns (0.301), port registers 0.023 ns off the mean (0.150), SRAMs +0.058 to +0.175 ns (0.226) |
+| Static IR drop | 3% per rail | 0.047% (0.56 mV), fed where the chip's TopMetal2 straps cross ours at an assumed 150 um pitch |
 | Routing, DRC, LVS, antennas | clean, Metal1 to Metal5 for signals | 0 DRC markers (main and extra rules), LVS clean, 0 router markers, 0 antenna violations |
-| Power on the workload | estimate 27.4 mW | 29.1 mW at the typical corner |
+| Power on the workload | estimate 27.4 mW, budget 30 mW | 29.5 mW at the typical corner |
 
 ## Status
 
 RTL freeze is declared at commit 9eef4b4 (specification, section *RTL freeze*); later RTL changes
-need a reason from a report, a review or a failing test. The release run above gives **SIGNOFF PASS** for the one level, `lory_aoa`, and the project's own
-checks pass.
+need a reason from a report, a review or a failing test. No RTL has changed since.
 
 Closed: the specification (`doc/`), the bit-exact model and its cases, the RTL of every unit, the
 self-checking testbench (twelve runs), constraints for the functional and scan-shift modes,
-synthesis with the window length chosen, the layout flow to GDS, the hand-off views, the project's
-own checks (scan shift through all nine chains, four-state reset check, placed-design check), and
-CI through placement.
+synthesis with the window length chosen, the layout flow to GDS with stages rerun by content, the
+hand-off views (plain SDC per mode and corner checked against our constraints, committed abstract
+and Liberty models in `handoff/` that sign-off compares with each build), the project's own checks
+(scan shift through all nine chains, four-state reset check, placed-design check, clock gate
+checks, mutant proofs, `make targets` for the targets that sign-off does not measure), faults
+planted by sign-off in each of them, the review of the two departures from the plan (no fault,
+review table D1 to D6), and CI through placement. `signoff/pending` is gone: nothing is open.
 
-Open:
+The whole run of commit e5adc5e passed every sign-off check but `rebuilt`, because the committed
+views were those of the layout before the notch fix; commit 6da21f3 replaced them. The release run
+(`make signoff SIGNOFF_FLAGS="--release --record"` from a clean checkout) is the next step, and
+this README names its commit once it has run.
 
-- `signoff/pending` holds one row of the project's own: the locked limits plan 64,000 cells, twice
-  the requirements' 32,000, so the size check does not hold the design to the requirement.
-- Two mutants survive the bench (the finder's threshold-ready flag and the frame control's
-  post-busy flag); both are listed in the specification with what was tried.
-- The SPEF of both corners is the flow's nominal extraction, and the hand-off SDCs still read
-  the sign-off command's procedures for port budgets (integration notes, *Hand-off views*).
-- The grid has no Metal5 straps over the rows, a departure from the plan that has not had a
-  review of its own.
+Weaknesses that stay listed:
+
+- The frame control's `post_busy_seen` mutant survives the bench; it is equivalent only under
+  assumptions that are not proved (specification, *Coverage and mutants*). The finder's
+  `threshold_busy` mutant is proved equivalent.
+- `scan_en` is held by case analysis in both signed-off modes, so its paths are not timed
+  (review table, D3).
+- The bench has no run at the overrun bound or with one-beat segments; the review's runs covered
+  both by hand (review table, D1).
+- The SPEF of the hand-off views is the nominal extraction at both corners, since the kit ships
+  one set of rules.
 
 ## Building
 
-The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD,
-KLayout, Yosys, Verilator, Python 3, the sign-off command `signoff`, and the team's synthesis,
+The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD
+and OpenSTA, KLayout, Yosys, SymbiYosys, Verilator, Python 3, the sign-off command `signoff`, and the team's synthesis,
 place-and-route, simulation and equivalence tools, which `tools/README.rst` names with their
 versions and the steps each one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` (`.ci/run`) | model self-test, case check, lock, design and bench, mutants, coverage, four-state reset check, synthesis, placement, placed-design check, equivalence of the placed netlist, scan shift on the placed netlist, early sign-off |
+| `make ci` (`.ci/run`) | model self-test, case check, lock, design and bench, mutants, coverage, four-state reset check, clock gate checks, mutant proofs, synthesis, placement, placed-design check, equivalence of the placed netlist, scan shift on the placed netlist, early sign-off |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth` | synthesis into `build/synth/` |
 | `make flow-place`, `flow-cts`, `flow-route`, `flow-final` | layout stages into `build/flow/` |
-| `make handoff` | GDS, netlist, abstract LEF, Liberty per corner, SPEF and SDC per mode into `build/handoff/` |
-| `make signoff` | the layout to GDS, the hand-off views, the own checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | GDS, netlist, abstract LEF, Liberty per corner, SPEF, and plain SDC per mode and corner with their check, into `build/handoff/` |
+| `make signoff` | the layout to GDS, the hand-off views, the own checks, the whole sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) and `make targets` |
+| `make targets` | the targets that sign-off does not measure, on the built design and the sign-off run's parasitics |
 
-`build/` may be a link to a cache folder; every result is rebuilt from the committed files.
+`build/` may be a link to a cache folder; every result is rebuilt from the committed files, and a
+stage reruns only when the content of its inputs changes (run record `runs/rebuilds.rst`).
 
 ## Layout of the repository
 
@@ -78,9 +91,11 @@ versions and the steps each one runs.
 | `tb/` | the self-checking testbench |
 | `model/`, `tests/cases/` | the reference model, its case generator and the generated cases |
 | `tests/scan/`, `tests/xcheck/` | benches of the scan-shift and four-state reset checks |
+| `tests/review/`, `tests/mutants/`, `tests/faults/` | clock gate checker and review scripts, mutant proofs, planted faults |
 | `constraints/` | SDC for the functional, scan-shift and layout modes |
 | `flow/`, `scripts/` | floorplan, grid, pins, scan, clock tree, routing, report and hand-off scripts; own checks |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configuration, locked limits, grid feed points and the pending list |
+| `signoff/` | sign-off configuration, locked limits and grid feed points |
+| `handoff/` | the released abstract and Liberty models, written by `make handoff` |
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | run table, run records and layout pictures |
