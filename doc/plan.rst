@@ -15,6 +15,15 @@ at 124.8 M beats/s, in 93.8% of the ``clk`` cycles.
 This document and the interface specification (*Lory-AOA interface*) together are the
 specification. The model, the RTL and the testbench are checked against them.
 
+Status
+------
+
+Release 1.0 is commit 17784b9. Its release run of ``make signoff`` gave SIGNOFF PASS with nothing
+pending, and every check of our own passed (section *Release run*). Two weaknesses stay listed:
+the frame control's ``post_busy_seen`` mutant survives the bench and is equivalent only under
+unproved assumptions (section *Coverage and mutants*), and ``scan_en`` is not timed in any
+signed-off mode, since both hold it by case analysis (review table, case D3).
+
 Conventions
 -----------
 
@@ -705,7 +714,7 @@ Scan chains 0 to 7 on ``clk``, chain 8 on ``hclk``                    619 or 620
 
 The scan flops are in the timed netlist. Hold is repaired after the clock tree with a margin of
 0.1 ns on estimated wires. Sign-off's own extraction of the released layout gives +0.712 ns of
-setup slack and +0.058 ns of hold slack in both modes (section *Sign-off*).
+setup slack and +0.058 ns of hold slack in both modes (section *Release run*).
 
 Power grid and IR drop
 ----------------------
@@ -826,7 +835,7 @@ SRAM clock pins after the register mean        0.226 ns  0.058 to     0.038 to
 
 The SRAMs hang on a buffer beside their pin registers and are clocked after the register mean,
 which hold repair covers. Sign-off's own figures for the released layout are in section
-*Sign-off*. The first whole sign-off run measured these on the tree of an earlier layout (commit
+*Release run*. The first whole sign-off run measured these on the tree of an earlier layout (commit
 6ac93f3):
 
 ==================================================  ========
@@ -1135,6 +1144,42 @@ run of make signoff*) rebuilt the layout of the frozen RTL, ran our own checks a
 sign-off check, and gave SIGNOFF PASS. A run before it failed only the clock slew limit, at 11
 register pins on leaves that also clocked far SRAMs, which led to the clock script's change in
 that commit.
+
+Release run
+~~~~~~~~~~~
+
+Release 1.0 is commit 17784b9. ``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of
+it with an empty ``build/`` (run record *Release 1.0*). The sign-off command refuses to write the
+record in a release run, so the run compared its figures with the record of the whole run of
+commit e5adc5e. It synthesized the design, built the layout to GDS and the hand-off views, ran our
+own checks (four-state reset check, scan shift on the placed and final netlists, placed-design
+check, clock gate checks, mutant proofs), the whole sign-off run with the release bars and all
+seven planted faults, and then ``make targets``. It rebuilt the layout of commit e5adc5e exactly
+(the same final DEF), so the figures of the whole run of that commit hold for the release. The
+release bars leave out the kit's extra DRC rules at this size; they passed in the run of commit
+e5adc5e on the same layout. Metal density is not checked, and the block carries no metal fill.
+
+=============================================  =========================================
+Figure                                         Value
+=============================================  =========================================
+Setup slack, slow corner                       +0.712 ns (``func``), +2.959 ns (``shift``)
+Hold slack, fast corner, both modes            +0.058 ns
+Tap accumulate paths, setup, slow and fast     +1.125 ns, +4.787 ns
+Tap accumulate paths, hold, slow and fast      +0.609 ns, +0.206 ns
+Clock latency and skew (``clk``, slow)         1.520 ns, 0.244 ns
+Port skew, clock slew                          0.069 ns, 61.4 ps
+Power on the workload, typical corner          29.5 mW
+Static IR drop                                 0.047% (0.56 mV)
+DRC, LVS, router markers, antenna              0, clean, 0, 0
+Placed cells, cell area                        41,025, 663,860 um2
+Logic cells, registers                         33,387, 5,038
+Utilization over the L, floorplan and routed   54.2%, 56.8%
+Lines and branches covered                     99.85%, 99.43%
+Mutants caught                                 30 of 30, 18 of 20 in control logic
+=============================================  =========================================
+
+The tap figures are those of ``make targets`` on sign-off's parasitics. The SPEF of the hand-off
+views is the flow's nominal extraction at both corners, since the kit ships one set of rules.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~

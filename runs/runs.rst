@@ -21,11 +21,13 @@ signoff_2    routed, clocks fail        +0.804  0    +0.088  0         0    not 
 signoff_2    release, SIGNOFF PASS      +0.784  0    +0.049  0         0    661,548, 56.7%     7a3e28a
 signoff_3    whole run, notch missed    +0.784  0    +0.049  0         0    661,548, 56.7%     d590027
 signoff_3    whole run, views stale     +0.712  0    +0.058  0         0    663,860, 56.8%     e5adc5e
+release_1    release 1.0, SIGNOFF PASS  +0.712  0    +0.058  0         0    663,860, 56.8%     17784b9
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
 The CTS row's worst setup endpoint is a crossing bound from ``scan_mode``, which the flow's
 constraints leave free; the worst register-to-register path there has +0.962 ns.
 
-The signoff_1, release and signoff_3 rows are sign-off's own extraction (maximum RC at the slow
-corner, minimum at the fast); the other rows are the flow's. The ab204b1 row is the flow's final report
-on the layout whose sign-off clocks check failed (run record *Release run of make signoff*).
+The signoff_1, release, signoff_3 and release_1 rows are sign-off's own extraction (maximum RC
+at the slow corner, minimum at the fast); the other rows are the flow's. The ab204b1 row is the
+flow's final report on the layout whose sign-off clocks check failed (run record *Release run of
+make signoff*).

@@ -10,12 +10,20 @@ in an L-shaped outline with eight SRAMs.
 
 ![Routed layout](runs/lory_aoa.png)
 
+## Release 1.0
+
+Release 1.0 is commit 17784b9. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it,
+with an empty `build/`, gave **SIGNOFF PASS** with nothing pending, and every check of our own
+passed (run record `runs/release_1.rst`). Its figures lie within 2% of those recorded in
+`runs/signoff.csv` by the whole run of commit e5adc5e; the sign-off command does not write the
+record in a release run.
+
 ## Targets and results
 
-Figures from the whole sign-off run of commit e5adc5e (`make signoff` on a clean checkout, run
-record `runs/signoff_3.rst`, recorded in `runs/signoff.csv`), the layout that is released, and from
-`make targets` on the same build: setup at the slow corner (1.08 V, 125 C), hold at the fast
-corner, with sign-off's extracted parasitics and 5% OCV, in both modes.
+Figures from the release run of commit 17784b9, which rebuilt the layout of commit e5adc5e exactly
+(run records `runs/release_1.rst` and `runs/signoff_3.rst`), and from `make targets` in the same
+run: setup at the slow corner (1.08 V, 125 C), hold at the fast corner, with sign-off's extracted
+parasitics and 5% OCV, in both modes.
 
 | Target | Required | Measured |
 |---|---|---|
@@ -28,7 +36,7 @@ corner, with sign-off's extracted parasitics and 5% OCV, in both modes.
 | Utilization over the L | 54% at the start | 54.2% at the floorplan, 56.8% routed (bound 61.7%) |
 | Clock tree (`clk`, slow corner) | budgets derived in the specification | latency 1.520 ns (2.25), skew 0.244 ns (0.301), port registers 0.023 ns off the mean (0.150), SRAMs +0.058 to +0.175 ns (0.226) |
 | Static IR drop | 3% per rail | 0.047% (0.56 mV), fed where the chip's TopMetal2 straps cross ours at an assumed 150 um pitch |
-| Routing, DRC, LVS, antennas | clean, Metal1 to Metal5 for signals | 0 DRC markers (main and extra rules), LVS clean, 0 router markers, 0 antenna violations |
+| Routing, DRC, LVS, antennas | clean, Metal1 to Metal5 for signals | 0 DRC markers (main rules in the release run, the kit's extra rules in the run of e5adc5e on the same layout), LVS clean, 0 router markers, 0 antenna violations |
 | Power on the workload | estimate 27.4 mW, budget 30 mW | 29.5 mW at the typical corner |
 
 ## Status
@@ -47,9 +55,8 @@ planted by sign-off in each of them, the review of the two departures from the p
 review table D1 to D6), and CI through placement. `signoff/pending` is gone: nothing is open.
 
 The whole run of commit e5adc5e passed every sign-off check but `rebuilt`, because the committed
-views were those of the layout before the notch fix; commit 6da21f3 replaced them. The release run
-(`make signoff SIGNOFF_FLAGS="--release --record"` from a clean checkout) is the next step, and
-this README names its commit once it has run.
+views were those of the layout before the notch fix; commit 6da21f3 replaced them, and the release
+run of commit 17784b9 passed every check.
 
 Weaknesses that stay listed:
 
@@ -62,12 +69,14 @@ Weaknesses that stay listed:
   both by hand (review table, D1).
 - The SPEF of the hand-off views is the nominal extraction at both corners, since the kit ships
   one set of rules.
+- Metal density is not checked by sign-off, and the block has fill cells but no metal fill, which
+  is left to the chip's top-level fill.
 
 ## Building
 
 The project needs the IHP SG13G2 kit (`$PDK_ROOT`), OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD
-and OpenSTA, KLayout, Yosys, SymbiYosys, Verilator, Python 3, the sign-off command `signoff`, and the team's synthesis,
-place-and-route, simulation and equivalence tools, which `tools/README.rst` names with their
+and OpenSTA, KLayout, Yosys, SymbiYosys, Verilator, Python 3, the sign-off command `signoff`, and
+the team's synthesis, place-and-route, simulation and equivalence tools, which `tools/README.rst` names with their
 versions and the steps each one runs.
 
 | Command | What it does |
