@@ -1157,7 +1157,9 @@ check, clock gate checks, mutant proofs), the whole sign-off run with the releas
 seven planted faults, and then ``make targets``. It rebuilt the layout of commit e5adc5e exactly
 (the same final DEF), so the figures of the whole run of that commit hold for the release. The
 release bars leave out the kit's extra DRC rules at this size; they passed in the run of commit
-e5adc5e on the same layout. Metal density is not checked, and the block carries no metal fill.
+e5adc5e on the same layout. Metal density is not checked by sign-off. The block carries no metal
+or Activ fill, and the kit's density deck on the release GDS reports only minimum-density rules
+(run record *Release 1.0*), which the chip's top-level fill must meet.
 
 =============================================  =========================================
 Figure                                         Value

@@ -77,7 +77,12 @@ Not run or not checked by this run:
 
 - The kit's extra DRC rules, which sign-off leaves out of a release of this size. They ran in the
   whole run of commit e5adc5e on the same layout (862 rules, 0 markers).
-- Metal density, which sign-off does not check. The block has fill cells but no metal fill, which
-  is left to the chip's top-level fill.
+- Metal density, which sign-off does not check. The block has fill cells but no metal or Activ
+  fill, which is left to the chip's top-level fill. The kit's density deck (``run_drc.py
+  --density_only``, 12.6 minutes) on the release GDS reports only minimum-density rules: the global
+  minimum of Activ (AFil.g), Metal1 to Metal5 (M1.j to M5.j), TopMetal1 (TM1.c) and TopMetal2
+  (TM2.c), and the minimum coverage in 800 x 800 um windows of Activ (AFil.g2, 5 windows) and of
+  Metal1 to Metal5 with filler (M1Fil.h 8, M2Fil.h to M5Fil.h 12 windows each). No maximum-density
+  rule is violated.
 - The typical corner in ``make targets``, and a capture mode for scan, which the constraints do not
   define.

@@ -69,8 +69,10 @@ Weaknesses that stay listed:
   both by hand (review table, D1).
 - The SPEF of the hand-off views is the nominal extraction at both corners, since the kit ships
   one set of rules.
-- Metal density is not checked by sign-off, and the block has fill cells but no metal fill, which
-  is left to the chip's top-level fill.
+- Metal density is not checked by sign-off, and the block has fill cells but no metal or Activ
+  fill, which is left to the chip's top-level fill. The kit's density deck on the release GDS
+  reports the minimum-density rules of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, globally
+  and in 800 um windows, and no maximum-density rule (`runs/release_1.rst`).
 
 ## Building
 
