@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include tools/checks.mk
+include eco/eco.mk
 
 # The layout reads the synthesized netlist by its absolute path.
 $(LAYOUT_NETLIST): $(SYNTH_NETLIST) ;

@@ -245,16 +245,37 @@ The noise taps are the first :math:`N = 2^{noise\_log2}` taps (1, 2, 4 or 8). Wi
    P_t = \sum_{a=0}^{5} \big(aI_{a,t}^2 + aQ_{a,t}^2\big) \quad (\text{unsigned}, < 2^{34}),
    \qquad NOISE = \sum_{t<N} P_t \quad (< 2^{37})
 
-The first path ``f`` is the lowest tap ``t`` in ``N`` to ``W - 1`` for which
+The threshold is the larger of the noise-scaled threshold :math:`NOISE \cdot scale / 2^{4 +
+noise\_log2}` and the absolute floor :math:`floor \cdot 2^{K}`, with ``scale = DETECT[7:0]``
+(unsigned, 4 fraction bits), ``floor = DETECT[23:16]`` (unsigned) and ``K = 26``. The first path
+``f`` is the lowest tap ``t`` in ``N`` to ``W - 1`` whose power is strictly over the threshold,
+that is, for which both
 
 .. math::
 
    P_t \cdot 2^{4 + noise\_log2} > NOISE \cdot scale
+   \qquad \text{and} \qquad
+   P_t > floor \cdot 2^{26}
 
-with ``scale = DETECT[7:0]`` (unsigned, 4 fraction bits), compared at 45 bits. Then
+hold. The first compare is made at 45 bits and the second at 34 bits, so neither rounds. Then
 ``no_path = 0``. When no tap passes, ``f`` is the tap in ``N`` to ``W - 1`` with the largest
-:math:`P_t`, the lowest on ties, and ``no_path = 1``. Taps below ``N`` are never the first path.
-The front end sets ``seg_offset`` so that the expected first path sits at window tap 8 or later.
+:math:`P_t`, the lowest on ties, and ``no_path = 1``, exactly as without a floor. Taps below
+``N`` are never the first path. The front end sets ``seg_offset`` so that the expected first path
+sits at window tap 8 or later.
+
+``K`` follows from the width of the summed power. :math:`P_t` has 34 bits, and an 8-bit field
+shifted by ``K = 34 - 8`` reaches its top: the largest floor, :math:`255 \cdot 2^{26}`, is 99.6%
+of :math:`2^{34}`. The unload stores each window at the smallest shift that fits 16 bits, so at
+the shifts of the front end's segments (1 to 5 for 4,096 beats) the strongest component of the
+window with the frame's largest shift lies between :math:`2^{14}` and :math:`2^{15}`, and the
+strongest tap of the frame has a summed power between :math:`2^{28}` and :math:`6 \cdot 2^{31}`. A
+first path within 12 dB of that peak therefore lies between :math:`2^{24}` and :math:`2^{34}`. One
+step of the field, :math:`2^{26}`, is a quarter of the weakest such peak, so the floor can be set
+between a pulse's side lobes and its first path over this whole range. A smaller ``K`` would lose
+the top of the range and a larger one the fine steps at its bottom.
+
+With ``floor = 0`` the second compare holds whenever the first does, since the first implies
+:math:`P_t > 0`, so the block behaves exactly as release 1.0.
 
 Two 16-bit squarers serve one antenna a cycle.
 
@@ -1230,3 +1251,71 @@ decide this and a model checker takes the step.
   high, that the record follows phase B, that an unload ends once for each start, and that the
   midway slot is 1 to 6. This mutant is therefore not proved equivalent, and it stays listed as a
   weakness of the testbench.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the absolute floor of the first-path threshold (``DETECT.floor``, section
+*First-path finder*) to the released layout of 1.0 as a functional ECO. The layout of 1.0 keeps
+its outline, pins and every placed cell, and the change is made in the base layers, since 1.0 has
+no spare cells.
+
+What changes
+~~~~~~~~~~~~
+
+=========================================  ==========================================================
+Register or logic                          Change
+=========================================  ==========================================================
+``u_regs``, ``cfg_floor[7:0]``             New, written with DETECT[23:16], reset 0
+``u_frame``, ``frame_floor[7:0]``          New, taken from ``cfg_floor`` at a frame's first
+                                           ``seg_start``, like the other DETECT fields
+``u_frame``, ``post_floor[7:0]``           New, taken from ``frame_floor`` when the finder starts
+``u_finder``, ``candidate_above``          Next state is also gated by :math:`P_t > floor \cdot 2^{26}`
+Register read data, bits 23:16             DETECT now reads ``cfg_floor`` there
+=========================================  ==========================================================
+
+The 24 new registers are scan flops. Each joins the scan chain of the nearest register of its
+clock, next to it, so the chains stay within 5% of each other (619 or 620 flops in chains 0 to 7
+before, at most 644 after, if all 24 joined one chain).
+
+How the ECO is kept
+~~~~~~~~~~~~~~~~~~~
+
+The RTL, testbench, model, cases and scripts of 1.0 stay as they are, so ``make signoff`` still
+builds the 1.0 database from a clean checkout. Every change to RTL, testbench, model and cases is
+a patch in ``eco/``, which make applies in name order to a copy of the tree. The ECO itself is a
+stage of its own on 1.0's routed database:
+
+#. Synthesize the patched RTL with the settings of 1.0.
+#. Find the registers and other endpoints (register inputs, clock gate enables, SRAM inputs,
+   output ports) whose fan-in logic differs between the two synthesized netlists, or that are new.
+#. Disconnect those endpoints in 1.0's routed database and copy their fan-in cones from the new
+   netlist, back to register outputs, ports, SRAM outputs and constants. Gates whose function and
+   inputs already exist in the database are used as they stand rather than copied.
+#. Remove the gates that are left without a load.
+#. Add the new registers as scan flops, on the clock, reset and scan-enable nets of their nearest
+   neighbours with room under the fanout limit, and stitch them into the chains.
+#. Place each new cell at the centre of the cells it connects to and legalize only the new cells,
+   with every cell of 1.0 locked.
+#. Route incrementally, repair antennas, fill and write the database, DEF, GDS and netlist.
+
+The frozen-layout check compares the ECO's layout with 1.0's routed layout and keeps ports, pins,
+pin order, outline and placement.
+
+ECO targets
+~~~~~~~~~~~
+
+The targets bound what the ECO may touch. They follow from the change before the first ECO run.
+
+* Cells moved: none. Every 1.0 cell is locked during legalization.
+* Cells resized: none. The ECO runs no timing repair on cells of 1.0.
+* Cells added: the 24 scan flops, one load multiplexer for each (24), the floor compare (an 8-bit
+  magnitude compare and a 26-input OR, about 30 cells), the read multiplexer of eight bits (about
+  4 cells a bit, 32) and the copy of ``candidate_above``'s cone where synthesis does not rebuild it
+  as it was (the 45-bit threshold compare, about 120 cells), 230 in all. We allow 400, since
+  synthesis may restructure the read multiplexer of bits 23:16 as a whole (8 bits of a 13-way
+  multiplexer, about 120 more) and fill and antenna cells may be added around the new cells.
+* Cells removed: the old cones that the copies replace, at most the 120 of the threshold compare
+  and the 120 of the read multiplexer, together with the fill cells taken out where new cells
+  go. We allow 400.
+* Nets rerouted: every net with a new or removed pin, about two for each added cell, at most 800.
