@@ -25,3 +25,85 @@ $(ECO_TREE)/applied.sha256: $(ECO_DIR)/tree.sha256
 
 .PHONY: eco-stamps-check
 eco-stamps-check:
+
+# ECO SYNTHESIS
+# The patched RTL is synthesized with the settings of 1.0.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_TREE)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-synth eco-edits eco-layout eco-final
+
+# The synthesis rules stamp their inputs' content, so make always asks them.
+eco-synth: $(ECO_TREE)/applied.sha256
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_SYNTH_NETLIST): eco-synth ;
+endif
+
+# ECO EDITS
+# The changed cones of the new netlist, mapped onto 1.0's routed netlist.
+ECO_EDITS := $(ECO_DIR)/edits.tcl
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+
+eco-edits: $(ECO_EDITS)
+
+$(ECO_EDITS): $(ECO_SYNTH_NETLIST) $(FINAL_NETLIST) $(FINAL_DEF) scripts/eco_cones.py
+	python3 scripts/eco_cones.py $(addprefix --liberty ,$(ECO_LIBERTY)) \
+		--layout-netlist $(FINAL_NETLIST) --layout-def $(FINAL_DEF) --new-netlist $(ECO_SYNTH_NETLIST) \
+		--edits $@.new --report $(ECO_DIR)/edits_report.txt
+	mv $@.new $@
+
+# ECO LAYOUT
+# A stage of its own on 1.0's routed database, in a work folder of its own.
+# The flow's final report and GDS merge then run on its result.
+ECO_WORK_DIR := $(LAYOUT_PROJECT_DIR)/build/eco/flow
+ECO_RESULTS_DIR := $(ECO_WORK_DIR)/results/ihp-sg13g2/lory_aoa/base
+ECO_WINDOW_UM ?= 20
+ECO_FINAL_DEF := $(ECO_WORK_DIR)/lory_aoa_final.def
+ECO_FINAL_GDS := $(ECO_WORK_DIR)/lory_aoa_final.gds
+ECO_FINAL_NETLIST := $(ECO_WORK_DIR)/lory_aoa_final.v
+ECO_PICTURE ?= $(LAYOUT_PROJECT_DIR)/runs/lory_aoa_eco.png
+ECO_STAMP := $(ECO_WORK_DIR)/stamps/eco.sha256
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(ECO_WORK_DIR) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(LAYOUT_DIR)/config.mk WORK_HOME=$(ECO_WORK_DIR) \
+	OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH_NETLIST)) SDC_FILE=$(LAYOUT_SDC)
+
+$(ECO_STAMP): $(ECO_EDITS) $(LAYOUT_DIR)/eco.tcl $(LAYOUT_RESULTS_DIR)/6_final.odb $(FINAL_SCRIPTS) layout-stamps-check
+	$(LAYOUT_STAMP_RECIPE)
+
+eco-layout: $(ECO_RESULTS_DIR)/6_1_fill.odb
+
+$(ECO_RESULTS_DIR)/6_1_fill.odb: $(ECO_STAMP)
+	rm -rf $(ECO_WORK_DIR)/results $(ECO_WORK_DIR)/logs $(ECO_WORK_DIR)/reports $(ECO_WORK_DIR)/objects
+	mkdir -p $(ECO_RESULTS_DIR) $(ECO_WORK_DIR)/logs/ihp-sg13g2/lory_aoa/base
+	cp $(LAYOUT_RESULTS_DIR)/6_final.odb $(ECO_RESULTS_DIR)/eco_start.odb
+	cp $(LAYOUT_RESULTS_DIR)/6_final.sdc $(ECO_RESULTS_DIR)/eco_start.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(LAYOUT_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_WINDOW_UM=$(ECO_WINDOW_UM)
+	test -s $@
+
+$(ECO_RESULTS_DIR)/6_final.odb: $(ECO_RESULTS_DIR)/6_1_fill.odb
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+	$(ECO_ORFS) do-gds
+
+eco-final: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST) $(ECO_PICTURE)
+
+$(ECO_FINAL_DEF): $(ECO_RESULTS_DIR)/6_final.odb
+	cp $(ECO_RESULTS_DIR)/6_final.def $@
+
+$(ECO_FINAL_GDS): $(ECO_RESULTS_DIR)/6_final.odb
+	cp $(ECO_RESULTS_DIR)/6_final.gds $@
+
+$(ECO_FINAL_NETLIST): $(ECO_RESULTS_DIR)/6_final.odb
+	cp $(ECO_RESULTS_DIR)/6_final.v $@
+
+$(ECO_PICTURE): $(ECO_FINAL_DEF) $(LAYOUT_DIR)/picture.tcl
+	rm -f $@
+	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		$(LAYOUT_VIEWER) -no_init -exit $(LAYOUT_DIR)/picture.tcl
+	test -s $@
