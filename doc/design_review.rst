@@ -255,3 +255,84 @@ signed-off modes, so its paths are not timed; timed freely at the shift clocks t
 ``scan_en`` for chain 8. The bench has no run at the overrun bound and no one-beat segment, since
 the model's case generator refuses gaps of 9 to 150 cycles; the review's squeezed cases cover
 them in ``make gate-checks`` runs by hand, not in the bench.
+
+Review of release 1.1
+---------------------
+
+The change of release 1.1 (``DETECT.floor``) was reviewed before its RTL patch, against the
+requirements, the specification with the change and the released layout's DEF, by a reviewer who
+had no part in the change. It worked the cases asked for: threshold widths at the largest floor
+and scale, a floor above every tap, a floor equal to a tap's power, a write in mid-frame, the
+angle latency bound, scan of the new registers and the new cells against the free space and the
+clock tree near the finder. Five cases failed (E1 to E5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - E1
+     - The new flops need clock pins, and 78 of the 80 ``clk`` leaf nets near ``u_regs`` and
+       ``u_frame`` already drive 8 sinks, the fanout limit. The nearest leaf with room is 311 um
+       away, and nets with room within 454 um include SRAM clock nets, an ``hclk`` leaf and a
+       gated leaf.
+     - high
+     - The ECO adds leaf buffers of eight new flops each on the nearest branch of the ungated
+       ``clk`` tree with room, at the level of 1.0's leaf buffers (specification, *How the ECO
+       is kept*).
+     - ECO edit report (three leaf buffers); sign-off electrical (fanout) and clocks checks on
+       the ECO's layout; clock budgets of ``make targets`` on it.
+     - open until the ECO's run
+   * - E2
+     - The first ECO targets allowed 120 cells for ``candidate_above``'s cone, which is 284
+       cells in the layout, and 400 removed cells, which fill cells alone would exceed.
+     - medium
+     - The edit step copies only logic the layout lacks, and the targets were derived again
+       from that, with fill cells left out of the counts as the frozen-layout check does
+       (specification, *ECO targets*).
+     - The goals of the ECO's sign-off configuration (cells added, removed, resized and moved,
+       nets rerouted).
+     - open until the ECO's run
+   * - E3
+     - With ``floor`` = 0 the records are unchanged, but the ahb run writes ``0xFFFFFFFF`` to
+       DETECT and expects ``0x3FF`` back, and release 1.1 returns ``0xFF03FF``. The model masks
+       DETECT the same way.
+     - medium
+     - The claim is narrowed: records, CIR words and final registers are bit-exact with
+       ``floor`` = 0, and the DETECT read-back mask is the one change that existing runs see. The
+       bench and model masks change in their ECO patches.
+     - ahb run on the patched copy.
+     - open until the bench run
+   * - E4
+     - The derivation of ``K`` claimed a range down to :math:`2^{24}`, but any non-zero floor
+       rejects a first path of :math:`2^{24}`, and floors of 192 to 255 lie above every possible
+       tap.
+     - medium
+     - Specification corrected: the field spans first paths from :math:`2^{26}` up, floors of
+       192 and more always give the fallback. ``K`` stays 26, since the field's width and scale
+       are set by the change.
+     - Model case with a floor above every tap.
+     - open until the bench run
+   * - E5
+     - The floor is compared with aligned power, so the same received first path passes at one
+       frame's largest shift and fails at the next.
+     - medium
+     - Specification and register table now say that the floor is a level in aligned power,
+       relative to the frame's normalization. No design change, since the change asks for the
+       compare on the summed power that the finder has.
+     - Documentation only.
+     - closed
+
+The reviewer found no fault in these cases: both compares fit their widths (45 and 34 bits) at
+floor 255 and scale 255 without rounding; a floor above every tap gives exactly 1.0's no-path
+record; a tap exactly at the floor is not taken and one just over it is; ``floor`` = 0 is
+bit-exact to 1.0's compare; a DETECT write in mid-frame, including one in the snapshot cycle,
+reaches the finder from the next frame only; no cycle is added to the angle latency; the chains
+stay within 5% (at most 644 flops against 619) and none ends on a synchronizer's first stage; and
+free space within 30 um of the finder, ``u_regs`` and ``u_frame`` (71,000, 24,000 and 53,000 um2)
+is many times the new cells' area.

@@ -212,8 +212,9 @@ Field       Bits   Access  Reset  Meaning
 scale       7:0    RW      0x40   Threshold over the mean noise power, unsigned with 4 fraction bits
 noise_log2  9:8    RW      2      The first ``2^noise_log2`` taps are the noise taps
 floor       23:16  RW      0      Absolute floor of the first-path threshold, in steps of ``2^26``
-                                  of summed power. 0 leaves the noise-scaled threshold alone.
-                                  Release 1.0 has no such field, and there these bits read 0.
+                                  of summed aligned power. 0 leaves the noise-scaled threshold
+                                  alone, and 192 or more is above every tap. Release 1.0 has no
+                                  such field, and there these bits read 0.
 ==========  =====  ======  =====  =================================================================
 
 SEARCH (0x018)

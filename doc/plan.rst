@@ -264,15 +264,20 @@ hold. The first compare is made at 45 bits and the second at 34 bits, so neither
 sits at window tap 8 or later.
 
 ``K`` follows from the width of the summed power. :math:`P_t` has 34 bits, and an 8-bit field
-shifted by ``K = 34 - 8`` reaches its top: the largest floor, :math:`255 \cdot 2^{26}`, is 99.6%
-of :math:`2^{34}`. The unload stores each window at the smallest shift that fits 16 bits, so at
-the shifts of the front end's segments (1 to 5 for 4,096 beats) the strongest component of the
-window with the frame's largest shift lies between :math:`2^{14}` and :math:`2^{15}`, and the
-strongest tap of the frame has a summed power between :math:`2^{28}` and :math:`6 \cdot 2^{31}`. A
-first path within 12 dB of that peak therefore lies between :math:`2^{24}` and :math:`2^{34}`. One
-step of the field, :math:`2^{26}`, is a quarter of the weakest such peak, so the floor can be set
-between a pulse's side lobes and its first path over this whole range. A smaller ``K`` would lose
-the top of the range and a larger one the fine steps at its bottom.
+shifted by ``K = 34 - 8`` covers that width in steps of :math:`2^{26}`. The largest possible
+:math:`P_t` is :math:`6 \cdot 2 \cdot 2^{30} = 192 \cdot 2^{26}`, so floors of 192 and more are
+above every tap and always give the fallback. The unload stores each window at the smallest
+shift that fits 16 bits, so for the front end's segments (shift 1 or more) the strongest
+component of the window with the frame's largest shift lies between :math:`2^{14}` and
+:math:`2^{15}`, and the frame's strongest tap has a summed power between :math:`2^{28}` and
+:math:`192 \cdot 2^{26}`. The field therefore spans the first paths that lie within 6 dB of the
+weakest such peak and every stronger one. A first path weaker than :math:`2^{26}` cannot be told
+from side lobes by the floor, and the floor is left at 0 there.
+
+The floor is compared with the aligned power, as the noise threshold is. Each step of the frame's
+largest shift ``S`` halves the aligned values, so the same received first path gives a quarter
+of the power at ``S + 1``. The floor is thus a level relative to the frame's normalization, in
+steps of :math:`2^{26 + 2S}` of the power that the unload would have stored at shift 0.
 
 With ``floor = 0`` the second compare holds whenever the first does, since the first implies
 :math:`P_t > 0`, so the block behaves exactly as release 1.0.
@@ -1293,8 +1298,12 @@ stage of its own on 1.0's routed database:
    netlist, back to register outputs, ports, SRAM outputs and constants. Gates whose function and
    inputs already exist in the database are used as they stand rather than copied.
 #. Remove the gates that are left without a load.
-#. Add the new registers as scan flops, on the clock, reset and scan-enable nets of their nearest
-   neighbours with room under the fanout limit, and stitch them into the chains.
+#. Add the new registers as scan flops. They are clocked by new leaf buffers of eight flops each,
+   on the nearest branch of the ungated ``clk`` tree that has room, at the level of 1.0's leaf
+   buffers. Reset and scan enable come from the nearest copy of those nets with room under the
+   fanout limit. Each new flop joins the chain of the nearest flop of its clock, right after it.
+#. A pin that needs a signal whose every copy is at the fanout limit gets a new buffer, which
+   takes over the nearest load of that net that is not itself a buffer.
 #. Place each new cell at the centre of the cells it connects to and legalize only the new cells,
    with every cell of 1.0 locked.
 #. Route incrementally, repair antennas, fill and write the database, DEF, GDS and netlist.
@@ -1305,17 +1314,24 @@ pin order, outline and placement.
 ECO targets
 ~~~~~~~~~~~
 
-The targets bound what the ECO may touch. They follow from the change before the first ECO run.
+The targets bound what the ECO may touch, and stand as goals in the ECO's sign-off configuration.
+The frozen-layout check counts logic cells only. Fill cells are taken out within 20 um of each
+new cell and put back after routing, and are not counted.
 
-* Cells moved: none. Every 1.0 cell is locked during legalization.
-* Cells resized: none. The ECO runs no timing repair on cells of 1.0.
-* Cells added: the 24 scan flops, one load multiplexer for each (24), the floor compare (an 8-bit
-  magnitude compare and a 26-input OR, about 30 cells), the read multiplexer of eight bits (about
-  4 cells a bit, 32) and the copy of ``candidate_above``'s cone where synthesis does not rebuild it
-  as it was (the 45-bit threshold compare, about 120 cells), 230 in all. We allow 400, since
-  synthesis may restructure the read multiplexer of bits 23:16 as a whole (8 bits of a 13-way
-  multiplexer, about 120 more) and fill and antenna cells may be added around the new cells.
-* Cells removed: the old cones that the copies replace, at most the 120 of the threshold compare
-  and the 120 of the read multiplexer, together with the fill cells taken out where new cells
-  go. We allow 400.
-* Nets rerouted: every net with a new or removed pin, about two for each added cell, at most 800.
+The first targets were derived from full copies of the changed cones and were too low (review
+case E2). The edit step copies only gates whose function the layout lacks, so the targets follow
+from the new logic:
+
+* Cells moved: none, and cells resized: none. Every 1.0 cell is locked during legalization, and
+  the ECO repairs no timing on 1.0's cells.
+* Cells added: the 24 scan flops and their 3 clock leaf buffers (eight flops each, since the
+  leaves near the changed units are full, review case E1), the load multiplexers of the new
+  registers (about 40 cells with inverters), the floor compare (an 8-bit magnitude compare and a
+  26-input OR, about 30), the gate that joins it to the noise compare (3), the read multiplexer of
+  bits 23:16 where synthesis groups its 13 sources differently from 1.0 (about 80), and up to 10
+  buffers where a net of 1.0 is at the fanout limit of 8. That is about 190, and the goal is at
+  most 260.
+* Cells removed: 1.0's gates that lose every load, mainly its read multiplexer of bits 23:16
+  (about 50) and the last gates of ``candidate_above``'s next state. The goal is at most 100.
+* Nets rerouted: each net with a new, moved or removed pin, about 2.5 for each added cell and 2
+  for each removed one, so about 600. The goal is at most 700.

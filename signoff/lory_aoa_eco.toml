@@ -64,3 +64,8 @@ what = "unread_input"
 names = ["ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_trans[0]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
 reason = "the slave treats bursts as single transfers and needs neither protection nor lock; NONSEQ and SEQ are told from IDLE and BUSY by ahb_trans[1]; no register is wider than 24 bits and steering words take 16"
 
+# FROZEN LAYOUT
+[frozen]
+start = "build/flow/lory_aoa_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 is a functional ECO of release 1.0's routed layout, whose outline, pins and placed cells the chip already holds"
