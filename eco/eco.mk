@@ -44,6 +44,10 @@ endif
 
 # ECO EDITS
 # The changed cones of the new netlist, mapped onto 1.0's routed netlist.
+ECO_BASE_WORK_DIR := $(LAYOUT_PROJECT_DIR)/build/flow
+ECO_BASE_RESULTS_DIR := $(ECO_BASE_WORK_DIR)/results/ihp-sg13g2/lory_aoa/base
+ECO_BASE_DEF := $(ECO_BASE_WORK_DIR)/lory_aoa_final.def
+ECO_BASE_NETLIST := $(ECO_BASE_WORK_DIR)/lory_aoa_final.v
 ECO_EDITS := $(ECO_DIR)/edits.tcl
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -51,9 +55,10 @@ ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 
 eco-edits: $(ECO_EDITS)
 
-$(ECO_EDITS): $(ECO_SYNTH_NETLIST) $(FINAL_NETLIST) $(FINAL_DEF) scripts/eco_cones.py
+ifneq ($(LAYOUT_WORK_DIR),$(ECO_WORK_DIR))
+$(ECO_EDITS): $(ECO_SYNTH_NETLIST) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) scripts/eco_cones.py
 	python3 scripts/eco_cones.py $(addprefix --liberty ,$(ECO_LIBERTY)) \
-		--layout-netlist $(FINAL_NETLIST) --layout-def $(FINAL_DEF) --new-netlist $(ECO_SYNTH_NETLIST) \
+		--layout-netlist $(ECO_BASE_NETLIST) --layout-def $(ECO_BASE_DEF) --new-netlist $(ECO_SYNTH_NETLIST) \
 		--edits $@.new --report $(ECO_DIR)/edits_report.txt
 	mv $@.new $@
 
@@ -73,7 +78,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(ECO_WORK_DIR) -f $(FLOW_HOME)/Makef
 	DESIGN_CONFIG=$(LAYOUT_DIR)/config.mk WORK_HOME=$(ECO_WORK_DIR) \
 	OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH_NETLIST)) SDC_FILE=$(LAYOUT_SDC)
 
-$(ECO_STAMP): $(ECO_EDITS) $(LAYOUT_DIR)/eco.tcl $(LAYOUT_RESULTS_DIR)/6_final.odb $(FINAL_SCRIPTS) layout-stamps-check
+$(ECO_STAMP): $(ECO_EDITS) $(LAYOUT_PROJECT_DIR)/eco/eco.tcl $(ECO_BASE_RESULTS_DIR)/6_final.odb $(FINAL_SCRIPTS) layout-stamps-check
 	$(LAYOUT_STAMP_RECIPE)
 
 eco-layout: $(ECO_RESULTS_DIR)/6_1_fill.odb
@@ -81,9 +86,9 @@ eco-layout: $(ECO_RESULTS_DIR)/6_1_fill.odb
 $(ECO_RESULTS_DIR)/6_1_fill.odb: $(ECO_STAMP)
 	rm -rf $(ECO_WORK_DIR)/results $(ECO_WORK_DIR)/logs $(ECO_WORK_DIR)/reports $(ECO_WORK_DIR)/objects
 	mkdir -p $(ECO_RESULTS_DIR) $(ECO_WORK_DIR)/logs/ihp-sg13g2/lory_aoa/base
-	cp $(LAYOUT_RESULTS_DIR)/6_final.odb $(ECO_RESULTS_DIR)/eco_start.odb
-	cp $(LAYOUT_RESULTS_DIR)/6_final.sdc $(ECO_RESULTS_DIR)/eco_start.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(LAYOUT_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	cp $(ECO_BASE_RESULTS_DIR)/6_final.odb $(ECO_RESULTS_DIR)/eco_start.odb
+	cp $(ECO_BASE_RESULTS_DIR)/6_final.sdc $(ECO_RESULTS_DIR)/eco_start.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(LAYOUT_PROJECT_DIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_WINDOW_UM=$(ECO_WINDOW_UM)
 	test -s $@
 
@@ -107,3 +112,45 @@ $(ECO_PICTURE): $(ECO_FINAL_DEF) $(LAYOUT_DIR)/picture.tcl
 	PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		$(LAYOUT_VIEWER) -no_init -exit $(LAYOUT_DIR)/picture.tcl
 	test -s $@
+endif
+
+# ECO HAND-OFF VIEWS
+# The hand-off rules run again on the ECO's work folder. The -o options keep
+# the sub-make from rebuilding the ECO's layout by 1.0's flow rules, which
+# would start from a routed database that the ECO does not have.
+ECO_HANDOFF_DIR := $(LAYOUT_PROJECT_DIR)/build/eco/handoff
+ECO_ON_LAYOUT = $(MAKE) --no-print-directory LAYOUT_WORK_DIR=$(ECO_WORK_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	-o $(ECO_RESULTS_DIR)/5_route.odb -o $(ECO_WORK_DIR)/stamps/final.sha256
+
+.PHONY: eco-handoff eco-checks eco-scan-check eco-xcheck eco-placed-check eco-targets eco-signoff
+
+eco-handoff: eco-final
+	$(ECO_ON_LAYOUT) flow-handoff
+
+# ECO CHECKS
+# Scan shift through the ECO's chains, whose lengths the edit step reports,
+# the four-state reset check of the patched RTL, and the placed-design check
+# of the ECO's layout against 1.0's floorplan.
+eco-checks: eco-scan-check eco-xcheck eco-placed-check
+
+eco-scan-check: eco-final
+	$(MAKE) --no-print-directory scan-check-eco SCAN_NETLIST=$(ECO_FINAL_NETLIST) \
+		SCAN_LOG=$(ECO_DIR)/edits_report.txt CHECKS_DIR=$(ECO_DIR)/checks
+
+eco-xcheck: eco-tree
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL_DIR=$(ECO_TREE)/rtl CHECKS_DIR=$(ECO_DIR)/checks
+
+eco-placed-check: eco-final
+	python3 scripts/check_floorplan.py --routed --floorplan $(FLOORPLAN_DEF) --placed $(ECO_FINAL_DEF) \
+		--lef $(LAYOUT_LEFS) --config $(LAYOUT_DIR)/config.mk --limits signoff/lory_aoa.limits.toml
+
+# ECO SIGN-OFF
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+
+eco-signoff: eco-final eco-handoff eco-checks
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+eco-targets:
+	$(MAKE) --no-print-directory targets TARGETS_DIR=$(ECO_DIR)/targets TARGETS_SIGNOFF=build/signoff/$(TOP)_eco \
+		TARGETS_NETLIST=$(ECO_SYNTH_NETLIST) TARGETS_SYNTH_SETTINGS=$(ECO_SYNTH_DIR)/settings.txt \
+		TARGETS_DEF=$(ECO_FINAL_DEF)

@@ -61,7 +61,9 @@ proc eco_inst {name master_name x y} {
   if {$master eq "NULL"} {
     utl::error FLW 1204 "ECO names a missing master $master_name"
   }
-  set inst [odb::dbInst_create $::block $master $name]
+  # The database keeps the netlist's flat names with the hierarchy divider and
+  # the brackets escaped, and a new register's name must match the netlist's.
+  set inst [odb::dbInst_create $::block $master [string map {/ \\/ [ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} {
     utl::error FLW 1205 "ECO cannot create cell $name"
   }

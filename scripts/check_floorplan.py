@@ -429,7 +429,7 @@ def check_utilization(report, floorplan, placed, macros):
                                       "after placement and its repairs")
 
 
-def check_notch(report, design, layers, label, top_supply_layer):
+def check_notch(report, design, layers, label, top_supply_layer, routed=False):
     notch = notch_of(design)
     cells = [name for name, c in design["components"].items() if c["rect"] and overlap_area(c["rect"], notch) > 0]
     report.check(f"{label}_notch_cells", not cells,
@@ -445,9 +445,14 @@ def check_notch(report, design, layers, label, top_supply_layer):
     uncovered = [layer for layer in wanted
                  if not any(b["kind"] == "layer" and b["layer"] == layer and covers(b["rect"], inner)
                             for b in design["blockages"])]
-    report.check(f"{label}_notch_routing_blockages", not uncovered,
-                 f"routing blockages on {wanted[0]} to {wanted[-1]}" if not uncovered
-                 else f"no routing blockage over the notch on {uncovered}")
+    # The flow takes the routing blockages out before routing, so a routed layout
+    # has none, and make targets looks for wires in its notch instead.
+    if routed:
+        report.info(f"{label}_notch_routing_blockages", "not checked on a routed layout")
+    else:
+        report.check(f"{label}_notch_routing_blockages", not uncovered,
+                     f"routing blockages on {wanted[0]} to {wanted[-1]}" if not uncovered
+                     else f"no routing blockage over the notch on {uncovered}")
 
     pins = [name for name, pin in design["pins"].items()
             if pin["use"] not in ("POWER", "GROUND") and any(overlap_area(r, notch) > 0 for _, r in pin["shapes"])]
@@ -716,6 +721,7 @@ def main():
     parser.add_argument("--lef", required=True, nargs="+", help="technology, cell and SRAM LEF files")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--limits", required=True, help="the sign-off limits file")
+    parser.add_argument("--routed", action="store_true", help="the placed DEF is a routed layout")
     args = parser.parse_args()
 
     report = Report()
@@ -738,7 +744,7 @@ def main():
         check_outline(report, placed, "placed")
         check_utilization(report, floorplan, placed, macros)
         for label, design in (("floorplan", floorplan), ("placed", placed)):
-            check_notch(report, design, layers, label, top_supply_layer)
+            check_notch(report, design, layers, label, top_supply_layer, args.routed and label == "placed")
         units = macro_units(placed, report)
         check_macros(report, placed, macros, units)
         check_keepouts(report, placed, macros, units)

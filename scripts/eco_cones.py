@@ -891,6 +891,31 @@ class Eco:
             self.edits.append(("connect", inst, "SCE", net))
             self.report.append("  scan %s after %s, before %s" % (inst, anchor, after))
 
+        # chain lengths after the stitch, in the form of the placement log
+        for inst in scan_flops:
+            net = self.old.pins[inst].get("SCD")
+            for _ in range(8):
+                driver = self.old.driver.get(net)
+                if driver is None:
+                    break
+                if driver[0] == "<port>":
+                    match = re.match(r"scan_in\[(\d+)\]$", net)
+                    if match:
+                        chain = int(match.group(1))
+                        length = 1
+                        flop = inst
+                        while flop in successor and length <= 100000:
+                            flop = successor[flop]
+                            length += 1
+                        clock = "hclk" if root_of(self.old.pins[inst]["CLK"]) == self.buffered("hclk") or \
+                            root_of(self.old.pins[inst]["CLK"]) == "hclk" else "clk"
+                        self.report.append("Scan chain %d on %s: %d flops" % (chain, clock, length))
+                    break
+                master = self.old.insts[driver[0]]
+                if not (BUFFER.match(master) or INVERTER.match(master)):
+                    break
+                net = self.old.pins[driver[0]].get("A")
+
     # dead logic
     def sweep(self):
         """Removes the layout's gates that the edits left without a load, walking
