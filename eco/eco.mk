@@ -5,7 +5,7 @@
 ECO_DIR := build/eco
 ECO_TREE := $(ECO_DIR)/tree
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(shell git ls-files rtl tb model tests/cases 2>/dev/null || find rtl tb model tests/cases -type f)
+ECO_SOURCES := $(shell git ls-files rtl tb model tests/cases tests/mutants 2>/dev/null || find rtl tb model tests/cases tests/mutants -type f)
 
 .PHONY: eco-tree
 
@@ -122,7 +122,7 @@ ECO_HANDOFF_DIR := $(LAYOUT_PROJECT_DIR)/build/eco/handoff
 ECO_ON_LAYOUT = $(MAKE) --no-print-directory LAYOUT_WORK_DIR=$(ECO_WORK_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 	-o $(ECO_RESULTS_DIR)/5_route.odb -o $(ECO_WORK_DIR)/stamps/final.sha256
 
-.PHONY: eco-handoff eco-checks eco-scan-check eco-xcheck eco-placed-check eco-targets eco-signoff
+.PHONY: eco-handoff eco-checks eco-scan-check eco-xcheck eco-placed-check eco-mutant-proofs eco-targets eco-signoff
 
 eco-handoff: eco-final
 	$(ECO_ON_LAYOUT) flow-handoff
@@ -131,7 +131,7 @@ eco-handoff: eco-final
 # Scan shift through the ECO's chains, whose lengths the edit step reports,
 # the four-state reset check of the patched RTL, and the placed-design check
 # of the ECO's layout against 1.0's floorplan.
-eco-checks: eco-scan-check eco-xcheck eco-placed-check
+eco-checks: eco-scan-check eco-xcheck eco-placed-check eco-mutant-proofs
 
 eco-scan-check: eco-final
 	$(MAKE) --no-print-directory scan-check-eco SCAN_NETLIST=$(ECO_FINAL_NETLIST) \
@@ -139,6 +139,12 @@ eco-scan-check: eco-final
 
 eco-xcheck: eco-tree
 	$(MAKE) --no-print-directory xcheck XCHECK_RTL_DIR=$(ECO_TREE)/rtl CHECKS_DIR=$(ECO_DIR)/checks
+
+# The two mutant proofs again, on the patched finder and frame control, with
+# the floor as a shared free input of both finders.
+eco-mutant-proofs: eco-tree
+	cd $(ECO_TREE) && sh tests/mutants/prove.sh noise_steady design
+	cd $(ECO_TREE) && sh tests/mutants/prove.sh finder_pair mutant
 
 eco-placed-check: eco-final
 	python3 scripts/check_floorplan.py --routed --floorplan $(FLOORPLAN_DEF) --placed $(ECO_FINAL_DEF) \
