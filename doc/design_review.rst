@@ -286,8 +286,9 @@ clock tree near the finder. Five cases failed (E1 to E5).
        ``clk`` tree with room, at the level of 1.0's leaf buffers (specification, *How the ECO
        is kept*).
      - ECO edit report (three leaf buffers); sign-off electrical (fanout) and clocks checks on
-       the ECO's layout; clock budgets of ``make targets`` on it.
-     - open until the ECO's run
+       the ECO's layout; clock budgets of ``make targets`` on it (run record *ECO of release
+       1.1*).
+     - passes: no pin over 8 loads, ``clk`` skew 0.246 ns
    * - E2
      - The first ECO targets allowed 120 cells for ``candidate_above``'s cone, which is 284
        cells in the layout, and 400 removed cells, which fill cells alone would exceed.
@@ -296,8 +297,8 @@ clock tree near the finder. Five cases failed (E1 to E5).
        from that, with fill cells left out of the counts as the frozen-layout check does
        (specification, *ECO targets*).
      - The goals of the ECO's sign-off configuration (cells added, removed, resized and moved,
-       nets rerouted).
-     - open until the ECO's run
+       nets rerouted), whole run of commit 0bbf367.
+     - passes: 177, 55, 0, 0 and 524
    * - E3
      - With ``floor`` = 0 the records are unchanged, but the ahb run writes ``0xFFFFFFFF`` to
        DETECT and expects ``0x3FF`` back, and release 1.1 returns ``0xFF03FF``. The model masks
@@ -306,8 +307,8 @@ clock tree near the finder. Five cases failed (E1 to E5).
      - The claim is narrowed: records, CIR words and final registers are bit-exact with
        ``floor`` = 0, and the DETECT read-back mask is the one change that existing runs see. The
        bench and model masks change in their ECO patches.
-     - ahb run on the patched copy.
-     - open until the bench run
+     - ahb run on the patched copy: fails on 1.0's RTL, passes on the patched RTL.
+     - passes
    * - E4
      - The derivation of ``K`` claimed a range down to :math:`2^{24}`, but any non-zero floor
        rejects a first path of :math:`2^{24}`, and floors of 192 to 255 lie above every possible
@@ -316,8 +317,9 @@ clock tree near the finder. Five cases failed (E1 to E5).
      - Specification corrected: the field spans first paths from :math:`2^{26}` up, floors of
        192 and more always give the fallback. ``K`` stays 26, since the field's width and scale
        are set by the change.
-     - Model case with a floor above every tap.
-     - open until the bench run
+     - Model unit test of the top of the range (``6 * 2^31 = 192 * 2^26``) and the floor_top case
+       (a floor of 255 gives the no-path records) in the noise run.
+     - passes
    * - E5
      - The floor is compared with aligned power, so the same received first path passes at one
        frame's largest shift and fails at the next.

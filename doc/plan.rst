@@ -19,7 +19,9 @@ Status
 ------
 
 Release 1.0 is commit 17784b9. Its release run of ``make signoff`` gave SIGNOFF PASS with nothing
-pending, and every check of our own passed (section *Release run*). Two weaknesses stay listed:
+pending, and every check of our own passed (section *Release run*). Release 1.1 adds
+``DETECT.floor`` as a functional ECO of 1.0's routed layout (section *Release 1.1*). The ECO's
+whole sign-off run of commit 0bbf367 gave SIGNOFF PASS, and its own checks and targets passed. Two weaknesses stay listed:
 the frame control's ``post_busy_seen`` mutant survives the bench and is equivalent only under
 unproved assumptions (section *Coverage and mutants*), and ``scan_en`` is not timed in any
 signed-off mode, since both hold it by case analysis (review table, case D3).
@@ -1049,6 +1051,30 @@ Angle latency, worst over the runs  1,200  1,024  threshold cases, whose 16-beat
 ``unload_cycles``                   136    69     workload, AHB read-back of the last word
 ==================================  =====  =====  ===============================================
 
+Release 1.1 keeps the twelve runs, the most that sign-off takes, and its patched bench adds the
+floor cases to three of them. The bench also reads DETECT bits 23:16 back (review case E3) and
+takes the cases of the patched copy of the tree.
+
+===========================  ======================================================================
+Run of release 1.1           Cases added and what they show
+===========================  ======================================================================
+frames                       floor_paths: the noise threshold alone takes a side lobe at tap 10,
+                             and floors of 5 move the first path to taps 12 and 14; in a third
+                             frame the noise threshold is above the floor. floor_exact: a tap
+                             exactly at ``floor * 2^26`` is not taken and the next, one over it,
+                             is; two taps on the floor give the fallback. floor_high: the same
+                             with a floor whose top bit decides.
+schedule, frame_gap,         floor_snapshot with floor_snapshot_next: DETECT switches between
+snapshot                     floors of 1 and 5 in every frame, and each record follows the floor
+                             of its own frame's first ``seg_start``.
+noise, threshold0,           floor_top: a floor of 255, above every tap, on the noise case's
+threshold1, threshold3       stimulus, so every record is the no-path record of the noise case.
+===========================  ======================================================================
+
+The ECO's bench (patched RTL, patched bench) passed all twelve runs with the same figures: 906
+cycles of angle latency on the workload, 1,024 at worst, 69 unload cycles. On 1.0's RTL every new
+case fails, and so does the DETECT read-back of the ahb run.
+
 Sign-off
 ~~~~~~~~
 
@@ -1309,7 +1335,18 @@ stage of its own on 1.0's routed database:
 #. Route incrementally, repair antennas, fill and write the database, DEF, GDS and netlist.
 
 The frozen-layout check compares the ECO's layout with 1.0's routed layout and keeps ports, pins,
-pin order, outline and placement.
+pin order, outline and placement, with the gates that the ECO removes listed by name. The ECO's
+sign-off configuration includes the same locked limits, points its design file at the patched
+copy and holds the ECO's targets as goals. ``make signoff`` builds 1.0 and signs it off, then
+builds the ECO on 1.0's routed database, runs our own checks on it (scan shift through its chains,
+the four-state reset check of the patched RTL, the placed-design check, the mutant proofs on the
+patched RTL, ``make eco-targets``) and signs it off. The stage is ``eco/eco.tcl`` after the edit
+step ``scripts/eco_cones.py``.
+
+The edit step finds the changed registers by simulating both netlists on 4,096 random patterns
+from the same register, port and SRAM values, so a change that random patterns miss would be
+left out. Sign-off's equivalence checks of the final netlist against the patched RTL and against
+its synthesized netlist would then fail, and both passed.
 
 ECO targets
 ~~~~~~~~~~~
@@ -1335,3 +1372,12 @@ from the new logic:
   (about 50) and the last gates of ``candidate_above``'s next state. The goal is at most 100.
 * Nets rerouted: each net with a new, moved or removed pin, about 2.5 for each added cell and 2
   for each removed one, so about 600. The goal is at most 700.
+
+ECO results
+~~~~~~~~~~~
+
+The ECO's whole sign-off run of commit 0bbf367 (run record *ECO of release 1.1*) gave SIGNOFF PASS.
+It added 177 cells, removed 55, resized and moved none and rerouted 524 nets. Setup slack is
++0.713 ns and hold slack +0.058 ns, the tap accumulate paths keep +1.124 ns of setup and +0.206 ns
+of hold at their worst corners, ``clk`` skew is 0.246 ns against the budget of 0.301 ns, and the
+power on the workload is 29.7 mW. Every figure of 1.0 that sign-off records lies within 2% in 1.1.

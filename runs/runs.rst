@@ -22,12 +22,17 @@ signoff_2    release, SIGNOFF PASS      +0.784  0    +0.049  0         0    661,
 signoff_3    whole run, notch missed    +0.784  0    +0.049  0         0    661,548, 56.7%     d590027
 signoff_3    whole run, views stale     +0.712  0    +0.058  0         0    663,860, 56.8%     e5adc5e
 release_1    release 1.0, SIGNOFF PASS  +0.712  0    +0.058  0         0    663,860, 56.8%     17784b9
+eco_1        ECO trial, draft patch     -0.043  n/a  +0.069  n/a       0    not read           scratch
+eco_1        ECO whole run, SIGNOFF     +0.713  0    +0.058  0         0    666,251, 56.9%     0bbf367
+             PASS
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
 The CTS row's worst setup endpoint is a crossing bound from ``scan_mode``, which the flow's
 constraints leave free; the worst register-to-register path there has +0.962 ns.
 
-The signoff_1, release, signoff_3 and release_1 rows are sign-off's own extraction (maximum RC
+The eco_1 trial row is the flow's final report on the first ECO layout, of the draft RTL patch
+and an earlier edit step in a scratch copy. The fixes it led to were committed in 91db73d. The signoff_1, release, signoff_3,
+release_1 and the second eco_1 rows are sign-off's own extraction (maximum RC
 at the slow corner, minimum at the fast); the other rows are the flow's. The ab204b1 row is the
 flow's final report on the layout whose sign-off clocks check failed (run record *Release run of
 make signoff*).

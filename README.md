@@ -18,6 +18,26 @@ passed (run record `runs/release_1.rst`). Its figures lie within 2% of those rec
 `runs/signoff.csv` by the whole run of commit e5adc5e; the sign-off command does not write the
 record in a release run.
 
+## Release 1.1
+
+Release 1.1 adds `DETECT.floor`, an absolute floor under the first-path threshold, as a functional
+ECO of release 1.0's routed layout (specification, *Release 1.1*). The frozen design's RTL, bench,
+model and scripts are unchanged; the ECO's changes are patches in `eco/`, and its stage runs on
+1.0's routed database. The whole sign-off run of the ECO's configuration (`signoff/lory_aoa_eco.toml`)
+on commit 0bbf367 gave **SIGNOFF PASS**, with ports, pins, pin order, outline and placement of 1.0
+unchanged, and our own checks and all 40 targets passed on the ECO's layout (run record
+`runs/eco_1.rst`). Since 1.0 carries no spare cells, the ECO adds cells in the base layers and is
+not metal-only. The release run of 1.1 is recorded in `runs/release_2.rst` once it has passed.
+
+| Figure | 1.0 (release run, 17784b9) | 1.1 (ECO whole run, 0bbf367) |
+|---|---|---|
+| Setup, hold slack | +0.712 ns, +0.058 ns | +0.713 ns, +0.058 ns |
+| Tap paths, setup slow/fast, hold slow/fast | +1.125, +4.787, +0.609, +0.206 ns | +1.124, +4.787, +0.609, +0.206 ns |
+| Cells added, removed, resized, moved; nets rerouted | n/a | 177, 55, 0, 0; 524 (goals 260, 100, 0, 0; 700) |
+| `clk` latency and skew, slow | 1.520 ns, 0.244 ns | 1.521 ns, 0.246 ns |
+| DRC, LVS, router markers, antenna | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| Static IR drop, power | 0.56 mV, 29.5 mW | 0.56 mV, 29.7 mW |
+
 ## Targets and results
 
 Figures from the release run of commit 17784b9, which rebuilt the layout of commit e5adc5e exactly
@@ -58,6 +78,12 @@ The whole run of commit e5adc5e passed every sign-off check but `rebuilt`, becau
 views were those of the layout before the notch fix; commit 6da21f3 replaced them, and the release
 run of commit 17784b9 passed every check.
 
+Release 1.1 closed: the change reviewed before its RTL patch (review table, E1 to E5), the
+specification, model, cases, bench and RTL patches in `eco/`, the ECO stage on 1.0's routed
+database (`scripts/eco_cones.py`, `eco/eco.tcl`), its sign-off configuration with a `[frozen]`
+table and its targets as goals, its own checks, two planted faults, the hand-off views of 1.1
+with the abstract and Liberty models committed in `handoff/`, and CI running the ECO's bench.
+
 Weaknesses that stay listed:
 
 - The frame control's `post_busy_seen` mutant survives the bench; it is equivalent only under
@@ -69,6 +95,12 @@ Weaknesses that stay listed:
   both by hand (review table, D1).
 - The SPEF of the hand-off views is the nominal extraction at both corners, since the kit ships
   one set of rules.
+- The ECO's edit step finds changed registers by random simulation; sign-off's equivalence checks
+  of the ECO's netlist are the proof. Four new cells moved up to 88 um from their targets in the
+  crowded register file, with no timing miss. Frozen placement lists the 55 removed gates by name,
+  so a change of the RTL patch needs that list written again.
+- In the floor cases, bits 1 to 25 of the floor compare's low OR are decided only together with
+  bit 0, and the frame and finder copies of the floor cannot be told apart at the ports.
 - Metal density is not checked by sign-off, and the block has fill cells but no metal or Activ
   fill, which is left to the chip's top-level fill. The kit's density deck on the release GDS
   reports the minimum-density rules of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, globally
@@ -83,13 +115,14 @@ versions and the steps each one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` (`.ci/run`) | model self-test, case check, lock, design and bench, mutants, coverage, four-state reset check, clock gate checks, mutant proofs, synthesis, placement, placed-design check, equivalence of the placed netlist, scan shift on the placed netlist, early sign-off |
+| `make ci` (`.ci/run`) | model self-test, case check, lock, design and bench, mutants, coverage, four-state reset check, clock gate checks, mutant proofs, synthesis, placement, placed-design check, equivalence of the placed netlist, scan shift on the placed netlist, early sign-off, and the 1.1 ECO's design and bench |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth` | synthesis into `build/synth/` |
 | `make flow-place`, `flow-cts`, `flow-route`, `flow-final` | layout stages into `build/flow/` |
-| `make handoff` | GDS, netlist, abstract LEF, Liberty per corner, SPEF, and plain SDC per mode and corner with their check, into `build/handoff/` |
-| `make signoff` | the layout to GDS, the hand-off views, the own checks, the whole sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) and `make targets` |
+| `make handoff` | GDS, netlist, abstract LEF, Liberty per corner, SPEF, and plain SDC per mode and corner with their check, into `build/handoff/` (1.0) and `build/eco/handoff/` (1.1) |
+| `make signoff` | for 1.0 and then the 1.1 ECO: the layout to GDS, the hand-off views, the own checks, the whole sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) and the targets |
 | `make targets` | the targets that sign-off does not measure, on the built design and the sign-off run's parasitics |
+| `make eco-final`, `eco-checks`, `eco-signoff`, `eco-targets` | release 1.1: the ECO's layout in `build/eco/flow/`, its own checks, its sign-off run and targets |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files, and a
 stage reruns only when the content of its inputs changes (run record `runs/rebuilds.rst`).
@@ -107,6 +140,7 @@ stage reruns only when the content of its inputs changes (run record `runs/rebui
 | `flow/`, `scripts/` | floorplan, grid, pins, scan, clock tree, routing, report and hand-off scripts; own checks |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits and grid feed points |
-| `handoff/` | the released abstract and Liberty models, written by `make handoff` |
+| `handoff/` | the released abstract and Liberty models of 1.0 and 1.1, written by `make handoff` |
+| `eco/` | release 1.1: RTL, model, case, bench and proof patches, the patched copy's design file, the ECO stage |
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | run table, run records and layout pictures |
