@@ -1,7 +1,9 @@
 # RELEASE 1.1 ECO
 # The frozen design stays as it is. The ECO's RTL, testbench, model and case
 # changes are patches in eco/, applied in name order to a copy of the tree in
-# build/eco/tree, which is rebuilt when a patch or a copied file changes.
+# build/eco/tree, which is rebuilt when a patch or a copied file changes. They
+# are applied by patch, which fails on a hunk that does not apply, since git
+# apply inside the repository's own tree skips paths outside the folder.
 ECO_DIR := build/eco
 ECO_TREE := $(ECO_DIR)/tree
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -20,7 +22,7 @@ $(ECO_TREE)/applied.sha256: $(ECO_DIR)/tree.sha256
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
 	@tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_TREE)
-	for patch in $(ECO_PATCHES); do (cd $(ECO_TREE) && git apply --whitespace=nowarn $(CURDIR)/$$patch) || exit 1; done
+	for patch in $(ECO_PATCHES); do patch -p1 -s -N -r - --no-backup-if-mismatch -d $(ECO_TREE) < $$patch || exit 1; done
 	cp $< $@
 
 .PHONY: eco-stamps-check

@@ -29,6 +29,13 @@ Three of these runs decided something.
   plain names, ``u_frame/frame_floor[6]$_DFFE_PN0P_``, which the database takes as a hierarchical
   name and the SPEF cannot match. New cells now get the database's escaped names.
 
+CI on a clean clone of commit a19e604 failed the ECO's bench: the patches had not been applied,
+since ``git apply`` run inside the repository's own tree skips paths outside the folder it runs
+in, and the clone's ``build/`` is a folder of the repository, not a link out of it. Every new case
+was missing and the bench read 1.0's cases. The whole run above had a ``build/`` linked outside
+the repository, where the patches applied, as its log of the case folders shows. The copy is now
+patched by ``patch``, which fails on a hunk that does not apply.
+
 The stage script first stood in ``flow/``, where 1.0's floorplan stamp counts every script, so the
 first ECO build rebuilt 1.0's layout from its floorplan (the same final DEF, SHA-256
 ``b9ffd1167880469d``). It now stands in ``eco/``.
