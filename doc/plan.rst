@@ -19,9 +19,11 @@ Status
 ------
 
 Release 1.0 is commit 17784b9. Its release run of ``make signoff`` gave SIGNOFF PASS with nothing
-pending, and every check of our own passed (section *Release run*). Release 1.1 adds
-``DETECT.floor`` as a functional ECO of 1.0's routed layout (section *Release 1.1*). The ECO's
-whole sign-off run of commit 0bbf367 gave SIGNOFF PASS, and its own checks and targets passed. Two weaknesses stay listed:
+pending, and every check of our own passed (section *Release run*). Release 1.1 is commit ddb07ac.
+It adds ``DETECT.floor`` as a functional ECO of 1.0's routed layout (section *Release 1.1*). Its
+release run of ``make signoff`` signed off 1.0 and then the ECO, both with SIGNOFF PASS and
+nothing pending, and every check and target of our own passed on both layouts (run record
+*Release 1.1*). Two weaknesses stay listed:
 the frame control's ``post_busy_seen`` mutant survives the bench and is equivalent only under
 unproved assumptions (section *Coverage and mutants*), and ``scan_en`` is not timed in any
 signed-off mode, since both hold it by case analysis (review table, case D3).
@@ -1381,3 +1383,5 @@ It added 177 cells, removed 55, resized and moved none and rerouted 524 nets. Se
 +0.713 ns and hold slack +0.058 ns, the tap accumulate paths keep +1.124 ns of setup and +0.206 ns
 of hold at their worst corners, ``clk`` skew is 0.246 ns against the budget of 0.301 ns, and the
 power on the workload is 29.7 mW. Every figure of 1.0 that sign-off records lies within 2% in 1.1.
+The release run of commit ddb07ac rebuilt the same layout (the same final DEF) and gave SIGNOFF
+PASS with the release bars and both of the ECO's planted faults.

@@ -25,6 +25,9 @@ release_1    release 1.0, SIGNOFF PASS  +0.712  0    +0.058  0         0    663,
 eco_1        ECO trial, draft patch     -0.043  n/a  +0.069  n/a       0    not read           scratch
 eco_1        ECO whole run, SIGNOFF     +0.713  0    +0.058  0         0    666,251, 56.9%     0bbf367
              PASS
+release_2    release 1.0, SIGNOFF PASS  +0.712  0    +0.058  0         0    663,860, 56.8%     ddb07ac
+release_2    release 1.1 ECO, SIGNOFF   +0.713  0    +0.058  0         0    666,251, 56.9%     ddb07ac
+             PASS
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
 The CTS row's worst setup endpoint is a crossing bound from ``scan_mode``, which the flow's
@@ -32,7 +35,7 @@ constraints leave free; the worst register-to-register path there has +0.962 ns.
 
 The eco_1 trial row is the flow's final report on the first ECO layout, of the draft RTL patch
 and an earlier edit step in a scratch copy. The fixes it led to were committed in 91db73d. The signoff_1, release, signoff_3,
-release_1 and the second eco_1 rows are sign-off's own extraction (maximum RC
+release_1, release_2 and the second eco_1 rows are sign-off's own extraction (maximum RC
 at the slow corner, minimum at the fast); the other rows are the flow's. The ab204b1 row is the
 flow's final report on the layout whose sign-off clocks check failed (run record *Release run of
 make signoff*).

@@ -23,13 +23,16 @@ record in a release run.
 Release 1.1 adds `DETECT.floor`, an absolute floor under the first-path threshold, as a functional
 ECO of release 1.0's routed layout (specification, *Release 1.1*). The frozen design's RTL, bench,
 model and scripts are unchanged; the ECO's changes are patches in `eco/`, and its stage runs on
-1.0's routed database. The whole sign-off run of the ECO's configuration (`signoff/lory_aoa_eco.toml`)
-on commit 0bbf367 gave **SIGNOFF PASS**, with ports, pins, pin order, outline and placement of 1.0
-unchanged, and our own checks and all 40 targets passed on the ECO's layout (run record
-`runs/eco_1.rst`). Since 1.0 carries no spare cells, the ECO adds cells in the base layers and is
-not metal-only. The release run of 1.1 is recorded in `runs/release_2.rst` once it has passed.
+1.0's routed database. Release 1.1 is commit ddb07ac. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it,
+with an empty `build/`, built and signed off 1.0 and then the ECO, and gave **SIGNOFF PASS** for
+both configurations (`signoff/lory_aoa.toml`, `signoff/lory_aoa_eco.toml`) with nothing pending,
+all nine planted faults caught and all targets met on both layouts (run record
+`runs/release_2.rst`). The ECO keeps 1.0's ports, pins, pin order, outline and placement; its whole
+run with the kit's extra DRC rules is commit 0bbf367 (run record `runs/eco_1.rst`), whose figures
+`runs/signoff.csv` records. Since 1.0 carries no spare cells, the ECO adds cells in the base layers
+and is not metal-only, so the chip takes the whole GDS of 1.1.
 
-| Figure | 1.0 (release run, 17784b9) | 1.1 (ECO whole run, 0bbf367) |
+| Figure | 1.0 (release run, 17784b9) | 1.1 (release run, ddb07ac) |
 |---|---|---|
 | Setup, hold slack | +0.712 ns, +0.058 ns | +0.713 ns, +0.058 ns |
 | Tap paths, setup slow/fast, hold slow/fast | +1.125, +4.787, +0.609, +0.206 ns | +1.124, +4.787, +0.609, +0.206 ns |
@@ -104,7 +107,8 @@ Weaknesses that stay listed:
 - Metal density is not checked by sign-off, and the block has fill cells but no metal or Activ
   fill, which is left to the chip's top-level fill. The kit's density deck on the release GDS
   reports the minimum-density rules of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, globally
-  and in 800 um windows, and no maximum-density rule (`runs/release_1.rst`).
+  and in 800 um windows, and no maximum-density rule (`runs/release_1.rst`); on the GDS of 1.1 it
+  reports the same rules with the same counts (`runs/release_2.rst`).
 
 ## Building
 
