@@ -16,7 +16,7 @@ include eco/eco.mk
 $(LAYOUT_NETLIST): $(SYNTH_NETLIST) ;
 
 
-.PHONY: help cases check-cases model-test bench mutants coverage early floorplan-check placed-equiv power-sources handoff ci signoff mutant-proofs eco-bench
+.PHONY: help cases check-cases model-test bench mutants coverage early floorplan-check placed-equiv power-sources handoff ci signoff mutant-proofs
 
 help:
 	@echo "make model-test check-cases bench mutants coverage xcheck synth flow-place floorplan-check placed-equiv scan-check early ci signoff targets"
@@ -62,15 +62,10 @@ scan-check-placed: $(PLACED_NETLIST)
 scan-check-final: $(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
-ci: model-test check-cases bench mutants coverage xcheck gate-checks mutant-proofs synth flow-place floorplan-check placed-equiv scan-check-placed early eco-bench
-
-# The ECO's design and bench on the patched copy of the tree.
-eco-bench: eco-tree
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/eco_bench
+ci: model-test check-cases bench mutants coverage xcheck gate-checks mutant-proofs synth flow-place floorplan-check placed-equiv scan-check-placed early
 
 # HAND-OFF VIEWS
-# Release 1.0's views in build/handoff, release 1.1's in build/eco/handoff.
-handoff: flow-handoff eco-handoff
+handoff: flow-handoff
 
 # SIGN-OFF
 # The chip's TopMetal2 straps feed the grid where they cross ours; the feed points follow
@@ -78,13 +73,10 @@ handoff: flow-handoff eco-handoff
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) signoff/$(TOP).power.toml
 
-# Release 1.0 first, then the release 1.1 ECO on its routed database.
 signoff: flow-final power-sources handoff
 	$(MAKE) --no-print-directory xcheck scan-check floorplan-check gate-checks mutant-proofs
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory -j 4 targets
-	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory -j 4 eco-targets
 
 # MUTANT PROOFS
 # The finder's threshold-ready mutant is equivalent to the design: the noise tap count changes

@@ -63,13 +63,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=frames",
+      "+test=frames,floor_paths,floor_exact,floor_high",
       "+test=offsets",
       "+test=saturate",
       "+test=cordic,cordic_m6",
       "+test=markers,antenna",
-      "+test=schedule,frame_gap,snapshot",
-      "+test=noise,threshold0,threshold1,threshold3",
+      "+test=schedule,frame_gap,snapshot,floor_snapshot",
+      "+test=noise,threshold0,threshold1,threshold3,floor_top",
       "+test=ahb",
       "+test=resets",
       "+test=ready +seed=1",

@@ -1,9 +1,15 @@
-# RELEASE 1.1 ECO
-# The frozen design stays as it is. The ECO's RTL, testbench, model and case
-# changes are patches in eco/, applied in name order to a copy of the tree in
-# build/eco/tree, which is rebuilt when a patch or a copied file changes. They
-# are applied by patch, which fails on a hunk that does not apply, since git
-# apply inside the repository's own tree skips paths outside the folder.
+# ECO ON THE ROUTED BASE
+# A change on a released layout keeps the frozen design as it is. Its RTL,
+# testbench, model and case changes are patches in eco/, applied in name order
+# to a copy of the tree in build/eco/tree, which is rebuilt when a patch or a
+# copied file changes. They are applied by patch, which fails on a hunk that
+# does not apply, since git apply inside the repository's own tree skips paths
+# outside the folder. The edit step (scripts/eco_cones.py) and the stage
+# (eco/eco.tcl) start from the mainline layout in build/flow. Release 1.1 was
+# built so on release 1.0 (specification, *Release 1.1*); its patches and its
+# sign-off configuration signoff/lory_aoa_eco.toml are at that release's
+# commit. No change is open now: eco/ holds no patch and that configuration is
+# written with the next change.
 ECO_DIR := build/eco
 ECO_TREE := $(ECO_DIR)/tree
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))

@@ -11,6 +11,7 @@ ACC_MAX = (1 << 21) - 1
 WORD_MIN = -(1 << 15)
 WORD_MAX = (1 << 15) - 1
 MAX_SHIFT = 7
+FLOOR_SHIFT = 26                # DETECT.floor counts in steps of 2^26 of summed power
 SLOTS = 8
 ANTENNAS = 6
 GRID_POINTS = 256
@@ -188,13 +189,13 @@ def tap_powers(aligned_windows):
             for t in range(taps)]
 
 
-def first_path(powers, noise_log2, scale):
+def first_path(powers, noise_log2, scale, floor=0):
     """Returns (tap, no_path)."""
     taps = len(powers)
     noise_taps = 1 << noise_log2
     noise = sum(powers[:noise_taps])
     for t in range(noise_taps, taps):
-        if powers[t] << (4 + noise_log2) > noise * scale:
+        if powers[t] << (4 + noise_log2) > noise * scale and powers[t] > floor << FLOOR_SHIFT:
             return t, False
     best = noise_taps
     for t in range(noise_taps, taps):
@@ -396,7 +397,7 @@ class Registers:
         elif address == FRAME_GAP:
             self.frame_gap = data & 0xFFFF
         elif address == DETECT:
-            self.detect = data & 0x3FF
+            self.detect = data & 0xFF03FF
         elif address == SEARCH:
             self.search = data & 0xF07
         elif address in (SHIFT0, SHIFT1, RECORD_LO, RECORD_HI, COUNTS, INFO):
@@ -417,6 +418,7 @@ class Registers:
             "mid_slot": self.mid_slot,
             "scale": self.detect & 0xFF,
             "noise_log2": (self.detect >> 8) & 3,
+            "floor": (self.detect >> 16) & 0xFF,
             "az_log2": self.search & 7,
             "beam_shift": (self.search >> 8) & 0xF,
         }
@@ -441,7 +443,7 @@ def post_process(cir, parity, config, shift_row, saturated, steering, window_tap
     aligned = [[align(word(a, 0, t), shifts[a], frame_shift) for t in range(window_taps)]
                for a in range(ANTENNAS)]
     powers = tap_powers(aligned)
-    tap, no_path = first_path(powers, config["noise_log2"], config["scale"])
+    tap, no_path = first_path(powers, config["noise_log2"], config["scale"], config["floor"])
 
     thetas = [cordic_vectoring(*split_word(word(reference, v, tap))) for v in range(3)]
     phases, d1, d2 = drift_phases(thetas[0], thetas[1], thetas[2], mid_slot)

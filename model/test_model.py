@@ -1,5 +1,6 @@
 import math
 import os
+import random
 import sys
 import unittest
 
@@ -132,6 +133,73 @@ class Finder(unittest.TestCase):
     def test_no_path_tie(self):
         powers = [10, 10, 10, 10, 7, 9, 9, 3]
         self.assertEqual(model.first_path(powers, 2, 0x40), (5, True))
+
+
+class Floor(unittest.TestCase):
+    step = 1 << 26
+
+    @staticmethod
+    def release_first_path(powers, noise_log2, scale):
+        noise_taps = 1 << noise_log2
+        noise = sum(powers[:noise_taps])
+        for t in range(noise_taps, len(powers)):
+            if powers[t] * (16 << noise_log2) > noise * scale:
+                return t, False
+        strongest = max(powers[noise_taps:])
+        return powers.index(strongest, noise_taps), True
+
+    def test_zero_floor_is_release(self):
+        rng = random.Random(3)
+        for _ in range(2000):
+            width = rng.choice((4, 20, 34))
+            powers = [rng.randrange(1 << width) for _ in range(24)]
+            noise_log2 = rng.randrange(4)
+            scale = rng.randrange(256)
+            self.assertEqual(model.first_path(powers, noise_log2, scale, 0),
+                             self.release_first_path(powers, noise_log2, scale))
+
+    def test_on_the_floor(self):
+        powers = [1, 1, 1, 1, 3 * self.step, 3 * self.step + 1, 5 * self.step]
+        self.assertEqual(model.first_path(powers, 2, 0x10, 3), (5, False))
+        self.assertEqual(model.first_path(powers, 2, 0x10, 0), (4, False))
+
+    def test_both_compares(self):
+        # the noise-scaled threshold is 4 steps: under a floor of 3 it
+        # decides, over a floor of 5 the floor does
+        noise = 4 * self.step
+        powers = [noise] * 4 + [4 * self.step, 4 * self.step + 1, 5 * self.step, 5 * self.step + 1]
+        self.assertEqual(model.first_path(powers, 2, 0x10, 3), (5, False))
+        self.assertEqual(model.first_path(powers, 2, 0x10, 5), (7, False))
+        self.assertEqual(model.first_path(powers, 2, 0x10, 6), (7, True))
+
+    def test_floor_over_every_tap(self):
+        powers = [0, 0, 7 * self.step, 9 * self.step, 9 * self.step, 2]
+        self.assertEqual(model.first_path(powers, 1, 0x10, 9), (3, True))
+        self.assertEqual(model.first_path(powers, 1, 0x10, 8), (3, False))
+
+    def test_top_of_the_range(self):
+        largest = 6 * 2 * 32768 * 32768
+        self.assertEqual(largest, 192 * self.step)
+        self.assertEqual(model.first_path([0, largest, largest - 1], 0, 0, 191), (1, False))
+        self.assertEqual(model.first_path([0, largest, largest - 1], 0, 0, 192), (1, True))
+        powers = [0, 255 * self.step, 255 * self.step + 1, (1 << 34) - 1]
+        self.assertEqual(model.first_path(powers, 0, 0, 255), (2, False))
+
+    def test_register_field(self):
+        registers = model.Registers()
+        self.assertEqual(registers.config()["floor"], 0)
+        registers.write(model.DETECT, 0xFFFFFFFF)
+        self.assertEqual(registers.detect, 0xFF03FF)
+        registers.write(model.DETECT, 0x12A5_4321)
+        config = registers.config()
+        self.assertEqual((config["floor"], config["noise_log2"], config["scale"]), (0xA5, 3, 0x21))
+
+    def test_snapshot_at_frame_start(self):
+        registers = model.Registers()
+        registers.write(model.DETECT, 0x070240)
+        frame = model.Frame(0, 0, registers.config())
+        registers.write(model.DETECT, 0x000240)
+        self.assertEqual(frame.config["floor"], 7)
 
 
 class Steering(unittest.TestCase):

@@ -104,6 +104,7 @@ module lory_aoa #(
   logic [15:0] cfg_frame_gap;
   logic [7:0]  cfg_scale;
   logic [1:0]  cfg_noise_log2;
+  logic [7:0]  cfg_floor;
   logic [2:0]  cfg_az_log2;
   logic [3:0]  cfg_beam_shift;
   logic        event_marker_error;
@@ -136,6 +137,7 @@ module lory_aoa #(
   logic [17:0] post_shift;
   logic [7:0]  post_scale;
   logic [1:0]  post_noise_log2;
+  logic [7:0]  post_floor;
   logic [2:0]  post_az_log2;
   logic [3:0]  post_beam_shift;
   logic        post_saturated;
@@ -161,6 +163,7 @@ module lory_aoa #(
     .cfg_frame_gap         (cfg_frame_gap),
     .cfg_scale             (cfg_scale),
     .cfg_noise_log2        (cfg_noise_log2),
+    .cfg_floor             (cfg_floor),
     .cfg_az_log2           (cfg_az_log2),
     .cfg_beam_shift        (cfg_beam_shift),
     .segment_beat          (segment_beat),
@@ -179,6 +182,7 @@ module lory_aoa #(
     .post_shift            (post_shift),
     .post_scale            (post_scale),
     .post_noise_log2       (post_noise_log2),
+    .post_floor            (post_floor),
     .post_az_log2          (post_az_log2),
     .post_beam_shift       (post_beam_shift),
     .post_saturated        (post_saturated),
@@ -446,6 +450,7 @@ module lory_aoa #(
     .post_shift      (post_shift),
     .post_scale      (post_scale),
     .post_noise_log2 (post_noise_log2),
+    .post_floor      (post_floor),
     .read_request    (finder_read_request),
     .read_antenna    (finder_read_antenna),
     .read_address    (finder_read_address),
@@ -565,6 +570,7 @@ module lory_aoa #(
     .cfg_frame_gap         (cfg_frame_gap),
     .cfg_scale             (cfg_scale),
     .cfg_noise_log2        (cfg_noise_log2),
+    .cfg_floor             (cfg_floor),
     .cfg_az_log2           (cfg_az_log2),
     .cfg_beam_shift        (cfg_beam_shift)
   );

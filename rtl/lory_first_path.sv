@@ -10,6 +10,7 @@ module lory_first_path #(
   input  logic [17:0] post_shift,
   input  logic [7:0]  post_scale,
   input  logic [1:0]  post_noise_log2,
+  input  logic [7:0]  post_floor,
   output logic        read_request,
   output logic [2:0]  read_antenna,
   output logic [7:0]  read_address,
@@ -143,6 +144,7 @@ module lory_first_path #(
   logic [TAP_BITS-1:0] best_tap;
   logic [40:0]         scaled_power;
   logic                above_threshold;
+  logic                above_floor;
   logic                new_best;
   logic                noise_tap;
   logic [33:0]         candidate_power;
@@ -154,6 +156,7 @@ module lory_first_path #(
 
   assign scaled_power = {3'b000, tap_power, 4'b0000} << post_noise_log2;
   assign above_threshold = {4'b0000, scaled_power} > threshold;
+  assign above_floor = tap_power > {post_floor, 26'd0};
   assign new_best = tap_power > best_power;
   assign noise_tap = compare_tap < noise_taps;
 
@@ -303,7 +306,7 @@ module lory_first_path #(
       candidate_valid <= tap_valid && searching && !flush;
       if (tap_valid) begin
         candidate_power <= tap_power;
-        candidate_above <= above_threshold;
+        candidate_above <= above_threshold && above_floor;
         candidate_better <= new_best;
         candidate_noise <= noise_tap;
       end

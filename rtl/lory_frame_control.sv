@@ -20,6 +20,7 @@ module lory_frame_control #(
   input  logic [15:0] cfg_frame_gap,
   input  logic [7:0]  cfg_scale,
   input  logic [1:0]  cfg_noise_log2,
+  input  logic [7:0]  cfg_floor,
   input  logic [2:0]  cfg_az_log2,
   input  logic [3:0]  cfg_beam_shift,
 
@@ -44,6 +45,7 @@ module lory_frame_control #(
   output logic [17:0] post_shift,
   output logic [7:0]  post_scale,
   output logic [1:0]  post_noise_log2,
+  output logic [7:0]  post_floor,
   output logic [2:0]  post_az_log2,
   output logic [3:0]  post_beam_shift,
   output logic        post_saturated,
@@ -88,6 +90,7 @@ module lory_frame_control #(
   logic [2:0]  frame_mid;
   logic [7:0]  frame_scale;
   logic [1:0]  frame_noise_log2;
+  logic [7:0]  frame_floor;
   logic [2:0]  frame_az_log2;
   logic [3:0]  frame_beam_shift;
 
@@ -304,6 +307,7 @@ module lory_frame_control #(
       frame_mid        <= '0;
       frame_scale      <= '0;
       frame_noise_log2 <= '0;
+      frame_floor      <= '0;
       frame_az_log2    <= '0;
       frame_beam_shift <= '0;
     end else if (new_frame) begin
@@ -312,6 +316,7 @@ module lory_frame_control #(
       frame_mid        <= mid_copy;
       frame_scale      <= cfg_scale;
       frame_noise_log2 <= cfg_noise_log2;
+      frame_floor      <= cfg_floor;
       frame_az_log2    <= cfg_az_log2;
       frame_beam_shift <= cfg_beam_shift;
     end
@@ -468,6 +473,7 @@ module lory_frame_control #(
       post_shift      <= '0;
       post_scale      <= '0;
       post_noise_log2 <= '0;
+      post_floor      <= '0;
       post_az_log2    <= '0;
       post_beam_shift <= '0;
     end else if (finder_go) begin
@@ -476,6 +482,7 @@ module lory_frame_control #(
       post_mid_slot   <= frame_mid;
       post_scale      <= frame_scale;
       post_noise_log2 <= frame_noise_log2;
+      post_floor      <= frame_floor;
       post_az_log2    <= frame_az_log2;
       post_beam_shift <= frame_beam_shift;
       for (int a = 0; a < 6; a++) begin

@@ -34,6 +34,7 @@ module lory_registers #(
   output logic [15:0] cfg_frame_gap,
   output logic [7:0]  cfg_scale,
   output logic [1:0]  cfg_noise_log2,
+  output logic [7:0]  cfg_floor,
   output logic [2:0]  cfg_az_log2,
   output logic [3:0]  cfg_beam_shift
 );
@@ -89,6 +90,7 @@ module lory_registers #(
       cfg_frame_gap  <= 16'd256;
       cfg_scale      <= 8'h40;
       cfg_noise_log2 <= 2'd2;
+      cfg_floor      <= 8'd0;
       cfg_az_log2    <= 3'd5;
       cfg_beam_shift <= 4'd8;
     end else begin
@@ -110,6 +112,7 @@ module lory_registers #(
       if (write_detect) begin
         cfg_scale      <= reg_write_data[7:0];
         cfg_noise_log2 <= reg_write_data[9:8];
+        cfg_floor      <= reg_write_data[23:16];
       end
       if (write_search) begin
         cfg_az_log2    <= reg_write_data[2:0];
@@ -162,7 +165,7 @@ module lory_registers #(
       INDEX_SCHEDULE:  reg_read_data = {8'd0, cfg_schedule};
       INDEX_REFERENCE: reg_read_data = {25'd0, cfg_mid_slot, 1'b0, cfg_reference};
       INDEX_FRAME_GAP: reg_read_data = {16'd0, cfg_frame_gap};
-      INDEX_DETECT:    reg_read_data = {22'd0, cfg_noise_log2, cfg_scale};
+      INDEX_DETECT:    reg_read_data = {8'd0, cfg_floor, 6'd0, cfg_noise_log2, cfg_scale};
       INDEX_SEARCH:    reg_read_data = {20'd0, cfg_beam_shift, 5'd0, cfg_az_log2};
       INDEX_SHIFT0:    reg_read_data = {8'd0, shift_table[23:0]};
       INDEX_SHIFT1:    reg_read_data = {8'd0, shift_table[47:24]};

@@ -122,6 +122,11 @@ says = "of the netlist has no pin in the abstract"
 needs = ["build/handoff/lory_aoa.lef", "build/handoff/lory_aoa.v"]
 
 [[fault]]
+name = "floor_ignored"
+patch = "tests/faults/floor_ignored.patch"
+fails = "bench"
+
+[[fault]]
 name = "early_core_reset"
 patch = "tests/faults/early_core_reset.patch"
 fails = "bench"

@@ -41,7 +41,7 @@
       SCHEDULE:  return 32'h00FF_FFFF;
       REFERENCE: return 32'h0000_0077;
       FRAME_GAP: return 32'h0000_FFFF;
-      DETECT:    return 32'h0000_03FF;
+      DETECT:    return 32'h00FF_03FF;
       SEARCH:    return 32'h0000_0F07;
       default:   return 32'h0;
     endcase

@@ -99,10 +99,27 @@
     return 1'b1;
   endfunction
 
+  // The cases are found from this file's own path, two folders up, because
+  // the bench runs from the project's root while a patched copy of the tree
+  // (the ECO's) must read the cases of that copy.
+  function automatic string case_root();
+    string here;
+    int    slashes;
+    here = `__FILE__;
+    slashes = 0;
+    for (int i = here.len() - 1; i >= 0; i--)
+      if (here[i] == "/") begin
+        slashes = slashes + 1;
+        if (slashes == 2)
+          return {here.substr(0, i), "tests/cases/"};
+      end
+    return "tests/cases/";
+  endfunction
+
   task automatic load_case(input string name);
     string directory;
     logic  found;
-    directory = {"tests/cases/", name, "/"};
+    directory = {case_root(), name, "/"};
     case_name = name;
     foreach (stim_mem[i]) stim_mem[i] = STIM_UNSET;
     foreach (record_mem[i]) record_mem[i] = 64'h0;
@@ -183,8 +200,8 @@
       cir_known[cir_mem[i][47:44]][cir_mem[i][39:32]] = 1'b1;
       cir_expect[cir_mem[i][47:44]][cir_mem[i][39:32]] = cir_mem[i][31:0];
     end
-    note($sformatf("case %s: %0d stimulus lines (%0d cycles), %0d records, %0d CIR words, %0d register writes",
-                   name, stim_lines, stim_cycles, record_total, cir_total, regs_total));
+    note($sformatf("case %s: %0d stimulus lines (%0d cycles), %0d records, %0d CIR words, %0d register writes from %s",
+                   name, stim_lines, stim_cycles, record_total, cir_total, regs_total, directory));
   endtask
 
   // RESETS

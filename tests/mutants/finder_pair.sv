@@ -7,6 +7,7 @@ module finder_pair (
   input  logic [17:0] post_shift,
   input  logic [7:0]  post_scale,
   input  logic [1:0]  post_noise_log2,
+  input  logic [7:0]  post_floor,
   input  logic        read_grant,
   input  logic [31:0] read_data,
   input  logic        read_valid
@@ -27,6 +28,7 @@ module finder_pair (
     .post_shift      (post_shift),
     .post_scale      (post_scale),
     .post_noise_log2 (post_noise_log2),
+    .post_floor      (post_floor),
     .read_request    (outputs_original[0]),
     .read_antenna    (outputs_original[3:1]),
     .read_address    (outputs_original[11:4]),
@@ -48,6 +50,7 @@ module finder_pair (
     .post_shift      (post_shift),
     .post_scale      (post_scale),
     .post_noise_log2 (post_noise_log2),
+    .post_floor      (post_floor),
     .read_request    (outputs_mutant[0]),
     .read_antenna    (outputs_mutant[3:1]),
     .read_address    (outputs_mutant[11:4]),
