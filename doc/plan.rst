@@ -662,6 +662,10 @@ it: a die of 1,902.72 x 1,360.80 um and a core of 1,882.56 x 1,338.12 um, sized 
 of 54% over the L. The released layout is that of commit e5adc5e, whose floorplan script changed
 last at commit 36ac233 (the notch obstructions, section *Floorplan*).
 
+Release 1.2 changes the RTL after the freeze, with the outline, pins and pin order kept. The
+reason is the power figure of release 1.1's release run, 29.7 mW against the 30 mW budget, and a
+base without spare cells (sections *Power recovery of release 1.2* and *Release 1.2*).
+
 Floorplan
 ---------
 
@@ -952,6 +956,74 @@ sign-off run measured 29.6 mW at the typical corner on the workload, with the fi
 earlier layout (commit 6ac93f3), its parasitics and the workload's activity. That is 2.2 mW above
 the estimate and 0.4 mW within the budget, so the margin is small. The release run measured
 29.1 mW on the frozen RTL's layout (commit 7a3e28a).
+
+Power recovery of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 measured 29.7 mW on the workload at the typical corner (run record *Release 1.1*),
+99% of the budget. Sign-off's power table of that run, summed by unit and by group with
+``scripts/power_groups.py``, shows where it goes:
+
+================================  =====  ==========  =====  =============  =====
+Group                             Flops  Sequential  Clock  Combinational  Macro
+================================  =====  ==========  =====  =============  =====
+Tap bank                          2,117  9.78        0.02   2.40
+SRAM wrappers (pin registers)     670    3.26                              0.61
+Frame control                     266    1.40               0.01
+Registers                         174    0.94
+Bridge, ``clk`` half              77     0.39               0.01
+Record, unload, input stage       241    1.56
+Finder, drift corrector, search   1,312  0.64        0.00   0.06
+Clock tree and gates                                 7.30
+Repair and port buffers                                     0.65
+Other units                       205    0.67        0.00   0.03
+Total                             5,062  18.64       7.33   3.15           0.61
+================================  =====  ==========  =====  =============  =====
+
+The sequential group and the clock tree are 87% of the total, and a free-running flop costs about
+4.5 uW with its share of the tree, against under 0.5 uW behind a gate that is mostly closed (the
+search's 451 flops measured 0.23 mW). The count above prices a register at 0.030 pJ a clocked
+cycle, so each change below is counted as the registers that stop being clocked, at that price,
+less 4 uW for each new gate cell, which is clocked in every cycle.
+
+==========================  =====  ========================  =========  ========  =====
+Change                      Regs   Clocked after             Before mW  After mW  Saved
+==========================  =====  ========================  =========  ========  =====
+SRAM pin registers          646    Own accesses, 0.2-0.7%    2.69       0.19      2.50
+Configuration registers     438    A few cycles a frame      2.42       0.71      1.71
+Post-processing gate split  1,309  0.5%, 0.8% and 2.3%       0.78       0.08      0.70
+Record register             64     0.01%                     0.26       0.01      0.25
+Unload registers            90     1.3%                      0.36       0.01      0.35
+Total                                                                             5.51
+==========================  =====  ========================  =========  ========  =====
+
+* SRAM pin registers: the address, data and mask registers at the macro pins (358) are clocked by
+  the wrapper's request, and the read data registers (288) only when a read returns. The enable,
+  read and write pin registers (24) stay on the free clock, so that the reset still clears the
+  enable. Before and after are for all 670.
+* Configuration registers: the register fields, the last record and the record counters (168),
+  the frame and finder snapshots, the shift table and the schedule copies (200), and the bridge's
+  holding and read-back registers (70) are clocked only in the cycle that writes or loads them.
+  Counters and state stay free. Before and after are for the 594 of the control, register and
+  bridge group.
+* Post-processing: one gate each for the finder, the drift corrector with its CORDIC, and the
+  search, each open for its own unit's work. Before and after are the clock part of the three
+  units, which the single gate keeps open for 15% of the frame.
+* Record and unload: the record register is loaded once a frame, and the unload's registers work
+  in 1.2% of the cycles.
+
+Each change's clock part includes the tree below the registers (the price covers pin, wire and
+share of the tree), so the tree below a new gate is counted with its registers. Sizing down cells
+on paths with slack is not counted, since the count has no term for it. The combinational group is
+3.15 mW and the repair buffers 0.65 mW, so sizing could save a fraction of a milliwatt at most,
+and the first run leaves it out. With all five changes the count's gated total falls from 21.9 mW
+to 16.4 mW, or 20.5 mW with the 25% for the logic it leaves out. The count was 2.3 mW (8%) under
+the measurement of 1.1, so we expect about 22 mW.
+
+The target is ``power_mw`` of at most 27.0 mW on the workload at sign-off's typical corner, 10%
+under the 30 mW budget. The margin is kept for later metal-only changes with the spare cells (1.1's
+change added 0.2 mW), for the workload's share of beats and frames, and for the error of the
+count. It stands as a goal in the sign-off configuration.
 
 Verification
 ------------
@@ -1385,3 +1457,63 @@ of hold at their worst corners, ``clk`` skew is 0.246 ns against the budget of 0
 power on the workload is 29.7 mW. Every figure of 1.0 that sign-off records lies within 2% in 1.1.
 The release run of commit ddb07ac rebuilt the same layout (the same final DEF) and gave SIGNOFF
 PASS with the release bars and both of the ECO's planted faults.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new base layout of the block with 1.1's function, less power and spare cells, for
+the next tape-out of the anchor. Outline, pins and pin order stay those of 1.0 and 1.1, so the
+chip's floorplan does not change, and the abstract of 1.2 equals 1.1's. The base layers are new.
+
+What changes
+~~~~~~~~~~~~
+
+* The RTL of 1.1 is the mainline RTL. The floor field's patches are folded into the tree as make
+  applied them to the ECO's copy, and the bench of 1.1 is the bench of 1.2 without change. The
+  model, the cases and that bench decide that the function is bit-exact to 1.1.
+* Clock gates for the five changes counted in *Power recovery of release 1.2*. Each is a
+  ``lory_clock_gate`` with its test enable on ``scan_en``, so it is transparent in shift. The
+  gates are listed in *Modes and clock gates*.
+* Spare cells, placed after global placement (section *Spare cells*).
+* The layout is rebuilt from synthesis with the flow of 1.1 and the same floorplan.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares serve a later change made in the metal layers only. Their mix follows the one change
+this block has seen. Release 1.1 added 177 cells: 24 scan flops for three 8-bit registers, 58
+AND-OR-invert gates and 29 inverters for the load multiplexers and the read multiplexer, 30 NAND,
+NOR and OR-AND-invert gates for a compare, 9 buffers and 3 clock leaf buffers. A metal-only change
+of that size is unlikely, and one of half its size should find its cells within about 100 um of
+the logic it changes. We place 12 clusters of 18 cells, 216 cells in all:
+
+=======================  =============  ======  =========================================
+Cell                     Each cluster   Total   Use
+=======================  =============  ======  =========================================
+``sg13g2_sdfrbpq_1``     2              24      A register bit, with scan and reset
+``sg13g2_a22oi_1``       3              36      Load or read multiplexer bit
+``sg13g2_mux2_1``        2              24      Multiplexer bit
+``sg13g2_inv_1``         3              36      Polarity, select
+``sg13g2_nand2_1``       2              24      Decode, compare
+``sg13g2_nor2_1``        2              24      Decode, compare
+``sg13g2_o21ai_1``       2              24      Compare, enable
+``sg13g2_a21oi_1``       1              12      Compare, enable
+``sg13g2_buf_4``         1              12      A buffer for a long net or a clock leaf
+Total                    18             216
+=======================  =============  ======  =========================================
+
+Each cluster also has one ``sg13g2_tielo`` and one ``sg13g2_tiehi``. Every spare input is tied,
+the flops' clock and data to the low tie and their reset to the high tie, and every output is
+open, so a spare draws only leakage. The 216 cells take 3,395 um2 and the ties 174 um2, 0.18% of
+the L, against a routed utilization of 56.9% in 1.1 and the bound of 61.7% (section *Area and
+outline*).
+
+The clusters are spread over the units' regions, at the centre of each unit's cells after global
+placement: the register file, the finder and the frame control, the drift corrector, the search,
+the unload, the bridge with the memory access, the record, and the tap bank in four parts, which
+is the largest region. They are created after global placement, so that they follow the logic,
+and placed by the detailed placer. Repair, the clock tree, antenna repair and fill keep them:
+they are marked so that repair does not remove or resize them. A later change finds them by name
+(``spare_<cluster>_<cell>_<n>``). It disconnects a spare's inputs from the ties, connects them
+and its output, and routes the changed nets. A spare flop also needs a clock from a leaf buffer
+of its clock and a place in a scan chain.
