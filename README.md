@@ -32,6 +32,11 @@ run with the kit's extra DRC rules is commit 0bbf367 (run record `runs/eco_1.rst
 `runs/signoff.csv` records. Since 1.0 carries no spare cells, the ECO adds cells in the base layers
 and is not metal-only, so the chip takes the whole GDS of 1.1.
 
+Releases 1.0 and 1.1 are rebuilt from their release commits: `git checkout 17784b9` (or `ddb07ac`)
+and `make signoff` with an empty `build/`; at `ddb07ac` that builds 1.0 and then the ECO. There the
+sign-off lock check now fails, because the locked testbench is release 1.1's bench as mainline
+holds it; every other check stands as released.
+
 | Figure | 1.0 (release run, 17784b9) | 1.1 (release run, ddb07ac) |
 |---|---|---|
 | Setup, hold slack | +0.712 ns, +0.058 ns | +0.713 ns, +0.058 ns |
@@ -40,6 +45,16 @@ and is not metal-only, so the chip takes the whole GDS of 1.1.
 | `clk` latency and skew, slow | 1.520 ns, 0.244 ns | 1.521 ns, 0.246 ns |
 | DRC, LVS, router markers, antenna | 0, clean, 0, 0 | 0, clean, 0, 0 |
 | Static IR drop, power | 0.56 mV, 29.5 mW | 0.56 mV, 29.7 mW |
+
+## Release 1.2, in progress
+
+Release 1.2 is to be a new base layout with 1.1's function, less power and spare cells
+(specification, *Release 1.2* and *Power recovery of release 1.2*). Closed so far: mainline holds
+1.1's function (the floor patches folded into the tree, the bench equal to 1.1's locked bench,
+every bench run passing), and the specification counts the saving of each clock gating change
+(5.5 mW in the count) and derives the 27.0 mW target and the spare cells. Open: the clock gates in
+the RTL, the spare cells in the flow, the layout, its sign-off and release. Until then no
+mainline layout is signed off; the figures below are those of release 1.0.
 
 ## Targets and results
 
@@ -119,14 +134,13 @@ versions and the steps each one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` (`.ci/run`) | model self-test, case check, lock, design and bench, mutants, coverage, four-state reset check, clock gate checks, mutant proofs, synthesis, placement, placed-design check, equivalence of the placed netlist, scan shift on the placed netlist, early sign-off, and the 1.1 ECO's design and bench |
+| `make ci` (`.ci/run`) | model self-test, case check, lock, design and bench, mutants, coverage, four-state reset check, clock gate checks, mutant proofs, synthesis, placement, placed-design check, equivalence of the placed netlist, scan shift on the placed netlist, early sign-off |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth` | synthesis into `build/synth/` |
 | `make flow-place`, `flow-cts`, `flow-route`, `flow-final` | layout stages into `build/flow/` |
-| `make handoff` | GDS, netlist, abstract LEF, Liberty per corner, SPEF, and plain SDC per mode and corner with their check, into `build/handoff/` (1.0) and `build/eco/handoff/` (1.1) |
-| `make signoff` | for 1.0 and then the 1.1 ECO: the layout to GDS, the hand-off views, the own checks, the whole sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) and the targets |
+| `make handoff` | GDS, netlist, abstract LEF, Liberty per corner, SPEF, and plain SDC per mode and corner with their check, into `build/handoff/` |
+| `make signoff` | the layout to GDS, the hand-off views, the own checks, the whole sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) and the targets |
 | `make targets` | the targets that sign-off does not measure, on the built design and the sign-off run's parasitics |
-| `make eco-final`, `eco-checks`, `eco-signoff`, `eco-targets` | release 1.1: the ECO's layout in `build/eco/flow/`, its own checks, its sign-off run and targets |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files, and a
 stage reruns only when the content of its inputs changes (run record `runs/rebuilds.rst`).
@@ -136,7 +150,7 @@ stage reruns only when the content of its inputs changes (run record `runs/rebui
 | Folder | Contents |
 |---|---|
 | `rtl/` | one module per file; top `lory_aoa` |
-| `tb/` | the self-checking testbench |
+| `tb/` | the self-checking testbench (release 1.1's, locked) |
 | `model/`, `tests/cases/` | the reference model, its case generator and the generated cases |
 | `tests/scan/`, `tests/xcheck/` | benches of the scan-shift and four-state reset checks |
 | `tests/review/`, `tests/mutants/`, `tests/faults/` | clock gate checker and review scripts, mutant proofs, planted faults |
@@ -145,6 +159,6 @@ stage reruns only when the content of its inputs changes (run record `runs/rebui
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits and grid feed points |
 | `handoff/` | the released abstract and Liberty models of 1.0 and 1.1, written by `make handoff` |
-| `eco/` | release 1.1: RTL, model, case, bench and proof patches, the patched copy's design file, the ECO stage |
+| `eco/` | the ECO stage and its make rules for a change on the routed base; release 1.1's patches are at its release commit |
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | run table, run records and layout pictures |
