@@ -23,7 +23,8 @@ pending, and every check of our own passed (section *Release run*). Release 1.1 
 It adds ``DETECT.floor`` as a functional ECO of 1.0's routed layout (section *Release 1.1*). Its
 release run of ``make signoff`` signed off 1.0 and then the ECO, both with SIGNOFF PASS and
 nothing pending, and every check and target of our own passed on both layouts (run record
-*Release 1.1*). Two weaknesses stay listed:
+*Release 1.1*). Release 1.2, a new base with 1.1's function, clock gates for power and spare
+cells, is in progress (section *Release 1.2*). Two weaknesses stay listed:
 the frame control's ``post_busy_seen`` mutant survives the bench and is equivalent only under
 unproved assumptions (section *Coverage and mutants*), and ``scan_en`` is not timed in any
 signed-off mode, since both hold it by case analysis (review table, case D3).
@@ -1416,6 +1417,11 @@ builds the ECO on 1.0's routed database, runs our own checks on it (scan shift t
 the four-state reset check of the patched RTL, the placed-design check, the mutant proofs on the
 patched RTL, ``make eco-targets``) and signs it off. The stage is ``eco/eco.tcl`` after the edit
 step ``scripts/eco_cones.py``.
+
+For release 1.2 the patches were folded into the mainline tree exactly as make applied them, and
+the ECO's sign-off configuration and patches left mainline. Both stay at the release commit
+ddb07ac, which rebuilds 1.0 and the ECO. The edit step, the stage and their make rules stay for
+the next change on 1.2's base.
 
 The edit step finds the changed registers by simulating both netlists on 4,096 random patterns
 from the same register, port and SRAM values, so a change that random patterns miss would be

@@ -317,6 +317,12 @@ def read_session(path):
                 raise CheckError(f"{path} has no {words[1]} path to the {'tap registers' if words[0] == 'tap' else 'design'}")
             elif words[0] == "tap" and words[1] in ("setup", "hold") and len(words) == 4:
                 session["tap"][words[1]] = (float(words[2]), words[3])
+            elif words[:2] == ["gate", "cells"] and len(words) == 3:
+                session["gate_cells"] = int(words[2])
+            elif words[0] == "gate" and words[1:] in (["setup", "none"], ["hold", "none"]):
+                raise CheckError(f"{path} has no {words[1]} path to a clock gate enable")
+            elif words[0] == "gate" and words[1] in ("setup", "hold") and len(words) == 4:
+                session.setdefault("gate", {})[words[1]] = (float(words[2]), words[3])
             elif words[0] == "clock" and words[2] == "registers" and len(words) == 8:
                 session["clocks"][(words[1], "registers")] = [float(v) for v in words[5:]] + [int(words[3])]
                 session["clocks"][(words[1], "unread")] = int(words[4])
@@ -329,7 +335,8 @@ def read_session(path):
             else:
                 raise CheckError(f"unparsed line in {path}: {line.strip()}")
     if not ended or "tap_registers" not in session or set(session["tap"]) != {"setup", "hold"} \
-            or set(session["design"]) != {"setup", "hold"}:
+            or set(session["design"]) != {"setup", "hold"} or not session.get("gate_cells") \
+            or set(session.get("gate", {})) != {"setup", "hold"}:
         raise CheckError(f"{path} is incomplete")
     return session
 
@@ -364,6 +371,15 @@ def check_timing(report, args, signoff, accumulators):
             slack, endpoint = session["tap"][side]
             report.target(f"tap_{side}_{mode}_{corner}", slack >= 0.0,
                           f"{slack:+.4f} ns at {endpoint}, {session['tap_registers']} registers",
+                          "not negative", source)
+
+    # CLOCK GATE ENABLES
+    for (mode, corner), session in sessions.items():
+        source = os.path.join(args.timing, f"{mode}_{corner}.rpt")
+        for side in ("setup", "hold"):
+            slack, endpoint = session["gate"][side]
+            report.target(f"gate_{side}_{mode}_{corner}", slack >= 0.0,
+                          f"{slack:+.4f} ns at {endpoint}, {session['gate_cells']} clock gates",
                           "not negative", source)
 
     # CLOCK TREE

@@ -79,6 +79,16 @@ puts $report "tap registers [llength $accumulators]"
 worst_path $report "tap setup" max -to $accumulate_pins
 worst_path $report "tap hold" min -to $accumulate_pins
 
+# CLOCK GATE ENABLES
+# The enable pin of every clock gate cell, timed against the clock at the gate.
+set gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*"]
+set gate_pins [get_pins -of_objects $gates -filter "name == GATE"]
+puts $report "gate cells [llength $gates]"
+if {[llength $gate_pins] > 0} {
+  worst_path $report "gate setup" max -to $gate_pins
+  worst_path $report "gate hold" min -to $gate_pins
+}
+
 # CLOCK ARRIVAL
 # Midway between the early and the late arrival of the rising edge at each clock pin, so
 # that the derates do not count as skew.
