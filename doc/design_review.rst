@@ -338,3 +338,90 @@ reaches the finder from the next frame only; no cycle is added to the angle late
 stay within 5% (at most 644 flops against 619) and none ends on a synchronizer's first stage; and
 free space within 30 um of the finder, ``u_regs`` and ``u_frame`` (71,000, 24,000 and 53,000 um2)
 is many times the new cells' area.
+
+Review of release 1.2
+---------------------
+
+The change of release 1.2 (clock gates for power, spare cells, a new base layout with 1.1's
+function) was reviewed before the RTL change, against the requirements, the specification with
+the new sections *Power recovery of release 1.2* and *Release 1.2* (commit fc7b18e), the RTL of
+1.1 and sign-off's power table and timing session of 1.1's layout, by a reviewer who had no part
+in the change. It worked the cases asked for: each gate's enable at reset, after each reset and in
+mid-traffic, a register written in the cycle its gate closes, AHB reads of the SRAMs while their
+pin registers are gated, the unload bound and the angle latency, scan shift through the gates,
+skew and enable setup at the new gates at both corners, the saving of each change against the
+count, and the spares against the utilization bound. Five cases failed (P1 to P5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - P1
+     - The schedule, reference and mid-slot copies and their valid flag (31 flops) load in every
+       cycle from the register fields, and reset to other values (0 against 0x163088, 0 and 3).
+       Gated by the register write, a copy lags one write behind. Gated one cycle later, the
+       copies stay 0 after reset when software writes only CTRL, so every frame gets a schedule
+       error and the frames run gives no record.
+     - high
+     - The 31 flops stay on the free clock (specification, *Power recovery of release 1.2*,
+       0.12 mW of the count).
+     - frames run (writes only CTRL after reset) and the schedule run.
+     - open
+   * - P2
+     - One-cycle flags clear only on their own unit's next edge. A search gate that closes with
+       its pipeline leaves ``record_ready`` at 1, which reloads or drops the record in every
+       cycle. A drift gate closed in its wait states leaves ``search_start`` at 1, so the search
+       restarts at every edge. A gated unload ``done`` or ``cir_write_enable`` would start the
+       finder in every cycle or hold one CIR SRAM.
+     - high
+     - Each unit's enable covers its own one-cycle flags, so they clear one edge later, and
+       every term that wakes it (``finder_start``, ``post_abort``, the drift corrector's wait
+       exits), or the flags stay on the free clock. Each gate's enable is given in *Modes and
+       clock gates*. The clock gate checks cover every new gate: one gated edge for each enabled
+       cycle, and no gated register that would change while its gate is closed.
+     - Every bench run with the clock gate checks bound in (``make gate-checks``).
+     - open
+   * - P3
+     - The 24 spare flops are scan flops in no chain, so both scan checks fail on the placed and
+       routed netlists. Spares made before the stitch would join chains with their clock tied.
+       A spare flop marked against repair stops the tree builder.
+     - medium
+     - Spares are created after the stitch. Both scan checks leave out ``spare_*`` by name and
+       count them. Only the spare gates and ties are marked against repair.
+     - ``make scan-check`` and the placed-design check on the placed and final netlists.
+     - open
+   * - P4
+     - The spare mix was derived from a breakdown of 1.1's change that adds up to 153, not 177,
+       and has no three- or four-input gates, though 1.1 used 18. A change like 1.1's in the
+       register file finds only 4 of its 12 flops within about 100 um, as four of the 12 clusters
+       sit in the tap bank.
+     - low
+     - Mix derived again from the real breakdown (a22oi, nand3, nand4, nor4 added, 240 cells),
+       clusters weighted towards the register file, frame control and finder, and the reach
+       stated as found (specification, *Spare cells*).
+     - ``make targets`` counts the spares by kind and cluster on the final layout.
+     - open
+   * - P5
+     - The configuration row of the count set 1.1's registers against 1.0's group of 594 flops
+       (618 in 1.1), and the cost of a free flop was given as 4.5 uW with its tree, where the flop
+       alone measures 4.6 to 5.4 uW and the tree adds about 2 uW.
+     - low
+     - Count corrected: 618 flops, 0.87 mW after, starting total 22.0 mW; the expected figure is
+       about 22.4 mW, and the savings are likely under-counted.
+     - Documentation only.
+     - closed
+
+The reviewer found no fault in these cases: every other new enable is 0 in reset and in the first
+cycle after ``rst_n`` or ``hresetn``; a write and a snapshot in one cycle give the snapshot the old
+value, as in 1.1; the SRAM model changes its output only on a read, so read-data registers loaded
+only when a read returns equal 1.1's in every cycle; no enable is needed a cycle early, so the
+unload and angle latency figures hold; every gate is transparent in shift; on 1.1's layout the
+existing gated groups sit within 0.021 ns of the register mean and the planned enables' endpoints
+have at least 2.17 ns of setup slack at the slow corner, against gate clocks that lead the leaves
+by 0.70 to 0.93 ns; and the spares are 0.19% of the L.

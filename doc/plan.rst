@@ -981,9 +981,10 @@ Other units                       205    0.67        0.00   0.03
 Total                             5,062  18.64       7.33   3.15           0.61
 ================================  =====  ==========  =====  =============  =====
 
-The sequential group and the clock tree are 87% of the total, and a free-running flop costs about
-4.5 uW with its share of the tree, against under 0.5 uW behind a gate that is mostly closed (the
-search's 451 flops measured 0.23 mW). The count above prices a register at 0.030 pJ a clocked
+The sequential group and the clock tree are 87% of the total. A free-running flop costs 4.6 to
+5.4 uW, and about 2 uW more for its share of the tree (7.30 mW over about 3,600 sinks clocked in
+most cycles), against under 0.5 uW behind a gate that is mostly closed (the search's 451 flops
+measured 0.23 mW). The count above prices a register at 0.030 pJ a clocked
 cycle, so each change below is counted as the registers that stop being clocked, at that price,
 less 4 uW for each new gate cell, which is clocked in every cycle.
 
@@ -991,11 +992,11 @@ less 4 uW for each new gate cell, which is clocked in every cycle.
 Change                      Regs   Clocked after             Before mW  After mW  Saved
 ==========================  =====  ========================  =========  ========  =====
 SRAM pin registers          646    Own accesses, 0.2-0.7%    2.69       0.19      2.50
-Configuration registers     438    A few cycles a frame      2.42       0.71      1.71
+Configuration registers     409    A few cycles a frame      2.49       0.87      1.62
 Post-processing gate split  1,309  0.5%, 0.8% and 2.3%       0.78       0.08      0.70
 Record register             64     0.01%                     0.26       0.01      0.25
 Unload registers            90     1.3%                      0.36       0.01      0.35
-Total                                                                             5.51
+Total                                                                             5.42
 ==========================  =====  ========================  =========  ========  =====
 
 * SRAM pin registers: the address, data and mask registers at the macro pins (358) are clocked by
@@ -1003,13 +1004,16 @@ Total                                                                           
   read and write pin registers (24) stay on the free clock, so that the reset still clears the
   enable. Before and after are for all 670.
 * Configuration registers: the register fields, the last record and the record counters (168),
-  the frame and finder snapshots, the shift table and the schedule copies (200), and the bridge's
-  holding and read-back registers (70) are clocked only in the cycle that writes or loads them.
-  Counters and state stay free. Before and after are for the 594 of the control, register and
-  bridge group.
+  the frame and finder snapshots and the shift table (171), and the bridge's holding and
+  read-back registers (70) are clocked only in the cycle that writes or loads them. Counters and
+  state stay free, and so do the schedule, reference and mid-slot copies and their valid flag
+  (31), which load in every cycle from registers with other reset values (review case P1).
+  Before and after are for the 618 of the control, register and bridge group in 1.1, which holds
+  the floor's 24.
 * Post-processing: one gate each for the finder, the drift corrector with its CORDIC, and the
-  search, each open for its own unit's work. Before and after are the clock part of the three
-  units, which the single gate keeps open for 15% of the frame.
+  search, each open for its own unit's work and for the edge after it that clears its one-cycle
+  flags (review case P2). Before and after are the clock part of the three units, which the
+  single gate keeps open for 15% of the frame.
 * Record and unload: the record register is loaded once a frame, and the unload's registers work
   in 1.2% of the cycles.
 
@@ -1017,9 +1021,11 @@ Each change's clock part includes the tree below the registers (the price covers
 share of the tree), so the tree below a new gate is counted with its registers. Sizing down cells
 on paths with slack is not counted, since the count has no term for it. The combinational group is
 3.15 mW and the repair buffers 0.65 mW, so sizing could save a fraction of a milliwatt at most,
-and the first run leaves it out. With all five changes the count's gated total falls from 21.9 mW
-to 16.4 mW, or 20.5 mW with the 25% for the logic it leaves out. The count was 2.3 mW (8%) under
-the measurement of 1.1, so we expect about 22 mW.
+and the first run leaves it out. With the floor's registers the count's gated total is 22.0 mW
+for 1.1, and with all five changes it falls to 16.6 mW, or 20.7 mW with the 25% for the logic it
+leaves out. The count with that 25% was 2.2 mW (8%) under the measurement of 1.1, so we expect
+about 22.4 mW. The price of 0.030 pJ is below the measured 5 to 7 uW of a free flop with its
+tree, so the savings are more likely under- than over-counted.
 
 The target is ``power_mw`` of at most 27.0 mW on the workload at sign-off's typical corner, 10%
 under the 30 mW budget. The margin is kept for later metal-only changes with the spare cells (1.1's
@@ -1488,38 +1494,46 @@ Spare cells
 
 The spares serve a later change made in the metal layers only. Their mix follows the one change
 this block has seen. Release 1.1 added 177 cells: 24 scan flops for three 8-bit registers, 58
-AND-OR-invert gates and 29 inverters for the load multiplexers and the read multiplexer, 30 NAND,
-NOR and OR-AND-invert gates for a compare, 9 buffers and 3 clock leaf buffers. A metal-only change
-of that size is unlikely, and one of half its size should find its cells within about 100 um of
-the logic it changes. We place 12 clusters of 18 cells, 216 cells in all:
+AND-OR-invert gates and 29 inverters for the load multiplexers and the read multiplexer, 50 NAND,
+NOR and OR-AND-invert gates (18 of them with three or four inputs, for a 26-input OR), 7 other
+two-input gates and 9 buffers, 3 of them clock leaves. We place 12 clusters of 20 cells, 240 cells
+in all, which hold every kind of cell that change used and about its number of each:
 
 =======================  =============  ======  =========================================
 Cell                     Each cluster   Total   Use
 =======================  =============  ======  =========================================
 ``sg13g2_sdfrbpq_1``     2              24      A register bit, with scan and reset
-``sg13g2_a22oi_1``       3              36      Load or read multiplexer bit
-``sg13g2_mux2_1``        2              24      Multiplexer bit
+``sg13g2_a22oi_1``       4              48      Load or read multiplexer bit
 ``sg13g2_inv_1``         3              36      Polarity, select
 ``sg13g2_nand2_1``       2              24      Decode, compare
 ``sg13g2_nor2_1``        2              24      Decode, compare
 ``sg13g2_o21ai_1``       2              24      Compare, enable
+``sg13g2_nand3_1``       1              12      Wide decode
+``sg13g2_nand4_1``       1              12      Wide decode or OR
+``sg13g2_nor4_1``        1              12      Wide decode or OR
 ``sg13g2_a21oi_1``       1              12      Compare, enable
 ``sg13g2_buf_4``         1              12      A buffer for a long net or a clock leaf
-Total                    18             216
+Total                    20             240
 =======================  =============  ======  =========================================
 
 Each cluster also has one ``sg13g2_tielo`` and one ``sg13g2_tiehi``. Every spare input is tied,
 the flops' clock and data to the low tie and their reset to the high tie, and every output is
-open, so a spare draws only leakage. The 216 cells take 3,395 um2 and the ties 174 um2, 0.18% of
+open, so a spare draws only leakage. The 240 cells take 3,460 um2 and the ties 174 um2, 0.19% of
 the L, against a routed utilization of 56.9% in 1.1 and the bound of 61.7% (section *Area and
 outline*).
 
-The clusters are spread over the units' regions, at the centre of each unit's cells after global
-placement: the register file, the finder and the frame control, the drift corrector, the search,
-the unload, the bridge with the memory access, the record, and the tap bank in four parts, which
-is the largest region. They are created after global placement, so that they follow the logic,
-and placed by the detailed placer. Repair, the clock tree, antenna repair and fill keep them:
-they are marked so that repair does not remove or resize them. A later change finds them by name
+The clusters are spread over the units' regions and weighted towards the logic that changes:
+two each at the register file, the frame control and the finder, one each at the record, the
+bridge with the memory access, the drift corrector, the search and the unload, and one in the
+tap bank, which no change has touched. Each sits at the centre of its unit's cells after global
+placement, or of one half of them where a unit has two. A change of half 1.1's size in the
+register file and the frame control then finds 10 flops (four clusters and the record's) within
+about 150 um, and a change of 1.1's size needs the spares of every cluster. The clusters are
+created after global placement and after the scan stitch, so that they follow the logic and join
+no chain, and placed by the detailed placer. Repair, the clock tree, antenna repair and fill keep
+them: the spare gates and ties are marked so that repair does not remove or resize them. The
+spare flops are not marked, because the tree builder stops on a marked flop, and repair leaves a
+flop with an open output in place. A later change finds them by name
 (``spare_<cluster>_<cell>_<n>``). It disconnects a spare's inputs from the ties, connects them
 and its output, and routes the changed nets. A spare flop also needs a clock from a leaf buffer
 of its clock and a place in a scan chain.
