@@ -142,6 +142,8 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # REPORTS
+set ::spare_stage "after the clock tree and its repair"
+source [file join [file dirname [info script]] spare_check.tcl]
 set ::timing_stage "after the clock tree"
 source [file join [file dirname [info script]] timing_report.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]

@@ -40,6 +40,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/place_report.tcl
 
 # CLOCK TREE

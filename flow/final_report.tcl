@@ -19,3 +19,6 @@ foreach line [split [read $file] "\n"] {
 close $file
 utl::info FLW 992 "Detailed routing markers: $markers"
 check_antennas -verbose
+
+set ::spare_stage "in the final layout"
+source [file join [file dirname [info script]] spare_check.tcl]

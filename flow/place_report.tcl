@@ -37,3 +37,6 @@ report_design_area
 if {![check_setup -unconstrained_endpoints -verbose]} {
   utl::error FLW 942 "Unconstrained endpoints after placement"
 }
+
+set ::spare_stage "after detailed placement"
+source [file join [file dirname [info script]] spare_check.tcl]
