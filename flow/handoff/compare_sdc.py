@@ -5,6 +5,8 @@ import re
 import sys
 
 GROUPS = [(check, group) for check in ("setup", "hold") for group in ("all", "inputs", "outputs")]
+SPARE_CLOCK_PIN = re.compile(r"spare_[a-z0-9]+_sdfrbpq_\d+/CLK")
+UNCLOCKED = re.compile(r"Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.")
 
 
 def read_figures(path, faults):
@@ -55,6 +57,7 @@ def main():
 
     faults = []
     rows = []
+    spares = 0
     for prefix in args.cases:
         if not re.fullmatch(r"[a-z]+_[a-z]+", os.path.basename(prefix)):
             sys.exit(f"{prefix}: not a folder and MODE_CORNER")
@@ -63,7 +66,14 @@ def main():
         handoff, findings = read_figures(f"{prefix}_handoff.tsv", faults)
         read_warnings(f"{prefix}_project.log", faults)
         read_warnings(f"{prefix}_handoff.log", faults)
+        # The spare flops' clock pins are tied low, so they are the only unclocked register pins
+        # allowed, named one by one with their count.
+        spare_pins = [finding for finding in findings if SPARE_CLOCK_PIN.fullmatch(finding)]
+        spares = max(spares, len(spare_pins))
         for finding in findings:
+            unclocked = UNCLOCKED.fullmatch(finding)
+            if finding in spare_pins or (unclocked and int(unclocked.group(1)) == len(spare_pins)):
+                continue
             faults.append(f"{prefix}_handoff.tsv: check_setup: {finding}")
         for key in GROUPS:
             if key not in project or key not in handoff:
@@ -88,7 +98,8 @@ def main():
         print(f"FAIL {fault}")
     if faults:
         sys.exit(f"Hand-off SDC check: {len(faults)} faults")
-    print(f"Hand-off SDC check: {len(args.cases)} cases within {args.tolerance * 1000:.0f} ps, no warning")
+    print(f"Hand-off SDC check: {len(args.cases)} cases within {args.tolerance * 1000:.0f} ps, no warning, "
+          f"{spares} spare flop clock pins tied and unclocked")
 
 
 if __name__ == "__main__":
