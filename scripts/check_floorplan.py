@@ -16,6 +16,7 @@ HALO = 20.0
 PIN_SIDE_CHANNEL = 40.0
 CHAIN_BALANCE = 0.05
 CLK_CHAINS = 8
+SPARE = re.compile(r"^spare_[a-z0-9]+_")
 
 MACRO_PLAN = {
     "u_cir0": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "N", "south"),
@@ -636,7 +637,9 @@ def check_layers(report, design, layers, settings, routing):
 
 def check_scan(report, design, macros):
     netlist = Netlist(design, macros)
-    flops = {name for name in design["components"] if netlist.is_scan_flop(name)}
+    # Spare flops stand unconnected for later changes and join no chain.
+    spares = {name for name in design["components"] if netlist.is_scan_flop(name) and SPARE.match(name)}
+    flops = {name for name in design["components"] if netlist.is_scan_flop(name)} - spares
     plain = [name for name, c in design["components"].items()
              if re.search(r"_df", c["master"]) and not netlist.is_scan_flop(name)]
     report.check("scan_flops", not plain and flops,
@@ -680,9 +683,11 @@ def check_scan(report, design, macros):
     stitched = [flop for members in chains.values() for flop in members]
     duplicates = len(stitched) - len(set(stitched))
     left_out = flops - set(stitched)
-    report.check("scan_coverage", not duplicates and not left_out,
-                 f"all {len(flops)} scan flops in exactly one chain" if not duplicates and not left_out
-                 else f"{len(left_out)} flops in no chain, {duplicates} in two")
+    chained_spares = spares & set(stitched)
+    report.check("scan_coverage", not duplicates and not left_out and not chained_spares,
+                 f"all {len(flops)} scan flops in exactly one chain, {len(spares)} spare flops in none"
+                 if not duplicates and not left_out and not chained_spares
+                 else f"{len(left_out)} flops in no chain, {duplicates} in two, {len(chained_spares)} spare flops in one")
 
     domains = {flop: netlist.clock_port(flop) for flop in stitched}
     mixed = []

@@ -12,6 +12,7 @@ BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv")
 CLOCK_GATE = re.compile(r"^sg13g2_(s?lgcp)")
 LOG_LINE = re.compile(r"Scan chain (\d+) on (\w+): (\d+) flops")
+SPARE = re.compile(r"^spare_[a-z0-9]+_")
 
 
 class ChainError(Exception):
@@ -221,7 +222,10 @@ def read_log(path):
 
 def check(netlist, log_lengths):
     failures = []
-    scan_flops = sorted(name for name, (cell, _) in netlist.cells.items() if SCAN_FLOP.match(cell))
+    # Spare flops stand unconnected for later changes, on no chain and no clock.
+    spares = sorted(name for name, (cell, _) in netlist.cells.items() if SCAN_FLOP.match(cell) and SPARE.match(name))
+    scan_flops = sorted(name for name, (cell, _) in netlist.cells.items()
+                        if SCAN_FLOP.match(cell) and not SPARE.match(name))
     plain = sorted(f"{name} ({cell})" for name, (cell, _) in netlist.cells.items() if PLAIN_STORAGE.match(cell))
     if plain:
         failures.append(f"{len(plain)} storage cells without scan, first {plain[0]}")
@@ -251,6 +255,15 @@ def check(netlist, log_lengths):
             clock, length = log_lengths[chain]
             if length != len(flops) or clock != CHAIN_CLOCKS[chain]:
                 failures.append(f"chain {chain}: {len(flops)} flops traced, placement log gives {length} on {clock}")
+
+    chained_spares = [flop for flop in spares if flop in owner]
+    if chained_spares:
+        failures.append(f"{len(chained_spares)} spare flops in a chain, first {chained_spares[0]}")
+    clocked_spares = [flop for flop in spares if netlist.clock_of(flop) is not None]
+    if clocked_spares:
+        failures.append(f"{len(clocked_spares)} spare flops on a clock, first {clocked_spares[0]}")
+    print(f"spare flops: {len(spares)}, in no chain and on no clock" if not chained_spares and not clocked_spares
+          else f"spare flops: {len(spares)}")
 
     outside = [flop for flop in scan_flops if flop not in owner]
     if outside:
