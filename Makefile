@@ -88,7 +88,7 @@ mutant-proofs:
 # TARGETS
 # The targets that sign-off does not measure, read from the built design and from the sign-off
 # run. Each TARGETS_ file may be pointed at another copy, and TARGETS_ONLY picks some of the
-# groups size, utilization, outline and timing. The timing reports come from sessions on
+# groups size, spares, utilization, outline and timing. The timing reports come from sessions on
 # sign-off's own layout, parasitics and Liberty, one for each mode and corner, unless
 # TARGETS_TIMING names a folder of reports.
 TARGETS_DIR ?= build/targets

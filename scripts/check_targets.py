@@ -17,6 +17,9 @@ FLOORPLAN_TOLERANCE = 1.0
 ROUTED_UTILIZATION_MAX = 61.7
 ASPECT_RATIO = 1.4
 ASPECT_TOLERANCE = 0.01
+SPARE_CLUSTERS = 12
+SPARE_MIX = {"sg13g2_sdfrbpq_1": 2, "sg13g2_a22oi_1": 3, "sg13g2_mux2_1": 2, "sg13g2_inv_1": 3, "sg13g2_nand2_1": 2,
+             "sg13g2_nor2_1": 2, "sg13g2_o21ai_1": 2, "sg13g2_a21oi_1": 1, "sg13g2_buf_4": 1}
 SESSION_TOLERANCE_NS = 0.005
 MODES = ("func", "shift")
 CORNERS = ("slow_1p08V_125C", "fast_1p32V_m40C")
@@ -30,7 +33,7 @@ PORT_OFFSET_MAX_NS = {clock: 0.02 * period for clock, period in CLOCK_PERIOD_NS.
 SKEW_MAX_NS = {clock: 0.04 * period for clock, period in CLOCK_PERIOD_NS.items()}
 SRAM_OFFSET_MAX_NS = 0.03 * CLOCK_PERIOD_NS["clk"]
 
-GROUPS = ("size", "utilization", "outline", "timing")
+GROUPS = ("size", "spares", "utilization", "outline", "timing")
 NETLIST_KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0",
                     "supply1", "tri"}
 
@@ -75,6 +78,7 @@ def count_netlist(path, macros):
     cells = {}
     taps = set()
     accumulators = 0
+    spares = 0
     for statement in text.split(";"):
         statement = statement.strip()
         if not statement:
@@ -89,11 +93,12 @@ def count_netlist(path, macros):
         if master not in macros:
             raise CheckError(f"{name} in {path} is of {master}, which no LEF holds")
         cells[master] = cells.get(master, 0) + 1
+        spares += is_spare(name)
         tap = re.match(r"u_bank/g_tap\[(\d+)\]\.u_tap/accumulator_[iq]\[", name)
         if tap:
             taps.add(int(tap.group(1)))
             accumulators += 1
-    return cells, taps, accumulators
+    return cells, taps, accumulators, spares
 
 
 def read_sizing(path):
@@ -132,7 +137,7 @@ def read_window_taps(rtl_path, settings_path):
 
 
 def check_size(report, args, macros, signoff):
-    cells, taps, accumulators = count_netlist(args.netlist, macros)
+    cells, taps, accumulators, _ = count_netlist(args.netlist, macros)
     block_masters = {m for m in cells if macros[m]["class"] == "BLOCK"}
     all_cells = sum(n for m, n in cells.items() if m not in block_masters)
     logic = sum(n for m, n in cells.items() if m not in block_masters and not re.match(r"sg13g2_(buf|tie)", m))
@@ -249,10 +254,14 @@ def is_fill(master):
     return re.match(r"sg13g2_(fill|decap)_", master) is not None
 
 
-def utilization(design, macros):
+def is_spare(name):
+    return re.match(r"spare_[a-z0-9]+_", name) is not None
+
+
+def utilization(design, macros, spares=True):
     area = 0.0
-    for component in design["components"].values():
-        if not is_fill(component["master"]):
+    for name, component in design["components"].items():
+        if not is_fill(component["master"]) and (spares or not is_spare(name)):
             width, height = macros[component["master"]]["size"]
             area += width * height
     return 100.0 * area / l_area(design)
@@ -264,10 +273,47 @@ def check_utilization(report, args, macros, floorplan, final):
                   f"{value:.1f}% of the L in cells and SRAMs",
                   f"{TARGET_UTILIZATION:.0f} +/- {FLOORPLAN_TOLERANCE:.0f} points", args.floorplan_def)
     fill = sum(1 for c in final["components"].values() if is_fill(c["master"]))
+    spares = sum(1 for name in final["components"] if is_spare(name))
     value = utilization(final, macros)
+    bare = utilization(final, macros, spares=False)
     report.target("routed_utilization", value <= ROUTED_UTILIZATION_MAX,
-                  f"{value:.1f}% of the L in cells and SRAMs, {fill} fill cells aside",
-                  f"at most {ROUTED_UTILIZATION_MAX}%", args.def_file)
+                  f"{value:.2f}% of the L in cells and SRAMs, {bare:.2f}% without the {spares} spare cells and ties, "
+                  f"{fill} fill cells aside", f"at most {ROUTED_UTILIZATION_MAX}% with the spares", args.def_file)
+
+
+# SPARE CELLS
+# The spares are counted apart from the logic cells: the synthesized netlist, which the logic cell count
+# reads, must hold none, and the final layout every one of the mix in each cluster.
+def check_spares(report, args, macros, final):
+    _, _, _, in_netlist = count_netlist(args.netlist, macros)
+    clusters = {}
+    ties = {}
+    for name, component in final["components"].items():
+        if not is_spare(name):
+            continue
+        master = component["master"]
+        cluster = name.split("_")[1]
+        if master.startswith("sg13g2_tie"):
+            ties[master] = ties.get(master, 0) + 1
+        else:
+            clusters.setdefault(cluster, {})
+            clusters[cluster][master] = clusters[cluster].get(master, 0) + 1
+    wrong = sorted(cluster for cluster, mix in clusters.items() if mix != SPARE_MIX)
+    kinds = {}
+    for mix in clusters.values():
+        for master, count in mix.items():
+            kinds[master] = kinds.get(master, 0) + count
+    area = sum(count * macros[m]["size"][0] * macros[m]["size"][1] for m, count in kinds.items())
+    tie_area = sum(count * macros[m]["size"][0] * macros[m]["size"][1] for m, count in ties.items())
+    total = sum(kinds.values())
+    report.target("spare_cells", len(clusters) == SPARE_CLUSTERS and not wrong and in_netlist == 0,
+                  f"{total} spare cells in {len(clusters)} clusters, {area:,.0f} um2 ("
+                  + ", ".join(f"{m.removeprefix('sg13g2_')} {n}" for m, n in sorted(kinds.items()))
+                  + f"), {sum(ties.values())} ties {tie_area:,.0f} um2"
+                  + (f", clusters off the mix: {', '.join(wrong)}" if wrong else "")
+                  + f"; {in_netlist} in the synthesized netlist, so logic_cells counts no spare",
+                  f"{SPARE_CLUSTERS} clusters of {sum(SPARE_MIX.values())}, none in the synthesized netlist",
+                  args.def_file)
 
 
 def check_outline(report, args, technology, floorplan, final):
@@ -429,9 +475,11 @@ def main():
     report = Report()
     try:
         _, _, macros = read_lef(args.lef)
-        if "utilization" in groups or "outline" in groups:
+        if "utilization" in groups or "outline" in groups or "spares" in groups:
             floorplan = read_def(args.floorplan_def, macros)
             final = read_def(args.def_file, macros)
+            if "spares" in groups:
+                check_spares(report, args, macros, final)
             if "utilization" in groups:
                 check_utilization(report, args, macros, floorplan, final)
             if "outline" in groups:
