@@ -65,8 +65,9 @@ names = ["ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_trans[0]", "ahb_wdata[24]
 reason = "the slave treats bursts as single transfers and needs neither protection nor lock; NONSEQ and SEQ are told from IDLE and BUSY by ahb_trans[1]; no register is wider than 24 bits and steering words take 16"
 
 # HAND-OFF VIEWS
+# Release 1.2 keeps the abstract of 1.1: same outline, pins and pin order.
 [[rebuilt]]
-committed = "handoff/lory_aoa.lef"
+committed = "handoff/lory_aoa_1.1.lef"
 built = "build/handoff/lory_aoa.lef"
 
 [[rebuilt]]
@@ -131,3 +132,9 @@ name = "early_core_reset"
 patch = "tests/faults/early_core_reset.patch"
 fails = "bench"
 release = true
+
+# GOALS
+# Power on the workload at the typical corner, as the specification derives it for release 1.2.
+[[goal]]
+figure = "power_mw"
+max = 27.0
