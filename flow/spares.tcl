@@ -129,8 +129,6 @@ proc input_pins {master} {
   return $pins
 }
 
-# Fills a cluster's box row by row from its lower left corner, each row about
-# a quarter of the cells' width, so that a cluster takes four rows.
 proc cluster_width {insts} {
   set width 0
   foreach inst $insts {
@@ -139,6 +137,8 @@ proc cluster_width {insts} {
   return $width
 }
 
+# Fills a cluster's box row by row from its lower left corner, each row about
+# a quarter of the cells' width, so that a cluster takes four rows.
 proc pack_cells {insts x0 y0 row_width row_height} {
   set x $x0
   set y $y0
@@ -152,7 +152,6 @@ proc pack_cells {insts x0 y0 row_width row_height} {
     $inst setPlacementStatus PLACED
     incr x $width
   }
-  return [expr {$y + $row_height}]
 }
 
 # FREE SPOT
@@ -225,7 +224,6 @@ proc free_spot {centre width height core obstacles site_width row_height step} {
 set report_lines {}
 set spare_insts {}
 set spare_nets {}
-set clock_nets {}
 foreach {cluster units} $::spare_units {
   set cells {}
   foreach {master_name count} $::spare_mix {
@@ -273,9 +271,7 @@ foreach {cluster units} $::spare_units {
       $iterm connect $net
     }
     lappend ties $tie
-    if {$group eq "clock"} {
-      lappend clock_nets [$net getName]
-    } else {
+    if {$group ne "clock"} {
       lappend spare_nets [$net getName]
     }
   }
