@@ -650,6 +650,12 @@ north-east corner. The core keeps a margin of 21 sites (10.08 um) and 3 rows (11
 die for the pins, so it runs from (10.08, 11.34) to (1,892.64, 1,349.46) um, 1,882.56 x
 1,338.12 um.
 
+From release 1.2 the floorplan keeps this die and only reports beside it the size that the
+netlist would give. The netlist with 1.1's registers would have widened the die by four sites
+(1,904.64 um), which moves the east macros and pins, while the chip's floorplan needs 1.1's
+abstract. A larger netlist raises the utilization instead, which the floorplan check holds to its
+target.
+
 The macros with a 40 um channel and 20 um halos take about 0.72 mm2
 (6 x 456.64 x 178.78 + 2 x 636.48 x 178.78 um2). That leaves 1.22 mm2 for 0.61 mm2 of cells, a
 placement density near 50%.
@@ -1516,24 +1522,69 @@ Cell                     Each cluster   Total   Use
 Total                    20             240
 =======================  =============  ======  =========================================
 
-Each cluster also has one ``sg13g2_tielo`` and one ``sg13g2_tiehi``. Every spare input is tied,
-the flops' clock and data to the low tie and their reset to the high tie, and every output is
-open, so a spare draws only leakage. The 240 cells take 3,460 um2 and the ties 174 um2, 0.19% of
-the L, against a routed utilization of 56.9% in 1.1 and the bound of 61.7% (section *Area and
-outline*).
+Each cluster also holds its tie cells, and every spare input is tied:
+
+* ``RESET_B`` of the flops is tied high by one ``sg13g2_tiehi``, so the flops stay out of reset.
+* The flops' ``CLK`` pins are tied low by a ``sg13g2_tielo`` of their own, so a spare flop is no
+  clock sink and the tree builder leaves it alone.
+* Every other input is tied low, by ``sg13g2_tielo`` cells of at most 8 loads each, the library's
+  fanout limit, which takes seven ties in a cluster.
+
+Outputs stay open, so a spare draws only leakage. A cluster is 20 cells and 9 ties, and the block
+has 240 spare cells and 108 ties. The cells take 3,460 um2 and the ties 784 um2, 0.22% of the L,
+against a routed utilization of 56.9% in 1.1 and the bound of 61.7% (section *Area and outline*).
 
 The clusters are spread over the units' regions and weighted towards the logic that changes:
 two each at the register file, the frame control and the finder, one each at the record, the
 bridge with the memory access, the drift corrector, the search and the unload, and one in the
-tap bank, which no change has touched. Each sits at the centre of its unit's cells after global
-placement, or of one half of them where a unit has two. A change of half 1.1's size in the
-register file and the frame control then finds 10 flops (four clusters and the record's) within
-about 150 um, and a change of 1.1's size needs the spares of every cluster. The clusters are
-created after global placement and after the scan stitch, so that they follow the logic and join
-no chain, and placed by the detailed placer. Repair, the clock tree, antenna repair and fill keep
-them: the spare gates and ties are marked so that repair does not remove or resize them. The
-spare flops are not marked, because the tree builder stops on a marked flop, and repair leaves a
-flop with an open output in place. A later change finds them by name
-(``spare_<cluster>_<cell>_<n>``). It disconnects a spare's inputs from the ties, connects them
-and its output, and routes the changed nets. A spare flop also needs a clock from a leaf buffer
-of its clock and a place in a scan chain.
+tap bank, which no change has touched. Each cluster goes to the mean place of its unit's cells
+after global placement, or of one half of them where a unit has two clusters, split at the median
+along the unit's longer side. The cluster's box (about 30 x 20 um, four rows) goes to the nearest
+point, in steps of 5 um round that place, that lies in the core and clear of the macros, their
+halos and channels, the gaps between macros and the notch. A change of half 1.1's size in the
+register file and the frame control finds 10 flops (the two clusters of each and the record's)
+within 160 um of the register file's centre, and a change of 1.1's size needs the spares of
+every cluster, or a base-layer change.
+
+The clusters are created after global placement and after the scan stitch, so that they follow the
+logic and join no chain, and the detailed placer legalizes them with the rest. The spare cells,
+their ties and the tie nets carry dont_touch, except the tie nets of the flops' clock pins, so
+that repair, buffer removal, the clock tree, antenna repair and fill leave them as they are, while
+the tree builder sees a plain constant net at a spare flop's clock. The flow checks after
+detailed placement, after the clock tree and in the final report that every spare of the
+placement report still stands, placed, with each input on a tie net of its cluster, and stops
+otherwise. The scan checks leave the spare flops out by name and count them, and ``make targets``
+counts the spares by kind apart from the logic cells, which are counted in the synthesized
+netlist, where no spare may stand.
+
+========================================  =============================================
+Object                                    Name
+========================================  =============================================
+Spare cell                                ``spare_<cluster>_<kind>_<n>``, such as
+                                          ``spare_regs0_nand2_0``
+Clusters                                  ``regs0``, ``regs1``, ``frame0``, ``frame1``,
+                                          ``finder0``, ``finder1``, ``record``, ``bridge``,
+                                          ``drift``, ``search``, ``unload``, ``bank``
+Kinds                                     ``sdfrbpq``, ``a22oi``, ``inv``, ``nand2``,
+                                          ``nor2``, ``o21ai``, ``nand3``, ``nand4``,
+                                          ``nor4``, ``a21oi``, ``buf4``
+Tie cells                                 ``spare_<cluster>_tielo_<n>``,
+                                          ``spare_<cluster>_tiehi_0``
+Tie nets                                  ``spare_<cluster>_clock_0`` (flop clocks),
+                                          ``spare_<cluster>_low_<n>``,
+                                          ``spare_<cluster>_high_0``
+========================================  =============================================
+
+A metal-only change starts from the released routed database and keeps every cell where it is:
+
+#. Find the spares nearest the logic to change, by name (``get_cells spare_frame0_*``).
+#. Clear dont_touch on each spare taken and on the tie nets of its inputs, since the database
+   refuses to disconnect a pin of a marked cell or net.
+#. Take each input off its tie net and join it to its new net. A tie left without loads stays.
+#. A spare flop taken into use gets its ``CLK`` from a leaf of its clock with room under the
+   fanout limit of 8, or from the cluster's ``buf4`` as a new leaf, ``RESET_B`` from a copy of the
+   reset, ``SCE`` from ``scan_en``, and joins the chain of the nearest flop of its clock.
+#. Rename each spare taken into use so that its name no longer starts with ``spare_``, since the
+   scan checks and the spare counts go by name, and give those counts the spares taken.
+#. Route the changed nets incrementally, refill, and write the database, DEF, GDS and netlist as
+   a new variant of the flow. The base layers must equal the release's.

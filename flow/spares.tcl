@@ -1,35 +1,38 @@
 # SPARE CELLS
-# Twelve clusters of the same 18 cells, placed after global placement so that
+# Twelve clusters of the same 20 cells, placed after global placement so that
 # each stands at the cells of the unit it serves. Detailed placement then
 # legalizes them with the rest.
 set ::spare_mix {
   sg13g2_sdfrbpq_1 2
-  sg13g2_a22oi_1   3
-  sg13g2_mux2_1    2
+  sg13g2_a22oi_1   4
   sg13g2_inv_1     3
   sg13g2_nand2_1   2
   sg13g2_nor2_1    2
   sg13g2_o21ai_1   2
+  sg13g2_nand3_1   1
+  sg13g2_nand4_1   1
+  sg13g2_nor4_1    1
   sg13g2_a21oi_1   1
   sg13g2_buf_4     1
 }
 
-# Clusters and the units whose cells give their place. The bank fills the west
-# wing, so it gets one cluster for each quarter of its cells, split at the
-# median x and the median y.
+# Clusters and the units whose cells give their place. The register file, the
+# frame control and the finder, where changes have come, get two clusters
+# each, one for each half of their cells, split at the median along the
+# longer side.
 set ::spare_units {
-  regs   {u_regs}
-  finder {u_finder}
-  frame  {u_frame}
+  regs0  {u_regs}
+  regs1  {u_regs}
+  frame0 {u_frame}
+  frame1 {u_frame}
+  finder0 {u_finder}
+  finder1 {u_finder}
+  record {u_record}
+  bridge {u_bridge u_mem}
   drift  {u_drift}
   search {u_search}
   unload {u_unload}
-  bridge {u_bridge u_mem}
-  record {u_record}
-  bank0  {u_bank}
-  bank1  {u_bank}
-  bank2  {u_bank}
-  bank3  {u_bank}
+  bank   {u_bank}
 }
 
 # Inputs held at 0, but RESET_B held at 1 so that a flop stays out of reset.
@@ -85,17 +88,25 @@ foreach unit {u_regs u_finder u_frame u_drift u_search u_unload u_bridge u_mem u
   }
 }
 
-# Bank quarters: 0 south-west, 1 south-east, 2 north-west, 3 north-east.
-set bank_x [median [lmap point $places(u_bank) {lindex $point 0}]]
-set bank_y [median [lmap point $places(u_bank) {lindex $point 1}]]
-foreach point $places(u_bank) {
-  lassign $point x y
-  set quarter [expr {($x >= $bank_x ? 1 : 0) + ($y >= $bank_y ? 2 : 0)}]
-  lappend places(bank$quarter) $point
+# Halves of the units with two clusters.
+proc spread {values} {
+  set sorted [lsort -integer $values]
+  return [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+}
+
+foreach unit {u_regs u_frame u_finder} {
+  regsub {^u_} $unit "" short
+  set xs [lmap point $places($unit) {lindex $point 0}]
+  set ys [lmap point $places($unit) {lindex $point 1}]
+  set axis [expr {[spread $xs] >= [spread $ys] ? 0 : 1}]
+  set middle [median [expr {$axis == 0 ? $xs : $ys}]]
+  foreach point $places($unit) {
+    lappend places(${short}[expr {[lindex $point $axis] >= $middle ? 1 : 0}]) $point
+  }
 }
 
 foreach {cluster units} $::spare_units {
-  if {[string match bank* $cluster]} {
+  if {[info exists places($cluster)]} {
     set points $places($cluster)
   } else {
     set points {}

@@ -18,8 +18,9 @@ ROUTED_UTILIZATION_MAX = 61.7
 ASPECT_RATIO = 1.4
 ASPECT_TOLERANCE = 0.01
 SPARE_CLUSTERS = 12
-SPARE_MIX = {"sg13g2_sdfrbpq_1": 2, "sg13g2_a22oi_1": 3, "sg13g2_mux2_1": 2, "sg13g2_inv_1": 3, "sg13g2_nand2_1": 2,
-             "sg13g2_nor2_1": 2, "sg13g2_o21ai_1": 2, "sg13g2_a21oi_1": 1, "sg13g2_buf_4": 1}
+SPARE_MIX = {"sg13g2_sdfrbpq_1": 2, "sg13g2_a22oi_1": 4, "sg13g2_inv_1": 3, "sg13g2_nand2_1": 2,
+             "sg13g2_nor2_1": 2, "sg13g2_o21ai_1": 2, "sg13g2_nand3_1": 1, "sg13g2_nand4_1": 1,
+             "sg13g2_nor4_1": 1, "sg13g2_a21oi_1": 1, "sg13g2_buf_4": 1}
 SESSION_TOLERANCE_NS = 0.005
 MODES = ("func", "shift")
 CORNERS = ("slow_1p08V_125C", "fast_1p32V_m40C")
