@@ -16,7 +16,7 @@ include eco/eco.mk
 $(LAYOUT_NETLIST): $(SYNTH_NETLIST) ;
 
 
-.PHONY: help cases check-cases model-test bench mutants coverage early floorplan-check placed-equiv power-sources handoff ci signoff mutant-proofs
+.PHONY: help cases check-cases model-test bench mutants coverage early floorplan-check placed-equiv power-sources handoff ci signoff mutant-proofs abstract-check
 
 help:
 	@echo "make model-test check-cases bench mutants coverage xcheck synth flow-place floorplan-check placed-equiv scan-check early ci signoff targets"
@@ -74,9 +74,18 @@ power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) signoff/$(TOP).power.toml
 
 signoff: flow-final power-sources handoff
-	$(MAKE) --no-print-directory xcheck scan-check floorplan-check gate-checks mutant-proofs
+	$(MAKE) --no-print-directory xcheck scan-check floorplan-check gate-checks mutant-proofs abstract-check
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory -j 4 targets
+
+# ABSTRACT AGAINST THE RELEASED ONE
+# The chip's floorplan holds release 1.1's abstract. The new base must equal it in all but the
+# pins' antenna figures, which follow the routing, so sign-off's rebuilt check compares the
+# built abstract with 1.2's committed one and this check compares it with 1.1's.
+RELEASED_ABSTRACT := handoff/lory_aoa_1.1.lef
+
+abstract-check:
+	python3 scripts/compare_abstract.py $(RELEASED_ABSTRACT) $(HANDOFF_DIR)/lory_aoa.lef
 
 # MUTANT PROOFS
 # The finder's threshold-ready mutant is equivalent to the design: the noise tap count changes

@@ -65,17 +65,18 @@ names = ["ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_trans[0]", "ahb_wdata[24]
 reason = "the slave treats bursts as single transfers and needs neither protection nor lock; NONSEQ and SEQ are told from IDLE and BUSY by ahb_trans[1]; no register is wider than 24 bits and steering words take 16"
 
 # HAND-OFF VIEWS
-# Release 1.2 keeps the abstract of 1.1: same outline, pins and pin order.
+# The views of release 1.2, rebuilt from the committed files. Its abstract equals 1.1's in all
+# but the pins' antenna figures, which make abstract-check compares.
 [[rebuilt]]
-committed = "handoff/lory_aoa_1.1.lef"
+committed = "handoff/lory_aoa_1.2.lef"
 built = "build/handoff/lory_aoa.lef"
 
 [[rebuilt]]
-committed = "handoff/lory_aoa_slow.lib"
+committed = "handoff/lory_aoa_1.2_slow.lib"
 built = "build/handoff/lory_aoa_slow.lib"
 
 [[rebuilt]]
-committed = "handoff/lory_aoa_fast.lib"
+committed = "handoff/lory_aoa_1.2_fast.lib"
 built = "build/handoff/lory_aoa_fast.lib"
 
 # FAULTS
@@ -126,6 +127,13 @@ needs = ["build/handoff/lory_aoa.lef", "build/handoff/lory_aoa.v"]
 name = "floor_ignored"
 patch = "tests/faults/floor_ignored.patch"
 fails = "bench"
+
+[[fault]]
+name = "abstract_off_release"
+build = "python3 tests/faults/drop_abstract_pin.py build/handoff/lory_aoa.lef"
+command = "make --no-print-directory abstract-check"
+says = "FAIL abstract"
+needs = ["build/handoff/lory_aoa.lef"]
 
 [[fault]]
 name = "early_core_reset"
