@@ -97,6 +97,7 @@ module lory_aoa #(
   );
 
   // CONFIGURATION AND STATUS NETS
+  logic        reg_write;
   logic        cfg_enable;
   logic [23:0] cfg_schedule;
   logic [2:0]  cfg_reference;
@@ -151,11 +152,13 @@ module lory_aoa #(
   ) u_frame (
     .clk                   (clk),
     .rst_n                 (rst_core_n),
+    .scan_en               (scan_en),
     .beat_valid            (beat_valid),
     .beat_start            (beat_start),
     .beat_end              (beat_end),
     .beat_antenna          (beat_antenna),
     .beat_odd_offset       (beat_offset[0]),
+    .cfg_write             (reg_write),
     .cfg_enable            (cfg_enable),
     .cfg_schedule          (cfg_schedule),
     .cfg_reference         (cfg_reference),
@@ -251,6 +254,7 @@ module lory_aoa #(
   ) u_unload (
     .clk               (clk),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .start             (unload_start),
     .start_antenna     (unload_antenna),
     .start_base        (unload_base),
@@ -342,6 +346,7 @@ module lory_aoa #(
   lory_sram_256x32 u_cir0 (
     .clk         (clk),
     .rst_early_n (rst_early_n),
+    .scan_en     (scan_en),
     .enable      (cir_sram_enable[0]),
     .write       (cir_sram_write[0]),
     .address     (cir_sram_address[0]),
@@ -352,6 +357,7 @@ module lory_aoa #(
   lory_sram_256x32 u_cir1 (
     .clk         (clk),
     .rst_early_n (rst_early_n),
+    .scan_en     (scan_en),
     .enable      (cir_sram_enable[1]),
     .write       (cir_sram_write[1]),
     .address     (cir_sram_address[1]),
@@ -362,6 +368,7 @@ module lory_aoa #(
   lory_sram_256x32 u_cir2 (
     .clk         (clk),
     .rst_early_n (rst_early_n),
+    .scan_en     (scan_en),
     .enable      (cir_sram_enable[2]),
     .write       (cir_sram_write[2]),
     .address     (cir_sram_address[2]),
@@ -372,6 +379,7 @@ module lory_aoa #(
   lory_sram_256x32 u_cir3 (
     .clk         (clk),
     .rst_early_n (rst_early_n),
+    .scan_en     (scan_en),
     .enable      (cir_sram_enable[3]),
     .write       (cir_sram_write[3]),
     .address     (cir_sram_address[3]),
@@ -382,6 +390,7 @@ module lory_aoa #(
   lory_sram_256x32 u_cir4 (
     .clk         (clk),
     .rst_early_n (rst_early_n),
+    .scan_en     (scan_en),
     .enable      (cir_sram_enable[4]),
     .write       (cir_sram_write[4]),
     .address     (cir_sram_address[4]),
@@ -392,6 +401,7 @@ module lory_aoa #(
   lory_sram_256x32 u_cir5 (
     .clk         (clk),
     .rst_early_n (rst_early_n),
+    .scan_en     (scan_en),
     .enable      (cir_sram_enable[5]),
     .write       (cir_sram_write[5]),
     .address     (cir_sram_address[5]),
@@ -403,6 +413,7 @@ module lory_aoa #(
   lory_sram_256x48 u_steer0 (
     .clk         (clk),
     .rst_early_n (rst_early_n),
+    .scan_en     (scan_en),
     .enable      (steer_sram_enable[0]),
     .write       (steer_sram_write),
     .address     (steer_sram_address),
@@ -414,6 +425,7 @@ module lory_aoa #(
   lory_sram_256x48 u_steer1 (
     .clk         (clk),
     .rst_early_n (rst_early_n),
+    .scan_en     (scan_en),
     .enable      (steer_sram_enable[1]),
     .write       (steer_sram_write),
     .address     (steer_sram_address),
@@ -423,8 +435,6 @@ module lory_aoa #(
   );
 
   // POST-PROCESSING
-  // The finder and the search run on the gated clock that the drift corrector provides.
-  logic         post_clk;
   logic         finder_read_request;
   logic [2:0]   finder_read_antenna;
   logic [7:0]   finder_read_address;
@@ -442,8 +452,9 @@ module lory_aoa #(
   lory_first_path #(
     .WINDOW_TAPS (WINDOW_TAPS)
   ) u_finder (
-    .clk             (post_clk),
+    .clk             (clk),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .finder_start    (finder_start),
     .post_abort      (post_abort),
     .post_parity     (post_parity),
@@ -469,7 +480,6 @@ module lory_aoa #(
     .clk                 (clk),
     .rst_n               (rst_core_n),
     .scan_en             (scan_en),
-    .post_clk            (post_clk),
     .finder_start        (finder_start),
     .mid_ready           (mid_ready),
     .last_ready          (last_ready),
@@ -500,8 +510,9 @@ module lory_aoa #(
   );
 
   lory_steering u_search (
-    .clk                (post_clk),
+    .clk                (clk),
     .rst_n              (rst_core_n),
+    .scan_en            (scan_en),
     .search_start       (search_start),
     .post_abort         (post_abort),
     .phasor_i           (phasor_i),
@@ -524,6 +535,7 @@ module lory_aoa #(
   lory_record u_record (
     .clk                  (clk),
     .rst_n                (rst_core_n),
+    .scan_en              (scan_en),
     .record_load          (record_load),
     .record_value         (record_value),
     .aoa_ready            (aoa_ready),
@@ -536,7 +548,6 @@ module lory_aoa #(
   );
 
   // REGISTERS
-  logic        reg_write;
   logic [3:0]  reg_index;
   logic [23:0] reg_write_data;
   logic [31:0] reg_read_data;
@@ -546,6 +557,7 @@ module lory_aoa #(
   ) u_regs (
     .clk                   (clk),
     .rst_n                 (rst_core_n),
+    .scan_en               (scan_en),
     .reg_write             (reg_write),
     .reg_index             (reg_index),
     .reg_write_data        (reg_write_data),
@@ -611,6 +623,7 @@ module lory_aoa #(
     .rst_n              (rst_core_n),
     .hresetn            (hresetn),
     .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
     .bridge_request     (bridge_request),
     .bridge_address     (bridge_address),
     .bridge_write       (bridge_write),

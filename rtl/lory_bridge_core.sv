@@ -4,6 +4,7 @@ module lory_bridge_core (
   input  logic        rst_n,
   input  logic        hresetn,              // AHB reset pin
   input  logic        scan_mode,
+  input  logic        scan_en,
 
   // BRIDGE
   input  logic        bridge_request,
@@ -43,6 +44,8 @@ module lory_bridge_core (
   logic [7:0]  copy_address;
   logic        copy_write;
   logic [31:0] copy_data;
+  logic        copy_clk;
+  logic        read_clk;
 
   // FABRIC RESET COPY
   // Only the handshake flops take it, and they need no later stage.
@@ -101,7 +104,14 @@ module lory_bridge_core (
   // OWN COPY OF THE TRANSFER
   // Taken once the synchronized request is seen. Later accesses run from it, so that an AHB
   // reset that lets the hclk half capture a new transfer cannot change one in progress.
-  always_ff @(posedge clk) begin
+  lory_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     if (start) begin
       copy_register <= (bridge_address[14:13] == 2'b00);
       copy_steer    <= bridge_address[14];
@@ -133,7 +143,14 @@ module lory_bridge_core (
   assign mem_write_data = copy_data;
 
   // READ DATA HOLDING
-  always_ff @(posedge clk) begin
+  lory_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (finish) begin
       bridge_read_data <= copy_register ? reg_read_data : mem_read_data;
     end

@@ -8,6 +8,7 @@ module lory_cordic (
   input  logic signed [15:0] y_in,
   input  logic        [15:0] angle_in,
   output logic               done,
+  output logic               busy,
   output logic signed [17:0] x_out,
   output logic signed [17:0] y_out,
   output logic        [15:0] angle_out
@@ -17,7 +18,6 @@ module lory_cordic (
   logic signed [17:0] y_reg;
   logic        [15:0] z_reg;
   logic        [3:0]  step;
-  logic               busy;
   logic               rotate_reg;
 
   // QUADRANT PRE-ROTATION

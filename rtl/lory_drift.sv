@@ -5,7 +5,6 @@ module lory_drift #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  output logic         post_clk,
   input  logic         finder_start,
   input  logic         mid_ready,
   input  logic         last_ready,
@@ -99,13 +98,6 @@ module lory_drift #(
     end
   end
 
-  // POST-PROCESSING CLOCK GATE
-  lory_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (post_busy || finder_start),
-    .test_enable (scan_en),
-    .gated_clk   (post_clk)
-  );
 
   // CIR READS
   localparam logic [6:0] VISIT_STRIDE = 7'(WINDOW_TAPS);
@@ -273,8 +265,28 @@ module lory_drift #(
     endcase
   end
 
+  // DRIFT CLOCK
+  // The clock runs in the working states, for each step out of a waiting state, and until the
+  // CORDIC and the start pulses have settled, which can outlast an abort.
+  logic drift_clk;
+  logic drift_active;
+  logic cordic_busy;
+  logic working;
+
+  assign working = (state == READ) || (state == THETA_ZERO) || (state == SCALE) || (state == ROTATE);
+  assign drift_active = finder_start || post_abort || finder_done || mid_take || last_take || record_load
+                     || working || theta_zero_start || search_start || (|grant_pipe) || cordic_busy
+                     || cordic_done;
+
+  lory_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (drift_active),
+    .test_enable (scan_en),
+    .gated_clk   (drift_clk)
+  );
+
   lory_cordic u_cordic (
-    .clk       (post_clk),
+    .clk       (drift_clk),
     .rst_n     (rst_n),
     .start     (cordic_start),
     .rotate    (cordic_rotate),
@@ -282,6 +294,7 @@ module lory_drift #(
     .y_in      (cordic_y),
     .angle_in  (next_angle),
     .done      (cordic_done),
+    .busy      (cordic_busy),
     .x_out     (cordic_x_out),
     .y_out     (cordic_y_out),
     .angle_out (cordic_angle_out)
@@ -315,7 +328,7 @@ module lory_drift #(
     endcase
   end
 
-  always_ff @(posedge post_clk or negedge rst_n) begin
+  always_ff @(posedge drift_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       phase_b <= 1'b0;

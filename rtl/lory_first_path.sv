@@ -4,6 +4,7 @@ module lory_first_path #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        finder_start,
   input  logic        post_abort,
   input  logic        post_parity,
@@ -169,7 +170,33 @@ module lory_first_path #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // FINDER CLOCK
+  // The clock runs while any stage holds work. After a flush the first and last flags of the
+  // return stages still move for two cycles, which the flush delay covers.
+  logic       finder_clk;
+  logic       finder_active;
+  logic [1:0] flush_delay;
+
+  assign finder_active = finder_start || post_abort || setup || searching || issuing || (|grant_pipe)
+                      || aligned_valid || square_valid || word_power_valid || tap_valid || candidate_valid
+                      || threshold_busy || finder_done || (|flush_delay);
+
+  lory_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (finder_active),
+    .test_enable (scan_en),
+    .gated_clk   (finder_clk)
+  );
+
+  always_ff @(posedge finder_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_delay <= '0;
+    end else begin
+      flush_delay <= {flush_delay[0], flush};
+    end
+  end
+
+  always_ff @(posedge finder_clk or negedge rst_n) begin
     if (!rst_n) begin
       setup <= 1'b0;
       searching <= 1'b0;

@@ -4,6 +4,7 @@ module lory_frame_control #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // REGISTERED BEAT
   input  logic        beat_valid,
@@ -13,6 +14,7 @@ module lory_frame_control #(
   input  logic        beat_odd_offset,     // seg_offset[0]
 
   // CONFIGURATION
+  input  logic        cfg_write,           // register write strobe of the bridge
   input  logic        cfg_enable,
   input  logic [23:0] cfg_schedule,
   input  logic [2:0]  cfg_reference,
@@ -81,6 +83,7 @@ module lory_frame_control #(
   logic [15:0] gap_count;
 
   // Configuration copy and frame snapshot
+  logic        copy_load;                  // configuration may have changed at the last edge
   logic [23:0] schedule_copy;
   logic [2:0]  reference_copy;
   logic [2:0]  mid_copy;
@@ -107,6 +110,12 @@ module lory_frame_control #(
   logic        post_owned;                 // post-processing runs for the current frame
   logic        post_waiting_last;
   logic        post_busy_seen;
+
+  // Gated clocks
+  logic        copy_clk;
+  logic        snapshot_clk;
+  logic        post_clk;
+  logic        shift_clk;
 
   // Decision of the current beat
   logic        start_beat;
@@ -160,7 +169,25 @@ module lory_frame_control #(
     end
   endfunction
 
+  // CONFIGURATION COPY
+  // The copy follows the registers, which change only at reset and on a register write. The load
+  // flag resets to 1, so the first edge after each reset takes the registers' reset values.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_load <= 1'b1;
+    end else begin
+      copy_load <= cfg_write;
+    end
+  end
+
+  lory_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_load),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       schedule_copy  <= '0;
       reference_copy <= '0;
@@ -300,7 +327,15 @@ module lory_frame_control #(
   end
 
   // FRAME SNAPSHOT
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A new frame needs a start beat, which is the shallower enable.
+  lory_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (start_beat),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_schedule   <= '0;
       frame_reference  <= '0;
@@ -382,7 +417,14 @@ module lory_frame_control #(
   // SHIFT TABLE
   // The entry is decoded by a loop, because a part-select whose offset varies on the left of an
   // assignment is read differently by different simulators once synthesized.
-  always_ff @(posedge clk or negedge rst_n) begin
+  lory_clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (unload_done),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_table <= '0;
     end else if (unload_done) begin
@@ -464,7 +506,15 @@ module lory_frame_control #(
   end
 
   // POST-PROCESSING CONFIGURATION
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The finder can start only in the cycle after finder_due, so that flop opens the gate.
+  lory_clock_gate u_post_gate (
+    .clk         (clk),
+    .enable      (finder_due),
+    .test_enable (scan_en),
+    .gated_clk   (post_clk)
+  );
+
+  always_ff @(posedge post_clk or negedge rst_n) begin
     if (!rst_n) begin
       post_parity     <= 1'b0;
       post_reference  <= '0;

@@ -2,6 +2,7 @@
 module lory_record (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        record_load,
   input  logic [63:0] record_value,
   input  logic        aoa_ready,
@@ -15,6 +16,7 @@ module lory_record (
 
   logic accept;
   logic drop;
+  logic record_clk;
 
   // aoa_ready acts on this register directly, so a record is never lost or repeated
   assign accept = !aoa_valid || aoa_ready;
@@ -23,18 +25,32 @@ module lory_record (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aoa_valid <= 1'b0;
-      aoa_record <= '0;
       record_produced <= 1'b0;
       record_dropped <= 1'b0;
     end else begin
       if (record_load && accept) begin
         aoa_valid <= 1'b1;
-        aoa_record <= record_value;
       end else if (aoa_ready) begin
         aoa_valid <= 1'b0;
       end
       record_produced <= record_load;
       record_dropped <= drop;
+    end
+  end
+
+  // RECORD REGISTER
+  lory_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aoa_record <= '0;
+    end else if (accept) begin
+      aoa_record <= record_value;
     end
   end
 

@@ -4,6 +4,7 @@ module lory_registers #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // BRIDGE ACCESS
   input  logic        reg_write,
@@ -68,6 +69,8 @@ module lory_registers #(
   logic        write_detect;
   logic        write_search;
   logic        mid_slot_allowed;
+  logic        write_clk;
+  logic        record_clk;
 
   // WRITE DECODE
   assign write_ctrl      = reg_write && (reg_index == INDEX_CTRL);
@@ -81,7 +84,16 @@ module lory_registers #(
   assign mid_slot_allowed = (reg_write_data[6:4] != 3'd0) && (reg_write_data[6:4] != 3'd7);
 
   // CONFIGURATION REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // One gate for all of them: the bare write strobe is shallower than any index decode, and
+  // writes are rare enough that finer gates would save nothing.
+  lory_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (reg_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable     <= 1'b0;
       cfg_schedule   <= 24'h163088;
@@ -141,7 +153,14 @@ module lory_registers #(
   end
 
   // LAST RECORD AND COUNTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  lory_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_produced || record_dropped),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_record      <= 64'd0;
       records_produced <= 16'd0;

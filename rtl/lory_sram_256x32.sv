@@ -2,6 +2,7 @@
 module lory_sram_256x32 (
   input  logic        clk,
   input  logic        rst_early_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -12,6 +13,9 @@ module lory_sram_256x32 (
   logic        enable_pin;
   logic        write_pin;
   logic        read_pin;
+  logic        read_taken;               // the macro output took a word at the last edge
+  logic        pin_clk;
+  logic        read_clk;
   logic [7:0]  address_pin;
   logic [31:0] data_pin;
   logic [31:0] macro_data;
@@ -21,16 +25,29 @@ module lory_sram_256x32 (
   always_ff @(posedge clk) begin
     if (!rst_early_n) begin
       enable_pin <= 1'b0;
+      read_taken <= 1'b0;
     end else begin
       enable_pin <= enable;
+      read_taken <= enable_pin && read_pin;
     end
   end
 
   assert property (@(posedge clk) !rst_early_n |=> !enable_pin);
 
   always_ff @(posedge clk) begin
-    write_pin   <= write;
-    read_pin    <= !write;
+    write_pin <= write;
+    read_pin  <= !write;
+  end
+
+  // The address and data pins matter only with the enable pin, so they load with a request.
+  lory_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     address_pin <= address;
     data_pin    <= write_data;
   end
@@ -57,8 +74,16 @@ module lory_sram_256x32 (
   );
 
   // READ DATA
-  // The macro output changes only on a read, so the register holds the last read word.
-  always_ff @(posedge clk) begin
+  // The macro output changes only at an edge that reads (a write leaves it alone), so the
+  // register loads at the edge after a read and holds the last word read in between.
+  lory_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_taken),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= macro_data;
   end
 

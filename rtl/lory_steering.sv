@@ -2,6 +2,7 @@
 module lory_steering (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         search_start,
   input  logic         post_abort,
   input  logic [107:0] phasor_i,
@@ -153,7 +154,33 @@ module lory_steering (
                     + {16'd0, square_low};
   assign azimuth_mask = ~(8'hff << post_az_log2);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // SEARCH CLOCK
+  // The clock runs while any stage holds work. After a flush the coefficient word still shifts
+  // out for three cycles, which the flush delay covers.
+  logic       search_clk;
+  logic       search_active;
+  logic [2:0] flush_delay;
+
+  assign search_active = search_start || post_abort || issuing || (issue_wait != 2'd0) || (|grant_pipe)
+                      || (|pair_pipe) || product_valid || beam_done || word_valid || word_second
+                      || square_second || power_valid || finishing || record_ready || (|flush_delay);
+
+  lory_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (search_active),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_delay <= '0;
+    end else begin
+      flush_delay <= {flush_delay[1:0], flush};
+    end
+  end
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       issuing <= 1'b0;
       issue_index <= '0;

@@ -4,6 +4,7 @@ module lory_unload #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // SEGMENT END, PRE-SUM STAGE
   input  logic        start,
@@ -47,6 +48,7 @@ module lory_unload #(
   logic       write_value;
   logic [15:0] rounded_i;
   logic [15:0] rounded_q;
+  logic        unload_clk;
 
   // Bit s is set when the value rounded at shift s does not fit 16 bits.
   function automatic logic [6:0] too_small(input logic [21:0] value);
@@ -75,8 +77,18 @@ module lory_unload #(
     round_shift = shifted + 16'(half);
   endfunction
 
+  // UNLOAD CLOCK
+  // Every register here settles two cycles after the last read at the latest, and the write
+  // stage one cycle later, so the clock runs from the start to the last write.
+  lory_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (start || armed || read_request || tag_valid[0] || tag_valid[1] || cir_write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unload_clk)
+  );
+
   // START
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unload_clk or negedge rst_n) begin
     if (!rst_n) begin
       armed      <= 1'b0;
       antenna    <= '0;
@@ -96,7 +108,7 @@ module lory_unload #(
   // Both passes read window taps 0 to WINDOW_TAPS - 1, one a cycle, back to back.
   assign read_last = read_index == 6'(LAST);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unload_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_request <= 1'b0;
       read_pass    <= 1'b0;
@@ -121,7 +133,7 @@ module lory_unload #(
   end
 
   // Tags follow the bank's two-cycle read latency.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unload_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid[0] <= 1'b0;
       tag_valid[1] <= 1'b0;
@@ -143,7 +155,7 @@ module lory_unload #(
   assign write_value  = tag_valid[1] && tag_pass[1];
 
   // SHIFT SEARCH
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unload_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_needed <= '0;
       saturated    <= 1'b0;
@@ -169,7 +181,7 @@ module lory_unload #(
   assign rounded_i = round_shift(read_value_i, shift);
   assign rounded_q = round_shift(read_value_q, shift);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unload_clk or negedge rst_n) begin
     if (!rst_n) begin
       cir_write_enable  <= 1'b0;
       cir_write_antenna <= '0;

@@ -22,6 +22,7 @@ module finder_pair (
   lory_first_path u_original (
     .clk             (clk),
     .rst_n           (started),
+    .scan_en         (1'b0),
     .finder_start    (finder_start),
     .post_abort      (post_abort),
     .post_parity     (post_parity),
@@ -44,6 +45,7 @@ module finder_pair (
   lory_first_path_mutant u_mutant (
     .clk             (clk),
     .rst_n           (started),
+    .scan_en         (1'b0),
     .finder_start    (finder_start),
     .post_abort      (post_abort),
     .post_parity     (post_parity),

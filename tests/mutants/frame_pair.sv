@@ -64,10 +64,10 @@ module frame_pair (
   logic           busy_mutant;
 
   lory_frame_control u_original (
-    .clk (clk), .rst_n (started),
+    .clk (clk), .rst_n (started), .scan_en (1'b0),
     .beat_valid (beat_valid), .beat_start (beat_start), .beat_end (beat_end),
     .beat_antenna (beat_antenna), .beat_odd_offset (beat_odd_offset),
-    .cfg_enable (cfg_enable), .cfg_schedule (cfg_schedule), .cfg_reference (cfg_reference),
+    .cfg_write (1'b1), .cfg_enable (cfg_enable), .cfg_schedule (cfg_schedule), .cfg_reference (cfg_reference),
     .cfg_mid_slot (cfg_mid_slot), .cfg_frame_gap (cfg_frame_gap), .cfg_scale (cfg_scale),
     .cfg_noise_log2 (cfg_noise_log2), .cfg_az_log2 (cfg_az_log2), .cfg_beam_shift (cfg_beam_shift),
     .segment_beat (outputs_original.segment_beat), .segment_first (outputs_original.segment_first),
@@ -89,10 +89,10 @@ module frame_pair (
   );
 
   lory_frame_control_mutant u_mutant (
-    .clk (clk), .rst_n (started),
+    .clk (clk), .rst_n (started), .scan_en (1'b0),
     .beat_valid (beat_valid), .beat_start (beat_start), .beat_end (beat_end),
     .beat_antenna (beat_antenna), .beat_odd_offset (beat_odd_offset),
-    .cfg_enable (cfg_enable), .cfg_schedule (cfg_schedule), .cfg_reference (cfg_reference),
+    .cfg_write (1'b1), .cfg_enable (cfg_enable), .cfg_schedule (cfg_schedule), .cfg_reference (cfg_reference),
     .cfg_mid_slot (cfg_mid_slot), .cfg_frame_gap (cfg_frame_gap), .cfg_scale (cfg_scale),
     .cfg_noise_log2 (cfg_noise_log2), .cfg_az_log2 (cfg_az_log2), .cfg_beam_shift (cfg_beam_shift),
     .segment_beat (outputs_mutant.segment_beat), .segment_first (outputs_mutant.segment_first),

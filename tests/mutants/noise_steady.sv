@@ -26,10 +26,10 @@ module noise_steady (
   logic       finder_start;
 
   lory_frame_control u_frame (
-    .clk (clk), .rst_n (1'b1),
+    .clk (clk), .rst_n (1'b1), .scan_en (1'b0),
     .beat_valid (beat_valid), .beat_start (beat_start), .beat_end (beat_end),
     .beat_antenna (beat_antenna), .beat_odd_offset (beat_odd_offset),
-    .cfg_enable (cfg_enable), .cfg_schedule (cfg_schedule), .cfg_reference (cfg_reference),
+    .cfg_write (1'b1), .cfg_enable (cfg_enable), .cfg_schedule (cfg_schedule), .cfg_reference (cfg_reference),
     .cfg_mid_slot (cfg_mid_slot), .cfg_frame_gap (cfg_frame_gap), .cfg_scale (cfg_scale), .cfg_floor (cfg_floor),
     .cfg_noise_log2 (cfg_noise_log2), .cfg_az_log2 (cfg_az_log2), .cfg_beam_shift (cfg_beam_shift),
     .segment_beat (), .segment_first (), .unload_start (), .unload_antenna (), .unload_base (),
