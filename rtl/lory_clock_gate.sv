@@ -1,8 +1,11 @@
 // Clock gate wrapper around the kit's latch-based gate with scan enable.
 module lory_clock_gate (
   input  logic clk,
-  input  logic enable,
-  input  logic test_enable,
+  // The enables are marked as data for the bench's simulator. Without the mark it moved the
+  // registers that feed an enable ahead of the other registers of the same edge, and registers
+  // behind other gates then read their new values.
+  input  logic enable /*verilator no_clocker*/,
+  input  logic test_enable /*verilator no_clocker*/,
   output logic gated_clk
 );
 

@@ -266,17 +266,17 @@ module lory_drift #(
   end
 
   // DRIFT CLOCK
-  // The clock runs in the working states, for each step out of a waiting state, and until the
-  // CORDIC and the start pulses have settled, which can outlast an abort.
+  // The clock runs during reset, in the working states, for each step out of a waiting state,
+  // and until the CORDIC and the start pulses have settled, which can outlast an abort.
   logic drift_clk;
   logic drift_active;
   logic cordic_busy;
   logic working;
 
   assign working = (state == READ) || (state == THETA_ZERO) || (state == SCALE) || (state == ROTATE);
-  assign drift_active = finder_start || post_abort || finder_done || mid_take || last_take || record_load
-                     || working || theta_zero_start || search_start || (|grant_pipe) || cordic_busy
-                     || cordic_done;
+  assign drift_active = !rst_n || finder_start || post_abort || finder_done || mid_take || last_take
+                     || record_load || working || theta_zero_start || search_start || (|grant_pipe)
+                     || cordic_busy || cordic_done;
 
   lory_clock_gate u_gate (
     .clk         (clk),

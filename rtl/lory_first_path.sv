@@ -109,8 +109,14 @@ module lory_first_path #(
     return high * high;
   endfunction
 
+  // Both factors are widened to the product's width first, as in the search, whose shorter form
+  // lost its sign in the bench's simulator.
   function automatic logic signed [16:0] cross_product(input logic signed [7:0] high, input logic [7:0] low);
-    return high * $signed({1'b0, low});
+    logic signed [16:0] high_wide;
+    logic signed [16:0] low_wide;
+    high_wide = 17'(high);
+    low_wide = {9'd0, low};
+    return high_wide * low_wide;
   endfunction
 
   function automatic logic [15:0] low_square(input logic [7:0] low);
@@ -171,15 +177,16 @@ module lory_first_path #(
   end
 
   // FINDER CLOCK
-  // The clock runs while any stage holds work. After a flush the first and last flags of the
-  // return stages still move for two cycles, which the flush delay covers.
+  // The clock runs during reset and while any stage holds work. After a flush the first and last
+  // flags of the return stages still move for two cycles, which the flush delay covers.
   logic       finder_clk;
   logic       finder_active;
   logic [1:0] flush_delay;
 
-  assign finder_active = finder_start || post_abort || setup || searching || issuing || (|grant_pipe)
-                      || aligned_valid || square_valid || word_power_valid || tap_valid || candidate_valid
-                      || threshold_busy || finder_done || (|flush_delay);
+  assign finder_active = !rst_n || finder_start || post_abort || setup || searching || issuing
+                      || (|grant_pipe) || aligned_valid || square_valid || word_power_valid
+                      || tap_valid || candidate_valid || threshold_busy || finder_done
+                      || (|flush_delay);
 
   lory_clock_gate u_gate (
     .clk         (clk),

@@ -327,10 +327,13 @@ module lory_frame_control #(
   end
 
   // FRAME SNAPSHOT
-  // A new frame needs a start beat, which is the shallower enable.
+  // A new frame needs a start beat, which is the shallower enable. This gate and those of the
+  // shift table and the post-processing copy stay open during reset, so that their registers take
+  // their reset values at a clock edge too, since a simulation that starts in reset sees no edge of
+  // the reset net.
   lory_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (start_beat),
+    .enable      (start_beat || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
@@ -419,7 +422,7 @@ module lory_frame_control #(
   // assignment is read differently by different simulators once synthesized.
   lory_clock_gate u_shift_gate (
     .clk         (clk),
-    .enable      (unload_done),
+    .enable      (unload_done || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (shift_clk)
   );
@@ -509,7 +512,7 @@ module lory_frame_control #(
   // The finder can start only in the cycle after finder_due, so that flop opens the gate.
   lory_clock_gate u_post_gate (
     .clk         (clk),
-    .enable      (finder_due),
+    .enable      (finder_due || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (post_clk)
   );

@@ -39,9 +39,10 @@ module lory_record (
   end
 
   // RECORD REGISTER
+  // Open during reset, so that a simulation that starts in reset still resets the register.
   lory_clock_gate u_gate (
     .clk         (clk),
-    .enable      (record_load),
+    .enable      (record_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (record_clk)
   );
@@ -49,7 +50,7 @@ module lory_record (
   always_ff @(posedge record_clk or negedge rst_n) begin
     if (!rst_n) begin
       aoa_record <= '0;
-    end else if (accept) begin
+    end else if (record_load && accept) begin
       aoa_record <= record_value;
     end
   end

@@ -85,10 +85,12 @@ module lory_registers #(
 
   // CONFIGURATION REGISTERS
   // One gate for all of them: the bare write strobe is shallower than any index decode, and
-  // writes are rare enough that finer gates would save nothing.
+  // writes are rare enough that finer gates would save nothing. The gates here stay open during
+  // reset, so that the registers behind them take their reset values at a clock edge too, since a
+  // simulation that starts in reset sees no edge of the reset net.
   lory_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (reg_write),
+    .enable      (reg_write || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
@@ -155,7 +157,7 @@ module lory_registers #(
   // LAST RECORD AND COUNTS
   lory_clock_gate u_record_gate (
     .clk         (clk),
-    .enable      (record_produced || record_dropped),
+    .enable      (record_produced || record_dropped || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (record_clk)
   );

@@ -127,8 +127,14 @@ module lory_steering (
     return high * high;
   endfunction
 
+  // Both factors are widened to the product's width first. The bench's simulator lost the sign of
+  // the shorter form once this block had a clock gate of its own.
   function automatic logic signed [16:0] cross_product(input logic signed [7:0] high, input logic [7:0] low);
-    return high * $signed({1'b0, low});
+    logic signed [16:0] high_wide;
+    logic signed [16:0] low_wide;
+    high_wide = 17'(high);
+    low_wide = {9'd0, low};
+    return high_wide * low_wide;
   endfunction
 
   function automatic logic [15:0] low_square(input logic [7:0] low);
@@ -155,15 +161,16 @@ module lory_steering (
   assign azimuth_mask = ~(8'hff << post_az_log2);
 
   // SEARCH CLOCK
-  // The clock runs while any stage holds work. After a flush the coefficient word still shifts
-  // out for three cycles, which the flush delay covers.
+  // The clock runs during reset and while any stage holds work. After a flush the coefficient
+  // word still shifts out for three cycles, which the flush delay covers.
   logic       search_clk;
   logic       search_active;
   logic [2:0] flush_delay;
 
-  assign search_active = search_start || post_abort || issuing || (issue_wait != 2'd0) || (|grant_pipe)
-                      || (|pair_pipe) || product_valid || beam_done || word_valid || word_second
-                      || square_second || power_valid || finishing || record_ready || (|flush_delay);
+  assign search_active = !rst_n || search_start || post_abort || issuing || (issue_wait != 2'd0)
+                      || (|grant_pipe) || (|pair_pipe) || product_valid || beam_done || word_valid
+                      || word_second || square_second || power_valid || finishing || record_ready
+                      || (|flush_delay);
 
   lory_clock_gate u_gate (
     .clk         (clk),

@@ -79,10 +79,12 @@ module lory_unload #(
 
   // UNLOAD CLOCK
   // Every register here settles two cycles after the last read at the latest, and the write
-  // stage one cycle later, so the clock runs from the start to the last write.
+  // stage one cycle later, so the clock runs from the start to the last write. It also runs during
+  // reset, so that a simulation that starts in reset still resets the registers.
   lory_clock_gate u_gate (
     .clk         (clk),
-    .enable      (start || armed || read_request || tag_valid[0] || tag_valid[1] || cir_write_enable),
+    .enable      (start || armed || read_request || tag_valid[0] || tag_valid[1] || cir_write_enable
+                  || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (unload_clk)
   );
