@@ -1,4 +1,4 @@
-// Checks of the tap bank's clock gates, bound into the testbench for the design review.
+// Checks of the clock gates, bound into the testbench for the design review.
 module review_gate_checks;
 
   localparam int TAPS = 25;
@@ -309,3 +309,589 @@ module review_gate_checks;
 endmodule
 
 bind lory_aoa_tb review_gate_checks u_review_checks ();
+
+// GATES OF THE SRAMS, REGISTERS, FRAME CONTROL, BRIDGE, RECORD, UNLOAD AND POST-PROCESSING
+// A free clk edge with the gate enabled gives exactly one gated edge and no other, and the gated
+// clock never falls while clk is high.
+module review_gate_edges (
+  input logic clk,
+  input logic enable,
+  input logic test_enable,
+  input logic gated_clk
+);
+
+  wire rst_n = lory_aoa_tb.dut.rst_core_n;
+
+  longint enabled = 0;
+  longint edges = 0;
+  int     fall_errors = 0;
+  int     count_errors = 0;
+
+  always @(posedge clk)
+    if ((enable || test_enable) === 1'b1)
+      enabled++;
+
+  always @(posedge gated_clk) edges++;
+
+  always @(negedge gated_clk)
+    if (clk === 1'b1 && rst_n === 1'b1) begin
+      fall_errors++;
+      lory_aoa_tb.u_review_checks.report($sformatf("%m: gated clock fell while clk was high"));
+    end
+
+  // Counts start when the core leaves reset, before which the latch may be unknown.
+  always @(negedge clk)
+    if (rst_n !== 1'b1) begin
+      edges = enabled;
+    end else if (edges != enabled) begin
+      count_errors++;
+      lory_aoa_tb.u_review_checks.report($sformatf("%m: %0d gated edges for %0d enabled cycles", edges, enabled));
+      edges = enabled;
+    end
+
+  final $display("REVIEW GATE %m: %0d enabled cycles, %0d edge count errors, %0d early falls", enabled,
+                 count_errors, fall_errors);
+
+endmodule
+
+bind lory_aoa_tb.dut.u_cir0.u_pin_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_cir0.u_read_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_cir1.u_pin_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_cir1.u_read_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_cir2.u_pin_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_cir2.u_read_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_cir3.u_pin_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_cir3.u_read_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_cir4.u_pin_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_cir4.u_read_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_cir5.u_pin_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_cir5.u_read_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_steer0.u_pin_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_steer0.u_read_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_steer1.u_pin_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_steer1.u_read_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_regs.u_write_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_regs.u_record_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_frame.u_copy_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_frame.u_snapshot_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_frame.u_post_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_frame.u_shift_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_bridge.u_copy_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_bridge.u_read_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_record.u_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_unload.u_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_finder.u_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_drift.u_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_search.u_gate review_gate_edges u_review_edges (.*);
+
+// SHADOW UNITS
+// Each gated unit again, with its gates held open by the test enable, so that its registers run
+// free on the same inputs. The gated registers must hold what these hold in every cycle, which
+// shows that no gate was closed at an edge that would have changed a register. The SRAM address,
+// data and mask pins are compared only where the macro reads them, in cycles with the enable pin.
+`define DUT lory_aoa_tb.dut
+
+`define REGS_OUTPUTS(p) {p.reg_read_data, p.cfg_enable, p.cfg_schedule, p.cfg_reference, p.cfg_mid_slot, \
+    p.cfg_frame_gap, p.cfg_scale, p.cfg_noise_log2, p.cfg_floor, p.cfg_az_log2, \
+    p.cfg_beam_shift}
+`define FRAME_OUTPUTS(p) {p.segment_beat, p.segment_first, p.unload_start, p.unload_antenna, p.unload_base, \
+    p.unload_tap_offset, p.post_parity, p.post_reference, p.post_mid_slot, p.post_slot, \
+    p.post_shift, p.post_scale, p.post_noise_log2, p.post_floor, p.post_az_log2, \
+    p.post_beam_shift, p.post_saturated, p.finder_start, p.mid_ready, p.last_ready, \
+    p.post_abort, p.event_marker_error, p.event_overrun, p.event_frame_abandoned, \
+    p.event_saturated, p.event_schedule_error, p.frame_active, p.shift_table}
+`define BRIDGE_OUTPUTS(p) {p.bridge_acknowledge, p.bridge_read_data, p.reg_write, p.reg_index, p.reg_write_data, \
+    p.mem_request, p.mem_write, p.mem_steer, p.mem_antenna, p.mem_address, p.mem_write_data}
+`define RECORD_OUTPUTS(p) {p.aoa_valid, p.aoa_record, p.record_produced, p.record_dropped, p.event_record_overrun, \
+    p.record}
+`define UNLOAD_OUTPUTS(p) {p.read_request, p.read_tap, p.cir_write_enable, p.cir_write_antenna, p.cir_write_address, \
+    p.cir_write_data, p.done, p.shift, p.saturated}
+`define FINDER_OUTPUTS(p) {p.read_request, p.read_antenna, p.read_address, p.finder_done, p.first_path_tap, p.no_path, \
+    p.align_shift}
+`define DRIFT_OUTPUTS(p) {p.post_busy, p.finder_read_grant, p.cir_read_request, p.cir_read_antenna, \
+    p.cir_read_address, p.search_start, p.phasor_i, p.phasor_q}
+`define SEARCH_OUTPUTS(p) {p.steer_read_request, p.steer_read_address, p.record_load, p.record_value}
+`define REGS_RECORD(p) {p.last_record, p.records_produced, p.records_dropped}
+`define FRAME_COPY(p) {p.schedule_copy, p.reference_copy, p.mid_copy, p.schedule_valid}
+`define FRAME_SNAPSHOT(p) {p.frame_schedule, p.frame_reference, p.frame_mid, p.frame_scale, p.frame_noise_log2, \
+    p.frame_floor, p.frame_az_log2, p.frame_beam_shift}
+`define BRIDGE_COPY(p) {p.copy_register, p.copy_steer, p.copy_write, p.copy_data, p.copy_antenna, p.copy_address}
+`define UNLOAD_STATE(p) {p.armed, p.antenna, p.base, p.tap_offset, p.read_request, p.read_pass, p.read_index, \
+    p.read_tap, p.tag_valid[0], p.tag_valid[1], p.tag_pass[0], p.tag_pass[1], p.tag_index[0], \
+    p.tag_index[1], p.shift_needed, p.saturated, p.cir_write_enable, p.cir_write_antenna, \
+    p.cir_write_address, p.cir_write_data, p.done}
+`define FINDER_STATE(p) {p.flush_delay, p.setup, p.searching, p.issuing, p.issue_antenna, p.issue_tap, p.grant_pipe, \
+    p.return_antenna, p.align_shift, p.aligned_i, p.aligned_q, p.aligned_valid, \
+    p.aligned_first, p.aligned_last, p.square_i_high, p.square_i_cross, p.square_i_low, \
+    p.square_q_high, p.square_q_cross, p.square_q_low, p.square_valid, p.square_first, \
+    p.square_last, p.word_power, p.word_power_valid, p.word_power_first, p.word_power_last, \
+    p.tap_power, p.tap_valid, p.compare_tap, p.noise, p.threshold, p.threshold_busy, \
+    p.threshold_step, p.best_power, p.best_tap, p.candidate_power, p.candidate_valid, \
+    p.candidate_above, p.candidate_better, p.candidate_noise, p.finder_done, p.first_path_tap, \
+    p.no_path}
+`define DRIFT_STATE(p) {p.state, p.phase_b, p.prepare, p.issue_index, p.return_index, p.grant_pipe, p.phasor_i, \
+    p.phasor_q, p.slot, p.next_antenna, p.next_angle, p.rotate_antenna, p.rotate_running, \
+    p.theta_zero_start, p.theta_ready, p.theta, p.drift_first, p.multiplicand, p.product, \
+    p.multiply_step, p.phase_sum, p.angle_base, p.search_start, p.u_cordic.x_reg, \
+    p.u_cordic.y_reg, p.u_cordic.z_reg, p.u_cordic.step, p.u_cordic.busy, \
+    p.u_cordic.rotate_reg, p.u_cordic.done}
+`define SEARCH_STATE(p) {p.flush_delay, p.issuing, p.issue_index, p.issue_wait, p.grant_pipe, p.coefficients, \
+    p.pair_pipe, p.real_a, p.imag_a, p.real_b, p.imag_b, p.product_valid, p.product_first, \
+    p.product_last, p.beam_i, p.beam_q, p.beam_done, p.beam_i_word, p.beam_q_word, \
+    p.word_valid, p.word_second, p.square_high, p.square_cross, p.square_low, p.square_first, \
+    p.square_second, p.power, p.power_valid, p.result_index, p.best_power, p.best_index, \
+    p.finishing, p.record_ready}
+
+module review_gate_shadows;
+
+  localparam int GROUPS = 15;
+  localparam string GROUP_NAME [GROUPS] = '{"sram pins", "sram read data", "configuration", "last record",
+                                            "configuration copy", "frame snapshot", "post copy",
+                                            "shift table", "bridge copy", "bridge read data", "record",
+                                            "unload", "finder", "drift corrector", "search"};
+
+  wire clk = `DUT.clk;
+  wire rst_n = `DUT.rst_core_n;
+
+  int     group_errors [GROUPS];
+  longint compares = 0;
+
+  initial
+    for (int g = 0; g < GROUPS; g++)
+      group_errors[g] = 0;
+
+  task automatic mismatch(input int group, input string what);
+    group_errors[group]++;
+    lory_aoa_tb.u_review_checks.report($sformatf("%s: %s differs from its free-running shadow", GROUP_NAME[group], what));
+  endtask
+
+  // SRAM WRAPPERS
+  lory_sram_256x32 shadow_cir0 (
+    .clk         (`DUT.u_cir0.clk),
+    .rst_early_n (`DUT.u_cir0.rst_early_n),
+    .scan_en     (1'b1),
+    .enable      (`DUT.u_cir0.enable),
+    .write       (`DUT.u_cir0.write),
+    .address     (`DUT.u_cir0.address),
+    .write_data  (`DUT.u_cir0.write_data),
+    .read_data   ()
+  );
+
+  always @(negedge clk) if (rst_n === 1'b1) begin
+    if (shadow_cir0.read_data !== `DUT.u_cir0.read_data)
+      mismatch(1, "u_cir0 read data");
+    if (shadow_cir0.enable_pin === 1'b1
+        && {shadow_cir0.address_pin, shadow_cir0.data_pin} !== {`DUT.u_cir0.address_pin, `DUT.u_cir0.data_pin})
+      mismatch(0, "u_cir0 pins");
+  end
+
+  lory_sram_256x32 shadow_cir1 (
+    .clk         (`DUT.u_cir1.clk),
+    .rst_early_n (`DUT.u_cir1.rst_early_n),
+    .scan_en     (1'b1),
+    .enable      (`DUT.u_cir1.enable),
+    .write       (`DUT.u_cir1.write),
+    .address     (`DUT.u_cir1.address),
+    .write_data  (`DUT.u_cir1.write_data),
+    .read_data   ()
+  );
+
+  always @(negedge clk) if (rst_n === 1'b1) begin
+    if (shadow_cir1.read_data !== `DUT.u_cir1.read_data)
+      mismatch(1, "u_cir1 read data");
+    if (shadow_cir1.enable_pin === 1'b1
+        && {shadow_cir1.address_pin, shadow_cir1.data_pin} !== {`DUT.u_cir1.address_pin, `DUT.u_cir1.data_pin})
+      mismatch(0, "u_cir1 pins");
+  end
+
+  lory_sram_256x32 shadow_cir2 (
+    .clk         (`DUT.u_cir2.clk),
+    .rst_early_n (`DUT.u_cir2.rst_early_n),
+    .scan_en     (1'b1),
+    .enable      (`DUT.u_cir2.enable),
+    .write       (`DUT.u_cir2.write),
+    .address     (`DUT.u_cir2.address),
+    .write_data  (`DUT.u_cir2.write_data),
+    .read_data   ()
+  );
+
+  always @(negedge clk) if (rst_n === 1'b1) begin
+    if (shadow_cir2.read_data !== `DUT.u_cir2.read_data)
+      mismatch(1, "u_cir2 read data");
+    if (shadow_cir2.enable_pin === 1'b1
+        && {shadow_cir2.address_pin, shadow_cir2.data_pin} !== {`DUT.u_cir2.address_pin, `DUT.u_cir2.data_pin})
+      mismatch(0, "u_cir2 pins");
+  end
+
+  lory_sram_256x32 shadow_cir3 (
+    .clk         (`DUT.u_cir3.clk),
+    .rst_early_n (`DUT.u_cir3.rst_early_n),
+    .scan_en     (1'b1),
+    .enable      (`DUT.u_cir3.enable),
+    .write       (`DUT.u_cir3.write),
+    .address     (`DUT.u_cir3.address),
+    .write_data  (`DUT.u_cir3.write_data),
+    .read_data   ()
+  );
+
+  always @(negedge clk) if (rst_n === 1'b1) begin
+    if (shadow_cir3.read_data !== `DUT.u_cir3.read_data)
+      mismatch(1, "u_cir3 read data");
+    if (shadow_cir3.enable_pin === 1'b1
+        && {shadow_cir3.address_pin, shadow_cir3.data_pin} !== {`DUT.u_cir3.address_pin, `DUT.u_cir3.data_pin})
+      mismatch(0, "u_cir3 pins");
+  end
+
+  lory_sram_256x32 shadow_cir4 (
+    .clk         (`DUT.u_cir4.clk),
+    .rst_early_n (`DUT.u_cir4.rst_early_n),
+    .scan_en     (1'b1),
+    .enable      (`DUT.u_cir4.enable),
+    .write       (`DUT.u_cir4.write),
+    .address     (`DUT.u_cir4.address),
+    .write_data  (`DUT.u_cir4.write_data),
+    .read_data   ()
+  );
+
+  always @(negedge clk) if (rst_n === 1'b1) begin
+    if (shadow_cir4.read_data !== `DUT.u_cir4.read_data)
+      mismatch(1, "u_cir4 read data");
+    if (shadow_cir4.enable_pin === 1'b1
+        && {shadow_cir4.address_pin, shadow_cir4.data_pin} !== {`DUT.u_cir4.address_pin, `DUT.u_cir4.data_pin})
+      mismatch(0, "u_cir4 pins");
+  end
+
+  lory_sram_256x32 shadow_cir5 (
+    .clk         (`DUT.u_cir5.clk),
+    .rst_early_n (`DUT.u_cir5.rst_early_n),
+    .scan_en     (1'b1),
+    .enable      (`DUT.u_cir5.enable),
+    .write       (`DUT.u_cir5.write),
+    .address     (`DUT.u_cir5.address),
+    .write_data  (`DUT.u_cir5.write_data),
+    .read_data   ()
+  );
+
+  always @(negedge clk) if (rst_n === 1'b1) begin
+    if (shadow_cir5.read_data !== `DUT.u_cir5.read_data)
+      mismatch(1, "u_cir5 read data");
+    if (shadow_cir5.enable_pin === 1'b1
+        && {shadow_cir5.address_pin, shadow_cir5.data_pin} !== {`DUT.u_cir5.address_pin, `DUT.u_cir5.data_pin})
+      mismatch(0, "u_cir5 pins");
+  end
+
+  lory_sram_256x48 shadow_steer0 (
+    .clk         (`DUT.u_steer0.clk),
+    .rst_early_n (`DUT.u_steer0.rst_early_n),
+    .scan_en     (1'b1),
+    .enable      (`DUT.u_steer0.enable),
+    .write       (`DUT.u_steer0.write),
+    .address     (`DUT.u_steer0.address),
+    .write_data  (`DUT.u_steer0.write_data),
+    .lane_mask   (`DUT.u_steer0.lane_mask),
+    .read_data   ()
+  );
+
+  always @(negedge clk) if (rst_n === 1'b1) begin
+    if (shadow_steer0.read_data !== `DUT.u_steer0.read_data)
+      mismatch(1, "u_steer0 read data");
+    if (shadow_steer0.enable_pin === 1'b1
+        && {shadow_steer0.address_pin, shadow_steer0.data_pin, shadow_steer0.mask_pin}
+           !== {`DUT.u_steer0.address_pin, `DUT.u_steer0.data_pin, `DUT.u_steer0.mask_pin})
+      mismatch(0, "u_steer0 pins");
+  end
+
+  lory_sram_256x48 shadow_steer1 (
+    .clk         (`DUT.u_steer1.clk),
+    .rst_early_n (`DUT.u_steer1.rst_early_n),
+    .scan_en     (1'b1),
+    .enable      (`DUT.u_steer1.enable),
+    .write       (`DUT.u_steer1.write),
+    .address     (`DUT.u_steer1.address),
+    .write_data  (`DUT.u_steer1.write_data),
+    .lane_mask   (`DUT.u_steer1.lane_mask),
+    .read_data   ()
+  );
+
+  always @(negedge clk) if (rst_n === 1'b1) begin
+    if (shadow_steer1.read_data !== `DUT.u_steer1.read_data)
+      mismatch(1, "u_steer1 read data");
+    if (shadow_steer1.enable_pin === 1'b1
+        && {shadow_steer1.address_pin, shadow_steer1.data_pin, shadow_steer1.mask_pin}
+           !== {`DUT.u_steer1.address_pin, `DUT.u_steer1.data_pin, `DUT.u_steer1.mask_pin})
+      mismatch(0, "u_steer1 pins");
+  end
+
+  // UNITS
+  lory_registers shadow_regs (
+    .clk                   (`DUT.u_regs.clk),
+    .rst_n                 (`DUT.u_regs.rst_n),
+    .scan_en               (1'b1),
+    .reg_write             (`DUT.u_regs.reg_write),
+    .reg_index             (`DUT.u_regs.reg_index),
+    .reg_write_data        (`DUT.u_regs.reg_write_data),
+    .reg_read_data         (),
+    .event_marker_error    (`DUT.u_regs.event_marker_error),
+    .event_overrun         (`DUT.u_regs.event_overrun),
+    .event_record_overrun  (`DUT.u_regs.event_record_overrun),
+    .event_frame_abandoned (`DUT.u_regs.event_frame_abandoned),
+    .event_saturated       (`DUT.u_regs.event_saturated),
+    .event_schedule_error  (`DUT.u_regs.event_schedule_error),
+    .frame_active          (`DUT.u_regs.frame_active),
+    .post_busy             (`DUT.u_regs.post_busy),
+    .aoa_valid             (`DUT.u_regs.aoa_valid),
+    .shift_table           (`DUT.u_regs.shift_table),
+    .record_produced       (`DUT.u_regs.record_produced),
+    .record                (`DUT.u_regs.record),
+    .record_dropped        (`DUT.u_regs.record_dropped),
+    .cfg_enable            (),
+    .cfg_schedule          (),
+    .cfg_reference         (),
+    .cfg_mid_slot          (),
+    .cfg_frame_gap         (),
+    .cfg_scale             (),
+    .cfg_noise_log2        (),
+    .cfg_floor             (),
+    .cfg_az_log2           (),
+    .cfg_beam_shift        ()
+  );
+
+  lory_frame_control shadow_frame (
+    .clk                   (`DUT.u_frame.clk),
+    .rst_n                 (`DUT.u_frame.rst_n),
+    .scan_en               (1'b1),
+    .beat_valid            (`DUT.u_frame.beat_valid),
+    .beat_start            (`DUT.u_frame.beat_start),
+    .beat_end              (`DUT.u_frame.beat_end),
+    .beat_antenna          (`DUT.u_frame.beat_antenna),
+    .beat_odd_offset       (`DUT.u_frame.beat_odd_offset),
+    .cfg_write             (`DUT.u_frame.cfg_write),
+    .cfg_enable            (`DUT.u_frame.cfg_enable),
+    .cfg_schedule          (`DUT.u_frame.cfg_schedule),
+    .cfg_reference         (`DUT.u_frame.cfg_reference),
+    .cfg_mid_slot          (`DUT.u_frame.cfg_mid_slot),
+    .cfg_frame_gap         (`DUT.u_frame.cfg_frame_gap),
+    .cfg_scale             (`DUT.u_frame.cfg_scale),
+    .cfg_noise_log2        (`DUT.u_frame.cfg_noise_log2),
+    .cfg_floor             (`DUT.u_frame.cfg_floor),
+    .cfg_az_log2           (`DUT.u_frame.cfg_az_log2),
+    .cfg_beam_shift        (`DUT.u_frame.cfg_beam_shift),
+    .segment_beat          (),
+    .segment_first         (),
+    .unload_start          (),
+    .unload_antenna        (),
+    .unload_base           (),
+    .unload_tap_offset     (),
+    .unload_done           (`DUT.u_frame.unload_done),
+    .unload_shift          (`DUT.u_frame.unload_shift),
+    .unload_saturated      (`DUT.u_frame.unload_saturated),
+    .post_parity           (),
+    .post_reference        (),
+    .post_mid_slot         (),
+    .post_slot             (),
+    .post_shift            (),
+    .post_scale            (),
+    .post_noise_log2       (),
+    .post_floor            (),
+    .post_az_log2          (),
+    .post_beam_shift       (),
+    .post_saturated        (),
+    .finder_start          (),
+    .mid_ready             (),
+    .last_ready            (),
+    .post_abort            (),
+    .post_busy             (`DUT.u_frame.post_busy),
+    .event_marker_error    (),
+    .event_overrun         (),
+    .event_frame_abandoned (),
+    .event_saturated       (),
+    .event_schedule_error  (),
+    .frame_active          (),
+    .shift_table           ()
+  );
+
+  lory_bridge_core shadow_bridge (
+    .clk                (`DUT.u_bridge.clk),
+    .rst_n              (`DUT.u_bridge.rst_n),
+    .hresetn            (`DUT.u_bridge.hresetn),
+    .scan_mode          (`DUT.u_bridge.scan_mode),
+    .scan_en            (1'b1),
+    .bridge_request     (`DUT.u_bridge.bridge_request),
+    .bridge_address     (`DUT.u_bridge.bridge_address),
+    .bridge_write       (`DUT.u_bridge.bridge_write),
+    .bridge_write_data  (`DUT.u_bridge.bridge_write_data),
+    .bridge_acknowledge (),
+    .bridge_read_data   (),
+    .reg_write          (),
+    .reg_index          (),
+    .reg_write_data     (),
+    .reg_read_data      (`DUT.u_bridge.reg_read_data),
+    .mem_request        (),
+    .mem_write          (),
+    .mem_steer          (),
+    .mem_antenna        (),
+    .mem_address        (),
+    .mem_write_data     (),
+    .mem_done           (`DUT.u_bridge.mem_done),
+    .mem_read_data      (`DUT.u_bridge.mem_read_data)
+  );
+
+  lory_record shadow_record (
+    .clk                  (`DUT.u_record.clk),
+    .rst_n                (`DUT.u_record.rst_n),
+    .scan_en              (1'b1),
+    .record_load          (`DUT.u_record.record_load),
+    .record_value         (`DUT.u_record.record_value),
+    .aoa_ready            (`DUT.u_record.aoa_ready),
+    .aoa_valid            (),
+    .aoa_record           (),
+    .record_produced      (),
+    .record_dropped       (),
+    .event_record_overrun (),
+    .record               ()
+  );
+
+  lory_unload shadow_unload (
+    .clk               (`DUT.u_unload.clk),
+    .rst_n             (`DUT.u_unload.rst_n),
+    .scan_en           (1'b1),
+    .start             (`DUT.u_unload.start),
+    .start_antenna     (`DUT.u_unload.start_antenna),
+    .start_base        (`DUT.u_unload.start_base),
+    .start_tap_offset  (`DUT.u_unload.start_tap_offset),
+    .read_request      (),
+    .read_tap          (),
+    .read_value_i      (`DUT.u_unload.read_value_i),
+    .read_value_q      (`DUT.u_unload.read_value_q),
+    .read_saturated    (`DUT.u_unload.read_saturated),
+    .cir_write_enable  (),
+    .cir_write_antenna (),
+    .cir_write_address (),
+    .cir_write_data    (),
+    .done              (),
+    .shift             (),
+    .saturated         ()
+  );
+
+  lory_first_path shadow_finder (
+    .clk             (`DUT.u_finder.clk),
+    .rst_n           (`DUT.u_finder.rst_n),
+    .scan_en         (1'b1),
+    .finder_start    (`DUT.u_finder.finder_start),
+    .post_abort      (`DUT.u_finder.post_abort),
+    .post_parity     (`DUT.u_finder.post_parity),
+    .post_shift      (`DUT.u_finder.post_shift),
+    .post_scale      (`DUT.u_finder.post_scale),
+    .post_noise_log2 (`DUT.u_finder.post_noise_log2),
+    .post_floor      (`DUT.u_finder.post_floor),
+    .read_request    (),
+    .read_antenna    (),
+    .read_address    (),
+    .read_grant      (`DUT.u_finder.read_grant),
+    .read_data       (`DUT.u_finder.read_data),
+    .read_valid      (`DUT.u_finder.read_valid),
+    .finder_done     (),
+    .first_path_tap  (),
+    .no_path         (),
+    .align_shift     ()
+  );
+
+  lory_drift shadow_drift (
+    .clk                 (`DUT.u_drift.clk),
+    .rst_n               (`DUT.u_drift.rst_n),
+    .scan_en             (1'b1),
+    .finder_start        (`DUT.u_drift.finder_start),
+    .mid_ready           (`DUT.u_drift.mid_ready),
+    .last_ready          (`DUT.u_drift.last_ready),
+    .post_abort          (`DUT.u_drift.post_abort),
+    .post_busy           (),
+    .post_parity         (`DUT.u_drift.post_parity),
+    .post_reference      (`DUT.u_drift.post_reference),
+    .post_mid_slot       (`DUT.u_drift.post_mid_slot),
+    .post_slot           (`DUT.u_drift.post_slot),
+    .post_shift          (`DUT.u_drift.post_shift),
+    .finder_done         (`DUT.u_drift.finder_done),
+    .first_path_tap      (`DUT.u_drift.first_path_tap),
+    .align_shift         (`DUT.u_drift.align_shift),
+    .finder_read_request (`DUT.u_drift.finder_read_request),
+    .finder_read_antenna (`DUT.u_drift.finder_read_antenna),
+    .finder_read_address (`DUT.u_drift.finder_read_address),
+    .finder_read_grant   (),
+    .cir_read_request    (),
+    .cir_read_antenna    (),
+    .cir_read_address    (),
+    .cir_read_grant      (`DUT.u_drift.cir_read_grant),
+    .cir_read_data       (`DUT.u_drift.cir_read_data),
+    .cir_read_valid      (`DUT.u_drift.cir_read_valid),
+    .search_start        (),
+    .record_load         (`DUT.u_drift.record_load),
+    .phasor_i            (),
+    .phasor_q            ()
+  );
+
+  lory_steering shadow_search (
+    .clk                (`DUT.u_search.clk),
+    .rst_n              (`DUT.u_search.rst_n),
+    .scan_en            (1'b1),
+    .search_start       (`DUT.u_search.search_start),
+    .post_abort         (`DUT.u_search.post_abort),
+    .phasor_i           (`DUT.u_search.phasor_i),
+    .phasor_q           (`DUT.u_search.phasor_q),
+    .post_beam_shift    (`DUT.u_search.post_beam_shift),
+    .post_az_log2       (`DUT.u_search.post_az_log2),
+    .post_saturated     (`DUT.u_search.post_saturated),
+    .first_path_tap     (`DUT.u_search.first_path_tap),
+    .no_path            (`DUT.u_search.no_path),
+    .align_shift        (`DUT.u_search.align_shift),
+    .steer_read_request (),
+    .steer_read_address (),
+    .steer_read_grant   (`DUT.u_search.steer_read_grant),
+    .steer_read_data    (`DUT.u_search.steer_read_data),
+    .record_load        (),
+    .record_value       ()
+  );
+
+  // COMPARES
+  always @(negedge clk) if (rst_n === 1'b1) begin
+    compares++;
+    if (`REGS_OUTPUTS(shadow_regs) !== `REGS_OUTPUTS(`DUT.u_regs))
+      mismatch(2, "u_regs outputs");
+    if (`REGS_RECORD(shadow_regs) !== `REGS_RECORD(`DUT.u_regs))
+      mismatch(3, "u_regs last record and counts");
+    if (`FRAME_COPY(shadow_frame) !== `FRAME_COPY(`DUT.u_frame))
+      mismatch(4, "u_frame configuration copy");
+    if (`FRAME_SNAPSHOT(shadow_frame) !== `FRAME_SNAPSHOT(`DUT.u_frame))
+      mismatch(5, "u_frame snapshot");
+    if (`FRAME_OUTPUTS(shadow_frame) !== `FRAME_OUTPUTS(`DUT.u_frame))
+      mismatch(shadow_frame.shift_table !== `DUT.u_frame.shift_table ? 7 : 6, "u_frame outputs");
+    if (`BRIDGE_COPY(shadow_bridge) !== `BRIDGE_COPY(`DUT.u_bridge))
+      mismatch(8, "u_bridge transfer copy");
+    if (`BRIDGE_OUTPUTS(shadow_bridge) !== `BRIDGE_OUTPUTS(`DUT.u_bridge))
+      mismatch(9, "u_bridge outputs");
+    if (`RECORD_OUTPUTS(shadow_record) !== `RECORD_OUTPUTS(`DUT.u_record))
+      mismatch(10, "u_record outputs");
+    if (`UNLOAD_STATE(shadow_unload) !== `UNLOAD_STATE(`DUT.u_unload)
+        || `UNLOAD_OUTPUTS(shadow_unload) !== `UNLOAD_OUTPUTS(`DUT.u_unload))
+      mismatch(11, "u_unload registers");
+    if (`FINDER_STATE(shadow_finder) !== `FINDER_STATE(`DUT.u_finder)
+        || `FINDER_OUTPUTS(shadow_finder) !== `FINDER_OUTPUTS(`DUT.u_finder))
+      mismatch(12, "u_finder registers");
+    if (`DRIFT_STATE(shadow_drift) !== `DRIFT_STATE(`DUT.u_drift)
+        || `DRIFT_OUTPUTS(shadow_drift) !== `DRIFT_OUTPUTS(`DUT.u_drift))
+      mismatch(13, "u_drift registers");
+    if (`SEARCH_STATE(shadow_search) !== `SEARCH_STATE(`DUT.u_search)
+        || `SEARCH_OUTPUTS(shadow_search) !== `SEARCH_OUTPUTS(`DUT.u_search))
+      mismatch(14, "u_search registers");
+  end
+
+  final begin
+    string counts;
+    counts = "";
+    for (int g = 0; g < GROUPS; g++)
+      counts = {counts, $sformatf("; %s %0d", GROUP_NAME[g], group_errors[g])};
+    $display("REVIEW SHADOWS: %0d compares%s", compares, counts);
+  end
+
+endmodule
+
+bind lory_aoa_tb review_gate_shadows u_review_shadows ();

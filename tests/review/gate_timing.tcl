@@ -15,8 +15,7 @@ read_sdc $base/6_final.sdc
 read_spef $base/6_final.spef
 set_propagated_clock [all_clocks]
 
-set gates [get_cells -hierarchical *u_gate/u_cell]
-set gates [concat $gates [get_cells -hierarchical *u_read_gate/u_cell]]
+set gates [get_cells -hierarchical *_gate/u_cell]
 puts "GATES [llength $gates]"
 foreach gate $gates {
   set name [get_full_name $gate]
