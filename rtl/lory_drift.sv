@@ -98,7 +98,6 @@ module lory_drift #(
     end
   end
 
-
   // CIR READS
   localparam logic [6:0] VISIT_STRIDE = 7'(WINDOW_TAPS);
 
