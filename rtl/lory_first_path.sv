@@ -4,6 +4,7 @@ module lory_first_path #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        finder_start,
   input  logic        post_abort,
   input  logic        post_parity,
@@ -108,8 +109,14 @@ module lory_first_path #(
     return high * high;
   endfunction
 
+  // Both factors are widened to the product's width first, as in the search, whose shorter form
+  // lost its sign in the bench's simulator.
   function automatic logic signed [16:0] cross_product(input logic signed [7:0] high, input logic [7:0] low);
-    return high * $signed({1'b0, low});
+    logic signed [16:0] high_wide;
+    logic signed [16:0] low_wide;
+    high_wide = 17'(high);
+    low_wide = {9'd0, low};
+    return high_wide * low_wide;
   endfunction
 
   function automatic logic [15:0] low_square(input logic [7:0] low);
@@ -169,7 +176,34 @@ module lory_first_path #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // FINDER CLOCK
+  // The clock runs during reset and while any stage holds work. After a flush the first and last
+  // flags of the return stages still move for two cycles, which the flush delay covers.
+  logic       finder_clk;
+  logic       finder_active;
+  logic [1:0] flush_delay;
+
+  assign finder_active = !rst_n || finder_start || post_abort || setup || searching || issuing
+                      || (|grant_pipe) || aligned_valid || square_valid || word_power_valid
+                      || tap_valid || candidate_valid || threshold_busy || finder_done
+                      || (|flush_delay);
+
+  lory_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (finder_active),
+    .test_enable (scan_en),
+    .gated_clk   (finder_clk)
+  );
+
+  always_ff @(posedge finder_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_delay <= '0;
+    end else begin
+      flush_delay <= {flush_delay[0], flush};
+    end
+  end
+
+  always_ff @(posedge finder_clk or negedge rst_n) begin
     if (!rst_n) begin
       setup <= 1'b0;
       searching <= 1'b0;
