@@ -369,8 +369,9 @@ count, and the spares against the utilization bound. Five cases failed (P1 to P5
        copies stay 0 after reset when software writes only CTRL, so every frame gets a schedule
        error and the frames run gives no record.
      - high
-     - The 31 flops stay on the free clock (specification, *Power recovery of release 1.2*,
-       0.12 mW of the count).
+     - The copies' gate opens in the cycle after a register write and once after reset
+       (``copy_load``, set by reset), so the copies take the registers' reset values at the first
+       edge and each write one cycle later, as in 1.1 (specification, *Modes and clock gates*).
      - frames run (writes only CTRL after reset) and the schedule run.
      - open
    * - P2
@@ -412,8 +413,8 @@ count, and the spares against the utilization bound. Five cases failed (P1 to P5
        (618 in 1.1), and the cost of a free flop was given as 4.5 uW with its tree, where the flop
        alone measures 4.6 to 5.4 uW and the tree adds about 2 uW.
      - low
-     - Count corrected: 618 flops, 0.87 mW after, starting total 22.0 mW; the expected figure is
-       about 22.4 mW, and the savings are likely under-counted.
+     - Count corrected: 618 flops, starting total 22.0 mW; the expected figure is about 22.3 mW,
+       and the savings are likely under-counted.
      - Documentation only.
      - closed
 

@@ -530,29 +530,109 @@ Modes and clock gates
 ~~~~~~~~~~~~~~~~~~~~~
 
 The mode ``func`` holds ``scan_mode`` and ``scan_en`` at 0 by case analysis, and ``shift`` holds
-both at 1 and clocks ``clk`` and ``hclk`` at 25 MHz. The clock gates are ``lory_clock_gate``
-instances with their test enable on ``scan_en``, so all flops shift in ``shift``. Seven gates are
-built:
+both at 1 and clocks ``clk`` and ``hclk`` at 25 MHz. Every clock gate is a ``lory_clock_gate``
+instance with its test enable on ``scan_en``, so all flops shift in ``shift``.
 
-================================  ================================  ===================================
-Gate                              Enable                            Sinks at ``W = 24``
-================================  ================================  ===================================
-``u_bank/g_quarter[q].u_gate``    Beat of an accepted segment at    Four gates, each for the
-                                  the accumulate stage              accumulators and saturation flags
-                                                                    of its quarter's taps, 315 flops
-                                                                    (7 taps) or 270 (6 taps)
-``u_bank/u_read_gate``            Unload read, and the cycle after  Two read mux stages, 227 flops
-``u_history/u_gate``              Beat valid at the pin registers   Head delay and history, 95 flops
-``u_drift/u_gate``                Finder start, then ``post_busy``  Finder, drift corrector with its
-                                  until the record is loaded        CORDIC, search, 1,309 flops
-================================  ================================  ===================================
+A gate's enable is a superset of the load condition of every register behind it, and the RTL keeps
+each register's own load condition. A gated register therefore holds the value that it would hold
+on the free clock, in every cycle. The units without a load condition of their own (the unload and
+the three post-processing units) keep their gate open in every cycle in which any of their
+registers would change, which includes the cycles that drain their pipelines. Enables are a flop
+or a few gates of logic, because a gate's clock arrives earlier than its flops' clock by the depth
+of its subtree.
 
-The pre-sums, the sample copies, the unload, frame control, memory access, the record, the
-registers, the bridge and the SRAM pin registers run on the free clock. A gated branch holds its
-values while idle, which is how the bank holds the window for the unload. The post-processing gate
-is one gate for the three units, so it stays open while they wait for slot ``m`` and slot 7, about
-15% of a frame with the front end's segments (27% for ``m = 6``). Its cost is counted in *Power and
-utilization*.
+Thirty-five gates are built. The seven of release 1.1 keep their place, except that the
+post-processing gate ``u_drift/u_gate`` now clocks the drift corrector alone.
+
+=====================================  ==========================================  ====================================
+Gate                                   Enable                                      Sinks at ``W = 24``
+=====================================  ==========================================  ====================================
+``u_bank/g_quarter[q].u_gate``         Beat of an accepted segment at the          Accumulators and saturation flags of
+                                       accumulate stage                            the quarter's taps, 315 or 270 flops
+``u_bank/u_read_gate``                 Unload read, and the cycle after            Two read mux stages, 227 flops
+``u_history/u_gate``                   Beat valid at the pin registers             Head delay and history, 95 flops
+``u_cir0`` to ``u_cir5``/              The wrapper's request (``enable``)          Address and data pins, 40 flops each
+``u_pin_gate``
+``u_cir0`` to ``u_cir5``/              ``read_taken``, set in the cycle after an   Read data, 32 flops each
+``u_read_gate``                        edge that read the macro
+``u_steer0``, ``u_steer1``/            The wrapper's request                       Address, data and mask pins,
+``u_pin_gate``                                                                     59 flops each
+``u_steer0``, ``u_steer1``/            ``read_taken``                              Read data, 48 flops each
+``u_read_gate``
+``u_regs/u_write_gate``                ``reg_write``, or reset                     Configuration registers, 72 flops
+``u_regs/u_record_gate``               ``record_produced`` or ``record_dropped``,  Last record and both record counts,
+                                       or reset                                    96 flops
+``u_frame/u_copy_gate``                ``copy_load``: ``reg_write`` of the cycle   Schedule, reference and midway copies
+                                       before, set by reset                        and the schedule check, 31 flops
+``u_frame/u_snapshot_gate``            Start beat, or reset                        Frame snapshot, 55 flops
+``u_frame/u_post_gate``                ``finder_due``, or reset                    Post-processing copies, 68 flops
+``u_frame/u_shift_gate``               ``unload_done``, or reset                   Shift table, 48 flops
+``u_bridge/u_copy_gate``               ``start`` (synchronized request taken)      Transfer copy, 38 flops
+``u_bridge/u_read_gate``               ``finish``                                  Read data holding register, 32 flops
+``u_record/u_gate``                    ``record_load``, or reset                   ``aoa_record``, 64 flops
+``u_unload/u_gate``                    Unload start, then until the last write,    The whole unload, 96 flops
+                                       or reset
+``u_finder/u_gate``                    Finder start, then until every stage has    The whole finder, 408 flops
+                                       drained, or reset
+``u_drift/u_gate``                     Each step of the drift corrector, its       Drift corrector and CORDIC,
+                                       working states and the CORDIC, or reset     452 flops
+``u_search/u_gate``                    Search start, then until the record is      The whole search, 454 flops
+                                       loaded and every stage has drained, or
+                                       reset
+=====================================  ==========================================  ====================================
+
+The pre-sums, the sample copies, the input stage, memory access, the frame and gap state, the
+sticky status, the handshake flops of the bridge, ``aoa_valid``, and the enable, write and read pins
+of the SRAMs with ``read_taken`` run on the free clock, 990 of the 4,997 flops on ``clk`` in the
+synthesized netlist of commit 16798bd (1.1 had 2,227). A gated branch holds its values while
+idle, which is how the bank holds the window for the unload.
+
+The finder's enable is the OR of ``finder_start``, ``post_abort``, its stage flags (``setup``,
+``searching``, ``issuing``, the grant pipe and the valid flag of every pipeline stage),
+``threshold_busy``, ``finder_done`` and a two-cycle delay of its flush. The search's enable is the
+OR of ``search_start``, ``post_abort``, ``issuing``, a nonzero issue wait, the grant and pair pipes,
+every valid flag of its pipeline, ``finishing``, ``record_ready`` and a three-cycle delay of its
+flush. The drift corrector's enable is the OR of ``finder_start``, ``post_abort``, ``finder_done``,
+the steps out of ``WAIT_MID`` and ``WAIT_LAST``, ``record_load``, the states ``READ`` to
+``ROTATE``, its start pulses, its grant pipe and the CORDIC's busy and done flags. The unload's
+enable is the OR of ``start``, ``armed``, ``read_request``, both tag valid flags and
+``cir_write_enable``.
+
+The cases that the enables must cover are these:
+
+=============================  ==============================================================
+Case                           Behaviour
+=============================  ==============================================================
+Reset                          Gates whose flops have a reset are open while ``rst_core_n`` is
+                               low, so that the flops also take their reset value at a clock
+                               edge. The SRAM and bridge gates clock flops without a reset and
+                               stay closed: their requests come from flops that reset, and
+                               ``read_taken`` clears synchronously with ``rst_early_n``.
+First cycle after each reset   ``copy_load`` resets to 1, so the configuration copy takes the
+                               registers' reset values at the first edge. Every other gate opens
+                               only with its unit's work.
+Register written in the cycle  The enable is high in the cycle of the write itself, so the edge
+its gate closes                that ends it is delivered. A configuration write reaches the copy
+                               one cycle later through ``copy_load``. A unit's last change (the
+                               clear of ``finder_done``, ``record_ready``, ``cir_write_enable``
+                               or a start pulse) happens at an edge whose cycle still holds the
+                               flag in the enable.
+Abort during post-processing   ``post_abort`` opens all three post-processing gates for the
+                               flush, and the flush delays keep the finder and search open until
+                               their first and last flags and coefficient word have settled.
+                               The drift corrector stays open until its CORDIC is idle.
+AHB read of a CIR or steering  The bridge's request raises the wrapper's enable in the cycle that
+word while the pins are gated  it is issued, whether it wins the port or not, so the pins load
+                               with the winner's address. ``read_taken`` opens the read data gate
+                               at the edge after the macro read, two cycles before ``mem_done``.
+AHB write of a steering word   The macro's output does not change on a write, ``read_taken``
+                               stays low, and the read data keeps the last word read, as on the
+                               free clock.
+=============================  ==============================================================
+
+The gate checks of the bench compare every gated group with a copy of its unit whose gates are
+held open by the test enable, in every cycle of every bench run, and count the gated edges of every
+gate against its enabled cycles.
 
 Memories
 --------
@@ -998,11 +1078,11 @@ less 4 uW for each new gate cell, which is clocked in every cycle.
 Change                      Regs   Clocked after             Before mW  After mW  Saved
 ==========================  =====  ========================  =========  ========  =====
 SRAM pin registers          646    Own accesses, 0.2-0.7%    2.69       0.19      2.50
-Configuration registers     409    A few cycles a frame      2.49       0.87      1.62
+Configuration registers     440    A few cycles a frame      2.49       0.74      1.75
 Post-processing gate split  1,309  0.5%, 0.8% and 2.3%       0.78       0.08      0.70
 Record register             64     0.01%                     0.26       0.01      0.25
 Unload registers            90     1.3%                      0.36       0.01      0.35
-Total                                                                             5.42
+Total                                                                             5.55
 ==========================  =====  ========================  =========  ========  =====
 
 * SRAM pin registers: the address, data and mask registers at the macro pins (358) are clocked by
@@ -1011,11 +1091,11 @@ Total                                                                           
   enable. Before and after are for all 670.
 * Configuration registers: the register fields, the last record and the record counters (168),
   the frame and finder snapshots and the shift table (171), and the bridge's holding and
-  read-back registers (70) are clocked only in the cycle that writes or loads them. Counters and
-  state stay free, and so do the schedule, reference and mid-slot copies and their valid flag
-  (31), which load in every cycle from registers with other reset values (review case P1).
-  Before and after are for the 618 of the control, register and bridge group in 1.1, which holds
-  the floor's 24.
+  read-back registers (70) are clocked only in the cycle that writes or loads them. The schedule,
+  reference and mid-slot copies and their valid flag (31) load in every cycle in 1.1 from
+  registers with other reset values, so their gate opens in the cycle after a register write and
+  once after reset (review case P1). Counters and state stay free. Before and after are for the
+  618 of the control, register and bridge group in 1.1, which holds the floor's 24.
 * Post-processing: one gate each for the finder, the drift corrector with its CORDIC, and the
   search, each open for its own unit's work and for the edge after it that clears its one-cycle
   flags (review case P2). Before and after are the clock part of the three units, which the
@@ -1028,9 +1108,9 @@ share of the tree), so the tree below a new gate is counted with its registers. 
 on paths with slack is not counted, since the count has no term for it. The combinational group is
 3.15 mW and the repair buffers 0.65 mW, so sizing could save a fraction of a milliwatt at most,
 and the first run leaves it out. With the floor's registers the count's gated total is 22.0 mW
-for 1.1, and with all five changes it falls to 16.6 mW, or 20.7 mW with the 25% for the logic it
+for 1.1, and with all five changes it falls to 16.5 mW, or 20.6 mW with the 25% for the logic it
 leaves out. The count with that 25% was 2.2 mW (8%) under the measurement of 1.1, so we expect
-about 22.4 mW. The price of 0.030 pJ is below the measured 5 to 7 uW of a free flop with its
+about 22.3 mW. The price of 0.030 pJ is below the measured 5 to 7 uW of a free flop with its
 tree, so the savings are more likely under- than over-counted.
 
 The target is ``power_mw`` of at most 27.0 mW on the workload at sign-off's typical corner, 10%
