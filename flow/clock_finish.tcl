@@ -1,5 +1,7 @@
 # REGISTER LEAVES
-# A leaf is a net of the tree that drives register clock pins only.
+# A leaf is a net of the tree that drives register and clock gate clock pins
+# only. The SRAM wrappers keep just their enable, read and write pins on the
+# free clock, and their leaves often feed clock gates too.
 proc leaf_loads {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -7,7 +9,7 @@ proc leaf_loads {net} {
     if {$io eq "OUTPUT"} {
       continue
     }
-    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^sg13g2_(s?df|\w*lgcp)} [[[$iterm getInst] getMaster] getName]]} {
       return -1
     }
     incr loads
