@@ -1,7 +1,8 @@
 # REGISTER LEAVES
-# A leaf is a net of the tree that drives register and clock gate clock pins
-# only. The SRAM wrappers keep just their enable, read and write pins on the
-# free clock, and their leaves often feed clock gates too.
+# A leaf is a net of the tree that drives only clock pins of registers, clock
+# gates, SRAMs and the SRAM clock buffers made below. The SRAM wrappers keep
+# just their enable, read and write pins on the free clock, so two wrappers
+# may share a leaf, and their leaves often feed clock gates too.
 proc leaf_loads {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -9,7 +10,12 @@ proc leaf_loads {net} {
     if {$io eq "OUTPUT"} {
       continue
     }
-    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^sg13g2_(s?df|\w*lgcp)} [[[$iterm getInst] getMaster] getName]]} {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set clock_pin [expr {$pin eq "CLK" && [regexp {^sg13g2_(s?df|\w*lgcp)} [[$inst getMaster] getName]]}]
+    set sram_pin [expr {$pin eq "A_CLK" && [$inst isBlock]}]
+    set sram_buffer [expr {$pin eq "A" && [string match {clock_u_*_sram} [$inst getName]]}]
+    if {!$clock_pin && !$sram_pin && !$sram_buffer} {
       return -1
     }
     incr loads
