@@ -111,7 +111,10 @@ foreach name $::sram_clock_pins {
       set driver [$iterm getInst]
     }
   }
-  set buffer [odb::dbInst_create $block [$driver getMaster] clock_${wrapper}_sram]
+  # The SRAM's clock pin can sit well away from its pin registers: a copy of
+  # the leaf's small buffer took 0.26 ns to drive that wire at u_cir0, which
+  # put the SRAM and the register beside it over the skew budget.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_${wrapper}_sram]
   set buffer_net [odb::dbNet_create $block clock_${wrapper}_sram_net]
   $buffer_net setSigType CLOCK
   foreach iterm [$buffer getITerms] {
