@@ -64,6 +64,17 @@ what = "unread_input"
 names = ["ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_trans[0]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
 reason = "the slave treats bursts as single transfers and needs neither protection nor lock; NONSEQ and SEQ are told from IDLE and BUSY by ahb_trans[1]; no register is wider than 24 bits and steering words take 16"
 
+# GATE CHECKS
+# The clock gate checks as a second bench, for the mutation and coverage runs. The markers run
+# alone catches a gate whose test pin is stuck open and a search gate that closes during a flush.
+[[extra_bench]]
+top = "lory_aoa_tb"
+files = ["tb/lory_ahb_monitor.sv", "tb/lory_aoa_tb.sv", "tests/review/gate_checks.sv"]
+inc = ["tb"]
+defines = ["GATE_CHECKS_IN_BENCH"]
+plusargs = ["+test=markers,antenna"]
+timescale = "1ns/1ps"
+
 # HAND-OFF VIEWS
 # The views of release 1.2, rebuilt from the committed files. Its abstract equals 1.1's in all
 # but the pins' antenna figures, which make abstract-check compares.

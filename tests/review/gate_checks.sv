@@ -1,6 +1,23 @@
 // Checks of the clock gates, bound into the testbench for the design review.
 module review_gate_checks;
 
+  int errors = 0;
+
+  // Sign-off reads only the last line of a run and its errors, so the error is raised at once.
+  task automatic report(input string message);
+    errors++;
+`ifdef GATE_CHECKS_IN_BENCH
+    $error("REVIEW CHECK ERROR: %s", message);
+`else
+    if (errors <= 20)
+      $display("REVIEW CHECK ERROR at %0.1f ns: %s", $realtime, message);
+`endif
+  endtask
+
+`ifndef GATE_CHECKS_IN_BENCH
+  // TAP BANK
+  // These read the bank's internal nets, which the flattened design of the mutation runs lacks.
+
   localparam int TAPS = 25;
   localparam int QUARTERS = 4;
   localparam logic signed [21:0] MAXIMUM = 22'sh1FFFFF;
@@ -18,7 +35,6 @@ module review_gate_checks;
   wire history_clk = lory_aoa_tb.dut.u_history.history_clk;
   wire unload_start = lory_aoa_tb.dut.u_unload.start;
 
-  int errors = 0;
   longint enabled_edges [QUARTERS];
   longint gated_edges [QUARTERS];
   longint read_enabled = 0;
@@ -30,12 +46,6 @@ module review_gate_checks;
   longint unloads = 0;
   longint shadow_compares = 0;
   int     since_start = -1;          // cycles since unload_start, -1 when idle
-
-  task automatic report(input string message);
-    errors++;
-    if (errors <= 20)
-      $display("REVIEW CHECK ERROR at %0.1f ns: %s", $realtime, message);
-  endtask
 
   initial begin
     for (int q = 0; q < QUARTERS; q++) begin
@@ -306,54 +316,89 @@ module review_gate_checks;
       $error("REVIEW CHECKS FAILED");
   end
 
+`endif
+
 endmodule
 
 bind lory_aoa_tb review_gate_checks u_review_checks ();
 
-// GATES OF THE SRAMS, REGISTERS, FRAME CONTROL, BRIDGE, RECORD, UNLOAD AND POST-PROCESSING
-// A free clk edge with the gate enabled gives exactly one gated edge and no other, and the gated
-// clock never falls while clk is high.
+// GATED EDGES
+// At a gate of dut, a free clk edge with the enable or the design's scan_en high gives exactly one
+// gated edge and no other, and the gated clock never falls while clk is high. The count takes the
+// top-level scan_en rather than the cell's own test pin, so that a test pin stuck at 1 shows. Cells
+// of the shadows are not counted.
 module review_gate_edges (
   input logic clk,
   input logic enable,
-  input logic test_enable,
   input logic gated_clk
 );
 
-  wire rst_n = lory_aoa_tb.dut.rst_core_n;
+  localparam string DUT_SCOPE = "lory_aoa_tb.dut.";
 
+  wire rst_n = lory_aoa_tb.dut.rst_n;
+  wire scan_en = lory_aoa_tb.dut.scan_en;
+
+  string  path;
+  bit     checked = 0;
+  int     slot = -1;                 // pairing with the shadow design's copy
   longint enabled = 0;
   longint edges = 0;
   int     fall_errors = 0;
   int     count_errors = 0;
 
+  initial begin
+    path = $sformatf("%m");
+    checked = path.substr(0, DUT_SCOPE.len() - 1) == DUT_SCOPE;
+`ifdef GATE_CHECKS_IN_BENCH
+    slot = lory_aoa_tb.u_review_design.enroll(path);
+    if (lory_aoa_tb.u_review_design.keeps_gating(path))
+      force sg13g2_slgcp_1.SCE = 1'b0;
+`endif
+  end
+
   always @(posedge clk)
-    if ((enable || test_enable) === 1'b1)
+    if (checked && (enable || scan_en) === 1'b1)
       enabled++;
 
   always @(posedge gated_clk) edges++;
 
   always @(negedge gated_clk)
-    if (clk === 1'b1 && rst_n === 1'b1) begin
+    if (checked && clk === 1'b1 && rst_n === 1'b1) begin
       fall_errors++;
-      lory_aoa_tb.u_review_checks.report($sformatf("%m: gated clock fell while clk was high"));
+      lory_aoa_tb.u_review_checks.report($sformatf("%s: gated clock fell while clk was high", path));
     end
 
-  // Counts start when the core leaves reset, before which the latch may be unknown.
+  // Counts start when reset is released, before which the latch may be unknown.
   always @(negedge clk)
-    if (rst_n !== 1'b1) begin
-      edges = enabled;
-    end else if (edges != enabled) begin
-      count_errors++;
-      lory_aoa_tb.u_review_checks.report($sformatf("%m: %0d gated edges for %0d enabled cycles", edges, enabled));
-      edges = enabled;
+    if (checked) begin
+      if (rst_n !== 1'b1) begin
+        edges = enabled;
+      end else if (edges != enabled) begin
+        count_errors++;
+        lory_aoa_tb.u_review_checks.report($sformatf("%s: %0d gated edges for %0d enabled cycles", path, edges,
+                                                     enabled));
+        edges = enabled;
+      end
     end
 
-  final $display("REVIEW GATE %m: %0d enabled cycles, %0d edge count errors, %0d early falls", enabled,
-                 count_errors, fall_errors);
+`ifdef GATE_CHECKS_IN_BENCH
+  // ENABLE FOR THE SHADOW DESIGN
+  always @(negedge clk)
+    if (slot >= 0)
+      lory_aoa_tb.u_review_design.note(slot, checked, enable);
+`else
+  final if (checked)
+    $display("REVIEW GATE %s: %0d enabled cycles, %0d edge count errors, %0d early falls", path, enabled,
+             count_errors, fall_errors);
+`endif
 
 endmodule
 
+// The bench's simulator binds by cell, which reaches the flattened design too. The four-state
+// simulator takes no bind below the bound shadow units, so there the gates are named one by one.
+`ifdef GATE_CHECKS_IN_BENCH
+bind sg13g2_slgcp_1 review_gate_edges u_review_edges (.clk(CLK), .enable(GATE), .gated_clk(GCLK));
+`else
 bind lory_aoa_tb.dut.u_cir0.u_pin_gate review_gate_edges u_review_edges (.*);
 bind lory_aoa_tb.dut.u_cir0.u_read_gate review_gate_edges u_review_edges (.*);
 bind lory_aoa_tb.dut.u_cir1.u_pin_gate review_gate_edges u_review_edges (.*);
@@ -383,6 +428,175 @@ bind lory_aoa_tb.dut.u_unload.u_gate review_gate_edges u_review_edges (.*);
 bind lory_aoa_tb.dut.u_finder.u_gate review_gate_edges u_review_edges (.*);
 bind lory_aoa_tb.dut.u_drift.u_gate review_gate_edges u_review_edges (.*);
 bind lory_aoa_tb.dut.u_search.u_gate review_gate_edges u_review_edges (.*);
+`endif
+
+`ifdef GATE_CHECKS_IN_BENCH
+// SHADOW DESIGN
+// The whole design again, with its gates held open by scan_en. The shadow units below read nets
+// inside dut, which the flattened design of the mutation runs does not keep. This copy is compared
+// on what the flattened design still shows: the outputs, and the enable pin of every gate cell. The
+// gated registers must hold what the free-running ones hold, and the enables are decoded from them,
+// so the enables must agree in every cycle.
+module review_gate_design;
+
+  localparam string DUT_SCOPE = "lory_aoa_tb.dut.";
+  localparam string SHADOW_SCOPE = "lory_aoa_tb.u_review_design.shadow.";
+  localparam int    SLOTS = 64;
+
+  wire clk = lory_aoa_tb.dut.clk;
+  wire hclk = lory_aoa_tb.dut.hclk;
+  wire rst_n = lory_aoa_tb.dut.rst_n;
+  wire hresetn = lory_aoa_tb.dut.hresetn;
+
+  wire [31:0] ahb_rdata;
+  wire        ahb_readyout;
+  wire        ahb_resp;
+  wire        aoa_valid;
+  wire [63:0] aoa_record;
+  wire [8:0]  scan_out;
+
+  lory_aoa shadow (
+    .clk          (lory_aoa_tb.dut.clk),
+    .rst_n        (lory_aoa_tb.dut.rst_n),
+    .hclk         (lory_aoa_tb.dut.hclk),
+    .hresetn      (lory_aoa_tb.dut.hresetn),
+    .rx_valid     (lory_aoa_tb.dut.rx_valid),
+    .rx_data      (lory_aoa_tb.dut.rx_data),
+    .sts_sign     (lory_aoa_tb.dut.sts_sign),
+    .seg_start    (lory_aoa_tb.dut.seg_start),
+    .seg_end      (lory_aoa_tb.dut.seg_end),
+    .seg_antenna  (lory_aoa_tb.dut.seg_antenna),
+    .seg_offset   (lory_aoa_tb.dut.seg_offset),
+    .ahb_sel      (lory_aoa_tb.dut.ahb_sel),
+    .ahb_addr     (lory_aoa_tb.dut.ahb_addr),
+    .ahb_trans    (lory_aoa_tb.dut.ahb_trans),
+    .ahb_write    (lory_aoa_tb.dut.ahb_write),
+    .ahb_size     (lory_aoa_tb.dut.ahb_size),
+    .ahb_burst    (lory_aoa_tb.dut.ahb_burst),
+    .ahb_prot     (lory_aoa_tb.dut.ahb_prot),
+    .ahb_mastlock (lory_aoa_tb.dut.ahb_mastlock),
+    .ahb_wdata    (lory_aoa_tb.dut.ahb_wdata),
+    .ahb_ready    (lory_aoa_tb.dut.ahb_ready),
+    .ahb_rdata    (ahb_rdata),
+    .ahb_readyout (ahb_readyout),
+    .ahb_resp     (ahb_resp),
+    .aoa_valid    (aoa_valid),
+    .aoa_record   (aoa_record),
+    .aoa_ready    (lory_aoa_tb.dut.aoa_ready),
+    .scan_en      (1'b1),
+    .scan_mode    (lory_aoa_tb.dut.scan_mode),
+    .scan_in      (lory_aoa_tb.dut.scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // GATE CELLS
+  // The tap bank and the sign history take their gates as enables, so in the copy these gates
+  // keep their own enable and only their test pin is held low. Each cell is paired with its copy
+  // by its path below dut or below shadow, with the flattened design's escape taken off.
+  function automatic bit keeps_gating(input string path);
+    string name;
+    if (path.substr(0, SHADOW_SCOPE.len() - 1) != SHADOW_SCOPE)
+      return 0;
+    name = path.substr(SHADOW_SCOPE.len(), path.len() - 1);
+    if (name.substr(0, 0) == "\\")
+      name = name.substr(1, name.len() - 1);
+    return name.substr(0, 6) == "u_bank." || name.substr(0, 9) == "u_history.";
+  endfunction
+
+  int    slot_of [string];
+  string slot_name [SLOTS];
+  int    slots = 0;
+  int    dropped = 0;
+  bit    seen_dut [SLOTS];
+  bit    seen_shadow [SLOTS];
+  logic  dut_enable [SLOTS];
+  logic  shadow_enable [SLOTS];
+
+  function automatic int enroll(input string path);
+    string name;
+    if (path.substr(0, DUT_SCOPE.len() - 1) == DUT_SCOPE)
+      name = path.substr(DUT_SCOPE.len(), path.len() - 1);
+    else if (path.substr(0, SHADOW_SCOPE.len() - 1) == SHADOW_SCOPE)
+      name = path.substr(SHADOW_SCOPE.len(), path.len() - 1);
+    else
+      return -1;
+    if (!slot_of.exists(name)) begin
+      if (slots == SLOTS) begin
+        dropped++;
+        return -1;
+      end
+      slot_of[name] = slots;
+      slot_name[slots] = name;
+      slots++;
+    end
+    return slot_of[name];
+  endfunction
+
+  function automatic void note(input int slot, input bit in_dut, input logic enable);
+    if (in_dut) begin
+      seen_dut[slot] = 1;
+      dut_enable[slot] = enable;
+    end else begin
+      seen_shadow[slot] = 1;
+      shadow_enable[slot] = enable;
+    end
+  endfunction
+
+  // START OF THE COMPARES
+  // Registers without reset may start apart, so the compares begin once both resets have been
+  // held for four edges of their clocks.
+  int  clk_resets = 0;
+  int  hclk_resets = 0;
+  bit  comparing = 0;
+  bit  paired = 0;
+
+  always @(posedge clk)
+    if (rst_n !== 1'b1 && clk_resets < 4)
+      clk_resets++;
+
+  always @(posedge hclk)
+    if (hresetn !== 1'b1 && hclk_resets < 4)
+      hclk_resets++;
+
+  // The enables were noted at the falling edge before, and are stable until the next one.
+  always @(posedge clk) begin
+    comparing = clk_resets == 4 && hclk_resets == 4;
+    if (comparing && !paired) begin
+      paired = 1;
+      if (slots == 0 || dropped != 0)
+        lory_aoa_tb.u_review_checks.report($sformatf("%0d gate cells paired, %0d without room", slots, dropped));
+      for (int s = 0; s < slots; s++)
+        if (!seen_dut[s] || !seen_shadow[s])
+          lory_aoa_tb.u_review_checks.report($sformatf("gate cell %s has no copy", slot_name[s]));
+    end
+    if (comparing)
+      for (int s = 0; s < slots; s++)
+        if (dut_enable[s] !== shadow_enable[s])
+          lory_aoa_tb.u_review_checks.report($sformatf("gate cell %s: enable %b, free-running copy %b",
+                                                       slot_name[s], dut_enable[s], shadow_enable[s]));
+  end
+
+  // OUTPUTS
+  // Each domain's outputs are compared at the falling edge of its own clock.
+  always @(negedge clk)
+    if (comparing && {aoa_valid, aoa_record, scan_out}
+                     !== {lory_aoa_tb.dut.aoa_valid, lory_aoa_tb.dut.aoa_record, lory_aoa_tb.dut.scan_out})
+      lory_aoa_tb.u_review_checks.report($sformatf("record output %b %h, free-running copy %b %h",
+                                                   lory_aoa_tb.dut.aoa_valid, lory_aoa_tb.dut.aoa_record,
+                                                   aoa_valid, aoa_record));
+
+  always @(negedge hclk)
+    if (comparing && {ahb_rdata, ahb_readyout, ahb_resp}
+                     !== {lory_aoa_tb.dut.ahb_rdata, lory_aoa_tb.dut.ahb_readyout, lory_aoa_tb.dut.ahb_resp})
+      lory_aoa_tb.u_review_checks.report($sformatf("AHB outputs %h %b %b, free-running copy %h %b %b",
+                                                   lory_aoa_tb.dut.ahb_rdata, lory_aoa_tb.dut.ahb_readyout,
+                                                   lory_aoa_tb.dut.ahb_resp, ahb_rdata, ahb_readyout, ahb_resp));
+
+endmodule
+
+bind lory_aoa_tb review_gate_design u_review_design ();
+`else
+
 
 // SHADOW UNITS
 // Each gated unit again, with its gates held open by the test enable, so that its registers run
@@ -895,3 +1109,4 @@ module review_gate_shadows;
 endmodule
 
 bind lory_aoa_tb review_gate_shadows u_review_shadows ();
+`endif
