@@ -1,19 +1,19 @@
 name,figure,value
 lory_aoa,bench_angle_latency_cycles,906
 lory_aoa,bench_unload_cycles,69
-lory_aoa,cell_area_um2,663860
+lory_aoa,cell_area_um2,675465
 lory_aoa,core_area_um2,2.51909e+06
 lory_aoa,die_area_um2,2.58922e+06
 lory_aoa,excepted_endpoints,337
 lory_aoa,exceptions,12
-lory_aoa,hold_slack_ns,0.058019
+lory_aoa,hold_slack_ns,0.061635
 lory_aoa,max_delays_ns,48.554
 lory_aoa,period_ns,7.518
-lory_aoa,power_mw,29.5338
-lory_aoa,setup_slack_ns,0.711997
-lory_aoa,synth_cells,35428
-lory_aoa,timed_endpoints,29835
-lory_aoa,wire_length_um,2.13475e+06
+lory_aoa,power_mw,20.5701
+lory_aoa,setup_slack_ns,0.555412
+lory_aoa,synth_cells,35604
+lory_aoa,timed_endpoints,30103
+lory_aoa,wire_length_um,2.18652e+06
 lory_aoa_eco,bench_angle_latency_cycles,906
 lory_aoa_eco,bench_unload_cycles,69
 lory_aoa_eco,cell_area_um2,666251
