@@ -372,8 +372,9 @@ count, and the spares against the utilization bound. Five cases failed (P1 to P5
      - The copies' gate opens in the cycle after a register write and once after reset
        (``copy_load``, set by reset), so the copies take the registers' reset values at the first
        edge and each write one cycle later, as in 1.1 (specification, *Modes and clock gates*).
-     - frames run (writes only CTRL after reset) and the schedule run.
-     - open
+     - frames run (writes only CTRL after reset) and the schedule run, in sign-off's bench and
+       gate-level simulation (whole run of commit 4361548).
+     - passes
    * - P2
      - One-cycle flags clear only on their own unit's next edge. A search gate that closes with
        its pipeline leaves ``record_ready`` at 1, which reloads or drops the record in every
@@ -386,8 +387,10 @@ count, and the spares against the utilization bound. Five cases failed (P1 to P5
        exits), or the flags stay on the free clock. Each gate's enable is given in *Modes and
        clock gates*. The clock gate checks cover every new gate: one gated edge for each enabled
        cycle, and no gated register that would change while its gate is closed.
-     - Every bench run with the clock gate checks bound in (``make gate-checks``).
-     - open
+     - Every bench run with the clock gate checks bound in (``make gate-checks``, 12 runs, no
+       error), and the checks as a second sign-off bench, which catches the two mutants that
+       only change a gate's opening (commit 4361548).
+     - passes
    * - P3
      - The 24 spare flops are scan flops in no chain, so both scan checks fail on the placed and
        routed netlists. Spares made before the stitch would join chains with their clock tied.
@@ -395,8 +398,9 @@ count, and the spares against the utilization bound. Five cases failed (P1 to P5
      - medium
      - Spares are created after the stitch. Both scan checks leave out ``spare_*`` by name and
        count them. Only the spare gates and ties are marked against repair.
-     - ``make scan-check`` and the placed-design check on the placed and final netlists.
-     - open
+     - ``make scan-check`` and the placed-design check on the placed and final netlists: 24
+       spare flops in no chain, shift through all nine chains (commit 4361548).
+     - passes
    * - P4
      - The spare mix was derived from a breakdown of 1.1's change that adds up to 153, not 177,
        and has no three- or four-input gates, though 1.1 used 18. A change like 1.1's in the
@@ -406,8 +410,9 @@ count, and the spares against the utilization bound. Five cases failed (P1 to P5
      - Mix derived again from the real breakdown (a22oi, nand3, nand4, nor4 added, 240 cells),
        clusters weighted towards the register file, frame control and finder, and the reach
        stated as found (specification, *Spare cells*).
-     - ``make targets`` counts the spares by kind and cluster on the final layout.
-     - open
+     - ``make targets`` counts the spares by kind and cluster on the final layout: 240 cells in
+       12 clusters of the mix (commit 4361548).
+     - passes
    * - P5
      - The configuration row of the count set 1.1's registers against 1.0's group of 594 flops
        (618 in 1.1), and the cost of a free flop was given as 4.5 uW with its tree, where the flop

@@ -23,8 +23,9 @@ pending, and every check of our own passed (section *Release run*). Release 1.1 
 It adds ``DETECT.floor`` as a functional ECO of 1.0's routed layout (section *Release 1.1*). Its
 release run of ``make signoff`` signed off 1.0 and then the ECO, both with SIGNOFF PASS and
 nothing pending, and every check and target of our own passed on both layouts (run record
-*Release 1.1*). Release 1.2, a new base with 1.1's function, clock gates for power and spare
-cells, is in progress (section *Release 1.2*). Two weaknesses stay listed:
+*Release 1.1*). Release 1.2 is a new base with 1.1's function, 28 more clock gates and 240 spare
+cells (section *Release 1.2*). Its whole sign-off run gave SIGNOFF PASS at 20.57 mW on the
+workload, against 29.7 mW for 1.1 and the target of 27.0 mW. Two weaknesses stay listed:
 the frame control's ``post_busy_seen`` mutant survives the bench and is equivalent only under
 unproved assumptions (section *Coverage and mutants*), and ``scan_en`` is not timed in any
 signed-off mode, since both hold it by case analysis (review table, case D3).
@@ -974,8 +975,9 @@ Scan
 * Flops are swapped to scan flops before the floorplan sizes the die, so that the outline counts
   them, and stitched by location after a first global placement. ``scan_out`` is tied to 0 in the
   RTL until then.
-* Chains 0 to 7 run on ``clk`` and share its 4,959 flops in equal parts (619 or 620 flops in the
-  layout of the frozen RTL). Chain 8 runs on ``hclk`` (79 flops).
+* Chains 0 to 7 run on ``clk`` and share its flops in equal parts: 4,959 flops, 619 or 620 a chain,
+  in the layout of the frozen RTL, and 4,997 flops, 624 or 625 a chain, in release 1.2. Chain 8
+  runs on ``hclk`` (79 flops). The 24 spare flops of release 1.2 join no chain.
 * No chain crosses a clock domain or ends on a synchronizer's first stage.
 * ``scan_en`` enables shift and the clock gates' test enable, and gets a buffer tree.
 * ``scan_mode`` bypasses the reset synchronizers, so the tester drives the resets directly and
@@ -1450,6 +1452,22 @@ decide this and a model checker takes the step.
   midway slot is 1 to 6. This mutant is therefore not proved equivalent, and it stays listed as a
   weakness of the testbench.
 
+With release 1.2's clock gates, sign-off's coverage and mutation checks of commit 4361548 give
+lines 99.9% and branches 98.0% by the bench alone, and 30 of 30 and 18 of 20 mutants caught. The
+branches that the gates made unreachable are ``else`` arms of load conditions whose gate is closed
+when they would apply (the bridge's ``start`` and ``finish``, the drift corrector's wait states,
+frame control's ``finder_go`` and ``unload_done``, the register file's record count). Two mutants
+change only when a gate opens, a copy gate's test enable stuck at 1 and the search's flush delay
+inverted in its enable, so the bench cannot see them. The clock gate checks catch both as a second
+bench in the sign-off configuration, which runs the markers case with the checks bound in: the
+gated clock of every gate cell must tick exactly in the cycles its enable or ``scan_en`` is high,
+and a copy of the design with every gate held open must give the same outputs and gate enables in
+every cycle. Sign-off counts that bench for coverage and mutants but not at a release, where the
+bench alone gives 96.7% and 85.0% against bars of 26 of 30 and 14 of 20. The same two mutants
+survive as in 1.1. The proofs now read each clock gate as open, since the bench's clock gate checks
+show that every gated register equals a free-running one in every cycle of every run; that step
+is argued from the bench, not proved.
+
 Release 1.1
 -----------
 
@@ -1668,3 +1686,34 @@ A metal-only change starts from the released routed database and keeps every cel
    scan checks and the spare counts go by name, and give those counts the spares taken.
 #. Route the changed nets incrementally, refill, and write the database, DEF, GDS and netlist as
    a new variant of the flow. The base layers must equal the release's.
+
+Results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run of commit 4361548 (run record *New base of release 1.2*) gave SIGNOFF PASS
+with every check of our own and every target met, and wrote the recorded figures. Beside 1.1's
+release run:
+
+=============================================  ==================  ==================
+Figure                                         1.1                 1.2
+=============================================  ==================  ==================
+Power on the workload, typical corner          29.7 mW             20.57 mW
+Sequential, clock, combinational, macro        18.6, 7.3, 3.2,     11.9, 5.0, 3.1,
+                                               0.6 mW              0.6 mW
+Setup slack, slow corner, ``func``             +0.713 ns           +0.555 ns
+Hold slack, fast corner                        +0.058 ns           +0.062 ns
+Tap paths, setup slow and fast                 +1.124, +4.787 ns   +1.005, +4.739 ns
+Tap paths, hold slow and fast                  +0.609, +0.206 ns   +0.583, +0.222 ns
+Clock gate enables, setup and hold, worst      not read            +1.294 ns slow,
+                                                                   +0.320 ns fast
+``clk`` latency and skew, slow corner          1.521, 0.246 ns     1.529, 0.213 ns
+SRAMs from the register mean, slow corner      within 0.226 ns     +0.140 to +0.189 ns
+Logic cells, spare cells and ties              33,387 + 1.1's 177  33,599, 240 and 108
+Utilization over the L, routed                 56.9%               57.4% (57.1% without
+                                                                   the spares)
+DRC, LVS, static IR drop                       0, clean, 0.56 mV   0, clean, 0.52 mV
+=============================================  ==================  ==================
+
+The power is 24% under the 27.0 mW target and 31% under 1.1's. The count expected about 22.3 mW;
+it priced a free register with its tree below what sign-off measures, so the free-running groups
+saved more than counted.

@@ -28,6 +28,12 @@ eco_1        ECO whole run, SIGNOFF     +0.713  0    +0.058  0         0    666,
 release_2    release 1.0, SIGNOFF PASS  +0.712  0    +0.058  0         0    663,860, 56.8%     ddb07ac
 release_2    release 1.1 ECO, SIGNOFF   +0.713  0    +0.058  0         0    666,251, 56.9%     ddb07ac
              PASS
+base_1       spares on 1.1's RTL, some  +0.668  0    +0.048  n/a       n/a  665,232, 56.8%     9897189
+             checks
+base_1       gates, whole run, record   +0.414  0    +0.075  0         0    675,270, 57.4%     6ab5300
+             and two targets fail
+base_1       gates, whole run, SIGNOFF  +0.555  0    +0.062  0         0    675,465, 57.4%     4361548
+             PASS
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
 The CTS row's worst setup endpoint is a crossing bound from ``scan_mode``, which the flow's
@@ -35,7 +41,7 @@ constraints leave free; the worst register-to-register path there has +0.962 ns.
 
 The eco_1 trial row is the flow's final report on the first ECO layout, of the draft RTL patch
 and an earlier edit step in a scratch copy. The fixes it led to were committed in 91db73d. The signoff_1, release, signoff_3,
-release_1, release_2 and the second eco_1 rows are sign-off's own extraction (maximum RC
+release_1, release_2, base_1 and the second eco_1 rows are sign-off's own extraction (maximum RC
 at the slow corner, minimum at the fast); the other rows are the flow's. The ab204b1 row is the
 flow's final report on the layout whose sign-off clocks check failed (run record *Release run of
 make signoff*).

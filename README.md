@@ -46,61 +46,73 @@ holds it; every other check stands as released.
 | DRC, LVS, router markers, antenna | 0, clean, 0, 0 | 0, clean, 0, 0 |
 | Static IR drop, power | 0.56 mV, 29.5 mW | 0.56 mV, 29.7 mW |
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 is to be a new base layout with 1.1's function, less power and spare cells
-(specification, *Release 1.2* and *Power recovery of release 1.2*). Closed so far: mainline holds
-1.1's function (the floor patches folded into the tree, the bench equal to 1.1's locked bench,
-every bench run passing), and the specification counts the saving of each clock gating change
-(5.5 mW in the count) and derives the 27.0 mW target and the spare cells. Open: the clock gates in
-the RTL, the spare cells in the flow, the layout, its sign-off and release. Until then no
-mainline layout is signed off; the figures below are those of release 1.0.
+Release 1.2 is a new base layout with 1.1's function, for the next tape-out (specification,
+*Release 1.2*). The floor patches are folded into the RTL, 28 more clock gates stop most registers
+outside the cycles in which they load, and 240 spare cells in 12 clusters serve later metal-only
+changes. Outline, pins and pin order are 1.1's; the abstract differs only in the pins' antenna
+figures. Release 1.2 is commit 7c458af: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
+with an empty `build/` gave **SIGNOFF PASS** (run record `runs/release_3.rst`). Its figures come
+from the whole run of commit 4361548 with the kit's extra DRC rules, which wrote
+`runs/signoff.csv` (run record `runs/base_1.rst`); the release run rebuilt the same final DEF.
+
+| Figure | 1.1 (release run, ddb07ac) | 1.2 (whole run, 4361548) |
+|---|---|---|
+| Power on the workload, typical corner (target 27.0 mW) | 29.7 mW | 20.57 mW |
+| Sequential, clock, combinational, macro power | 18.6, 7.3, 3.2, 0.6 mW | 11.9, 5.0, 3.1, 0.6 mW |
+| Setup, hold slack | +0.713 ns, +0.058 ns | +0.555 ns, +0.062 ns |
+| Tap paths, setup slow/fast, hold slow/fast | +1.124, +4.787, +0.609, +0.206 ns | +1.005, +4.739, +0.583, +0.222 ns |
+| Clock gate enables, worst setup and hold | not read | +1.294 ns (slow), +0.320 ns (fast), 35 gates |
+| `clk` latency and skew, slow | 1.521 ns, 0.246 ns | 1.529 ns, 0.213 ns |
+| Logic cells; spare cells and ties | 33,387 and 1.1's 177 added | 33,599; 240 and 108 |
+| Utilization over the L, routed (bound 61.7%) | 56.9% | 57.4% (57.1% without spares) |
+| DRC, LVS, router markers, antenna | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| Static IR drop | 0.56 mV | 0.52 mV |
 
 ## Targets and results
 
-Figures from the release run of commit 17784b9, which rebuilt the layout of commit e5adc5e exactly
-(run records `runs/release_1.rst` and `runs/signoff_3.rst`), and from `make targets` in the same
-run: setup at the slow corner (1.08 V, 125 C), hold at the fast corner, with sign-off's extracted
-parasitics and 5% OCV, in both modes.
+Figures of release 1.2 from the whole sign-off run of commit 4361548 (run record
+`runs/base_1.rst`) and from `make targets` in the same run: setup at the slow corner (1.08 V,
+125 C), hold at the fast corner, with sign-off's extracted parasitics and 5% OCV, in both modes.
+The release run of commit 7c458af rebuilt the same layout (`runs/release_3.rst`).
 
 | Target | Required | Measured |
 |---|---|---|
-| Core clock, `func` and `shift` | 7.518 ns (133 MHz), 25 MHz in shift | setup slack +0.712 ns, hold +0.058 ns |
-| Tap accumulate paths, no exception | not negative at both corners, both modes | setup +1.125 ns slow, +4.787 ns fast; hold +0.609 ns slow, +0.206 ns fast (sign-off's parasitics) |
+| Core clock, `func` and `shift` | 7.518 ns (133 MHz), 25 MHz in shift | setup slack +0.555 ns, hold +0.062 ns |
+| Tap accumulate paths, no exception | not negative at both corners, both modes | setup +1.005 ns slow, +4.739 ns fast; hold +0.583 ns slow, +0.222 ns fast (sign-off's parasitics) |
 | Angle latency after the last segment | 1,200 cycles | 906 cycles (workload), 1,024 worst of all runs |
 | Unload within the segment gap | 136 cycles | 69 cycles (bound measured over AHB) |
-| Size | about 32,000 cells (held to +/- 10%) | 33,387 logic cells (+4.3%) at `WINDOW_TAPS` = 24, the accepted length nearest 32,000 |
+| Size | about 32,000 cells (held to +/- 10%) | 33,599 logic cells (+5.0%) at `WINDOW_TAPS` = 24, the accepted length nearest 32,000; 240 spare cells and 108 ties apart |
 | Outline | L, box 1.4:1, north-east quarter notched | 1902.72 x 1360.80 um (1.398:1, 2,589,221 um2 against the locked 2,590,000), nothing of ours in the notch |
-| Utilization over the L | 54% at the start | 54.2% at the floorplan, 56.8% routed (bound 61.7%) |
-| Clock tree (`clk`, slow corner) | budgets derived in the specification | latency 1.520 ns (2.25), skew 0.244 ns (0.301), port registers 0.023 ns off the mean (0.150), SRAMs +0.058 to +0.175 ns (0.226) |
-| Static IR drop | 3% per rail | 0.047% (0.56 mV), fed where the chip's TopMetal2 straps cross ours at an assumed 150 um pitch |
-| Routing, DRC, LVS, antennas | clean, Metal1 to Metal5 for signals | 0 DRC markers (main rules in the release run, the kit's extra rules in the run of e5adc5e on the same layout), LVS clean, 0 router markers, 0 antenna violations |
-| Power on the workload | estimate 27.4 mW, budget 30 mW | 29.5 mW at the typical corner |
+| Utilization over the L | 54% at the start | 54.5% at the floorplan, 57.4% routed with the spares, 57.1% without (bound 61.7%) |
+| Clock tree (`clk`, slow corner) | budgets derived in the specification | latency 1.529 ns (2.25), skew 0.213 ns (0.301), port registers 0.037 ns off the mean (0.150), SRAMs +0.140 to +0.189 ns (0.226) |
+| Clock gate enables | timed at both corners | 35 gates, worst setup +1.294 ns (slow), worst hold +0.320 ns (fast) |
+| Static IR drop | 3% per rail | 0.043% (0.52 mV), fed where the chip's TopMetal2 straps cross ours at an assumed 150 um pitch |
+| Routing, DRC, LVS, antennas | clean, Metal1 to Metal5 for signals | 0 DRC markers (the kit's extra rules included), LVS clean, 0 router markers, 0 antenna violations |
+| Power on the workload | budget 30 mW; 27.0 mW for 1.2 | 20.57 mW at the typical corner (count of the specification: about 22.3 mW) |
 
 ## Status
 
-RTL freeze is declared at commit 9eef4b4 (specification, section *RTL freeze*); later RTL changes
-need a reason from a report, a review or a failing test. No RTL has changed since.
+RTL freeze is declared at commit 9eef4b4 (specification, section *RTL freeze*). Release 1.2
+changed the RTL after it, for the power figure of 1.1's release run (29.7 mW against the 30 mW
+budget), with its reason in the specification and the commits.
 
 Closed: the specification (`doc/`), the bit-exact model and its cases, the RTL of every unit, the
-self-checking testbench (twelve runs), constraints for the functional and scan-shift modes,
-synthesis with the window length chosen, the layout flow to GDS with stages rerun by content, the
-hand-off views (plain SDC per mode and corner checked against our constraints, committed abstract
-and Liberty models in `handoff/` that sign-off compares with each build), the project's own checks
-(scan shift through all nine chains, four-state reset check, placed-design check, clock gate
-checks, mutant proofs, `make targets` for the targets that sign-off does not measure), faults
-planted by sign-off in each of them, the review of the two departures from the plan (no fault,
-review table D1 to D6), and CI through placement. `signoff/pending` is gone: nothing is open.
+self-checking testbench (twelve runs, release 1.1's bench, locked), constraints for the functional
+and scan-shift modes, synthesis with the window length chosen, the layout flow to GDS with stages
+rerun by content, the hand-off views (plain SDC per mode and corner checked against our
+constraints, committed abstract and Liberty models in `handoff/` that sign-off compares with each
+build), the project's own checks (scan shift through all nine chains, four-state reset check,
+placed-design check, clock gate checks, mutant proofs, the abstract against 1.1's, `make targets`
+for the targets that sign-off does not measure), faults planted by sign-off in each of them, and
+CI through placement. `signoff/pending` does not exist: nothing is open.
 
-The whole run of commit e5adc5e passed every sign-off check but `rebuilt`, because the committed
-views were those of the layout before the notch fix; commit 6da21f3 replaced them, and the release
-run of commit 17784b9 passed every check.
-
-Release 1.1 closed: the change reviewed before its RTL patch (review table, E1 to E5), the
-specification, model, cases, bench and RTL patches in `eco/`, the ECO stage on 1.0's routed
-database (`scripts/eco_cones.py`, `eco/eco.tcl`), its sign-off configuration with a `[frozen]`
-table and its targets as goals, its own checks, two planted faults, the hand-off views of 1.1
-with the abstract and Liberty models committed in `handoff/`, and CI running the ECO's bench.
+Release 1.2 closed: the fold of 1.1's patches into mainline, the power count of each change and
+the target in the specification, the review before the RTL change (review table, P1 to P5), the
+clock gates with their checks, the spare cells with their counts, the new base layout with its
+whole sign-off run and record, the hand-off views of 1.2 in `handoff/`, and the release run.
+Releases 1.0 and 1.1 are rebuilt from their release commits, as said above.
 
 Weaknesses that stay listed:
 
@@ -114,16 +126,28 @@ Weaknesses that stay listed:
 - The SPEF of the hand-off views is the nominal extraction at both corners, since the kit ships
   one set of rules.
 - The ECO's edit step finds changed registers by random simulation; sign-off's equivalence checks
-  of the ECO's netlist are the proof. Four new cells moved up to 88 um from their targets in the
-  crowded register file, with no timing miss. Frozen placement lists the 55 removed gates by name,
-  so a change of the RTL patch needs that list written again.
+  of the ECO's netlist were the proof for 1.1.
 - In the floor cases, bits 1 to 25 of the floor compare's low OR are decided only together with
   bit 0, and the frame and finder copies of the floor cannot be told apart at the ports.
+- Two mutants change only when a clock gate opens; the locked bench cannot see them, and the clock
+  gate checks catch them as a second bench, which sign-off does not count at a release (96.7% and
+  85.0% by the bench alone, against bars of 26 of 30 and 14 of 20). The mutant proofs read each gate as
+  open, which the bench's gate checks support but do not prove.
+- Gating needed two changes for the bench's simulator: the gate wrapper marks its enables as data,
+  and two cross products widen their factors first. Both are plain SystemVerilog to synthesis and
+  the four-state simulator, but another version of the bench's simulator may need others.
+- A change of 1.1's size (24 flops) cannot be made with the spares near the register file alone:
+  10 spare flops lie within 160 um of it. The flow's spare check and the spare counts expect the
+  release's full mix, so a later change must give them the spares it took.
+- The abstract of 1.2 is not byte-equal to 1.1's: the pins' antenna figures follow the new
+  routing. Sign-off's rebuilt check compares 1.2's views with 1.2's committed ones, and
+  `make abstract-check` compares the rest with 1.1's.
 - Metal density is not checked by sign-off, and the block has fill cells but no metal or Activ
   fill, which is left to the chip's top-level fill. The kit's density deck on the release GDS
   reports the minimum-density rules of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, globally
   and in 800 um windows, and no maximum-density rule (`runs/release_1.rst`); on the GDS of 1.1 it
   reports the same rules with the same counts (`runs/release_2.rst`).
+  The deck was not run on 1.2's GDS.
 
 ## Building
 
@@ -141,6 +165,7 @@ versions and the steps each one runs.
 | `make handoff` | GDS, netlist, abstract LEF, Liberty per corner, SPEF, and plain SDC per mode and corner with their check, into `build/handoff/` |
 | `make signoff` | the layout to GDS, the hand-off views, the own checks, the whole sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) and the targets |
 | `make targets` | the targets that sign-off does not measure, on the built design and the sign-off run's parasitics |
+| `make abstract-check` | the built abstract against release 1.1's, antenna figures aside |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files, and a
 stage reruns only when the content of its inputs changes (run record `runs/rebuilds.rst`).
@@ -158,7 +183,7 @@ stage reruns only when the content of its inputs changes (run record `runs/rebui
 | `flow/`, `scripts/` | floorplan, grid, pins, scan, clock tree, routing, report and hand-off scripts; own checks |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits and grid feed points |
-| `handoff/` | the released abstract and Liberty models of 1.0 and 1.1, written by `make handoff` |
+| `handoff/` | the released abstract and Liberty models of 1.0, 1.1 and 1.2, written by `make handoff` |
 | `eco/` | the ECO stage and its make rules for a change on the routed base; release 1.1's patches are at its release commit |
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | run table, run records and layout pictures |
