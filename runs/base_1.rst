@@ -119,6 +119,24 @@ since the three units' flops cost only 0.5 uW each behind the single gate and th
 enables keep each unit open while its pipeline drains. The SRAM macros drew 0.05 mW less, since
 their address and data pins now hold between accesses.
 
+New checks seen to fail
+-----------------------
+
+Each check that release 1.2 added was run once on a bad input, by hand, with the change not
+kept: the first three on copies of this run's files, the spare checks on the layout of commit
+9897189 and the clock gate checks on the RTL of commits 16798bd and b9cf96b.
+
+* The clock gate enable targets: a session report of ``func`` at the slow corner with the gates'
+  setup set to -0.050 ns gave ``FAIL gate_setup_func_slow_1p08V_125C``, and one without its gate
+  count gave ``FAIL timing_func_fast_1p32V_m40C: ... is incomplete``.
+* ``make abstract-check``: an abstract with the pin ``ahb_addr[0]`` dropped failed, 8 lines off
+  1.1's, and it is also sign-off's planted fault ``abstract_off_release``.
+* ``scripts/power_groups.py``: a table without its header stopped with ``unexpected header``.
+* The spare cell checks of the flow, the scan checks and ``make targets``: a lost or rewired
+  spare, a missing spare, and a chain flop renamed ``spare_`` each failed.
+* The clock gate checks: an enable that drops a cycle early in each gated group, a gate cell
+  without its latch, and a copy gate's test enable tied to 1 each failed ``make gate-checks``.
+
 Not checked, or checked elsewhere
 ---------------------------------
 
