@@ -24,8 +24,10 @@ It adds ``DETECT.floor`` as a functional ECO of 1.0's routed layout (section *Re
 release run of ``make signoff`` signed off 1.0 and then the ECO, both with SIGNOFF PASS and
 nothing pending, and every check and target of our own passed on both layouts (run record
 *Release 1.1*). Release 1.2 is a new base with 1.1's function, 28 more clock gates and 240 spare
-cells (section *Release 1.2*). Its whole sign-off run gave SIGNOFF PASS at 20.57 mW on the
-workload, against 29.7 mW for 1.1 and the target of 27.0 mW. Two weaknesses stay listed:
+cells (section *Release 1.2*). Release 1.2 is commit 7c458af. Its release run of ``make signoff``
+gave SIGNOFF PASS with nothing pending, at 20.57 mW on the workload against 29.7 mW for 1.1 and
+the target of 27.0 mW, and every check and target of our own passed (run record *Release 1.2*).
+Two weaknesses stay listed:
 the frame control's ``post_busy_seen`` mutant survives the bench and is equivalent only under
 unproved assumptions (section *Coverage and mutants*), and ``scan_en`` is not timed in any
 signed-off mode, since both hold it by case analysis (review table, case D3).
@@ -1691,8 +1693,9 @@ Results of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The whole sign-off run of commit 4361548 (run record *New base of release 1.2*) gave SIGNOFF PASS
-with every check of our own and every target met, and wrote the recorded figures. Beside 1.1's
-release run:
+with every check of our own and every target met, and wrote the recorded figures. The release run
+of commit 7c458af rebuilt the same layout and gave SIGNOFF PASS with the release bars (run record
+*Release 1.2*). Beside 1.1's release run:
 
 =============================================  ==================  ==================
 Figure                                         1.1                 1.2

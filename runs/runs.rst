@@ -34,6 +34,7 @@ base_1       gates, whole run, record   +0.414  0    +0.075  0         0    675,
              and two targets fail
 base_1       gates, whole run, SIGNOFF  +0.555  0    +0.062  0         0    675,465, 57.4%     4361548
              PASS
+release_3    release 1.2, SIGNOFF PASS  +0.555  0    +0.062  0         0    675,465, 57.4%     7c458af
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
 The CTS row's worst setup endpoint is a crossing bound from ``scan_mode``, which the flow's
@@ -41,7 +42,7 @@ constraints leave free; the worst register-to-register path there has +0.962 ns.
 
 The eco_1 trial row is the flow's final report on the first ECO layout, of the draft RTL patch
 and an earlier edit step in a scratch copy. The fixes it led to were committed in 91db73d. The signoff_1, release, signoff_3,
-release_1, release_2, base_1 and the second eco_1 rows are sign-off's own extraction (maximum RC
+release_1, release_2, release_3, base_1 and the second eco_1 rows are sign-off's own extraction (maximum RC
 at the slow corner, minimum at the fast); the other rows are the flow's. The ab204b1 row is the
 flow's final report on the layout whose sign-off clocks check failed (run record *Release run of
 make signoff*).

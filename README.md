@@ -53,7 +53,9 @@ Release 1.2 is a new base layout with 1.1's function, for the next tape-out (spe
 outside the cycles in which they load, and 240 spare cells in 12 clusters serve later metal-only
 changes. Outline, pins and pin order are 1.1's; the abstract differs only in the pins' antenna
 figures. Release 1.2 is commit 7c458af: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
-with an empty `build/` gave **SIGNOFF PASS** (run record `runs/release_3.rst`). Its figures come
+with an empty `build/` gave **SIGNOFF PASS** with nothing pending (32 passed, all nine planted faults
+caught, the record compared), and every target of our own passed (run record
+`runs/release_3.rst`, 29 min 43 s). Its figures come
 from the whole run of commit 4361548 with the kit's extra DRC rules, which wrote
 `runs/signoff.csv` (run record `runs/base_1.rst`); the release run rebuilt the same final DEF.
 
@@ -146,8 +148,8 @@ Weaknesses that stay listed:
   fill, which is left to the chip's top-level fill. The kit's density deck on the release GDS
   reports the minimum-density rules of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, globally
   and in 800 um windows, and no maximum-density rule (`runs/release_1.rst`); on the GDS of 1.1 it
-  reports the same rules with the same counts (`runs/release_2.rst`).
-  The deck was not run on 1.2's GDS.
+  reports the same rules with the same counts (`runs/release_2.rst`), and on the GDS of 1.2 too
+  (`runs/release_3.rst`).
 
 ## Building
 
