@@ -905,6 +905,13 @@ Clock tree
 * In the layout of the frozen RTL six SRAMs found no leaf of their own wrapper with room. The
   flow's final report puts the SRAM clock pins 0.03 to 0.14 ns after the register mean at the slow
   corner.
+* In release 1.2, 28 more gates take most registers off the free tree, which keeps 990 flops on
+  ``clk``. A wrapper keeps only its enable, read and write pin registers there, so a candidate leaf
+  may also feed clock gates, SRAM clock pins and the SRAM clock buffers. Every leaf is full, so
+  each SRAM gets a ``sg13g2_buf_16`` beside its pin registers, which takes it and one wrapper
+  register off the leaf. A copy of the leaf's own small buffer was too slow for the wire to the
+  SRAM's clock pin (run record *New base of release 1.2*). Sign-off's parasitics put the SRAMs
+  0.140 to 0.189 ns after the register mean at the slow corner.
 * ``hclk`` enters on the west edge and runs to the AHB slave at the south pins, 79 sinks.
 * Clusters hold at most 8 sinks, because the fanout limit of 8 binds the tree too.
 * Registers at the ports must see the clock near its mean arrival, which the port budgets assume.
