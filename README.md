@@ -121,8 +121,8 @@ Weaknesses that stay listed:
 - The frame control's `post_busy_seen` mutant survives the bench; it is equivalent only under
   assumptions that are not proved (specification, *Coverage and mutants*). The finder's
   `threshold_busy` mutant is proved equivalent.
-- `scan_en` is held by case analysis in both signed-off modes, so its paths are not timed
-  (review table, D3).
+- `scan_en` is held by case analysis in both signed-off modes, so its paths are not timed, and
+  there is no capture mode among the signed-off modes (review table, D3).
 - The bench has no run at the overrun bound or with one-beat segments; the review's runs covered
   both by hand (review table, D1).
 - The SPEF of the hand-off views is the nominal extraction at both corners, since the kit ships
