@@ -22,8 +22,8 @@ record in a release run.
 
 Release 1.1 adds `DETECT.floor`, an absolute floor under the first-path threshold, as a functional
 ECO of release 1.0's routed layout (specification, *Release 1.1*). The frozen design's RTL, bench,
-model and scripts are unchanged; the ECO's changes are patches in `eco/`, and its stage runs on
-1.0's routed database. Release 1.1 is commit ddb07ac. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it,
+model and scripts were kept unchanged at that release; the ECO's changes were patches in `eco/`,
+which mainline has since folded into its tree, and its stage ran on 1.0's routed database. Release 1.1 is commit ddb07ac. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it,
 with an empty `build/`, built and signed off 1.0 and then the ECO, and gave **SIGNOFF PASS** for
 both configurations (`signoff/lory_aoa.toml`, `signoff/lory_aoa_eco.toml`) with nothing pending,
 all nine planted faults caught and all targets met on both layouts (run record
