@@ -16,7 +16,7 @@ include eco/eco.mk
 $(LAYOUT_NETLIST): $(SYNTH_NETLIST) ;
 
 
-.PHONY: help cases check-cases model-test bench mutants coverage early floorplan-check placed-equiv power-sources handoff ci signoff mutant-proofs abstract-check
+.PHONY: help cases check-cases model-test bench mutants coverage early floorplan-check placed-equiv power-sources handoff ci signoff mutant-proofs abstract-check eco-bench
 
 help:
 	@echo "make model-test check-cases bench mutants coverage xcheck synth flow-place floorplan-check placed-equiv scan-check early ci signoff targets"
@@ -63,6 +63,10 @@ scan-check-final: $(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
 ci: model-test check-cases bench mutants coverage xcheck gate-checks mutant-proofs synth flow-place floorplan-check placed-equiv scan-check-placed early
+
+# The ECO's design and bench on the patched copy of the tree.
+eco-bench: eco-tree
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/eco_bench
 
 # HAND-OFF VIEWS
 handoff: flow-handoff
