@@ -431,3 +431,160 @@ unload and angle latency figures hold; every gate is transparent in shift; on 1.
 existing gated groups sit within 0.021 ns of the register mean and the planned enables' endpoints
 have at least 2.17 ns of setup slack at the slow corner, against gate clocks that lead the leaves
 by 0.70 to 0.93 ns; and the spares are 0.19% of the L.
+
+Review of the change of release 1.3
+-----------------------------------
+
+The change of release 1.3 (``STATUS.floor_rejected``, bit 6, W1C) and its plan as a metal-only ECO
+on release 1.2's routed layout were reviewed before the RTL patch, against the requirements, the
+specification and release 1.2's final netlist, DEF and sign-off parasitics, by a reviewer who had
+no part in the change. The function cases were worked by hand from the finder's RTL. The plan's
+netlist claims were proved on cones cut from the final netlist
+(``tests/review/check_floor_cones.sh``, which was seen to fail on a copy of the mapping that leaves
+``candidate_above``'s A2 pin as it was). Timing figures come from OpenSTA on the final netlist with
+sign-off's slow and fast parasitics and the functional constraints
+(``tests/review/floor_rejected_timing.tcl`` and ``tests/review/floor_rejected_clock.tcl``), and
+from a small netlist of the planned gates with wire loads estimated at 0.2 fF/um
+(``tests/review/floor_rejected_estimate.tcl``). Distances, leaves, resets and scan neighbours come
+from ``tests/review/spare_reach.py`` on the DEF. Three cases failed (T1 to T3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - T1
+     - Step 3 moves the floor onto A2 of ``u_finder/_7720_``, whose net ``_3846_`` is the end of
+       the threshold compare and the worst path into ``candidate_above`` (+1.115 ns at the slow
+       corner). Every spare cluster is 188 um or more from ``_7720_``, so ``_3846_`` (a
+       ``nor3_1``) must drive about 200 um to the new inverter and the OR must drive 200 um back.
+       The estimate adds 1.137 ns at the slow corner, which leaves -0.02 ns. At the fast corner it
+       adds 0.447 ns against +4.801 ns.
+     - high
+     - Join ``!above_floor`` to A1 (``_3630_``) instead, which is the same OR in the ``o21ai`` and
+       arrives at 5.14 ns with +3.383 ns of slack, and take nothing else off ``_3846_`` than the
+       set term needs (T2).
+     - ``floor_rejected_estimate.tcl`` (8.666 against 7.529 ns at the slow corner), on the slack
+       of ``floor_rejected_timing.tcl``.
+     - open
+   * - T2
+     - The set term must read ``_3846_`` too, and the plan's path from it to the new flop (a NOR of
+       ``_3630_`` and ``_3846_``, an AND of four, about 100 um to the register file's cluster and
+       the sticky NAND) arrives about 8.37 ns at the slow corner against about 8.52 ns required.
+       That is 0.15 ns, within the error of a wire estimate, and the branch also slows
+       ``candidate_above``'s own path by about 0.7 ns through the added load on ``_3846_``.
+     - medium
+     - Take the set term a cycle later from registers (``candidate_valid``, ``candidate_noise``,
+       ``candidate_above`` as the threshold alone and a spare flop holding the floor compare), or
+       register it in a finder cluster's spare flop. Either puts no long wire on ``_3846_``.
+     - ``floor_rejected_estimate.tcl`` (``sticky_d`` 8.549 ns, 0.174 ns pessimistic against the
+       full run), required times of ``floor_rejected_timing.tcl``.
+     - open
+   * - T3
+     - Every ``clk`` leaf with room within 100 um of the register file's clusters is a net of the
+       upper tree (``clknet_leaf_8_clock_root_net``, 7 sinks, 34 um from regs1: two leaf buffers
+       and five clock gate cells). Its sinks see the clock at 0.855 ns (slow) and 0.383 ns (fast)
+       against 1.436 and 0.618 ns at the sticky flops, so a flop hung there sits about 0.6 ns
+       before the register mean, against 0.150 ns allowed, and the skew would exceed 0.301 ns.
+       The plan's rule (a leaf with room near it) picks that net.
+     - high
+     - Take a register leaf: ``clknet_leaf_127_clock_root_net`` and
+       ``clknet_leaf_128_clock_root_net`` (7 sinks each, 142 and 163 um away) clock their flops
+       at 1.468 and 1.463 ns (slow), within 0.03 ns of the sticky flops. A new leaf from a
+       cluster's ``buf4`` needs a tree net with room at the leaf buffers' level, which no net
+       near the clusters has.
+     - ``spare_reach.py`` and ``floor_rejected_clock.tcl``
+     - open
+
+The other cases gave no fault. Each is listed with how it was worked:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 37 20
+
+   * - ID
+     - Case
+     - Test or run
+     - Outcome
+   * - T4
+     - Floor under the first crossing: no earlier tap crosses the threshold, and the first path
+       passes the floor, so the bit stays 0. Floor over it: each crossing tap at or under the
+       floor sets the bit, whether a later tap is taken or the frame ends in the fallback.
+     - Worked from the finder's RTL. The set term proved equal to ``candidate_valid``'s next
+       state, not a noise tap, over the threshold and not over the floor
+       (``check_floor_cones.sh``).
+     - no fault
+   * - T5
+     - ``DETECT.floor`` = 0. Not over the floor means ``P_t`` = 0, and the threshold compare is
+       strict with a threshold of 0 or more, so no tap can set the bit.
+     - Reasoning on the proved set term.
+     - no fault
+   * - T6
+     - Set and clear in one cycle, and a write of 0 to bit 6.
+     - The planned next state ``set | (q & !clear)`` against the conflicts row of the interface
+       specification.
+     - no fault, the bit stays set
+   * - T7
+     - A core reset in mid-search, and a STATUS read in the first cycle after it ends. The finder
+       and the register file both take ``rst_core_n``, and every term of the set is a finder flop
+       reset to 0. The read meets ERROR for two ``hclk`` edges as for every register, then
+       reads 0.
+     - Worked from the RTL and the *Resets* table of the interface specification.
+     - no fault
+   * - T8
+     - ``post_abort`` or ``finder_start`` in the compare cycle, the noise taps, taps after the
+       first path, ``hresetn`` alone and shift mode. The flush and the noise term block the
+       set. Taps complete at least six cycles apart, so ``searching`` falls before the next
+       tap. ``hresetn`` does not reach the bit. In shift the flop takes ``SCD``.
+     - Worked from the RTL.
+     - no fault, see the note on aborted frames below
+   * - T9
+     - The plan's netlist claims: ``_3609_`` is the OR of ``tap_power[25:0]``, ``_3854_`` is
+       ``tap_valid`` and a noise tap, ``!(_3630_ | _3846_)`` is ``tap_valid`` and both compares,
+       and with the 16 floor pins tied to 0 it is ``tap_valid`` and the threshold compare alone.
+       ``_3856_`` is the D of ``candidate_valid``, a flop without enable. ``u_regs/_0265_`` is a
+       STATUS write, ``_0476_`` the STATUS index and ``_1304_`` read data bit 6, active high.
+     - ``check_floor_cones.sh``: three SAT proofs on the cones of the final netlist, the
+       patched one with the spare mapping of ``tests/review/floor_rejected_patch.v``.
+     - no fault
+   * - T10
+     - Reset and scan of the new flop. Core reset copies with room lie 16 um from regs0
+       (``net6938``, 4 sinks) and 36 um from regs1 (``net11834``, 5 sinks). The nearest flops are
+       ``u_steer1/read_data[4]`` and ``u_regs/cfg_frame_gap[8]``, and one more flop makes a chain
+       626 long against 624.
+     - ``spare_reach.py``, with each reset net traced back to the core reset's multiplexer.
+     - no fault
+   * - T11
+     - Spares in reach. Our mapping of the compare, the set and the OR takes 38 cells (11
+       inverters, 9 NAND2, 9 NOR2, 4 ``a21oi``, 4 ``o21ai``, one ``nor4``), against 36 logic
+       spares in the two finder clusters, and the register side takes 5 of regs0 and regs1.
+     - ``floor_rejected_patch.v`` (proved in T9) and the spare count of ``spare_reach.py``.
+     - no fault, see below
+
+Notes on the findings:
+
+* The plan counts about 28 cells for the floor compare, where our mapping needs 32 for the
+  compare and 6 for the set and the OR. We found no smaller mapping onto the spare kinds, since
+  each bit of the compare needs one inverted input. The finder clusters then fall two cells
+  short even with every substitution the plan allows, and ``frame1`` (224 um from ``_7720_``,
+  97 um from regs1) is as close as they are. The specification should count the cells of the
+  chosen mapping by kind and cluster before the run.
+* Among the ``RESET_B`` nets with room, the nearest one to regs0 (``net839``) is a tie-high of
+  a flop without reset. The edit step must trace a reset net back to the core reset, not take
+  the nearest net by pin name.
+* The bit can be set by a frame that is aborted after the compare, which then gives no record.
+  The interface specification should say so with the set condition.
+* A flop on the finder's compare has only the threshold compare to the register file as its
+  long wire. Taking the set term a cycle later (T2) also matches the decision stage, where a
+  first path is actually taken.
+
+Not checked: a simulation of the patched RTL or of the cases in the bench, since the RTL patch
+does not exist yet; the timing of the planned edit with routed parasitics, because the estimate
+uses a wire capacitance per micron and no resistance; the fast corner's register mean, since
+reading arrival properties after the parasitics crashed the timer, so clock positions are given
+against the sticky flops instead.
