@@ -4,12 +4,11 @@
 # to a copy of the tree in build/eco/tree, which is rebuilt when a patch or a
 # copied file changes. They are applied by patch, which fails on a hunk that
 # does not apply, since git apply inside the repository's own tree skips paths
-# outside the folder. The edit step (scripts/eco_cones.py) and the stage
-# (eco/eco.tcl) start from the mainline layout in build/flow. Release 1.1 was
-# built so on release 1.0 (specification, *Release 1.1*); its patches and its
-# sign-off configuration signoff/lory_aoa_eco.toml are at that release's
-# commit. No change is open now: eco/ holds no patch and that configuration is
-# written with the next change.
+# outside the folder. The edit step (scripts/eco_spares.py) and the stage
+# (eco/metal.tcl) start from the mainline layout in build/flow. Release 1.1 was
+# built on release 1.0 with new cells (scripts/eco_cones.py and eco/eco.tcl, which
+# serve a change in the base layers); release 1.3 is built on release 1.2 in the
+# metal layers alone.
 ECO_DIR := build/eco
 ECO_TREE := $(ECO_DIR)/tree
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -51,31 +50,47 @@ $(ECO_SYNTH_NETLIST): eco-synth ;
 endif
 
 # ECO EDITS
-# The changed cones of the new netlist, mapped onto 1.0's routed netlist.
+# A metal-only change on 1.2's routed layout: the change's logic (eco/floor_logic.sv) is mapped
+# onto the spare cells' kinds alone, and the edit step binds each gate to a free spare by the
+# length of the nets that it joins (eco/floor_binding.json names the layout's nets). It writes
+# the stage's edit list and the list of spares taken, which is committed as eco/spares_used.tsv
+# and read by every check that counts spares.
+ECO_WORK_DIR := $(LAYOUT_PROJECT_DIR)/build/eco/flow
 ECO_BASE_WORK_DIR := $(LAYOUT_PROJECT_DIR)/build/flow
 ECO_BASE_RESULTS_DIR := $(ECO_BASE_WORK_DIR)/results/ihp-sg13g2/lory_aoa/base
 ECO_BASE_DEF := $(ECO_BASE_WORK_DIR)/lory_aoa_final.def
 ECO_BASE_NETLIST := $(ECO_BASE_WORK_DIR)/lory_aoa_final.v
+ECO_LOGIC := eco/floor_logic.sv
+ECO_LOGIC_TOP := lory_floor_logic
+ECO_LOGIC_NETLIST := $(ECO_DIR)/floor_logic.v
+ECO_BINDING := eco/floor_binding.json
 ECO_EDITS := $(ECO_DIR)/edits.tcl
-ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+ECO_SPARES_USED := $(ECO_DIR)/spares_used.tsv
+SPARE_KINDS := sg13g2_sdfrbpq_1 sg13g2_a22oi_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_o21ai_1 \
+	sg13g2_nand3_1 sg13g2_nand4_1 sg13g2_nor4_1 sg13g2_a21oi_1 sg13g2_buf_4 sg13g2_tiehi sg13g2_tielo
+
+.PHONY: eco-edits eco-spares-check
 
 eco-edits: $(ECO_EDITS)
 
 ifneq ($(LAYOUT_WORK_DIR),$(ECO_WORK_DIR))
-$(ECO_EDITS): $(ECO_SYNTH_NETLIST) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) scripts/eco_cones.py
-	python3 scripts/eco_cones.py $(addprefix --liberty ,$(ECO_LIBERTY)) \
-		--layout-netlist $(ECO_BASE_NETLIST) --layout-def $(ECO_BASE_DEF) --new-netlist $(ECO_SYNTH_NETLIST) \
-		--edits $@.new --report $(ECO_DIR)/edits_report.txt
+$(ECO_EDITS): $(ECO_LOGIC_NETLIST) $(ECO_BINDING) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) scripts/eco_spares.py
+	python3 scripts/eco_spares.py --layout-netlist $(ECO_BASE_NETLIST) --layout-def $(ECO_BASE_DEF) \
+		--patch-netlist $(ECO_LOGIC_NETLIST) --binding $(ECO_BINDING) --edits $@.new \
+		--spares-used $(ECO_SPARES_USED) --report $(ECO_DIR)/edits_report.txt
 	mv $@.new $@
+endif
+
+# The committed list of spares taken must be the one that the edit step writes.
+eco-spares-check: $(ECO_EDITS)
+	@cmp $(ECO_SPARES_USED) eco/spares_used.tsv && echo "spares taken: as committed in eco/spares_used.tsv" \
+		|| { echo "FAIL spares taken differ from eco/spares_used.tsv"; exit 1; }
 
 # ECO LAYOUT
-# A stage of its own on 1.0's routed database, in a work folder of its own.
-# The flow's final report and GDS merge then run on its result.
-ECO_WORK_DIR := $(LAYOUT_PROJECT_DIR)/build/eco/flow
+# A stage of its own on 1.2's routed database, in a work folder of its own. The flow's final
+# report and GDS merge then run on its result.
 ECO_RESULTS_DIR := $(ECO_WORK_DIR)/results/ihp-sg13g2/lory_aoa/base
-ECO_WINDOW_UM ?= 20
+ECO_ROUTING_LAYERS ?= Metal2-Metal3
 ECO_FINAL_DEF := $(ECO_WORK_DIR)/lory_aoa_final.def
 ECO_FINAL_GDS := $(ECO_WORK_DIR)/lory_aoa_final.gds
 ECO_FINAL_NETLIST := $(ECO_WORK_DIR)/lory_aoa_final.v
@@ -84,11 +99,14 @@ ECO_STAMP := $(ECO_WORK_DIR)/stamps/eco.sha256
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(ECO_WORK_DIR) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_DIR)/config.mk WORK_HOME=$(ECO_WORK_DIR) \
-	OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH_NETLIST)) SDC_FILE=$(LAYOUT_SDC)
+	OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH_NETLIST)) SDC_FILE=$(LAYOUT_SDC) \
+	SPARES_USED=$(abspath eco/spares_used.tsv)
 
-$(ECO_STAMP): $(ECO_EDITS) $(LAYOUT_PROJECT_DIR)/eco/eco.tcl $(ECO_BASE_RESULTS_DIR)/6_final.odb $(FINAL_SCRIPTS) layout-stamps-check
+ifneq ($(LAYOUT_WORK_DIR),$(ECO_WORK_DIR))
+$(ECO_STAMP): $(ECO_EDITS) $(LAYOUT_PROJECT_DIR)/eco/metal.tcl $(ECO_BASE_RESULTS_DIR)/6_final.odb $(FINAL_SCRIPTS) layout-stamps-check
 	$(LAYOUT_STAMP_RECIPE)
 
+.PHONY: eco-layout eco-final
 eco-layout: $(ECO_RESULTS_DIR)/6_1_fill.odb
 
 $(ECO_RESULTS_DIR)/6_1_fill.odb: $(ECO_STAMP)
@@ -96,8 +114,10 @@ $(ECO_RESULTS_DIR)/6_1_fill.odb: $(ECO_STAMP)
 	mkdir -p $(ECO_RESULTS_DIR) $(ECO_WORK_DIR)/logs/ihp-sg13g2/lory_aoa/base
 	cp $(ECO_BASE_RESULTS_DIR)/6_final.odb $(ECO_RESULTS_DIR)/eco_start.odb
 	cp $(ECO_BASE_RESULTS_DIR)/6_final.sdc $(ECO_RESULTS_DIR)/eco_start.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(LAYOUT_PROJECT_DIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_WINDOW_UM=$(ECO_WINDOW_UM)
+	mkdir -p $(ECO_WORK_DIR)/reports/ihp-sg13g2/lory_aoa/base
+	cp $(ECO_BASE_WORK_DIR)/reports/ihp-sg13g2/lory_aoa/base/3_spares.rpt $(ECO_WORK_DIR)/reports/ihp-sg13g2/lory_aoa/base/
+	$(ECO_ORFS) run RUN_SCRIPT=$(LAYOUT_PROJECT_DIR)/eco/metal.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS)
 	test -s $@
 
 $(ECO_RESULTS_DIR)/6_final.odb: $(ECO_RESULTS_DIR)/6_1_fill.odb
