@@ -4,6 +4,8 @@ import argparse
 import re
 import sys
 
+from spares_used import SPARE_CLUSTERS, SPARE_FLOPS_PER_CLUSTER, read_spares_used
+
 CHAINS = 9
 CHAIN_CLOCKS = ["clk"] * 8 + ["hclk"]
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
@@ -220,7 +222,7 @@ def read_log(path):
     return lengths
 
 
-def check(netlist, log_lengths):
+def check(netlist, log_lengths, used=None):
     failures = []
     # Spare flops stand unconnected for later changes, on no chain and no clock.
     spares = sorted(name for name, (cell, _) in netlist.cells.items() if SCAN_FLOP.match(cell) and SPARE.match(name))
@@ -265,6 +267,27 @@ def check(netlist, log_lengths):
     print(f"spare flops: {len(spares)}, in no chain and on no clock" if not chained_spares and not clocked_spares
           else f"spare flops: {len(spares)}")
 
+    # Spares taken into use are ordinary cells under new names, and a flop among them is chained and clocked.
+    if used is not None:
+        taken_flops = [spare for spare in used if spare.kind == "sdfrbpq"]
+        for spare in used:
+            if spare.spare in netlist.cells:
+                failures.append(f"{spare.spare} is listed as taken into use as {spare.name} but still stands as a spare")
+            if spare.name not in netlist.cells:
+                failures.append(f"{spare.spare} is listed as taken into use as {spare.name}, which is missing")
+            elif netlist.cells[spare.name][0] != spare.master:
+                failures.append(f"{spare.name} is {netlist.cells[spare.name][0]}, not {spare.master} as listed")
+            elif spare.kind == "sdfrbpq":
+                if spare.name not in owner:
+                    failures.append(f"{spare.name}, spare {spare.spare} taken into use, is in no chain")
+                if netlist.clock_of(spare.name) is None:
+                    failures.append(f"{spare.name}, spare {spare.spare} taken into use, is on no clock")
+        expected = SPARE_CLUSTERS * SPARE_FLOPS_PER_CLUSTER - len(taken_flops)
+        if len(spares) != expected:
+            failures.append(f"{len(spares)} spare flops, expected {expected} "
+                            f"({SPARE_CLUSTERS * SPARE_FLOPS_PER_CLUSTER} less {len(taken_flops)} taken into use)")
+        print(f"spares taken into use: {len(used)}, {len(taken_flops)} of them flops")
+
     outside = [flop for flop in scan_flops if flop not in owner]
     if outside:
         failures.append(f"{len(outside)} scan flops in no chain, first {outside[0]}")
@@ -290,12 +313,14 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="Verilog cell and macro models")
     parser.add_argument("--log", help="placement log with the stitched chain lengths")
     parser.add_argument("--out", help="SystemVerilog include with the chain lengths")
+    parser.add_argument("--spares-used", help="list of the spares taken into use by a metal-only change")
     arguments = parser.parse_args()
 
     try:
         netlist = Netlist(arguments.netlist, read_directions(arguments.models))
         log_lengths = read_log(arguments.log) if arguments.log else None
-        chains, failures = check(netlist, log_lengths)
+        used = read_spares_used(arguments.spares_used) if arguments.spares_used else None
+        chains, failures = check(netlist, log_lengths, used)
     except (ChainError, OSError, ValueError) as error:
         print(f"FAIL {error}")
         return 1
