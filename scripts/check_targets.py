@@ -7,6 +7,7 @@ import re
 import sys
 
 from check_floorplan import CheckError, l_area, notch_of, overlap_area, read_def, read_lef
+from spares_used import read_spares_used
 
 # SPECIFICATION'S TARGETS
 PLANNED_CELLS = 32000
@@ -284,9 +285,28 @@ def check_utilization(report, args, macros, floorplan, final):
 
 # SPARE CELLS
 # The spares are counted apart from the logic cells: the synthesized netlist, which the logic cell count
-# reads, must hold none, and the final layout every one of the mix in each cluster.
+# reads, must hold none, and the final layout every one of the mix in each cluster, less the spares that a
+# metal-only change took into use. Those stand under their new names, as the listed cell at the listed place.
 def check_spares(report, args, macros, final):
     _, _, _, in_netlist = count_netlist(args.netlist, macros)
+    used = read_spares_used(args.spares_used) if args.spares_used else []
+    wanted = {}
+    taken = []
+    plain = {name.replace("\\", ""): component for name, component in final["components"].items()}
+    for spare in used:
+        mix = wanted.setdefault(spare.cluster, dict(SPARE_MIX))
+        mix[spare.master] -= 1
+        component = plain.get(spare.name)
+        if spare.spare in plain:
+            taken.append(f"{spare.spare} still stands as a spare")
+        if component is None:
+            taken.append(f"{spare.spare} listed as {spare.name}, which is missing")
+        elif component["master"] != spare.master:
+            taken.append(f"{spare.name} is {component['master']}, not {spare.master}")
+        elif component["rect"] is None or abs(component["origin"][0] - spare.x) > 0.0005 \
+                or abs(component["origin"][1] - spare.y) > 0.0005:
+            place = "unplaced" if component["rect"] is None else "at ({:.3f}, {:.3f})".format(*component["origin"])
+            taken.append(f"{spare.name} {place}, listed at ({spare.x:.3f}, {spare.y:.3f})")
     clusters = {}
     ties = {}
     for name, component in final["components"].items():
@@ -299,7 +319,11 @@ def check_spares(report, args, macros, final):
         else:
             clusters.setdefault(cluster, {})
             clusters[cluster][master] = clusters[cluster].get(master, 0) + 1
-    wrong = sorted(cluster for cluster, mix in clusters.items() if mix != SPARE_MIX)
+    for cluster, mix in wanted.items():
+        wanted[cluster] = {master: count for master, count in mix.items() if count > 0}
+        if wanted[cluster]:
+            clusters.setdefault(cluster, {})
+    wrong = sorted(cluster for cluster, mix in clusters.items() if mix != wanted.get(cluster, SPARE_MIX))
     kinds = {}
     for mix in clusters.values():
         for master, count in mix.items():
@@ -307,14 +331,17 @@ def check_spares(report, args, macros, final):
     area = sum(count * macros[m]["size"][0] * macros[m]["size"][1] for m, count in kinds.items())
     tie_area = sum(count * macros[m]["size"][0] * macros[m]["size"][1] for m, count in ties.items())
     total = sum(kinds.values())
-    report.target("spare_cells", len(clusters) == SPARE_CLUSTERS and not wrong and in_netlist == 0,
+    report.target("spare_cells", len(clusters) == SPARE_CLUSTERS and not wrong and not taken and in_netlist == 0,
                   f"{total} spare cells in {len(clusters)} clusters, {area:,.0f} um2 ("
                   + ", ".join(f"{m.removeprefix('sg13g2_')} {n}" for m, n in sorted(kinds.items()))
                   + f"), {sum(ties.values())} ties {tie_area:,.0f} um2"
                   + (f", clusters off the mix: {', '.join(wrong)}" if wrong else "")
+                  + (f", {len(used)} taken into use as listed" if used else "")
+                  + (f", faults of the listed: {'; '.join(taken[:5])}" if taken else "")
                   + f"; {in_netlist} in the synthesized netlist, so logic_cells counts no spare",
-                  f"{SPARE_CLUSTERS} clusters of {sum(SPARE_MIX.values())}, none in the synthesized netlist",
-                  args.def_file)
+                  f"{SPARE_CLUSTERS} clusters of {sum(SPARE_MIX.values())}"
+                  + (f" less the {len(used)} listed in {args.spares_used}" if used else "")
+                  + ", none in the synthesized netlist", args.def_file)
 
 
 def check_outline(report, args, technology, floorplan, final):
@@ -485,6 +512,7 @@ def main():
     parser.add_argument("--report", required=True, help="sign-off's report.json")
     parser.add_argument("--timing", required=True, help="folder of the timing reports, MODE_CORNER.rpt")
     parser.add_argument("--only", nargs="*", choices=GROUPS, help="check these groups alone")
+    parser.add_argument("--spares-used", help="list of the spares taken into use by a metal-only change")
     args = parser.parse_args()
     groups = args.only or GROUPS
 
