@@ -117,7 +117,8 @@ $(HANDOFF_CHECK_DIR)/%_handoff.tsv: $(HANDOFF_DIR)/lory_aoa_%.sdc $(HANDOFF_DIR)
 	mv $@.partial $@
 
 handoff-sdc-check: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECK_DIR)/$(case)_project.tsv $(HANDOFF_CHECK_DIR)/$(case)_handoff.tsv)
-	python3 $(HANDOFF_SCRIPTS_DIR)/compare_sdc.py --tolerance 0.005 $(HANDOFF_CASES:%=$(HANDOFF_CHECK_DIR)/%)
+	python3 $(HANDOFF_SCRIPTS_DIR)/compare_sdc.py --tolerance 0.005 $(HANDOFF_CASES:%=$(HANDOFF_CHECK_DIR)/%) \
+		$(if $(SPARES_USED),--spares-used $(abspath $(SPARES_USED)))
 
 # TIMING MODELS
 # A constraint that matches nothing is only a warning, so the log is

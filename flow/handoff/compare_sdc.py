@@ -4,6 +4,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from spares_used import SPARE_CLUSTERS, SPARE_FLOPS_PER_CLUSTER, read_spares_used  # noqa: E402
+
 GROUPS = [(check, group) for check in ("setup", "hold") for group in ("all", "inputs", "outputs")]
 SPARE_CLOCK_PIN = re.compile(r"spare_[a-z0-9]+_sdfrbpq_\d+/CLK")
 UNCLOCKED = re.compile(r"Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.")
@@ -53,11 +56,22 @@ def main():
     parser.add_argument("cases", nargs="+", metavar="PREFIX",
                         help="folder and case, such as build/handoff/sdc/func_slow")
     parser.add_argument("--tolerance", type=float, default=0.005, help="largest difference in ns")
+    parser.add_argument("--spares-used", help="list of the spares taken into use by a metal-only change")
     args = parser.parse_args()
 
     faults = []
     rows = []
     spares = 0
+    # Flops taken into use are clocked, and the spare flops left stay unclocked.
+    taken = {}
+    expected = None
+    if args.spares_used:
+        try:
+            taken = {f"{spare.name}/CLK": spare.spare for spare in read_spares_used(args.spares_used)
+                     if spare.kind == "sdfrbpq"}
+        except (OSError, ValueError) as error:
+            sys.exit(f"Hand-off SDC check: {error}")
+        expected = SPARE_CLUSTERS * SPARE_FLOPS_PER_CLUSTER - len(taken)
     for prefix in args.cases:
         if not re.fullmatch(r"[a-z]+_[a-z]+", os.path.basename(prefix)):
             sys.exit(f"{prefix}: not a folder and MODE_CORNER")
@@ -70,9 +84,16 @@ def main():
         # allowed, named one by one with their count.
         spare_pins = [finding for finding in findings if SPARE_CLOCK_PIN.fullmatch(finding)]
         spares = max(spares, len(spare_pins))
+        if expected is not None and len(spare_pins) != expected:
+            faults.append(f"{prefix}_handoff.tsv: {len(spare_pins)} spare flop clock pins unclocked, expected "
+                          f"{expected} ({SPARE_CLUSTERS * SPARE_FLOPS_PER_CLUSTER} less {len(taken)} taken into use)")
         for finding in findings:
             unclocked = UNCLOCKED.fullmatch(finding)
             if finding in spare_pins or (unclocked and int(unclocked.group(1)) == len(spare_pins)):
+                continue
+            if finding in taken:
+                faults.append(f"{prefix}_handoff.tsv: {finding} is unclocked, but {taken[finding]} "
+                              "is listed as taken into use")
                 continue
             faults.append(f"{prefix}_handoff.tsv: check_setup: {finding}")
         for key in GROUPS:
