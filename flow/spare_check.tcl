@@ -1,7 +1,9 @@
 # SPARE CELLS KEPT
 # Every spare cell and tie of the placement report must still stand, placed,
 # with each input on its own tie net. A spare lost to repair, buffered or
-# rewired stops the flow here.
+# rewired stops the flow here. On a metal-only change SPARES_USED names the
+# list of spares taken into use and SPARES_BASE_DEF the released layout they
+# were taken from.
 set block [ord::get_db_block]
 set report_file [file join $::env(REPORTS_DIR) 3_spares.rpt]
 if {![file exists $report_file]} {
@@ -19,13 +21,90 @@ if {[dict size $expected] == 0} {
   utl::error FLW 1312 "No spare cell counts in $report_file"
 }
 
+proc spare_kind_of {master_name} {
+  regsub {^sg13g2_} $master_name "" kind
+  regsub {_1$} $kind "" kind
+  return [string map {_ ""} $kind]
+}
+
+# SPARES TAKEN INTO USE
+# Each listed spare must stand under its new name as the same cell at the
+# same place, and every spare in the released layout must stand as it was
+# there or be listed.
+set used {}
+set used_names {}
+set base_spares {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set master_of_kind {}
+  foreach master_name [dict keys $expected] {
+    if {![string match sg13g2_tie* $master_name]} {
+      dict set master_of_kind [spare_kind_of $master_name] $master_name
+    }
+  }
+  if {![file exists $::env(SPARES_USED)]} {
+    utl::error FLW 1316 "No list of spares taken into use $::env(SPARES_USED)"
+  }
+  set file [open $::env(SPARES_USED)]
+  set lines [split [string trimright [read $file] "\n"] "\n"]
+  close $file
+  if {[lindex $lines 0] ne "spare\tname\tkind\tfunction\tx\ty"} {
+    utl::error FLW 1316 "$::env(SPARES_USED) does not start with the header spare, name, kind, function, x, y"
+  }
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line "\t"]
+    lassign $fields spare name kind function x y
+    if {[llength $fields] != 6 || ![regexp {^spare_([a-z0-9]+)_([a-z0-9]+)_\d+$} $spare -> cluster spare_kind]
+        || $spare_kind ne $kind || ![dict exists $master_of_kind $kind] || $name eq ""
+        || [string match spare_* $name] || ![string is double -strict $x] || ![string is double -strict $y]} {
+      utl::error FLW 1316 "Unreadable line in $::env(SPARES_USED): $line"
+    }
+    if {[dict exists $used $spare] || [dict exists $used_names $name]} {
+      utl::error FLW 1316 "$::env(SPARES_USED) lists $spare or $name twice"
+    }
+    dict set used $spare [list $name [dict get $master_of_kind $kind] $x $y]
+    dict set used_names $name $spare
+  }
+
+  if {![info exists ::env(SPARES_BASE_DEF)] || ![file exists $::env(SPARES_BASE_DEF)]} {
+    utl::error FLW 1317 "No released layout to compare the spares with (SPARES_BASE_DEF)"
+  }
+  set def_orient {N R0 S R180 W R90 E R270 FN MY FS MX FW MX90 FE MY90}
+  set def_units 0
+  set file [open $::env(SPARES_BASE_DEF)]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> def_units]} {
+      continue
+    }
+    if {[regexp {^\s*END\s+COMPONENTS} $line]} {
+      break
+    }
+    if {[regexp {^\s*-\s+(spare_\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)} \
+           $line -> spare master_name x y orient]} {
+      dict set base_spares $spare [list $master_name $x $y [dict get $def_orient $orient]]
+    }
+  }
+  close $file
+  if {[dict size $base_spares] == 0 || $def_units == 0} {
+    utl::error FLW 1317 "No placed spare cells in $::env(SPARES_BASE_DEF)"
+  }
+  set def_scale [expr {double([$block getDbUnitsPerMicron]) / $def_units}]
+}
+
 set found {}
 set extent {}
 set faults {}
+set taken {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[dict exists $used_names [string map {\\ ""} $name]]} {
+    dict set taken [dict get $used_names [string map {\\ ""} $name]] $inst
+    continue
+  }
   if {![regexp {^spare_([a-z0-9]+)_} $name -> cluster]} {
     continue
+  }
+  if {[dict exists $used $name]} {
+    lappend faults "$name is listed as taken into use but still stands as a spare"
   }
   dict incr found [[$inst getMaster] getName]
   set box [$inst getBBox]
@@ -59,6 +138,84 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Place and master against the released layout, and the listed spares' own
+# place against the list.
+proc spare_place_fault {inst spare base_spares def_scale} {
+  set label [string map {\\ ""} [$inst getName]]
+  if {![dict exists $base_spares $spare]} {
+    return "$label: no spare $spare in the released layout"
+  }
+  lassign [dict get $base_spares $spare] master_name x y orient
+  lassign [$inst getLocation] inst_x inst_y
+  if {[[$inst getMaster] getName] ne $master_name || $inst_x != round($x * $def_scale)
+      || $inst_y != round($y * $def_scale) || [$inst getOrient] ne $orient} {
+    set dbu [[$inst getBlock] getDbUnitsPerMicron]
+    return [format "%s is %s at (%.3f, %.3f) um %s, %s was %s at (%.3f, %.3f) um %s in the released layout" $label \
+      [[$inst getMaster] getName] [expr {double($inst_x) / $dbu}] [expr {double($inst_y) / $dbu}] [$inst getOrient] \
+      $spare $master_name [expr {$x * $def_scale / $dbu}] [expr {$y * $def_scale / $dbu}] $orient]
+  }
+  return ""
+}
+
+if {[dict size $base_spares] > 0} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set fault [spare_place_fault $inst [$inst getName] $base_spares $def_scale]
+      if {$fault ne ""} {
+        lappend faults $fault
+      }
+    }
+  }
+  foreach spare [dict keys $base_spares] {
+    if {![dict exists $used $spare] && [$block findInst $spare] eq "NULL"} {
+      lappend faults "$spare of the released layout is lost and not listed"
+    }
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {spare entry} $used {
+  lassign $entry name master_name x y
+  if {![dict exists $taken $spare]} {
+    lappend faults "$spare is listed as $name, which is missing"
+    continue
+  }
+  set inst [dict get $taken $spare]
+  set fault [spare_place_fault $inst $spare $base_spares $def_scale]
+  if {$fault ne ""} {
+    lappend faults $fault
+  }
+  if {[[$inst getMaster] getName] ne $master_name} {
+    lappend faults "$name is [[$inst getMaster] getName], not $master_name as listed"
+  }
+  lassign [$inst getLocation] inst_x inst_y
+  if {$inst_x != round($x * $dbu) || $inst_y != round($y * $dbu) || ![$inst isPlaced]} {
+    lappend faults [format "%s stands at (%.3f, %.3f) um, listed at (%s, %s)" $name \
+      [expr {double($inst_x) / $dbu}] [expr {double($inst_y) / $dbu}] $x $y]
+  }
+  # A flop taken into use must be on a clock, not on its tie.
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL"} {
+    set net [$clock_pin getNet]
+    set tied [expr {$net eq "NULL"}]
+    if {!$tied} {
+      foreach other [$net getITerms] {
+        if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {$tied} {
+      lappend faults "$name/CLK is tied or open, not on a clock"
+    }
+  }
+}
+
+# The counts of the placement report, less the spares taken.
+dict for {spare entry} $used {
+  dict incr expected [lindex $entry 1] -1
+}
+
 foreach master_name [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
   set want [expr {[dict exists $expected $master_name] ? [dict get $expected $master_name] : 0}]
   set have [expr {[dict exists $found $master_name] ? [dict get $found $master_name] : 0}]
@@ -69,7 +226,12 @@ foreach master_name [lsort -unique [concat [dict keys $expected] [dict keys $fou
 if {[llength $faults] > 0} {
   utl::error FLW 1313 "Spare cells $::spare_stage: [llength $faults] faults, such as [lrange $faults 0 4]"
 }
-utl::info FLW 1314 "Spare cells $::spare_stage: all [tcl::mathop::+ {*}[dict values $found]] kept, inputs on their ties"
+if {[dict size $used] == 0} {
+  utl::info FLW 1314 "Spare cells $::spare_stage: all [tcl::mathop::+ {*}[dict values $found]] kept, inputs on their ties"
+} else {
+  utl::info FLW 1314 "Spare cells $::spare_stage: [tcl::mathop::+ {*}[dict values $found]] kept, inputs on their ties,\
+    and [dict size $used] taken into use as listed, in place"
+}
 set dbu [$block getDbUnitsPerMicron]
 foreach cluster [lsort [dict keys $extent]] {
   lassign [dict get $extent $cluster] x0 y0 x1 y1
