@@ -20,6 +20,7 @@ checks: scan-check xcheck
 # another netlist. The chain lengths come from the netlist, are compared with
 # the stitch lines of the placement log, and drive the shift testbench.
 # SCAN_LENGTHS_DIR may point the testbench at the lengths of another run.
+# SPARES_USED names the spares taken into use, which must be chained.
 SCAN_LOG ?= build/flow/logs/ihp-sg13g2/$(TOP)/base/3_3_place_gp.log
 SCAN_SEED ?= 1
 SCAN_TIMEOUT_S ?= 1800
@@ -30,7 +31,7 @@ scan-check: scan-check-placed scan-check-final
 define SCAN_TRACE
 @mkdir -p $(CHECKS_DIR)/scan/$*
 set -o pipefail; python3 scripts/scan_chains.py $(call SCAN_NETLIST_FOR,$*) \
-    --models $(CELL_MODELS) $(SRAM_MODELS) --log $(SCAN_LOG) \
+    --models $(CELL_MODELS) $(SRAM_MODELS) --log $(SCAN_LOG) $(if $(SPARES_USED),--spares-used $(SPARES_USED)) \
     --out $(CHECKS_DIR)/scan/$*/scan_chains.svh | tee $(CHECKS_DIR)/scan/$*/chains.log
 endef
 
