@@ -6,6 +6,12 @@ CONFIG := signoff/$(TOP).toml
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
+# Spares that a metal-only change took into use, in the list its edit step
+# writes. The spare checks of the final report, the scan trace, the targets
+# and the hand-off constraints then take them off the spare counts and check
+# them under their new names. Empty for a layout built from synthesis.
+SPARES_USED ?=
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
@@ -125,7 +131,8 @@ targets: $(if $(TARGETS_TIMED),$(TARGETS_SESSIONS))
 	python3 -B scripts/check_targets.py --run "$(TARGETS_RUN)" --netlist $(TARGETS_NETLIST) \
 		--synth-settings $(TARGETS_SYNTH_SETTINGS) --rtl rtl/$(TOP).sv --sizing runs/sizing.rst \
 		--floorplan-def $(TARGETS_FLOORPLAN_DEF) --def $(TARGETS_DEF) --lef $(LAYOUT_LEFS) \
-		--report $(TARGETS_REPORT) --timing $(TARGETS_TIMING) $(if $(TARGETS_ONLY),--only $(TARGETS_ONLY))
+		--report $(TARGETS_REPORT) --timing $(TARGETS_TIMING) $(if $(TARGETS_ONLY),--only $(TARGETS_ONLY)) \
+		$(if $(SPARES_USED),--spares-used $(SPARES_USED))
 
 # A session that cannot read sign-off's files leaves no report, which the check then fails.
 # OpenROAD times them, as sign-off does: the router's timer takes the early clock arrival at an

@@ -34,6 +34,11 @@ $(ECO_TREE)/applied.sha256: $(ECO_DIR)/tree.sha256
 .PHONY: eco-stamps-check
 eco-stamps-check:
 
+# SPARES TAKEN INTO USE
+# The edit step lists the spares it takes in eco/spares_used.tsv, and every
+# spare check of the ECO takes that list unless SPARES_USED names another.
+ECO_SPARES_USED := $(or $(SPARES_USED),$(wildcard eco/spares_used.tsv))
+
 # ECO SYNTHESIS
 # The patched RTL is synthesized with the settings of 1.0.
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
@@ -55,6 +60,7 @@ endif
 ECO_BASE_WORK_DIR := $(LAYOUT_PROJECT_DIR)/build/flow
 ECO_BASE_RESULTS_DIR := $(ECO_BASE_WORK_DIR)/results/ihp-sg13g2/lory_aoa/base
 ECO_BASE_DEF := $(ECO_BASE_WORK_DIR)/lory_aoa_final.def
+ECO_BASE_REPORTS_DIR := $(ECO_BASE_WORK_DIR)/reports/ihp-sg13g2/lory_aoa/base
 ECO_BASE_NETLIST := $(ECO_BASE_WORK_DIR)/lory_aoa_final.v
 ECO_EDITS := $(ECO_DIR)/edits.tcl
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -93,15 +99,18 @@ eco-layout: $(ECO_RESULTS_DIR)/6_1_fill.odb
 
 $(ECO_RESULTS_DIR)/6_1_fill.odb: $(ECO_STAMP)
 	rm -rf $(ECO_WORK_DIR)/results $(ECO_WORK_DIR)/logs $(ECO_WORK_DIR)/reports $(ECO_WORK_DIR)/objects
-	mkdir -p $(ECO_RESULTS_DIR) $(ECO_WORK_DIR)/logs/ihp-sg13g2/lory_aoa/base
+	mkdir -p $(ECO_RESULTS_DIR) $(ECO_WORK_DIR)/logs/ihp-sg13g2/lory_aoa/base $(ECO_WORK_DIR)/reports/ihp-sg13g2/lory_aoa/base
+	cp $(ECO_BASE_REPORTS_DIR)/3_spares.rpt $(ECO_WORK_DIR)/reports/ihp-sg13g2/lory_aoa/base/
 	cp $(ECO_BASE_RESULTS_DIR)/6_final.odb $(ECO_RESULTS_DIR)/eco_start.odb
 	cp $(ECO_BASE_RESULTS_DIR)/6_final.sdc $(ECO_RESULTS_DIR)/eco_start.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(LAYOUT_PROJECT_DIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_WINDOW_UM=$(ECO_WINDOW_UM)
 	test -s $@
 
-$(ECO_RESULTS_DIR)/6_final.odb: $(ECO_RESULTS_DIR)/6_1_fill.odb
-	$(ECO_ORFS) do-6_final.sdc do-6_report
+# The final report's spare check compares every spare with the released
+# layout and takes the list of those taken into use.
+$(ECO_RESULTS_DIR)/6_final.odb: $(ECO_RESULTS_DIR)/6_1_fill.odb $(ECO_SPARES_USED)
+	$(ECO_ORFS) do-6_final.sdc do-6_report SPARES_USED=$(abspath $(ECO_SPARES_USED)) SPARES_BASE_DEF=$(ECO_BASE_DEF)
 	$(ECO_ORFS) do-gds
 
 eco-final: $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_FINAL_NETLIST) $(ECO_PICTURE)
@@ -128,6 +137,7 @@ endif
 # would start from a routed database that the ECO does not have.
 ECO_HANDOFF_DIR := $(LAYOUT_PROJECT_DIR)/build/eco/handoff
 ECO_ON_LAYOUT = $(MAKE) --no-print-directory LAYOUT_WORK_DIR=$(ECO_WORK_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	SPARES_USED=$(ECO_SPARES_USED) \
 	-o $(ECO_RESULTS_DIR)/5_route.odb -o $(ECO_WORK_DIR)/stamps/final.sha256
 
 .PHONY: eco-handoff eco-checks eco-scan-check eco-xcheck eco-placed-check eco-mutant-proofs eco-targets eco-signoff
@@ -143,7 +153,7 @@ eco-checks: eco-scan-check eco-xcheck eco-placed-check eco-mutant-proofs
 
 eco-scan-check: eco-final
 	$(MAKE) --no-print-directory scan-check-eco SCAN_NETLIST=$(ECO_FINAL_NETLIST) \
-		SCAN_LOG=$(ECO_DIR)/edits_report.txt CHECKS_DIR=$(ECO_DIR)/checks
+		SCAN_LOG=$(ECO_DIR)/edits_report.txt CHECKS_DIR=$(ECO_DIR)/checks SPARES_USED=$(ECO_SPARES_USED)
 
 eco-xcheck: eco-tree
 	$(MAKE) --no-print-directory xcheck XCHECK_RTL_DIR=$(ECO_TREE)/rtl CHECKS_DIR=$(ECO_DIR)/checks
@@ -167,4 +177,4 @@ eco-signoff: eco-final eco-handoff eco-checks
 eco-targets:
 	$(MAKE) --no-print-directory targets TARGETS_DIR=$(ECO_DIR)/targets TARGETS_SIGNOFF=build/signoff/$(TOP)_eco \
 		TARGETS_NETLIST=$(ECO_SYNTH_NETLIST) TARGETS_SYNTH_SETTINGS=$(ECO_SYNTH_DIR)/settings.txt \
-		TARGETS_DEF=$(ECO_FINAL_DEF)
+		TARGETS_DEF=$(ECO_FINAL_DEF) SPARES_USED=$(ECO_SPARES_USED)
