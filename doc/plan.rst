@@ -1696,6 +1696,29 @@ A metal-only change starts from the released routed database and keeps every cel
 #. Route the changed nets incrementally, refill, and write the database, DEF, GDS and netlist as
    a new variant of the flow. The base layers must equal the release's.
 
+The edit step writes the spares it takes to ``eco/spares_used.tsv``, which is committed with its
+generator. It is tab-separated, with a header line and one line for each spare taken:
+
+============  ==================================================================================
+Column        Content
+============  ==================================================================================
+``spare``     The spare's name in the release, such as ``spare_finder0_nand2_0``
+``name``      Its new name, with the hierarchy divider ``/`` and without escapes, as the netlist
+              prints it, such as ``u_finder/eco_floor_3``
+``kind``      The kind of the spare's name (``nand2``)
+``function``  What the cell does in the change, in a few words
+``x``, ``y``  The cell's placement origin in the release, in um with three decimals
+============  ==================================================================================
+
+Make passes the list as ``SPARES_USED`` to the spare check of the final report, the scan trace,
+``make targets`` and the hand-off constraints check, and the ECO's rules take
+``eco/spares_used.tsv`` unless ``SPARES_USED`` names another file. Without it they check the
+release as before. With it, the spare counts drop by the listed spares (24 spare flops less those
+listed), each listed spare must stand under its new name as the same cell at the listed place,
+and a listed flop must be clocked and in a chain. The final report also compares every spare, used
+or not, with the release's DEF for its cell, place and orientation, so a spare that is lost,
+moved, resized or rewired outside the list stops the flow.
+
 Results of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
