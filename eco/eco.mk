@@ -71,7 +71,7 @@ ECO_LOGIC_TOP := lory_floor_logic
 ECO_LOGIC_NETLIST := $(ECO_DIR)/floor_logic.v
 ECO_BINDING := eco/floor_binding.json
 ECO_EDITS := $(ECO_DIR)/edits.tcl
-ECO_SPARES_USED := $(ECO_DIR)/spares_used.tsv
+ECO_SPARES_WRITTEN := $(ECO_DIR)/spares_used.tsv
 SPARE_KINDS := sg13g2_sdfrbpq_1 sg13g2_a22oi_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_o21ai_1 \
 	sg13g2_nand3_1 sg13g2_nand4_1 sg13g2_nor4_1 sg13g2_a21oi_1 sg13g2_buf_4 sg13g2_tiehi sg13g2_tielo
 
@@ -83,13 +83,13 @@ ifneq ($(LAYOUT_WORK_DIR),$(ECO_WORK_DIR))
 $(ECO_EDITS): $(ECO_LOGIC_NETLIST) $(ECO_BINDING) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) scripts/eco_spares.py
 	python3 scripts/eco_spares.py --layout-netlist $(ECO_BASE_NETLIST) --layout-def $(ECO_BASE_DEF) \
 		--patch-netlist $(ECO_LOGIC_NETLIST) --binding $(ECO_BINDING) --edits $@.new \
-		--spares-used $(ECO_SPARES_USED) --report $(ECO_DIR)/edits_report.txt
+		--spares-used $(ECO_SPARES_WRITTEN) --report $(ECO_DIR)/edits_report.txt
 	mv $@.new $@
 endif
 
 # The committed list of spares taken must be the one that the edit step writes.
 eco-spares-check: $(ECO_EDITS)
-	@cmp $(ECO_SPARES_USED) eco/spares_used.tsv && echo "spares taken: as committed in eco/spares_used.tsv" \
+	@cmp $(ECO_SPARES_WRITTEN) eco/spares_used.tsv && echo "spares taken: as committed in eco/spares_used.tsv" \
 		|| { echo "FAIL spares taken differ from eco/spares_used.tsv"; exit 1; }
 
 # ECO LAYOUT
@@ -105,8 +105,7 @@ ECO_STAMP := $(ECO_WORK_DIR)/stamps/eco.sha256
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(ECO_WORK_DIR) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_DIR)/config.mk WORK_HOME=$(ECO_WORK_DIR) \
-	OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH_NETLIST)) SDC_FILE=$(LAYOUT_SDC) \
-	SPARES_USED=$(abspath eco/spares_used.tsv)
+	OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH_NETLIST)) SDC_FILE=$(LAYOUT_SDC)
 
 ifneq ($(LAYOUT_WORK_DIR),$(ECO_WORK_DIR))
 $(ECO_STAMP): $(ECO_EDITS) $(LAYOUT_PROJECT_DIR)/eco/metal.tcl $(ECO_BASE_RESULTS_DIR)/6_final.odb $(FINAL_SCRIPTS) layout-stamps-check
@@ -121,8 +120,6 @@ $(ECO_RESULTS_DIR)/6_1_fill.odb: $(ECO_STAMP)
 	cp $(ECO_BASE_REPORTS_DIR)/3_spares.rpt $(ECO_WORK_DIR)/reports/ihp-sg13g2/lory_aoa/base/
 	cp $(ECO_BASE_RESULTS_DIR)/6_final.odb $(ECO_RESULTS_DIR)/eco_start.odb
 	cp $(ECO_BASE_RESULTS_DIR)/6_final.sdc $(ECO_RESULTS_DIR)/eco_start.sdc
-	mkdir -p $(ECO_WORK_DIR)/reports/ihp-sg13g2/lory_aoa/base
-	cp $(ECO_BASE_WORK_DIR)/reports/ihp-sg13g2/lory_aoa/base/3_spares.rpt $(ECO_WORK_DIR)/reports/ihp-sg13g2/lory_aoa/base/
 	$(ECO_ORFS) run RUN_SCRIPT=$(LAYOUT_PROJECT_DIR)/eco/metal.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS)
 	test -s $@
