@@ -432,6 +432,35 @@ existing gated groups sit within 0.021 ns of the register mean and the planned e
 have at least 2.17 ns of setup slack at the slow corner, against gate clocks that lead the leaves
 by 0.70 to 0.93 ns; and the spares are 0.19% of the L.
 
+Review of release 1.2's records
+-------------------------------
+
+Before the change of release 1.3, the records of release 1.2 were read again against its
+sign-off reports. Two findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 35 15
+
+   * - ID
+     - Finding
+     - Action
+     - Status
+   * - Q1
+     - The release record of 1.2 and the README's weaknesses do not say that sign-off's RTL check
+       rests 187 of 16,675 compare points, in the CORDIC, on random cycles rather than a proof.
+       Only the run record of the new base says it.
+     - Listed in the release record (*Release 1.2*, not checked), in the README's weaknesses and in
+       the records of 1.3.
+     - listed
+   * - Q2
+     - The worst setup path of 1.2 at the slow corner (+0.555 ns) runs through an ``o21ai_1``
+       (``u_search/_09840_``) that drives 71 fF with a 1.09 ns slew, by sign-off's setup report of
+       the release run. A metal-only change cannot resize it.
+     - The README names it as the first item for the next base layout. The change of 1.3 reads the
+       slew of each of its own nets, and a spare ``buf4`` goes on any that needs it.
+     - listed
+
 Review of the change of release 1.3
 -----------------------------------
 

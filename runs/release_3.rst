@@ -82,3 +82,11 @@ Not checked, or checked elsewhere
   leaves two mutants that change only when a clock gate opens; the clock gate checks, run as a
   second bench in the whole run, catch both. The frame control's ``post_busy_seen`` mutant
   survives, not proved equivalent, as in 1.0 and 1.1.
+* Sign-off's RTL check of the release rests 187 of its 16,675 compare points, all in the CORDIC, on
+  20,000 random cycles rather than a proof, as in 1.1 (run record *New base of release 1.2*). The
+  first edition of this record left that out; it is added here after the review of 1.2's records
+  (review table, *Review of release 1.2's records*).
+* The worst setup path of the release run, u_search/pair_pipe[1] to u_search/real_b[25] at
+  +0.555 ns in ``func`` at the slow corner, runs through ``u_search/_09840_``, an ``o21ai_1`` that
+  drives 71 fF with a 1.09 ns slew (sign-off's setup report). Sizing is not done in 1.2, and a
+  metal-only change cannot resize it; it is the first item for the next base layout.

@@ -144,6 +144,11 @@ Weaknesses that stay listed:
 - The abstract of 1.2 is not byte-equal to 1.1's: the pins' antenna figures follow the new
   routing. Sign-off's rebuilt check compares 1.2's views with 1.2's committed ones, and
   `make abstract-check` compares the rest with 1.1's.
+- Sign-off's RTL check of 1.2 rests 187 of its 16,675 compare points, in the CORDIC, on random
+  cycles rather than a proof (`runs/base_1.rst`, `runs/release_3.rst`).
+- The worst setup path of 1.2 (+0.555 ns, u_search/pair_pipe[1] to u_search/real_b[25]) runs
+  through `u_search/_09840_`, an `o21ai_1` driving 71 fF with a 1.09 ns slew. A metal-only change
+  cannot resize it: it is the first item for the next base layout.
 - Metal density is not checked by sign-off, and the block has fill cells but no metal or Activ
   fill, which is left to the chip's top-level fill. The kit's density deck on the release GDS
   reports the minimum-density rules of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, globally
