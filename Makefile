@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include tools/checks.mk
 include eco/eco.mk
+include tools/spares.mk
 
 # The layout reads the synthesized netlist by its absolute path.
 $(LAYOUT_NETLIST): $(SYNTH_NETLIST) ;

@@ -80,10 +80,12 @@ SPARE_KINDS := sg13g2_sdfrbpq_1 sg13g2_a22oi_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g
 eco-edits: $(ECO_EDITS)
 
 ifneq ($(LAYOUT_WORK_DIR),$(ECO_WORK_DIR))
-$(ECO_EDITS): $(ECO_LOGIC_NETLIST) $(ECO_BINDING) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) scripts/eco_spares.py
+$(ECO_EDITS): $(ECO_LOGIC_NETLIST) $(ECO_BINDING) $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) scripts/eco_spares.py \
+		$(ECO_BASE_WORK_DIR)/logs/ihp-sg13g2/lory_aoa/base/3_3_place_gp.log
 	python3 scripts/eco_spares.py --layout-netlist $(ECO_BASE_NETLIST) --layout-def $(ECO_BASE_DEF) \
 		--patch-netlist $(ECO_LOGIC_NETLIST) --binding $(ECO_BINDING) --edits $@.new \
-		--spares-used $(ECO_SPARES_WRITTEN) --report $(ECO_DIR)/edits_report.txt
+		--spares-used $(ECO_SPARES_WRITTEN) --report $(ECO_DIR)/edits_report.txt \
+		--scan-log $(ECO_BASE_WORK_DIR)/logs/ihp-sg13g2/lory_aoa/base/3_3_place_gp.log
 	mv $@.new $@
 endif
 

@@ -42,7 +42,6 @@ set start_instances [llength [$block getInsts]]
 
 # EDITS
 set ::touched [dict create]
-set ::lost [dict create]
 set ::taken {}
 
 proc touch {net} {
@@ -88,7 +87,6 @@ proc eco_connect {inst_name pin net_name} {
   if {$old ne "NULL"} {
     $old setDoNotTouch false
     touch $old
-    dict set ::lost [$old getName] 1
     $iterm disconnect
   }
   $net setDoNotTouch false
@@ -119,26 +117,21 @@ foreach net [$block getNets] {
   $net setDoNotTouch true
   incr held
 }
-# A net that only gains pins keeps its wires and is joined to its new pins; a
-# net that loses a pin is routed anew, since its old wire reaches that pin.
+# Every touched net is routed anew below the held layers. The edit step takes
+# only nets without wire there, so those layers keep their shapes.
 set rerouted {}
-set extended {}
 foreach name [dict keys $::touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL" && ![dict exists $::lost $name]} {
-    lappend extended $net
-    continue
-  }
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
   lappend rerouted $net
 }
-utl::info FLW 1311 "Nets held: $held; nets routed anew: [llength $rerouted]; nets kept and extended: [llength $extended]"
+utl::info FLW 1311 "Nets held: $held; nets routed anew: [llength $rerouted]"
 set_net_routing -layers $::env(ECO_ROUTING_LAYERS) $rerouted
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 

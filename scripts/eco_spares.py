@@ -2,6 +2,7 @@
 """Binds a metal-only change to spare cells of a routed layout and writes the stage's edit list."""
 import argparse
 import collections
+import fnmatch
 import json
 import math
 import re
@@ -78,6 +79,19 @@ def read_def_places(path):
     return places
 
 
+def read_def_layers(path):
+    """Routing layers and vias of each net's wiring."""
+    text = open(path).read()
+    section = text.split("\nNETS", 1)[1].split("END NETS", 1)[0]
+    layers = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", section, re.M | re.S):
+        route = match.group(2).split("+ ROUTED", 1)[1] if "+ ROUTED" in match.group(2) else ""
+        used = set(re.findall(r"(?:^|NEW)\s+(\w+) ", route))
+        used.update(re.findall(r"\)\s+((?:Top)?Via\d)\w*", route))
+        layers[plain(match.group(1))] = used
+    return layers
+
+
 # PATCH NETLIST
 def read_patch(path, module):
     text = open(path).read()
@@ -111,11 +125,31 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--spares-used", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--scan-log", required=True, help="placement log with the stitched chain lengths")
     args = parser.parse_args()
 
     binding = json.load(open(args.binding))
     cells, drivers, loads = read_netlist(args.layout_netlist)
     places = read_def_places(args.layout_def)
+    layers = read_def_layers(args.layout_def)
+    held_layers = set(binding.get("held_layers", []))
+    allow_held = binding.get("allow_held", {})
+
+    def held(net):
+        """Layers above the change's reach that a net's wiring uses."""
+        return sorted(layers.get(net, set()) & held_layers)
+
+    # A net may keep the change from a held layer only where the binding allows that layer for it.
+    def allowance(net):
+        entries = [entry for pattern, entry in allow_held.items()
+                   if pattern == net or ("*" in pattern and fnmatch.fnmatchcase(net, pattern))]
+        for entry in entries:
+            if set(held(net)) <= set(entry["layers"]):
+                return entry["reason"]
+        return None
+
+    def routable(net):
+        return not held(net) or allowance(net) is not None
     inputs, outputs, gates, assigns = read_patch(args.patch_netlist, binding["module"])
     failures = []
 
@@ -149,6 +183,18 @@ def main():
         if cell not in cells or pin not in cells[cell][1]:
             failures.append(f"pin {cell}/{pin} is not in the layout")
 
+    # A net that the change touches is routed anew below the held layers, so it must have no
+    # wire there, or the held layers change.
+    for port, net in binding["inputs"].items():
+        if not routable(net):
+            failures.append(f"input {port}: net {net} has wire on {', '.join(held(net))}")
+    for cell, pin in moved_pins:
+        net = cells.get(cell, (None, {}))[1].get(pin)
+        if net and not routable(net):
+            failures.append(f"pin {cell}/{pin}: net {net} has wire on {', '.join(held(net))}")
+    moved_pins += [pin.rsplit("/", 1) for pin in binding.get("tie_high", [])]
+    moved_cells = {cell for cell, _ in moved_pins}
+
     def fan_in_cells(net, seen):
         driver = drivers.get(net)
         if not driver or driver[0] in seen:
@@ -180,7 +226,18 @@ def main():
     nets_of_gate = {name: [net for pin, net in pins.items()] for name, (_, pins) in gates.items()}
     register_name = register["name"]
     nets_of_gate[register_name] = [register["q"], register["d"]]
-    anchors[register["q"]] += [where(cell) for cell in register.get("near", [])]
+    # The register is pulled to the sinks of the clock leaves that could take it, as hard as a late net.
+    leaf = re.compile(register["clock_leaves"])
+    leaf_sinks = []
+    for cell, (master, pins) in cells.items():
+        clock = pins.get("CLK", "")
+        if "sdf" in master and not SPARE.match(cell) and leaf.fullmatch(clock) and len(loads[clock]) < FANOUT_LIMIT \
+                and routable(clock):
+            leaf_sinks.append(where(cell))
+    if leaf_sinks:
+        anchors["clock leaf"] = [(sum(x for x, _ in leaf_sinks) / len(leaf_sinks),
+                                  sum(y for _, y in leaf_sinks) / len(leaf_sinks))]
+        nets_of_gate[register_name].append("clock leaf")
     gates_on_net = collections.defaultdict(list)
     for gate, nets in nets_of_gate.items():
         for net in nets:
@@ -189,7 +246,7 @@ def main():
     centre = (sum(x for x, _ in all_anchors) / len(all_anchors), sum(y for _, y in all_anchors) / len(all_anchors))
     # Nets after a late input pull harder, so that the gates on the late path sit together.
     late = set()
-    frontier = list(binding.get("late_inputs", []))
+    frontier = list(binding.get("late_inputs", [])) + ["clock leaf"]
     while frontier:
         net = frontier.pop()
         if net in late:
@@ -221,7 +278,9 @@ def main():
     for name, (master, x, y) in places.items():
         match = SPARE.match(name)
         if match and match.group(2) in MASTER_OF_KIND:
-            free[name] = (match.group(1), match.group(2), x, y)
+            ties = [net for pin, net in cells.get(name, (None, {}))[1].items() if pin not in OUTPUT_PINS]
+            if all(routable(net) for net in ties):
+                free[name] = (match.group(1), match.group(2), x, y)
     first_clusters = set(binding["first_clusters"])
 
     def cost(gate_kind, gate_place, spare):
@@ -385,6 +444,8 @@ def main():
                 # The spare's inputs are tied low already.
                 continue
             if source == "1":
+                if not routable(f"spare_{cluster}_high_0"):
+                    failures.append(f"spare_{cluster}_high_0 has wire on {', '.join(held(f'spare_{cluster}_high_0'))}")
                 lines.append(f"eco_connect {spare} {spare_pin} spare_{cluster}_high_0")
             else:
                 lines.append(f"eco_connect {spare} {spare_pin} {layout_net(pins[source])}")
@@ -430,11 +491,11 @@ def main():
                         for net in candidates)
         return scored[0] if scored else (None, None)
 
-    leaf = re.compile(register["clock_leaves"])
     reset_nets = {cells[cell][1]["RESET_B"] for cell in cells if "RESET_B" in cells[cell][1]}
-    reset_nets = [net for net in reset_nets if loads_of(net) < FANOUT_LIMIT and root_of(net) == reset_root]
+    reset_nets = [net for net in reset_nets
+                  if loads_of(net) < FANOUT_LIMIT and root_of(net) == reset_root and routable(net)]
     scan_nets = {cells[cell][1]["SCE"] for cell in cells if "SCE" in cells[cell][1] and not SPARE.match(cell)}
-    scan_nets = [net for net in scan_nets if loads_of(net) < FANOUT_LIMIT]
+    scan_nets = [net for net in scan_nets if loads_of(net) < FANOUT_LIMIT and routable(net)]
     reset_distance, reset_net = nearest(reset_nets)
     scan_distance, scan_net = nearest(scan_nets)
 
@@ -443,7 +504,7 @@ def main():
     for cell, (master, pins) in cells.items():
         if "sdf" not in master or SPARE.match(cell) or not leaf.fullmatch(pins.get("CLK", "")):
             continue
-        if loads_of(pins["CLK"]) >= FANOUT_LIMIT:
+        if loads_of(pins["CLK"]) >= FANOUT_LIMIT or not routable(pins["CLK"]) or not routable(pins["Q"]):
             continue
         following = [(other, other_pin) for other, other_pin in loads.get(pins["Q"], []) if other_pin == "SCD"]
         if len(following) != 1:
@@ -465,13 +526,40 @@ def main():
         lines.append(f"eco_connect {flop} Q {register['q_net']}")
         lines.append(f"eco_connect {next_flop} SCD {register['q_net']}")
 
+    def leads_on(net, depth):
+        if re.fullmatch(r"scan_out\[\d+\]", net) or any(pin == "SCD" for _, pin in loads.get(net, [])):
+            return True
+        if depth == 0:
+            return False
+        return any(leads_on(cells[cell][1].get("X") or cells[cell][1].get("Y"), depth - 1)
+                   for cell, pin in loads.get(net, []) if re.match(r"sg13g2_(buf|inv)_", cells[cell][0]))
+
+    def chain_of(flop):
+        """Number of the scan output that a flop's chain ends at, through buffers and inverters."""
+        net = cells[flop][1]["Q"]
+        for _ in range(100000):
+            port = re.fullmatch(r"scan_out\[(\d+)\]", net)
+            if port:
+                return int(port.group(1))
+            following = [(cell, pin) for cell, pin in loads.get(net, []) if pin == "SCD"]
+            if following:
+                net = cells[following[0][0]][1]["Q"]
+                continue
+            # The scan path leads on through the repeaters that reach the next SCD or the port.
+            repeaters = [cell for cell, pin in loads.get(net, [])
+                         if re.match(r"sg13g2_(buf|inv)_", cells[cell][0])]
+            onward = [cell for cell in repeaters if leads_on(cells[cell][1].get("X") or cells[cell][1].get("Y"), 8)]
+            if not onward:
+                return None
+            net = cells[onward[0]][1].get("X") or cells[onward[0]][1].get("Y")
+        return None
+
     # TIES
-    # Pins of the layout that now read a constant take a low tie of the nearest cluster with room.
+    # Pins of the layout that now read a constant take a tie of the nearest cluster with room.
     tie_loads = collections.Counter()
     for net, net_loads in loads.items():
-        if re.fullmatch(r"spare_[a-z0-9]+_low_\d+", net):
+        if re.fullmatch(r"spare_[a-z0-9]+_(low|high)_\d+", net) and routable(net):
             tie_loads[net] = len(net_loads)
-    taken_pins = collections.Counter()
     for line in lines:
         words = line.split()
         if words[0] == "eco_connect" and SPARE.match(words[1]):
@@ -485,53 +573,18 @@ def main():
         driver = drivers.get(net)
         if driver:
             tie_places[net] = where(driver[0])
-    for target in binding["tie_low"]:
-        cell, pin = target.rsplit("/", 1)
-        here = where(cell)
-        choices = sorted((math.hypot(tie_places[net][0] - here[0], tie_places[net][1] - here[1]), net)
-                         for net in tie_places if tie_loads[net] < FANOUT_LIMIT)
-        if not choices:
-            failures.append(f"no low tie with room for {target}")
-            continue
-        tie = choices[0][1]
-        tie_loads[tie] += 1
-        lines.append(f"eco_connect {cell} {pin} {tie}")
-
-    # REPORT
-    role_of_output = binding["roles"]
-    feeds = collections.defaultdict(set)
-
-    def mark(net, role, seen):
-        for gate in gates_on_net[net]:
-            if gate == register_name or gate in seen:
+    for level, targets in (("low", binding["tie_low"]), ("high", binding.get("tie_high", []))):
+        for target in targets:
+            cell, pin = target.rsplit("/", 1)
+            here = where(cell)
+            choices = sorted((math.hypot(tie_places[net][0] - here[0], tie_places[net][1] - here[1]), net)
+                             for net in tie_places if f"_{level}_" in net and tie_loads[net] < FANOUT_LIMIT)
+            if not choices:
+                failures.append(f"no {level} tie with room for {target}")
                 continue
-            master, pins = gates[gate]
-            if net in [other for pin, other in pins.items() if pin in OUTPUT_PINS]:
-                seen.add(gate)
-                feeds[gate].add(role)
-                for pin, other in pins.items():
-                    if pin not in OUTPUT_PINS:
-                        mark(other, role, seen)
-
-    for port in outputs:
-        mark(port, port, set())
-    for source, port in ((s, p) for p, s in assigns.items()):
-        mark(source, port, set())
-    with open(args.spares_used, "w") as table:
-        table.write("spare\tname\tkind\tx_um\ty_um\tfunction\n")
-        for gate in sorted(bound, key=lambda gate: bound[gate][0]):
-            spare, pin_map = bound[gate]
-            master, x, y = places[spare]
-            kind = KIND_OF_MASTER[master]
-            if gate == register_name:
-                role = register["role"]
-            else:
-                gate_kind = KIND_OF_MASTER[gates[gate][0]]
-                role = role_of_output.get(",".join(sorted(feeds[gate])), ",".join(sorted(feeds[gate])))
-                if gate_kind != kind:
-                    role += f" ({gate_kind.replace('buf4', 'buffer')} from a {kind})"
-            table.write(f"{spare}\t{spare}\t{kind}\t{x:.2f}\t{y:.2f}\t{role}\n")
-            used.append((spare, kind, role))
+            tie = choices[0][1]
+            tie_loads[tie] += 1
+            lines.append(f"eco_connect {cell} {pin} {tie}")
 
     # Nets that the edits touch: every new net, and the old and new net of each pin moved.
     touched = set(new_nets) | {register["q_net"]}
@@ -543,8 +596,11 @@ def main():
             if old:
                 touched.add(old)
     left = collections.defaultdict(collections.Counter)
-    for spare, (cluster, kind, _, _) in free.items():
-        left[cluster][kind] += 1
+    taken_spares = {spare for spare, _ in bound.values()}
+    for name in places:
+        match = SPARE.match(name)
+        if match and match.group(2) in MASTER_OF_KIND and name not in taken_spares:
+            left[match.group(1)][match.group(2)] += 1
     with open(args.report, "w") as report:
         report.write(f"change gates: {len(gates)} and the register; spares taken: {len(bound)}; "
                      f"weighted net length {wire_estimate:.0f} um after {rounds} rounds\n")
@@ -553,10 +609,23 @@ def main():
             report.write(f"  {spare:28s} for {gate:10s} at {places[spare][1]:8.2f} {places[spare][2]:8.2f}, "
                          f"aimed at {location[gate][0]:8.2f} {location[gate][1]:8.2f}\n")
         report.write(f"nets touched: {len(touched)}\n")
+        for net in sorted(touched):
+            if held(net):
+                report.write(f"  {net} has wire on {', '.join(held(net))}: {allowance(net) or 'not allowed'}\n")
+                if allowance(net) is None:
+                    failures.append(f"touched net {net} has wire on {', '.join(held(net))}")
         report.write(f"register clock leaf {clock_net} ({clock_distance and round(clock_distance)} um), "
                      f"reset {reset_net}, scan enable {scan_net}\n")
         if previous:
             report.write(f"chain: after {previous_flop}, before {next_flop}\n")
+            # Chain lengths after the edit, in the form of the placement log, for the scan checks.
+            chain = chain_of(previous_flop)
+            lengths = re.findall(r"Scan chain (\d+) on (\w+): (\d+) flops", open(args.scan_log).read())
+            if chain is None or not lengths:
+                failures.append("the register's chain or the placement log's chain lengths are missing")
+            for number, clock, length in lengths:
+                length = int(length) + (1 if int(number) == chain else 0)
+                report.write(f"Scan chain {number} on {clock}: {length} flops\n")
         report.write("spares left by cluster:\n")
         kinds = sorted(MASTER_OF_KIND)
         report.write("  cluster  " + " ".join(f"{kind:>7s}" for kind in kinds) + "\n")

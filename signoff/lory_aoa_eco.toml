@@ -92,3 +92,41 @@ built = "build/eco/handoff/lory_aoa_fast.lib"
 [[goal]]
 figure = "power_mw"
 max = 27.0
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The bound is derived in the specification, section Release 1.3: the nets that the edit step
+# touches and half as many again for neighbours that the router moves aside below Metal4.
+[[goal]]
+figure = "nets_rerouted"
+max = 143
+
+# FROZEN LAYOUT
+[frozen]
+start = "build/flow/lory_aoa_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.3 is a metal-only change of release 1.2's routed layout: every cell stands where it stood, so the base layers are the same, and the grid's Metal5 and the layers above it, where the chip's TopMetal2 joins the grid, keep every shape"
+
+# FAULTS
+[[fault]]
+name = "eco_taken_flop_off_chain"
+build = "python3 tests/faults/eco_cut_taken_flop.py build/eco/flow/lory_aoa_final.v eco/spares_used.tsv"
+command = "make --no-print-directory scan-sim-eco SCAN_NETLIST=build/eco/flow/lory_aoa_final.v CHECKS_DIR=build/eco/checks"
+says = "SCAN SHIFT FAILED"
+needs = ["build/eco/flow/lory_aoa_final.v", "build/eco/checks/scan/eco/scan_chains.svh"]
+release = true
