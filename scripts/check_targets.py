@@ -260,10 +260,10 @@ def is_spare(name):
     return re.match(r"spare_[a-z0-9]+_", name) is not None
 
 
-def utilization(design, macros, spares=True):
+def utilization(design, macros, spares=True, taken=()):
     area = 0.0
     for name, component in design["components"].items():
-        if not is_fill(component["master"]) and (spares or not is_spare(name)):
+        if not is_fill(component["master"]) and (spares or not is_spare(name) or name in taken):
             width, height = macros[component["master"]]["size"]
             area += width * height
     return 100.0 * area / l_area(design)
@@ -274,43 +274,44 @@ def check_utilization(report, args, macros, floorplan, final):
     report.target("floorplan_utilization", abs(value - TARGET_UTILIZATION) <= FLOORPLAN_TOLERANCE,
                   f"{value:.1f}% of the L in cells and SRAMs",
                   f"{TARGET_UTILIZATION:.0f} +/- {FLOORPLAN_TOLERANCE:.0f} points", args.floorplan_def)
+    # Spares taken into use are logic, so only the free ones are left out of the bare figure.
+    taken = {spare.spare for spare in read_spares_used(args.spares_used)} if args.spares_used else set()
     fill = sum(1 for c in final["components"].values() if is_fill(c["master"]))
-    spares = sum(1 for name in final["components"] if is_spare(name))
+    spares = sum(1 for name in final["components"] if is_spare(name) and name not in taken)
     value = utilization(final, macros)
-    bare = utilization(final, macros, spares=False)
+    bare = utilization(final, macros, spares=False, taken=taken)
     report.target("routed_utilization", value <= ROUTED_UTILIZATION_MAX,
-                  f"{value:.2f}% of the L in cells and SRAMs, {bare:.2f}% without the {spares} spare cells and ties, "
+                  f"{value:.2f}% of the L in cells and SRAMs, {bare:.2f}% without the {spares} "
+                  f"{'free ' if taken else ''}spare cells and ties, "
                   f"{fill} fill cells aside", f"at most {ROUTED_UTILIZATION_MAX}% with the spares", args.def_file)
 
 
 # SPARE CELLS
 # The spares are counted apart from the logic cells: the synthesized netlist, which the logic cell count
 # reads, must hold none, and the final layout every one of the mix in each cluster, less the spares that a
-# metal-only change took into use. Those stand under their new names, as the listed cell at the listed place.
+# metal-only change took into use. Those keep their names and must stand as the listed cell at the listed place.
 def check_spares(report, args, macros, final):
     _, _, _, in_netlist = count_netlist(args.netlist, macros)
     used = read_spares_used(args.spares_used) if args.spares_used else []
     wanted = {}
     taken = []
-    plain = {name.replace("\\", ""): component for name, component in final["components"].items()}
     for spare in used:
         mix = wanted.setdefault(spare.cluster, dict(SPARE_MIX))
         mix[spare.master] -= 1
-        component = plain.get(spare.name)
-        if spare.spare in plain:
-            taken.append(f"{spare.spare} still stands as a spare")
+        component = final["components"].get(spare.spare)
         if component is None:
-            taken.append(f"{spare.spare} listed as {spare.name}, which is missing")
+            taken.append(f"{spare.spare} is listed but missing")
         elif component["master"] != spare.master:
-            taken.append(f"{spare.name} is {component['master']}, not {spare.master}")
+            taken.append(f"{spare.spare} is {component['master']}, not {spare.master}")
         elif component["rect"] is None or abs(component["origin"][0] - spare.x) > 0.0005 \
                 or abs(component["origin"][1] - spare.y) > 0.0005:
             place = "unplaced" if component["rect"] is None else "at ({:.3f}, {:.3f})".format(*component["origin"])
-            taken.append(f"{spare.name} {place}, listed at ({spare.x:.3f}, {spare.y:.3f})")
+            taken.append(f"{spare.spare} {place}, listed at ({spare.x:.3f}, {spare.y:.3f})")
+    listed = {spare.spare for spare in used}
     clusters = {}
     ties = {}
     for name, component in final["components"].items():
-        if not is_spare(name):
+        if not is_spare(name) or name in listed:
             continue
         master = component["master"]
         cluster = name.split("_")[1]

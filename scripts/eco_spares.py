@@ -518,7 +518,7 @@ def main():
     for source, port in ((s, p) for p, s in assigns.items()):
         mark(source, port, set())
     with open(args.spares_used, "w") as table:
-        table.write("spare\tname\tkind\tx_um\ty_um\tfunction\n")
+        table.write("spare\tkind\tfunction\tx\ty\n")
         for gate in sorted(bound, key=lambda gate: bound[gate][0]):
             spare, pin_map = bound[gate]
             master, x, y = places[spare]
@@ -530,7 +530,7 @@ def main():
                 role = role_of_output.get(",".join(sorted(feeds[gate])), ",".join(sorted(feeds[gate])))
                 if gate_kind != kind:
                     role += f" ({gate_kind.replace('buf4', 'buffer')} from a {kind})"
-            table.write(f"{spare}\t{spare}\t{kind}\t{x:.2f}\t{y:.2f}\t{role}\n")
+            table.write(f"{spare}\t{kind}\t{role}\t{x:.3f}\t{y:.3f}\n")
             used.append((spare, kind, role))
 
     # Nets that the edits touch: every new net, and the old and new net of each pin moved.

@@ -224,10 +224,13 @@ def read_log(path):
 
 def check(netlist, log_lengths, used=None):
     failures = []
-    # Spare flops stand unconnected for later changes, on no chain and no clock.
-    spares = sorted(name for name, (cell, _) in netlist.cells.items() if SCAN_FLOP.match(cell) and SPARE.match(name))
+    # Free spare flops stand unconnected for later changes, on no chain and no clock. Spares taken
+    # into use keep their names and are ordinary flops.
+    listed = {spare.spare for spare in used or []}
+    spares = sorted(name for name, (cell, _) in netlist.cells.items()
+                    if SCAN_FLOP.match(cell) and SPARE.match(name) and name not in listed)
     scan_flops = sorted(name for name, (cell, _) in netlist.cells.items()
-                        if SCAN_FLOP.match(cell) and not SPARE.match(name))
+                        if SCAN_FLOP.match(cell) and (not SPARE.match(name) or name in listed))
     plain = sorted(f"{name} ({cell})" for name, (cell, _) in netlist.cells.items() if PLAIN_STORAGE.match(cell))
     if plain:
         failures.append(f"{len(plain)} storage cells without scan, first {plain[0]}")
@@ -264,27 +267,26 @@ def check(netlist, log_lengths, used=None):
     clocked_spares = [flop for flop in spares if netlist.clock_of(flop) is not None]
     if clocked_spares:
         failures.append(f"{len(clocked_spares)} spare flops on a clock, first {clocked_spares[0]}")
-    print(f"spare flops: {len(spares)}, in no chain and on no clock" if not chained_spares and not clocked_spares
-          else f"spare flops: {len(spares)}")
+    label = "free spare flops" if used else "spare flops"
+    print(f"{label}: {len(spares)}, in no chain and on no clock" if not chained_spares and not clocked_spares
+          else f"{label}: {len(spares)}")
 
-    # Spares taken into use are ordinary cells under new names, and a flop among them is chained and clocked.
+    # Spares taken into use stand as listed, and a flop among them is chained and clocked.
     if used is not None:
         taken_flops = [spare for spare in used if spare.kind == "sdfrbpq"]
         for spare in used:
-            if spare.spare in netlist.cells:
-                failures.append(f"{spare.spare} is listed as taken into use as {spare.name} but still stands as a spare")
-            if spare.name not in netlist.cells:
-                failures.append(f"{spare.spare} is listed as taken into use as {spare.name}, which is missing")
-            elif netlist.cells[spare.name][0] != spare.master:
-                failures.append(f"{spare.name} is {netlist.cells[spare.name][0]}, not {spare.master} as listed")
+            if spare.spare not in netlist.cells:
+                failures.append(f"{spare.spare} is listed as taken into use but missing")
+            elif netlist.cells[spare.spare][0] != spare.master:
+                failures.append(f"{spare.spare} is {netlist.cells[spare.spare][0]}, not {spare.master} as listed")
             elif spare.kind == "sdfrbpq":
-                if spare.name not in owner:
-                    failures.append(f"{spare.name}, spare {spare.spare} taken into use, is in no chain")
-                if netlist.clock_of(spare.name) is None:
-                    failures.append(f"{spare.name}, spare {spare.spare} taken into use, is on no clock")
+                if spare.spare not in owner:
+                    failures.append(f"{spare.spare}, taken into use, is in no chain")
+                if netlist.clock_of(spare.spare) is None:
+                    failures.append(f"{spare.spare}, taken into use, is on no clock")
         expected = SPARE_CLUSTERS * SPARE_FLOPS_PER_CLUSTER - len(taken_flops)
         if len(spares) != expected:
-            failures.append(f"{len(spares)} spare flops, expected {expected} "
+            failures.append(f"{len(spares)} free spare flops, expected {expected} "
                             f"({SPARE_CLUSTERS * SPARE_FLOPS_PER_CLUSTER} less {len(taken_flops)} taken into use)")
         print(f"spares taken into use: {len(used)}, {len(taken_flops)} of them flops")
 

@@ -8,10 +8,10 @@ KIND_MASTERS = {"sdfrbpq": "sg13g2_sdfrbpq_1", "a22oi": "sg13g2_a22oi_1", "inv":
                 "a21oi": "sg13g2_a21oi_1", "buf4": "sg13g2_buf_4"}
 SPARE_CLUSTERS = 12
 SPARE_FLOPS_PER_CLUSTER = 2
-HEADER = ["spare", "name", "kind", "function", "x", "y"]
+HEADER = ["spare", "kind", "function", "x", "y"]
 SPARE_NAME = re.compile(r"spare_([a-z0-9]+)_([a-z0-9]+)_\d+")
 
-SpareUsed = collections.namedtuple("SpareUsed", "spare name kind master cluster function x y")
+SpareUsed = collections.namedtuple("SpareUsed", "spare kind master cluster function x y")
 
 
 class SpareListError(ValueError):
@@ -30,15 +30,13 @@ def read_spares_used(path):
         fields = line.split("\t")
         match = SPARE_NAME.fullmatch(fields[0]) if len(fields) == len(HEADER) else None
         try:
-            x, y = float(fields[4]), float(fields[5])
+            x, y = float(fields[3]), float(fields[4])
         except (IndexError, ValueError):
             match = None
-        if (not match or match.group(2) != fields[2] or fields[2] not in KIND_MASTERS or not fields[1]
-                or fields[1].startswith("spare_") or "\\" in fields[1]):
+        if not match or match.group(2) != fields[1] or fields[1] not in KIND_MASTERS:
             raise SpareListError(f"{path}:{number}: unreadable line: {line}")
-        if fields[0] in seen or fields[1] in seen:
-            raise SpareListError(f"{path}:{number}: {fields[0]} or {fields[1]} is listed twice")
-        seen.update(fields[:2])
-        spares.append(SpareUsed(fields[0], fields[1], fields[2], KIND_MASTERS[fields[2]], match.group(1),
-                                fields[3], x, y))
+        if fields[0] in seen:
+            raise SpareListError(f"{path}:{number}: {fields[0]} is listed twice")
+        seen.add(fields[0])
+        spares.append(SpareUsed(fields[0], fields[1], KIND_MASTERS[fields[1]], match.group(1), fields[2], x, y))
     return spares

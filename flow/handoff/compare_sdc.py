@@ -62,13 +62,12 @@ def main():
     faults = []
     rows = []
     spares = 0
-    # Flops taken into use are clocked, and the spare flops left stay unclocked.
-    taken = {}
+    # Flops taken into use keep their names and are clocked, and the free spare flops stay unclocked.
+    taken = set()
     expected = None
     if args.spares_used:
         try:
-            taken = {f"{spare.name}/CLK": spare.spare for spare in read_spares_used(args.spares_used)
-                     if spare.kind == "sdfrbpq"}
+            taken = {f"{spare.spare}/CLK" for spare in read_spares_used(args.spares_used) if spare.kind == "sdfrbpq"}
         except (OSError, ValueError) as error:
             sys.exit(f"Hand-off SDC check: {error}")
         expected = SPARE_CLUSTERS * SPARE_FLOPS_PER_CLUSTER - len(taken)
@@ -80,20 +79,19 @@ def main():
         handoff, findings = read_figures(f"{prefix}_handoff.tsv", faults)
         read_warnings(f"{prefix}_project.log", faults)
         read_warnings(f"{prefix}_handoff.log", faults)
-        # The spare flops' clock pins are tied low, so they are the only unclocked register pins
+        # The free spare flops' clock pins are tied low, so they are the only unclocked register pins
         # allowed, named one by one with their count.
-        spare_pins = [finding for finding in findings if SPARE_CLOCK_PIN.fullmatch(finding)]
+        spare_pins = [finding for finding in findings if SPARE_CLOCK_PIN.fullmatch(finding) and finding not in taken]
         spares = max(spares, len(spare_pins))
         if expected is not None and len(spare_pins) != expected:
-            faults.append(f"{prefix}_handoff.tsv: {len(spare_pins)} spare flop clock pins unclocked, expected "
+            faults.append(f"{prefix}_handoff.tsv: {len(spare_pins)} free spare flop clock pins unclocked, expected "
                           f"{expected} ({SPARE_CLUSTERS * SPARE_FLOPS_PER_CLUSTER} less {len(taken)} taken into use)")
         for finding in findings:
             unclocked = UNCLOCKED.fullmatch(finding)
             if finding in spare_pins or (unclocked and int(unclocked.group(1)) == len(spare_pins)):
                 continue
             if finding in taken:
-                faults.append(f"{prefix}_handoff.tsv: {finding} is unclocked, but {taken[finding]} "
-                              "is listed as taken into use")
+                faults.append(f"{prefix}_handoff.tsv: {finding} is unclocked, but its flop is listed as taken into use")
                 continue
             faults.append(f"{prefix}_handoff.tsv: check_setup: {finding}")
         for key in GROUPS:
