@@ -28,11 +28,10 @@ proc spare_kind_of {master_name} {
 }
 
 # SPARES TAKEN INTO USE
-# Each listed spare must stand under its new name as the same cell at the
-# same place, and every spare in the released layout must stand as it was
-# there or be listed.
+# A spare taken into use keeps its name, so the list alone tells it from a
+# free one. Every spare in the released layout, listed or not, must stand as
+# it was there.
 set used {}
-set used_names {}
 set base_spares {}
 if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
   set master_of_kind {}
@@ -47,22 +46,21 @@ if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
   set file [open $::env(SPARES_USED)]
   set lines [split [string trimright [read $file] "\n"] "\n"]
   close $file
-  if {[lindex $lines 0] ne "spare\tname\tkind\tfunction\tx\ty"} {
-    utl::error FLW 1316 "$::env(SPARES_USED) does not start with the header spare, name, kind, function, x, y"
+  if {[lindex $lines 0] ne "spare\tkind\tfunction\tx\ty"} {
+    utl::error FLW 1316 "$::env(SPARES_USED) does not start with the header spare, kind, function, x, y"
   }
   foreach line [lrange $lines 1 end] {
     set fields [split $line "\t"]
-    lassign $fields spare name kind function x y
-    if {[llength $fields] != 6 || ![regexp {^spare_([a-z0-9]+)_([a-z0-9]+)_\d+$} $spare -> cluster spare_kind]
-        || $spare_kind ne $kind || ![dict exists $master_of_kind $kind] || $name eq ""
-        || [string match spare_* $name] || ![string is double -strict $x] || ![string is double -strict $y]} {
+    lassign $fields spare kind function x y
+    if {[llength $fields] != 5 || ![regexp {^spare_([a-z0-9]+)_([a-z0-9]+)_\d+$} $spare -> cluster spare_kind]
+        || $spare_kind ne $kind || ![dict exists $master_of_kind $kind]
+        || ![string is double -strict $x] || ![string is double -strict $y]} {
       utl::error FLW 1316 "Unreadable line in $::env(SPARES_USED): $line"
     }
-    if {[dict exists $used $spare] || [dict exists $used_names $name]} {
-      utl::error FLW 1316 "$::env(SPARES_USED) lists $spare or $name twice"
+    if {[dict exists $used $spare]} {
+      utl::error FLW 1316 "$::env(SPARES_USED) lists $spare twice"
     }
-    dict set used $spare [list $name [dict get $master_of_kind $kind] $x $y]
-    dict set used_names $name $spare
+    dict set used $spare [list [dict get $master_of_kind $kind] $x $y]
   }
 
   if {![info exists ::env(SPARES_BASE_DEF)] || ![file exists $::env(SPARES_BASE_DEF)]} {
@@ -96,15 +94,12 @@ set faults {}
 set taken {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $used_names [string map {\\ ""} $name]]} {
-    dict set taken [dict get $used_names [string map {\\ ""} $name]] $inst
-    continue
-  }
   if {![regexp {^spare_([a-z0-9]+)_} $name -> cluster]} {
     continue
   }
   if {[dict exists $used $name]} {
-    lappend faults "$name is listed as taken into use but still stands as a spare"
+    dict set taken $name $inst
+    continue
   }
   dict incr found [[$inst getMaster] getName]
   set box [$inst getBBox]
@@ -139,32 +134,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Place and master against the released layout, and the listed spares' own
-# place against the list.
-proc spare_place_fault {inst spare base_spares def_scale} {
-  set label [string map {\\ ""} [$inst getName]]
-  if {![dict exists $base_spares $spare]} {
-    return "$label: no spare $spare in the released layout"
-  }
-  lassign [dict get $base_spares $spare] master_name x y orient
-  lassign [$inst getLocation] inst_x inst_y
-  if {[[$inst getMaster] getName] ne $master_name || $inst_x != round($x * $def_scale)
-      || $inst_y != round($y * $def_scale) || [$inst getOrient] ne $orient} {
-    set dbu [[$inst getBlock] getDbUnitsPerMicron]
-    return [format "%s is %s at (%.3f, %.3f) um %s, %s was %s at (%.3f, %.3f) um %s in the released layout" $label \
-      [[$inst getMaster] getName] [expr {double($inst_x) / $dbu}] [expr {double($inst_y) / $dbu}] [$inst getOrient] \
-      $spare $master_name [expr {$x * $def_scale / $dbu}] [expr {$y * $def_scale / $dbu}] $orient]
-  }
-  return ""
-}
-
+# Place, master and orientation of every spare, listed or not, against the
+# released layout.
 if {[dict size $base_spares] > 0} {
   foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-      set fault [spare_place_fault $inst [$inst getName] $base_spares $def_scale]
-      if {$fault ne ""} {
-        lappend faults $fault
-      }
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    if {![dict exists $base_spares $name]} {
+      lappend faults "$name: no such spare in the released layout"
+      continue
+    }
+    lassign [dict get $base_spares $name] master_name x y orient
+    lassign [$inst getLocation] inst_x inst_y
+    if {[[$inst getMaster] getName] ne $master_name || $inst_x != round($x * $def_scale)
+        || $inst_y != round($y * $def_scale) || [$inst getOrient] ne $orient} {
+      set dbu [$block getDbUnitsPerMicron]
+      lappend faults [format "%s is %s at (%.3f, %.3f) um %s, was %s at (%.3f, %.3f) um %s in the released layout" \
+        $name [[$inst getMaster] getName] [expr {double($inst_x) / $dbu}] [expr {double($inst_y) / $dbu}] \
+        [$inst getOrient] $master_name [expr {$x * $def_scale / $dbu}] [expr {$y * $def_scale / $dbu}] $orient]
     }
   }
   foreach spare [dict keys $base_spares] {
@@ -173,47 +162,56 @@ if {[dict size $base_spares] > 0} {
     }
   }
 }
+
+proc spare_pin_tied {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach other [$net getITerms] {
+    if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Listed spares against the list. Their other inputs may stay on ties, such
+# as the third input of a nand3 that serves as a nand2.
 set dbu [$block getDbUnitsPerMicron]
 dict for {spare entry} $used {
-  lassign $entry name master_name x y
+  lassign $entry master_name x y
   if {![dict exists $taken $spare]} {
-    lappend faults "$spare is listed as $name, which is missing"
+    lappend faults "$spare is listed as taken into use but missing"
     continue
   }
   set inst [dict get $taken $spare]
-  set fault [spare_place_fault $inst $spare $base_spares $def_scale]
-  if {$fault ne ""} {
-    lappend faults $fault
-  }
   if {[[$inst getMaster] getName] ne $master_name} {
-    lappend faults "$name is [[$inst getMaster] getName], not $master_name as listed"
+    lappend faults "$spare is [[$inst getMaster] getName], not $master_name as listed"
   }
   lassign [$inst getLocation] inst_x inst_y
   if {$inst_x != round($x * $dbu) || $inst_y != round($y * $dbu) || ![$inst isPlaced]} {
-    lappend faults [format "%s stands at (%.3f, %.3f) um, listed at (%s, %s)" $name \
+    lappend faults [format "%s stands at (%.3f, %.3f) um, listed at (%s, %s)" $spare \
       [expr {double($inst_x) / $dbu}] [expr {double($inst_y) / $dbu}] $x $y]
   }
-  # A flop taken into use must be on a clock, not on its tie.
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin ne "NULL"} {
-    set net [$clock_pin getNet]
-    set tied [expr {$net eq "NULL"}]
-    if {!$tied} {
-      foreach other [$net getITerms] {
-        if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-          set tied 1
-        }
-      }
+  if {[$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  # FLOP TAKEN INTO USE
+  foreach pin {CLK SCE SCD} {
+    if {[spare_pin_tied $inst $pin]} {
+      lappend faults "$spare/$pin is tied or open, so the flop is [expr {$pin eq "CLK" ? "unclocked" : "out of its chain"}]"
     }
-    if {$tied} {
-      lappend faults "$name/CLK is tied or open, not on a clock"
-    }
+  }
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+    lappend faults "$spare/Q drives nothing, so the flop is out of its chain"
   }
 }
 
 # The counts of the placement report, less the spares taken.
 dict for {spare entry} $used {
-  dict incr expected [lindex $entry 1] -1
+  dict incr expected [lindex $entry 0] -1
 }
 
 foreach master_name [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
