@@ -118,7 +118,7 @@ def main():
     if faults:
         sys.exit(f"Hand-off SDC check: {len(faults)} faults")
     print(f"Hand-off SDC check: {len(args.cases)} cases within {args.tolerance * 1000:.0f} ps, no warning, "
-          f"{spares} spare flop clock pins tied and unclocked")
+          f"{spares} {'free ' if args.spares_used else ''}spare flop clock pins tied and unclocked")
 
 
 if __name__ == "__main__":
