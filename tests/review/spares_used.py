@@ -13,27 +13,32 @@ sys.path.insert(0, os.path.join(PROJECT, "scripts"))
 from scan_chains import Netlist, read_directions  # noqa: E402
 
 CHECKS = ("spare_check", "targets", "scan_chains", "compare_sdc")
-HEADER = "spare\tname\tkind\tfunction\tx\ty\n"
-TAKEN = [("spare_finder0_sdfrbpq_0", "u_finder/eco_floor_3", "sdfrbpq", "floor register"),
-         ("spare_finder0_nand2_0", "u_finder/eco_floor_cmp", "nand2", "floor compare")]
-MISSING = ("spare_regs0_sdfrbpq_1", "u_regs/eco_gone_0", "sdfrbpq", "planted, never made")
+HEADER = "spare\tkind\tfunction\tx\ty\n"
+OLD_HEADER = "spare\tname\tkind\tfunction\tx\ty\n"
+TAKEN = [("spare_finder0_sdfrbpq_0", "sdfrbpq", "floor register"),
+         ("spare_finder0_nand2_0", "nand2", "floor compare"),
+         ("spare_finder0_nand3_0", "nand3", "floor compare (nand2 from a nand3)")]
+OTHER_FLOP = ("spare_regs0_sdfrbpq_1", "sdfrbpq", "planted")
 
-# Variant: layout fault, list (none, good, missing, wrong_place, bad_header), expected verdicts
+# Variant: layout fault, list (none, good, other_flop, wrong_place, old_format), expected verdicts
 # in the order of CHECKS. A check that does not cover a fault is expected to pass.
 VARIANTS = [
     ("release", None, "none", "PPPP"),
-    ("eco_without_list", "none", "none", "FFPP"),
+    ("eco_without_list", "none", "none", "FPFP"),
     ("eco", "none", "good", "PPPP"),
-    ("listed_missing", "none", "missing", "FFFF"),
+    ("listed_missing", "listed_missing", "other_flop", "FFFP"),
+    ("listed_left_free", "none", "other_flop", "FPFF"),
     ("list_wrong_place", "none", "wrong_place", "FFPP"),
-    ("list_bad_header", "none", "bad_header", "FFFF"),
+    ("list_old_format", "none", "old_format", "FFFF"),
     ("unlisted_rewired", "unlisted_rewired", "good", "FPPP"),
     ("unlisted_flop_clocked", "unlisted_flop_clocked", "good", "FPFF"),
     ("unlisted_moved", "unlisted_moved", "good", "FPPP"),
     ("unlisted_lost", "unlisted_lost", "good", "FFPP"),
     ("unlisted_resized", "unlisted_resized", "good", "FFPP"),
     ("flop_unclocked", "flop_unclocked", "good", "FPFF"),
+    ("flop_unchained", "flop_unchained", "good", "FPFP"),
     ("listed_moved", "listed_moved", "good", "FFPP"),
+    ("listed_turned", "listed_turned", "good", "FPPP"),
     ("listed_resized", "listed_resized", "good", "FFFP"),
 ]
 
@@ -62,14 +67,17 @@ def def_places(path, names):
 def write_list(path, kind, places):
     if kind == "none":
         return None
-    rows = list(TAKEN) + ([MISSING] if kind == "missing" else [])
+    rows = list(TAKEN) + ([OTHER_FLOP] if kind == "other_flop" else [])
     with open(path, "w") as handle:
-        handle.write(HEADER if kind != "bad_header" else HEADER.replace("\tx\ty", ""))
-        for spare, name, spare_kind, function in rows:
+        handle.write(OLD_HEADER if kind == "old_format" else HEADER)
+        for spare, spare_kind, function in rows:
             x, y = places[spare]
             if kind == "wrong_place" and spare_kind == "nand2":
                 x += 0.48
-            handle.write(f"{spare}\t{name}\t{spare_kind}\t{function}\t{x:.3f}\t{y:.3f}\n")
+            if kind == "old_format":
+                handle.write(f"{spare}\t{spare}\t{spare_kind}\t{function}\t{x:.3f}\t{y:.3f}\n")
+            else:
+                handle.write(f"{spare}\t{spare_kind}\t{function}\t{x:.3f}\t{y:.3f}\n")
     return path
 
 
@@ -99,7 +107,7 @@ def main():
     parser.add_argument("--only", nargs="*", help="variants to run")
     args = parser.parse_args()
     base = os.path.abspath(args.base)
-    spare_names = {row[0] for row in TAKEN} | {MISSING[0]}
+    spare_names = {row[0] for row in TAKEN} | {OTHER_FLOP[0]}
     places = def_places(os.path.join(base, "lory_aoa_final.def"), spare_names)
     scan_log = None
     misses = 0

@@ -1,8 +1,9 @@
 # A small metal-only change on the released database, for the checks of the
 # spares taken into use: spare_finder0_sdfrbpq_0 becomes a register on the
-# clock and a scan chain, spare_finder0_nand2_0 a gate on new inputs. Both are
-# renamed. SPARES_FAULT plants one fault on top. The spare check then runs on
-# the result, and DEF and netlist are written for the other checks.
+# clock and a scan chain, spare_finder0_nand2_0 a gate on new inputs and
+# spare_finder0_nand3_0 a nand2 with its third input tied high. All keep their
+# names. SPARES_FAULT plants one fault on top. The spare check then runs on the
+# result, and DEF and netlist are written for the other checks.
 read_db $::env(SPARES_BASE_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -59,23 +60,35 @@ close $file
 # SPARE FLOP TAKEN
 # It goes into the chain just before the neighbour.
 set scan_net [odb::dbNet_create $block "u_finder\\/eco_floor_scan"]
-move_pin $flop SCD [[$neighbour findITerm SCD] getNet]
-move_pin $neighbour SCD $scan_net
+if {$fault ne "flop_unchained"} {
+  move_pin $flop SCD [[$neighbour findITerm SCD] getNet]
+  move_pin $neighbour SCD $scan_net
+}
 [$flop findITerm Q] connect $scan_net
 foreach pin {SCE RESET_B D} {
-  move_pin $flop $pin [[$neighbour findITerm $pin] getNet]
+  if {$pin ne "SCE" || $fault ne "flop_unchained"} {
+    move_pin $flop $pin [[$neighbour findITerm $pin] getNet]
+  }
 }
 if {$fault ne "flop_unclocked"} {
   move_pin $flop CLK [[$neighbour findITerm CLK] getNet]
 }
-$flop rename "u_finder\\/eco_floor_3"
 
 # SPARE GATE TAKEN
 set gate [take spare_finder0_nand2_0]
 move_pin $gate A [[$neighbour findITerm D] getNet]
 move_pin $gate B $scan_net
-[$gate findITerm Y] connect [odb::dbNet_create $block "u_finder\\/eco_floor_hit"]
-$gate rename "u_finder\\/eco_floor_cmp"
+set hit_net [odb::dbNet_create $block "u_finder\\/eco_floor_hit"]
+[$gate findITerm Y] connect $hit_net
+
+# A nand3 serves as a nand2, so its third input goes to the cluster's high tie.
+set wide [take spare_finder0_nand3_0]
+move_pin $wide A [[$neighbour findITerm D] getNet]
+move_pin $wide B $hit_net
+set high_net [$block findNet spare_finder0_high_0]
+$high_net setDoNotTouch 0
+move_pin $wide C $high_net
+[$wide findITerm Y] connect [odb::dbNet_create $block "u_finder\\/eco_floor_out"]
 
 # PLANTED FAULTS
 switch $fault {
@@ -96,9 +109,15 @@ switch $fault {
   unlisted_resized {
     [take spare_regs1_buf4_0] swapMaster [$db findMaster sg13g2_buf_2]
   }
+  listed_missing {
+    odb::dbInst_destroy [take spare_regs0_sdfrbpq_1]
+  }
   listed_moved {
     lassign [$gate getLocation] x y
     $gate setLocation [expr {$x + 2 * $site}] $y
+  }
+  listed_turned {
+    $gate setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$gate getOrient]]
   }
   listed_resized {
     $gate swapMaster [$db findMaster sg13g2_nand2_2]
