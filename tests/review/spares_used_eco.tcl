@@ -117,7 +117,10 @@ switch $fault {
     $gate setLocation [expr {$x + 2 * $site}] $y
   }
   listed_turned {
+    # Turning shifts the origin by the cell's width, so the origin is put back.
+    lassign [$gate getLocation] x y
     $gate setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$gate getOrient]]
+    $gate setLocation $x $y
   }
   listed_resized {
     $gate swapMaster [$db findMaster sg13g2_nand2_2]
