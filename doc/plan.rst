@@ -1691,20 +1691,23 @@ A metal-only change starts from the released routed database and keeps every cel
 #. A spare flop taken into use gets its ``CLK`` from a leaf of its clock with room under the
    fanout limit of 8, or from the cluster's ``buf4`` as a new leaf, ``RESET_B`` from a copy of the
    reset, ``SCE`` from ``scan_en``, and joins the chain of the nearest flop of its clock.
-#. Rename each spare taken into use so that its name no longer starts with ``spare_``, since the
-   scan checks and the spare counts go by name, and give those counts the spares taken.
+#. Keep the name of each spare taken into use and list it, since the list alone tells a used
+   spare from a free one.
 #. Route the changed nets incrementally, refill, and write the database, DEF, GDS and netlist as
    a new variant of the flow. The base layers must equal the release's.
 
+Sign-off's frozen check counts a renamed cell as one cell removed and one added, and the goals of
+a metal-only release are ``cells_added`` and ``cells_removed`` of 0. A spare taken into use
+therefore keeps its name ``spare_<cluster>_<kind>_<n>``.
+
 The edit step writes the spares it takes to ``eco/spares_used.tsv``, which is committed with its
-generator. It is tab-separated, with a header line and one line for each spare taken:
+generator. It is tab-separated, with the header line ``spare kind function x y`` and one line for
+each spare taken:
 
 ============  ==================================================================================
 Column        Content
 ============  ==================================================================================
-``spare``     The spare's name in the release, such as ``spare_finder0_nand2_0``
-``name``      Its new name, with the hierarchy divider ``/`` and without escapes, as the netlist
-              prints it, such as ``u_finder/eco_floor_3``
+``spare``     The spare's name, which it keeps, such as ``spare_finder0_nand2_0``
 ``kind``      The kind of the spare's name (``nand2``)
 ``function``  What the cell does in the change, in a few words
 ``x``, ``y``  The cell's placement origin in the release, in um with three decimals
@@ -1713,11 +1716,14 @@ Column        Content
 Make passes the list as ``SPARES_USED`` to the spare check of the final report, the scan trace,
 ``make targets`` and the hand-off constraints check, and the ECO's rules take
 ``eco/spares_used.tsv`` unless ``SPARES_USED`` names another file. Without it they check the
-release as before. With it, the spare counts drop by the listed spares (24 spare flops less those
-listed), each listed spare must stand under its new name as the same cell at the listed place,
-and a listed flop must be clocked and in a chain. The final report also compares every spare, used
-or not, with the release's DEF for its cell, place and orientation, so a spare that is lost,
-moved, resized or rewired outside the list stops the flow.
+release as before. With it, a listed spare counts as logic and no longer as a free spare, so the
+spare counts drop by the listed spares (24 spare flops less those listed) and the utilization
+without the spares leaves out only the free ones. Each listed spare must stand as the same cell
+at the listed place, and a listed flop must be clocked and in a chain. A listed gate may keep some
+inputs on a tie, such as a ``nand3`` that serves as a ``nand2``. Every unlisted spare is checked
+as in the release. The final report also compares every spare, used or not, with the release's DEF
+for its cell, place and orientation, so a spare that is lost, moved, resized or rewired outside
+the list stops the flow.
 
 Results of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
