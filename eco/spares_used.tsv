@@ -1,40 +1,41 @@
-spare	name	kind	x_um	y_um	function
-spare_finder0_a21oi_0	spare_finder0_a21oi_0	a21oi	1321.44	378.00	floor compare
-spare_finder0_a22oi_0	spare_finder0_a22oi_0	a22oi	1326.72	366.66	floor compare (inv from a a22oi)
-spare_finder0_a22oi_1	spare_finder0_a22oi_1	a22oi	1329.60	366.66	floor compare
-spare_finder0_a22oi_2	spare_finder0_a22oi_2	a22oi	1332.48	370.44	floor compare
-spare_finder0_a22oi_3	spare_finder0_a22oi_3	a22oi	1322.88	370.44	set and hold of floor_rejected
-spare_finder0_inv_0	spare_finder0_inv_0	inv	1325.76	370.44	set and hold of floor_rejected
-spare_finder0_inv_1	spare_finder0_inv_1	inv	1330.08	378.00	set and hold of floor_rejected
-spare_finder0_inv_2	spare_finder0_inv_2	inv	1321.92	374.22	set and hold of floor_rejected
-spare_finder0_nand2_0	spare_finder0_nand2_0	nand2	1320.00	374.22	floor compare
-spare_finder0_nand2_1	spare_finder0_nand2_1	nand2	1325.28	374.22	floor compare
-spare_finder0_nand3_0	spare_finder0_nand3_0	nand3	1330.08	374.22	floor compare (nand2 from a nand3)
-spare_finder0_nand4_0	spare_finder0_nand4_0	nand4	1332.48	374.22	floor compare (inv from a nand4)
-spare_finder0_nor2_0	spare_finder0_nor2_0	nor2	1323.36	374.22	floor compare
-spare_finder0_nor2_1	spare_finder0_nor2_1	nor2	1323.84	378.00	floor compare
-spare_finder0_nor4_0	spare_finder0_nor4_0	nor4	1327.20	374.22	set and hold of floor_rejected
-spare_finder0_o21ai_0	spare_finder0_o21ai_0	o21ai	1327.68	378.00	floor compare
-spare_finder0_o21ai_1	spare_finder0_o21ai_1	o21ai	1331.52	378.00	floor compare
-spare_finder0_sdfrbpq_0	spare_finder0_sdfrbpq_0	sdfrbpq	1309.92	366.66	STATUS.floor_rejected register
-spare_finder1_a21oi_0	spare_finder1_a21oi_0	a21oi	1536.48	321.30	floor compare
-spare_finder1_a22oi_0	spare_finder1_a22oi_0	a22oi	1546.08	306.18	floor compare (inv from a a22oi)
-spare_finder1_a22oi_1	spare_finder1_a22oi_1	a22oi	1551.84	306.18	floor compare
-spare_finder1_a22oi_2	spare_finder1_a22oi_2	a22oi	1548.96	306.18	floor compare (a21oi from a a22oi)
-spare_finder1_a22oi_3	spare_finder1_a22oi_3	a22oi	1534.08	309.96	floor compare (a21oi from a a22oi)
-spare_finder1_inv_0	spare_finder1_inv_0	inv	1532.64	309.96	floor compare
-spare_finder1_inv_1	spare_finder1_inv_1	inv	1548.00	309.96	floor compare
-spare_finder1_inv_2	spare_finder1_inv_2	inv	1542.72	309.96	candidate_above input
-spare_finder1_nand2_0	spare_finder1_nand2_0	nand2	1536.96	309.96	candidate_above input
-spare_finder1_nand2_1	spare_finder1_nand2_1	nand2	1538.88	313.74	floor compare
-spare_finder1_nand3_0	spare_finder1_nand3_0	nand3	1553.76	309.96	floor compare (inv from a nand3)
-spare_finder1_nor2_0	spare_finder1_nor2_0	nor2	1542.72	313.74	floor compare (inv from a nor2)
-spare_finder1_nor2_1	spare_finder1_nor2_1	nor2	1544.16	309.96	floor compare
-spare_finder1_nor4_0	spare_finder1_nor4_0	nor4	1541.28	321.30	floor compare (inv from a nor4)
-spare_finder1_o21ai_0	spare_finder1_o21ai_0	o21ai	1551.36	309.96	floor compare
-spare_finder1_o21ai_1	spare_finder1_o21ai_1	o21ai	1560.96	309.96	floor compare
-spare_frame1_inv_2	spare_frame1_inv_2	inv	1210.08	268.38	floor compare
-spare_regs0_a21oi_0	spare_regs0_a21oi_0	a21oi	1089.60	154.98	STATUS read of floor_rejected
-spare_regs0_inv_0	spare_regs0_inv_0	inv	1089.12	151.20	STATUS read of floor_rejected
-spare_regs1_inv_2	spare_regs1_inv_2	inv	1200.00	181.44	floor compare
-spare_regs1_nand2_0	spare_regs1_nand2_0	nand2	1201.44	181.44	set and hold of floor_rejected
+spare	kind	function	x	y
+spare_finder0_a21oi_0	a21oi	floor compare	1321.440	378.000
+spare_finder0_inv_2	inv	floor compare	1321.920	374.220
+spare_finder0_nand2_1	nand2	floor compare	1325.280	374.220
+spare_finder0_nand4_0	nand4	floor compare (inv from a nand4)	1332.480	374.220
+spare_finder0_nor2_0	nor2	floor compare	1323.360	374.220
+spare_finder0_nor2_1	nor2	floor compare	1323.840	378.000
+spare_finder0_o21ai_0	o21ai	floor compare	1327.680	378.000
+spare_finder0_o21ai_1	o21ai	floor compare	1331.520	378.000
+spare_finder1_a21oi_0	a21oi	floor compare	1536.480	321.300
+spare_finder1_a22oi_1	a22oi	floor compare (a21oi from a a22oi)	1551.840	306.180
+spare_finder1_a22oi_2	a22oi	floor compare	1548.960	306.180
+spare_finder1_a22oi_3	a22oi	floor compare	1534.080	309.960
+spare_finder1_inv_0	inv	floor compare	1532.640	309.960
+spare_finder1_inv_1	inv	floor compare	1548.000	309.960
+spare_finder1_inv_2	inv	floor compare	1542.720	309.960
+spare_finder1_nand2_0	nand2	floor compare (inv from a nand2)	1536.960	309.960
+spare_finder1_nand2_1	nand2	floor compare	1538.880	313.740
+spare_finder1_nand4_0	nand4	floor compare	1556.160	309.960
+spare_finder1_nor2_0	nor2	floor compare	1542.720	313.740
+spare_finder1_nor4_0	nor4	floor compare (inv from a nor4)	1541.280	321.300
+spare_finder1_o21ai_0	o21ai	floor compare	1551.360	309.960
+spare_finder1_o21ai_1	o21ai	floor compare	1560.960	309.960
+spare_frame1_a22oi_1	a22oi	floor compare (a21oi from a a22oi)	1215.360	264.600
+spare_frame1_a22oi_2	a22oi	floor compare (a21oi from a a22oi)	1215.840	260.820
+spare_frame1_a22oi_3	a22oi	set and hold of floor_rejected	1209.120	264.600
+spare_frame1_inv_0	inv	set and hold of floor_rejected	1207.680	264.600
+spare_frame1_inv_1	inv	STATUS read of floor_rejected	1207.680	268.380
+spare_frame1_inv_2	inv	candidate_above input	1210.080	268.380
+spare_frame1_nand2_0	nand2	floor compare	1209.120	272.160
+spare_frame1_nand2_1	nand2	floor compare	1211.040	272.160
+spare_frame1_nand3_0	nand3	floor compare (inv from a nand3)	1221.120	268.380
+spare_frame1_nor2_0	nor2	candidate_above input	1212.960	272.160
+spare_frame1_nor2_1	nor2	floor compare	1217.280	272.160
+spare_frame1_nor4_0	nor4	set and hold of floor_rejected	1204.320	272.160
+spare_frame1_o21ai_0	o21ai	set and hold of floor_rejected (inv from a o21ai)	1221.120	272.160
+spare_frame1_o21ai_1	o21ai	floor compare (inv from a o21ai)	1222.080	264.600
+spare_frame1_sdfrbpq_1	sdfrbpq	STATUS.floor_rejected register	1194.720	260.820
+spare_regs1_inv_2	inv	STATUS read of floor_rejected	1200.000	181.440
+spare_regs1_nand2_0	nand2	set and hold of floor_rejected	1201.440	181.440
+spare_regs1_o21ai_0	o21ai	STATUS read of floor_rejected	1213.440	181.440

@@ -586,6 +586,51 @@ def main():
             tie_loads[tie] += 1
             lines.append(f"eco_connect {cell} {pin} {tie}")
 
+    # REPORT
+    role_of_output = binding["roles"]
+    feeds = collections.defaultdict(set)
+
+    def mark(net, role, seen):
+        for gate in gates_on_net[net]:
+            if gate == register_name or gate in seen:
+                continue
+            master, pins = gates[gate]
+            if net in [other for pin, other in pins.items() if pin in OUTPUT_PINS]:
+                seen.add(gate)
+                feeds[gate].add(role)
+                for pin, other in pins.items():
+                    if pin not in OUTPUT_PINS:
+                        mark(other, role, seen)
+
+    for port in outputs:
+        mark(port, port, set())
+    for source, port in ((s, p) for p, s in assigns.items()):
+        mark(source, port, set())
+    with open(args.spares_used, "w") as table:
+        table.write("spare\tkind\tfunction\tx\ty\n")
+        for gate in sorted(bound, key=lambda gate: bound[gate][0]):
+            spare, pin_map = bound[gate]
+            master, x, y = places[spare]
+            kind = KIND_OF_MASTER[master]
+            if gate == register_name:
+                role = register["role"]
+            else:
+                gate_kind = KIND_OF_MASTER[gates[gate][0]]
+                role = role_of_output.get(",".join(sorted(feeds[gate])), ",".join(sorted(feeds[gate])))
+                if gate_kind != kind:
+                    role += f" ({gate_kind.replace('buf4', 'buffer')} from a {kind})"
+            table.write(f"{spare}\t{kind}\t{role}\t{x:.3f}\t{y:.3f}\n")
+            used.append((spare, kind, role))
+
+    # Nets that the edits touch: every new net, and the old and new net of each pin moved.
+    touched = set(new_nets) | {register["q_net"]}
+    for line in lines:
+        words = line.split()
+        if words[0] == "eco_connect":
+            touched.add(words[3])
+            old = cells.get(words[1], (None, {}))[1].get(words[2])
+            if old:
+                touched.add(old)
     # Nets that the edits touch: every new net, and the old and new net of each pin moved.
     touched = set(new_nets) | {register["q_net"]}
     for line in lines:
