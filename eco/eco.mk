@@ -34,7 +34,24 @@ $(ECO_TREE)/applied.sha256: $(ECO_DIR)/tree.sha256
 .PHONY: eco-stamps-check
 eco-stamps-check:
 
-# ECO SYNTHESIS
+# ECO MODEL AND CASES
+# The model's unit tests and the case check on the patched copy, and the patched generator run
+# into a folder of its own and compared with the patched cases, which must be its output.
+ECO_CASES_DIR := $(ECO_DIR)/cases
+
+.PHONY: eco-model-test eco-check-cases eco-cases-check
+
+eco-model-test: eco-tree
+	cd $(ECO_TREE) && python3 -m unittest discover -s model -p 'test_*.py'
+
+eco-check-cases: eco-tree
+	cd $(ECO_TREE) && python3 model/lory_model.py tests/cases/*/
+
+eco-cases-check: eco-tree
+	rm -rf $(ECO_CASES_DIR)
+	python3 $(ECO_TREE)/model/gen_cases.py --output $(ECO_CASES_DIR) > $(ECO_DIR)/cases.log
+	diff -r -x README.rst $(ECO_TREE)/tests/cases $(ECO_CASES_DIR)
+
 # The patched RTL is synthesized with the settings of 1.0.
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
