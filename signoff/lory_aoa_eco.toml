@@ -92,3 +92,11 @@ built = "build/eco/handoff/lory_aoa_fast.lib"
 [[goal]]
 figure = "power_mw"
 max = 27.0
+
+# PLANTED FAULTS
+# The patched finder never reports a floor rejection: the floor cases, which expect
+# floor_rejected set, fail the ECO's bench.
+[[fault]]
+name = "floor_rejected_ignored"
+patch = "tests/faults/floor_rejected_ignored.patch"
+fails = "bench"
