@@ -176,8 +176,8 @@ diff -ruN a/tb/lory_aoa_tb_case.svh b/tb/lory_aoa_tb_case.svh
    task automatic check_records_complete();
 diff -ruN a/tb/lory_aoa_tb_floor.svh b/tb/lory_aoa_tb_floor.svh
 --- a/tb/lory_aoa_tb_floor.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/lory_aoa_tb_floor.svh	2026-12-21 09:36:55.272541568 +0000
-@@ -0,0 +1,291 @@
++++ b/tb/lory_aoa_tb_floor.svh	2026-12-21 09:46:05.627154496 +0000
+@@ -0,0 +1,297 @@
 +  // FLOOR REJECTED EXPECTATION
 +  // A search that sets STATUS.floor_rejected runs from the seg_end of the
 +  // last non-reference slot of its frame to the frame's record. Every STATUS
@@ -393,12 +393,18 @@ diff -ruN a/tb/lory_aoa_tb_floor.svh b/tb/lory_aoa_tb_floor.svh
 +
 +    // writes of 1 one cycle before the set, with it and after it
 +    for (int step = -1; step <= 1; step++) begin
++      string when;
++      if (step < 0)
++        when = "one cycle before";
++      else if (step == 0)
++        when = "in the cycle of";
++      else
++        when = "one cycle after";
 +      floor_probe(1'b1, low + step, kept);
 +      note($sformatf("%s: a clear at delay %0d leaves floor_rejected %b", name, low + step, kept));
 +      checks = checks + 1;
 +      if (kept !== (step <= 0))
-+        fail($sformatf("%s: a clear %s the set leaves floor_rejected %b", name,
-+                       step < 0 ? "one cycle before" : step == 0 ? "in the cycle of" : "one cycle after", kept));
++        fail($sformatf("%s: a clear %s the set leaves floor_rejected %b", name, when, kept));
 +    end
 +  endtask
 +
