@@ -167,10 +167,29 @@ frame_abandoned  3     W1C     0      A started frame was cut by a new frame aft
 saturated        4     W1C     0      A saturated segment was unloaded, whether or not its frame
                                       then gives a record
 schedule_error   5     W1C     0      A frame started with an invalid schedule
+floor_rejected   6     W1C     0      The first-path search of a frame passed over a tap that
+                                      crossed the noise-scaled threshold but not DETECT.floor, so
+                                      the floor moved the first path later or sent the frame to
+                                      the fallback. Release 1.3.
 frame_active     8     RO      0      Frame control is in IN_FRAME
 post_busy        9     RO      0      Post-processing runs, from the finder's start to the record
 aoa_valid        10    RO      0      Copy of the ``aoa_valid`` port
 ===============  ====  ======  =====  ==================================================================
+
+Release 1.3 adds ``floor_rejected`` as a metal-only change on the layout of release 1.2, where
+bit 6 reads 0. The bit is set in the cycle in which the finder compares a tap, that is, with
+``tap_valid`` in ``u_finder``, when all of these hold:
+
+* the search runs (``searching``) and is not being flushed by a finder start or an abort,
+* the tap is not a noise tap (``compare_tap`` is ``2^noise_log2`` or more),
+* :math:`P_t \cdot 2^{4 + noise\_log2} > NOISE \cdot scale` (``above_threshold``),
+* :math:`P_t \le floor \cdot 2^{26}` (not ``above_floor``).
+
+The register takes the set at the next ``clk`` edge. The search stops at the first path, so only
+taps before it, or every tap after the noise taps when the frame falls back, can set the bit.
+With ``floor = 0`` it is never set, because crossing the threshold needs :math:`P_t > 0`. A
+frame whose post-processing is stopped may have set the bit before the stop. The bit is cleared
+by writing 1 to bit 6 of STATUS, and a write of 0 there leaves it as it is.
 
 SCHEDULE (0x008)
 ~~~~~~~~~~~~~~~~
@@ -300,6 +319,10 @@ Where two requests meet on one address or resource, the outcome is as follows.
        either.
    * - Status event and W1C clear of the same bit in one cycle
      - The bit stays set.
+   * - Compare that sets ``floor_rejected`` and a STATUS write with bit 6 set, in one cycle
+       (release 1.3)
+     - The bit stays set. A write in an earlier cycle clears it before the set, one in a later
+       cycle clears it after.
    * - Register read and its update in one cycle
      - Returns the value before the update. RECORD_LO and RECORD_HI are two transfers and may
        come from different records, which COUNTS.records read before and after shows.
@@ -375,6 +398,10 @@ Event                            Outcome
                                  the gap count at 0. The first frame after reset has parity 0. A
                                  pending record and any post-processing are lost. SRAM contents are
                                  kept. The AHB slave answers ERROR until the core is out of reset.
+                                 STATUS.floor_rejected (release 1.3) is cleared by the core reset
+                                 like the other sticky bits, also in a search that has set it, and
+                                 the lost search does not set it again, so the first read that the
+                                 core answers finds it 0.
 Transfer in flight at ``rst_n``  Ends with ERROR if it has not completed. An SRAM word holds its old or
                                  its new value, and no other word changes, because the SRAM enables are
                                  blocked one cycle before the rest of the core is reset.

@@ -292,6 +292,31 @@ With ``floor = 0`` the second compare holds whenever the first does, since the f
 
 Two 16-bit squarers serve one antenna a cycle.
 
+Floor rejection
+^^^^^^^^^^^^^^^
+
+Release 1.3, a metal-only change on the layout of release 1.2, lets software see whether the
+floor changed a frame's first path. STATUS bit 6, ``floor_rejected``, is a sticky W1C bit like
+bits 0 to 5, reset to 0 by ``rst_core_n``. The finder drives a one-cycle set in the cycle in
+which it compares a tap (``tap_valid``, when ``candidate_above`` is loaded), if the search is on
+and not flushed, the tap is not a noise tap, and the tap crosses the noise-scaled threshold
+without crossing the floor:
+
+.. math::
+
+   t \ge N, \qquad P_t \cdot 2^{4 + noise\_log2} > NOISE \cdot scale
+   \qquad \text{and} \qquad P_t \le floor \cdot 2^{26}
+
+The register in ``u_regs`` takes it at the next ``clk`` edge:
+``floor_rejected <= (floor_rejected && !clear) || set``, where ``clear`` is a register write to
+STATUS with write data bit 6 set. A set and a clear in one cycle therefore leave the bit set.
+The search ends at the first path, and the decision comes a cycle after the compare while taps
+complete at least six cycles apart, so only taps before the first path set the bit, or every tap
+from ``N`` on when the frame falls back. The bit is thus set exactly when the floor moved the
+first path later or sent the frame to the fallback, and never with ``floor = 0``. The read of
+STATUS, the conflicts row of set against clear and what a core reset does to the bit are given
+in the interface specification, sections *STATUS* and *Resets*.
+
 Drift corrector
 ~~~~~~~~~~~~~~~
 
@@ -1156,6 +1181,12 @@ File             Content
 ``final.hex``    Expected SHIFT0, SHIFT1, STATUS bits 5:0 and COUNTS, four lines.
 ===============  ===================================================================================
 
+In the cases of release 1.3 (the ECO's copy of the tree) ``final.hex`` holds STATUS bits 6:0, and
+``rejected.hex`` holds one line for each frame started, ``1`` where the frame's search sets
+``floor_rejected`` and ``0`` otherwise, with the sentinel ``F``. The model there also refuses a
+frame that stops between its finder start and its record when its search would set the bit,
+since how far that search got depends on pipeline timing.
+
 The model refuses a stimulus whose outcome would depend on pipeline depth or on unload and
 post-processing time: a ``seg_start`` 9 to 150 cycles after a ``seg_end``, a ``seg_start`` within 8
 cycles of ``FRAME_GAP`` after a marker beat, a ninth segment or a next frame's slot ``L`` before
@@ -1252,6 +1283,41 @@ threshold1, threshold3       stimulus, so every record is the no-path record of 
 The ECO's bench (patched RTL, patched bench) passed all twelve runs with the same figures: 906
 cycles of angle latency on the workload, 1,024 at worst, 69 unload cycles. On 1.0's RTL every new
 case fails, and so does the DETECT read-back of the ahb run.
+
+Release 1.3 keeps the twelve runs too. Its patched bench compares bit 6 of every STATUS read with
+the bit that the cases give, except while the search of a frame whose ``rejected.hex`` line is 1
+may set it (from the ``seg_end`` of slot ``L`` to the frame's record) and after a clear in such a
+search. Between frames the bench clears the bit with a write of 1 in its AHB traffic, so that each
+frame is seen on its own. The new cases join two runs.
+
+===========================  ======================================================================
+Run of release 1.3           Cases added and what they show
+===========================  ======================================================================
+frames                       floor_under: a floor one step under the first crossing, and a frame
+                             that falls back on the noise threshold alone, never set the bit.
+                             floor_over: a tap exactly on the floor sets it with the later first
+                             path, two taps on the floor with the fallback, a first crossing one
+                             step over the floor leaves it clear, and a later frame sets it again.
+markers, antenna             floor_clear: the frame is replayed with the ``seg_end`` of slot 6
+                             moved cycle by cycle against an ``hclk`` edge of fixed phase, and one
+                             STATUS transfer in that address phase. Reads find the delay at which
+                             the read meets the set, then writes of 1 one cycle before, with and
+                             one cycle after it must leave the bit 1, 1 and 0. floor_reset:
+                             ``rst_n`` in the first frame's search before and after the set, the
+                             first STATUS read that the core answers after each reset, and the
+                             case again.
+===========================  ======================================================================
+
+The ECO's bench of commit 1d3c160 with the RTL patch (``make eco-bench``, build/signoff/eco_bench)
+passed all twelve runs in 55 s, 34.8 s of them in the runs, at most 6.0 s a run. The figures are
+1.2's: 906 cycles of angle latency on the workload, 1,024 at worst, 69 unload cycles. It compared
+4,732 STATUS reads for bit 6 and left 274 unchecked inside such searches. In floor_clear ten read
+probes found the set at delay 124, and clears at 123, 124 and 125 left the bit 1, 1 and 0.
+The planted fault floor_rejected_ignored (the finder never reports a rejection) fails the frames,
+markers, schedule and noise runs, and sign-off's faults check of the ECO's configuration
+(build/signoff/eco_faults) passed on it, caught by the frames run. A register whose clear wins
+over the set, built and run here outside sign-off, failed the floor_clear probe at delay 124 and
+nothing else.
 
 Sign-off
 ~~~~~~~~
