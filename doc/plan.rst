@@ -1319,6 +1319,25 @@ markers, schedule and noise runs, and sign-off's faults check of the ECO's confi
 over the set, built and run here outside sign-off, failed the floor_clear probe at delay 124 and
 nothing else.
 
+The ECO's coverage and mutation checks (``--only coverage`` and ``--only mutants`` on the ECO's
+configuration, build/signoff/eco_coverage and eco_mutants, with the gate checks as the second
+bench as for 1.2) pass at sign-off's bars of 90%, 26 of 30 and 14 of 20:
+
+==============================================  =========  =========
+Figure                                          1.2        1.3 ECO
+==============================================  =========  =========
+Lines covered                                   99.85%     100% (1,363 of 1,363)
+Branches covered                                99.43%     99.44% (537 of 540)
+Mutants caught, all modules                     30 of 30   30 of 30
+Mutants caught, control logic                   18 of 20   18 of 20
+==============================================  =========  =========
+
+The three branches left are 1.2's: the drift corrector's default state and the two ``scan_mode``
+bypasses of the reset synchronizer. The two control survivors are 1.2's too, the finder's
+threshold-ready mutant, which ``make eco-mutant-proofs`` proves equivalent on the patched finder
+including its ``floor_rejected`` output, and ``post_busy_seen`` stuck at 0. One mutant of the new
+register (its held value inverted) was drawn and caught.
+
 Sign-off
 ~~~~~~~~
 
