@@ -130,3 +130,10 @@ command = "make --no-print-directory scan-sim-eco SCAN_NETLIST=build/eco/flow/lo
 says = "SCAN SHIFT FAILED"
 needs = ["build/eco/flow/lory_aoa_final.v", "build/eco/checks/scan/eco/scan_chains.svh"]
 release = true
+
+# The patched finder never reports a floor rejection: the floor cases, which expect
+# floor_rejected set, fail the ECO's bench.
+[[fault]]
+name = "floor_rejected_ignored"
+patch = "tests/faults/floor_rejected_ignored.patch"
+fails = "bench"
