@@ -76,7 +76,8 @@ eco-bench: eco-tree
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/eco_bench
 
 # HAND-OFF VIEWS
-handoff: flow-handoff
+# Release 1.2's views in build/handoff, release 1.3's in build/eco/handoff.
+handoff: flow-handoff eco-handoff
 
 # SIGN-OFF
 # The chip's TopMetal2 straps feed the grid where they cross ours; the feed points follow
@@ -84,10 +85,13 @@ handoff: flow-handoff
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) signoff/$(TOP).power.toml
 
+# Release 1.2 first, then the release 1.3 ECO on its routed database.
 signoff: flow-final power-sources handoff
 	$(MAKE) --no-print-directory xcheck scan-check floorplan-check gate-checks mutant-proofs abstract-check
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory -j 4 targets
+	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory -j 4 eco-targets eco-nets
 
 # ABSTRACT AGAINST THE RELEASED ONE
 # The chip's floorplan holds release 1.1's abstract. The new base must equal it in all but the

@@ -186,7 +186,7 @@ eco-handoff: eco-final
 # Scan shift through the ECO's chains, whose lengths the edit step reports,
 # the four-state reset check of the patched RTL, and the placed-design check
 # of the ECO's layout against 1.0's floorplan.
-eco-checks: eco-scan-check eco-xcheck eco-placed-check eco-mutant-proofs
+eco-checks: eco-scan-check eco-xcheck eco-placed-check eco-mutant-proofs eco-spares-check eco-model-test eco-check-cases eco-cases-check
 
 eco-scan-check: eco-final
 	$(MAKE) --no-print-directory scan-check-eco SCAN_NETLIST=$(ECO_FINAL_NETLIST) \
@@ -215,3 +215,19 @@ eco-targets:
 	$(MAKE) --no-print-directory targets TARGETS_DIR=$(ECO_DIR)/targets TARGETS_SIGNOFF=build/signoff/$(TOP)_eco \
 		TARGETS_NETLIST=$(ECO_SYNTH_NETLIST) TARGETS_SYNTH_SETTINGS=$(ECO_SYNTH_DIR)/settings.txt \
 		TARGETS_DEF=$(ECO_FINAL_DEF) SPARES_USED=$(ECO_SPARES_USED)
+
+# ECO NETS
+# Slew, load and worst setup path of every net that the change touched, at the slow corner on
+# sign-off's parasitics of the ECO's run.
+ECO_NETS_SPEF ?= build/signoff/$(TOP)_eco/parasitics/slow_1p08V_125C.spef
+SLOW_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: eco-nets
+eco-nets: $(ECO_FINAL_DEF) $(ECO_EDITS)
+	test -s $(ECO_NETS_SPEF)
+	ECO_NETS_REPORT=$(ECO_DIR)/edits_report.txt NETS_LEFS="$(LAYOUT_LEFS)" NETS_DEF=$(ECO_FINAL_DEF) \
+		NETS_LIBS="$(SLOW_LIBS)" NETS_SPEF=$(ECO_NETS_SPEF) NETS_SDC=constraints/func.sdc NETS_OUT=$(ECO_DIR)/nets.tsv \
+		openroad -no_init -exit scripts/eco_nets.tcl > $(ECO_DIR)/nets.log 2>&1 || { tail -5 $(ECO_DIR)/nets.log; exit 1; }
+	sort -t $$'\t' -k 5 -g $(ECO_DIR)/nets.tsv | head -6

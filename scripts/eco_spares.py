@@ -655,6 +655,8 @@ def main():
                          f"aimed at {location[gate][0]:8.2f} {location[gate][1]:8.2f}\n")
         report.write(f"nets touched: {len(touched)}\n")
         for net in sorted(touched):
+            report.write(f"  touched {net}\n")
+        for net in sorted(touched):
             if held(net):
                 report.write(f"  {net} has wire on {', '.join(held(net))}: {allowance(net) or 'not allowed'}\n")
                 if allowance(net) is None:
