@@ -203,7 +203,8 @@ eco-mutant-proofs: eco-tree
 
 eco-placed-check: eco-final
 	python3 scripts/check_floorplan.py --routed --floorplan $(FLOORPLAN_DEF) --placed $(ECO_FINAL_DEF) \
-		--lef $(LAYOUT_LEFS) --config $(LAYOUT_DIR)/config.mk --limits signoff/lory_aoa.limits.toml
+		--lef $(LAYOUT_LEFS) --config $(LAYOUT_DIR)/config.mk --limits signoff/lory_aoa.limits.toml \
+		$(if $(ECO_SPARES_USED),--spares-used $(ECO_SPARES_USED))
 
 # ECO SIGN-OFF
 ECO_CONFIG := signoff/$(TOP)_eco.toml

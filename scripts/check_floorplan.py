@@ -16,6 +16,8 @@ HALO = 20.0
 PIN_SIDE_CHANNEL = 40.0
 CHAIN_BALANCE = 0.05
 CLK_CHAINS = 8
+from spares_used import SpareListError, read_spares_used
+
 SPARE = re.compile(r"^spare_[a-z0-9]+_")
 
 MACRO_PLAN = {
@@ -635,10 +637,12 @@ def check_layers(report, design, layers, settings, routing):
                  else f"supply shapes on {sorted(high)}")
 
 
-def check_scan(report, design, macros):
+def check_scan(report, design, macros, taken=()):
     netlist = Netlist(design, macros)
-    # Spare flops stand unconnected for later changes and join no chain.
-    spares = {name for name in design["components"] if netlist.is_scan_flop(name) and SPARE.match(name)}
+    # Spare flops stand unconnected for later changes and join no chain, unless a metal-only
+    # change took them into use, which its list of spares says.
+    spares = {name for name in design["components"]
+              if netlist.is_scan_flop(name) and SPARE.match(name) and name not in taken}
     flops = {name for name in design["components"] if netlist.is_scan_flop(name)} - spares
     plain = [name for name, c in design["components"].items()
              if re.search(r"_df", c["master"]) and not netlist.is_scan_flop(name)]
@@ -727,6 +731,7 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--limits", required=True, help="the sign-off limits file")
     parser.add_argument("--routed", action="store_true", help="the placed DEF is a routed layout")
+    parser.add_argument("--spares-used", help="list of the spares that a metal-only change took into use")
     args = parser.parse_args()
 
     report = Report()
@@ -735,7 +740,8 @@ def main():
         settings, routing = read_settings(args.config, args.limits)
         floorplan = read_def(args.floorplan, macros)
         placed = read_def(args.placed, macros)
-    except (CheckError, OSError, ValueError, KeyError) as error:
+        taken = {spare.spare for spare in read_spares_used(args.spares_used)} if args.spares_used else set()
+    except (CheckError, OSError, ValueError, KeyError, SpareListError) as error:
         print(f"FAIL inputs: {error}")
         return 1
     top_supply_layer = routing.get("top_supply_layer", routing["top_layer"])
@@ -756,7 +762,7 @@ def main():
         check_supply_pins(report, floorplan, macros, macro_units(floorplan))
         check_pins(report, placed, units)
         check_layers(report, placed, layers, settings, routing)
-        check_scan(report, placed, macros)
+        check_scan(report, placed, macros, taken)
     except (CheckError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL check: {error!r}")
         return 1
