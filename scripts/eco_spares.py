@@ -153,6 +153,16 @@ def main():
     inputs, outputs, gates, assigns = read_patch(args.patch_netlist, binding["module"])
     failures = []
 
+    # BUFFERED INPUTS
+    # An input that the change loads more than its net has room for is read through a buffer.
+    for port in binding.get("buffered_inputs", []):
+        buffered = f"{port}_buffered"
+        for gate, (master, pins) in gates.items():
+            for pin, net in pins.items():
+                if net == port and pin not in OUTPUT_PINS:
+                    pins[pin] = buffered
+        gates[f"buffer_{re.sub(r'[^A-Za-z0-9]', '_', port)}"] = (MASTER_OF_KIND["buf4"], {"A": port, "X": buffered})
+
     def where(cell):
         if cell not in places:
             failures.append(f"cell {cell} has no place in the layout")
@@ -193,6 +203,14 @@ def main():
         if net and not routable(net):
             failures.append(f"pin {cell}/{pin}: net {net} has wire on {', '.join(held(net))}")
     moved_pins += [pin.rsplit("/", 1) for pin in binding.get("tie_high", [])]
+
+    # Each input net keeps its loads but those moved away, and gains the change's.
+    for port, net in binding["inputs"].items():
+        kept = [(cell, pin) for cell, pin in loads.get(net, []) if [cell, pin] not in moved_pins]
+        added = sum(1 for master, pins in gates.values() for pin, other in pins.items()
+                    if other == port and pin not in OUTPUT_PINS)
+        if len(kept) + added > FANOUT_LIMIT:
+            failures.append(f"input {port}: net {net} would drive {len(kept) + added} loads, over {FANOUT_LIMIT}")
     moved_cells = {cell for cell, _ in moved_pins}
 
     def fan_in_cells(net, seen):
@@ -306,6 +324,28 @@ def main():
         options += SUBSTITUTES.get(gate_kind, [])
         return options
 
+    # Room on each input net: the fanout limit less the loads it keeps and the change's pins.
+    room = {}
+    for port, net in binding["inputs"].items():
+        kept = [(cell, pin) for cell, pin in loads.get(net, []) if [cell, pin] not in moved_pins]
+        added = sum(1 for master, pins in gates.values() for pin, other in pins.items()
+                    if other == port and pin not in OUTPUT_PINS)
+        room[port] = FANOUT_LIMIT - len(kept) - added
+
+    def compatible(gate, spare_kind):
+        gate_kind = kind_of_gate(gate)
+        for kind, pin_map in pin_maps(gate_kind):
+            if kind != spare_kind:
+                continue
+            # A substitute that joins inputs on a net of the layout needs room there for each extra pin.
+            if pin_map and gate != register_name:
+                joined = collections.Counter(gates[gate][1][source] for source in pin_map.values()
+                                             if source not in ("0", "1"))
+                if any(count > 1 and room.get(net, FANOUT_LIMIT) < count - 1 for net, count in joined.items()):
+                    continue
+            return pin_map, (0.0 if kind == gate_kind else SUBSTITUTE_PENALTY_UM)
+        return None
+
     bound = {}
     pending = sorted(nets_of_gate)
     while pending:
@@ -315,6 +355,9 @@ def main():
             if gate_kind is None:
                 continue
             for spare_kind, pin_map in pin_maps(gate_kind):
+                if compatible(gate, spare_kind) is None:
+                    continue
+                pin_map = compatible(gate, spare_kind)[0]
                 for spare, (_, kind, _, _) in free.items():
                     if kind != spare_kind:
                         continue
@@ -331,12 +374,6 @@ def main():
 
     # IMPROVEMENT
     # Moves and swaps that shorten the nets, those after a late input counting more, until none does.
-    def compatible(gate, spare_kind):
-        gate_kind = kind_of_gate(gate)
-        for kind, pin_map in pin_maps(gate_kind):
-            if kind == spare_kind:
-                return pin_map, (0.0 if kind == gate_kind else SUBSTITUTE_PENALTY_UM)
-        return None
 
     def spare_place(spare):
         return places[spare][1:]
@@ -622,6 +659,25 @@ def main():
             table.write(f"{spare}\t{kind}\t{role}\t{x:.3f}\t{y:.3f}\n")
             used.append((spare, kind, role))
 
+    # LOADS
+    # A substitute with joined inputs loads its net once for each pin, so the loads of every net
+    # are counted again after the edits.
+    after = collections.defaultdict(set)
+    for net, net_loads in loads.items():
+        after[net].update(net_loads)
+    for line in lines:
+        words = line.split()
+        if words[0] != "eco_connect" or words[2] in OUTPUT_PINS:
+            continue
+        old = cells.get(words[1], (None, {}))[1].get(words[2])
+        if old:
+            after[old].discard((words[1], words[2]))
+        after[words[3]].add((words[1], words[2]))
+    for net, net_loads in sorted(after.items()):
+        if len(net_loads) > FANOUT_LIMIT and (net in binding["inputs"].values() or net in new_nets
+                                              or net == register["q_net"]):
+            failures.append(f"net {net} drives {len(net_loads)} loads after the edits, over {FANOUT_LIMIT}")
+
     # Nets that the edits touch: every new net, and the old and new net of each pin moved.
     touched = set(new_nets) | {register["q_net"]}
     for line in lines:
@@ -631,6 +687,25 @@ def main():
             old = cells.get(words[1], (None, {}))[1].get(words[2])
             if old:
                 touched.add(old)
+    # LOADS
+    # A substitute with joined inputs loads its net once for each pin, so the loads of every net
+    # are counted again after the edits.
+    after = collections.defaultdict(set)
+    for net, net_loads in loads.items():
+        after[net].update(net_loads)
+    for line in lines:
+        words = line.split()
+        if words[0] != "eco_connect" or words[2] in OUTPUT_PINS:
+            continue
+        old = cells.get(words[1], (None, {}))[1].get(words[2])
+        if old:
+            after[old].discard((words[1], words[2]))
+        after[words[3]].add((words[1], words[2]))
+    for net, net_loads in sorted(after.items()):
+        if len(net_loads) > FANOUT_LIMIT and (net in binding["inputs"].values() or net in new_nets
+                                              or net == register["q_net"]):
+            failures.append(f"net {net} drives {len(net_loads)} loads after the edits, over {FANOUT_LIMIT}")
+
     # Nets that the edits touch: every new net, and the old and new net of each pin moved.
     touched = set(new_nets) | {register["q_net"]}
     for line in lines:
