@@ -201,7 +201,7 @@ eco-mutant-proofs: eco-tree
 	cd $(ECO_TREE) && sh tests/mutants/prove.sh noise_steady design
 	cd $(ECO_TREE) && sh tests/mutants/prove.sh finder_pair mutant
 
-eco-placed-check: eco-final
+eco-placed-check: eco-final $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan.py --routed --floorplan $(FLOORPLAN_DEF) --placed $(ECO_FINAL_DEF) \
 		--lef $(LAYOUT_LEFS) --config $(LAYOUT_DIR)/config.mk --limits signoff/lory_aoa.limits.toml \
 		$(if $(ECO_SPARES_USED),--spares-used $(ECO_SPARES_USED))
