@@ -209,10 +209,10 @@ eco-placed-check: eco-final $(FLOORPLAN_DEF)
 # ECO SIGN-OFF
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 
-eco-signoff: eco-final eco-handoff eco-checks
+eco-signoff: eco-synth eco-final eco-handoff eco-checks
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-eco-targets:
+eco-targets: eco-synth
 	$(MAKE) --no-print-directory targets TARGETS_DIR=$(ECO_DIR)/targets TARGETS_SIGNOFF=build/signoff/$(TOP)_eco \
 		TARGETS_NETLIST=$(ECO_SYNTH_NETLIST) TARGETS_SYNTH_SETTINGS=$(ECO_SYNTH_DIR)/settings.txt \
 		TARGETS_DEF=$(ECO_FINAL_DEF) SPARES_USED=$(ECO_SPARES_USED)
