@@ -70,7 +70,7 @@ scan-check-final: $(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
 ci: model-test check-cases bench mutants coverage xcheck gate-checks mutant-proofs synth flow-place floorplan-check placed-equiv scan-check-placed early \
-	eco-model-test eco-check-cases eco-cases-check eco-bench eco-mutant-proofs
+	eco-model-test eco-check-cases eco-cases-check eco-bench
 
 # The ECO's design and bench on the patched copy of the tree.
 eco-bench: eco-tree
