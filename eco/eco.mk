@@ -221,14 +221,12 @@ eco-targets: eco-synth
 # Slew, load and worst setup path of every net that the change touched, at the slow corner on
 # sign-off's parasitics of the ECO's run.
 ECO_NETS_SPEF ?= build/signoff/$(TOP)_eco/parasitics/slow_1p08V_125C.spef
-SLOW_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+ECO_NETS_SESSION ?= build/signoff/$(TOP)_eco/timing/func/slow_1p08V_125C
 
 .PHONY: eco-nets
 eco-nets: $(ECO_FINAL_DEF) $(ECO_EDITS)
 	test -s $(ECO_NETS_SPEF)
 	ECO_NETS_REPORT=$(ECO_DIR)/edits_report.txt NETS_LEFS="$(LAYOUT_LEFS)" NETS_DEF=$(ECO_FINAL_DEF) \
-		NETS_LIBS="$(SLOW_LIBS)" NETS_SPEF=$(ECO_NETS_SPEF) NETS_SDC=constraints/func.sdc NETS_OUT=$(ECO_DIR)/nets.tsv \
+		NETS_SESSION=$(ECO_NETS_SESSION) NETS_SPEF=$(ECO_NETS_SPEF) NETS_SDC=constraints/func.sdc NETS_OUT=$(ECO_DIR)/nets.tsv \
 		openroad -no_init -exit scripts/eco_nets.tcl > $(ECO_DIR)/nets.log 2>&1 || { tail -5 $(ECO_DIR)/nets.log; exit 1; }
-	sort -t $$'\t' -k 5 -g $(ECO_DIR)/nets.tsv | head -6
+	grep -v none $(ECO_DIR)/nets.tsv | sort -t $$'\t' -k 5 -g | head -6
