@@ -500,7 +500,8 @@ from ``tests/review/spare_reach.py`` on the DEF. Three cases failed (T1 to T3).
        set term needs (T2).
      - ``floor_rejected_estimate.tcl`` (8.666 against 7.529 ns at the slow corner), on the slack
        of ``floor_rejected_timing.tcl``.
-     - open
+     - fixed: the floor joins A1 (whole ECO run of commit c4a54af, run record *ECO of
+       release 1.3*)
    * - T2
      - The set term must read ``_3846_`` too, and the plan's path from it to the new flop (a NOR of
        ``_3630_`` and ``_3846_``, an AND of four, about 100 um to the register file's cluster and
@@ -513,7 +514,8 @@ from ``tests/review/spare_reach.py`` on the DEF. Three cases failed (T1 to T3).
        register it in a finder cluster's spare flop. Either puts no long wire on ``_3846_``.
      - ``floor_rejected_estimate.tcl`` (``sticky_d`` 8.549 ns, 0.174 ns pessimistic against the
        full run), required times of ``floor_rejected_timing.tcl``.
-     - open
+     - fixed: set term, register and clock leaf by ``frame1``, set path +0.485 ns at the
+       slow corner in the whole ECO run
    * - T3
      - Every ``clk`` leaf with room within 100 um of the register file's clusters is a net of the
        upper tree (``clknet_leaf_8_clock_root_net``, 7 sinks, 34 um from regs1: two leaf buffers
@@ -528,7 +530,8 @@ from ``tests/review/spare_reach.py`` on the DEF. Three cases failed (T1 to T3).
        cluster's ``buf4`` needs a tree net with room at the leaf buffers' level, which no net
        near the clusters has.
      - ``spare_reach.py`` and ``floor_rejected_clock.tcl``
-     - open
+     - fixed: ``clknet_leaf_128_clock_root_net`` takes the register (clock figures in the run
+       record *ECO of release 1.3*)
 
 The other cases gave no fault. Each is listed with how it was worked:
 

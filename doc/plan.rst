@@ -1841,3 +1841,205 @@ DRC, LVS, static IR drop                       0, clean, 0.56 mV   0, clean, 0.5
 The power is 24% under the 27.0 mW target and 31% under 1.1's. The count expected about 22.3 mW;
 it priced a free register with its tree below what sign-off measures, so the free-running groups
 saved more than counted.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``STATUS.floor_rejected`` (section *Floor rejection*) to release 1.2 as a change
+in the metal layers only, as the chip would take it after the base layers are made. Every cell of
+1.2 stays where it is, the new logic is built from spare cells joined by new wiring, and Metal5 and
+the layers above it, which hold the grid and meet the chip's TopMetal2, keep every shape. The
+frozen design stays as released: mainline builds 1.2, and the change lives in ``eco/`` as the RTL,
+model, case, bench and mutant patches, the change's logic in spare kinds, its binding to 1.2's
+nets and the stage that makes it on 1.2's routed database.
+
+Splitting the compare
+~~~~~~~~~~~~~~~~~~~~~
+
+The new bit needs the threshold compare and the floor compare apart, and 1.2's netlist has
+neither: synthesis merged both into one cone of about 330 gates that ends at the ``o21ai``
+``u_finder/_7720_``, which loads ``candidate_above``. No net of the cone equals either compare,
+and a threshold compare of its own would take about 134 cells of the spare kinds even from the
+shifted power nets, more ``a21oi`` and inverters than the whole block holds. We therefore take the
+floor out of the cone and build it again beside it:
+
+* The cone's floor inputs are tied low. With a floor of 0 the cone gives the threshold compare and
+  ``tap_power > 0``, which is the threshold compare alone, since crossing a threshold of 0 or more
+  needs power. Fourteen pins on ``post_floor[7:1]`` go to low ties. ``post_floor[0]``'s net runs
+  on Metal5, so its two pins stay and the two pins after them go to high ties instead, the values
+  that they take with a floor of 0.
+* The floor compare, ``{tap_power[33:26], |tap_power[25:0]} > {floor, 0}``, is built from spares
+  and joins the cone at A1 of ``u_finder/_7720_``, whose input arrives more than 2 ns before A2. The late
+  pin A2 keeps its net and its single load, as the review asked (review table, T1).
+* The set term reads the end of the threshold compare (``_3630_`` and ``_3846_``, the OR inputs of
+  ``_7720_``), ``candidate_valid``'s next state and the noise-tap compare of ``candidate_noise``,
+  and the sticky register, its clear and the read term follow the RTL.
+
+The change's logic is ``eco/floor_logic.sv``, whose ports are nets of 1.2's netlist
+(``eco/floor_binding.json``). The review proved the cone claims by SAT on the final netlist
+(review table, T9), and sign-off's equivalence checks prove the patched netlist against the
+patched RTL.
+
+================================  ===============================================================
+Input of the change               Net of release 1.2
+================================  ===============================================================
+``tap_power[33:26]``              The flops' nets, or their buffered copies ``net4127``,
+                                  ``net4128`` and ``net9735`` for bits 26, 28 and 30, whose flop
+                                  nets run on Metal4
+``|tap_power[25:0]``              The four NORs (``u_finder/_3605_`` to ``_3608_``) of the cone's
+                                  NAND4 ``_3609_``, whose net runs on Metal5
+``post_floor[7:1]``, ``[0]``      The flops' nets, and for bit 0 the inverse ``u_finder/_3611_``
+Threshold compare                 ``u_finder/_3630_`` (early) and ``u_finder/_3846_`` (late)
+Compare cycle, noise tap          ``u_finder/_3856_``, ``u_finder/_3854_``
+STATUS write, write data bit 6    ``u_regs/_0265_``, ``_0160_`` (``copy_data[6]``)
+STATUS index, inverse             ``u_regs/_0264_``
+Read data bit 6                   Input D of the NAND4 ``remap10529`` that makes it (``_0515_``),
+                                  since its output net runs on Metal5
+================================  ===============================================================
+
+Binding the spares
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps the logic onto the eleven spare kinds alone (39 cells). The edit step,
+``scripts/eco_spares.py``, places each gate where the pins that it joins pull it, with the nets
+after the late threshold input and the register's clock weighted 30 times, then binds each gate to
+the free spare that keeps the nets shortest and improves the binding by moves and swaps. A kind in
+short supply is built from another with inputs joined or tied (a ``nand2`` from a ``nand3`` with
+one input high, an inverter from any NAND or NOR with joined inputs, an ``a21oi`` from an
+``a22oi``). The clusters at the finder and the register file come first, and ``frame1`` with
+them, because the register must sit by the only ``clk`` leaves with room (review table, T3). A
+touched net is routed anew below Metal4, so the step takes no net, tie or spare whose wiring uses
+Via3 or a layer above, except three Metal4 nets that it names: ``tap_power[31]``, whose net and
+only copy both use Metal4, ``post_floor[5]``, which must leave the cone, and the ``clk`` leaf. This
+bars 13 spares whose tie nets run on Metal4 (four each in ``finder0`` and ``regs0``, three in
+``search``, two in ``drift``).
+
+The register is ``spare_frame1_sdfrbpq_1``. Its ``CLK`` joins ``clknet_leaf_128_clock_root_net``
+(7 sinks before), a leaf of the register tree within 0.03 ns of the sticky flops (review table,
+T3), ``RESET_B`` a copy of the core reset with room, ``SCE`` a ``scan_en`` net with room, and it
+joins chain 2 after ``u_frame/mid_unloaded``, a flop on the same leaf, so that its shift paths see
+no skew. The chains are then 624 to 625 flops long. The change takes 40 spares, and 200 stay free.
+The two tables are written by ``scripts/spare_table.py`` from ``eco/spares_used.tsv`` and the
+final DEF:
+
+==========================  ========================================================
+Spare                       Function
+==========================  ========================================================
+``spare_finder0_a21oi_0``   floor compare
+``spare_finder0_a22oi_0``   floor compare (nand2 from a a22oi)
+``spare_finder0_a22oi_1``   floor compare (a21oi from a a22oi)
+``spare_finder0_inv_2``     floor compare
+``spare_finder0_nand2_0``   floor compare
+``spare_finder0_nand2_1``   floor compare
+``spare_finder0_nand4_0``   floor compare (inv from a nand4)
+``spare_finder0_nor2_0``    floor compare
+``spare_finder0_nor2_1``    floor compare
+``spare_finder0_o21ai_0``   floor compare
+``spare_finder0_o21ai_1``   floor compare
+``spare_finder1_a21oi_0``   floor compare
+``spare_finder1_a22oi_1``   floor compare (a21oi from a a22oi)
+``spare_finder1_a22oi_2``   floor compare
+``spare_finder1_a22oi_3``   floor compare
+``spare_finder1_inv_0``     floor compare
+``spare_finder1_inv_1``     floor compare
+``spare_finder1_inv_2``     floor compare
+``spare_finder1_nand2_0``   floor compare (inv from a nand2)
+``spare_finder1_nand2_1``   floor compare
+``spare_finder1_nand4_0``   floor compare
+``spare_finder1_nor2_0``    floor compare (inv from a nor2)
+``spare_finder1_nor2_1``    floor compare
+``spare_finder1_nor4_0``    floor compare (inv from a nor4)
+``spare_finder1_o21ai_0``   floor compare
+``spare_finder1_o21ai_1``   floor compare
+``spare_frame1_a22oi_1``    floor compare (a21oi from a a22oi)
+``spare_frame1_a22oi_3``    set and hold of floor_rejected
+``spare_frame1_inv_0``      set and hold of floor_rejected
+``spare_frame1_inv_1``      candidate_above input
+``spare_frame1_inv_2``      floor compare
+``spare_frame1_nand2_1``    set and hold of floor_rejected (inv from a nand2)
+``spare_frame1_nor2_0``     candidate_above input
+``spare_frame1_nor2_1``     floor compare
+``spare_frame1_nor4_0``     set and hold of floor_rejected
+``spare_frame1_sdfrbpq_1``  STATUS.floor_rejected register
+``spare_regs1_inv_0``       STATUS read of floor_rejected
+``spare_regs1_inv_2``       STATUS read of floor_rejected
+``spare_regs1_nand2_0``     set and hold of floor_rejected
+``spare_regs1_o21ai_0``     STATUS read of floor_rejected
+==========================  ========================================================
+
+========  =======  =====  ===  =====  ====  =====  =====  =====  ====  =====  ====  =====
+Cluster   sdfrbpq  a22oi  inv  nand2  nor2  o21ai  nand3  nand4  nor4  a21oi  buf4  Total
+========  =======  =====  ===  =====  ====  =====  =====  =====  ====  =====  ====  =====
+bank            2      4    3      2     2      2      1      1     1      1     1     20
+bridge          2      4    3      2     2      2      1      1     1      1     1     20
+drift           2      4    3      2     2      2      1      1     1      1     1     20
+finder0         2      2    2      0     0      0      1      0     1      0     1      9
+finder1         2      1    0      0     0      0      1      0     0      0     1      5
+frame0          2      4    3      2     2      2      1      1     1      1     1     20
+frame1          1      2    0      1     0      2      1      1     0      1     1     10
+record          2      4    3      2     2      2      1      1     1      1     1     20
+regs0           2      4    3      2     2      2      1      1     1      1     1     20
+regs1           2      4    1      1     2      1      1      1     1      1     1     16
+search          2      4    3      2     2      2      1      1     1      1     1     20
+unload          2      4    3      2     2      2      1      1     1      1     1     20
+Total          23     41   27     18    18     19     12     10    10     10    12    200
+========  =======  =====  ===  =====  ====  =====  =====  =====  ====  =====  ====  =====
+
+ECO targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration includes the locked limits and the power goal unchanged, and adds
+the goals of a metal-only change: ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` of 0. Its ``[frozen]`` table keeps the ports, pins, pin order, outline, placement
+and base layers, and the shapes of Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2.
+
+The bound on ``nets_rerouted`` is derived from the edit list before the layout stage runs. The
+edits touch 95 nets: the 40 new ones and every net that gains or loses a pin (inputs, ties, the
+clock leaf, the reset and scan enable copies, the chain's net and the two moved loads). Every
+other net is held, but the router may shift a held neighbour's wire aside below Metal4 where a
+touched net must pass. We allow half as many again for those, so the bound is 143.
+
+The stage, ``eco/metal.tcl``, runs on 1.2's ``6_final.odb`` in a flow variant of its own. It takes
+each spare (dont_touch off the spare and its tie nets), makes the connections of the edit list,
+sets dont_touch on every other net, removes the touched nets' wires, routes them on Metal2 and
+Metal3 by incremental global routing and detailed routing, mends antennas by metal alone, and stops
+if any cell was added, removed, moved or resized. The flow's final report and GDS merge run on its
+result.
+
+Results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run of the ECO's configuration at commit c4a54af (run record *ECO of release
+1.3*) gave SIGNOFF PASS with every own target met, and wrote the recorded figures. Beside 1.2's
+whole run:
+
+=============================================  ===================  ===================
+Figure                                         1.2                  1.3
+=============================================  ===================  ===================
+Cells added, removed, resized, moved           n/a                  0, 0, 0, 0
+Nets rerouted (bound 143)                      n/a                  101
+Masks changed (XOR against 1.2)                n/a                  Via1, Metal2, Via2,
+                                                                    Metal3, Via3, Metal4
+Setup slack, slow corner, ``func``             +0.555 ns            +0.485 ns
+Hold slack, fast corner                        +0.062 ns            +0.062 ns
+Tap paths, setup slow and fast                 +1.005, +4.739 ns    +1.005, +4.739 ns
+Tap paths, hold slow and fast                  +0.583, +0.222 ns    +0.583, +0.222 ns
+Clock gate enables, setup and hold, worst      +1.294 ns slow,      +1.294 ns slow,
+                                               +0.320 ns fast       +0.333 ns fast
+``clk`` latency and skew, slow corner          1.529, 0.213 ns      1.529, 0.213 ns
+Port registers, SRAMs from the register mean   0.037 ns, +0.140     0.037 ns, +0.140
+                                               to +0.189 ns         to +0.189 ns
+Power on the workload, typical corner          20.57 mW             20.58 mW
+DRC, LVS, antennas, static IR drop             0, clean, 0,         0, clean, 0,
+                                               0.52 mV              0.52 mV
+Spare cells free                               240                  200
+=============================================  ===================  ===================
+
+The worst setup path of 1.3 is the new set term, from the finder's compare through
+``spare_frame1_nor4_0``, ``a22oi_3`` and ``inv_0`` into the register (+0.485 ns), which leaves 1.2's
+worst path (+0.555 ns) second. ``make eco-nets`` reads every touched net in sign-off's own
+slow-corner session of ``func``: the slowest is ``u_finder/_3854_``, the noise-tap compare, at a
+1.22 ns slew on 45 fF with 3.34 ns of slack, against the library's 2.51 ns. The nearest free
+``buf4`` stands about 130 um from its driver, so most of the wire would stay before it; no net of
+the change calls for a buffer at these slews and slacks, and none was taken. The RTL check rests
+185 of 16,678 compare points, in the CORDIC, on random cycles rather than a proof, as in 1.2.

@@ -35,10 +35,19 @@ base_1       gates, whole run, record   +0.414  0    +0.075  0         0    675,
 base_1       gates, whole run, SIGNOFF  +0.555  0    +0.062  0         0    675,465, 57.4%     4361548
              PASS
 release_3    release 1.2, SIGNOFF PASS  +0.555  0    +0.062  0         0    675,465, 57.4%     7c458af
+eco_2        ECO trial, frozen only     +0.605  0    +0.076  0         0    not read           scratch
+eco_2        ECO whole run, 1 fail      not     n/a  n/a     0         n/a  675,465, 57.4%     b2d955f
+             (electrical)               read
+eco_2        ECO whole run, SIGNOFF     +0.485  0    +0.062  0         0    675,465, 57.4%     c4a54af
+             PASS
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
 The CTS row's worst setup endpoint is a crossing bound from ``scan_mode``, which the flow's
 constraints leave free; the worst register-to-register path there has +0.962 ns.
+
+The eco_2 trial row is the flow's final report on the ECO layout that kept Metal5 and above,
+before the fanout fix; its whole-run row stopped being read at the electrical failure. The last
+eco_2 row is sign-off's own extraction.
 
 The eco_1 trial row is the flow's final report on the first ECO layout, of the draft RTL patch
 and an earlier edit step in a scratch copy. The fixes it led to were committed in 91db73d. The signoff_1, release, signoff_3,

@@ -16,16 +16,16 @@ lory_aoa,timed_endpoints,30103
 lory_aoa,wire_length_um,2.18652e+06
 lory_aoa_eco,bench_angle_latency_cycles,906
 lory_aoa_eco,bench_unload_cycles,69
-lory_aoa_eco,cell_area_um2,666251
+lory_aoa_eco,cell_area_um2,675465
 lory_aoa_eco,core_area_um2,2.51909e+06
 lory_aoa_eco,die_area_um2,2.58922e+06
 lory_aoa_eco,excepted_endpoints,337
 lory_aoa_eco,exceptions,12
-lory_aoa_eco,hold_slack_ns,0.058183
+lory_aoa_eco,hold_slack_ns,0.061635
 lory_aoa_eco,max_delays_ns,48.554
 lory_aoa_eco,period_ns,7.518
-lory_aoa_eco,power_mw,29.725
-lory_aoa_eco,setup_slack_ns,0.713061
-lory_aoa_eco,synth_cells,35623
-lory_aoa_eco,timed_endpoints,29979
-lory_aoa_eco,wire_length_um,2.15407e+06
+lory_aoa_eco,power_mw,20.5787
+lory_aoa_eco,setup_slack_ns,0.485235
+lory_aoa_eco,synth_cells,35677
+lory_aoa_eco,timed_endpoints,30109
+lory_aoa_eco,wire_length_um,2.19409e+06

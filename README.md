@@ -32,8 +32,9 @@ run with the kit's extra DRC rules is commit 0bbf367 (run record `runs/eco_1.rst
 `runs/signoff.csv` records. Since 1.0 carries no spare cells, the ECO adds cells in the base layers
 and is not metal-only, so the chip takes the whole GDS of 1.1.
 
-Releases 1.0 and 1.1 are rebuilt from their release commits: `git checkout 17784b9` (or `ddb07ac`)
-and `make signoff` with an empty `build/`; at `ddb07ac` that builds 1.0 and then the ECO. There the
+Releases 1.0, 1.1 and 1.2 are rebuilt from their release commits: `git checkout 17784b9` (or
+`ddb07ac`, `7c458af`) and `make signoff` with an empty `build/`; at `ddb07ac` that builds 1.0 and
+then the ECO. There the
 sign-off lock check now fails, because the locked testbench is release 1.1's bench as mainline
 holds it; every other check stands as released.
 
@@ -71,6 +72,32 @@ from the whole run of commit 4361548 with the kit's extra DRC rules, which wrote
 | Utilization over the L, routed (bound 61.7%) | 56.9% | 57.4% (57.1% without spares) |
 | DRC, LVS, router markers, antenna | 0, clean, 0, 0 | 0, clean, 0, 0 |
 | Static IR drop | 0.56 mV | 0.52 mV |
+
+## Release 1.3
+
+Release 1.3 adds `STATUS.floor_rejected` (bit 6, W1C), which tells software that the floor moved
+a frame's first path later or sent it to the fallback, as a metal-only ECO of release 1.2's routed
+layout (specification, *Release 1.3*). Every cell of 1.2 stays where it is: the new logic is 40 of
+1.2's spare cells, joined by new wiring on Metal1 to Metal3, and the base layers, Metal5 and the
+layers above are unchanged. Six masks change (Via1, Metal2, Via2, Metal3, Via3, Metal4); Metal4
+and Via3 lose pieces of three nets that the change had to route again. The abstract equals 1.2's
+byte for byte. The frozen design stays as released: mainline builds 1.2, and the RTL, model,
+case, bench and mutant changes are patches in `eco/` with the stage that makes the change on 1.2's
+routed database (`eco/metal.tcl`, edit list from `scripts/eco_spares.py`).
+
+The whole sign-off run of the ECO's configuration (`signoff/lory_aoa_eco.toml`) at commit c4a54af
+gave **SIGNOFF PASS** and wrote `runs/signoff.csv`; every target of our own passed on it (run
+record `runs/eco_2.rst`). `make signoff` builds and signs off 1.2, then the ECO.
+
+| Figure | 1.2 (whole run, 4361548) | 1.3 (whole ECO run, c4a54af) |
+|---|---|---|
+| Cells added, removed, resized, moved; nets rerouted | n/a | 0, 0, 0, 0; 101 (bound 143) |
+| Setup, hold slack | +0.555 ns, +0.062 ns | +0.485 ns, +0.062 ns |
+| Tap paths, setup slow/fast, hold slow/fast | +1.005, +4.739, +0.583, +0.222 ns | +1.005, +4.739, +0.583, +0.222 ns |
+| `clk` latency and skew, slow | 1.529 ns, 0.213 ns | 1.529 ns, 0.213 ns |
+| Power on the workload | 20.57 mW | 20.58 mW |
+| DRC, LVS, router markers, antenna, IR drop | 0, clean, 0, 0, 0.52 mV | 0, clean, 0, 0, 0.52 mV |
+| Spare cells free | 240 | 200 |
 
 ## Targets and results
 
@@ -110,6 +137,11 @@ placed-design check, clock gate checks, mutant proofs, the abstract against 1.1'
 for the targets that sign-off does not measure), faults planted by sign-off in each of them, and
 CI through placement. `signoff/pending` does not exist: nothing is open.
 
+Release 1.3 closed: the change's specification and review, the model, cases, bench and mutant
+patches with their bars met on the patched copy, the metal-only stage on 1.2's routed database
+with its edit step and the spare list that every spare check reads, the ECO's whole sign-off run
+and targets, the hand-off views of 1.3 and the integration notes.
+
 Release 1.2 closed: the fold of 1.1's patches into mainline, the power count of each change and
 the target in the specification, the review before the RTL change (review table, P1 to P5), the
 clock gates with their checks, the spare cells with their counts, the new base layout with its
@@ -145,10 +177,23 @@ Weaknesses that stay listed:
   routing. Sign-off's rebuilt check compares 1.2's views with 1.2's committed ones, and
   `make abstract-check` compares the rest with 1.1's.
 - Sign-off's RTL check of 1.2 rests 187 of its 16,675 compare points, in the CORDIC, on random
-  cycles rather than a proof (`runs/base_1.rst`, `runs/release_3.rst`).
+  cycles rather than a proof (`runs/base_1.rst`, `runs/release_3.rst`), and that of 1.3 185 of
+  16,678 (`runs/eco_2.rst`).
 - The worst setup path of 1.2 (+0.555 ns, u_search/pair_pipe[1] to u_search/real_b[25]) runs
   through `u_search/_09840_`, an `o21ai_1` driving 71 fF with a 1.09 ns slew. A metal-only change
   cannot resize it: it is the first item for the next base layout.
+- Release 1.3 changes Metal4 and Via3: three nets that it must route again ran partly on Metal4
+  (`tap_power[31]`, whose net and only copy both use it, `post_floor[5]`, and the only `clk`
+  leaves with room near the change). Metal5 and above are unchanged.
+- The change's set term is the block's worst setup path in 1.3 (+0.485 ns). Its slowest net,
+  the noise-tap compare `u_finder/_3854_`, has a 1.22 ns slew with 3.3 ns of slack; no spare
+  `buf4` was taken.
+- The ECO's bench leaves bit 6 unchecked inside a search that may set it (274 reads in its run),
+  and its one-cycle set-against-clear probe rests on the bridge's fixed timing; the mid-search
+  core reset is seen only from the ports.
+- Without the list of spares taken, the spare target cannot tell a used spare from a free one,
+  and the hand-off constraints check passes a listed flop that is lost; the final report's spare
+  check catches both.
 - Metal density is not checked by sign-off, and the block has fill cells but no metal or Activ
   fill, which is left to the chip's top-level fill. The kit's density deck on the release GDS
   reports the minimum-density rules of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, globally
