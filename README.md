@@ -210,12 +210,13 @@ versions and the steps each one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` (`.ci/run`) | model self-test, case check, lock, design and bench, mutants, coverage, four-state reset check, clock gate checks, mutant proofs, synthesis, placement, placed-design check, equivalence of the placed netlist, scan shift on the placed netlist, early sign-off |
+| `make ci` (`.ci/run`) | model self-test, case check, lock, design and bench, mutants, coverage, four-state reset check, clock gate checks, mutant proofs, synthesis, placement, placed-design check, equivalence of the placed netlist, scan shift on the placed netlist, early sign-off, and on the ECO's patched copy the model tests, case checks, generator check and bench |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth` | synthesis into `build/synth/` |
 | `make flow-place`, `flow-cts`, `flow-route`, `flow-final` | layout stages into `build/flow/` |
 | `make handoff` | GDS, netlist, abstract LEF, Liberty per corner, SPEF, and plain SDC per mode and corner with their check, into `build/handoff/` |
-| `make signoff` | the layout to GDS, the hand-off views, the own checks, the whole sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) and the targets |
+| `make signoff` | release 1.2's layout to GDS, the hand-off views, the own checks, the whole sign-off run (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) and the targets, then the same for the release 1.3 ECO (`make eco-signoff`, `eco-targets`, `eco-nets`) |
+| `make eco-layout`, `eco-final`, `eco-handoff`, `eco-checks` | the release 1.3 ECO on 1.2's routed database into `build/eco/` |
 | `make targets` | the targets that sign-off does not measure, on the built design and the sign-off run's parasitics |
 | `make abstract-check` | the built abstract against release 1.1's, antenna figures aside |
 
@@ -235,7 +236,7 @@ stage reruns only when the content of its inputs changes (run record `runs/rebui
 | `flow/`, `scripts/` | floorplan, grid, pins, scan, clock tree, routing, report and hand-off scripts; own checks |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits and grid feed points |
-| `handoff/` | the released abstract and Liberty models of 1.0, 1.1 and 1.2, written by `make handoff` |
-| `eco/` | the ECO stage and its make rules for a change on the routed base; release 1.1's patches are at its release commit |
+| `handoff/` | the released abstract and Liberty models of 1.0, 1.1, 1.2 and 1.3, written by `make handoff` |
+| `eco/` | release 1.3's patches, the change's logic in spare kinds and its binding, the list of spares taken, the metal-only stage and the ECO's make rules; release 1.1's base-layer stage stays for such a change |
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | run table, run records and layout pictures |
