@@ -2010,8 +2010,9 @@ Results of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The whole sign-off run of the ECO's configuration at commit c4a54af (run record *ECO of release
-1.3*) gave SIGNOFF PASS with every own target met, and wrote the recorded figures. Beside 1.2's
-whole run:
+1.3*) gave SIGNOFF PASS with every own target met, and wrote the recorded figures. The release
+run of commit c52ecc2 from a clean checkout signed off 1.2 and the ECO with the release bars and
+rebuilt the same final DEF (run record *Release 1.3*). Beside 1.2's whole run:
 
 =============================================  ===================  ===================
 Figure                                         1.2                  1.3

@@ -40,6 +40,9 @@ eco_2        ECO whole run, 1 fail      not     n/a  n/a     0         n/a  675,
              (electrical)               read
 eco_2        ECO whole run, SIGNOFF     +0.485  0    +0.062  0         0    675,465, 57.4%     c4a54af
              PASS
+release_4    release 1.2, SIGNOFF PASS  +0.555  0    +0.062  0         0    675,465, 57.4%     c52ecc2
+release_4    release 1.3 ECO, SIGNOFF   +0.485  0    +0.062  0         0    675,465, 57.4%     c52ecc2
+             PASS
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
 The CTS row's worst setup endpoint is a crossing bound from ``scan_mode``, which the flow's
@@ -51,7 +54,7 @@ eco_2 row is sign-off's own extraction.
 
 The eco_1 trial row is the flow's final report on the first ECO layout, of the draft RTL patch
 and an earlier edit step in a scratch copy. The fixes it led to were committed in 91db73d. The signoff_1, release, signoff_3,
-release_1, release_2, release_3, base_1 and the second eco_1 rows are sign-off's own extraction (maximum RC
+release_1, release_2, release_3, release_4, base_1, the second eco_1 and the last eco_2 rows are sign-off's own extraction (maximum RC
 at the slow corner, minimum at the fast); the other rows are the flow's. The ab204b1 row is the
 flow's final report on the layout whose sign-off clocks check failed (run record *Release run of
 make signoff*).

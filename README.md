@@ -32,11 +32,11 @@ run with the kit's extra DRC rules is commit 0bbf367 (run record `runs/eco_1.rst
 `runs/signoff.csv` records. Since 1.0 carries no spare cells, the ECO adds cells in the base layers
 and is not metal-only, so the chip takes the whole GDS of 1.1.
 
-Releases 1.0, 1.1 and 1.2 are rebuilt from their release commits: `git checkout 17784b9` (or
-`ddb07ac`, `7c458af`) and `make signoff` with an empty `build/`; at `ddb07ac` that builds 1.0 and
-then the ECO. There the
+Releases 1.0 to 1.3 are rebuilt from their release commits: `git checkout 17784b9` (or
+`ddb07ac`, `7c458af`, `c52ecc2`) and `make signoff` with an empty `build/`; at `ddb07ac` that
+builds 1.0 and then its ECO, at `c52ecc2` 1.2 and then its ECO. At `17784b9` and `ddb07ac` the
 sign-off lock check now fails, because the locked testbench is release 1.1's bench as mainline
-holds it; every other check stands as released.
+holds it, which those commits do not hold; every other check stands as released.
 
 | Figure | 1.0 (release run, 17784b9) | 1.1 (release run, ddb07ac) |
 |---|---|---|
@@ -85,9 +85,14 @@ byte for byte. The frozen design stays as released: mainline builds 1.2, and the
 case, bench and mutant changes are patches in `eco/` with the stage that makes the change on 1.2's
 routed database (`eco/metal.tcl`, edit list from `scripts/eco_spares.py`).
 
-The whole sign-off run of the ECO's configuration (`signoff/lory_aoa_eco.toml`) at commit c4a54af
-gave **SIGNOFF PASS** and wrote `runs/signoff.csv`; every target of our own passed on it (run
-record `runs/eco_2.rst`). `make signoff` builds and signs off 1.2, then the ECO.
+Release 1.3 is commit c52ecc2. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of it,
+with an empty `build/`, built and signed off 1.2 and then the ECO, and gave **SIGNOFF PASS** for
+both configurations (`signoff/lory_aoa.toml`: 32 passed, nine planted faults caught;
+`signoff/lory_aoa_eco.toml`: 33 passed, two planted faults caught, the frozen table and the
+metal-only goals met) with nothing pending, and every target of our own passed on both layouts
+(run record `runs/release_4.rst`, 57 min 58 s). It rebuilt the final DEF of the whole sign-off run
+of the ECO's configuration at commit c4a54af, which wrote `runs/signoff.csv` (run record
+`runs/eco_2.rst`) and gave the figures below.
 
 | Figure | 1.2 (whole run, 4361548) | 1.3 (whole ECO run, c4a54af) |
 |---|---|---|
@@ -140,7 +145,7 @@ CI through placement. `signoff/pending` does not exist: nothing is open.
 Release 1.3 closed: the change's specification and review, the model, cases, bench and mutant
 patches with their bars met on the patched copy, the metal-only stage on 1.2's routed database
 with its edit step and the spare list that every spare check reads, the ECO's whole sign-off run
-and targets, the hand-off views of 1.3 and the integration notes.
+and targets, the hand-off views of 1.3, the integration notes and the release run.
 
 Release 1.2 closed: the fold of 1.1's patches into mainline, the power count of each change and
 the target in the specification, the review before the RTL change (review table, P1 to P5), the
@@ -198,8 +203,8 @@ Weaknesses that stay listed:
   fill, which is left to the chip's top-level fill. The kit's density deck on the release GDS
   reports the minimum-density rules of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, globally
   and in 800 um windows, and no maximum-density rule (`runs/release_1.rst`); on the GDS of 1.1 it
-  reports the same rules with the same counts (`runs/release_2.rst`), and on the GDS of 1.2 too
-  (`runs/release_3.rst`).
+  reports the same rules with the same counts (`runs/release_2.rst`), and on the GDS of 1.2 and
+  of 1.3 too (`runs/release_3.rst`, `runs/release_4.rst`).
 
 ## Building
 
