@@ -271,6 +271,8 @@ def write_case(root, name, writes, steering, stream, window_taps):
 
     write_lines(os.path.join(directory, "final.hex"), ["%08x" % value for value in result.final_registers()])
 
+    write_lines(os.path.join(directory, "rejected.hex"), ["%x" % flag for flag in result.frame_rejected] + ["f"])
+
     checked, problems = model.check_case(directory, window_taps)
     if problems:
         raise AssertionError("%s: files do not reproduce: %s" % (name, "; ".join(problems)))
@@ -1226,6 +1228,104 @@ def case_floor_snapshot_next(rng, window_taps):
     return floor_snapshot_case(rng, window_taps, 1)
 
 
+# FLOOR REJECTED CASES
+# DETECT.floor 0x7B with one noise tap and scale 15.9, as in floor_exact, and
+# the exact powers of that case.
+
+REJECT_FLOOR = 0x7B
+
+
+def exact_powers_frame(stream, rng, powers, balance=None):
+    schedule = model.schedule_slots(0x163088)
+    if stream.last_end is not None:
+        frame_gap(stream, 256)
+    offsets = [10] * 8
+    options = ideal_frame_options(rng, schedule, 0, EXACT_BEATS, offsets, powers, balance)
+    emit_frame(stream, rng, schedule, None, None, offsets, options=options)
+
+
+def check_rejected(name, result, expected):
+    """First path, no_path and floor_rejected of every frame."""
+    require(len(result.details) == len(expected), "%s: %d records" % (name, len(result.details)))
+    for k, (detail, (tap, no_path, rejected)) in enumerate(zip(result.details, expected)):
+        require((detail["tap"], detail["no_path"], detail["floor_rejected"]) == (tap, no_path, rejected),
+                "%s: frame %d gives tap %d, no_path %d, floor_rejected %d" % (name, k, detail["tap"],
+                                                                            detail["no_path"],
+                                                                            detail["floor_rejected"]))
+    require(result.frame_rejected == [r for _, _, r in expected], "%s: frames %s" % (name, result.frame_rejected))
+
+
+def case_floor_under(rng, window_taps):
+    """The floor under the first crossing: the bit is never set."""
+    floor = REJECT_FLOOR * FLOOR_STEP
+    writes, stream = exact_case(rng, REJECT_FLOOR - 1)
+    schedule = model.schedule_slots(0x163088)
+
+    # tap 10 one floor step over the floor, taken
+    on_floor_frame(stream, rng, schedule, floor)
+
+    # every tap under the threshold, tap 11 over the floor: the fallback
+    exact_powers_frame(stream, rng, [(0, 10 * FLOOR_STEP), (11, floor)])
+    stream.finish()
+
+    steering = steering_table(5, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    check_rejected("floor_under", result, [(10, False, False), (11, True, False)])
+    require(result.final_registers()[2] == 0, "floor_under: status set")
+    return writes, steering, stream
+
+
+def case_floor_over(rng, window_taps):
+    """The floor over the first crossing: set with a later first path and
+    with the fallback, not set where the first crossing is over the floor,
+    and set again."""
+    floor = REJECT_FLOOR * FLOOR_STEP
+    writes, stream = exact_case(rng, REJECT_FLOOR)
+    schedule = model.schedule_slots(0x163088)
+    on_floor_frame(stream, rng, schedule, floor)
+    exact_powers_frame(stream, rng, [(10, floor), (11, floor)])
+    exact_powers_frame(stream, rng, [(10, floor + FLOOR_STEP)])
+    exact_powers_frame(stream, rng, [(10, floor), (13, floor + FLOOR_STEP)])
+    stream.finish()
+
+    steering = steering_table(5, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    check_rejected("floor_over", result, [(11, False, True), (10, True, True), (10, False, False),
+                                          (13, False, True)])
+    require(result.final_registers()[2] == model.STATUS_FLOOR_REJECTED, "floor_over: status")
+    return writes, steering, stream
+
+
+def case_floor_clear(rng, window_taps):
+    """One frame whose search sets the bit at one compare only, tap 10 on
+    the floor, and takes tap 11."""
+    writes, stream = exact_case(rng, REJECT_FLOOR)
+    on_floor_frame(stream, rng, model.schedule_slots(0x163088), REJECT_FLOOR * FLOOR_STEP)
+    stream.finish()
+    steering = steering_table(5, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    check_rejected("floor_clear", result, [(11, False, True)])
+    powers = result.details[0]["powers"]
+    noise = powers[0] * 0xFF
+    require([t for t in range(1, window_taps) if powers[t] << 4 > noise and powers[t] <= REJECT_FLOOR * FLOOR_STEP]
+            == [10], "floor_clear: more than one compare sets the bit")
+    return writes, steering, stream
+
+
+def case_floor_reset(rng, window_taps):
+    """A fallback frame whose search sets the bit at taps 10 and 11 and then
+    runs to the last tap, and a frame with a later first path."""
+    floor = REJECT_FLOOR * FLOOR_STEP
+    writes, stream = exact_case(rng, REJECT_FLOOR)
+    exact_powers_frame(stream, rng, [(10, floor), (11, floor)])
+    exact_powers_frame(stream, rng, [(10, floor), (13, floor + FLOOR_STEP)])
+    stream.finish()
+    steering = steering_table(5, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    check_rejected("floor_reset", result, [(10, True, True), (13, False, True)])
+    return writes, steering, stream
+
+
 CASES = [
     ("frames", case_frames, 1),
     ("workload", case_workload, 2),
@@ -1249,6 +1349,10 @@ CASES = [
     ("floor_top", case_floor_top, 10),
     ("floor_snapshot", case_floor_snapshot, FLOOR_SNAPSHOT_SEED),
     ("floor_snapshot_next", case_floor_snapshot_next, FLOOR_SNAPSHOT_SEED),
+    ("floor_under", case_floor_under, 20),
+    ("floor_over", case_floor_over, 21),
+    ("floor_clear", case_floor_clear, 22),
+    ("floor_reset", case_floor_reset, 23),
 ]
 
 

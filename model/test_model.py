@@ -202,6 +202,51 @@ class Floor(unittest.TestCase):
         self.assertEqual(frame.config["floor"], 7)
 
 
+class FloorRejected(unittest.TestCase):
+    step = 1 << 26
+
+    def test_never_with_a_zero_floor(self):
+        rng = random.Random(5)
+        for _ in range(2000):
+            powers = [rng.randrange(1 << rng.choice((4, 20, 34))) for _ in range(24)]
+            self.assertFalse(model.first_path_search(powers, rng.randrange(4), rng.randrange(256), 0)[2])
+
+    def test_floor_under_the_first_crossing(self):
+        powers = [1, 1, 1, 1, 3 * self.step + 1, 5 * self.step]
+        self.assertEqual(model.first_path_search(powers, 2, 0x10, 3), (4, False, False))
+
+    def test_later_first_path(self):
+        powers = [1, 1, 1, 1, 3 * self.step, 3 * self.step + 1]
+        self.assertEqual(model.first_path_search(powers, 2, 0x10, 3), (5, False, True))
+
+    def test_fallback(self):
+        powers = [0, 0, 7 * self.step, 9 * self.step, 9 * self.step, 2]
+        self.assertEqual(model.first_path_search(powers, 1, 0x10, 9), (3, True, True))
+
+    def test_under_the_threshold_only(self):
+        # over the floor but not over the noise-scaled threshold: not set
+        noise = 4 * self.step
+        powers = [noise] * 4 + [4 * self.step, 3 * self.step, 4 * self.step + 1]
+        self.assertEqual(model.first_path_search(powers, 2, 0x10, 2), (6, False, False))
+        self.assertEqual(model.first_path_search(powers[:6], 2, 0x10, 2), (4, True, False))
+
+    def test_taps_after_the_first_path(self):
+        powers = [1, 1, 1, 1, 5 * self.step, 3 * self.step]
+        self.assertEqual(model.first_path_search(powers, 2, 0x10, 3), (4, False, False))
+
+    def test_noise_taps_never_set(self):
+        powers = [3 * self.step, 1, 1, 1, 0, 5 * self.step]
+        self.assertEqual(model.first_path_search(powers, 2, 0x10, 4), (5, False, False))
+
+    def test_write_one_to_clear(self):
+        registers = model.Registers()
+        registers.status = model.STATUS_FLOOR_REJECTED | model.STATUS_SATURATED
+        registers.write(model.STATUS, 0x3F)
+        self.assertEqual(registers.status, model.STATUS_FLOOR_REJECTED)
+        registers.write(model.STATUS, 0x40)
+        self.assertEqual(registers.status, 0)
+
+
 class Steering(unittest.TestCase):
     def test_tie_goes_to_lowest(self):
         phasors = [(1000, -200)] * model.ANTENNAS

@@ -114,6 +114,7 @@ module lory_aoa #(
   logic        event_saturated;
   logic        event_schedule_error;
   logic        event_record_overrun;
+  logic        event_floor_rejected;
   logic        frame_active;
   logic        post_busy;
   logic [47:0] shift_table;
@@ -471,7 +472,8 @@ module lory_aoa #(
     .finder_done     (finder_done),
     .first_path_tap  (first_path_tap),
     .no_path         (no_path),
-    .align_shift     (align_shift)
+    .align_shift     (align_shift),
+    .floor_rejected  (event_floor_rejected)
   );
 
   lory_drift #(
@@ -568,6 +570,7 @@ module lory_aoa #(
     .event_frame_abandoned (event_frame_abandoned),
     .event_saturated       (event_saturated),
     .event_schedule_error  (event_schedule_error),
+    .event_floor_rejected  (event_floor_rejected),
     .frame_active          (frame_active),
     .post_busy             (post_busy),
     .aoa_valid             (aoa_valid),

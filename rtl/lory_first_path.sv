@@ -21,7 +21,8 @@ module lory_first_path #(
   output logic        finder_done,
   output logic [7:0]  first_path_tap,
   output logic        no_path,
-  output logic [2:0]  align_shift
+  output logic [2:0]  align_shift,
+  output logic        floor_rejected
 );
 
   localparam int TAP_BITS = 6;
@@ -166,6 +167,11 @@ module lory_first_path #(
   assign above_floor = tap_power > {post_floor, 26'd0};
   assign new_best = tap_power > best_power;
   assign noise_tap = compare_tap < noise_taps;
+
+  // FLOOR REJECTION
+  // At the compare of a tap after the noise taps, while the search is on, the tap crosses the
+  // noise-scaled threshold but not the floor: the floor alone keeps it from being the first path.
+  assign floor_rejected = tap_valid && searching && !flush && !noise_tap && above_threshold && !above_floor;
 
   always_comb begin
     case (threshold_step)

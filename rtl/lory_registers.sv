@@ -19,6 +19,7 @@ module lory_registers #(
   input  logic        event_frame_abandoned,
   input  logic        event_saturated,
   input  logic        event_schedule_error,
+  input  logic        event_floor_rejected,
   input  logic        frame_active,
   input  logic        post_busy,
   input  logic        aoa_valid,
@@ -59,6 +60,8 @@ module lory_registers #(
   logic [5:0]  sticky;                  // STATUS[5:0]
   logic [5:0]  sticky_events;
   logic [5:0]  sticky_clear;
+  logic        floor_rejected;          // STATUS[6]
+  logic        floor_rejected_clear;
   logic [63:0] last_record;
   logic [15:0] records_produced;
   logic [15:0] records_dropped;
@@ -154,6 +157,18 @@ module lory_registers #(
     end
   end
 
+  // FLOOR REJECTION
+  // Sticky like the bits above, and set the same way: a set in the cycle of a clear wins.
+  assign floor_rejected_clear = reg_write && (reg_index == INDEX_STATUS) && reg_write_data[6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      floor_rejected <= 1'b0;
+    end else begin
+      floor_rejected <= (floor_rejected && !floor_rejected_clear) || event_floor_rejected;
+    end
+  end
+
   // LAST RECORD AND COUNTS
   lory_clock_gate u_record_gate (
     .clk         (clk),
@@ -182,7 +197,7 @@ module lory_registers #(
   always_comb begin
     case (reg_index)
       INDEX_CTRL:      reg_read_data = {31'd0, cfg_enable};
-      INDEX_STATUS:    reg_read_data = {21'd0, aoa_valid, post_busy, frame_active, 2'd0, sticky};
+      INDEX_STATUS:    reg_read_data = {21'd0, aoa_valid, post_busy, frame_active, 1'b0, floor_rejected, sticky};
       INDEX_SCHEDULE:  reg_read_data = {8'd0, cfg_schedule};
       INDEX_REFERENCE: reg_read_data = {25'd0, cfg_mid_slot, 1'b0, cfg_reference};
       INDEX_FRAME_GAP: reg_read_data = {16'd0, cfg_frame_gap};

@@ -179,6 +179,7 @@ module lory_aoa_tb;
   `include "lory_aoa_tb_runs.svh"
   `include "lory_aoa_tb_ahb.svh"
   `include "lory_aoa_tb_resets.svh"
+  `include "lory_aoa_tb_floor.svh"
 
   // WATCHDOG
   initial begin

@@ -15,6 +15,7 @@
   localparam int          REGISTER_COUNT = 13;
 
   localparam logic [31:0] STICKY_MASK = 32'h0000_003F;
+  localparam logic [31:0] FLOOR_REJECTED = 32'h0000_0040;
 
   function automatic logic [15:0] cir_address(input int antenna, input int word);
     return 16'h2000 + 16'(antenna * 16'h400) + 16'(word * 4);
@@ -204,6 +205,7 @@
         data_phase_other = 1'b1;
         other_ready = 1'b1;
         bus_aborted = 1'b1;
+        floor_transfers_cut(data_index);
         break;
       end
 
@@ -216,6 +218,7 @@
           transfer_resp[data_index] = resp_sample;
           transfer_rdata[data_index] = rdata_sample;
           transfer_end_cycle[data_index] = cycle;
+          floor_transfer_done(data_index);
         end
       end
 

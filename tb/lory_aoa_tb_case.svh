@@ -17,6 +17,8 @@
   logic [31:0] regs_mem   [REGS_MAX];
   logic [95:0] steer_mem  [256];
   logic [31:0] final_mem  [4];
+  logic [3:0]  rejected_mem [RECORD_MAX];
+  int          rejected_total = 0;
   int          stim_lines = 0;
   int          record_total = 0;
   int          cir_total = 0;
@@ -26,7 +28,8 @@
   logic [31:0] cir_expect [6][256];
   logic        cir_known  [6][256];
 
-  string       case_file_names [6] = '{"stim.hex", "records.hex", "cir.hex", "regs.hex", "steer.hex", "final.hex"};
+  string       case_file_names [7] = '{"stim.hex", "records.hex", "cir.hex", "regs.hex", "steer.hex", "final.hex",
+                                        "rejected.hex"};
   int          window_taps = 32;
   logic [31:0] shadow_frame_gap = 32'd256;
   int          shadow_mid_slot = 3;
@@ -49,6 +52,25 @@
   int     track_antenna = 0;
   logic   track_open = 1'b0;
   logic   cir_touched [6][256];     // words a played segment may have written
+
+  // FLOOR REJECTED STATE
+  // What STATUS.floor_rejected must read. The bit is unknown while a search
+  // that sets it may run, and from a clear in such a search until the next
+  // clear or core reset.
+  logic   floor_known = 1'b1;
+  logic   floor_value = 1'b0;
+  logic   floor_window = 1'b0;
+  logic   floor_window_cleared = 1'b0;
+  int     floor_clears = 0;
+  int     floor_reads_checked = 0;
+  int     floor_reads_open = 0;
+  int     floor_windows = 0;
+
+  // The seg_end of the last non-reference slot can be held back to a set
+  // cycle, for the runs that meet the set with one transfer.
+  logic   floor_hold_on = 1'b0;
+  logic   floor_hold_waiting = 1'b0;
+  longint floor_hold_cycle = -1;
 
   // RECORD MONITOR STATE
   logic        record_check_on = 1'b0;
@@ -127,6 +149,7 @@
     foreach (regs_mem[i]) regs_mem[i] = 32'h0;
     foreach (steer_mem[i]) steer_mem[i] = 96'h0;
     foreach (final_mem[i]) final_mem[i] = 32'h0;
+    foreach (rejected_mem[i]) rejected_mem[i] = 4'h0;
 
     found = 1'b1;
     foreach (case_file_names[i])
@@ -145,6 +168,7 @@
     $readmemh({directory, "regs.hex"}, regs_mem);
     $readmemh({directory, "steer.hex"}, steer_mem);
     $readmemh({directory, "final.hex"}, final_mem);
+    $readmemh({directory, "rejected.hex"}, rejected_mem);
 
     stim_lines = -1;
     stim_cycles = 0;
@@ -176,15 +200,23 @@
         cir_total = i;
         break;
       end
+    rejected_total = -1;
+    for (int i = 0; i < RECORD_MAX; i++)
+      if (rejected_mem[i] === 4'hF) begin
+        rejected_total = i;
+        break;
+      end else if (rejected_mem[i] > 4'h1) begin
+        break;
+      end
     regs_total = -1;
     for (int i = 0; i < REGS_MAX; i += 2)
       if (regs_mem[i] === REGS_END) begin
         regs_total = i / 2;
         break;
       end
-    if (record_total < 0 || cir_total < 0 || regs_total < 0) begin
-      fail($sformatf("case %s: an end line is missing (records %0d, cir %0d, regs %0d)",
-                     name, record_total, cir_total, regs_total));
+    if (record_total < 0 || cir_total < 0 || regs_total < 0 || rejected_total < 0) begin
+      fail($sformatf("case %s: an end line is missing (records %0d, cir %0d, regs %0d, rejected %0d)",
+                     name, record_total, cir_total, regs_total, rejected_total));
       finish_run();
     end
 
@@ -368,6 +400,7 @@
   task automatic play_stim();
     logic [95:0] line;
     logic        slot7_end;
+    logic        was_open;
     int          idle;
     track_reset();
     foreach (cir_touched[a, w])
@@ -383,9 +416,14 @@
       track_idle(idle);
       if (line[66] || stim_stop)
         continue;
+      was_open = track_open || line[79];
       track_beat(line, slot7_end);
       if (line[79])
         unload_segment_started(i);
+      if (line[78] && was_open && track_slot == floor_last_slot()) begin
+        floor_search_starts(track_frames - 1);
+        floor_hold_end();
+      end
       clk_edge();
       pins_beat(line);
       beat_slot7_end = slot7_end;
@@ -407,6 +445,7 @@
   end
 
   task automatic start_stim();
+    floor_clears = 0;
     stim_done = 1'b0;
     stim_stop = 1'b0;
     stim_line_now = 0;
@@ -478,6 +517,7 @@
 
   task automatic record_accepted(input logic [63:0] value);
     int match;
+    floor_search_ended();
     checks = checks + 1;
     records_accepted = records_accepted + 1;
     if (record_next >= record_total) begin
@@ -563,6 +603,7 @@
     expect_read({case_name, " RECORD_LO"}, RECORD_LO, last_record[31:0]);
     expect_read({case_name, " RECORD_HI"}, RECORD_HI, last_record[63:32]);
     expect_read({case_name, " STATUS post_busy and aoa_valid"}, STATUS, 32'h0, 32'h0000_0600);
+    floor_check_final();
   endtask
 
   task automatic check_records_complete();

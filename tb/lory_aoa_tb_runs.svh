@@ -9,6 +9,7 @@
       $display("FIGURE angle_latency_cycles %0d", latency_worst);
     if (unload_count > 0)
       $display("FIGURE unload_cycles %0d", unload_worst);
+    floor_report();
     $display("run %s: %0d checks, %0d errors, %0d AHB transfers, longest AHB wait %0d hclk cycles",
              test_name, checks, errors, bus_transfers, u_ahb_monitor.longest_stall);
     if (errors == 0 && checks > 0)
@@ -86,7 +87,11 @@
     noise = rand32();
     transfers_clear();
     case (noise[2:0])
-      3'd0, 3'd1: transfer_push_read(STATUS);
+      3'd0, 3'd1: begin
+        if (floor_known && floor_value && !floor_window && noise[3])
+          transfer_push_write(STATUS, FLOOR_REJECTED);
+        transfer_push_read(STATUS);
+      end
       3'd2:       transfer_push_read(COUNTS);
       3'd3:       transfer_push_read(16'(noise[7:4] % 7) * 4);
       3'd4, 3'd5: transfer_push_read(cir_address(int'(noise[10:8]) % 6, int'(noise[18:11])));
@@ -110,6 +115,12 @@
     for (int i = 0; i < transfer_count; i++) begin
       if (!transfer_trans[i][1])
         continue;
+      if (transfer_write[i]) begin
+        checks = checks + 1;
+        if (transfer_resp[i] !== 1'b0)
+          fail($sformatf("write of %h to %h during case %s: ERROR", transfer_wdata[i], transfer_addr[i], case_name));
+        continue;
+      end
       traffic_reads = traffic_reads + 1;
       checks = checks + 1;
       if (transfer_resp[i] !== 1'b0) begin
@@ -210,6 +221,7 @@
   localparam int FRAME_STARTS_MAX = 64;
 
   logic [63:0] other_records [RECORD_MAX];
+  logic [3:0]  other_rejected [RECORD_MAX];
 
   function automatic logic [31:0] case_register(input logic [15:0] address);
     logic [31:0] value;
@@ -257,6 +269,8 @@
     load_case({name, "_next"});
     foreach (other_records[i])
       other_records[i] = record_mem[i];
+    foreach (other_rejected[i])
+      other_rejected[i] = rejected_mem[i];
     other_total = record_total;
     settings[1][0] = case_register(DETECT);
     settings[1][1] = case_register(SEARCH);
@@ -268,6 +282,8 @@
     check_equal({name, ": records in both cases"}, 64'(other_total), 64'(record_total));
     for (int i = 1; i < record_total; i += 2)
       record_mem[i] = other_records[i];
+    for (int i = 1; i < rejected_total; i += 2)
+      rejected_mem[i] = other_rejected[i];
     watchdog_for_case();
     prepare_case();
     frame_start_lines(starts, frames);
@@ -310,6 +326,10 @@
           continue;
         if (is_snapshot_pair(name)) begin
           run_snapshot(name);
+        end else if (has_suffix(name, "_clear")) begin
+          run_floor_clear(name);
+        end else if (has_suffix(name, "_reset")) begin
+          run_search_reset(name);
         end else begin
           load_case(name);
           watchdog_for_case();
