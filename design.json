@@ -63,11 +63,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=frames,floor_paths,floor_exact,floor_high",
+      "+test=frames,floor_paths,floor_exact,floor_high,floor_under,floor_over",
       "+test=offsets",
       "+test=saturate",
       "+test=cordic,cordic_m6",
-      "+test=markers,antenna",
+      "+test=markers,antenna,floor_clear,floor_reset",
       "+test=schedule,frame_gap,snapshot,floor_snapshot",
       "+test=noise,threshold0,threshold1,threshold3,floor_top",
       "+test=ahb",

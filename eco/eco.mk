@@ -4,11 +4,14 @@
 # to a copy of the tree in build/eco/tree, which is rebuilt when a patch or a
 # copied file changes. They are applied by patch, which fails on a hunk that
 # does not apply, since git apply inside the repository's own tree skips paths
-# outside the folder. The edit step (scripts/eco_spares.py) and the stage
-# (eco/metal.tcl) start from the mainline layout in build/flow. Release 1.1 was
-# built on release 1.0 with new cells (scripts/eco_cones.py and eco/eco.tcl, which
-# serve a change in the base layers); release 1.3 is built on release 1.2 in the
-# metal layers alone.
+# outside the folder. A change in the base layers takes the edit step
+# scripts/eco_cones.py and the stage eco/eco.tcl (release 1.1 on 1.0); a
+# metal-only change takes the edit step scripts/eco_spares.py and the stage
+# eco/metal.tcl (release 1.3 on 1.2). Both start from the mainline layout in
+# build/flow. No change is open now: eco/ holds no patch, and the change's
+# logic, binding, list of spares taken and sign-off configuration
+# (signoff/lory_aoa_eco.toml) are written with the next change. Release 1.3's
+# stand at its commit, c52ecc2, from which it is rebuilt.
 ECO_DIR := build/eco
 ECO_TREE := $(ECO_DIR)/tree
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -57,7 +60,7 @@ eco-cases-check: eco-tree
 	diff -r -x README.rst $(ECO_TREE)/tests/cases $(ECO_CASES_DIR)
 
 # ECO SYNTHESIS
-# The patched RTL is synthesized with the settings of 1.0.
+# The patched RTL is synthesized with the mainline settings.
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_TREE)/rtl/%,$(RTL_FILES))
@@ -73,9 +76,9 @@ $(ECO_SYNTH_NETLIST): eco-synth ;
 endif
 
 # ECO EDITS
-# A metal-only change on 1.2's routed layout: the change's logic (eco/floor_logic.sv) is mapped
+# A metal-only change on the released routed layout: the change's logic (ECO_LOGIC) is mapped
 # onto the spare cells' kinds alone, and the edit step binds each gate to a free spare by the
-# length of the nets that it joins (eco/floor_binding.json names the layout's nets). It writes
+# length of the nets that it joins (ECO_BINDING names the layout's nets). It writes
 # the stage's edit list and the list of spares taken, which is committed as eco/spares_used.tsv
 # and read by every check that counts spares.
 ECO_WORK_DIR := $(LAYOUT_PROJECT_DIR)/build/eco/flow
@@ -84,10 +87,10 @@ ECO_BASE_RESULTS_DIR := $(ECO_BASE_WORK_DIR)/results/ihp-sg13g2/lory_aoa/base
 ECO_BASE_DEF := $(ECO_BASE_WORK_DIR)/lory_aoa_final.def
 ECO_BASE_REPORTS_DIR := $(ECO_BASE_WORK_DIR)/reports/ihp-sg13g2/lory_aoa/base
 ECO_BASE_NETLIST := $(ECO_BASE_WORK_DIR)/lory_aoa_final.v
-ECO_LOGIC := eco/floor_logic.sv
-ECO_LOGIC_TOP := lory_floor_logic
-ECO_LOGIC_NETLIST := $(ECO_DIR)/floor_logic.v
-ECO_BINDING := eco/floor_binding.json
+ECO_LOGIC ?= eco/logic.sv
+ECO_LOGIC_TOP ?= lory_eco_logic
+ECO_LOGIC_NETLIST := $(ECO_DIR)/eco_logic.v
+ECO_BINDING ?= eco/binding.json
 ECO_EDITS := $(ECO_DIR)/edits.tcl
 ECO_SPARES_WRITTEN := $(ECO_DIR)/spares_used.tsv
 SPARE_KINDS := sg13g2_sdfrbpq_1 sg13g2_a22oi_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_o21ai_1 \
@@ -113,7 +116,7 @@ eco-spares-check: $(ECO_EDITS)
 		|| { echo "FAIL spares taken differ from eco/spares_used.tsv"; exit 1; }
 
 # ECO LAYOUT
-# A stage of its own on 1.2's routed database, in a work folder of its own. The flow's final
+# A stage of its own on the released routed database, in a work folder of its own. The flow's final
 # report and GDS merge then run on its result.
 ECO_RESULTS_DIR := $(ECO_WORK_DIR)/results/ihp-sg13g2/lory_aoa/base
 ECO_ROUTING_LAYERS ?= Metal2-Metal3
@@ -170,7 +173,7 @@ endif
 
 # ECO HAND-OFF VIEWS
 # The hand-off rules run again on the ECO's work folder. The -o options keep
-# the sub-make from rebuilding the ECO's layout by 1.0's flow rules, which
+# the sub-make from rebuilding the ECO's layout by the mainline flow rules, which
 # would start from a routed database that the ECO does not have.
 ECO_HANDOFF_DIR := $(LAYOUT_PROJECT_DIR)/build/eco/handoff
 ECO_ON_LAYOUT = $(MAKE) --no-print-directory LAYOUT_WORK_DIR=$(ECO_WORK_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
@@ -185,7 +188,7 @@ eco-handoff: eco-final
 # ECO CHECKS
 # Scan shift through the ECO's chains, whose lengths the edit step reports,
 # the four-state reset check of the patched RTL, and the placed-design check
-# of the ECO's layout against 1.0's floorplan.
+# of the ECO's layout against the released floorplan.
 eco-checks: eco-scan-check eco-xcheck eco-placed-check eco-mutant-proofs eco-spares-check eco-model-test eco-check-cases eco-cases-check
 
 eco-scan-check: eco-final
@@ -195,8 +198,7 @@ eco-scan-check: eco-final
 eco-xcheck: eco-tree
 	$(MAKE) --no-print-directory xcheck XCHECK_RTL_DIR=$(ECO_TREE)/rtl CHECKS_DIR=$(ECO_DIR)/checks
 
-# The two mutant proofs again, on the patched finder and frame control, with
-# the floor as a shared free input of both finders.
+# The two mutant proofs again, on the patched finder and frame control.
 eco-mutant-proofs: eco-tree
 	cd $(ECO_TREE) && sh tests/mutants/prove.sh noise_steady design
 	cd $(ECO_TREE) && sh tests/mutants/prove.sh finder_pair mutant

@@ -76,19 +76,11 @@ plusargs = ["+test=markers,antenna"]
 timescale = "1ns/1ps"
 
 # HAND-OFF VIEWS
-# The views of release 1.2, rebuilt from the committed files. Its abstract equals 1.1's in all
-# but the pins' antenna figures, which make abstract-check compares.
-[[rebuilt]]
-committed = "handoff/lory_aoa_1.2.lef"
-built = "build/handoff/lory_aoa.lef"
-
-[[rebuilt]]
-committed = "handoff/lory_aoa_1.2_slow.lib"
-built = "build/handoff/lory_aoa_slow.lib"
-
-[[rebuilt]]
-committed = "handoff/lory_aoa_1.2_fast.lib"
-built = "build/handoff/lory_aoa_fast.lib"
+# A release commits the abstract and Liberty models that make handoff writes from its layout and
+# names them here. Mainline holds release 1.3's function without a released layout of its own,
+# so no committed view is compared with its build: those of releases 1.2 and 1.3 stand at the
+# release commit c52ecc2. The abstract must still equal 1.1's in all but the pins' antenna
+# figures (make abstract-check).
 
 # FAULTS
 # Each of the project's own checks fails on a planted fault.
@@ -145,6 +137,13 @@ build = "python3 tests/faults/drop_abstract_pin.py build/handoff/lory_aoa.lef"
 command = "make --no-print-directory abstract-check"
 says = "FAIL abstract"
 needs = ["build/handoff/lory_aoa.lef"]
+
+# The finder never reports a floor rejection: the floor cases, which expect floor_rejected set,
+# fail the bench.
+[[fault]]
+name = "floor_rejected_ignored"
+patch = "tests/faults/floor_rejected_ignored.patch"
+fails = "bench"
 
 [[fault]]
 name = "early_core_reset"
