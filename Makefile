@@ -23,7 +23,7 @@ include tools/spares.mk
 $(LAYOUT_NETLIST): $(SYNTH_NETLIST) ;
 
 
-.PHONY: help cases check-cases model-test bench mutants coverage early floorplan-check placed-equiv power-sources handoff ci signoff mutant-proofs abstract-check eco-bench
+.PHONY: help cases check-cases cases-check grade-design-check model-test bench mutants coverage early floorplan-check placed-equiv power-sources handoff ci signoff mutant-proofs abstract-check bench-150
 
 help:
 	@echo "make model-test check-cases bench mutants coverage xcheck synth flow-place floorplan-check placed-equiv scan-check early ci signoff targets"
@@ -35,12 +35,28 @@ cases:
 check-cases:
 	python3 model/lory_model.py tests/cases/*/
 
+# The committed cases must be the generator's output: it writes a copy into build/ to compare.
+cases-check:
+	rm -rf build/cases
+	python3 model/gen_cases.py --output build/cases > build/cases.log
+	diff -r -x README.rst tests/cases build/cases
+
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 # FUNCTION
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+
+# The bench at the 150 MHz grade's clock, under its own configuration.
+CONFIG_150 := signoff/$(TOP)_150.toml
+
+bench-150:
+	$(SIGNOFF) run $(CONFIG_150) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_150
+
+# The grade's description differs from design.json in clk's period alone.
+grade-design-check:
+	python3 scripts/check_grade_design.py design.json design_150.json 6.667
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
@@ -69,16 +85,10 @@ scan-check-placed: $(PLACED_NETLIST)
 scan-check-final: $(FINAL_NETLIST)
 
 # CONTINUOUS INTEGRATION
-ci: model-test check-cases bench mutants coverage xcheck gate-checks mutant-proofs synth flow-place floorplan-check placed-equiv scan-check-placed early \
-	eco-model-test eco-check-cases eco-cases-check eco-bench
-
-# The ECO's design and bench on the patched copy of the tree.
-eco-bench: eco-tree
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/eco_bench
+ci: model-test check-cases cases-check grade-design-check bench bench-150 mutants coverage xcheck gate-checks mutant-proofs synth flow-place floorplan-check placed-equiv scan-check-placed early
 
 # HAND-OFF VIEWS
-# Release 1.2's views in build/handoff, release 1.3's in build/eco/handoff.
-handoff: flow-handoff eco-handoff
+handoff: flow-handoff
 
 # SIGN-OFF
 # The chip's TopMetal2 straps feed the grid where they cross ours; the feed points follow
@@ -86,13 +96,10 @@ handoff: flow-handoff eco-handoff
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) signoff/$(TOP).power.toml
 
-# Release 1.2 first, then the release 1.3 ECO on its routed database.
 signoff: flow-final power-sources handoff
 	$(MAKE) --no-print-directory xcheck scan-check floorplan-check gate-checks mutant-proofs abstract-check
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory -j 4 targets
-	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory -j 4 eco-targets eco-nets
 
 # ABSTRACT AGAINST THE RELEASED ONE
 # The chip's floorplan holds release 1.1's abstract. The new base must equal it in all but the

@@ -1,0 +1,165 @@
+# THE 150 MHZ GRADE
+# The same files, modes and checks as signoff/lory_aoa.toml, under the grade's limits:
+# clk at 6.667 ns in func. Its design description (design_150.json) differs from design.json in
+# clk's period alone (make grade-design-check), so that the bench and the workload's activity for
+# power run at the grade's clock. The period reaches the constraints through the func mode's
+# CLK_PERIOD_NS; the same constraint files serve both grades.
+include = ["signoff/lory_aoa_150.limits.toml", "signoff/lory_aoa.power.toml"]
+design = "design_150.json"
+
+[files]
+synth = "build/synth/lory_aoa.v"
+def = "build/flow/lory_aoa_final.def"
+gds = "build/flow/lory_aoa_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_NS = "6.667" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.first", "u_ahb.u_core_reset.first"]
+modes = ["func"]
+reason = "core reset pin; two-flop synchronizers on clk and on hclk, assertion and release both synchronous"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_bridge.u_fabric_reset.first"]
+modes = ["func"]
+reason = "AHB reset into the clk half of the bridge, through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bridge_request", "u_bridge.bridge_acknowledge"]
+reason = "four-phase handshake of the bridge: request and acknowledge, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.bridge_write", "u_ahb.bridge_write_data", "u_ahb.bridge_address"]
+reason = "holding registers of the hclk half, stable while the request is high; the clk half copies them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.bridge_read_data"]
+reason = "read data holding register of the clk half, stable while the acknowledge is high; the hclk half takes it when the synchronized acknowledge rises"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_trans[0]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "the slave treats bursts as single transfers and needs neither protection nor lock; NONSEQ and SEQ are told from IDLE and BUSY by ahb_trans[1]; no register is wider than 24 bits and steering words take 16"
+
+# GATE CHECKS
+# The clock gate checks as a second bench, for the mutation and coverage runs. The markers run
+# alone catches a gate whose test pin is stuck open and a search gate that closes during a flush.
+[[extra_bench]]
+top = "lory_aoa_tb"
+files = ["tb/lory_ahb_monitor.sv", "tb/lory_aoa_tb.sv", "tests/review/gate_checks.sv"]
+inc = ["tb"]
+defines = ["GATE_CHECKS_IN_BENCH"]
+plusargs = ["+test=markers,antenna"]
+timescale = "1ns/1ps"
+
+# HAND-OFF VIEWS
+# A release commits the abstract and Liberty models that make handoff writes from its layout and
+# names them here. Mainline holds release 1.3's function without a released layout of its own,
+# so no committed view is compared with its build: those of releases 1.2 and 1.3 stand at the
+# release commit c52ecc2. The abstract must still equal 1.1's in all but the pins' antenna
+# figures (make abstract-check).
+
+# FAULTS
+# Each of the project's own checks fails on a planted fault.
+[[fault]]
+name = "cut_scan_chain"
+build = "python3 tests/faults/cut_scan_chain.py build/flow/lory_aoa_final.v"
+command = "make --no-print-directory scan-sim-final"
+says = "SCAN SHIFT FAILED"
+needs = ["build/flow/lory_aoa_final.v", "build/checks/scan/final/scan_chains.svh"]
+release = true
+
+[[fault]]
+name = "unreset_valid"
+patch = "tests/faults/unreset_valid.patch"
+command = "make --no-print-directory xcheck-four_state"
+says = "RESET XCHECK FAILED"
+
+[[fault]]
+name = "placed_cell_in_notch"
+build = "python3 tests/faults/notch_cell.py build/flow/lory_aoa_placed.def build/flow/lory_aoa_placed.def"
+command = "make --no-print-directory placed-check"
+says = "FAIL placed_notch_cells"
+needs = ["build/flow/lory_aoa_floorplan.def", "build/flow/lory_aoa_placed.def"]
+
+[[fault]]
+name = "routed_cell_in_notch"
+build = "python3 tests/faults/notch_cell.py build/flow/lory_aoa_final.def build/flow/lory_aoa_final.def"
+command = "make --no-print-directory targets TARGETS_ONLY=outline"
+says = "FAIL notch"
+needs = ["build/flow/lory_aoa_final.def"]
+
+[[fault]]
+name = "floorplan_too_wide"
+build = "python3 tests/faults/floorplan_wide.py build/flow/lory_aoa_floorplan.def build/flow/lory_aoa_floorplan.def"
+command = "make --no-print-directory targets TARGETS_ONLY=utilization"
+says = "FAIL floorplan_utilization"
+needs = ["build/flow/lory_aoa_floorplan.def", "build/flow/lory_aoa_final.def"]
+
+[[fault]]
+name = "abstract_without_pin"
+build = "python3 tests/faults/drop_abstract_pin.py build/handoff/lory_aoa.lef"
+command = "make --no-print-directory handoff-lef-check"
+says = "of the netlist has no pin in the abstract"
+needs = ["build/handoff/lory_aoa.lef", "build/handoff/lory_aoa.v"]
+
+[[fault]]
+name = "floor_ignored"
+patch = "tests/faults/floor_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "abstract_off_release"
+build = "python3 tests/faults/drop_abstract_pin.py build/handoff/lory_aoa.lef"
+command = "make --no-print-directory abstract-check"
+says = "FAIL abstract"
+needs = ["build/handoff/lory_aoa.lef"]
+
+# The finder never reports a floor rejection: the floor cases, which expect floor_rejected set,
+# fail the bench.
+[[fault]]
+name = "floor_rejected_ignored"
+patch = "tests/faults/floor_rejected_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "early_core_reset"
+patch = "tests/faults/early_core_reset.patch"
+fails = "bench"
+release = true
+
+# GOALS
+# Power on the workload at the typical corner, as the specification derives it for release 1.2.
+[[goal]]
+figure = "power_mw"
+max = 27.0
