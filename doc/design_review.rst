@@ -450,15 +450,16 @@ sign-off reports. Two findings:
      - The release record of 1.2 and the README's weaknesses do not say that sign-off's RTL check
        rests 187 of 16,675 compare points, in the CORDIC, on random cycles rather than a proof.
        Only the run record of the new base says it.
-     - Listed in the release record (*Release 1.2*, not checked), in the README's weaknesses and in
-       the records of 1.3.
+     - Listed in the release record (*Release 1.2*, not checked), in the weaknesses of *Lory-AOA
+       releases* and in the records of 1.3.
      - listed
    * - Q2
      - The worst setup path of 1.2 at the slow corner (+0.555 ns) runs through an ``o21ai_1``
        (``u_search/_09840_``) that drives 71 fF with a 1.09 ns slew, by sign-off's setup report of
        the release run. A metal-only change cannot resize it.
-     - The README names it as the first item for the next base layout. The change of 1.3 reads the
-       slew of each of its own nets, and a spare ``buf4`` goes on any that needs it.
+     - *Lory-AOA releases* names it as the first item for the next base layout, and the README lists
+       it as open. The change of 1.3 reads the slew of each of its own nets, and a spare ``buf4``
+       goes on any that needs it.
      - listed
 
 Review of the change of release 1.3

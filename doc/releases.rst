@@ -1,0 +1,258 @@
+Lory-AOA releases
+=================
+
+Lory-AOA has been released four times as a layout at 133 MHz in the L-shaped outline of the
+specification. A release is a commit of mainline whose release run, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout with an empty ``build/``, gave SIGNOFF PASS with
+nothing pending and passed every check and target of our own.
+
+=======  =======  ===============================================  ===========================
+Release  Commit   Layout                                           Release run
+=======  =======  ===============================================  ===========================
+1.0      17784b9  the first layout, from synthesis                 run record *Release 1.0*
+1.1      ddb07ac  1.0 with a functional ECO in the base layers     run record *Release 1.1*
+1.2      7c458af  a new base layout with 1.1's function            run record *Release 1.2*
+1.3      c52ecc2  1.2 with a metal-only ECO                        run record *Release 1.3*
+=======  =======  ===============================================  ===========================
+
+Mainline has since folded release 1.3's patches into its RTL, model, cases, bench and mutant
+proofs (commit 360a180), so its head holds 1.3's function but no released layout of its own. The
+patches left ``eco/``, and the main sign-off configuration compares no committed hand-off views
+until the next release.
+
+Rebuilding a release
+--------------------
+
+A release is rebuilt from its commit: ``git checkout c52ecc2`` (or 17784b9, ddb07ac, 7c458af), an
+empty ``build/`` and ``make signoff``. At ddb07ac this builds 1.0 and then its ECO, and at c52ecc2
+it builds 1.2 and then its ECO.
+
+The sign-off lock check now fails at every release commit. The lock has since taken in the limits
+of the 150 MHz grade (``signoff/lory_aoa_150.limits.toml``), which none of these commits holds.
+``signoff lock`` on checkouts of 17784b9 and c52ecc2 reports ``1 of 2 locked files are missing or
+changed``, and ddb07ac and 7c458af lack the same file. Every other check stands as released.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 17784b9. Its release run gave SIGNOFF PASS with nothing pending, and every
+check of our own passed (run record *Release 1.0*). The sign-off command writes no record in a
+release run, so the record of 1.0 in ``runs/signoff.csv`` is that of the whole run of commit
+e5adc5e on the same layout, and the release run's figures lie within 2% of it.
+
+The RTL of release 1.0 was frozen at commit 9eef4b4 (specification, section *RTL freeze*).
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``DETECT.floor``, an absolute floor under the first-path threshold, as a
+functional ECO of 1.0's routed layout (specification, section *Release 1.1*). The frozen design's
+RTL, bench, model and scripts stayed as they were at that release. The ECO's changes were patches
+in ``eco/``, which mainline has since folded into its tree, and its stage ran on 1.0's routed
+database.
+
+Release 1.1 is commit ddb07ac. Its release run built and signed off 1.0 and then the ECO, and gave
+SIGNOFF PASS for both configurations (``signoff/lory_aoa.toml``, ``signoff/lory_aoa_eco.toml``)
+with nothing pending, all nine planted faults caught and every target met on both layouts (run
+record *Release 1.1*). The ECO keeps 1.0's ports, pins, pin order, outline and placement. Its whole
+run with the kit's extra DRC rules is that of commit 0bbf367 (run record *ECO of release 1.1*),
+whose figures ``runs/signoff.csv`` recorded for 1.1. Release 1.0 carries no spare cells, so the
+ECO adds cells in the base layers and is not metal-only, and the chip takes the whole GDS of 1.1.
+
+====================================  ==========================  ==========================
+Figure                                1.0 (release run, 17784b9)  1.1 (release run, ddb07ac)
+====================================  ==========================  ==========================
+Setup, hold slack                     +0.712 ns, +0.058 ns        +0.713 ns, +0.058 ns
+Tap paths, setup slow and fast        +1.125 ns, +4.787 ns        +1.124 ns, +4.787 ns
+Tap paths, hold slow and fast         +0.609 ns, +0.206 ns        +0.609 ns, +0.206 ns
+Cells added, removed, resized, moved  n/a                         177, 55, 0, 0 (goals 260,
+                                                                  100, 0, 0)
+Nets rerouted                         n/a                         524 (goal 700)
+``clk`` latency and skew, slow        1.520 ns, 0.244 ns          1.521 ns, 0.246 ns
+DRC, LVS, router markers, antenna     0, clean, 0, 0              0, clean, 0, 0
+Static IR drop                        0.56 mV                     0.56 mV
+Power on the workload                 29.5 mW                     29.7 mW
+====================================  ==========================  ==========================
+
+Release 1.2
+-----------
+
+Release 1.2 is a new base layout with 1.1's function, for the next tape-out (specification,
+section *Release 1.2*). The floor patches are folded into the RTL, 28 more clock gates stop most
+registers outside the cycles in which they load, and 240 spare cells in 12 clusters serve later
+metal-only changes. Outline, pins and pin order are 1.1's, and the abstract differs only in the
+pins' antenna figures. Release 1.2 changed the RTL after the freeze, for the power figure of 1.1's
+release run (29.7 mW against the 30 mW budget), with its reason in the specification.
+
+Release 1.2 is commit 7c458af. Its release run gave SIGNOFF PASS with nothing pending (32 passed,
+all nine planted faults caught, the record compared), and every target of our own passed, in
+29 min 43 s (run record *Release 1.2*). Its figures come from the whole run of commit 4361548 with
+the kit's extra DRC rules, which wrote ``runs/signoff.csv`` (run record *New base of release 1.2*).
+The release run rebuilt the same final DEF.
+
+=======================================  ==========================  =============================
+Figure                                   1.1 (release run, ddb07ac)  1.2 (whole run, 4361548)
+=======================================  ==========================  =============================
+Power on the workload, typical corner    29.7 mW                     20.57 mW (target 27.0 mW)
+Sequential, clock, combinational, macro  18.6, 7.3, 3.2, 0.6 mW      11.9, 5.0, 3.1, 0.6 mW
+Setup, hold slack                        +0.713 ns, +0.058 ns        +0.555 ns, +0.062 ns
+Tap paths, setup slow and fast           +1.124 ns, +4.787 ns        +1.005 ns, +4.739 ns
+Tap paths, hold slow and fast            +0.609 ns, +0.206 ns        +0.583 ns, +0.222 ns
+Clock gate enables, setup and hold       not read                    +1.294 ns (slow), +0.320 ns
+                                                                     (fast), 35 gates
+``clk`` latency and skew, slow           1.521 ns, 0.246 ns          1.529 ns, 0.213 ns
+Logic cells, spare cells and ties        33,387 and 1.1's 177 added  33,599, 240 and 108
+Utilization over the L, routed           56.9%                       57.4%, 57.1% without spares
+                                                                     (bound 61.7%)
+DRC, LVS, router markers, antenna        0, clean, 0, 0              0, clean, 0, 0
+Static IR drop                           0.56 mV                     0.52 mV
+=======================================  ==========================  =============================
+
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from the whole sign-off run of commit 4361548 (run record *New base of release
+1.2*) and from ``make targets`` in the same run. Setup is taken at the slow corner (1.08 V, 125 C)
+and hold at the fast corner, with sign-off's extracted parasitics and 5% OCV, in both modes. The
+release run of commit 7c458af rebuilt the same layout.
+
+=====================================  ===============================  =========================================
+Target                                 Required                         Measured
+=====================================  ===============================  =========================================
+Core clock, ``func`` and ``shift``     7.518 ns (133 MHz), 25 MHz in    setup slack +0.555 ns, hold +0.062 ns
+                                       shift
+Tap accumulate paths, no exception     not negative at both corners,    setup +1.005 ns slow, +4.739 ns fast;
+                                       both modes                       hold +0.583 ns slow, +0.222 ns fast
+Angle latency after the last segment   1,200 cycles                     906 cycles (workload), 1,024 worst of
+                                                                        all runs
+Unload within the segment gap          136 cycles                       69 cycles (bound measured over AHB)
+Size                                   about 32,000 cells (held to      33,599 logic cells (+5.0%) at
+                                       +/- 10%)                         ``WINDOW_TAPS`` = 24, the accepted length
+                                                                        nearest 32,000; 240 spare cells and 108
+                                                                        ties apart
+Outline                                L, box 1.4:1, north-east         1902.72 x 1360.80 um (1.398:1),
+                                       quarter notched                  2,589,221 um2 against the locked
+                                                                        2,590,000, nothing of ours in the notch
+Utilization over the L                 54% at the start                 54.5% at the floorplan, 57.4% routed
+                                                                        with the spares, 57.1% without (bound
+                                                                        61.7%)
+Clock tree (``clk``, slow corner)      budgets derived in the           latency 1.529 ns (2.25), skew 0.213 ns
+                                       specification                    (0.301), port registers 0.037 ns off the
+                                                                        mean (0.150), SRAMs +0.140 to +0.189 ns
+                                                                        (0.226)
+Clock gate enables                     timed at both corners            35 gates, worst setup +1.294 ns (slow),
+                                                                        worst hold +0.320 ns (fast)
+Static IR drop                         3% per rail                      0.043% (0.52 mV), fed where the chip's
+                                                                        TopMetal2 straps cross ours at an
+                                                                        assumed 150 um pitch
+Routing, DRC, LVS, antennas            clean, Metal1 to Metal5 for      0 DRC markers (the kit's extra rules
+                                       signals                          included), LVS clean, 0 router markers,
+                                                                        0 antenna violations
+Power on the workload                  budget 30 mW, 27.0 mW for 1.2    20.57 mW at the typical corner (the
+                                                                        specification's count: about 22.3 mW)
+=====================================  ===============================  =========================================
+
+Release 1.2 closed the fold of 1.1's patches into mainline, the power count of each change and the
+target in the specification, the review before the RTL change (review table, P1 to P5), the clock
+gates with their checks, the spare cells with their counts, the new base layout with its whole
+sign-off run and record, the hand-off views of 1.2 in ``handoff/`` and the release run.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``STATUS.floor_rejected`` (bit 6, W1C), which tells software that the floor moved
+a frame's first path later or sent it to the fallback, as a metal-only ECO of 1.2's routed layout
+(specification, section *Release 1.3*). Every cell of 1.2 stays where it is. The new logic is 40 of
+1.2's spare cells, joined by new wiring on Metal1 to Metal3, and the base layers, Metal5 and the
+layers above are unchanged. Six masks change (Via1, Metal2, Via2, Metal3, Via3, Metal4). Metal4 and
+Via3 lose pieces of three nets that the change had to route again. The abstract equals 1.2's byte
+for byte.
+
+The frozen design stayed as released at that commit. Mainline built 1.2, and the RTL, model, case,
+bench and mutant changes were patches in ``eco/``, with the stage that makes the change on 1.2's
+routed database (``eco/metal.tcl``) and its edit list from ``scripts/eco_spares.py``.
+
+Release 1.3 is commit c52ecc2. Its release run built and signed off 1.2 and then the ECO, and gave
+SIGNOFF PASS for both configurations with nothing pending: ``signoff/lory_aoa.toml`` with 32 passed
+and nine planted faults caught, ``signoff/lory_aoa_eco.toml`` with 33 passed, two planted faults
+caught and the frozen table and metal-only goals met. Every target of our own passed on both
+layouts (run record *Release 1.3*, 57 min 58 s). The run rebuilt the final DEF of the whole sign-off
+run of the ECO's configuration at commit c4a54af, which wrote ``runs/signoff.csv`` (run record *ECO
+of release 1.3*) and gave these figures:
+
+=======================================  =========================  =============================
+Figure                                   1.2 (whole run, 4361548)   1.3 (whole ECO run, c4a54af)
+=======================================  =========================  =============================
+Cells added, removed, resized, moved     n/a                        0, 0, 0, 0
+Nets rerouted                            n/a                        101 (bound 143)
+Setup, hold slack                        +0.555 ns, +0.062 ns       +0.485 ns, +0.062 ns
+Tap paths, setup slow and fast           +1.005 ns, +4.739 ns       +1.005 ns, +4.739 ns
+Tap paths, hold slow and fast            +0.583 ns, +0.222 ns       +0.583 ns, +0.222 ns
+``clk`` latency and skew, slow           1.529 ns, 0.213 ns         1.529 ns, 0.213 ns
+Power on the workload                    20.57 mW                   20.58 mW
+DRC, LVS, router markers, antenna        0, clean, 0, 0             0, clean, 0, 0
+Static IR drop                           0.52 mV                    0.52 mV
+Spare cells free                         240                        200
+=======================================  =========================  =============================
+
+Release 1.3 closed the change's specification and review, the model, case, bench and mutant
+patches with their bars met on the patched copy, the metal-only stage on 1.2's routed database with
+its edit step and the spare list that every spare check reads, the ECO's whole sign-off run and
+targets, the hand-off views of 1.3, the integration notes and the release run.
+
+Weaknesses
+----------
+
+These weaknesses were listed at release 1.3 and stay listed.
+
+* The frame control's ``post_busy_seen`` mutant survives the bench. It is equivalent only under
+  assumptions that are not proved (specification, section *Coverage and mutants*). The finder's
+  ``threshold_busy`` mutant is proved equivalent.
+* ``scan_en`` is held by case analysis in both signed-off modes, so its paths are not timed, and
+  there is no capture mode among the signed-off modes (review table, D3).
+* The bench has no run at the overrun bound or with one-beat segments. The review's runs covered
+  both by hand (review table, D1).
+* The SPEF of the hand-off views is the nominal extraction at both corners, since the kit ships
+  one set of rules.
+* The ECO's edit step for a change in the base layers finds changed registers by random
+  simulation. Sign-off's equivalence checks of the ECO's netlist were the proof for 1.1.
+* In the floor cases, bits 1 to 25 of the floor compare's low OR are decided only together with
+  bit 0, and the frame and finder copies of the floor cannot be told apart at the ports.
+* Two mutants change only when a clock gate opens. The bench cannot see them, and the clock gate
+  checks catch them as a second bench, which sign-off does not count at a release (96.7% and 85.0%
+  by the bench alone, against bars of 26 of 30 and 14 of 20). The mutant proofs read each gate as
+  open, which the bench's gate checks support but do not prove.
+* Gating needed two changes for the bench's simulator: the gate wrapper marks its enables as data,
+  and two cross products widen their factors first. Both are plain SystemVerilog to synthesis and
+  the four-state simulator, but another version of the bench's simulator may need others.
+* A change of 1.1's size (24 flops) cannot be made with the spares near the register file alone,
+  because only 10 spare flops lie within 160 um of it. The flow's spare check and the spare counts
+  expect the release's full mix, so a later change must give them the spares it took.
+* The abstract of 1.2 is not byte-equal to 1.1's, since the pins' antenna figures follow the new
+  routing. Sign-off's rebuilt check compared 1.2's views with 1.2's committed ones, and ``make
+  abstract-check`` compares the rest with 1.1's.
+* Sign-off's RTL check of 1.2 rests 187 of its 16,675 compare points, in the CORDIC, on random
+  cycles rather than a proof (run records *New base of release 1.2* and *Release 1.2*), and that of
+  1.3 rests 185 of 16,678 (run record *ECO of release 1.3*).
+* The worst setup path of 1.2 (+0.555 ns, ``u_search/pair_pipe[1]`` to ``u_search/real_b[25]``)
+  runs through ``u_search/_09840_``, an ``o21ai_1`` driving 71 fF with a 1.09 ns slew. A metal-only
+  change cannot resize it, so it is the first item for the next base layout.
+* Release 1.3 changes Metal4 and Via3. Three nets that it must route again ran partly on Metal4:
+  ``tap_power[31]``, whose net and only copy both use it, ``post_floor[5]``, and the only ``clk``
+  leaves with room near the change. Metal5 and above are unchanged.
+* The change's set term is the block's worst setup path in 1.3 (+0.485 ns). Its slowest net, the
+  noise-tap compare ``u_finder/_3854_``, has a 1.22 ns slew with 3.3 ns of slack, and no spare
+  ``buf4`` was taken.
+* The bench of 1.3, which mainline now holds, leaves bit 6 unchecked inside a search that may set
+  it (274 reads in its run). Its one-cycle set-against-clear probe rests on the bridge's fixed
+  timing, and the mid-search core reset is seen only from the ports. At the 150 MHz grade's clock
+  the probe fails ``floor_clear`` (``make bench-150``, commit 3678130).
+* Without the list of spares taken, the spare target cannot tell a used spare from a free one, and
+  the hand-off constraints check passes a listed flop that is lost. The final report's spare check
+  catches both.
+* Metal density is not checked by sign-off, and the block has fill cells but no metal or Activ
+  fill, which is left to the chip's top-level fill. The kit's density deck on the GDS of 1.0
+  reports the minimum-density rules of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, globally
+  and in 800 um windows, and no maximum-density rule (run record *Release 1.0*). On the GDS of 1.1,
+  1.2 and 1.3 it reports the same rules with the same counts (run records *Release 1.1*, *Release
+  1.2* and *Release 1.3*).
