@@ -2044,3 +2044,448 @@ slow-corner session of ``func``: the slowest is ``u_finder/_3854_``, the noise-t
 ``buf4`` stands about 130 um from its driver, so most of the wire would stay before it; no net of
 the change calls for a buffer at these slews and slacks, and none was taken. The RTL check rests
 185 of 16,678 compare points, in the CORDIC, on random cycles rather than a proof, as in 1.2.
+
+The 150 MHz grade
+-----------------
+
+The next base layout of the block is a faster grade with release 1.3's function. ``clk`` runs at
+150 MHz (6.667 ns) in ``func``. The outline, the SRAMs, the pins and pin order, scan, ``hclk`` at
+20 ns, both clocks at 40 ns in ``shift``, the uncertainties, the 5% derates and the power goal of
+27.0 mW on the workload stay as they are. The grade's sign-off configuration
+(``signoff/lory_aoa_150.toml``) holds the specification's limits with ``clk`` at 6.667 ns in
+``func``, and the same layout must still sign off at 133 MHz under the main configuration.
+
+We derive the grade's budgets below from the signed-off layout of release 1.2 (final DEF with the
+SHA-256 ``37e9ac2a341f1641``, the whole run of commit 4361548, rebuilt by the release runs of
+commits 7c458af and c52ecc2), from the kit's Liberty files and from this specification. The figures
+of that layout are in the run records *New base of release 1.2*, *Release 1.2* and *Release 1.3*, in
+its recorded figures (``runs/signoff.csv``) and in section *Results of release 1.3*. A figure of
+that layout moved from 7.518 ns to 6.667 ns is called derived. It is exact for 1.2's layout, but the
+grade gets a layout of its own, so for the grade every derived figure is an estimate, and so is
+every figure read from a Liberty table. The trial synthesis and placement of the grade at 6.667 ns
+(the run record of the grade's trial) measures the new netlist before the clock tree.
+
+Clocks and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+One set of constraint files must serve both grades, with the period of ``clk`` in ``func`` taken
+from the mode. Three constraints follow that period:
+
+==========================================================  =========  =========
+Constraint                                                  133 MHz    150 MHz
+==========================================================  =========  =========
+``clk`` period in ``func``                                  7.518 ns   6.667 ns
+Scan ports on ``clk`` in ``func``, 40% of the period        3.007 ns   2.667 ns
+Crossing bound and ``rst_n`` bound, one ``clk`` period      7.518 ns   6.667 ns
+``hresetn`` into the ``clk`` half, AHB budget plus one      17.518 ns  16.667 ns
+``clk`` period
+==========================================================  =========  =========
+
+The other port budgets, the uncertainties (0.225 ns for setup on ``clk``, 0.6 ns on ``hclk``,
+0.05 ns for hold), the derates, the port drivers and loads, and all of ``shift`` are the same in
+both grades.
+
+Sign-off takes the setup slack of a path inside ``clk`` at the slow corner as
+
+.. math::
+
+   S = T - u - t_{su} - \big(1.05\,(L_{launch} + d) - 0.95\,L_{capture} - c\big)
+
+with the period :math:`T`, the setup uncertainty :math:`u`, the capturing register's setup time
+:math:`t_{su}`, the clock latencies :math:`L` at the two registers, the delay :math:`d` from the
+launching clock pin to the capturing data pin, and the reconvergence credit :math:`c` for the part
+of the tree that both registers share. Only :math:`T` depends on the grade. On one layout every
+setup check inside ``clk`` therefore loses 0.851 ns (7.518 - 6.667 ns) at 150 MHz, and no hold check
+changes.
+
+It follows that a layout which meets the grade's timing meets the main configuration's too. Every
+setup check of ``clk`` has 0.851 ns more at 133 MHz (0.511 ns more at the scan ports, whose budget
+is 40% of the period), the clock budgets in percent of the period are wider, and hold, ``hclk`` and
+``shift`` are the same. The two benches run at different ratios of ``clk`` to ``hclk`` and must both
+pass, and the power at 133 MHz is lower.
+
+On 1.2's layout the worst setup slack in ``func``, +0.555 ns from ``u_search/pair_pipe[1]`` to
+``u_search/real_b[25]``, becomes -0.296 ns, and every path with less than +0.851 ns at 7.518 ns
+fails. The recorded figures hold only the worst slack, so the trial's path table gives the others.
+The worst path runs through ``u_search/_09840_``, an ``sg13g2_o21ai_1``, the only size of that
+function in the library. At the slow corner it takes 0.88 to 0.96 ns to drive the 71 fF with a
+1.09 ns slew, as sign-off reported, while the same gate driving an ``sg13g2_buf_4`` that takes the
+71 fF needs about 0.5 ns for both with a 0.13 ns slew. The buffer alone thus recovers about 0.4 ns,
+and the sharper edge speeds up the gates after it. If the trial finds the path deep in logic
+instead, a register after the phasor select costs one cycle of latency (section *Search and angle
+latency of the grade*).
+
+Tap accumulate paths at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulate stays one cycle with no timing exception. Its worst setup path on 1.2's layout had
++1.005 ns at the slow corner and +4.739 ns at the fast corner (``make targets`` on sign-off's
+parasitics, run record *Release 1.2*). With the sign-off terms of the equation above:
+
+================================================  ==========  ==========
+Term, slow corner                                 7.518 ns    6.667 ns
+================================================  ==========  ==========
+Period                                            7.518       6.667
+Setup uncertainty                                 -0.225      -0.225
+Path with its setup, derates and clock terms      -6.288      -6.288
+Slack                                             +1.005      +0.154
+Slack at the fast corner (measured +4.739)        +4.739      +3.888
+================================================  ==========  ==========
+
+The 6.288 ns are measured as a whole. Split with the Liberty of ``sg13g2_sdfrbpq_1`` at the slow
+corner (0.1 ns clock slew), they hold about 0.33 ns of setup and 0.40 ns of clock-to-output with its
+derate. That leaves about 5.56 ns for the add, the clamp, the load select and the clock terms, of
+which the 5% late derate takes about 0.26 ns. Hold of the tap paths stays +0.583 ns at the slow
+corner and +0.222 ns at the fast corner.
+
+The margin of +0.154 ns is 2.3% of the period and about the size of the change between two of our
+layouts (+1.124 ns in 1.1, +1.005 ns in 1.2). Useful skew cannot help the loop. Every accumulator
+bit both launches and captures, since the clamp reads the top bits of the sum and sets every bit.
+The levers are a faster adder structure in synthesis, sizing along the carry and the clamp's select,
+and placing each tap's accumulators and their logic closely. The target stays the locked one (not
+negative at both corners), and we aim for at least +0.15 ns at sign-off.
+
+Port budgets at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at our registers, so the 1.529 ns of ``clk``
+latency at the slow corner in 1.2 does not come off a port's share inside the block. Two clock terms
+do. The port register may sit off the mean by up to 2% of the period (0.133 ns at 150 MHz, 0.037 ns
+measured in 1.2), and the derates act on the part of the tree that the port register does not share
+with the reference register of the mean, at most 10% of the latency (0.153 ns) when they share
+nothing. Before the tree is built the clocks are ideal, so neither term is in the trial's figures.
+
+For each port budget of the constraints and limits, the time left inside the block at the slow
+corner is the period less the budget and the uncertainty:
+
+===================================  ======  =======  =======  ========  =========================
+Ports                                Budget  Inside,  Inside,  150 MHz,  Path inside the block
+                                             133 MHz  150 MHz  less the
+                                                               clock
+                                                               terms
+===================================  ======  =======  =======  ========  =========================
+``rx_*``, ``seg_*`` in               2.7 ns  4.593    3.742    3.456     Port buffer, wire from
+                                                                         the notch, pin register
+``sts_*`` in                         3.4 ns  3.893    3.042    2.756     As above
+``aoa_ready`` in                     2.7 ns  4.593    3.742    3.456     Accept logic, load select
+                                                                         of 65 record flops
+``aoa_valid``, ``aoa_record`` out    3.8 ns  3.493    2.642    2.356     Clock to output, port
+                                                                         buffer, wire to the pin
+``scan_in[7:0]``,                    40%     4.286    3.775    3.489     First or last flop of a
+``scan_out[7:0]`` in ``func``                                            chain
+``ahb_*``, ``hresetn``               10 ns   9.4      9.4      As at     ``hclk`` (20 ns)
+                                                               133 MHz
+``scan_in[8]``, ``scan_out[8]``      8 ns    11.4     11.4     As at     ``hclk``
+                                                               133 MHz
+===================================  ======  =======  =======  ========  =========================
+
+Figures inside the block are in ns. The worst case of the clock terms is 0.286 ns at 150 MHz
+(0.133 ns and 0.153 ns). ``scan_en`` and ``scan_mode`` are held by case analysis in ``func`` and
+have no path there. The record outputs need about 0.40 ns of clock to output, a port buffer into
+20 fF and the wire from the record register to its pin, about 0.8 ns with the derate if the register
+sits near the south pins, against 2.356 ns (an estimate from the Liberty, without the wire's
+parasitics). The input ports go into pin registers, or through a few gates and the select of the
+record register, with more room than the outputs. No port budget of the grade is expected to bind.
+
+SRAM paths at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+A read is captured at the next edge after the macro is clocked, in a register at the macro's pins
+with no logic between, so a read path is the macro's clock to output and the register's setup. The
+write, address and enable pins come straight from pin registers. The figures below are read from the
+kit's Liberty of ``RM_IHPSG13_1P_256x32_c2_bm_bist`` and ``RM_IHPSG13_1P_256x48_c2_bm_bist`` at
+0.107 ns of clock slew, 0.107 ns of data slew and 10 fF on each output:
+
+=================================================  ==================  ==================
+Figure                                             256x32 (CIR)        256x48 (steering)
+=================================================  ==================  ==================
+Clock to ``A_DOUT``, rise and fall, slow corner    5.19, 5.08 ns       5.32, 5.21 ns
+Setup of ``A_ADDR``, rise and fall, slow           -0.73, -0.60 ns     -0.73, -0.60 ns
+Setup of ``A_DIN`` and ``A_BM``, slow              -0.74, -0.68 ns     -0.91, -0.86 ns
+Setup of ``A_MEN``, slow                           0.32, 0.45 ns       0.32, 0.45 ns
+Setup of ``A_WEN``, slow                           0.31, 0.44 ns       0.31, 0.44 ns
+Setup of ``A_REN``, slow                           -0.07, 0.12 ns      -0.07, 0.12 ns
+Minimum high pulse at ``A_CLK``, slow              0.40 ns             0.40 ns
+Hold of ``A_ADDR``, fast corner (-55 C model)      0.34, 0.28 ns       0.34, 0.28 ns
+Hold of ``A_DIN`` and ``A_BM``, fast               0.29, 0.27 ns       0.35, 0.33 ns
+Hold of ``A_MEN``, ``A_WEN``, ``A_REN``, fast      0.16 to 0.19 ns     0.16 to 0.19 ns
+=================================================  ==================  ==================
+
+The Liberty gives no minimum period for the macros. The read path at 150 MHz, slow corner:
+
+=========================================================  ==========  ==========
+Term                                                       CIR         Steering
+=========================================================  ==========  ==========
+Period less the setup uncertainty                          6.442       6.442
+Clock to output with the 5% late derate                    -5.45       -5.59
+Setup of the read register (``sg13g2_sdfrbpq_1``)          -0.32       -0.32
+Slack with the macro and its register clocked together     +0.67       +0.53
+Macro clocked after the register mean (1.2: up to 0.189)   -0.19       -0.19
+Slack on 1.2's clock offsets                               +0.48       +0.34
+=========================================================  ==========  ==========
+
+The derate on the clock branches that a macro and its read register do not share comes off as well,
+at most 10% of about 1.7 ns (0.17 ns) when they share nothing, which leaves the steering reads
++0.17 ns in the worst case. At 133 MHz each figure is 0.851 ns larger. The derate on the macro's
+access alone costs 0.27 ns, the largest term after the access. These are estimates from the Liberty
+and 1.2's clock offsets, and the steering reads are the tightest SRAM budget of the grade.
+
+Every 10 ps that a macro is clocked later than its read register comes off its reads. A late macro
+also needs more hold delay at its inputs, while only the write setup gains from it, and that has
+over 5 ns to spare. From a pin register with about 0.42 ns of clock to output and wire, the worst
+input (``A_MEN``, 0.45 ns of setup) leaves about 6.442 - 1.05 x 0.42 - 0.45 = 5.55 ns before the
+macro's own clock offset. We therefore want the macros' clock pins at or slightly before their
+registers' in the grade, not after them as in 1.2. Straight from a register, each input misses hold
+at the fast corner, since the register's clock to output there (0.16 to 0.19 ns) is below the
+macro's hold time plus the 0.05 ns uncertainty, so hold repair adds delay at every SRAM input as it
+did in 1.2.
+
+Clock gate enables and clock budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The enables of the 35 clock gates had +1.294 ns of setup at the slow corner and +0.320 ns of hold at
+the fast corner on 1.2's layout (``make targets``, run record *Release 1.2*). At 6.667 ns the setup
+becomes +0.443 ns and the hold stays. The setup of ``sg13g2_slgcp_1`` at its enable is 0.13 to
+0.20 ns at the slow corner and is inside those figures. The gate's clock leads its registers by the
+depth of its subtree, so the rule of section *Modes and clock gates* stays, and an enable is a flop
+or a few gates of logic.
+
+The clock budgets of section *Clock budgets* at 6.667 ns:
+
+=========================================  ======================  ========  ========  ===========
+Figure                                     Rule                    133 MHz   150 MHz   1.2, slow
+=========================================  ======================  ========  ========  ===========
+``clk`` mean latency at the registers      10% of it within the    2.25 ns   2.25 ns   1.529 ns
+                                           setup uncertainty
+``clk`` skew at the registers              4% of the period        0.301 ns  0.267 ns  0.213 ns
+``clk`` port registers off the mean        2% of the period        0.150 ns  0.133 ns  0.037 ns
+SRAM clock pins from the register mean     3% of the period        0.226 ns  0.200 ns  +0.140 to
+                                                                                       +0.189 ns
+=========================================  ======================  ========  ========  ===========
+
+The 1.2 column is ``make targets`` on sign-off's parasitics (run records *Release 1.2* and *Release
+1.3*). The ``hclk`` budgets (6.0 ns of latency, 0.800 ns of skew, 0.400 ns at the port registers)
+are unchanged. Sign-off's own check of the port registers allows 3% of the period or 500 ps in a
+block with macros, which is 0.5 ns in both grades. The SRAM clock pins of 1.2 would meet the grade's
+0.200 ns by 11 ps, the thinnest clock budget, and the read paths above want them earlier anyway.
+
+Search and angle latency of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline's cycle counts do not depend on the clock. Section *Angle latency* gives
+:math:`2W + 824 + 17(6 - m)` cycles from slot 7's ``seg_end`` to the record, and the search takes
+three cycles for each of its 256 grid points. The bounds stay in cycles
+(``bench_angle_latency_cycles`` at most 1,200 and ``bench_unload_cycles`` at most 136 in both
+configurations), so in time they shrink with the period:
+
+=============================================================  ======  ========  ========
+Figure                                                         Cycles  133 MHz   150 MHz
+=============================================================  ======  ========  ========
+Bound on the angle latency                                     1,200   9.02 us   8.00 us
+Pipeline's worst case, :math:`W = 24`, :math:`m = 1`           957     7.19 us   6.38 us
+Workload (:math:`m = 4`), bench of commit 8fa8c8b              906     6.81 us   6.04 us
+Worst over the bench runs (threshold cases)                    1,024   7.70 us   6.83 us
+Steering search, 256 points of 3 cycles                        768     5.77 us   5.12 us
+Bound on the unload                                            136     1.02 us   0.91 us
+=============================================================  ======  ========  ========
+
+The bench figures were measured at 7.518 ns. The angle latency crosses no clock domain, so the
+grade's bench must give the same cycles. The unload figure includes the bridge's return path, whose
+15 cycles after the last write at 133 MHz are mostly ``hclk`` time and become about 17 at 150 MHz,
+so we expect about 71 of the 136 cycles (estimate). The front end's 512-chip gap between segments is
+136.4 cycles at 133 MHz and 153.8 at 150 MHz, so at 150 MHz the bound of 136 cycles is stricter
+than the gap, and the unload's 54 cycles meet it with the same room as at 133 MHz.
+
+A pipeline stage added for speed costs cycles by where it goes:
+
+==============================================  ==================================  =======  =======
+Where the stage goes                            Cost                                Latency  Latency
+                                                                                    at       at
+                                                                                    m = 1    m = 4
+==============================================  ==================================  =======  =======
+Search, outside its loops (phasor select,       1 cycle in all                      958      907
+products, rounding, squares)
+Search, inside the beam sums or the power sum   Each step of the loop takes 2       Up to    Up to
+                                                cycles, so a grid point takes up    1,725    1,674
+                                                to 6
+Drift corrector, CORDIC load or result          1 cycle for each CORDIC operation,  963      909
+                                                :math:`7 - m` of them after slot 7
+Drift corrector, inside the CORDIC iteration    16 cycles for each operation (33    1,053    954
+                                                instead of 17)
+Drift corrector, inside a step of the slope     9 cycles (two for each of its nine  966      915
+product                                         steps)
+==============================================  ==================================  =======  =======
+
+The worst case is :math:`W = 24` and :math:`m = 1` (957 cycles), the workload :math:`m = 4`
+(906 cycles). The beam sums add a pair of products in every cycle of a grid point and the power sum
+adds the square of Q to that of I in the next cycle, so a register inside either loop breaks the
+step of three cycles, which the requirements fix. Only a change of structure, such as two sums that
+take alternate grid points, could pipeline them. The peak compare and the read issue act once a grid
+point and have three cycles to close. Every stage of the search therefore goes outside the beam and
+power sums, and each costs one cycle.
+
+The bound leaves 243 cycles over the pipeline's worst case at :math:`W = 24` (211 at
+:math:`W = 40`), and 176 over the threshold cases. Those cases end their finder late, so phase A is
+on their latency path as well, and a stage inside the CORDIC iteration adds 16 cycles to each of the
+nine operations of a frame, 144 in all, up to 1,168 cycles. The condition under which the finder and
+phase A are done when slot 7's unload ends grows from :math:`6W + 63 + 17m` to :math:`6W + 95 + 33m`
+cycles (404 at :math:`W = 24`, :math:`m = 5`), still far below a front end segment of about
+4,370 cycles. A stage in the finder costs latency only in frames that miss that condition. Stages
+are planned against the 176 cycles of the threshold cases.
+
+The bridge at 150 MHz
+~~~~~~~~~~~~~~~~~~~~~
+
+``hclk`` stays at 20 ns, so one ``hclk`` cycle is 3.0 ``clk`` cycles at 150 MHz against 2.66 at
+133 MHz. Each crossing takes two flops of the receiving clock, and the handshake counts as follows
+(without a synchronizer's extra cycle on a metastable capture):
+
+=======================================================  ===================  ===================
+Step of a register access                                150 MHz              133 MHz
+=======================================================  ===================  ===================
+Request at the second ``clk`` flop, after the ``hclk``   1 to 2 ``clk``       1 to 2 ``clk``
+edge that raised it                                      cycles, 6.7 to       cycles, 7.5 to
+                                                         13.3 ns              15.0 ns
+Transfer copy, register access and acknowledge           2 ``clk`` cycles     2 ``clk`` cycles
+SRAM access in place of the register access              Up to 26 ``clk``     Up to 26 ``clk``
+                                                         cycles for a free    cycles for a free
+                                                         cycle, then 3        cycle, then 3
+Acknowledge after the ``hclk`` edge that raised the      20.0 to 26.7 ns      22.6 to 30.1 ns
+request
+Acknowledge at the second ``hclk`` flop                  1 to 2 ``hclk``      1 to 2 ``hclk``
+                                                         cycles, 3 to 6       cycles, 2.7 to 5.3
+                                                         ``clk`` cycles       ``clk`` cycles
+Wait states of a register access                         4 or 5 ``hclk``      5 ``hclk`` cycles,
+                                                         cycles, 12 or 15     13.3 ``clk`` cycles
+                                                         ``clk`` cycles
+=======================================================  ===================  ===================
+
+The acknowledge rises three ``clk`` edges after the edge that first captures the request. At 133 MHz
+that lies between the next two ``hclk`` edges for every phase of the clocks. At 150 MHz three
+``clk`` cycles equal one ``hclk`` cycle, so for a request caught just after its edge the acknowledge
+reaches the ``hclk`` half within picoseconds of an ``hclk`` edge, and the access takes 4 or 5 wait
+states by the phase and the skew of the two trees. Either is a correct outcome of the handshake, and
+a whole handshake still takes about 6 to 10 ``hclk`` cycles.
+
+The bridge rests on three assumptions. Only the last depends on the ratio, and the grade keeps it
+with more room:
+
+* The holding registers are stable for at least two cycles of the receiving clock before they are
+  read, since they change with or before the request and are read after the synchronized request or
+  acknowledge. This holds at any ratio. Their bound of one ``clk`` period (6.667 ns) is below two
+  ``clk`` periods and far below the 20 ns of ``hclk``.
+* The ``clk`` half commits a transfer in one cycle from its own copy, and an AHB access waits at
+  most ``W + 2`` ``clk`` cycles for its SRAM. Both are counted in ``clk`` cycles.
+* The ``hclk`` half accepts its first transfer at least two ``hclk`` periods (40 ns) after ``rst_n``
+  rises, and the core must be out of reset by then, after at most four ``clk`` edges. This holds for
+  any ``clk`` period under 10 ns, and at 150 MHz the core is out of reset after 26.7 ns (30.1 ns at
+  133 MHz).
+
+The bench's clocks make the ratio almost exact. With a half period of 3.3335 ns rounded to the
+simulator's 1 ps, ``clk`` runs at 6.666 or 6.668 ns, so its phase against ``hclk`` moves by 2 to
+4 ps an ``hclk`` cycle, and each crossing keeps its count in ``clk`` cycles for 1,700 to 3,300
+``hclk`` cycles (33 to 67 us) at a time. At 133 MHz the phase moves by 4.96 ns every ``hclk`` cycle.
+A bench check at 150 MHz therefore sees few phases of the crossings within a case, and it must find
+the cycle of each crossing from what it observes rather than from a fixed count.
+
+Hold in the grade
+~~~~~~~~~~~~~~~~~
+
+The period does not enter a hold check. Hold compares the data launched at a clock edge with the
+capture at that same edge, and its uncertainty (0.05 ns) and derates are the same in both grades. On
+1.2's layout every hold figure therefore holds at 6.667 ns as measured: +0.062 ns over the whole
+design at the fast corner in both modes, +0.222 ns on the tap paths and +0.320 ns at the clock gate
+enables. The crossings keep no hold check in either grade.
+
+What changes hold in the grade is the new layout:
+
+* Sizing for setup speeds up the short paths through the same cells.
+* Useful skew moves a capturing clock later for setup and costs every path into that register the
+  same amount of hold, which the record of each such fix must state.
+* An SRAM clocked after its pin registers needs that much more hold delay at its inputs, where hold
+  times reach 0.45 ns at the fast corner. The worst hold slack of our layouts has been at an SRAM
+  input.
+* A register added for a pipeline stage brings new short paths, and a new clock tree brings its own
+  skew at the fast corner.
+
+The flow repairs hold after the clock tree with the same margin as in 1.2.
+
+Power at 150 MHz
+~~~~~~~~~~~~~~~~
+
+The bench plays its stimulus in ``clk`` cycles, so at 6.667 ns the workload's beats come in 15 of
+16 cycles as at 7.518 ns (140.6 M beats/s, above the front end's 124.8 M beats/s). The activity per
+cycle, and with it the energy per cycle, is the same in both grades, so the dynamic power on ``clk``
+scales with the clock by 7.518 / 6.667 = 1.128. Leakage does not scale and is negligible. At the
+typical corner the Liberty gives 99 nW for each CIR SRAM, 149 nW for each steering SRAM and at most
+1.4 nW for any standard cell, so the 42,123 placed cells and eight SRAMs of 1.2 leak at most
+0.06 mW. The ``hclk`` side does not scale either, and we take it at the 0.12 mW of the count in
+section *Power and utilization*.
+
+By the groups of the run record *New base of release 1.2* (whole run of commit 4361548, typical
+corner, workload):
+
+===================================  =========  =========  ========================
+Group                                1.2 (mW)   150 MHz    Scaling
+                                                (mW)
+===================================  =========  =========  ========================
+Tap bank, history, input             13.28      14.98      1.128
+SRAM wrappers with macros            0.83       0.94       1.128
+Frame control, registers, bridge     0.47       0.53       1.128
+Record                               0.02       0.02       1.128
+Unload                               0.01       0.01       1.128
+Finder, drift corrector, search      0.16       0.18       1.128
+Memory access, AHB, reset            0.33       0.36       1.128 but the ``hclk``
+                                                           side's 0.12
+Clock tree and gates (top)           4.91       5.54       1.128
+Repair and port buffers (top)        0.57       0.64       1.128
+Total                                20.57      23.2
+===================================  =========  =========  ========================
+
+Release 1.3's function added 0.01 mW (20.58 mW in the whole run of commit c4a54af). We expect
+23.2 mW on the workload at 150 MHz, 3.8 mW (14%) under the goal of 27.0 mW. The changes for speed
+take a part of that margin. Sizing that adds a third to the tap bank's combinational power (2.46 mW
+in 1.2, 2.77 mW at 150 MHz) costs about 0.9 mW, and a pipeline stage in a gated unit costs almost
+nothing, since its flops are clocked only while the unit works (the search's 451 flops drew 0.23 mW
+in 1.1 behind a mostly closed gate). With those we expect about 24.1 mW. At the front end's own
+rate, beats come in 83.2% of the cycles at 150 MHz, so the bank's data activity per cycle is lower
+than in the workload and the workload's figure is the higher one. All figures of this subsection at
+150 MHz are estimates. The grade's sign-off measures the power with the grade's bench at 6.667 ns.
+
+Summary of the grade's budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slacks are at the slow corner for setup and at the fast corner for hold, in ns. Measured figures are
+those of 1.2's layout at 7.518 ns. Derived figures are the same layout at 6.667 ns. Estimates rest
+on the Liberty, on counts or on figures of 1.2 that the grade's layout will change.
+
+=============================================  =============  ==============  ===================
+Budget                                         133 MHz, 1.2   150 MHz         Kind at 150 MHz
+=============================================  =============  ==============  ===================
+Worst setup in ``func``                        +0.555         -0.296          Derived
+Tap accumulate paths, setup slow and fast      +1.005,        +0.154,         Derived
+                                               +4.739         +3.888
+Tap accumulate paths, hold slow and fast       +0.583,        +0.583,         Unchanged
+                                               +0.222         +0.222
+Clock gate enables, setup and hold             +1.294,        +0.443,         Derived, unchanged
+                                               +0.320         +0.320
+Hold, whole design, both modes                 +0.062         +0.062          Unchanged
+Record outputs, time inside the block          3.493          2.642, 2.356    Budget, less the
+                                                              less the clock  clock terms
+                                                              terms
+Steering SRAM reads                            +1.19          +0.34 (+0.17    Estimate
+                                                              at worst)
+CIR SRAM reads                                 +1.33          +0.48 (+0.31    Estimate
+                                                              at worst)
+SRAM write and enable setup                    over +6.4      over +5.5       Estimate
+SRAM clock pins from the register mean         +0.189 of      0.200 allowed   Budget
+                                               0.226
+``clk`` skew at the registers                  0.213 of       0.267 allowed   Budget
+                                               0.301
+Angle latency, worst case of the pipeline      957 cycles,    957 cycles,     Cycles derived,
+                                               7.19 us        6.38 us         bound 1,200 cycles
+Power on the workload                          20.57 mW       23.2 mW         Estimate, goal 27.0
+=============================================  =============  ==============  ===================
+
+The 133 MHz SRAM figures are estimates of the same kind. The trial at 6.667 ns and, after the
+changes for speed, the grade's own sign-off runs replace these figures.
