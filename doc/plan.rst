@@ -27,7 +27,11 @@ nothing pending, and every check and target of our own passed on both layouts (r
 cells (section *Release 1.2*). Release 1.2 is commit 7c458af. Its release run of ``make signoff``
 gave SIGNOFF PASS with nothing pending, at 20.57 mW on the workload against 29.7 mW for 1.1 and
 the target of 27.0 mW, and every check and target of our own passed (run record *Release 1.2*).
-Two weaknesses stay listed:
+Release 1.3 is commit c52ecc2. It adds ``STATUS.floor_rejected`` as a metal-only change of 1.2's
+routed layout (section *Release 1.3*), and its release run signed off 1.2 and then the change with
+SIGNOFF PASS and nothing pending (run record *Release 1.3*). Mainline now holds 1.3's function with
+no released layout of its own, and the next base is the 150 MHz grade (section *The 150 MHz
+grade*). Two weaknesses stay listed:
 the frame control's ``post_busy_seen`` mutant survives the bench and is equivalent only under
 unproved assumptions (section *Coverage and mutants*), and ``scan_en`` is not timed in any
 signed-off mode, since both hold it by case analysis (review table, case D3).
@@ -1849,9 +1853,11 @@ Release 1.3 adds ``STATUS.floor_rejected`` (section *Floor rejection*) to releas
 in the metal layers only, as the chip would take it after the base layers are made. Every cell of
 1.2 stays where it is, the new logic is built from spare cells joined by new wiring, and Metal5 and
 the layers above it, which hold the grid and meet the chip's TopMetal2, keep every shape. The
-frozen design stays as released: mainline builds 1.2, and the change lives in ``eco/`` as the RTL,
-model, case, bench and mutant patches, the change's logic in spare kinds, its binding to 1.2's
-nets and the stage that makes it on 1.2's routed database.
+frozen design stays as released. At release 1.3 (commit c52ecc2) mainline built 1.2, and the change
+lived in ``eco/`` as the RTL, model, case, bench and mutant patches, the change's logic in spare
+kinds, its binding to 1.2's nets and the stage that makes it on 1.2's routed database. Since then
+the patches are folded into mainline's RTL, model, cases and bench, and release 1.3 is rebuilt from
+its commit. Mainline holds 1.3's function without a released layout of its own.
 
 Splitting the compare
 ~~~~~~~~~~~~~~~~~~~~~
