@@ -52,8 +52,9 @@ set_output_delay {*}$ahb_clock -min 0 [get_ports {scan_out[8]}]
 # CLOCK DOMAIN CROSSINGS
 # clk and hclk are asynchronous, and every path between them ends at a two-flop synchronizer
 # or at a holding register that the handshake keeps stable. The data path is bounded by one
-# clk period without clock latency, and hold is not checked.
-set crossing_bound 7.518
+# functional clk period (clk_period of the mode's file) without clock latency, and hold is not
+# checked.
+set crossing_bound $clk_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -1,5 +1,8 @@
 # CLOCKS
-create_clock -name clk -period 7.518 [get_ports clk]
+# clk runs at the grade's period, CLK_PERIOD_NS where the sign-off mode or the flow sets it
+# and 7.518 ns otherwise. The scan budgets and the crossing bounds follow it.
+set clk_period [expr {[info exists ::env(CLK_PERIOD_NS)] ? $::env(CLK_PERIOD_NS) : 7.518}]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 
 # MODE
@@ -13,7 +16,7 @@ set sign_delay 3.4
 set ready_delay 2.7
 set record_delay 3.8
 set ahb_delay 10.0
-set core_scan_delay [expr {0.4 * 7.518}]
+set core_scan_delay [expr {0.4 * $clk_period}]
 set ahb_scan_delay [expr {0.4 * 20.0}]
 
 # SHARED CONSTRAINTS

@@ -1,4 +1,7 @@
 # CLOCKS
+# The crossing bounds of the shared part keep one functional clk period, the grade's, so
+# clk_period is read as in func while clk itself shifts at 40 ns.
+set clk_period [expr {[info exists ::env(CLK_PERIOD_NS)] ? $::env(CLK_PERIOD_NS) : 7.518}]
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name hclk -period 40.0 [get_ports hclk]
 

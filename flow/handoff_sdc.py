@@ -93,9 +93,22 @@ def substitute(text, values):
     return re.sub(r"\$\{?(\w+)\}?", variable, text)
 
 
+# A setting with a default, such as clk's period, takes the value that the
+# environment of this run gives it, as the timer did when it read the file.
+SETTING = re.compile(r"\[expr\s+\{\[info exists ::env\((\w+)\)\]\s*\?\s*\$::env\((\w+)\)\s*:\s*([-\d.]+)\s*\}\]")
+
+
+def setting(match):
+    name, again, default = match.groups()
+    if name != again:
+        raise Unresolved(f"the setting reads {again} where it tests {name}")
+    return evaluate(os.environ.get(name, default))
+
+
 def resolve_expressions(text, values):
     def expression(match):
         return evaluate(substitute(match.group(1), values))
+    text = SETTING.sub(setting, text)
     return re.sub(r"\[expr\s+\{([^{}\[\]]*)\}\]", expression, text)
 
 

@@ -2,8 +2,9 @@
 # The same files, modes and checks as signoff/lory_aoa.toml, under the grade's limits:
 # clk at 6.667 ns in func. Its design description (design_150.json) differs from design.json in
 # clk's period alone (make grade-design-check), so that the bench and the workload's activity for
-# power run at the grade's clock. The period reaches the constraints through the func mode's
-# CLK_PERIOD_NS; the same constraint files serve both grades.
+# power run at the grade's clock. The period reaches the constraints through CLK_PERIOD_NS, and
+# the same constraint files serve both grades. Shift mode gets it too, because its crossing
+# bounds keep one functional clk period while its clocks run at 40 ns.
 include = ["signoff/lory_aoa_150.limits.toml", "signoff/lory_aoa.power.toml"]
 design = "design_150.json"
 
@@ -27,6 +28,7 @@ vars = { CLK_PERIOD_NS = "6.667" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_NS = "6.667" }
 
 # SCAN
 [[inserted]]
