@@ -30,8 +30,11 @@ synth: $(SYNTH_NETLIST)
 # The netlist is built again when a setting on the command line or an
 # input's content changes, not its date. Both lists are rewritten only when
 # they differ. The + lets make -n write them too, or it would take the
-# netlist as out of date.
-SYNTH_SETTINGS = $(TOP) $(WINDOW_TAPS) $(SYNTH_SDC) $(SYNTH_EFFORT) $(RTL_FILES)
+# netlist as out of date. The constraints take clk's period from
+# CLK_PERIOD_NS, so a grade's period joins the list, which keeps the
+# released clock's list unchanged where it is not set.
+SYNTH_PERIOD = $(if $(CLK_PERIOD_NS), CLK_PERIOD_NS=$(CLK_PERIOD_NS))
+SYNTH_SETTINGS = $(TOP) $(WINDOW_TAPS) $(SYNTH_SDC) $(SYNTH_EFFORT) $(RTL_FILES)$(SYNTH_PERIOD)
 SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) constraints/common.sdc
 
 $(SYNTH_DIR)/settings.txt: synth-settings
