@@ -12,6 +12,33 @@ SIGNOFF_CORES ?= 8
 # them under their new names. Empty for a layout built from synthesis.
 SPARES_USED ?=
 
+# GRADES
+# GRADE=150 builds the 150 MHz grade (clk at 6.667 ns in func) and GRADE=133 the released clock,
+# each with its synthesis and layout in build/grade_GRADE, so that the builds in build/synth and
+# build/flow stay as they are. The constraints read the period from CLK_PERIOD_NS, which may
+# also be set alone.
+GRADE ?=
+GRADE_PERIOD_133 := 7.518
+GRADE_PERIOD_150 := 6.667
+
+ifneq ($(GRADE),)
+ifeq ($(GRADE_PERIOD_$(GRADE)),)
+$(error GRADE must be 133 or 150)
+endif
+CLK_PERIOD_NS := $(GRADE_PERIOD_$(GRADE))
+GRADE_DIR := build/grade_$(GRADE)
+SYNTH_DIR := $(GRADE_DIR)/synth
+LAYOUT_WORK_DIR := $(CURDIR)/$(GRADE_DIR)/flow
+LAYOUT_NETLIST := $(CURDIR)/$(SYNTH_DIR)/$(TOP).v
+PLACED_NETLIST := $(GRADE_DIR)/flow/$(TOP)_placed.v
+PLACED_PICTURE ?= $(CURDIR)/$(GRADE_DIR)/$(TOP)_placed.png
+FINAL_PICTURE ?= $(CURDIR)/$(GRADE_DIR)/$(TOP).png
+endif
+
+ifneq ($(CLK_PERIOD_NS),)
+export CLK_PERIOD_NS
+endif
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
@@ -71,7 +98,7 @@ early: $(PLACED_DEF)
 floorplan-check: flow-check
 
 # The placed netlist, with its scan flops and repair buffers, is proved equal to the RTL.
-PLACED_NETLIST := build/flow/$(TOP)_placed.v
+PLACED_NETLIST ?= build/flow/$(TOP)_placed.v
 
 $(PLACED_NETLIST): $(PLACED_DEF)
 	NETLIST_DATABASE=$(LAYOUT_RESULTS_DIR)/3_place.odb NETLIST_VERILOG=$@ \
@@ -145,7 +172,7 @@ targets: $(if $(TARGETS_TIMED),$(TARGETS_SESSIONS))
 		--synth-settings $(TARGETS_SYNTH_SETTINGS) --rtl rtl/$(TOP).sv --sizing runs/sizing.rst \
 		--floorplan-def $(TARGETS_FLOORPLAN_DEF) --def $(TARGETS_DEF) --lef $(LAYOUT_LEFS) \
 		--report $(TARGETS_REPORT) --timing $(TARGETS_TIMING) $(if $(TARGETS_ONLY),--only $(TARGETS_ONLY)) \
-		$(if $(SPARES_USED),--spares-used $(SPARES_USED))
+		$(if $(SPARES_USED),--spares-used $(SPARES_USED)) $(if $(CLK_PERIOD_NS),--clk-period $(CLK_PERIOD_NS))
 
 # A session that cannot read sign-off's files leaves no report, which the check then fails.
 # OpenROAD times them, as sign-off does: the router's timer takes the early clock arrival at an

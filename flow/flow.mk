@@ -22,6 +22,7 @@ LAYOUT_SCRIPTS := $(filter-out %/picture.tcl $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(F
 
 FLOORPLAN_DEF := $(LAYOUT_WORK_DIR)/lory_aoa_floorplan.def
 PLACED_DEF := $(LAYOUT_WORK_DIR)/lory_aoa_placed.def
+CTS_DEF := $(LAYOUT_WORK_DIR)/lory_aoa_cts.def
 PLACED_PICTURE ?= $(LAYOUT_PROJECT_DIR)/runs/lory_aoa_placed.png
 FINAL_DEF := $(LAYOUT_WORK_DIR)/lory_aoa_final.def
 FINAL_GDS := $(LAYOUT_WORK_DIR)/lory_aoa_final.gds
@@ -38,6 +39,9 @@ LAYOUT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 # Each stage depends on a list of its inputs' hashes, rewritten only when it
 # differs, so a fresh checkout over a kept build reruns nothing. The + lets
 # make -n write the lists too, or it would take every stage as out of date.
+# Every stage reads the constraints, which take clk's period from
+# CLK_PERIOD_NS, so a list also holds the period where it is set. A build of
+# the released clock keeps its lists.
 LAYOUT_STAMP_DIR := $(LAYOUT_WORK_DIR)/stamps
 LAYOUT_STAMP = $(LAYOUT_STAMP_DIR)/$(1).sha256
 LAYOUT_STAMPS := $(call LAYOUT_STAMP,floorplan) $(call LAYOUT_STAMP,cts) $(call LAYOUT_STAMP,route) \
@@ -48,6 +52,7 @@ LAYOUT_STAMPS := $(call LAYOUT_STAMP,floorplan) $(call LAYOUT_STAMP,cts) $(call 
 define LAYOUT_STAMP_RECIPE
 +@mkdir -p $(@D)
 +@cd $(LAYOUT_PROJECT_DIR) && sha256sum $(sort $(patsubst $(LAYOUT_PROJECT_DIR)/%,%,$(filter-out layout-stamps-check,$^))) > $@.new
++@$(if $(CLK_PERIOD_NS),echo 'CLK_PERIOD_NS=$(CLK_PERIOD_NS)' >> $@.new,true)
 +@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -74,7 +79,7 @@ flow-floorplan: $(FLOORPLAN_DEF)
 
 flow-place: $(FLOORPLAN_DEF) $(PLACED_DEF) $(PLACED_PICTURE)
 
-flow-cts: $(LAYOUT_RESULTS_DIR)/4_cts.odb
+flow-cts: $(LAYOUT_RESULTS_DIR)/4_cts.odb $(CTS_DEF)
 
 flow-route: $(LAYOUT_RESULTS_DIR)/5_route.odb
 
@@ -95,7 +100,7 @@ placed-check:
 
 flow-clean:
 	rm -rf $(LAYOUT_WORK_DIR)/results $(LAYOUT_WORK_DIR)/logs $(LAYOUT_WORK_DIR)/reports \
-		$(LAYOUT_WORK_DIR)/objects $(FLOORPLAN_DEF) $(PLACED_DEF) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+		$(LAYOUT_WORK_DIR)/objects $(FLOORPLAN_DEF) $(PLACED_DEF) $(CTS_DEF) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
 
 # INPUTS
 # The flow does not track its hook scripts, so a new netlist, constraint
@@ -134,6 +139,10 @@ $(LAYOUT_RESULTS_DIR)/4_cts.odb: $(LAYOUT_RESULTS_DIR)/3_place.odb $(call LAYOUT
 	$(ORFS) do-cts
 	if grep -H "WARNING STA-.* not found" $(LAYOUT_WORK_DIR)/logs/ihp-sg13g2/lory_aoa/base/4_1_cts.log; then \
 		rm -f $@; exit 1; fi
+
+$(CTS_DEF): $(LAYOUT_RESULTS_DIR)/4_cts.odb
+	$(ORFS) 4_cts.odb.def
+	cp $(LAYOUT_RESULTS_DIR)/4_cts.odb.def $@
 
 # ROUTING
 # Global and detailed routing, antenna repair and fill cells.

@@ -29,11 +29,16 @@ CLOCK_PERIOD_NS = {"clk": 7.518, "hclk": 20.0}
 SETUP_UNCERTAINTY_NS = {"clk": 0.225, "hclk": 0.6}
 DERATE = 0.05
 
-# Clock tree budgets as the specification derives them
+# Clock tree budgets as the specification derives them. All but the latency follow the period,
+# which a grade may set for clk.
 LATENCY_MAX_NS = {clock: SETUP_UNCERTAINTY_NS[clock] / (2 * DERATE) for clock in CLOCK_PERIOD_NS}
-PORT_OFFSET_MAX_NS = {clock: 0.02 * period for clock, period in CLOCK_PERIOD_NS.items()}
-SKEW_MAX_NS = {clock: 0.04 * period for clock, period in CLOCK_PERIOD_NS.items()}
-SRAM_OFFSET_MAX_NS = 0.03 * CLOCK_PERIOD_NS["clk"]
+
+
+def clock_budgets(clk_period_ns):
+    periods = dict(CLOCK_PERIOD_NS, clk=clk_period_ns)
+    port_offset = {clock: 0.02 * period for clock, period in periods.items()}
+    skew = {clock: 0.04 * period for clock, period in periods.items()}
+    return port_offset, skew, 0.03 * periods["clk"]
 
 GROUPS = ("size", "spares", "utilization", "outline", "timing")
 NETLIST_KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0",
@@ -458,6 +463,7 @@ def check_timing(report, args, signoff, accumulators):
                           "not negative", source)
 
     # CLOCK TREE
+    port_offset_max, skew_max, sram_offset_max = clock_budgets(args.clk_period)
     for corner in CORNERS:
         session = sessions.get(("func", corner))
         if session is None:
@@ -475,14 +481,14 @@ def check_timing(report, args, signoff, accumulators):
             report.target(f"latency_{clock}_{corner}", mean <= LATENCY_MAX_NS[clock],
                           f"mean {mean:.3f} ns at {count} registers", f"at most {LATENCY_MAX_NS[clock]:.2f} ns",
                           source)
-            report.target(f"skew_{clock}_{corner}", high - low <= SKEW_MAX_NS[clock],
-                          f"{high - low:.3f} ns ({low:.3f} to {high:.3f} ns)", f"at most {SKEW_MAX_NS[clock]:.3f} ns",
+            report.target(f"skew_{clock}_{corner}", high - low <= skew_max[clock],
+                          f"{high - low:.3f} ns ({low:.3f} to {high:.3f} ns)", f"at most {skew_max[clock]:.3f} ns",
                           source)
             port_low, port_high, port_count = ports
             offset = max(port_high - mean, mean - port_low)
-            report.target(f"port_offset_{clock}_{corner}", offset <= PORT_OFFSET_MAX_NS[clock],
+            report.target(f"port_offset_{clock}_{corner}", offset <= port_offset_max[clock],
                           f"{offset:.3f} ns off the mean at {port_count} port registers",
-                          f"at most {PORT_OFFSET_MAX_NS[clock]:.3f} ns", source)
+                          f"at most {port_offset_max[clock]:.3f} ns", source)
             if clock == "clk":
                 theirs = figure(signoff, f"clock_arrival_clk_func_{corner}_ns", args.report)
                 report.target(f"latency_session_{corner}", abs(mean - theirs) <= SESSION_TOLERANCE_NS,
@@ -494,9 +500,9 @@ def check_timing(report, args, signoff, accumulators):
                     continue
                 offsets = {name: time - mean for name, time in srams.items()}
                 worst = max(offsets, key=lambda name: abs(offsets[name]))
-                report.target(f"sram_offset_{corner}", abs(offsets[worst]) <= SRAM_OFFSET_MAX_NS,
+                report.target(f"sram_offset_{corner}", abs(offsets[worst]) <= sram_offset_max,
                               f"{min(offsets.values()):+.3f} to {max(offsets.values()):+.3f} ns from the register "
-                              f"mean, worst {worst}", f"within {SRAM_OFFSET_MAX_NS:.3f} ns", source)
+                              f"mean, worst {worst}", f"within {sram_offset_max:.3f} ns", source)
 
 
 # MAIN
@@ -514,6 +520,8 @@ def main():
     parser.add_argument("--timing", required=True, help="folder of the timing reports, MODE_CORNER.rpt")
     parser.add_argument("--only", nargs="*", choices=GROUPS, help="check these groups alone")
     parser.add_argument("--spares-used", help="list of the spares taken into use by a metal-only change")
+    parser.add_argument("--clk-period", type=float, default=CLOCK_PERIOD_NS["clk"],
+                        help="period of clk in func, in ns, for the clock tree budgets")
     args = parser.parse_args()
     groups = args.only or GROUPS
 
