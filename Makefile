@@ -111,6 +111,50 @@ placed-equiv: $(PLACED_NETLIST)
 scan-check-placed: $(PLACED_NETLIST)
 scan-check-final: $(FINAL_NETLIST)
 
+GRADE_TIMER ?= openroad
+
+# CONSTRAINTS AS READ
+# Each mode's SDC as the timer reads it on the synthesized netlist, written back as plain SDC
+# beside the clocks' properties, at the period that CLK_PERIOD_NS or GRADE gives.
+CONSTRAINTS_READ_DIR = $(or $(GRADE_DIR),build)/constraints
+CONSTRAINTS_TIMER ?= sta
+
+.PHONY: constraints-read
+
+constraints-read: $(SYNTH_NETLIST) scripts/constraints_read.tcl
+	mkdir -p $(CONSTRAINTS_READ_DIR)
+	for mode in func shift flow; do \
+		READ_NETLIST=$(SYNTH_NETLIST) READ_SDC=constraints/$$mode.sdc READ_OUT=$(CONSTRAINTS_READ_DIR)/$$mode \
+			$(CONSTRAINTS_TIMER) -no_init -exit scripts/constraints_read.tcl > $(CONSTRAINTS_READ_DIR)/$$mode.log 2>&1 \
+			|| { tail -5 $(CONSTRAINTS_READ_DIR)/$$mode.log; exit 1; }; \
+	done
+	cat $(CONSTRAINTS_READ_DIR)/func.clocks
+
+# GRADE TRIAL PATHS
+# The worst path of every unit and interface, setup at the slow corner and hold at the fast
+# corner, under the functional constraints at the grade's period: on the placed layout with ideal
+# clocks, and after the clock tree and its repair with the clocks propagated. GRADE_COMPARE names
+# the paths folder of another grade, whose slack each table gives beside.
+GRADE_PATHS_DIR = $(or $(GRADE_DIR),build)/paths
+GRADE_COMPARE ?=
+
+.PHONY: grade-paths
+
+grade-paths: $(PLACED_DEF) $(CTS_DEF) scripts/grade_timing.tcl scripts/grade_paths.py
+	rm -rf $(GRADE_PATHS_DIR)
+	mkdir -p $(GRADE_PATHS_DIR)
+	for stage in placed cts; do \
+		def=$(PLACED_DEF); tree=0; \
+		if [ $$stage = cts ]; then def=$(CTS_DEF); tree=1; fi; \
+		TIMING_DEF=$$def TIMING_TREE=$$tree TIMING_SDC=constraints/func.sdc TIMING_OUT=$(GRADE_PATHS_DIR)/$$stage \
+			$(GRADE_TIMER) -no_init -threads $(SIGNOFF_CORES) -exit scripts/grade_timing.tcl \
+			> $(GRADE_PATHS_DIR)/$$stage.log 2>&1 || { tail -5 $(GRADE_PATHS_DIR)/$$stage.log; exit 1; }; \
+		for side in max min; do \
+			python3 scripts/grade_paths.py --side $$side $(GRADE_PATHS_DIR)/$$stage \
+				$(if $(GRADE_COMPARE),--compare $(GRADE_COMPARE)/$$stage) > $(GRADE_PATHS_DIR)/$${stage}_$$side.tsv || exit 1; \
+		done; \
+	done
+
 # CONTINUOUS INTEGRATION
 ci: model-test check-cases cases-check grade-design-check bench bench-150 mutants coverage xcheck gate-checks mutant-proofs synth flow-place floorplan-check placed-equiv scan-check-placed early
 
