@@ -43,10 +43,20 @@ eco_2        ECO whole run, SIGNOFF     +0.485  0    +0.062  0         0    675,
 release_4    release 1.2, SIGNOFF PASS  +0.555  0    +0.062  0         0    675,465, 57.4%     c52ecc2
 release_4    release 1.3 ECO, SIGNOFF   +0.485  0    +0.062  0         0    675,465, 57.4%     c52ecc2
              PASS
+grade150_1   placement, 6.667 ns        -0.605  -32  -0.654  n/a       n/a  648,881, 56.0%     12da1d8
+grade150_1   placement, 7.518 ns        +0.662  0    -0.661  n/a       n/a  645,889, 55.8%     12da1d8
+grade150_1   clock tree, 6.667 ns       -0.069  -.5  +0.100  n/a       n/a  673,365, 57.3%     12da1d8
+grade150_1   clock tree, 7.518 ns       +0.412  0    +0.100  n/a       n/a  669,549, 57.1%     12da1d8
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
 The CTS row's worst setup endpoint is a crossing bound from ``scan_mode``, which the flow's
 constraints leave free; the worst register-to-register path there has +0.962 ns.
+
+The grade150_1 rows are the flow's own reports on the trial of the 150 MHz grade and its
+comparison at 7.518 ns (TNS -32.224 and -0.472 ns at 6.667 ns), under the flow's SDC, which times
+the shift paths of ``scan_en`` and ``scan_mode`` at the functional clock. Under the functional
+constraints alone the same layouts read +0.140 and +0.786 ns placed, and -0.206 and +0.416 ns
+after the tree.
 
 The eco_2 trial row is the flow's final report on the ECO layout that kept Metal5 and above,
 before the fanout fix; its whole-run row stopped being read at the electrical failure. The last
