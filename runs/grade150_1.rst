@@ -22,7 +22,8 @@ The 133 MHz results do not change:
 
 * ``make synth`` (8 threads) wrote ``build/synth/lory_aoa.v`` with SHA-256
   ``8e287f4ca51ed965`` from the old constraints (commit 3678130, twice) and from the new ones.
-  ``make synth GRADE=133``, which sets ``CLK_PERIOD_NS=7.518`` explicitly, gave the same file.
+  ``make synth GRADE=133``, which sets ``CLK_PERIOD_NS=7.518`` explicitly, gave the same file,
+  and ``make flow-place`` without a grade gave the same placed DEF as ``GRADE=133``.
 * ``signoff run signoff/lory_aoa.toml --early`` on the 7.518 ns placed DEF wrote byte-identical
   ``effective.sdc`` files for ``func`` and ``shift`` at all three corners with the old and the new
   constraints, and the same figures (30,109 timed endpoints, 12 exceptions, 337 excepted
