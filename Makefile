@@ -12,6 +12,33 @@ SIGNOFF_CORES ?= 8
 # them under their new names. Empty for a layout built from synthesis.
 SPARES_USED ?=
 
+# GRADES
+# GRADE=150 builds the 150 MHz grade (clk at 6.667 ns in func) and GRADE=133 the released clock,
+# each with its synthesis and layout in build/grade_GRADE, so that the builds in build/synth and
+# build/flow stay as they are. The constraints read the period from CLK_PERIOD_NS, which may
+# also be set alone.
+GRADE ?=
+GRADE_PERIOD_133 := 7.518
+GRADE_PERIOD_150 := 6.667
+
+ifneq ($(GRADE),)
+ifeq ($(GRADE_PERIOD_$(GRADE)),)
+$(error GRADE must be 133 or 150)
+endif
+CLK_PERIOD_NS := $(GRADE_PERIOD_$(GRADE))
+GRADE_DIR := build/grade_$(GRADE)
+SYNTH_DIR := $(GRADE_DIR)/synth
+LAYOUT_WORK_DIR := $(CURDIR)/$(GRADE_DIR)/flow
+LAYOUT_NETLIST := $(CURDIR)/$(SYNTH_DIR)/$(TOP).v
+PLACED_NETLIST := $(GRADE_DIR)/flow/$(TOP)_placed.v
+PLACED_PICTURE ?= $(CURDIR)/$(GRADE_DIR)/$(TOP)_placed.png
+FINAL_PICTURE ?= $(CURDIR)/$(GRADE_DIR)/$(TOP).png
+endif
+
+ifneq ($(CLK_PERIOD_NS),)
+export CLK_PERIOD_NS
+endif
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
@@ -71,7 +98,7 @@ early: $(PLACED_DEF)
 floorplan-check: flow-check
 
 # The placed netlist, with its scan flops and repair buffers, is proved equal to the RTL.
-PLACED_NETLIST := build/flow/$(TOP)_placed.v
+PLACED_NETLIST ?= build/flow/$(TOP)_placed.v
 
 $(PLACED_NETLIST): $(PLACED_DEF)
 	NETLIST_DATABASE=$(LAYOUT_RESULTS_DIR)/3_place.odb NETLIST_VERILOG=$@ \
@@ -83,6 +110,50 @@ placed-equiv: $(PLACED_NETLIST)
 # The scan checks read the netlists that the layout writes.
 scan-check-placed: $(PLACED_NETLIST)
 scan-check-final: $(FINAL_NETLIST)
+
+GRADE_TIMER ?= openroad
+
+# CONSTRAINTS AS READ
+# Each mode's SDC as the timer reads it on the synthesized netlist, written back as plain SDC
+# beside the clocks' properties, at the period that CLK_PERIOD_NS or GRADE gives.
+CONSTRAINTS_READ_DIR = $(or $(GRADE_DIR),build)/constraints
+CONSTRAINTS_TIMER ?= sta
+
+.PHONY: constraints-read
+
+constraints-read: $(SYNTH_NETLIST) scripts/constraints_read.tcl
+	mkdir -p $(CONSTRAINTS_READ_DIR)
+	for mode in func shift flow; do \
+		READ_NETLIST=$(SYNTH_NETLIST) READ_SDC=constraints/$$mode.sdc READ_OUT=$(CONSTRAINTS_READ_DIR)/$$mode \
+			$(CONSTRAINTS_TIMER) -no_init -exit scripts/constraints_read.tcl > $(CONSTRAINTS_READ_DIR)/$$mode.log 2>&1 \
+			|| { tail -5 $(CONSTRAINTS_READ_DIR)/$$mode.log; exit 1; }; \
+	done
+	cat $(CONSTRAINTS_READ_DIR)/func.clocks
+
+# GRADE TRIAL PATHS
+# The worst path of every unit and interface, setup at the slow corner and hold at the fast
+# corner, under the functional constraints at the grade's period: on the placed layout with ideal
+# clocks, and after the clock tree and its repair with the clocks propagated. GRADE_COMPARE names
+# the paths folder of another grade, whose slack each table gives beside.
+GRADE_PATHS_DIR = $(or $(GRADE_DIR),build)/paths
+GRADE_COMPARE ?=
+
+.PHONY: grade-paths
+
+grade-paths: $(PLACED_DEF) $(CTS_DEF) scripts/grade_timing.tcl scripts/grade_paths.py
+	rm -rf $(GRADE_PATHS_DIR)
+	mkdir -p $(GRADE_PATHS_DIR)
+	for stage in placed cts; do \
+		def=$(PLACED_DEF); tree=0; \
+		if [ $$stage = cts ]; then def=$(CTS_DEF); tree=1; fi; \
+		TIMING_DEF=$$def TIMING_TREE=$$tree TIMING_SDC=constraints/func.sdc TIMING_OUT=$(GRADE_PATHS_DIR)/$$stage \
+			$(GRADE_TIMER) -no_init -threads $(SIGNOFF_CORES) -exit scripts/grade_timing.tcl \
+			> $(GRADE_PATHS_DIR)/$$stage.log 2>&1 || { tail -5 $(GRADE_PATHS_DIR)/$$stage.log; exit 1; }; \
+		for side in max min; do \
+			python3 scripts/grade_paths.py --side $$side $(GRADE_PATHS_DIR)/$$stage \
+				$(if $(GRADE_COMPARE),--compare $(GRADE_COMPARE)/$$stage) > $(GRADE_PATHS_DIR)/$${stage}_$$side.tsv || exit 1; \
+		done; \
+	done
 
 # CONTINUOUS INTEGRATION
 ci: model-test check-cases cases-check grade-design-check bench bench-150 mutants coverage xcheck gate-checks mutant-proofs synth flow-place floorplan-check placed-equiv scan-check-placed early
@@ -145,7 +216,7 @@ targets: $(if $(TARGETS_TIMED),$(TARGETS_SESSIONS))
 		--synth-settings $(TARGETS_SYNTH_SETTINGS) --rtl rtl/$(TOP).sv --sizing runs/sizing.rst \
 		--floorplan-def $(TARGETS_FLOORPLAN_DEF) --def $(TARGETS_DEF) --lef $(LAYOUT_LEFS) \
 		--report $(TARGETS_REPORT) --timing $(TARGETS_TIMING) $(if $(TARGETS_ONLY),--only $(TARGETS_ONLY)) \
-		$(if $(SPARES_USED),--spares-used $(SPARES_USED))
+		$(if $(SPARES_USED),--spares-used $(SPARES_USED)) $(if $(CLK_PERIOD_NS),--clk-period $(CLK_PERIOD_NS))
 
 # A session that cannot read sign-off's files leaves no report, which the check then fails.
 # OpenROAD times them, as sign-off does: the router's timer takes the early clock arrival at an
