@@ -621,3 +621,246 @@ does not exist yet; the timing of the planned edit with routed parasitics, becau
 uses a wire capacitance per micron and no resistance; the fast corner's register mean, since
 reading arrival properties after the parasitics crashed the timer, so clock positions are given
 against the sticky flops instead.
+
+Review of the plan of the 150 MHz grade
+---------------------------------------
+
+The specification's section *The 150 MHz grade* (commit d3d5981) was reviewed against the
+requirements, the rest of the specification, the RTL, the constraints, the grade's limits and
+configuration, the run records of releases 1.2 and 1.3 and the kit's Liberty, by working concrete
+cases through it. No layout was built and no sign-off run was made. Liberty figures come from
+OpenSTA on small netlists of the SRAMs with their pin and read data registers
+(``tests/review/grade150_sram.tcl``) and of the bare macro pins
+(``tests/review/grade150_sram_pins.tcl``), without wires. The constraints were read in OpenSTA on
+the block's ports with the grade's period set (``tests/review/grade150_constraints.tcl``). The
+bridge halves (``tests/review/run_bridge_ratio.sh``) and the steering search
+(``tests/review/run_search_cycles.sh``) were simulated alone from the RTL with the project's
+simulator, each seen to fail on a bad input. The run record of the grade's trial did not exist
+when this section was written, so its paths and planned fixes are not reviewed here. Six cases
+failed (G1 to G6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - The grade's configuration sets ``CLK_PERIOD_NS`` = 6.667 in ``func``, but no constraint file
+       reads it. ``constraints/func.sdc`` and ``constraints/flow.sdc`` create ``clk`` at 7.518 ns,
+       ``constraints/common.sdc`` sets the crossing bound to 7.518 ns, and the scan port budgets
+       are 0.4 x 7.518 ns. The three constraints that the plan's table says follow the period
+       (2.667, 6.667 and 16.667 ns) stay at 3.007, 7.518 and 17.518 ns. Sign-off of the grade then
+       times ``func`` at 133 MHz. By sign-off's documentation its SDC check fails against the
+       limits' 6.667 ns and the design's ``target_ns``, and its power check wants the workload's
+       clock at the SDC's period within 1%, while the grade's bench runs it at 6.667 ns. Synthesis
+       and the flow read the same files, so a trial at 6.667 ns needs the period from elsewhere.
+     - high
+     - ``func.sdc`` and ``flow.sdc`` take the ``clk`` period from ``CLK_PERIOD_NS`` (Tcl or
+       environment variable) with 7.518 ns as the default, and derive the scan budgets and the
+       crossing bound from it. ``shift.sdc`` keeps its own bound. Synthesis and the flow pass the
+       variable for the grade.
+     - ``grade150_constraints.tcl`` with ``CLK_PERIOD_NS=6.667``: FAIL on 7 constraints of
+       ``func.sdc`` and 6 of ``flow.sdc``, PASS at 7.518 ns, and PASS at both periods on a copy
+       of the three files that reads the variable.
+     - open
+   * - G2
+     - ``make targets`` holds the layout to the clock budgets of 133 MHz whatever the
+       configuration. ``scripts/check_targets.py`` fixes ``clk`` at 7.518 ns, so it allows port
+       registers 0.150 ns off the mean, a skew of 0.301 ns and SRAM clock pins 0.226 ns from the
+       mean, against the grade's 0.133, 0.267 and 0.200 ns. Its timing sessions read
+       ``constraints/$mode.sdc`` without the grade's period, so the separately reported tap
+       accumulate slack, which the requirements ask for at the signed-off clock, would be 0.851 ns
+       too high, and each session's worst slack would then differ from the grade's sign-off by
+       0.851 ns, which the step fails.
+     - high
+     - The step takes the ``clk`` period from the configuration's limits (or an option that the
+       grade's make rule sets), derives its budgets from it, and passes ``CLK_PERIOD_NS`` to its
+       sessions.
+     - ``tests/review/grade150_targets.py signoff/lory_aoa_150.limits.toml``: FAIL on 3 of 5
+       budgets. PASS on ``signoff/lory_aoa.limits.toml``.
+     - open
+   * - G3
+     - The worst steering read at 6.667 ns leaves out the read data register's own clock offset.
+       The plan subtracts the macro's offset from the register mean and the derate on unshared
+       branches, but the read data registers are clocked through their own gate
+       (``u_read_gate``) and may sit up to 2% of the period (0.133 ns) before the mean under the
+       grade's skew budget. With the macro at its budget of +0.200 ns and the read register at
+       -0.133 ns the Liberty gives +0.210 ns, and the plan's 0.17 ns of unshared derate leaves
+       +0.04 ns for the steering reads (+0.18 ns for the CIR reads) before wires, not +0.17 ns.
+       A tree that meets every clock budget can thus leave the steering reads within the error
+       of the estimate.
+     - medium
+     - Budget each SRAM clock pin against its own read data registers (at or before them, as the
+       plan already wants for the pin registers), hold it in ``make targets``, and give the read
+       slack on that budget.
+     - ``grade150_sram.tcl`` at the slow corner: steering read +0.543 ns with the macro and its
+       register clocked together (the plan's +0.53 ns), +0.343 ns with ``MACRO_OFFSET=0.200``,
+       +0.210 ns with ``READ_OFFSET=-0.133`` as well.
+     - open
+   * - G4
+     - SRAM input hold binds at the slow corner, which the plan's table leaves out. At 0.107 ns
+       slews the slow Liberty gives 0.85 ns of hold at ``A_ADDR`` and ``A_DIN`` (1.02 ns at the
+       steering ``A_DIN`` and ``A_BM``) and 0.38 to 0.41 ns at the enables, against 0.29 to
+       0.36 ns and 0.17 to 0.19 ns at the fast corner. Straight from a pin register the hold
+       slack is -0.58 ns at ``A_ADDR`` and -0.78 ns at the steering ``A_DIN`` at the slow
+       corner, against -0.29 and -0.32 ns at the fast corner, so repair adds about 0.8 ns there.
+       The text's "hold times reach 0.45 ns at the fast corner" matches neither table. With the
+       flow's hold margin of 0.1 ns the enables' hold delay takes about 0.27 ns off their setup,
+       which leaves about +5.4 ns rather than over +5.5 ns.
+     - low
+     - Add the slow corner's hold row to the SRAM table, say that hold repair at the SRAM inputs
+       is set by the slow corner, and give the input setup after it. The plan's wish to clock the
+       macros no later than their registers lowers that delay.
+     - ``grade150_sram_pins.tcl`` at both corners (0.107 ns slews, 10 fF) and
+       ``grade150_sram.tcl`` at both corners (hold slack from ``sg13g2_sdfrbpq_1`` pin
+       registers).
+     - open
+   * - G5
+     - The power sum is not a loop across grid points. It loads the square of I and adds that of
+       Q in the next cycle, and the third cycle of the point is free, so its add can be split
+       over two cycles for one cycle of latency in all. The plan's row gives up to 6 cycles a
+       grid point (up to 1,725 cycles) and rules every stage out of the power sum. Likewise the
+       phasor select, the select of 1.2's worst path, can be registered at no cost in cycles by
+       selecting on the next state of ``pair_pipe``, where the plan counts one cycle.
+     - low
+     - Correct the row: a stage in the power sum costs 1 cycle, like the stages outside the
+       loops. Only the beam sums, which add a pair in each cycle of a point, keep the claim. Name
+       the select on the pair pipe's next state as the zero-cycle form of the phasor select
+       stage.
+     - ``run_search_cycles.sh`` with ``search_power_stage.patch`` and
+       ``search_select_stage.patch``: 780 cycles from start to record as the RTL stands (the
+       plan's 780), 781 with the split power sum and 780 with the registered select, the same
+       records in four searches. A copy of the split that drops the carry failed the record
+       compare.
+     - open
+   * - G6
+     - At exactly 3:1 the acknowledge cannot arrive "within picoseconds" of an ``hclk`` edge. The
+       edge that first captures the request comes at least a clock-to-output after the ``hclk``
+       edge that raised it, so the acknowledge, three ``clk`` periods (20 ns) and a second
+       clock-to-output later, always misses the next ``hclk`` edge, and a register access takes
+       5 wait states in every phase, as at 133 MHz. In a simulation without delays four wait
+       states need three ``clk`` periods under 20 ns, as with the bench's 6.666 ns clock, so they
+       come from the bench's rounding rather than from the grade.
+     - low
+     - Wording: at 150 MHz a register access takes 5 wait states, and a bench whose clock rounds
+       below 6.667 ns may see 4. A check of the bench must accept both.
+     - ``run_bridge_ratio.sh`` at 7.518, 6.667 and 6.668 ns: 5 wait states in 97 of 97 phases.
+       At 6.666 ns: 4 in 1 of 97.
+     - wording proposed
+
+The other cases gave no fault. Each is listed with how it was worked:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 37 20
+
+   * - ID
+     - Case
+     - Test or run
+     - Outcome
+   * - G7
+     - Tap accumulate paths at 6.667 ns, setup at both corners and hold. The plan's equation
+       has the sign-off terms: the setup uncertainty of 0.225 ns, the 5% late derate on the
+       launch clock and data and the early one on the capture clock, and the reconvergence
+       credit. None depends on the period, so each tap setup check loses exactly 0.851 ns
+       (+0.154 ns slow, +3.888 ns fast) and hold stays +0.583 and +0.222 ns.
+     - Term by term against the constraints. The same terms on the SRAM model move its read
+       slack from +1.394 ns (``PERIOD=7.518``) to +0.543 ns, 0.851 ns.
+       ``sg13g2_sdfrbpq_1`` setup at the slow corner 0.314 ns (the plan's 0.33 ns).
+     - no fault, see the note on the pre-sum below
+   * - G8
+     - Port budgets: the table's time inside the block at both periods, the clock terms
+       (0.133 ns off the mean, 10% of 1.529 ns for unshared branches), and the path behind
+       each port. ``aoa_ready`` reaches only data pins (``aoa_valid``, ``record_dropped`` and the
+       load select of the 64 record flops). The record gate's enable is ``record_load`` alone,
+       so no port drives a gate enable whose clock leads.
+     - Recomputed by hand, ``lory_record`` and the limits against ``func.sdc``. OpenROAD, in which
+       sign-off times, takes the late arrival at an output's reference pin, so for outputs the
+       10% term is an upper bound.
+     - no fault beyond G1
+   * - G9
+     - SRAM figures of the plan's table against the Liberty: clock to ``A_DOUT``, setup of every
+       input at the slow corner, hold at the fast corner, and the read slacks with the macro and
+       its register clocked together.
+     - ``grade150_sram_pins.tcl`` and ``grade150_sram.tcl``: 5.19 and 5.33 ns, ``A_MEN``
+       0.45 ns, fast holds within 0.01 ns of the table, reads +0.682 and +0.543 ns against
+       +0.67 and +0.53 ns.
+     - no fault beyond G3 and G4. The table's ``A_ADDR`` setup (-0.73 ns) is at the smallest
+       slews; at 0.107 ns it is -0.60 ns, still negative.
+   * - G10
+     - A pipeline stage in the search or the drift corrector against three cycles a grid point
+       and 1,200 cycles. From the RTL: a read every third cycle (``issue_wait`` of 2), the
+       coefficient word used up as the next one lands, one CORDIC operation of 17 cycles (done a
+       cycle after step 15, the next rotation prepared 14 cycles ahead), ``m + 2`` operations in
+       phase A and ``7 - m`` in phase B, nine a frame. The table's 958/907, 963/909, 1,053/954
+       and 966/915 cycles, 1,168 for the threshold cases and the condition
+       ``6W + 95 + 33m`` (404 cycles) follow.
+     - ``run_search_cycles.sh`` (780 cycles) and the state machines of ``lory_drift`` and
+       ``lory_cordic`` worked cycle by cycle.
+     - no fault beyond G5
+   * - G11
+     - The bridge at 3:1: holding registers change only at the ``hclk`` edge that raises the
+       request or takes the address, and are copied at the ``clk`` edge after the synchronized
+       request, at least two ``clk`` periods later. The acknowledge rises three ``clk`` edges
+       after the first capture. Every read in every phase returned OKAY and its register's
+       data.
+     - ``run_bridge_ratio.sh`` at 7.518, 6.667, 6.666 and 6.668 ns, 97 phases each.
+     - no fault beyond G6
+   * - G12
+     - Reset order at 150 MHz: ``rst_n`` released at 97 phases against ``hclk``, transfers from
+       the next ``hclk`` edge on. The slave takes its first transfer 40.1 ns after the rise at
+       the earliest, and the core leaves reset at most 19.95 ns after it (the third edge,
+       26.7 ns with a synchronizer's extra edge). No request reached the core half in reset.
+     - ``run_bridge_ratio.sh``. At 14 and 25 ns the same check failed (core out at 42.0 and
+       75.0 ns), as the plan's bound of 10 ns says.
+     - no fault
+   * - G13
+     - Hold at the fast corner in the grade. No hold check inside ``clk`` contains the period:
+       the RTL has no falling-edge register, the gates' latches close at the rising edge, and the
+       crossings carry ``set_false_path -hold``. 1.2's figures hold as measured.
+     - The RTL and the constraints. The SRAM inputs are taken in G4.
+     - no fault beyond G4
+   * - G14
+     - Clock budgets at 6.667 ns: 4% skew 0.267 ns, 2% at port registers 0.133 ns, 3% at SRAM
+       clock pins 0.200 ns, mean latency 2.25 ns from the unchanged uncertainty. 1.2's
+       0.213, 0.037 and 0.189 ns fit.
+     - Recomputed by hand.
+     - no fault beyond G2 and G3
+   * - G15
+     - Power at 150 MHz by group: 1.2's groups scaled by 1.1276 with the ``hclk`` side fixed give
+       23.19 mW, and a third more bank logic 24.12 mW, 2.88 mW under 27.0 mW. The workload also
+       loads the steering table over AHB, whose time is ``hclk`` time and does not shrink with
+       ``clk``, so the measured power should scale by slightly less and the estimate is an upper
+       bound.
+     - ``tests/review/grade150_power.py`` and the bench's case preparation.
+     - no fault
+   * - G16
+     - The unload bound and the segment gap: 136.4 and 153.8 cycles for 512 chips, beats in
+       83.2% of the cycles at the front end's rate and 140.6 M beats/s in the workload, and the
+       plan's estimate of about 71 unload cycles measured over AHB against 136.
+     - Recomputed by hand.
+     - no fault
+
+Notes on the findings:
+
+* G1 and G2 leave the grade's plan without a check at its own clock. Until both are fixed a
+  sign-off or ``make targets`` run of the grade's configuration measures 133 MHz or fails.
+* The worst tap path of the first synthesis ran from ``presum_i[1]`` into ``accumulator_i[8]``
+  (run record *Sizing by window length*), a free-running register into a gated one. The plan's
+  statement that useful skew cannot help holds for the accumulator loop itself, which starts
+  from the same adder inputs and is nearly as deep, so launching the pre-sums earlier gains at
+  most the difference between the two.
+* With the phasor select registered on the next state of ``pair_pipe`` (G5), 1.2's worst path
+  (``pair_pipe[1]`` through ``u_search/_09840_`` into ``real_b``) loses its select at no cost in
+  latency, which leaves the sizing of the ``o21ai_1`` for any path that stays.
+
+Not checked: the trial's run record and its planned fixes, which did not exist; timing with wires
+or a clock tree, since no layout was built; the whole design at 6.667 ns in simulation, which is
+the bench's run; a stage inside the beam sums or the CORDIC iteration in simulation, whose costs
+were worked from the RTL only; and the synchronizers' mean time between failures at the shorter
+period, for which the kit gives no resolution figures.
