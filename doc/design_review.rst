@@ -635,9 +635,10 @@ OpenSTA on small netlists of the SRAMs with their pin and read data registers
 the block's ports with the grade's period set (``tests/review/grade150_constraints.tcl``). The
 bridge halves (``tests/review/run_bridge_ratio.sh``) and the steering search
 (``tests/review/run_search_cycles.sh``) were simulated alone from the RTL with the project's
-simulator, each seen to fail on a bad input. The run record of the grade's trial did not exist
-when this section was written, so its paths and planned fixes are not reviewed here. Six cases
-failed (G1 to G6).
+simulator, each seen to fail on a bad input. The run record *Trial of the 150 MHz grade*
+(commit 40b3f2e, trial of commit 12da1d8) was then read, and its planned fixes were worked against
+the same scripts and the RTL. Its figures were not rerun, since no layout was built here. Eight
+cases failed (G1 to G8), the last two in the trial's planned fixes.
 
 .. list-table::
    :header-rows: 1
@@ -666,8 +667,9 @@ failed (G1 to G6).
        variable for the grade.
      - ``grade150_constraints.tcl`` with ``CLK_PERIOD_NS=6.667``: FAIL on 7 constraints of
        ``func.sdc`` and 6 of ``flow.sdc``, PASS at 7.518 ns, and PASS at both periods on a copy
-       of the three files that reads the variable.
-     - open
+       of the three files that reads the variable. The constraints of commit 18a7d1c, which the
+       trial used, pass at both periods.
+     - open (fix in commit 18a7d1c)
    * - G2
      - ``make targets`` holds the layout to the clock budgets of 133 MHz whatever the
        configuration. ``scripts/check_targets.py`` fixes ``clk`` at 7.518 ns, so it allows port
@@ -682,8 +684,10 @@ failed (G1 to G6).
        grade's make rule sets), derives its budgets from it, and passes ``CLK_PERIOD_NS`` to its
        sessions.
      - ``tests/review/grade150_targets.py signoff/lory_aoa_150.limits.toml``: FAIL on 3 of 5
-       budgets. PASS on ``signoff/lory_aoa.limits.toml``.
-     - open
+       budgets. PASS on ``signoff/lory_aoa.limits.toml``, and PASS on the step of commit e763631,
+       whose budgets follow ``CLK_PERIOD_NS``. Its make rule still reads
+       ``build/signoff/lory_aoa`` unless ``TARGETS_SIGNOFF`` names the grade's run.
+     - open (budgets fixed in commit e763631)
    * - G3
      - The worst steering read at 6.667 ns leaves out the read data register's own clock offset.
        The plan subtracts the macro's offset from the register mean and the derate on unshared
@@ -692,15 +696,19 @@ failed (G1 to G6).
        grade's skew budget. With the macro at its budget of +0.200 ns and the read register at
        -0.133 ns the Liberty gives +0.210 ns, and the plan's 0.17 ns of unshared derate leaves
        +0.04 ns for the steering reads (+0.18 ns for the CIR reads) before wires, not +0.17 ns.
-       A tree that meets every clock budget can thus leave the steering reads within the error
-       of the estimate.
-     - medium
+       The trial shows the case: ``u_steer0``'s clock pin came 0.178 ns after the register mean,
+       within the 0.200 ns budget, but 0.50 ns after its read register, and the read failed by
+       0.206 ns. The trial's planned fix keeps the budget against the register mean, while its
+       estimate of +0.2 to +0.3 ns assumes the macro 0.19 ns after the read register, which that
+       budget does not give.
+     - high
      - Budget each SRAM clock pin against its own read data registers (at or before them, as the
-       plan already wants for the pin registers), hold it in ``make targets``, and give the read
-       slack on that budget.
+       plan already wants for the pin registers, and at most about 0.19 ns after them for the
+       trial's estimate), hold it in ``make targets``, and give the read slack on that budget.
      - ``grade150_sram.tcl`` at the slow corner: steering read +0.543 ns with the macro and its
        register clocked together (the plan's +0.53 ns), +0.343 ns with ``MACRO_OFFSET=0.200``,
-       +0.210 ns with ``READ_OFFSET=-0.133`` as well.
+       +0.210 ns with ``READ_OFFSET=-0.133`` as well, and +0.354 ns with the macro 0.19 ns after
+       the read register. The trial's path table and clock table at 6.667 ns.
      - open
    * - G4
      - SRAM input hold binds at the slow corner, which the plan's table leaves out. At 0.107 ns
@@ -752,6 +760,36 @@ failed (G1 to G6).
      - ``run_bridge_ratio.sh`` at 7.518, 6.667 and 6.668 ns: 5 wait states in 97 of 97 phases.
        At 6.666 ns: 4 in 1 of 97.
      - wording proposed
+   * - G7
+     - The trial's reserve for the CORDIC, a load cycle of its own, is counted as ``3 + m``
+       cycles in phase A. Phase A has ``m + 2`` operations (the vectorings of visit 1 and visit
+       0, then the rotations of slots 0 to ``m - 1``), which with phase B's ``7 - m`` make the
+       nine of a frame. The condition on slot ``L``'s ``seg_end`` is therefore ``6W + 65 + 18m``
+       cycles, not ``6W + 66 + 18m``. The error is one cycle on the safe side.
+     - low
+     - Wording: ``m + 2`` cycles in phase A and ``6W + 65 + 18m``.
+     - ``lory_drift``'s states worked cycle by cycle (``last_slot`` ends phase A's rotations at
+       slot ``m - 1``), against the specification's ``51 + 17m`` cycles for phase A.
+     - wording proposed
+   * - G8
+     - The trial's fix of the register file path compares the tap power with a copy of the
+       threshold shifted right by ``post_noise_log2 + 4``, "in a register loaded when the
+       threshold is complete". The first tap after the noise taps can be compared in the cycle
+       right after the threshold's last step: the last noise tap's candidate starts the threshold a
+       cycle after its compare, the four steps follow, and taps complete at least six cycles
+       apart, exactly as the finder's comment says. A register loaded once the threshold is
+       complete holds its old value (0 after reset, or the last frame's) at that compare, so the
+       first tap after the noise taps would be taken or refused against a wrong threshold. The
+       shift itself is exact, since for integers :math:`P 2^k > T` holds exactly when
+       :math:`P > \lfloor T / 2^k \rfloor`.
+     - medium
+     - Load the shifted copy at the threshold's last step from that step's sum, which adds the
+       shift to the threshold's own adder path, or load it at every step. A compare one cycle
+       later would move the set of bit 6, which the trial wants to avoid.
+     - ``lory_first_path``: the last noise tap's ``tap_valid`` in cycle c, ``threshold_busy`` set
+       at the end of c + 1, steps in c + 2 to c + 5, the next ``tap_valid`` in c + 6 at the
+       earliest.
+     - open
 
 The other cases gave no fault. Each is listed with how it was worked:
 
@@ -763,7 +801,7 @@ The other cases gave no fault. Each is listed with how it was worked:
      - Case
      - Test or run
      - Outcome
-   * - G7
+   * - G9
      - Tap accumulate paths at 6.667 ns, setup at both corners and hold. The plan's equation
        has the sign-off terms: the setup uncertainty of 0.225 ns, the 5% late derate on the
        launch clock and data and the early one on the capture clock, and the reconvergence
@@ -773,7 +811,7 @@ The other cases gave no fault. Each is listed with how it was worked:
        slack from +1.394 ns (``PERIOD=7.518``) to +0.543 ns, 0.851 ns.
        ``sg13g2_sdfrbpq_1`` setup at the slow corner 0.314 ns (the plan's 0.33 ns).
      - no fault, see the note on the pre-sum below
-   * - G8
+   * - G10
      - Port budgets: the table's time inside the block at both periods, the clock terms
        (0.133 ns off the mean, 10% of 1.529 ns for unshared branches), and the path behind
        each port. ``aoa_ready`` reaches only data pins (``aoa_valid``, ``record_dropped`` and the
@@ -783,7 +821,7 @@ The other cases gave no fault. Each is listed with how it was worked:
        sign-off times, takes the late arrival at an output's reference pin, so for outputs the
        10% term is an upper bound.
      - no fault beyond G1
-   * - G9
+   * - G11
      - SRAM figures of the plan's table against the Liberty: clock to ``A_DOUT``, setup of every
        input at the slow corner, hold at the fast corner, and the read slacks with the macro and
        its register clocked together.
@@ -792,7 +830,7 @@ The other cases gave no fault. Each is listed with how it was worked:
        +0.67 and +0.53 ns.
      - no fault beyond G3 and G4. The table's ``A_ADDR`` setup (-0.73 ns) is at the smallest
        slews; at 0.107 ns it is -0.60 ns, still negative.
-   * - G10
+   * - G12
      - A pipeline stage in the search or the drift corrector against three cycles a grid point
        and 1,200 cycles. From the RTL: a read every third cycle (``issue_wait`` of 2), the
        coefficient word used up as the next one lands, one CORDIC operation of 17 cycles (done a
@@ -803,7 +841,7 @@ The other cases gave no fault. Each is listed with how it was worked:
      - ``run_search_cycles.sh`` (780 cycles) and the state machines of ``lory_drift`` and
        ``lory_cordic`` worked cycle by cycle.
      - no fault beyond G5
-   * - G11
+   * - G13
      - The bridge at 3:1: holding registers change only at the ``hclk`` edge that raises the
        request or takes the address, and are copied at the ``clk`` edge after the synchronized
        request, at least two ``clk`` periods later. The acknowledge rises three ``clk`` edges
@@ -811,7 +849,7 @@ The other cases gave no fault. Each is listed with how it was worked:
        data.
      - ``run_bridge_ratio.sh`` at 7.518, 6.667, 6.666 and 6.668 ns, 97 phases each.
      - no fault beyond G6
-   * - G12
+   * - G14
      - Reset order at 150 MHz: ``rst_n`` released at 97 phases against ``hclk``, transfers from
        the next ``hclk`` edge on. The slave takes its first transfer 40.1 ns after the rise at
        the earliest, and the core leaves reset at most 19.95 ns after it (the third edge,
@@ -819,19 +857,19 @@ The other cases gave no fault. Each is listed with how it was worked:
      - ``run_bridge_ratio.sh``. At 14 and 25 ns the same check failed (core out at 42.0 and
        75.0 ns), as the plan's bound of 10 ns says.
      - no fault
-   * - G13
+   * - G15
      - Hold at the fast corner in the grade. No hold check inside ``clk`` contains the period:
        the RTL has no falling-edge register, the gates' latches close at the rising edge, and the
        crossings carry ``set_false_path -hold``. 1.2's figures hold as measured.
      - The RTL and the constraints. The SRAM inputs are taken in G4.
      - no fault beyond G4
-   * - G14
+   * - G16
      - Clock budgets at 6.667 ns: 4% skew 0.267 ns, 2% at port registers 0.133 ns, 3% at SRAM
        clock pins 0.200 ns, mean latency 2.25 ns from the unchanged uncertainty. 1.2's
        0.213, 0.037 and 0.189 ns fit.
      - Recomputed by hand.
      - no fault beyond G2 and G3
-   * - G15
+   * - G17
      - Power at 150 MHz by group: 1.2's groups scaled by 1.1276 with the ``hclk`` side fixed give
        23.19 mW, and a third more bank logic 24.12 mW, 2.88 mW under 27.0 mW. The workload also
        loads the steering table over AHB, whose time is ``hclk`` time and does not shrink with
@@ -839,17 +877,36 @@ The other cases gave no fault. Each is listed with how it was worked:
        bound.
      - ``tests/review/grade150_power.py`` and the bench's case preparation.
      - no fault
-   * - G16
+   * - G18
      - The unload bound and the segment gap: 136.4 and 153.8 cycles for 512 chips, beats in
        83.2% of the cycles at the front end's rate and 140.6 M beats/s in the workload, and the
        plan's estimate of about 71 unload cycles measured over AHB against 136.
      - Recomputed by hand.
      - no fault
+   * - G19
+     - The trial's other planned fixes. In the search, a ``rounding`` register loaded from the
+       frame's copy of ``beam_shift`` (stable through the search, since a frame whose slot ``L``
+       ends during a search fails and starts no finder) and operand registers loaded from the pair select's next value
+       cost no cycle. The reserve stage between partial products and their sums stays outside
+       the beam sums and costs one cycle (781 and 958). The CORDIC's select decoded from the next
+       state costs no cycle. Sizing the ``inv_1``, ``a22oi_1`` and ``nand4_1`` that drive the
+       gate enable, memory access and bridge paths changes no cycle. No planned fix reaches the
+       SRAM's own access time, as the record says.
+     - ``run_search_cycles.sh`` with ``search_select_stage.patch`` (780 cycles, same records)
+       and ``search_power_stage.patch`` (781), and the RTL of ``lory_steering`` and
+       ``lory_drift``.
+     - no fault beyond G3, G7 and G8. A new stage's valid flag must join the search gate's
+       enable and, if it follows the coefficient word, the flush delay, as *Modes and clock
+       gates* asks.
 
 Notes on the findings:
 
-* G1 and G2 leave the grade's plan without a check at its own clock. Until both are fixed a
-  sign-off or ``make targets`` run of the grade's configuration measures 133 MHz or fails.
+* G1 and G2 leave the grade's plan without a check at its own clock. Until the fixes of commits
+  18a7d1c and e763631 are in mainline, a sign-off or ``make targets`` run of the grade's
+  configuration measures 133 MHz or fails.
+* With commit 18a7d1c the crossing bounds of ``shift`` follow the functional period too
+  (6.667 ns in the grade, 22.667 ns for ``rst_n`` into ``hclk``). The specification's sentence
+  that all of ``shift`` is the same in both grades should say so.
 * The worst tap path of the first synthesis ran from ``presum_i[1]`` into ``accumulator_i[8]``
   (run record *Sizing by window length*), a free-running register into a gated one. The plan's
   statement that useful skew cannot help holds for the accumulator loop itself, which starts
@@ -859,8 +916,9 @@ Notes on the findings:
   (``pair_pipe[1]`` through ``u_search/_09840_`` into ``real_b``) loses its select at no cost in
   latency, which leaves the sizing of the ``o21ai_1`` for any path that stays.
 
-Not checked: the trial's run record and its planned fixes, which did not exist; timing with wires
-or a clock tree, since no layout was built; the whole design at 6.667 ns in simulation, which is
-the bench's run; a stage inside the beam sums or the CORDIC iteration in simulation, whose costs
-were worked from the RTL only; and the synchronizers' mean time between failures at the shorter
-period, for which the kit gives no resolution figures.
+Not checked: the trial's figures, which were read and not rerun; timing with wires or a clock
+tree, since no layout was built here; the whole design at 6.667 ns in simulation, which is the
+bench's run; a stage inside the beam sums or the CORDIC iteration, and the trial's CORDIC and
+threshold fixes, in simulation, whose costs were worked from the RTL only; and the
+synchronizers' mean time between failures at the shorter period, for which the kit gives no
+resolution figures.

@@ -19,13 +19,21 @@ for clock in limits["timing"]["clock"]:
     if "func" in clock.get("modes", ["func"]):
         periods.setdefault(clock["name"], clock["period_ns"])
 
+# BUDGETS THAT THE STEP USES
+# A step that derives its budgets from a period is asked at the limits' period, one with fixed
+# budgets is read as it stands.
+if hasattr(targets, "clock_budgets"):
+    port_offset, skew, sram_offset = targets.clock_budgets(periods["clk"])
+else:
+    port_offset, skew, sram_offset = targets.PORT_OFFSET_MAX_NS, targets.SKEW_MAX_NS, targets.SRAM_OFFSET_MAX_NS
+
 # BUDGETS OF THE SPECIFICATION, SECTION CLOCK BUDGETS
 wanted = {
-    "clk port registers off the mean": (targets.PORT_OFFSET_MAX_NS["clk"], 0.02 * periods["clk"]),
-    "clk skew at the registers": (targets.SKEW_MAX_NS["clk"], 0.04 * periods["clk"]),
-    "SRAM clock pins from the register mean": (targets.SRAM_OFFSET_MAX_NS, 0.03 * periods["clk"]),
-    "hclk port registers off the mean": (targets.PORT_OFFSET_MAX_NS["hclk"], 0.02 * periods["hclk"]),
-    "hclk skew at the registers": (targets.SKEW_MAX_NS["hclk"], 0.04 * periods["hclk"]),
+    "clk port registers off the mean": (port_offset["clk"], 0.02 * periods["clk"]),
+    "clk skew at the registers": (skew["clk"], 0.04 * periods["clk"]),
+    "SRAM clock pins from the register mean": (sram_offset, 0.03 * periods["clk"]),
+    "hclk port registers off the mean": (port_offset["hclk"], 0.02 * periods["hclk"]),
+    "hclk skew at the registers": (skew["hclk"], 0.04 * periods["hclk"]),
 }
 failures = 0
 for name, (used, budget) in wanted.items():
