@@ -696,9 +696,9 @@ cases failed (G1 to G8), the last two in the trial's planned fixes.
        grade's skew budget. With the macro at its budget of +0.200 ns and the read register at
        -0.133 ns the Liberty gives +0.210 ns, and the plan's 0.17 ns of unshared derate leaves
        +0.04 ns for the steering reads (+0.18 ns for the CIR reads) before wires, not +0.17 ns.
-       The trial shows the case: ``u_steer0``'s clock pin came 0.178 ns after the register mean,
-       within the 0.200 ns budget, but 0.50 ns after its read register, and the read failed by
-       0.206 ns. The trial's planned fix keeps the budget against the register mean, while its
+       The trial shows the case: ``u_steer0``'s clock pin came 0.178 ns after the register mean
+       by the router's timer, within the 0.200 ns budget, but 0.50 ns after its read register by
+       OpenROAD, and the read failed by 0.206 ns. The trial's planned fix keeps the budget against the register mean, while its
        estimate of +0.2 to +0.3 ns assumes the macro 0.19 ns after the read register, which that
        budget does not give.
      - high
