@@ -193,9 +193,12 @@ mutant-proofs:
 # run. Each TARGETS_ file may be pointed at another copy, and TARGETS_ONLY picks some of the
 # groups size, spares, utilization, outline and timing. The timing reports come from sessions on
 # sign-off's own layout, parasitics and Liberty, one for each mode and corner, unless
-# TARGETS_TIMING names a folder of reports.
-TARGETS_DIR ?= build/targets
-TARGETS_SIGNOFF ?= build/signoff/$(TOP)
+# TARGETS_TIMING names a folder of reports. At the 150 MHz grade's period, whether set by GRADE or
+# CLK_PERIOD_NS, the step reads the sign-off run of the grade's configuration and keeps its
+# sessions apart.
+TARGETS_GRADE := $(if $(filter $(GRADE_PERIOD_150),$(CLK_PERIOD_NS)),_150)
+TARGETS_DIR ?= build/targets$(TARGETS_GRADE)
+TARGETS_SIGNOFF ?= build/signoff/$(TOP)$(TARGETS_GRADE)
 TARGETS_REPORT ?= $(TARGETS_SIGNOFF)/report.json
 TARGETS_NETLIST ?= $(SYNTH_NETLIST)
 TARGETS_SYNTH_SETTINGS ?= $(SYNTH_DIR)/settings.txt
