@@ -40,6 +40,11 @@ def clock_budgets(clk_period_ns):
     skew = {clock: 0.04 * period for clock, period in periods.items()}
     return port_offset, skew, 0.03 * periods["clk"]
 
+
+# The 150 MHz grade's steering reads need each SRAM clocked at most this long after its earliest
+# read data register. The released clock leaves them 0.851 ns more and sets no such budget.
+SRAM_READ_OFFSET_MAX_NS = {6.667: 0.190}
+
 GROUPS = ("size", "spares", "utilization", "outline", "timing")
 NETLIST_KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0",
                     "supply1", "tri"}
@@ -380,7 +385,7 @@ def check_outline(report, args, technology, floorplan, final):
 def read_session(path):
     if not os.path.isfile(path):
         raise CheckError(f"timing report {path} is missing")
-    session = {"tap": {}, "design": {}, "clocks": {}, "srams": {}}
+    session = {"tap": {}, "design": {}, "clocks": {}, "srams": {}, "reads": {}}
     ended = False
     with open(path) as handle:
         for line in handle:
@@ -410,6 +415,9 @@ def read_session(path):
                 session["clocks"][(words[1], "ports")] = [float(v) for v in words[4:]] + [int(words[3])]
             elif words[0] == "clock" and words[2] == "sram" and len(words) == 5:
                 session["srams"].setdefault(words[1], {})[words[3]] = float(words[4])
+            elif words[0] == "clock" and words[2] == "read" and len(words) in (6, 8):
+                session["reads"].setdefault(words[1], {})[words[3]] = [int(v) for v in words[4:6]] \
+                    + [float(v) for v in words[6:]]
             elif words == ["end"]:
                 ended = True
             else:
@@ -503,6 +511,32 @@ def check_timing(report, args, signoff, accumulators):
                 report.target(f"sram_offset_{corner}", abs(offsets[worst]) <= sram_offset_max,
                               f"{min(offsets.values()):+.3f} to {max(offsets.values()):+.3f} ns from the register "
                               f"mean, worst {worst}", f"within {sram_offset_max:.3f} ns", source)
+                read_budget = SRAM_READ_OFFSET_MAX_NS.get(round(args.clk_period, 3))
+                if read_budget is not None:
+                    check_read_offsets(report, corner, srams, session["reads"].get(clock, {}), read_budget, source)
+
+
+def check_read_offsets(report, corner, srams, reads, budget, source):
+    offsets = {}
+    faults = []
+    for name, time in sorted(srams.items()):
+        if name not in reads:
+            faults.append(f"{name} has no read registers reported")
+            continue
+        outputs, timed, *arrivals = reads[name]
+        if outputs == 0 or timed != outputs:
+            faults.append(f"{name} has {timed} read registers timed for {outputs} data outputs")
+        else:
+            offsets[name] = time - arrivals[0]
+    if faults:
+        report.fail(f"sram_read_offset_{corner}", f"{'; '.join(faults)} in {source}")
+        return
+    worst = max(offsets, key=offsets.get)
+    late = sum(1 for offset in offsets.values() if offset > budget)
+    report.target(f"sram_read_offset_{corner}", late == 0,
+                  f"{min(offsets.values()):+.3f} to {offsets[worst]:+.3f} ns after the earliest own read register, "
+                  f"worst {worst}, {late} of {len(offsets)} SRAMs late",
+                  f"at most {budget:.3f} ns", source)
 
 
 # MAIN

@@ -102,57 +102,83 @@ proc clock_arrival {pin clock} {
   return [expr {($early + $late) / 2}]
 }
 
-# PORT REGISTERS
-# Registers that a functional port reaches through logic, or that reach one, found by
-# walking the netlist past everything but SRAMs, clock gates and clock pins.
+# REGISTERS BEHIND A NET
+# Registers that the nets reach through logic, or that reach them, found by walking the netlist
+# past everything but SRAMs, clock gates and clock pins. Each start is a net and the direction
+# of the walk (INPUT forward, OUTPUT backward).
 proc is_register {inst} {
   return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
 }
 
-set port_registers {}
-set seen {}
-set queue {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getNet] ne "NULL"
-      && ![regexp {^(clk|hclk|rst_n|scan_.*)$} [$bterm getName]]} {
-    lappend queue [list [$bterm getNet] [$bterm getIoType]]
-  }
-}
-while {[llength $queue] > 0} {
-  set queue [lassign $queue item]
-  lassign $item net direction
-  if {[dict exists $seen "[$net getName] $direction"]} {
-    continue
-  }
-  dict set seen "[$net getName] $direction" 1
-  foreach iterm [$net getITerms] {
-    set io [[$iterm getMTerm] getIoType]
-    if {$io ne $direction} {
+proc registers_reached {queue} {
+  set found {}
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net direction
+    if {[dict exists $seen "[$net getName] $direction"]} {
       continue
     }
-    set inst [$iterm getInst]
-    if {[$inst isBlock] || [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
-        || [[$iterm getMTerm] getName] eq "CLK"} {
-      continue
-    }
-    if {[is_register $inst]} {
-      dict set port_registers [string map {\\ ""} [$inst getName]] 1
-      continue
-    }
-    set next [expr {$direction eq "INPUT" ? "OUTPUT" : "INPUT"}]
-    foreach other [$inst getITerms] {
-      if {[[$other getMTerm] getIoType] eq $next && [$other getNet] ne "NULL"
-          && [[$other getNet] getSigType] eq "SIGNAL"} {
-        lappend queue [list [$other getNet] $direction]
+    dict set seen "[$net getName] $direction" 1
+    foreach iterm [$net getITerms] {
+      set io [[$iterm getMTerm] getIoType]
+      if {$io ne $direction} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst isBlock] || [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
+          || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      if {[is_register $inst]} {
+        dict set found [string map {\\ ""} [$inst getName]] 1
+        continue
+      }
+      set next [expr {$direction eq "INPUT" ? "OUTPUT" : "INPUT"}]
+      foreach other [$inst getITerms] {
+        if {[[$other getMTerm] getIoType] eq $next && [$other getNet] ne "NULL"
+            && [[$other getNet] getSigType] eq "SIGNAL"} {
+          lappend queue [list [$other getNet] $direction]
+        }
       }
     }
   }
+  return $found
+}
+
+# PORT REGISTERS
+set starts {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getNet] ne "NULL"
+      && ![regexp {^(clk|hclk|rst_n|scan_.*)$} [$bterm getName]]} {
+    lappend starts [list [$bterm getNet] [$bterm getIoType]]
+  }
+}
+set port_registers [registers_reached $starts]
+
+# READ DATA REGISTERS
+# The registers that each SRAM's data outputs reach, for the macro's clock against its own
+# read registers.
+set read_registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isBlock]} {
+    continue
+  }
+  set starts {}
+  foreach iterm [$inst getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend starts [list [$iterm getNet] INPUT]
+    }
+  }
+  dict set read_registers [string map {\\ ""} [$inst getName]] \
+    [list [llength $starts] [dict keys [registers_reached $starts]]]
 }
 
 foreach clock {clk hclk} {
   set registers {}
   set at_ports {}
   set srams {}
+  set arrivals {}
   set unread 0
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
@@ -164,8 +190,10 @@ foreach clock {clk hclk} {
     if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
       lappend srams [list [get_full_name $cell] $time]
     } else {
+      set name [string map {\\ ""} [get_full_name $cell]]
       lappend registers $time
-      if {[dict exists $port_registers [string map {\\ ""} [get_full_name $cell]]]} {
+      dict set arrivals $name $time
+      if {[dict exists $port_registers $name]} {
         lappend at_ports $time
       }
     }
@@ -184,6 +212,25 @@ foreach clock {clk hclk} {
   }
   foreach sram [lsort -index 0 $srams] {
     puts $report [format "clock %s sram %s %.4f" $clock {*}$sram]
+  }
+
+  # Data outputs, read registers timed on this clock, and their earliest and latest arrival.
+  foreach sram [lsort -index 0 $srams] {
+    set name [string map {\\ ""} [lindex $sram 0]]
+    lassign [dict get $read_registers $name] outputs found
+    set times {}
+    foreach register $found {
+      if {[dict exists $arrivals $register]} {
+        lappend times [dict get $arrivals $register]
+      }
+    }
+    if {[llength $times] == 0} {
+      puts $report "clock $clock read $name $outputs 0"
+      continue
+    }
+    set times [lsort -real $times]
+    puts $report [format "clock %s read %s %d %d %.4f %.4f" $clock $name $outputs [llength $times] \
+      [lindex $times 0] [lindex $times end]]
   }
 }
 
