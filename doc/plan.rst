@@ -2068,14 +2068,15 @@ of that layout are in the run records *New base of release 1.2*, *Release 1.2* a
 its recorded figures (``runs/signoff.csv``) and in section *Results of release 1.3*. A figure of
 that layout moved from 7.518 ns to 6.667 ns is called derived. It is exact for 1.2's layout, but the
 grade gets a layout of its own, so for the grade every derived figure is an estimate, and so is
-every figure read from a Liberty table. The trial synthesis and placement of the grade at 6.667 ns
-(the run record of the grade's trial) measures the new netlist before the clock tree.
+every figure read from a Liberty table. The trial of the grade (run record *Trial of the 150 MHz
+grade*, commit 12da1d8) synthesized and placed the new netlist at 6.667 ns and built a first clock
+tree.
 
 Clocks and constraints
 ~~~~~~~~~~~~~~~~~~~~~~
 
 One set of constraint files must serve both grades, with the period of ``clk`` in ``func`` taken
-from the mode. Three constraints follow that period:
+from the mode. These constraints follow that period:
 
 ==========================================================  =========  =========
 Constraint                                                  133 MHz    150 MHz
@@ -2085,11 +2086,15 @@ Scan ports on ``clk`` in ``func``, 40% of the period        3.007 ns   2.667 ns
 Crossing bound and ``rst_n`` bound, one ``clk`` period      7.518 ns   6.667 ns
 ``hresetn`` into the ``clk`` half, AHB budget plus one      17.518 ns  16.667 ns
 ``clk`` period
+Crossing bounds in ``shift``, one ``clk`` period            7.518 ns   6.667 ns
+``rst_n`` into ``hclk`` and ``hresetn`` into ``clk`` in     23.518 ns  22.667 ns
+``shift``
 ==========================================================  =========  =========
 
-The other port budgets, the uncertainties (0.225 ns for setup on ``clk``, 0.6 ns on ``hclk``,
-0.05 ns for hold), the derates, the port drivers and loads, and all of ``shift`` are the same in
-both grades.
+The crossing bounds of ``shift`` keep one functional period while its clocks run at 40 ns, so the
+grade's configuration sets the period in both modes. The other port budgets, the uncertainties
+(0.225 ns for setup on ``clk``, 0.6 ns on ``hclk``, 0.05 ns for hold), the derates, the port
+drivers and loads, and the clocks and port budgets of ``shift`` are the same in both grades.
 
 Sign-off takes the setup slack of a path inside ``clk`` at the slow corner as
 
@@ -2106,9 +2111,9 @@ changes.
 
 It follows that a layout which meets the grade's timing meets the main configuration's too. Every
 setup check of ``clk`` has 0.851 ns more at 133 MHz (0.511 ns more at the scan ports, whose budget
-is 40% of the period), the clock budgets in percent of the period are wider, and hold, ``hclk`` and
-``shift`` are the same. The two benches run at different ratios of ``clk`` to ``hclk`` and must both
-pass, and the power at 133 MHz is lower.
+is 40% of the period), the crossing bounds of both modes are longer, the clock budgets in percent
+of the period are wider, and hold and ``hclk`` are the same. The two benches run at different ratios
+of ``clk`` to ``hclk`` and must both pass, and the power at 133 MHz is lower.
 
 On 1.2's layout the worst setup slack in ``func``, +0.555 ns from ``u_search/pair_pipe[1]`` to
 ``u_search/real_b[25]``, becomes -0.296 ns, and every path with less than +0.851 ns at 7.518 ns
@@ -2117,9 +2122,9 @@ The worst path runs through ``u_search/_09840_``, an ``sg13g2_o21ai_1``, the onl
 function in the library. At the slow corner it takes 0.88 to 0.96 ns to drive the 71 fF with a
 1.09 ns slew, as sign-off reported, while the same gate driving an ``sg13g2_buf_4`` that takes the
 71 fF needs about 0.5 ns for both with a 0.13 ns slew. The buffer alone thus recovers about 0.4 ns,
-and the sharper edge speeds up the gates after it. If the trial finds the path deep in logic
-instead, a register after the phasor select costs one cycle of latency (section *Search and angle
-latency of the grade*).
+and the sharper edge speeds up the gates after it. A path deep in logic can instead lose the phasor
+select to a register loaded from the next state of ``pair_pipe``, which costs no cycle (section
+*Search and angle latency of the grade*).
 
 Tap accumulate paths at 6.667 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2212,6 +2217,9 @@ Setup of ``A_MEN``, slow                           0.32, 0.45 ns       0.32, 0.4
 Setup of ``A_WEN``, slow                           0.31, 0.44 ns       0.31, 0.44 ns
 Setup of ``A_REN``, slow                           -0.07, 0.12 ns      -0.07, 0.12 ns
 Minimum high pulse at ``A_CLK``, slow              0.40 ns             0.40 ns
+Hold of ``A_ADDR``, slow corner                    0.85 ns             0.85 ns
+Hold of ``A_DIN`` and ``A_BM``, slow               0.85 ns             1.02 ns
+Hold of ``A_MEN``, ``A_WEN``, ``A_REN``, slow      0.38 to 0.41 ns     0.38 to 0.41 ns
 Hold of ``A_ADDR``, fast corner (-55 C model)      0.34, 0.28 ns       0.34, 0.28 ns
 Hold of ``A_DIN`` and ``A_BM``, fast               0.29, 0.27 ns       0.35, 0.33 ns
 Hold of ``A_MEN``, ``A_WEN``, ``A_REN``, fast      0.16 to 0.19 ns     0.16 to 0.19 ns
@@ -2226,25 +2234,41 @@ Period less the setup uncertainty                          6.442       6.442
 Clock to output with the 5% late derate                    -5.45       -5.59
 Setup of the read register (``sg13g2_sdfrbpq_1``)          -0.32       -0.32
 Slack with the macro and its register clocked together     +0.67       +0.53
-Macro clocked after the register mean (1.2: up to 0.189)   -0.19       -0.19
-Slack on 1.2's clock offsets                               +0.48       +0.34
+Macro clocked after its own read registers, at the budget  -0.19       -0.19
+Slack at the budget                                        +0.48       +0.34
 =========================================================  ==========  ==========
 
-The derate on the clock branches that a macro and its read register do not share comes off as well,
-at most 10% of about 1.7 ns (0.17 ns) when they share nothing, which leaves the steering reads
-+0.17 ns in the worst case. At 133 MHz each figure is 0.851 ns larger. The derate on the macro's
-access alone costs 0.27 ns, the largest term after the access. These are estimates from the Liberty
-and 1.2's clock offsets, and the steering reads are the tightest SRAM budget of the grade.
+The offset that counts is the macro's against its own read registers, not against the register
+mean. The read registers are clocked through their own gate (``u_read_gate``) and may sit off the
+mean within the skew budget. A macro 0.200 ns after the mean, within 3% of the period, with its read
+registers 0.133 ns before the mean is clocked 0.333 ns after them, which leaves the steering reads
++0.04 ns at worst. The grade therefore budgets each SRAM clock pin against the earliest of its own
+read data registers, at most 0.190 ns after it, and ``make targets`` holds that budget at both
+corners of ``func`` at 6.667 ns (``sram_read_offset``, beside the 3% from the mean). As for the
+other clock budgets, each arrival is taken midway between its early and late figure. Timed on the
+Liberty without wires, the budget leaves +0.49 ns for the CIR reads and +0.35 ns for the steering
+reads (*Design review*, section *Review of the plan of the 150 MHz grade*, G3).
 
-Every 10 ps that a macro is clocked later than its read register comes off its reads. A late macro
-also needs more hold delay at its inputs, while only the write setup gains from it, and that has
-over 5 ns to spare. From a pin register with about 0.42 ns of clock to output and wire, the worst
-input (``A_MEN``, 0.45 ns of setup) leaves about 6.442 - 1.05 x 0.42 - 0.45 = 5.55 ns before the
-macro's own clock offset. We therefore want the macros' clock pins at or slightly before their
-registers' in the grade, not after them as in 1.2. Straight from a register, each input misses hold
-at the fast corner, since the register's clock to output there (0.16 to 0.19 ns) is below the
-macro's hold time plus the 0.05 ns uncertainty, so hold repair adds delay at every SRAM input as it
-did in 1.2.
+The derate on the clock branches that a macro and its read registers do not share comes off as
+well, at most 10% of about 1.7 ns (0.17 ns) when they share nothing, which leaves the steering reads
++0.17 ns in the worst case. At 133 MHz each figure is 0.851 ns larger, and no budget against the
+read registers is set. The derate on the macro's access alone costs 0.27 ns, the largest term after
+the access. These are estimates from the Liberty, and the steering reads are the tightest SRAM
+budget of the grade.
+
+Every 10 ps that a macro is clocked later than its read registers comes off its reads. A late macro
+also needs more hold delay at its inputs, while only the write setup gains from it. We therefore
+want the macros' clock pins at or slightly before their registers' in the grade, not after them as
+in 1.2.
+
+Hold at the SRAM inputs is set by the slow corner, where the macros' hold times are longest. Straight
+from a pin register the hold slack at the slow corner is -0.58 ns at ``A_ADDR`` and -0.78 ns at the
+steering ``A_DIN``, against -0.29 and -0.32 ns at the fast corner, so hold repair adds 0.7 to
+0.9 ns of delay at the address, data and mask pins, as it did in 1.2. Their setup times are
+negative, and they keep more room than the enables. At the enables the repair adds about 0.27 ns with the flow's
+0.1 ns margin. From a pin register with about 0.42 ns of clock to output and wire, the worst input
+(``A_MEN``, 0.45 ns of setup) then leaves about 6.442 - 1.05 x 0.42 - 0.45 - 0.27 = 5.3 ns before
+the macro's own clock offset.
 
 Clock gate enables and clock budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2267,6 +2291,7 @@ Figure                                     Rule                    133 MHz   150
 ``clk`` port registers off the mean        2% of the period        0.150 ns  0.133 ns  0.037 ns
 SRAM clock pins from the register mean     3% of the period        0.226 ns  0.200 ns  +0.140 to
                                                                                        +0.189 ns
+SRAM clock pins after own read registers   Grade's read paths      none      0.190 ns  not read
 =========================================  ======================  ========  ========  ===========
 
 The 1.2 column is ``make targets`` on sign-off's parasitics (run records *Release 1.2* and *Release
@@ -2274,6 +2299,11 @@ The 1.2 column is ``make targets`` on sign-off's parasitics (run records *Releas
 are unchanged. Sign-off's own check of the port registers allows 3% of the period or 500 ps in a
 block with macros, which is 0.5 ns in both grades. The SRAM clock pins of 1.2 would meet the grade's
 0.200 ns by 11 ps, the thinnest clock budget, and the read paths above want them earlier anyway.
+
+``make targets`` derives these budgets from the period that ``GRADE`` or ``CLK_PERIOD_NS`` gives
+and times its sessions at that period. At 6.667 ns it reads the sign-off run of the grade's
+configuration (``build/signoff/lory_aoa_150``) and keeps its sessions in ``build/targets_150``, so
+a layout of the grade is never held to the 133 MHz run.
 
 Search and angle latency of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2309,9 +2339,12 @@ Where the stage goes                            Cost                            
                                                                                     at       at
                                                                                     m = 1    m = 4
 ==============================================  ==================================  =======  =======
-Search, outside its loops (phasor select,       1 cycle in all                      958      907
-products, rounding, squares)
-Search, inside the beam sums or the power sum   Each step of the loop takes 2       Up to    Up to
+Search, phasor select                           None, if loaded from the next       957      906
+                                                state of ``pair_pipe``
+Search, products, rounding, squares             1 cycle in all                      958      907
+Search, power sum                               1 cycle in all, with its add split  958      907
+                                                over two cycles
+Search, inside the beam sums                    Each step of the loop takes 2       Up to    Up to
                                                 cycles, so a grid point takes up    1,725    1,674
                                                 to 6
 Drift corrector, CORDIC load or result          1 cycle for each CORDIC operation,  963      909
@@ -2323,12 +2356,15 @@ product                                         steps)
 ==============================================  ==================================  =======  =======
 
 The worst case is :math:`W = 24` and :math:`m = 1` (957 cycles), the workload :math:`m = 4`
-(906 cycles). The beam sums add a pair of products in every cycle of a grid point and the power sum
-adds the square of Q to that of I in the next cycle, so a register inside either loop breaks the
-step of three cycles, which the requirements fix. Only a change of structure, such as two sums that
-take alternate grid points, could pipeline them. The peak compare and the read issue act once a grid
-point and have three cycles to close. Every stage of the search therefore goes outside the beam and
-power sums, and each costs one cycle.
+(906 cycles). The beam sums add a pair of products in every cycle of a grid point, so a register
+inside them breaks the step of three cycles, which the requirements fix. Only a change of structure,
+such as two sums that take alternate grid points, could pipeline them. The power sum is no such
+loop. It loads the square of I, adds that of Q in the next cycle and is idle in the third cycle of
+the point, so its add can be split over two cycles for one cycle of latency in all. The peak compare
+and the read issue act once a grid point and have three cycles to close. Every stage of the search
+therefore stays out of the beam sums and costs one cycle, except a register on the phasor select,
+which selects on the next state of ``pair_pipe`` and costs none (*Design review*, section *Review
+of the plan of the 150 MHz grade*, G5).
 
 The bound leaves 243 cycles over the pipeline's worst case at :math:`W = 24` (211 at
 :math:`W = 40`), and 176 over the threshold cases. Those cases end their finder late, so phase A is
@@ -2361,17 +2397,20 @@ request
 Acknowledge at the second ``hclk`` flop                  1 to 2 ``hclk``      1 to 2 ``hclk``
                                                          cycles, 3 to 6       cycles, 2.7 to 5.3
                                                          ``clk`` cycles       ``clk`` cycles
-Wait states of a register access                         4 or 5 ``hclk``      5 ``hclk`` cycles,
-                                                         cycles, 12 or 15     13.3 ``clk`` cycles
-                                                         ``clk`` cycles
+Wait states of a register access                         5 ``hclk`` cycles,   5 ``hclk`` cycles,
+                                                         15 ``clk`` cycles    13.3 ``clk`` cycles
 =======================================================  ===================  ===================
 
 The acknowledge rises three ``clk`` edges after the edge that first captures the request. At 133 MHz
 that lies between the next two ``hclk`` edges for every phase of the clocks. At 150 MHz three
-``clk`` cycles equal one ``hclk`` cycle, so for a request caught just after its edge the acknowledge
-reaches the ``hclk`` half within picoseconds of an ``hclk`` edge, and the access takes 4 or 5 wait
-states by the phase and the skew of the two trees. Either is a correct outcome of the handshake, and
-a whole handshake still takes about 6 to 10 ``hclk`` cycles.
+``clk`` cycles equal one ``hclk`` cycle. The edge that first captures the request comes at least a
+clock to output after the ``hclk`` edge that raised it, and the acknowledge follows three ``clk``
+periods (20 ns) and a second clock to output later, so it always misses the next ``hclk`` edge. A
+register access therefore takes 5 wait states in every phase, as at 133 MHz. A bench whose ``clk``
+rounds to 6.666 ns ends three periods before 20 ns, and an access can then take 4 wait states (1 of
+97 phases in a simulation of the bridge alone, *Design review*, section *Review of the plan of the
+150 MHz grade*, G6). A check of the bench must accept 4 or 5 wait states. A whole handshake takes
+about 6 to 10 ``hclk`` cycles.
 
 The bridge rests on three assumptions. Only the last depends on the ratio, and the grade keeps it
 with more room:
@@ -2409,8 +2448,8 @@ What changes hold in the grade is the new layout:
 * Useful skew moves a capturing clock later for setup and costs every path into that register the
   same amount of hold, which the record of each such fix must state.
 * An SRAM clocked after its pin registers needs that much more hold delay at its inputs, where hold
-  times reach 0.45 ns at the fast corner. The worst hold slack of our layouts has been at an SRAM
-  input.
+  times reach 0.85 ns (1.02 ns at the steering data and mask pins) at the slow corner, which sets
+  the repair there. The worst hold slack of our layouts has been at an SRAM input.
 * A register added for a pipeline stage brings new short paths, and a new clock tree brings its own
   skew at the fast corner.
 
@@ -2479,13 +2518,15 @@ Hold, whole design, both modes                 +0.062         +0.062          Un
 Record outputs, time inside the block          3.493          2.642, 2.356    Budget, less the
                                                               less the clock  clock terms
                                                               terms
-Steering SRAM reads                            +1.19          +0.34 (+0.17    Estimate
-                                                              at worst)
-CIR SRAM reads                                 +1.33          +0.48 (+0.31    Estimate
-                                                              at worst)
-SRAM write and enable setup                    over +6.4      over +5.5       Estimate
+Steering SRAM reads                            +1.19          +0.34 (+0.17    Estimate at the
+                                                              at worst)       read budget
+CIR SRAM reads                                 +1.33          +0.48 (+0.31    Estimate at the
+                                                              at worst)       read budget
+SRAM write and enable setup                    over +6.4      about +5.3      Estimate, after
+                                                                              hold repair
 SRAM clock pins from the register mean         +0.189 of      0.200 allowed   Budget
                                                0.226
+SRAM clock pins after own read registers       not read       0.190 allowed   Budget of the grade
 ``clk`` skew at the registers                  0.213 of       0.267 allowed   Budget
                                                0.301
 Angle latency, worst case of the pipeline      957 cycles,    957 cycles,     Cycles derived,
