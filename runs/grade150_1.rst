@@ -260,8 +260,9 @@ take. The cycle costs are counted against the specification's three cycles per g
   beside its pin registers, as all eight were in release 1.2, and hold its clock pin to 3% of the
   period after the register mean (0.200 ns). With the read register's clock as at the tree and
   the SRAM 0.19 ns after it with a clock slew near 0.1 ns, the Liberty tables give the same path
-  +0.2 to +0.3 ns. Keep the read registers at
-  the macro pins, which removes the 85 fF buffer of the placed run. Useful skew on the read
+  +0.2 to +0.3 ns. The budget from the mean does not bound that offset, so after the design
+  review (G3) the specification also holds each SRAM to 0.190 ns after its own read registers
+  (section *SRAM clocks against their read registers*). Keep the read registers at the macro pins, which removes the 85 fF buffer of the placed run. Useful skew on the read
   registers' own gate (``u_read_gate``) is the reserve: a delay of d costs d of the read path's
   1.73 ns of hold, and d of setup on the paths out of the read registers, whose worst is the
   CORDIC load from the CIR data at +0.275 ns. No pipeline stage can help, because nothing lies
@@ -281,16 +282,23 @@ take. The cycle costs are counted against the specification's three cycles per g
   operand select before the adder (31 cells). Fix by decoding the select from the next state into
   a register beside the state, at no cycle, and sizing the ``or2_2`` that drives 70 fF. The
   reserve is a load cycle of its own, 18 cycles an operation, which adds ``7 - m`` cycles to
-  phase B (six at ``m = 1``, 964 with the search stage) and ``3 + m`` to phase A, whose end must
-  then come ``6W + 66 + 18m`` cycles after slot ``L``'s ``seg_end``.
+  phase B (six at ``m = 1``, 964 with the search stage) and ``m + 2`` to phase A (the vectorings
+  of visits 1 and 0, then the rotations of slots 0 to ``m - 1``), whose end must then come
+  ``6W + 65 + 18m`` cycles after slot ``L``'s ``seg_end``. The design review corrected this count,
+  which first read ``3 + m`` and ``6W + 66 + 18m`` (*Design review*, section *Review of the plan of
+  the 150 MHz grade*, G7).
 * Register file, +0.151 ns, 1.26 ns lost. STATUS bit 6's event shifts the tap power by
   ``post_noise_log2``, compares 45 bits with the threshold in the finder and crosses to
   ``u_regs`` through an ``nor2_1`` at 0.45 ns slew. Fix without a cycle: compare the tap power
-  with the threshold shifted right by ``post_noise_log2 + 4`` in a register loaded when the
-  threshold is complete, which is exact for integers and also shortens the finder's
-  ``candidate_above`` (+0.387 ns), and size the driver to ``u_regs``. A register on the event
-  would move the set of bit 6 one cycle later, which the bench's set-against-clear probe would
-  see.
+  with the threshold shifted right by ``post_noise_log2 + 4``, which is exact for integers and
+  also shortens the finder's ``candidate_above`` (+0.387 ns), and size the driver to ``u_regs``.
+  The shifted copy is loaded at the threshold's last step from that step's sum. The first tap
+  after the noise taps can be compared in the cycle right after that step, so a copy loaded once
+  the threshold is complete would still hold the old value there. Loading from the last step's
+  sum puts the shift on the threshold's own adder path. The design review corrected the load,
+  which was first planned after the threshold completes (*Design review*, section *Review of the
+  plan of the 150 MHz grade*, G8). A register on the event would move the set of bit 6 one cycle
+  later, which the bench's set-against-clear probe would see.
 * Clock gate enables (+0.898 ns), memory access (+1.096 ns) and the bridge (+1.889 ns) meet,
   each through one weak driver: an ``inv_1`` with 90 fF, an ``a22oi_1`` with 69 fF at 0.92 ns and
   a ``nand4_1`` with 63 fF at 1.15 ns. Sizing serves if routing takes their margin.
@@ -298,6 +306,54 @@ take. The cycle costs are counted against the specification's three cycles per g
 No planned fix reaches the SRAM's own access time. If the buffer beside the pin registers and
 the skew on the read registers fall short after routing, the read path of the 256x48 macros at
 the slow corner stays the limit of the grade, and only a macro with a faster access would lift it.
+
+SRAM clocks against their read registers
+----------------------------------------
+
+After the trial the specification budgets each SRAM clock pin against its own read data
+registers: at most 0.190 ns after the earliest of them at 6.667 ns, with each arrival taken
+midway between its early and late figure. ``make targets`` holds it at both corners of ``func``
+(``sram_read_offset``, commit ab15806), and its timing sessions (``scripts/tap_report.tcl``) now
+find the read registers by walking from each macro's data outputs. The step as a whole needs a
+sign-off run of the grade, which does not exist. We ran its sessions at commit ab15806 on the
+trial's clocked DEFs of both periods, in ``func`` at the slow and fast corners, with placement
+parasitics written by OpenROAD's estimate in place of sign-off's SPEF and the Liberty lists of
+the trial's early sign-off runs, and gave the reports to the step's read offset check.
+
+The lines that the sessions wrote before are unchanged by the new walk on both layouts and
+corners (at 6.667 ns the worst setup is -0.2062 ns at ``u_steer0/read_data[0]`` and the tap path
++0.7097 ns, as in the path table). Each SRAM has 32 or 48 read registers, one for each data
+output. Clock pin after the register mean and after the earliest own read register, in ns:
+
+==================  ==============  ==============  ==============  ==============
+SRAM                6.667, slow     6.667, fast     7.518, slow     7.518, fast
+                    mean, read      mean, read      mean, read      mean, read
+==================  ==============  ==============  ==============  ==============
+``u_cir0``          +0.231, +0.228  +0.133, +0.149  +0.290, +0.251  +0.173, +0.143
+``u_cir1``          +0.149, +0.198  +0.082, +0.116  +0.164, +0.179  +0.084, +0.098
+``u_cir2``          +0.286, +0.381  +0.180, +0.256  +0.230, +0.217  +0.127, +0.106
+``u_cir3``          +0.136, +0.223  +0.058, +0.111  +0.152, +0.176  +0.079, +0.128
+``u_cir4``          +0.256, +0.191  +0.203, +0.111  +0.110, +0.108  +0.077, +0.099
+``u_cir5``          +0.162, +0.103  +0.092, +0.012  +0.183, +0.205  +0.114, +0.143
+``u_steer0``        +0.277, +0.352  +0.193, +0.250  +0.309, +0.335  +0.113, +0.142
+``u_steer1``        +0.260, +0.198  +0.185, +0.111  +0.204, +0.206  +0.105, +0.102
+==================  ==============  ==============  ==============  ==============
+
+The check fails on the 6.667 ns tree:
+
+.. code-block:: text
+
+   FAIL sram_read_offset_slow_1p08V_125C: +0.103 to +0.381 ns after the earliest own read register,
+        worst u_cir2/u_macro, 7 of 8 SRAMs late (bound: at most 0.190 ns)
+   FAIL sram_read_offset_fast_1p32V_m40C: +0.012 to +0.256 ns after the earliest own read register,
+        worst u_cir2/u_macro, 2 of 8 SRAMs late (bound: at most 0.190 ns)
+
+Held to the same budget, the 7.518 ns tree passes at the fast corner (+0.098 to +0.143 ns) and
+fails at the slow corner (5 of 8 late). A copy of a report with ``u_steer0``'s read registers
+untimed, and one without ``u_cir1``'s read line, also failed the check. At 7.518 ns the step sets
+no such budget, so the 133 MHz targets are unchanged. ``u_steer0`` comes 0.352 ns after its read
+registers by the midpoints, where the path table's 0.50 ns is the late launch against the early
+capture, with the derates.
 
 Not run
 -------
@@ -307,8 +363,10 @@ Not run
   measured.
 * The planned fixes themselves. Their slack is estimated from these paths.
 * Equivalence of the trial netlists, and the bench on them.
-* ``make targets`` with the clock budgets taken from ``CLK_PERIOD_NS``. Its budget arithmetic was
-  run (0.133, 0.267 and 0.200 ns at 6.667 ns), but no layout was checked against them.
+* ``make targets`` as a whole, which needs a sign-off run of the grade. Its budget arithmetic
+  gives 0.133, 0.267 and 0.200 ns at 6.667 ns, and its sessions and read offset check ran on the
+  trial's clocked layouts with placement parasitics (section *SRAM clocks against their read
+  registers*).
 * The flow's SDC gives ``scan_mode`` into ``u_ahb/state[1]`` 60% of the period through the crossing
   bound. OpenROAD reads -0.180 ns on the clocked trial where the flow's report gave +0.068 ns.
   Sign-off holds ``scan_mode`` constant in both modes, so no fix is planned.

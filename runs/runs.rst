@@ -47,6 +47,7 @@ grade150_1   placement, 6.667 ns        -0.605  -32  -0.654  n/a       n/a  648,
 grade150_1   placement, 7.518 ns        +0.662  0    -0.661  n/a       n/a  645,889, 55.8%     12da1d8
 grade150_1   clock tree, 6.667 ns       -0.069  -.5  +0.100  n/a       n/a  673,365, 57.3%     12da1d8
 grade150_1   clock tree, 7.518 ns       +0.412  0    +0.100  n/a       n/a  669,549, 57.1%     12da1d8
+grade150_1   sessions on 6.667 ns tree  -0.206  n/a  -0.027  n/a       n/a  673,365, 57.3%     ab15806
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
 The CTS row's worst setup endpoint is a crossing bound from ``scan_mode``, which the flow's
@@ -57,6 +58,10 @@ comparison at 7.518 ns (TNS -32.224 and -0.472 ns at 6.667 ns), under the flow's
 the shift paths of ``scan_en`` and ``scan_mode`` at the functional clock. Under the functional
 constraints alone the same layouts read +0.140 and +0.786 ns placed, and -0.206 and +0.416 ns
 after the tree.
+
+The grade150_1 row of commit ab15806 is the targets' timing sessions on the trial's clocked layout
+at 6.667 ns, with placement parasitics, under ``func``. They measured the SRAM clock pins against
+their own read registers (+0.103 to +0.381 ns at the slow corner, against 0.190 ns allowed).
 
 The eco_2 trial row is the flow's final report on the ECO layout that kept Metal5 and above,
 before the fanout fix; its whole-run row stopped being read at the electrical failure. The last
