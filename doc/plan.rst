@@ -2070,7 +2070,7 @@ that layout moved from 7.518 ns to 6.667 ns is called derived. It is exact for 1
 grade gets a layout of its own, so for the grade every derived figure is an estimate, and so is
 every figure read from a Liberty table. The trial of the grade (run record *Trial of the 150 MHz
 grade*, commit 12da1d8) synthesized and placed the new netlist at 6.667 ns and built a first clock
-tree.
+tree. Subsection *Trial* gives its figures beside these estimates, with the fixes it calls for.
 
 Clocks and constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2497,19 +2497,112 @@ rate, beats come in 83.2% of the cycles at 150 MHz, so the bank's data activity 
 than in the workload and the workload's figure is the higher one. All figures of this subsection at
 150 MHz are estimates. The grade's sign-off measures the power with the grade's bench at 6.667 ns.
 
+Trial
+~~~~~
+
+The trial (run record *Trial of the 150 MHz grade*, commit 12da1d8) synthesized mainline's RTL at
+6.667 ns, placed it on the released floorplan and built a first clock tree with the flow's repair,
+and did the same at 7.518 ns for comparison. ``make grade-paths`` timed each layout under ``func``
+with placement parasitics, setup at the slow corner and hold at the fast corner. The clock figures
+are the flow's clock report, and the SRAM offsets against their read registers come from the
+targets' sessions of commit ab15806 on the trial's clocked layouts. Nothing was routed, and no
+sign-off check ran at 6.667 ns. The trial beside the plan, in ns:
+
+=========================================  =============  ========  =========  =========
+Figure                                     Plan, 150 MHz  Trial,    Trial,     Trial,
+                                                          placed    tree       tree at
+                                                                               7.518 ns
+=========================================  =============  ========  =========  =========
+Worst setup in ``func``                    -0.296         +0.140    -0.206     +0.416
+Tap accumulate paths, setup                +0.154         +0.811    +0.710     +1.123
+SRAM reads, setup                          +0.34          +0.140    -0.206     +0.416
+SRAM writes, setup                         +5.3           +4.150    +2.480     +2.821
+Clock gate enables, setup                  +0.443         +1.863    +0.898     +2.124
+Record outputs, setup                      +1.5           +1.802    +1.635     +2.491
+Hold, whole design                         +0.062         not       -0.027     +0.037
+                                                          repaired
+``clk`` skew at the registers              0.267 allowed  n/a       0.190      0.327 (of
+                                                                               0.301)
+``clk`` port registers off the mean        0.133 allowed  n/a       0.138      0.025
+SRAM clock pins from the register mean     0.200 allowed  n/a       +0.143 to  +0.065 to
+                                                                    +0.278     +0.326
+SRAM clock pins after own read registers   0.190 allowed  n/a       +0.103 to  +0.108 to
+                                                                    +0.381     +0.335
+=========================================  =============  ========  =========  =========
+
+The worst paths sit in other places than on 1.2's layout. After the tree the steering read of
+``u_steer0`` fails by 0.206 ns and the search's beam sums by 0.028 ns, while the CORDIC (+0.084 ns)
+and STATUS bit 6's event in the register file (+0.151 ns) are thin. The port groups, the clock gate
+enables and the SRAM writes meet with room, and the writes' +2.480 ns show how much delay the hold
+repair put in at the SRAM inputs. The hold misses of a few tens of picoseconds come from repair
+under the flow's constraints, not from the grade.
+
+The tap accumulate path has +0.710 ns after the tree, against the plan's +0.154 ns, and the two
+figures are of different kinds. The plan's is 1.2's routed path on sign-off's extraction, moved to
+6.667 ns. The trial's is a new netlist, and its placement parasitics estimate each wire from the pin
+positions with an average resistance and capacitance per layer, without detours, vias or coupling.
+Most of the difference is the netlist. Between its two periods the trial lost 0.413 ns on this
+path, not 0.851 ns, because synthesis and repair at 6.667 ns built a faster adder and clamp. The
+rest is the parasitics. At 7.518 ns the trial reads +1.123 ns where 1.2's routed layout signed off
++1.005 ns, so routing can take about 0.12 ns off a placed figure of this path. We therefore expect
+about +0.6 ns on the tap path at sign-off, an estimate until the grade is routed, and the target
+(not negative at both corners) and the aim of +0.15 ns stay. On the whole design the comparison
+goes the other way (+0.416 ns in the trial, +0.485 ns at release 1.3's sign-off), so a placed
+figure lies within about 0.1 ns of the routed one in either direction, and a group with less than
+that is thin.
+
+The first tree missed the SRAM clock budgets at both periods. At 6.667 ns seven of the eight SRAMs
+were clocked more than 0.190 ns after their earliest read register at the slow corner, the worst
+``u_cir2`` (+0.381 ns) and ``u_steer0`` (+0.352 ns), and ``sram_read_offset`` fails on that layout.
+The clock of ``u_steer0`` came from a leaf 445 um away with a 0.43 ns slew, which also stretched its
+access to 5.81 ns with the derate.
+
+The planned fixes, with their cost in cycles against the three cycles per grid point and the bound
+of 1,200 cycles:
+
+* SRAM read, -0.206 ns. Every SRAM hangs on a ``sg13g2_buf_16`` beside its pin registers, as in
+  1.2, with its clock pin at most 0.190 ns after its own read registers and a clock slew near
+  0.1 ns, which gives the steering read +0.2 to +0.3 ns on the Liberty. The read registers stay at
+  the macro pins. Useful skew on the read registers' gate (``u_read_gate``) is the reserve: a delay
+  of d costs d of the read path's 1.73 ns of hold and d of setup after the read registers, whose
+  worst path, the CORDIC load from the CIR data, has +0.275 ns. No cycle.
+* Steering search, -0.028 ns. A ``rounding`` register loaded from the frame's copy of the shift and
+  operand registers loaded from the pair select's next value start the sums and the multiplies at a
+  register, at no cycle. The reserve is a stage between the partial products and their sums,
+  outside the beam sums, for one cycle (781 in the search, 958 in the angle latency).
+* CORDIC, +0.084 ns. The operand select is decoded from the next state into a register beside the
+  state, at no cycle, and the ``or2_2`` that drives 70 fF is sized. The reserve is a load cycle of
+  its own, 18 cycles an operation, which adds :math:`7 - m` cycles to phase B (964 at
+  :math:`m = 1` with the search's stage) and :math:`m + 2` to phase A, whose end must then come
+  :math:`6W + 65 + 18m` cycles after slot :math:`L`'s ``seg_end``.
+* Register file, +0.151 ns. The tap power is compared with the threshold shifted right by
+  ``post_noise_log2 + 4``, which is exact for integers. The shifted copy is loaded at the
+  threshold's last step from that step's sum, since the first tap after the noise taps can be
+  compared in the next cycle. That puts the shift on the threshold's own adder path, and the driver
+  into ``u_regs`` is sized. No cycle, and bit 6 is set in the same cycle as before.
+* Clock gate enables, memory access and the bridge meet, each through one weak driver (an
+  ``inv_1`` with 90 fF, an ``a22oi_1`` and a ``nand4_1`` at about 1 ns of slew). They are sized if
+  routing takes their margin.
+
+No planned fix reaches the SRAM macros' own access time. With the derate it takes 5.41 ns (256x32)
+to 5.81 ns (256x48 on the trial's slow clock edge) of the 6.13 ns that the period leaves after the
+uncertainty and the read register's setup. If the clock placement and the skew on the read
+registers fall short after routing, the read of the 256x48 macros at the slow corner stays the limit
+of the grade, and only a macro with a faster access would lift it.
+
 Summary of the grade's budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Slacks are at the slow corner for setup and at the fast corner for hold, in ns. Measured figures are
 those of 1.2's layout at 7.518 ns. Derived figures are the same layout at 6.667 ns. Estimates rest
-on the Liberty, on counts or on figures of 1.2 that the grade's layout will change.
+on the Liberty, on counts, on the trial or on figures of 1.2 that the grade's layout will change.
 
 =============================================  =============  ==============  ===================
 Budget                                         133 MHz, 1.2   150 MHz         Kind at 150 MHz
 =============================================  =============  ==============  ===================
 Worst setup in ``func``                        +0.555         -0.296          Derived
-Tap accumulate paths, setup slow and fast      +1.005,        +0.154,         Derived
-                                               +4.739         +3.888
+Tap accumulate paths, setup slow and fast      +1.005,        +0.154,         Derived, about +0.6
+                                               +4.739         +3.888          from the trial
 Tap accumulate paths, hold slow and fast       +0.583,        +0.583,         Unchanged
                                                +0.222         +0.222
 Clock gate enables, setup and hold             +1.294,        +0.443,         Derived, unchanged
@@ -2534,5 +2627,5 @@ Angle latency, worst case of the pipeline      957 cycles,    957 cycles,     Cy
 Power on the workload                          20.57 mW       23.2 mW         Estimate, goal 27.0
 =============================================  =============  ==============  ===================
 
-The 133 MHz SRAM figures are estimates of the same kind. The trial at 6.667 ns and, after the
-changes for speed, the grade's own sign-off runs replace these figures.
+The 133 MHz SRAM figures are estimates of the same kind. The grade's own sign-off runs, after the
+changes for speed, replace these figures and the trial's.
