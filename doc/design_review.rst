@@ -669,7 +669,9 @@ cases failed (G1 to G8), the last two in the trial's planned fixes.
        ``func.sdc`` and 6 of ``flow.sdc``, PASS at 7.518 ns, and PASS at both periods on a copy
        of the three files that reads the variable. The constraints of commit 18a7d1c, which the
        trial used, pass at both periods.
-     - open (fix in commit 18a7d1c)
+     - fixed in commit 18a7d1c: ``func.sdc`` and ``flow.sdc`` take the period from
+       ``CLK_PERIOD_NS``, and the specification's table lists the bounds that follow it (commit
+       b4cefa6)
    * - G2
      - ``make targets`` holds the layout to the clock budgets of 133 MHz whatever the
        configuration. ``scripts/check_targets.py`` fixes ``clk`` at 7.518 ns, so it allows port
@@ -687,7 +689,10 @@ cases failed (G1 to G8), the last two in the trial's planned fixes.
        budgets. PASS on ``signoff/lory_aoa.limits.toml``, and PASS on the step of commit e763631,
        whose budgets follow ``CLK_PERIOD_NS``. Its make rule still reads
        ``build/signoff/lory_aoa`` unless ``TARGETS_SIGNOFF`` names the grade's run.
-     - open (budgets fixed in commit e763631)
+     - fixed in commits e763631 (budgets and sessions at the period) and 36b4d5f: at 6.667 ns,
+       by ``GRADE=150`` or ``CLK_PERIOD_NS``, the rule reads ``build/signoff/lory_aoa_150`` and
+       keeps its sessions in ``build/targets_150``, seen with ``make -n``. The specification says
+       so (commit b4cefa6). No grade sign-off run exists to run the step on.
    * - G3
      - The worst steering read at 6.667 ns leaves out the read data register's own clock offset.
        The plan subtracts the macro's offset from the register mean and the derate on unshared
@@ -709,7 +714,10 @@ cases failed (G1 to G8), the last two in the trial's planned fixes.
        register clocked together (the plan's +0.53 ns), +0.343 ns with ``MACRO_OFFSET=0.200``,
        +0.210 ns with ``READ_OFFSET=-0.133`` as well, and +0.354 ns with the macro 0.19 ns after
        the read register. The trial's path table and clock table at 6.667 ns.
-     - open
+     - fixed in commits b4cefa6 (budget of 0.190 ns after the earliest own read register, read
+       slacks +0.48 and +0.34 ns on it) and ab15806 (``sram_read_offset`` in ``make targets``).
+       The target fails on the trial's clocked layout at 6.667 ns (+0.103 to +0.381 ns at the slow
+       corner, run record *Trial of the 150 MHz grade*, commit 0ff40db)
    * - G4
      - SRAM input hold binds at the slow corner, which the plan's table leaves out. At 0.107 ns
        slews the slow Liberty gives 0.85 ns of hold at ``A_ADDR`` and ``A_DIN`` (1.02 ns at the
@@ -727,7 +735,9 @@ cases failed (G1 to G8), the last two in the trial's planned fixes.
      - ``grade150_sram_pins.tcl`` at both corners (0.107 ns slews, 10 fF) and
        ``grade150_sram.tcl`` at both corners (hold slack from ``sg13g2_sdfrbpq_1`` pin
        registers).
-     - open
+     - fixed in commit b4cefa6: slow hold rows in the SRAM table, repair set by the slow corner,
+       enable setup about +5.3 ns (with the plan's 0.42 ns of clock to output and wire, where
+       the script without wires gives +5.4 ns)
    * - G5
      - The power sum is not a loop across grid points. It loads the square of I and adds that of
        Q in the next cycle, and the third cycle of the point is free, so its add can be split
@@ -745,7 +755,8 @@ cases failed (G1 to G8), the last two in the trial's planned fixes.
        plan's 780), 781 with the split power sum and 780 with the registered select, the same
        records in four searches. A copy of the split that drops the carry failed the record
        compare.
-     - open
+     - fixed in commit b4cefa6: the table has a row for the power sum at 1 cycle and one for the
+       phasor select at none, and the text keeps the claim for the beam sums alone
    * - G6
      - At exactly 3:1 the acknowledge cannot arrive "within picoseconds" of an ``hclk`` edge. The
        edge that first captures the request comes at least a clock-to-output after the ``hclk``
@@ -759,7 +770,9 @@ cases failed (G1 to G8), the last two in the trial's planned fixes.
        below 6.667 ns may see 4. A check of the bench must accept both.
      - ``run_bridge_ratio.sh`` at 7.518, 6.667 and 6.668 ns: 5 wait states in 97 of 97 phases.
        At 6.666 ns: 4 in 1 of 97.
-     - wording proposed
+     - fixed in commit b4cefa6: 5 wait states at 150 MHz, 4 possible in a bench whose ``clk``
+       rounds to 6.666 ns. The bench's checks accept 1 to 48 wait states on an OKAY access (read
+       in ``tb/``, not run)
    * - G7
      - The trial's reserve for the CORDIC, a load cycle of its own, is counted as ``3 + m``
        cycles in phase A. Phase A has ``m + 2`` operations (the vectorings of visit 1 and visit
@@ -770,7 +783,8 @@ cases failed (G1 to G8), the last two in the trial's planned fixes.
      - Wording: ``m + 2`` cycles in phase A and ``6W + 65 + 18m``.
      - ``lory_drift``'s states worked cycle by cycle (``last_slot`` ends phase A's rotations at
        slot ``m - 1``), against the specification's ``51 + 17m`` cycles for phase A.
-     - wording proposed
+     - fixed in commits 0ff40db (run record) and 67331bc (the specification's subsection
+       *Trial*): ``m + 2`` cycles and ``6W + 65 + 18m``
    * - G8
      - The trial's fix of the register file path compares the tap power with a copy of the
        threshold shifted right by ``post_noise_log2 + 4``, "in a register loaded when the
@@ -789,7 +803,9 @@ cases failed (G1 to G8), the last two in the trial's planned fixes.
      - ``lory_first_path``: the last noise tap's ``tap_valid`` in cycle c, ``threshold_busy`` set
        at the end of c + 1, steps in c + 2 to c + 5, the next ``tap_valid`` in c + 6 at the
        earliest.
-     - open
+     - fixed in commits 0ff40db (run record) and 67331bc (the specification's subsection
+       *Trial*): the shifted copy loads at the threshold's last step from that step's sum. Not
+       built or simulated yet, since the RTL changes for speed come later
 
 The other cases gave no fault. Each is listed with how it was worked:
 
@@ -906,7 +922,8 @@ Notes on the findings:
   configuration measures 133 MHz or fails.
 * With commit 18a7d1c the crossing bounds of ``shift`` follow the functional period too
   (6.667 ns in the grade, 22.667 ns for ``rst_n`` into ``hclk``). The specification's sentence
-  that all of ``shift`` is the same in both grades should say so.
+  that all of ``shift`` is the same in both grades should say so. Commit b4cefa6 adds both bounds
+  to its table and limits the sentence to the clocks and port budgets of ``shift``.
 * The worst tap path of the first synthesis ran from ``presum_i[1]`` into ``accumulator_i[8]``
   (run record *Sizing by window length*), a free-running register into a gated one. The plan's
   statement that useful skew cannot help holds for the accumulator loop itself, which starts
