@@ -4,9 +4,9 @@ module lory_aoa_tb;
 
   // CLOCKS
   localparam real HCLK_PERIOD_NS = 20.0;
-  localparam real HCLK_PHASE_NS = 3.3;      // keeps hclk edges off the clk grid
 
   real  clk_period_ns = 7.518;
+  real  hclk_phase_ns = 3.3;                // keeps hclk edges off the clk grid
   logic clk = 1'b0;
   logic hclk = 1'b0;
 
@@ -17,7 +17,9 @@ module lory_aoa_tb;
   end
 
   initial begin
-    #(HCLK_PHASE_NS);
+    if (!$value$plusargs("hclk_phase_ns=%f", hclk_phase_ns))
+      hclk_phase_ns = 3.3;
+    #(hclk_phase_ns);
     forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
   end
 
@@ -175,6 +177,7 @@ module lory_aoa_tb;
   endtask
 
   `include "lory_aoa_tb_bus.svh"
+  `include "lory_aoa_tb_bridge.svh"
   `include "lory_aoa_tb_case.svh"
   `include "lory_aoa_tb_runs.svh"
   `include "lory_aoa_tb_ahb.svh"
@@ -214,6 +217,8 @@ module lory_aoa_tb;
       prng = 32'h1;
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 20;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 7.518;
     note($sformatf("run %s, clk period %0.3f ns", test_name, clk_period_ns));
     if (test_name == "workload")
       run_id = RUN_WORKLOAD;

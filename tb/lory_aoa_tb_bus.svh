@@ -77,6 +77,9 @@
   logic        transfer_done       [TRANSFER_MAX];
   int          transfer_waits      [TRANSFER_MAX];
   longint      transfer_end_cycle  [TRANSFER_MAX];
+  realtime     transfer_address_at [TRANSFER_MAX];     // hclk edge that sampled the address phase
+  realtime     transfer_closed_at  [TRANSFER_MAX];     // hclk edge that raised ahb_readyout to end it
+  longint      transfer_access     [TRANSFER_MAX];     // clk cycle of the register access, -1 if not told
   int          transfer_count = 0;
   logic        bus_aborted = 1'b0;
   int          bus_transfers = 0;
@@ -173,6 +176,7 @@
     logic        ready_sample;
     logic        resp_sample;
     logic [31:0] rdata_sample;
+    realtime     sample_edge;
 
     wait (bus_request == 1'b1);
     bus_aborted = 1'b0;
@@ -182,6 +186,7 @@
       transfer_resp[i] = 1'b0;
       transfer_rdata[i] = 32'h0;
       transfer_end_cycle[i] = 0;
+      transfer_access[i] = -1;
     end
     address_index = 0;
     data_index = -1;
@@ -200,6 +205,7 @@
       ready_sample = ahb_ready;
       resp_sample = ahb_resp;
       rdata_sample = ahb_rdata;
+      sample_edge = hclk_last_edge();
       if (hresetn !== 1'b1) begin
         drive_idle();
         data_phase_other = 1'b1;
@@ -218,6 +224,8 @@
           transfer_resp[data_index] = resp_sample;
           transfer_rdata[data_index] = rdata_sample;
           transfer_end_cycle[data_index] = cycle;
+          transfer_closed_at[data_index] = sample_edge;
+          bridge_transfer_done(data_index);
           floor_transfer_done(data_index);
         end
       end
@@ -225,6 +233,8 @@
       if (ready_sample === 1'b1) begin
         stall = 0;
         data_index = (address_index < transfer_count) ? address_index : -1;
+        if (data_index >= 0)
+          transfer_address_at[data_index] = hclk_last_edge();
         address_index = address_index + 1;
         if (address_index < transfer_count)
           drive_address(address_index);

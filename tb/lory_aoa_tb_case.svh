@@ -54,16 +54,24 @@
   logic   cir_touched [6][256];     // words a played segment may have written
 
   // FLOOR REJECTED STATE
-  // What STATUS.floor_rejected must read. The bit is unknown while a search
-  // that sets it may run, and from a clear in such a search until the next
-  // clear or core reset.
+  // What STATUS.floor_rejected holds, as of the access cycle of the last
+  // STATUS transfer taken into account. floor_window is high from the seg_end
+  // beat of slot L of a frame whose search sets the bit until its record is
+  // accepted; the search's own start and end cycles are applied to the
+  // expectation only when a later access passes them.
   logic   floor_known = 1'b1;
   logic   floor_value = 1'b0;
   logic   floor_window = 1'b0;
-  logic   floor_window_cleared = 1'b0;
+  longint floor_search_start = -1;      // cycle of slot L's seg_end beat
+  longint floor_search_end = -1;        // cycle in which the record is accepted
+  logic   floor_search_entered = 1'b0;  // an access has passed its earliest set
+  logic   floor_search_cleared = 1'b0;  // a clear from its earliest set on
+  logic   floor_may_rise = 1'b0;        // no set seen since the search began or the last clear
   int     floor_clears = 0;
   int     floor_reads_checked = 0;
-  int     floor_reads_open = 0;
+  int     floor_reads_rise = 0;
+  int     floor_reads_unknown = 0;
+  int     floor_rises_seen = 0;
   int     floor_windows = 0;
 
   // The seg_end of the last non-reference slot can be held back to a set
@@ -71,6 +79,7 @@
   logic   floor_hold_on = 1'b0;
   logic   floor_hold_waiting = 1'b0;
   longint floor_hold_cycle = -1;
+  longint floor_hold_beat = -1;
 
   // RECORD MONITOR STATE
   logic        record_check_on = 1'b0;
@@ -401,6 +410,7 @@
     logic [95:0] line;
     logic        slot7_end;
     logic        was_open;
+    logic        search_begins;
     int          idle;
     track_reset();
     foreach (cir_touched[a, w])
@@ -420,12 +430,13 @@
       track_beat(line, slot7_end);
       if (line[79])
         unload_segment_started(i);
-      if (line[78] && was_open && track_slot == floor_last_slot()) begin
-        floor_search_starts(track_frames - 1);
+      search_begins = line[78] && was_open && track_slot == floor_last_slot();
+      if (search_begins)
         floor_hold_end();
-      end
       clk_edge();
       pins_beat(line);
+      if (search_begins)
+        floor_search_starts(track_frames - 1, cycle);
       beat_slot7_end = slot7_end;
       beat_measured_end = line[78] && measuring_segment;
       if (line[78])
@@ -517,7 +528,7 @@
 
   task automatic record_accepted(input logic [63:0] value);
     int match;
-    floor_search_ended();
+    floor_search_ended(cycle);
     checks = checks + 1;
     records_accepted = records_accepted + 1;
     if (record_next >= record_total) begin

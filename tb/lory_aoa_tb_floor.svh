@@ -1,9 +1,19 @@
   // FLOOR REJECTED EXPECTATION
-  // A search that sets STATUS.floor_rejected runs from the seg_end of the
-  // last non-reference slot of its frame to the frame's record. Every STATUS
-  // read outside such a search is compared with the bit the bench expects.
+  // A STATUS read returns bit 6 as the register holds it in the read's access
+  // cycle, and a clear takes effect at the end of the write's access cycle
+  // unless a compare sets the bit in that cycle. In a frame whose search sets
+  // the bit the compares that do so are not seen at the pins: they lie after
+  // the earliest set and before the record. Up to the first read that finds
+  // the bit set, a read there may return either value (floor_reads_rise).
   function automatic int floor_last_slot();
     return (shadow_mid_slot == 6) ? 5 : 6;
+  endfunction
+
+  // Slot L's unload issues its last write in cycle 2W + 6 after the seg_end
+  // beat and the finder reads one word a cycle after it, so the compare of
+  // tap 1, the first that can set the bit, comes in cycle 2W + 18 or later.
+  function automatic longint floor_first_set();
+    return floor_search_start + 2 * window_taps + 18;
   endfunction
 
   function automatic logic has_suffix(input string name, input string suffix);
@@ -12,33 +22,81 @@
     return name.substr(name.len() - suffix.len(), name.len() - 1) == suffix;
   endfunction
 
-  task automatic floor_search_starts(input int frame);
+  task automatic floor_search_starts(input int frame, input longint beat_cycle);
+    floor_hold_beat = beat_cycle;
     if (frame < 0 || frame >= rejected_total || rejected_mem[frame] != 4'h1)
       return;
+    floor_apply(beat_cycle);
     floor_window = 1'b1;
-    floor_window_cleared = 1'b0;
-    floor_known = 1'b0;
+    floor_search_start = beat_cycle;
+    floor_search_end = -1;
+    floor_search_entered = 1'b0;
+    floor_search_cleared = 1'b0;
     floor_windows = floor_windows + 1;
   endtask
 
-  // The record of the frame follows its search.
-  task automatic floor_search_ended();
+  task automatic floor_search_ended(input longint accept_cycle);
     if (!floor_window)
       return;
     floor_window = 1'b0;
-    if (!floor_window_cleared) begin
-      floor_known = 1'b1;
-      floor_value = 1'b1;
+    floor_search_end = accept_cycle;
+  endtask
+
+  // Applies the search's earliest set and its end to an access in cycle `access`.
+  task automatic floor_apply(input longint access);
+    if (floor_search_start < 0)
+      return;
+    if (!floor_search_entered && access > floor_first_set()) begin
+      floor_search_entered = 1'b1;
+      floor_may_rise = floor_known && !floor_value;
+    end
+    if (floor_search_end >= 0 && access >= floor_search_end) begin
+      if (!floor_search_cleared) begin
+        floor_known = 1'b1;
+        floor_value = 1'b1;
+      end else if (floor_may_rise) begin
+        floor_known = 1'b0;
+      end
+      floor_may_rise = 1'b0;
+      floor_search_start = -1;
+      floor_search_end = -1;
     end
   endtask
 
-  task automatic floor_cleared();
-    floor_clears = floor_clears + 1;
-    if (floor_window) begin
-      floor_window_cleared = 1'b1;
-    end else begin
+  task automatic floor_read_at(input longint access, input logic [31:0] data);
+    floor_apply(access);
+    if (!floor_known) begin
+      floor_reads_unknown = floor_reads_unknown + 1;
       floor_known = 1'b1;
-      floor_value = 1'b0;
+      floor_value = data[6];
+      floor_may_rise = floor_search_entered && floor_search_start >= 0 && !data[6];
+      return;
+    end
+    if (floor_may_rise) begin
+      floor_reads_rise = floor_reads_rise + 1;
+      if (data[6]) begin
+        floor_value = 1'b1;
+        floor_may_rise = 1'b0;
+        floor_rises_seen = floor_rises_seen + 1;
+      end
+      return;
+    end
+    checks = checks + 1;
+    floor_reads_checked = floor_reads_checked + 1;
+    if (data[6] !== floor_value)
+      fail($sformatf("STATUS reads %h with its access in cycle %0d: floor_rejected %b, expected %b", data, access,
+                     data[6], floor_value));
+  endtask
+
+  task automatic floor_clear_at(input longint access);
+    floor_clears = floor_clears + 1;
+    floor_apply(access);
+    floor_known = 1'b1;
+    floor_value = 1'b0;
+    if (floor_search_start >= 0 && access >= floor_first_set()) begin
+      floor_search_entered = 1'b1;
+      floor_search_cleared = 1'b1;
+      floor_may_rise = 1'b1;
     end
   endtask
 
@@ -47,20 +105,24 @@
       return;
     if (transfer_addr[i] != STATUS || transfer_size[i] != 3'd2)
       return;
-    if (transfer_write[i]) begin
-      if (transfer_wdata[i][6])
-        floor_cleared();
+    if (transfer_write[i] && !transfer_wdata[i][6])
+      return;
+
+    // Without its access cycle a transfer is placed only when no search is pending.
+    if (transfer_access[i] < 0 && (floor_window || floor_search_start >= 0)) begin
+      if (transfer_write[i]) begin
+        floor_clears = floor_clears + 1;
+        floor_known = 1'b0;
+        floor_search_cleared = 1'b1;
+      end else begin
+        floor_reads_unknown = floor_reads_unknown + 1;
+      end
       return;
     end
-    if (!floor_known || rst_n !== 1'b1) begin
-      floor_reads_open = floor_reads_open + 1;
-      return;
-    end
-    checks = checks + 1;
-    floor_reads_checked = floor_reads_checked + 1;
-    if (transfer_rdata[i][6] !== floor_value)
-      fail($sformatf("STATUS reads %h: floor_rejected %b, expected %b", transfer_rdata[i], transfer_rdata[i][6],
-                     floor_value));
+    if (transfer_write[i])
+      floor_clear_at(transfer_access[i] < 0 ? cycle : transfer_access[i]);
+    else
+      floor_read_at(transfer_access[i] < 0 ? cycle : transfer_access[i], transfer_rdata[i]);
   endtask
 
   // A clear cut by hresetn is done once or not at all.
@@ -69,14 +131,16 @@
       return;
     if (transfer_write[data_index] && transfer_addr[data_index] == STATUS && transfer_wdata[data_index][6]) begin
       floor_known = 1'b0;
-      floor_window_cleared = 1'b1;
+      floor_search_cleared = 1'b1;
     end
   endtask
 
   always @(negedge rst_n) begin
     floor_known = 1'b0;
     floor_window = 1'b0;
-    floor_window_cleared = 1'b0;
+    floor_search_start = -1;
+    floor_search_end = -1;
+    floor_may_rise = 1'b0;
   end
 
   always @(posedge rst_n) begin
@@ -86,7 +150,8 @@
 
   // With no clear during the case, the bit ends as the model says.
   task automatic floor_check_final();
-    if (floor_clears > 0 || !floor_known || floor_window)
+    floor_apply(cycle);
+    if (floor_clears > 0 || !floor_known || floor_window || floor_search_start >= 0)
       return;
     checks = checks + 1;
     if (floor_value !== final_mem[2][6])
@@ -95,8 +160,8 @@
   endtask
 
   task automatic floor_report();
-    $display("floor_rejected: %0d STATUS reads compared, %0d in a search that sets it or after a clear there, %0d such searches",
-             floor_reads_checked, floor_reads_open, floor_windows);
+    $display("floor_rejected: %0d STATUS reads compared, %0d in a search before a read saw its set, %0d first reads after a clear in a search or without an access cycle; %0d searches that set it, %0d sets seen by a read",
+             floor_reads_checked, floor_reads_rise, floor_reads_unknown, floor_windows, floor_rises_seen);
   endtask
 
   // HELD SEG_END
@@ -115,62 +180,60 @@
   endtask
 
   // SET AND CLEAR IN ONE CYCLE
-  // The bridge reads or writes a register in one clk cycle, a fixed number
-  // of cycles after the hclk edge that samples the address phase, so long as
-  // that edge keeps its phase against clk. A probe replays the case with the
-  // seg_end of the last non-reference slot placed `delay` cycles before such
-  // an edge, and one STATUS transfer in that address phase. A read in the
-  // cycle of the set finds the bit clear, and a write of 1 in that cycle
-  // must leave it set.
-  localparam real FLOOR_PHASE_LOW = 0.47;
-  localparam real FLOOR_PHASE_HIGH = 0.53;
+  // The case is replayed with the seg_end of slot L held back, so that one
+  // STATUS transfer has its register access `delay` cycles after that beat.
+  // The last delay at which a read finds the bit clear is the cycle of the
+  // set. A write probe then holds the record and reads STATUS once more, with
+  // the record accepted `accept_step` cycles after that read's access, so
+  // that the aoa_valid copy shows the access cycle at the pins.
+  task automatic floor_probe(input logic write, input int delay, input int accept_step, output int reached,
+                             output logic result);
+    realtime address_edge;
+    longint  access;
+    longint  accept;
+    int      waited;
 
-  task automatic floor_probe(input logic write, input int delay, output logic result);
-    real         period;
-    real         edge_time;
-    real         phase;
-    longint      at;
-    logic [31:0] data;
-    logic        in_search;
-
-    period = clk_period_ns;
     record_next = 0;
     records_accepted = 0;
     records_skipped = 0;
     floor_hold_on = 1'b1;
+    ready_mode = write ? READY_LOW : READY_ALWAYS;
     start_stim();
     wait (floor_hold_waiting == 1'b1);
 
-    // first rising hclk edge in the phase band with the held beat 4 or more cycles ahead
-    edge_time = HCLK_PHASE_NS + HCLK_PERIOD_NS / 2.0
-                + HCLK_PERIOD_NS * real'($rtoi(($realtime - HCLK_PHASE_NS) / HCLK_PERIOD_NS) + 1);
-    forever begin
-      at = longint'($rtoi((edge_time - period / 2.0) / period)) + 1;
-      phase = edge_time - period / 2.0 - real'(at - 1) * period;
-      if (at - delay >= cycle + 4 && phase >= FLOOR_PHASE_LOW * period && phase <= FLOOR_PHASE_HIGH * period)
-        break;
-      edge_time = edge_time + HCLK_PERIOD_NS;
-    end
-    floor_hold_cycle = at - delay;
-
-    #(edge_time - HCLK_PERIOD_NS + DRIVE_DELAY_NS - $realtime);
-    transfers_clear();
-    if (write)
-      transfer_push_write(STATUS, FLOOR_REJECTED);
-    else
-      transfer_push_read(STATUS);
-    bus_run(1'b1);
+    aim_transfer(cycle + 4 + delay, address_edge, access);
+    floor_hold_cycle = access - delay;
+    aimed_status_transfer(write, address_edge);
     checks = checks + 1;
-    if (transfer_resp[0] !== 1'b0 || bus_aborted)
-      fail($sformatf("STATUS %s %0d cycles after the held seg_end: ERROR", write ? "write" : "read", delay));
-    in_search = transfer_rdata[0][6];
+    if (transfer_access[0] != access)
+      fail($sformatf("STATUS %s aimed at cycle %0d had its access in cycle %0d", write ? "write" : "read", access,
+                     transfer_access[0]));
+    reached = (transfer_access[0] < 0) ? delay : int'(transfer_access[0] - floor_hold_beat);
+    result = transfer_rdata[0][6];
 
     wait_stim();
     floor_hold_on = 1'b0;
+    if (write) begin
+      waited = 0;
+      while (aoa_valid !== 1'b1 && waited < 6000) begin
+        clk_edge();
+        pins_idle();
+        waited = waited + 1;
+      end
+      aim_transfer(cycle + 8, address_edge, access);
+      accept = access + accept_step;
+      ready_pulse_cycle = accept;
+      ready_mode = READY_PULSE;
+      aimed_status_transfer(1'b0, address_edge);
+      result = transfer_rdata[0][6];
+      checks = checks + 1;
+      if (transfer_access[0] != access || transfer_rdata[0][10] !== (access <= accept))
+        fail($sformatf("STATUS read aimed at cycle %0d, access in cycle %0d, record accepted in cycle %0d: aoa_valid reads %b",
+                       access, transfer_access[0], accept, transfer_rdata[0][10]));
+      ready_mode = READY_ALWAYS;
+    end
     wait_for_records(6000, 200);
     check_records_complete();
-    reg_read(STATUS, data);
-    result = write ? data[6] : in_search;
     reg_write(STATUS, FLOOR_REJECTED);
   endtask
 
@@ -179,6 +242,7 @@
     int   high;
     int   middle;
     int   probes;
+    int   reached;
     logic seen;
     logic kept;
 
@@ -188,30 +252,31 @@
     check_equal({name, ": frames"}, 64'(rejected_total), 64'h1);
     check_equal({name, ": the frame sets floor_rejected"}, 64'(rejected_mem[0]), 64'h1);
 
-    // reads: the last delay at which the read still finds the bit clear
-    low = 0;
-    high = 200;
-    floor_probe(1'b0, low, seen);
+    // reads: the last access cycle at which the bit is still clear
+    floor_probe(1'b0, 0, 0, low, seen);
     checks = checks + 1;
     if (seen)
       fail($sformatf("%s: a read %0d cycles after the held seg_end already sees floor_rejected", name, low));
-    floor_probe(1'b0, high, seen);
+    floor_probe(1'b0, 200, 0, high, seen);
     checks = checks + 1;
     if (!seen)
       fail($sformatf("%s: a read %0d cycles after the held seg_end still finds floor_rejected clear", name, high));
     probes = 2;
-    while (high - low > 1) begin
+    while (high - low > 1 && probes < 24) begin
       middle = (low + high) / 2;
-      floor_probe(1'b0, middle, seen);
+      floor_probe(1'b0, middle, 0, reached, seen);
       probes = probes + 1;
-      if (seen)
-        high = middle;
-      else
-        low = middle;
+      if (seen && reached < high)
+        high = reached;
+      else if (!seen && reached > low)
+        low = reached;
     end
-    note($sformatf("%s: a read at delay %0d meets the set, %0d read probes", name, low, probes));
+    check_equal({name, ": reads that bracket the set"}, 64'(high - low), 64'h1);
+    note($sformatf("%s: the set is in cycle %0d after the held seg_end, where a read finds the bit clear and one a cycle later finds it set, %0d read probes",
+                   name, low, probes));
 
-    // writes of 1 one cycle before the set, with it and after it
+    // clears one cycle before the set, in it and after it, with the record
+    // accepted in, before and after the access of the read that follows
     for (int step = -1; step <= 1; step++) begin
       string when;
       if (step < 0)
@@ -220,8 +285,9 @@
         when = "in the cycle of";
       else
         when = "one cycle after";
-      floor_probe(1'b1, low + step, kept);
-      note($sformatf("%s: a clear at delay %0d leaves floor_rejected %b", name, low + step, kept));
+      floor_probe(1'b1, low + step, (step == 0) ? -1 : step + 1, reached, kept);
+      check_equal($sformatf("%s: access cycle of the clear %s the set", name, when), 64'(reached), 64'(low + step));
+      note($sformatf("%s: a clear in cycle %0d after the held seg_end leaves floor_rejected %b", name, reached, kept));
       checks = checks + 1;
       if (kept !== (step <= 0))
         fail($sformatf("%s: a clear %s the set leaves floor_rejected %b", name, when, kept));

@@ -10,6 +10,7 @@
     if (unload_count > 0)
       $display("FIGURE unload_cycles %0d", unload_worst);
     floor_report();
+    bridge_report();
     $display("run %s: %0d checks, %0d errors, %0d AHB transfers, longest AHB wait %0d hclk cycles",
              test_name, checks, errors, bus_transfers, u_ahb_monitor.longest_stall);
     if (errors == 0 && checks > 0)
