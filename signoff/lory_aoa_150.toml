@@ -152,6 +152,13 @@ name = "floor_rejected_ignored"
 patch = "tests/faults/floor_rejected_ignored.patch"
 fails = "bench"
 
+# A clear of floor_rejected wins over a set in the same cycle: the floor_clear probe's clear in
+# the cycle of the set leaves the bit 0.
+[[fault]]
+name = "floor_clear_wins"
+patch = "tests/faults/floor_clear_wins.patch"
+fails = "bench"
+
 [[fault]]
 name = "early_core_reset"
 patch = "tests/faults/early_core_reset.patch"
