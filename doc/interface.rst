@@ -117,6 +117,25 @@ register access takes one handshake, about 6 to 10 ``hclk`` cycles. An SRAM acce
 a free cycle of its SRAM, which is at most one unload's run of writes (about ``W + 2`` ``clk``
 cycles), and then 3 ``clk`` cycles for read data.
 
+A register is accessed in one ``clk`` cycle, the access cycle. A read returns the register as it
+is in that cycle, and a write takes effect at the ``clk`` edge that ends it. The handshake places
+the access cycle against the edges of both clocks:
+
+* The ``hclk`` half raises its request at the ``hclk`` edge after the address phase. While the
+  previous transfer's handshake is closing, it waits for the third ``hclk`` edge after the ``clk``
+  half has dropped its acknowledge.
+* The ``clk`` half takes the request through two flops. The access cycle begins at the third
+  ``clk`` edge after the request rose.
+* The acknowledge rises at the edge that ends the access cycle, and ``ahb_readyout`` rises at the
+  third ``hclk`` edge after it, for the last cycle of the data phase.
+* The request falls at that ``hclk`` edge, and the ``clk`` half drops its acknowledge at the third
+  ``clk`` edge after it.
+
+Each half takes a change of the other at its first edge after the change. Where edges of the two
+clocks come within a flop's setup and hold window of each other, the synchronizer may take the
+change one edge later, and the access cycle moves by one cycle. An SRAM access has the same request
+path and then waits for its SRAM.
+
 ERROR takes two cycles: one with ``ahb_readyout = 0`` and ``ahb_resp = 1``, then one with
 ``ahb_readyout = 1`` and ``ahb_resp = 1``. A write to a read-only register is legal and completes
 with OKAY, without effect.
@@ -170,15 +189,15 @@ schedule_error   5     W1C     0      A frame started with an invalid schedule
 floor_rejected   6     W1C     0      The first-path search of a frame passed over a tap that
                                       crossed the noise-scaled threshold but not DETECT.floor, so
                                       the floor moved the first path later or sent the frame to
-                                      the fallback. Release 1.3.
+                                      the fallback
 frame_active     8     RO      0      Frame control is in IN_FRAME
 post_busy        9     RO      0      Post-processing runs, from the finder's start to the record
-aoa_valid        10    RO      0      Copy of the ``aoa_valid`` port
+aoa_valid        10    RO      0      The ``aoa_valid`` port in the access cycle
 ===============  ====  ======  =====  ==================================================================
 
-Release 1.3 adds ``floor_rejected`` as a metal-only change on the layout of release 1.2, where
-bit 6 reads 0. The bit is set in the cycle in which the finder compares a tap, that is, with
-``tap_valid`` in ``u_finder``, when all of these hold:
+Release 1.3 added ``floor_rejected`` to release 1.2 as a metal-only change. The bit is set in the
+cycle in which the finder compares a tap, that is, with ``tap_valid`` in ``u_finder``, when all of
+these hold:
 
 * the search runs (``searching``) and is not being flushed by a finder start or an abort,
 * the tap is not a noise tap (``compare_tap`` is ``2^noise_log2`` or more),
@@ -190,6 +209,12 @@ taps before it, or every tap after the noise taps when the frame falls back, can
 With ``floor = 0`` it is never set, because crossing the threshold needs :math:`P_t > 0`. A
 frame whose post-processing is stopped may have set the bit before the stop. The bit is cleared
 by writing 1 to bit 6 of STATUS, and a write of 0 there leaves it as it is.
+
+A STATUS read returns the bit as the register holds it in the read's access cycle. During the
+search of a frame that sets it, reads return 0 up to the cycle of the first compare that sets it,
+a read in that cycle included, and 1 from the next cycle on until a clear. That cycle follows the
+finder's pipeline and is not seen at the ports. The specification, section *Floor rejection*,
+bounds it.
 
 SCHEDULE (0x008)
 ~~~~~~~~~~~~~~~~
@@ -319,11 +344,11 @@ Where two requests meet on one address or resource, the outcome is as follows.
        either.
    * - Status event and W1C clear of the same bit in one cycle
      - The bit stays set.
-   * - Compare that sets ``floor_rejected`` and a STATUS write with bit 6 set, in one cycle
-       (release 1.3)
+   * - Compare that sets ``floor_rejected`` and a STATUS write with bit 6 set, in the write's
+       access cycle
      - The bit stays set. A write in an earlier cycle clears it before the set, one in a later
        cycle clears it after.
-   * - Register read and its update in one cycle
+   * - Register read and its update in the read's access cycle
      - Returns the value before the update. RECORD_LO and RECORD_HI are two transfers and may
        come from different records, which COUNTS.records read before and after shows.
    * - CTRL.enable written during a frame
@@ -398,7 +423,7 @@ Event                            Outcome
                                  the gap count at 0. The first frame after reset has parity 0. A
                                  pending record and any post-processing are lost. SRAM contents are
                                  kept. The AHB slave answers ERROR until the core is out of reset.
-                                 STATUS.floor_rejected (release 1.3) is cleared by the core reset
+                                 STATUS.floor_rejected is cleared by the core reset
                                  like the other sticky bits, also in a search that has set it, and
                                  the lost search does not set it again, so the first read that the
                                  core answers finds it 0.

@@ -295,9 +295,9 @@ Two 16-bit squarers serve one antenna a cycle.
 Floor rejection
 ^^^^^^^^^^^^^^^
 
-Release 1.3, a metal-only change on the layout of release 1.2, lets software see whether the
-floor changed a frame's first path. STATUS bit 6, ``floor_rejected``, is a sticky W1C bit like
-bits 0 to 5, reset to 0 by ``rst_core_n``. The finder drives a one-cycle set in the cycle in
+STATUS bit 6, ``floor_rejected``, lets software see whether the floor changed a frame's first
+path. It is a sticky W1C bit like bits 0 to 5, reset to 0 by ``rst_core_n``. The finder drives a
+one-cycle set in the cycle in
 which it compares a tap (``tap_valid``, when ``candidate_above`` is loaded), if the search is on
 and not flushed, the tap is not a noise tap, and the tap crosses the noise-scaled threshold
 without crossing the floor:
@@ -316,6 +316,20 @@ from ``N`` on when the frame falls back. The bit is thus set exactly when the fl
 first path later or sent the frame to the fallback, and never with ``floor = 0``. The read of
 STATUS, the conflicts row of set against clear and what a core reset does to the bit are given
 in the interface specification, sections *STATUS* and *Resets*.
+
+A read during the search returns 0 up to the cycle of the first compare that sets the bit and 1
+after it. That cycle is bounded from the pins. Counting the ``seg_end`` beat of slot ``L`` at the
+pins as cycle 0, no compare sets the bit before cycle ``2W + 18`` (66 at ``W = 24``):
+
+* slot ``L``'s unload issues its last write in cycle ``2W + 6`` (section *Unload time*), and the
+  finder starts after it,
+* the finder reads one word a cycle, six for each tap, and its compares follow the reads,
+* tap 1 is the first that can set the bit, since ``N`` is 1 or more, and its compare needs the
+  twelve words of taps 0 and 1.
+
+No compare sets it once the frame's record is out. Added pipeline stages move the compares later,
+so the bound holds for them too. In the floor_clear case the only setting compare, of tap 10,
+comes in cycle 130.
 
 Drift corrector
 ~~~~~~~~~~~~~~~
@@ -1164,34 +1178,32 @@ A bit-exact model of this specification comes before the RTL. Its generator writ
 ``tests/cases/NAME/`` and is committed beside them. ``make cases`` runs it again. The files are
 ``$readmemh`` text, one hex value a line, without comments.
 
-===============  ===================================================================================
-File             Content
-===============  ===================================================================================
-``regs.hex``     Pairs of lines (address, data), written over AHB before the stimulus. Sentinel
-                 address ``FFFFFFFF``.
-``steer.hex``    256 lines of 24 digits, ``{u_steer1 word, u_steer0 word}`` for ``g`` = 0 to 255,
-                 loaded over AHB before the stimulus with six writes a point. No sentinel.
-``stim.hex``     One beat a line, 96 bits: [95:80] idle ``clk`` cycles before the beat, [79]
-                 ``seg_start``, [78] ``seg_end``, [77:75] ``seg_antenna``, [74:69] ``seg_offset``,
-                 [68:67] ``sts_sign``, [66:64] 0, [63:0] ``rx_data``. A line with only the idle
-                 field and bit 66 set is idle time without a beat. Sentinel all F.
-``records.hex``  Expected records in order, 16 digits each. Sentinel all F.
-``cir.hex``      Expected final CIR words for every word written, 48 bits: [47:44] antenna, [43:32]
-                 address, [31:0] data. Sentinel all F.
-``final.hex``    Expected SHIFT0, SHIFT1, STATUS bits 5:0 and COUNTS, four lines.
-===============  ===================================================================================
-
-In the cases of release 1.3 (the ECO's copy of the tree) ``final.hex`` holds STATUS bits 6:0, and
-``rejected.hex`` holds one line for each frame started, ``1`` where the frame's search sets
-``floor_rejected`` and ``0`` otherwise, with the sentinel ``F``. The model there also refuses a
-frame that stops between its finder start and its record when its search would set the bit,
-since how far that search got depends on pipeline timing.
+================  ===================================================================================
+File              Content
+================  ===================================================================================
+``regs.hex``      Pairs of lines (address, data), written over AHB before the stimulus. Sentinel
+                  address ``FFFFFFFF``.
+``steer.hex``     256 lines of 24 digits, ``{u_steer1 word, u_steer0 word}`` for ``g`` = 0 to 255,
+                  loaded over AHB before the stimulus with six writes a point. No sentinel.
+``stim.hex``      One beat a line, 96 bits: [95:80] idle ``clk`` cycles before the beat, [79]
+                  ``seg_start``, [78] ``seg_end``, [77:75] ``seg_antenna``, [74:69] ``seg_offset``,
+                  [68:67] ``sts_sign``, [66:64] 0, [63:0] ``rx_data``. A line with only the idle
+                  field and bit 66 set is idle time without a beat. Sentinel all F.
+``records.hex``   Expected records in order, 16 digits each. Sentinel all F.
+``cir.hex``       Expected final CIR words for every word written, 48 bits: [47:44] antenna, [43:32]
+                  address, [31:0] data. Sentinel all F.
+``final.hex``     Expected SHIFT0, SHIFT1, STATUS bits 6:0 and COUNTS, four lines.
+``rejected.hex``  One line for each frame started, ``1`` where the frame's search sets
+                  ``floor_rejected`` and ``0`` otherwise. Sentinel ``F``.
+================  ===================================================================================
 
 The model refuses a stimulus whose outcome would depend on pipeline depth or on unload and
 post-processing time: a ``seg_start`` 9 to 150 cycles after a ``seg_end``, a ``seg_start`` within 8
 cycles of ``FRAME_GAP`` after a marker beat, a ninth segment or a next frame's slot ``L`` before
-the previous record is out, and saturation in a frame that fails. The cases therefore hold no such event, and directed runs check what they can of these
-rules.
+the previous record is out, saturation in a frame that fails, and a frame that stops between its
+finder start and its record while its search would set ``floor_rejected``, since how far that
+search got depends on pipeline timing. The cases therefore hold no such event, and directed runs
+check what they can of these rules.
 
 Bench runs
 ~~~~~~~~~~
@@ -1249,94 +1261,145 @@ ready, seed 2,          The same with another seed on the cordic_m6 case.
 cordic_m6
 ======================  ==============================================================================
 
-The bench of commit 8fa8c8b passed all twelve runs with these figures:
+The floor cases join four of the runs. Those of ``DETECT.floor`` came with release 1.1 and
+those of STATUS bit 6 with release 1.3.
 
-==================================  =====  =====  ===============================================
-Figure                              Limit  Value  Run
-==================================  =====  =====  ===============================================
-``angle_latency_cycles``            1,200  906    workload (``m = 4``)
-Angle latency, worst over the runs  1,200  1,024  threshold cases, whose 16-beat segments leave
-                                                  the finder late when it scans every tap
-``unload_cycles``                   136    69     workload, AHB read-back of the last word
-==================================  =====  =====  ===============================================
+==============================  ===================================================================
+Run                             Floor cases and what they show
+==============================  ===================================================================
+frames                          floor_paths: the noise threshold alone takes a side lobe at tap 10,
+                                and floors of 5 move the first path to taps 12 and 14; in a third
+                                frame the noise threshold is above the floor. floor_exact: a tap
+                                exactly at ``floor * 2^26`` is not taken and the next, one over it,
+                                is; two taps on the floor give the fallback. floor_high: the same
+                                with a floor whose top bit decides. floor_under: a floor one step
+                                under the first crossing, and a frame that falls back on the noise
+                                threshold alone, never set bit 6. floor_over: a tap exactly on the
+                                floor sets it with the later first path, two taps on the floor with
+                                the fallback, a first crossing one step over the floor leaves it
+                                clear, and a later frame sets it again.
+markers, antenna                floor_clear: set against clear in one cycle (below). floor_reset:
+                                ``rst_n`` in the first frame's search before and after the set, the
+                                first STATUS read that the core answers after each reset, and the
+                                case again.
+schedule, frame_gap, snapshot   floor_snapshot with floor_snapshot_next: DETECT switches between
+                                floors of 1 and 5 in every frame, and each record follows the floor
+                                of its own frame's first ``seg_start``.
+noise, threshold0, threshold1,  floor_top: a floor of 255, above every tap, on the noise case's
+threshold3                      stimulus, so every record is the no-path record of the noise case.
+==============================  ===================================================================
 
-Release 1.1 keeps the twelve runs, the most that sign-off takes, and its patched bench adds the
-floor cases to three of them. The bench also reads DETECT bits 23:16 back (review case E3) and
-takes the cases of the patched copy of the tree.
+The ahb run also reads DETECT bits 23:16 back (review case E3).
 
-===========================  ======================================================================
-Run of release 1.1           Cases added and what they show
-===========================  ======================================================================
-frames                       floor_paths: the noise threshold alone takes a side lobe at tap 10,
-                             and floors of 5 move the first path to taps 12 and 14; in a third
-                             frame the noise threshold is above the floor. floor_exact: a tap
-                             exactly at ``floor * 2^26`` is not taken and the next, one over it,
-                             is; two taps on the floor give the fallback. floor_high: the same
-                             with a floor whose top bit decides.
-schedule, frame_gap,         floor_snapshot with floor_snapshot_next: DETECT switches between
-snapshot                     floors of 1 and 5 in every frame, and each record follows the floor
-                             of its own frame's first ``seg_start``.
-noise, threshold0,           floor_top: a floor of 255, above every tap, on the noise case's
-threshold1, threshold3       stimulus, so every record is the no-path record of the noise case.
-===========================  ======================================================================
+Register accesses are placed in ``clk`` cycles from what the bench sees at its pins. It keeps the
+times of the recent ``clk`` and ``hclk`` edges and gives every register transfer its access cycle
+by the handshake of the interface specification, section *AHB-Lite slave*. On each timed
+transfer it checks that ``ahb_readyout`` rises at the ``hclk`` edge that the handshake gives, and on
+each STATUS read that bit 10 equals ``aoa_valid`` in the access cycle. Edge times are read, not
+computed from the period, because the simulator rounds each half period to its 1 ps step: at
+6.667 ns the clock runs at 6.668 ns. Two kinds of transfer are left untimed and counted:
 
-The ECO's bench (patched RTL, patched bench) passed all twelve runs with the same figures: 906
-cycles of angle latency on the workload, 1,024 at worst, 69 unload cycles. On 1.0's RTL every new
-case fails, and so does the DETECT read-back of the ahb run.
+* the first handshake after a reset, since an access cancelled by ``hresetn`` may still be
+  finishing in the ``clk`` half,
+* a transfer whose request edge, acknowledge edge or closing edge meets an edge of the other clock
+  in the same time step, where the synchronizer could go either way.
 
-Release 1.3 keeps the twelve runs too. Its patched bench compares bit 6 of every STATUS read with
-the bit that the cases give, except while the search of a frame whose ``rejected.hex`` line is 1
-may set it (from the ``seg_end`` of slot ``L`` to the frame's record) and after a clear in such a
-search. Between frames the bench clears the bit with a write of 1 in its AHB traffic, so that each
-frame is seen on its own. The new cases join two runs.
+Bit 6 of every STATUS read is compared with what the interface specification, section *STATUS*,
+lets it return in the read's access cycle. Outside searches that set the bit, and between frames,
+that is the value the cases give and the clears leave. In the search of a frame whose
+``rejected.hex`` line is 1, from the ``seg_end`` beat of slot ``L`` to the acceptance of its record,
+the bench knows the bound of section *Floor rejection* and the record but not the cycle of the
+compare:
 
-===========================  ======================================================================
-Run of release 1.3           Cases added and what they show
-===========================  ======================================================================
-frames                       floor_under: a floor one step under the first crossing, and a frame
-                             that falls back on the noise threshold alone, never set the bit.
-                             floor_over: a tap exactly on the floor sets it with the later first
-                             path, two taps on the floor with the fallback, a first crossing one
-                             step over the floor leaves it clear, and a later frame sets it again.
-markers, antenna             floor_clear: the frame is replayed with the ``seg_end`` of slot 6
-                             moved cycle by cycle against an ``hclk`` edge of fixed phase, and one
-                             STATUS transfer in that address phase. Reads find the delay at which
-                             the read meets the set, then writes of 1 one cycle before, with and
-                             one cycle after it must leave the bit 1, 1 and 0. floor_reset:
-                             ``rst_n`` in the first frame's search before and after the set, the
-                             first STATUS read that the core answers after each reset, and the
-                             case again.
-===========================  ======================================================================
+* a read whose access is in cycle ``2W + 18`` or earlier returns the value from before the search,
+* after that, until a read finds the bit set, a read may return either value, and the first 1
+  places the set (these reads are counted as placing the set),
+* every later read returns 1 until a clear, and so does every read after the record,
+* after a clear from cycle ``2W + 18`` on, a later compare may set the bit again or not, so the first
+  read after the record is counted and taken as it comes, and later reads must agree with it.
 
-The ECO's bench of commit 1d3c160 with the RTL patch (``make eco-bench``, build/signoff/eco_bench)
-passed all twelve runs in 55 s, 34.8 s of them in the runs, at most 6.0 s a run. The figures are
-1.2's: 906 cycles of angle latency on the workload, 1,024 at worst, 69 unload cycles. It compared
-4,732 STATUS reads for bit 6 and left 274 unchecked inside such searches. In floor_clear ten read
-probes found the set at delay 124, and clears at 123, 124 and 125 left the bit 1, 1 and 0.
-The planted fault floor_rejected_ignored (the finder never reports a rejection) fails the frames,
-markers, schedule and noise runs, and sign-off's faults check of the ECO's configuration
-(build/signoff/eco_faults) passed on it, caught by the frames run. A register whose clear wins
-over the set, built and run here outside sign-off, failed the floor_clear probe at delay 124 and
-nothing else.
+Between frames the bench clears the bit with a write of 1 in its AHB traffic, so that each frame is
+seen on its own.
 
-The ECO's coverage and mutation checks (``--only coverage`` and ``--only mutants`` on the ECO's
-configuration, build/signoff/eco_coverage and eco_mutants, with the gate checks as the second
-bench as for 1.2) pass at sign-off's bars of 90%, 26 of 30 and 14 of 20:
+floor_clear replays its one frame with the ``seg_end`` beat of slot 6 held back, so that one STATUS
+transfer has its access a chosen number of cycles after that beat. The bench picks the first
+``hclk`` edge whose access cycle, from the edges seen so far, is far enough ahead and clear of
+meeting edges, and holds the beat until the cycle that gives the distance wanted. It therefore
+needs no particular phase of ``hclk`` against ``clk``. Reads bracket the set between two accesses
+one cycle apart: the later finds the bit set and the earlier, in the cycle of the set, finds it
+clear. Clears one cycle before the set, in it and one cycle after it must leave the bit 1, 1 and
+0. After each clear the record is held with ``aoa_ready`` low and accepted in the access cycle of
+the read that gives the result, the cycle before it or two after it, and bit 10 of that read must
+show which.
 
-==============================================  =========  =========
-Figure                                          1.2        1.3 ECO
-==============================================  =========  =========
-Lines covered                                   99.85%     100% (1,363 of 1,363)
-Branches covered                                99.43%     99.44% (537 of 540)
-Mutants caught, all modules                     30 of 30   30 of 30
-Mutants caught, control logic                   18 of 20   18 of 20
-==============================================  =========  =========
+The bench of commit 1f8d395 passed all twelve runs at both clocks (``make bench`` at 7.518 ns,
+build/signoff/bench, and ``make bench-150`` at 6.667 ns, build/signoff/bench_150):
 
-The three branches left are 1.2's: the drift corrector's default state and the two ``scan_mode``
-bypasses of the reset synchronizer. The two control survivors are 1.2's too, the finder's
-threshold-ready mutant, which ``make eco-mutant-proofs`` proves equivalent on the patched finder
-including its ``floor_rejected`` output, and ``post_busy_seen`` stuck at 0. One mutant of the new
-register (its held value inverted) was drawn and caught.
+===============================================  =====  ============  ============  ===================
+Figure                                           Limit  7.518 ns      6.667 ns      Run
+===============================================  =====  ============  ============  ===================
+``angle_latency_cycles``                         1,200  906           906           workload
+                                                                                    (``m = 4``)
+Angle latency, worst over the runs               1,200  1,024         1,024         threshold cases
+``unload_cycles``                                136    69            71            workload, AHB
+                                                                                    read-back
+Time in the twelve runs, longest run             40 s   27.6, 5.2 s   23.4, 4.1 s   all
+Set in floor_clear, cycles after slot 6's end           130           130           markers
+STATUS reads compared for bit 6                         4,948         4,458         all
+Reads in a search that placed the set                   44            44            all
+First reads after a clear in a search                   2             2             markers
+Searches that set the bit, sets seen by a read          30, 20        30, 20        all
+Register transfers timed, untimed                       11,806, 381   10,480, 381   all
+STATUS reads compared for ``aoa_valid``, at its         4,971, 3      4,481, 6      all
+edges
+===============================================  =====  ============  ============  ===================
+
+The threshold cases' 16-beat segments leave the finder late when it scans every tap, which gives
+the worst angle latency. The time in the runs follows the machine's load: the same bench took
+34.9 and 35.1 s in an earlier pair of runs. No transfer met an edge of the other clock at either
+period. The 381
+untimed transfers are the first after each reset, 351 of them in the resets run.
+
+The same bench was run outside sign-off at ``clk`` periods of 6.667, 7.0 and 7.518 ns, each with
+``hclk`` phases of 0.9, 3.3 and 11.7 ns (``+period_ns`` and ``+hclk_phase_ns``), and at 8.0 ns with
+a phase of 2.0 ns, where every other ``hclk`` edge meets a ``clk`` edge: all 120 runs passed, and
+floor_clear found the set in cycle 130 in each. A copy of the bench that also printed the
+register file's strobe from inside the design found the access cycle of every timed transfer equal
+to the strobe's cycle, 6,174 transfers in six runs over those periods and phases.
+
+The bench as release 1.3 left it, run on its patched copy of the tree (commit 1d3c160) and on
+mainline up to commit 3678130, left 274 reads of bit 6 unchecked inside searches, and its
+floor_clear probe failed at 6.667 ns because it computed the ``clk`` edges from the nominal period
+(run record *Bench at the 150 MHz clock*).
+
+Two planted faults test the floor logic in both sign-off configurations. In floor_rejected_ignored
+the finder never reports a rejection, and in floor_clear_wins a clear wins over a set in the same
+cycle. Sign-off's faults check at commit dff98fb (``--only faults``, build/signoff/faults_133 and
+faults_150) caught the first in the frames run and the second in the markers run at both clocks,
+where only the clear in the cycle of the set failed and every other run passed. The five faults
+of that check that need a built layout ended in errors there, since that build folder held no
+layout.
+
+Sign-off's coverage and mutation checks of commit dff98fb (``make coverage`` and ``make mutants``,
+build/signoff/coverage and build/signoff/mutants, with the gate checks as the second bench) pass at
+the bars of 90%, 26 of 30 and 14 of 20, with the figures of release 1.3's run on its patched copy:
+
+==============================================  =====================  =====================
+Figure                                          1.3 ECO                Mainline
+==============================================  =====================  =====================
+Lines covered                                   100% (1,363 of 1,363)  100% (1,363 of 1,363)
+Branches covered                                99.44% (537 of 540)    99.44% (537 of 540)
+Mutants caught, all modules                     30 of 30               30 of 30
+Mutants caught, control logic                   18 of 20               18 of 20
+==============================================  =====================  =====================
+
+By the bench alone mainline gives 99.9% of lines, 98.0% of branches and 96.7% and 85.0% of the
+mutants. The three branches left are the drift corrector's ``else`` of ``mid_seen`` and the two
+``scan_mode`` bypasses of the reset synchronizer. The two control survivors are the finder's
+threshold-ready mutant and ``post_busy_seen`` stuck at 0 (section *Coverage and mutants*).
+``make mutant-proofs`` proves the first equivalent on mainline's finder, ``floor_rejected`` output
+included, and both of its proofs passed at dff98fb. The drawn mutant of the ``floor_rejected``
+register, its held value inverted, was caught.
 
 Sign-off
 ~~~~~~~~
