@@ -43,7 +43,13 @@ eco_2        ECO whole run, SIGNOFF     +0.485  0    +0.062  0         0    675,
 release_4    release 1.2, SIGNOFF PASS  +0.555  0    +0.062  0         0    675,465, 57.4%     c52ecc2
 release_4    release 1.3 ECO, SIGNOFF   +0.485  0    +0.062  0         0    675,465, 57.4%     c52ecc2
              PASS
+bench_2      bench at 6.667 ns, 15 of   n/a     n/a  n/a     n/a       n/a  n/a                3678130
+             16
+bench_2      bench at 6.667 and 7.518   n/a     n/a  n/a     n/a       n/a  n/a                1f8d395
+             ns, 16 of 16 each
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
+
+The bench_2 rows are runs of the bench alone (``make bench-150`` and ``make bench``), with no layout.
 
 The CTS row's worst setup endpoint is a crossing bound from ``scan_mode``, which the flow's
 constraints leave free; the worst register-to-register path there has +0.962 ns.
