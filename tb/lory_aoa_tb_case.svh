@@ -131,8 +131,8 @@
   endfunction
 
   // The cases are found from this file's own path, two folders up, because
-  // the bench runs from the project's root while a patched copy of the tree
-  // (the ECO's) must read the cases of that copy.
+  // the bench runs from the project's root while a copy of the tree, such as
+  // a metal-only change's, must read the cases of that copy.
   function automatic string case_root();
     string here;
     int    slashes;
