@@ -48,7 +48,13 @@ grade150_1   placement, 7.518 ns        +0.662  0    -0.661  n/a       n/a  645,
 grade150_1   clock tree, 6.667 ns       -0.069  -.5  +0.100  n/a       n/a  673,365, 57.3%     12da1d8
 grade150_1   clock tree, 7.518 ns       +0.412  0    +0.100  n/a       n/a  669,549, 57.1%     12da1d8
 grade150_1   sessions on 6.667 ns tree  -0.206  n/a  -0.027  n/a       n/a  673,365, 57.3%     ab15806
+bench_2      bench at 6.667 ns, 15 of   n/a     n/a  n/a     n/a       n/a  n/a                3678130
+             16
+bench_2      bench at 6.667 and 7.518   n/a     n/a  n/a     n/a       n/a  n/a                1f8d395
+             ns, 16 of 16 each
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
+
+The bench_2 rows are runs of the bench alone (``make bench-150`` and ``make bench``), with no layout.
 
 The CTS row's worst setup endpoint is a crossing bound from ``scan_mode``, which the flow's
 constraints leave free; the worst register-to-register path there has +0.962 ns.
