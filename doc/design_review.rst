@@ -622,6 +622,54 @@ uses a wire capacitance per micron and no resistance; the fast corner's register
 reading arrival properties after the parasitics crashed the timer, so clock positions are given
 against the sticky flops instead.
 
+Review of release 1.3's records
+-------------------------------
+
+After release 1.3, its bench was run as the next base would run it, at the 150 MHz grade's clock
+(``clk`` 6.667 ns, ``hclk`` 20 ns), and its records were read again. Four findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 40 15
+
+   * - ID
+     - Finding
+     - Fix or reason
+     - Status
+   * - U1
+     - The set-against-clear probe of ``floor_clear`` fails at 6.667 ns: the clears at delays 173
+       to 175 all leave ``floor_rejected`` set, and the bench reports that a clear one cycle after
+       the set leaves it 1. The probe placed its transfers by the nominal period, while the
+       simulator rounds each half period to 1 ps and ran ``clk`` at 6.668 ns, so the probe drifted
+       one cycle every 6,667 cycles. The RTL set the bit in the same cycle every time.
+     - The bench takes every register transfer's access cycle from the clock edges and pins it
+       sees, by the bridge's handshake, and the probe aims its transfers at those cycles. It
+       passes at 6.667, 7.0, 7.518 and 8.0 ns and four ``hclk`` phases, and the planted fault
+       ``floor_clear_wins`` (a clear that wins over a same-cycle set) fails it at both clocks (run
+       record *Bench at the 150 MHz clock*).
+     - fixed (1f8d395, dff98fb)
+   * - U2
+     - Bit 6 was not compared on STATUS reads inside a search that may set it: 274 reads of the
+       1.3 bench run went unchecked.
+     - The specification states what a read returns there, from the finder's compare, and the
+       bench compares every such read (run record *Bench at the 150 MHz clock*).
+     - fixed (1f8d395)
+   * - U3
+     - The README had grown to 18,600 characters of release history, where the deliverable asks
+       for a short page.
+     - The releases 1.0 to 1.3 with their runs and tables and the detailed weaknesses moved to
+       *Lory-AOA releases*, and the README is 7,600 characters.
+     - fixed (3c0c8ba)
+   * - U4
+     - The metal-only change of 1.3 changed Metal4 and Via3 for three nets (``_0112_``,
+       ``u_finder.tap_power[31]`` and ``clknet_leaf_128_clock_root_net``), where the plan had kept
+       Metal4 and above.
+     - Accepted. No other route to those loads keeps Metal4: ``tap_power[31]`` and its only copy
+       both run there, ``post_floor[5]`` must leave the compare, and every ``clk`` leaf with room
+       near the change uses Metal4. Via4 and above are frozen and unchanged (run record *ECO of
+       release 1.3*).
+     - accepted
+
 Review of the plan of the 150 MHz grade
 ---------------------------------------
 
