@@ -670,6 +670,17 @@ module review_gate_shadows;
   int     group_errors [GROUPS];
   longint compares = 0;
 
+  // READS CUT BY A RESET
+  // A reset that comes while a read is at the macro stops read_taken, so the
+  // gated read register misses that word while the shadow takes it. Neither
+  // is used before the next read, which both take, so the compare waits for it.
+  logic [7:0] read_cut = '0;
+  int         reads_cut = 0;
+
+  function automatic logic cuts_read(input logic reset_n, input logic enable_pin, input logic read_pin);
+    return reset_n === 1'b0 && enable_pin === 1'b1 && read_pin === 1'b1;
+  endfunction
+
   initial
     for (int g = 0; g < GROUPS; g++)
       group_errors[g] = 0;
@@ -692,12 +703,20 @@ module review_gate_shadows;
   );
 
   always @(negedge clk) if (rst_n === 1'b1) begin
-    if (shadow_cir0.read_data !== `DUT.u_cir0.read_data)
+    if (!read_cut[0] && shadow_cir0.read_data !== `DUT.u_cir0.read_data)
       mismatch(1, "u_cir0 read data");
     if (shadow_cir0.enable_pin === 1'b1
         && {shadow_cir0.address_pin, shadow_cir0.data_pin} !== {`DUT.u_cir0.address_pin, `DUT.u_cir0.data_pin})
       mismatch(0, "u_cir0 pins");
   end
+
+  always @(posedge clk)
+    if (cuts_read(`DUT.u_cir0.rst_early_n, `DUT.u_cir0.enable_pin, `DUT.u_cir0.read_pin)) begin
+      read_cut[0] <= 1'b1;
+      reads_cut++;
+    end else if (`DUT.u_cir0.read_taken === 1'b1) begin
+      read_cut[0] <= 1'b0;
+    end
 
   lory_sram_256x32 shadow_cir1 (
     .clk         (`DUT.u_cir1.clk),
@@ -711,12 +730,20 @@ module review_gate_shadows;
   );
 
   always @(negedge clk) if (rst_n === 1'b1) begin
-    if (shadow_cir1.read_data !== `DUT.u_cir1.read_data)
+    if (!read_cut[1] && shadow_cir1.read_data !== `DUT.u_cir1.read_data)
       mismatch(1, "u_cir1 read data");
     if (shadow_cir1.enable_pin === 1'b1
         && {shadow_cir1.address_pin, shadow_cir1.data_pin} !== {`DUT.u_cir1.address_pin, `DUT.u_cir1.data_pin})
       mismatch(0, "u_cir1 pins");
   end
+
+  always @(posedge clk)
+    if (cuts_read(`DUT.u_cir1.rst_early_n, `DUT.u_cir1.enable_pin, `DUT.u_cir1.read_pin)) begin
+      read_cut[1] <= 1'b1;
+      reads_cut++;
+    end else if (`DUT.u_cir1.read_taken === 1'b1) begin
+      read_cut[1] <= 1'b0;
+    end
 
   lory_sram_256x32 shadow_cir2 (
     .clk         (`DUT.u_cir2.clk),
@@ -730,12 +757,20 @@ module review_gate_shadows;
   );
 
   always @(negedge clk) if (rst_n === 1'b1) begin
-    if (shadow_cir2.read_data !== `DUT.u_cir2.read_data)
+    if (!read_cut[2] && shadow_cir2.read_data !== `DUT.u_cir2.read_data)
       mismatch(1, "u_cir2 read data");
     if (shadow_cir2.enable_pin === 1'b1
         && {shadow_cir2.address_pin, shadow_cir2.data_pin} !== {`DUT.u_cir2.address_pin, `DUT.u_cir2.data_pin})
       mismatch(0, "u_cir2 pins");
   end
+
+  always @(posedge clk)
+    if (cuts_read(`DUT.u_cir2.rst_early_n, `DUT.u_cir2.enable_pin, `DUT.u_cir2.read_pin)) begin
+      read_cut[2] <= 1'b1;
+      reads_cut++;
+    end else if (`DUT.u_cir2.read_taken === 1'b1) begin
+      read_cut[2] <= 1'b0;
+    end
 
   lory_sram_256x32 shadow_cir3 (
     .clk         (`DUT.u_cir3.clk),
@@ -749,12 +784,20 @@ module review_gate_shadows;
   );
 
   always @(negedge clk) if (rst_n === 1'b1) begin
-    if (shadow_cir3.read_data !== `DUT.u_cir3.read_data)
+    if (!read_cut[3] && shadow_cir3.read_data !== `DUT.u_cir3.read_data)
       mismatch(1, "u_cir3 read data");
     if (shadow_cir3.enable_pin === 1'b1
         && {shadow_cir3.address_pin, shadow_cir3.data_pin} !== {`DUT.u_cir3.address_pin, `DUT.u_cir3.data_pin})
       mismatch(0, "u_cir3 pins");
   end
+
+  always @(posedge clk)
+    if (cuts_read(`DUT.u_cir3.rst_early_n, `DUT.u_cir3.enable_pin, `DUT.u_cir3.read_pin)) begin
+      read_cut[3] <= 1'b1;
+      reads_cut++;
+    end else if (`DUT.u_cir3.read_taken === 1'b1) begin
+      read_cut[3] <= 1'b0;
+    end
 
   lory_sram_256x32 shadow_cir4 (
     .clk         (`DUT.u_cir4.clk),
@@ -768,12 +811,20 @@ module review_gate_shadows;
   );
 
   always @(negedge clk) if (rst_n === 1'b1) begin
-    if (shadow_cir4.read_data !== `DUT.u_cir4.read_data)
+    if (!read_cut[4] && shadow_cir4.read_data !== `DUT.u_cir4.read_data)
       mismatch(1, "u_cir4 read data");
     if (shadow_cir4.enable_pin === 1'b1
         && {shadow_cir4.address_pin, shadow_cir4.data_pin} !== {`DUT.u_cir4.address_pin, `DUT.u_cir4.data_pin})
       mismatch(0, "u_cir4 pins");
   end
+
+  always @(posedge clk)
+    if (cuts_read(`DUT.u_cir4.rst_early_n, `DUT.u_cir4.enable_pin, `DUT.u_cir4.read_pin)) begin
+      read_cut[4] <= 1'b1;
+      reads_cut++;
+    end else if (`DUT.u_cir4.read_taken === 1'b1) begin
+      read_cut[4] <= 1'b0;
+    end
 
   lory_sram_256x32 shadow_cir5 (
     .clk         (`DUT.u_cir5.clk),
@@ -787,12 +838,20 @@ module review_gate_shadows;
   );
 
   always @(negedge clk) if (rst_n === 1'b1) begin
-    if (shadow_cir5.read_data !== `DUT.u_cir5.read_data)
+    if (!read_cut[5] && shadow_cir5.read_data !== `DUT.u_cir5.read_data)
       mismatch(1, "u_cir5 read data");
     if (shadow_cir5.enable_pin === 1'b1
         && {shadow_cir5.address_pin, shadow_cir5.data_pin} !== {`DUT.u_cir5.address_pin, `DUT.u_cir5.data_pin})
       mismatch(0, "u_cir5 pins");
   end
+
+  always @(posedge clk)
+    if (cuts_read(`DUT.u_cir5.rst_early_n, `DUT.u_cir5.enable_pin, `DUT.u_cir5.read_pin)) begin
+      read_cut[5] <= 1'b1;
+      reads_cut++;
+    end else if (`DUT.u_cir5.read_taken === 1'b1) begin
+      read_cut[5] <= 1'b0;
+    end
 
   lory_sram_256x48 shadow_steer0 (
     .clk         (`DUT.u_steer0.clk),
@@ -807,13 +866,21 @@ module review_gate_shadows;
   );
 
   always @(negedge clk) if (rst_n === 1'b1) begin
-    if (shadow_steer0.read_data !== `DUT.u_steer0.read_data)
+    if (!read_cut[6] && shadow_steer0.read_data !== `DUT.u_steer0.read_data)
       mismatch(1, "u_steer0 read data");
     if (shadow_steer0.enable_pin === 1'b1
         && {shadow_steer0.address_pin, shadow_steer0.data_pin, shadow_steer0.mask_pin}
            !== {`DUT.u_steer0.address_pin, `DUT.u_steer0.data_pin, `DUT.u_steer0.mask_pin})
       mismatch(0, "u_steer0 pins");
   end
+
+  always @(posedge clk)
+    if (cuts_read(`DUT.u_steer0.rst_early_n, `DUT.u_steer0.enable_pin, `DUT.u_steer0.read_pin)) begin
+      read_cut[6] <= 1'b1;
+      reads_cut++;
+    end else if (`DUT.u_steer0.read_taken === 1'b1) begin
+      read_cut[6] <= 1'b0;
+    end
 
   lory_sram_256x48 shadow_steer1 (
     .clk         (`DUT.u_steer1.clk),
@@ -828,13 +895,21 @@ module review_gate_shadows;
   );
 
   always @(negedge clk) if (rst_n === 1'b1) begin
-    if (shadow_steer1.read_data !== `DUT.u_steer1.read_data)
+    if (!read_cut[7] && shadow_steer1.read_data !== `DUT.u_steer1.read_data)
       mismatch(1, "u_steer1 read data");
     if (shadow_steer1.enable_pin === 1'b1
         && {shadow_steer1.address_pin, shadow_steer1.data_pin, shadow_steer1.mask_pin}
            !== {`DUT.u_steer1.address_pin, `DUT.u_steer1.data_pin, `DUT.u_steer1.mask_pin})
       mismatch(0, "u_steer1 pins");
   end
+
+  always @(posedge clk)
+    if (cuts_read(`DUT.u_steer1.rst_early_n, `DUT.u_steer1.enable_pin, `DUT.u_steer1.read_pin)) begin
+      read_cut[7] <= 1'b1;
+      reads_cut++;
+    end else if (`DUT.u_steer1.read_taken === 1'b1) begin
+      read_cut[7] <= 1'b0;
+    end
 
   // UNITS
   lory_registers shadow_regs (
@@ -851,6 +926,7 @@ module review_gate_shadows;
     .event_frame_abandoned (`DUT.u_regs.event_frame_abandoned),
     .event_saturated       (`DUT.u_regs.event_saturated),
     .event_schedule_error  (`DUT.u_regs.event_schedule_error),
+    .event_floor_rejected  (`DUT.u_regs.event_floor_rejected),
     .frame_active          (`DUT.u_regs.frame_active),
     .post_busy             (`DUT.u_regs.post_busy),
     .aoa_valid             (`DUT.u_regs.aoa_valid),
@@ -1103,7 +1179,7 @@ module review_gate_shadows;
     counts = "";
     for (int g = 0; g < GROUPS; g++)
       counts = {counts, $sformatf("; %s %0d", GROUP_NAME[g], group_errors[g])};
-    $display("REVIEW SHADOWS: %0d compares%s", compares, counts);
+    $display("REVIEW SHADOWS: %0d compares%s; reads cut by a reset %0d", compares, counts, reads_cut);
   end
 
 endmodule
