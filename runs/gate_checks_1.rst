@@ -30,7 +30,7 @@ Two causes:
   wrapper's next read, and the checks print how many reads a reset cut.
 
 We made no RTL change. After the fix all twelve runs pass with 0 errors, and the markers run counts
-2 reads cut by a reset (``make gate-checks``, commit of this record). The compare still fails on a
+2 reads cut by a reset (``make gate-checks`` at commit 345d581). The compare still fails on a
 bad input: a copy of the RTL whose 256x32 wrapper drops ``read_taken`` for address 7, with no reset
 involved, failed the markers run with 980 errors (``sram read data: u_cir0 read data differs from
 its free-running shadow``).
