@@ -271,7 +271,8 @@ def write_case(root, name, writes, steering, stream, window_taps):
 
     write_lines(os.path.join(directory, "final.hex"), ["%08x" % value for value in result.final_registers()])
 
-    write_lines(os.path.join(directory, "rejected.hex"), ["%x" % flag for flag in result.frame_rejected] + ["f"])
+    write_lines(os.path.join(directory, "rejected.hex"),
+                ["%016x" % model.tap_mask(taps) for taps in result.frame_rejected] + ["f" * 16])
 
     checked, problems = model.check_case(directory, window_taps)
     if problems:
@@ -1252,7 +1253,8 @@ def check_rejected(name, result, expected):
                 "%s: frame %d gives tap %d, no_path %d, floor_rejected %d" % (name, k, detail["tap"],
                                                                             detail["no_path"],
                                                                             detail["floor_rejected"]))
-    require(result.frame_rejected == [r for _, _, r in expected], "%s: frames %s" % (name, result.frame_rejected))
+    require([bool(taps) for taps in result.frame_rejected] == [r for _, _, r in expected],
+            "%s: frames %s" % (name, result.frame_rejected))
 
 
 def case_floor_under(rng, window_taps):

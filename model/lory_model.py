@@ -190,25 +190,40 @@ def tap_powers(aligned_windows):
             for t in range(taps)]
 
 
-def first_path_search(powers, noise_log2, scale, floor=0):
-    """Returns (tap, no_path, floor_rejected).
+def first_path_rejects(powers, noise_log2, scale, floor=0):
+    """Returns (tap, no_path, rejecting taps).
 
-    floor_rejected tells that a tap compared before the first path was taken
-    crossed the noise-scaled threshold but not the floor."""
+    The rejecting taps are those compared before the first path was taken
+    that crossed the noise-scaled threshold but not the floor. The compare of
+    each sets floor_rejected."""
     taps = len(powers)
     noise_taps = 1 << noise_log2
     noise = sum(powers[:noise_taps])
-    rejected = False
+    rejecting = []
     for t in range(noise_taps, taps):
         if powers[t] << (4 + noise_log2) > noise * scale:
             if powers[t] > floor << FLOOR_SHIFT:
-                return t, False, rejected
-            rejected = True
+                return t, False, rejecting
+            rejecting.append(t)
     best = noise_taps
     for t in range(noise_taps, taps):
         if powers[t] > powers[best]:
             best = t
-    return best, True, rejected
+    return best, True, rejecting
+
+
+def first_path_search(powers, noise_log2, scale, floor=0):
+    """Returns (tap, no_path, floor_rejected)."""
+    tap, no_path, rejecting = first_path_rejects(powers, noise_log2, scale, floor)
+    return tap, no_path, bool(rejecting)
+
+
+def tap_mask(taps):
+    return sum(1 << t for t in taps)
+
+
+def mask_taps(mask):
+    return [t for t in range(mask.bit_length()) if mask >> t & 1]
 
 
 def first_path(powers, noise_log2, scale, floor=0):
@@ -459,9 +474,9 @@ def finder_windows(cir, parity, config, shift_row, window_taps=DEFAULT_WINDOW_TA
 
 
 def finder_search(cir, parity, config, shift_row, window_taps=DEFAULT_WINDOW_TAPS):
-    """(tap, no_path, floor_rejected) of the first-path search."""
+    """(tap, no_path, rejecting taps) of the first-path search."""
     aligned, _, _ = finder_windows(cir, parity, config, shift_row, window_taps)
-    return first_path_search(tap_powers(aligned), config["noise_log2"], config["scale"], config["floor"])
+    return first_path_rejects(tap_powers(aligned), config["noise_log2"], config["scale"], config["floor"])
 
 
 def post_process(cir, parity, config, shift_row, saturated, steering, window_taps=DEFAULT_WINDOW_TAPS):
@@ -475,8 +490,7 @@ def post_process(cir, parity, config, shift_row, saturated, steering, window_tap
 
     aligned, shifts, frame_shift = finder_windows(cir, parity, config, shift_row, window_taps)
     powers = tap_powers(aligned)
-    tap, no_path, floor_rejected = first_path_search(powers, config["noise_log2"], config["scale"],
-                                                     config["floor"])
+    tap, no_path, rejecting = first_path_rejects(powers, config["noise_log2"], config["scale"], config["floor"])
 
     thetas = [cordic_vectoring(*split_word(word(reference, v, tap))) for v in range(3)]
     phases, d1, d2 = drift_phases(thetas[0], thetas[1], thetas[2], mid_slot)
@@ -486,7 +500,8 @@ def post_process(cir, parity, config, shift_row, saturated, steering, window_tap
     record = pack_record(no_path, saturated, frame_shift, tap, index, power, config["az_log2"])
     detail = {
         "parity": parity, "shifts": shifts, "frame_shift": frame_shift, "powers": powers,
-        "tap": tap, "no_path": no_path, "floor_rejected": floor_rejected, "thetas": thetas, "d1": d1, "d2": d2,
+        "tap": tap, "no_path": no_path, "floor_rejected": bool(rejecting),
+        "rejecting": rejecting, "thetas": thetas, "d1": d1, "d2": d2,
         "phases": phases, "windows": aligned, "aligned": [aligned[a][tap] for a in range(ANTENNAS)],
         "corrected": corrected, "index": index, "power": power, "grid_powers": grid_powers,
         "ties": [g for g, p in enumerate(grid_powers) if p == power],
@@ -506,7 +521,7 @@ class Frame:
         self.saturated = False
         self.end_cycle = None
         self.record = None
-        self.search_rejects = None      # floor_rejected of a search that has started
+        self.search_rejects = None      # rejecting taps of a search that has started
 
 
 class Segment:
@@ -608,7 +623,7 @@ class LoryModel:
         parity = self.frames_started & 1
         self.frame = Frame(self.frames_started, parity, self.registers.config())
         self.frames_started += 1
-        self.frame_rejected.append(False)
+        self.frame_rejected.append([])
         self.state = "frame"
         self.event("frame %d starts, parity %d" % (self.frame.number, parity))
         config = self.frame.config
@@ -702,7 +717,7 @@ class LoryModel:
         detail["cycle"] = self.cycle
         if detail["floor_rejected"]:
             self.status |= STATUS_FLOOR_REJECTED
-            self.frame_rejected[frame.number] = True
+            self.frame_rejected[frame.number] = detail["rejecting"]
             self.event("floor_rejected")
         self.records.append(record)
         self.details.append(detail)
@@ -762,6 +777,7 @@ def simulate(writes, steering_rows, beats, trailing_idle, window_taps=DEFAULT_WI
 # CASE FILES
 
 SENTINEL_STIM = (1 << 96) - 1
+REJECTED_END = (1 << 64) - 1
 IDLE_ONLY_FLAG = 1 << 66
 
 
@@ -833,10 +849,10 @@ def read_expected(directory):
     final = read_hex(os.path.join(directory, "final.hex"))
     if len(final) != 4:
         raise ValueError("final.hex must hold 4 lines")
-    rejected = until_sentinel("rejected.hex", 0xF)
-    if any(flag > 1 for flag in rejected):
-        raise ValueError("rejected.hex holds a value other than 0 or 1")
-    return records, cir, final, [bool(flag) for flag in rejected]
+    rejected = until_sentinel("rejected.hex", REJECTED_END)
+    if any(mask & 1 for mask in rejected):
+        raise ValueError("rejected.hex sets floor_rejected at tap 0, which is always a noise tap")
+    return records, cir, final, [mask_taps(mask) for mask in rejected]
 
 
 def check_case(directory, window_taps=DEFAULT_WINDOW_TAPS, verbose=False):

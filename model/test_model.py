@@ -2,6 +2,7 @@ import math
 import os
 import random
 import sys
+import tempfile
 import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -237,6 +238,48 @@ class FloorRejected(unittest.TestCase):
     def test_noise_taps_never_set(self):
         powers = [3 * self.step, 1, 1, 1, 0, 5 * self.step]
         self.assertEqual(model.first_path_search(powers, 2, 0x10, 4), (5, False, False))
+
+    def test_rejecting_taps(self):
+        # every crossing under the floor before the first path, none after it
+        powers = [1, 1, 1, 1, 3 * self.step, 0, 2 * self.step, 4 * self.step, 3 * self.step]
+        self.assertEqual(model.first_path_rejects(powers, 2, 0x10, 3), (7, False, [4, 6]))
+        self.assertEqual(model.first_path_rejects(powers, 2, 0x10, 4), (7, True, [4, 6, 7, 8]))
+        self.assertEqual(model.first_path_rejects(powers, 2, 0x10, 0), (4, False, []))
+
+    def test_rejecting_taps_agree_with_the_flag(self):
+        rng = random.Random(9)
+        for _ in range(2000):
+            powers = [rng.randrange(1 << rng.choice((4, 28, 34))) for _ in range(24)]
+            noise_log2, scale, floor = rng.randrange(4), rng.randrange(256), rng.randrange(256)
+            tap, no_path, taps = model.first_path_rejects(powers, noise_log2, scale, floor)
+            self.assertEqual(model.first_path_search(powers, noise_log2, scale, floor), (tap, no_path, bool(taps)))
+            self.assertTrue(all((1 << noise_log2) <= t < (tap if not no_path else 24) or no_path for t in taps))
+
+    def test_tap_mask(self):
+        self.assertEqual(model.tap_mask([10, 11, 18, 19]), 0xC0C00)
+        self.assertEqual(model.mask_taps(0xC0C00), [10, 11, 18, 19])
+        self.assertEqual(model.mask_taps(0), [])
+
+    def test_rejected_file(self):
+        with tempfile.TemporaryDirectory() as directory:
+            def write(name, lines):
+                with open(os.path.join(directory, name), "w") as handle:
+                    handle.write("\n".join(lines) + "\n")
+            write("records.hex", ["f" * 16])
+            write("cir.hex", ["f" * 12])
+            write("final.hex", ["0"] * 4)
+            write("rejected.hex", ["0000000000400000", "0000000000000000", "f" * 16])
+            self.assertEqual(model.read_expected(directory)[3], [[22], []])
+            write("rejected.hex", ["0000000000000001", "f" * 16])
+            with self.assertRaises(ValueError):
+                model.read_expected(directory)
+
+    def test_frames_give_their_taps(self):
+        cases = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+        result, problems = model.check_case(os.path.join(cases, "floor_reset"))
+        self.assertEqual(problems, [])
+        self.assertEqual(result.frame_rejected, [[10, 11, 18, 19], [10]])
+        self.assertEqual([detail["rejecting"] for detail in result.details], result.frame_rejected)
 
     def test_write_one_to_clear(self):
         registers = model.Registers()

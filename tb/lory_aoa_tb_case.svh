@@ -9,6 +9,7 @@
   localparam logic [63:0] RECORD_END = {64{1'b1}};
   localparam logic [47:0] CIR_END    = {48{1'b1}};
   localparam logic [31:0] REGS_END   = 32'hFFFF_FFFF;
+  localparam logic [63:0] REJECTED_END = {64{1'b1}};
 
   string       case_name = "";
   logic [95:0] stim_mem   [STIM_MAX];
@@ -17,7 +18,7 @@
   logic [31:0] regs_mem   [REGS_MAX];
   logic [95:0] steer_mem  [256];
   logic [31:0] final_mem  [4];
-  logic [3:0]  rejected_mem [RECORD_MAX];
+  logic [63:0] rejected_mem [RECORD_MAX];
   int          rejected_total = 0;
   int          stim_lines = 0;
   int          record_total = 0;
@@ -158,7 +159,7 @@
     foreach (regs_mem[i]) regs_mem[i] = 32'h0;
     foreach (steer_mem[i]) steer_mem[i] = 96'h0;
     foreach (final_mem[i]) final_mem[i] = 32'h0;
-    foreach (rejected_mem[i]) rejected_mem[i] = 4'h0;
+    foreach (rejected_mem[i]) rejected_mem[i] = 64'h0;
 
     found = 1'b1;
     foreach (case_file_names[i])
@@ -211,10 +212,10 @@
       end
     rejected_total = -1;
     for (int i = 0; i < RECORD_MAX; i++)
-      if (rejected_mem[i] === 4'hF) begin
+      if (rejected_mem[i] === REJECTED_END) begin
         rejected_total = i;
         break;
-      end else if (rejected_mem[i] > 4'h1) begin
+      end else if ($isunknown(rejected_mem[i]) || rejected_mem[i][0]) begin
         break;
       end
     regs_total = -1;

@@ -24,7 +24,7 @@
 
   task automatic floor_search_starts(input int frame, input longint beat_cycle);
     floor_hold_beat = beat_cycle;
-    if (frame < 0 || frame >= rejected_total || rejected_mem[frame] != 4'h1)
+    if (frame < 0 || frame >= rejected_total || rejected_mem[frame] == 64'h0)
       return;
     floor_apply(beat_cycle);
     floor_window = 1'b1;
@@ -250,7 +250,7 @@
     watchdog_after(3.0e6 + 20.0 * real'(stim_cycles) * clk_period_ns);
     prepare_case();
     check_equal({name, ": frames"}, 64'(rejected_total), 64'h1);
-    check_equal({name, ": the frame sets floor_rejected"}, 64'(rejected_mem[0]), 64'h1);
+    check_equal({name, ": the frame sets floor_rejected"}, 64'(rejected_mem[0] != 64'h0), 64'h1);
 
     // reads: the last access cycle at which the bit is still clear
     floor_probe(1'b0, 0, 0, low, seen);
@@ -350,7 +350,7 @@
     load_case(name);
     watchdog_after(3.0e6 + 4.0 * real'(stim_cycles) * clk_period_ns);
     prepare_case();
-    check_equal({name, ": the first frame sets floor_rejected"}, 64'(rejected_mem[0]), 64'h1);
+    check_equal({name, ": the first frame sets floor_rejected"}, 64'(rejected_mem[0] != 64'h0), 64'h1);
     search_reset_cut(name, 1'b0);
     write_case_registers();
     search_reset_cut(name, 1'b1);

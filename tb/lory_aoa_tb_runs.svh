@@ -222,7 +222,7 @@
   localparam int FRAME_STARTS_MAX = 64;
 
   logic [63:0] other_records [RECORD_MAX];
-  logic [3:0]  other_rejected [RECORD_MAX];
+  logic [63:0] other_rejected [RECORD_MAX];
 
   function automatic logic [31:0] case_register(input logic [15:0] address);
     logic [31:0] value;
