@@ -56,24 +56,35 @@
 
   // FLOOR REJECTED STATE
   // What STATUS.floor_rejected holds, as of the access cycle of the last
-  // STATUS transfer taken into account. floor_window is high from the seg_end
-  // beat of slot L of a frame whose search sets the bit until its record is
-  // accepted; the search's own start and end cycles are applied to the
-  // expectation only when a later access passes them.
+  // STATUS transfer taken into account, and the cycles of the compares that
+  // set it in the current search, from the taps of rejected.hex. floor_window
+  // is high from the seg_end beat of slot L of a frame whose search sets the
+  // bit until its record is accepted.
+  localparam int FLOOR_SETS_MAX = 64;
+  localparam int FLOOR_CLOSES_MAX = 8;
+
   logic   floor_known = 1'b1;
   logic   floor_value = 1'b0;
   logic   floor_window = 1'b0;
   longint floor_search_start = -1;      // cycle of slot L's seg_end beat
-  longint floor_search_end = -1;        // cycle in which the record is accepted
-  logic   floor_search_entered = 1'b0;  // an access has passed its earliest set
-  logic   floor_search_cleared = 1'b0;  // a clear from its earliest set on
-  logic   floor_may_rise = 1'b0;        // no set seen since the search began or the last clear
-  int     floor_clears = 0;
+  logic [63:0] floor_search_taps = '0;
+  int     floor_set_total = 0;
+  int     floor_set_next = 0;
+  longint floor_set_cycle [FLOOR_SETS_MAX];
+  longint floor_set_fixed [FLOOR_SETS_MAX];   // the cycle without refused reads
+  int     floor_close_total = 0;
+  longint floor_close_cycle [FLOOR_CLOSES_MAX];
+  int     floor_close_antenna [FLOOR_CLOSES_MAX];
+  int     floor_clears = 0;             // in the current case
+  int     floor_clears_all = 0;
   int     floor_reads_checked = 0;
-  int     floor_reads_rise = 0;
-  int     floor_reads_unknown = 0;
-  int     floor_rises_seen = 0;
+  int     floor_reads_search = 0;
+  int     floor_reads_open = 0;
   int     floor_windows = 0;
+  int     floor_sets = 0;
+  int     floor_sets_moved = 0;
+  int     floor_clears_search = 0;
+  int     floor_clears_on_set = 0;
 
   // The seg_end of the last non-reference slot can be held back to a set
   // cycle, for the runs that meet the set with one transfer.
@@ -438,6 +449,8 @@
       pins_beat(line);
       if (search_begins)
         floor_search_starts(track_frames - 1, cycle);
+      else if (line[78] && was_open && track_slot >= 0)
+        floor_segment_closes(cycle, track_antenna);
       beat_slot7_end = slot7_end;
       beat_measured_end = line[78] && measuring_segment;
       if (line[78])

@@ -1,19 +1,12 @@
   // FLOOR REJECTED EXPECTATION
   // A STATUS read returns bit 6 as the register holds it in the read's access
   // cycle, and a clear takes effect at the end of the write's access cycle
-  // unless a compare sets the bit in that cycle. In a frame whose search sets
-  // the bit the compares that do so are not seen at the pins: they lie after
-  // the earliest set and before the record. Up to the first read that finds
-  // the bit set, a read there may return either value (floor_reads_rise).
+  // unless a compare sets the bit in that cycle. The compare of tap t comes
+  // in cycle 2W + 22 + 6t after slot L's seg_end beat, later by one cycle for
+  // every cycle in which an unload's write to the same antenna refuses the
+  // finder's read. The set is seen from the next cycle on.
   function automatic int floor_last_slot();
     return (shadow_mid_slot == 6) ? 5 : 6;
-  endfunction
-
-  // Slot L's unload issues its last write in cycle 2W + 6 after the seg_end
-  // beat and the finder reads one word a cycle after it, so the compare of
-  // tap 1, the first that can set the bit, comes in cycle 2W + 18 or later.
-  function automatic longint floor_first_set();
-    return floor_search_start + 2 * window_taps + 18;
   endfunction
 
   function automatic logic has_suffix(input string name, input string suffix);
@@ -22,6 +15,37 @@
     return name.substr(name.len() - suffix.len(), name.len() - 1) == suffix;
   endfunction
 
+  // An unload writes its W words in cycles W + 7 to 2W + 6 after its seg_end beat.
+  function automatic logic floor_unload_writes(input int antenna, input longint at);
+    for (int i = 0; i < floor_close_total; i++)
+      if (floor_close_antenna[i] == antenna && at >= floor_close_cycle[i] + window_taps + 7
+          && at <= floor_close_cycle[i] + 2 * window_taps + 6)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The finder asks for one word a cycle, antennas 0 to 5 of each tap, from
+  // cycle 2W + 10, and compares the tap 7 cycles after asking for antenna 5.
+  task automatic floor_plan_sets();
+    longint ask;
+    ask = floor_search_start + 2 * window_taps + 10;
+    floor_set_total = 0;
+    for (int t = 0; t < window_taps && t < FLOOR_SETS_MAX; t++) begin
+      for (int a = 0; a < 6; a++) begin
+        while (floor_unload_writes(a, ask))
+          ask = ask + 1;
+        if (a < 5)
+          ask = ask + 1;
+      end
+      if (floor_search_taps[t]) begin
+        floor_set_cycle[floor_set_total] = ask + 7;
+        floor_set_fixed[floor_set_total] = floor_search_start + 2 * window_taps + 22 + 6 * t;
+        floor_set_total = floor_set_total + 1;
+      end
+      ask = ask + 1;
+    end
+  endtask
+
   task automatic floor_search_starts(input int frame, input longint beat_cycle);
     floor_hold_beat = beat_cycle;
     if (frame < 0 || frame >= rejected_total || rejected_mem[frame] == 64'h0)
@@ -29,78 +53,95 @@
     floor_apply(beat_cycle);
     floor_window = 1'b1;
     floor_search_start = beat_cycle;
-    floor_search_end = -1;
-    floor_search_entered = 1'b0;
-    floor_search_cleared = 1'b0;
+    floor_search_taps = rejected_mem[frame];
+    floor_set_next = 0;
+    floor_close_total = 0;
+    floor_plan_sets();
     floor_windows = floor_windows + 1;
+    floor_sets = floor_sets + floor_set_total;
   endtask
+
+  // A later segment's unload may refuse the finder's reads and move the
+  // compares that come after it.
+  task automatic floor_segment_closes(input longint beat_cycle, input int antenna);
+    if (floor_search_start < 0 || floor_set_next >= floor_set_total || floor_close_total >= FLOOR_CLOSES_MAX)
+      return;
+    floor_close_cycle[floor_close_total] = beat_cycle;
+    floor_close_antenna[floor_close_total] = antenna;
+    floor_close_total = floor_close_total + 1;
+    floor_plan_sets();
+  endtask
+
+  function automatic int floor_first_tap();
+    for (int t = 0; t < 64; t++)
+      if (floor_search_taps[t])
+        return t;
+    return -1;
+  endfunction
 
   task automatic floor_search_ended(input longint accept_cycle);
-    if (!floor_window)
-      return;
     floor_window = 1'b0;
-    floor_search_end = accept_cycle;
   endtask
 
-  // Applies the search's earliest set and its end to an access in cycle `access`.
+  // Applies every set whose compare came before cycle `access`.
   task automatic floor_apply(input longint access);
-    if (floor_search_start < 0)
-      return;
-    if (!floor_search_entered && access > floor_first_set()) begin
-      floor_search_entered = 1'b1;
-      floor_may_rise = floor_known && !floor_value;
-    end
-    if (floor_search_end >= 0 && access >= floor_search_end) begin
-      if (!floor_search_cleared) begin
-        floor_known = 1'b1;
-        floor_value = 1'b1;
-      end else if (floor_may_rise) begin
-        floor_known = 1'b0;
-      end
-      floor_may_rise = 1'b0;
-      floor_search_start = -1;
-      floor_search_end = -1;
+    while (floor_set_next < floor_set_total && floor_set_cycle[floor_set_next] < access) begin
+      floor_known = 1'b1;
+      floor_value = 1'b1;
+      floor_take_set();
     end
   endtask
 
-  task automatic floor_read_at(input longint access, input logic [31:0] data);
-    floor_apply(access);
-    if (!floor_known) begin
-      floor_reads_unknown = floor_reads_unknown + 1;
-      floor_known = 1'b1;
-      floor_value = data[6];
-      floor_may_rise = floor_search_entered && floor_search_start >= 0 && !data[6];
-      return;
-    end
-    if (floor_may_rise) begin
-      floor_reads_rise = floor_reads_rise + 1;
-      if (data[6]) begin
-        floor_value = 1'b1;
-        floor_may_rise = 1'b0;
-        floor_rises_seen = floor_rises_seen + 1;
-      end
+  task automatic floor_take_set();
+    if (floor_set_cycle[floor_set_next] != floor_set_fixed[floor_set_next])
+      floor_sets_moved = floor_sets_moved + 1;
+    floor_set_next = floor_set_next + 1;
+  endtask
+
+  function automatic logic floor_set_before(input longint limit);
+    return floor_set_next < floor_set_total && floor_set_cycle[floor_set_next] <= limit;
+  endfunction
+
+  function automatic logic floor_in_search();
+    return floor_window || floor_set_next < floor_set_total;
+  endfunction
+
+  // A read whose access cycle is known to lie in first to last.
+  task automatic floor_read_at(input longint first, input longint last, input logic [31:0] data);
+    floor_apply(first);
+    if (floor_in_search())
+      floor_reads_search = floor_reads_search + 1;
+    if (!floor_known || (!floor_value && floor_set_before(last - 1))) begin
+      floor_reads_open = floor_reads_open + 1;
       return;
     end
     checks = checks + 1;
     floor_reads_checked = floor_reads_checked + 1;
     if (data[6] !== floor_value)
-      fail($sformatf("STATUS reads %h with its access in cycle %0d: floor_rejected %b, expected %b", data, access,
-                     data[6], floor_value));
+      fail($sformatf("STATUS reads %h with its access in cycle %0d%s: floor_rejected %b, expected %b", data, first,
+                     (last > first) ? $sformatf(" to %0d", last) : "", data[6], floor_value));
   endtask
 
-  task automatic floor_clear_at(input longint access);
+  // A clear in first to last: a set in the clear's own cycle wins.
+  task automatic floor_clear_at(input longint first, input longint last);
     floor_clears = floor_clears + 1;
-    floor_apply(access);
-    floor_known = 1'b1;
-    floor_value = 1'b0;
-    if (floor_search_start >= 0 && access >= floor_first_set()) begin
-      floor_search_entered = 1'b1;
-      floor_search_cleared = 1'b1;
-      floor_may_rise = 1'b1;
+    floor_clears_all = floor_clears_all + 1;
+    floor_apply(first);
+    if (floor_in_search())
+      floor_clears_search = floor_clears_search + 1;
+    if (first == last && floor_set_before(first)) begin
+      floor_clears_on_set = floor_clears_on_set + 1;
+      floor_apply(first + 1);
+      return;
     end
+    floor_known = !floor_set_before(last);
+    floor_value = 1'b0;
+    while (floor_set_before(last))
+      floor_take_set();
   endtask
 
   task automatic floor_transfer_done(input int i);
+    longint first;
     if (!transfer_sel[i] || !transfer_trans[i][1] || transfer_resp[i] !== 1'b0)
       return;
     if (transfer_addr[i] != STATUS || transfer_size[i] != 3'd2)
@@ -108,21 +149,17 @@
     if (transfer_write[i] && !transfer_wdata[i][6])
       return;
 
-    // Without its access cycle a transfer is placed only when no search is pending.
-    if (transfer_access[i] < 0 && (floor_window || floor_search_start >= 0)) begin
-      if (transfer_write[i]) begin
-        floor_clears = floor_clears + 1;
-        floor_known = 1'b0;
-        floor_search_cleared = 1'b1;
-      end else begin
-        floor_reads_unknown = floor_reads_unknown + 1;
-      end
-      return;
+    // Without its access cycle a transfer lies between its address phase and its completion.
+    first = transfer_access[i];
+    if (first < 0) begin
+      first = clk_edge_after(transfer_address_at[i], 1);
+      if (first < 0)
+        first = transfer_end_cycle[i];
     end
     if (transfer_write[i])
-      floor_clear_at(transfer_access[i] < 0 ? cycle : transfer_access[i]);
+      floor_clear_at(first, (transfer_access[i] < 0) ? transfer_end_cycle[i] : first);
     else
-      floor_read_at(transfer_access[i] < 0 ? cycle : transfer_access[i], transfer_rdata[i]);
+      floor_read_at(first, (transfer_access[i] < 0) ? transfer_end_cycle[i] : first, transfer_rdata[i]);
   endtask
 
   // A clear cut by hresetn is done once or not at all.
@@ -130,8 +167,8 @@
     if (data_index < 0 || transfer_done[data_index])
       return;
     if (transfer_write[data_index] && transfer_addr[data_index] == STATUS && transfer_wdata[data_index][6]) begin
+      floor_apply(cycle);
       floor_known = 1'b0;
-      floor_search_cleared = 1'b1;
     end
   endtask
 
@@ -139,8 +176,8 @@
     floor_known = 1'b0;
     floor_window = 1'b0;
     floor_search_start = -1;
-    floor_search_end = -1;
-    floor_may_rise = 1'b0;
+    floor_set_total = 0;
+    floor_set_next = 0;
   end
 
   always @(posedge rst_n) begin
@@ -151,7 +188,7 @@
   // With no clear during the case, the bit ends as the model says.
   task automatic floor_check_final();
     floor_apply(cycle);
-    if (floor_clears > 0 || !floor_known || floor_window || floor_search_start >= 0)
+    if (floor_clears > 0 || !floor_known || floor_window)
       return;
     checks = checks + 1;
     if (floor_value !== final_mem[2][6])
@@ -160,8 +197,9 @@
   endtask
 
   task automatic floor_report();
-    $display("floor_rejected: %0d STATUS reads compared, %0d in a search before a read saw its set, %0d first reads after a clear in a search or without an access cycle; %0d searches that set it, %0d sets seen by a read",
-             floor_reads_checked, floor_reads_rise, floor_reads_unknown, floor_windows, floor_rises_seen);
+    $display("floor_rejected: %0d STATUS reads compared, %0d of them in a search, %0d open; %0d searches with %0d sets, %0d sets moved by an unload; %0d clears, %0d in a search, %0d in the cycle of a set",
+             floor_reads_checked, floor_reads_search, floor_reads_open, floor_windows, floor_sets, floor_sets_moved,
+             floor_clears_all, floor_clears_search, floor_clears_on_set);
   endtask
 
   // HELD SEG_END
@@ -243,6 +281,7 @@
     int   middle;
     int   probes;
     int   reached;
+    int   predicted;
     logic seen;
     logic kept;
 
@@ -272,8 +311,11 @@
         low = reached;
     end
     check_equal({name, ": reads that bracket the set"}, 64'(high - low), 64'h1);
-    note($sformatf("%s: the set is in cycle %0d after the held seg_end, where a read finds the bit clear and one a cycle later finds it set, %0d read probes",
-                   name, low, probes));
+    predicted = int'(floor_set_cycle[0] - floor_search_start);
+    note($sformatf("%s: the set is in cycle %0d after the held seg_end, where a read finds the bit clear and one a cycle later finds it set, %0d read probes; the compare of tap %0d is in cycle %0d",
+                   name, low, probes, floor_first_tap(), predicted));
+    check_equal({name, ": cycle of the set found by reads against the first setting compare"}, 64'(low),
+                64'(predicted));
 
     // clears one cycle before the set, in it and after it, with the record
     // accepted in, before and after the access of the read that follows

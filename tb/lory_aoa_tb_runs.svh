@@ -89,7 +89,7 @@
     transfers_clear();
     case (noise[2:0])
       3'd0, 3'd1: begin
-        if (floor_known && floor_value && !floor_window && noise[3])
+        if (floor_known && floor_value && noise[3])
           transfer_push_write(STATUS, FLOOR_REJECTED);
         transfer_push_read(STATUS);
       end
