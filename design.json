@@ -69,7 +69,7 @@
       "+test=cordic,cordic_m6",
       "+test=markers,antenna,floor_clear,floor_reset",
       "+test=schedule,frame_gap,snapshot,floor_snapshot",
-      "+test=noise,threshold0,threshold1,threshold3,floor_top",
+      "+test=noise,threshold0,threshold1,threshold3,floor_top,floor_stall",
       "+test=ahb",
       "+test=resets",
       "+test=ready +seed=1",

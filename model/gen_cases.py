@@ -1328,6 +1328,27 @@ def case_floor_reset(rng, window_taps):
     return writes, steering, stream
 
 
+def case_floor_stall(rng, window_taps):
+    """One frame whose search sets the bit at tap 22 only and takes tap 23,
+    with slot 7 a one-beat segment that starts SEGMENT_GAP cycles after slot
+    6, so that its unload refuses the finder's reads of the reference antenna
+    from tap 21 on and moves the setting compare later."""
+    floor = REJECT_FLOOR * FLOOR_STEP
+    writes, stream = exact_case(rng, REJECT_FLOOR)
+    schedule = model.schedule_slots(0x163088)
+    offsets = [10] * 8
+    options = ideal_frame_options(rng, schedule, 0, EXACT_BEATS, offsets,
+                                  [(22, floor - FLOOR_STEP), (23, floor + FLOOR_STEP)])
+    options[7] = {"beats": options[7]["beats"][:1], "gap": SEGMENT_GAP}
+    emit_frame(stream, rng, schedule, None, None, offsets, options=options)
+    stream.finish()
+    steering = steering_table(5, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    check_rejected("floor_stall", result, [(23, False, True)])
+    require(result.frame_rejected == [[22]], "floor_stall: rejecting taps %s" % result.frame_rejected)
+    return writes, steering, stream
+
+
 CASES = [
     ("frames", case_frames, 1),
     ("workload", case_workload, 2),
@@ -1355,6 +1376,7 @@ CASES = [
     ("floor_over", case_floor_over, 21),
     ("floor_clear", case_floor_clear, 22),
     ("floor_reset", case_floor_reset, 23),
+    ("floor_stall", case_floor_stall, 24),
 ]
 
 

@@ -336,6 +336,44 @@
     end
   endtask
 
+  // COMPARE MOVED BY AN UNLOAD
+  // Slot 7's unload refuses the finder's reads of the reference antenna, so
+  // the setting compare comes later than in a search without it. Reads a
+  // cycle after the unmoved compare and in the moved one find the bit clear,
+  // and one a cycle after the moved compare finds it set.
+  task automatic run_floor_stall(input string name);
+    int   fixed;
+    int   moved;
+    int   reached;
+    logic seen;
+
+    load_case(name);
+    watchdog_after(3.0e6 + 8.0 * real'(stim_cycles) * clk_period_ns);
+    prepare_case();
+    check_equal({name, ": frames"}, 64'(rejected_total), 64'h1);
+    check_equal({name, ": the frame sets floor_rejected"}, 64'(rejected_mem[0] != 64'h0), 64'h1);
+    floor_search_taps = rejected_mem[0];
+    fixed = 2 * window_taps + 22 + 6 * floor_first_tap();
+
+    floor_probe(1'b0, fixed + 1, 0, reached, seen);
+    moved = int'(floor_set_cycle[0] - floor_search_start);
+    note($sformatf("%s: the compare of tap %0d moves from cycle %0d to %0d after the held seg_end; a read in cycle %0d finds floor_rejected %b",
+                   name, floor_first_tap(), fixed, moved, reached, seen));
+    check_equal($sformatf("%s: floor_rejected read in cycle %0d", name, reached), 64'(seen), 64'h0);
+    checks = checks + 1;
+    if (moved <= fixed + 1)
+      fail($sformatf("%s: slot 7's unload moves the compare of tap %0d only to cycle %0d", name, floor_first_tap(), moved));
+    for (int step = 0; step <= 1; step++) begin
+      floor_probe(1'b0, moved + step, 0, reached, seen);
+      note($sformatf("%s: a read in cycle %0d after the held seg_end finds floor_rejected %b", name, reached, seen));
+      check_equal($sformatf("%s: floor_rejected read in cycle %0d", name, reached), 64'(seen), 64'(step));
+    end
+
+    // the whole case after a reset, with the steering table kept
+    prepare_case(1'b0);
+    play_case_and_check();
+  endtask
+
   // CORE RESET IN THE SEARCH
   // The first frame of the case sets floor_rejected. rst_n falls in its
   // search, once while the bit is still clear and once after it is set; the

@@ -331,6 +331,8 @@
           run_floor_clear(name);
         end else if (has_suffix(name, "_reset")) begin
           run_search_reset(name);
+        end else if (has_suffix(name, "_stall")) begin
+          run_floor_stall(name);
         end else begin
           load_case(name);
           watchdog_for_case();
