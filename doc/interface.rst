@@ -214,7 +214,7 @@ A STATUS read returns the bit as the register holds it in the read's access cycl
 search of a frame that sets it, reads return 0 up to the cycle of the first compare that sets it,
 a read in that cycle included, and 1 from the next cycle on until a clear. That cycle follows the
 finder's pipeline and is not seen at the ports. The specification, section *Floor rejection*,
-bounds it.
+gives it in cycles after the ``seg_end`` beat of the frame's last non-reference slot.
 
 SCHEDULE (0x008)
 ~~~~~~~~~~~~~~~~

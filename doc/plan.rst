@@ -321,19 +321,39 @@ first path later or sent the frame to the fallback, and never with ``floor = 0``
 STATUS, the conflicts row of set against clear and what a core reset does to the bit are given
 in the interface specification, sections *STATUS* and *Resets*.
 
-A read during the search returns 0 up to the cycle of the first compare that sets the bit and 1
-after it. That cycle is bounded from the pins. Counting the ``seg_end`` beat of slot ``L`` at the
-pins as cycle 0, no compare sets the bit before cycle ``2W + 18`` (66 at ``W = 24``):
+Each compare comes in a cycle that follows from the pins, and the bench checks it. Counting the
+``seg_end`` beat of slot ``L`` at the pins as cycle 0, the finder compares tap ``t`` in cycle
+``2W + 22 + 6t`` (82 + 6t at ``W = 24``). A STATUS read whose access cycle is that cycle still
+returns the bit as it was, a read in any later cycle sees the set, and a clear in that cycle
+leaves the bit set. The cycle follows from the pipeline:
 
-* slot ``L``'s unload issues its last write in cycle ``2W + 6`` (section *Unload time*), and the
-  finder starts after it,
-* the finder reads one word a cycle, six for each tap, and its compares follow the reads,
-* tap 1 is the first that can set the bit, since ``N`` is 1 or more, and its compare needs the
-  twelve words of taps 0 and 1.
+* slot ``L``'s unload issues its last write with ``unload_done`` in cycle ``2W + 6`` (section
+  *Unload time*). Frame control raises ``finder_due`` in cycle ``2W + 7`` and ``finder_start`` in
+  ``2W + 8``, and the finder's set-up cycle is ``2W + 9``,
+* from cycle ``2W + 10`` the finder asks for one CIR word a cycle, antennas 0 to 5 of tap 0, then
+  of tap 1 and so on, so it asks for antenna 5 of tap ``t`` in cycle ``2W + 15 + 6t``,
+* the word is valid 3 cycles after the request is granted (section *Memories*), and the
+  alignment, the two squaring stages and the sum over the antennas take 4 more, so ``tap_valid``
+  is high in cycle ``2W + 22 + 6t``.
 
-No compare sets it once the frame's record is out. Added pipeline stages move the compares later,
-so the bound holds for them too. In the floor_clear case the only setting compare, of tap 10,
-comes in cycle 130.
+One event moves the compares. A read of the finder is refused in a cycle in which an unload
+writes the SRAM of the same antenna, and each refused cycle moves that read and every later
+compare one cycle later. An unload writes its ``W`` words in cycles ``W + 7`` to ``2W + 6`` after
+its own ``seg_end`` beat, and the finder asks for its last word in cycle ``8W + 9``, so only a
+segment that ends ``7W + 2`` cycles or less after slot ``L`` (170 at ``W = 24``) can move a
+compare, and only while the finder still reads that segment's antenna. It takes short segments.
+The front end's segments of 4,096 beats last about 4,370 cycles and never do it. In the
+floor_stall case slot 7 is one beat long and ends 151 cycles after slot 6, its writes refuse the
+finder's reads of the reference antenna at tap 21 for 22 cycles, and the compare of tap 22 comes
+in cycle 224 instead of 202.
+
+Nothing else moves them. AHB accesses to an SRAM take only cycles that the datapath leaves free,
+the drift corrector reads only after the finder is done, the finder's clock runs while any of its
+stages holds work, and register writes reach the search through the frame's snapshot, which the
+finder takes at its start. A post-processing abort or a new finder start flushes the pipeline, so
+no compare of the stopped search sets the bit, and none sets it once the frame's record is out. A
+pipeline stage added in the finder moves every compare one cycle later and changes this rule. In
+the floor_clear case the only setting compare, of tap 10, comes in cycle 130.
 
 Drift corrector
 ~~~~~~~~~~~~~~~
@@ -1197,8 +1217,9 @@ File              Content
 ``cir.hex``       Expected final CIR words for every word written, 48 bits: [47:44] antenna, [43:32]
                   address, [31:0] data. Sentinel all F.
 ``final.hex``     Expected SHIFT0, SHIFT1, STATUS bits 6:0 and COUNTS, four lines.
-``rejected.hex``  One line for each frame started, ``1`` where the frame's search sets
-                  ``floor_rejected`` and ``0`` otherwise. Sentinel ``F``.
+``rejected.hex``  One line for each frame started, 16 digits: bit ``t`` is set where the compare of
+                  tap ``t`` in the frame's search sets ``floor_rejected``, and the line is 0 where
+                  the search does not set it. Sentinel all F.
 ================  ===================================================================================
 
 The model refuses a stimulus whose outcome would depend on pipeline depth or on unload and
