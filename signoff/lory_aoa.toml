@@ -152,6 +152,13 @@ name = "floor_clear_wins"
 patch = "tests/faults/floor_clear_wins.patch"
 fails = "bench"
 
+# floor_rejected is set a cycle after the compare that sets it: the floor_clear probe finds the
+# set a cycle after the compare of tap 10, and reads in that cycle find the bit still clear.
+[[fault]]
+name = "floor_rejected_late"
+patch = "tests/faults/floor_rejected_late.patch"
+fails = "bench"
+
 [[fault]]
 name = "early_core_reset"
 patch = "tests/faults/early_core_reset.patch"
