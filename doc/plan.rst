@@ -1312,6 +1312,8 @@ schedule, frame_gap, snapshot   floor_snapshot with floor_snapshot_next: DETECT 
                                 of its own frame's first ``seg_start``.
 noise, threshold0, threshold1,  floor_top: a floor of 255, above every tap, on the noise case's
 threshold3                      stimulus, so every record is the no-path record of the noise case.
+                                floor_stall: slot 7's unload moves the only setting compare, of
+                                tap 22, 22 cycles later (below).
 ==============================  ===================================================================
 
 The ahb run also reads DETECT bits 23:16 back (review case E3).
@@ -1329,22 +1331,23 @@ computed from the period, because the simulator rounds each half period to its 1
 * a transfer whose request edge, acknowledge edge or closing edge meets an edge of the other clock
   in the same time step, where the synchronizer could go either way.
 
-Bit 6 of every STATUS read is compared with what the interface specification, section *STATUS*,
-lets it return in the read's access cycle. Outside searches that set the bit, and between frames,
-that is the value the cases give and the clears leave. In the search of a frame whose
-``rejected.hex`` line is 1, from the ``seg_end`` beat of slot ``L`` to the acceptance of its record,
-the bench knows the bound of section *Floor rejection* and the record but not the cycle of the
-compare:
+Bit 6 of every STATUS read is compared with the value that the register holds in the read's
+access cycle (interface specification, section *STATUS*). The bench takes the taps of each frame
+from ``rejected.hex`` and places their compares by the rule of section *Floor rejection*, counted
+from the ``seg_end`` beat of slot ``L`` as it was driven. It keeps the ``seg_end`` beats of the
+segments that follow and moves a compare by each cycle in which one of their unloads writes the
+antenna that the finder asks for. Its expectation follows these events in order:
 
-* a read whose access is in cycle ``2W + 18`` or earlier returns the value from before the search,
-* after that, until a read finds the bit set, a read may return either value, and the first 1
-  places the set (these reads are counted as placing the set),
-* every later read returns 1 until a clear, and so does every read after the record,
-* after a clear from cycle ``2W + 18`` on, a later compare may set the bit again or not, so the first
-  read after the record is counted and taken as it comes, and later reads must agree with it.
+* a read sees a set from the cycle after its compare on,
+* a clear takes effect at the end of its access cycle, unless a compare comes in that cycle, and a
+  later compare of the same search sets the bit again,
+* a core reset clears the bit and ends the search.
 
-Between frames the bench clears the bit with a write of 1 in its AHB traffic, so that each frame is
-seen on its own.
+A transfer without an access cycle lies between the ``clk`` cycle after its address phase and the
+cycle in which it completes. A read of that kind is compared where no compare falls in those
+cycles and is counted as open otherwise, and a clear of that kind leaves the bit unknown until the
+next compare. The bench's traffic writes 1 to bit 6 at random whenever the bit is set, in searches
+too, so that reads also meet the compares that follow a clear.
 
 floor_clear replays its one frame with the ``seg_end`` beat of slot 6 held back, so that one STATUS
 transfer has its access a chosen number of cycles after that beat. The bench picks the first
@@ -1352,12 +1355,16 @@ transfer has its access a chosen number of cycles after that beat. The bench pic
 meeting edges, and holds the beat until the cycle that gives the distance wanted. It therefore
 needs no particular phase of ``hclk`` against ``clk``. Reads bracket the set between two accesses
 one cycle apart: the later finds the bit set and the earlier, in the cycle of the set, finds it
-clear. Clears one cycle before the set, in it and one cycle after it must leave the bit 1, 1 and
-0. After each clear the record is held with ``aoa_ready`` low and accepted in the access cycle of
-the read that gives the result, the cycle before it or two after it, and bit 10 of that read must
-show which.
+clear. That cycle must be the one of the compare of tap 10 (130). Clears one cycle before the set,
+in it and one cycle after it must leave the bit 1, 1 and 0. After each clear the record is held
+with ``aoa_ready`` low and accepted in the access cycle of the read that gives the result, the
+cycle before it or two after it, and bit 10 of that read must show which.
 
-The bench of commit 1f8d395 passed all twelve runs at both clocks (``make bench`` at 7.518 ns,
+floor_stall replays its frame in the same way with reads a cycle after the compare of tap 22 as it
+would come without slot 7's unload (cycle 203), in the cycle of the moved compare (224) and a cycle
+after it, which must return 0, 0 and 1. It then plays the case after a reset.
+
+The bench of commit 08b1cc2 passed all twelve runs at both clocks (``make bench`` at 7.518 ns,
 build/signoff/bench, and ``make bench-150`` at 6.667 ns, build/signoff/bench_150):
 
 ===============================================  =====  ============  ============  ===================
@@ -1365,47 +1372,58 @@ Figure                                           Limit  7.518 ns      6.667 ns  
 ===============================================  =====  ============  ============  ===================
 ``angle_latency_cycles``                         1,200  906           906           workload
                                                                                     (``m = 4``)
-Angle latency, worst over the runs               1,200  1,024         1,024         threshold cases
+Angle latency, worst over the runs               1,200  1,052         1,052         floor_stall
 ``unload_cycles``                                136    69            71            workload, AHB
                                                                                     read-back
-Time in the twelve runs, longest run             40 s   27.6, 5.2 s   23.4, 4.1 s   all
+Time in the twelve runs, longest run             40 s   29.6, 5.5 s   31.8, 5.4 s   all
 Set in floor_clear, cycles after slot 6's end           130           130           markers
-STATUS reads compared for bit 6                         4,948         4,458         all
-Reads in a search that placed the set                   44            44            all
-First reads after a clear in a search                   2             2             markers
-Searches that set the bit, sets seen by a read          30, 20        30, 20        all
-Register transfers timed, untimed                       11,806, 381   10,480, 381   all
-STATUS reads compared for ``aoa_valid``, at its         4,971, 3      4,481, 6      all
+Compare of tap 22 in floor_stall, unmoved               224, 202      224, 202      noise
+STATUS reads compared for bit 6                         5,057         4,568         all
+Of these, reads in a search                             281           258           all
+Reads of bit 6 left open                                0             0             all
+Searches that set the bit, their compares               34, 64        34, 64        all
+Compares moved by an unload                             4             4             noise
+Clears of bit 6, in a search, in a compare's            39, 19, 1     38, 18, 1     all
+cycle
+Register transfers timed, untimed                       11,947, 383   10,651, 383   all
+STATUS reads compared for ``aoa_valid``, at its         5,034, 4      4,545, 4      all
 edges
 ===============================================  =====  ============  ============  ===================
 
-The threshold cases' 16-beat segments leave the finder late when it scans every tap, which gives
-the worst angle latency. The time in the runs follows the machine's load: the same bench took
-34.9 and 35.1 s in an earlier pair of runs. No transfer met an edge of the other clock at either
-period. The 381
-untimed transfers are the first after each reset, 351 of them in the resets run.
+The searches and compares count every replay of floor_clear, floor_reset and floor_stall. A
+compare cut off by a core reset in floor_reset is counted but never reached. floor_stall's short
+slot 7 leaves the finder and phase A late, which gives the worst angle latency. The time in the
+runs follows the machine's load: the bench before these cases took 27.6 s in one run and 34.9 s
+in another. No transfer met an edge of the other clock at either period. The 383 untimed
+transfers are the first after each reset, 351 of them in the resets run, and none of them fell
+where a compare could change its result.
 
-The same bench was run outside sign-off at ``clk`` periods of 6.667, 7.0 and 7.518 ns, each with
+A copy of the bench that also printed the cycles in which the finder drives its set, from inside
+the design, was run outside sign-off at ``clk`` periods of 6.667, 7.0 and 7.518 ns, each with
 ``hclk`` phases of 0.9, 3.3 and 11.7 ns (``+period_ns`` and ``+hclk_phase_ns``), and at 8.0 ns with
-a phase of 2.0 ns, where every other ``hclk`` edge meets a ``clk`` edge: all 120 runs passed, and
-floor_clear found the set in cycle 130 in each. A copy of the bench that also printed the
-register file's strobe from inside the design found the access cycle of every timed transfer equal
-to the strobe's cycle, 6,174 transfers in six runs over those periods and phases.
+a phase of 2.0 ns, where every other ``hclk`` edge meets a ``clk`` edge. All 120 runs passed, and
+the printed cycles equalled the compares that the bench had placed, 58 in each setting. No read
+was open but one at 8.0 ns, where the transfers whose edges meet are untimed (1,178 in the markers
+run) and a compare fell between one read's address phase and its completion.
 
 The bench as release 1.3 left it, run on its patched copy of the tree (commit 1d3c160) and on
 mainline up to commit 3678130, left 274 reads of bit 6 unchecked inside searches, and its
 floor_clear probe failed at 6.667 ns because it computed the ``clk`` edges from the nominal period
-(run record *Bench at the 150 MHz clock*).
+(run record *Bench at the 150 MHz clock*). The bench of commit 1f8d395 left 46 open, because it
+knew only a bound on the first compare, and passed a design that sets the bit a cycle late.
 
-Two planted faults test the floor logic in both sign-off configurations. In floor_rejected_ignored
-the finder never reports a rejection, and in floor_clear_wins a clear wins over a set in the same
-cycle. Sign-off's faults check at commit dff98fb (``--only faults``, build/signoff/faults_133 and
-faults_150) caught the first in the frames run and the second in the markers run at both clocks,
-where only the clear in the cycle of the set failed and every other run passed. The five faults
-of that check that need a built layout ended in errors there, since that build folder held no
-layout.
+Three planted faults test the floor logic in both sign-off configurations. In floor_rejected_ignored
+the finder never reports a rejection, in floor_clear_wins a clear wins over a set in the same
+cycle, and in floor_rejected_late the register takes the set a cycle after the compare. Sign-off's
+faults check at commit 1852f9d (``--only faults``, build/signoff/faults_late_133 and
+faults_late_150) caught the first in the frames run, the second in the markers run and the third
+in the markers run and the run that holds floor_stall at both clocks, and at 6.667 ns also in the
+frames run.
+The bench of commit 1f8d395, run outside sign-off on a copy of the tree with floor_rejected_late
+applied, passed all twelve runs at both clocks. The five faults of that check that need a built
+layout ended in errors there, since that build folder held no layout.
 
-Sign-off's coverage and mutation checks of commit dff98fb (``make coverage`` and ``make mutants``,
+Sign-off's coverage and mutation checks of commit 1852f9d (``make coverage`` and ``make mutants``,
 build/signoff/coverage and build/signoff/mutants, with the gate checks as the second bench) pass at
 the bars of 90%, 26 of 30 and 14 of 20, with the figures of release 1.3's run on its patched copy:
 
@@ -1424,7 +1442,8 @@ mutants. The three branches left are the drift corrector's ``else`` of ``mid_see
 threshold-ready mutant and ``post_busy_seen`` stuck at 0 (section *Coverage and mutants*).
 ``make mutant-proofs`` proves the first equivalent on mainline's finder, ``floor_rejected`` output
 included, and both of its proofs passed at dff98fb. The drawn mutant of the ``floor_rejected``
-register, its held value inverted, was caught.
+register, its held value inverted, was caught. The exact check of bit 6 in searches changed none
+of these figures.
 
 Sign-off
 ~~~~~~~~

@@ -52,6 +52,9 @@ bench_2      bench at 6.667 ns, 15 of   n/a     n/a  n/a     n/a       n/a  n/a 
              16
 bench_2      bench at 6.667 and 7.518   n/a     n/a  n/a     n/a       n/a  n/a                1f8d395
              ns, 16 of 16 each
+bench_2      bench, bit 6 exact in      n/a     n/a  n/a     n/a       n/a  n/a                08b1cc2
+             searches, 16 of 16 at
+             both clocks
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
 The bench_2 rows are runs of the bench alone (``make bench-150`` and ``make bench``), with no layout.
