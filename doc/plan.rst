@@ -321,19 +321,39 @@ first path later or sent the frame to the fallback, and never with ``floor = 0``
 STATUS, the conflicts row of set against clear and what a core reset does to the bit are given
 in the interface specification, sections *STATUS* and *Resets*.
 
-A read during the search returns 0 up to the cycle of the first compare that sets the bit and 1
-after it. That cycle is bounded from the pins. Counting the ``seg_end`` beat of slot ``L`` at the
-pins as cycle 0, no compare sets the bit before cycle ``2W + 18`` (66 at ``W = 24``):
+Each compare comes in a cycle that follows from the pins, and the bench checks it. Counting the
+``seg_end`` beat of slot ``L`` at the pins as cycle 0, the finder compares tap ``t`` in cycle
+``2W + 22 + 6t`` (82 + 6t at ``W = 24``). A STATUS read whose access cycle is that cycle still
+returns the bit as it was, a read in any later cycle sees the set, and a clear in that cycle
+leaves the bit set. The cycle follows from the pipeline:
 
-* slot ``L``'s unload issues its last write in cycle ``2W + 6`` (section *Unload time*), and the
-  finder starts after it,
-* the finder reads one word a cycle, six for each tap, and its compares follow the reads,
-* tap 1 is the first that can set the bit, since ``N`` is 1 or more, and its compare needs the
-  twelve words of taps 0 and 1.
+* slot ``L``'s unload issues its last write with ``unload_done`` in cycle ``2W + 6`` (section
+  *Unload time*). Frame control raises ``finder_due`` in cycle ``2W + 7`` and ``finder_start`` in
+  ``2W + 8``, and the finder's set-up cycle is ``2W + 9``,
+* from cycle ``2W + 10`` the finder asks for one CIR word a cycle, antennas 0 to 5 of tap 0, then
+  of tap 1 and so on, so it asks for antenna 5 of tap ``t`` in cycle ``2W + 15 + 6t``,
+* the word is valid 3 cycles after the request is granted (section *Memories*), and the
+  alignment, the two squaring stages and the sum over the antennas take 4 more, so ``tap_valid``
+  is high in cycle ``2W + 22 + 6t``.
 
-No compare sets it once the frame's record is out. Added pipeline stages move the compares later,
-so the bound holds for them too. In the floor_clear case the only setting compare, of tap 10,
-comes in cycle 130.
+One event moves the compares. A read of the finder is refused in a cycle in which an unload
+writes the SRAM of the same antenna, and each refused cycle moves that read and every later
+compare one cycle later. An unload writes its ``W`` words in cycles ``W + 7`` to ``2W + 6`` after
+its own ``seg_end`` beat, and the finder asks for its last word in cycle ``8W + 9``, so only a
+segment that ends ``7W + 2`` cycles or less after slot ``L`` (170 at ``W = 24``) can move a
+compare, and only while the finder still reads that segment's antenna. It takes short segments.
+The front end's segments of 4,096 beats last about 4,370 cycles and never do it. In the
+floor_stall case slot 7 is one beat long and ends 151 cycles after slot 6, its writes refuse the
+finder's reads of the reference antenna at tap 21 for 22 cycles, and the compare of tap 22 comes
+in cycle 224 instead of 202.
+
+Nothing else moves them. AHB accesses to an SRAM take only cycles that the datapath leaves free,
+the drift corrector reads only after the finder is done, the finder's clock runs while any of its
+stages holds work, and register writes reach the search through the frame's snapshot, which the
+finder takes at its start. A post-processing abort or a new finder start flushes the pipeline, so
+no compare of the stopped search sets the bit, and none sets it once the frame's record is out. A
+pipeline stage added in the finder moves every compare one cycle later and changes this rule. In
+the floor_clear case the only setting compare, of tap 10, comes in cycle 130.
 
 Drift corrector
 ~~~~~~~~~~~~~~~
@@ -1197,8 +1217,9 @@ File              Content
 ``cir.hex``       Expected final CIR words for every word written, 48 bits: [47:44] antenna, [43:32]
                   address, [31:0] data. Sentinel all F.
 ``final.hex``     Expected SHIFT0, SHIFT1, STATUS bits 6:0 and COUNTS, four lines.
-``rejected.hex``  One line for each frame started, ``1`` where the frame's search sets
-                  ``floor_rejected`` and ``0`` otherwise. Sentinel ``F``.
+``rejected.hex``  One line for each frame started, 16 digits: bit ``t`` is set where the compare of
+                  tap ``t`` in the frame's search sets ``floor_rejected``, and the line is 0 where
+                  the search does not set it. Sentinel all F.
 ================  ===================================================================================
 
 The model refuses a stimulus whose outcome would depend on pipeline depth or on unload and
@@ -1291,6 +1312,8 @@ schedule, frame_gap, snapshot   floor_snapshot with floor_snapshot_next: DETECT 
                                 of its own frame's first ``seg_start``.
 noise, threshold0, threshold1,  floor_top: a floor of 255, above every tap, on the noise case's
 threshold3                      stimulus, so every record is the no-path record of the noise case.
+                                floor_stall: slot 7's unload moves the only setting compare, of
+                                tap 22, 22 cycles later (below).
 ==============================  ===================================================================
 
 The ahb run also reads DETECT bits 23:16 back (review case E3).
@@ -1308,22 +1331,23 @@ computed from the period, because the simulator rounds each half period to its 1
 * a transfer whose request edge, acknowledge edge or closing edge meets an edge of the other clock
   in the same time step, where the synchronizer could go either way.
 
-Bit 6 of every STATUS read is compared with what the interface specification, section *STATUS*,
-lets it return in the read's access cycle. Outside searches that set the bit, and between frames,
-that is the value the cases give and the clears leave. In the search of a frame whose
-``rejected.hex`` line is 1, from the ``seg_end`` beat of slot ``L`` to the acceptance of its record,
-the bench knows the bound of section *Floor rejection* and the record but not the cycle of the
-compare:
+Bit 6 of every STATUS read is compared with the value that the register holds in the read's
+access cycle (interface specification, section *STATUS*). The bench takes the taps of each frame
+from ``rejected.hex`` and places their compares by the rule of section *Floor rejection*, counted
+from the ``seg_end`` beat of slot ``L`` as it was driven. It keeps the ``seg_end`` beats of the
+segments that follow and moves a compare by each cycle in which one of their unloads writes the
+antenna that the finder asks for. Its expectation follows these events in order:
 
-* a read whose access is in cycle ``2W + 18`` or earlier returns the value from before the search,
-* after that, until a read finds the bit set, a read may return either value, and the first 1
-  places the set (these reads are counted as placing the set),
-* every later read returns 1 until a clear, and so does every read after the record,
-* after a clear from cycle ``2W + 18`` on, a later compare may set the bit again or not, so the first
-  read after the record is counted and taken as it comes, and later reads must agree with it.
+* a read sees a set from the cycle after its compare on,
+* a clear takes effect at the end of its access cycle, unless a compare comes in that cycle, and a
+  later compare of the same search sets the bit again,
+* a core reset clears the bit and ends the search.
 
-Between frames the bench clears the bit with a write of 1 in its AHB traffic, so that each frame is
-seen on its own.
+A transfer without an access cycle lies between the ``clk`` cycle after its address phase and the
+cycle in which it completes. A read of that kind is compared where no compare falls in those
+cycles and is counted as open otherwise, and a clear of that kind leaves the bit unknown until the
+next compare. The bench's traffic writes 1 to bit 6 at random whenever the bit is set, in searches
+too, so that reads also meet the compares that follow a clear.
 
 floor_clear replays its one frame with the ``seg_end`` beat of slot 6 held back, so that one STATUS
 transfer has its access a chosen number of cycles after that beat. The bench picks the first
@@ -1331,12 +1355,16 @@ transfer has its access a chosen number of cycles after that beat. The bench pic
 meeting edges, and holds the beat until the cycle that gives the distance wanted. It therefore
 needs no particular phase of ``hclk`` against ``clk``. Reads bracket the set between two accesses
 one cycle apart: the later finds the bit set and the earlier, in the cycle of the set, finds it
-clear. Clears one cycle before the set, in it and one cycle after it must leave the bit 1, 1 and
-0. After each clear the record is held with ``aoa_ready`` low and accepted in the access cycle of
-the read that gives the result, the cycle before it or two after it, and bit 10 of that read must
-show which.
+clear. That cycle must be the one of the compare of tap 10 (130). Clears one cycle before the set,
+in it and one cycle after it must leave the bit 1, 1 and 0. After each clear the record is held
+with ``aoa_ready`` low and accepted in the access cycle of the read that gives the result, the
+cycle before it or two after it, and bit 10 of that read must show which.
 
-The bench of commit 1f8d395 passed all twelve runs at both clocks (``make bench`` at 7.518 ns,
+floor_stall replays its frame in the same way with reads a cycle after the compare of tap 22 as it
+would come without slot 7's unload (cycle 203), in the cycle of the moved compare (224) and a cycle
+after it, which must return 0, 0 and 1. It then plays the case after a reset.
+
+The bench of commit 08b1cc2 passed all twelve runs at both clocks (``make bench`` at 7.518 ns,
 build/signoff/bench, and ``make bench-150`` at 6.667 ns, build/signoff/bench_150):
 
 ===============================================  =====  ============  ============  ===================
@@ -1344,47 +1372,58 @@ Figure                                           Limit  7.518 ns      6.667 ns  
 ===============================================  =====  ============  ============  ===================
 ``angle_latency_cycles``                         1,200  906           906           workload
                                                                                     (``m = 4``)
-Angle latency, worst over the runs               1,200  1,024         1,024         threshold cases
+Angle latency, worst over the runs               1,200  1,052         1,052         floor_stall
 ``unload_cycles``                                136    69            71            workload, AHB
                                                                                     read-back
-Time in the twelve runs, longest run             40 s   27.6, 5.2 s   23.4, 4.1 s   all
+Time in the twelve runs, longest run             40 s   29.6, 5.5 s   31.8, 5.4 s   all
 Set in floor_clear, cycles after slot 6's end           130           130           markers
-STATUS reads compared for bit 6                         4,948         4,458         all
-Reads in a search that placed the set                   44            44            all
-First reads after a clear in a search                   2             2             markers
-Searches that set the bit, sets seen by a read          30, 20        30, 20        all
-Register transfers timed, untimed                       11,806, 381   10,480, 381   all
-STATUS reads compared for ``aoa_valid``, at its         4,971, 3      4,481, 6      all
+Compare of tap 22 in floor_stall, unmoved               224, 202      224, 202      noise
+STATUS reads compared for bit 6                         5,057         4,568         all
+Of these, reads in a search                             281           258           all
+Reads of bit 6 left open                                0             0             all
+Searches that set the bit, their compares               34, 64        34, 64        all
+Compares moved by an unload                             4             4             noise
+Clears of bit 6, in a search, in a compare's            39, 19, 1     38, 18, 1     all
+cycle
+Register transfers timed, untimed                       11,947, 383   10,651, 383   all
+STATUS reads compared for ``aoa_valid``, at its         5,034, 4      4,545, 4      all
 edges
 ===============================================  =====  ============  ============  ===================
 
-The threshold cases' 16-beat segments leave the finder late when it scans every tap, which gives
-the worst angle latency. The time in the runs follows the machine's load: the same bench took
-34.9 and 35.1 s in an earlier pair of runs. No transfer met an edge of the other clock at either
-period. The 381
-untimed transfers are the first after each reset, 351 of them in the resets run.
+The searches and compares count every replay of floor_clear, floor_reset and floor_stall. A
+compare cut off by a core reset in floor_reset is counted but never reached. floor_stall's short
+slot 7 leaves the finder and phase A late, which gives the worst angle latency. The time in the
+runs follows the machine's load: the bench before these cases took 27.6 s in one run and 34.9 s
+in another. No transfer met an edge of the other clock at either period. The 383 untimed
+transfers are the first after each reset, 351 of them in the resets run, and none of them fell
+where a compare could change its result.
 
-The same bench was run outside sign-off at ``clk`` periods of 6.667, 7.0 and 7.518 ns, each with
+A copy of the bench that also printed the cycles in which the finder drives its set, from inside
+the design, was run outside sign-off at ``clk`` periods of 6.667, 7.0 and 7.518 ns, each with
 ``hclk`` phases of 0.9, 3.3 and 11.7 ns (``+period_ns`` and ``+hclk_phase_ns``), and at 8.0 ns with
-a phase of 2.0 ns, where every other ``hclk`` edge meets a ``clk`` edge: all 120 runs passed, and
-floor_clear found the set in cycle 130 in each. A copy of the bench that also printed the
-register file's strobe from inside the design found the access cycle of every timed transfer equal
-to the strobe's cycle, 6,174 transfers in six runs over those periods and phases.
+a phase of 2.0 ns, where every other ``hclk`` edge meets a ``clk`` edge. All 120 runs passed, and
+the printed cycles equalled the compares that the bench had placed, 58 in each setting. No read
+was open but one at 8.0 ns, where the transfers whose edges meet are untimed (1,178 in the markers
+run) and a compare fell between one read's address phase and its completion.
 
 The bench as release 1.3 left it, run on its patched copy of the tree (commit 1d3c160) and on
 mainline up to commit 3678130, left 274 reads of bit 6 unchecked inside searches, and its
 floor_clear probe failed at 6.667 ns because it computed the ``clk`` edges from the nominal period
-(run record *Bench at the 150 MHz clock*).
+(run record *Bench at the 150 MHz clock*). The bench of commit 1f8d395 left 46 open, because it
+knew only a bound on the first compare, and passed a design that sets the bit a cycle late.
 
-Two planted faults test the floor logic in both sign-off configurations. In floor_rejected_ignored
-the finder never reports a rejection, and in floor_clear_wins a clear wins over a set in the same
-cycle. Sign-off's faults check at commit dff98fb (``--only faults``, build/signoff/faults_133 and
-faults_150) caught the first in the frames run and the second in the markers run at both clocks,
-where only the clear in the cycle of the set failed and every other run passed. The five faults
-of that check that need a built layout ended in errors there, since that build folder held no
-layout.
+Three planted faults test the floor logic in both sign-off configurations. In floor_rejected_ignored
+the finder never reports a rejection, in floor_clear_wins a clear wins over a set in the same
+cycle, and in floor_rejected_late the register takes the set a cycle after the compare. Sign-off's
+faults check at commit 1852f9d (``--only faults``, build/signoff/faults_late_133 and
+faults_late_150) caught the first in the frames run, the second in the markers run and the third
+in the markers run and the run that holds floor_stall at both clocks, and at 6.667 ns also in the
+frames run.
+The bench of commit 1f8d395, run outside sign-off on a copy of the tree with floor_rejected_late
+applied, passed all twelve runs at both clocks. The five faults of that check that need a built
+layout ended in errors there, since that build folder held no layout.
 
-Sign-off's coverage and mutation checks of commit dff98fb (``make coverage`` and ``make mutants``,
+Sign-off's coverage and mutation checks of commit 1852f9d (``make coverage`` and ``make mutants``,
 build/signoff/coverage and build/signoff/mutants, with the gate checks as the second bench) pass at
 the bars of 90%, 26 of 30 and 14 of 20, with the figures of release 1.3's run on its patched copy:
 
@@ -1403,7 +1442,8 @@ mutants. The three branches left are the drift corrector's ``else`` of ``mid_see
 threshold-ready mutant and ``post_busy_seen`` stuck at 0 (section *Coverage and mutants*).
 ``make mutant-proofs`` proves the first equivalent on mainline's finder, ``floor_rejected`` output
 included, and both of its proofs passed at dff98fb. The drawn mutant of the ``floor_rejected``
-register, its held value inverted, was caught.
+register, its held value inverted, was caught. The exact check of bit 6 in searches changed none
+of these figures.
 
 Sign-off
 ~~~~~~~~

@@ -271,7 +271,8 @@ def write_case(root, name, writes, steering, stream, window_taps):
 
     write_lines(os.path.join(directory, "final.hex"), ["%08x" % value for value in result.final_registers()])
 
-    write_lines(os.path.join(directory, "rejected.hex"), ["%x" % flag for flag in result.frame_rejected] + ["f"])
+    write_lines(os.path.join(directory, "rejected.hex"),
+                ["%016x" % model.tap_mask(taps) for taps in result.frame_rejected] + ["f" * 16])
 
     checked, problems = model.check_case(directory, window_taps)
     if problems:
@@ -1252,7 +1253,8 @@ def check_rejected(name, result, expected):
                 "%s: frame %d gives tap %d, no_path %d, floor_rejected %d" % (name, k, detail["tap"],
                                                                             detail["no_path"],
                                                                             detail["floor_rejected"]))
-    require(result.frame_rejected == [r for _, _, r in expected], "%s: frames %s" % (name, result.frame_rejected))
+    require([bool(taps) for taps in result.frame_rejected] == [r for _, _, r in expected],
+            "%s: frames %s" % (name, result.frame_rejected))
 
 
 def case_floor_under(rng, window_taps):
@@ -1326,6 +1328,27 @@ def case_floor_reset(rng, window_taps):
     return writes, steering, stream
 
 
+def case_floor_stall(rng, window_taps):
+    """One frame whose search sets the bit at tap 22 only and takes tap 23,
+    with slot 7 a one-beat segment that starts SEGMENT_GAP cycles after slot
+    6, so that its unload refuses the finder's reads of the reference antenna
+    from tap 21 on and moves the setting compare later."""
+    floor = REJECT_FLOOR * FLOOR_STEP
+    writes, stream = exact_case(rng, REJECT_FLOOR)
+    schedule = model.schedule_slots(0x163088)
+    offsets = [10] * 8
+    options = ideal_frame_options(rng, schedule, 0, EXACT_BEATS, offsets,
+                                  [(22, floor - FLOOR_STEP), (23, floor + FLOOR_STEP)])
+    options[7] = {"beats": options[7]["beats"][:1], "gap": SEGMENT_GAP}
+    emit_frame(stream, rng, schedule, None, None, offsets, options=options)
+    stream.finish()
+    steering = steering_table(5, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    check_rejected("floor_stall", result, [(23, False, True)])
+    require(result.frame_rejected == [[22]], "floor_stall: rejecting taps %s" % result.frame_rejected)
+    return writes, steering, stream
+
+
 CASES = [
     ("frames", case_frames, 1),
     ("workload", case_workload, 2),
@@ -1353,6 +1376,7 @@ CASES = [
     ("floor_over", case_floor_over, 21),
     ("floor_clear", case_floor_clear, 22),
     ("floor_reset", case_floor_reset, 23),
+    ("floor_stall", case_floor_stall, 24),
 ]
 
 

@@ -89,7 +89,7 @@
     transfers_clear();
     case (noise[2:0])
       3'd0, 3'd1: begin
-        if (floor_known && floor_value && !floor_window && noise[3])
+        if (floor_known && floor_value && noise[3])
           transfer_push_write(STATUS, FLOOR_REJECTED);
         transfer_push_read(STATUS);
       end
@@ -222,7 +222,7 @@
   localparam int FRAME_STARTS_MAX = 64;
 
   logic [63:0] other_records [RECORD_MAX];
-  logic [3:0]  other_rejected [RECORD_MAX];
+  logic [63:0] other_rejected [RECORD_MAX];
 
   function automatic logic [31:0] case_register(input logic [15:0] address);
     logic [31:0] value;
@@ -331,6 +331,8 @@
           run_floor_clear(name);
         end else if (has_suffix(name, "_reset")) begin
           run_search_reset(name);
+        end else if (has_suffix(name, "_stall")) begin
+          run_floor_stall(name);
         end else begin
           load_case(name);
           watchdog_for_case();
