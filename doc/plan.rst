@@ -2476,7 +2476,13 @@ nine operations of a frame, 144 in all, up to 1,168 cycles. The condition under 
 phase A are done when slot 7's unload ends grows from :math:`6W + 63 + 17m` to :math:`6W + 95 + 33m`
 cycles (404 at :math:`W = 24`, :math:`m = 5`), still far below a front end segment of about
 4,370 cycles. A stage in the finder costs latency only in frames that miss that condition. Stages
-are planned against the 176 cycles of the threshold cases.
+are planned against the 176 cycles of the threshold cases. The bench's worst case is now
+``floor_stall`` at 1,052 cycles (148 under the bound), whose short last segment delays the finder,
+and a stage inside the CORDIC iteration could put it at up to 1,196, so that reserve is kept for
+last. A stage in the finder also moves every compare, and with it the cycle in which
+``STATUS.floor_rejected`` is set (section *Floor rejection*, 2W + 22 + 6t), which the bench checks
+exactly. Such a stage therefore changes that rule and the bench with it, and no planned fix of the
+grade adds one.
 
 The bridge at 150 MHz
 ~~~~~~~~~~~~~~~~~~~~~
