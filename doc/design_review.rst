@@ -651,9 +651,13 @@ After release 1.3, its bench was run as the next base would run it, at the 150 M
    * - U2
      - Bit 6 was not compared on STATUS reads inside a search that may set it: 274 reads of the
        1.3 bench run went unchecked.
-     - The specification states what a read returns there, from the finder's compare, and the
-       bench compares every such read (run record *Bench at the 150 MHz clock*).
-     - fixed (1f8d395)
+     - The specification gives the cycle of each compare that sets the bit (2W + 22 + 6t after slot
+       L's ``seg_end``, later by the reads that an unload refuses), the cases list the taps that
+       set it, and the bench compares every STATUS read inside a search with the exact value, with
+       no read left open at either clock. The planted fault ``floor_rejected_late`` (the set one
+       cycle late) fails it, and a new case ``floor_stall`` moves a compare (run record *Bench at
+       the 150 MHz clock*).
+     - fixed (13b3d5d to 1852f9d)
    * - U3
      - The README had grown to 18,600 characters of release history, where the deliverable asks
        for a short page.

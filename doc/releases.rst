@@ -246,7 +246,10 @@ These weaknesses were listed at release 1.3 and stay listed.
 * The bench of 1.3, which mainline now holds, leaves bit 6 unchecked inside a search that may set
   it (274 reads in its run). Its one-cycle set-against-clear probe rests on the bridge's fixed
   timing, and the mid-search core reset is seen only from the ports. At the 150 MHz grade's clock
-  the probe fails ``floor_clear`` (``make bench-150``, commit 3678130).
+  the probe fails ``floor_clear`` (``make bench-150``, commit 3678130). Mainline's bench has since
+  fixed both: its probe takes each transfer's cycle from the edges it sees, and it checks bit 6 on
+  every read inside a search in the exact cycle of each setting compare, at both clocks (run
+  record *Bench at the 150 MHz clock*).
 * Without the list of spares taken, the spare target cannot tell a used spare from a free one, and
   the hand-off constraints check passes a listed flop that is lost. The final report's spare check
   catches both.

@@ -55,9 +55,12 @@ bench_2      bench at 6.667 and 7.518   n/a     n/a  n/a     n/a       n/a  n/a 
 bench_2      bench, bit 6 exact in      n/a     n/a  n/a     n/a       n/a  n/a                08b1cc2
              searches, 16 of 16 at
              both clocks
+gates_1      gate checks, 12 of 12      n/a     n/a  n/a     n/a       n/a  n/a                345d581
+             runs with 1.3's function
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
-The bench_2 rows are runs of the bench alone (``make bench-150`` and ``make bench``), with no layout.
+The bench_2 rows are runs of the bench alone (``make bench-150`` and ``make bench``), and the
+gates_1 row is ``make gate-checks``, with no layout.
 
 The CTS row's worst setup endpoint is a crossing bound from ``scan_mode``, which the flow's
 constraints leave free; the worst register-to-register path there has +0.962 ns.
