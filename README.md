@@ -10,13 +10,11 @@ in an L-shaped outline with eight SRAMs.
 
 ![Routed layout of release 1.3](runs/lory_aoa_eco.png)
 
-The picture is release 1.3's routed layout (1.2's, with the same cells, is `runs/lory_aoa.png`).
-
 The last release is 1.3, commit c52ecc2. It is release 1.2's layout with `STATUS.floor_rejected`
 (bit 6, W1C) added in the metal layers alone. Mainline's head holds release 1.3's function in its
 RTL, model, cases and bench, but no released layout of its own, and its sign-off configuration
-compares no committed hand-off views until the next release. The releases, with their runs,
-figures and weaknesses, are described in [Lory-AOA releases](doc/releases.rst).
+compares no committed hand-off views until the next release. The releases are described in
+[Lory-AOA releases](doc/releases.rst).
 
 ## Targets and results
 
@@ -54,23 +52,27 @@ Closed:
 
 - The specification, model, RTL, testbench (twelve runs), constraints, layout flow, hand-off views,
   and our own checks, each seen to fail on a planted fault.
-- Release 1.3's function in mainline, with its bench passing 16 of 16 at 7.518 ns (`make bench`,
-  commit 360a180).
-- The configuration of the 150 MHz grade (`signoff/lory_aoa_150.toml`), whose design description
-  differs from `design.json` in `clk`'s period alone, with `make bench-150` in CI.
+- Release 1.3's function in mainline. The bench passes 16 of 16 at 7.518 and 6.667 ns and
+  checks STATUS bit 6 on every read, in the exact cycle of each compare that sets it; lines 100%,
+  branches 99.44%, mutants 30 of 30 and 18 of 20 in control logic (commit 1852f9d, run record
+  [Bench at the 150 MHz clock](runs/bench_2.rst)).
+- The 150 MHz grade's configuration (`signoff/lory_aoa_150.toml`), one constraint set for both
+  grades (`CLK_PERIOD_NS`, 7.518 ns without it), the grade's plan (specification, section *The
+  150 MHz grade*) with its review fixed, and its trial ([Trial of the 150 MHz
+  grade](runs/grade150_1.rst)).
 
 Open:
 
-- Mainline's layout has had no whole sign-off run.
-- The bench at the grade's clock fails `floor_clear` (`make bench-150`, commit 3678130). Its
-  set-against-clear probe rests on the bridge's fixed timing in `clk` cycles.
-- Bit 6 of STATUS is unchecked on reads inside a search that may set it (274 reads in 1.3's run).
-- 1.2's worst setup path, second in 1.3, runs through the `o21ai_1` `u_search/_09840_` (71 fF,
-  1.09 ns slew), which only a new base layout can resize.
+- Mainline's layout has had no whole sign-off run, at either clock.
+- At 6.667 ns the trial's SRAM read (-0.206 ns) and search (-0.028 ns) fail after the clock tree,
+  each with a planned fix. None reaches the SRAM macros' own access time.
+- The clock gate checks do not compare an SRAM's read register between a read that a core reset
+  cuts and the next read ([Clock gate checks with release 1.3's function](runs/gates_1.rst)).
+- The lock check fails at the release commits, which lack the 150 MHz limits.
 - The other weaknesses are listed in [Lory-AOA releases](doc/releases.rst).
 
-Next: the 150 MHz grade (specification, section *The 150 MHz grade*), whose RTL changes for speed
-are made under the bench at the grade's clock (`make bench-150`).
+Next: the 150 MHz grade's RTL changes for speed, made under the bench at the grade's clock
+(`make bench-150`), then its layout at `CLK_PERIOD_NS=6.667`.
 
 ## Building
 
@@ -86,6 +88,8 @@ names them with their versions and the steps that each one runs.
 | `make grade-design-check` | `design_150.json` against `design.json`, which may differ in `clk`'s period alone |
 | `make cases`, `make cases-check` | write `tests/cases/` from the model, or check that they are its output |
 | `make synth`, `flow-place`, `flow-cts`, `flow-route`, `flow-final` | synthesis into `build/synth/`, layout stages into `build/flow/` |
+| `make flow-place flow-cts grade-paths GRADE=150` | the grade's trial at 6.667 ns in `build/grade_150/` (`GRADE=133` for 7.518 ns), with its path tables |
+| `make gate-checks`, `make mutant-proofs` | clock gate checks on every bench run, and the proofs of the two equivalent mutants |
 | `make handoff` | GDS, netlist, abstract, Liberty, SPEF and SDC into `build/handoff/` |
 | `make signoff` | the layout to GDS, the hand-off views, our own checks, the whole sign-off run (`SIGNOFF_FLAGS=--release` for the release bars) and the targets that sign-off does not measure (`make targets`) |
 
