@@ -57,6 +57,8 @@ bench_2      bench, bit 6 exact in      n/a     n/a  n/a     n/a       n/a  n/a 
              both clocks
 gates_1      gate checks, 12 of 12      n/a     n/a  n/a     n/a       n/a  n/a                345d581
              runs with 1.3's function
+mainline_1   whole run, 133 MHz,        +0.502  0    +0.084  0         0    675,595, 57.4%     bf11f04
+             SIGNOFF FAIL (clocks)
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
 The bench_2 rows are runs of the bench alone (``make bench-150`` and ``make bench``), and the

@@ -63,7 +63,10 @@ Closed:
 
 Open:
 
-- Mainline's layout has had no whole sign-off run, at either clock.
+- Mainline's own layout at 133 MHz fails sign-off's clock slew limit on 8 pins (193 ps against
+  150 ps at the typical corner, SIGNOFF FAIL with 30 checks passed), because the tree stage hangs
+  four SRAMs on leaves up to 964 um away ([Whole run of mainline at 133 MHz](runs/mainline_1.rst)).
+  The grade's planned SRAM clock fix covers it.
 - At 6.667 ns the trial's SRAM read (-0.206 ns) and search (-0.028 ns) fail after the clock tree,
   each with a planned fix. None reaches the SRAM macros' own access time.
 - The clock gate checks do not compare an SRAM's read register between a read that a core reset
