@@ -2664,7 +2664,10 @@ The first tree missed the SRAM clock budgets at both periods. At 6.667 ns seven 
 were clocked more than 0.190 ns after their earliest read register at the slow corner, the worst
 ``u_cir2`` (+0.381 ns) and ``u_steer0`` (+0.352 ns), and ``sram_read_offset`` fails on that layout.
 The clock of ``u_steer0`` came from a leaf 445 um away with a 0.43 ns slew, which also stretched its
-access to 5.81 ns with the derate.
+access to 5.81 ns with the derate. The whole run of mainline's own layout at 133 MHz failed for the
+same cause: four SRAMs joined leaves 273 to 964 um away, and eight clock pins exceeded the 150 ps
+slew limit at the typical corner (run record *Whole run of mainline at 133 MHz*). The fix below
+serves both grades.
 
 The planned fixes, with their cost in cycles against the three cycles per grid point and the bound
 of 1,200 cycles:
