@@ -43,6 +43,12 @@ placed trial, 4 checks passed) has these values, where 7.518 ns gave 7.518, 3.00
    func:  set_max_delay 6.667 (clk to hclk, hclk to clk, rst_n), 16.667 (hresetn to clk)
    shift: set_max_delay 6.667 (clk to hclk, hclk to clk), 22.667 (rst_n to hclk, hresetn to clk)
 
+The grade's design description differs from ``design.json`` in ``clk``'s period alone, which
+``make grade-design-check`` holds (``scripts/check_grade_design.py``, commit 3678130). It passes on
+the committed pair (61 keys) and failed on a copy with one bench setting changed (``FAIL grade
+design: bench.seconds: 40 against 41``) and on ``design.json`` given as the grade's (both clock
+figures at 7.518).
+
 Every layout stamp and the synthesis settings hold the period where it is set, so a new period
 redoes synthesis and the layout from the floorplan. A build without it keeps its stamps.
 
