@@ -1,29 +1,5 @@
-# REGISTER LEAVES
-# A leaf is a net of the tree that drives only clock pins of registers, clock
-# gates, SRAMs and the SRAM clock buffers made below. The SRAM wrappers keep
-# just their enable, read and write pins on the free clock, so two wrappers
-# may share a leaf, and their leaves often feed clock gates too.
-proc leaf_loads {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    set io [[$iterm getMTerm] getIoType]
-    if {$io eq "OUTPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    set clock_pin [expr {$pin eq "CLK" && [regexp {^sg13g2_(s?df|\w*lgcp)} [[$inst getMaster] getName]]}]
-    set sram_pin [expr {$pin eq "A_CLK" && [$inst isBlock]}]
-    set sram_buffer [expr {$pin eq "A" && [string match {clock_u_*_sram} [$inst getName]]}]
-    if {!$clock_pin && !$sram_pin && !$sram_buffer} {
-      return -1
-    }
-    incr loads
-  }
-  return $loads
-}
-
-# A leaf on the free clock traces back through buffers to the root without
+# FREE CLOCK
+# A net on the free clock traces back through buffers to the root without
 # passing a clock gate, so an SRAM hung on it is clocked in every cycle.
 proc on_free_clock {net} {
   for {set level 0} {$level < 64} {incr level} {
@@ -53,86 +29,75 @@ proc on_free_clock {net} {
   return 0
 }
 
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 proc iterm_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM joins the nearest leaf of the free clock that clocks its own
-# wrapper's registers, which stand at its pins, so that both see nearly the
-# same latency. A leaf keeps at most 8 loads, the library's fanout limit.
-# Where that leaf is full, a buffer placed beside the SRAM's pin registers takes
-# the SRAM and the wrapper register nearest to it off the leaf, so the leaf
-# keeps its load count and no clock wire runs far across the die.
+# Each SRAM gets a sg13g2_buf_16 of its own, fed from the free-clock net that
+# clocks its wrapper's read gate (u_read_gate). The read data registers sit a
+# clock gate and one or two tree levels below that net, so the macro is
+# clocked ahead of them by about that depth less the buffer. That early clock
+# is wanted: it goes to the read, the grade's tightest path, and costs only
+# setup at the macro inputs, which have several ns to spare. A net keeps at
+# most 8 loads, the library's fanout limit, so where the net is full the read
+# gate moves onto the new buffer beside the macro.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set max_loads 8
 foreach name $::sram_clock_pins {
   set inst [$block findInst $name]
   set pin [$inst findITerm A_CLK]
-  lassign [iterm_centre $pin] pin_x pin_y
   regexp {^(u_[a-z]+[0-9])} [string map {\\ ""} $name] -> wrapper
-  set best ""
-  set best_register ""
-  set best_distance 1e12
-  foreach reg [$block getInsts] {
-    if {![regexp {^sg13g2_s?df} [[$reg getMaster] getName]]} {
-      continue
-    }
-    if {![string match "${wrapper}/*" [string map {\\ ""} [$reg getName]]]} {
-      continue
-    }
-    set clock_pin [$reg findITerm CLK]
-    set net [$clock_pin getNet]
-    if {[leaf_loads $net] < 0 || ![on_free_clock $net]} {
-      continue
-    }
-    lassign [iterm_centre $clock_pin] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $net
-      set best_register $clock_pin
+  set gate ""
+  foreach candidate [$block getInsts] {
+    if {[string match "${wrapper}/u_read_gate/*" [string map {\\ ""} [$candidate getName]]] &&
+        [string match "sg13g2_*lgcp*" [[$candidate getMaster] getName]]} {
+      set gate $candidate
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 975 "No free-clock leaf clocks the registers of $wrapper"
+  if {$gate eq ""} {
+    utl::error FLW 975 "No read gate found for $wrapper"
   }
-  if {[leaf_loads $best] < $max_loads} {
-    $pin connect $best
-    utl::info FLW 976 [format "%s clocked from leaf %s, %.1f um away" $name [$best getName] \
-      [expr {double($best_distance) / $dbu}]]
-    continue
+  set gate_clock [$gate findITerm CLK]
+  set gate_net [$gate_clock getNet]
+  if {$gate_net eq "NULL" || ![on_free_clock $gate_net]} {
+    utl::error FLW 978 "The read gate of $wrapper is not on the free clock"
   }
-  set driver ""
-  foreach iterm [$best getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-      set driver [$iterm getInst]
-    }
-  }
-  # The SRAM's clock pin can sit well away from its pin registers: a copy of
-  # the leaf's small buffer took 0.26 ns to drive that wire at u_cir0, which
-  # put the SRAM and the register beside it over the skew budget.
+
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_${wrapper}_sram]
   set buffer_net [odb::dbNet_create $block clock_${wrapper}_sram_net]
   $buffer_net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    set io [[$iterm getMTerm] getIoType]
-    if {$io eq "INPUT"} {
-      $iterm connect $best
-    } elseif {$io eq "OUTPUT"} {
-      $iterm connect $buffer_net
-    }
-  }
-  $best_register disconnect
-  $best_register connect $buffer_net
+  [$buffer findITerm X] connect $buffer_net
+  [$buffer findITerm A] connect $gate_net
   $pin connect $buffer_net
-  lassign [[$best_register getInst] getLocation] register_x register_y
-  $buffer setLocation $register_x $register_y
+  set moved ""
+  if {[net_loads $gate_net] > $max_loads} {
+    $gate_clock disconnect
+    $gate_clock connect $buffer_net
+    set moved ", with the read gate"
+  }
+
+  # The buffer stands between the read gate and the macro's clock pin, so
+  # that neither the tree's net nor the buffer drives a long wire alone.
+  lassign [iterm_centre $pin] pin_x pin_y
+  lassign [iterm_centre $gate_clock] gate_x gate_y
+  $buffer setLocation [expr {($pin_x + $gate_x) / 2}] [expr {($pin_y + $gate_y) / 2}]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 977 [format "%s clocked by %s from leaf %s, with %s" $name [$buffer getName] [$best getName] \
-    [[$best_register getInst] getName]]
+  utl::info FLW 977 [format "%s clocked by %s from %s%s, read gate %.1f um from the clock pin" \
+    $name [$buffer getName] [$gate_net getName] $moved \
+    [expr {double(abs($pin_x - $gate_x) + abs($pin_y - $gate_y)) / $dbu}]]
 }
 
 # CONSTRAINTS AGAIN

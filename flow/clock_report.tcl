@@ -116,8 +116,21 @@ foreach clock {clk hclk} {
         [llength $srams] $sram_low $sram_mean $sram_high [expr {$sram_high - $sram_low}]]
       foreach sram [lsort -index 0 $srams] {
         lassign $sram name time
-        puts [format "%-6s %-5s   %-30s %7.3f  against the register mean %+.3f" $clock $corner $name $time \
-          [expr {$time - $mean}]]
+        set reads {}
+        regexp {^(u_[a-z]+[0-9])} [string map {\\ ""} $name] -> wrapper
+        foreach read_pin [get_pins -quiet -hierarchical "${wrapper}/read_data*/CLK"] {
+          set read_time [clock_arrival $read_pin $clock $corner]
+          if {$read_time ne ""} {
+            lappend reads $read_time
+          }
+        }
+        set against_reads "no read register"
+        if {[llength $reads] > 0} {
+          set against_reads [format "against the earliest own read register %+.3f" \
+            [expr {$time - [lindex [lsort -real $reads] 0]}]]
+        }
+        puts [format "%-6s %-5s   %-30s %7.3f  against the register mean %+.3f, %s" $clock $corner $name $time \
+          [expr {$time - $mean}] $against_reads]
       }
     }
   }
