@@ -39,6 +39,10 @@ ifneq ($(CLK_PERIOD_NS),)
 export CLK_PERIOD_NS
 endif
 
+# The base layout is synthesized and built at the 150 MHz grade's period, and the same layout
+# is signed off at both clocks. CLK_PERIOD_NS alone sets the period of the checks that time it.
+LAYOUT_PERIOD_NS := $(or $(GRADE_PERIOD_$(GRADE)),$(GRADE_PERIOD_150))
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
@@ -167,10 +171,23 @@ handoff: flow-handoff
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) signoff/$(TOP).power.toml
 
+# Both configurations judge the one layout side by side, each with SIGNOFF_CORES threads, and
+# the targets are then held at both clocks.
 signoff: flow-final power-sources handoff
 	$(MAKE) --no-print-directory xcheck scan-check floorplan-check gate-checks mutant-proofs abstract-check
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory -j 4 targets
+	$(MAKE) --no-print-directory -j 2 signoff-133 signoff-150
+	$(MAKE) --no-print-directory -j 4 targets CLK_PERIOD_NS=$(GRADE_PERIOD_133)
+	$(MAKE) --no-print-directory -j 4 targets CLK_PERIOD_NS=$(GRADE_PERIOD_150)
+
+.PHONY: signoff-133 signoff-150
+
+signoff-133:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_133.log 2>&1; \
+		status=$$?; tail -40 build/signoff_133.log; exit $$status
+
+signoff-150:
+	$(SIGNOFF) run $(CONFIG_150) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_150.log 2>&1; \
+		status=$$?; tail -40 build/signoff_150.log; exit $$status
 
 # ABSTRACT AGAINST THE RELEASED ONE
 # The chip's floorplan holds release 1.1's abstract. The new base must equal it in all but the

@@ -39,9 +39,8 @@ LAYOUT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 # Each stage depends on a list of its inputs' hashes, rewritten only when it
 # differs, so a fresh checkout over a kept build reruns nothing. The + lets
 # make -n write the lists too, or it would take every stage as out of date.
-# Every stage reads the constraints, which take clk's period from
-# CLK_PERIOD_NS, so a list also holds the period where it is set. A build of
-# the released clock keeps its lists.
+# Every stage reads the constraints at the layout's period, which each list
+# holds too.
 LAYOUT_STAMP_DIR := $(LAYOUT_WORK_DIR)/stamps
 LAYOUT_STAMP = $(LAYOUT_STAMP_DIR)/$(1).sha256
 LAYOUT_STAMPS := $(call LAYOUT_STAMP,floorplan) $(call LAYOUT_STAMP,cts) $(call LAYOUT_STAMP,route) \
@@ -52,7 +51,7 @@ LAYOUT_STAMPS := $(call LAYOUT_STAMP,floorplan) $(call LAYOUT_STAMP,cts) $(call 
 define LAYOUT_STAMP_RECIPE
 +@mkdir -p $(@D)
 +@cd $(LAYOUT_PROJECT_DIR) && sha256sum $(sort $(patsubst $(LAYOUT_PROJECT_DIR)/%,%,$(filter-out layout-stamps-check,$^))) > $@.new
-+@$(if $(CLK_PERIOD_NS),echo 'CLK_PERIOD_NS=$(CLK_PERIOD_NS)' >> $@.new,true)
++@echo 'CLK_PERIOD_NS=$(LAYOUT_PERIOD_NS)' >> $@.new
 +@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -67,7 +66,7 @@ $(call LAYOUT_STAMP,final): $(FINAL_SCRIPTS)
 
 # The netlist and constraints are copied in as the flow's synthesis
 # results, which make is told never to remake.
-ORFS = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set))$(MAKE) --no-print-directory \
+ORFS = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set))$(MAKE) --no-print-directory CLK_PERIOD_NS=$(LAYOUT_PERIOD_NS) \
 	-C $(LAYOUT_WORK_DIR) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_DIR)/config.mk WORK_HOME=$(LAYOUT_WORK_DIR) \
 	OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \

@@ -17,11 +17,17 @@ HANDOFF_OPENROAD ?= openroad
 HANDOFF_STA ?= sta
 
 # One SDC for each mode and corner, since the port budgets count from a
-# register that is chosen at each corner.
+# register that is chosen at each corner, and one set for each grade of the
+# layout: lory_aoa_MODE_CORNER.sdc at 133 MHz and lory_aoa_150_MODE_CORNER.sdc
+# at 150 MHz.
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
 HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
-HANDOFF_SDCS := $(HANDOFF_CASES:%=$(HANDOFF_DIR)/lory_aoa_%.sdc)
+HANDOFF_GRADES := 133 150
+HANDOFF_PERIOD_133 := 7.518
+HANDOFF_PERIOD_150 := 6.667
+handoff_suffix = $(if $(filter 150,$(1)),_150)
+HANDOFF_SDCS := $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_CASES:%=$(HANDOFF_DIR)/lory_aoa$(call handoff_suffix,$(grade))_%.sdc))
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/sdc
 HANDOFF_CONSTRAINTS := $(addprefix $(LAYOUT_PROJECT_DIR)/constraints/,common.sdc $(HANDOFF_MODES:%=%.sdc))
 handoff_mode = $(firstword $(subst _, ,$*))
@@ -74,51 +80,60 @@ $(HANDOFF_DIR)/lory_aoa_slow.spef $(HANDOFF_DIR)/lory_aoa_fast.spef: $(HANDOFF_D
 # budgets got, and the slack. It stands in for the router's timer, which
 # takes the early clock arrival at a reference pin for an output's setup
 # where OpenSTA takes the late one (0.1 ns apart on this block). The SDC is
-# then written with these pins and every variable resolved.
-$(HANDOFF_CHECK_DIR)/%_project.tsv: $(FINAL_DEF) $(HANDOFF_DATABASE) $(HANDOFF_INPUTS)
-	mkdir -p $(@D)
-	rm -f $@
-	HANDOFF_LEFS="$(LAYOUT_LEFS)" HANDOFF_LIBS="$(HANDOFF_LIBS_$(handoff_corner))" HANDOFF_DEF=$(FINAL_DEF) \
-		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_MODE_SDC=$(LAYOUT_PROJECT_DIR)/constraints/$(handoff_mode).sdc \
-		SDC_FILE=$(LAYOUT_PROJECT_DIR)/constraints/$(handoff_mode).sdc HANDOFF_FIGURES=$@.partial \
-		$(HANDOFF_OPENROAD) -no_init -exit $(HANDOFF_SCRIPTS_DIR)/reference.tcl > $(@:.tsv=.log) 2>&1 \
-		|| { tail -20 $(@:.tsv=.log); rm -f $@.partial; exit 1; }
-	mv $@.partial $@
-
+# then written with these pins and every variable resolved, clk's period
+# among them.
 # rst_n is asynchronous in the functional mode and has a bound but no port
 # delay, as sign-off wants it. check_setup counts such a port and its
 # endpoints as unconstrained, so the hand-off SDC also gives it a delay of 0
 # on clk, which the bound overrides.
 HANDOFF_ASYNCHRONOUS := rst_n=clk
 
-$(HANDOFF_SDCS): $(HANDOFF_DIR)/lory_aoa_%.sdc: $(HANDOFF_CHECK_DIR)/%_project.tsv $(HANDOFF_INPUTS)
-	python3 $(LAYOUT_DIR)/handoff_sdc.py --references $< --corner $(handoff_corner) \
+define HANDOFF_GRADE_RULES
+$(HANDOFF_CHECK_DIR)$(2)/%_project.tsv: $(FINAL_DEF) $(HANDOFF_DATABASE) $(HANDOFF_INPUTS)
+	mkdir -p $$(@D)
+	rm -f $$@
+	CLK_PERIOD_NS=$(3) HANDOFF_LEFS="$(LAYOUT_LEFS)" HANDOFF_LIBS="$$(HANDOFF_LIBS_$$(handoff_corner))" \
+		HANDOFF_DEF=$(FINAL_DEF) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+		HANDOFF_MODE_SDC=$(LAYOUT_PROJECT_DIR)/constraints/$$(handoff_mode).sdc \
+		SDC_FILE=$(LAYOUT_PROJECT_DIR)/constraints/$$(handoff_mode).sdc HANDOFF_FIGURES=$$@.partial \
+		$(HANDOFF_OPENROAD) -no_init -exit $(HANDOFF_SCRIPTS_DIR)/reference.tcl > $$(@:.tsv=.log) 2>&1 \
+		|| { tail -20 $$(@:.tsv=.log); rm -f $$@.partial; exit 1; }
+	mv $$@.partial $$@
+
+$(HANDOFF_DIR)/lory_aoa$(2)_%.sdc: $(HANDOFF_CHECK_DIR)$(2)/%_project.tsv $(HANDOFF_INPUTS)
+	CLK_PERIOD_NS=$(3) python3 $(LAYOUT_DIR)/handoff_sdc.py --references $$< --corner $$(handoff_corner) \
 		$(addprefix --asynchronous ,$(HANDOFF_ASYNCHRONOUS)) \
-		--title "Lory-AOA, mode $(handoff_mode), $(handoff_corner) corner. $(HANDOFF_STAMP)" \
-		$(LAYOUT_PROJECT_DIR)/constraints/$(handoff_mode).sdc $(LAYOUT_PROJECT_DIR)/constraints/common.sdc $@
+		--title "Lory-AOA, $(1) MHz, mode $$(handoff_mode), $$(handoff_corner) corner. $(HANDOFF_STAMP)" \
+		$(LAYOUT_PROJECT_DIR)/constraints/$$(handoff_mode).sdc $(LAYOUT_PROJECT_DIR)/constraints/common.sdc $$@
+
+# OpenSTA reads each hand-off SDC on the hand-off netlist and SPEF. It must
+# give no warning and a clean check_setup, and the same slack as the
+# project's constraints on the routed layout, within 5 ps.
+$(HANDOFF_CHECK_DIR)$(2)/%_handoff.tsv: $(HANDOFF_DIR)/lory_aoa$(2)_%.sdc $(HANDOFF_DIR)/lory_aoa.v \
+		$(HANDOFF_DIR)/lory_aoa_slow.spef $(HANDOFF_DIR)/lory_aoa_fast.spef $(HANDOFF_INPUTS)
+	mkdir -p $$(@D)
+	rm -f $$@
+	HANDOFF_LIBS="$$(HANDOFF_LIBS_$$(handoff_corner))" HANDOFF_NETLIST=$(HANDOFF_DIR)/lory_aoa.v \
+		HANDOFF_SPEF=$(HANDOFF_DIR)/lory_aoa_$$(handoff_corner).spef HANDOFF_SDC=$$< HANDOFF_FIGURES=$$@.partial \
+		$(HANDOFF_STA) -no_init -exit $(HANDOFF_SCRIPTS_DIR)/check_sdc.tcl > $$(@:.tsv=.log) 2>&1 \
+		|| { tail -20 $$(@:.tsv=.log); rm -f $$@.partial; exit 1; }
+	mv $$@.partial $$@
+
+HANDOFF_SDC_CHECKS += $(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECK_DIR)$(2)/$(case)_project.tsv \
+	$(HANDOFF_CHECK_DIR)$(2)/$(case)_handoff.tsv)
+HANDOFF_SDC_COMPARE += python3 $(HANDOFF_SCRIPTS_DIR)/compare_sdc.py --tolerance 0.005 \
+	$(HANDOFF_CASES:%=$(HANDOFF_CHECK_DIR)$(2)/%) $$(if $$(SPARES_USED),--spares-used $$(abspath $$(SPARES_USED))) &&
+endef
+
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call HANDOFF_GRADE_RULES,$(grade),$(call handoff_suffix,$(grade)),$(HANDOFF_PERIOD_$(grade)))))
 
 $(HANDOFF_MODEL_SDC): $(HANDOFF_INPUTS)
 	mkdir -p $(@D)
 	python3 $(LAYOUT_DIR)/handoff_sdc.py --drop set_driving_cell $(LAYOUT_PROJECT_DIR)/constraints/func.sdc \
 		$(LAYOUT_PROJECT_DIR)/constraints/common.sdc $@
 
-# CONSTRAINTS CHECK
-# OpenSTA reads each hand-off SDC on the hand-off netlist and SPEF. It must
-# give no warning and a clean check_setup, and the same slack as the
-# project's constraints on the routed layout, within 5 ps.
-$(HANDOFF_CHECK_DIR)/%_handoff.tsv: $(HANDOFF_DIR)/lory_aoa_%.sdc $(HANDOFF_DIR)/lory_aoa.v \
-		$(HANDOFF_DIR)/lory_aoa_slow.spef $(HANDOFF_DIR)/lory_aoa_fast.spef $(HANDOFF_INPUTS)
-	mkdir -p $(@D)
-	rm -f $@
-	HANDOFF_LIBS="$(HANDOFF_LIBS_$(handoff_corner))" HANDOFF_NETLIST=$(HANDOFF_DIR)/lory_aoa.v \
-		HANDOFF_SPEF=$(HANDOFF_DIR)/lory_aoa_$(handoff_corner).spef HANDOFF_SDC=$< HANDOFF_FIGURES=$@.partial \
-		$(HANDOFF_STA) -no_init -exit $(HANDOFF_SCRIPTS_DIR)/check_sdc.tcl > $(@:.tsv=.log) 2>&1 \
-		|| { tail -20 $(@:.tsv=.log); rm -f $@.partial; exit 1; }
-	mv $@.partial $@
-
-handoff-sdc-check: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECK_DIR)/$(case)_project.tsv $(HANDOFF_CHECK_DIR)/$(case)_handoff.tsv)
-	python3 $(HANDOFF_SCRIPTS_DIR)/compare_sdc.py --tolerance 0.005 $(HANDOFF_CASES:%=$(HANDOFF_CHECK_DIR)/%) \
-		$(if $(SPARES_USED),--spares-used $(abspath $(SPARES_USED)))
+handoff-sdc-check: $(HANDOFF_SDC_CHECKS)
+	$(HANDOFF_SDC_COMPARE) true
 
 # TIMING MODELS
 # A constraint that matches nothing is only a warning, so the log is
