@@ -31,9 +31,9 @@ synth: $(SYNTH_NETLIST)
 # input's content changes, not its date. Both lists are rewritten only when
 # they differ. The + lets make -n write them too, or it would take the
 # netlist as out of date. The constraints take clk's period from
-# CLK_PERIOD_NS, so a grade's period joins the list, which keeps the
-# released clock's list unchanged where it is not set.
-SYNTH_PERIOD = $(if $(CLK_PERIOD_NS), CLK_PERIOD_NS=$(CLK_PERIOD_NS))
+# CLK_PERIOD_NS, which synthesis gets from the layout's period, so the
+# period joins the list.
+SYNTH_PERIOD = $(if $(LAYOUT_PERIOD_NS), CLK_PERIOD_NS=$(LAYOUT_PERIOD_NS))
 SYNTH_SETTINGS = $(TOP) $(WINDOW_TAPS) $(SYNTH_SDC) $(SYNTH_EFFORT) $(RTL_FILES)$(SYNTH_PERIOD)
 SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) constraints/common.sdc
 
@@ -47,7 +47,7 @@ $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) synth-settings
 	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/settings.txt
-	$(SYNTH) tools/synth.tcl top $(TOP) taps "$(WINDOW_TAPS)" sdc $(SYNTH_SDC) \
+	$(if $(LAYOUT_PERIOD_NS),CLK_PERIOD_NS=$(LAYOUT_PERIOD_NS)) $(SYNTH) tools/synth.tcl top $(TOP) taps "$(WINDOW_TAPS)" sdc $(SYNTH_SDC) \
 	    netlist $@ stages $(SYNTH_DIR)/stages reports $(SYNTH_DIR)/reports \
 	    threads $(SYNTH_THREADS) effort $(SYNTH_EFFORT) files "$(RTL_FILES)" \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
