@@ -13,13 +13,16 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 # MODES
+# The layout is built at the 150 MHz grade's period, so clk's period of 133 MHz is set here.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_NS = "7.518" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_NS = "7.518" }
 
 # SCAN
 [[inserted]]
