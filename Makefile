@@ -54,7 +54,7 @@ include tools/spares.mk
 $(LAYOUT_NETLIST): $(SYNTH_NETLIST) ;
 
 
-.PHONY: help cases check-cases cases-check grade-design-check model-test bench mutants coverage early floorplan-check placed-equiv power-sources handoff ci signoff mutant-proofs abstract-check bench-150
+.PHONY: help cases check-cases cases-check sram-window-check grade-design-check model-test bench mutants coverage early floorplan-check placed-equiv power-sources handoff ci signoff mutant-proofs abstract-check bench-150
 
 help:
 	@echo "make model-test check-cases bench mutants coverage xcheck synth flow-place floorplan-check placed-equiv scan-check early ci signoff targets"
@@ -84,6 +84,10 @@ CONFIG_150 := signoff/$(TOP)_150.toml
 
 bench-150:
 	$(SIGNOFF) run $(CONFIG_150) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_150
+
+# The SRAM read window that make targets holds, on offsets inside and outside it.
+sram-window-check:
+	python3 tests/targets/sram_window.py
 
 # The grade's description differs from design.json in clk's period alone.
 grade-design-check:
@@ -160,7 +164,7 @@ grade-paths: $(PLACED_DEF) $(CTS_DEF) scripts/grade_timing.tcl scripts/grade_pat
 	done
 
 # CONTINUOUS INTEGRATION
-ci: model-test check-cases cases-check grade-design-check bench bench-150 mutants coverage xcheck gate-checks mutant-proofs synth flow-place floorplan-check placed-equiv scan-check-placed early
+ci: model-test check-cases cases-check sram-window-check grade-design-check bench bench-150 mutants coverage xcheck gate-checks mutant-proofs synth flow-place floorplan-check placed-equiv scan-check-placed early
 
 # HAND-OFF VIEWS
 handoff: flow-handoff

@@ -41,9 +41,10 @@ def clock_budgets(clk_period_ns):
     return port_offset, skew, 0.03 * periods["clk"]
 
 
-# The 150 MHz grade's steering reads need each SRAM clocked at most this long after its earliest
-# read data register. The released clock leaves them 0.851 ns more and sets no such budget.
-SRAM_READ_OFFSET_MAX_NS = {6.667: 0.190}
+# Each SRAM is clocked ahead of its earliest read data register, within this window, at both
+# clocks and corners: no later, for the steering reads at 150 MHz, and no more than 1 ns earlier,
+# for the read registers' hold at the fast corner and the macro's input setup.
+SRAM_READ_WINDOW_NS = (-1.0, 0.0)
 
 GROUPS = ("size", "spares", "utilization", "outline", "timing")
 NETLIST_KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0",
@@ -506,17 +507,18 @@ def check_timing(report, args, signoff, accumulators):
                 if len(srams) != 8:
                     report.fail(f"srams_{corner}", f"{len(srams)} SRAM clock pins in {source}, not 8")
                     continue
+                # An SRAM after the register mean needs more hold delay at its inputs. Before
+                # it, the read window below is the bound.
                 offsets = {name: time - mean for name, time in srams.items()}
-                worst = max(offsets, key=lambda name: abs(offsets[name]))
-                report.target(f"sram_offset_{corner}", abs(offsets[worst]) <= sram_offset_max,
-                              f"{min(offsets.values()):+.3f} to {max(offsets.values()):+.3f} ns from the register "
-                              f"mean, worst {worst}", f"within {sram_offset_max:.3f} ns", source)
-                read_budget = SRAM_READ_OFFSET_MAX_NS.get(round(args.clk_period, 3))
-                if read_budget is not None:
-                    check_read_offsets(report, corner, srams, session["reads"].get(clock, {}), read_budget, source)
+                worst = max(offsets, key=offsets.get)
+                report.target(f"sram_offset_{corner}", offsets[worst] <= sram_offset_max,
+                              f"{min(offsets.values()):+.3f} to {offsets[worst]:+.3f} ns from the register "
+                              f"mean, latest {worst}", f"at most {sram_offset_max:.3f} ns after it", source)
+                check_read_offsets(report, corner, srams, session["reads"].get(clock, {}), SRAM_READ_WINDOW_NS,
+                                   source)
 
 
-def check_read_offsets(report, corner, srams, reads, budget, source):
+def check_read_offsets(report, corner, srams, reads, window, source):
     offsets = {}
     faults = []
     for name, time in sorted(srams.items()):
@@ -531,12 +533,12 @@ def check_read_offsets(report, corner, srams, reads, budget, source):
     if faults:
         report.fail(f"sram_read_offset_{corner}", f"{'; '.join(faults)} in {source}")
         return
-    worst = max(offsets, key=offsets.get)
-    late = sum(1 for offset in offsets.values() if offset > budget)
-    report.target(f"sram_read_offset_{corner}", late == 0,
-                  f"{min(offsets.values()):+.3f} to {offsets[worst]:+.3f} ns after the earliest own read register, "
-                  f"worst {worst}, {late} of {len(offsets)} SRAMs late",
-                  f"at most {budget:.3f} ns", source)
+    low, high = window
+    outside = sorted(name for name, offset in offsets.items() if not low <= offset <= high)
+    report.target(f"sram_read_offset_{corner}", not outside,
+                  f"{min(offsets.values()):+.3f} to {max(offsets.values()):+.3f} ns from the earliest own read "
+                  f"register, {len(outside)} of {len(offsets)} SRAMs outside{': ' + ', '.join(outside) if outside else ''}",
+                  f"within {low:+.3f} to {high:+.3f} ns", source)
 
 
 # MAIN
