@@ -975,6 +975,11 @@ Clock tree
   register off the leaf. A copy of the leaf's own small buffer was too slow for the wire to the
   SRAM's clock pin (run record *New base of release 1.2*). Sign-off's parasitics put the SRAMs
   0.140 to 0.189 ns after the register mean at the slow corner.
+* From the 150 MHz grade's base on, each SRAM's ``sg13g2_buf_16`` is fed from the free-clock net
+  that clocks its own wrapper's read gate (``u_read_gate``) and stands between that gate and the
+  macro's clock pin. Where that net would exceed 8 loads, the read gate moves onto the new buffer
+  too. The macro is then clocked ahead of its read data registers by the gate and the tree levels
+  below it, less the buffer, as section *SRAM clocks of the grade* plans.
 * ``hclk`` enters on the west edge and runs to the AHB slave at the south pins, 79 sinks.
 * Clusters hold at most 8 sinks, because the fanout limit of 8 binds the tree too.
 * Registers at the ports must see the clock near its mean arrival, which the port budgets assume.
@@ -1001,9 +1006,11 @@ of the requirements. They hold at both corners.
   6.0 ns on ``hclk``.
 * SRAM clock pins. An SRAM clocked after its pin registers needs that much more hold delay at its
   inputs, whose Liberty hold times reach 0.36 ns at the fast corner, and the worst hold slack of
-  the layout is at an SRAM input. We allow each SRAM clock pin 3% of the period either side of the
+  the layout is at an SRAM input. We allow each SRAM clock pin at most 3% of the period after the
   register mean, 0.226 ns. That is the percentage of sign-off's bar for macros, which it applies
-  only to macros on port paths, so it does not judge our SRAMs.
+  only to macros on port paths, so it does not judge our SRAMs. Up to release 1.3 the same 3%
+  also bounded the pins before the mean. From the 150 MHz grade's base on, the early side is
+  bounded by the read window of section *SRAM clocks of the grade* instead.
 
 ``make targets`` measures these figures in functional mode on the routed layout, with the
 parasitics, Liberty files and constraints of the sign-off run, and takes each clock pin's arrival
@@ -2407,6 +2414,58 @@ block with macros, which is 0.5 ns in both grades. The SRAM clock pins of 1.2 wo
 and times its sessions at that period. At 6.667 ns it reads the sign-off run of the grade's
 configuration (``build/signoff/lory_aoa_150``) and keeps its sessions in ``build/targets_150``, so
 a layout of the grade is never held to the 133 MHz run.
+
+SRAM clocks of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM read is the path that the grade's period binds first, and the trial showed that a macro
+clocked after its read registers fails it. We therefore clock each macro early on purpose. Let
+:math:`o` be the arrival at the macro's ``A_CLK`` less the arrival at the earliest of its own read
+data registers, each taken midway between its early and late figure. The terms that :math:`o` moves
+at the slow corner of ``func`` at 6.667 ns are these:
+
+=============================================  ===================================================
+Path                                           Effect of the offset
+=============================================  ===================================================
+Read, macro to read register                   Gains :math:`-o`. At :math:`o = 0` the steering
+                                               read has +0.53 ns on the Liberty, less at most
+                                               0.17 ns of derate on the branches not shared
+Address, data, mask and enable into the macro  Loses :math:`-o` of setup. The worst, ``A_MEN``,
+                                               has about 5.3 ns before the offset
+Hold at the macro inputs, both corners         Gains :math:`-o`, so less hold delay is needed
+Hold at the read registers, fast corner        Loses :math:`-o`. The data arrive 0.95 x 1.89 ns
+                                               after the macro's clock (fast access with the early
+                                               derate), against a hold time under 0.1 ns
+=============================================  ===================================================
+
+The window is therefore :math:`-1.0 \le o \le 0` at both corners and both clocks. The upper bound
+keeps the steering read at least +0.36 ns at 150 MHz with the worst derate. The lower bound keeps
+the macro inputs over 4 ns of setup and the read registers at least +0.7 ns of hold at the fast
+corner. ``make targets`` holds every SRAM to this window (``sram_read_offset``), and
+``make sram-window-check`` holds the targets' window to this one and shows it failing on a late, an
+early and an unread SRAM. The late side of section *Clock budgets* (3% of the period after the
+register mean) still holds.
+
+The offset comes from the structure of the tree, not from tuning. The macro's buffer is fed from
+the net that clocks the wrapper's read gate, and the read registers sit behind that gate and one or
+two levels of the tree, so :math:`o` is about the gate's delay and those levels less the buffer's.
+The cost is the setup of the macro inputs, of which several ns are spare, and it takes no cycle.
+
+We placed and clocked head 374d409's netlist at 6.667 ns with this tree (``make flow-place flow-cts
+grade-paths GRADE=150`` with 4 threads, commit 226da0c). The flow's clock report put the eight
+macros -0.403 to -0.526 ns from their earliest read registers at the slow corner and -0.166 to
+-0.222 ns at the fast corner, and 0.40 to 0.45 ns before the register mean. Against the same
+netlist with the trial's tree (the same command at commit 374d409), in ns:
+
+===============================  =============  =============
+Group, placement parasitics      Trial's tree   Grade's tree
+===============================  =============  =============
+SRAM read, setup                 -0.206         +0.617
+SRAM write, setup                +2.480         +3.898
+SRAM write, hold                 -0.017         +0.088
+SRAM read, hold                  +1.728         +1.558
+Worst setup in ``func``          -0.206         +0.403
+===============================  =============  =============
 
 Search and angle latency of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
