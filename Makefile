@@ -194,10 +194,11 @@ signoff-150:
 		status=$$?; tail -40 build/signoff_150.log; exit $$status
 
 # ABSTRACT AGAINST THE RELEASED ONE
-# The chip's floorplan holds release 1.1's abstract. The new base must equal it in all but the
-# pins' antenna figures, which follow the routing, so sign-off's rebuilt check compares the
-# built abstract with 1.2's committed one and this check compares it with 1.1's.
-RELEASED_ABSTRACT := handoff/lory_aoa_1.1.lef
+# The chip's floorplan holds the released abstract: 1.2's, which release 1.3 kept, and which
+# equals 1.1's in all but the pins' antenna figures. A new base must equal it in outline, pins,
+# layers, shapes and obstructions. The antenna figures follow the routing, so sign-off's rebuilt
+# check compares them with the base's own committed abstract.
+RELEASED_ABSTRACT := handoff/lory_aoa_1.2.lef
 
 abstract-check:
 	python3 scripts/compare_abstract.py $(RELEASED_ABSTRACT) $(HANDOFF_DIR)/lory_aoa.lef
