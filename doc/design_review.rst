@@ -991,3 +991,160 @@ bench's run; a stage inside the beam sums or the CORDIC iteration, and the trial
 threshold fixes, in simulation, whose costs were worked from the RTL only; and the
 synchronizers' mean time between failures at the shorter period, for which the kit gives no
 resolution figures.
+
+Review of the SRAM clocks of the grade
+--------------------------------------
+
+The SRAM clocks of the 150 MHz grade (commits 226da0c to 0414dae over 374d409) were reviewed
+against the requirements, the specification's sections *Clock tree*, *Clock budgets* and *SRAM
+clocks of the grade*, the RTL of the SRAM wrappers, the constraints and the kit's Liberty. The
+clock finish and report scripts, the read window of ``make targets`` and its test were read and
+exercised. Timing was run in OpenROAD on the routed layout built with the tree of commit 226da0c
+at 6.667 ns, from its final DEF and the flow's parasitics (not sign-off's), at the slow, typical
+and fast corners in ``func`` and at the fast corner in ``shift``
+(``tests/review/sram_clock_session.tcl``). The window's Liberty terms were worked on the SRAM
+model of the earlier review (``tests/review/sram_window_hold.tcl``). No layout was built and no
+sign-off run was made. Three cases failed (S1 to S3), none of them on the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - The window's lower bound stands for hold at the read data registers, but ``make targets``
+       measures :math:`o` only against the earliest read register. Hold is set by the latest
+       one, which may be up to the skew budget (0.267 ns) later. An SRAM at -0.98 ns from its
+       earliest read register and -1.23 ns from its latest passes the target, and the Liberty
+       then gives +0.58 ns of hold at the CIR read register and +0.62 ns at the steering one,
+       under the +0.7 ns that the specification derives for the bound. Hold stays positive
+       while the skew target holds. On the routed layout the latest read register is 0.006 to
+       0.070 ns after the earliest.
+     - low
+     - Hold the lower bound against the latest read register, whose arrival the timing session
+       already writes next to the earliest, and say so in the specification's definition of
+       :math:`o`.
+     - ``python3 tests/review/sram_window_latest.py``: FAIL, the target passes the case at
+       -1.230 ns on the latest register. ``OFFSET=-1.23 sta -exit
+       tests/review/sram_window_hold.tcl``: FAIL at +0.579 and +0.621 ns.
+     - open
+   * - S2
+     - The clock finish and the clock report take the wrapper from the macro's name with
+       ``regexp {^(u_[a-z]+[0-9])}`` and do not test the result. A name that does not match
+       keeps the previous macro's wrapper, so that macro is hung silently on another wrapper's
+       read gate, and in the report it is measured against the other wrapper's read registers.
+       ``u_steer10`` would give ``u_steer1``. The eight macros of today all match, and a first
+       macro that does not match stops the script with a Tcl error.
+     - low
+     - Take the whole wrapper name up to the slash (``^(u_[a-z]+[0-9]+)/``) and stop with a
+       flow error where the name does not match.
+     - ``tclsh tests/review/sram_wrapper_names.tcl``: FAIL on 2 of 4 names in each script.
+     - open
+   * - S3
+     - The hold row of the window's derivation is loose. The 1.89 ns is the steering macro's
+       access at the fast corner, while the six CIR macros give 1.84 to 1.87 ns. The row leaves
+       out the hold uncertainty of 0.05 ns and the early and late derate on the clock branches
+       below the read gate's net, which the tree now leaves unshared. With a hold time of
+       +0.1 ns as written, the row gives +0.65 ns at the CIR read registers, not +0.7 ns. The
+       bound holds only because the read registers' hold time is negative (-0.08 ns at
+       ``sg13g2_sdfrbpq_1``).
+     - low
+     - Work the hold row with the CIR macro's access, the hold uncertainty, the kit's hold
+       time and the derate of the unshared branches, and give the resulting margin.
+     - ``sta -exit tests/review/sram_window_hold.tcl``: +0.809 ns (CIR) and +0.851 ns
+       (steering) at :math:`o` = -1.0 ns, without wires or clock branches.
+     - open
+
+The other cases gave no fault. Each is listed with how it was worked:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 37 20
+
+   * - ID
+     - Case
+     - Test or run
+     - Outcome
+   * - S4
+     - Paths from the macro outputs other than the read. The RTL takes ``A_DOUT`` only to
+       ``read_data``, and in the routed netlist all 288 data outputs reach only the D pins of
+       their own wrapper's read data registers, 54 of them through repair buffers.
+     - ``python3 tests/review/sram_dout_loads.py`` on the routed netlist, which fails on a copy
+       with one read register renamed.
+     - no fault
+   * - S5
+     - Offsets and the read on the routed layout. :math:`o` against the earliest read register
+       is -0.396 to -0.538 ns at the slow corner, -0.252 to -0.343 ns at the typical and
+       -0.164 to -0.226 ns at the fast one. The read setup is +0.669 to +0.890 ns at the slow
+       corner.
+     - ``sram_clock_session.tcl`` with ``CORNER`` slow, typ and fast.
+     - no fault
+   * - S6
+     - Hold at the read data registers. The worst is +1.574 ns at the fast corner
+       (``u_cir5``), +2.600 ns at the typical and +4.422 ns at the slow one.
+     - ``sram_clock_session.tcl`` at the three corners.
+     - no fault beyond S1 and S3
+   * - S7
+     - Scan shift. ``scan_en`` holds every read gate open, and the shift paths do not pass the
+       macro. At 40 ns and the fast corner the read registers keep +1.574 ns of hold and the
+       read gates' enables +0.411 ns, the same as in ``func``. The macro inputs gain hold from
+       the early clock in both modes.
+     - ``sram_clock_session.tcl`` with ``MODE=shift`` at the fast corner, and the RTL.
+     - no fault
+   * - S8
+     - Clock gate checks on the touched nets. The eight SRAM read gates keep at least +0.411 ns
+       of enable hold at the fast corner and +0.664 ns at the typical one, and at least +5.29 ns
+       of setup at the typical corner. The read gate of ``u_steer1``, moved onto its SRAM's
+       buffer, keeps +0.411 ns of hold. The pin gates that share the leaves keep at least
+       +3.29 ns of setup and +1.11 ns of hold at the typical corner.
+     - ``sram_clock_session.tcl`` at the three corners.
+     - no fault
+   * - S9
+     - Clock slew on the nets touched. The four leaves that feed SRAM buffers reach 0.096 ns at
+       the typical corner against sign-off's 0.150 ns, 0.142 ns at the slow corner and 0.067 ns
+       at the fast one. The buffers' own nets stay under 0.03 ns at the typical corner.
+     - ``sram_clock_session.tcl`` at the three corners.
+     - no fault
+   * - S10
+     - Fanout limit of 8 on the nets touched. The leaves carry 5 to 8 loads, where
+       ``clknet_leaf_11_clock_root_net`` is at 8 with three SRAM buffers, and the buffers' nets
+       carry 1 load, or 2 at ``u_steer1`` with its read gate.
+     - ``sram_clock_session.tcl``, and the flow's log of the tree.
+     - no fault
+   * - S11
+     - Port registers against the register mean. After the tree they sit at most 0.045 ns off
+       the mean at the slow corner and 0.030 ns at the fast one, against the budget of
+       0.133 ns. The trial's tree on the same netlist gave 0.138 and 0.072 ns.
+     - The clock reports in both builds' logs of the tree, at placement parasitics. Not
+       measured with routed parasitics.
+     - no fault
+   * - S12
+     - Minimum pulse width at ``A_CLK``. The Liberty asks for 0.40, 0.21 and 0.12 ns at the
+       slow, typical and fast corners, against a half period of 3.33 ns. One ``sg13g2_buf_16``
+       at slews under 0.03 ns cannot take that much from the pulse.
+     - Worked from the Liberty. The timing session's pulse width report was not obtained, so no
+       STA figure is given.
+     - no fault
+   * - S13
+     - A wrapper whose read gate is missing, or whose gate is not on the free clock. The clock
+       finish stops the stage with its flow errors 975 and 978, and the target fails an SRAM
+       with no read registers reported.
+     - Read in ``flow/clock_finish.tcl``, and the unread case of ``make sram-window-check``.
+     - no fault beyond S2
+   * - S14
+     - The rest of the derivation's arithmetic and figures. The upper bound leaves
+       +0.53 - 0.17 = +0.36 ns at the steering read, the lower one 5.3 - 1.0 = 4.3 ns of input
+       setup. The placed offsets and the SRAM rows of the table match the clock report in the
+       log of the tree and the grade's path tables of both builds.
+     - Recomputed by hand, against the builds' logs and path tables.
+     - no fault beyond S3
+
+Not checked: sign-off's own clock and timing checks, since no sign-off run was made; timing
+with sign-off's parasitics; minimum pulse width by STA; the worst setup of ``func`` in the
+comparison table, of which only the SRAM rows were compared; and hold at the macro inputs in
+the routed layout.
