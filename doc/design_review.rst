@@ -1004,7 +1004,8 @@ at 6.667 ns, from its final DEF and the flow's parasitics (not sign-off's), at t
 and fast corners in ``func`` and at the fast corner in ``shift``
 (``tests/review/sram_clock_session.tcl``). The window's Liberty terms were worked on the SRAM
 model of the earlier review (``tests/review/sram_window_hold.tcl``). No layout was built and no
-sign-off run was made. Three cases failed (S1 to S3), none of them on the routed layout.
+sign-off run was made. Three cases failed (S1 to S3), none of them on the routed layout, and
+all three are fixed.
 
 .. list-table::
    :header-rows: 1
@@ -1032,7 +1033,8 @@ sign-off run was made. Three cases failed (S1 to S3), none of them on the routed
      - ``python3 tests/review/sram_window_latest.py``: FAIL, the target passes the case at
        -1.230 ns on the latest register. ``OFFSET=-1.23 sta -exit
        tests/review/sram_window_hold.tcl``: FAIL at +0.579 and +0.621 ns.
-     - open
+     - fixed in commit FIXCOMMIT: the lower bound is held against the latest read register, and
+       ``sram_window_latest.py`` passes
    * - S2
      - The clock finish and the clock report take the wrapper from the macro's name with
        ``regexp {^(u_[a-z]+[0-9])}`` and do not test the result. A name that does not match
@@ -1044,7 +1046,8 @@ sign-off run was made. Three cases failed (S1 to S3), none of them on the routed
      - Take the whole wrapper name up to the slash (``^(u_[a-z]+[0-9]+)/``) and stop with a
        flow error where the name does not match.
      - ``tclsh tests/review/sram_wrapper_names.tcl``: FAIL on 2 of 4 names in each script.
-     - open
+     - fixed in commit FIXCOMMIT: both scripts take the wrapper by one procedure that stops with
+       FLW-0979 on a name of another form, and the script passes on all 4 names
    * - S3
      - The hold row of the window's derivation is loose. The 1.89 ns is the steering macro's
        access at the fast corner, while the six CIR macros give 1.84 to 1.87 ns. The row leaves
@@ -1058,7 +1061,8 @@ sign-off run was made. Three cases failed (S1 to S3), none of them on the routed
        time and the derate of the unshared branches, and give the resulting margin.
      - ``sta -exit tests/review/sram_window_hold.tcl``: +0.809 ns (CIR) and +0.851 ns
        (steering) at :math:`o` = -1.0 ns, without wires or clock branches.
-     - open
+     - fixed in commit FIXCOMMIT: the specification's row takes both macros' access, the hold
+       uncertainty, the kit's hold time and the derate of the unshared branches
 
 The other cases gave no fault. Each is listed with how it was worked:
 

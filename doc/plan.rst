@@ -2420,9 +2420,10 @@ SRAM clocks of the grade
 
 The SRAM read is the path that the grade's period binds first, and the trial showed that a macro
 clocked after its read registers fails it. We therefore clock each macro early on purpose. Let
-:math:`o` be the arrival at the macro's ``A_CLK`` less the arrival at the earliest of its own read
-data registers, each taken midway between its early and late figure. The terms that :math:`o` moves
-at the slow corner of ``func`` at 6.667 ns are these:
+:math:`o` be the arrival at the macro's ``A_CLK`` less the arrival at one of its own read data
+registers, each taken midway between its early and late figure. The read's setup is set by the
+earliest read register and its hold by the latest. The terms that :math:`o` moves at 6.667 ns are
+these:
 
 =============================================  ===================================================
 Path                                           Effect of the offset
@@ -2433,15 +2434,21 @@ Read, macro to read register                   Gains :math:`-o`. At :math:`o = 0
 Address, data, mask and enable into the macro  Loses :math:`-o` of setup. The worst, ``A_MEN``,
                                                has about 5.3 ns before the offset
 Hold at the macro inputs, both corners         Gains :math:`-o`, so less hold delay is needed
-Hold at the read registers, fast corner        Loses :math:`-o`. The data arrive 0.95 x 1.89 ns
-                                               after the macro's clock (fast access with the early
-                                               derate), against a hold time under 0.1 ns
+Hold at the read registers, fast corner        Loses :math:`-o`. The data arrive 0.95 x 1.84 ns
+                                               (CIR) to 0.95 x 1.89 ns (steering) after the
+                                               macro's clock, the fast access with the early
+                                               derate, against the 0.05 ns hold uncertainty and
+                                               a hold time of -0.08 ns
 =============================================  ===================================================
 
-The window is therefore :math:`-1.0 \le o \le 0` at both corners and both clocks. The upper bound
-keeps the steering read at least +0.36 ns at 150 MHz with the worst derate. The lower bound keeps
-the macro inputs over 4 ns of setup and the read registers at least +0.7 ns of hold at the fast
-corner. ``make targets`` holds every SRAM to this window (``sram_read_offset``), and
+The window is therefore :math:`o \le 0` against the earliest read register and :math:`o \ge -1.0`
+ns against the latest, at both corners and both clocks. The upper bound keeps the steering read at
+least +0.36 ns at 150 MHz with the worst derate. The lower bound keeps the macro inputs over 4 ns of
+setup, and OpenSTA on the Liberty gives the read registers +0.81 ns (CIR) and +0.85 ns (steering)
+of hold at the fast corner at :math:`o = -1.0` ns, without wires. The derate on the clock branches
+below the read gate's net, which the macro does not share, takes at most 10% of about 0.5 ns from
+that, so the bound leaves at least +0.7 ns (*Design review*, section *Review of the SRAM clocks of
+the grade*, S1 and S3). ``make targets`` holds every SRAM to this window (``sram_read_offset``), and
 ``make sram-window-check`` holds the targets' window to this one and shows it failing on a late, an
 early and an unread SRAM. The late side of section *Clock budgets* (3% of the period after the
 register mean) still holds.

@@ -39,6 +39,14 @@ proc net_loads {net} {
   return $loads
 }
 
+# The wrapper of a macro, from its instance name.
+proc sram_wrapper {name} {
+  if {![regexp {^(u_[a-z]+[0-9]+)/u_macro$} [string map {\\ ""} $name] -> wrapper]} {
+    utl::error FLW 979 "SRAM $name is not the macro of a wrapper"
+  }
+  return $wrapper
+}
+
 proc iterm_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -59,7 +67,7 @@ set max_loads 8
 foreach name $::sram_clock_pins {
   set inst [$block findInst $name]
   set pin [$inst findITerm A_CLK]
-  regexp {^(u_[a-z]+[0-9])} [string map {\\ ""} $name] -> wrapper
+  set wrapper [sram_wrapper $name]
   set gate ""
   foreach candidate [$block getInsts] {
     if {[string match "${wrapper}/u_read_gate/*" [string map {\\ ""} [$candidate getName]]] &&

@@ -66,6 +66,14 @@ proc port_registers {} {
 }
 set port_cells [port_registers]
 
+# The wrapper of a macro, from its instance name.
+proc sram_wrapper {name} {
+  if {![regexp {^(u_[a-z]+[0-9]+)/u_macro$} [string map {\\ ""} $name] -> wrapper]} {
+    utl::error FLW 979 "SRAM $name is not the macro of a wrapper"
+  }
+  return $wrapper
+}
+
 # SRAM MASTERS
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -117,7 +125,7 @@ foreach clock {clk hclk} {
       foreach sram [lsort -index 0 $srams] {
         lassign $sram name time
         set reads {}
-        regexp {^(u_[a-z]+[0-9])} [string map {\\ ""} $name] -> wrapper
+        set wrapper [sram_wrapper $name]
         foreach read_pin [get_pins -quiet -hierarchical "${wrapper}/read_data*/CLK"] {
           set read_time [clock_arrival $read_pin $clock $corner]
           if {$read_time ne ""} {

@@ -41,9 +41,9 @@ def clock_budgets(clk_period_ns):
     return port_offset, skew, 0.03 * periods["clk"]
 
 
-# Each SRAM is clocked ahead of its earliest read data register, within this window, at both
-# clocks and corners: no later, for the steering reads at 150 MHz, and no more than 1 ns earlier,
-# for the read registers' hold at the fast corner and the macro's input setup.
+# Each SRAM is clocked within this window of its own read data registers, at both clocks and
+# corners: no later than the earliest, for the steering reads at 150 MHz, and no more than 1 ns
+# before the latest, for the read registers' hold at the fast corner and the macro's input setup.
 SRAM_READ_WINDOW_NS = (-1.0, 0.0)
 
 GROUPS = ("size", "spares", "utilization", "outline", "timing")
@@ -529,16 +529,21 @@ def check_read_offsets(report, corner, srams, reads, window, source):
         if outputs == 0 or timed != outputs:
             faults.append(f"{name} has {timed} read registers timed for {outputs} data outputs")
         else:
-            offsets[name] = time - arrivals[0]
+            offsets[name] = (time - arrivals[-1], time - arrivals[0])
     if faults:
         report.fail(f"sram_read_offset_{corner}", f"{'; '.join(faults)} in {source}")
         return
+
+    # The read's setup is set by the earliest read register, its hold by the latest.
     low, high = window
-    outside = sorted(name for name, offset in offsets.items() if not low <= offset <= high)
+    outside = sorted(name for name, (to_latest, to_earliest) in offsets.items()
+                     if to_earliest > high or to_latest < low)
     report.target(f"sram_read_offset_{corner}", not outside,
-                  f"{min(offsets.values()):+.3f} to {max(offsets.values()):+.3f} ns from the earliest own read "
-                  f"register, {len(outside)} of {len(offsets)} SRAMs outside{': ' + ', '.join(outside) if outside else ''}",
-                  f"within {low:+.3f} to {high:+.3f} ns", source)
+                  f"{min(to_latest for to_latest, _ in offsets.values()):+.3f} ns from the latest and "
+                  f"{max(to_earliest for _, to_earliest in offsets.values()):+.3f} ns from the earliest own read "
+                  f"register at worst, {len(outside)} of {len(offsets)} SRAMs outside"
+                  f"{': ' + ', '.join(outside) if outside else ''}",
+                  f"from the latest at least {low:+.3f} ns, from the earliest at most {high:+.3f} ns", source)
 
 
 # MAIN

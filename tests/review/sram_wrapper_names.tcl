@@ -1,5 +1,6 @@
-# The wrapper name that the SRAM clock scripts take from each macro's instance name. The line is
-# read from each script and run on macro names in turn, as in their loops over the SRAMs.
+# The wrapper name that the SRAM clock scripts take from each macro's instance name. The
+# procedure is read from each script and run on macro names in turn, as in their loops over the
+# SRAMs.
 # Usage: tclsh tests/review/sram_wrapper_names.tcl
 set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 
@@ -16,18 +17,27 @@ foreach script {flow/clock_finish.tcl flow/clock_report.tcl} {
   set file [open [file join $root $script]]
   set text [read $file]
   close $file
-  if {![regexp -line {^\s*(regexp \{\^\(u_[^\n]*-> wrapper)\s*$} $text -> line]} {
-    puts "FAIL $script: no wrapper line found"
+  # The scripts' own procedure, taken line by line until it is complete.
+  set start [string first "proc sram_wrapper " $text]
+  if {$start < 0} {
+    puts "FAIL $script: no procedure sram_wrapper found"
     incr failures
     continue
   }
-  catch {unset wrapper}
+  set body ""
+  foreach line [split [string range $text $start end] "\n"] {
+    append body $line "\n"
+    if {[info complete $body]} {
+      break
+    }
+  }
+  catch {rename sram_wrapper {}}
+  eval $body
   foreach case $cases {
     lassign $case name wanted
     set result error
     catch {
-      eval $line
-      set result $wrapper
+      set result [sram_wrapper $name]
     }
     if {$result eq $wanted} {
       puts "PASS $script: $name gives $result"
