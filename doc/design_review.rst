@@ -1033,7 +1033,7 @@ all three are fixed.
      - ``python3 tests/review/sram_window_latest.py``: FAIL, the target passes the case at
        -1.230 ns on the latest register. ``OFFSET=-1.23 sta -exit
        tests/review/sram_window_hold.tcl``: FAIL at +0.579 and +0.621 ns.
-     - fixed in commit FIXCOMMIT: the lower bound is held against the latest read register, and
+     - fixed in commit 09df7df: the lower bound is held against the latest read register, and
        ``sram_window_latest.py`` passes
    * - S2
      - The clock finish and the clock report take the wrapper from the macro's name with
@@ -1046,7 +1046,7 @@ all three are fixed.
      - Take the whole wrapper name up to the slash (``^(u_[a-z]+[0-9]+)/``) and stop with a
        flow error where the name does not match.
      - ``tclsh tests/review/sram_wrapper_names.tcl``: FAIL on 2 of 4 names in each script.
-     - fixed in commit FIXCOMMIT: both scripts take the wrapper by one procedure that stops with
+     - fixed in commit 09df7df: both scripts take the wrapper by one procedure that stops with
        FLW-0979 on a name of another form, and the script passes on all 4 names
    * - S3
      - The hold row of the window's derivation is loose. The 1.89 ns is the steering macro's
@@ -1061,7 +1061,7 @@ all three are fixed.
        time and the derate of the unshared branches, and give the resulting margin.
      - ``sta -exit tests/review/sram_window_hold.tcl``: +0.809 ns (CIR) and +0.851 ns
        (steering) at :math:`o` = -1.0 ns, without wires or clock branches.
-     - fixed in commit FIXCOMMIT: the specification's row takes both macros' access, the hold
+     - fixed in commit 09df7df: the specification's row takes both macros' access, the hold
        uncertainty, the kit's hold time and the derate of the unshared branches
 
 The other cases gave no fault. Each is listed with how it was worked:
