@@ -296,6 +296,21 @@ With ``floor = 0`` the second compare holds whenever the first does, since the f
 
 Two 16-bit squarers serve one antenna a cycle.
 
+For the 150 MHz grade the threshold compare is arranged for speed. The threshold's last step
+stores its sum divided by :math:`2^{4 + noise\_log2}` and rounded down, and a tap passes when
+:math:`P_t` is strictly over that value. For integers :math:`P \cdot 2^k > T` holds exactly when
+:math:`P > \lfloor T / 2^k \rfloor`, so the result is that of the 45-bit compare above. The first
+tap after the noise taps can be compared in the cycle after the last step, which is why the shift
+is taken from that step's sum. The compare is written as a tree of group compares, because
+synthesis built the plain one as a ripple chain. Before the change the path from the frame's
+``noise_log2`` through the shift and the compare to STATUS bit 6 (``u_regs/floor_rejected``) was
+33 cells deep, with +0.650 ns placed and +0.151 ns after the clock tree at 6.667 ns. With it the
+worst path into bit 6 starts at ``tap_power`` and is 17 cells deep, with +1.421 ns placed and
+with +1.314 ns after the tree. The finder's own worst path after the tree is now the threshold's
+last step, at +0.589 ns against +0.320 ns before. The figures come from ``make flow-place
+flow-cts grade-paths GRADE=150`` on commit 374d409 and on this RTL. No register is added, so
+every compare and the set of bit 6 keep their cycles.
+
 Floor rejection
 ^^^^^^^^^^^^^^^
 

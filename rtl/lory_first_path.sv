@@ -146,11 +146,11 @@ module lory_first_path #(
   logic [TAP_BITS-1:0] compare_tap;
   logic [36:0]         noise;
   logic [44:0]         threshold;
+  logic [44:0]         threshold_sum;
   logic                threshold_busy;
   logic [1:0]          threshold_step;
   logic [33:0]         best_power;
   logic [TAP_BITS-1:0] best_tap;
-  logic [40:0]         scaled_power;
   logic                above_threshold;
   logic                above_floor;
   logic                new_best;
@@ -162,8 +162,25 @@ module lory_first_path #(
   logic                candidate_noise;
   logic [1:0]          scale_pair;
 
-  assign scaled_power = {3'b000, tap_power, 4'b0000} << post_noise_log2;
-  assign above_threshold = {4'b0000, scaled_power} > threshold;
+  // Written as a tree of group compares, since synthesis builds a plain > as a ripple chain, which
+  // was 30 cells deep on the path into STATUS bit 6.
+  function automatic logic greater(input logic [44:0] left, input logic [44:0] right);
+    logic [44:0] group_greater;
+    logic [44:0] group_equal;
+    group_greater = left & ~right;
+    group_equal = ~(left ^ right);
+    for (int width = 1; width < 45; width *= 2) begin
+      for (int low = 0; low + width < 45; low += 2 * width) begin
+        group_greater[low] = group_greater[low + width] || (group_equal[low + width] && group_greater[low]);
+        group_equal[low] = group_equal[low + width] && group_equal[low];
+      end
+    end
+    return group_greater[0];
+  endfunction
+
+  // Once the threshold is complete it is held as floor(NOISE * scale / 2^(4 + noise_log2)), and for
+  // integers P * 2^k > T holds exactly when P > floor(T / 2^k), so no shift is needed here.
+  assign above_threshold = greater({11'd0, tap_power}, threshold);
   assign above_floor = tap_power > {post_floor, 26'd0};
   assign new_best = tap_power > best_power;
   assign noise_tap = compare_tap < noise_taps;
@@ -181,6 +198,10 @@ module lory_first_path #(
       default: scale_pair = post_scale[1:0];
     endcase
   end
+
+  assign threshold_sum = {threshold[42:0], 2'b00}
+                       + (scale_pair[1] ? {7'd0, noise, 1'b0} : 45'd0)
+                       + (scale_pair[0] ? {8'd0, noise} : 45'd0);
 
   // FINDER CLOCK
   // The clock runs during reset and while any stage holds work. After a flush the first and last
@@ -331,11 +352,10 @@ module lory_first_path #(
       end
 
       // Threshold, noise times scale, two bits a step. Taps complete at least six cycles apart, so it is
-      // ready before the first tap after the noise taps is compared.
+      // ready before the first tap after the noise taps is compared. That compare can come in the
+      // cycle after the last step, so the last step itself stores the sum shifted to the tap power.
       if (threshold_busy) begin
-        threshold <= {threshold[42:0], 2'b00}
-                   + (scale_pair[1] ? {7'd0, noise, 1'b0} : 45'd0)
-                   + (scale_pair[0] ? {8'd0, noise} : 45'd0);
+        threshold <= (threshold_step == 2'd0) ? threshold_sum >> (3'd4 + 3'(post_noise_log2)) : threshold_sum;
         threshold_step <= threshold_step - 2'd1;
         if (threshold_step == 2'd0) begin
           threshold_busy <= 1'b0;
