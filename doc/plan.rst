@@ -451,6 +451,21 @@ with ``R = SEARCH[11:8]`` (``beam_shift``). The peak starts at power 0 and index
 complex multiply-accumulates (8 by 18 bits) run each cycle, three cycles per grid point,
 768 cycles in all.
 
+For the 150 MHz grade the sums and the multiplies start at registers, at no cost in cycles. The
+rounding half is held in ``rounding`` (15 bits), decoded from ``post_beam_shift`` at
+``search_start``. The frame control loads that shift when the finder starts and holds it until the
+record, so the register keeps the value that the sums took before. The operands ``x_a``, ``y_a``,
+``x_b`` and ``y_b`` are registered a cycle ahead of their multiplies, selected by the next state of
+``pair_pipe`` (``word_arrives``, ``pair_pipe[0]``, ``pair_pipe[1]``), and load only in cycles
+that hold the search clock open. The pair select then drives only register inputs, where before
+its mux outputs fanned out into the multipliers (in release 1.2 an ``o21ai_1`` with 71 fF on the
+worst path). In the trial the worst search path after the clock tree at 6.667 ns ran from
+``u_frame/post_beam_shift[0]`` to ``beam_i[28]`` through 33 cells with -0.028 ns, and the products
+followed at +0.07 to +0.24 ns. With the registers, ``make flow-place flow-cts grade-paths
+GRADE=150`` gives the search +0.562 ns placed and +0.303 ns after the tree (+0.433 and -0.028 ns
+on commit 374d409), and its worst path runs from an operand register to ``imag_a[25]``. The search
+still takes 780 cycles from start to record.
+
 Record
 ~~~~~~
 

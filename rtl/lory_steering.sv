@@ -37,6 +37,7 @@ module lory_steering (
 
   // Pipeline contents are dropped at a start or an abort, since the clock may have stopped with them inside
   logic flush;
+  logic search_clk;
 
   assign flush = post_abort || search_start;
 
@@ -57,22 +58,31 @@ module lory_steering (
   assign ci_b = coefficients[31:24];
   assign cq_b = coefficients[23:16];
 
-  always_comb begin
-    if (pair_pipe[0]) begin
-      x_a = phasor_i[17:0];
-      y_a = phasor_q[17:0];
-      x_b = phasor_i[35:18];
-      y_b = phasor_q[35:18];
+  // The operands are registered a cycle ahead, selected by the next state of the pair pipe, so
+  // the multiplies start at a register and the pair select drives only register inputs. They
+  // load only in cycles whose grant or pair pipe holds the clock gate open, so they always
+  // match a free-running copy.
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_a <= '0;
+      y_a <= '0;
+      x_b <= '0;
+      y_b <= '0;
+    end else if (word_arrives) begin
+      x_a <= phasor_i[17:0];
+      y_a <= phasor_q[17:0];
+      x_b <= phasor_i[35:18];
+      y_b <= phasor_q[35:18];
+    end else if (pair_pipe[0]) begin
+      x_a <= phasor_i[53:36];
+      y_a <= phasor_q[53:36];
+      x_b <= phasor_i[71:54];
+      y_b <= phasor_q[71:54];
     end else if (pair_pipe[1]) begin
-      x_a = phasor_i[53:36];
-      y_a = phasor_q[53:36];
-      x_b = phasor_i[71:54];
-      y_b = phasor_q[71:54];
-    end else begin
-      x_a = phasor_i[89:72];
-      y_a = phasor_q[89:72];
-      x_b = phasor_i[107:90];
-      y_b = phasor_q[107:90];
+      x_a <= phasor_i[89:72];
+      y_a <= phasor_q[89:72];
+      x_b <= phasor_i[107:90];
+      y_b <= phasor_q[107:90];
     end
   end
 
@@ -88,11 +98,8 @@ module lory_steering (
   // BEAM SUMS
   logic signed [28:0] beam_i;
   logic signed [28:0] beam_q;
-  logic signed [28:0] rounding;
+  logic        [14:0] rounding;                   // half of the last kept bit, the sums' start
   logic               beam_done;
-
-  // The rounding half is the starting value of the sums
-  assign rounding = (post_beam_shift == 4'd0) ? 29'sd0 : 29'sd1 <<< (post_beam_shift - 4'd1);
 
   // ROUND AND SATURATE
   logic signed [28:0] beam_i_shifted;
@@ -163,7 +170,6 @@ module lory_steering (
   // SEARCH CLOCK
   // The clock runs during reset and while any stage holds work. After a flush the coefficient
   // word still shifts out for three cycles, which the flush delay covers.
-  logic       search_clk;
   logic       search_active;
   logic [2:0] flush_delay;
 
@@ -184,6 +190,16 @@ module lory_steering (
       flush_delay <= '0;
     end else begin
       flush_delay <= {flush_delay[1:0], flush};
+    end
+  end
+
+  // The frame's shift is loaded before the finder starts and holds until the record, so its
+  // rounding half is decoded once at the search start, off the path of the sums
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rounding <= '0;
+    end else if (search_start) begin
+      rounding <= (post_beam_shift == 4'd0) ? 15'd0 : 15'd1 << (post_beam_shift - 4'd1);
     end
   end
 
@@ -264,8 +280,8 @@ module lory_steering (
       // Accumulate over the three pairs
       beam_done <= !flush && product_valid && product_last;
       if (product_valid) begin
-        beam_i <= (product_first ? rounding : beam_i) + 29'(real_a) + 29'(real_b);
-        beam_q <= (product_first ? rounding : beam_q) + 29'(imag_a) + 29'(imag_b);
+        beam_i <= (product_first ? 29'(rounding) : beam_i) + 29'(real_a) + 29'(real_b);
+        beam_q <= (product_first ? 29'(rounding) : beam_q) + 29'(imag_a) + 29'(imag_b);
       end
 
       // Round and saturate
