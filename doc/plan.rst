@@ -424,6 +424,52 @@ rotation, so all six phasors carry the same CORDIC gain. Phase A takes :math:`\t
 :math:`\theta_1` and the antennas in slots 0 to ``m - 1``. Phase B takes :math:`\theta_2` and the
 antennas in slots ``m + 1`` to 6.
 
+For the 150 MHz grade the CORDIC's load and micro-rotation start at registers. In the grade's
+trial the worst CORDIC path ran from ``state[3]`` through 14 cells of state decode and an
+``or2_2`` driving 70 fF into the operand mux, then the alignment and the pre-rotation into
+``y_reg[17]``, with +0.084 ns after the clock tree at 6.667 ns. With the decode gone, the worst
+paths of intermediate builds moved in turn to the antenna select and align amount behind
+``post_reference``, to the direction select behind ``z_reg[15]`` with its buffer tree, and to the
+fanout of ``step`` into the shifters. The slope multiply also fell below +0.3 ns in one of them,
+behind ``post_mid_slot`` through the slot span and the reciprocal table. We added these registers,
+36 flops in all:
+
+* Four flops beside ``state`` hold its decodes (READ, THETA_ZERO, ROTATE, and THETA_ZERO or
+  ROTATE). They are loaded with the state at each transition and drive the CORDIC's operand
+  select, start and mode.
+* ``next_antenna`` and ``next_align`` hold the antenna and align amount of the next operation.
+  The step into THETA_ZERO loads the reference with no shift, and a slot's preparation loads its
+  owner with ``align_shift`` less the owner's shift.
+* In the CORDIC, the direction of the next micro-rotation is kept in one copy for each adder
+  (``turn_x``, ``turn_y``, ``turn_z``), loaded with the values that give it, and ``step`` has a
+  copy for each shifter (``step_x``, ``step_y``).
+* ``reciprocal_bits`` takes the table entry as the reads end and shifts up two bits a step, so each
+  step of the multiply reads its pair from a flop.
+
+Each register equals the logic it replaces in every cycle in which that logic is used, so no
+cycle moves. Every CORDIC operation starts in the same cycle as before and the bench's angle
+latency stays 906 cycles. ``next_align`` and ``reciprocal_bits`` rely on ``align_shift``,
+``post_shift`` and ``post_mid_slot`` holding still while the drift corrector works. They do,
+because all three are loaded only as a finder run starts, and no run starts while the
+post-processing is busy. Slack in ns from ``make flow-place flow-cts
+grade-paths GRADE=150`` on commit 374d409 and on the commit that adds this paragraph, setup at the
+slow corner:
+
+===================  =========  =========  =========  =========
+Group                Placed,    Placed,    Tree,      Tree,
+                     before     after      before     after
+===================  =========  =========  =========  =========
+CORDIC               +0.500     +0.339     +0.084     +0.510
+Drift corrector      +0.633     +0.596     +0.429     +0.607
+Memory access        +1.205     +1.947     +1.096     +1.615
+===================  =========  =========  =========  =========
+
+After the tree the CORDIC's worst path is a micro-rotation (``x_reg[4]`` to ``turn_z``, 31
+cells). The placed figure is lower because ``step_x[0]`` still drives 96 fF at a 0.61 ns slew
+into ``turn_y`` before the repair that follows the tree. The memory access path keeps its
+``a22oi_1`` with 59 fF. That gate is the read antenna's select between our request and the
+finder's, which both come in the same cycle, so no register of ours can take its place.
+
 Steering search
 ~~~~~~~~~~~~~~~
 

@@ -18,6 +18,8 @@ module lory_cordic (
   logic signed [17:0] y_reg;
   logic        [15:0] z_reg;
   logic        [3:0]  step;
+  logic        [3:0]  step_x;                // copies of step for the two shifters
+  logic        [3:0]  step_y;
   logic               rotate_reg;
 
   // QUADRANT PRE-ROTATION
@@ -91,19 +93,28 @@ module lory_cordic (
   end
 
   // MICRO-ROTATION
+  // The direction is registered with the operands that give it, one copy for each adder, so
+  // that the wide add and subtract selects start at a flop.
   logic signed [17:0] x_shifted;
   logic signed [17:0] y_shifted;
-  logic               turn_positive;
+  logic               turn_x;
+  logic               turn_y;
+  logic               turn_z;
+  logic               turn_start;
+  logic               turn_next;
   logic signed [17:0] x_next;
   logic signed [17:0] y_next;
   logic        [15:0] z_next;
 
-  assign x_shifted = x_reg >>> step;
-  assign y_shifted = y_reg >>> step;
-  assign turn_positive = rotate_reg ? ~z_reg[15] : y_reg[17];
-  assign x_next = turn_positive ? x_reg - y_shifted : x_reg + y_shifted;
-  assign y_next = turn_positive ? y_reg + x_shifted : y_reg - x_shifted;
-  assign z_next = turn_positive ? z_reg - {2'b00, arc} : z_reg + {2'b00, arc};
+  assign x_shifted = x_reg >>> step_x;
+  assign y_shifted = y_reg >>> step_y;
+  assign x_next = turn_x ? x_reg - y_shifted : x_reg + y_shifted;
+  assign y_next = turn_y ? y_reg + x_shifted : y_reg - x_shifted;
+  assign z_next = turn_z ? z_reg - {2'b00, arc} : z_reg + {2'b00, arc};
+
+  // Positive for a residual angle at or above zero, or in vectoring for y below zero
+  assign turn_start = rotate ? ~z_start[15] : y_start[17];
+  assign turn_next = rotate_reg ? ~z_next[15] : y_next[17];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,8 +122,13 @@ module lory_cordic (
       y_reg <= '0;
       z_reg <= '0;
       step <= '0;
+      step_x <= '0;
+      step_y <= '0;
       busy <= 1'b0;
       rotate_reg <= 1'b0;
+      turn_x <= 1'b0;
+      turn_y <= 1'b0;
+      turn_z <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= busy && (step == 4'd15) && !start;
@@ -121,13 +137,23 @@ module lory_cordic (
         y_reg <= y_start;
         z_reg <= z_start;
         step <= '0;
+        step_x <= '0;
+        step_y <= '0;
         busy <= 1'b1;
         rotate_reg <= rotate;
+        turn_x <= turn_start;
+        turn_y <= turn_start;
+        turn_z <= turn_start;
       end else if (busy) begin
         x_reg <= x_next;
         y_reg <= y_next;
         z_reg <= z_next;
         step <= step + 4'd1;
+        step_x <= step + 4'd1;
+        step_y <= step + 4'd1;
+        turn_x <= turn_next;
+        turn_y <= turn_next;
+        turn_z <= turn_next;
         busy <= (step != 4'd15);
       end
     end

@@ -56,6 +56,12 @@ module lory_drift #(
   state_t state;
   logic   phase_b;
 
+  // Decodes of the state, loaded with it, so that the CORDIC operand selects start at a flop
+  logic   operand_read;                 // READ
+  logic   operand_theta;                // THETA_ZERO
+  logic   operand_rotate;               // ROTATE
+  logic   operand_phasor;               // THETA_ZERO or ROTATE
+
   // TRIGGERS ON THE FREE CLOCK
   logic mid_seen;
   logic last_seen;
@@ -143,9 +149,10 @@ module lory_drift #(
   logic [2:0]         slot;
   logic [2:0]         slot_owner;
   logic [2:0]         next_antenna;
+  logic [2:0]         next_align;
   logic [15:0]        next_angle;
   logic [2:0]         rotate_antenna;
-  logic [2:0]         align_amount;
+  logic [2:0]         owner_shift;
   logic signed [15:0] selected_x;
   logic signed [15:0] selected_y;
 
@@ -159,48 +166,46 @@ module lory_drift #(
   end
 
   // One phasor mux serves the theta_0 vectoring and the rotations
-  logic [2:0] selected_antenna;
-  logic [2:0] antenna_shift;
-
-  assign selected_antenna = (state == THETA_ZERO) ? post_reference : next_antenna;
-
   always_comb begin
-    case (selected_antenna)
+    case (next_antenna)
       3'd0: begin
         selected_x = phasor_i[0 +: 16];
         selected_y = phasor_q[0 +: 16];
-        antenna_shift = post_shift[2:0];
       end
       3'd1: begin
         selected_x = phasor_i[18 +: 16];
         selected_y = phasor_q[18 +: 16];
-        antenna_shift = post_shift[5:3];
       end
       3'd2: begin
         selected_x = phasor_i[36 +: 16];
         selected_y = phasor_q[36 +: 16];
-        antenna_shift = post_shift[8:6];
       end
       3'd3: begin
         selected_x = phasor_i[54 +: 16];
         selected_y = phasor_q[54 +: 16];
-        antenna_shift = post_shift[11:9];
       end
       3'd4: begin
         selected_x = phasor_i[72 +: 16];
         selected_y = phasor_q[72 +: 16];
-        antenna_shift = post_shift[14:12];
       end
       default: begin
         selected_x = phasor_i[90 +: 16];
         selected_y = phasor_q[90 +: 16];
-        antenna_shift = post_shift[17:15];
       end
     endcase
   end
 
-  // theta_0 takes the raw word, a rotation the word aligned to the frame shift
-  assign align_amount = (state == THETA_ZERO) ? 3'd0 : align_shift - antenna_shift;
+  // Frame shift of the slot's owner
+  always_comb begin
+    case (slot_owner)
+      3'd0:    owner_shift = post_shift[2:0];
+      3'd1:    owner_shift = post_shift[5:3];
+      3'd2:    owner_shift = post_shift[8:6];
+      3'd3:    owner_shift = post_shift[11:9];
+      3'd4:    owner_shift = post_shift[14:12];
+      default: owner_shift = post_shift[17:15];
+    endcase
+  end
 
   // INTERPOLATION
   logic [2:0]  span;
@@ -231,38 +236,25 @@ module lory_drift #(
   logic               cordic_rotate;
   logic signed [15:0] cordic_x;
   logic signed [15:0] cordic_y;
+  logic signed [15:0] aligned_x;
+  logic signed [15:0] aligned_y;
   logic               cordic_done;
   logic signed [17:0] cordic_x_out;
   logic signed [17:0] cordic_y_out;
   logic        [15:0] cordic_angle_out;
 
   // A rotation starts in the cycle that the previous one delivers its result
-  assign rotate_start = (state == ROTATE) && (prepare == PREPARE_READY) && (!rotate_running || cordic_done);
+  assign rotate_start = operand_rotate && (prepare == PREPARE_READY) && (!rotate_running || cordic_done);
 
-  always_comb begin
-    cordic_rotate = 1'b0;
-    cordic_x = cir_read_data[31:16];
-    cordic_y = cir_read_data[15:0];
-    cordic_start = 1'b0;
-    case (state)
-      READ: begin
-        cordic_start = word_arrives && (return_index == 3'd0);
-      end
-      THETA_ZERO: begin
-        cordic_start = theta_zero_start;
-        cordic_x = selected_x;
-        cordic_y = selected_y;
-      end
-      ROTATE: begin
-        cordic_start = rotate_start;
-        cordic_rotate = 1'b1;
-        cordic_x = selected_x >>> align_amount;
-        cordic_y = selected_y >>> align_amount;
-      end
-      default: begin
-      end
-    endcase
-  end
+  assign cordic_start = (operand_read && word_arrives && (return_index == 3'd0))
+                     || (operand_theta && theta_zero_start) || rotate_start;
+  assign cordic_rotate = operand_rotate;
+
+  // A rotation takes its phasor aligned to the frame shift
+  assign aligned_x = selected_x >>> next_align;
+  assign aligned_y = selected_y >>> next_align;
+  assign cordic_x = operand_phasor ? aligned_x : cir_read_data[31:16];
+  assign cordic_y = operand_phasor ? aligned_y : cir_read_data[15:0];
 
   // DRIFT CLOCK
   // The clock runs during reset, in the working states, for each step out of a waiting state,
@@ -306,6 +298,7 @@ module lory_drift #(
   logic [31:0] multiplicand_wide;
   logic [31:0] product;
   logic [3:0]  multiply_step;
+  logic [17:0] reciprocal_bits;         // reciprocal, shifted up two bits a step
   logic [1:0]  reciprocal_pair;
   logic [31:0] phase_sum;
   logic [15:0] angle_base;
@@ -313,23 +306,15 @@ module lory_drift #(
 
   assign multiplicand_wide = {{16{multiplicand[15]}}, multiplicand};
 
-  always_comb begin
-    case (multiply_step)
-      4'd0:    reciprocal_pair = reciprocal[1:0];
-      4'd1:    reciprocal_pair = reciprocal[3:2];
-      4'd2:    reciprocal_pair = reciprocal[5:4];
-      4'd3:    reciprocal_pair = reciprocal[7:6];
-      4'd4:    reciprocal_pair = reciprocal[9:8];
-      4'd5:    reciprocal_pair = reciprocal[11:10];
-      4'd6:    reciprocal_pair = reciprocal[13:12];
-      4'd7:    reciprocal_pair = reciprocal[15:14];
-      default: reciprocal_pair = reciprocal[17:16];
-    endcase
-  end
+  assign reciprocal_pair = reciprocal_bits[17:16];
 
   always_ff @(posedge drift_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      operand_read <= 1'b0;
+      operand_theta <= 1'b0;
+      operand_rotate <= 1'b0;
+      operand_phasor <= 1'b0;
       phase_b <= 1'b0;
       prepare <= PREPARE_NONE;
       issue_index <= '0;
@@ -339,6 +324,7 @@ module lory_drift #(
       phasor_q <= '0;
       slot <= '0;
       next_antenna <= '0;
+      next_align <= '0;
       next_angle <= '0;
       rotate_antenna <= '0;
       rotate_running <= 1'b0;
@@ -349,6 +335,7 @@ module lory_drift #(
       multiplicand <= '0;
       product <= '0;
       multiply_step <= '0;
+      reciprocal_bits <= '0;
       phase_sum <= '0;
       angle_base <= '0;
       search_start <= 1'b0;
@@ -397,6 +384,13 @@ module lory_drift #(
         rotate_antenna <= next_antenna;
       end
 
+      if (post_abort || finder_start) begin
+        operand_read <= 1'b0;
+        operand_theta <= 1'b0;
+        operand_rotate <= 1'b0;
+        operand_phasor <= 1'b0;
+      end
+
       if (post_abort) begin
         state <= IDLE;
         grant_pipe <= '0;
@@ -416,6 +410,7 @@ module lory_drift #(
           WAIT_MID: begin
             if (mid_seen) begin
               state <= READ;
+              operand_read <= 1'b1;
               phase_b <= 1'b0;
               issue_index <= '0;
               return_index <= '0;
@@ -426,6 +421,7 @@ module lory_drift #(
           WAIT_LAST: begin
             if (last_seen) begin
               state <= READ;
+              operand_read <= 1'b1;
               phase_b <= 1'b1;
               issue_index <= '0;
               return_index <= '0;
@@ -437,10 +433,17 @@ module lory_drift #(
             if (reads_complete && (theta_ready || cordic_done)) begin
               product <= '0;
               multiply_step <= 4'd8;
+              reciprocal_bits <= reciprocal;
+              operand_read <= 1'b0;
               if (phase_b) begin
                 state <= SCALE;
               end else begin
                 state <= THETA_ZERO;
+                operand_theta <= 1'b1;
+                operand_phasor <= 1'b1;
+                // theta_0 takes the reference's raw word, unaligned
+                next_antenna <= post_reference;
+                next_align <= 3'd0;
                 theta_zero_start <= 1'b1;
               end
             end
@@ -450,6 +453,8 @@ module lory_drift #(
           THETA_ZERO: begin
             if (cordic_done) begin
               state <= SCALE;
+              operand_theta <= 1'b0;
+              operand_phasor <= 1'b0;
               multiplicand <= theta - cordic_angle_out;
               drift_first <= theta - cordic_angle_out;
             end
@@ -461,8 +466,11 @@ module lory_drift #(
                      + (reciprocal_pair[1] ? {multiplicand_wide[30:0], 1'b0} : 32'd0)
                      + (reciprocal_pair[0] ? multiplicand_wide : 32'd0);
             multiply_step <= multiply_step - 4'd1;
+            reciprocal_bits <= {reciprocal_bits[15:0], 2'b00};
             if (multiply_step == 4'd0) begin
               state <= ROTATE;
+              operand_rotate <= 1'b1;
+              operand_phasor <= 1'b1;
               phase_sum <= 32'h0000_8000;
               if (phase_b) begin
                 slot <= post_mid_slot;
@@ -490,6 +498,7 @@ module lory_drift #(
               end
               PREPARE_SELECT: begin
                 next_antenna <= slot_owner;
+                next_align <= align_shift - owner_shift;
                 next_angle <= angle_base - phase_sum[31:16];
                 prepare <= PREPARE_READY;
               end
@@ -500,6 +509,8 @@ module lory_drift #(
               end
               default: begin
                 if (!rotate_running) begin
+                  operand_rotate <= 1'b0;
+                  operand_phasor <= 1'b0;
                   if (phase_b) begin
                     state <= SEARCH;
                     search_start <= 1'b1;
