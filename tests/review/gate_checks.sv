@@ -648,13 +648,15 @@ bind lory_aoa_tb review_gate_design u_review_design ();
     p.theta_zero_start, p.theta_ready, p.theta, p.drift_first, p.multiplicand, p.product, \
     p.multiply_step, p.phase_sum, p.angle_base, p.search_start, p.u_cordic.x_reg, \
     p.u_cordic.y_reg, p.u_cordic.z_reg, p.u_cordic.step, p.u_cordic.busy, \
-    p.u_cordic.rotate_reg, p.u_cordic.done}
+    p.u_cordic.rotate_reg, p.u_cordic.done, p.operand_read, p.operand_theta, p.operand_rotate, \
+    p.operand_phasor, p.next_align, p.reciprocal_bits, p.u_cordic.step_x, p.u_cordic.step_y, \
+    p.u_cordic.turn_x, p.u_cordic.turn_y, p.u_cordic.turn_z}
 `define SEARCH_STATE(p) {p.flush_delay, p.issuing, p.issue_index, p.issue_wait, p.grant_pipe, p.coefficients, \
     p.pair_pipe, p.real_a, p.imag_a, p.real_b, p.imag_b, p.product_valid, p.product_first, \
     p.product_last, p.beam_i, p.beam_q, p.beam_done, p.beam_i_word, p.beam_q_word, \
     p.word_valid, p.word_second, p.square_high, p.square_cross, p.square_low, p.square_first, \
     p.square_second, p.power, p.power_valid, p.result_index, p.best_power, p.best_index, \
-    p.finishing, p.record_ready}
+    p.finishing, p.record_ready, p.rounding, p.x_a, p.y_a, p.x_b, p.y_b}
 
 module review_gate_shadows;
 
