@@ -141,6 +141,14 @@ command = "make --no-print-directory abstract-check"
 says = "FAIL abstract"
 needs = ["build/handoff/lory_aoa.lef"]
 
+# A pin moved by one site must fail the comparison with the released abstract too.
+[[fault]]
+name = "abstract_pin_moved"
+build = "python3 tests/faults/move_abstract_pin.py build/handoff/lory_aoa.lef"
+command = "make --no-print-directory abstract-check"
+says = "FAIL abstract"
+needs = ["build/handoff/lory_aoa.lef"]
+
 # The finder never reports a floor rejection: the floor cases, which expect floor_rejected set,
 # fail the bench.
 [[fault]]
