@@ -467,7 +467,7 @@ latency stays 906 cycles. ``next_align`` and ``reciprocal_bits`` rely on ``align
 ``post_shift`` and ``post_mid_slot`` holding still while the drift corrector works. They do,
 because all three are loaded only as a finder run starts, and no run starts while the
 post-processing is busy. Slack in ns from ``make flow-place flow-cts
-grade-paths GRADE=150`` on commit 374d409 and on the commit that adds this paragraph, setup at the
+grade-paths GRADE=150`` on commit 374d409 and on commit 6ea445f, setup at the
 slow corner:
 
 ===================  =========  =========  =========  =========

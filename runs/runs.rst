@@ -59,6 +59,12 @@ gates_1      gate checks, 12 of 12      n/a     n/a  n/a     n/a       n/a  n/a 
              runs with 1.3's function
 mainline_1   whole run, 133 MHz,        +0.502  0    +0.084  0         0    675,595, 57.4%     bf11f04
              SIGNOFF FAIL (clocks)
+grade150_2   clock tree, SRAM clocks,   +0.403  n/a  +0.006  n/a       n/a  not read           226da0c
+             6.667 ns
+grade150_2   sign-off of the grade,     +0.429  0    +0.043  0         0    668,610, not read  deef18c
+             29 passed, 2 fail
+grade150_2   routed, RTL fixes, flow's  +0.479  0    +0.069  0         0    not read           79fb0da
+             report
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
 The bench_2 rows are runs of the bench alone (``make bench-150`` and ``make bench``), and the
