@@ -37,7 +37,6 @@ module lory_steering (
 
   // Pipeline contents are dropped at a start or an abort, since the clock may have stopped with them inside
   logic flush;
-  logic search_clk;
 
   assign flush = post_abort || search_start;
 
@@ -58,31 +57,22 @@ module lory_steering (
   assign ci_b = coefficients[31:24];
   assign cq_b = coefficients[23:16];
 
-  // The operands are registered a cycle ahead, selected by the next state of the pair pipe, so
-  // the multiplies start at a register and the pair select drives only register inputs. They
-  // load only in cycles whose grant or pair pipe holds the clock gate open, so they always
-  // match a free-running copy.
-  always_ff @(posedge search_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      x_a <= '0;
-      y_a <= '0;
-      x_b <= '0;
-      y_b <= '0;
-    end else if (word_arrives) begin
-      x_a <= phasor_i[17:0];
-      y_a <= phasor_q[17:0];
-      x_b <= phasor_i[35:18];
-      y_b <= phasor_q[35:18];
-    end else if (pair_pipe[0]) begin
-      x_a <= phasor_i[53:36];
-      y_a <= phasor_q[53:36];
-      x_b <= phasor_i[71:54];
-      y_b <= phasor_q[71:54];
+  always_comb begin
+    if (pair_pipe[0]) begin
+      x_a = phasor_i[17:0];
+      y_a = phasor_q[17:0];
+      x_b = phasor_i[35:18];
+      y_b = phasor_q[35:18];
     end else if (pair_pipe[1]) begin
-      x_a <= phasor_i[89:72];
-      y_a <= phasor_q[89:72];
-      x_b <= phasor_i[107:90];
-      y_b <= phasor_q[107:90];
+      x_a = phasor_i[53:36];
+      y_a = phasor_q[53:36];
+      x_b = phasor_i[71:54];
+      y_b = phasor_q[71:54];
+    end else begin
+      x_a = phasor_i[89:72];
+      y_a = phasor_q[89:72];
+      x_b = phasor_i[107:90];
+      y_b = phasor_q[107:90];
     end
   end
 
@@ -170,6 +160,7 @@ module lory_steering (
   // SEARCH CLOCK
   // The clock runs during reset and while any stage holds work. After a flush the coefficient
   // word still shifts out for three cycles, which the flush delay covers.
+  logic       search_clk;
   logic       search_active;
   logic [2:0] flush_delay;
 

@@ -656,7 +656,7 @@ bind lory_aoa_tb review_gate_design u_review_design ();
     p.product_last, p.beam_i, p.beam_q, p.beam_done, p.beam_i_word, p.beam_q_word, \
     p.word_valid, p.word_second, p.square_high, p.square_cross, p.square_low, p.square_first, \
     p.square_second, p.power, p.power_valid, p.result_index, p.best_power, p.best_index, \
-    p.finishing, p.record_ready, p.rounding, p.x_a, p.y_a, p.x_b, p.y_b}
+    p.finishing, p.record_ready, p.rounding}
 
 module review_gate_shadows;
 
