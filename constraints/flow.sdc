@@ -25,6 +25,13 @@ if {[info exists ::env(SDC_FILE)] && [file exists [file join [file dirname $::en
 }
 source $shared
 
+# REPAIR SLEW
+# The layout's repair holds every pin to 0.6 ns of transition, under the library's own limits,
+# so that a weak gate on a wide fanout (release 1.2's o21ai_1 in the search, 71 fF at 1.09 ns) is
+# buffered by the repair rather than left to the placement. Sign-off's modes keep the library's
+# limits.
+set_max_transition 0.6 [current_design]
+
 # CORE RESET
 # rst_n is timed as a clk input with no delay, so that its bypass paths of shift mode get
 # recovery and removal repair and the synchronizer inputs are bounded by the clk period.
