@@ -171,3 +171,19 @@ $(HANDOFF_DIR)/lory_aoa.lef: $(HANDOFF_DATABASE) $(HANDOFF_DIR)/lory_aoa.v $(HAN
 handoff-lef-check:
 	HANDOFF_TECH_LEF=$(firstword $(LAYOUT_LEFS)) HANDOFF_LEF=$(HANDOFF_DIR)/lory_aoa.lef \
 		HANDOFF_NETLIST=$(HANDOFF_DIR)/lory_aoa.v $(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_lef_check.tcl
+
+# RELEASED VIEWS
+# A release commits its abstract, Liberty models and SDCs under handoff/ with its number in the
+# name, copied from the views just built, and sign-off's rebuilt check compares each build with
+# them. RELEASE names the release.
+RELEASE ?=
+HANDOFF_RELEASED := lory_aoa.lef lory_aoa_slow.lib lory_aoa_fast.lib $(notdir $(HANDOFF_SDCS))
+
+.PHONY: handoff-release
+
+handoff-release: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_RELEASED))
+	test -n "$(RELEASE)"
+	for view in $(HANDOFF_RELEASED); do \
+		cp $(HANDOFF_DIR)/$$view $(LAYOUT_PROJECT_DIR)/handoff/$${view/lory_aoa/lory_aoa_$(RELEASE)}; \
+	done
+
