@@ -512,20 +512,25 @@ with ``R = SEARCH[11:8]`` (``beam_shift``). The peak starts at power 0 and index
 complex multiply-accumulates (8 by 18 bits) run each cycle, three cycles per grid point,
 768 cycles in all.
 
-For the 150 MHz grade the sums and the multiplies start at registers, at no cost in cycles. The
-rounding half is held in ``rounding`` (15 bits), decoded from ``post_beam_shift`` at
-``search_start``. The frame control loads that shift when the finder starts and holds it until the
-record, so the register keeps the value that the sums took before. The operands ``x_a``, ``y_a``,
-``x_b`` and ``y_b`` are registered a cycle ahead of their multiplies, selected by the next state of
-``pair_pipe`` (``word_arrives``, ``pair_pipe[0]``, ``pair_pipe[1]``), and load only in cycles
-that hold the search clock open. The pair select then drives only register inputs, where before
-its mux outputs fanned out into the multipliers (in release 1.2 an ``o21ai_1`` with 71 fF on the
-worst path). In the trial the worst search path after the clock tree at 6.667 ns ran from
-``u_frame/post_beam_shift[0]`` to ``beam_i[28]`` through 33 cells with -0.028 ns, and the products
-followed at +0.07 to +0.24 ns. With the registers, ``make flow-place flow-cts grade-paths
-GRADE=150`` gives the search +0.562 ns placed and +0.303 ns after the tree (+0.433 and -0.028 ns
-on commit 374d409), and its worst path runs from an operand register to ``imag_a[25]``. The search
-still takes 780 cycles from start to record.
+For the 150 MHz grade the sums start at a register, at no cost in cycles. The rounding half is
+held in ``rounding`` (15 bits), decoded from ``post_beam_shift`` at ``search_start``. The frame
+control loads that shift when the finder starts and holds it until the record, so the register
+keeps the value that the sums took before. In the trial the worst search path after the clock tree
+at 6.667 ns ran from ``u_frame/post_beam_shift[0]`` to ``beam_i[28]`` through 33 cells with
+-0.028 ns, and the products followed at +0.07 to +0.24 ns. The search still takes 780 cycles from
+start to record.
+
+The plan also registered the operands ``x_a``, ``y_a``, ``x_b`` and ``y_b`` a cycle ahead of
+their multiplies, selected by the next state of ``pair_pipe``, so that the pair select would drive
+only register inputs (commit 7772901). With both changes ``make flow-place flow-cts grade-paths
+GRADE=150`` gave the search +0.562 ns placed and +0.303 ns after the tree, against +0.433 and
+-0.028 ns on commit 374d409. The operand registers and the wider multipliers that synthesis built
+behind them added 8,385 um2 to ``u_search``, and with the other fixes of the grade they took the
+floorplan to 55.2% of the L, outside the start of 54% +/- 1 point (run record *New base of release
+1.4*). We took them out again (commit 530442e). On the grade's SRAM clocks the search meets
+without them, and the weak gate on the pair select's wide fanout, an ``o21ai_1`` into 71 fF at
+1.09 ns in release 1.2, is now buffered by the layout's repair, which holds every pin to 0.6 ns of
+transition (section *Routed layout*).
 
 Record
 ~~~~~~
@@ -978,6 +983,14 @@ Scan chains 0 to 7 on ``clk``, chain 8 on ``hclk``                    619 or 620
 The scan flops are in the timed netlist. Hold is repaired after the clock tree with a margin of
 0.1 ns on estimated wires. Sign-off's own extraction of the released layout gives +0.712 ns of
 setup slack and +0.058 ns of hold slack in both modes (section *Release run*).
+
+From the 150 MHz grade's base on, the layout's constraints hold every pin to 0.6 ns of transition
+(``set_max_transition`` in ``constraints/flow.sdc``), below the library's own limits, which
+sign-off's modes keep. A weak gate that drives a wide fanout, such as release 1.2's ``o21ai_1`` at
+1.09 ns on the search's worst path, is then buffered by the repair after placement and after the
+tree, not left to where the placer puts its loads. In the grade's layout this took the repair
+buffers from 4,671 to 6,445 and the routed utilization from 57.83% to 58.24% of the L, of the
+61.7% allowed (``make flow-final`` of commits 79fb0da and 6ecef09).
 
 Power grid and IR drop
 ----------------------
@@ -2843,6 +2856,13 @@ to 5.81 ns (256x48 on the trial's slow clock edge) of the 6.13 ns that the perio
 uncertainty and the read register's setup. If the clock placement and the skew on the read
 registers fall short after routing, the read of the 256x48 macros at the slow corner stays the limit
 of the grade, and only a macro with a faster access would lift it.
+
+The fixes as made differ from this list in two points (run record *Fixes of the 150 MHz grade*).
+The SRAMs are clocked ahead of their read registers on purpose rather than at most 0.190 ns after
+them (section *SRAM clocks of the grade*), which took the reads from -0.206 to +0.617 ns after the
+tree, and the search keeps its rounding register but not its operand registers (section *Steering
+search*). The steering read's access time stays the grade's limit in principle, and the early
+clock leaves it about 0.6 ns.
 
 Summary of the grade's budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

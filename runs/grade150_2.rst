@@ -101,6 +101,12 @@ each on one D pin, at most 20.5 fF), and weak cells in ``u_search`` driving 40 f
 69 to 39. The operand registers' own outputs now carry the fanout into the multipliers through
 the repair's buffers, about 1.4 ns on the worst path.
 
+The search's operand registers came out again at commit 530442e. With all three fixes the whole
+run of commit 79fb0da put the floorplan at 55.2% of the L, outside the start of 54% +/- 1 point,
+and ``u_search`` alone had grown by 8,385 um2 (run record *New base of release 1.4*). The rounding
+register stays, and the layout's repair now buffers weak gates on wide fanouts (a 0.6 ns transition
+limit in the layout's constraints, commit 6ecef09).
+
 Integrated layout
 -----------------
 
