@@ -97,11 +97,13 @@ foreach name $::sram_clock_pins {
     set moved ", with the read gate"
   }
 
-  # The buffer stands between the read gate and the macro's clock pin, so
-  # that neither the tree's net nor the buffer drives a long wire alone.
+  # The buffer stands at the read gate, so that the tree's net only gains a
+  # short stub and the strong buffer drives the wire to the macro. Placed
+  # midway, it put up to 230 um more wire on the net of u_cir1's read gate,
+  # whose read registers then came 0.30 ns after the earliest register.
   lassign [iterm_centre $pin] pin_x pin_y
   lassign [iterm_centre $gate_clock] gate_x gate_y
-  $buffer setLocation [expr {($pin_x + $gate_x) / 2}] [expr {($pin_y + $gate_y) / 2}]
+  $buffer setLocation $gate_x $gate_y
   $buffer setPlacementStatus PLACED
   utl::info FLW 977 [format "%s clocked by %s from %s%s, read gate %.1f um from the clock pin" \
     $name [$buffer getName] [$gate_net getName] $moved \
