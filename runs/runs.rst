@@ -65,6 +65,12 @@ grade150_2   sign-off of the grade,     +0.429  0    +0.043  0         0    668,
              29 passed, 2 fail
 grade150_2   routed, RTL fixes, flow's  +0.479  0    +0.069  0         0    not read           79fb0da
              report
+base_2       whole run, start util.     +0.686  0    +0.049  0         0    684,370, 57.8%     79fb0da
+             missed, faults fail
+base_2       whole run, SIGNOFF PASS,   +0.548  0    +0.054  0         0    692,310, 58.2%     2500924
+             skew target missed
+base_2       checks with figures and    +0.213  0    +0.047  0         0    691,410, 58.2%     3d893b9
+             targets, all pass
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
 The bench_2 rows are runs of the bench alone (``make bench-150`` and ``make bench``), and the

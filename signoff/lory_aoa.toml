@@ -79,11 +79,53 @@ plusargs = ["+test=markers,antenna"]
 timescale = "1ns/1ps"
 
 # HAND-OFF VIEWS
-# A release commits the abstract and Liberty models that make handoff writes from its layout and
-# names them here. Mainline holds release 1.3's function without a released layout of its own,
-# so no committed view is compared with its build: those of releases 1.2 and 1.3 stand at the
-# release commit c52ecc2. The abstract must still equal 1.1's in all but the pins' antenna
+# Release 1.4's abstract, Liberty models and the SDCs of both grades, as make handoff-release
+# copied them from its layout. The abstract must also equal 1.3's in all but the pins' antenna
 # figures (make abstract-check).
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_1.4.lef"
+built = "build/handoff/lory_aoa.lef"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_1.4_slow.lib"
+built = "build/handoff/lory_aoa_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_1.4_fast.lib"
+built = "build/handoff/lory_aoa_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_1.4_func_slow.sdc"
+built = "build/handoff/lory_aoa_func_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_1.4_func_fast.sdc"
+built = "build/handoff/lory_aoa_func_fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_1.4_shift_slow.sdc"
+built = "build/handoff/lory_aoa_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_1.4_shift_fast.sdc"
+built = "build/handoff/lory_aoa_shift_fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_1.4_150_func_slow.sdc"
+built = "build/handoff/lory_aoa_150_func_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_1.4_150_func_fast.sdc"
+built = "build/handoff/lory_aoa_150_func_fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_1.4_150_shift_slow.sdc"
+built = "build/handoff/lory_aoa_150_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_1.4_150_shift_fast.sdc"
+built = "build/handoff/lory_aoa_150_shift_fast.sdc"
 
 # FAULTS
 # Each of the project's own checks fails on a planted fault.
