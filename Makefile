@@ -127,7 +127,7 @@ GRADE_TIMER ?= openroad
 CONSTRAINTS_READ_DIR = $(or $(GRADE_DIR),build)/constraints
 CONSTRAINTS_TIMER ?= sta
 
-.PHONY: constraints-read
+.PHONY: constraints-read grade-paths-routed
 
 constraints-read: $(SYNTH_NETLIST) scripts/constraints_read.tcl
 	mkdir -p $(CONSTRAINTS_READ_DIR)
@@ -147,6 +147,22 @@ GRADE_PATHS_DIR = $(or $(GRADE_DIR),build)/paths
 GRADE_COMPARE ?=
 
 .PHONY: grade-paths
+
+# The same tables on the routed layout, with the parasitics of the grade's sign-off run.
+GRADE_SIGNOFF ?= build/signoff/$(TOP)_150
+
+grade-paths-routed: scripts/grade_timing.tcl scripts/grade_paths.py
+	rm -rf $(GRADE_PATHS_DIR)/routed
+	mkdir -p $(GRADE_PATHS_DIR)
+	CLK_PERIOD_NS=$(GRADE_PERIOD_150) TIMING_DEF=$(GRADE_SIGNOFF)/layout/final.def TIMING_TREE=1 \
+		TIMING_SPEF_SLOW=$(GRADE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+		TIMING_SPEF_FAST=$(GRADE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+		TIMING_SDC=constraints/func.sdc TIMING_OUT=$(GRADE_PATHS_DIR)/routed \
+		$(GRADE_TIMER) -no_init -threads $(SIGNOFF_CORES) -exit scripts/grade_timing.tcl \
+		> $(GRADE_PATHS_DIR)/routed.log 2>&1 || { tail -5 $(GRADE_PATHS_DIR)/routed.log; exit 1; }
+	for side in max min; do \
+		python3 scripts/grade_paths.py --side $$side $(GRADE_PATHS_DIR)/routed > $(GRADE_PATHS_DIR)/routed_$$side.tsv || exit 1; \
+	done
 
 grade-paths: $(PLACED_DEF) $(CTS_DEF) scripts/grade_timing.tcl scripts/grade_paths.py
 	rm -rf $(GRADE_PATHS_DIR)

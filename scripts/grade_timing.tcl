@@ -28,7 +28,16 @@ set tree [expr {[info exists ::env(TIMING_TREE)] && $::env(TIMING_TREE)}]
 if {$tree} {
   set ::clock_tree_built 1
 }
-estimate_parasitics -placement
+# A routed layout is timed on its extracted parasitics, one file for each corner.
+proc read_parasitics {} {
+  if {[info exists ::env(TIMING_SPEF_SLOW)]} {
+    read_spef -corner slow $::env(TIMING_SPEF_SLOW)
+    read_spef -corner fast $::env(TIMING_SPEF_FAST)
+  } else {
+    estimate_parasitics -placement
+  }
+}
+read_parasitics
 source $::env(TIMING_SDC)
 if {$tree} {
   set_propagated_clock [all_clocks]
@@ -36,7 +45,7 @@ if {$tree} {
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
-estimate_parasitics -placement
+read_parasitics
 
 set out $::env(TIMING_OUT)
 file mkdir $out
