@@ -29,9 +29,12 @@ gave SIGNOFF PASS with nothing pending, at 20.57 mW on the workload against 29.7
 the target of 27.0 mW, and every check and target of our own passed (run record *Release 1.2*).
 Release 1.3 is commit c52ecc2. It adds ``STATUS.floor_rejected`` as a metal-only change of 1.2's
 routed layout (section *Release 1.3*), and its release run signed off 1.2 and then the change with
-SIGNOFF PASS and nothing pending (run record *Release 1.3*). Mainline now holds 1.3's function with
-no released layout of its own, and the next base is the 150 MHz grade (section *The 150 MHz
-grade*). Two weaknesses stay listed:
+SIGNOFF PASS and nothing pending (run record *Release 1.3*). Release 1.4 is commit e8910ad, a new
+base layout with 1.3's function built at 150 MHz in the same outline (section *The 150 MHz grade*
+and section *Release 1.4*). Its release run signed off the one layout under the grade's
+configuration and under the 133 MHz configuration, both with SIGNOFF PASS and nothing pending, and
+every target of our own passed at both clocks (run record *Release 1.4*). Two weaknesses stay
+listed:
 the frame control's ``post_busy_seen`` mutant survives the bench and is equivalent only under
 unproved assumptions (section *Coverage and mutants*), and ``scan_en`` is not timed in any
 signed-off mode, since both hold it by case analysis (review table, case D3).
@@ -2861,8 +2864,8 @@ The fixes as made differ from this list in two points (run record *Fixes of the 
 The SRAMs are clocked ahead of their read registers on purpose rather than at most 0.190 ns after
 them (section *SRAM clocks of the grade*), which took the reads from -0.206 to +0.617 ns after the
 tree, and the search keeps its rounding register but not its operand registers (section *Steering
-search*). The steering read's access time stays the grade's limit in principle, and the early
-clock leaves it about 0.6 ns.
+search*). The macros' access time stays the grade's limit in principle, and the early clock
+leaves the reads at least +0.561 ns on the released layout (section *Release 1.4*).
 
 Summary of the grade's budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2903,3 +2906,44 @@ Power on the workload                          20.57 mW       23.2 mW         Es
 
 The 133 MHz SRAM figures are estimates of the same kind. The grade's own sign-off runs, after the
 changes for speed, replace these figures and the trial's.
+
+Release 1.4
+-----------
+
+Release 1.4 is the grade's base layout. It keeps the outline, SRAM placement and orientation, pins
+and pin order, scan chains, power grid, clock gates and spare cells of release 1.2, and takes
+release 1.3's function with the RTL changes of the units' sections for the grade (search, drift
+corrector and CORDIC, first-path finder), none of which moves a cycle. Synthesis and layout run at
+6.667 ns, the SRAMs are clocked as section *SRAM clocks of the grade* plans, and the layout's
+repair holds every pin to 0.6 ns of transition (section *Routed layout*). The one layout is signed
+off twice, by ``signoff/lory_aoa_150.toml`` at 150 MHz and by ``signoff/lory_aoa.toml`` at
+133 MHz, and ``make targets`` holds it to our budgets at both clocks.
+
+The recorded figures and the hand-off views come from the layout of commit 3d893b9 (run record
+*New base of release 1.4*), which the release run of commit e8910ad rebuilt (run record *Release
+1.4*). Beside the plan of the grade, at 150 MHz:
+
+=============================================  =============  ==============================
+Figure                                         Plan           Release 1.4
+=============================================  =============  ==============================
+Worst setup in ``func``, slow corner           -0.296         +0.213 (search, products)
+Tap accumulate paths, setup slow and fast      +0.154,        +0.607, +4.098
+                                               +3.888
+Tap accumulate paths, hold slow and fast       +0.583,        +0.621, +0.222
+                                               +0.222
+Steering and CIR SRAM reads, setup             +0.34, +0.48   +0.561 at worst (``u_cir5``)
+SRAM write and enable setup                    about +5.3     +4.432 at worst
+Clock gate enables, setup and hold             +0.443,        +1.472, +0.300
+                                               +0.320
+Hold, whole design                             +0.062         +0.047 (an SRAM address pin)
+``clk`` skew at the registers, slow            0.267 allowed  0.187
+SRAM clock pins from own read registers        within -1.0    -0.478 to -0.370 (slow),
+                                               to 0.0         -0.190 to -0.155 (fast)
+Power on the workload, typical corner          23.2 (est.)    23.00 mW (goal 27.0)
+=============================================  =============  ==============================
+
+Slacks are in ns. The per-unit worst paths after routing are in run record *Release 1.4*, from
+``make grade-paths-routed`` on sign-off's parasitics. At 133 MHz every setup figure of ``clk`` is
+0.851 ns larger (+1.064 ns in ``func``), hold is the same, and the power on the workload is
+20.61 mW.
+

@@ -1,10 +1,8 @@
-Lory-AOA releases
-=================
-
-Lory-AOA has been released four times as a layout at 133 MHz in the L-shaped outline of the
-specification. A release is a commit of mainline whose release run, ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean checkout with an empty ``build/``, gave SIGNOFF PASS with
-nothing pending and passed every check and target of our own.
+Lory-AOA has been released five times in the L-shaped outline of the specification: four times
+as a layout at 133 MHz, and as release 1.4, one layout signed off at 150 MHz and at 133 MHz. A
+release is a commit of mainline whose release run, ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout with an empty ``build/``, gave SIGNOFF PASS with nothing pending and passed every
+check and target of our own.
 
 =======  =======  ===============================================  ===========================
 Release  Commit   Layout                                           Release run
@@ -13,22 +11,21 @@ Release  Commit   Layout                                           Release run
 1.1      ddb07ac  1.0 with a functional ECO in the base layers     run record *Release 1.1*
 1.2      7c458af  a new base layout with 1.1's function            run record *Release 1.2*
 1.3      c52ecc2  1.2 with a metal-only ECO                        run record *Release 1.3*
+1.4      e8910ad  a new base layout with 1.3's function, built     run record *Release 1.4*
+                  at 150 MHz and signed off at 150 and 133 MHz
 =======  =======  ===============================================  ===========================
-
-Mainline has since folded release 1.3's patches into its RTL, model, cases, bench and mutant
-proofs (commit 360a180), so its head holds 1.3's function but no released layout of its own. The
-patches left ``eco/``, and the main sign-off configuration compares no committed hand-off views
-until the next release.
 
 Rebuilding a release
 --------------------
 
-A release is rebuilt from its commit: ``git checkout c52ecc2`` (or 17784b9, ddb07ac, 7c458af), an
-empty ``build/`` and ``make signoff``. At ddb07ac this builds 1.0 and then its ECO, and at c52ecc2
-it builds 1.2 and then its ECO.
+A release is rebuilt from its commit: ``git checkout e8910ad`` (or 17784b9, ddb07ac, 7c458af,
+c52ecc2), an empty ``build/`` and ``make signoff``. At ddb07ac this builds 1.0 and then its ECO,
+and at c52ecc2 it builds 1.2 and then its ECO. At e8910ad it builds 1.4 once and signs it off
+under both configurations.
 
-The sign-off lock check now fails at every release commit. The lock has since taken in the limits
-of the 150 MHz grade (``signoff/lory_aoa_150.limits.toml``), which none of these commits holds.
+The sign-off lock check fails at the release commits before 1.4. The lock has since taken in the
+limits of the 150 MHz grade (``signoff/lory_aoa_150.limits.toml``) and the bench, which none of
+those commits holds in its locked form.
 ``signoff lock`` on checkouts of 17784b9 and c52ecc2 reports ``1 of 2 locked files are missing or
 changed``, and ddb07ac and 7c458af lack the same file. Every other check stands as released.
 
@@ -200,10 +197,50 @@ patches with their bars met on the patched copy, the metal-only stage on 1.2's r
 its edit step and the spare list that every spare check reads, the ECO's whole sign-off run and
 targets, the hand-off views of 1.3, the integration notes and the release run.
 
+Release 1.4
+-----------
+
+Release 1.4 is a new base layout with release 1.3's function, for the 150 MHz grade (specification,
+section *The 150 MHz grade*). It is synthesized and built at 6.667 ns in the released outline, with
+the same SRAM placement, pins, scan chains, power grid, clock gates and 240 spare cells, and the
+same layout is signed off at 150 MHz (``signoff/lory_aoa_150.toml``) and at 133 MHz
+(``signoff/lory_aoa.toml``). Its abstract equals 1.3's in all but the pins' antenna figures, and
+its hand-off views add the SDCs of both grades. What changed against 1.2's layout:
+
+* Each SRAM is clocked on purpose ahead of its read registers, by a buffer fed from the net of its
+  read gate (section *SRAM clocks of the grade*). This fixed the SRAM reads at 150 MHz and the
+  clock slew failure of mainline's own layout at 133 MHz.
+* The RTL changes for speed cost no cycle: the finder compares with a threshold shifted once at its
+  last step, the drift corrector and the CORDIC start their selects at registers, and the search
+  starts its sums at a rounding register.
+* The layout's repair holds every pin to 0.6 ns of transition.
+
+The release run of commit e8910ad is run record *Release 1.4*. The figures below are those of the
+layout of commit 3d893b9 that the release commit's recorded figures and hand-off views come from
+(run record *New base of release 1.4*):
+
+=======================================  ======================  ======================
+Figure                                   150 MHz                 133 MHz
+=======================================  ======================  ======================
+Setup slack, ``func``, slow corner       +0.213 ns               +1.064 ns
+Setup slack, ``shift``, slow corner      +2.525 ns               +3.376 ns
+Hold slack, fast corner                  +0.047 ns               +0.047 ns
+Tap paths, setup slow and fast           +0.607 ns, +4.098 ns    +1.458 ns, +4.949 ns
+Tap paths, hold slow and fast            +0.621 ns, +0.222 ns    +0.621 ns, +0.222 ns
+``clk`` latency and skew, slow           1.570 ns, 0.187 ns      1.570 ns, 0.187 ns
+SRAMs from their read registers, slow    -0.478 to -0.370 ns     -0.478 to -0.370 ns
+Clock slew at the pins, typical          63.9 ps                 63.9 ps
+Power on the workload, typical           23.00 mW                20.61 mW
+Static IR drop                           0.81 mV (0.067%)        0.72 mV (0.060%)
+Utilization of the L, start and routed   54.7%, 58.19%           54.7%, 58.19%
+Synthesized cells, logic cells           35,878, 33,922          35,878, 33,922
+=======================================  ======================  ======================
+
 Weaknesses
 ----------
 
-These weaknesses were listed at release 1.3 and stay listed.
+These weaknesses were listed at release 1.3 and stay listed, with those that release 1.4 added or
+changed.
 
 * The frame control's ``post_busy_seen`` mutant survives the bench. It is equivalent only under
   assumptions that are not proved (specification, section *Coverage and mutants*). The finder's
@@ -232,11 +269,21 @@ These weaknesses were listed at release 1.3 and stay listed.
   routing. Sign-off's rebuilt check compared 1.2's views with 1.2's committed ones, and ``make
   abstract-check`` compares the rest with 1.1's.
 * Sign-off's RTL check of 1.2 rests 187 of its 16,675 compare points, in the CORDIC, on random
-  cycles rather than a proof (run records *New base of release 1.2* and *Release 1.2*), and that of
-  1.3 rests 185 of 16,678 (run record *ECO of release 1.3*).
-* The worst setup path of 1.2 (+0.555 ns, ``u_search/pair_pipe[1]`` to ``u_search/real_b[25]``)
-  runs through ``u_search/_09840_``, an ``o21ai_1`` driving 71 fF with a 1.09 ns slew. A metal-only
-  change cannot resize it, so it is the first item for the next base layout.
+  cycles rather than a proof (run records *New base of release 1.2* and *Release 1.2*), that of
+  1.3 rests 185 of 16,678 (run record *ECO of release 1.3*), and that of 1.4 rests RTLPOINTS
+  (run record *Release 1.4*).
+* Release 1.2's worst setup path ran through ``u_search/_09840_``, an ``o21ai_1`` driving 71 fF
+  with a 1.09 ns slew. In release 1.4 the layout's repair holds every pin to 0.6 ns of transition,
+  so such a gate is buffered. The search's operand registers, which took the pair select off the
+  multipliers by structure, were taken out again because they put the start utilization at 55.2%.
+* Release 1.4 has +0.213 ns of setup at 150 MHz, in the search's products, thinner than 1.3's
+  +0.485 ns at 133 MHz.
+* The clock gate checks do not compare an SRAM's read register between a read that a core reset
+  cuts at the macro and the next read (run record *Clock gate checks with release 1.3's function*).
+* Sign-off's DRC does not check density, which is left to the chip's fill.
+* The bench's twelve runs took 28.4 s (150 MHz) and 32.8 s (133 MHz) of wall time together in the
+  whole run of commit 79fb0da, with both configurations running side by side, against the 40 s
+  that the design description declares for them. A more loaded machine can take them over it.
 * Release 1.3 changes Metal4 and Via3. Three nets that it must route again ran partly on Metal4:
   ``tap_power[31]``, whose net and only copy both use it, ``post_floor[5]``, and the only ``clk``
   leaves with room near the change. Metal5 and above are unchanged.

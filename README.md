@@ -5,77 +5,67 @@ six antennas, one per STS segment. For every segment the block correlates the de
 against the STS signs over a window of 24 channel taps, normalizes the window into that antenna's
 SRAM, and after the frame's eight segments finds the first path, removes the carrier drift seen on
 the reference antenna and searches 256 steering vectors for the strongest beam. The result is a
-64-bit angle record. The block is flat RTL in SystemVerilog, implemented on IHP SG13G2 at 133 MHz
-in an L-shaped outline with eight SRAMs.
+64-bit angle record. The block is flat RTL in SystemVerilog, implemented on IHP SG13G2 in an
+L-shaped outline with eight SRAMs. Its layout is built at 150 MHz and signed off at 150 MHz and at
+133 MHz.
 
-![Routed layout of release 1.3](runs/lory_aoa_eco.png)
+![Routed layout of release 1.4](runs/lory_aoa.png)
 
-The last release is 1.3, commit c52ecc2. It is release 1.2's layout with `STATUS.floor_rejected`
-(bit 6, W1C) added in the metal layers alone. Mainline's head holds release 1.3's function in its
-RTL, model, cases and bench, but no released layout of its own, and its sign-off configuration
-compares no committed hand-off views until the next release. The releases are described in
-[Lory-AOA releases](doc/releases.rst).
+The last release is 1.4, commit e8910ad: a new base layout with release 1.3's function, built at
+6.667 ns in the released outline and signed off under both sign-off configurations,
+`signoff/lory_aoa_150.toml` (150 MHz) and `signoff/lory_aoa.toml` (133 MHz). The releases are
+described in [Lory-AOA releases](doc/releases.rst).
 
 ## Targets and results
 
-The figures are release 1.3's, from its release run, `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of commit c52ecc2 (run record [Release 1.3](runs/release_4.rst)). It gave SIGNOFF
-PASS for 1.2 and for the ECO, met every target of our own, and rebuilt the final DEF of the ECO's
-whole run at commit c4a54af. Setup is taken at the slow corner (1.08 V, 125 C) and hold at
-the fast corner, with sign-off's extracted parasitics and 5% OCV, in both modes.
+The figures are release 1.4's, from the layout of commit 3d893b9 whose figures and hand-off views
+the release commit holds ([New base of release 1.4](runs/base_2.rst)), which the release run of
+commit e8910ad rebuilt ([Release 1.4](runs/release_5.rst)). Setup is taken at the slow corner
+(1.08 V, 125 C) and hold at the fast corner, with sign-off's extracted parasitics and 5% OCV.
 
-| Target | Required | Measured |
-|---|---|---|
-| Core clock, `func` and `shift` | 7.518 ns (133 MHz), 25 MHz in shift | setup slack +0.485 ns (`func`), +2.749 ns (`shift`); hold +0.062 ns |
-| Tap accumulate paths, no exception | not negative at both corners | setup +1.005 ns slow, +4.739 ns fast; hold +0.583 ns slow, +0.222 ns fast |
-| Angle latency after the last segment | 1,200 cycles | 906 cycles on the workload |
-| Unload within the segment gap | 136 cycles | 69 cycles |
-| Size | about 32,000 cells (+/- 10%) | 33,657 logic cells (+5.2%) at `WINDOW_TAPS` = 24; 200 spare cells free |
-| Outline | L, box 1.4:1, north-east quarter notched | 1902.72 x 1360.80 um (1.398:1), frozen since 1.0, nothing of ours in the notch |
-| Utilization over the L | 54% at the start, at most 61.7% routed | 57.4% routed, 57.2% without the free spares |
-| Clock tree (`clk`, slow corner) | budgets of the specification | latency 1.529 ns (2.25), skew 0.213 ns (0.301), port registers 0.037 ns off the mean (0.150), SRAMs +0.140 to +0.189 ns (0.226) |
-| Clock gate enables | timed at both corners | setup +1.294 ns (slow), hold +0.333 ns (fast) |
-| Static IR drop | 3% per rail | 0.043% (0.52 mV), the chip's TopMetal2 straps assumed 150 um apart |
-| Routing, DRC, LVS, antennas | clean, Metal1 to Metal5 for signals | 0 DRC markers, LVS clean, 0 router markers, 0 antenna violations |
-| Power on the workload, typical corner | 27.0 mW, under the 30 mW budget | 20.58 mW |
-
-The cell count is that of the patched RTL's synthesis, and the layout keeps 1.2's cells. The kit's
-extra DRC rules, which the release bars leave out, passed in the whole run of commit c4a54af.
+| Target | Required | 150 MHz | 133 MHz |
+|---|---|---|---|
+| Core clock, `func` | 6.667 ns, 7.518 ns | setup +0.213 ns, hold +0.047 ns | setup +1.064 ns, hold +0.047 ns |
+| Scan shift, `shift` | 25 MHz | setup +2.525 ns, hold +0.047 ns | setup +3.376 ns, hold +0.047 ns |
+| Tap accumulate paths, no exception | not negative at both corners | setup +0.607 / +4.098 ns, hold +0.621 / +0.222 ns | setup +1.458 / +4.949 ns, hold as at 150 MHz |
+| Angle latency after the last segment | 1,200 cycles | 906 cycles on the workload | 906 cycles |
+| Unload within the segment gap | 136 cycles | 71 cycles | 69 cycles |
+| Size | about 32,000 cells (+/- 10%) | 33,922 logic cells (+6.0%) at `WINDOW_TAPS` = 24; 240 spare cells | same layout |
+| Outline | L, box 1.4:1, north-east quarter notched | 1902.72 x 1360.80 um (1.398:1), frozen since 1.0 | same layout |
+| Utilization over the L | 54% at the start, at most 61.7% routed | 54.7% at the floorplan, 58.19% routed | same layout |
+| Clock tree (`clk`, slow corner) | budgets of the specification | latency 1.570 ns, skew 0.187 ns (0.267), port registers 0.038 ns off the mean (0.133), SRAMs -0.478 to -0.370 ns from their read registers (-1.0 to 0.0) | skew within 0.301 ns, the rest as at 150 MHz |
+| Clock gate enables | timed at both corners | setup +1.472 ns (slow), hold +0.300 ns (fast) | setup 0.851 ns more |
+| Static IR drop | 3% per rail | 0.067% (0.81 mV), the chip's TopMetal2 straps assumed 150 um apart | 0.060% (0.72 mV) |
+| Routing, DRC, LVS, antennas | clean, Metal1 to Metal5 for signals | see the release run | same layout |
+| Power on the workload, typical corner | 27.0 mW, under the 30 mW budget | 23.00 mW | 20.61 mW |
 
 ## Closed and open
 
 `signoff` is the sign-off command installed on the machine, and the project needs it. Only its
-SIGNOFF PASS counts as signed off. Releases 1.0 to 1.3 are signed off, each by a release run from
-a clean checkout with nothing pending. Mainline's head is not.
+SIGNOFF PASS counts as signed off. Releases 1.0 to 1.4 are signed off, each by a release run from
+a clean checkout with nothing pending.
 
 Closed:
 
-- The specification, model, RTL, testbench (twelve runs), constraints, layout flow, hand-off views,
-  and our own checks, each seen to fail on a planted fault.
-- Release 1.3's function in mainline. The bench passes 16 of 16 at 7.518 and 6.667 ns and
-  checks STATUS bit 6 on every read, in the exact cycle of each compare that sets it; lines 100%,
-  branches 99.44%, mutants 30 of 30 and 18 of 20 in control logic (commit 1852f9d, run record
-  [Bench at the 150 MHz clock](runs/bench_2.rst)).
-- The 150 MHz grade's configuration (`signoff/lory_aoa_150.toml`), one constraint set for both
-  grades (`CLK_PERIOD_NS`, 7.518 ns without it), the grade's plan (specification, section *The
-  150 MHz grade*) with its review fixed, and its trial ([Trial of the 150 MHz
-  grade](runs/grade150_1.rst)).
+- The specification, model, RTL, testbench (twelve runs, locked), constraints, layout flow,
+  hand-off views, and our own checks, each seen to fail on a planted fault.
+- The 150 MHz grade: its plan, review and trial; the SRAM clocks, each macro clocked ahead of its
+  read registers ([Fixes of the 150 MHz grade](runs/grade150_2.rst)); the RTL changes for speed at
+  no cycle; and its base layout, release 1.4, signed off at both clocks.
+- Mainline's clock slew failure at 133 MHz (193 ps against 150 ps): 63.9 ps on release 1.4.
 
 Open:
 
-- Mainline's own layout at 133 MHz fails sign-off's clock slew limit on 8 pins (193 ps against
-  150 ps at the typical corner, SIGNOFF FAIL with 30 checks passed), because the tree stage hangs
-  four SRAMs on leaves up to 964 um away ([Whole run of mainline at 133 MHz](runs/mainline_1.rst)).
-  The grade's planned SRAM clock fix covers it.
-- At 6.667 ns the trial's SRAM read (-0.206 ns) and search (-0.028 ns) fail after the clock tree,
-  each with a planned fix. None reaches the SRAM macros' own access time.
+- The setup margin at 150 MHz is +0.213 ns, in the search's products, after the search's operand
+  registers were taken out for the start utilization ([New base of release
+  1.4](runs/base_2.rst)).
 - The clock gate checks do not compare an SRAM's read register between a read that a core reset
   cuts and the next read ([Clock gate checks with release 1.3's function](runs/gates_1.rst)).
-- The lock check fails at the release commits, which lack the 150 MHz limits.
-- The other weaknesses are listed in [Lory-AOA releases](doc/releases.rst).
-
-Next: the 150 MHz grade's RTL changes for speed, made under the bench at the grade's clock
-(`make bench-150`), then its layout at `CLK_PERIOD_NS=6.667`.
+- The lock check fails at the release commits before 1.4, which lack the 150 MHz limits and the
+  locked bench.
+- The other weaknesses, among them the CORDIC's partial equivalence proof, `scan_en` untimed in the
+  signed-off modes, the `post_busy_seen` mutant and density left to the chip, are listed in
+  [Lory-AOA releases](doc/releases.rst).
 
 ## Building
 
@@ -90,16 +80,18 @@ names them with their versions and the steps that each one runs.
 | `make bench`, `make bench-150` | lock, design and bench under `signoff/lory_aoa.toml` (133 MHz) and `signoff/lory_aoa_150.toml` |
 | `make grade-design-check` | `design_150.json` against `design.json`, which may differ in `clk`'s period alone |
 | `make cases`, `make cases-check` | write `tests/cases/` from the model, or check that they are its output |
-| `make synth`, `flow-place`, `flow-cts`, `flow-route`, `flow-final` | synthesis into `build/synth/`, layout stages into `build/flow/` |
+| `make synth`, `flow-place`, `flow-cts`, `flow-route`, `flow-final` | synthesis into `build/synth/`, layout stages into `build/flow/`, at 6.667 ns |
 | `make flow-place flow-cts grade-paths GRADE=150` | the grade's trial at 6.667 ns in `build/grade_150/` (`GRADE=133` for 7.518 ns), with its path tables |
+| `make grade-paths-routed` | the worst path of every unit at 6.667 ns on the routed layout, with sign-off's parasitics |
+| `make sram-window-check` | the SRAM read window of the targets, on offsets inside and outside it |
 | `make gate-checks`, `make mutant-proofs` | clock gate checks on every bench run, and the proofs of the two equivalent mutants |
 | `make handoff` | GDS, netlist, abstract, Liberty, SPEF and SDC into `build/handoff/` |
-| `make signoff` | the layout to GDS, the hand-off views, our own checks, the whole sign-off run (`SIGNOFF_FLAGS=--release` for the release bars) and the targets that sign-off does not measure (`make targets`) |
+| `make signoff` | the layout to GDS, the hand-off views, our own checks, both sign-off configurations side by side (`SIGNOFF_FLAGS=--release` for the release bars) and the targets that sign-off does not measure at both clocks (`make targets`) |
+| `make handoff-release RELEASE=N` | copy the abstract, Liberty models and SDCs of both grades into `handoff/` under a release's name |
 
-A release is rebuilt from its commit: `git checkout c52ecc2` (or 17784b9, ddb07ac, 7c458af), an
-empty `build/` and `make signoff`, which at c52ecc2 builds 1.2 and then its ECO. The lock check
-fails at those commits, because they lack the 150 MHz grade's limits (*Lory-AOA releases*, section
-*Rebuilding a release*). `build/` may be a link to a cache folder, and a stage reruns only when its
+A release is rebuilt from its commit: `git checkout e8910ad` (or 17784b9, ddb07ac, 7c458af,
+c52ecc2), an empty `build/` and `make signoff`. The lock check fails at the commits before 1.4
+(*Lory-AOA releases*, section *Rebuilding a release*). `build/` may be a link to a cache folder, and a stage reruns only when its
 inputs' content changes.
 
 ## Folders
@@ -115,6 +107,6 @@ inputs' content changes.
 | `eco/` | the stages and make rules of a change on a released layout (none is open) |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations of both grades, their limits and the grid feed points |
-| `handoff/` | the released abstracts and Liberty models |
+| `handoff/` | the released abstracts, Liberty models and, from 1.4, the SDCs of both grades |
 | `doc/` | specification, interface, integration notes, review table and releases |
 | `runs/` | run table, run records and layout pictures |
