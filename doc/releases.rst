@@ -270,8 +270,8 @@ changed.
   abstract-check`` compares the rest with 1.1's.
 * Sign-off's RTL check of 1.2 rests 187 of its 16,675 compare points, in the CORDIC, on random
   cycles rather than a proof (run records *New base of release 1.2* and *Release 1.2*), that of
-  1.3 rests 185 of 16,678 (run record *ECO of release 1.3*), and that of 1.4 rests RTLPOINTS
-  (run record *Release 1.4*).
+  1.3 rests 185 of 16,678 (run record *ECO of release 1.3*), and that of 1.4 rests 218 of
+  16,831 (run record *Release 1.4*).
 * Release 1.2's worst setup path ran through ``u_search/_09840_``, an ``o21ai_1`` driving 71 fF
   with a 1.09 ns slew. In release 1.4 the layout's repair holds every pin to 0.6 ns of transition,
   so such a gate is buffered. The search's operand registers, which took the pair select off the

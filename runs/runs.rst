@@ -71,6 +71,10 @@ base_2       whole run, SIGNOFF PASS,   +0.548  0    +0.054  0         0    692,
              skew target missed
 base_2       checks with figures and    +0.213  0    +0.047  0         0    691,410, 58.2%     3d893b9
              targets, all pass
+release_5    release 1.4, 150 MHz,      +0.213  0    +0.047  0         0    691,410, 58.2%     e8910ad
+             SIGNOFF PASS
+release_5    release 1.4, 133 MHz,      +1.064  0    +0.047  0         0    691,410, 58.2%     e8910ad
+             SIGNOFF PASS
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
 The bench_2 rows are runs of the bench alone (``make bench-150`` and ``make bench``), and the
@@ -99,3 +103,6 @@ release_1, release_2, release_3, release_4, base_1, the second eco_1 and the las
 at the slow corner, minimum at the fast); the other rows are the flow's. The ab204b1 row is the
 flow's final report on the layout whose sign-off clocks check failed (run record *Release run of
 make signoff*).
+
+The base_2 and release_5 rows are sign-off's own extraction at 6.667 ns unless marked 133 MHz. The
+grade150_2 rows are the flow's, except the sign-off row of commit deef18c.

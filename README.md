@@ -18,9 +18,11 @@ described in [Lory-AOA releases](doc/releases.rst).
 
 ## Targets and results
 
-The figures are release 1.4's, from the layout of commit 3d893b9 whose figures and hand-off views
-the release commit holds ([New base of release 1.4](runs/base_2.rst)), which the release run of
-commit e8910ad rebuilt ([Release 1.4](runs/release_5.rst)). Setup is taken at the slow corner
+The figures are release 1.4's, from its release run, `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of commit e8910ad ([Release 1.4](runs/release_5.rst)). It gave SIGNOFF PASS under
+both configurations with nothing pending, met every target of our own at both clocks, and rebuilt
+the layout of commit 3d893b9 that wrote the committed views and figures ([New base of release
+1.4](runs/base_2.rst)). Setup is taken at the slow corner
 (1.08 V, 125 C) and hold at the fast corner, with sign-off's extracted parasitics and 5% OCV.
 
 | Target | Required | 150 MHz | 133 MHz |
@@ -36,7 +38,7 @@ commit e8910ad rebuilt ([Release 1.4](runs/release_5.rst)). Setup is taken at th
 | Clock tree (`clk`, slow corner) | budgets of the specification | latency 1.570 ns, skew 0.187 ns (0.267), port registers 0.038 ns off the mean (0.133), SRAMs -0.478 to -0.370 ns from their read registers (-1.0 to 0.0) | skew within 0.301 ns, the rest as at 150 MHz |
 | Clock gate enables | timed at both corners | setup +1.472 ns (slow), hold +0.300 ns (fast) | setup 0.851 ns more |
 | Static IR drop | 3% per rail | 0.067% (0.81 mV), the chip's TopMetal2 straps assumed 150 um apart | 0.060% (0.72 mV) |
-| Routing, DRC, LVS, antennas | clean, Metal1 to Metal5 for signals | see the release run | same layout |
+| Routing, DRC, LVS, antennas | clean, Metal1 to Metal5 for signals | 0 DRC markers, LVS clean, 0 router markers, 0 antenna violations | same layout |
 | Power on the workload, typical corner | 27.0 mW, under the 30 mW budget | 23.00 mW | 20.61 mW |
 
 ## Closed and open
