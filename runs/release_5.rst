@@ -40,8 +40,9 @@ record check compared the figures with ``runs/signoff.csv`` of that layout.
   moved by a site fails the comparison with 1.3's abstract) and the two faults that only a release
   plants.
 * The kit's extra DRC rules, which the release bars leave out, were run on the release build
-  afterwards (``signoff run signoff/lory_aoa_150.toml --only drc --out build/signoff/drc_extra``):
-  DRCEXTRA.
+  afterwards (``signoff run signoff/lory_aoa_150.toml --only drc --out build/signoff/drc_extra``,
+  30 min 26 s). It ran 862 rules against the release bars' 590 and gave ``PASS  drc  3 of 3 items
+  passed, 1823 s`` with no marker. Density was not checked there either.
 
 Worst paths at 150 MHz after routing
 ------------------------------------
