@@ -215,7 +215,9 @@ its hand-off views add the SDCs of both grades. What changed against 1.2's layou
   starts its sums at a rounding register.
 * The layout's repair holds every pin to 0.6 ns of transition.
 
-The release run of commit e8910ad is run record *Release 1.4*. The figures below are those of the
+The release run of commit e8910ad gave SIGNOFF PASS under both configurations with 32 passed, the
+eleven views rebuilt, nothing pending and every target met at both clocks, and the kit's extra DRC
+rules passed on its build afterwards (run record *Release 1.4*). The figures below are those of the
 layout of commit 3d893b9 that the release commit's recorded figures and hand-off views come from
 (run record *New base of release 1.4*):
 

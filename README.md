@@ -38,7 +38,7 @@ the layout of commit 3d893b9 that wrote the committed views and figures ([New ba
 | Clock tree (`clk`, slow corner) | budgets of the specification | latency 1.570 ns, skew 0.187 ns (0.267), port registers 0.038 ns off the mean (0.133), SRAMs -0.478 to -0.370 ns from their read registers (-1.0 to 0.0) | skew within 0.301 ns, the rest as at 150 MHz |
 | Clock gate enables | timed at both corners | setup +1.472 ns (slow), hold +0.300 ns (fast) | setup 0.851 ns more |
 | Static IR drop | 3% per rail | 0.067% (0.81 mV), the chip's TopMetal2 straps assumed 150 um apart | 0.060% (0.72 mV) |
-| Routing, DRC, LVS, antennas | clean, Metal1 to Metal5 for signals | 0 DRC markers, LVS clean, 0 router markers, 0 antenna violations | same layout |
+| Routing, DRC, LVS, antennas | clean, Metal1 to Metal5 for signals | 0 DRC markers (the kit's extra rules too, run on the release build), LVS clean, 0 router markers, 0 antenna violations | same layout |
 | Power on the workload, typical corner | 27.0 mW, under the 30 mW budget | 23.00 mW | 20.61 mW |
 
 ## Closed and open
