@@ -309,9 +309,13 @@ module review_gate_checks;
   end
 
   final begin
-    $display("REVIEW CHECKS: %0d errors; edges per quarter %0d %0d %0d %0d; read gate %0d; history gate %0d; clears %0d; unloads %0d; bank reads %0d; shadow compares %0d; unloads checked against the bank %0d (%0d words)",
+    $display("REVIEW CHECKS: %0d errors; edges per quarter %0d %0d %0d %0d; read gate %0d; history gate %0d; clears %0d; unloads %0d; bank reads %0d; shadow compares %0d; unloads checked against the bank %0d (%0d words); reads cut by a reset %0d (gap cycles %0d), read data taken in a gap %0d errors (takes checked: finder %0d, drift corrector %0d, bridge %0d, search %0d)",
              errors, gated_edges[0], gated_edges[1], gated_edges[2], gated_edges[3], read_edges,
-             history_edges, loads, unloads, reads, shadow_compares, unloads_checked, unload_words_checked);
+             history_edges, loads, unloads, reads, shadow_compares, unloads_checked, unload_words_checked,
+             lory_aoa_tb.u_review_shadows.reads_cut, lory_aoa_tb.u_review_shadows.gap_cycles,
+             lory_aoa_tb.u_review_shadows.gap_takes, lory_aoa_tb.u_review_shadows.takes_checked[0],
+             lory_aoa_tb.u_review_shadows.takes_checked[1], lory_aoa_tb.u_review_shadows.takes_checked[2],
+             lory_aoa_tb.u_review_shadows.takes_checked[3]);
     if (errors != 0)
       $error("REVIEW CHECKS FAILED");
   end
@@ -912,6 +916,58 @@ module review_gate_shadows;
     end else if (`DUT.u_steer1.read_taken === 1'b1) begin
       read_cut[7] <= 1'b0;
     end
+
+  // READ DATA TAKEN IN A GAP
+  // After a cut read the wrapper's read register holds the word before it until the next read, so
+  // no unit may load that register in the gap. Each reader's own load condition is checked against
+  // the wrappers that its word comes from. A unit in reset loads nothing, but the bridge's read data
+  // register has no reset.
+  localparam int WRAPPERS = 8;
+  localparam string WRAPPER_NAME [WRAPPERS] = '{"u_cir0", "u_cir1", "u_cir2", "u_cir3", "u_cir4", "u_cir5",
+                                                "u_steer0", "u_steer1"};
+  localparam int READERS = 4;
+  localparam string READER_NAME [READERS] = '{"u_finder", "u_drift", "u_bridge", "u_search"};
+
+  longint takes_checked [READERS];
+  int     gap_takes = 0;
+  longint gap_cycles = 0;
+
+  initial
+    for (int r = 0; r < READERS; r++)
+      takes_checked[r] = 0;
+
+  task automatic check_take(input int reader, input logic reset_n, input logic load,
+                            input logic [WRAPPERS-1:0] source);
+    if (reset_n !== 1'b1 || load !== 1'b1)
+      return;
+    takes_checked[reader]++;
+    for (int w = 0; w < WRAPPERS; w++)
+      if (source[w] && read_cut[w]) begin
+        gap_takes++;
+        lory_aoa_tb.u_review_checks.report($sformatf("%s takes %s read data in the gap after a cut read",
+                                                     READER_NAME[reader], WRAPPER_NAME[w]));
+      end
+  endtask
+
+  function automatic logic [WRAPPERS-1:0] cir_port_source();
+    return WRAPPERS'(1) << `DUT.u_mem.post_antenna[2];
+  endfunction
+
+  function automatic logic [WRAPPERS-1:0] bridge_source();
+    if (`DUT.u_mem.bridge_steer[2])
+      return `DUT.u_mem.bridge_antenna[2] >= 3'd3 ? 8'b1000_0000 : 8'b0100_0000;
+    return WRAPPERS'(1) << `DUT.u_mem.bridge_antenna[2];
+  endfunction
+
+  always @(negedge clk) begin
+    if (read_cut != '0)
+      gap_cycles++;
+    check_take(0, `DUT.u_finder.rst_n, `DUT.u_finder.word_arrives, cir_port_source());
+    check_take(1, `DUT.u_drift.rst_n, `DUT.u_drift.word_arrives && `DUT.u_drift.state == `DUT.u_drift.READ,
+               cir_port_source());
+    check_take(2, 1'b1, `DUT.u_bridge.finish && !`DUT.u_bridge.copy_register, bridge_source());
+    check_take(3, `DUT.u_search.rst_n, `DUT.u_search.word_arrives, 8'b1100_0000);
+  end
 
   // UNITS
   lory_registers shadow_regs (

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Runs every bench run of design.json with the gate checks bound in.
 # Usage: SIM="simulator command" MODELS="model files" sh tests/review/run_gate_checks.sh OUT_DIR [plusargs]
+# GATE_RUNS keeps only the runs whose plusargs contain it, and GATE_PLUSARGS is added to each run.
 set -u
 out=$1
 shift
@@ -14,18 +15,23 @@ echo tests/review/gate_checks.sv >> "$out/files.f"
 python3 -c "
 import json
 for p in json.load(open('design.json'))['bench']['plusargs']:
-    print(p)" > "$out/runs.txt"
+    print(p)" | grep -F -- "${GATE_RUNS:-+}" > "$out/runs.txt"
+if [ ! -s "$out/runs.txt" ]; then
+  echo "no bench run matches '${GATE_RUNS:-}'"
+  exit 1
+fi
 failed=0
 while read -r run; do
   name=$(echo "$run" | tr ' +=,' '_..-' | sed 's/^\.//')
   $SIM -f "$out/files.f" -Itb -Irtl -DFUNCTIONAL -DUNIT_DELAY= --top lory_aoa_tb \
-    --timescale 1ns/1ps --threads 4 --cache "$out/cache" $run "$@" > "$out/$name.log" 2>&1
+    --timescale 1ns/1ps --threads 4 --cache "$out/cache" $run ${GATE_PLUSARGS:-} "$@" > "$out/$name.log" 2>&1
   status=$?
   bench=$(grep -E '^BENCH (PASS|FAIL)' "$out/$name.log" | tail -1)
   review=$(grep '^REVIEW CHECKS:' "$out/$name.log" | tail -1)
   echo "$run | exit $status | ${bench:-no bench verdict} | ${review:-no review summary}"
   if [ $status -ne 0 ] || [ -z "$review" ] || ! echo "$review" | grep -q '^REVIEW CHECKS: 0 errors'; then
     failed=$((failed + 1))
+    grep -m 5 'REVIEW CHECK ERROR' "$out/$name.log"
   fi
 done < "$out/runs.txt"
 echo "runs failing: $failed"
