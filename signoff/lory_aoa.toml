@@ -218,6 +218,15 @@ patch = "tests/faults/early_core_reset.patch"
 fails = "bench"
 release = true
 
+# The finder and the CIR read port leave their reset two cycles after the rest of the core, so the
+# finder loads the word of a read that the reset cut at the macro. The markers run of the bench
+# passes, and the gate checks' gap rule fails in it.
+[[fault]]
+name = "reader_late_reset"
+patch = "tests/faults/reader_late_reset.patch"
+command = "make --no-print-directory gate-checks GATE_RUNS=floor_reset"
+says = "read data in the gap after a cut read"
+
 # GOALS
 # Power on the workload at the typical corner, as the specification derives it for release 1.2.
 [[goal]]
