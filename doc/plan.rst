@@ -784,6 +784,30 @@ The gate checks of the bench compare every gated group with a copy of its unit w
 held open by the test enable, in every cycle of every bench run, and count the gated edges of every
 gate against its enabled cycles.
 
+A core reset that comes while a read is at the macro clears ``read_taken``, so the wrapper's read
+data register misses that word and keeps the one before it until the wrapper's next read. The gate
+checks skip the compare of that register in this gap and assert instead that no unit loads it
+there. Each reader is checked on its own load condition, and a unit in reset loads nothing, except
+the bridge, whose read data register has no reset:
+
+================  ===============================  ====================================================
+Reader            Loads the read data when         Wrappers
+================  ===============================  ====================================================
+``u_finder``      ``word_arrives``                 The CIR port's antenna, ``u_mem.post_antenna[2]``
+``u_drift``       ``word_arrives`` in ``READ``     The CIR port's antenna, ``u_mem.post_antenna[2]``
+``u_bridge``      ``finish`` of an SRAM access     ``u_cir<a>`` for ``u_mem.bridge_antenna[2]``, or
+                                                   the steering wrapper of that antenna when
+                                                   ``u_mem.bridge_steer[2]``
+``u_search``      ``word_arrives``                 ``u_steer0`` and ``u_steer1``
+================  ===============================  ====================================================
+
+The unload only writes the CIR SRAMs, and the register file has no SRAM behind it. The design keeps
+the rule because the core reset, which clears every reader and the return stages of memory access,
+falls at the edge that cuts the read, one edge after the reset of the SRAM pin registers. The
+reader would load the cut read's word two edges later. The planted fault ``reader_late_reset`` of
+both sign-off configurations gives the finder and memory access their reset two edges after the
+rest of the core, and the floor_reset run of the gate checks must fail on this rule.
+
 Memories
 --------
 
