@@ -938,9 +938,16 @@ module review_gate_shadows;
 
   task automatic check_take(input int reader, input logic reset_n, input logic load,
                             input logic [WRAPPERS-1:0] source);
-    if (reset_n !== 1'b1 || load !== 1'b1)
+    if (reset_n !== 1'b1 || load === 1'b0)
       return;
+    if (load !== 1'b1) begin
+      if (rst_n === 1'b1)
+        lory_aoa_tb.u_review_checks.report($sformatf("%s load condition unknown", READER_NAME[reader]));
+      return;
+    end
     takes_checked[reader]++;
+    if ($isunknown(source))
+      lory_aoa_tb.u_review_checks.report($sformatf("%s loads from unknown wrappers %b", READER_NAME[reader], source));
     for (int w = 0; w < WRAPPERS; w++)
       if (source[w] && read_cut[w]) begin
         gap_takes++;
