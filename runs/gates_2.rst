@@ -47,13 +47,15 @@ and 3,462 gap cycles, and the fault gave:
 
 The fault stands in both sign-off configurations as ``reader_late_reset``. Its command runs only
 the floor_reset run of the gate checks (``GATE_RUNS=floor_reset``), at 6.667 ns in the 150 MHz
-configuration (``GATE_PLUSARGS=+period_ns=6.667``), and passes on a clean copy.
+configuration (``GATE_PLUSARGS=+period_ns=6.667``), and passes on a clean copy. Run by hand on a
+patched copy of commit 83a41c7 at both clocks, it printed the same lines.
 
 Passing run
 -----------
 
-All twelve runs of ``make gate-checks`` at commit 13f3032 pass with 0 errors. The markers run holds
-both cuts:
+All twelve runs of ``make gate-checks`` at commit 83a41c7 pass with 0 errors. Their summary lines
+equal those of commit 13f3032, before the rule also failed on an unknown load condition or wrapper.
+The markers run holds both cuts:
 
 .. code-block:: text
 
@@ -63,7 +65,7 @@ both cuts:
    runs failing: 0
 
 ====================================  ======================  ======================
-Figure                                Commit b793f7f          Commit 13f3032
+Figure                                Commit b793f7f          Commit 83a41c7
 ====================================  ======================  ======================
 Runs passing                          12 of 12                12 of 12
 Errors                                0                       0
@@ -72,16 +74,19 @@ Gap cycles with the loads checked     none                    3,598
 Loads checked, all runs               none                    finder 14,025, drift
                                                               corrector 1,110, bridge
                                                               65,438, search 35,072
-``make gate-checks``, 4 threads       2 min 8 s               2 min 5 s
+``make gate-checks``, 4 threads       2 min 8 s               2 min 11 s
 ====================================  ======================  ======================
 
 Left unchecked
 --------------
 
 * Both cuts fall on ``u_cir1`` at 7.518 ns, and on ``u_cir5`` and ``u_cir2`` at 6.667 ns, where
-  only the floor_reset run was made with the checks. No run cuts a steering read and no
-  bridge readback falls in a gap, so the search's branch and the bridge's branch have never had a
-  gap to look at. Only the finder's branch was seen failing.
+  only the floor_reset run was made with the checks. No run cuts a steering read, so the search and
+  the bridge's steering reads have never had a gap to look at. Only the finder's load was seen
+  failing the rule.
+* The failure on an unknown load condition or wrapper was seen once, on a scratch copy of the
+  checks that forced the search's and the finder's load conditions and the CIR port's select to
+  unknown for a cycle of the ready run. That copy was not kept.
 * The rule takes the wrapper from the return stage's own selects (``post_antenna[2]``,
   ``bridge_antenna[2]`` and ``bridge_steer[2]``). A fault in those selects is not what it looks for.
 * The second sign-off bench, which binds the checks into the flattened design of the mutation runs,
