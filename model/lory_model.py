@@ -47,9 +47,7 @@ STATUS_FLOOR_REJECTED = 1 << 6
 STATUS_STICKY_MASK = 0x7F
 
 # Stimulus timing rules. Where the outcome would depend on pipeline depth or
-# unload and post-processing time, the model refuses the stimulus.
-OVERRUN_CERTAIN = 8             # seg_start this close after seg_end overruns
-OVERRUN_SAFE = 151              # and this far after it never does
+# post-processing time, the model refuses the stimulus.
 GAP_MARGIN = 8                  # no seg_start within this of FRAME_GAP
 POST_OVERRUN_CERTAIN = 600      # slot L end after previous slot 7 end
 POST_DONE = 1300                # previous record is out by then
@@ -394,6 +392,11 @@ def last_other_slot(mid_slot):
     return 5 if mid_slot == 6 else 6
 
 
+def overrun_limit(window_taps=DEFAULT_WINDOW_TAPS):
+    """Latest seg_start after a seg_end that still meets the running unload."""
+    return 2 * window_taps + 5
+
+
 # REGISTERS
 
 class Registers:
@@ -606,11 +609,9 @@ class LoryModel:
             return
         if self.last_unload_end is not None:
             distance = self.cycle - self.last_unload_end
-            if distance <= OVERRUN_CERTAIN:
+            if distance <= overrun_limit(self.window_taps):
                 self.fail(STATUS_OVERRUN, "overrun: seg_start %d cycles after seg_end" % distance)
                 return
-            if distance < OVERRUN_SAFE:
-                raise StimulusError("cycle %d: seg_start %d cycles after seg_end" % (self.cycle, distance))
         self.segment = Segment(slot, beat.antenna, beat.offset)
 
     def start_frame(self, beat):

@@ -317,6 +317,50 @@ class Record(unittest.TestCase):
         self.assertEqual(record, 0x170C050712345678)
 
 
+class OverrunBound(unittest.TestCase):
+    def run_pair(self, distance, window_taps=model.DEFAULT_WINDOW_TAPS, first_beats=1):
+        """Slots 0 and 1 of a frame, slot 1's seg_start this many cycles after slot 0's seg_end."""
+        data = model.pack_samples([(3, -2)] * 4)
+        beats = []
+        for b in range(first_beats):
+            beats.append(model.Beat(300 if b == 0 else 0, int(b == 0), int(b == first_beats - 1), 0, 1, 1, data))
+        beats.append(model.Beat(distance - 1, 1, 1, 1, 1, 2, data))
+        writes = [(model.CTRL, 1)]
+        result = model.simulate(writes, model.empty_steering(), beats, 0, window_taps)
+        overrun = bool(result.final_registers()[2] & model.STATUS_OVERRUN)
+        taken = not result.frame.failed and result.frame.next_slot == 2
+        return overrun, taken
+
+    def test_limit_follows_the_window(self):
+        self.assertEqual(model.overrun_limit(24), 53)
+        self.assertEqual(model.overrun_limit(28), 61)
+        self.assertEqual(model.overrun_limit(40), 85)
+
+    def test_bound(self):
+        for distance, expected in ((1, (True, False)), (2, (True, False)), (52, (True, False)),
+                                   (53, (True, False)), (54, (False, True)), (55, (False, True)),
+                                   (150, (False, True)), (151, (False, True))):
+            with self.subTest(distance=distance):
+                self.assertEqual(self.run_pair(distance), expected)
+
+    def test_bound_after_a_long_segment(self):
+        self.assertEqual(self.run_pair(53, first_beats=200), (True, False))
+        self.assertEqual(self.run_pair(54, first_beats=200), (False, True))
+
+    def test_bound_of_a_longer_window(self):
+        self.assertEqual(self.run_pair(61, window_taps=28), (True, False))
+        self.assertEqual(self.run_pair(62, window_taps=28), (False, True))
+
+    def test_overrun_fails_the_frame(self):
+        data = model.pack_samples([(3, -2)] * 4)
+        beats = [model.Beat(300, 1, 1, 0, 1, 1, data), model.Beat(52, 1, 1, 1, 1, 2, data)]
+        beats += [model.Beat(53, 1, 1, antenna, 1, 0, data) for antenna in (2, 0, 3, 4, 5, 0)]
+        result = model.simulate([(model.CTRL, 1)], model.empty_steering(), beats, 2000)
+        self.assertEqual(result.records, [])
+        self.assertEqual(result.final_registers()[2], model.STATUS_OVERRUN)
+        self.assertTrue(result.frame.failed)
+
+
 class Registers(unittest.TestCase):
     def test_mid_slot_write(self):
         registers = model.Registers()
