@@ -14,7 +14,7 @@ import lory_model as model
 from lory_model import CTRL, DETECT, FRAME_GAP, REFERENCE, SCHEDULE, SEARCH
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SEGMENT_GAP = model.OVERRUN_SAFE    # cycles from seg_end to the next seg_start
+SEGMENT_GAP = 151                   # cycles from seg_end to the next seg_start
 FRAME_MARGIN = 24                   # cycles beyond FRAME_GAP between frames
 PULSE_SHAPE = ((-1, 0.15), (0, 1.0), (1, 0.15))
 
@@ -145,8 +145,8 @@ class Stream:
         self.pending += cycles
         self.cycle += cycles
 
-    def beat(self, signs, data, start=False, end=False, antenna=None, offset=None):
-        if self.duty and self.cycle % 16 == 15:
+    def beat(self, signs, data, start=False, end=False, antenna=None, offset=None, exact=False):
+        if self.duty and self.cycle % 16 == 15 and not exact:
             self.idle(1)
         if self.pending > 0xFFFF:
             raise ValueError("idle time too long for one line")
@@ -169,7 +169,7 @@ class Stream:
         if self.cycle < cycle:
             self.idle(cycle - self.cycle)
 
-    def segment(self, beats, antenna, offset, stray_start=None, pause=None):
+    def segment(self, beats, antenna, offset, stray_start=None, pause=None, exact=False):
         last = len(beats) - 1
         for b, (signs, data) in enumerate(beats):
             if pause and pause[0] == b:
@@ -177,7 +177,16 @@ class Stream:
             if stray_start == b:
                 self.beat(signs, data, start=True, antenna=antenna, offset=offset)
                 continue
-            self.beat(signs, data, start=(b == 0), end=(b == last), antenna=antenna, offset=offset)
+            self.beat(signs, data, start=(b == 0), end=(b == last), antenna=antenna, offset=offset,
+                      exact=(exact and b == 0))
+
+    def gap_exact(self, cycles, fill=True):
+        """Puts the next beat exactly this many cycles after the last seg_end."""
+        target = self.last_end + cycles
+        require(self.cycle <= target, "gap of %d cycles already passed" % cycles)
+        if fill:
+            self.filler_until(target - 1)
+        self.idle_until(target)
 
     def finish(self, trailing=2000):
         self.trailing = max(0, self.last_end + trailing - self.cycle)
@@ -190,7 +199,8 @@ def emit_frame(stream, rng, schedule, scene, lengths, offsets, gap_fill=True, op
     options per slot: antenna (sent instead of the schedule's), skip, overrun
     (seg_start two cycles after the previous seg_end), stray_start (beat index),
     stray_end (cycles after seg_end), pause (idle cycles before a beat index),
-    gap (cycles before seg_start), beats (given beats)."""
+    gap (cycles before seg_start), exact_gap (the same, with no duty idle
+    before the seg_start beat), beats (given beats)."""
     options = options or {}
     for slot in range(model.SLOTS):
         option = options.get(slot, {})
@@ -203,7 +213,10 @@ def emit_frame(stream, rng, schedule, scene, lengths, offsets, gap_fill=True, op
         else:
             beats = segment_beats(rng, lengths[slot], offset, scene.channel(antenna, slot), scene.noise,
                                   shape=scene.shape)
-        if stream.last_end is not None and slot > 0:
+        exact = stream.last_end is not None and slot > 0 and "exact_gap" in option
+        if exact:
+            stream.gap_exact(option["exact_gap"], gap_fill)
+        elif stream.last_end is not None and slot > 0:
             if option.get("overrun"):
                 stream.idle_until(stream.last_end + 2)
             else:
@@ -213,7 +226,7 @@ def emit_frame(stream, rng, schedule, scene, lengths, offsets, gap_fill=True, op
                 else:
                     stream.idle_until(target)
         stream.segment(beats, option.get("antenna", antenna), offset, option.get("stray_start"),
-                       option.get("pause"))
+                       option.get("pause"), exact)
         if "stray_end" in option:
             stream.filler_until(stream.last_end + option["stray_end"])
             stream.beat(*noise_beat(rng, stream.filler_noise), end=True)
@@ -1349,6 +1362,102 @@ def case_floor_stall(rng, window_taps):
     return writes, steering, stream
 
 
+# UNLOAD BOUND CASES
+# A seg_start up to 2W + 5 cycles after the previous seg_end meets the running
+# unload. These cases put every gap of a frame exactly on one side of that
+# bound, with segments of every length down to one beat.
+
+SHORT_FRAME_EXTRA = 1100    # a frame this short must wait for the previous record
+
+
+def segment_gaps(stream, frame_gap=256):
+    """Cycles from each seg_end beat to the seg_start beat that follows it in
+    the same frame."""
+    gaps = []
+    cycle = -1
+    last_end = None
+    for beat in stream.beats:
+        cycle += beat.idle + 1
+        if beat.start and last_end is not None and cycle - last_end <= frame_gap:
+            gaps.append(cycle - last_end)
+            last_end = None
+        if beat.end:
+            last_end = cycle
+    return gaps
+
+
+def bound_frame(stream, rng, schedule, lengths, offsets, gaps):
+    """One frame whose slot s starts exactly gaps[s] cycles after slot s - 1 ends."""
+    if stream.last_end is not None:
+        frame_gap(stream, 256, extra=SHORT_FRAME_EXTRA)
+    scene = standard_scene(rng, rng.randrange(256), 5, 10, drift=0.2)
+    options = {slot: {"exact_gap": gaps[slot]} for slot in range(1, model.SLOTS)}
+    emit_frame(stream, rng, schedule, scene, lengths, offsets, options=options)
+
+
+def case_gap_taken(rng, window_taps):
+    """Every segment starts 2W + 6 cycles after the one before, long and
+    one-beat segments alike, and every one is taken."""
+    writes = default_writes()
+    schedule = model.schedule_slots(0x163088)
+    taken = model.overrun_limit(window_taps) + 1
+    stream = Stream(rng)
+    lead_in(stream, 256)
+    plans = [
+        (random_lengths(rng, 64, 128), [rng.randrange(4, 40)] * 8),
+        ([1] * 8, [0, 1, 0, 1, 1, 0, 1, 0]),
+        ([96, 1, 96, 1, 96, 1, 96, 1], [20, 0, 21, 1, 22, 0, 23, 1]),
+        ([1, 2, 3, 4, 1, 2, 3, 1], [rng.randrange(6) for _ in range(model.SLOTS)]),
+    ]
+    for lengths, offsets in plans:
+        bound_frame(stream, rng, schedule, lengths, offsets, [taken] * model.SLOTS)
+    stream.finish()
+    steering = steering_table(5, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    gaps = segment_gaps(stream)
+    require(gaps == [taken] * len(plans) * (model.SLOTS - 1), "gap_taken: gaps %s" % gaps)
+    require(len(result.records) == len(plans), "gap_taken: %d records" % len(result.records))
+    require(not result.details[0]["no_path"] and result.details[0]["tap"] == 10, "gap_taken: first path")
+    require(result.final_registers()[2] == 0, "gap_taken: status %02x" % result.final_registers()[2])
+    one_beat = [value for (antenna, address), value in result.cir.items() if address % 128 >= window_taps]
+    require(any(one_beat) and not all(one_beat), "gap_taken: one-beat windows")
+    return writes, steering, stream
+
+
+def case_gap_overrun(rng, window_taps):
+    """A seg_start 2W + 5 cycles after the previous seg_end, in slot 3 after
+    long segments and in slot 7 after a one-beat slot 6, when the finder has
+    started. Both frames fail with an overrun, and the frames around them,
+    every gap one cycle longer, give records."""
+    writes = default_writes()
+    schedule = model.schedule_slots(0x163088)
+    limit = model.overrun_limit(window_taps)
+    stream = Stream(rng)
+    lead_in(stream, 256)
+    plans = [
+        (random_lengths(rng, 64, 96), None),
+        (random_lengths(rng, 64, 96), 3),
+        ([1] * 8, 7),
+        (random_lengths(rng, 64, 96), None),
+    ]
+    for lengths, late in plans:
+        gaps = [limit + 1] * model.SLOTS
+        if late is not None:
+            gaps[late] = limit
+        bound_frame(stream, rng, schedule, lengths, [rng.randrange(8, 32)] * 8, gaps)
+    stream.finish()
+    steering = steering_table(5, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    gaps = segment_gaps(stream)
+    require(sorted(gaps) == [limit] * 2 + [limit + 1] * (len(plans) * (model.SLOTS - 1) - 2),
+            "gap_overrun: gaps %s" % gaps)
+    check_paths("gap_overrun", result, [10, 10])
+    require([detail["frame"] for detail in result.details] == [0, 3], "gap_overrun: frames with records")
+    require(result.final_registers()[2] == model.STATUS_OVERRUN,
+            "gap_overrun: status %02x" % result.final_registers()[2])
+    return writes, steering, stream
+
+
 CASES = [
     ("frames", case_frames, 1),
     ("workload", case_workload, 2),
@@ -1377,6 +1486,8 @@ CASES = [
     ("floor_clear", case_floor_clear, 22),
     ("floor_reset", case_floor_reset, 23),
     ("floor_stall", case_floor_stall, 24),
+    ("gap_taken", case_gap_taken, 25),
+    ("gap_overrun", case_gap_overrun, 26),
 ]
 
 
