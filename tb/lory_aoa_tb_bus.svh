@@ -84,6 +84,10 @@
   logic        bus_aborted = 1'b0;
   int          bus_transfers = 0;
 
+  // Steering table as the cases loaded it
+  logic [95:0] steer_loaded [256];
+  logic        steer_loaded_known = 1'b0;
+
   task automatic transfers_clear();
     transfer_count = 0;
   endtask
@@ -104,6 +108,8 @@
     transfer_wdata[transfer_count] = wdata;
     transfer_other_wait[transfer_count] = other_wait;
     transfer_count = transfer_count + 1;
+    if (write && address >= 16'h4000)
+      steer_loaded_known = 1'b0;
   endtask
 
   task automatic transfer_push_read(input logic [15:0] address);

@@ -288,9 +288,21 @@
       window_taps = int'(info[7:0]);
   endtask
 
+  // The SRAMs keep their words through a reset, so a case writes only the
+  // points in which its table differs from the one that the previous case
+  // left. Any other steering write makes the whole table unknown again.
   task automatic load_steering_from_case();
+    int written;
+    written = 0;
     for (int g = 0; g < 256; g++)
-      steer_write_point(g, steer_mem[g]);
+      if (!steer_loaded_known || steer_loaded[g] !== steer_mem[g]) begin
+        steer_write_point(g, steer_mem[g]);
+        steer_loaded[g] = steer_mem[g];
+        written = written + 1;
+      end
+    steer_loaded_known = 1'b1;
+    note($sformatf("case %s: %0d steering points written, %0d kept from the previous case", case_name, written,
+                   256 - written));
   endtask
 
   task automatic shadow_reset();
