@@ -65,11 +65,11 @@
       "+test=workload",
       "+test=frames,floor_paths,floor_exact,floor_high,floor_under,floor_over",
       "+test=offsets",
-      "+test=saturate",
+      "+test=saturate,gap_taken,gap_overrun",
       "+test=cordic,cordic_m6",
       "+test=markers,antenna,floor_clear,floor_reset",
       "+test=schedule,frame_gap,snapshot,floor_snapshot",
-      "+test=noise,threshold0,threshold1,threshold3,floor_top,floor_stall",
+      "+test=noise,floor_top,threshold0,threshold1,threshold3,floor_stall",
       "+test=ahb",
       "+test=resets",
       "+test=ready +seed=1",
