@@ -206,9 +206,9 @@ it, are these (D1 to D6):
      - ``make gate-checks``: all twelve bench runs with a checker bound in
        (``tests/review/gate_checks.sv``) that counts gated edges against enabled cycles for each
        gate, keeps an ungated copy of the 25 taps and compares it with the bank every cycle,
-       and compares each unload write with the window that the first read saw. Squeezed cases
-       from ``tests/review/squeeze_case.py`` (gaps of 54 and 53 cycles) and one-beat segments
-       from ``tests/review/short_segments_case.py`` were run once the same way.
+       and compares each unload write with the window that the first read saw. The bench's
+       gap_taken and gap_overrun cases (gaps of exactly 54 cycles after long, one-beat and one- to
+       four-beat segments, and two of 53 cycles) run there too.
      - no fault. The checker was seen to fail on a missed clear, an extra edge during a read and
        a shortened read gate, each forced in the checker's own file; the bench failed too. A gap
        of 53 cycles raises the overrun flag, as *Receive stream* in the interface specification
@@ -252,9 +252,11 @@ it, are these (D1 to D6):
 Two weaknesses were noted without a failing case. ``scan_en`` is held by case analysis in both
 signed-off modes, so its paths are not timed; timed freely at the shift clocks they meet with
 20.5 ns of setup and 0.244 ns of hold, and a capture mode would need an ``hclk`` input delay on
-``scan_en`` for chain 8. The bench has no run at the overrun bound and no one-beat segment, since
-the model's case generator refuses gaps of 9 to 150 cycles; the review's squeezed cases cover
-them in ``make gate-checks`` runs by hand, not in the bench.
+``scan_en`` for chain 8. The bench had no run at the overrun bound and no one-beat segment, since
+the model's case generator refused gaps of 9 to 150 cycles, and the review ran squeezed copies of
+the cases by hand. The model now applies the bound exactly, and the cases gap_taken and
+gap_overrun put every gap of their frames at 54 or 53 cycles, with one-beat segments among them,
+in the bench and in ``make gate-checks``.
 
 Review of release 1.1
 ---------------------
