@@ -1321,13 +1321,14 @@ File              Content
                   the search does not set it. Sentinel all F.
 ================  ===================================================================================
 
-The model refuses a stimulus whose outcome would depend on pipeline depth or on unload and
-post-processing time: a ``seg_start`` 9 to 150 cycles after a ``seg_end``, a ``seg_start`` within 8
-cycles of ``FRAME_GAP`` after a marker beat, a ninth segment or a next frame's slot ``L`` before
-the previous record is out, saturation in a frame that fails, and a frame that stops between its
-finder start and its record while its search would set ``floor_rejected``, since how far that
-search got depends on pipeline timing. The cases therefore hold no such event, and directed runs
-check what they can of these rules.
+The model takes the unload's overrun bound exactly: a ``seg_start`` 1 to ``2W + 5`` cycles after
+the previous ``seg_end`` is an overrun, and one ``2W + 6`` cycles or more after it is taken. It
+refuses a stimulus whose outcome would depend on pipeline depth or on post-processing time: a
+``seg_start`` within 8 cycles of ``FRAME_GAP`` after a marker beat, a ninth segment or a next
+frame's slot ``L`` before the previous record is out, saturation in a frame that fails, and a
+frame that stops between its finder start and its record while its search would set
+``floor_rejected``, since how far that search got depends on pipeline timing. The cases therefore
+hold no such event, and directed runs check what they can of these rules.
 
 Bench runs
 ~~~~~~~~~~
@@ -1335,7 +1336,8 @@ Bench runs
 The self-checking top-level testbench is written from the specification by an author other than
 the RTL's. Each case run loads the steering table and registers over AHB, plays the stimulus while
 reading registers and windows over AHB, and compares records, CIR words and final registers with
-the model's case. In every run a monitor checks each AHB transfer against the protocol and each
+the model's case. The SRAMs keep their words through a reset, so after the first case of a run
+the bench writes only the steering points in which the next case's table differs. In every run a monitor checks each AHB transfer against the protocol and each
 record for being held until accepted and accepted once. The sign-off bench runs these:
 
 ======================  ==============================================================================
@@ -1349,9 +1351,13 @@ frames                  Two frames with the reset configuration, parity alternat
                         the steering grid that the lower index must win.
 offsets                 ``seg_offset`` 0, 1, 2, 62, 63 and random values over three frames, CIR words
                         bit-exact.
-saturate                A segment of 8,800 full-scale beats (window tap 12 at 2,097,151) and one that
-                        ends at 2,097,135, both at shift 7, and the record's saturated bit set and
-                        then clear.
+saturate, gap_taken,    A segment of 8,800 full-scale beats (window tap 12 at 2,097,151) and one that
+gap_overrun             ends at 2,097,135, both at shift 7, and the record's saturated bit set and
+                        then clear. Then frames in which every segment starts exactly ``2W + 6``
+                        cycles (54) after the previous ``seg_end``, with segments of 64 to 128 beats,
+                        of one beat and of one to four beats, all taken. Then gaps of ``2W + 5``
+                        cycles (53) before slot 3 and before slot 7 after a one-beat slot 6, which
+                        overrun and fail their frames between frames that give records.
 cordic, cordic_m6       Reference drift near plus and minus pi and phasors near the axes in every
                         quadrant, first with ``m = 1``, then with ``m = 6`` so that ``L = 5``.
 markers, antenna        A ninth segment, an antenna mismatch, a ``seg_start`` inside a segment, a
