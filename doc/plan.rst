@@ -1550,6 +1550,49 @@ included, and both of its proofs passed at dff98fb. The drawn mutant of the ``fl
 register, its held value inverted, was caught. The exact check of bit 6 in searches changed none
 of these figures.
 
+Bench time
+~~~~~~~~~~
+
+The design description gives the twelve runs 40 s together, and ``make signoff`` runs both
+configurations' benches side by side, each on two threads. Until release 1.4 every case loaded
+the whole steering table over AHB. Its 1,536 writes through the bridge took about 270 us of the
+410 us that the frames case takes at 133 MHz, where the stimulus takes 60 us and the read-back of
+384 CIR words 87 us. In 15 of the 28 case loads the table was already in the SRAMs, whole or but
+for one point. A passing run never reaches its watchdog (3 ms and twice the stimulus time for each
+case), which only bounds a run that hangs.
+
+The SRAMs keep their words through a reset, so a case now writes only the steering points in
+which its table differs from the one before it, and the runs are grouped so that each writes one
+whole table, or two in the cordic and noise runs. Every check of the steering writes and reads
+stays. With gap_taken and gap_overrun added, the simulated time of the twelve runs fell from
+15.1 to 11.3 ms at 133 MHz and from 13.8 to 10.3 ms at 150 MHz.
+
+We ran ``make bench`` and ``make bench-150``, as sign-off runs them, side by side with
+``SIGNOFF_CORES=2``, twice on the bench of release 1.4 (commit b793f7f) and twice on that of
+commit 054f182, in turn, with the folders' tree checked out (build/signoff/base1_133 to
+new2_150). The machine ran other jobs, at a load average of 10 to 15 on its 15 cores. The sums of
+the simulator's own wall times:
+
+=================================  ===============  ===============  =========================
+Bench                              133 MHz          150 MHz          Longest run
+=================================  ===============  ===============  =========================
+Release 1.4, first and second      38.5 s, 39.0 s   37.7 s, 38.7 s   6.6 s (frames)
+Commit 054f182, first and second   24.0 s, 27.5 s   26.3 s, 26.8 s   4.0 s (noise)
+=================================  ===============  ===============  =========================
+
+Sign-off's coverage and mutation checks of commit 054f182 (``make coverage`` and ``make
+mutants``, build/signoff/coverage and build/signoff/mutants) give lines 99.9% and branches 98.2%
+by the bench alone, and 100% (1,391 of 1,391) and 99.45% (539 of 542) with the gate checks as
+the second bench. The bench alone catches 29 of 30 mutants and 17 of 20 in control logic, both
+benches 30 of 30 and 18 of 20, and two more are proved equivalent. The survivors are the finder's
+threshold-ready mutant and ``post_busy_seen`` stuck at 0, as before. ``make gate-checks`` passed
+on all twelve runs.
+
+gap_taken gives the longest angle latency of the bench, 1,148 cycles after slot 7 at both clocks
+against the limit of 1,200, in its frames of short segments. There slot 7 ends 55 cycles after
+slot 6, whose end starts the finder, and slot 7's unload refuses some of the finder's reads. The
+longest before was 1,130 cycles, in the ahb run.
+
 Sign-off
 ~~~~~~~~
 
