@@ -1370,7 +1370,7 @@ def case_floor_stall(rng, window_taps):
 SHORT_FRAME_EXTRA = 1100    # a frame this short must wait for the previous record
 
 
-def segment_gaps(stream, frame_gap=256):
+def segment_gaps(stream, longest=256):
     """Cycles from each seg_end beat to the seg_start beat that follows it in
     the same frame."""
     gaps = []
@@ -1378,7 +1378,7 @@ def segment_gaps(stream, frame_gap=256):
     last_end = None
     for beat in stream.beats:
         cycle += beat.idle + 1
-        if beat.start and last_end is not None and cycle - last_end <= frame_gap:
+        if beat.start and last_end is not None and cycle - last_end <= longest:
             gaps.append(cycle - last_end)
             last_end = None
         if beat.end:
