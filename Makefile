@@ -164,6 +164,34 @@ grade-paths-routed: scripts/grade_timing.tcl scripts/grade_paths.py
 		python3 scripts/grade_paths.py --side $$side $(GRADE_PATHS_DIR)/routed > $(GRADE_PATHS_DIR)/routed_$$side.tsv || exit 1; \
 	done
 
+# SCAN ENABLE PATHS
+# Every endpoint that scan_en reaches in shift mode, by capturing clock and pin kind, with the
+# worst setup at the slow corner and hold at the fast corner, on the routed layout with each
+# grade's sign-off parasitics. SCAN_EN_SDC may name another shift constraint file to compare.
+SCAN_EN_DIR = build/scan_enable
+SCAN_EN_SDC ?= constraints/shift.sdc
+SCAN_EN_SIGNOFF_150 ?= build/signoff/$(TOP)_150
+SCAN_EN_SIGNOFF_133 ?= build/signoff/$(TOP)
+SCAN_EN_SPEF_slow := slow_1p08V_125C.spef
+SCAN_EN_SPEF_fast := fast_1p32V_m40C.spef
+SCAN_EN_DELAY_slow := max
+SCAN_EN_DELAY_fast := min
+
+.PHONY: scan-enable-paths
+
+scan-enable-paths: tests/review/scan_enable_paths.tcl $(SCAN_EN_SDC)
+	rm -rf $(SCAN_EN_DIR)
+	mkdir -p $(SCAN_EN_DIR)
+	$(foreach grade,150 133,$(foreach corner,slow fast,\
+	CLK_PERIOD_NS=$(GRADE_PERIOD_$(grade)) REVIEW_LEFS="$(LAYOUT_LEFS)" REVIEW_LIBS="$(HANDOFF_LIBS_$(corner))" \
+		REVIEW_DEF=$(SCAN_EN_SIGNOFF_$(grade))/layout/final.def \
+		REVIEW_SPEF=$(SCAN_EN_SIGNOFF_$(grade))/parasitics/$(SCAN_EN_SPEF_$(corner)) \
+		REVIEW_SDC=$(SCAN_EN_SDC) REVIEW_DELAY=$(SCAN_EN_DELAY_$(corner)) \
+		$(GRADE_TIMER) -no_init -threads $(SIGNOFF_CORES) -exit tests/review/scan_enable_paths.tcl \
+		> $(SCAN_EN_DIR)/$(grade)_$(corner).log 2>&1 || { tail -5 $(SCAN_EN_DIR)/$(grade)_$(corner).log; exit 1; }; \
+	grep -q '^SCAN_EN ' $(SCAN_EN_DIR)/$(grade)_$(corner).log || { echo "no scan_en figures in $(grade)_$(corner)"; exit 1; }; \
+	sed -n 's/^SCAN_EN /$(grade) $(corner) /p' $(SCAN_EN_DIR)/$(grade)_$(corner).log;))
+
 grade-paths: $(PLACED_DEF) $(CTS_DEF) scripts/grade_timing.tcl scripts/grade_paths.py
 	rm -rf $(GRADE_PATHS_DIR)
 	mkdir -p $(GRADE_PATHS_DIR)
