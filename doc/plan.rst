@@ -679,9 +679,14 @@ period. One handshake takes about 6 to 10 ``hclk`` cycles.
 Modes and clock gates
 ~~~~~~~~~~~~~~~~~~~~~
 
-The mode ``func`` holds ``scan_mode`` and ``scan_en`` at 0 by case analysis, and ``shift`` holds
-both at 1 and clocks ``clk`` and ``hclk`` at 25 MHz. Every clock gate is a ``lory_clock_gate``
-instance with its test enable on ``scan_en``, so all flops shift in ``shift``.
+The mode ``func`` holds ``scan_mode`` and ``scan_en`` at 0 by case analysis. ``shift`` clocks
+``clk`` and ``hclk`` at 25 MHz and holds ``scan_mode`` at 1, and ``scan_en`` is left free, so that
+its paths to every scan flop and clock gate are timed against the tester's budget on each clock.
+The paths of capture (``scan_en`` at 0) are then timed there too, at 40 ns. Because ``scan_en``
+reaches both clocks, every path from it is also bounded by its 16 ns port budget plus one ``clk``
+period, as ``rst_n``'s crossing into the ``hclk`` half is (run record *Shift mode with scan_en
+timed*). Every clock gate is a ``lory_clock_gate`` instance with its test enable on ``scan_en``,
+so all flops shift in ``shift``.
 
 A gate's enable is a superset of the load condition of every register behind it, and the RTL keeps
 each register's own load condition. A gated register therefore holds the value that it would hold

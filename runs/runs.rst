@@ -75,10 +75,16 @@ release_5    release 1.4, 150 MHz,      +0.213  0    +0.047  0         0    691,
              SIGNOFF PASS
 release_5    release 1.4, 133 MHz,      +1.064  0    +0.047  0         0    691,410, 58.2%     e8910ad
              SIGNOFF PASS
+gates_2      gate checks with the gap   n/a     n/a  n/a     n/a       n/a  n/a                c0d716e
+             rule, 12 of 12
+scan_en_1    timing of shift with       +0.213  0    +0.047  0         0    691,410, 58.2%     a2c0bcc
+             scan_en, 150 MHz, 8 pass
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
 The bench_2 rows are runs of the bench alone (``make bench-150`` and ``make bench``), and the
-gates_1 row is ``make gate-checks``, with no layout.
+gates_1 and gates_2 rows are ``make gate-checks``, with no layout. The scan_en_1 row is
+sign-off's timing group alone on release 1.4's layout, whose shift mode now times ``scan_en``
+(+2.021 ns of setup there).
 
 The CTS row's worst setup endpoint is a crossing bound from ``scan_mode``, which the flow's
 constraints leave free; the worst register-to-register path there has +0.962 ns.
