@@ -226,7 +226,10 @@ it, are these (D1 to D6):
      - ``tests/review/gated_flops.py``: every gate's test enable comes from ``scan_en`` with an
        even number of inversions, and the 2,756 flops behind the seven gates are all in the
        chains. ``make scan-check`` on the final netlist.
-     - no fault. 5,038 scan flops, all in the nine chains, SCAN SHIFT PASSED.
+     - no fault. 5,038 scan flops, all in the nine chains, SCAN SHIFT PASSED. From release 1.5
+       shift mode times ``scan_en`` itself: 5,128 scan flops and 35 gate test enables, worst
+       setup +2.021 ns and hold +0.199 ns at 150 MHz (run record *Shift mode with scan_en
+       timed*).
    * - D4
      - Via stacks from the rails to TopMetal1 block routing or the pin access of the SRAM
        channels.
@@ -249,10 +252,11 @@ it, are these (D1 to D6):
      - no fault. The Metal1 rail figure was half the right value, because each VDD rail serves
        two rows; the specification now gives 0.012 mV against the 10 mV share.
 
-Two weaknesses were noted without a failing case. ``scan_en`` is held by case analysis in both
-signed-off modes, so its paths are not timed; timed freely at the shift clocks they meet with
-20.5 ns of setup and 0.244 ns of hold, and a capture mode would need an ``hclk`` input delay on
-``scan_en`` for chain 8. The bench had no run at the overrun bound and no one-beat segment, since
+Two weaknesses were noted without a failing case. ``scan_en`` was held by case analysis in both
+signed-off modes, so its paths were not timed; timed freely at the shift clocks they met with
+20.5 ns of setup and 0.244 ns of hold, and a capture mode would have needed an ``hclk`` input
+delay on ``scan_en`` for chain 8. From release 1.5 shift mode leaves ``scan_en`` free with a
+budget on each clock (case D3). The bench had no run at the overrun bound and no one-beat segment, since
 the model's case generator refused gaps of 9 to 150 cycles, and the review ran squeezed copies of
 the cases by hand. The model now applies the bound exactly, and the cases gap_taken and
 gap_overrun put every gap of their frames at 54 or 53 cycles, with one-beat segments among them,
