@@ -23,7 +23,7 @@ EQUIV_DIR ?= build/equiv
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_BUDGET_S ?= 3600
 
-.PHONY: synth equiv synth-settings
+.PHONY: synth equiv equiv-fault synth-settings
 
 synth: $(SYNTH_NETLIST)
 
@@ -58,3 +58,20 @@ equiv: $(EQUIV_NETLIST)
 	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" sh tools/equiv.sh $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) "$(WINDOW_TAPS)" \
 	    $(EQUIV_BUDGET_S) $(RTL_FILES)
 
+# PLANTED FAULT
+# EQUIV_FAULT names an instance of EQUIV_NETLIST, its cell and a cell with the same pins to put in
+# its place. The proof of that copy must end with a difference (1) or no answer (2). A refused
+# netlist or a run that could not start (3 and over) fails the target like a pass does.
+EQUIV_FAULT ?=
+
+equiv-fault: $(EQUIV_NETLIST)
+	@test -n "$(EQUIV_FAULT)" || { echo "EQUIV_FAULT: instance, cell, new cell"; exit 1; }
+	@mkdir -p $(EQUIV_DIR)
+	python3 scripts/swap_cell.py $(EQUIV_NETLIST) $(EQUIV_DIR)/fault.v $(EQUIV_FAULT)
+	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" sh tools/equiv.sh $(EQUIV_DIR)/fault.v $(SYNTH_DIR)/stages $(EQUIV_DIR)/run \
+	    "$(WINDOW_TAPS)" $(EQUIV_BUDGET_S) $(RTL_FILES); status=$$?; \
+	case $$status in \
+	    1|2) echo "planted fault $(EQUIV_FAULT): no pass (exit $$status)";; \
+	    0) echo "planted fault $(EQUIV_FAULT): the proof passed"; exit 1;; \
+	    *) echo "planted fault $(EQUIV_FAULT): the run failed (exit $$status)"; exit 1;; \
+	esac
