@@ -54,7 +54,7 @@ include tools/spares.mk
 $(LAYOUT_NETLIST): $(SYNTH_NETLIST) ;
 
 
-.PHONY: help cases check-cases cases-check sram-window-check grade-design-check model-test bench mutants coverage early floorplan-check placed-equiv power-sources handoff ci signoff mutant-proofs abstract-check bench-150
+.PHONY: help cases check-cases cases-check sram-window-check grade-design-check model-test bench mutants coverage early floorplan-check placed-equiv final-equiv equiv-faults power-sources handoff ci signoff mutant-proofs abstract-check bench-150
 
 help:
 	@echo "make model-test check-cases bench mutants coverage xcheck synth flow-place floorplan-check placed-equiv scan-check early ci signoff targets"
@@ -114,6 +114,24 @@ $(PLACED_NETLIST): $(PLACED_DEF)
 
 placed-equiv: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST)
+
+# The routed netlist, which the release hands over, is proved the same way. It needs the routed
+# layout, so CI leaves it out.
+final-equiv: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=build/equiv_final
+
+# Planted faults in the placed netlist, one cell each, whose proofs must fail: in the cones of the
+# CORDIC's x_reg[10] and turn_z, the search's real_a[10] and the finder's square_i_cross[5], all
+# of them points that sign-off's RTL check leaves to random cycles. The instance names are those
+# of the release's placed netlist. About 10 minutes each.
+EQUIV_FAULTS := u_drift/_5630_,sg13g2_xnor2_1,sg13g2_nor2_1 u_drift/_6647_,sg13g2_nand2_1,sg13g2_nor2_1 \
+	u_search/_14656_,sg13g2_nand2_1,sg13g2_nor2_1 u_finder/_6020_,sg13g2_nand2_1,sg13g2_nor2_1
+
+equiv-faults: $(PLACED_NETLIST)
+	missed=0; for fault in $(EQUIV_FAULTS); do \
+	    $(MAKE) --no-print-directory equiv-fault EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_FAULT="$${fault//,/ }" \
+	        EQUIV_DIR=build/equiv_faults/$$(echo $${fault%%,*} | tr / _) || missed=$$((missed + 1)); \
+	done; echo "$$missed of $(words $(EQUIV_FAULTS)) planted faults missed"; test $$missed -eq 0
 
 # The scan checks read the netlists that the layout writes.
 scan-check-placed: $(PLACED_NETLIST)
