@@ -1561,6 +1561,68 @@ are never unknown and hold their idle values. ``aoa_record`` and ``ahb_rdata`` a
 reset by the interface, so only the control outputs are checked. The two bench figures are held
 to 136 and 1,200 cycles.
 
+Equivalence
+^^^^^^^^^^^
+
+Each layout has three netlists: the synthesized one, the placed one with its scan flops, spare
+cells and repair buffers, and the final one after the clock tree and routing, which the release
+hands over. The equivalence checker proves each of them equal to the RTL as a whole block: ``make
+equiv``, ``make placed-equiv`` (in CI) and ``make final-equiv`` (outside CI, since it needs the
+routed layout). It holds ``scan_en`` at 0 and leaves the scan outputs out, compares the SRAMs at
+their pins, and lets an x of the RTL take any value. It does not pair registers. It proves that
+the netlist, from any power-up state, gives the outputs and the SRAM and clock gate inputs that the
+RTL gives from some state, under every input sequence. The 1,564 compare points are the 99
+outputs, the 1,360 SRAM input pins and the three input pins of each of the 35 clock gates, and
+the registers are state inside the proof. Glitches and crossings are left to sign-off.
+
+Sign-off compares the final netlist register by register from matching start states. Its
+``equiv`` check compares it with the synthesized netlist and fails on any point it does not
+decide. Its ``rtl`` check compares it with the RTL, and a point that its solver gives up on (after
+3,000 conflicts) rests on 64 random runs of 20,000 cycles. Such points are next states of registers
+behind wide arithmetic, and most of them are in the search and the finder, not in the CORDIC:
+
+==============================================  =============  =============  =============
+Undecided points of sign-off's RTL check        1.2            1.3            1.4
+==============================================  =============  =============  =============
+CORDIC (``x_reg``, ``y_reg``, turn copies)      4              3              34
+First-path finder (squares, ``word_power``)     60             59             61
+Steering search (products, ``square_*``)        123            123            123
+All, of the compare points                      187 of 16,675  185 of 16,678  218 of 16,831
+==============================================  =============  =============  =============
+
+The counts come from the points lists of the release runs. The check's note names only the first
+three points in name order, which are the CORDIC's.
+
+For release 1.4 (the layout of commit 3d893b9, final DEF SHA-256 ``7b6c70763cbdacb6``) the
+netlists are proved as follows (run record *Equivalence of release 1.4's netlists*):
+
+===========  ===================  ===========  ==================================  =====  ==================
+Netlist      Check                Against      Points                              Exit   Run
+===========  ===================  ===========  ==================================  =====  ==================
+Synthesized  Equivalence checker  RTL          1,564 of 1,564 proved, none open    0      ``make equiv``,
+                                                                                          b793f7f
+Placed       Equivalence checker  RTL          1,564 of 1,564 proved, none open    0      ``make
+                                                                                          placed-equiv``,
+                                                                                          b793f7f
+Final        Equivalence checker  RTL          1,564 of 1,564 proved, none open    0      ``make
+                                                                                          final-equiv``,
+                                                                                          175ef94
+Final        Sign-off ``equiv``   Synthesized  All proved: 99 outputs, 5,128       PASS   sign-off
+                                               registers, 1,360 macro inputs              ``--only
+                                                                                          rtl,equiv``,
+                                                                                          175ef94
+Final        Sign-off ``rtl``     RTL          16,613 of 16,831 proved, 218 on     PASS,  the same run
+                                               random cycles (no difference)       note
+===========  ===================  ===========  ==================================  =====  ==================
+
+The final netlist, which is the released one, is therefore proved equal to the RTL by the
+equivalence checker, and to the synthesized netlist register by register by sign-off. The
+checker's proof reaches the registers behind the 218 points. ``make equiv-faults`` swaps one cell
+of the placed netlist in the cone of the CORDIC's ``x_reg[10]`` and ``turn_z``, the search's
+``real_a[10]`` and the finder's ``square_i_cross[5]`` in turn, and none of the four copies passes
+the proof. Sign-off's own RTL check stays a partial proof, because its solver's limit is not a
+setting of the project.
+
 Targets that sign-off does not measure
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -2251,7 +2313,8 @@ slow-corner session of ``func``: the slowest is ``u_finder/_3854_``, the noise-t
 1.22 ns slew on 45 fF with 3.34 ns of slack, against the library's 2.51 ns. The nearest free
 ``buf4`` stands about 130 um from its driver, so most of the wire would stay before it; no net of
 the change calls for a buffer at these slews and slacks, and none was taken. The RTL check rests
-185 of 16,678 compare points, in the CORDIC, on random cycles rather than a proof, as in 1.2.
+185 of 16,678 compare points on random cycles rather than a proof, 3 of them in the CORDIC and the
+rest in the finder and the search, against 187 in 1.2 (section *Equivalence*).
 
 The 150 MHz grade
 -----------------
