@@ -455,6 +455,7 @@ sign-off reports. Two findings:
    * - Q1
      - The release record of 1.2 and the README's weaknesses do not say that sign-off's RTL check
        rests 187 of 16,675 compare points, in the CORDIC, on random cycles rather than a proof.
+       (Release 1.5 found the points in the CORDIC, the finder and the search.)
        Only the run record of the new base says it.
      - Listed in the release record (*Release 1.2*, not checked), in the weaknesses of *Lory-AOA
        releases* and in the records of 1.3.

@@ -270,10 +270,12 @@ changed.
 * The abstract of 1.2 is not byte-equal to 1.1's, since the pins' antenna figures follow the new
   routing. Sign-off's rebuilt check compared 1.2's views with 1.2's committed ones, and ``make
   abstract-check`` compares the rest with 1.1's.
-* Sign-off's RTL check of 1.2 rests 187 of its 16,675 compare points, in the CORDIC, on random
-  cycles rather than a proof (run records *New base of release 1.2* and *Release 1.2*), that of
-  1.3 rests 185 of 16,678 (run record *ECO of release 1.3*), and that of 1.4 rests 218 of
-  16,831 (run record *Release 1.4*).
+* Sign-off's RTL check of 1.2 rests 187 of its 16,675 compare points on random cycles rather than a
+  proof (run records *New base of release 1.2* and *Release 1.2*), that of 1.3 rests 185 of 16,678
+  (run record *ECO of release 1.3*), and that of 1.4 rests 218 of 16,831 (run record *Release
+  1.4*). Earlier records placed them all in the CORDIC, because the check's note names the first
+  three in name order. They lie in the CORDIC, the finder and the search (34, 61 and 123 at 1.4,
+  run record *Equivalence of release 1.4's netlists*).
 * Release 1.2's worst setup path ran through ``u_search/_09840_``, an ``o21ai_1`` driving 71 fF
   with a 1.09 ns slew. In release 1.4 the layout's repair holds every pin to 0.6 ns of transition,
   so such a gate is buffered. The search's operand registers, which took the pair select off the

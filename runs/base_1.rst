@@ -143,7 +143,8 @@ Not checked, or checked elsewhere
 * The power comes from the bench's workload without cell delays, so glitch power is left out, as
   sign-off notes.
 * Sign-off's equivalence check of the RTL against the final netlist rests 187 of 16,675 compare
-  points, in the CORDIC, on 20,000 random cycles rather than a proof, as in 1.1.
+  points on 20,000 random cycles rather than a proof, as in 1.1 (4 in the CORDIC, 60 in the
+  finder and 123 in the search, run record *Equivalence of release 1.4's netlists*).
 * The mutation scores by the design's own bench alone are 96.7% and 85.0%. The clock gate checks,
   added as a second bench, catch the two mutants that only change a gate's opening (a copy gate's
   test enable stuck at 1, the search's flush delay inverted), which no run of the locked bench can

@@ -82,8 +82,10 @@ Not checked, or checked elsewhere
   leaves two mutants that change only when a clock gate opens; the clock gate checks, run as a
   second bench in the whole run, catch both. The frame control's ``post_busy_seen`` mutant
   survives, not proved equivalent, as in 1.0 and 1.1.
-* Sign-off's RTL check of the release rests 187 of its 16,675 compare points, all in the CORDIC, on
-  20,000 random cycles rather than a proof, as in 1.1 (run record *New base of release 1.2*). The
+* Sign-off's RTL check of the release rests 187 of its 16,675 compare points on
+  20,000 random cycles rather than a proof, as in 1.1 (run record *New base of release 1.2*): 4 in
+  the CORDIC, 60 in the finder and 123 in the search (run record *Equivalence of release 1.4's
+  netlists*). The
   first edition of this record left that out; it is added here after the review of 1.2's records
   (review table, *Review of release 1.2's records*).
 * The worst setup path of the release run, u_search/pair_pipe[1] to u_search/real_b[25] at

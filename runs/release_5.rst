@@ -34,8 +34,10 @@ record check compared the figures with ``runs/signoff.csv`` of that layout.
   (96.7%, at least 85%) and 17 of 20 in control logic (85%, at least 70%), with two more proved
   equivalent. The survivors are the two mutants that act only when a clock gate opens (the clock
   gate checks catch them), the proved ``threshold_busy`` and the listed ``post_busy_seen``.
-* Sign-off's RTL check rests 218 of its 16,831 compare points, in the CORDIC (among them the new
-  ``turn_x``, ``turn_y`` and ``turn_z``), on 20,000 random cycles rather than a proof.
+* Sign-off's RTL check rests 218 of its 16,831 compare points, 34 in the CORDIC (among them the
+  new ``turn_x``, ``turn_y`` and ``turn_z``), 61 in the finder and 123 in the search, on 20,000
+  random cycles rather than a proof. The first edition of this record put them all in the CORDIC
+  (run record *Equivalence of release 1.4's netlists*).
 * Planted faults: 13 of 13 under each configuration, among them ``abstract_pin_moved`` (one pin
   moved by a site fails the comparison with 1.3's abstract) and the two faults that only a release
   plants.

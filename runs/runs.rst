@@ -79,12 +79,15 @@ gates_2      gate checks with the gap   n/a     n/a  n/a     n/a       n/a  n/a 
              rule, 12 of 12
 scan_en_1    timing of shift with       +0.213  0    +0.047  0         0    691,410, 58.2%     a2c0bcc
              scan_en, 150 MHz, 8 pass
+equiv_1      equivalence of the         n/a     n/a  n/a     n/a       n/a  n/a                175ef94
+             release netlists, proved
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
 The bench_2 rows are runs of the bench alone (``make bench-150`` and ``make bench``), and the
 gates_1 and gates_2 rows are ``make gate-checks``, with no layout. The scan_en_1 row is
 sign-off's timing group alone on release 1.4's layout, whose shift mode now times ``scan_en``
-(+2.021 ns of setup there).
+(+2.021 ns of setup there). The equiv_1 row is the equivalence runs of the synthesized, placed
+and final netlists of release 1.4 against the RTL, rebuilt byte-equal, with no layout run.
 
 The CTS row's worst setup endpoint is a crossing bound from ``scan_mode``, which the flow's
 constraints leave free; the worst register-to-register path there has +0.962 ns.
