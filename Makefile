@@ -225,6 +225,9 @@ abstract-check:
 mutant-proofs:
 	sh tests/mutants/prove.sh noise_steady design
 	sh tests/mutants/prove.sh finder_pair mutant
+	sh tests/mutants/prove.sh search_once design
+	sh tests/mutants/prove.sh frame_environment design
+	sh tests/mutants/prove.sh frame_pair mutant
 
 # TARGETS
 # The targets that sign-off does not measure, read from the built design and from the sign-off
