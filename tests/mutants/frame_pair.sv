@@ -169,9 +169,10 @@ module frame_pair (
   end
 
   // ENVIRONMENT
-  // Assumed here and not proved: phase A takes slot m and phase B slot 7, in that order and only
-  // while the post-processing runs, and the record comes after phase B. An unload ends once for
-  // each start. The register block refuses a midway slot of 0 or 7.
+  // Phase A takes slot m and phase B slot 7, in that order and only while the post-processing
+  // runs, and the record comes after phase B. An unload ends once for each start. The register
+  // block refuses a midway slot of 0 or 7. frame_environment proves each of these of the units
+  // that give them, with search_once for the search's record.
   logic mid_taken = 1'b0;
   logic last_taken = 1'b0;
   logic unloading = 1'b0;
@@ -208,7 +209,8 @@ module frame_pair (
 
   // CLAIM
   // The copies differ only by a post_abort in a cycle in which the post-processing clock stands
-  // and the drift corrector's flags are already clear.
+  // and the drift corrector's flags are already clear. post_pair takes this and the finder start
+  // below as its environment.
   always_comb begin
     assert (outputs_original == outputs_mutant);
     assert (busy_original == busy_mutant);
@@ -216,8 +218,11 @@ module frame_pair (
     assert (last_seen_original == last_seen_mutant);
     if (abort_original != abort_mutant) begin
       assert (!busy_original && !outputs_original.finder_start);
+      assert (!outputs_original.mid_ready && !outputs_original.last_ready);
       assert (!mid_seen_original && !last_seen_original);
     end
+    if (outputs_original.finder_start)
+      assert (!busy_original);
   end
 
 `ifndef CLAIM_ONLY
