@@ -35,9 +35,10 @@ and section *Release 1.4*). Its release run signed off the one layout under the 
 configuration and under the 133 MHz configuration, both with SIGNOFF PASS and nothing pending, and
 every target of our own passed at both clocks (run record *Release 1.4*). Two weaknesses stay
 listed:
-the frame control's ``post_busy_seen`` mutant survives the bench and is equivalent only under
-unproved assumptions (section *Coverage and mutants*), and ``scan_en`` is not timed in any
-signed-off mode, since both hold it by case analysis (review table, case D3).
+the frame control's ``post_busy_seen`` mutant survives the bench and is proved equivalent only
+at frame control's ports, with the environment of that proof proved of the units around it and
+the step to the block's ports argued (section *Coverage and mutants*), and ``scan_en`` is not
+timed in any signed-off mode, since both hold it by case analysis (review table, case D3).
 
 Conventions
 -----------
@@ -1725,10 +1726,11 @@ check drives it on the netlist instead.
 Two mutants of the control draw survive the mutation check. Neither changes any output of the
 block in the runs tried, so no bench run tells them apart, and we tried to prove each equivalent
 to the design. The proofs are in ``tests/mutants`` and run as ``tests/mutants/prove.sh PROOF
-TASK``; ``make mutant-proofs`` runs the two that decide the first mutant. The flow's equivalence
-checker, run on the whole block from reset, reported both mutants as different on registers it
-could not pair, and reported a mutant that does change the outputs the same way, so it cannot
-decide this and a model checker takes the step.
+TASK``; ``make mutant-proofs`` runs the two that decide the first mutant and the three that
+decide the second up to the step from frame control's ports to the block's ports. The flow's
+equivalence checker, run on the whole block from reset, reported both mutants as different on
+registers it could not pair, and reported a mutant that does change the outputs the same way, so
+it cannot decide this and a model checker takes the step.
 
 * ``lory_first_path``, ``threshold_busy`` inverted at the compare of a noise tap other than the
   last. The threshold then runs extra steps during the noise taps. The compare of the last noise
@@ -1742,15 +1744,54 @@ decide this and a model checker takes the step.
   end of an unload. This mutant is proved equivalent. The step from the gated clock and the reset
   to the proof's model (``async2sync``, zero initial state) is argued here, not machine-checked.
 * ``lory_frame_control``, ``post_busy_seen`` stuck at 0. Ownership of the post-processing then
-  ends only at the next frame start, not when the record is handed over. ``prove.sh frame_pair
-  mutant`` shows that the only difference at frame control's ports is an extra ``post_abort``,
-  which comes only while ``post_busy`` and ``finder_start`` are low, when the post-processing clock
-  stands and the drift corrector's mid and last flags are already clear. That is the case of a
-  ninth segment after the record. The proof fails with the flag stuck at 1. It assumes, without
-  proof, that the drift corrector takes slot ``m`` before slot 7 and only while ``post_busy`` is
-  high, that the record follows phase B, that an unload ends once for each start, and that the
-  midway slot is 1 to 6. This mutant is therefore not proved equivalent, and it stays listed as a
-  weakness of the testbench.
+  ends only at the next frame start, not when the record is handed over. Read from the RTL, the
+  mutant differs only when a start marker arrives in ``COMPLETE`` after the record and before the
+  gap expires: both designs flag the marker error, and the mutant alone also pulses
+  ``post_abort``. ``prove.sh frame_pair mutant`` shows that this extra ``post_abort`` is the only
+  difference at frame control's ports, and that it comes only in a cycle without
+  ``finder_start``, ``mid_ready`` or ``last_ready``, while ``post_busy`` and the drift
+  corrector's mid and last flags are low. The proof fails with the flag stuck at 1. It takes the units around frame control as an
+  environment, and two proofs now show that the real units keep that environment:
+
+  * ``prove.sh search_once design`` proves that the search raises ``record_ready`` only in a
+    search that no abort, search start or earlier record has followed. It counts the reads taken
+    and the grid points finished since the last flush and holds them equal to the reads still in
+    the pipeline.
+  * ``prove.sh frame_environment design`` runs frame control, the unload, the drift corrector and
+    the register file together, with the finder's results and every SRAM grant and word left free
+    and the search reduced to the fact above. It proves each assumption of ``frame_pair``: the
+    drift corrector waits for slot ``m`` or slot 7 only while ``post_busy`` is high and never for
+    both, it waits for slot 7 only after taking slot ``m``, and the record comes only after both
+    while ``post_busy`` is high. An unload ends once for each start and never in a start cycle,
+    and the midway slot is 1 to 6. It also proves that the model of the drift corrector's flags
+    in ``frame_pair`` equals the drift corrector's own registers.
+
+  The search's guarantee holds for any input, so the two proofs do not lean on each other.
+  ``make mutant-proofs`` runs both and then ``frame_pair``. Each new proof was seen to fail on a
+  planted wrong unit (tasks ``wrong`` and ``wrong_*``): ``search_once`` on a search that ends a
+  search at every grid point (claim fails at step 19 of ``wrong_trace``), and
+  ``frame_environment`` on a register file that accepts a midway slot of 7 (step 2 of
+  ``wrong_registers``) and on an unload that ends after each of its two passes (step 56 of
+  ``wrong_unload_trace``). The prove-mode tasks ``search_once wrong`` and ``frame_environment
+  wrong_unload`` end with status ERROR: induction fails and the solver then stops while writing
+  the induction trace. At commit c1671c5 ``make mutant-proofs`` passed in 5 min 42 s, of which
+  ``search_once`` took 2 s, ``frame_environment`` 3.5 s and ``frame_pair`` 9 s, the finder's
+  proof taking the rest, and the wrong tasks above ran on the same commit. At commit 4b53334,
+  which adds the ready pulses and the finder start to ``frame_pair``'s claim, all five passed
+  again in 5 min 11 s.
+
+  What remains argued is the step from frame control's ports to the block's ports. An abort in
+  that cycle finds the drift corrector in ``IDLE`` with its operand flags, read pipe and rotation
+  flag clear, the search without work and the finder drained, so it writes only the search's peak
+  (``best_power``, ``best_index``). The peak is read again only after
+  the next search start clears it in both designs, and the register file has taken the record
+  two cycles before the earliest extra abort. ``tests/mutants/post_pair.sv`` states this as a
+  proof over two copies of the finder, drift corrector and search, but its induction does not
+  close yet (the last run fails on the drift corrector's operand flags outside the working
+  states), so it is not in ``make mutant-proofs`` and this mutant stays listed as a weakness of
+  the testbench. By this reading no input sequence at the block's ports shows the mutant, since
+  the extra ``post_abort`` comes only after the record, while the post-processing is idle. The step from the gated clocks and
+  the reset to the proofs' model is argued as for the finder's mutant.
 
 With release 1.2's clock gates, sign-off's coverage and mutation checks of commit 4361548 give
 lines 99.9% and branches 98.0% by the bench alone, and 30 of 30 and 18 of 20 mutants caught. The
