@@ -61,6 +61,14 @@ scheme = "qualified"
 from = ["u_bridge.bridge_read_data"]
 reason = "read data holding register of the clk half, stable while the acknowledge is high; the hclk half takes it when the synchronized acknowledge rises"
 
+# In shift mode scan_mode bypasses the reset synchronizers, so rst_n and hresetn reach the reset
+# pins of both halves directly. With scan_en free there, the search takes it as 0 and finds them.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in shift mode; the tester drives rst_n and hresetn straight to the reset pins of both halves and holds them high while it shifts and captures, and the bypass paths are bounded by 16 ns and one clk period"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
