@@ -4,7 +4,7 @@ lory_aoa,bench_unload_cycles,69
 lory_aoa,cell_area_um2,691410
 lory_aoa,core_area_um2,2.51909e+06
 lory_aoa,die_area_um2,2.58922e+06
-lory_aoa,excepted_endpoints,337
+lory_aoa,excepted_endpoints,15826
 lory_aoa,exceptions,12
 lory_aoa,hold_slack_ns,0.046558
 lory_aoa,max_delays_ns,48.554
@@ -12,14 +12,14 @@ lory_aoa,period_ns,7.518
 lory_aoa,power_mw,20.6117
 lory_aoa,setup_slack_ns,1.06365
 lory_aoa,synth_cells,35878
-lory_aoa,timed_endpoints,30415
+lory_aoa,timed_endpoints,35578
 lory_aoa,wire_length_um,2.24202e+06
 lory_aoa_150,bench_angle_latency_cycles,906
 lory_aoa_150,bench_unload_cycles,71
 lory_aoa_150,cell_area_um2,691410
 lory_aoa_150,core_area_um2,2.51909e+06
 lory_aoa_150,die_area_um2,2.58922e+06
-lory_aoa_150,excepted_endpoints,337
+lory_aoa_150,excepted_endpoints,15826
 lory_aoa_150,exceptions,12
 lory_aoa_150,hold_slack_ns,0.046558
 lory_aoa_150,max_delays_ns,46.001
@@ -27,7 +27,7 @@ lory_aoa_150,period_ns,6.667
 lory_aoa_150,power_mw,23.0001
 lory_aoa_150,setup_slack_ns,0.212655
 lory_aoa_150,synth_cells,35878
-lory_aoa_150,timed_endpoints,30415
+lory_aoa_150,timed_endpoints,35578
 lory_aoa_150,wire_length_um,2.24202e+06
 lory_aoa_eco,bench_angle_latency_cycles,906
 lory_aoa_eco,bench_unload_cycles,69
