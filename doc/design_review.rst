@@ -1159,3 +1159,75 @@ Not checked: sign-off's own clock and timing checks, since no sign-off run was m
 with sign-off's parasitics; minimum pulse width by STA; the worst setup of ``func`` in the
 comparison table, of which only the SRAM rows were compared; and hold at the macro inputs in
 the routed layout.
+
+Weaknesses closed in release 1.5
+--------------------------------
+
+Release 1.5 keeps release 1.4's layout and closes weaknesses that the project's own constraints
+and tests could close. Each row gives the case that showed the weakness, the change, and the test
+or run that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 25 30 10
+
+   * - ID
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - W1
+     - ``scan_en`` is held by case analysis in both signed-off modes (case D3). ``make
+       scan-enable-paths`` on release 1.4's shift constraints finds no endpoint of ``scan_en``
+       at either grade and fails (``SCAN_EN FAILED: 0 endpoints``).
+     - Shift mode leaves ``scan_en`` free, with the tester's budget on ``clk`` and on ``hclk``
+       and every path from it bounded by the budget plus one ``clk`` period.
+     - ``make scan-enable-paths``: 5,163 endpoints, setup +2.021 ns (150 MHz) and +2.872 ns
+       (133 MHz), hold +0.199 ns. Sign-off's timing and crossings checks of both configurations
+       (run record *Shift mode with scan_en timed*).
+     - closed
+   * - W2
+     - The bench has no run at the overrun bound and no one-beat segment (case D1). The model
+       refuses any gap of 9 to 150 cycles, so no case could hold a gap of 53 or 54 cycles.
+     - The model applies the bound of *Receive stream* exactly. The cases gap_taken and
+       gap_overrun join saturate's run.
+     - ``make model-test`` fails on a bound off by one either way and on the old refusal. The
+       bench at both clocks, and ``make gate-checks`` on the new cases.
+     - closed
+   * - W3
+     - The clock gate checks skip a wrapper's read register from a read that a core reset cuts to
+       the next read. The planted ``reader_late_reset`` fault, whose finder loads the cut word,
+       passes the bench and every shadow compare of release 1.4's checks.
+     - The checks assert that no reader loads a wrapper's read data in that gap, on each
+       reader's own load condition.
+     - ``make gate-checks`` (12 of 12, 0 errors) and the ``reader_late_reset`` fault of both
+       configurations, which fails with ``read data taken in a gap 2 errors`` (run record *Clock
+       gate checks: read data taken after a cut read*).
+     - closed
+   * - W4
+     - The bench's twelve runs took 32.9 s of wall time at 150 MHz in the release run of 1.4,
+       over the 32 s that the job allows, against the 40 s of the design description.
+     - A case writes only the steering points in which its table differs from the one before
+       it, and the runs are grouped so that each writes one or two whole tables.
+     - The sums of the simulator's wall times in the release run of 1.5: 28.8 s at 150 MHz and
+       30.8 s at 133 MHz (run record *Release 1.5*).
+     - closed
+   * - W5
+     - The records since 1.2 place all of sign-off's RTL compare points on random cycles in the
+       CORDIC (218 at 1.4), where 184 of them are in the finder and the search, and no run
+       proved the routed netlist equal to the RTL with nothing open.
+     - ``make final-equiv`` proves the routed netlist equal to the RTL, and the records give
+       the points by unit.
+     - ``make placed-equiv`` (CI) and ``make final-equiv``: 1,564 of 1,564 compare points
+       proved, exit 0. ``make equiv-faults``: four planted cells among the undecided points,
+       none proved (run record *Equivalence of release 1.4's netlists*).
+     - closed
+   * - W6
+     - The frame control's ``post_busy_seen`` mutant survives the bench, and its proof rests on
+       assumptions about the units around frame control.
+     - Two proofs show those units keep the assumptions (``search_once``,
+       ``frame_environment``), each failing on a planted wrong unit.
+     - ``make mutant-proofs``. The step from frame control's ports to the block's ports is
+       argued, and its two-copy proof does not close (specification, section *Coverage and
+       mutants*).
+     - open

@@ -33,12 +33,15 @@ SIGNOFF PASS and nothing pending (run record *Release 1.3*). Release 1.4 is comm
 base layout with 1.3's function built at 150 MHz in the same outline (section *The 150 MHz grade*
 and section *Release 1.4*). Its release run signed off the one layout under the grade's
 configuration and under the 133 MHz configuration, both with SIGNOFF PASS and nothing pending, and
-every target of our own passed at both clocks (run record *Release 1.4*). Two weaknesses stay
-listed:
-the frame control's ``post_busy_seen`` mutant survives the bench and is proved equivalent only
-at frame control's ports, with the environment of that proof proved of the units around it and
-the step to the block's ports argued (section *Coverage and mutants*), and ``scan_en`` is not
-timed in any signed-off mode, since both hold it by case analysis (review table, case D3).
+every target of our own passed at both clocks (run record *Release 1.4*). Release 1.5 is commit
+9130409. It keeps 1.4's layout, times ``scan_en`` in shift mode (section *Modes and clock gates*),
+adds the bench's cases at the overrun bound and with one-beat segments, and makes the clock gate
+checks and the equivalence runs complete. Its release run signed off the layout under both
+configurations again with SIGNOFF PASS and nothing pending (run record *Release 1.5*). One
+weakness of this specification stays listed: the frame control's ``post_busy_seen`` mutant
+survives the bench and is proved equivalent only at frame control's ports, with the environment
+of that proof proved of the units around it and the step to the block's ports argued (section
+*Coverage and mutants*).
 
 Conventions
 -----------
@@ -3129,3 +3132,26 @@ Slacks are in ns. The per-unit worst paths after routing are in run record *Rele
 0.851 ns larger (+1.064 ns in ``func``), hold is the same, and the power on the workload is
 20.61 mW.
 
+
+Release 1.5
+-----------
+
+Release 1.5 keeps release 1.4's layout, so the figures above stand except those of shift mode.
+Shift mode times ``scan_en`` (section *Modes and clock gates*), the bench has the cases gap_taken
+and gap_overrun (section *Bench runs*) and writes only the steering points that change between
+cases (section *Bench time*), the clock gate checks assert that no reader takes read data in the
+gap after a cut read (section *Modes and clock gates*), and ``make final-equiv`` proves the routed
+netlist equal to the RTL (section *Equivalence*). The hand-off views are those of 1.4 but for the
+``shift`` SDCs of both grades.
+
+==========================================  ====================  ====================
+Figure                                      Release 1.4           Release 1.5
+==========================================  ====================  ====================
+Setup in ``shift``, slow, 150 / 133 MHz     +2.525 / +3.376 ns    +2.021 / +2.872 ns
+Endpoints of ``scan_en`` in ``shift``       0                     5,163
+Hold of ``scan_en``, fast corner            not timed             +0.199 ns
+Bench wall time, 150 / 133 MHz              32.9 / 31.4 s         28.8 / 30.8 s
+==========================================  ====================  ====================
+
+The shift figures are from run record *Shift mode with scan_en timed*, the wall times from the
+release runs of 1.4 and 1.5 (run records *Release 1.4* and *Release 1.5*).

@@ -1,5 +1,6 @@
-Lory-AOA has been released five times in the L-shaped outline of the specification: four times
-as a layout at 133 MHz, and as release 1.4, one layout signed off at 150 MHz and at 133 MHz. A
+Lory-AOA has been released six times in the L-shaped outline of the specification: four times
+as a layout at 133 MHz, and as releases 1.4 and 1.5, one layout signed off at 150 MHz and at
+133 MHz. A
 release is a commit of mainline whose release run, ``make signoff SIGNOFF_FLAGS=--release`` on a
 clean checkout with an empty ``build/``, gave SIGNOFF PASS with nothing pending and passed every
 check and target of our own.
@@ -13,19 +14,21 @@ Release  Commit   Layout                                           Release run
 1.3      c52ecc2  1.2 with a metal-only ECO                        run record *Release 1.3*
 1.4      e8910ad  a new base layout with 1.3's function, built     run record *Release 1.4*
                   at 150 MHz and signed off at 150 and 133 MHz
+1.5      9130409  1.4's layout, with ``scan_en`` timed in shift    run record *Release 1.5*
+                  mode and the listed test gaps closed
 =======  =======  ===============================================  ===========================
 
 Rebuilding a release
 --------------------
 
-A release is rebuilt from its commit: ``git checkout e8910ad`` (or 17784b9, ddb07ac, 7c458af,
-c52ecc2), an empty ``build/`` and ``make signoff``. At ddb07ac this builds 1.0 and then its ECO,
-and at c52ecc2 it builds 1.2 and then its ECO. At e8910ad it builds 1.4 once and signs it off
-under both configurations.
+A release is rebuilt from its commit: ``git checkout 9130409`` (or 17784b9, ddb07ac, 7c458af,
+c52ecc2, e8910ad), an empty ``build/`` and ``make signoff``. At ddb07ac this builds 1.0 and then
+its ECO, and at c52ecc2 it builds 1.2 and then its ECO. At e8910ad and 9130409 it builds the one
+layout of 1.4 and 1.5 and signs it off under both configurations.
 
 The sign-off lock check fails at the release commits before 1.4. The lock has since taken in the
-limits of the 150 MHz grade (``signoff/lory_aoa_150.limits.toml``) and the bench, which none of
-those commits holds in its locked form.
+limits of the 150 MHz grade (``signoff/lory_aoa_150.limits.toml``), which none of those commits
+holds.
 ``signoff lock`` on checkouts of 17784b9 and c52ecc2 reports ``1 of 2 locked files are missing or
 changed``, and ddb07ac and 7c458af lack the same file. Every other check stands as released.
 
@@ -238,19 +241,68 @@ Utilization of the L, start and routed   54.7%, 58.19%           54.7%, 58.19%
 Synthesized cells, logic cells           35,878, 33,922          35,878, 33,922
 =======================================  ======================  ======================
 
+Release 1.5
+-----------
+
+Release 1.5 keeps release 1.4's layout and closes weaknesses that the constraints and tests could
+close. Its final DEF, GDS, netlist, abstract and Liberty models equal 1.4's, and only the ``shift``
+SDCs of both grades change:
+
+* Shift mode leaves ``scan_en`` free. It gets the tester's budget on ``clk`` and on ``hclk``, every
+  path from it is bounded by that budget plus one ``clk`` period, and the functional paths behind
+  the scan multiplexers are timed at 40 ns with them (run record *Shift mode with scan_en
+  timed*). Both configurations list the reset bypass of shift mode as a crossing of that mode.
+* The model applies the overrun bound exactly, and the bench's cases gap_taken and gap_overrun
+  put segments, one beat long among them, 54 and 53 cycles apart (specification, section *Bench runs*).
+* The bench writes only the steering points that change between cases, which brought its twelve
+  runs from 32.9 s and 31.4 s to 28.8 s and 30.8 s of wall time in the release runs.
+* The clock gate checks assert that no reader takes a wrapper's read data in the gap after a read
+  that a core reset cuts, with a planted fault in both configurations (run record *Clock gate
+  checks: read data taken after a cut read*).
+* ``make final-equiv`` proves the routed netlist equal to the RTL, and the records say which check
+  proves each netlist (run record *Equivalence of release 1.4's netlists*).
+* Two proofs show that the units around frame control keep the assumptions of the
+  ``post_busy_seen`` mutant's proof (specification, section *Coverage and mutants*).
+
+The release run of commit 9130409 gave SIGNOFF PASS under both configurations with 32 passed,
+nothing pending and the eleven views rebuilt, and every target of our own passed at both clocks.
+Its final DEF is 1.4's (run record *Release 1.5*). The figures that changed, from that run and from
+run record *Shift mode with scan_en timed*:
+
+=======================================  ======================  ======================
+Figure                                   150 MHz                 133 MHz
+=======================================  ======================  ======================
+Setup slack, ``func``, slow corner       +0.213 ns               +1.064 ns
+Setup slack, ``shift``, slow corner      +2.021 ns, 1.4 +2.525   +2.872 ns, 1.4 +3.376
+Hold slack, fast corner                  +0.047 ns               +0.047 ns
+``scan_en`` endpoints in ``shift``       5,163 (1.4: 0)          5,163 (1.4: 0)
+``scan_en`` hold, fast corner            +0.199 ns               +0.199 ns
+Timed and excepted endpoints             35,578, 15,826          35,578, 15,826
+Bench wall time, twelve runs             28.8 s (1.4: 32.9 s)    30.8 s (1.4: 31.4 s)
+Power on the workload, typical           23.00 mW                20.61 mW
+=======================================  ======================  ======================
+
+Every other figure of release 1.4's table stands, since the layout is the same.
+
 Weaknesses
 ----------
 
-These weaknesses were listed at release 1.3 and stay listed, with those that release 1.4 added or
-changed.
+These weaknesses were listed at release 1.4 and stay listed, with those that release 1.5 added or
+changed. Release 1.5 closed five (review table, *Weaknesses closed in release 1.5*): ``scan_en``
+untimed in the signed-off modes (run record *Shift mode with scan_en timed*), the bench's missing
+runs at the overrun bound and with one-beat segments (cases gap_taken and gap_overrun), the clock
+gate checks' gap after a cut read (run record *Clock gate checks: read data taken after a cut
+read*), the bench's time (run record *Release 1.5*), and the partial proof of the CORDIC, which
+``make final-equiv`` replaced by a proof of the routed netlist with nothing open (run record
+*Equivalence of release 1.4's netlists*).
 
-* The frame control's ``post_busy_seen`` mutant survives the bench. It is equivalent only under
-  assumptions that are not proved (specification, section *Coverage and mutants*). The finder's
-  ``threshold_busy`` mutant is proved equivalent.
-* ``scan_en`` is held by case analysis in both signed-off modes, so its paths are not timed, and
-  there is no capture mode among the signed-off modes (review table, D3).
-* The bench has no run at the overrun bound or with one-beat segments. The review's runs covered
-  both by hand (review table, D1).
+* The frame control's ``post_busy_seen`` mutant survives the bench. Proofs show that frame
+  control's ports differ only by an extra ``post_abort``, and that the units around it keep the
+  proof's assumptions, but the step to the block's ports is argued, not proved. The mutant differs
+  only when a start marker arrives after the record is handed over and before the frame gap
+  expires. Its extra abort then clears only the search's peak, which the next search start clears
+  in both designs, so no test at the ports can see it (specification, section *Coverage and
+  mutants*). The finder's ``threshold_busy`` mutant is proved equivalent.
 * The SPEF of the hand-off views is the nominal extraction at both corners, since the kit ships
   one set of rules.
 * The ECO's edit step for a change in the base layers finds changed registers by random
@@ -272,22 +324,37 @@ changed.
   abstract-check`` compares the rest with 1.1's.
 * Sign-off's RTL check of 1.2 rests 187 of its 16,675 compare points on random cycles rather than a
   proof (run records *New base of release 1.2* and *Release 1.2*), that of 1.3 rests 185 of 16,678
-  (run record *ECO of release 1.3*), and that of 1.4 rests 218 of 16,831 (run record *Release
-  1.4*). Earlier records placed them all in the CORDIC, because the check's note names the first
-  three in name order. They lie in the CORDIC, the finder and the search (34, 61 and 123 at 1.4,
-  run record *Equivalence of release 1.4's netlists*).
+  (run record *ECO of release 1.3*), and that of 1.4 and 1.5 rests 218 of 16,831 (run record
+  *Release 1.4*). Earlier records placed them all in the CORDIC, because the check's note names
+  the first three in name order. They lie in the CORDIC, the finder and the search (34, 61 and 123
+  at 1.4). The project's own equivalence check proves the synthesized, placed and routed netlists
+  of 1.4 equal to the RTL with nothing open, but its run of the routed netlist (``make
+  final-equiv``) is outside CI and sign-off (run record *Equivalence of release 1.4's netlists*).
 * Release 1.2's worst setup path ran through ``u_search/_09840_``, an ``o21ai_1`` driving 71 fF
   with a 1.09 ns slew. In release 1.4 the layout's repair holds every pin to 0.6 ns of transition,
   so such a gate is buffered. The search's operand registers, which took the pair select off the
   multipliers by structure, were taken out again because they put the start utilization at 55.2%.
 * Release 1.4 has +0.213 ns of setup at 150 MHz, in the search's products, thinner than 1.3's
   +0.485 ns at 133 MHz.
-* The clock gate checks do not compare an SRAM's read register between a read that a core reset
-  cuts at the macro and the next read (run record *Clock gate checks with release 1.3's function*).
+* The clock gate checks' rule for the gap after a cut read has seen only the finder's load fail.
+  No run cuts a steering read, so the search's and the bridge's steering reads have never been
+  watched in such a gap, and the rule finds the source wrapper through the design's own selects
+  (run record *Clock gate checks: read data taken after a cut read*).
 * Sign-off's DRC does not check density, which is left to the chip's fill.
-* The bench's twelve runs took 28.4 s (150 MHz) and 32.8 s (133 MHz) of wall time together in the
-  whole run of commit 79fb0da, with both configurations running side by side, against the 40 s
-  that the design description declares for them. A more loaded machine can take them over it.
+* The bench's twelve runs took 28.8 s (150 MHz) and 30.8 s (133 MHz) of wall time together in the
+  release run of 1.5, with both configurations running side by side, within the 32 s that we
+  allow them and the 40 s that the design description declares. A more loaded machine takes
+  longer. The first case of each run loads the whole steering table over AHB, and later cases
+  write only the points in which their table differs.
+* The bench's longest angle latency, 1,148 cycles after slot 7 against the 1,200 of the
+  specification, is in gap_taken, whose short segments 54 cycles apart put the unload of slot 7
+  against the finder's reads. The workload gives 906 cycles.
+* In shift mode every path from ``scan_en`` is bounded by its 16 ns budget plus one ``clk`` period,
+  which sets its setup check in place of the shift period's. Bounds on the two crossing directions
+  alone, which the timer applied, did not pass sign-off's exceptions check (run record *Shift mode
+  with scan_en timed*).
+* ``make equiv-faults`` plants its faults by instance name in the placed netlist of release 1.4, so
+  a new synthesis needs new names.
 * Release 1.3 changes Metal4 and Via3. Three nets that it must route again ran partly on Metal4:
   ``tap_power[31]``, whose net and only copy both use it, ``post_floor[5]``, and the only ``clk``
   leaves with room near the change. Metal5 and above are unchanged.

@@ -81,6 +81,12 @@ scan_en_1    timing of shift with       +0.213  0    +0.047  0         0    691,
              scan_en, 150 MHz, 8 pass
 equiv_1      equivalence of the         n/a     n/a  n/a     n/a       n/a  n/a                175ef94
              release netlists, proved
+release_6    whole run with record,     +0.213  0    +0.047  0         0    691,410, 58.2%     fa7e9d8
+             crossings of shift fail
+release_6    release 1.5, 150 MHz,      +0.213  0    +0.047  0         0    691,410, 58.2%     9130409
+             SIGNOFF PASS
+release_6    release 1.5, 133 MHz,      +1.064  0    +0.047  0         0    691,410, 58.2%     9130409
+             SIGNOFF PASS
 ===========  =========================  ======  ===  ======  ========  ===  =================  =======
 
 The bench_2 rows are runs of the bench alone (``make bench-150`` and ``make bench``), and the
@@ -113,5 +119,5 @@ at the slow corner, minimum at the fast); the other rows are the flow's. The ab2
 flow's final report on the layout whose sign-off clocks check failed (run record *Release run of
 make signoff*).
 
-The base_2 and release_5 rows are sign-off's own extraction at 6.667 ns unless marked 133 MHz. The
-grade150_2 rows are the flow's, except the sign-off row of commit deef18c.
+The base_2, release_5 and release_6 rows are sign-off's own extraction at 6.667 ns unless marked
+133 MHz. The grade150_2 rows are the flow's, except the sign-off row of commit deef18c.

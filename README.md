@@ -9,26 +9,27 @@ the reference antenna and searches 256 steering vectors for the strongest beam. 
 L-shaped outline with eight SRAMs. Its layout is built at 150 MHz and signed off at 150 MHz and at
 133 MHz.
 
-![Routed layout of release 1.4](runs/lory_aoa.png)
+![Routed layout of releases 1.4 and 1.5](runs/lory_aoa.png)
 
-The last release is 1.4, commit e8910ad: a new base layout with release 1.3's function, built at
-6.667 ns in the released outline and signed off under both sign-off configurations,
-`signoff/lory_aoa_150.toml` (150 MHz) and `signoff/lory_aoa.toml` (133 MHz). The releases are
-described in [Lory-AOA releases](doc/releases.rst).
+The last release is 1.5, commit 9130409. It keeps the layout of release 1.4 (commit e8910ad), built
+at 6.667 ns in the released outline, times `scan_en` in shift mode and closes the test gaps that
+1.4 listed, and is signed off under both sign-off configurations, `signoff/lory_aoa_150.toml`
+(150 MHz) and `signoff/lory_aoa.toml` (133 MHz). The releases are described in [Lory-AOA
+releases](doc/releases.rst).
 
 ## Targets and results
 
-The figures are release 1.4's, from its release run, `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of commit e8910ad ([Release 1.4](runs/release_5.rst)). It gave SIGNOFF PASS under
+The figures are release 1.5's, from its release run, `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of commit 9130409 ([Release 1.5](runs/release_6.rst)). It gave SIGNOFF PASS under
 both configurations with nothing pending, met every target of our own at both clocks, and rebuilt
-the layout of commit 3d893b9 that wrote the committed views and figures ([New base of release
-1.4](runs/base_2.rst)). Setup is taken at the slow corner
-(1.08 V, 125 C) and hold at the fast corner, with sign-off's extracted parasitics and 5% OCV.
+the layout of release 1.4 with the same final DEF ([New base of release 1.4](runs/base_2.rst)).
+Setup is taken at the slow corner (1.08 V, 125 C) and hold at the fast corner, with sign-off's
+extracted parasitics and 5% OCV.
 
 | Target | Required | 150 MHz | 133 MHz |
 |---|---|---|---|
 | Core clock, `func` | 6.667 ns, 7.518 ns | setup +0.213 ns, hold +0.047 ns | setup +1.064 ns, hold +0.047 ns |
-| Scan shift, `shift` | 25 MHz | setup +2.525 ns, hold +0.047 ns | setup +3.376 ns, hold +0.047 ns |
+| Scan shift, `shift` | 25 MHz | setup +2.021 ns, hold +0.047 ns; `scan_en` timed at 5,163 endpoints | setup +2.872 ns, hold +0.047 ns |
 | Tap accumulate paths, no exception | not negative at both corners | setup +0.607 / +4.098 ns, hold +0.621 / +0.222 ns | setup +1.458 / +4.949 ns, hold as at 150 MHz |
 | Angle latency after the last segment | 1,200 cycles | 906 cycles on the workload | 906 cycles |
 | Unload within the segment gap | 136 cycles | 71 cycles | 69 cycles |
@@ -38,36 +39,46 @@ the layout of commit 3d893b9 that wrote the committed views and figures ([New ba
 | Clock tree (`clk`, slow corner) | budgets of the specification | latency 1.570 ns, skew 0.187 ns (0.267), port registers 0.038 ns off the mean (0.133), SRAMs -0.478 to -0.370 ns from their read registers (-1.0 to 0.0) | skew within 0.301 ns, the rest as at 150 MHz |
 | Clock gate enables | timed at both corners | setup +1.472 ns (slow), hold +0.300 ns (fast) | setup 0.851 ns more |
 | Static IR drop | 3% per rail | 0.067% (0.81 mV), the chip's TopMetal2 straps assumed 150 um apart | 0.060% (0.72 mV) |
-| Routing, DRC, LVS, antennas | clean, Metal1 to Metal5 for signals | 0 DRC markers (the kit's extra rules too, run on the release build), LVS clean, 0 router markers, 0 antenna violations | same layout |
+| Routing, DRC, LVS, antennas | clean, Metal1 to Metal5 for signals | 0 DRC markers (the kit's extra rules too, run on release 1.4's build of the same layout), LVS clean, 0 router markers, 0 antenna violations | same layout |
 | Power on the workload, typical corner | 27.0 mW, under the 30 mW budget | 23.00 mW | 20.61 mW |
 
 ## Closed and open
 
 `signoff` is the sign-off command installed on the machine, and the project needs it. Only its
-SIGNOFF PASS counts as signed off. Releases 1.0 to 1.4 are signed off, each by a release run from
+SIGNOFF PASS counts as signed off. Releases 1.0 to 1.5 are signed off, each by a release run from
 a clean checkout with nothing pending.
 
 Closed:
 
-- The specification, model, RTL, testbench (twelve runs, locked), constraints, layout flow,
+- The specification, model, RTL, testbench (twelve runs), constraints, layout flow,
   hand-off views, and our own checks, each seen to fail on a planted fault.
 - The 150 MHz grade: its plan, review and trial; the SRAM clocks, each macro clocked ahead of its
   read registers ([Fixes of the 150 MHz grade](runs/grade150_2.rst)); the RTL changes for speed at
   no cycle; and its base layout, release 1.4, signed off at both clocks.
 - Mainline's clock slew failure at 133 MHz (193 ps against 150 ps): 63.9 ps on release 1.4.
+- Release 1.5: `scan_en` timed in shift mode against the tester's budget on both clocks ([Shift
+  mode with scan_en timed](runs/scan_en_1.rst)); the bench's cases at the overrun bound and with
+  one-beat segments; the bench's twelve runs in 28.8 s and 30.8 s of wall time, within 32 s
+  ([Release 1.5](runs/release_6.rst)); the clock gate checks' gap after a cut read ([Clock gate
+  checks: read data taken after a cut read](runs/gates_2.rst)); and the equivalence of each
+  netlist stated exactly, with the routed netlist proved equal to the RTL with nothing open
+  ([Equivalence of release 1.4's netlists](runs/equiv_1.rst)).
 
 Open:
 
 - The setup margin at 150 MHz is +0.213 ns, in the search's products, after the search's operand
   registers were taken out for the start utilization ([New base of release
   1.4](runs/base_2.rst)).
-- The clock gate checks do not compare an SRAM's read register between a read that a core reset
-  cuts and the next read ([Clock gate checks with release 1.3's function](runs/gates_1.rst)).
-- The lock check fails at the release commits before 1.4, which lack the 150 MHz limits and the
-  locked bench.
-- The other weaknesses, among them the CORDIC's partial equivalence proof, `scan_en` untimed in the
-  signed-off modes, the `post_busy_seen` mutant and density left to the chip, are listed in
-  [Lory-AOA releases](doc/releases.rst).
+- The frame control's `post_busy_seen` mutant survives the bench. Its proof at frame control's
+  ports now rests on proved assumptions, but the step to the block's ports is argued, and the
+  mutant shows only in a state no test at the ports can see (specification, section *Coverage and
+  mutants*).
+- Sign-off's RTL check rests 218 of 16,831 compare points on random cycles (CORDIC, finder,
+  search). Our own proof of the routed netlist, `make final-equiv`, runs outside CI.
+- The lock check fails at the release commits before 1.4, which lack the 150 MHz limits.
+- The other weaknesses, among them density left to the chip and the thin margin of the bench's
+  longest angle latency (1,148 of 1,200 cycles in gap_taken), are listed in [Lory-AOA
+  releases](doc/releases.rst).
 
 ## Building
 
@@ -86,13 +97,15 @@ names them with their versions and the steps that each one runs.
 | `make flow-place flow-cts grade-paths GRADE=150` | the grade's trial at 6.667 ns in `build/grade_150/` (`GRADE=133` for 7.518 ns), with its path tables |
 | `make grade-paths-routed` | the worst path of every unit at 6.667 ns on the routed layout, with sign-off's parasitics |
 | `make sram-window-check` | the SRAM read window of the targets, on offsets inside and outside it |
-| `make gate-checks`, `make mutant-proofs` | clock gate checks on every bench run, and the proofs of the two equivalent mutants |
+| `make gate-checks`, `make mutant-proofs` | clock gate checks on every bench run, and the mutant proofs with the proofs of their assumptions |
+| `make scan-enable-paths` | every endpoint of `scan_en` in shift mode, with its worst setup and hold at both grades on sign-off's parasitics |
+| `make placed-equiv`, `make final-equiv`, `make equiv-faults` | the placed (in CI) and routed netlists proved equal to the RTL, and four planted cells that such a proof must not pass |
 | `make handoff` | GDS, netlist, abstract, Liberty, SPEF and SDC into `build/handoff/` |
 | `make signoff` | the layout to GDS, the hand-off views, our own checks, both sign-off configurations side by side (`SIGNOFF_FLAGS=--release` for the release bars) and the targets that sign-off does not measure at both clocks (`make targets`) |
 | `make handoff-release RELEASE=N` | copy the abstract, Liberty models and SDCs of both grades into `handoff/` under a release's name |
 
-A release is rebuilt from its commit: `git checkout e8910ad` (or 17784b9, ddb07ac, 7c458af,
-c52ecc2), an empty `build/` and `make signoff`. The lock check fails at the commits before 1.4
+A release is rebuilt from its commit: `git checkout 9130409` (or 17784b9, ddb07ac, 7c458af,
+c52ecc2, e8910ad), an empty `build/` and `make signoff`. The lock check fails at the commits before 1.4
 (*Lory-AOA releases*, section *Rebuilding a release*). `build/` may be a link to a cache folder, and a stage reruns only when its
 inputs' content changes.
 
