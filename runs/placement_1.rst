@@ -36,7 +36,7 @@ Total negative slack   0                 0
 Hold (pre-tree)        -0.667 ns         -0.666 ns
 Tap accumulate paths   +0.965 ns         +1.287 ns
 Cells and macros       1,143,828 um2     1,072,085 um2
-Utilization over the L 55.5%             55.2%
+Utilization of the L   55.5%             55.2%
 Scan flops             5,566             5,038
 =====================  ================  ================
 
