@@ -67,6 +67,29 @@ SDCs are new and the other seven equal release 1.4's byte for byte.
 * The kit's extra DRC rules, which the release bars leave out, were not run again. They passed on
   release 1.4's build of the same DEF.
 
+Equivalence
+-----------
+
+What proves each netlist of release 1.5 equal to the RTL. The netlists equal release 1.4's byte
+for byte (run record *Equivalence of release 1.4's netlists*).
+
+=============  ============================  ===========  ====================================  ============================
+Netlist        Check                         Against      Points and verdict                    Run
+=============  ============================  ===========  ====================================  ============================
+Final          Sign-off's ``rtl``            RTL          16,613 of 16,831 proved, 218 on       release run, 9130409
+                                                          random cycles with 0 differences;
+                                                          PASS
+Final          Sign-off's ``equiv``          Synthesized  all proved; PASS                      release run, 9130409
+Placed         Our equivalence check         RTL          1,564 of 1,564 compared and proved,   ``make placed-equiv`` in CI,
+                                                          EQUIVALENT, exit 0, 23 s              8c28101
+Final          Our equivalence check         RTL          1,564 of 1,564 proved, exit 0, 31 s   ``make final-equiv``, 175ef94
+=============  ============================  ===========  ====================================  ============================
+
+Our check does not pair registers: it proves the outputs, SRAM inputs and clock gate inputs
+equal under every input sequence with ``scan_en`` at 0, from any power-up state of the netlist.
+Sign-off's ``rtl`` check pairs registers, and its 218 open points lie in the CORDIC (34), the
+finder (61) and the search (123).
+
 Bench time
 ----------
 

@@ -42,6 +42,13 @@ extracted parasitics and 5% OCV.
 | Routing, DRC, LVS, antennas | clean, Metal1 to Metal5 for signals | 0 DRC markers (the kit's extra rules too, run on release 1.4's build of the same layout), LVS clean, 0 router markers, 0 antenna violations | same layout |
 | Power on the workload, typical corner | 27.0 mW, under the 30 mW budget | 23.00 mW | 20.61 mW |
 
+Equivalence of the released netlists with the RTL: sign-off's `rtl` check passes with 218 of its
+16,831 compare points on random cycles (no difference) and its `equiv` check proves the routed
+netlist equal to the synthesized one; our own check proves the placed netlist (`make
+placed-equiv`, in CI) and the routed netlist (`make final-equiv`) equal to the RTL at all 1,564
+compare points, exit 0 ([Release 1.5](runs/release_6.rst), [Equivalence of release 1.4's
+netlists](runs/equiv_1.rst)).
+
 ## Closed and open
 
 `signoff` is the sign-off command installed on the machine, and the project needs it. Only its
