@@ -77,9 +77,9 @@ Open:
   registers were taken out for the start utilization ([New base of release
   1.4](runs/base_2.rst)).
 - The frame control's `post_busy_seen` mutant survives the bench. Its proof at frame control's
-  ports now rests on proved assumptions, but the step to the block's ports is argued, and the
-  mutant shows only in a state no test at the ports can see (specification, section *Coverage and
-  mutants*).
+  ports now rests on proved assumptions, but the step to the block's ports is argued. The mutant
+  differs only after a ninth start marker, where its extra abort clears the idle search's peak,
+  which no output shows (specification, section *Coverage and mutants*).
 - Sign-off's RTL check rests 218 of 16,831 compare points on random cycles (CORDIC, finder,
   search). Our own proof of the routed netlist, `make final-equiv`, runs outside CI.
 - The lock check fails at the release commits before 1.4, which lack the 150 MHz limits.
