@@ -1028,6 +1028,142 @@ tree, not left to where the placer puts its loads. In the grade's layout this to
 buffers from 4,671 to 6,445 and the routed utilization from 57.83% to 58.24% of the L, of the
 61.7% allowed (``make flow-final`` of commits 79fb0da and 6ecef09).
 
+Derivative layout with the north-west notch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The anchor's derivative chip places the receive front end's digital block at the north-west
+corner of the block's slot. The derivative layout holds the same design as mainline's: the RTL,
+the synthesized netlist, the constraints and their port budgets, ``WINDOW_TAPS`` = 24, the eight
+macros, 35 clock gates, nine scan chains and 12 spare clusters of 20 cells. Every pin keeps its
+name, width and interface. Only the floorplan, the pins, the grid's outline, the clock tree and
+the scan order are its own, derived below from the data flow as mainline's were. Mainline's
+layout, with the north-east notch, stays as released in 1.5. The derivative's floorplan hooks are
+in ``flow/nw`` (its configuration reads mainline's and replaces the macro places, notch, pins and
+rows), and ``make LAYOUT=nw`` builds it in ``build/nw``.
+
+Outline
+^^^^^^^
+
+The die is mainline's bounding box, 1,902.72 x 1,360.80 um (1.398 to 1), and the notch is its
+north-west quarter, from (0, 680.40) to (951.36, 1,360.80) um, with mainline's proportions. The
+L holds the same 1,941,916 um2, so the starting utilization over the L, measured as mainline's
+floorplan check measures it, is mainline's (54% +/- 1 point, section *Targets that sign-off does
+not measure*), and the routed bound is the one derived there, 61.7% of the L. The core keeps
+mainline's margins, (10.08, 11.34) to (1,892.64, 1,349.46) um. The notch carries a placement
+blockage out to the core margin of its edges, from (0, 669.06) to (961.44, 1,360.80) um, and
+obstructions on every layer up to TopMetal1. On Metal2 (pins on its south edge) and Metal3 (pins
+on its east edge) the obstructions stop 0.21 um short of the edge that carries pins. Rows that
+reach into the keep-out start again east of it, and rows inside it are removed. The notch holds
+no cell, wire, grid or pin of ours.
+
+Data flow
+^^^^^^^^^
+
+The beats, signs and markers enter at the notch's inner corner (951.36, 680.40). The input
+stage, sign history and tap bank take the east wing beside that corner, as they take the west
+wing in mainline's layout. The unload writes each antenna's CIR SRAM, so the six CIR SRAMs ring
+the bank: two on the east wing's north edge, one on its east edge, and three in the south part,
+where the finder and drift corrector read them. The search reads the steering SRAMs at the south
+corners, and the registers, record, bridge and AHB slave lie between them, at the south pins. The
+plan is mainline's mirrored east for west, which keeps every distance of mainline's data flow,
+with two changes that the west edge's pins need: ``u_cir4`` stands as high on the west edge as
+the notch's keep-out allows, and ``u_cir5`` stands over 200 um east of it.
+
+Macros
+^^^^^^
+
+============  ========================================  ====  =====  ============================================
+Macro         Lower-left to upper-right (um)            Turn  Pins   Place
+============  ========================================  ====  =====  ============================================
+``u_cir0``    (1476.00, 1228.50) to (1892.64, 1347.28)  R0    south  North-east corner of the east wing
+``u_cir1``    (1039.20, 1228.50) to (1455.84, 1347.28)  R0    south  Beside ``u_cir0``, one halo apart
+``u_cir2``    (1773.60, 771.12) to (1892.38, 1187.76)   R270  west   East edge, 40 um below ``u_cir0``
+``u_cir3``    (1773.60, 173.88) to (1892.38, 590.52)    R270  west   East edge, above ``u_steer0``'s channel
+``u_cir4``    (10.08, 249.48) to (128.86, 666.12)       R90   east   West edge, up to the notch's keep-out
+``u_cir5``    (330.24, 548.10) to (746.88, 666.88)      R0    south  Under the notch, 201.4 um east of ``u_cir4``
+``u_steer0``  (1296.00, 11.34) to (1892.48, 130.12)     MX    north  South-east corner
+``u_steer1``  (10.08, 11.34) to (606.56, 130.12)        MX    north  South-west corner
+============  ========================================  ====  =====  ============================================
+
+The floorplan hook finds each macro by its wrapper's name and computes these places from the
+core, the macros' LEF sizes, the halo and the channel, and snaps them to the site and row grid.
+All orientations are among the LEF's symmetries (X, Y, R90). Each SRAM keeps mainline's 40 um
+channel on its pin side and 20 um halo elsewhere as hard placement blockages, and gaps of up to
+200 um between facing macros carry soft blockages. ``u_cir5`` stands more than 200 um east of
+``u_cir4``'s pin edge, so that no soft blockage covers the 118 um of ``u_cir4``'s pins that face
+it and their registers can stand at them. Its east halo ends at 766.88 um, west of the notch's
+south pins. The hook stops the floorplan on a macro outside the core, in the notch's keep-out, or
+within a halo of another.
+
+Pins
+^^^^
+
+======================================================  ====  ==================================================
+Ports                                                   Pins  Edge
+======================================================  ====  ==================================================
+Beats, signs, markers (``rx_*``, ``sts_*``, ``seg_*``)  78    Notch's inner edges, 10 to 180 um from its corner:
+                                                              39 on its south edge (Metal2, x from 941.36 down
+                                                              to 771.36 um) and 39 on its east edge (Metal3, y
+                                                              from 690.40 to 860.40 um), 4.47 um apart
+AHB (``ahb_*``), angle record (``aoa_*``)               164   South (Metal2), x from 636.48 to 1,266.24 um,
+                                                              30 um inside the steering SRAMs
+``clk``, ``rst_n``, ``hclk``, ``hresetn``, scan ports   24    West (Metal3), y from 175.14 to 224.28 um, between
+                                                              ``u_steer1``'s channel and ``u_cir4``'s halo
+======================================================  ====  ==================================================
+
+The groups are mainline's, found by name, and each port must match exactly one. Within a group
+the names are sorted as mainline sorts them, and the front end's first half takes the south edge.
+The notch pins stand 10 to 180 um from the corner, not 240 as in mainline, so that the south row
+ends east of ``u_cir5``'s halo; the hook stops the floorplan if it would not. The west pins take
+the edge between ``u_steer1``'s channel and ``u_cir4``'s halo, 5 um clear of each, 2.14 um apart,
+and the hook stops the floorplan if that span is under 40 um. Pins are 1 um long, on a track of
+their layer.
+
+Grid
+^^^^
+
+The grid is mainline's (section *Power grid and IR drop*) over the new outline: Metal1 rails on
+every row, TopMetal1 straps 2.2 um wide, a VDD and VSS pair every 37.8 um, as the block's supply
+pins, Metal5 stripes over the upright SRAMs and direct TopMetal1 connections to the rotated ones.
+TopMetal2 is left to the chip. The notch's obstructions cut every strap that would cross the
+notch, so the straps over the west half end at the notch's south edge, and the rows' rails end at
+the keep-out. The chip's TopMetal2 straps are assumed as for mainline, each rail's straps 150 um
+apart, feeding our straps where they cross; the feed points follow the final layout
+(``signoff/lory_aoa_nw.power.toml``). Static IR drop must stay within 3% per rail, split as in
+mainline's table.
+
+Clock
+^^^^^
+
+``clk`` enters on the west edge below the notch. As in mainline, one root buffer at the mean place
+of the bank's registers takes every load, so that the trunk runs from the pin to the bank, and the
+tree is built below it. The trunk is longer than mainline's: from the pin at about (0, 200) um to
+the bank in the east wing it is about 2 mm against about 0.8 mm. The tree's budgets are
+mainline's (section *Clock budgets*): mean latency at most 2.25 ns, skew at most 4% of the period,
+port registers within 2% of the mean. The SRAM clocks are planned as in mainline (section *SRAM
+clocks of the grade*): each macro hangs on a buffer of its own, fed from its wrapper's read gate's
+free-clock net and standing at that gate, so that it is clocked inside the read window
+(-1.0 to 0.0 ns from its read registers). ``hclk`` runs from the same edge to the AHB slave at the
+south pins.
+
+Scan
+^^^^
+
+Flops are swapped before the outline is sized and stitched by location after the first global
+placement in the derivative's own placement, by mainline's hook: chains 0 to 7 on ``clk`` in
+equal parts and chain 8 on ``hclk``, with ``scan_in`` and ``scan_out`` on the west edge. No chain
+crosses a clock domain or ends on a synchronizer's first stage.
+
+Checks
+^^^^^^
+
+The placed-design check that holds mainline's layout to this section's targets holds the
+derivative to its own: the notch's corner, pin sides by the table above, keep-outs, macro
+orientations and pin sides, chains and routing layers. It must fail on a derivative layout with
+a pin moved to a wrong edge. Sign-off judges the derivative under ``signoff/lory_aoa_nw.toml``
+(133 MHz) and ``signoff/lory_aoa_nw_150.toml`` (150 MHz), with the same modes, crossings, checks
+and targets as mainline's.
+
 Power grid and IR drop
 ----------------------
 
