@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 TOP := lory_aoa
-CONFIG := signoff/$(TOP).toml
+CONFIG ?= signoff/$(TOP).toml
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
@@ -37,6 +37,34 @@ endif
 
 ifneq ($(CLK_PERIOD_NS),)
 export CLK_PERIOD_NS
+endif
+
+# LAYOUTS
+# LAYOUT=nw builds the derivative layout, an L notched at the north-west, from the same
+# synthesized netlist and constraints, with its own floorplan hooks in flow/nw, its build in
+# build/nw and its sign-off configurations. Mainline's layout, with the north-east notch, is the
+# default and keeps build/flow.
+LAYOUT ?=
+ifneq ($(LAYOUT),)
+ifneq ($(LAYOUT),nw)
+$(error LAYOUT must be nw or empty)
+endif
+ifneq ($(GRADE),)
+$(error the derivative layout has no grade build: set LAYOUT or GRADE, not both)
+endif
+LAYOUT_NAME := $(TOP)_$(LAYOUT)
+LAYOUT_BUILD := build/$(LAYOUT)
+LAYOUT_WORK_DIR := $(CURDIR)/$(LAYOUT_BUILD)/flow
+LAYOUT_CONFIG := $(CURDIR)/flow/$(LAYOUT)/config.mk
+LAYOUT_OWN_FILES := $(wildcard $(CURDIR)/flow/$(LAYOUT)/*.tcl) $(LAYOUT_CONFIG)
+PLACED_PICTURE := $(CURDIR)/runs/$(LAYOUT_NAME)_placed.png
+FINAL_PICTURE := $(CURDIR)/runs/$(LAYOUT_NAME).png
+PLACED_NETLIST := $(LAYOUT_BUILD)/flow/$(TOP)_placed.v
+HANDOFF_DIR := $(CURDIR)/$(LAYOUT_BUILD)/handoff
+CONFIG := signoff/$(LAYOUT_NAME).toml
+CONFIG_150 := signoff/$(LAYOUT_NAME)_150.toml
+else
+LAYOUT_NAME := $(TOP)
 endif
 
 # The base layout is synthesized and built at the 150 MHz grade's period, and the same layout
@@ -80,7 +108,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 
 # The bench at the 150 MHz grade's clock, under its own configuration.
-CONFIG_150 := signoff/$(TOP)_150.toml
+CONFIG_150 ?= signoff/$(TOP)_150.toml
 
 bench-150:
 	$(SIGNOFF) run $(CONFIG_150) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench_150

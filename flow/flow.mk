@@ -12,13 +12,20 @@ LAYOUT_WORK_DIR ?= $(LAYOUT_PROJECT_DIR)/build/flow
 LAYOUT_RESULTS_DIR := $(LAYOUT_WORK_DIR)/results/ihp-sg13g2/lory_aoa/base
 
 LAYOUT_NETLIST ?= $(LAYOUT_PROJECT_DIR)/build/synth/lory_aoa.v
+
+# A layout of its own (the derivative) names its configuration, which reads
+# mainline's and replaces some hooks, and the files of its own folder, which
+# its floorplan stamp holds beside mainline's scripts. Mainline's layout
+# leaves both as they are.
+LAYOUT_CONFIG ?= $(LAYOUT_DIR)/config.mk
+LAYOUT_OWN_FILES ?=
 LAYOUT_SDC ?= $(LAYOUT_PROJECT_DIR)/constraints/flow.sdc
 CTS_SCRIPTS := $(addprefix $(LAYOUT_DIR)/,clock_prepare.tcl clock_finish.tcl clock_report.tcl timing_report.tcl)
 ROUTE_SCRIPTS := $(addprefix $(LAYOUT_DIR)/,route_report.tcl)
 FINAL_SCRIPTS := $(addprefix $(LAYOUT_DIR)/,final_report.tcl)
 HANDOFF_SCRIPTS := $(addprefix $(LAYOUT_DIR)/,handoff_lef.tcl handoff_lef_check.tcl handoff_timing.tcl)
 LAYOUT_SCRIPTS := $(filter-out %/picture.tcl $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS) $(HANDOFF_SCRIPTS),$(wildcard $(LAYOUT_DIR)/*.tcl)) \
-	$(LAYOUT_DIR)/config.mk
+	$(LAYOUT_DIR)/config.mk $(LAYOUT_OWN_FILES)
 
 FLOORPLAN_DEF := $(LAYOUT_WORK_DIR)/lory_aoa_floorplan.def
 PLACED_DEF := $(LAYOUT_WORK_DIR)/lory_aoa_placed.def
@@ -68,7 +75,7 @@ $(call LAYOUT_STAMP,final): $(FINAL_SCRIPTS)
 # results, which make is told never to remake.
 ORFS = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set))$(MAKE) --no-print-directory CLK_PERIOD_NS=$(LAYOUT_PERIOD_NS) \
 	-C $(LAYOUT_WORK_DIR) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(LAYOUT_DIR)/config.mk WORK_HOME=$(LAYOUT_WORK_DIR) \
+	DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK_DIR) \
 	OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
 	-o $(LAYOUT_RESULTS_DIR)/1_2_yosys.v -o $(LAYOUT_RESULTS_DIR)/1_2_yosys.sdc
 
