@@ -16,7 +16,7 @@ CHECK_SIM_OPTIONS := -DFUNCTIONAL --threads $(CHECKS_THREADS)
 checks: scan-check xcheck
 
 # SCAN SHIFT
-# scan-check-NAME takes build/flow/$(TOP)_NAME.v unless SCAN_NETLIST names
+# scan-check-NAME takes $(TOP)_NAME.v of the layout's build unless SCAN_NETLIST names
 # another netlist. The chain lengths come from the netlist, are compared with
 # the stitch lines of the placement log, and drive the shift testbench.
 # SCAN_LENGTHS_DIR may point the testbench at the lengths of another run.
@@ -24,7 +24,8 @@ checks: scan-check xcheck
 SCAN_LOG ?= build/flow/logs/ihp-sg13g2/$(TOP)/base/3_3_place_gp.log
 SCAN_SEED ?= 1
 SCAN_TIMEOUT_S ?= 1800
-SCAN_NETLIST_FOR = $(or $(SCAN_NETLIST),build/flow/$(TOP)_$(1).v)
+SCAN_FLOW_DIR ?= build/flow
+SCAN_NETLIST_FOR = $(or $(SCAN_NETLIST),$(SCAN_FLOW_DIR)/$(TOP)_$(1).v)
 
 scan-check: scan-check-placed scan-check-final
 
