@@ -63,8 +63,13 @@ PLACED_NETLIST := $(LAYOUT_BUILD)/flow/$(TOP)_placed.v
 HANDOFF_DIR := $(CURDIR)/$(LAYOUT_BUILD)/handoff
 CONFIG := signoff/$(LAYOUT_NAME).toml
 CONFIG_150 := signoff/$(LAYOUT_NAME)_150.toml
+LAYOUT_SUFFIX := _$(LAYOUT)
+SCAN_LOG := $(LAYOUT_BUILD)/flow/logs/ihp-sg13g2/$(TOP)/base/3_3_place_gp.log
+SCAN_FLOW_DIR := $(LAYOUT_BUILD)/flow
+CHECKS_DIR := $(LAYOUT_BUILD)/checks
 else
 LAYOUT_NAME := $(TOP)
+LAYOUT_SUFFIX :=
 endif
 
 # The base layout is synthesized and built at the 150 MHz grade's period, and the same layout
@@ -82,7 +87,7 @@ include tools/spares.mk
 $(LAYOUT_NETLIST): $(SYNTH_NETLIST) ;
 
 
-.PHONY: help cases check-cases cases-check sram-window-check grade-design-check model-test bench mutants coverage early floorplan-check placed-equiv final-equiv equiv-faults power-sources handoff ci signoff mutant-proofs abstract-check bench-150
+.PHONY: ci-nw help cases check-cases cases-check sram-window-check grade-design-check model-test bench mutants coverage early floorplan-check placed-equiv final-equiv equiv-faults power-sources handoff ci signoff mutant-proofs abstract-check bench-150
 
 help:
 	@echo "make model-test check-cases bench mutants coverage xcheck synth flow-place floorplan-check placed-equiv scan-check early ci signoff targets"
@@ -129,7 +134,7 @@ coverage:
 
 # PLACED DESIGN
 early: $(PLACED_DEF)
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out build/signoff/early$(LAYOUT_SUFFIX)
 
 floorplan-check: flow-check
 
@@ -189,13 +194,13 @@ constraints-read: $(SYNTH_NETLIST) scripts/constraints_read.tcl
 # corner, under the functional constraints at the grade's period: on the placed layout with ideal
 # clocks, and after the clock tree and its repair with the clocks propagated. GRADE_COMPARE names
 # the paths folder of another grade, whose slack each table gives beside.
-GRADE_PATHS_DIR = $(or $(GRADE_DIR),build)/paths
+GRADE_PATHS_DIR ?= $(or $(GRADE_DIR),$(LAYOUT_BUILD),build)/paths
 GRADE_COMPARE ?=
 
 .PHONY: grade-paths
 
 # The same tables on the routed layout, with the parasitics of the grade's sign-off run.
-GRADE_SIGNOFF ?= build/signoff/$(TOP)_150
+GRADE_SIGNOFF ?= build/signoff/$(LAYOUT_NAME)_150
 
 grade-paths-routed: scripts/grade_timing.tcl scripts/grade_paths.py
 	rm -rf $(GRADE_PATHS_DIR)/routed
@@ -214,10 +219,10 @@ grade-paths-routed: scripts/grade_timing.tcl scripts/grade_paths.py
 # Every endpoint that scan_en reaches in shift mode, by capturing clock and pin kind, with the
 # worst setup at the slow corner and hold at the fast corner, on the routed layout with each
 # grade's sign-off parasitics. SCAN_EN_SDC may name another shift constraint file to compare.
-SCAN_EN_DIR = build/scan_enable
+SCAN_EN_DIR = $(or $(LAYOUT_BUILD),build)/scan_enable
 SCAN_EN_SDC ?= constraints/shift.sdc
-SCAN_EN_SIGNOFF_150 ?= build/signoff/$(TOP)_150
-SCAN_EN_SIGNOFF_133 ?= build/signoff/$(TOP)
+SCAN_EN_SIGNOFF_150 ?= build/signoff/$(LAYOUT_NAME)_150
+SCAN_EN_SIGNOFF_133 ?= build/signoff/$(LAYOUT_NAME)
 SCAN_EN_SPEF_slow := slow_1p08V_125C.spef
 SCAN_EN_SPEF_fast := fast_1p32V_m40C.spef
 SCAN_EN_DELAY_slow := max
@@ -254,7 +259,11 @@ grade-paths: $(PLACED_DEF) $(CTS_DEF) scripts/grade_timing.tcl scripts/grade_pat
 	done
 
 # CONTINUOUS INTEGRATION
-ci: model-test check-cases cases-check sram-window-check grade-design-check bench bench-150 mutants coverage xcheck gate-checks mutant-proofs synth flow-place floorplan-check placed-equiv scan-check-placed early
+ci: model-test check-cases cases-check sram-window-check grade-design-check bench bench-150 mutants coverage xcheck gate-checks mutant-proofs synth flow-place floorplan-check placed-equiv scan-check-placed early ci-nw
+
+# The derivative layout from the same synthesized netlist, to placement and its early sign-off.
+ci-nw: synth
+	$(MAKE) --no-print-directory LAYOUT=nw flow-place floorplan-check scan-check-placed early
 
 # HAND-OFF VIEWS
 handoff: flow-handoff
@@ -263,25 +272,35 @@ handoff: flow-handoff
 # The chip's TopMetal2 straps feed the grid where they cross ours; the feed points follow
 # the final layout.
 power-sources: $(FINAL_DEF)
-	python3 scripts/power_sources.py $(FINAL_DEF) signoff/$(TOP).power.toml
+	python3 scripts/power_sources.py $(FINAL_DEF) signoff/$(LAYOUT_NAME).power.toml
 
-# Both configurations judge the one layout side by side, each with SIGNOFF_CORES threads, and
-# the targets are then held at both clocks.
+# Both layouts are built one after the other, and their own checks run. The four configurations
+# (each layout at both clocks) then judge them side by side, each with SIGNOFF_CORES threads, and
+# the targets are held for each layout at both clocks. The function's own checks (reset check,
+# clock gate checks, mutant proofs) and the comparison with the released abstract are mainline's
+# alone, since the derivative holds the same design.
 signoff: flow-final power-sources handoff
+	$(MAKE) --no-print-directory LAYOUT=nw flow-final power-sources handoff
 	$(MAKE) --no-print-directory xcheck scan-check floorplan-check gate-checks mutant-proofs abstract-check
-	$(MAKE) --no-print-directory -j 2 signoff-133 signoff-150
+	$(MAKE) --no-print-directory LAYOUT=nw scan-check floorplan-check
+	$(MAKE) --no-print-directory -j 4 signoff-133 signoff-150 signoff-nw-133 signoff-nw-150
 	$(MAKE) --no-print-directory -j 4 targets CLK_PERIOD_NS=$(GRADE_PERIOD_133)
 	$(MAKE) --no-print-directory -j 4 targets CLK_PERIOD_NS=$(GRADE_PERIOD_150)
+	$(MAKE) --no-print-directory -j 4 LAYOUT=nw targets CLK_PERIOD_NS=$(GRADE_PERIOD_133)
+	$(MAKE) --no-print-directory -j 4 LAYOUT=nw targets CLK_PERIOD_NS=$(GRADE_PERIOD_150)
 
-.PHONY: signoff-133 signoff-150
+.PHONY: signoff-133 signoff-150 signoff-nw-133 signoff-nw-150
+
+signoff-nw-133 signoff-nw-150: signoff-nw-%:
+	$(MAKE) --no-print-directory LAYOUT=nw signoff-$*
 
 signoff-133:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_133.log 2>&1; \
-		status=$$?; tail -40 build/signoff_133.log; exit $$status
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_133$(LAYOUT_SUFFIX).log 2>&1; \
+		status=$$?; tail -40 build/signoff_133$(LAYOUT_SUFFIX).log; exit $$status
 
 signoff-150:
-	$(SIGNOFF) run $(CONFIG_150) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_150.log 2>&1; \
-		status=$$?; tail -40 build/signoff_150.log; exit $$status
+	$(SIGNOFF) run $(CONFIG_150) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_150$(LAYOUT_SUFFIX).log 2>&1; \
+		status=$$?; tail -40 build/signoff_150$(LAYOUT_SUFFIX).log; exit $$status
 
 # ABSTRACT AGAINST THE RELEASED ONE
 # The chip's floorplan holds the released abstract: 1.2's, which release 1.3 kept, and which
@@ -312,8 +331,8 @@ mutant-proofs:
 # CLK_PERIOD_NS, the step reads the sign-off run of the grade's configuration and keeps its
 # sessions apart.
 TARGETS_GRADE := $(if $(filter $(GRADE_PERIOD_150),$(CLK_PERIOD_NS)),_150)
-TARGETS_DIR ?= build/targets$(TARGETS_GRADE)
-TARGETS_SIGNOFF ?= build/signoff/$(TOP)$(TARGETS_GRADE)
+TARGETS_DIR ?= build/targets$(LAYOUT_SUFFIX)$(TARGETS_GRADE)
+TARGETS_SIGNOFF ?= build/signoff/$(LAYOUT_NAME)$(TARGETS_GRADE)
 TARGETS_REPORT ?= $(TARGETS_SIGNOFF)/report.json
 TARGETS_NETLIST ?= $(SYNTH_NETLIST)
 TARGETS_SYNTH_SETTINGS ?= $(SYNTH_DIR)/settings.txt
