@@ -63,6 +63,7 @@ PLACED_NETLIST := $(LAYOUT_BUILD)/flow/$(TOP)_placed.v
 HANDOFF_DIR := $(CURDIR)/$(LAYOUT_BUILD)/handoff
 CONFIG := signoff/$(LAYOUT_NAME).toml
 CONFIG_150 := signoff/$(LAYOUT_NAME)_150.toml
+LAYOUT_NOTCH := north-west
 else
 LAYOUT_NAME := $(TOP)
 endif

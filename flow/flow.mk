@@ -92,10 +92,11 @@ flow-route: $(LAYOUT_RESULTS_DIR)/5_route.odb
 flow-final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_PICTURE)
 
 # The placed-design check; placed-check reads the DEFs as they are built.
+# LAYOUT_NOTCH names the notched quarter of a layout other than mainline's.
 define PLACED_CHECK
 python3 $(LAYOUT_PROJECT_DIR)/scripts/check_floorplan.py \
 	--floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) --lef $(LAYOUT_LEFS) \
-	--config $(LAYOUT_DIR)/config.mk --limits $(LAYOUT_PROJECT_DIR)/signoff/lory_aoa.limits.toml
+	--config $(LAYOUT_DIR)/config.mk --limits $(LAYOUT_PROJECT_DIR)/signoff/lory_aoa.limits.toml$(if $(LAYOUT_NOTCH), --notch $(LAYOUT_NOTCH))
 endef
 
 flow-check: $(FLOORPLAN_DEF) $(PLACED_DEF)

@@ -9,9 +9,7 @@ import tomllib
 TARGET_UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 2.0
 ASPECT_RATIO = 1.4
-FRONT_END_REACH = 250.0
 MACRO_EDGE_REACH = 30.0
-CIR5_CLEARANCE = 50.0
 HALO = 20.0
 PIN_SIDE_CHANNEL = 40.0
 CHAIN_BALANCE = 0.05
@@ -20,16 +18,41 @@ from spares_used import SpareListError, read_spares_used
 
 SPARE = re.compile(r"^spare_[a-z0-9]+_")
 
-MACRO_PLAN = {
-    "u_cir0": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "N", "south"),
-    "u_cir1": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "N", "south"),
-    "u_cir2": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "W", "east"),
-    "u_cir3": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "W", "east"),
-    "u_cir4": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "E", "west"),
-    "u_cir5": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "N", "south"),
-    "u_steer0": ("RM_IHPSG13_1P_256x48_c2_bm_bist", "FS", "north"),
-    "u_steer1": ("RM_IHPSG13_1P_256x48_c2_bm_bist", "FS", "north"),
+# LAYOUTS
+# Mainline's L is notched at the north-east, the derivative's at the north-west.
+NORTH_EAST = "north-east"
+NORTH_WEST = "north-west"
+CIR_MASTER = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+STEER_MASTER = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+MACRO_PLANS = {
+    NORTH_EAST: {
+        "u_cir0": (CIR_MASTER, "N", "south"),
+        "u_cir1": (CIR_MASTER, "N", "south"),
+        "u_cir2": (CIR_MASTER, "W", "east"),
+        "u_cir3": (CIR_MASTER, "W", "east"),
+        "u_cir4": (CIR_MASTER, "E", "west"),
+        "u_cir5": (CIR_MASTER, "N", "south"),
+        "u_steer0": (STEER_MASTER, "FS", "north"),
+        "u_steer1": (STEER_MASTER, "FS", "north"),
+    },
+    NORTH_WEST: {
+        "u_cir0": (CIR_MASTER, "N", "south"),
+        "u_cir1": (CIR_MASTER, "N", "south"),
+        "u_cir2": (CIR_MASTER, "E", "west"),
+        "u_cir3": (CIR_MASTER, "E", "west"),
+        "u_cir4": (CIR_MASTER, "W", "east"),
+        "u_cir5": (CIR_MASTER, "N", "south"),
+        "u_steer0": (STEER_MASTER, "FS", "north"),
+        "u_steer1": (STEER_MASTER, "FS", "north"),
+    },
 }
+MACRO_UNITS = tuple(MACRO_PLANS[NORTH_EAST])
+
+# The derivative's notch pins stand up to 180 um from the corner. Their shapes and the snap
+# to their tracks reach about 0.3 um further, so the bound is 181 um.
+FRONT_END_REACH = {NORTH_EAST: 250.0, NORTH_WEST: 181.0}
+CIR5_CLEARANCE = {NORTH_EAST: 50.0, NORTH_WEST: 200.0}
 
 PIN_GROUPS = [
     ("front_end", ("rx_*", "sts_*", "seg_*")),
@@ -375,7 +398,7 @@ def macro_units(design, report=None):
         match = re.search(r"(u_cir\d|u_steer\d)[./]u_macro$", name.replace("\\", ""))
         if match and component["master"].startswith("RM_IHPSG13"):
             units[match.group(1)] = component
-    missing = sorted(set(MACRO_PLAN) - set(units))
+    missing = sorted(set(MACRO_UNITS) - set(units))
     if report is None:
         return units
     report.check("macros_found", not missing, "all eight SRAMs present" if not missing else f"missing {missing}")
@@ -404,8 +427,10 @@ def check_outline(report, design, label):
                  f"die {width:.2f} x {height:.2f} um, ratio {width / height:.3f}")
 
 
-def notch_of(design):
+def notch_of(design, quarter=NORTH_EAST):
     x0, y0, x1, y1 = design["die"]
+    if quarter == NORTH_WEST:
+        return (x0, (y0 + y1) / 2, (x0 + x1) / 2, y1)
     return ((x0 + x1) / 2, (y0 + y1) / 2, x1, y1)
 
 
@@ -432,8 +457,8 @@ def check_utilization(report, floorplan, placed, macros):
                                       "after placement and its repairs")
 
 
-def check_notch(report, design, layers, label, top_supply_layer, routed=False):
-    notch = notch_of(design)
+def check_notch(report, design, layers, label, top_supply_layer, routed=False, quarter=NORTH_EAST):
+    notch = notch_of(design, quarter)
     cells = [name for name, c in design["components"].items() if c["rect"] and overlap_area(c["rect"], notch) > 0]
     report.check(f"{label}_notch_cells", not cells,
                  "no cell in the notch" if not cells else f"{len(cells)} cells in the notch, such as {cells[0]}")
@@ -443,7 +468,10 @@ def check_notch(report, design, layers, label, top_supply_layer, routed=False):
                  "a hard placement blockage covers the notch")
 
     # the pin layers may stop short of the inner edges by up to 1 um
-    inner = (notch[0] + 1.0, notch[1] + 1.0, notch[2], notch[3])
+    if quarter == NORTH_WEST:
+        inner = (notch[0], notch[1] + 1.0, notch[2] - 1.0, notch[3])
+    else:
+        inner = (notch[0] + 1.0, notch[1] + 1.0, notch[2], notch[3])
     wanted = layers[:layers.index(top_supply_layer) + 1]
     uncovered = [layer for layer in wanted
                  if not any(b["kind"] == "layer" and b["layer"] == layer and covers(b["rect"], inner)
@@ -469,10 +497,11 @@ def check_notch(report, design, layers, label, top_supply_layer, routed=False):
                  "no supply wire or via in the notch" if not grid else f"{len(grid)} supply shapes in the notch")
 
 
-def check_macros(report, design, macros, units):
+def check_macros(report, design, macros, units, quarter=NORTH_EAST):
     x0, y0, x1, y1 = design["die"]
-    notch = notch_of(design)
-    for unit, (master, orient, side) in MACRO_PLAN.items():
+    notch = notch_of(design, quarter)
+    clearance = CIR5_CLEARANCE[quarter]
+    for unit, (master, orient, side) in MACRO_PLANS[quarter].items():
         component = units.get(unit)
         if component is None:
             continue
@@ -486,25 +515,52 @@ def check_macros(report, design, macros, units):
     def rect(unit):
         return units[unit]["rect"] if unit in units and units[unit]["rect"] else None
 
-    places = {
-        "u_cir0": lambda r: r[3] >= y1 - MACRO_EDGE_REACH and r[2] <= notch[0] and r[1] >= notch[1],
-        "u_cir1": lambda r: r[3] >= y1 - MACRO_EDGE_REACH and r[2] <= notch[0] and r[1] >= notch[1],
-        "u_cir2": lambda r: r[0] <= x0 + MACRO_EDGE_REACH and rect("u_cir3") is not None and r[1] > rect("u_cir3")[3],
-        "u_cir3": lambda r: r[0] <= x0 + MACRO_EDGE_REACH,
-        "u_cir4": lambda r: r[2] >= x1 - MACRO_EDGE_REACH and r[3] <= notch[1]
-                            and rect("u_steer1") is not None and r[1] > rect("u_steer1")[3],
-        "u_cir5": lambda r: notch[1] - MACRO_EDGE_REACH <= r[3] <= notch[1] and r[0] >= notch[0]
-                            and rect("u_cir4") is not None and rect("u_cir4")[0] - r[2] >= CIR5_CLEARANCE - 1e-6,
-        "u_steer0": lambda r: r[0] <= x0 + MACRO_EDGE_REACH and r[1] <= y0 + MACRO_EDGE_REACH,
-        "u_steer1": lambda r: r[2] >= x1 - MACRO_EDGE_REACH and r[1] <= y0 + MACRO_EDGE_REACH,
-    }
-    wording = {
-        "u_cir0": "north edge of the west wing", "u_cir1": "north edge of the west wing",
-        "u_cir2": "west edge, above u_cir3", "u_cir3": "west edge",
-        "u_cir4": "east edge of the south part, above u_steer1",
-        "u_cir5": f"under the notch's south edge, {CIR5_CLEARANCE:.0f} um clear of u_cir4",
-        "u_steer0": "south-west corner", "u_steer1": "south-east corner",
-    }
+    if quarter == NORTH_EAST:
+        places = {
+            "u_cir0": lambda r: r[3] >= y1 - MACRO_EDGE_REACH and r[2] <= notch[0] and r[1] >= notch[1],
+            "u_cir1": lambda r: r[3] >= y1 - MACRO_EDGE_REACH and r[2] <= notch[0] and r[1] >= notch[1],
+            "u_cir2": lambda r: r[0] <= x0 + MACRO_EDGE_REACH and rect("u_cir3") is not None and r[1] > rect("u_cir3")[3],
+            "u_cir3": lambda r: r[0] <= x0 + MACRO_EDGE_REACH,
+            "u_cir4": lambda r: r[2] >= x1 - MACRO_EDGE_REACH and r[3] <= notch[1]
+                                and rect("u_steer1") is not None and r[1] > rect("u_steer1")[3],
+            "u_cir5": lambda r: notch[1] - MACRO_EDGE_REACH <= r[3] <= notch[1] and r[0] >= notch[0]
+                                and rect("u_cir4") is not None and rect("u_cir4")[0] - r[2] >= clearance - 1e-6,
+            "u_steer0": lambda r: r[0] <= x0 + MACRO_EDGE_REACH and r[1] <= y0 + MACRO_EDGE_REACH,
+            "u_steer1": lambda r: r[2] >= x1 - MACRO_EDGE_REACH and r[1] <= y0 + MACRO_EDGE_REACH,
+        }
+        wording = {
+            "u_cir0": "north edge of the west wing", "u_cir1": "north edge of the west wing",
+            "u_cir2": "west edge, above u_cir3", "u_cir3": "west edge",
+            "u_cir4": "east edge of the south part, above u_steer1",
+            "u_cir5": f"under the notch's south edge, {clearance:.0f} um clear of u_cir4",
+            "u_steer0": "south-west corner", "u_steer1": "south-east corner",
+        }
+    else:
+        # The derivative's plan is mainline's mirrored, but for u_cir4, which stands as high on the
+        # west edge as the notch's keep-out allows, and u_cir5, whose east halo must end short of
+        # the notch's south pins.
+        pins_start = notch[2] - FRONT_END_REACH[quarter]
+        places = {
+            "u_cir0": lambda r: r[3] >= y1 - MACRO_EDGE_REACH and r[0] >= notch[2] and r[1] >= notch[1],
+            "u_cir1": lambda r: r[3] >= y1 - MACRO_EDGE_REACH and r[0] >= notch[2] and r[1] >= notch[1],
+            "u_cir2": lambda r: r[2] >= x1 - MACRO_EDGE_REACH and rect("u_cir3") is not None
+                                and r[1] > rect("u_cir3")[3],
+            "u_cir3": lambda r: r[2] >= x1 - MACRO_EDGE_REACH,
+            "u_cir4": lambda r: r[0] <= x0 + MACRO_EDGE_REACH and notch[1] - MACRO_EDGE_REACH <= r[3] <= notch[1]
+                                and rect("u_steer1") is not None and r[1] > rect("u_steer1")[3],
+            "u_cir5": lambda r: notch[1] - MACRO_EDGE_REACH <= r[3] <= notch[1] and r[2] + HALO <= pins_start
+                                and rect("u_cir4") is not None and r[0] - rect("u_cir4")[2] >= clearance - 1e-6,
+            "u_steer0": lambda r: r[2] >= x1 - MACRO_EDGE_REACH and r[1] <= y0 + MACRO_EDGE_REACH,
+            "u_steer1": lambda r: r[0] <= x0 + MACRO_EDGE_REACH and r[1] <= y0 + MACRO_EDGE_REACH,
+        }
+        wording = {
+            "u_cir0": "north edge of the east wing", "u_cir1": "north edge of the east wing",
+            "u_cir2": "east edge, above u_cir3", "u_cir3": "east edge",
+            "u_cir4": "west edge of the south part, up to the notch, above u_steer1",
+            "u_cir5": f"under the notch's south edge, {clearance:.0f} um clear of u_cir4, "
+                      f"its halo west of x = {pins_start:.2f}",
+            "u_steer0": "south-east corner", "u_steer1": "south-west corner",
+        }
     for unit, test in places.items():
         r = rect(unit)
         if r is None:
@@ -513,7 +569,7 @@ def check_macros(report, design, macros, units):
         report.check(f"{unit}_place", test(r),
                      f"({r[0]:.2f}, {r[1]:.2f}) to ({r[2]:.2f}, {r[3]:.2f}), plan: {wording[unit]}")
 
-    placed = [(u, rect(u)) for u in MACRO_PLAN if rect(u)]
+    placed = [(u, rect(u)) for u in MACRO_UNITS if rect(u)]
     clashes = [f"{a}/{b}" for i, (a, ra) in enumerate(placed) for b, rb in placed[i + 1:] if overlap_area(ra, rb) > 0]
     outside = [u for u, r in placed if r[0] < x0 or r[1] < y0 or r[2] > x1 or r[3] > y1]
     report.check("macros_legal", not clashes and not outside,
@@ -562,9 +618,10 @@ def check_supply_pins(report, design, macros, units):
                  else f"{len(misses)} supply pin shapes without a via, such as {misses[0]}")
 
 
-def check_pins(report, design, units):
-    notch_x, notch_y, _, _ = notch_of(design)
+def check_pins(report, design, units, quarter=NORTH_EAST):
+    notch = notch_of(design, quarter)
     x0, y0, x1, y1 = design["die"]
+    reach = FRONT_END_REACH[quarter]
 
     members = {group: [] for group, _ in PIN_GROUPS}
     unassigned = []
@@ -589,28 +646,46 @@ def check_pins(report, design, units):
         return bad
 
     tolerance = 1e-3
-    front = bad_pins(members["front_end"], lambda r:
-                     (abs(r[2] - notch_x) < tolerance and r[1] >= notch_y and r[3] <= notch_y + FRONT_END_REACH) or
-                     (abs(r[3] - notch_y) < tolerance and r[0] >= notch_x and r[2] <= notch_x + FRONT_END_REACH))
+    # The inner edges meet at the notch's south-west corner in mainline and at its south-east
+    # corner in the derivative, and the pins stand outside the notch.
+    if quarter == NORTH_WEST:
+        corner_x, corner_y = notch[2], notch[1]
+        front = bad_pins(members["front_end"], lambda r:
+                         (abs(r[0] - corner_x) < tolerance and r[1] >= corner_y and r[3] <= corner_y + reach) or
+                         (abs(r[3] - corner_y) < tolerance and r[0] >= corner_x - reach and r[2] <= corner_x))
+    else:
+        corner_x, corner_y = notch[0], notch[1]
+        front = bad_pins(members["front_end"], lambda r:
+                         (abs(r[2] - corner_x) < tolerance and r[1] >= corner_y and r[3] <= corner_y + reach) or
+                         (abs(r[3] - corner_y) < tolerance and r[0] >= corner_x and r[2] <= corner_x + reach))
     report.check("pins_front_end", not front and members["front_end"],
                  f"{len(members['front_end'])} beat, sign and marker pins on the notch's inner edges within "
-                 f"{FRONT_END_REACH:.0f} um of its corner" if not front else f"misplaced: {front[:5]}")
+                 f"{reach:.0f} um of its corner" if not front else f"misplaced: {front[:5]}")
 
-    south_west = units["u_steer0"]["rect"][2] if "u_steer0" in units else x1
-    south_east = units["u_steer1"]["rect"][0] if "u_steer1" in units else x0
+    west_steer, east_steer = ("u_steer1", "u_steer0") if quarter == NORTH_WEST else ("u_steer0", "u_steer1")
+    south_west = units[west_steer]["rect"][2] if west_steer in units else x1
+    south_east = units[east_steer]["rect"][0] if east_steer in units else x0
     south = bad_pins(members["ahb_record"], lambda r: abs(r[1] - y0) < tolerance and south_west <= r[0]
                      and r[2] <= south_east)
     report.check("pins_ahb_record", not south and members["ahb_record"],
                  f"{len(members['ahb_record'])} AHB and record pins on the south edge between the steering SRAMs"
                  if not south else f"misplaced: {south[:5]}")
 
-    gap_low = units["u_cir3"]["rect"][3] if "u_cir3" in units else y1
-    gap_high = units["u_cir2"]["rect"][1] if "u_cir2" in units else y0
+    # In the derivative the west edge below the notch is shared with u_steer1 and u_cir4, and
+    # the pins must keep out of their channel and halo.
+    if quarter == NORTH_WEST:
+        gap_low = units["u_steer1"]["rect"][3] + PIN_SIDE_CHANNEL if "u_steer1" in units else y1
+        gap_high = units["u_cir4"]["rect"][1] - HALO if "u_cir4" in units else y0
+        span = "u_steer1's channel and u_cir4's halo"
+    else:
+        gap_low = units["u_cir3"]["rect"][3] if "u_cir3" in units else y1
+        gap_high = units["u_cir2"]["rect"][1] if "u_cir2" in units else y0
+        span = "u_cir3 and u_cir2"
     west = bad_pins(members["clock_reset_scan"], lambda r: abs(r[0] - x0) < tolerance and gap_low <= r[1]
                     and r[3] <= gap_high)
     report.check("pins_clock_reset_scan", not west and members["clock_reset_scan"],
-                 f"{len(members['clock_reset_scan'])} clock, reset and scan pins on the west edge between u_cir3 "
-                 "and u_cir2" if not west else f"misplaced: {west[:5]}")
+                 f"{len(members['clock_reset_scan'])} clock, reset and scan pins on the west edge between {span}"
+                 if not west else f"misplaced: {west[:5]}")
 
 
 def check_layers(report, design, layers, settings, routing):
@@ -732,6 +807,8 @@ def main():
     parser.add_argument("--limits", required=True, help="the sign-off limits file")
     parser.add_argument("--routed", action="store_true", help="the placed DEF is a routed layout")
     parser.add_argument("--spares-used", help="list of the spares that a metal-only change took into use")
+    parser.add_argument("--notch", choices=(NORTH_EAST, NORTH_WEST), default=NORTH_EAST,
+                        help="the notched quarter: north-east for mainline's layout, north-west for the derivative's")
     args = parser.parse_args()
 
     report = Report()
@@ -755,12 +832,12 @@ def main():
         check_outline(report, placed, "placed")
         check_utilization(report, floorplan, placed, macros)
         for label, design in (("floorplan", floorplan), ("placed", placed)):
-            check_notch(report, design, layers, label, top_supply_layer, args.routed and label == "placed")
+            check_notch(report, design, layers, label, top_supply_layer, args.routed and label == "placed", args.notch)
         units = macro_units(placed, report)
-        check_macros(report, placed, macros, units)
+        check_macros(report, placed, macros, units, args.notch)
         check_keepouts(report, placed, macros, units)
         check_supply_pins(report, floorplan, macros, macro_units(floorplan))
-        check_pins(report, placed, units)
+        check_pins(report, placed, units, args.notch)
         check_layers(report, placed, layers, settings, routing)
         check_scan(report, placed, macros, taken)
     except (CheckError, KeyError, ValueError, IndexError) as error:
