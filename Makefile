@@ -335,7 +335,7 @@ targets: $(if $(TARGETS_TIMED),$(TARGETS_SESSIONS))
 		--synth-settings $(TARGETS_SYNTH_SETTINGS) --rtl rtl/$(TOP).sv --sizing runs/sizing.rst \
 		--floorplan-def $(TARGETS_FLOORPLAN_DEF) --def $(TARGETS_DEF) --lef $(LAYOUT_LEFS) \
 		--report $(TARGETS_REPORT) --timing $(TARGETS_TIMING) $(if $(TARGETS_ONLY),--only $(TARGETS_ONLY)) \
-		$(if $(SPARES_USED),--spares-used $(SPARES_USED)) $(if $(CLK_PERIOD_NS),--clk-period $(CLK_PERIOD_NS))
+		$(if $(SPARES_USED),--spares-used $(SPARES_USED)) $(if $(CLK_PERIOD_NS),--clk-period $(CLK_PERIOD_NS))$(if $(LAYOUT_NOTCH), --notch $(LAYOUT_NOTCH))
 
 # A session that cannot read sign-off's files leaves no report, which the check then fails.
 # OpenROAD times them, as sign-off does: the router's timer takes the early clock arrival at an

@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-from check_floorplan import CheckError, l_area, notch_of, overlap_area, read_def, read_lef
+from check_floorplan import NORTH_EAST, NORTH_WEST, CheckError, l_area, notch_of, overlap_area, read_def, read_lef
 from spares_used import read_spares_used
 
 # SPECIFICATION'S TARGETS
@@ -365,7 +365,7 @@ def check_outline(report, args, technology, floorplan, final):
                   + ("" if same else ", not the floorplan's die"),
                   f"{ASPECT_RATIO} +/- {100 * ASPECT_TOLERANCE:.0f}%", args.def_file)
 
-    notch = notch_of(final)
+    notch = notch_of(final, args.notch)
     found = []
     found += [f"cell {n}" for n, c in final["components"].items() if c["rect"] and overlap_area(c["rect"], notch) > 0]
     found += [f"unplaced cell {n}" for n, c in final["components"].items() if c["rect"] is None]
@@ -563,6 +563,8 @@ def main():
     parser.add_argument("--spares-used", help="list of the spares taken into use by a metal-only change")
     parser.add_argument("--clk-period", type=float, default=CLOCK_PERIOD_NS["clk"],
                         help="period of clk in func, in ns, for the clock tree budgets")
+    parser.add_argument("--notch", choices=(NORTH_EAST, NORTH_WEST), default=NORTH_EAST,
+                        help="the notched quarter: north-east for mainline's layout, north-west for the derivative's")
     args = parser.parse_args()
     groups = args.only or GROUPS
 
