@@ -18,6 +18,7 @@ LAYOUT_NETLIST ?= $(LAYOUT_PROJECT_DIR)/build/synth/lory_aoa.v
 # its floorplan stamp holds beside mainline's scripts. Mainline's layout
 # leaves both as they are.
 LAYOUT_CONFIG ?= $(LAYOUT_DIR)/config.mk
+LAYOUT_LIMITS ?= $(LAYOUT_PROJECT_DIR)/signoff/lory_aoa.limits.toml
 LAYOUT_OWN_FILES ?=
 LAYOUT_SDC ?= $(LAYOUT_PROJECT_DIR)/constraints/flow.sdc
 CTS_SCRIPTS := $(addprefix $(LAYOUT_DIR)/,clock_prepare.tcl clock_finish.tcl clock_report.tcl timing_report.tcl)
@@ -92,10 +93,11 @@ flow-route: $(LAYOUT_RESULTS_DIR)/5_route.odb
 flow-final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_PICTURE)
 
 # The placed-design check; placed-check reads the DEFs as they are built.
+# LAYOUT_NOTCH names the notched quarter of a layout other than mainline's.
 define PLACED_CHECK
 python3 $(LAYOUT_PROJECT_DIR)/scripts/check_floorplan.py \
 	--floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) --lef $(LAYOUT_LEFS) \
-	--config $(LAYOUT_DIR)/config.mk --limits $(LAYOUT_PROJECT_DIR)/signoff/lory_aoa.limits.toml
+	--config $(LAYOUT_DIR)/config.mk --limits $(LAYOUT_LIMITS)$(if $(LAYOUT_NOTCH), --notch $(LAYOUT_NOTCH))
 endef
 
 flow-check: $(FLOORPLAN_DEF) $(PLACED_DEF)
