@@ -115,6 +115,14 @@ command = "make --no-print-directory LAYOUT=nw placed-check"
 says = "FAIL placed_notch_cells"
 needs = ["build/nw/flow/lory_aoa_floorplan.def", "build/nw/flow/lory_aoa_placed.def"]
 
+# A clock, reset and scan pin moved to the east edge must fail the placed check's pin sides.
+[[fault]]
+name = "placed_pin_wrong_edge"
+build = "python3 tests/faults/pin_east_edge.py build/nw/flow/lory_aoa_placed.def build/nw/flow/lory_aoa_placed.def"
+command = "make --no-print-directory LAYOUT=nw placed-check"
+says = "FAIL pins_clock_reset_scan"
+needs = ["build/nw/flow/lory_aoa_floorplan.def", "build/nw/flow/lory_aoa_placed.def"]
+
 [[fault]]
 name = "routed_cell_in_notch"
 build = "python3 tests/faults/notch_cell.py --notch north-west build/nw/flow/lory_aoa_final.def build/nw/flow/lory_aoa_final.def"
