@@ -1231,3 +1231,207 @@ or run that now covers it.
        argued, and its two-copy proof does not close (specification, section *Coverage and
        mutants*).
      - open
+
+Review of the derivative floorplan
+----------------------------------
+
+The specification's subsection *Derivative layout with the north-west notch* (section *Floorplan*,
+commit 80af502) was reviewed against the requirements and against the budgets that it takes from
+the rest of the specification (sections *Outline*, *Pin sides*, *Clock budgets*, *Port budgets at
+6.667 ns*, *SRAM paths at 6.667 ns*, *SRAM clocks of the grade* and *Power grid and IR drop*). Six
+cases were worked through it with numbers. No layout was built, no run record or layout result was
+read, and no sign-off run was made. The geometry comes from the plan's coordinates, the kit's
+technology LEF and SRAM LEF and the platform's track set (``tests/review/nw_geometry.py``). Wire and
+path figures come from OpenSTA at the slow corner with the 5% derates, on small netlists of the
+kit's cells and SRAMs, with each wire a distributed RC of the platform's figures per layer
+(``tests/review/nw_wires.py``). The plan puts the bank in the east wing without a figure, so its
+centre is taken as the middle of the east wing inside the CIR SRAMs, (1,347.5, 934.5) um, against
+(555.1, 934.5) um in mainline. The clock pin is taken at the middle of the west pins. Both scripts
+stop with a nonzero status when a figure cannot be computed, which was seen with ``FLOW_HOME`` and
+``PDK_ROOT`` pointing to folders without the kit. Four cases failed (N1 to N4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - N1
+     - Clock entry (case 5). The trunk runs from the ``clk`` pin at about (0, 200) um to the root
+       buffer at the bank's mean place, 2.08 mm against 0.81 mm in mainline, and the plan gives it
+       neither a latency figure nor buffers. As one net from a ``sg13g2_buf_4`` driver it reaches
+       the root with a slew of 0.37 ns on Metal5, 0.69 ns on Metal4 and 1.37 ns on the flow's
+       clock RC at the slow corner, far over sign-off's clock slew limit (0.150 ns at the typical
+       corner). Buffered
+       with ``sg13g2_buf_16`` about every 690 um it takes 0.45 to 0.78 ns from the port, against
+       0.11 to 0.21 ns for mainline's 0.81 mm. The mean latency of 1.529 ns (release 1.2, slow
+       corner) then becomes about 1.88 to 2.10 ns against the budget of 2.25 ns, so the margin
+       falls from 0.72 ns to 0.15 to 0.38 ns. The clock terms of the port budgets grow from 0.286
+       to 0.343 ns at 150 MHz.
+     - medium
+     - The clock hook buffers the trunk from the pin to the root, with ``sg13g2_buf_16`` at most
+       about 600 um apart on Metal5, and the plan gives the latency estimate. ``make targets`` on
+       the derivative's layout holds the 2.25 ns. If the routed figure comes within 0.1 ns of it,
+       the west pins move to the top of the west edge above ``u_cir4`` at its mirrored place
+       (173.88 to 590.52 um), a pocket of 58.5 um under the keep-out, which shortens the trunk by
+       about 0.44 mm.
+     - open
+     - open
+   * - N2
+     - Checks of the notch. Subsection *Checks* holds the derivative to the same checks and
+       targets as mainline's, but the notch target of ``make targets`` (section *Targets that
+       sign-off does not measure*) searches the north-east quarter for cells, pins, wires and
+       vias of ours, lets shapes touch only that quarter's edges, and counts the L as the die less
+       that quarter. Both sign-off configurations of mainline plant a routed cell in that notch
+       (``routed_cell_in_notch``) and expect the target to fail. In the derivative the north-east
+       quarter holds the bank, ``u_cir0``, ``u_cir1`` and ``u_cir2``, so the target fails every
+       derivative run as written, and nothing searches the north-west quarter after routing.
+       Mainline's first run of the step found two router patches 0.085 um inside its notch. Only
+       the placed-design check is named for the derivative's notch.
+     - medium
+     - ``make targets`` takes the notch's rectangle and its pin edges from the layout's
+       configuration (with ``LAYOUT=nw``, (0, 680.40) to (951.36, 1,360.80) um with pins on its
+       south and east edges). The specification's table of targets names the quarter of each
+       layout, and the derivative's sign-off configurations plant the routed cell in the
+       north-west quarter and see the target fail on it.
+     - open
+     - open
+   * - N3
+     - Pin tracks (case 1). The plan puts every pin on a track of its layer and spreads each row
+       evenly, 4.47 um apart on the notch's edges and 2.14 um on the west edge. An even pitch of
+       4.474 um is 9.32 Metal2 tracks at the LEF's pitch of 0.48 um, or 10.65 at the 0.42 um of
+       the platform's track set, so a row cannot be both even and on tracks. Three of the table's
+       end points (x = 941.36 um on the notch's south edge, y = 690.40 and 860.40 um on its east
+       edge) lie on neither grid. The west pins' ends (175.14 and 224.28 um) lie on Metal3's LEF
+       pitch of 0.42 um but not on the platform's Metal3 tracks, which are 0.48 um apart. The
+       kit's LEF and the platform's track set give Metal2 and Metal3 opposite pitches, and the
+       plan does not say which one the pins follow, while the placed-design check holds the pins
+       by the plan's table.
+     - low
+     - The plan names the track grid that the floorplan lays and gives each row as a first
+       track, a step and a count (on the notch's south edge, 39 pins 9 or 10 tracks of 0.48 um apart). The
+       placed-design check holds each pin to that grid and each row to its span within one
+       pitch.
+     - open
+     - open
+   * - N4
+     - Data flow. The plan calls the derivative mainline's layout mirrored east for west, which
+       "keeps every distance of mainline's data flow". The west-edge pins are not mirrored, since the
+       requirements keep clock, reset and scan on the west edge. The clock pin lies 2.08 mm from
+       the bank against 0.81 mm (N1), and a sink near the pin is reached through the root, such as
+       ``u_steer1``'s read gate, 0.34 mm from the pin and 3.89 mm along the tree. The reset and
+       scan ports lie about 1.27 mm further from the bank, ``hclk`` lies 1.05 mm from the AHB
+       slave against 1.53 mm, and ``u_cir4`` and ``u_cir5`` stand 0.08 and 0.15 mm nearer the bank
+       than in the mirror. Only the trunk takes a budget's margin, and the sentence hides it.
+     - low
+     - A short table of the distances that change (trunk, west ports, ``hclk``, ``u_cir4`` and
+       ``u_cir5``) with the budget that each meets replaces the sentence.
+     - open
+     - open
+
+The other cases fit. Each is listed with its figures. Slacks are at 150 MHz and the slow corner,
+and at 133 MHz each setup figure has 0.851 ns more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 37 20
+
+   * - ID
+     - Case
+     - Test or run
+     - Outcome
+   * - N5
+     - Pins per edge segment (case 1). The notch's south edge (Metal2) takes 39 pins over 170 um
+       of the 184.5 um between ``u_cir5``'s halo and the corner, 4.47 um apart, and its east
+       edge (Metal3) 39 pins over 170 um of 669 um. The south edge takes 164 pins over 629.8 um,
+       3.86 um apart, and the west pocket 24 pins over 49.1 um of 59.4 um, 2.14 um apart. The
+       smallest pitch is 4.45 tracks and 5.2 times the minimum pin pitch of 0.41 um (0.20 um
+       width, 0.21 um spacing), and a pin of minimum width and 1 um length has 0.20 um2 against
+       the minimum area of 0.144 um2.
+     - ``python3 tests/review/nw_geometry.py``, case 1
+     - fits, beyond N3
+   * - N6
+     - The west pin pocket. ``u_cir4``'s south edge faces ``u_steer1``'s pin edge 119.4 um away,
+       so a soft blockage covers (10.08, 130.12) to (128.86, 249.48) um, the whole pocket with it.
+       The cells that the west ports feed stand at least 128.9 um east of their pins, as in
+       mainline's pocket between ``u_cir3`` and ``u_cir2`` (180.6 um apart), about 0.05 ns of
+       wire. The plan does not mention it.
+     - Worked from the plan's places and its rule for soft blockages
+     - fits
+   * - N7
+     - Inputs to their pin registers (case 2). The pins stand at most 180 um from the corner and
+       the pin registers beside it, about 200 um of Metal3 from the farthest pin. With the plan's
+       clock terms (0.286 ns) ``rx_*`` and ``seg_*`` (2.7 ns) keep +3.07 ns and ``sts_*``
+       (3.4 ns) +2.37 ns after the setup of ``sg13g2_sdfrbpq_1``, and with N1's clock terms
+       (0.343 ns) +3.02 and +2.32 ns. A pin register pulled 830 um into the bank still keeps +2.71
+       and +2.01 ns.
+     - ``python3 tests/review/nw_wires.py``, case 2
+     - fits
+   * - N8
+     - Record outputs (case 2). The record lies at the south pins. From ``sg13g2_sdfrbpq_1`` into
+       20 fF over 150 um of Metal3 the outputs keep +1.78 ns against the 3.8 ns budget (+1.73 ns
+       with N1's clock terms), and over the whole 650 um of the south span with one
+       ``sg13g2_buf_8`` +1.38 ns (+1.32 ns).
+     - ``nw_wires.py``, case 2
+     - fits
+   * - N9
+     - Unload writes to the six CIR SRAMs (case 3). From the bank's centre to the pin registers
+       beyond each channel it is 0.35 mm to ``u_cir1``, 0.43 mm to ``u_cir2``, 0.59 mm to
+       ``u_cir0``, 0.94 mm to ``u_cir3``, 1.24 mm to ``u_cir5`` and 1.66 mm to ``u_cir4``, and up
+       to 0.21 mm more along a pin edge. Mainline's distances are the same but for ``u_cir5``
+       (1.39 mm) and ``u_cir4`` (1.73 mm). From register to register over 1.66 mm with
+       ``sg13g2_buf_8`` every 400 um the slack is +4.61 ns on the flow's signal RC and +4.72 ns on
+       Metal4 before the arbitration logic of ``u_mem``, 0.03 to 0.04 ns more than for
+       mainline's farthest CIR SRAM.
+     - ``nw_geometry.py`` and ``nw_wires.py``, case 3
+     - fits
+   * - N10
+     - SRAM reads into registers at the pins (case 4). With the macro and its read register clocked
+       together, a CIR read keeps +0.70 ns with no wire, +0.67 ns over 60 um and +0.59 ns over
+       190 um of Metal3, and a steering read +0.56, +0.53 and +0.45 ns. With the macro 0.4 ns
+       early, as the grade's tree clocks it, each gains 0.40 ns. The longest such wire is at
+       ``u_cir0``, whose ``A_DOUT[18]`` to ``A_DOUT[31]`` lie over ``u_cir2`` or its channel, so
+       the register of ``A_DOUT[31]`` stands 188 um from its pin, as in mainline.
+     - ``nw_wires.py`` and ``nw_geometry.py``, case 4
+     - fits
+   * - N11
+     - Read registers to the finder, drift corrector and search (case 4). The CIR read registers
+       span 2.25 mm, so some CIR SRAM lies at least 1.12 mm from any reader. A reader in the middle
+       of the south part is 0.50 mm (``u_cir5``) to 1.50 mm (``u_cir0``) from them, and from
+       register to register over 1.50 mm the slack is +4.69 to +4.79 ns before the select of
+       ``u_mem`` and the reader's logic. The steering read registers lie 1.29 mm apart. These
+       distances equal mainline's mirrored ones, and those of ``u_cir4`` and ``u_cir5`` are
+       shorter.
+     - ``nw_geometry.py`` and ``nw_wires.py``, case 4
+     - fits
+   * - N12
+     - SRAM clocks against the read window (case 5). Each macro hangs on a buffer at its own read
+       gate, so its offset :math:`o` comes from the gate and the tree below it. The trunk and the
+       branch from the root to the read gate's net, 0.35 mm (``u_cir1``) to 1.80 mm
+       (``u_steer1``), are shared by the macro and its read registers. The window (-1.0 to
+       0.0 ns) and the late side of 3% from the register mean therefore hold as in mainline,
+       whose released layout put the macros -0.478 to -0.370 ns from their read registers at the
+       slow corner. ``hclk`` runs 1.05 mm to the AHB slave, under its latency budget of 6.0 ns.
+     - ``nw_geometry.py``, case 5, and the plan's structure of the SRAM clocks
+     - fits
+   * - N13
+     - Grid around the notch (case 6). The TopMetal1 straps over the west half are 669 um long,
+       4.5 feed pitches of the chip's 150 um, and each carries 0.71 mA at the bank's 28 mA/mm2.
+       The drop is 0.028 mV between two feeds and 0.114 mV at a strap end 150 um past its last
+       feed. A rail ending at the keep-out drops 0.046 mV to its strap, or 0.186 mV if the strap
+       nearest the notch's edge is lost. Every row segment where cells can stand is at least 57.8 um long (between the
+       keep-out and ``u_cir1``'s halo), so it crosses a strap of each net, since the pairs repeat
+       every 37.8 um. This holds for the strip under the notch, the west pocket and the east wing,
+       against the limit of 32.4 mV.
+     - ``nw_geometry.py``, case 6
+     - fits
+
+Not checked: the places of the bank and of the readers, which the plan leaves to placement and
+which are taken here as the middle of their regions; the logic of ``u_mem`` and of the readers,
+which the register-to-register figures leave out; detours, vias, coupling and sign-off's
+extraction; hold and the fast corner; the order of the pins within each group, for which the
+whole span was taken; and the IR drop by analysis, of which only the estimates above were made.
