@@ -1064,10 +1064,23 @@ stage, sign history and tap bank take the east wing beside that corner, as they 
 wing in mainline's layout. The unload writes each antenna's CIR SRAM, so the six CIR SRAMs ring
 the bank: two on the east wing's north edge, one on its east edge, and three in the south part,
 where the finder and drift corrector read them. The search reads the steering SRAMs at the south
-corners, and the registers, record, bridge and AHB slave lie between them, at the south pins. The
-plan is mainline's mirrored east for west, which keeps every distance of mainline's data flow,
-with two changes that the west edge's pins need: ``u_cir4`` stands as high on the west edge as
-the notch's keep-out allows, and ``u_cir5`` stands over 200 um east of it.
+corners, and the registers, record, bridge and AHB slave lie between them, at the south pins.
+
+The macros are mainline's mirrored east for west, which keeps the distances between the bank,
+the CIR and steering SRAMs and the post-processing units, with two changes that the west edge's
+pins need: ``u_cir4`` stands as high on the west edge as the notch's keep-out allows, and
+``u_cir5`` stands over 200 um east of it. The clock, reset and scan pins are not mirrored, since
+they stay on the west edge, so the distances below change (finding N4 of the design review's
+*Review of the derivative floorplan*, with the bank's centre taken in the middle of its wing):
+
+=============================================  ==========  ========  ===========================
+Distance                                       Derivative  Mainline  Budget that it meets
+=============================================  ==========  ========  ===========================
+``clk`` pin to the clock root at the bank      2.08 mm     0.81 mm   Mean latency 2.25 ns
+Reset and scan pins to the bank                +1.27 mm              ``rst_n`` bound, scan 40%
+``hclk`` pin to the AHB slave                  1.05 mm     1.53 mm   ``hclk`` latency 6.0 ns
+Bank to the farthest CIR SRAM (``u_cir4``)     1.66 mm     1.73 mm   Unload write, one period
+=============================================  ==========  ========  ===========================
 
 Macros
 ^^^^^^
@@ -1102,9 +1115,9 @@ Pins
 Ports                                                   Pins  Edge
 ======================================================  ====  ==================================================
 Beats, signs, markers (``rx_*``, ``sts_*``, ``seg_*``)  78    Notch's inner edges, 10 to 180 um from its corner:
-                                                              39 on its south edge (Metal2, x from 941.36 down
+                                                              39 on its south edge (Metal2, x from 941.28 down
                                                               to 771.36 um) and 39 on its east edge (Metal3, y
-                                                              from 690.40 to 860.40 um), 4.47 um apart
+                                                              from 690.48 to 860.58 um), about 4.5 um apart
 AHB (``ahb_*``), angle record (``aoa_*``)               164   South (Metal2), x from 636.48 to 1,266.24 um,
                                                               30 um inside the steering SRAMs
 ``clk``, ``rst_n``, ``hclk``, ``hresetn``, scan ports   24    West (Metal3), y from 175.14 to 224.28 um, between
@@ -1114,10 +1127,17 @@ AHB (``ahb_*``), angle record (``aoa_*``)               164   South (Metal2), x 
 The groups are mainline's, found by name, and each port must match exactly one. Within a group
 the names are sorted as mainline sorts them, and the front end's first half takes the south edge.
 The notch pins stand 10 to 180 um from the corner, not 240 as in mainline, so that the south row
-ends east of ``u_cir5``'s halo; the hook stops the floorplan if it would not. The west pins take
-the edge between ``u_steer1``'s channel and ``u_cir4``'s halo, 5 um clear of each, 2.14 um apart,
-and the hook stops the floorplan if that span is under 40 um. Pins are 1 um long, on a track of
-their layer.
+ends east of ``u_cir5``'s halo. The hook stops the floorplan if it would not. The west pins take
+the edge between ``u_steer1``'s channel and ``u_cir4``'s halo, 5 um clear of each, and the hook
+stops the floorplan if that span is under 40 um. Pins are 1 um long. Each row is spread evenly
+between its end points and each pin is then snapped to the project's own track grid, which the
+floorplan lays on Metal1 to Metal5 on the cells' site and row pitches (0.48 um in x, 0.42 um in
+y), not on the kit's default tracks: Metal2 pins to 0.48 um in x and Metal3 pins to 0.42 um in
+y. A row's pitch therefore varies by one track (finding N3). As built (pin table of the
+*Integration notes*, section *Derivative layout*), the notch's south row runs from x = 941.28 to
+771.36 um, 4.32 or 4.80 um apart, its east row from y = 690.48 to 860.58 um, 4.20 or 4.62 um
+apart, and the west row from y = 175.14 to 224.28 um, 2.10 or 2.52 um apart. The placed-design
+check holds each group to its edge and span.
 
 Grid
 ^^^^
@@ -1137,8 +1157,14 @@ Clock
 
 ``clk`` enters on the west edge below the notch. As in mainline, one root buffer at the mean place
 of the bank's registers takes every load, so that the trunk runs from the pin to the bank, and the
-tree is built below it. The trunk is longer than mainline's: from the pin at about (0, 200) um to
-the bank in the east wing it is about 2 mm against about 0.8 mm. The tree's budgets are
+tree is built below it. The trunk is longer than mainline's: from the pin at (0, 175) um to the
+bank in the east wing it is about 2 mm against about 0.8 mm. The tree builder buffers it as part
+of the tree. In the trial it put an ``sg13g2_buf_16`` at the pin and another about midway, at
+(686, 495) um, so that no segment of the trunk is longer than about 1 mm, and the trunk cost
+0.24 ns of mean latency at the slow corner over mainline's (run record *Trial of the derivative
+layout*). The review had asked for trunk buffers at most 600 um apart (finding N1). We keep the
+tree builder's two, because ``make targets`` holds the routed layout to the latency budget and
+sign-off's clock slew limit holds at every register. The tree's budgets are
 mainline's (section *Clock budgets*): mean latency at most 2.25 ns, skew at most 4% of the period,
 port registers within 2% of the mean. The SRAM clocks are planned as in mainline (section *SRAM
 clocks of the grade*): each macro hangs on a buffer of its own, fed from its wrapper's read gate's
@@ -1160,7 +1186,10 @@ Checks
 The placed-design check that holds mainline's layout to this section's targets holds the
 derivative to its own: the notch's corner, pin sides by the table above, keep-outs, macro
 orientations and pin sides, chains and routing layers. It must fail on a derivative layout with
-a pin moved to a wrong edge. Sign-off judges the derivative under ``signoff/lory_aoa_nw.toml``
+a pin moved to a wrong edge (``scan_in[0]`` moved to the east edge fails ``pins_clock_reset_scan``).
+``make LAYOUT=nw`` passes the notched quarter (``--notch north-west``) to it, to ``make targets``
+and to the faults that plant a cell in the notch, so that the targets search the north-west
+quarter of the derivative's routed layout (finding N2). Sign-off judges the derivative under ``signoff/lory_aoa_nw.toml``
 (133 MHz) and ``signoff/lory_aoa_nw_150.toml`` (150 MHz), with the same modes, crossings, checks
 and targets as mainline's.
 
@@ -1863,7 +1892,8 @@ Cells of the netlist without the SRAMs           Equal to sign-off's ``synth_cel
 Utilization over the L at the floorplan          54% +/- 1 point                           Floorplan DEF
 Utilization over the L, routed                   At most 61.7%                             Final DEF
 Bounding box                                     1.4 to 1 +/- 1%, the floorplan's die      Final DEF
-North-east quarter                               No cell, pin, wire or via of ours         Final DEF
+Notched quarter (north-east, or north-west in    No cell, pin, wire or via of ours         Final DEF
+the derivative)
 Tap accumulate paths, setup and hold, both       Not negative                              Timing sessions
 modes, both corners
 Clock tree                                       Section *Clock budgets*                   Timing sessions
