@@ -4,6 +4,7 @@
 # constraints without the driving cell. The kit's extraction rules give one
 # RC corner, so both corners get the same parasitics.
 HANDOFF_DIR ?= $(LAYOUT_PROJECT_DIR)/build/handoff
+HANDOFF_NOTCH := $(if $(filter nw,$(LAYOUT)),north-west,north-east)
 HANDOFF_SCRIPTS_DIR := $(LAYOUT_DIR)/handoff
 HANDOFF_DATABASE := $(LAYOUT_RESULTS_DIR)/6_final.odb
 HANDOFF_SPEF := $(LAYOUT_RESULTS_DIR)/6_final.spef
@@ -163,14 +164,15 @@ $(HANDOFF_DIR)/lory_aoa.lef: $(HANDOFF_DATABASE) $(HANDOFF_DIR)/lory_aoa.v $(HAN
 		|| { tail -20 $(HANDOFF_DIR)/lory_aoa_lef.log; rm -f $@; exit 1; }
 	sed -i -e '1i # $(HANDOFF_STAMP)' -e '1{/generated-by:/d;}' $@
 	HANDOFF_TECH_LEF=$(firstword $(LAYOUT_LEFS)) HANDOFF_LEF=$@ HANDOFF_NETLIST=$(HANDOFF_DIR)/lory_aoa.v \
-		$(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_lef_check.tcl >> $(HANDOFF_DIR)/lory_aoa_lef.log 2>&1 \
+		HANDOFF_NOTCH=$(HANDOFF_NOTCH) $(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_lef_check.tcl >> $(HANDOFF_DIR)/lory_aoa_lef.log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/lory_aoa_lef.log; rm -f $@; exit 1; }
 	tail -1 $(HANDOFF_DIR)/lory_aoa_lef.log
 
 # The abstract's check alone, on the abstract as built.
 handoff-lef-check:
 	HANDOFF_TECH_LEF=$(firstword $(LAYOUT_LEFS)) HANDOFF_LEF=$(HANDOFF_DIR)/lory_aoa.lef \
-		HANDOFF_NETLIST=$(HANDOFF_DIR)/lory_aoa.v $(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_lef_check.tcl
+		HANDOFF_NETLIST=$(HANDOFF_DIR)/lory_aoa.v HANDOFF_NOTCH=$(HANDOFF_NOTCH) \
+		$(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_lef_check.tcl
 
 # RELEASED VIEWS
 # A release commits its abstract, Liberty models and SDCs under handoff/ with its number in the

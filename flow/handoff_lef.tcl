@@ -1,9 +1,10 @@
 read_db $::env(HANDOFF_DATABASE)
 
 # OUTLINE AND NOTCH
-# The die is the bounding box of the L. The notch is the north-east
-# quarter, which the floorplan covered with routing obstructions that end
-# at the die's north-east corner.
+# The die is the bounding box of the L. The notch is a north quarter, east
+# in mainline's layout and west in the derivative's, which the floorplan
+# covered with routing obstructions that end at that corner of the die. The
+# corner is the one that such obstructions reach, and it must be exactly one.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,15 +14,33 @@ set die_y [$die yMax]
 if {[$die xMin] != 0 || [$die yMin] != 0} {
   utl::error FLW 951 "The die does not start at the origin"
 }
-set notch_x $die_x
+set corners {}
+set west $die_x
+set east 0
 set notch_y $die_y
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[$box xMax] == $die_x && [$box yMax] == $die_y} {
-    set notch_x [expr {min($notch_x, [$box xMin])}]
-    set notch_y [expr {min($notch_y, [$box yMin])}]
+  if {[$box yMax] != $die_y} {
+    continue
+  } elseif {[$box xMax] == $die_x} {
+    set corner north-east
+  } elseif {[$box xMin] == 0} {
+    set corner north-west
+  } else {
+    continue
   }
+  if {$corner ni $corners} {
+    lappend corners $corner
+  }
+  set west [expr {min($west, [$box xMin])}]
+  set east [expr {max($east, [$box xMax])}]
+  set notch_y [expr {min($notch_y, [$box yMin])}]
 }
+if {[llength $corners] != 1} {
+  utl::error FLW 959 "Obstructions reach [llength $corners] north corners of the die ([join $corners {, }]), not one"
+}
+set corner [lindex $corners 0]
+set notch_x [expr {$corner eq "north-east" ? $west : $east}]
 if {$notch_x != $die_x / 2 || $notch_y != $die_y / 2} {
   utl::error FLW 952 "The notch's obstructions start at ([expr {double($notch_x) / $dbu}], [expr {double($notch_y) / $dbu}]), not at half the die"
 }
@@ -29,9 +48,18 @@ if {$notch_x != $die_x / 2 || $notch_y != $die_y / 2} {
 proc microns {value} {
   return [format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
 }
-set outline [list \
-  [list 0 0 $notch_x $die_y] \
-  [list $notch_x 0 $die_x $notch_y]]
+# The full-height wing comes first, then the wing under the notch.
+if {$corner eq "north-east"} {
+  set outline [list \
+    [list 0 0 $notch_x $die_y] \
+    [list $notch_x 0 $die_x $notch_y]]
+  set notch [list $notch_x $notch_y $die_x $die_y]
+} else {
+  set outline [list \
+    [list $notch_x 0 $die_x $die_y] \
+    [list 0 0 $notch_x $notch_y]]
+  set notch [list 0 $notch_y $notch_x $die_y]
+}
 
 # ABSTRACT
 # write_abstract_lef blocks every layer in use over the whole die, the
@@ -98,4 +126,4 @@ set lines [concat [lrange $lines 0 $obs_start-1] $obs [lrange $lines $obs_end+1 
 set file [open $::env(HANDOFF_LEF) w]
 puts -nonewline $file [join $lines "\n"]
 close $file
-utl::info FLW 958 "Abstract with the L over [join $blocked {, }] and $overlap, notch from ([microns $notch_x], [microns $notch_y])"
+utl::info FLW 958 "Abstract with the L over [join $blocked {, }] and $overlap, $corner notch from ([join [lmap value [lrange $notch 0 1] { microns $value }] {, }]) to ([join [lmap value [lrange $notch 2 3] { microns $value }] {, }])"

@@ -10,6 +10,16 @@ set width [$master getWidth]
 set height [$master getHeight]
 set notch_x [expr {$width / 2}]
 set notch_y [expr {$height / 2}]
+
+# The layout names the corner of its notch, north-east or north-west.
+set corner $::env(HANDOFF_NOTCH)
+if {$corner eq "north-east"} {
+  set notch [list $notch_x $notch_y $width $height]
+} elseif {$corner eq "north-west"} {
+  set notch [list 0 $notch_y $notch_x $height]
+} else {
+  utl::error FLW 964 "HANDOFF_NOTCH is $corner, not north-east or north-west"
+}
 set failures 0
 proc fail {message} {
   global failures
@@ -40,8 +50,8 @@ foreach {match direction range name} [regexp -all -inline -line {^\s*(input|outp
 # Signal pins must match the ports by name and direction, and every pin
 # lies inside the L.
 proc in_notch {box} {
-  global notch_x notch_y
-  expr {[$box xMax] > $notch_x && [$box yMax] > $notch_y}
+  lassign $::notch x0 y0 x1 y1
+  expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}
 }
 set pins {}
 set supplies {}
@@ -97,9 +107,10 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   }
 }
 
-puts [format "Abstract %s: %.2f x %.2f um, notch from (%.2f, %.2f), %d signal pins against %d ports, supplies %s, obstructions on %s" \
+lassign [lmap value $notch { expr {double($value) / $dbu} }] x0 y0 x1 y1
+puts [format "Abstract %s: %.2f x %.2f um, %s notch from (%.2f, %.2f) to (%.2f, %.2f), %d signal pins against %d ports, supplies %s, obstructions on %s" \
   $::env(HANDOFF_LEF) [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] \
-  [expr {double($notch_x) / $dbu}] [expr {double($notch_y) / $dbu}] [dict size $pins] [dict size $ports] \
+  $corner $x0 $y0 $x1 $y1 [dict size $pins] [dict size $ports] \
   [join [lsort $supplies] {, }] [join [dict keys $covered] {, }]]
 if {$failures > 0} {
   utl::error FLW 963 "$failures faults in the abstract"
