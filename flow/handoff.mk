@@ -1,14 +1,21 @@
 # HAND-OFF VIEWS
-# The chip's views of the routed block, in build/handoff. Each Liberty
-# model is written in a session of its own corner, from the functional
-# constraints without the driving cell. The kit's extraction rules give one
-# RC corner, so both corners get the same parasitics.
+# The chip's views of the routed block, in build/handoff, and those of the
+# derivative layout in build/nw/handoff. Each Liberty model is written in a
+# session of its own corner, from the functional constraints without the
+# driving cell. The kit's extraction rules give one RC corner, so both
+# corners get the same parasitics.
 HANDOFF_DIR ?= $(LAYOUT_PROJECT_DIR)/build/handoff
+
+# Each file name starts with the layout's name, lory_aoa for mainline's and
+# lory_aoa_nw for the derivative's, so that the two sets cannot be mixed up.
+# The macro, Liberty cell and module inside keep the design's name.
+HANDOFF_NAME := $(or $(LAYOUT_NAME),lory_aoa)
 HANDOFF_NOTCH := $(if $(filter nw,$(LAYOUT)),north-west,north-east)
+HANDOFF_TITLE := Lory-AOA$(if $(LAYOUT), $(HANDOFF_NOTCH) layout)
 HANDOFF_SCRIPTS_DIR := $(LAYOUT_DIR)/handoff
 HANDOFF_DATABASE := $(LAYOUT_RESULTS_DIR)/6_final.odb
 HANDOFF_SPEF := $(LAYOUT_RESULTS_DIR)/6_final.spef
-HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/lory_aoa_model.sdc
+HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/$(HANDOFF_NAME)_model.sdc
 HANDOFF_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HANDOFF_SRAM_LIBS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist)
 HANDOFF_LIBS_slow := $(HANDOFF_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(addsuffix _slow_1p08V_125C.lib,$(HANDOFF_SRAM_LIBS))
@@ -20,7 +27,7 @@ HANDOFF_STA ?= sta
 # One SDC for each mode and corner, since the port budgets count from a
 # register that is chosen at each corner, and one set for each grade of the
 # layout: lory_aoa_MODE_CORNER.sdc at 133 MHz and lory_aoa_150_MODE_CORNER.sdc
-# at 150 MHz.
+# at 150 MHz (lory_aoa_nw_MODE_CORNER.sdc and so on for the derivative).
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
 HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
@@ -28,7 +35,7 @@ HANDOFF_GRADES := 133 150
 HANDOFF_PERIOD_133 := 7.518
 HANDOFF_PERIOD_150 := 6.667
 handoff_suffix = $(if $(filter 150,$(1)),_150)
-HANDOFF_SDCS := $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_CASES:%=$(HANDOFF_DIR)/lory_aoa$(call handoff_suffix,$(grade))_%.sdc))
+HANDOFF_SDCS := $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_CASES:%=$(HANDOFF_DIR)/$(HANDOFF_NAME)$(call handoff_suffix,$(grade))_%.sdc))
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/sdc
 HANDOFF_CONSTRAINTS := $(addprefix $(LAYOUT_PROJECT_DIR)/constraints/,common.sdc $(HANDOFF_MODES:%=%.sdc))
 handoff_mode = $(firstword $(subst _, ,$*))
@@ -43,7 +50,17 @@ $(HANDOFF_INPUTS): $(HANDOFF_CONSTRAINTS) $(LAYOUT_DIR)/handoff_sdc.py $(HANDOFF
 		$(wildcard $(HANDOFF_SCRIPTS_DIR)/*) layout-stamps-check
 	$(LAYOUT_STAMP_RECIPE)
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/lory_aoa,.gds .v .lef _slow.lib _fast.lib _slow.spef _fast.spef) $(HANDOFF_SDCS)
+# Mainline's released Liberty pair is timed at 133 MHz alone. The derivative
+# gets a pair for each grade: lory_aoa_nw_CORNER.lib at 133 MHz and
+# lory_aoa_nw_150_CORNER.lib at 150 MHz. The two grades' models are the same
+# but for the library name, because the arcs and checks that the model holds
+# do not depend on clk's period; only the sessions' slack reports differ.
+HANDOFF_LIB_GRADES := 133 $(if $(LAYOUT),150)
+HANDOFF_LIBERTY := $(foreach grade,$(HANDOFF_LIB_GRADES),\
+	$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(HANDOFF_NAME)$(call handoff_suffix,$(grade))_%.lib))
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(HANDOFF_NAME),.gds .v .lef _slow.spef _fast.spef) $(HANDOFF_LIBERTY) \
+	$(HANDOFF_SDCS)
 
 # The abstract and the Liberty models are committed in handoff/ too. The
 # first line, which names the tool that wrote them, is replaced by this one.
@@ -54,23 +71,23 @@ HANDOFF_STAMP := Written by make handoff from the routed layout; do not edit.
 flow-handoff: $(HANDOFF_VIEWS) handoff-sdc-check
 	ls -l $(HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/lory_aoa.gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/$(HANDOFF_NAME).gds: $(FINAL_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
 # NETLIST
 # Written from the routed database without fill. The antenna diodes stay in,
 # so that the netlist holds every instance that the SPEF names.
-$(HANDOFF_DIR)/lory_aoa.v: $(HANDOFF_DATABASE) $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/$(HANDOFF_NAME).v: $(HANDOFF_DATABASE) $(HANDOFF_INPUTS)
 	mkdir -p $(@D)
 	rm -f $@
 	HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_NETLIST=$@ \
-		$(HANDOFF_RUN) $(HANDOFF_SCRIPTS_DIR)/netlist.tcl > $(HANDOFF_DIR)/lory_aoa_netlist.log 2>&1 \
-		|| { tail -20 $(HANDOFF_DIR)/lory_aoa_netlist.log; rm -f $@; exit 1; }
+		$(HANDOFF_RUN) $(HANDOFF_SCRIPTS_DIR)/netlist.tcl > $(HANDOFF_DIR)/$(HANDOFF_NAME)_netlist.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/$(HANDOFF_NAME)_netlist.log; rm -f $@; exit 1; }
 	if grep -n "sg13g2_fill\|sg13g2_decap" $@; then rm -f $@; exit 1; fi
 	test -s $@
 
-$(HANDOFF_DIR)/lory_aoa_slow.spef $(HANDOFF_DIR)/lory_aoa_fast.spef: $(HANDOFF_DATABASE)
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_slow.spef $(HANDOFF_DIR)/$(HANDOFF_NAME)_fast.spef: $(HANDOFF_DATABASE)
 	test -s $(HANDOFF_SPEF)
 	mkdir -p $(@D)
 	cp $(HANDOFF_SPEF) $@
@@ -101,21 +118,21 @@ $(HANDOFF_CHECK_DIR)$(2)/%_project.tsv: $(FINAL_DEF) $(HANDOFF_DATABASE) $(HANDO
 		|| { tail -20 $$(@:.tsv=.log); rm -f $$@.partial; exit 1; }
 	mv $$@.partial $$@
 
-$(HANDOFF_DIR)/lory_aoa$(2)_%.sdc: $(HANDOFF_CHECK_DIR)$(2)/%_project.tsv $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/$(HANDOFF_NAME)$(2)_%.sdc: $(HANDOFF_CHECK_DIR)$(2)/%_project.tsv $(HANDOFF_INPUTS)
 	CLK_PERIOD_NS=$(3) python3 $(LAYOUT_DIR)/handoff_sdc.py --references $$< --corner $$(handoff_corner) \
 		$(addprefix --asynchronous ,$(HANDOFF_ASYNCHRONOUS)) \
-		--title "Lory-AOA, $(1) MHz, mode $$(handoff_mode), $$(handoff_corner) corner. $(HANDOFF_STAMP)" \
+		--title "$(HANDOFF_TITLE), $(1) MHz, mode $$(handoff_mode), $$(handoff_corner) corner. $(HANDOFF_STAMP)" \
 		$(LAYOUT_PROJECT_DIR)/constraints/$$(handoff_mode).sdc $(LAYOUT_PROJECT_DIR)/constraints/common.sdc $$@
 
 # OpenSTA reads each hand-off SDC on the hand-off netlist and SPEF. It must
 # give no warning and a clean check_setup, and the same slack as the
 # project's constraints on the routed layout, within 5 ps.
-$(HANDOFF_CHECK_DIR)$(2)/%_handoff.tsv: $(HANDOFF_DIR)/lory_aoa$(2)_%.sdc $(HANDOFF_DIR)/lory_aoa.v \
-		$(HANDOFF_DIR)/lory_aoa_slow.spef $(HANDOFF_DIR)/lory_aoa_fast.spef $(HANDOFF_INPUTS)
+$(HANDOFF_CHECK_DIR)$(2)/%_handoff.tsv: $(HANDOFF_DIR)/$(HANDOFF_NAME)$(2)_%.sdc $(HANDOFF_DIR)/$(HANDOFF_NAME).v \
+		$(HANDOFF_DIR)/$(HANDOFF_NAME)_slow.spef $(HANDOFF_DIR)/$(HANDOFF_NAME)_fast.spef $(HANDOFF_INPUTS)
 	mkdir -p $$(@D)
 	rm -f $$@
-	HANDOFF_LIBS="$$(HANDOFF_LIBS_$$(handoff_corner))" HANDOFF_NETLIST=$(HANDOFF_DIR)/lory_aoa.v \
-		HANDOFF_SPEF=$(HANDOFF_DIR)/lory_aoa_$$(handoff_corner).spef HANDOFF_SDC=$$< HANDOFF_FIGURES=$$@.partial \
+	HANDOFF_LIBS="$$(HANDOFF_LIBS_$$(handoff_corner))" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_NAME).v \
+		HANDOFF_SPEF=$(HANDOFF_DIR)/$(HANDOFF_NAME)_$$(handoff_corner).spef HANDOFF_SDC=$$< HANDOFF_FIGURES=$$@.partial \
 		$(HANDOFF_STA) -no_init -exit $(HANDOFF_SCRIPTS_DIR)/check_sdc.tcl > $$(@:.tsv=.log) 2>&1 \
 		|| { tail -20 $$(@:.tsv=.log); rm -f $$@.partial; exit 1; }
 	mv $$@.partial $$@
@@ -138,54 +155,65 @@ handoff-sdc-check: $(HANDOFF_SDC_CHECKS)
 
 # TIMING MODELS
 # A constraint that matches nothing is only a warning, so the log is
-# searched for it. OpenSTA reads each model back.
-$(HANDOFF_DIR)/lory_aoa_slow.lib $(HANDOFF_DIR)/lory_aoa_fast.lib: $(HANDOFF_DIR)/lory_aoa_%.lib: \
+# searched for it. OpenSTA reads each model back. The model's constraints
+# leave clk's period to CLK_PERIOD_NS, which each grade's sessions set.
+define HANDOFF_LIBERTY_RULES
+$(HANDOFF_DIR)/$(HANDOFF_NAME)$(1)_slow.lib $(HANDOFF_DIR)/$(HANDOFF_NAME)$(1)_fast.lib: $(HANDOFF_DIR)/$(HANDOFF_NAME)$(1)_%.lib: \
 		$(HANDOFF_DATABASE) $(HANDOFF_MODEL_SDC) $(HANDOFF_INPUTS)
-	rm -f $@ $@.model
-	HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_DATABASE=$(HANDOFF_DATABASE) \
-		HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_LIBERTY=$@.model \
-		$(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_timing.tcl > $(HANDOFF_DIR)/lory_aoa_$*.log 2>&1 \
-		|| { tail -20 $(HANDOFF_DIR)/lory_aoa_$*.log; rm -f $@.model; exit 1; }
-	if grep -H "WARNING STA-.* not found" $(HANDOFF_DIR)/lory_aoa_$*.log; then rm -f $@.model; exit 1; fi
-	test -s $@.model
-	sed -e '1i /* $(HANDOFF_STAMP) */' -e '1{/generated-by:/d;}' $@.model > $@
-	rm $@.model
-	printf 'read_liberty %s\nputs "model [get_name [get_lib_cells */lory_aoa]]"\n' $@ \
-		| $(HANDOFF_STA) -no_init > $(HANDOFF_DIR)/lory_aoa_$*_read.log 2>&1
-	if grep -H -i "warning\|error" $(HANDOFF_DIR)/lory_aoa_$*_read.log \
-		|| ! grep -q "^model lory_aoa$$" $(HANDOFF_DIR)/lory_aoa_$*_read.log; then rm -f $@; exit 1; fi
+	rm -f $$@ $$@.model
+	CLK_PERIOD_NS=$(2) HANDOFF_CORNER=$$* HANDOFF_LIBRARY=$$(basename $$(@F)) HANDOFF_LIBS="$$(HANDOFF_LIBS_$$*)" \
+		HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$(HANDOFF_MODEL_SDC) \
+		HANDOFF_LIBERTY=$$@.model $$(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_timing.tcl > $$(@:.lib=.log) 2>&1 \
+		|| { tail -20 $$(@:.lib=.log); rm -f $$@.model; exit 1; }
+	if grep -H "WARNING STA-.* not found" $$(@:.lib=.log); then rm -f $$@.model; exit 1; fi
+	test -s $$@.model
+	sed -e '1i /* $(HANDOFF_STAMP) */' -e '1{/generated-by:/d;}' $$@.model > $$@
+	rm $$@.model
+	printf 'read_liberty %s\nputs "model [get_name [get_lib_cells */lory_aoa]]"\n' $$@ \
+		| $(HANDOFF_STA) -no_init > $$(@:.lib=_read.log) 2>&1
+	if grep -H -i "warning\|error" $$(@:.lib=_read.log) \
+		|| ! grep -q "^model lory_aoa$$$$" $$(@:.lib=_read.log); then rm -f $$@; exit 1; fi
+endef
+
+$(foreach grade,$(HANDOFF_LIB_GRADES),$(eval $(call HANDOFF_LIBERTY_RULES,$(call handoff_suffix,$(grade)),$(HANDOFF_PERIOD_$(grade)))))
 
 # ABSTRACT
 # The abstract is read back and compared with the netlist's ports.
-$(HANDOFF_DIR)/lory_aoa.lef: $(HANDOFF_DATABASE) $(HANDOFF_DIR)/lory_aoa.v $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/$(HANDOFF_NAME).lef: $(HANDOFF_DATABASE) $(HANDOFF_DIR)/$(HANDOFF_NAME).v $(HANDOFF_INPUTS)
 	rm -f $@
 	HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_LEF=$@ \
-		$(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_lef.tcl > $(HANDOFF_DIR)/lory_aoa_lef.log 2>&1 \
-		|| { tail -20 $(HANDOFF_DIR)/lory_aoa_lef.log; rm -f $@; exit 1; }
+		$(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_lef.tcl > $(HANDOFF_DIR)/$(HANDOFF_NAME)_lef.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/$(HANDOFF_NAME)_lef.log; rm -f $@; exit 1; }
 	sed -i -e '1i # $(HANDOFF_STAMP)' -e '1{/generated-by:/d;}' $@
-	HANDOFF_TECH_LEF=$(firstword $(LAYOUT_LEFS)) HANDOFF_LEF=$@ HANDOFF_NETLIST=$(HANDOFF_DIR)/lory_aoa.v \
-		HANDOFF_NOTCH=$(HANDOFF_NOTCH) $(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_lef_check.tcl >> $(HANDOFF_DIR)/lory_aoa_lef.log 2>&1 \
-		|| { tail -20 $(HANDOFF_DIR)/lory_aoa_lef.log; rm -f $@; exit 1; }
-	tail -1 $(HANDOFF_DIR)/lory_aoa_lef.log
+	HANDOFF_TECH_LEF=$(firstword $(LAYOUT_LEFS)) HANDOFF_LEF=$@ HANDOFF_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_NAME).v \
+		HANDOFF_NOTCH=$(HANDOFF_NOTCH) $(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_lef_check.tcl >> $(HANDOFF_DIR)/$(HANDOFF_NAME)_lef.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/$(HANDOFF_NAME)_lef.log; rm -f $@; exit 1; }
+	tail -1 $(HANDOFF_DIR)/$(HANDOFF_NAME)_lef.log
 
 # The abstract's check alone, on the abstract as built.
 handoff-lef-check:
-	HANDOFF_TECH_LEF=$(firstword $(LAYOUT_LEFS)) HANDOFF_LEF=$(HANDOFF_DIR)/lory_aoa.lef \
-		HANDOFF_NETLIST=$(HANDOFF_DIR)/lory_aoa.v HANDOFF_NOTCH=$(HANDOFF_NOTCH) \
+	HANDOFF_TECH_LEF=$(firstword $(LAYOUT_LEFS)) HANDOFF_LEF=$(HANDOFF_DIR)/$(HANDOFF_NAME).lef \
+		HANDOFF_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_NAME).v HANDOFF_NOTCH=$(HANDOFF_NOTCH) \
 		$(HANDOFF_RUN) $(LAYOUT_DIR)/handoff_lef_check.tcl
 
 # RELEASED VIEWS
 # A release commits its abstract, Liberty models and SDCs under handoff/ with its number in the
 # name, copied from the views just built, and sign-off's rebuilt check compares each build with
-# them. RELEASE names the release.
+# them. RELEASE names the release. Both layouts are released together, each from its own build:
+# lory_aoa_RELEASE*.lef, .lib and .sdc from mainline's and lory_aoa_nw_RELEASE* from the
+# derivative's.
 RELEASE ?=
-HANDOFF_RELEASED := lory_aoa.lef lory_aoa_slow.lib lory_aoa_fast.lib $(notdir $(HANDOFF_SDCS))
+HANDOFF_RELEASED := $(notdir $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_SDCS))
 
-.PHONY: handoff-release
+.PHONY: handoff-release handoff-release-views
 
-handoff-release: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_RELEASED))
+handoff-release:
+	test -n "$(RELEASE)"
+	$(MAKE) --no-print-directory LAYOUT= handoff-release-views
+	$(MAKE) --no-print-directory LAYOUT=nw handoff-release-views
+
+handoff-release-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_RELEASED))
 	test -n "$(RELEASE)"
 	for view in $(HANDOFF_RELEASED); do \
-		cp $(HANDOFF_DIR)/$$view $(LAYOUT_PROJECT_DIR)/handoff/$${view/lory_aoa/lory_aoa_$(RELEASE)}; \
+		cp $(HANDOFF_DIR)/$$view $(LAYOUT_PROJECT_DIR)/handoff/$${view/$(HANDOFF_NAME)/$(HANDOFF_NAME)_$(RELEASE)}; \
 	done
-

@@ -17,4 +17,4 @@ set_propagated_clock [all_clocks]
 # MODEL
 report_checks -path_delay max -format end -group_path_count 1 -digits 3
 report_checks -path_delay min -format end -group_path_count 1 -digits 3
-write_timing_model -library_name lory_aoa_$::env(HANDOFF_CORNER) -cell_name lory_aoa $::env(HANDOFF_LIBERTY)
+write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name lory_aoa $::env(HANDOFF_LIBERTY)
