@@ -108,8 +108,9 @@ names them with their versions and the steps that each one runs.
 | `make scan-enable-paths` | every endpoint of `scan_en` in shift mode, with its worst setup and hold at both grades on sign-off's parasitics |
 | `make placed-equiv`, `make final-equiv`, `make equiv-faults` | the placed (in CI) and routed netlists proved equal to the RTL, and four planted cells that such a proof must not pass |
 | `make handoff` | GDS, netlist, abstract, Liberty, SPEF and SDC into `build/handoff/` |
+| `make LAYOUT=nw handoff` | the derivative layout's views, named `lory_aoa_nw*`, with Liberty for both grades, into `build/nw/handoff/` |
 | `make signoff` | the layout to GDS, the hand-off views, our own checks, both sign-off configurations side by side (`SIGNOFF_FLAGS=--release` for the release bars) and the targets that sign-off does not measure at both clocks (`make targets`) |
-| `make handoff-release RELEASE=N` | copy the abstract, Liberty models and SDCs of both grades into `handoff/` under a release's name |
+| `make handoff-release RELEASE=N` | copy the abstract, Liberty models and SDCs of both grades, for mainline's layout and the derivative's, into `handoff/` under a release's name |
 
 A release is rebuilt from its commit: `git checkout 9130409` (or 17784b9, ddb07ac, 7c458af,
 c52ecc2, e8910ad), an empty `build/` and `make signoff`. The lock check fails at the commits before 1.4
