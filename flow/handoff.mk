@@ -10,7 +10,7 @@ HANDOFF_DIR ?= $(LAYOUT_PROJECT_DIR)/build/handoff
 # lory_aoa_nw for the derivative's, so that the two sets cannot be mixed up.
 # The macro, Liberty cell and module inside keep the design's name.
 HANDOFF_NAME := $(or $(LAYOUT_NAME),lory_aoa)
-HANDOFF_NOTCH := $(if $(filter nw,$(LAYOUT)),north-west,north-east)
+HANDOFF_NOTCH := $(or $(LAYOUT_NOTCH),north-east)
 HANDOFF_TITLE := Lory-AOA$(if $(LAYOUT), $(HANDOFF_NOTCH) layout)
 HANDOFF_SCRIPTS_DIR := $(LAYOUT_DIR)/handoff
 HANDOFF_DATABASE := $(LAYOUT_RESULTS_DIR)/6_final.odb
