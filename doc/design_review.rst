@@ -1278,9 +1278,15 @@ stop with a nonzero status when a figure cannot be computed, which was seen with
        the derivative's layout holds the 2.25 ns. If the routed figure comes within 0.1 ns of it,
        the west pins move to the top of the west edge above ``u_cir4`` at its mirrored place
        (173.88 to 590.52 um), a pocket of 58.5 um under the keep-out, which shortens the trunk by
-       about 0.44 mm.
-     - open
-     - open
+       about 0.44 mm. The tree builder already buffers the trunk as part of the tree: in the trial it put one
+       ``sg13g2_buf_16`` at the pin and one at (686, 495) um, so no segment is over about 1 mm, and
+       the trunk cost 0.24 ns of mean latency over mainline's. We kept those two (specification,
+       subsection *Clock* of the derivative's floorplan, commit 8aae333).
+     - Run record *Trial of the
+       derivative layout* (mean latency 1.834 ns at the slow corner after the tree, against
+       1.592 ns in mainline); ``make LAYOUT=nw targets`` at both clocks and sign-off's clock checks
+       in the run record *Release 1.6*
+     - closed
    * - N2
      - Checks of the notch. Subsection *Checks* holds the derivative to the same checks and
        targets as mainline's, but the notch target of ``make targets`` (section *Targets that
@@ -1297,9 +1303,13 @@ stop with a nonzero status when a figure cannot be computed, which was seen with
        configuration (with ``LAYOUT=nw``, (0, 680.40) to (951.36, 1,360.80) um with pins on its
        south and east edges). The specification's table of targets names the quarter of each
        layout, and the derivative's sign-off configurations plant the routed cell in the
-       north-west quarter and see the target fail on it.
-     - open
-     - open
+       north-west quarter and see the target fail on it. Done: ``--notch north-west`` in the placed-design check, ``make targets`` and the
+       planted-cell faults, set by ``LAYOUT=nw`` (commits ac6ad1a, 405f45f, dbdc62c).
+     - Faults
+       ``placed_cell_in_notch`` and ``routed_cell_in_notch`` of both derivative configurations,
+       planted in the north-west quarter, and the notch target of ``make LAYOUT=nw targets`` (run
+       record *Release 1.6*)
+     - closed
    * - N3
      - Pin tracks (case 1). The plan puts every pin on a track of its layer and spreads each row
        evenly, 4.47 um apart on the notch's edges and 2.14 um on the west edge. An even pitch of
@@ -1315,9 +1325,13 @@ stop with a nonzero status when a figure cannot be computed, which was seen with
      - The plan names the track grid that the floorplan lays and gives each row as a first
        track, a step and a count (on the notch's south edge, 39 pins 9 or 10 tracks of 0.48 um apart). The
        placed-design check holds each pin to that grid and each row to its span within one
-       pitch.
-     - open
-     - open
+       pitch. Done in the plan's text: the project's own track grid (0.48 um in x, 0.42 um in y on
+       Metal1 to Metal5) is named, and each row's ends and pitches as built are given. The
+       placed-design check keeps holding each group to its edge and span, not to a track
+       (commit 8aae333).
+     - Pin table of the integration notes, generated from the derivative's
+       final DEF
+     - closed
    * - N4
      - Data flow. The plan calls the derivative mainline's layout mirrored east for west, which
        "keeps every distance of mainline's data flow". The west-edge pins are not mirrored, since the
@@ -1329,9 +1343,10 @@ stop with a nonzero status when a figure cannot be computed, which was seen with
        than in the mirror. Only the trunk takes a budget's margin, and the sentence hides it.
      - low
      - A short table of the distances that change (trunk, west ports, ``hclk``, ``u_cir4`` and
-       ``u_cir5``) with the budget that each meets replaces the sentence.
-     - open
-     - open
+       ``u_cir5``) with the budget that each meets replaces the sentence. Done: the table of changed distances replaces the sentence (commit 8aae333).
+     - Specification,
+       subsection *Data flow* of the derivative's floorplan
+     - closed
 
 The other cases fit. Each is listed with its figures. Slacks are at 150 MHz and the slow corner,
 and at 133 MHz each setup figure has 0.851 ns more.
