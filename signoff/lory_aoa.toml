@@ -87,53 +87,53 @@ plusargs = ["+test=markers,antenna"]
 timescale = "1ns/1ps"
 
 # HAND-OFF VIEWS
-# Release 1.5's abstract, Liberty models and the SDCs of both grades, as make handoff-release
-# copied them from its layout. Only the shift SDCs differ from release 1.4's, since they time
-# scan_en. The abstract must also equal 1.3's in all but the pins' antenna figures (make
+# Release 1.6's abstract, Liberty models and the SDCs of both grades, as make handoff-release
+# copied them from its layout. They equal release 1.5's byte for byte, since the layout is
+# unchanged. The abstract must also equal 1.3's in all but the pins' antenna figures (make
 # abstract-check).
 
 [[rebuilt]]
-committed = "handoff/lory_aoa_1.5.lef"
+committed = "handoff/lory_aoa_1.6.lef"
 built = "build/handoff/lory_aoa.lef"
 
 [[rebuilt]]
-committed = "handoff/lory_aoa_1.5_slow.lib"
+committed = "handoff/lory_aoa_1.6_slow.lib"
 built = "build/handoff/lory_aoa_slow.lib"
 
 [[rebuilt]]
-committed = "handoff/lory_aoa_1.5_fast.lib"
+committed = "handoff/lory_aoa_1.6_fast.lib"
 built = "build/handoff/lory_aoa_fast.lib"
 
 [[rebuilt]]
-committed = "handoff/lory_aoa_1.5_func_slow.sdc"
+committed = "handoff/lory_aoa_1.6_func_slow.sdc"
 built = "build/handoff/lory_aoa_func_slow.sdc"
 
 [[rebuilt]]
-committed = "handoff/lory_aoa_1.5_func_fast.sdc"
+committed = "handoff/lory_aoa_1.6_func_fast.sdc"
 built = "build/handoff/lory_aoa_func_fast.sdc"
 
 [[rebuilt]]
-committed = "handoff/lory_aoa_1.5_shift_slow.sdc"
+committed = "handoff/lory_aoa_1.6_shift_slow.sdc"
 built = "build/handoff/lory_aoa_shift_slow.sdc"
 
 [[rebuilt]]
-committed = "handoff/lory_aoa_1.5_shift_fast.sdc"
+committed = "handoff/lory_aoa_1.6_shift_fast.sdc"
 built = "build/handoff/lory_aoa_shift_fast.sdc"
 
 [[rebuilt]]
-committed = "handoff/lory_aoa_1.5_150_func_slow.sdc"
+committed = "handoff/lory_aoa_1.6_150_func_slow.sdc"
 built = "build/handoff/lory_aoa_150_func_slow.sdc"
 
 [[rebuilt]]
-committed = "handoff/lory_aoa_1.5_150_func_fast.sdc"
+committed = "handoff/lory_aoa_1.6_150_func_fast.sdc"
 built = "build/handoff/lory_aoa_150_func_fast.sdc"
 
 [[rebuilt]]
-committed = "handoff/lory_aoa_1.5_150_shift_slow.sdc"
+committed = "handoff/lory_aoa_1.6_150_shift_slow.sdc"
 built = "build/handoff/lory_aoa_150_shift_slow.sdc"
 
 [[rebuilt]]
-committed = "handoff/lory_aoa_1.5_150_shift_fast.sdc"
+committed = "handoff/lory_aoa_1.6_150_shift_fast.sdc"
 built = "build/handoff/lory_aoa_150_shift_fast.sdc"
 
 # FAULTS

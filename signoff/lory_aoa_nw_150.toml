@@ -90,7 +90,60 @@ plusargs = ["+test=markers,antenna"]
 timescale = "1ns/1ps"
 
 # HAND-OFF VIEWS
-# The derivative's views are compared once a release has committed them.
+# Release 1.6's abstract, Liberty models of both grades and SDCs of both grades for the
+# derivative layout, as make handoff-release copied them from its layout.
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_nw_1.6.lef"
+built = "build/nw/handoff/lory_aoa_nw.lef"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_nw_1.6_slow.lib"
+built = "build/nw/handoff/lory_aoa_nw_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_nw_1.6_fast.lib"
+built = "build/nw/handoff/lory_aoa_nw_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_nw_1.6_150_slow.lib"
+built = "build/nw/handoff/lory_aoa_nw_150_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_nw_1.6_150_fast.lib"
+built = "build/nw/handoff/lory_aoa_nw_150_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_nw_1.6_func_slow.sdc"
+built = "build/nw/handoff/lory_aoa_nw_func_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_nw_1.6_func_fast.sdc"
+built = "build/nw/handoff/lory_aoa_nw_func_fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_nw_1.6_shift_slow.sdc"
+built = "build/nw/handoff/lory_aoa_nw_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_nw_1.6_shift_fast.sdc"
+built = "build/nw/handoff/lory_aoa_nw_shift_fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_nw_1.6_150_func_slow.sdc"
+built = "build/nw/handoff/lory_aoa_nw_150_func_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_nw_1.6_150_func_fast.sdc"
+built = "build/nw/handoff/lory_aoa_nw_150_func_fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_nw_1.6_150_shift_slow.sdc"
+built = "build/nw/handoff/lory_aoa_nw_150_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_nw_1.6_150_shift_fast.sdc"
+built = "build/nw/handoff/lory_aoa_nw_150_shift_fast.sdc"
 
 # FAULTS
 # Each of the project's own checks fails on a planted fault.
