@@ -44,3 +44,33 @@ lory_aoa_eco,setup_slack_ns,0.485235
 lory_aoa_eco,synth_cells,35677
 lory_aoa_eco,timed_endpoints,30109
 lory_aoa_eco,wire_length_um,2.19409e+06
+lory_aoa_nw,bench_angle_latency_cycles,906
+lory_aoa_nw,bench_unload_cycles,69
+lory_aoa_nw,cell_area_um2,690798
+lory_aoa_nw,core_area_um2,2.51909e+06
+lory_aoa_nw,die_area_um2,2.58922e+06
+lory_aoa_nw,excepted_endpoints,15826
+lory_aoa_nw,exceptions,12
+lory_aoa_nw,hold_slack_ns,0.032198
+lory_aoa_nw,max_delays_ns,48.554
+lory_aoa_nw,period_ns,7.518
+lory_aoa_nw,power_mw,20.6586
+lory_aoa_nw,setup_slack_ns,1.37328
+lory_aoa_nw,synth_cells,35878
+lory_aoa_nw,timed_endpoints,35578
+lory_aoa_nw,wire_length_um,2.2041e+06
+lory_aoa_nw_150,bench_angle_latency_cycles,906
+lory_aoa_nw_150,bench_unload_cycles,71
+lory_aoa_nw_150,cell_area_um2,690798
+lory_aoa_nw_150,core_area_um2,2.51909e+06
+lory_aoa_nw_150,die_area_um2,2.58922e+06
+lory_aoa_nw_150,excepted_endpoints,15826
+lory_aoa_nw_150,exceptions,12
+lory_aoa_nw_150,hold_slack_ns,0.032198
+lory_aoa_nw_150,max_delays_ns,46.001
+lory_aoa_nw_150,period_ns,6.667
+lory_aoa_nw_150,power_mw,23.0594
+lory_aoa_nw_150,setup_slack_ns,0.522278
+lory_aoa_nw_150,synth_cells,35878
+lory_aoa_nw_150,timed_endpoints,35578
+lory_aoa_nw_150,wire_length_um,2.2041e+06
