@@ -37,7 +37,11 @@ every target of our own passed at both clocks (run record *Release 1.4*). Releas
 9130409. It keeps 1.4's layout, times ``scan_en`` in shift mode (section *Modes and clock gates*),
 adds the bench's cases at the overrun bound and with one-beat segments, and makes the clock gate
 checks and the equivalence runs complete. Its release run signed off the layout under both
-configurations again with SIGNOFF PASS and nothing pending (run record *Release 1.5*). One
+configurations again with SIGNOFF PASS and nothing pending (run record *Release 1.5*). Release 1.6
+keeps 1.5's design and mainline's layout and adds a second layout of the same design, notched at
+the north-west for the anchor's derivative chip (section *Derivative layout with the north-west
+notch* and section *Release 1.6*). Its release run rebuilt both layouts and signed them off under
+four configurations, each layout at 150 and at 133 MHz (run record *Release 1.6*). One
 weakness of this specification stays listed: the frame control's ``post_busy_seen`` mutant
 survives the bench and is proved equivalent only at frame control's ports, with the environment
 of that proof proved of the units around it and the step to the block's ports argued (section
@@ -3321,3 +3325,36 @@ Bench wall time, 150 / 133 MHz              32.9 / 31.4 s         28.8 / 30.8 s
 
 The shift figures are from run record *Shift mode with scan_en timed*, the wall times from the
 release runs of 1.4 and 1.5 (run records *Release 1.4* and *Release 1.5*).
+
+Release 1.6
+-----------
+
+Release 1.6 keeps release 1.5's RTL, constraints, bench and mainline's layout, whose final DEF and
+hand-off views are 1.5's byte for byte. It adds the derivative layout of section *Derivative
+layout with the north-west notch*, built from the same synthesized netlist by ``make LAYOUT=nw``,
+with its own sign-off configurations (``signoff/lory_aoa_nw.toml`` at 133 MHz and
+``signoff/lory_aoa_nw_150.toml`` at 150 MHz), its own hand-off views (``lory_aoa_nw*``), and the
+same targets (section *Targets that sign-off does not measure*) with the north-west quarter as its
+notch. ``make signoff`` builds both layouts and judges them under all four configurations.
+
+The derivative's figures beside mainline's, from the derivative's whole runs with the record and
+its targets (run record *Derivative layout*) and from mainline's release 1.5 (run record *Release
+1.5*). Setup is at the slow corner and hold at the fast corner.
+
+==========================================  ====================  ====================
+Figure                                      Mainline              Derivative
+==========================================  ====================  ====================
+Setup in ``func``, 150 / 133 MHz            +0.213 / +1.064 ns    +0.522 / +1.373 ns
+Setup in ``shift``, 150 / 133 MHz           +2.021 / +2.872 ns    +1.812 / +2.663 ns
+Hold, both modes and clocks                 +0.047 ns             +0.032 ns
+``clk`` mean latency, slow corner           1.570 ns              1.763 ns
+``clk`` skew, slow corner                   0.187 ns              0.209 ns
+Clock slew at the register pins, typical    63.9 ps               68.0 ps
+Utilization over the L, start / routed      54.7% / 58.19%        54.7% / 58.16%
+Power on the workload, 150 / 133 MHz        23.00 / 20.61 mW      23.06 / 20.66 mW
+Static IR drop, 150 / 133 MHz               0.067% / 0.060%       0.046% / 0.041%
+==========================================  ====================  ====================
+
+The derivative's worst setup path is mainline's, in the search's products, with 0.31 ns more in
+hand, and its longer clock trunk costs 0.19 ns of mean latency inside the 2.25 ns budget. The
+release run of both layouts is run record *Release 1.6*.

@@ -1,6 +1,7 @@
-Lory-AOA has been released six times in the L-shaped outline of the specification: four times
-as a layout at 133 MHz, and as releases 1.4 and 1.5, one layout signed off at 150 MHz and at
-133 MHz. A
+Lory-AOA has been released seven times in the L-shaped outline of the specification: four times
+as a layout at 133 MHz, as releases 1.4 and 1.5, one layout signed off at 150 MHz and at 133 MHz,
+and as release 1.6, that layout and a derivative layout of the same design notched at the
+north-west, each signed off at both clocks. A
 release is a commit of mainline whose release run, ``make signoff SIGNOFF_FLAGS=--release`` on a
 clean checkout with an empty ``build/``, gave SIGNOFF PASS with nothing pending and passed every
 check and target of our own.
@@ -16,21 +17,25 @@ Release  Commit   Layout                                           Release run
                   at 150 MHz and signed off at 150 and 133 MHz
 1.5      9130409  1.4's layout, with ``scan_en`` timed in shift    run record *Release 1.5*
                   mode and the listed test gaps closed
+1.6      05e761a  1.5 and mainline's layout, with a derivative      run record *Release 1.6*
+                  layout notched at the north-west
 =======  =======  ===============================================  ===========================
 
 Rebuilding a release
 --------------------
 
-A release is rebuilt from its commit: ``git checkout 9130409`` (or 17784b9, ddb07ac, 7c458af,
-c52ecc2, e8910ad), an empty ``build/`` and ``make signoff``. At ddb07ac this builds 1.0 and then
+A release is rebuilt from its commit: ``git checkout 05e761a`` (or 17784b9, ddb07ac, 7c458af,
+c52ecc2, e8910ad, 9130409), an empty ``build/`` and ``make signoff``. At ddb07ac this builds 1.0 and then
 its ECO, and at c52ecc2 it builds 1.2 and then its ECO. At e8910ad and 9130409 it builds the one
-layout of 1.4 and 1.5 and signs it off under both configurations.
+layout of 1.4 and 1.5 and signs it off under both configurations. At 05e761a it builds mainline's
+layout and the derivative's and signs each off under its two configurations.
 
-The sign-off lock check fails at the release commits before 1.4. The lock has since taken in the
-limits of the 150 MHz grade (``signoff/lory_aoa_150.limits.toml``), which none of those commits
-holds.
-``signoff lock`` on checkouts of 17784b9 and c52ecc2 reports ``1 of 2 locked files are missing or
-changed``, and ddb07ac and 7c458af lack the same file. Every other check stands as released.
+The sign-off lock check fails at the release commits before 1.6. The lock has since taken in the
+limits of the 150 MHz grade (``signoff/lory_aoa_150.limits.toml``), which no commit before 1.4
+holds, and the derivative's limits at both clocks (``signoff/lory_aoa_nw.limits.toml`` and
+``signoff/lory_aoa_nw_150.limits.toml``), which no commit before 1.6 holds. ``signoff lock`` on a
+checkout of 9130409 (1.5) reports ``2 of 4 locked files are missing or changed``, naming the
+derivative's two, and on 7c458af (1.2) ``3 of 4``. Every other check stands as released.
 
 Release 1.0
 -----------
@@ -284,11 +289,61 @@ Power on the workload, typical           23.00 mW                20.61 mW
 
 Every other figure of release 1.4's table stands, since the layout is the same.
 
+Release 1.6
+-----------
+
+Release 1.6 keeps release 1.5's RTL, constraints, bench and mainline's layout, and adds a second
+layout of the same design for the anchor's derivative chip, which places the receive front end's
+digital block at the north-west corner of the block's slot (specification, section *Derivative
+layout with the north-west notch*).
+
+* Mainline's layout is rebuilt unchanged. Its final DEF equals release 1.5's, and its eleven views,
+  copied as ``handoff/lory_aoa_1.6*``, equal 1.5's byte for byte.
+* The derivative holds the same synthesized netlist in the same bounding box with the north-west
+  quarter notched. Its macros are mainline's mirrored east for west, its beat, sign and marker pins
+  stand on the notch's south and east edges, and its clock, reset and scan pins on the west edge
+  below the notch. ``make LAYOUT=nw`` builds it in ``build/nw`` from its own floorplan hooks
+  (``flow/nw``), and mainline's scripts and stamps are unchanged.
+* A review of the derivative's plan by concrete cases found four points (the clock trunk, the
+  notch targets, the pin tracks and a claim on the data flow), all closed (review table, *Review
+  of the derivative floorplan*). The trial judged it against mainline at placement, tree and
+  global route, and nothing was changed after it (run record *Trial of the derivative layout*).
+* The derivative has its own sign-off configurations, ``signoff/lory_aoa_nw.toml`` (133 MHz) and
+  ``signoff/lory_aoa_nw_150.toml`` (150 MHz), under its locked limits, with mainline's modes,
+  crossings and checks, its layout faults planted in its own build (a pin on the wrong edge and a
+  cell in the north-west quarter among them), and thirteen rebuilt views
+  (``handoff/lory_aoa_nw_1.6*``, a Liberty pair for each grade). ``make targets`` holds it at both
+  clocks with the north-west quarter as its notch.
+* CI places the derivative from the same netlist and runs its floorplan and scan checks and an
+  early sign-off.
+
+The release run of commit 05e761a (77 min 54 s, run record *Release 1.6*) rebuilt both layouts
+from a clean checkout and gave SIGNOFF PASS under all four configurations with 32 passed and
+nothing pending, with the eleven views of mainline and the thirteen of the derivative rebuilt, and
+every target of our own passed for both layouts at both clocks. Mainline's final DEF is 1.4's and
+1.5's, so its figures stand as in the table of release 1.5. The derivative's final DEF has SHA-256
+``909884912b7d03e6``. Its figures beside mainline's, from run record *Derivative layout*:
+
+=======================================  ======================  ======================
+Derivative figure (mainline's)           150 MHz                 133 MHz
+=======================================  ======================  ======================
+Setup slack, ``func``, slow corner       +0.522 ns (+0.213)      +1.373 ns (+1.064)
+Setup slack, ``shift``, slow corner      +1.812 ns (+2.021)      +2.663 ns (+2.872)
+Hold slack, fast corner                  +0.032 ns (+0.047)      +0.032 ns (+0.047)
+``clk`` mean latency, slow corner        1.763 ns (1.570)        1.763 ns (1.570)
+``clk`` skew, slow corner                0.209 ns (0.187)        0.209 ns (0.187)
+Clock slew at the register pins          68.0 ps (63.9)          68.0 ps (63.9)
+Static IR drop, worst rail               0.046% (0.067%)         0.041% (0.060%)
+Power on the workload, typical           23.06 mW (23.00)        20.66 mW (20.61)
+Utilization, floorplan / routed          54.7% / 58.16%          54.7% / 58.16%
+                                         (54.7% / 58.19%)        (54.7% / 58.19%)
+=======================================  ======================  ======================
+
 Weaknesses
 ----------
 
-These weaknesses were listed at release 1.4 and stay listed, with those that release 1.5 added or
-changed. Release 1.5 closed five (review table, *Weaknesses closed in release 1.5*): ``scan_en``
+These weaknesses were listed at release 1.5 and stay listed, for both layouts, with those that
+release 1.6 added at the end. Release 1.5's closed ones are below. Release 1.5 closed five (review table, *Weaknesses closed in release 1.5*): ``scan_en``
 untimed in the signed-off modes (run record *Shift mode with scan_en timed*), the bench's missing
 runs at the overrun bound and with one-beat segments (cases gap_taken and gap_overrun), the clock
 gate checks' gap after a cut read (run record *Clock gate checks: read data taken after a cut
@@ -377,3 +432,23 @@ read*), the bench's time (run record *Release 1.5*), and the partial proof of th
   and in 800 um windows, and no maximum-density rule (run record *Release 1.0*). On the GDS of 1.1,
   1.2 and 1.3 it reports the same rules with the same counts (run records *Release 1.1*, *Release
   1.2* and *Release 1.3*).
+* The derivative's placed-design check holds each pin group to its edge and span, but not the
+  split of the notch pins between its two edges, the layer of each edge or the pitch within a row
+  (the same holds for mainline's). The pin table of the integration notes shows them as built.
+* The derivative's clock trunk from the west edge is about 2 mm long and buffered by the tree
+  builder alone (two ``sg13g2_buf_16`` about 1 mm apart). It costs 0.19 ns of mean latency against
+  mainline's at the slow corner (1.763 against 1.570 ns, of 2.25 ns), which the targets hold.
+* The derivative's worst hold slack is +0.032 ns at an SRAM data input (``u_cir3``'s ``A_DIN[23]``
+  at the fast corner), against mainline's +0.047 ns.
+* The derivative has no earlier release, so ``make abstract-check`` compares only mainline's
+  abstract with the released one. A later release of the derivative must compare its abstract
+  with 1.6's.
+* The derivative's two Liberty grades differ only in their library names: the models' arcs do not
+  depend on the period. Both are handed over so that each grade's chip reads its own.
+* Two builds of the derivative's GDS from the same DEF differ only in the dates of the library
+  and of each cell (a record-by-record comparison with those dates masked found the 5,523,534
+  records equal), so the GDS is not among the rebuilt views, as for mainline.
+* Our own proof of a routed netlist against the RTL (``make final-equiv``) has been run on
+  mainline's netlist, not on the derivative's. Sign-off's checks prove the derivative's routed
+  netlist equal to the synthesized one and compare it with the RTL, with 213 compare points on
+  random cycles.

@@ -111,7 +111,8 @@ between the notch and ``u_cir0`` to ``u_cir2``, and the post-processing units th
 the plan intends.
 
 A second run of the derivative from scratch on 8 threads in another folder gave the same final
-DEF (SHA-256 ``909884912b7d03e6``). The GDS differs between the two runs in its header only.
+DEF (SHA-256 ``909884912b7d03e6``). The two GDS files differ only in the dates of the library and of
+each cell: read record by record with those dates masked, their 5,523,534 records are equal.
 
 =======================================================  ===============  ==========
 Make targets                                             Folder           Time

@@ -96,6 +96,14 @@ nw_layout_1  derivative, 133 MHz, 27    +1.373  0     +0.032  0         0    690
              checks, extra DRC rules
 nw_layout_1  derivative, whole runs     +0.522  0     +0.032  0         0    690,798, 58.2%     ec7c541
              with record, SIGNOFF PASS
+release_7    release 1.6, mainline,     +0.213  0     +0.047  0         0    691,410, 58.2%     05e761a
+             150 MHz, SIGNOFF PASS
+release_7    release 1.6, mainline,     +1.064  0     +0.047  0         0    691,410, 58.2%     05e761a
+             133 MHz, SIGNOFF PASS
+release_7    release 1.6, derivative,   +0.522  0     +0.032  0         0    690,798, 58.2%     05e761a
+             150 MHz, SIGNOFF PASS
+release_7    release 1.6, derivative,   +1.373  0     +0.032  0         0    690,798, 58.2%     05e761a
+             133 MHz, SIGNOFF PASS
 ===========  =========================  ======  ====  ======  ========  ===  =================  =======
 
 The bench_2 rows are runs of the bench alone (``make bench-150`` and ``make bench``), and the
@@ -128,5 +136,5 @@ at the slow corner, minimum at the fast); the other rows are the flow's. The ab2
 flow's final report on the layout whose sign-off clocks check failed (run record *Release run of
 make signoff*).
 
-The base_2, release_5 and release_6 rows are sign-off's own extraction at 6.667 ns unless marked
-133 MHz. The grade150_2 rows are the flow's, except the sign-off row of commit deef18c.
+The base_2, release_5, release_6, nw_layout_1 and release_7 rows are sign-off's own extraction at
+6.667 ns unless marked 133 MHz. The grade150_2 rows are the flow's, except the sign-off row of commit deef18c.
