@@ -448,7 +448,6 @@ read*), the bench's time (run record *Release 1.5*), and the partial proof of th
 * Two builds of the derivative's GDS from the same DEF differ only in the dates of the library
   and of each cell (a record-by-record comparison with those dates masked found the 5,523,534
   records equal), so the GDS is not among the rebuilt views, as for mainline.
-* Our own proof of a routed netlist against the RTL (``make final-equiv``) has been run on
-  mainline's netlist, not on the derivative's. Sign-off's checks prove the derivative's routed
-  netlist equal to the synthesized one and compare it with the RTL, with 213 compare points on
-  random cycles.
+* Our own proof of the derivative's routed netlist against the RTL (``make LAYOUT=nw
+  final-equiv``, 1,564 of 1,564 compare points, EQUIVALENT, exit 0, run record *Release 1.6*) ran
+  after the release run on a build of the same final DEF, outside CI and sign-off, as mainline's.

@@ -44,8 +44,7 @@ compared its figures with its rows of ``runs/signoff.csv`` and passed.
   mainline's netlist and 213 in the derivative's, which differs from mainline's in the buffers and
   the tree of its own layout. Its equivalence check proves each routed netlist equal to the
   synthesized one. Our own proof of a routed netlist against the RTL (``make final-equiv``) has
-  been run on mainline's (run record *Equivalence of release 1.4's netlists*), not on the
-  derivative's.
+  been run on both (next section).
 * The bench's twelve runs took 24.52 s (mainline, 150 MHz), 24.70 s (133 MHz), 22.74 s (derivative,
   133 MHz) and 21.58 s (150 MHz) of the simulator's wall time together, with four configurations
   running side by side, within the 32 s that we allow.
@@ -66,3 +65,14 @@ Power on the workload, typical corner      23.00 mW               23.06 mW      
 Static IR drop, worst rail                 0.067%                 0.046%                 0.060%                 0.041%
 Standard-cell area                         691,410 um2            690,798 um2            same                   same
 =========================================  =====================  =====================  =====================  =====================
+
+Equivalence of the derivative's routed netlist
+----------------------------------------------
+
+``make LAYOUT=nw final-equiv`` on the RTL and scripts of commit 05e761a (the commits since change
+documents only), from an empty ``build/``, rebuilt the derivative to the same final DEF (SHA-256
+``909884912b7d03e6``) and proved its routed netlist equal to the RTL: 1,564 of 1,564 compare points
+compared and proved, verdict EQUIVALENT, exit 0, with registers free, ``scan_en`` held at 0 and
+the eight SRAMs compared at their pins, as for mainline's (run record *Equivalence of release 1.4's
+netlists*). The run writes to ``build/equiv_final``, the folder of mainline's proof, so the two
+cannot be kept side by side in one build.

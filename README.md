@@ -35,10 +35,10 @@ the fast corner, with sign-off's extracted parasitics and 5% OCV.
 Equivalence of the released netlists with the RTL: sign-off's `rtl` check passes with 218 of its
 16,831 compare points on random cycles in mainline and 213 in the derivative (no difference), and
 its `equiv` check proves each routed netlist equal to the synthesized one; our own check proves
-mainline's placed netlist (`make placed-equiv`, in CI) and routed netlist (`make final-equiv`)
-equal to the RTL at all 1,564 compare points ([Release 1.5](runs/release_6.rst), [Equivalence of
-release 1.4's netlists](runs/equiv_1.rst)). `make final-equiv` has not been run on the
-derivative's routed netlist.
+mainline's placed netlist (`make placed-equiv`, in CI) and both layouts' routed netlists (`make
+final-equiv`, `make LAYOUT=nw final-equiv`) equal to the RTL at all 1,564 compare points
+([Release 1.5](runs/release_6.rst), [Equivalence of release 1.4's netlists](runs/equiv_1.rst),
+[Release 1.6](runs/release_7.rst)).
 
 | Target | Required | Mainline, 150 MHz | Derivative, 150 MHz | Mainline, 133 MHz | Derivative, 133 MHz |
 |---|---|---|---|---|---|
