@@ -397,6 +397,79 @@ def overrun_limit(window_taps=DEFAULT_WINDOW_TAPS):
     return 2 * window_taps + 5
 
 
+# SRAM TIMING
+# Cycles count from the seg_end beat of slot L at the pins. Mainline has one CIR
+# SRAM for each antenna; the cost-down derivative keeps antennas 2m and 2m + 1
+# in SRAM m.
+
+CIR_SINGLE = 1
+CIR_PAIRS = 2
+
+FINDER_FIRST_ASK = 10           # after 2W, the finder's read of antenna 0 of tap 0
+FINDER_COMPARE_DELAY = 7        # read data in 3 cycles, alignment, two squarer stages, sum
+READ_DATA_DELAY = 3
+
+FinderRead = namedtuple("FinderRead", "tap antenna asked granted")
+
+
+def cir_sram(antenna, antennas_per_sram=CIR_SINGLE):
+    return antenna // antennas_per_sram
+
+
+def unload_write_cycles(end_cycle, window_taps=DEFAULT_WINDOW_TAPS):
+    """Cycles of an unload's W writes, from its own seg_end beat."""
+    return range(end_cycle + window_taps + 7, end_cycle + 2 * window_taps + 7)
+
+
+def sram_writes(closes, window_taps=DEFAULT_WINDOW_TAPS, antennas_per_sram=CIR_SINGLE):
+    """(SRAM, cycle) pairs written by the unloads of segments that close at
+    the given (seg_end cycle, antenna) pairs."""
+    return {(cir_sram(antenna, antennas_per_sram), cycle)
+            for end_cycle, antenna in closes for cycle in unload_write_cycles(end_cycle, window_taps)}
+
+
+def finder_timing(window_taps=DEFAULT_WINDOW_TAPS, closes=(), antennas_per_sram=CIR_SINGLE):
+    """Reads of the finder and the cycle of each tap's compare.
+
+    closes holds (seg_end cycle, antenna) of the segments that end after slot
+    L. A read is refused in every cycle in which an unload writes its SRAM and
+    is asked again in the next, and every later read and compare waits for it.
+    Returns the compare cycles of taps 0 to W - 1 and the reads in order."""
+    written = sram_writes(closes, window_taps, antennas_per_sram)
+    ask = 2 * window_taps + FINDER_FIRST_ASK
+    reads = []
+    compares = []
+    for tap in range(window_taps):
+        for antenna in range(ANTENNAS):
+            granted = ask
+            while (cir_sram(antenna, antennas_per_sram), granted) in written:
+                granted += 1
+            reads.append(FinderRead(tap, antenna, ask, granted))
+            ask = granted + 1
+        compares.append(granted + FINDER_COMPARE_DELAY)
+    return compares, reads
+
+
+def refused_reads(reads):
+    return [read for read in reads if read.granted > read.asked]
+
+
+def bridge_grant(antenna, request_cycle, window_taps=DEFAULT_WINDOW_TAPS, closes=(), reads=(),
+                 antennas_per_sram=CIR_SINGLE):
+    """First cycle from request_cycle in which a bridge read of a CIR word of
+    this antenna gets its SRAM: no unload writes it and no finder read is
+    granted on it. Read data follows READ_DATA_DELAY cycles later."""
+    sram = cir_sram(antenna, antennas_per_sram)
+    busy = sram_writes(closes, window_taps, antennas_per_sram)
+    for read in reads:
+        if cir_sram(read.antenna, antennas_per_sram) == sram:
+            busy.update((sram, cycle) for cycle in range(read.asked, read.granted + 1))
+    cycle = request_cycle
+    while (sram, cycle) in busy:
+        cycle += 1
+    return cycle
+
+
 # REGISTERS
 
 class Registers:

@@ -361,6 +361,91 @@ class OverrunBound(unittest.TestCase):
         self.assertTrue(result.frame.failed)
 
 
+class FinderTiming(unittest.TestCase):
+    taps = model.DEFAULT_WINDOW_TAPS
+
+    def test_compares_without_unloads(self):
+        for antennas_per_sram in (model.CIR_SINGLE, model.CIR_PAIRS):
+            compares, reads = model.finder_timing(self.taps, (), antennas_per_sram)
+            self.assertEqual(compares, [2 * self.taps + 22 + 6 * t for t in range(self.taps)])
+            self.assertEqual(model.refused_reads(reads), [])
+            self.assertEqual(reads[-1].asked, 8 * self.taps + 9)
+
+    def test_floor_stall_in_both_sets(self):
+        # slot 7 of floor_stall ends 151 cycles after slot 6: its writes meet
+        # the read of antenna 0 at tap 21, and no read of antenna 1
+        for antennas_per_sram in (model.CIR_SINGLE, model.CIR_PAIRS):
+            compares, reads = model.finder_timing(self.taps, [(151, 0)], antennas_per_sram)
+            self.assertEqual(compares[22], 224)
+            self.assertEqual(model.refused_reads(reads), [model.FinderRead(21, 0, 184, 206)])
+
+    def test_pair_refused(self):
+        compares, reads = model.finder_timing(self.taps, [(160, 0)], model.CIR_PAIRS)
+        self.assertEqual(compares[21:], [196, 226, 232])
+        self.assertEqual(model.refused_reads(reads), [model.FinderRead(22, 1, 191, 215)])
+
+    def test_mainline_rule_misses_the_pair(self):
+        # the same segment with one antenna to an SRAM refuses antenna 0 at
+        # tap 23 only, and the compare of tap 22 stays in cycle 202
+        compares, reads = model.finder_timing(self.taps, [(160, 0)], model.CIR_SINGLE)
+        self.assertEqual(compares[21:], [196, 202, 227])
+        self.assertEqual(model.refused_reads(reads), [model.FinderRead(23, 0, 196, 215)])
+
+    def test_pair_of_an_odd_antenna(self):
+        # antenna 5's writes refuse the read of antenna 4 that comes first
+        first = 2 * self.taps + 10 + 6 * 12 + 4
+        end = first - self.taps - 7
+        compares, reads = model.finder_timing(self.taps, [(end, 5)], model.CIR_PAIRS)
+        self.assertEqual(model.refused_reads(reads)[0], model.FinderRead(12, 4, first, first + self.taps))
+        self.assertEqual(compares[12], 2 * self.taps + 22 + 6 * 12 + self.taps)
+        compares, reads = model.finder_timing(self.taps, [(end, 5)], model.CIR_SINGLE)
+        self.assertEqual(model.refused_reads(reads)[0], model.FinderRead(12, 5, first + 1, first + self.taps))
+        self.assertEqual(compares[12], 2 * self.taps + 22 + 6 * 12 + self.taps - 1)
+
+    def test_latest_segment_that_moves(self):
+        for antennas_per_sram in (model.CIR_SINGLE, model.CIR_PAIRS):
+            for end, moved in ((7 * self.taps + 2, True), (7 * self.taps + 3, False)):
+                compares, _ = model.finder_timing(self.taps, [(end, 5)], antennas_per_sram)
+                self.assertEqual(compares[-1] > 8 * self.taps + 16, moved)
+
+    def test_each_refused_cycle_moves_the_rest(self):
+        rng = random.Random(11)
+        for _ in range(300):
+            antennas_per_sram = rng.choice((model.CIR_SINGLE, model.CIR_PAIRS))
+            closes = [(rng.randrange(40, 180), rng.randrange(6)) for _ in range(rng.randrange(1, 3))]
+            compares, reads = model.finder_timing(self.taps, closes, antennas_per_sram)
+            for tap in range(self.taps):
+                stalled = sum(read.granted - read.asked for read in reads[:6 * tap + 6])
+                self.assertEqual(compares[tap], 2 * self.taps + 22 + 6 * tap + stalled)
+            for read in model.refused_reads(reads):
+                written = model.sram_writes(closes, self.taps, antennas_per_sram)
+                sram = model.cir_sram(read.antenna, antennas_per_sram)
+                self.assertTrue(all((sram, cycle) in written for cycle in range(read.asked, read.granted)))
+                self.assertNotIn((sram, read.granted), written)
+
+    def test_bridge_wait(self):
+        # The longest wait is the finder's reads of the SRAM just before an
+        # unload's writes, the writes, and the refused reads after them: one
+        # antenna on each side in mainline, both of a pair in the derivative.
+        for antennas_per_sram, longest in ((model.CIR_SINGLE, self.taps + 2), (model.CIR_PAIRS, self.taps + 4)):
+            worst = 0
+            for end in range(2 * self.taps + 10 - self.taps - 7, 8 * self.taps + 10 - self.taps - 7):
+                closes = [(end, 0)]
+                _, reads = model.finder_timing(self.taps, closes, antennas_per_sram)
+                for antenna in (0, 1):
+                    for request in range(end + self.taps, end + self.taps + 8):
+                        grant = model.bridge_grant(antenna, request, self.taps, closes, reads, antennas_per_sram)
+                        worst = max(worst, grant - request)
+            self.assertEqual(worst, longest)
+
+    def test_bridge_waits_for_the_pair(self):
+        closes = [(0, 4)]
+        first = self.taps + 7
+        for antenna, grant in ((4, first + self.taps), (5, first + self.taps), (3, first + 2)):
+            self.assertEqual(model.bridge_grant(antenna, first + 2, self.taps, closes, (), model.CIR_PAIRS), grant)
+        self.assertEqual(model.bridge_grant(5, first + 2, self.taps, closes, (), model.CIR_SINGLE), first + 2)
+
+
 class Registers(unittest.TestCase):
     def test_mid_slot_write(self):
         registers = model.Registers()
