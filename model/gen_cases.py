@@ -1362,6 +1362,61 @@ def case_floor_stall(rng, window_taps):
     return writes, steering, stream
 
 
+def segment_ends(stream):
+    cycle = -1
+    ends = []
+    for beat in stream.beats:
+        cycle += beat.idle + 1
+        if beat.end:
+            ends.append(cycle)
+    return ends
+
+
+def case_pair_stall(rng, window_taps):
+    """The floor_stall frame, with slot 7 (the reference antenna 0) ending so
+    that its unload's first write comes in the cycle in which the finder asks
+    for antenna 1 of tap 22. Where one SRAM holds both antennas, that read and
+    the compare of tap 22 wait for the whole unload. With an SRAM for each
+    antenna the read of antenna 1 is granted and the compare keeps its cycle."""
+    floor = REJECT_FLOOR * FLOOR_STEP
+    rejecting = 22
+    reference = 0
+    pair = reference ^ 1
+    fixed, reads = model.finder_timing(window_taps)
+    asked = next(read.asked for read in reads if (read.tap, read.antenna) == (rejecting, pair))
+    gap = asked - window_taps - 7
+
+    writes, stream = exact_case(rng, REJECT_FLOOR)
+    schedule = model.schedule_slots(0x163088)
+    offsets = [10] * 8
+    options = ideal_frame_options(rng, schedule, reference, EXACT_BEATS, offsets,
+                                  [(rejecting, floor - FLOOR_STEP), (rejecting + 1, floor + FLOOR_STEP)])
+    options[7] = {"beats": options[7]["beats"][:1], "exact_gap": gap}
+    emit_frame(stream, rng, schedule, None, None, offsets, options=options)
+    stream.finish()
+    steering = steering_table(5, 40)
+    result = run_model(writes, steering, stream, window_taps)
+    check_rejected("pair_stall", result, [(rejecting + 1, False, True)])
+    require(result.frame_rejected == [[rejecting]], "pair_stall: rejecting taps %s" % result.frame_rejected)
+
+    # slot 7 against slot L = 6, as played
+    ends = segment_ends(stream)
+    require(len(ends) == model.SLOTS and ends[7] - ends[6] == gap,
+            "pair_stall: slot 7 ends %d cycles after slot 6, not %d" % (ends[7] - ends[6], gap))
+    closes = [(gap, reference)]
+    paired, paired_reads = model.finder_timing(window_taps, closes, model.CIR_PAIRS)
+    single, single_reads = model.finder_timing(window_taps, closes, model.CIR_SINGLE)
+    refused = model.refused_reads(paired_reads)
+    require(refused and (refused[0].tap, refused[0].antenna) == (rejecting, pair),
+            "pair_stall: first refused read %s" % (refused[:1],))
+    require(paired[rejecting] > fixed[rejecting] + 1,
+            "pair_stall: the compare of tap %d stays in cycle %d" % (rejecting, paired[rejecting]))
+    require(single[rejecting] == fixed[rejecting]
+            and all(read.antenna != pair for read in model.refused_reads(single_reads)),
+            "pair_stall: with an SRAM for each antenna the compare moves too")
+    return writes, steering, stream
+
+
 # UNLOAD BOUND CASES
 # A seg_start up to 2W + 5 cycles after the previous seg_end meets the running
 # unload. These cases put every gap of a frame exactly on one side of that
@@ -1488,6 +1543,7 @@ CASES = [
     ("floor_stall", case_floor_stall, 24),
     ("gap_taken", case_gap_taken, 25),
     ("gap_overrun", case_gap_overrun, 26),
+    ("pair_stall", case_pair_stall, 27),
 ]
 
 
