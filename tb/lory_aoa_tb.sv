@@ -183,6 +183,9 @@ module lory_aoa_tb;
   `include "lory_aoa_tb_ahb.svh"
   `include "lory_aoa_tb_resets.svh"
   `include "lory_aoa_tb_floor.svh"
+`ifdef LORY_CIR512
+  `include "lory_aoa_tb_cir512.svh"
+`endif
 
   // WATCHDOG
   initial begin

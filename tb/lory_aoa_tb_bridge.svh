@@ -133,6 +133,10 @@
         else
           transfer_access[i] = access;
       end
+`ifdef LORY_CIR512
+    end else if (!transfer_write[i] && transfer_addr[i] < 16'h3800) begin
+      cir_read_timed(i);
+`endif
     end
     bridge_closed_at = transfer_closed_at[i];
     bridge_timing_known = 1'b1;

@@ -72,6 +72,8 @@
   int     floor_set_next = 0;
   longint floor_set_cycle [FLOOR_SETS_MAX];
   longint floor_set_fixed [FLOOR_SETS_MAX];   // the cycle without refused reads
+  longint floor_read_asked [6 * FLOOR_SETS_MAX];     // finder reads, antenna a of tap t at 6t + a
+  longint floor_read_granted [6 * FLOOR_SETS_MAX];
   int     floor_close_total = 0;
   longint floor_close_cycle [FLOOR_CLOSES_MAX];
   int     floor_close_antenna [FLOOR_CLOSES_MAX];
@@ -463,6 +465,10 @@
         floor_search_starts(track_frames - 1, cycle);
       else if (line[78] && was_open && track_slot >= 0)
         floor_segment_closes(cycle, track_antenna);
+`ifdef LORY_CIR512
+      if (line[78] && was_open && track_slot >= 0)
+        cir_segment_closes(cycle, track_antenna);
+`endif
       beat_slot7_end = slot7_end;
       beat_measured_end = line[78] && measuring_segment;
       if (line[78])

@@ -3,7 +3,7 @@
   // cycle, and a clear takes effect at the end of the write's access cycle
   // unless a compare sets the bit in that cycle. The compare of tap t comes
   // in cycle 2W + 22 + 6t after slot L's seg_end beat, later by one cycle for
-  // every cycle in which an unload's write to the same antenna refuses the
+  // every cycle in which an unload's write to the same CIR SRAM refuses the
   // finder's read. The set is seen from the next cycle on.
   function automatic int floor_last_slot();
     return (shadow_mid_slot == 6) ? 5 : 6;
@@ -15,10 +15,19 @@
     return name.substr(name.len() - suffix.len(), name.len() - 1) == suffix;
   endfunction
 
+  // The cost-down derivative keeps antennas 2m and 2m + 1 in CIR SRAM m.
+  function automatic int cir_sram_of(input int antenna);
+`ifdef LORY_CIR512
+    return antenna / 2;
+`else
+    return antenna;
+`endif
+  endfunction
+
   // An unload writes its W words in cycles W + 7 to 2W + 6 after its seg_end beat.
   function automatic logic floor_unload_writes(input int antenna, input longint at);
     for (int i = 0; i < floor_close_total; i++)
-      if (floor_close_antenna[i] == antenna && at >= floor_close_cycle[i] + window_taps + 7
+      if (cir_sram_of(floor_close_antenna[i]) == cir_sram_of(antenna) && at >= floor_close_cycle[i] + window_taps + 7
           && at <= floor_close_cycle[i] + 2 * window_taps + 6)
         return 1'b1;
     return 1'b0;
@@ -32,8 +41,10 @@
     floor_set_total = 0;
     for (int t = 0; t < window_taps && t < FLOOR_SETS_MAX; t++) begin
       for (int a = 0; a < 6; a++) begin
+        floor_read_asked[6 * t + a] = ask;
         while (floor_unload_writes(a, ask))
           ask = ask + 1;
+        floor_read_granted[6 * t + a] = ask;
         if (a < 5)
           ask = ask + 1;
       end
@@ -368,6 +379,10 @@
       note($sformatf("%s: a read in cycle %0d after the held seg_end finds floor_rejected %b", name, reached, seen));
       check_equal($sformatf("%s: floor_rejected read in cycle %0d", name, reached), 64'(seen), 64'(step));
     end
+
+`ifdef LORY_CIR512
+    cir_readback(name);
+`endif
 
     // the whole case after a reset, with the steering table kept
     prepare_case(1'b0);

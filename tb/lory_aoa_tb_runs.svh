@@ -11,6 +11,9 @@
       $display("FIGURE unload_cycles %0d", unload_worst);
     floor_report();
     bridge_report();
+`ifdef LORY_CIR512
+    cir_report();
+`endif
     $display("run %s: %0d checks, %0d errors, %0d AHB transfers, longest AHB wait %0d hclk cycles",
              test_name, checks, errors, bus_transfers, u_ahb_monitor.longest_stall);
     if (errors == 0 && checks > 0)
