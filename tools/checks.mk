@@ -6,10 +6,9 @@ CHECKS_THREADS ?= 2
 CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS := $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v
-SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-	$(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-	$(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-CHECK_SIM_OPTIONS := -DFUNCTIONAL --threads $(CHECKS_THREADS)
+SRAM_MODELS := $(addprefix $(SRAM_MODEL_DIR)/,$(addsuffix .v,$(or $(SYNTH_MACROS),\
+	RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist) RM_IHPSG13_1P_core_behavioral_bm_bist))
+CHECK_SIM_OPTIONS := $(strip -DFUNCTIONAL $(addprefix -D,$(SYNTH_DEFINES)) --threads $(CHECKS_THREADS))
 
 .PHONY: checks scan-check xcheck gate-checks $(addprefix xcheck-,four_state two_state_random)
 

@@ -1,5 +1,6 @@
 #!/bin/sh
 # tools/equiv.sh NETLIST STAGES FOLDER WINDOW_TAPS BUDGET_S RTL_FILE..
+# MACROS and DEFINES in the environment name another memory set's SRAM cells and defines.
 set -eu
 netlist=$1
 stages=$2
@@ -13,9 +14,14 @@ parameters=
 if [ -n "$taps" ]; then
     parameters="-G WINDOW_TAPS=$taps"
 fi
-libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib"
+for define in ${DEFINES:-}; do
+    parameters="$parameters -D $define"
+done
+libs=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+for macro in ${MACROS:-RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}; do
+    libs="$libs
+$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib"
+done
 
 # INPUTS
 # eqcheck refuses inputs in its working folder and paths through links, so they go one

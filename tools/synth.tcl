@@ -1,15 +1,20 @@
 # Run from the project's root: gatesyn tools/synth.tcl NAME VALUE ..
-# Names: top, taps, sdc, netlist, stages, reports, threads, effort, files. An empty taps
-# keeps the default WINDOW_TAPS of the RTL.
+# Names: top, taps, defines, sdc, netlist, stages, reports, threads, effort, macros, memories,
+# instances, files. An empty taps keeps the default WINDOW_TAPS of the RTL. macros names the SRAM
+# cells, memories their wrapper modules and instances the wrappers that the floorplan places.
 array set option {
     top lory_aoa
     taps {}
+    defines {}
     sdc constraints/func.sdc
     netlist build/synth/lory_aoa.v
     stages build/synth/stages
     reports build/synth/reports
     threads 4
     effort medium
+    macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+    memories {lory_sram_256x32 lory_sram_256x48}
+    instances {u_cir0 u_cir1 u_cir2 u_cir3 u_cir4 u_cir5 u_steer0 u_steer1}
     files {}
 }
 array set option $argv
@@ -19,7 +24,7 @@ set_thread_count $option(threads)
 # LIBRARIES
 # The SRAM views come last, as the first library sets the units.
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set macros $option(macros)
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
@@ -49,19 +54,21 @@ set_design_rules -same_polarity
 # Units stay modules during the build so that every cell name starts with its unit's instance.
 # The netlist is written flat.
 set_flatten_separator /
-set units {
-    lory_input_stage lory_frame_control lory_sign_history lory_tap_bank lory_unload
-    lory_memory_access lory_sram_256x32 lory_sram_256x48 lory_first_path lory_drift
-    lory_steering lory_record lory_registers lory_ahb_slave lory_bridge_core
-}
+set units [list \
+    lory_input_stage lory_frame_control lory_sign_history lory_tap_bank lory_unload \
+    lory_memory_access {*}$option(memories) lory_first_path lory_drift \
+    lory_steering lory_record lory_registers lory_ahb_slave lory_bridge_core]
 set_keep_hierarchy $units
 
 # DESIGN
-set parameters {}
+set read_options {}
 if {$option(taps) ne ""} {
-    set parameters [list -parameter WINDOW_TAPS=$option(taps)]
+    set read_options [list -parameter WINDOW_TAPS=$option(taps)]
 }
-read_rtl -top $option(top) {*}$parameters -ignore_assertions {*}$option(files)
+foreach name $option(defines) {
+    lappend read_options -define $name
+}
+read_rtl -top $option(top) {*}$read_options -ignore_assertions {*}$option(files)
 read_sdc -read_dir /opt/signoff $option(sdc)
 
 synthesize -effort $option(effort) -stages $option(stages)
@@ -74,11 +81,20 @@ report_checks -path_count 20 > $option(reports)/paths.txt
 report_cell_usage -flat > $option(reports)/cells.txt
 
 # SRAM INSTANCES
-# The floorplan places the eight macros by these names.
-foreach name {u_cir0 u_cir1 u_cir2 u_cir3 u_cir4 u_cir5 u_steer0 u_steer1} {
+# The floorplan places the macros by these names, so a macro of another name is an error too.
+foreach name $option(instances) {
     if {![llength [get_cells -quiet $name/u_macro]]} {
         error "$name/u_macro is missing from the netlist"
     }
+}
+set found 0
+foreach cell [get_cells *] {
+    if {[get_property $cell is_macro]} {
+        incr found
+    }
+}
+if {$found != [llength $option(instances)]} {
+    error "the netlist holds $found SRAM macros, and [llength $option(instances)] are named for the floorplan"
 }
 
 # CELLS BY UNIT

@@ -18,6 +18,16 @@ SYNTH_SDC ?= constraints/func.sdc
 SYNTH_THREADS ?= 4
 SYNTH_EFFORT ?= medium
 
+# A memory set other than mainline's names its defines, SRAM cells, wrapper modules and placed
+# wrapper instances. Left empty, synthesis keeps mainline's six CIR SRAMs and the settings list
+# stays as it was.
+SYNTH_DEFINES ?=
+SYNTH_MACROS ?=
+SYNTH_MEMORIES ?=
+SYNTH_INSTANCES ?=
+SYNTH_MEMORY_OPTIONS = $(strip $(if $(SYNTH_DEFINES),defines "$(SYNTH_DEFINES)") $(if $(SYNTH_MACROS),macros "$(SYNTH_MACROS)") \
+	$(if $(SYNTH_MEMORIES),memories "$(SYNTH_MEMORIES)") $(if $(SYNTH_INSTANCES),instances "$(SYNTH_INSTANCES)"))
+
 # EQUIVALENCE
 EQUIV_DIR ?= build/equiv
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
@@ -34,7 +44,7 @@ synth: $(SYNTH_NETLIST)
 # CLK_PERIOD_NS, which synthesis gets from the layout's period, so the
 # period joins the list.
 SYNTH_PERIOD = $(if $(LAYOUT_PERIOD_NS), CLK_PERIOD_NS=$(LAYOUT_PERIOD_NS))
-SYNTH_SETTINGS = $(TOP) $(WINDOW_TAPS) $(SYNTH_SDC) $(SYNTH_EFFORT) $(RTL_FILES)$(SYNTH_PERIOD)
+SYNTH_SETTINGS = $(TOP) $(WINDOW_TAPS) $(SYNTH_SDC) $(SYNTH_EFFORT) $(RTL_FILES)$(SYNTH_PERIOD)$(if $(SYNTH_MEMORY_OPTIONS), $(SYNTH_MEMORY_OPTIONS))
 SYNTH_INPUTS = tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC) constraints/common.sdc
 
 $(SYNTH_DIR)/settings.txt: synth-settings
@@ -50,12 +60,13 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 $(SYNTH_DIR)/settings.txt
 	$(if $(LAYOUT_PERIOD_NS),CLK_PERIOD_NS=$(LAYOUT_PERIOD_NS)) $(SYNTH) tools/synth.tcl top $(TOP) taps "$(WINDOW_TAPS)" sdc $(SYNTH_SDC) \
 	    netlist $@ stages $(SYNTH_DIR)/stages reports $(SYNTH_DIR)/reports \
 	    threads $(SYNTH_THREADS) effort $(SYNTH_EFFORT) files "$(RTL_FILES)" \
+	    $(SYNTH_MEMORY_OPTIONS) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log
 	@column -t $(SYNTH_DIR)/reports/units.tsv
 
 equiv: $(EQUIV_NETLIST)
-	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" sh tools/equiv.sh $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) "$(WINDOW_TAPS)" \
+	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" MACROS="$(SYNTH_MACROS)" DEFINES="$(SYNTH_DEFINES)" sh tools/equiv.sh $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) "$(WINDOW_TAPS)" \
 	    $(EQUIV_BUDGET_S) $(RTL_FILES)
 
 # PLANTED FAULT
@@ -68,7 +79,7 @@ equiv-fault: $(EQUIV_NETLIST)
 	@test -n "$(EQUIV_FAULT)" || { echo "EQUIV_FAULT: instance, cell, new cell"; exit 1; }
 	@mkdir -p $(EQUIV_DIR)
 	python3 scripts/swap_cell.py $(EQUIV_NETLIST) $(EQUIV_DIR)/fault.v $(EQUIV_FAULT)
-	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" sh tools/equiv.sh $(EQUIV_DIR)/fault.v $(SYNTH_DIR)/stages $(EQUIV_DIR)/run \
+	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" MACROS="$(SYNTH_MACROS)" DEFINES="$(SYNTH_DEFINES)" sh tools/equiv.sh $(EQUIV_DIR)/fault.v $(SYNTH_DIR)/stages $(EQUIV_DIR)/run \
 	    "$(WINDOW_TAPS)" $(EQUIV_BUDGET_S) $(RTL_FILES); status=$$?; \
 	case $$status in \
 	    1|2) echo "planted fault $(EQUIV_FAULT): no pass (exit $$status)";; \
