@@ -74,6 +74,14 @@ LAYOUT_NAME := $(TOP)
 LAYOUT_SUFFIX :=
 endif
 
+# RTL FILES
+# Each memory set reads its own CIR SRAM wrapper and leaves the other out.
+ifeq ($(LAYOUT),cir512)
+RTL_FILES := $(filter-out rtl/lory_sram_256x32.sv,$(sort $(wildcard rtl/*.sv)))
+else
+RTL_FILES := $(filter-out rtl/lory_sram_512x32.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
 # The base layout is synthesized and built at the 150 MHz grade's period, and the same layout
 # is signed off at both clocks. CLK_PERIOD_NS alone sets the period of the checks that time it.
 LAYOUT_PERIOD_NS := $(or $(GRADE_PERIOD_$(GRADE)),$(GRADE_PERIOD_150))

@@ -293,11 +293,19 @@ module lory_aoa #(
   logic [31:0]      mem_write_data;
   logic             mem_done;
   logic [31:0]      mem_read_data;
+`ifdef LORY_CIR512
+  logic [2:0]       cir_sram_enable;
+  logic [2:0]       cir_sram_write;
+  logic [2:0][8:0]  cir_sram_address;
+  logic [31:0]      cir_sram_write_data;
+  logic [2:0][31:0] cir_sram_read_data;
+`else
   logic [5:0]       cir_sram_enable;
   logic [5:0]       cir_sram_write;
   logic [5:0][7:0]  cir_sram_address;
   logic [31:0]      cir_sram_write_data;
   logic [5:0][31:0] cir_sram_read_data;
+`endif
   logic [1:0]       steer_sram_enable;
   logic             steer_sram_write;
   logic [7:0]       steer_sram_address;
@@ -344,6 +352,40 @@ module lory_aoa #(
   );
 
   // CIR SRAMS
+`ifdef LORY_CIR512
+  lory_sram_512x32 u_cir01 (
+    .clk         (clk),
+    .rst_early_n (rst_early_n),
+    .scan_en     (scan_en),
+    .enable      (cir_sram_enable[0]),
+    .write       (cir_sram_write[0]),
+    .address     (cir_sram_address[0]),
+    .write_data  (cir_sram_write_data),
+    .read_data   (cir_sram_read_data[0])
+  );
+
+  lory_sram_512x32 u_cir23 (
+    .clk         (clk),
+    .rst_early_n (rst_early_n),
+    .scan_en     (scan_en),
+    .enable      (cir_sram_enable[1]),
+    .write       (cir_sram_write[1]),
+    .address     (cir_sram_address[1]),
+    .write_data  (cir_sram_write_data),
+    .read_data   (cir_sram_read_data[1])
+  );
+
+  lory_sram_512x32 u_cir45 (
+    .clk         (clk),
+    .rst_early_n (rst_early_n),
+    .scan_en     (scan_en),
+    .enable      (cir_sram_enable[2]),
+    .write       (cir_sram_write[2]),
+    .address     (cir_sram_address[2]),
+    .write_data  (cir_sram_write_data),
+    .read_data   (cir_sram_read_data[2])
+  );
+`else
   lory_sram_256x32 u_cir0 (
     .clk         (clk),
     .rst_early_n (rst_early_n),
@@ -409,6 +451,7 @@ module lory_aoa #(
     .write_data  (cir_sram_write_data),
     .read_data   (cir_sram_read_data[5])
   );
+`endif
 
   // STEERING SRAMS
   lory_sram_256x48 u_steer0 (

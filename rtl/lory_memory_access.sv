@@ -36,11 +36,19 @@ module lory_memory_access (
   output logic [31:0]           mem_read_data,
 
   // CIR SRAMS
+`ifdef LORY_CIR512
+  output logic [2:0]            cir_sram_enable,
+  output logic [2:0]            cir_sram_write,
+  output logic [2:0][8:0]       cir_sram_address,
+  output logic [31:0]           cir_sram_write_data,
+  input  logic [2:0][31:0]      cir_sram_read_data,
+`else
   output logic [5:0]            cir_sram_enable,
   output logic [5:0]            cir_sram_write,
   output logic [5:0][7:0]       cir_sram_address,
   output logic [31:0]           cir_sram_write_data,
   input  logic [5:0][31:0]      cir_sram_read_data,
+`endif
 
   // STEERING SRAMS
   output logic [1:0]            steer_sram_enable,
@@ -51,10 +59,17 @@ module lory_memory_access (
   input  logic [1:0][47:0]      steer_sram_read_data
 );
 
+`ifdef LORY_CIR512
+  logic [2:0] unload_hit;
+  logic [2:0] post_hit;
+  logic [2:0] bridge_hit;
+  logic [2:0] bridge_cir_grant;
+`else
   logic [5:0] unload_hit;
   logic [5:0] post_hit;
   logic [5:0] bridge_hit;
   logic [5:0] bridge_cir_grant;
+`endif
   logic [1:0] bridge_steer_hit;
   logic       bridge_ready;
   logic       bridge_issue;
@@ -83,6 +98,30 @@ module lory_memory_access (
 
   // CIR ARBITRATION
   // Unload writes are never refused, post-processing reads come next, the bridge takes what is left.
+`ifdef LORY_CIR512
+  // Antennas 2m and 2m+1 share SRAM m, at words 0 to 255 and 256 to 511. An unload of either
+  // antenna holds the macro, so it refuses post-processing reads and bridge accesses of both.
+  always_comb begin
+    for (int m = 0; m < 3; m++) begin
+      unload_hit[m]       = cir_write_enable && cir_write_antenna[2:1] == 2'(m);
+      post_hit[m]         = cir_read_request && cir_read_antenna[2:1] == 2'(m);
+      bridge_hit[m]       = bridge_ready && !mem_steer && mem_antenna[2:1] == 2'(m);
+      bridge_cir_grant[m] = bridge_hit[m] && !unload_hit[m] && !post_hit[m];
+      cir_sram_enable[m]  = unload_hit[m] || post_hit[m] || bridge_hit[m];
+      cir_sram_write[m]   = unload_hit[m];
+      if (unload_hit[m]) begin
+        cir_sram_address[m] = {cir_write_antenna[0], cir_write_address};
+      end else if (post_hit[m]) begin
+        cir_sram_address[m] = {cir_read_antenna[0], cir_read_address};
+      end else begin
+        cir_sram_address[m] = {mem_antenna[0], mem_address};
+      end
+    end
+  end
+
+  assign cir_sram_write_data = cir_write_data;
+  assign cir_read_grant      = cir_read_request && !(cir_write_enable && cir_write_antenna[2:1] == cir_read_antenna[2:1]);
+`else
   always_comb begin
     for (int a = 0; a < 6; a++) begin
       unload_hit[a]       = cir_write_enable && cir_write_antenna == 3'(a);
@@ -103,6 +142,7 @@ module lory_memory_access (
 
   assign cir_sram_write_data = cir_write_data;
   assign cir_read_grant      = cir_read_request && !(cir_write_enable && cir_write_antenna == cir_read_antenna);
+`endif
 
   // STEERING ARBITRATION
   // Bridge reads and writes of the steering table address one antenna lane.
@@ -151,7 +191,11 @@ module lory_memory_access (
   end
 
   assign cir_read_valid  = post_stage[2];
+`ifdef LORY_CIR512
+  assign cir_read_data   = cir_sram_read_data[post_antenna[2][2:1]];
+`else
   assign cir_read_data   = cir_sram_read_data[post_antenna[2]];
+`endif
   assign steer_read_data = {steer_sram_read_data[1], steer_sram_read_data[0]};
 
   assign mem_done        = bridge_stage[2];
@@ -162,7 +206,11 @@ module lory_memory_access (
     if (bridge_steer[2]) begin
       mem_read_data = {16'd0, done_steer_word[16*done_lane+:16]};
     end else begin
+`ifdef LORY_CIR512
+      mem_read_data = cir_sram_read_data[bridge_antenna[2][2:1]];
+`else
       mem_read_data = cir_sram_read_data[bridge_antenna[2]];
+`endif
     end
   end
 
