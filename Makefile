@@ -44,13 +44,16 @@ endif
 # synthesized netlist and constraints, with its own floorplan hooks in flow/nw, its build in
 # build/nw and its sign-off configurations. Mainline's layout, with the north-east notch, is the
 # default and keeps build/flow.
+# LAYOUT=cir512 builds the cost-down chip, whose three 512-word CIR SRAMs each hold two antennas.
+# Its RTL is mainline's with LORY_CIR512 defined, synthesized into build/cir512/synth, and its
+# floorplan hooks are in flow/cir512.
 LAYOUT ?=
 ifneq ($(LAYOUT),)
-ifneq ($(LAYOUT),nw)
-$(error LAYOUT must be nw or empty)
+ifeq ($(filter $(LAYOUT),nw cir512),)
+$(error LAYOUT must be nw, cir512 or empty)
 endif
 ifneq ($(GRADE),)
-$(error the derivative layout has no grade build: set LAYOUT or GRADE, not both)
+$(error the derivative layouts have no grade build: set LAYOUT or GRADE, not both)
 endif
 LAYOUT_NAME := $(TOP)_$(LAYOUT)
 LAYOUT_BUILD := build/$(LAYOUT)
@@ -64,11 +67,22 @@ HANDOFF_DIR := $(CURDIR)/$(LAYOUT_BUILD)/handoff
 CONFIG := signoff/$(LAYOUT_NAME).toml
 CONFIG_150 := signoff/$(LAYOUT_NAME)_150.toml
 LAYOUT_SUFFIX := _$(LAYOUT)
-LAYOUT_NOTCH := north-west
 LAYOUT_LIMITS := $(CURDIR)/signoff/$(LAYOUT_NAME).limits.toml
 SCAN_LOG := $(LAYOUT_BUILD)/flow/logs/ihp-sg13g2/$(TOP)/base/3_3_place_gp.log
 SCAN_FLOW_DIR := $(LAYOUT_BUILD)/flow
 CHECKS_DIR := $(LAYOUT_BUILD)/checks
+ifeq ($(LAYOUT),nw)
+LAYOUT_NOTCH := north-west
+endif
+ifeq ($(LAYOUT),cir512)
+SYNTH_DIR := $(LAYOUT_BUILD)/synth
+LAYOUT_NETLIST := $(CURDIR)/$(SYNTH_DIR)/$(TOP).v
+SYNTH_DEFINES := LORY_CIR512
+SYNTH_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+SYNTH_MEMORIES := lory_sram_512x32 lory_sram_256x48
+SYNTH_INSTANCES := u_cir01 u_cir23 u_cir45 u_steer0 u_steer1
+EQUIV_DIR := $(LAYOUT_BUILD)/equiv
+endif
 else
 LAYOUT_NAME := $(TOP)
 LAYOUT_SUFFIX :=
@@ -97,7 +111,7 @@ include tools/spares.mk
 $(LAYOUT_NETLIST): $(SYNTH_NETLIST) ;
 
 
-.PHONY: ci-nw help cases check-cases cases-check sram-window-check grade-design-check model-test bench mutants coverage early floorplan-check placed-equiv final-equiv equiv-faults power-sources handoff ci signoff mutant-proofs abstract-check bench-150
+.PHONY: ci-nw ci-cir512 help cases check-cases cases-check sram-window-check grade-design-check model-test bench mutants coverage early floorplan-check placed-equiv final-equiv equiv-faults power-sources handoff ci signoff mutant-proofs abstract-check bench-150
 
 help:
 	@echo "make model-test check-cases bench mutants coverage xcheck synth flow-place floorplan-check placed-equiv scan-check early ci signoff targets"
@@ -132,9 +146,11 @@ bench-150:
 sram-window-check:
 	python3 tests/targets/sram_window.py
 
-# The grade's description differs from design.json in clk's period alone.
+# The grade's description differs from design.json in clk's period alone, and the cost-down chip's
+# pair differs the same way.
 grade-design-check:
 	python3 scripts/check_grade_design.py design.json design_150.json 6.667
+	python3 scripts/check_grade_design.py design_cir512.json design_cir512_150.json 6.667
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
@@ -269,11 +285,15 @@ grade-paths: $(PLACED_DEF) $(CTS_DEF) scripts/grade_timing.tcl scripts/grade_pat
 	done
 
 # CONTINUOUS INTEGRATION
-ci: model-test check-cases cases-check sram-window-check grade-design-check bench bench-150 mutants coverage xcheck gate-checks mutant-proofs synth flow-place floorplan-check placed-equiv scan-check-placed early ci-nw
+ci: model-test check-cases cases-check sram-window-check grade-design-check bench bench-150 mutants coverage xcheck gate-checks mutant-proofs synth flow-place floorplan-check placed-equiv scan-check-placed early ci-nw ci-cir512
 
 # The derivative layout from the same synthesized netlist, to placement and its early sign-off.
 ci-nw: synth
 	$(MAKE) --no-print-directory LAYOUT=nw flow-place floorplan-check scan-check-placed early
+
+# The cost-down chip's synthesis and reset check.
+ci-cir512:
+	$(MAKE) --no-print-directory LAYOUT=cir512 synth xcheck
 
 # HAND-OFF VIEWS
 handoff: flow-handoff

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compares the 150 MHz grade's design description with the mainline one.
+"""Compares a 150 MHz grade's design description with its base, mainline's or the cost-down chip's.
 
 The two must be equal in every key but the period and target of clk, which the grade sets to its
 own figure. Exits 1 with the keys that differ otherwise, and on a file that can't be read.
@@ -47,7 +47,7 @@ def main():
         print(f"FAIL grade design: {line}")
     if bad:
         return 1
-    print(f"grade design: equal to the mainline description but for clk at {period} ns ({len(left)} keys)")
+    print(f"grade design: {sys.argv[2]} equal to {sys.argv[1]} but for clk at {period} ns ({len(left)} keys)")
     return 0
 
 
