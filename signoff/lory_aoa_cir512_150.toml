@@ -1,0 +1,127 @@
+# THE COST-DOWN CHIP AT 150 MHZ
+# The design of signoff/lory_aoa_150.toml with LORY_CIR512 defined, whose three 512-word CIR
+# SRAMs each hold two antennas, with the same modes, crossings and checks, under its own limits
+# at the 150 MHz grade's clock.
+include = ["signoff/lory_aoa_cir512_150.limits.toml", "signoff/lory_aoa_cir512.power.toml"]
+design = "design_cir512_150.json"
+
+[files]
+synth = "build/cir512/synth/lory_aoa.v"
+def = "build/cir512/flow/lory_aoa_final.def"
+gds = "build/cir512/flow/lory_aoa_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_NS = "6.667" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_NS = "6.667" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.first", "u_ahb.u_core_reset.first"]
+modes = ["func"]
+reason = "core reset pin; two-flop synchronizers on clk and on hclk, assertion and release both synchronous"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_bridge.u_fabric_reset.first"]
+modes = ["func"]
+reason = "AHB reset into the clk half of the bridge, through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bridge_request", "u_bridge.bridge_acknowledge"]
+reason = "four-phase handshake of the bridge: request and acknowledge, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.bridge_write", "u_ahb.bridge_write_data", "u_ahb.bridge_address"]
+reason = "holding registers of the hclk half, stable while the request is high; the clk half copies them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.bridge_read_data"]
+reason = "read data holding register of the clk half, stable while the acknowledge is high; the hclk half takes it when the synchronized acknowledge rises"
+
+# In shift mode scan_mode bypasses the reset synchronizers, so rst_n and hresetn reach the reset
+# pins of both halves directly. With scan_en free there, the search takes it as 0 and finds them.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in shift mode; the tester drives rst_n and hresetn straight to the reset pins of both halves and holds them high while it shifts and captures, and the bypass paths are bounded by 16 ns and one clk period"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_trans[0]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "the slave treats bursts as single transfers and needs neither protection nor lock; NONSEQ and SEQ are told from IDLE and BUSY by ahb_trans[1]; no register is wider than 24 bits and steering words take 16"
+
+# FAULTS
+# Each of the project's own checks fails on a planted fault. The layout's faults and hand-off
+# views wait for the chip's layout. The gate checks, as a second bench and in reader_late_reset,
+# bind to the six 256-word wrappers, so they are left out until they know the chip's three.
+[[fault]]
+name = "unreset_valid"
+patch = "tests/faults/unreset_valid.patch"
+command = "make --no-print-directory LAYOUT=cir512 xcheck-four_state"
+says = "RESET XCHECK FAILED"
+
+[[fault]]
+name = "floor_ignored"
+patch = "tests/faults/floor_ignored.patch"
+fails = "bench"
+
+# The finder never reports a floor rejection: the floor cases, which expect floor_rejected set,
+# fail the bench.
+[[fault]]
+name = "floor_rejected_ignored"
+patch = "tests/faults/floor_rejected_ignored.patch"
+fails = "bench"
+
+# A clear of floor_rejected wins over a set in the same cycle: the floor_clear probe's clear in
+# the cycle of the set leaves the bit 0.
+[[fault]]
+name = "floor_clear_wins"
+patch = "tests/faults/floor_clear_wins.patch"
+fails = "bench"
+
+# floor_rejected is set a cycle after the compare that sets it: the floor_clear probe finds the
+# set a cycle after the compare of tap 10, and reads in that cycle find the bit still clear.
+[[fault]]
+name = "floor_rejected_late"
+patch = "tests/faults/floor_rejected_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "early_core_reset"
+patch = "tests/faults/early_core_reset.patch"
+fails = "bench"
+release = true
+
+# GOALS
+# Power on the workload at the typical corner, as the specification derives it for release 1.2.
+[[goal]]
+figure = "power_mw"
+max = 27.0
