@@ -120,38 +120,50 @@
   // READBACK WHILE THE DATAPATH HOLDS THE SRAM
   // The case plays again with no other AHB traffic. Once an unload has
   // started writing, one word of its pair's window is read, with the access
-  // aimed into the writes. While the finder runs, antennas 0 to 5 are read
-  // in turn, each aimed at a cycle in which the finder asks for a word of the
-  // same SRAM. Each read must return the case's word and get its SRAM in the
-  // first cycle that the unloads and the finder leave free.
-  task automatic cir_aimed_read(input string label, input int antenna, input int word, input longint earliest,
-                                input longint latest, input longint base, output logic done);
-    realtime address_edge;
-    longint  access;
-    longint  target;
-    longint  expected;
-    int      sram;
-    done = 1'b0;
-    sram = cir_sram_of(antenna);
+  // aimed into the writes. While the finder runs, each antenna is read with
+  // the access aimed at a cycle in which the finder asks for a word of its
+  // SRAM. Each read must return the case's word and get its SRAM in the first
+  // cycle that the unloads and the finder leave free.
+  // At 150 MHz an hclk period is close to three clk cycles, so the access
+  // cycles of one play keep one residue modulo 3 and reach two of the three
+  // SRAMs, and the edges that aim_transfer passes over drift past slowly. The
+  // plays therefore start one cycle apart and repeat until every read is in.
+  localparam int CIR_READBACK_PLAYS = 6;
 
-    // an access in a cycle that the SRAM is busy
-    repeat (2) hclk_edge();
+  logic cir_unload_wanted [CIR_CLOSES_MAX];
+  logic cir_unload_read [CIR_CLOSES_MAX];
+  logic cir_finder_read [6];
+
+  // The first access from earliest that finds the SRAM of a wanted antenna
+  // busy, or none up to latest.
+  task automatic cir_aim(input logic [5:0] wanted, input longint earliest, input longint latest,
+                         output realtime address_edge, output longint access, output int antenna);
+    longint target;
+    antenna = -1;
     target = earliest;
     forever begin
       aim_transfer(target, address_edge, access);
-      if (access > latest || cir_sram_busy(sram, access))
-        break;
+      if (access > latest)
+        return;
+      for (int a = 0; a < 6; a++)
+        if (wanted[a] && cir_sram_busy(cir_sram_of(a), access)) begin
+          antenna = a;
+          return;
+        end
       target = access + 1;
     end
-    if (access > latest)
-      return;
+  endtask
 
+  task automatic cir_aimed_read(input string label, input int antenna, input int word, input realtime address_edge,
+                                input longint base, output logic timed);
+    longint access;
+    longint expected;
+    timed = 1'b0;
     #(address_edge - hclk_period_seen + DRIVE_DELAY_NS - $realtime);
     cir_read_access[0] = -1;
     transfers_clear();
     transfer_push_read(cir_address(antenna, word));
     bus_run(1'b1);
-    done = 1'b1;
     cir_reads_aimed = cir_reads_aimed + 1;
     checks = checks + 1;
     if (transfer_resp[0] !== 1'b0 || bus_aborted) begin
@@ -160,10 +172,9 @@
     end
     check_equal($sformatf("%s: CIR antenna %0d word %0d", label, antenna, word), 64'(transfer_rdata[0]),
                 64'(cir_expect[antenna][word]));
-    if (cir_read_access[0] < 0) begin
-      note($sformatf("%s: CIR read of antenna %0d word %0d at meeting edges, not timed", label, antenna, word));
+    if (cir_read_access[0] < 0)
       return;
-    end
+    timed = 1'b1;
     access = cir_read_access[0];
     expected = cir_expected_grant(antenna, access);
     if (expected > access)
@@ -189,42 +200,80 @@
     return -1;
   endfunction
 
-  task automatic cir_readback_play(input string name, inout int next_antenna);
-    int     seen;
-    int     pair;
-    int     word;
-    int     tap;
-    longint close;
-    longint last_ask;
-    logic   done;
+  // Tap of the finder's read of the SRAM at that cycle.
+  function automatic int cir_finder_tap(input int sram, input longint at);
+    for (int r = 0; r < 6 * window_taps && r < 6 * FLOOR_SETS_MAX; r++)
+      if (cir_sram_of(r % 6) == sram && at >= floor_read_asked[r] && at <= floor_read_granted[r])
+        return r / 6;
+    return 0;
+  endfunction
 
+  task automatic cir_unload_pair_read(input string name, input int index);
+    longint  close;
+    longint  access;
+    realtime address_edge;
+    int      pair;
+    int      word;
+    int      antenna;
+    logic    timed;
+    close = cir_close_cycle[index % CIR_CLOSES_MAX];
+    pair = cir_close_antenna[index % CIR_CLOSES_MAX] ^ 1;
+    word = cir_final_word(pair, (track_frames - 1) % 2, index * 7);
+    if (word < 0 || index >= CIR_CLOSES_MAX || cir_unload_read[index])
+      return;
+    cir_unload_wanted[index] = 1'b1;
+    repeat (2) hclk_edge();
+    cir_aim(6'b1 << pair, close + window_taps + 9, close + 2 * window_taps + 3, address_edge, access, antenna);
+    if (antenna < 0)
+      return;
+    cir_aimed_read($sformatf("%s, cycles after the seg_end of antenna %0d", name, pair ^ 1), pair, word, address_edge,
+                   close, timed);
+    if (!timed)
+      return;
+    cir_unload_read[index] = 1'b1;
+    checks = checks + 1;
+    if (cir_grant_high[0] < close + 2 * window_taps + 7)
+      fail($sformatf("%s: CIR read of antenna %0d got its SRAM in cycle %0d, during the unload of antenna %0d that writes until cycle %0d",
+                     name, pair, cir_grant_high[0], pair ^ 1, close + 2 * window_taps + 6));
+  endtask
+
+  task automatic cir_finder_pass_read(input string name, input longint last_ask);
+    realtime     address_edge;
+    longint      access;
+    logic [5:0]  wanted;
+    int          antenna;
+    int          word;
+    logic        timed;
+    for (int a = 0; a < 6; a++)
+      wanted[a] = !cir_finder_read[a];
+    repeat (2) hclk_edge();
+    cir_aim(wanted, floor_search_start + 2 * window_taps + 10, last_ask, address_edge, access, antenna);
+    if (antenna < 0)
+      return;
+    word = ((track_frames - 1) % 2) * 128 + cir_finder_tap(cir_sram_of(antenna), access);
+    cir_aimed_read($sformatf("%s, cycles after the seg_end of slot %0d", name, floor_last_slot()), antenna, word,
+                   address_edge, floor_search_start, timed);
+    if (timed && cir_expected_grant(antenna, cir_read_access[0]) > cir_read_access[0])
+      cir_finder_read[antenna] = 1'b1;
+  endtask
+
+  task automatic cir_readback_play(input string name, input int delay);
+    int     seen;
+    longint last_ask;
     prepare_case(1'b0);
     cir_close_total = 0;
     seen = 0;
+    idle_cycles(delay);
     start_stim();
     while (!stim_done) begin
       last_ask = floor_search_start + 2 * window_taps + 10 + 6 * (window_taps - 1);
       if (seen < cir_close_total) begin
-        close = cir_close_cycle[seen % CIR_CLOSES_MAX];
-        pair = cir_close_antenna[seen % CIR_CLOSES_MAX] ^ 1;
-        word = cir_final_word(pair, (track_frames - 1) % 2, seen * 7);
-        if (word >= 0) begin
-          cir_aimed_read($sformatf("%s, cycles after the seg_end of antenna %0d", name, pair ^ 1), pair, word,
-                         close + window_taps + 9, close + 2 * window_taps + 3, close, done);
-          checks = checks + 1;
-          if (done && cir_read_access[0] >= 0 && cir_grant_high[0] < close + 2 * window_taps + 7)
-            fail($sformatf("%s: CIR read of antenna %0d got its SRAM in cycle %0d, during the unload of antenna %0d that writes until cycle %0d",
-                           name, pair, cir_grant_high[0], pair ^ 1, close + 2 * window_taps + 6));
-        end
+        cir_unload_pair_read(name, seen);
         seen = seen + 1;
-      end else if (floor_search_start >= 0 && next_antenna < 6 && cycle < last_ask) begin
-        tap = int'((cycle - floor_search_start - 2 * window_taps - 10) / 6);
-        tap = (tap < 0) ? 0 : (tap + 2 >= window_taps) ? window_taps - 1 : tap + 2;
-        cir_aimed_read($sformatf("%s, cycles after the seg_end of slot %0d", name, floor_last_slot()), next_antenna,
-                       ((track_frames - 1) % 2) * 128 + tap, floor_search_start + 2 * window_taps + 10, last_ask,
-                       floor_search_start, done);
-        if (done && cir_read_access[0] >= 0 && cir_expected_grant(next_antenna, cir_read_access[0]) > cir_read_access[0])
-          next_antenna = next_antenna + 1;
+      end else if (floor_search_start >= 0 && cycle < last_ask
+                   && !(cir_finder_read[0] && cir_finder_read[1] && cir_finder_read[2] && cir_finder_read[3]
+                        && cir_finder_read[4] && cir_finder_read[5])) begin
+        cir_finder_pass_read(name, last_ask);
       end else begin
         hclk_edge();
       end
@@ -235,15 +284,35 @@
   endtask
 
   task automatic cir_readback(input string name);
-    int antenna;
     int plays;
-    antenna = 0;
-    plays = 0;
-    while (antenna < 6 && plays < 4) begin
-      cir_readback_play(name, antenna);
-      plays = plays + 1;
+    int finder_done;
+    int unload_wanted;
+    int unload_done;
+    foreach (cir_unload_wanted[i]) begin
+      cir_unload_wanted[i] = 1'b0;
+      cir_unload_read[i] = 1'b0;
     end
-    note($sformatf("%s: CIR readback in %0d plays, antennas 0 to %0d read while the finder asked for their SRAM",
-                   name, plays, antenna - 1));
-    check_equal({name, ": antennas read while the finder held their SRAM"}, 64'(antenna), 64'd6);
+    foreach (cir_finder_read[a])
+      cir_finder_read[a] = 1'b0;
+    plays = 0;
+    do begin
+      cir_readback_play(name, plays);
+      plays = plays + 1;
+      finder_done = 0;
+      unload_wanted = 0;
+      unload_done = 0;
+      foreach (cir_finder_read[a])
+        finder_done = finder_done + int'(cir_finder_read[a]);
+      foreach (cir_unload_wanted[i]) begin
+        unload_wanted = unload_wanted + int'(cir_unload_wanted[i]);
+        unload_done = unload_done + int'(cir_unload_read[i]);
+      end
+    end while ((finder_done < 6 || unload_done < unload_wanted) && plays < CIR_READBACK_PLAYS);
+    note($sformatf("%s: CIR readback in %0d plays, %0d antennas read while the finder asked for their SRAM, %0d of %0d pair windows read during an unload",
+                   name, plays, finder_done, unload_done, unload_wanted));
+    check_equal({name, ": antennas read while the finder held their SRAM"}, 64'(finder_done), 64'd6);
+    check_equal({name, ": pair windows read during an unload"}, 64'(unload_done), 64'(unload_wanted));
+    checks = checks + 1;
+    if (unload_wanted == 0)
+      fail({name, ": no unload had a written pair window to read"});
   endtask
