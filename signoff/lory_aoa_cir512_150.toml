@@ -120,6 +120,20 @@ patch = "tests/faults/early_core_reset.patch"
 fails = "bench"
 release = true
 
+# An unload refuses the finder's reads of its own antenna alone, as in mainline: pair_stall's
+# compare of tap 22 keeps cycle 202, so its read a cycle later finds floor_rejected set.
+[[fault]]
+name = "pair_read_granted"
+patch = "tests/faults/pair_read_granted.patch"
+fails = "bench"
+
+# A bridge read waits for an unload of its own antenna alone: the stall runs' reads of a pair's
+# window during its unload get the SRAM at once and return the word being written.
+[[fault]]
+name = "pair_bridge_granted"
+patch = "tests/faults/pair_bridge_granted.patch"
+fails = "bench"
+
 # GOALS
 # Power on the workload at the typical corner, as the specification derives it for release 1.2.
 [[goal]]
