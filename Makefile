@@ -291,9 +291,9 @@ ci: model-test check-cases cases-check sram-window-check grade-design-check benc
 ci-nw: synth
 	$(MAKE) --no-print-directory LAYOUT=nw flow-place floorplan-check scan-check-placed early
 
-# The cost-down chip's synthesis and reset check.
+# The cost-down chip's bench at both clocks, synthesis and reset check.
 ci-cir512:
-	$(MAKE) --no-print-directory LAYOUT=cir512 synth xcheck
+	$(MAKE) --no-print-directory LAYOUT=cir512 bench bench-150 synth xcheck
 
 # HAND-OFF VIEWS
 handoff: flow-handoff
