@@ -117,7 +117,7 @@ names them with their versions and the steps that each one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` (`.ci/run`) | model and case checks, both benches, mutants, coverage, reset and clock gate checks, mutant proofs, synthesis, placement and its checks, early sign-off, for mainline's layout and the derivative's, and the cost-down chip's synthesis and reset check |
+| `make ci` (`.ci/run`) | model and case checks, both benches, mutants, coverage, reset and clock gate checks, mutant proofs, synthesis, placement and its checks, early sign-off, for mainline's layout and the derivative's, and the cost-down chip's benches, synthesis and reset check |
 | `make bench`, `make bench-150` | lock, design and bench under `signoff/lory_aoa.toml` (133 MHz) and `signoff/lory_aoa_150.toml` |
 | `make grade-design-check` | `design_150.json` against `design.json`, and `design_cir512_150.json` against `design_cir512.json`, each pair differing in `clk`'s period alone |
 | `make cases`, `make cases-check` | write `tests/cases/` from the model, or check that they are its output |
@@ -132,6 +132,7 @@ names them with their versions and the steps that each one runs.
 | `make LAYOUT=nw handoff` | the derivative layout's views, named `lory_aoa_nw*`, with Liberty for both grades, into `build/nw/handoff/` |
 | `make LAYOUT=nw flow-place` ... `flow-final`, `floorplan-check`, `early`, `targets` | the same steps for the derivative layout, in `build/nw/`, from the same synthesized netlist |
 | `make LAYOUT=cir512 synth`, `xcheck`, `equiv` | the cost-down chip, whose three 512-word CIR SRAMs hold two antennas each (RTL define `LORY_CIR512`): synthesis into `build/cir512/synth/`, its reset check and its netlist proved equal to its RTL |
+| `make LAYOUT=cir512 bench`, `bench-150` | the cost-down chip's bench at both clocks, with `LORY_CIR512` defined for the testbench too: the finder's reads refused by an unload of either antenna of an SRAM, the pair_stall case, and CIR reads timed against the SRAM they wait for |
 | `make signoff` | both layouts to GDS, their hand-off views, our own checks, all four sign-off configurations side by side (`SIGNOFF_FLAGS=--release` for the release bars, `SIGNOFF_CORES=4` each on 15 cores) and the targets that sign-off does not measure for both layouts at both clocks (`make targets`) |
 | `make handoff-release RELEASE=N` | copy the abstract, Liberty models and SDCs of both grades, for mainline's layout and the derivative's, into `handoff/` under a release's name |
 
