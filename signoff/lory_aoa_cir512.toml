@@ -79,9 +79,21 @@ what = "unread_input"
 names = ["ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_trans[0]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
 reason = "the slave treats bursts as single transfers and needs neither protection nor lock; NONSEQ and SEQ are told from IDLE and BUSY by ahb_trans[1]; no register is wider than 24 bits and steering words take 16"
 
+# GATE CHECKS
+# The clock gate checks as a second bench, for the mutation and coverage runs, as in mainline. In
+# this form they bind to every gate cell and compare the design with a copy whose gates are held
+# open, so they need nothing of the CIR wrappers and run on the chip's three.
+[[extra_bench]]
+top = "lory_aoa_tb"
+files = ["tb/lory_ahb_monitor.sv", "tb/lory_aoa_tb.sv", "tests/review/gate_checks.sv"]
+inc = ["tb"]
+defines = ["GATE_CHECKS_IN_BENCH", "LORY_CIR512"]
+plusargs = ["+test=markers,antenna"]
+timescale = "1ns/1ps"
+
 # FAULTS
 # Each of the project's own checks fails on a planted fault. The layout's faults and hand-off
-# views wait for the chip's layout. The gate checks, as a second bench and in reader_late_reset,
+# views wait for the chip's layout. The gate checks of make gate-checks and of reader_late_reset
 # bind to the six 256-word wrappers, so they are left out until they know the chip's three.
 [[fault]]
 name = "unreset_valid"
