@@ -311,6 +311,11 @@ The steering window reaches lane ``a`` (0 to 5) of grid point ``g`` (0 to 255) a
 bit mask is driven from the lane, so partial updates may be made in any order. The testbench loads
 a point with six writes.
 
+The cost-down derivative keeps both windows. Its three CIR SRAMs each hold two antennas, so a CIR
+access waits while the datapath uses either antenna of its SRAM: at most two cycles while the
+finder runs, and about ``W + 2`` ``clk`` cycles behind an unload of either antenna, as on one
+antenna in mainline. The data read are the same.
+
 Conflicts
 ---------
 
@@ -325,6 +330,10 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - Unload, post-processing and AHB on a CIR SRAM
      - The unload is served first and never refused, then the post-processing, then AHB. The
        others wait for a free cycle.
+   * - In the cost-down derivative, requests for the two antennas of one CIR SRAM
+     - As on one SRAM: an unload of either antenna refuses the post-processing's reads of both,
+       and AHB waits while the datapath uses either. Outcomes and cycles are in the
+       specification, section *Cost-down derivative with 512-word CIR memories*.
    * - Search and AHB on a steering SRAM
      - The search is served first, AHB waits for a free cycle.
    * - Steering write during a search

@@ -1197,6 +1197,209 @@ quarter of the derivative's routed layout (finding N2). Sign-off judges the deri
 (133 MHz) and ``signoff/lory_aoa_nw_150.toml`` (150 MHz), with the same modes, crossings, checks
 and targets as mainline's.
 
+Cost-down derivative with 512-word CIR memories
+-----------------------------------------------
+
+The anchor's cost-down chip takes Lory-AOA with three 512-word CIR SRAMs in place of six 256-word
+ones. Each new macro holds the windows of two antennas, 256 words per antenna as before, so two
+frames still fit. The steering SRAMs, the register map, every port and its budget, the records
+(bit-exact to the model), the cycle budgets and both clocks stay. What changes is where two
+requests can meet on one SRAM, the read path of the larger macro, and the outline, which shrinks
+with the macro area. Mainline's design and both of its released layouts stay as they are.
+
+Memory set
+~~~~~~~~~~
+
+===========  ===================================  ========  ==================================
+Wrapper      Macro                                Antennas  Words
+===========  ===================================  ========  ==================================
+``u_cir01``  ``RM_IHPSG13_1P_512x32_c2_bm_bist``  0 and 1   Antenna ``a`` at
+``u_cir23``  ``RM_IHPSG13_1P_512x32_c2_bm_bist``  2 and 3   :math:`256\,(a \mathrm{\ mod\ } 2) + A`,
+``u_cir45``  ``RM_IHPSG13_1P_512x32_c2_bm_bist``  4 and 5   with ``A`` from section *Unload*
+===========  ===================================  ========  ==================================
+
+Antenna ``a`` lives in the macro of ``a >> 1``, the even antenna in the lower half. Each wrapper
+(``lory_sram_512x32``, macro ``u_macro``) has mainline's structure with a 9-bit address: pin
+registers at the macro, the enable cleared by ``rst_early_n``, and a read data register behind
+its own read gate that holds the last word read. Bit masks are tied to all ones and BIST pins are
+tied off as in mainline. The macro area falls from 438,631 to 380,859 um2
+(:math:`3 \times 416.64 \times 191.34 + 2 \times 596.48 \times 118.78`).
+
+The RTL selects the memory set with the define ``LORY_CIR512``. Without it every file elaborates
+exactly as before, so mainline's synthesized netlist does not change. The derivative's design
+description (``design_cir512.json`` and ``design_cir512_150.json``) sets the define for the RTL
+and the bench, and ``make LAYOUT=cir512`` synthesizes and lays it out in ``build/cir512``.
+
+Requests on a shared macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_mem`` arbitrates each macro as mainline arbitrates each SRAM: unload writes first and never
+refused, then post-processing reads, then AHB. A request uses a macro when it addresses either of
+the macro's antennas. The macro is single-ported and takes one access a cycle, so the finder's
+reads of a pair in consecutive cycles do not meet. Two requests meet only where one unit's request
+addresses one antenna of a macro and another's the other antenna, or the same antenna:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests in one cycle
+     - Outcome
+   * - Unload write of antenna ``a``, finder or drift read of ``a`` or of its pair ``a XOR 1``
+     - The write is served and the read is refused. The reader asks again in the next cycle,
+       so each refused cycle moves that read, and every later finder compare, one cycle later.
+       Mainline refuses only a read of ``a``.
+   * - Unload write or post-processing read on the macro, AHB access to either antenna
+     - AHB waits for a cycle in which neither uses the macro.
+   * - Finder and drift corrector
+     - Never together: the drift corrector reads only after the finder is done.
+   * - Two unloads
+     - Never together: one unload runs at a time.
+
+An unload writes its ``W`` words in cycles ``W + 7`` to ``2W + 6`` after its own ``seg_end``
+beat. The finder compares tap ``t`` in cycle ``2W + 22 + 6t`` after slot ``L``'s ``seg_end``
+beat, later by one cycle for every cycle in which an unload refuses one of its reads (section
+*Floor rejection*). The rule there holds in the derivative with the pair added: only a segment
+that ends ``7W + 2`` cycles or less after slot ``L`` (170 at ``W = 24``) can move a compare, and
+only while the finder still reads that segment's antenna or its pair. Within a frame that segment
+is slot 7, the reference antenna ``r``, so in the derivative its unload also refuses the reads of
+``r XOR 1``. A write run that begins while the finder asks for ``r XOR 1`` refuses it for every
+write that remains, where mainline's finder would read it and then wait at ``r`` of the next tap.
+The model gives the compare cycles of both memory sets (``finder_compare_cycles``), and the
+bench's ``pair_stall`` case, generated from it, times slot 7 so that the first refused read is
+``r XOR 1`` and checks the moved compare's cycle.
+
+The drift corrector's reads can be refused in the same way by an unload of the next frame, which
+delays that read and the record by one cycle for each refused cycle. With the front end's
+segments the record is out long before the next frame's first unload, so this takes short test
+segments. No other event moves a cycle, and no count of section *Pipeline and cycle budgets*
+changes: unload time stays ``2W + 6`` cycles and the angle latency ``2W + 824 + 17(6 - m)``.
+
+CIR readback
+~~~~~~~~~~~~
+
+Software sees the CIR window of the interface specification unchanged: word ``w`` of antenna ``a``
+at ``0x2000 + a * 0x400 + w * 4``, as the unload wrote it. Only the wait states change. An access
+waits until neither antenna of its macro is used by the datapath. While the finder runs, each
+macro is busy in two consecutive cycles of every six instead of one, so a read waits at most two
+cycles there. Behind an unload of either antenna it waits for the run of ``W`` writes, so the
+longest wait stays about ``W + 2`` ``clk`` cycles, then 3 cycles for read data. A read of one
+antenna while its pair is unloaded returns the stored word exactly, because the unload writes
+only its own antenna's half.
+
+Read path of the 512-word macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the kit's Liberty, at 0.107 ns of clock and data slew and 10 fF on the output
+(``tests/review/cir512_sram.tcl``):
+
+==========================================  ===============  ===============
+Figure                                      512x32           256x32
+==========================================  ===============  ===============
+Clock to ``A_DOUT``, rise and fall, slow    6.45, 6.34 ns    5.19, 5.08 ns
+Clock to ``A_DOUT``, typical                3.85, 3.79 ns    not read
+Clock to ``A_DOUT``, fast                   2.38, 2.34 ns    1.84 ns
+==========================================  ===============  ===============
+
+Input setup and hold times of the two macros agree within 0.05 ns, so the input paths of
+section *SRAM paths at 6.667 ns* carry over. With the macro and its read register clocked together
+at 150 MHz, slow corner:
+
+=========================================================  ==========  ==========
+Term                                                       150 MHz     133 MHz
+=========================================================  ==========  ==========
+Period less the setup uncertainty                          6.442       7.293
+Clock to output with the 5% late derate                    -6.78       -6.78
+Setup of the read register                                 -0.32       -0.32
+Slack at :math:`o = 0`                                     -0.65       +0.20
+=========================================================  ==========  ==========
+
+A one-cycle read at 150 MHz therefore needs the macro clocked at least 0.65 ns before its read
+register, plus the derate on the clock branches they do not share (at most 0.17 ns, section *SRAM
+paths at 6.667 ns*). We weighed three ways:
+
+* Macro clocked earlier. No cycle changes. The macro's inputs lose as much setup as the clock
+  gains, of which they have over 5 ns, and their hold gains. Cost: the tree must put each
+  512-word macro 0.9 ns or more ahead of its read registers, against about 0.4 ns in mainline.
+* A two-cycle read. The read register would load at edge 4, with a multicycle path and its proof.
+  The macro's output must then hold through edge 3, so no access may follow a read on the same
+  macro in the next cycle. The finder reads the two antennas of a macro back to back, so its
+  order would change, every CIR read would take a cycle more, and the finder's compares, the
+  drift corrector's reads and AHB reads would move.
+* One more read stage. A register behind the read register does not shorten the macro's path, so
+  this too comes down to the read taking two cycles, with the costs above.
+
+We clock the macros earlier. The derivative's window for the three 512-word macros is
+:math:`-1.8 \le o \le -0.9` ns, with :math:`o` defined as in section *SRAM clocks of the grade*
+(against the earliest read register for the upper bound and the latest for the lower, at both
+corners and both clocks). On the Liberty the upper bound leaves the read +0.25 ns at 150 MHz, and
+at least +0.08 ns with the worst derate on unshared branches. At the lower bound the read
+registers keep +0.45 ns of hold at the fast corner, and ``A_MEN`` keeps 3.9 ns of setup before
+its hold repair. At 133 MHz every read figure is 0.851 ns larger. The steering SRAMs keep
+mainline's window, -1.0 to 0.0 ns. The figures, with 5% OCV on the Liberty and without wires:
+
+=====================================  ========  ========  ========  ========
+:math:`o` (ns)                         0         -0.90     -1.35     -1.80
+=====================================  ========  ========  ========  ========
+Read setup, slow, 150 MHz              -0.651    +0.249    +0.699    +1.149
+Read setup, slow, 133 MHz              +0.200    +1.100    +1.550    +2.000
+Read register hold, fast               +2.253    +1.353    +0.903    +0.453
+``A_MEN`` setup, slow, 150 MHz         +5.673    +4.773    +4.323    +3.873
+``A_MEN`` hold, slow                   -0.141    +0.759    +1.209    +1.659
+=====================================  ========  ========  ========  ========
+
+The offset comes from the tree's structure, as in mainline. Each 512-word macro hangs on a buffer
+of its own, fed not from its read gate's net but from a net higher on that gate's path to the
+root. The layout's hook walks up the tree from the read gate and takes the lowest level at which
+the placed tree's timing puts the macro at or below the window's middle, -1.35 ns. ``make
+targets`` holds each macro to its window, and the trial reports the levels chosen.
+
+Outline
+~~~~~~~
+
+The outline is mainline's shape derived anew: an L with its north-east quarter notched, a box of
+1.4 to 1, 54% starting utilization over the L counting cells and macros, half the width snapped to
+sites and half the height to rows, and the core 21 sites and 3 rows inside the die. Unlike
+mainline's frozen die, the derivative's die is the derived size of its own synthesized netlist
+after the scan swap. Mainline's cells at the floorplan less three 256-word wrappers give about
+610,000 um2, so
+
+.. math::
+
+   A_L = \frac{0.610 + 0.381}{0.54} = 1.835\ \mathrm{mm^2},
+   \qquad A_{box} = \frac{A_L}{0.75} = 2.447\ \mathrm{mm^2}
+
+which gives about 1,851 x 1,323 um, inside the limit of 2,500,000 um2 for the die. The trial
+measures the netlist and fixes the die (run record of the trial).
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+The bank stays in the west wing beside the notch's inner corner, where the beats enter, and the
+finder, drift corrector and search take the south part. Two CIR SRAMs therefore sit on the west
+wing's north edge, their pins facing the bank, and the third under the notch, where the
+post-processing reads it:
+
+============  ====  =====  ====================================================================
+Macro         Turn  Pins   Place
+============  ====  =====  ====================================================================
+``u_cir01``   R0    south  North-west corner of the core
+``u_cir23``   R0    south  Beside ``u_cir01`` to the east, one halo apart
+``u_cir45``   R0    south  Under the notch's keep-out, at the core's east edge
+``u_steer0``  MX    north  South-west corner of the core
+``u_steer1``  MX    north  South-east corner of the core
+============  ====  =====  ====================================================================
+
+The two north macros take 853 um of the west wing's 915 um. No macro stands rotated, so the west
+edge carries only pins. Channels, halos and soft blockages are mainline's. The pins keep
+mainline's groups, edges and order: the beats, signs and markers on the notch's inner edges, 10
+to 240 um from its corner, 39 on each; AHB and the record on the south edge between the steering
+SRAMs, 30 um inside each; the clocks, resets and scan ports on the west edge over 130 um at the
+height of mainline's, scaled to the new outline. The grid is mainline's over the new outline,
+with Metal5 stripes over the five upright SRAMs. The clock tree, scan chains and spare cells are
+built by mainline's hooks, with the SRAM clocks above. The placed-design check holds the
+derivative to this section and must fail on a planted fault of its own.
+
 Power grid and IR drop
 ----------------------
 
