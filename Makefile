@@ -150,10 +150,10 @@ $(PLACED_NETLIST): $(PLACED_DEF)
 placed-equiv: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
-# The routed netlist, which the release hands over, is proved the same way. It needs the routed
-# layout, so CI leaves it out.
+# The routed netlist, which the release hands over, is proved the same way, each layout's in a
+# folder of its own. It needs the routed layout, so CI leaves it out.
 final-equiv: $(FINAL_NETLIST)
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=build/equiv_final
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=build/equiv_final$(LAYOUT_SUFFIX)
 
 # Planted faults in the placed netlist, one cell each, whose proofs must fail: in the cones of the
 # CORDIC's x_reg[10] and turn_z, the search's real_a[10] and the finder's square_i_cross[5], all
