@@ -1450,3 +1450,200 @@ which are taken here as the middle of their regions; the logic of ``u_mem`` and 
 which the register-to-register figures leave out; detours, vias, coupling and sign-off's
 extraction; hold and the fast corner; the order of the pins within each group, for which the
 whole span was taken; and the IR drop by analysis, of which only the estimates above were made.
+
+Review of the cost-down derivative's plan
+-----------------------------------------
+
+The specification's section *Cost-down derivative with 512-word CIR memories* (commit d37a6bf)
+was reviewed against the requirements alone, with the kit's Liberty and LEF views to check its
+figures. No other section, no RTL and no layout was read. Cases were worked with OpenSTA on small
+netlists of the kit's cells and the 512x32 macro (ideal and propagated clocks, 5% OCV), with a
+cycle model of the section's arbitration (``tests/review/cir512_arbitration.py``) and with the
+outline's arithmetic. The model takes the finder's read schedule as the compare cycles imply it,
+antenna ``a`` of tap ``t`` in cycle ``2W + 10 + 6t + a``, and ``W = 24``. The fixes are in the
+section as of the commit that adds this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 20 8
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - An unload run on ``u_cir01`` beginning at each cycle ``k`` of a finder tap. The compare
+       delay is ``W`` for ``k`` = 0 or 1 and ``W - ((0 - k) mod 6)`` otherwise (24, 24, 20, 21,
+       22, 23), where mainline gives 24, 19, 20, 21, 22, 23. The section gave the outcome but
+       not the read cycle of each antenna, so no expectation could be written from it.
+     - medium
+     - The section states the read cycle ``2W + 10 + 6t + a``, the order and the delay formula
+       for both memory sets.
+     - ``finder_compare_cycles`` in the model and its unit tests; the bench's ``floor_stall`` and
+       ``pair_stall`` runs on the derivative
+     - open
+   * - C2
+     - ``pair_stall`` with an odd reference antenna (``r = 1``, pair 0, read first). Mainline then
+       waits at ``r`` in the same tap, so the difference is one cycle, not the wait to the next
+       tap that the section claimed.
+     - medium
+     - The section gives both parities. The case takes ``r = 0``, where the difference is
+       ``W`` against ``W - 5``.
+     - The bench's ``pair_stall`` run
+     - open
+   * - C3
+     - AHB read of antenna 1 during the finder's reads of antennas 0 and 1: granted two cycles
+       later at most. Checked, but the cycle from which the wait counts was not defined.
+     - low
+     - The wait counts from the cycle in which the bridge's request reaches ``u_mem``.
+     - None needed beyond C4
+     - closed
+   * - C4
+     - AHB read of antenna 0 reaching ``u_mem`` as the finder reads antenna 0, and an unload of
+       antenna 0 starting two cycles later: the grant comes ``W + 4`` cycles after the request
+       (28 at ``W = 24``), not the "about ``W + 2``" of the section.
+     - high
+     - The section and the interface specification state at most ``W + 4`` cycles, then 3 for
+       data, with this case.
+     - The bench's CIR readback in the derivative, with the AHB monitor's stall bound
+     - open
+   * - C5
+     - One read data register serves two antennas, so the finder's word of antenna 0 is held for
+       one cycle before antenna 1's replaces it.
+     - medium
+     - The section states that each reader takes its word in the cycle it is valid, three cycles
+       after the grant, as mainline's units do.
+     - The bench's runs on the derivative (any reader taking a word late reads its pair's)
+     - open
+   * - C6
+     - An unload of the reference's pair in the next frame during the drift corrector's reads of
+       the reference: a new refusal in the derivative, whose effect was not stated.
+     - medium
+     - The section states it: each refused cycle delays that read and the record by one.
+     - Not covered by a bench case; listed as a weakness
+     - open
+   * - C7
+     - Segments at the shortest period (``2W + 6``) bring the next frame's slots 0 and 1 into the
+       ``7W + 2`` span, so more than slot 7 can move compares.
+     - medium
+     - The section states that the rule applies to every segment in the span.
+     - The bench's compare cycles follow every segment close (``floor_segment_closes``)
+     - closed
+   * - C8
+     - Two frames' post-processing overlapping with short segments.
+     - medium
+     - Mainline's rule applies unchanged (interface specification, *Conflicts*: post-processing
+       of a frame and the frame two starts later). No change.
+     - None
+     - closed
+   * - C9
+     - The latency formula was stated as exact beside a rule that delays the record.
+     - low
+     - The section adds one cycle for each refused read where segments are short enough.
+     - None
+     - closed
+   * - C10
+     - AHB read of an antenna while it is unloaded.
+     - low
+     - Mainline's rule for a CIR read of the frame being written applies; the section says so.
+     - None
+     - closed
+   * - C11
+     - Liberty figures: the 256x32 column was not at the stated conditions (1.84 ns fast), the
+       read register's cell was not named.
+     - low
+     - Both columns from the same script at the same conditions; the cell is named.
+     - ``tests/review/cir512_sram.tcl``
+     - closed
+   * - C12
+     - The window -1.8 to -0.9 ns at both corners is empty for a real tree: a buffered offset at
+       the fast corner is about 0.43 times the slow one, so a tree at -1.34 ns slow sits at
+       -0.55 ns fast and fails the fast bound while every path passes.
+     - high
+     - A window per corner: slow -1.8 to -0.9 ns, fast -1.8 to 0.0 ns. The hook measures at the
+       slow corner.
+     - ``make LAYOUT=cir512 targets`` with the per-corner window, at both corners and clocks
+     - open
+   * - C13
+     - The worst macro input for hold is ``A_DIN`` and ``A_ADDR``, not ``A_MEN``.
+     - medium
+     - Rows for ``A_DIN`` and ``A_ADDR`` hold added to the section's table.
+     - ``tests/review/cir512_sram.tcl``
+     - closed
+   * - C14
+     - Derate on unshared clock branches: ``0.05 (2 d_m + |o|)``, about 0.075 ns at -0.9 ns,
+       within the 0.17 ns quoted from mainline.
+     - low
+     - The section gives the formula.
+     - None
+     - closed
+   * - C15
+     - The tree needs at least ``|o| + d_m`` of latency below the macro's tap to its read
+       registers, 1.65 ns for -1.35 ns, and the section gave no fallback if it is shallower.
+     - medium
+     - The section states the need and the fallback: the highest level, then delay on the read
+       registers' branch alone.
+     - The trial's clock report of the levels chosen
+     - open
+   * - C16
+     - Macro area 380,859.5 um2. Checked.
+     - none
+     - None
+     - None
+     - closed
+   * - C17
+     - 54% over the die's L against 54% over the core's L: over the core's L the die would exceed
+       2,500,000 um2 by 51,453 um2.
+     - high
+     - The section counts over the die's L as mainline's check does, and gives the cell area the
+       die limit allows (631,640 um2 at 54%).
+     - The floorplan check's utilization and die area on the trial
+     - open
+   * - C18
+     - The west wing's core width is 905.28 um, and the gap between the north macros was not
+       stated.
+     - medium
+     - The section states the 20.16 um shared-halo gap and the 32 um left before the keep-out.
+     - The floorplan hook's halo checks on the trial
+     - open
+   * - C19
+     - Pin spans: the notch and south spans fit; the west span had no coordinates.
+     - low
+     - The section gives the west span, about 597 to 727 um, and the pins in a table.
+     - The placed-design check on the trial
+     - open
+   * - C20
+     - The 2,500,000 um2 die limit and the memory set are not in the requirements.
+     - low
+     - They are the cost-down chip's locked limits (``signoff/lory_aoa_cir512*.limits.toml``).
+     - Sign-off's lock check
+     - closed
+   * - C21
+     - Symbols and figures taken from mainline's sections (``L``, ``m``, ``A``, ``o``) were
+       not restated.
+     - low
+     - No change: the section cites the sections that define them.
+     - None
+     - closed
+   * - C22
+     - The fast corner pairs the SRAMs' -55 C views with the cells' -40 C ones.
+     - low
+     - Stated in the section.
+     - None
+     - closed
+   * - C23
+     - A 512-word macro's power density is about 65% higher than a 256-word one's, and the grid
+       was taken from mainline without a check.
+     - medium
+     - The section asks for sign-off's IR drop check on the derivative's own grid.
+     - Sign-off's IR drop check under both configurations
+     - open
+   * - C24
+     - "Without the define every file elaborates exactly as before" had no check.
+     - medium
+     - Mainline's synthesized netlist is compared with release 1.6's at each change of the RTL
+       and in the release run.
+     - Mainline's netlist SHA-256 ``63b3ad351fa160b7`` before and after the RTL commit 86db02c
+     - closed

@@ -313,8 +313,8 @@ a point with six writes.
 
 The cost-down derivative keeps both windows. Its three CIR SRAMs each hold two antennas, so a CIR
 access waits while the datapath uses either antenna of its SRAM: at most two cycles while the
-finder runs, and about ``W + 2`` ``clk`` cycles behind an unload of either antenna, as on one
-antenna in mainline. The data read are the same.
+finder runs, and at most ``W + 4`` ``clk`` cycles where an unload of either antenna meets the
+finder's reads of the SRAM, against ``W + 2`` in mainline. The data read are the same.
 
 Conflicts
 ---------

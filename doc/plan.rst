@@ -1256,71 +1256,97 @@ addresses one antenna of a macro and another's the other antenna, or the same an
    * - Two unloads
      - Never together: one unload runs at a time.
 
-An unload writes its ``W`` words in cycles ``W + 7`` to ``2W + 6`` after its own ``seg_end``
-beat. The finder compares tap ``t`` in cycle ``2W + 22 + 6t`` after slot ``L``'s ``seg_end``
-beat, later by one cycle for every cycle in which an unload refuses one of its reads (section
-*Floor rejection*). The rule there holds in the derivative with the pair added: only a segment
-that ends ``7W + 2`` cycles or less after slot ``L`` (170 at ``W = 24``) can move a compare, and
-only while the finder still reads that segment's antenna or its pair. Within a frame that segment
-is slot 7, the reference antenna ``r``, so in the derivative its unload also refuses the reads of
-``r XOR 1``. A write run that begins while the finder asks for ``r XOR 1`` refuses it for every
-write that remains, where mainline's finder would read it and then wait at ``r`` of the next tap.
-The model gives the compare cycles of both memory sets (``finder_compare_cycles``), and the
-bench's ``pair_stall`` case, generated from it, times slot 7 so that the first refused read is
-``r XOR 1`` and checks the moved compare's cycle.
+A granted read's word is valid in the read data register three cycles after the grant, and its
+reader takes it in that cycle. The register holds it until the next read of the same macro, which
+may come in the next cycle, so no reader may take it later. This is mainline's rule, which there
+held a word longer only because each SRAM served one antenna.
 
-The drift corrector's reads can be refused in the same way by an unload of the next frame, which
-delays that read and the record by one cycle for each refused cycle. With the front end's
-segments the record is out long before the next frame's first unload, so this takes short test
-segments. No other event moves a cycle, and no count of section *Pipeline and cycle budgets*
-changes: unload time stays ``2W + 6`` cycles and the angle latency ``2W + 824 + 17(6 - m)``.
+An unload writes its ``W`` words in cycles ``W + 7`` to ``2W + 6`` after its own ``seg_end``
+beat. The finder asks for antenna ``a`` of tap ``t`` in cycle ``2W + 10 + 6t + a`` after slot
+``L``'s ``seg_end`` beat and compares the tap in cycle ``2W + 22 + 6t``, later by one cycle for
+every cycle in which an unload refuses one of its reads (section *Floor rejection*). Only a
+segment that ends ``7W + 2`` cycles or less after slot ``L`` (170 at ``W = 24``) can move a
+compare, and only while the finder still reads that segment's antenna or its pair. Within a frame
+that segment is slot 7, the reference antenna ``r``. Segments shorter than the front end's can
+bring the next frame's first slots into that span too, and the same rule applies to each of them.
+
+A run of ``W`` writes on macro ``j`` that begins in the cycle in which the finder asks for antenna
+``k`` of a tap delays the compares that follow by:
+
+=========================================  ==========================================
+Memory set                                 Delay in cycles
+=========================================  ==========================================
+Derivative, ``k`` = ``2j`` or ``2j + 1``   ``W``
+Derivative, other ``k``                    ``W - ((2j - k) mod 6)``
+Mainline, run on antenna ``a``             ``W`` for ``k = a``, else ``W - ((a - k) mod 6)``
+=========================================  ==========================================
+
+So the derivative differs from mainline only where the run begins at the pair's read. For an even
+reference antenna that read comes after ``r``'s, and the derivative delays by ``W`` where mainline
+delays by ``W - 5``. For an odd one it comes before, and the difference is one cycle. The model
+gives the compare cycles of both memory sets (``finder_compare_cycles``). The bench's
+``pair_stall`` case, generated from it, takes ``r = 0`` and times slot 7 so that the first refused
+read is antenna 1, and checks the moved compare's cycle.
+
+The drift corrector's reads can be refused in the same way by an unload of the next frame,
+including one of the reference antenna's pair, which it reads at each visit. Each refused cycle
+delays that read and the record by one cycle. With the front end's segments the record is out long
+before the next frame's first unload, so this takes short test segments. The cycle counts of
+section *Pipeline and cycle budgets* stay as they are, so unload time is ``2W + 6`` cycles and the
+angle latency ``2W + 824 + 17(6 - m)`` cycles, plus one cycle for each refused read where segments
+are short enough to cause one.
 
 CIR readback
 ~~~~~~~~~~~~
 
 Software sees the CIR window of the interface specification unchanged: word ``w`` of antenna ``a``
 at ``0x2000 + a * 0x400 + w * 4``, as the unload wrote it. Only the wait states change. An access
-waits until neither antenna of its macro is used by the datapath. While the finder runs, each
-macro is busy in two consecutive cycles of every six instead of one, so a read waits at most two
-cycles there. Behind an unload of either antenna it waits for the run of ``W`` writes, so the
-longest wait stays about ``W + 2`` ``clk`` cycles, then 3 cycles for read data. A read of one
-antenna while its pair is unloaded returns the stored word exactly, because the unload writes
-only its own antenna's half.
+waits until neither antenna of its macro is used by the datapath, counted from the cycle in which
+the bridge's request reaches ``u_mem``. While the finder runs, each macro is busy in two
+consecutive cycles of every six, so a read waits at most two cycles. The longest wait is ``W + 4``
+cycles: the request comes as the finder reads the macro's first antenna, an unload of that antenna
+starts its run two cycles later, and after the run the finder's two retried reads go first. Read
+data follows 3 cycles after the grant. Mainline's longest wait is ``W + 2``. A read of one antenna
+while its pair is unloaded returns the stored word, because the unload writes only its own
+antenna's half, and a read of the antenna being unloaded follows mainline's rule for a CIR read of
+the frame being written.
 
 Read path of the 512-word macro
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the kit's Liberty, at 0.107 ns of clock and data slew and 10 fF on the output
-(``tests/review/cir512_sram.tcl``):
+From the kit's Liberty, at 0.107 ns of clock and data slew and 10 fF on the output, without
+derate (``tests/review/cir512_sram.tcl``, and the same netlist with the 256x32):
 
 ==========================================  ===============  ===============
-Figure                                      512x32           256x32
+Clock to ``A_DOUT``, rise and fall          512x32           256x32
 ==========================================  ===============  ===============
-Clock to ``A_DOUT``, rise and fall, slow    6.45, 6.34 ns    5.19, 5.08 ns
-Clock to ``A_DOUT``, typical                3.85, 3.79 ns    not read
-Clock to ``A_DOUT``, fast                   2.38, 2.34 ns    1.84 ns
+Slow corner (1.08 V, 125 C)                 6.45, 6.34 ns    5.20, 5.08 ns
+Typical corner                              3.85, 3.79 ns    3.10, 3.03 ns
+Fast corner (SRAM at -55 C)                 2.38, 2.34 ns    1.91, 1.88 ns
 ==========================================  ===============  ===============
 
-Input setup and hold times of the two macros agree within 0.05 ns, so the input paths of
-section *SRAM paths at 6.667 ns* carry over. With the macro and its read register clocked together
-at 150 MHz, slow corner:
+The fast corner pairs the SRAMs' -55 C views with the cells' -40 C ones, as for mainline. The input
+pins' setup and hold times of the two macros agree within 0.01 ns. With the macro and its read
+register (``sg13g2_sdfrbpq_1``, 0.32 ns of setup) clocked together, slow corner:
 
 =========================================================  ==========  ==========
 Term                                                       150 MHz     133 MHz
 =========================================================  ==========  ==========
 Period less the setup uncertainty                          6.442       7.293
-Clock to output with the 5% late derate                    -6.78       -6.78
+Clock to output with the 5% late derate                    -6.77       -6.77
 Setup of the read register                                 -0.32       -0.32
 Slack at :math:`o = 0`                                     -0.65       +0.20
 =========================================================  ==========  ==========
 
 A one-cycle read at 150 MHz therefore needs the macro clocked at least 0.65 ns before its read
-register, plus the derate on the clock branches they do not share (at most 0.17 ns, section *SRAM
-paths at 6.667 ns*). We weighed three ways:
+register at the slow corner, plus the derate on the clock branches that they do not share. That
+derate is :math:`0.05\,(2 d_m + |o|)`, with :math:`d_m` the delay of the macro's own branch, which
+is about 0.08 ns for a buffer of 0.2 ns at :math:`o = -0.9` ns. We weighed three ways:
 
 * Macro clocked earlier. No cycle changes. The macro's inputs lose as much setup as the clock
   gains, of which they have over 5 ns, and their hold gains. Cost: the tree must put each
-  512-word macro 0.9 ns or more ahead of its read registers, against about 0.4 ns in mainline.
+  512-word macro 0.9 ns or more ahead of its read registers at the slow corner, against about
+  0.4 ns in mainline.
 * A two-cycle read. The read register would load at edge 4, with a multicycle path and its proof.
   The macro's output must then hold through edge 3, so no access may follow a read on the same
   macro in the next cycle. The finder reads the two antennas of a macro back to back, so its
@@ -1329,14 +1355,23 @@ paths at 6.667 ns*). We weighed three ways:
 * One more read stage. A register behind the read register does not shorten the macro's path, so
   this too comes down to the read taking two cycles, with the costs above.
 
-We clock the macros earlier. The derivative's window for the three 512-word macros is
-:math:`-1.8 \le o \le -0.9` ns, with :math:`o` defined as in section *SRAM clocks of the grade*
-(against the earliest read register for the upper bound and the latest for the lower, at both
-corners and both clocks). On the Liberty the upper bound leaves the read +0.25 ns at 150 MHz, and
-at least +0.08 ns with the worst derate on unshared branches. At the lower bound the read
-registers keep +0.45 ns of hold at the fast corner, and ``A_MEN`` keeps 3.9 ns of setup before
-its hold repair. At 133 MHz every read figure is 0.851 ns larger. The steering SRAMs keep
-mainline's window, -1.0 to 0.0 ns. The figures, with 5% OCV on the Liberty and without wires:
+We clock the macros earlier. The offset :math:`o` is defined as in section *SRAM clocks of the
+grade*, against the earliest read register for the upper bound and the latest for the lower. A
+tree's offsets scale with the corner, so the fast corner's offset is about half the slow one's,
+and the window is given per corner:
+
+=================  =============================  ==============================================
+Corner             Window for the 512-word SRAMs  Set by
+=================  =============================  ==============================================
+Slow               :math:`-1.8 \le o \le -0.9`    Read setup at 150 MHz (+0.25 ns at -0.9 on the
+                                                  Liberty); inputs keep over 3.8 ns of setup
+Fast               :math:`-1.8 \le o \le 0.0`     Read register hold (+0.45 ns at -1.8); read
+                                                  setup holds at any offset in the window
+=================  =============================  ==============================================
+
+Both clocks use the same window. The steering SRAMs keep mainline's, -1.0 to 0.0 ns at both
+corners. The figures, with 5% OCV on the Liberty and without wires (input rows at the worst pin of
+each kind):
 
 =====================================  ========  ========  ========  ========
 :math:`o` (ns)                         0         -0.90     -1.35     -1.80
@@ -1345,14 +1380,24 @@ Read setup, slow, 150 MHz              -0.651    +0.249    +0.699    +1.149
 Read setup, slow, 133 MHz              +0.200    +1.100    +1.550    +2.000
 Read register hold, fast               +2.253    +1.353    +0.903    +0.453
 ``A_MEN`` setup, slow, 150 MHz         +5.673    +4.773    +4.323    +3.873
-``A_MEN`` hold, slow                   -0.141    +0.759    +1.209    +1.659
+``A_DIN`` hold, slow                   -0.609    +0.291    not read  +1.191
+``A_ADDR`` hold, fast                  -0.293    +0.607    not read  +1.507
 =====================================  ========  ========  ========  ========
+
+Hold at the macro inputs, which mainline repairs with up to 0.9 ns of delay, needs little or no
+repair at these offsets.
 
 The offset comes from the tree's structure, as in mainline. Each 512-word macro hangs on a buffer
 of its own, fed not from its read gate's net but from a net higher on that gate's path to the
 root. The layout's hook walks up the tree from the read gate and takes the lowest level at which
-the placed tree's timing puts the macro at or below the window's middle, -1.35 ns. ``make
-targets`` holds each macro to its window, and the trial reports the levels chosen.
+the placed tree's timing at the slow corner puts the macro at or below -1.35 ns, the window's
+middle. This needs at least 1.35 ns of tree below that level on the way to the read registers,
+plus the macro's own buffer. Mainline's registers sit about 1.6 ns below the pin at the slow
+corner, so the root's net or a level below it should serve. If no level reaches -1.35 ns, the
+hook takes the highest, and the trial decides whether to add delay on the read registers' branch
+alone, in front of their read gate, rather than deepen the whole tree, whose latency the output
+budgets pay for. ``make targets`` holds each macro to its window at both corners, and the trial
+reports the levels chosen.
 
 Outline
 ~~~~~~~
@@ -1369,8 +1414,11 @@ after the scan swap. Mainline's cells at the floorplan less three 256-word wrapp
    A_L = \frac{0.610 + 0.381}{0.54} = 1.835\ \mathrm{mm^2},
    \qquad A_{box} = \frac{A_L}{0.75} = 2.447\ \mathrm{mm^2}
 
-which gives about 1,851 x 1,323 um, inside the limit of 2,500,000 um2 for the die. The trial
-measures the netlist and fixes the die (run record of the trial).
+which gives about 1,851 x 1,323 um, inside the derivative's limit of 2,500,000 um2 for the die.
+The utilization is counted over the die's L, as mainline's floorplan check counts it, so over the
+core's L the start is about 56%. At 54% the die limit leaves room for 631,640 um2 of cells,
+about 21,600 um2 more than the estimate. The trial measures the netlist and fixes the die (run
+record of the trial).
 
 Macros and pins
 ~~~~~~~~~~~~~~~
@@ -1390,15 +1438,32 @@ Macro         Turn  Pins   Place
 ``u_steer1``  MX    north  South-east corner of the core
 ============  ====  =====  ====================================================================
 
-The two north macros take 853 um of the west wing's 915 um. No macro stands rotated, so the west
-edge carries only pins. Channels, halos and soft blockages are mainline's. The pins keep
-mainline's groups, edges and order: the beats, signs and markers on the notch's inner edges, 10
-to 240 um from its corner, 39 on each; AHB and the record on the south edge between the steering
-SRAMs, 30 um inside each; the clocks, resets and scan ports on the west edge over 130 um at the
-height of mainline's, scaled to the new outline. The grid is mainline's over the new outline,
-with Metal5 stripes over the five upright SRAMs. The clock tree, scan chains and spare cells are
-built by mainline's hooks, with the SRAM clocks above. The placed-design check holds the
-derivative to this section and must fail on a planted fault of its own.
+The two north macros stand 20.16 um apart, sharing one halo as ``u_cir0`` and ``u_cir1`` do in
+mainline, and take 853.44 um of the 905.28 um between the core's west edge and the notch's
+keep-out, so ``u_cir23``'s east halo ends about 32 um short of it. As in mainline, a halo at the
+core's edge reaches into the margin. No macro stands rotated, so the west edge carries only pins.
+Channels, halos and soft blockages are mainline's. The pins keep mainline's groups, edges and
+order:
+
+======================================================  ====  =============================================
+Ports                                                   Pins  Edge
+======================================================  ====  =============================================
+Beats, signs, markers                                   78    Inner edges of the notch, 10 to 240 um from
+                                                              its corner, 39 on each
+AHB (``ahb_*``), angle record (``aoa_*``)               164   South, between the steering SRAMs, 30 um
+                                                              inside each (about 578 um)
+``clk``, ``rst_n``, ``hclk``, ``hresetn``, scan ports   24    West, 130 um centred on the notch's height
+                                                              (about 597 to 727 um), between the macros'
+                                                              halos
+======================================================  ====  =============================================
+
+Pins on horizontal edges are on Metal2 and on vertical edges on Metal3, 1 um long, snapped to the
+project's track grid. The grid is mainline's over the new outline, with Metal5 stripes over the
+five upright SRAMs. A 512-word macro draws more power in its area than a 256-word one, so
+sign-off's IR drop check is run on the derivative's own grid rather than taken from mainline's.
+The clock tree, scan chains and spare cells are built by mainline's hooks, with the SRAM clocks
+above. The placed-design check holds the derivative to this section and must fail on a planted
+fault of its own.
 
 Power grid and IR drop
 ----------------------
