@@ -118,5 +118,44 @@ SDCs of ``shift`` for both grades were written again by ``make handoff`` and com
 project's constraints on the routed layout within 5 ps (``handoff-sdc-check``). They are the only
 views of release 1.5 that differ from 1.4's.
 
+Excepted endpoints
+------------------
+
+Sign-off counts an endpoint once for each exception that covers it, over both modes, and its
+timing audit lists the count of each exception at the slow corner. We read those lists from
+``signoff run signoff/lory_aoa_150.toml --only timing`` on a build of release 1.4 (commit
+e8910ad) and on a rebuild of release 1.5's layout (final DEF SHA-256 ``7b6c70763cbdacb6``, as
+released) from the sources of commit 8411376. Both runs gave the figures of the table
+above, 337 and 15,826. ``func`` is the same in both, 157 endpoints:
+
+====================================================  ==========  ==========
+Exception, ``func``                                   1.4         1.5
+====================================================  ==========  ==========
+``clk`` to ``hclk`` bound and its hold false path     33 + 33     33 + 33
+``hclk`` to ``clk`` bound and its hold false path     40 + 40     40 + 40
+``hresetn`` to ``clk`` bound                          1           1
+``rst_n`` bound and its hold false path               5 + 5       5 + 5
+====================================================  ==========  ==========
+
+In ``shift`` the count goes from 180 to 15,669:
+
+====================================================  ==========  ==========
+Exception, ``shift``                                  1.4         1.5
+====================================================  ==========  ==========
+``clk`` to ``hclk`` bound and its hold false path     41 + 41     120 + 120
+``hclk`` to ``clk`` bound and its hold false path     43 + 43     5,127 + 5,127
+``hresetn`` to ``clk`` bound                          4           4
+``rst_n`` to ``hclk`` bound                           8           8
+``scan_en`` bound                                     none        5,163
+====================================================  ==========  ==========
+
+``scan_en`` reaches 5,163 endpoints, scan enables and clock gate test enables: 5,084 on ``clk``
+and 79 on ``hclk``. Its own bound covers all of them. Because the port has a
+budget against each clock, a path from it is also launched by the other clock, so the 5,084
+``clk`` endpoints join the ``hclk`` to ``clk`` crossing (43 to 5,127) and the 79 ``hclk``
+endpoints the ``clk`` to ``hclk`` crossing (41 to 120), each counted under the bound and under
+its hold false path. That is 5,163 + 2 x 5,084 + 2 x 79 = 15,489 endpoints more, every one of
+them a path from ``scan_en``. No other exception changed.
+
 Not checked here: a capture mode at speed, which the specification does not ask for, and the
 clock-selective bounds of the first version, which sign-off's exceptions check did not accept.
