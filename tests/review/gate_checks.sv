@@ -403,6 +403,14 @@ endmodule
 `ifdef GATE_CHECKS_IN_BENCH
 bind sg13g2_slgcp_1 review_gate_edges u_review_edges (.clk(CLK), .enable(GATE), .gated_clk(GCLK));
 `else
+`ifdef LORY_CIR512
+bind lory_aoa_tb.dut.u_cir01.u_pin_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_cir01.u_read_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_cir23.u_pin_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_cir23.u_read_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_cir45.u_pin_gate review_gate_edges u_review_edges (.*);
+bind lory_aoa_tb.dut.u_cir45.u_read_gate review_gate_edges u_review_edges (.*);
+`else
 bind lory_aoa_tb.dut.u_cir0.u_pin_gate review_gate_edges u_review_edges (.*);
 bind lory_aoa_tb.dut.u_cir0.u_read_gate review_gate_edges u_review_edges (.*);
 bind lory_aoa_tb.dut.u_cir1.u_pin_gate review_gate_edges u_review_edges (.*);
@@ -415,6 +423,7 @@ bind lory_aoa_tb.dut.u_cir4.u_pin_gate review_gate_edges u_review_edges (.*);
 bind lory_aoa_tb.dut.u_cir4.u_read_gate review_gate_edges u_review_edges (.*);
 bind lory_aoa_tb.dut.u_cir5.u_pin_gate review_gate_edges u_review_edges (.*);
 bind lory_aoa_tb.dut.u_cir5.u_read_gate review_gate_edges u_review_edges (.*);
+`endif
 bind lory_aoa_tb.dut.u_steer0.u_pin_gate review_gate_edges u_review_edges (.*);
 bind lory_aoa_tb.dut.u_steer0.u_read_gate review_gate_edges u_review_edges (.*);
 bind lory_aoa_tb.dut.u_steer1.u_pin_gate review_gate_edges u_review_edges (.*);
@@ -680,8 +689,15 @@ module review_gate_shadows;
   // A reset that comes while a read is at the macro stops read_taken, so the
   // gated read register misses that word while the shadow takes it. Neither
   // is used before the next read, which both take, so the compare waits for it.
-  logic [7:0] read_cut = '0;
-  int         reads_cut = 0;
+`ifdef LORY_CIR512
+  localparam int WRAPPERS = 5;
+`else
+  localparam int WRAPPERS = 8;
+`endif
+  localparam int STEER0 = WRAPPERS - 2;    // read_cut bit of u_steer0, u_steer1 above it
+
+  logic [WRAPPERS-1:0] read_cut = '0;
+  int                  reads_cut = 0;
 
   function automatic logic cuts_read(input logic reset_n, input logic enable_pin, input logic read_pin);
     return reset_n === 1'b0 && enable_pin === 1'b1 && read_pin === 1'b1;
@@ -697,6 +713,89 @@ module review_gate_shadows;
   endtask
 
   // SRAM WRAPPERS
+`ifdef LORY_CIR512
+  lory_sram_512x32 shadow_cir01 (
+    .clk         (`DUT.u_cir01.clk),
+    .rst_early_n (`DUT.u_cir01.rst_early_n),
+    .scan_en     (1'b1),
+    .enable      (`DUT.u_cir01.enable),
+    .write       (`DUT.u_cir01.write),
+    .address     (`DUT.u_cir01.address),
+    .write_data  (`DUT.u_cir01.write_data),
+    .read_data   ()
+  );
+
+  always @(negedge clk) if (rst_n === 1'b1) begin
+    if (!read_cut[0] && shadow_cir01.read_data !== `DUT.u_cir01.read_data)
+      mismatch(1, "u_cir01 read data");
+    if (shadow_cir01.enable_pin === 1'b1
+        && {shadow_cir01.address_pin, shadow_cir01.data_pin} !== {`DUT.u_cir01.address_pin, `DUT.u_cir01.data_pin})
+      mismatch(0, "u_cir01 pins");
+  end
+
+  always @(posedge clk)
+    if (cuts_read(`DUT.u_cir01.rst_early_n, `DUT.u_cir01.enable_pin, `DUT.u_cir01.read_pin)) begin
+      read_cut[0] <= 1'b1;
+      reads_cut++;
+    end else if (`DUT.u_cir01.read_taken === 1'b1) begin
+      read_cut[0] <= 1'b0;
+    end
+
+  lory_sram_512x32 shadow_cir23 (
+    .clk         (`DUT.u_cir23.clk),
+    .rst_early_n (`DUT.u_cir23.rst_early_n),
+    .scan_en     (1'b1),
+    .enable      (`DUT.u_cir23.enable),
+    .write       (`DUT.u_cir23.write),
+    .address     (`DUT.u_cir23.address),
+    .write_data  (`DUT.u_cir23.write_data),
+    .read_data   ()
+  );
+
+  always @(negedge clk) if (rst_n === 1'b1) begin
+    if (!read_cut[1] && shadow_cir23.read_data !== `DUT.u_cir23.read_data)
+      mismatch(1, "u_cir23 read data");
+    if (shadow_cir23.enable_pin === 1'b1
+        && {shadow_cir23.address_pin, shadow_cir23.data_pin} !== {`DUT.u_cir23.address_pin, `DUT.u_cir23.data_pin})
+      mismatch(0, "u_cir23 pins");
+  end
+
+  always @(posedge clk)
+    if (cuts_read(`DUT.u_cir23.rst_early_n, `DUT.u_cir23.enable_pin, `DUT.u_cir23.read_pin)) begin
+      read_cut[1] <= 1'b1;
+      reads_cut++;
+    end else if (`DUT.u_cir23.read_taken === 1'b1) begin
+      read_cut[1] <= 1'b0;
+    end
+
+  lory_sram_512x32 shadow_cir45 (
+    .clk         (`DUT.u_cir45.clk),
+    .rst_early_n (`DUT.u_cir45.rst_early_n),
+    .scan_en     (1'b1),
+    .enable      (`DUT.u_cir45.enable),
+    .write       (`DUT.u_cir45.write),
+    .address     (`DUT.u_cir45.address),
+    .write_data  (`DUT.u_cir45.write_data),
+    .read_data   ()
+  );
+
+  always @(negedge clk) if (rst_n === 1'b1) begin
+    if (!read_cut[2] && shadow_cir45.read_data !== `DUT.u_cir45.read_data)
+      mismatch(1, "u_cir45 read data");
+    if (shadow_cir45.enable_pin === 1'b1
+        && {shadow_cir45.address_pin, shadow_cir45.data_pin} !== {`DUT.u_cir45.address_pin, `DUT.u_cir45.data_pin})
+      mismatch(0, "u_cir45 pins");
+  end
+
+  always @(posedge clk)
+    if (cuts_read(`DUT.u_cir45.rst_early_n, `DUT.u_cir45.enable_pin, `DUT.u_cir45.read_pin)) begin
+      read_cut[2] <= 1'b1;
+      reads_cut++;
+    end else if (`DUT.u_cir45.read_taken === 1'b1) begin
+      read_cut[2] <= 1'b0;
+    end
+
+`else
   lory_sram_256x32 shadow_cir0 (
     .clk         (`DUT.u_cir0.clk),
     .rst_early_n (`DUT.u_cir0.rst_early_n),
@@ -859,6 +958,8 @@ module review_gate_shadows;
       read_cut[5] <= 1'b0;
     end
 
+`endif
+
   lory_sram_256x48 shadow_steer0 (
     .clk         (`DUT.u_steer0.clk),
     .rst_early_n (`DUT.u_steer0.rst_early_n),
@@ -872,7 +973,7 @@ module review_gate_shadows;
   );
 
   always @(negedge clk) if (rst_n === 1'b1) begin
-    if (!read_cut[6] && shadow_steer0.read_data !== `DUT.u_steer0.read_data)
+    if (!read_cut[STEER0] && shadow_steer0.read_data !== `DUT.u_steer0.read_data)
       mismatch(1, "u_steer0 read data");
     if (shadow_steer0.enable_pin === 1'b1
         && {shadow_steer0.address_pin, shadow_steer0.data_pin, shadow_steer0.mask_pin}
@@ -882,10 +983,10 @@ module review_gate_shadows;
 
   always @(posedge clk)
     if (cuts_read(`DUT.u_steer0.rst_early_n, `DUT.u_steer0.enable_pin, `DUT.u_steer0.read_pin)) begin
-      read_cut[6] <= 1'b1;
+      read_cut[STEER0] <= 1'b1;
       reads_cut++;
     end else if (`DUT.u_steer0.read_taken === 1'b1) begin
-      read_cut[6] <= 1'b0;
+      read_cut[STEER0] <= 1'b0;
     end
 
   lory_sram_256x48 shadow_steer1 (
@@ -901,7 +1002,7 @@ module review_gate_shadows;
   );
 
   always @(negedge clk) if (rst_n === 1'b1) begin
-    if (!read_cut[7] && shadow_steer1.read_data !== `DUT.u_steer1.read_data)
+    if (!read_cut[STEER0 + 1] && shadow_steer1.read_data !== `DUT.u_steer1.read_data)
       mismatch(1, "u_steer1 read data");
     if (shadow_steer1.enable_pin === 1'b1
         && {shadow_steer1.address_pin, shadow_steer1.data_pin, shadow_steer1.mask_pin}
@@ -911,10 +1012,10 @@ module review_gate_shadows;
 
   always @(posedge clk)
     if (cuts_read(`DUT.u_steer1.rst_early_n, `DUT.u_steer1.enable_pin, `DUT.u_steer1.read_pin)) begin
-      read_cut[7] <= 1'b1;
+      read_cut[STEER0 + 1] <= 1'b1;
       reads_cut++;
     end else if (`DUT.u_steer1.read_taken === 1'b1) begin
-      read_cut[7] <= 1'b0;
+      read_cut[STEER0 + 1] <= 1'b0;
     end
 
   // READ DATA TAKEN IN A GAP
@@ -922,9 +1023,13 @@ module review_gate_shadows;
   // no unit may load that register in the gap. Each reader's own load condition is checked against
   // the wrappers that its word comes from. A unit in reset loads nothing, but the bridge's read data
   // register has no reset.
-  localparam int WRAPPERS = 8;
+`ifdef LORY_CIR512
+  localparam string WRAPPER_NAME [WRAPPERS] = '{"u_cir01", "u_cir23", "u_cir45", "u_steer0", "u_steer1"};
+`else
   localparam string WRAPPER_NAME [WRAPPERS] = '{"u_cir0", "u_cir1", "u_cir2", "u_cir3", "u_cir4", "u_cir5",
                                                 "u_steer0", "u_steer1"};
+`endif
+  localparam logic [WRAPPERS-1:0] STEER_WRAPPERS = WRAPPERS'(3) << STEER0;
   localparam int READERS = 4;
   localparam string READER_NAME [READERS] = '{"u_finder", "u_drift", "u_bridge", "u_search"};
 
@@ -956,6 +1061,18 @@ module review_gate_shadows;
       end
   endtask
 
+  // On the cost-down chip antenna a is held in CIR wrapper a >> 1.
+`ifdef LORY_CIR512
+  function automatic logic [WRAPPERS-1:0] cir_port_source();
+    return WRAPPERS'(1) << `DUT.u_mem.post_antenna[2][2:1];
+  endfunction
+
+  function automatic logic [WRAPPERS-1:0] bridge_source();
+    if (`DUT.u_mem.bridge_steer[2])
+      return `DUT.u_mem.bridge_antenna[2] >= 3'd3 ? 5'b10000 : 5'b01000;
+    return WRAPPERS'(1) << `DUT.u_mem.bridge_antenna[2][2:1];
+  endfunction
+`else
   function automatic logic [WRAPPERS-1:0] cir_port_source();
     return WRAPPERS'(1) << `DUT.u_mem.post_antenna[2];
   endfunction
@@ -965,6 +1082,7 @@ module review_gate_shadows;
       return `DUT.u_mem.bridge_antenna[2] >= 3'd3 ? 8'b1000_0000 : 8'b0100_0000;
     return WRAPPERS'(1) << `DUT.u_mem.bridge_antenna[2];
   endfunction
+`endif
 
   always @(negedge clk) begin
     if (read_cut != '0)
@@ -973,7 +1091,7 @@ module review_gate_shadows;
     check_take(1, `DUT.u_drift.rst_n, `DUT.u_drift.word_arrives && `DUT.u_drift.state == `DUT.u_drift.READ,
                cir_port_source());
     check_take(2, 1'b1, `DUT.u_bridge.finish && !`DUT.u_bridge.copy_register, bridge_source());
-    check_take(3, `DUT.u_search.rst_n, `DUT.u_search.word_arrives, 8'b1100_0000);
+    check_take(3, `DUT.u_search.rst_n, `DUT.u_search.word_arrives, STEER_WRAPPERS);
   end
 
   // UNITS
