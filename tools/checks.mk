@@ -84,6 +84,9 @@ $(XCHECK_TARGETS): xcheck-%:
 	grep -q '^RESET XCHECK PASSED' $(CHECKS_DIR)/xcheck/$*.log
 
 # CLOCK GATE CHECKS
-# Every bench run again, with a checker of the gated clocks bound in.
+# Every bench run again, with a checker of the gated clocks bound in. A layout with a design
+# description of its own (design_cir512.json) runs that one's bench, defines and files.
+GATE_DESIGN ?= $(or $(wildcard design$(LAYOUT_SUFFIX).json),design.json)
+
 gate-checks:
-	SIM="$(SIM)" MODELS="$(CELL_MODELS) $(SRAM_MODELS)" sh tests/review/run_gate_checks.sh $(CHECKS_DIR)/gates
+	DESIGN=$(GATE_DESIGN) SIM="$(SIM)" MODELS="$(CELL_MODELS) $(SRAM_MODELS)" sh tests/review/run_gate_checks.sh $(CHECKS_DIR)/gates
