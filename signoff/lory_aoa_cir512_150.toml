@@ -78,10 +78,21 @@ what = "unread_input"
 names = ["ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_trans[0]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
 reason = "the slave treats bursts as single transfers and needs neither protection nor lock; NONSEQ and SEQ are told from IDLE and BUSY by ahb_trans[1]; no register is wider than 24 bits and steering words take 16"
 
+# GATE CHECKS
+# The clock gate checks as a second bench, for the mutation and coverage runs. This build binds
+# to every gate cell and compares a free-running copy of the whole design, so it takes the chip's
+# three CIR wrappers as they are. LORY_CIR512 comes from the design description.
+[[extra_bench]]
+top = "lory_aoa_tb"
+files = ["tb/lory_ahb_monitor.sv", "tb/lory_aoa_tb.sv", "tests/review/gate_checks.sv"]
+inc = ["tb"]
+defines = ["GATE_CHECKS_IN_BENCH"]
+plusargs = ["+test=markers,antenna"]
+timescale = "1ns/1ps"
+
 # FAULTS
 # Each of the project's own checks fails on a planted fault. The layout's faults and hand-off
-# views wait for the chip's layout. The gate checks, as a second bench and in reader_late_reset,
-# bind to the six 256-word wrappers, so they are left out until they know the chip's three.
+# views wait for the chip's layout.
 [[fault]]
 name = "unreset_valid"
 patch = "tests/faults/unreset_valid.patch"
@@ -119,6 +130,15 @@ name = "early_core_reset"
 patch = "tests/faults/early_core_reset.patch"
 fails = "bench"
 release = true
+
+# The finder and the CIR read port leave their reset two cycles after the rest of the core, so the
+# finder loads the word of a read that the reset cut at the macro. Mainline's patch applies to the
+# chip's RTL unchanged. The bench passes, and the gate checks' gap rule fails in the markers run.
+[[fault]]
+name = "reader_late_reset"
+patch = "tests/faults/reader_late_reset.patch"
+command = "make --no-print-directory LAYOUT=cir512 gate-checks GATE_RUNS=floor_reset GATE_PLUSARGS=+period_ns=6.667"
+says = "read data in the gap after a cut read"
 
 # GOALS
 # Power on the workload at the typical corner, as the specification derives it for release 1.2.
