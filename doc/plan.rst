@@ -1197,6 +1197,274 @@ quarter of the derivative's routed layout (finding N2). Sign-off judges the deri
 (133 MHz) and ``signoff/lory_aoa_nw_150.toml`` (150 MHz), with the same modes, crossings, checks
 and targets as mainline's.
 
+Cost-down derivative with 512-word CIR memories
+-----------------------------------------------
+
+The anchor's cost-down chip takes Lory-AOA with three 512-word CIR SRAMs in place of six 256-word
+ones. Each new macro holds the windows of two antennas, 256 words per antenna as before, so two
+frames still fit. The steering SRAMs, the register map, every port and its budget, the records
+(bit-exact to the model), the cycle budgets and both clocks stay. What changes is where two
+requests can meet on one SRAM, the read path of the larger macro, and the outline, which shrinks
+with the macro area. Mainline's design and both of its released layouts stay as they are.
+
+Memory set
+~~~~~~~~~~
+
+===========  ===================================  ========  ==================================
+Wrapper      Macro                                Antennas  Words
+===========  ===================================  ========  ==================================
+``u_cir01``  ``RM_IHPSG13_1P_512x32_c2_bm_bist``  0 and 1   Antenna ``a`` at
+``u_cir23``  ``RM_IHPSG13_1P_512x32_c2_bm_bist``  2 and 3   :math:`256\,(a \mathrm{\ mod\ } 2) + A`,
+``u_cir45``  ``RM_IHPSG13_1P_512x32_c2_bm_bist``  4 and 5   with ``A`` from section *Unload*
+===========  ===================================  ========  ==================================
+
+Antenna ``a`` lives in the macro of ``a >> 1``, the even antenna in the lower half. Each wrapper
+(``lory_sram_512x32``, macro ``u_macro``) has mainline's structure with a 9-bit address: pin
+registers at the macro, the enable cleared by ``rst_early_n``, and a read data register behind
+its own read gate that holds the last word read. Bit masks are tied to all ones and BIST pins are
+tied off as in mainline. The macro area falls from 438,631 to 380,859 um2
+(:math:`3 \times 416.64 \times 191.34 + 2 \times 596.48 \times 118.78`).
+
+The RTL selects the memory set with the define ``LORY_CIR512``. Without it every file elaborates
+exactly as before, so mainline's synthesized netlist does not change. The derivative's design
+description (``design_cir512.json`` and ``design_cir512_150.json``) sets the define for the RTL
+and the bench, and ``make LAYOUT=cir512`` synthesizes and lays it out in ``build/cir512``.
+
+Requests on a shared macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_mem`` arbitrates each macro as mainline arbitrates each SRAM: unload writes first and never
+refused, then post-processing reads, then AHB. A request uses a macro when it addresses either of
+the macro's antennas. The macro is single-ported and takes one access a cycle, so the finder's
+reads of a pair in consecutive cycles do not meet. Two requests meet only where one unit's request
+addresses one antenna of a macro and another's the other antenna, or the same antenna:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests in one cycle
+     - Outcome
+   * - Unload write of antenna ``a``, finder or drift read of ``a`` or of its pair ``a XOR 1``
+     - The write is served and the read is refused. The reader asks again in the next cycle,
+       so each refused cycle moves that read, and every later finder compare, one cycle later.
+       Mainline refuses only a read of ``a``.
+   * - Unload write or post-processing read on the macro, AHB access to either antenna
+     - AHB waits for a cycle in which neither uses the macro.
+   * - Finder and drift corrector
+     - Never together: the drift corrector reads only after the finder is done.
+   * - Two unloads
+     - Never together: one unload runs at a time.
+
+A granted read's word is valid in the read data register three cycles after the grant, and its
+reader takes it in that cycle. The register holds it until the next read of the same macro, which
+may come in the next cycle, so no reader may take it later. This is mainline's rule, which there
+held a word longer only because each SRAM served one antenna.
+
+An unload writes its ``W`` words in cycles ``W + 7`` to ``2W + 6`` after its own ``seg_end``
+beat. The finder asks for antenna ``a`` of tap ``t`` in cycle ``2W + 10 + 6t + a`` after slot
+``L``'s ``seg_end`` beat and compares the tap in cycle ``2W + 22 + 6t``, later by one cycle for
+every cycle in which an unload refuses one of its reads (section *Floor rejection*). Only a
+segment that ends ``7W + 2`` cycles or less after slot ``L`` (170 at ``W = 24``) can move a
+compare, and only while the finder still reads that segment's antenna or its pair. Within a frame
+that segment is slot 7, the reference antenna ``r``. Segments shorter than the front end's can
+bring the next frame's first slots into that span too, and the same rule applies to each of them.
+
+A run of ``W`` writes on macro ``j`` that begins in the cycle in which the finder asks for antenna
+``k`` of a tap delays the compares that follow by:
+
+=========================================  ==========================================
+Memory set                                 Delay in cycles
+=========================================  ==========================================
+Derivative, ``k`` = ``2j`` or ``2j + 1``   ``W``
+Derivative, other ``k``                    ``W - ((2j - k) mod 6)``
+Mainline, run on antenna ``a``             ``W`` for ``k = a``, else ``W - ((a - k) mod 6)``
+=========================================  ==========================================
+
+So the derivative differs from mainline only where the run begins at the pair's read. For an even
+reference antenna that read comes after ``r``'s, and the derivative delays by ``W`` where mainline
+delays by ``W - 5``. For an odd one it comes before, and the difference is one cycle. The model
+gives the compare cycles of both memory sets (``finder_compare_cycles``). The bench's
+``pair_stall`` case, generated from it, takes ``r = 0`` and times slot 7 so that the first refused
+read is antenna 1, and checks the moved compare's cycle.
+
+The drift corrector's reads can be refused in the same way by an unload of the next frame,
+including one of the reference antenna's pair, which it reads at each visit. Each refused cycle
+delays that read and the record by one cycle. With the front end's segments the record is out long
+before the next frame's first unload, so this takes short test segments. The cycle counts of
+section *Pipeline and cycle budgets* stay as they are, so unload time is ``2W + 6`` cycles and the
+angle latency ``2W + 824 + 17(6 - m)`` cycles, plus one cycle for each refused read where segments
+are short enough to cause one.
+
+CIR readback
+~~~~~~~~~~~~
+
+Software sees the CIR window of the interface specification unchanged: word ``w`` of antenna ``a``
+at ``0x2000 + a * 0x400 + w * 4``, as the unload wrote it. Only the wait states change. An access
+waits until neither antenna of its macro is used by the datapath, counted from the cycle in which
+the bridge's request reaches ``u_mem``. While the finder runs, each macro is busy in two
+consecutive cycles of every six, so a read waits at most two cycles. The longest wait is ``W + 4``
+cycles: the request comes as the finder reads the macro's first antenna, an unload of that antenna
+starts its run two cycles later, and after the run the finder's two retried reads go first. Read
+data follows 3 cycles after the grant. Mainline's longest wait is ``W + 2``. A read of one antenna
+while its pair is unloaded returns the stored word, because the unload writes only its own
+antenna's half, and a read of the antenna being unloaded follows mainline's rule for a CIR read of
+the frame being written.
+
+Read path of the 512-word macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the kit's Liberty, at 0.107 ns of clock and data slew and 10 fF on the output, without
+derate (``tests/review/cir512_sram.tcl``, and the same netlist with the 256x32):
+
+==========================================  ===============  ===============
+Clock to ``A_DOUT``, rise and fall          512x32           256x32
+==========================================  ===============  ===============
+Slow corner (1.08 V, 125 C)                 6.45, 6.34 ns    5.20, 5.08 ns
+Typical corner                              3.85, 3.79 ns    3.10, 3.03 ns
+Fast corner (SRAM at -55 C)                 2.38, 2.34 ns    1.91, 1.88 ns
+==========================================  ===============  ===============
+
+The fast corner pairs the SRAMs' -55 C views with the cells' -40 C ones, as for mainline. The input
+pins' setup and hold times of the two macros agree within 0.01 ns. With the macro and its read
+register (``sg13g2_sdfrbpq_1``, 0.32 ns of setup) clocked together, slow corner:
+
+=========================================================  ==========  ==========
+Term                                                       150 MHz     133 MHz
+=========================================================  ==========  ==========
+Period less the setup uncertainty                          6.442       7.293
+Clock to output with the 5% late derate                    -6.77       -6.77
+Setup of the read register                                 -0.32       -0.32
+Slack at :math:`o = 0`                                     -0.65       +0.20
+=========================================================  ==========  ==========
+
+A one-cycle read at 150 MHz therefore needs the macro clocked at least 0.65 ns before its read
+register at the slow corner, plus the derate on the clock branches that they do not share. That
+derate is :math:`0.05\,(2 d_m + |o|)`, with :math:`d_m` the delay of the macro's own branch, which
+is about 0.08 ns for a buffer of 0.2 ns at :math:`o = -0.9` ns. We weighed three ways:
+
+* Macro clocked earlier. No cycle changes. The macro's inputs lose as much setup as the clock
+  gains, of which they have over 5 ns, and their hold gains. Cost: the tree must put each
+  512-word macro 0.9 ns or more ahead of its read registers at the slow corner, against about
+  0.4 ns in mainline.
+* A two-cycle read. The read register would load at edge 4, with a multicycle path and its proof.
+  The macro's output must then hold through edge 3, so no access may follow a read on the same
+  macro in the next cycle. The finder reads the two antennas of a macro back to back, so its
+  order would change, every CIR read would take a cycle more, and the finder's compares, the
+  drift corrector's reads and AHB reads would move.
+* One more read stage. A register behind the read register does not shorten the macro's path, so
+  this too comes down to the read taking two cycles, with the costs above.
+
+We clock the macros earlier. The offset :math:`o` is defined as in section *SRAM clocks of the
+grade*, against the earliest read register for the upper bound and the latest for the lower. A
+tree's offsets scale with the corner, so the fast corner's offset is about half the slow one's,
+and the window is given per corner:
+
+=================  =============================  ==============================================
+Corner             Window for the 512-word SRAMs  Set by
+=================  =============================  ==============================================
+Slow               :math:`-1.8 \le o \le -0.9`    Read setup at 150 MHz (+0.25 ns at -0.9 on the
+                                                  Liberty); inputs keep over 3.8 ns of setup
+Fast               :math:`-1.8 \le o \le 0.0`     Read register hold (+0.45 ns at -1.8); read
+                                                  setup holds at any offset in the window
+=================  =============================  ==============================================
+
+Both clocks use the same window. The steering SRAMs keep mainline's, -1.0 to 0.0 ns at both
+corners. The figures, with 5% OCV on the Liberty and without wires (input rows at the worst pin of
+each kind):
+
+=====================================  ========  ========  ========  ========
+:math:`o` (ns)                         0         -0.90     -1.35     -1.80
+=====================================  ========  ========  ========  ========
+Read setup, slow, 150 MHz              -0.651    +0.249    +0.699    +1.149
+Read setup, slow, 133 MHz              +0.200    +1.100    +1.550    +2.000
+Read register hold, fast               +2.253    +1.353    +0.903    +0.453
+``A_MEN`` setup, slow, 150 MHz         +5.673    +4.773    +4.323    +3.873
+``A_DIN`` hold, slow                   -0.609    +0.291    not read  +1.191
+``A_ADDR`` hold, fast                  -0.293    +0.607    not read  +1.507
+=====================================  ========  ========  ========  ========
+
+Hold at the macro inputs, which mainline repairs with up to 0.9 ns of delay, needs little or no
+repair at these offsets.
+
+The offset comes from the tree's structure, as in mainline. Each 512-word macro hangs on a buffer
+of its own, fed not from its read gate's net but from a net higher on that gate's path to the
+root. The layout's hook walks up the tree from the read gate and takes the lowest level at which
+the placed tree's timing at the slow corner puts the macro at or below -1.35 ns, the window's
+middle. This needs at least 1.35 ns of tree below that level on the way to the read registers,
+plus the macro's own buffer. Mainline's registers sit about 1.6 ns below the pin at the slow
+corner, so the root's net or a level below it should serve. If no level reaches -1.35 ns, the
+hook takes the highest, and the trial decides whether to add delay on the read registers' branch
+alone, in front of their read gate, rather than deepen the whole tree, whose latency the output
+budgets pay for. ``make targets`` holds each macro to its window at both corners, and the trial
+reports the levels chosen.
+
+Outline
+~~~~~~~
+
+The outline is mainline's shape derived anew: an L with its north-east quarter notched, a box of
+1.4 to 1, 54% starting utilization over the L counting cells and macros, half the width snapped to
+sites and half the height to rows, and the core 21 sites and 3 rows inside the die. Unlike
+mainline's frozen die, the derivative's die is the derived size of its own synthesized netlist
+after the scan swap. Mainline's cells at the floorplan less three 256-word wrappers give about
+610,000 um2, so
+
+.. math::
+
+   A_L = \frac{0.610 + 0.381}{0.54} = 1.835\ \mathrm{mm^2},
+   \qquad A_{box} = \frac{A_L}{0.75} = 2.447\ \mathrm{mm^2}
+
+which gives about 1,851 x 1,323 um, inside the derivative's limit of 2,500,000 um2 for the die.
+The utilization is counted over the die's L, as mainline's floorplan check counts it, so over the
+core's L the start is about 56%. At 54% the die limit leaves room for 631,640 um2 of cells,
+about 21,600 um2 more than the estimate. The trial measures the netlist and fixes the die (run
+record of the trial).
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+The bank stays in the west wing beside the notch's inner corner, where the beats enter, and the
+finder, drift corrector and search take the south part. Two CIR SRAMs therefore sit on the west
+wing's north edge, their pins facing the bank, and the third under the notch, where the
+post-processing reads it:
+
+============  ====  =====  ====================================================================
+Macro         Turn  Pins   Place
+============  ====  =====  ====================================================================
+``u_cir01``   R0    south  North-west corner of the core
+``u_cir23``   R0    south  Beside ``u_cir01`` to the east, one halo apart
+``u_cir45``   R0    south  Under the notch's keep-out, at the core's east edge
+``u_steer0``  MX    north  South-west corner of the core
+``u_steer1``  MX    north  South-east corner of the core
+============  ====  =====  ====================================================================
+
+The two north macros stand 20.16 um apart, sharing one halo as ``u_cir0`` and ``u_cir1`` do in
+mainline, and take 853.44 um of the 905.28 um between the core's west edge and the notch's
+keep-out, so ``u_cir23``'s east halo ends about 32 um short of it. As in mainline, a halo at the
+core's edge reaches into the margin. No macro stands rotated, so the west edge carries only pins.
+Channels, halos and soft blockages are mainline's. The pins keep mainline's groups, edges and
+order:
+
+======================================================  ====  =============================================
+Ports                                                   Pins  Edge
+======================================================  ====  =============================================
+Beats, signs, markers                                   78    Inner edges of the notch, 10 to 240 um from
+                                                              its corner, 39 on each
+AHB (``ahb_*``), angle record (``aoa_*``)               164   South, between the steering SRAMs, 30 um
+                                                              inside each (about 578 um)
+``clk``, ``rst_n``, ``hclk``, ``hresetn``, scan ports   24    West, 130 um centred on the notch's height
+                                                              (about 597 to 727 um), between the macros'
+                                                              halos
+======================================================  ====  =============================================
+
+Pins on horizontal edges are on Metal2 and on vertical edges on Metal3, 1 um long, snapped to the
+project's track grid. The grid is mainline's over the new outline, with Metal5 stripes over the
+five upright SRAMs. A 512-word macro draws more power in its area than a 256-word one, so
+sign-off's IR drop check is run on the derivative's own grid rather than taken from mainline's.
+The clock tree, scan chains and spare cells are built by mainline's hooks, with the SRAM clocks
+above. The placed-design check holds the derivative to this section and must fail on a planted
+fault of its own.
+
 Power grid and IR drop
 ----------------------
 

@@ -80,21 +80,20 @@ names = ["ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_trans[0]", "ahb_wdata[24]
 reason = "the slave treats bursts as single transfers and needs neither protection nor lock; NONSEQ and SEQ are told from IDLE and BUSY by ahb_trans[1]; no register is wider than 24 bits and steering words take 16"
 
 # GATE CHECKS
-# The clock gate checks as a second bench, for the mutation and coverage runs, as in mainline. In
-# this form they bind to every gate cell and compare the design with a copy whose gates are held
-# open, so they need nothing of the CIR wrappers and run on the chip's three.
+# The clock gate checks as a second bench, for the mutation and coverage runs. This build binds
+# to every gate cell and compares a free-running copy of the whole design, so it takes the chip's
+# three CIR wrappers as they are. LORY_CIR512 comes from the design description.
 [[extra_bench]]
 top = "lory_aoa_tb"
 files = ["tb/lory_ahb_monitor.sv", "tb/lory_aoa_tb.sv", "tests/review/gate_checks.sv"]
 inc = ["tb"]
-defines = ["GATE_CHECKS_IN_BENCH", "LORY_CIR512"]
+defines = ["GATE_CHECKS_IN_BENCH"]
 plusargs = ["+test=markers,antenna"]
 timescale = "1ns/1ps"
 
 # FAULTS
 # Each of the project's own checks fails on a planted fault. The layout's faults and hand-off
-# views wait for the chip's layout. The gate checks of make gate-checks and of reader_late_reset
-# bind to the six 256-word wrappers, so they are left out until they know the chip's three.
+# views wait for the chip's layout.
 [[fault]]
 name = "unreset_valid"
 patch = "tests/faults/unreset_valid.patch"
@@ -146,6 +145,15 @@ fails = "bench"
 name = "pair_bridge_granted"
 patch = "tests/faults/pair_bridge_granted.patch"
 fails = "bench"
+
+# The finder and the CIR read port leave their reset two cycles after the rest of the core, so the
+# finder loads the word of a read that the reset cut at the macro. Mainline's patch applies to the
+# chip's RTL unchanged. The bench passes, and the gate checks' gap rule fails in the markers run.
+[[fault]]
+name = "reader_late_reset"
+patch = "tests/faults/reader_late_reset.patch"
+command = "make --no-print-directory LAYOUT=cir512 gate-checks GATE_RUNS=floor_reset"
+says = "read data in the gap after a cut read"
 
 # GOALS
 # Power on the workload at the typical corner, as the specification derives it for release 1.2.
