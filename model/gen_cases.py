@@ -1382,8 +1382,8 @@ def case_pair_stall(rng, window_taps):
     rejecting = 22
     reference = 0
     pair = reference ^ 1
-    fixed, reads = model.finder_timing(window_taps)
-    asked = next(read.asked for read in reads if (read.tap, read.antenna) == (rejecting, pair))
+    asked = next(read.asked for read in model.finder_reads(0, (), window_taps)
+                 if (read.tap, read.antenna) == (rejecting, pair))
     gap = asked - window_taps - 7
 
     writes, stream = exact_case(rng, REJECT_FLOOR)
@@ -1399,20 +1399,22 @@ def case_pair_stall(rng, window_taps):
     check_rejected("pair_stall", result, [(rejecting + 1, False, True)])
     require(result.frame_rejected == [[rejecting]], "pair_stall: rejecting taps %s" % result.frame_rejected)
 
-    # slot 7 against slot L = 6, as played
+    # the frame's slot 6 (slot L) and slot 7 as played
     ends = segment_ends(stream)
     require(len(ends) == model.SLOTS and ends[7] - ends[6] == gap,
             "pair_stall: slot 7 ends %d cycles after slot 6, not %d" % (ends[7] - ends[6], gap))
-    closes = [(gap, reference)]
-    paired, paired_reads = model.finder_timing(window_taps, closes, model.CIR_PAIRS)
-    single, single_reads = model.finder_timing(window_taps, closes, model.CIR_SINGLE)
-    refused = model.refused_reads(paired_reads)
+    slot_end = ends[6]
+    closes = [(ends[7], reference)]
+    fixed = model.finder_compare_cycles(slot_end, (), window_taps)
+    paired = model.finder_compare_cycles(slot_end, closes, window_taps, model.CIR_PAIRS)
+    single = model.finder_compare_cycles(slot_end, closes, window_taps, model.CIR_SINGLE)
+    refused = model.refused_reads(model.finder_reads(slot_end, closes, window_taps, model.CIR_PAIRS))
     require(refused and (refused[0].tap, refused[0].antenna) == (rejecting, pair),
             "pair_stall: first refused read %s" % (refused[:1],))
     require(paired[rejecting] > fixed[rejecting] + 1,
-            "pair_stall: the compare of tap %d stays in cycle %d" % (rejecting, paired[rejecting]))
-    require(single[rejecting] == fixed[rejecting]
-            and all(read.antenna != pair for read in model.refused_reads(single_reads)),
+            "pair_stall: the compare of tap %d stays in cycle %d" % (rejecting, paired[rejecting] - slot_end))
+    single_refused = model.refused_reads(model.finder_reads(slot_end, closes, window_taps, model.CIR_SINGLE))
+    require(single[rejecting] == fixed[rejecting] and all(read.antenna != pair for read in single_refused),
             "pair_stall: with an SRAM for each antenna the compare moves too")
     return writes, steering, stream
 

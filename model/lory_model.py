@@ -428,15 +428,16 @@ def sram_writes(closes, window_taps=DEFAULT_WINDOW_TAPS, antennas_per_sram=CIR_S
             for end_cycle, antenna in closes for cycle in unload_write_cycles(end_cycle, window_taps)}
 
 
-def finder_timing(window_taps=DEFAULT_WINDOW_TAPS, closes=(), antennas_per_sram=CIR_SINGLE):
-    """Reads of the finder and the cycle of each tap's compare.
+def finder_walk(slot_end, closes=(), window_taps=DEFAULT_WINDOW_TAPS, antennas_per_sram=CIR_SINGLE):
+    """Reads of the finder and the cycle of each tap's compare, for the search
+    that slot L's seg_end beat in cycle slot_end starts.
 
     closes holds (seg_end cycle, antenna) of the segments that end after slot
     L. A read is refused in every cycle in which an unload writes its SRAM and
     is asked again in the next, and every later read and compare waits for it.
     Returns the compare cycles of taps 0 to W - 1 and the reads in order."""
     written = sram_writes(closes, window_taps, antennas_per_sram)
-    ask = 2 * window_taps + FINDER_FIRST_ASK
+    ask = slot_end + 2 * window_taps + FINDER_FIRST_ASK
     reads = []
     compares = []
     for tap in range(window_taps):
@@ -448,6 +449,14 @@ def finder_timing(window_taps=DEFAULT_WINDOW_TAPS, closes=(), antennas_per_sram=
             ask = granted + 1
         compares.append(granted + FINDER_COMPARE_DELAY)
     return compares, reads
+
+
+def finder_compare_cycles(slot_end, closes=(), window_taps=DEFAULT_WINDOW_TAPS, antennas_per_sram=CIR_SINGLE):
+    return finder_walk(slot_end, closes, window_taps, antennas_per_sram)[0]
+
+
+def finder_reads(slot_end, closes=(), window_taps=DEFAULT_WINDOW_TAPS, antennas_per_sram=CIR_SINGLE):
+    return finder_walk(slot_end, closes, window_taps, antennas_per_sram)[1]
 
 
 def refused_reads(reads):

@@ -364,48 +364,76 @@ class OverrunBound(unittest.TestCase):
 class FinderTiming(unittest.TestCase):
     taps = model.DEFAULT_WINDOW_TAPS
 
+    def walk(self, closes=(), antennas_per_sram=model.CIR_SINGLE, slot_end=0):
+        return (model.finder_compare_cycles(slot_end, closes, self.taps, antennas_per_sram),
+                model.finder_reads(slot_end, closes, self.taps, antennas_per_sram))
+
     def test_compares_without_unloads(self):
         for antennas_per_sram in (model.CIR_SINGLE, model.CIR_PAIRS):
-            compares, reads = model.finder_timing(self.taps, (), antennas_per_sram)
+            compares, reads = self.walk((), antennas_per_sram)
             self.assertEqual(compares, [2 * self.taps + 22 + 6 * t for t in range(self.taps)])
             self.assertEqual(model.refused_reads(reads), [])
             self.assertEqual(reads[-1].asked, 8 * self.taps + 9)
+
+    def test_cycles_follow_slot_l(self):
+        closes = [(1000 + 151, 0)]
+        self.assertEqual(self.walk(closes, model.CIR_PAIRS, 1000)[0],
+                         [1000 + cycle for cycle in self.walk([(151, 0)], model.CIR_PAIRS)[0]])
 
     def test_floor_stall_in_both_sets(self):
         # slot 7 of floor_stall ends 151 cycles after slot 6: its writes meet
         # the read of antenna 0 at tap 21, and no read of antenna 1
         for antennas_per_sram in (model.CIR_SINGLE, model.CIR_PAIRS):
-            compares, reads = model.finder_timing(self.taps, [(151, 0)], antennas_per_sram)
+            compares, reads = self.walk([(151, 0)], antennas_per_sram)
             self.assertEqual(compares[22], 224)
             self.assertEqual(model.refused_reads(reads), [model.FinderRead(21, 0, 184, 206)])
 
     def test_pair_refused(self):
-        compares, reads = model.finder_timing(self.taps, [(160, 0)], model.CIR_PAIRS)
+        compares, reads = self.walk([(160, 0)], model.CIR_PAIRS)
         self.assertEqual(compares[21:], [196, 226, 232])
         self.assertEqual(model.refused_reads(reads), [model.FinderRead(22, 1, 191, 215)])
 
     def test_mainline_rule_misses_the_pair(self):
         # the same segment with one antenna to an SRAM refuses antenna 0 at
         # tap 23 only, and the compare of tap 22 stays in cycle 202
-        compares, reads = model.finder_timing(self.taps, [(160, 0)], model.CIR_SINGLE)
+        compares, reads = self.walk([(160, 0)], model.CIR_SINGLE)
         self.assertEqual(compares[21:], [196, 202, 227])
         self.assertEqual(model.refused_reads(reads), [model.FinderRead(23, 0, 196, 215)])
+
+    def test_delay_of_a_run(self):
+        # a run of W writes on SRAM j beginning as the finder asks for antenna
+        # k of tap 5: W where k reads SRAM j, else W - ((first antenna of j -
+        # k) mod 6), the first antenna being 2j for pairs and the run's own
+        # antenna for mainline
+        tap = 5
+        for antennas_per_sram in (model.CIR_SINGLE, model.CIR_PAIRS):
+            for antenna in range(model.ANTENNAS):
+                for k in range(model.ANTENNAS):
+                    start = 2 * self.taps + 10 + 6 * tap + k
+                    compares, _ = self.walk([(start - self.taps - 7, antenna)], antennas_per_sram)
+                    sram = model.cir_sram(antenna, antennas_per_sram)
+                    first = sram * antennas_per_sram
+                    if model.cir_sram(k, antennas_per_sram) == sram:
+                        delay = self.taps
+                    else:
+                        delay = self.taps - (first - k) % 6
+                    self.assertEqual(compares[-1] - (8 * self.taps + 16), delay, (antennas_per_sram, antenna, k))
 
     def test_pair_of_an_odd_antenna(self):
         # antenna 5's writes refuse the read of antenna 4 that comes first
         first = 2 * self.taps + 10 + 6 * 12 + 4
         end = first - self.taps - 7
-        compares, reads = model.finder_timing(self.taps, [(end, 5)], model.CIR_PAIRS)
+        compares, reads = self.walk([(end, 5)], model.CIR_PAIRS)
         self.assertEqual(model.refused_reads(reads)[0], model.FinderRead(12, 4, first, first + self.taps))
         self.assertEqual(compares[12], 2 * self.taps + 22 + 6 * 12 + self.taps)
-        compares, reads = model.finder_timing(self.taps, [(end, 5)], model.CIR_SINGLE)
+        compares, reads = self.walk([(end, 5)], model.CIR_SINGLE)
         self.assertEqual(model.refused_reads(reads)[0], model.FinderRead(12, 5, first + 1, first + self.taps))
         self.assertEqual(compares[12], 2 * self.taps + 22 + 6 * 12 + self.taps - 1)
 
     def test_latest_segment_that_moves(self):
         for antennas_per_sram in (model.CIR_SINGLE, model.CIR_PAIRS):
             for end, moved in ((7 * self.taps + 2, True), (7 * self.taps + 3, False)):
-                compares, _ = model.finder_timing(self.taps, [(end, 5)], antennas_per_sram)
+                compares, _ = self.walk([(end, 5)], antennas_per_sram)
                 self.assertEqual(compares[-1] > 8 * self.taps + 16, moved)
 
     def test_each_refused_cycle_moves_the_rest(self):
@@ -413,7 +441,7 @@ class FinderTiming(unittest.TestCase):
         for _ in range(300):
             antennas_per_sram = rng.choice((model.CIR_SINGLE, model.CIR_PAIRS))
             closes = [(rng.randrange(40, 180), rng.randrange(6)) for _ in range(rng.randrange(1, 3))]
-            compares, reads = model.finder_timing(self.taps, closes, antennas_per_sram)
+            compares, reads = self.walk(closes, antennas_per_sram)
             for tap in range(self.taps):
                 stalled = sum(read.granted - read.asked for read in reads[:6 * tap + 6])
                 self.assertEqual(compares[tap], 2 * self.taps + 22 + 6 * tap + stalled)
@@ -431,7 +459,7 @@ class FinderTiming(unittest.TestCase):
             worst = 0
             for end in range(2 * self.taps + 10 - self.taps - 7, 8 * self.taps + 10 - self.taps - 7):
                 closes = [(end, 0)]
-                _, reads = model.finder_timing(self.taps, closes, antennas_per_sram)
+                _, reads = self.walk(closes, antennas_per_sram)
                 for antenna in (0, 1):
                     for request in range(end + self.taps, end + self.taps + 8):
                         grant = model.bridge_grant(antenna, request, self.taps, closes, reads, antennas_per_sram)
