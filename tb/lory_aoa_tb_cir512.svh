@@ -58,7 +58,8 @@
   // A CIR read is a register access whose acknowledge comes 3 cycles after
   // the SRAM grant, so the hclk edge that ends it gives the grant to within
   // the clk cycles that share that edge. 0: found, 1: an edge of the other
-  // clock meets a clk edge that decides it, 2: no grant fits.
+  // clock meets a clk edge that decides it, 2: no grant from the access
+  // cycle to 3W cycles after it fits.
   function automatic int cir_grant_range(input longint access, input realtime closed, output longint low,
                                          output longint high);
     realtime closing;
@@ -96,7 +97,7 @@
     end
     checks = checks + 1;
     if (found == 2) begin
-      fail($sformatf("CIR read of %h with its access in cycle %0d completed at the hclk edge of %0.3f ns, before any SRAM grant could return data",
+      fail($sformatf("CIR read of %h with its access in cycle %0d: no SRAM grant within 3W cycles fits the hclk edge of %0.3f ns that ended it",
                      transfer_addr[i], access, transfer_closed_at[i]));
       return;
     end
