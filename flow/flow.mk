@@ -21,6 +21,8 @@ LAYOUT_CONFIG ?= $(LAYOUT_DIR)/config.mk
 LAYOUT_LIMITS ?= $(LAYOUT_PROJECT_DIR)/signoff/lory_aoa.limits.toml
 LAYOUT_OWN_FILES ?=
 LAYOUT_SDC ?= $(LAYOUT_PROJECT_DIR)/constraints/flow.sdc
+# A layout's own clock tree hook reruns the flow from the clock tree.
+LAYOUT_OWN_CTS_FILES ?=
 CTS_SCRIPTS := $(addprefix $(LAYOUT_DIR)/,clock_prepare.tcl clock_finish.tcl clock_report.tcl timing_report.tcl)
 ROUTE_SCRIPTS := $(addprefix $(LAYOUT_DIR)/,route_report.tcl)
 FINAL_SCRIPTS := $(addprefix $(LAYOUT_DIR)/,final_report.tcl)
@@ -38,10 +40,11 @@ FINAL_NETLIST := $(LAYOUT_WORK_DIR)/lory_aoa_final.v
 FINAL_PICTURE ?= $(LAYOUT_PROJECT_DIR)/runs/lory_aoa.png
 LAYOUT_VIEWER ?= openroad
 
+# The SRAMs are mainline's unless the layout's memory set names others.
 LAYOUT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+	$(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,$(addsuffix .lef,$(or $(SYNTH_MACROS),\
+	RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist)))
 
 # INPUT STAMPS
 # Each stage depends on a list of its inputs' hashes, rewritten only when it
@@ -68,7 +71,7 @@ $(LAYOUT_STAMPS): $(LAYOUT_STAMP_DIR)/%.sha256: layout-stamps-check
 
 $(call LAYOUT_STAMP,floorplan): $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_PROJECT_DIR)/constraints/common.sdc \
 	$(LAYOUT_SCRIPTS)
-$(call LAYOUT_STAMP,cts): $(CTS_SCRIPTS)
+$(call LAYOUT_STAMP,cts): $(CTS_SCRIPTS) $(LAYOUT_OWN_CTS_FILES)
 $(call LAYOUT_STAMP,route): $(ROUTE_SCRIPTS)
 $(call LAYOUT_STAMP,final): $(FINAL_SCRIPTS)
 
@@ -80,7 +83,7 @@ ORFS = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set))$(MAKE) --no-print
 	OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
 	-o $(LAYOUT_RESULTS_DIR)/1_2_yosys.v -o $(LAYOUT_RESULTS_DIR)/1_2_yosys.sdc
 
-.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-check placed-check flow-clean
+.PHONY: flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-check placed-check flow-clean
 
 flow-floorplan: $(FLOORPLAN_DEF)
 
@@ -88,16 +91,20 @@ flow-place: $(FLOORPLAN_DEF) $(PLACED_DEF) $(PLACED_PICTURE)
 
 flow-cts: $(LAYOUT_RESULTS_DIR)/4_cts.odb $(CTS_DEF)
 
+flow-grt: $(LAYOUT_RESULTS_DIR)/5_1_grt.odb
+
 flow-route: $(LAYOUT_RESULTS_DIR)/5_route.odb
 
 flow-final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_PICTURE)
 
 # The placed-design check; placed-check reads the DEFs as they are built.
-# LAYOUT_NOTCH names the notched quarter of a layout other than mainline's.
+# LAYOUT_NOTCH names the notched quarter of a layout other than mainline's,
+# and LAYOUT_PLAN a derivative's own macro and pin plan.
 define PLACED_CHECK
 python3 $(LAYOUT_PROJECT_DIR)/scripts/check_floorplan.py \
 	--floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) --lef $(LAYOUT_LEFS) \
-	--config $(LAYOUT_DIR)/config.mk --limits $(LAYOUT_LIMITS)$(if $(LAYOUT_NOTCH), --notch $(LAYOUT_NOTCH))
+	--config $(LAYOUT_DIR)/config.mk --limits $(LAYOUT_LIMITS)$(if $(LAYOUT_NOTCH), --notch $(LAYOUT_NOTCH))$(strip \
+	)$(if $(LAYOUT_PLAN), --plan $(LAYOUT_PLAN))
 endef
 
 flow-check: $(FLOORPLAN_DEF) $(PLACED_DEF)
@@ -151,6 +158,12 @@ $(LAYOUT_RESULTS_DIR)/4_cts.odb: $(LAYOUT_RESULTS_DIR)/3_place.odb $(call LAYOUT
 $(CTS_DEF): $(LAYOUT_RESULTS_DIR)/4_cts.odb
 	$(ORFS) 4_cts.odb.def
 	cp $(LAYOUT_RESULTS_DIR)/4_cts.odb.def $@
+
+# GLOBAL ROUTE ALONE
+# A trial stops here, before detailed routing. The routing stage below
+# runs global routing again for itself.
+$(LAYOUT_RESULTS_DIR)/5_1_grt.odb: $(LAYOUT_RESULTS_DIR)/4_cts.odb $(call LAYOUT_STAMP,route)
+	$(ORFS) do-grt
 
 # ROUTING
 # Global and detailed routing, antenna repair and fill cells.
