@@ -198,6 +198,8 @@ constraints-read: $(SYNTH_NETLIST) scripts/constraints_read.tcl
 # the paths folder of another grade, whose slack each table gives beside.
 GRADE_PATHS_DIR ?= $(or $(GRADE_DIR),$(LAYOUT_BUILD),build)/paths
 GRADE_COMPARE ?=
+# A layout with other SRAMs names them and their wrappers to the timing script.
+GRADE_TIMING_ENV ?=
 
 .PHONY: grade-paths
 
@@ -251,13 +253,30 @@ grade-paths: $(PLACED_DEF) $(CTS_DEF) scripts/grade_timing.tcl scripts/grade_pat
 	for stage in placed cts; do \
 		def=$(PLACED_DEF); tree=0; \
 		if [ $$stage = cts ]; then def=$(CTS_DEF); tree=1; fi; \
-		TIMING_DEF=$$def TIMING_TREE=$$tree TIMING_SDC=constraints/func.sdc TIMING_OUT=$(GRADE_PATHS_DIR)/$$stage \
+		$(GRADE_TIMING_ENV) TIMING_DEF=$$def TIMING_TREE=$$tree TIMING_SDC=constraints/func.sdc TIMING_OUT=$(GRADE_PATHS_DIR)/$$stage \
 			$(GRADE_TIMER) -no_init -threads $(SIGNOFF_CORES) -exit scripts/grade_timing.tcl \
 			> $(GRADE_PATHS_DIR)/$$stage.log 2>&1 || { tail -5 $(GRADE_PATHS_DIR)/$$stage.log; exit 1; }; \
 		for side in max min; do \
 			python3 scripts/grade_paths.py --side $$side $(GRADE_PATHS_DIR)/$$stage \
 				$(if $(GRADE_COMPARE),--compare $(GRADE_COMPARE)/$$stage) > $(GRADE_PATHS_DIR)/$${stage}_$$side.tsv || exit 1; \
 		done; \
+	done
+
+# The same tables after global routing, with the parasitics of the global routes. Those are held
+# only in the router's own database, which its own timer reads.
+GRADE_GRT_TIMER ?= $(OPENROAD_EXE)
+
+.PHONY: grade-paths-grt
+
+grade-paths-grt: $(LAYOUT_RESULTS_DIR)/5_1_grt.odb scripts/grade_timing.tcl scripts/grade_paths.py
+	rm -rf $(GRADE_PATHS_DIR)/grt
+	mkdir -p $(GRADE_PATHS_DIR)
+	$(GRADE_TIMING_ENV) TIMING_DB=$< TIMING_TREE=1 TIMING_SDC=constraints/func.sdc TIMING_OUT=$(GRADE_PATHS_DIR)/grt \
+		$(GRADE_GRT_TIMER) -no_init -threads $(SIGNOFF_CORES) -exit scripts/grade_timing.tcl \
+		> $(GRADE_PATHS_DIR)/grt.log 2>&1 || { tail -5 $(GRADE_PATHS_DIR)/grt.log; exit 1; }
+	for side in max min; do \
+		python3 scripts/grade_paths.py --side $$side $(GRADE_PATHS_DIR)/grt \
+			$(if $(GRADE_COMPARE),--compare $(GRADE_COMPARE)/grt) > $(GRADE_PATHS_DIR)/grt_$$side.tsv || exit 1; \
 	done
 
 # CONTINUOUS INTEGRATION

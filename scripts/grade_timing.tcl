@@ -5,12 +5,20 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+if {[info exists ::env(TIMING_MACROS)]} {
+  set macros $::env(TIMING_MACROS)
+}
 
 # LIBRARIES AND LAYOUT
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-  read_lef $kit/sg13g2_sram/lef/$macro.lef
+# TIMING_DB names a database of the router's own after global routing,
+# which holds its technology and its routes, in place of a DEF.
+set global_routed [info exists ::env(TIMING_DB)]
+if {!$global_routed} {
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach macro $macros {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+  }
 }
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -19,7 +27,11 @@ foreach macro $macros {
   read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
   read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
 }
-read_def $::env(TIMING_DEF)
+if {$global_routed} {
+  read_db $::env(TIMING_DB)
+} else {
+  read_def $::env(TIMING_DEF)
+}
 source $platform/setRC.tcl
 
 # CONSTRAINTS
@@ -33,6 +45,8 @@ proc read_parasitics {} {
   if {[info exists ::env(TIMING_SPEF_SLOW)]} {
     read_spef -corner slow $::env(TIMING_SPEF_SLOW)
     read_spef -corner fast $::env(TIMING_SPEF_FAST)
+  } elseif {$::global_routed} {
+    estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
   }
@@ -110,6 +124,9 @@ set units {
   bridge    u_bridge           {}
   reset     u_reset            {}
   wrappers  {u_cir? u_steer?}  {}
+}
+if {[info exists ::env(TIMING_WRAPPERS)]} {
+  set units [lreplace $units end-2 end wrappers $::env(TIMING_WRAPPERS) {}]
 }
 foreach {name instances skip} $units {
   set pins {}
