@@ -82,6 +82,12 @@ SYNTH_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 SYNTH_MEMORIES := lory_sram_512x32 lory_sram_256x48
 SYNTH_INSTANCES := u_cir01 u_cir23 u_cir45 u_steer0 u_steer1
 EQUIV_DIR := $(LAYOUT_BUILD)/equiv
+# The placed check holds the chip to its own plan, its own clock hook reruns the flow from the
+# clock tree, and the grade tables name its SRAMs and give their reads at both corners.
+LAYOUT_PLAN := cir512
+LAYOUT_OWN_CTS_FILES := $(CURDIR)/flow/cir512/clock_finish.tcl
+LAYOUT_OWN_FILES := $(filter-out $(LAYOUT_OWN_CTS_FILES),$(LAYOUT_OWN_FILES))
+GRADE_TIMING_ENV := TIMING_MACROS="$(SYNTH_MACROS)" TIMING_WRAPPERS="$(SYNTH_INSTANCES)" TIMING_SRAM_READS=1
 endif
 else
 LAYOUT_NAME := $(TOP)
