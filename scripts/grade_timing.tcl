@@ -194,6 +194,55 @@ foreach {name pattern} $ports {
 set resets [get_pins -of_objects $flops -filter "name == RESET_B"]
 both_sides recovery -to $resets
 
+# SRAM READS AT BOTH CORNERS
+# With TIMING_SRAM_READS set, each macro's clock offset from its earliest and latest read data
+# register (each arrival midway between early and late), the worst setup and hold of its read
+# and of its input pins, at both corners.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clk arrival at [get_full_name $pin] at the $corner corner"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc worst_slack {side corner args} {
+  with_output_to_variable text [list report_checks -path_delay $side -corner $corner -group_path_count 1 \
+    -format end -digits 3 {*}$args]
+  set worst ""
+  foreach line [split $text "\n"] {
+    if {[regexp {(-?[0-9]+\.[0-9]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "no $side path at the $corner corner for $args"
+  }
+  return $worst
+}
+
+if {[info exists ::env(TIMING_SRAM_READS)]} {
+  set file [open $out/srams.txt w]
+  foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    set name [get_full_name $sram]
+    regexp {^([^/]+)/} $name -> wrapper
+    set reads [get_pins -hierarchical "${wrapper}/read_data*/CLK"]
+    set clock_pin [get_pins -of_objects $sram -filter "name == A_CLK"]
+    set inputs [get_pins -of_objects $sram -filter "direction == input && name != A_CLK"]
+    foreach corner {slow fast} {
+      set times [lsort -real [lmap pin $reads {clock_arrival $pin $corner}]]
+      set macro [clock_arrival $clock_pin $corner]
+      puts $file [format "%s %s registers %d offset_earliest %+.3f offset_latest %+.3f read_setup %+.3f read_hold %+.3f input_setup %+.3f input_hold %+.3f" \
+        $name $corner [llength $times] [expr {$macro - [lindex $times 0]}] [expr {$macro - [lindex $times end]}] \
+        [worst_slack max $corner -from $sram] [worst_slack min $corner -from $sram] \
+        [worst_slack max $corner -to $inputs] [worst_slack min $corner -to $inputs]]
+    }
+  }
+  close $file
+}
+
 # WHOLE DESIGN
 both_sides design
 set file [open $out/totals.txt w]
