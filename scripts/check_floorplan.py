@@ -49,6 +49,30 @@ MACRO_PLANS = {
 }
 MACRO_UNITS = tuple(MACRO_PLANS[NORTH_EAST])
 
+# THE COST-DOWN DERIVATIVE
+# Three 512-word CIR SRAMs in mainline's north-east L, with a die of its own derived size, so
+# its start utilization is held closer and its die area to the limits file's goal.
+CIR512 = "cir512"
+CIR512_MASTER = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+CIR512_PLAN = {
+    "u_cir01": (CIR512_MASTER, "N", "south"),
+    "u_cir23": (CIR512_MASTER, "N", "south"),
+    "u_cir45": (CIR512_MASTER, "N", "south"),
+    "u_steer0": (STEER_MASTER, "FS", "north"),
+    "u_steer1": (STEER_MASTER, "FS", "north"),
+}
+CIR512_UTILIZATION_TOLERANCE = 1.0
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+CORE_MARGIN = (21 * SITE_WIDTH, 3 * ROW_HEIGHT)
+# Beats, signs and markers stand 10 to 240 um from the notch's corner, and the clock, reset and
+# scan pins over 130 um centred on its height; the snap to the tracks moves a pin by half a pitch.
+CIR512_FRONT_END_SPAN = (10.0, 240.0)
+CIR512_WEST_SPAN = 130.0
+PIN_SNAP = 0.5
+CIR512_PIN_COUNTS = {"front_end": 78, "ahb_record": 164, "clock_reset_scan": 24}
+AHB_INSET = 30.0
+
 # The derivative's notch pins stand up to 180 um from the corner. Their shapes and the snap
 # to their tracks reach about 0.3 um further, so the bound is 181 um.
 FRONT_END_REACH = {NORTH_EAST: 250.0, NORTH_WEST: 181.0}
@@ -392,15 +416,22 @@ class Netlist:
 
 
 # CHECKS
-def macro_units(design, report=None):
+def macro_units(design, report=None, plan=None):
     units = {}
     for name, component in design["components"].items():
-        match = re.search(r"(u_cir\d|u_steer\d)[./]u_macro$", name.replace("\\", ""))
+        match = re.search(r"(u_cir\d+|u_steer\d)[./]u_macro$", name.replace("\\", ""))
         if match and component["master"].startswith("RM_IHPSG13"):
             units[match.group(1)] = component
-    missing = sorted(set(MACRO_UNITS) - set(units))
     if report is None:
         return units
+    if plan == CIR512:
+        missing = sorted(set(CIR512_PLAN) - set(units))
+        extra = sorted(set(units) - set(CIR512_PLAN))
+        report.check("macros_found", not missing and not extra,
+                     "all five SRAMs present, no other" if not missing and not extra
+                     else f"missing {missing}, not in the plan {extra}")
+        return units
+    missing = sorted(set(MACRO_UNITS) - set(units))
     report.check("macros_found", not missing, "all eight SRAMs present" if not missing else f"missing {missing}")
     return units
 
@@ -447,12 +478,12 @@ def cell_area(design, macros):
     return total
 
 
-def check_utilization(report, floorplan, placed, macros):
+def check_utilization(report, floorplan, placed, macros, tolerance=UTILIZATION_TOLERANCE):
     value = 100.0 * cell_area(floorplan, macros) / l_area(floorplan)
     report.check("floorplan_utilization",
-                 abs(value - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 abs(value - TARGET_UTILIZATION) <= tolerance,
                  f"cells and macros fill {value:.1f} % of the L "
-                 f"(target {TARGET_UTILIZATION:.0f} +/- {UTILIZATION_TOLERANCE:.0f})")
+                 f"(target {TARGET_UTILIZATION:.0f} +/- {tolerance:.0f})")
     report.info("placed_utilization", f"{100.0 * cell_area(placed, macros) / l_area(placed):.1f} % of the L "
                                       "after placement and its repairs")
 
@@ -574,6 +605,159 @@ def check_macros(report, design, macros, units, quarter=NORTH_EAST):
     outside = [u for u, r in placed if r[0] < x0 or r[1] < y0 or r[2] > x1 or r[3] > y1]
     report.check("macros_legal", not clashes and not outside,
                  "inside the die, no overlap" if not clashes and not outside else f"overlaps {clashes}, outside {outside}")
+
+
+def read_die_area_limit(limits_path):
+    with open(limits_path, "rb") as handle:
+        limits = tomllib.load(handle)
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2" and "max" in goal:
+            return float(goal["max"])
+    raise CheckError(f"{limits_path} has no die_area_um2 goal")
+
+
+def check_die_area(report, design, limit):
+    x0, y0, x1, y1 = design["die"]
+    area = (x1 - x0) * (y1 - y0)
+    report.check("die_area", area <= limit, f"die {area:,.0f} um2 (at most {limit:,.0f})")
+
+
+def core_of(design):
+    x0, y0, x1, y1 = design["die"]
+    return (x0 + CORE_MARGIN[0], y0 + CORE_MARGIN[1], x1 - CORE_MARGIN[0], y1 - CORE_MARGIN[1])
+
+
+def check_macros_cir512(report, design, macros, units):
+    for unit, (master, orient, side) in CIR512_PLAN.items():
+        component = units.get(unit)
+        if component is None:
+            continue
+        facing = pin_side(macros[component["master"]], component.get("orient", "N"))
+        report.check(f"{unit}_orientation",
+                     component["master"] == master and component.get("orient") == orient and facing == side
+                     and component["status"] == "FIXED",
+                     f"{component['master']} {component.get('orient')} {component['status']}, pins face {facing} "
+                     f"(plan: {master}, {orient}, pins {side}, fixed)")
+
+    def rect(unit):
+        return units[unit]["rect"] if unit in units and units[unit]["rect"] else None
+
+    def near(value, edge, grid):
+        return edge - grid - 1e-6 < value <= edge + 1e-6
+
+    core = core_of(design)
+    notch = notch_of(design, NORTH_EAST)
+    keepout_x, keepout_y = notch[0] - CORE_MARGIN[0], notch[1] - CORE_MARGIN[1]
+    places = {
+        "u_cir01": lambda r: abs(r[0] - core[0]) < 1e-6 and near(r[3], core[3], ROW_HEIGHT),
+        "u_cir23": lambda r: rect("u_cir01") is not None and abs(r[1] - rect("u_cir01")[1]) < 1e-6
+                             and HALO - 1e-6 <= r[0] - rect("u_cir01")[2] <= HALO + SITE_WIDTH
+                             and r[2] <= keepout_x,
+        "u_cir45": lambda r: near(r[2], core[2], SITE_WIDTH) and near(r[3], keepout_y, ROW_HEIGHT),
+        "u_steer0": lambda r: abs(r[0] - core[0]) < 1e-6 and abs(r[1] - core[1]) < 1e-6,
+        "u_steer1": lambda r: near(r[2], core[2], SITE_WIDTH) and abs(r[1] - core[1]) < 1e-6,
+    }
+    wording = {
+        "u_cir01": "north-west corner of the core",
+        "u_cir23": "east of u_cir01, one halo apart, west of the notch's keep-out",
+        "u_cir45": "east edge of the core, top under the notch's keep-out",
+        "u_steer0": "south-west corner of the core", "u_steer1": "south-east corner of the core",
+    }
+    for unit, test in places.items():
+        r = rect(unit)
+        if r is None:
+            report.check(f"{unit}_place", False, "not placed")
+            continue
+        report.check(f"{unit}_place", test(r),
+                     f"({r[0]:.2f}, {r[1]:.2f}) to ({r[2]:.2f}, {r[3]:.2f}), plan: {wording[unit]}")
+
+    # u_cir45's pins face u_steer1's across the south part: both channels must fit between them.
+    if rect("u_cir45") and rect("u_steer1"):
+        room = rect("u_cir45")[1] - rect("u_steer1")[3]
+        report.check("u_cir45_above_u_steer1", room >= 2 * PIN_SIDE_CHANNEL,
+                     f"{room:.2f} um between them, {room - 2 * PIN_SIDE_CHANNEL:.2f} um beyond both channels")
+
+    placed = [(u, rect(u)) for u in CIR512_PLAN if rect(u)]
+    clashes = [f"{a}/{b}" for i, (a, ra) in enumerate(placed) for b, rb in placed[i + 1:]
+               if overlap_area((ra[0] - HALO, ra[1] - HALO, ra[2] + HALO, ra[3] + HALO), rb) > 1e-6]
+    outside = [u for u, r in placed if r[0] < core[0] - 1e-6 or r[1] < core[1] - 1e-6
+               or r[2] > core[2] + 1e-6 or r[3] > core[3] + 1e-6
+               or overlap_area(r, (keepout_x, keepout_y, notch[2], notch[3])) > 0]
+    report.check("macros_legal", not clashes and not outside,
+                 "inside the core, out of the notch's keep-out, a halo apart" if not clashes and not outside
+                 else f"within a halo {clashes}, outside the core or in the keep-out {outside}")
+
+
+def check_pins_cir512(report, design, units):
+    notch = notch_of(design, NORTH_EAST)
+    x0, y0, x1, y1 = design["die"]
+    members = {group: [] for group, _ in PIN_GROUPS}
+    unassigned = []
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        found = [group for group, patterns in PIN_GROUPS
+                 if any(re.fullmatch(p.replace("*", ".*"), name) for p in patterns)]
+        if len(found) != 1:
+            unassigned.append(name)
+        else:
+            members[found[0]].append(name)
+    report.check("pin_groups", not unassigned,
+                 "every port is in one pin group" if not unassigned else f"ports in no or several groups: {unassigned[:5]}")
+    counts = {group: len(names) for group, names in members.items()}
+    report.check("pin_counts", counts == CIR512_PIN_COUNTS,
+                 ", ".join(f"{counts[g]} {g}" for g in counts) + f" (plan: {', '.join(map(str, CIR512_PIN_COUNTS.values()))})")
+
+    def sides(names, test):
+        bad = []
+        for name in names:
+            shapes = design["pins"][name]["shapes"]
+            if not shapes or not all(test(layer, r) for layer, r in shapes):
+                bad.append(name)
+        return bad
+
+    tolerance = 1e-3
+    corner_x, corner_y = notch[0], notch[1]
+    near, far = CIR512_FRONT_END_SPAN
+
+    def on_notch_west(layer, r):
+        return (layer == "Metal3" and abs(r[2] - corner_x) < tolerance
+                and corner_y + near - PIN_SNAP <= r[1] and r[3] <= corner_y + far + PIN_SNAP)
+
+    def on_notch_south(layer, r):
+        return (layer == "Metal2" and abs(r[3] - corner_y) < tolerance
+                and corner_x + near - PIN_SNAP <= r[0] and r[2] <= corner_x + far + PIN_SNAP)
+
+    front = members["front_end"]
+    west_edge = [n for n in front if not sides([n], on_notch_west)]
+    south_edge = [n for n in front if not sides([n], on_notch_south)]
+    wrong = [n for n in front if n in west_edge and n in south_edge]
+    on_west, on_south = len(front) - len(west_edge), len(front) - len(south_edge)
+    report.check("pins_front_end", front and not wrong and on_west == on_south,
+                 f"{on_south} beat, sign and marker pins on the notch's south edge (Metal2) and {on_west} on its west "
+                 f"edge (Metal3), {near:.0f} to {far:.0f} um from its corner" if not wrong
+                 else f"off both inner edges or on the wrong layer: {wrong[:5]}")
+
+    west_steer = units["u_steer0"]["rect"][2] + AHB_INSET if "u_steer0" in units else x1
+    east_steer = units["u_steer1"]["rect"][0] - AHB_INSET if "u_steer1" in units else x0
+    south = sides(members["ahb_record"], lambda layer, r: layer == "Metal2" and abs(r[1] - y0) < tolerance
+                  and west_steer - PIN_SNAP <= r[0] and r[2] <= east_steer + PIN_SNAP)
+    report.check("pins_ahb_record", members["ahb_record"] and not south,
+                 f"{len(members['ahb_record'])} AHB and record pins on the south edge (Metal2), {AHB_INSET:.0f} um "
+                 f"inside the steering SRAMs" if not south else f"misplaced: {south[:5]}")
+
+    low = notch[1] - CIR512_WEST_SPAN / 2 - PIN_SNAP
+    high = notch[1] + CIR512_WEST_SPAN / 2 + PIN_SNAP
+    if "u_steer0" in units:
+        low = max(low, units["u_steer0"]["rect"][3] + PIN_SIDE_CHANNEL)
+    if "u_cir01" in units:
+        high = min(high, units["u_cir01"]["rect"][1] - PIN_SIDE_CHANNEL)
+    west = sides(members["clock_reset_scan"], lambda layer, r: layer == "Metal3" and abs(r[0] - x0) < tolerance
+                 and low <= r[1] and r[3] <= high)
+    report.check("pins_clock_reset_scan", members["clock_reset_scan"] and not west,
+                 f"{len(members['clock_reset_scan'])} clock, reset and scan pins on the west edge (Metal3) within "
+                 f"{CIR512_WEST_SPAN:.0f} um centred on the notch's height, clear of the macros' channels"
+                 if not west else f"misplaced: {west[:5]}")
 
 
 def check_keepouts(report, design, macros, units):
@@ -809,7 +993,11 @@ def main():
     parser.add_argument("--spares-used", help="list of the spares that a metal-only change took into use")
     parser.add_argument("--notch", choices=(NORTH_EAST, NORTH_WEST), default=NORTH_EAST,
                         help="the notched quarter: north-east for mainline's layout, north-west for the derivative's")
+    parser.add_argument("--plan", choices=(CIR512,),
+                        help="a derivative's own macro and pin plan: cir512 for the three 512-word CIR SRAMs")
     args = parser.parse_args()
+    if args.plan == CIR512 and args.notch != NORTH_EAST:
+        parser.error("the cir512 plan has the north-east notch")
 
     report = Report()
     try:
@@ -818,6 +1006,7 @@ def main():
         floorplan = read_def(args.floorplan, macros)
         placed = read_def(args.placed, macros)
         taken = {spare.spare for spare in read_spares_used(args.spares_used)} if args.spares_used else set()
+        die_area_limit = read_die_area_limit(args.limits) if args.plan == CIR512 else None
     except (CheckError, OSError, ValueError, KeyError, SpareListError) as error:
         print(f"FAIL inputs: {error}")
         return 1
@@ -830,14 +1019,24 @@ def main():
 
     try:
         check_outline(report, placed, "placed")
-        check_utilization(report, floorplan, placed, macros)
+        if args.plan == CIR512:
+            check_die_area(report, placed, die_area_limit)
+            check_utilization(report, floorplan, placed, macros, CIR512_UTILIZATION_TOLERANCE)
+        else:
+            check_utilization(report, floorplan, placed, macros)
         for label, design in (("floorplan", floorplan), ("placed", placed)):
             check_notch(report, design, layers, label, top_supply_layer, args.routed and label == "placed", args.notch)
-        units = macro_units(placed, report)
-        check_macros(report, placed, macros, units, args.notch)
+        units = macro_units(placed, report, args.plan)
+        if args.plan == CIR512:
+            check_macros_cir512(report, placed, macros, units)
+        else:
+            check_macros(report, placed, macros, units, args.notch)
         check_keepouts(report, placed, macros, units)
         check_supply_pins(report, floorplan, macros, macro_units(floorplan))
-        check_pins(report, placed, units, args.notch)
+        if args.plan == CIR512:
+            check_pins_cir512(report, placed, units)
+        else:
+            check_pins(report, placed, units, args.notch)
         check_layers(report, placed, layers, settings, routing)
         check_scan(report, placed, macros, taken)
     except (CheckError, KeyError, ValueError, IndexError) as error:

@@ -80,14 +80,38 @@ names = ["ahb_burst", "ahb_prot", "ahb_mastlock", "ahb_trans[0]", "ahb_wdata[24]
 reason = "the slave treats bursts as single transfers and needs neither protection nor lock; NONSEQ and SEQ are told from IDLE and BUSY by ahb_trans[1]; no register is wider than 24 bits and steering words take 16"
 
 # FAULTS
-# Each of the project's own checks fails on a planted fault. The layout's faults and hand-off
-# views wait for the chip's layout. The gate checks, as a second bench and in reader_late_reset,
-# bind to the six 256-word wrappers, so they are left out until they know the chip's three.
+# Each of the project's own checks fails on a planted fault. The routed layout's faults and the
+# hand-off views wait for the chip's routed layout. The gate checks, as a second bench and in
+# reader_late_reset, bind to the six 256-word wrappers, so they are left out until they know the
+# chip's three.
 [[fault]]
 name = "unreset_valid"
 patch = "tests/faults/unreset_valid.patch"
 command = "make --no-print-directory LAYOUT=cir512 xcheck-four_state"
 says = "RESET XCHECK FAILED"
+
+# The placed check holds the chip to its own plan: a cell in the notch, u_cir45 moved 100 um west
+# off the core's east edge, and a clock, reset and scan pin moved to the east edge must each fail it.
+[[fault]]
+name = "placed_cell_in_notch"
+build = "python3 tests/faults/notch_cell.py build/cir512/flow/lory_aoa_placed.def build/cir512/flow/lory_aoa_placed.def"
+command = "make --no-print-directory LAYOUT=cir512 placed-check"
+says = "FAIL placed_notch_cells"
+needs = ["build/cir512/flow/lory_aoa_floorplan.def", "build/cir512/flow/lory_aoa_placed.def"]
+
+[[fault]]
+name = "placed_macro_off_edge"
+build = "python3 tests/faults/macro_off_edge.py u_cir45 build/cir512/flow/lory_aoa_placed.def build/cir512/flow/lory_aoa_placed.def"
+command = "make --no-print-directory LAYOUT=cir512 placed-check"
+says = "FAIL u_cir45_place"
+needs = ["build/cir512/flow/lory_aoa_floorplan.def", "build/cir512/flow/lory_aoa_placed.def"]
+
+[[fault]]
+name = "placed_pin_wrong_edge"
+build = "python3 tests/faults/pin_east_edge.py build/cir512/flow/lory_aoa_placed.def build/cir512/flow/lory_aoa_placed.def"
+command = "make --no-print-directory LAYOUT=cir512 placed-check"
+says = "FAIL pins_clock_reset_scan"
+needs = ["build/cir512/flow/lory_aoa_floorplan.def", "build/cir512/flow/lory_aoa_placed.def"]
 
 [[fault]]
 name = "floor_ignored"
