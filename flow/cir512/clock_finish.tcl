@@ -123,14 +123,19 @@ proc read_offsets {name corner} {
 # A net keeps at most 8 loads, the library's fanout limit, so where the net
 # is full the load on the read gate's path moves onto the new buffer. The
 # buffer stands at that load, so that the tree's net only gains a short
-# stub and the strong buffer drives the wire to the macro.
+# stub and the strong buffer drives the wire to the macro. A macro hung high
+# in the tree can stand a millimetre away, which gave u_cir45's clock pin a
+# slew of 0.35 ns at the typical corner, so a longer branch is cut into
+# pieces of at most 500 um by more sg13g2_buf_16 cells.
 set ::sram_max_loads 8
+set ::sram_branch_reach 500.0
 
 proc hang_sram {buffer pin path_pin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set net [$path_pin getNet]
   set buffer_net [[$buffer findITerm X] getNet]
   [$buffer findITerm A] connect $net
-  $pin connect $buffer_net
   set moved 0
   if {[net_loads $net] > $::sram_max_loads} {
     $path_pin disconnect
@@ -140,6 +145,24 @@ proc hang_sram {buffer pin path_pin} {
   lassign [iterm_centre $path_pin] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+
+  lassign [iterm_centre $pin] pin_x pin_y
+  set length [expr {double(abs($pin_x - $x) + abs($pin_y - $y)) / $dbu}]
+  set count [expr {max(0, int(ceil($length / $::sram_branch_reach)) - 1)}]
+  set driven $buffer_net
+  for {set index 0} {$index < $count} {incr index} {
+    set name "[$buffer getName]_repeater$index"
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    set repeater_net [odb::dbNet_create $block ${name}_net]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm A] connect $driven
+    [$repeater findITerm X] connect $repeater_net
+    set share [expr {double($index + 1) / ($count + 1)}]
+    $repeater setLocation [expr {round($x + $share * ($pin_x - $x))}] [expr {round($y + $share * ($pin_y - $y))}]
+    $repeater setPlacementStatus PLACED
+    set driven $repeater_net
+  }
+  $pin connect $driven
   return $moved
 }
 
@@ -151,6 +174,12 @@ proc unhang_sram {buffer pin path_pin moved} {
   }
   $pin disconnect
   [$buffer findITerm A] disconnect
+  set block [ord::get_db_block]
+  for {set index 0} {[set repeater [$block findInst "[$buffer getName]_repeater$index"]] ne "NULL"} {incr index} {
+    set repeater_net [[$repeater findITerm X] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $repeater_net
+  }
 }
 
 set block [ord::get_db_block]
@@ -250,6 +279,78 @@ foreach name $early_names {
   utl::info FLW 1006 [format "%s clocked by %s from %s, tree level %d above its read gate, %.1f um from the clock pin" \
     $name [$buffer getName] [[[$buffer findITerm A] getNet] getName] $chosen \
     [expr {double(abs($pin_x - $path_x) + abs($pin_y - $path_y)) / $dbu}]]
+}
+
+# DELAY IN FRONT OF THE READ GATE
+# Where the tree cannot put a macro at the window's middle, with
+# SRAM_READ_DELAY set, delay cells go in front of its read gate's clock pin,
+# so that its read registers alone are clocked later. Each step takes the
+# shortest cell that brings the macro to the middle, or else the longest
+# that keeps the latest read register within 1.8 ns, and tries again.
+proc add_read_delay {gate_clock master name} {
+  set block [ord::get_db_block]
+  set net [$gate_clock getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $out
+  $gate_clock disconnect
+  $gate_clock connect $out
+  lassign [iterm_centre $gate_clock] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+proc remove_read_delay {gate_clock cell} {
+  set net [[$cell findITerm A] getNet]
+  set out [[$cell findITerm X] getNet]
+  $gate_clock disconnect
+  $gate_clock connect $net
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $out
+}
+
+set delay_masters {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+if {[info exists ::env(SRAM_READ_DELAY)] && $::env(SRAM_READ_DELAY)} {
+  foreach name $early_names {
+    set wrapper [sram_wrapper $name]
+    set gate_clock $sram_gate($name)
+    set cells {}
+    lassign [read_offsets $name slow] slow_earliest slow_latest
+    while {$slow_earliest > $window_middle + 1e-6} {
+      set step ""
+      set reached 0
+      foreach master $delay_masters {
+        set cell [add_read_delay $gate_clock $master clock_${wrapper}_read_delay[llength $cells]]
+        estimate_parasitics -placement
+        lassign [read_offsets $name slow] earliest latest
+        remove_read_delay $gate_clock $cell
+        if {$latest < $window_low - 1e-6} {
+          break
+        }
+        set step $master
+        if {$earliest <= $window_middle + 1e-6} {
+          set reached 1
+          break
+        }
+      }
+      if {$step eq ""} {
+        break
+      }
+      lappend cells [add_read_delay $gate_clock $step clock_${wrapper}_read_delay[llength $cells]]
+      estimate_parasitics -placement
+      lassign [read_offsets $name slow] slow_earliest slow_latest
+    }
+    foreach cell $cells {
+      set_dont_touch [get_cells [$cell getName]]
+    }
+    lassign [read_offsets $name fast] fast_earliest fast_latest
+    utl::info FLW 1009 [format "%s read gate behind %d delay cells (%s): %+.3f to %+.3f ns at the slow corner, %+.3f to %+.3f ns at the fast corner" \
+      $name [llength $cells] [join [lmap cell $cells {[$cell getMaster] getName}] ", "] \
+      $slow_latest $slow_earliest $fast_latest $fast_earliest]
+  }
 }
 
 # CONSTRAINTS AGAIN

@@ -15,7 +15,11 @@ export POST_FLOORPLAN_TCL = $(DERIVATIVE_DIR)/floorplan.tcl
 export PDN_TCL = $(DERIVATIVE_DIR)/pdn.tcl
 
 # CLOCK TREE
+# The tree cannot clock the 512-word macros 1.35 ns ahead of their read
+# registers, so delay cells stand in front of their read gates (run record
+# of the trial). SRAM_READ_DELAY=0 leaves them out.
 export POST_CTS_TCL = $(DERIVATIVE_DIR)/clock_finish.tcl
+export SRAM_READ_DELAY ?= 1
 
 # RUN
 export NUM_CORES = 4
