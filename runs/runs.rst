@@ -104,9 +104,11 @@ release_7       release 1.6, derivative,   +0.522  0     +0.032  0         0    
                 150 MHz, SIGNOFF PASS
 release_7       release 1.6, derivative,   +1.373  0     +0.032  0         0    690,798, 58.2%     05e761a
                 133 MHz, SIGNOFF PASS
-cir512_trial_1  cost-down, placement       -0.730  -63   -0.662  n/a       n/a  639,919, 56.2%     e7a7a54
-cir512_trial_1  cost-down, clock tree      +0.098  0     +0.100  n/a       n/a  656,966, 57.1%     e7a7a54
-cir512_trial_1  cost-down, global route    +0.053  0     +0.100  0         n/a  663,675, 57.5%     e7a7a54
+cir512_trial_1  cost-down, placement       -0.730  -63   -0.662  n/a       n/a  639,919, 56.2%     e5b7d8c
+cir512_trial_1  cost-down, global route,   +0.053  0     +0.100  0         n/a  663,675, 57.5%     e7a7a54
+                first run
+cir512_trial_1  cost-down, clock tree      +0.084  0     +0.101  n/a       n/a  664,895, 57.5%     e5b7d8c
+cir512_trial_1  cost-down, global route    +0.360  0     +0.102  0         n/a  665,332, 57.6%     e5b7d8c
 ==============  =========================  ======  ====  ======  ========  ===  =================  =======
 
 The bench_2 rows are runs of the bench alone (``make bench-150`` and ``make bench``), and the
@@ -116,6 +118,7 @@ sign-off's timing group alone on release 1.4's layout, whose shift mode now time
 and final netlists of release 1.4 against the RTL, rebuilt byte-equal, with no layout run.
 
 The cir512_trial_1 rows are the flow's own reports on the cost-down chip's layout at 6.667 ns.
+The first run's SRAM clocks had neither repeaters nor read delay.
 Its placed WNS is a 512-word read, timed with the macro and its read registers clocked together
 before the tree, and the 96 read data registers of those reads carry -60.3 ns of its TNS.
 
