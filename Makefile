@@ -316,9 +316,9 @@ ci: model-test check-cases cases-check sram-window-check grade-design-check benc
 ci-nw: synth
 	$(MAKE) --no-print-directory LAYOUT=nw flow-place floorplan-check scan-check-placed early
 
-# The cost-down chip's synthesis and reset check.
+# The cost-down chip's synthesis and reset check, its placement and the placement's checks.
 ci-cir512:
-	$(MAKE) --no-print-directory LAYOUT=cir512 synth xcheck
+	$(MAKE) --no-print-directory LAYOUT=cir512 synth xcheck flow-place floorplan-check scan-check-placed early
 
 # HAND-OFF VIEWS
 handoff: flow-handoff
