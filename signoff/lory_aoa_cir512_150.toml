@@ -91,13 +91,36 @@ plusargs = ["+test=markers,antenna"]
 timescale = "1ns/1ps"
 
 # FAULTS
-# Each of the project's own checks fails on a planted fault. The layout's faults and hand-off
-# views wait for the chip's layout.
+# Each of the project's own checks fails on a planted fault. The routed layout's faults and the
+# hand-off views wait for the chip's routed layout.
 [[fault]]
 name = "unreset_valid"
 patch = "tests/faults/unreset_valid.patch"
 command = "make --no-print-directory LAYOUT=cir512 xcheck-four_state"
 says = "RESET XCHECK FAILED"
+
+# The placed check holds the chip to its own plan: a cell in the notch, u_cir45 moved 100 um west
+# off the core's east edge, and a clock, reset and scan pin moved to the east edge must each fail it.
+[[fault]]
+name = "placed_cell_in_notch"
+build = "python3 tests/faults/notch_cell.py build/cir512/flow/lory_aoa_placed.def build/cir512/flow/lory_aoa_placed.def"
+command = "make --no-print-directory LAYOUT=cir512 placed-check"
+says = "FAIL placed_notch_cells"
+needs = ["build/cir512/flow/lory_aoa_floorplan.def", "build/cir512/flow/lory_aoa_placed.def"]
+
+[[fault]]
+name = "placed_macro_off_edge"
+build = "python3 tests/faults/macro_off_edge.py u_cir45 build/cir512/flow/lory_aoa_placed.def build/cir512/flow/lory_aoa_placed.def"
+command = "make --no-print-directory LAYOUT=cir512 placed-check"
+says = "FAIL u_cir45_place"
+needs = ["build/cir512/flow/lory_aoa_floorplan.def", "build/cir512/flow/lory_aoa_placed.def"]
+
+[[fault]]
+name = "placed_pin_wrong_edge"
+build = "python3 tests/faults/pin_east_edge.py build/cir512/flow/lory_aoa_placed.def build/cir512/flow/lory_aoa_placed.def"
+command = "make --no-print-directory LAYOUT=cir512 placed-check"
+says = "FAIL pins_clock_reset_scan"
+needs = ["build/cir512/flow/lory_aoa_floorplan.def", "build/cir512/flow/lory_aoa_placed.def"]
 
 [[fault]]
 name = "floor_ignored"
