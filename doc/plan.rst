@@ -1387,17 +1387,29 @@ Read register hold, fast               +2.253    +1.353    +0.903    +0.453
 Hold at the macro inputs, which mainline repairs with up to 0.9 ns of delay, needs little or no
 repair at these offsets.
 
-The offset comes from the tree's structure, as in mainline. Each 512-word macro hangs on a buffer
-of its own, fed not from its read gate's net but from a net higher on that gate's path to the
-root. The layout's hook walks up the tree from the read gate and takes the lowest level at which
-the placed tree's timing at the slow corner puts the macro at or below -1.35 ns, the window's
-middle. This needs at least 1.35 ns of tree below that level on the way to the read registers,
-plus the macro's own buffer. Mainline's registers sit about 1.6 ns below the pin at the slow
-corner, so the root's net or a level below it should serve. If no level reaches -1.35 ns, the
-hook takes the highest, and the trial decides whether to add delay on the read registers' branch
-alone, in front of their read gate, rather than deepen the whole tree, whose latency the output
-budgets pay for. ``make targets`` holds each macro to its window at both corners, and the trial
-reports the levels chosen.
+The offset comes from the tree's structure, as in mainline. Each 512-word macro hangs on an
+``sg13g2_buf_16`` of its own, fed not from its read gate's net but from a net higher on that gate's
+path to the root. The layout's hook (``flow/cir512/clock_finish.tcl``) walks up the tree from the
+read gate, times the macro against its read registers at each level at the slow corner, and
+takes the lowest level that puts the macro at or below -1.35 ns, the window's middle, or else the
+level that leads the most. A branch longer than 500 um gets more ``sg13g2_buf_16`` repeaters, so
+that the macro's clock pin keeps within sign-off's slew limit. Where the macro still lies above
+the middle, the read registers' branch alone is made later: delay cells
+(``sg13g2_dlygate4sd1_1`` to ``sd3_1``) go in front of the read gate's clock pin, the shortest
+that reaches the middle, while the latest read register stays within -1.8 ns. This is the
+fallback that the review asked for (finding C15). It costs setup on the paths from those 96 read
+registers into ``u_mem`` and the units behind it, and no cycle.
+
+The trial showed why both steps are needed (run record *Trial of the cost-down chip's layout*).
+The tree's levels reach -1.09 ns (``u_cir01``, on ``clk``), -1.04 ns (``u_cir23``, on ``clk``)
+and -0.87 ns (``u_cir45``, on the root buffer's output, 971 um from the macro), against the
+-1.35 ns aimed at. With one delay cell in front of each read gate the global routes put the three
+macros at -1.36 to -1.68 ns at the slow corner and -0.60 to -0.74 ns at the fast one, and every
+512-word read at +0.62 ns or more at 150 MHz. The read registers then lie 0.68 ns apart from
+the rest of the tree at the slow corner, so the clock budgets of section *Clock budgets* are
+taken over the registers other than the 96 read registers of the 512-word SRAMs, whose clock the
+read window holds instead. Over the other registers the trial's skew was 0.130 ns, against 0.267
+ns at 150 MHz.
 
 Outline
 ~~~~~~~
@@ -1417,8 +1429,11 @@ after the scan swap. Mainline's cells at the floorplan less three 256-word wrapp
 which gives about 1,851 x 1,323 um, inside the derivative's limit of 2,500,000 um2 for the die.
 The utilization is counted over the die's L, as mainline's floorplan check counts it, so over the
 core's L the start is about 56%. At 54% the die limit leaves room for 631,640 um2 of cells,
-about 21,600 um2 more than the estimate. The trial measures the netlist and fixes the die (run
-record of the trial).
+about 21,600 um2 more than the estimate. The trial measured the synthesized netlist after the
+scan swap at 600,895 um2 of cells, and the floorplan fixes the die at that netlist's derived size,
+1,842.24 x 1,315.44 um (1.400 to 1, 2,423,356 um2), with the notch from (921.12, 657.72) um and
+the core from (10.08, 11.34) to (1,832.16, 1,304.10) um. The start is 54.2% over the L (run
+record *Trial of the cost-down chip's layout*).
 
 Macros and pins
 ~~~~~~~~~~~~~~~
