@@ -1585,8 +1585,10 @@ section as of the commit that adds this table.
      - medium
      - The section states the need and the fallback: the highest level, then delay on the read
        registers' branch alone.
-     - The trial's clock report of the levels chosen
-     - open
+     - Run record *Trial of the cost-down chip's layout*: no level reached -1.35 ns, so the
+       fallback was taken, one delay cell in front of each 512-word read gate (-1.36 to
+       -1.68 ns at the slow corner on the global routes)
+     - closed
    * - C16
      - Macro area 380,859.5 um2. Checked.
      - none
@@ -1599,21 +1601,22 @@ section as of the commit that adds this table.
      - high
      - The section counts over the die's L as mainline's check does, and gives the cell area the
        die limit allows (631,640 um2 at 54%).
-     - The floorplan check's utilization and die area on the trial
-     - open
+     - Trial: ``make LAYOUT=cir512 floorplan-check``, 54.2% at the start, die 2,423,356 um2
+     - closed
    * - C18
      - The west wing's core width is 905.28 um, and the gap between the north macros was not
        stated.
      - medium
      - The section states the 20.16 um shared-halo gap and the 32 um left before the keep-out.
-     - The floorplan hook's halo checks on the trial
-     - open
+     - Trial: the floorplan hook's halo checks and the placed check, ``u_cir23``'s halo
+       31.8 um short of the keep-out
+     - closed
    * - C19
      - Pin spans: the notch and south spans fit; the west span had no coordinates.
      - low
      - The section gives the west span, about 597 to 727 um, and the pins in a table.
-     - The placed-design check on the trial
-     - open
+     - Trial: the placed check's pin spans, west pins at y = 592.62 to 722.82 um
+     - closed
    * - C20
      - The 2,500,000 um2 die limit and the memory set are not in the requirements.
      - low
