@@ -82,6 +82,12 @@ SYNTH_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 SYNTH_MEMORIES := lory_sram_512x32 lory_sram_256x48
 SYNTH_INSTANCES := u_cir01 u_cir23 u_cir45 u_steer0 u_steer1
 EQUIV_DIR := $(LAYOUT_BUILD)/equiv
+# The placed check holds the chip to its own plan, its own clock hook reruns the flow from the
+# clock tree, and the grade tables name its SRAMs and give their reads at both corners.
+LAYOUT_PLAN := cir512
+LAYOUT_OWN_CTS_FILES := $(CURDIR)/flow/cir512/clock_finish.tcl
+LAYOUT_OWN_FILES := $(filter-out $(LAYOUT_OWN_CTS_FILES),$(LAYOUT_OWN_FILES))
+GRADE_TIMING_ENV := TIMING_MACROS="$(SYNTH_MACROS)" TIMING_WRAPPERS="$(SYNTH_INSTANCES)" TIMING_SRAM_READS=1
 endif
 else
 LAYOUT_NAME := $(TOP)
@@ -222,6 +228,8 @@ constraints-read: $(SYNTH_NETLIST) scripts/constraints_read.tcl
 # the paths folder of another grade, whose slack each table gives beside.
 GRADE_PATHS_DIR ?= $(or $(GRADE_DIR),$(LAYOUT_BUILD),build)/paths
 GRADE_COMPARE ?=
+# A layout with other SRAMs names them and their wrappers to the timing script.
+GRADE_TIMING_ENV ?=
 
 .PHONY: grade-paths
 
@@ -275,13 +283,30 @@ grade-paths: $(PLACED_DEF) $(CTS_DEF) scripts/grade_timing.tcl scripts/grade_pat
 	for stage in placed cts; do \
 		def=$(PLACED_DEF); tree=0; \
 		if [ $$stage = cts ]; then def=$(CTS_DEF); tree=1; fi; \
-		TIMING_DEF=$$def TIMING_TREE=$$tree TIMING_SDC=constraints/func.sdc TIMING_OUT=$(GRADE_PATHS_DIR)/$$stage \
+		$(GRADE_TIMING_ENV) TIMING_DEF=$$def TIMING_TREE=$$tree TIMING_SDC=constraints/func.sdc TIMING_OUT=$(GRADE_PATHS_DIR)/$$stage \
 			$(GRADE_TIMER) -no_init -threads $(SIGNOFF_CORES) -exit scripts/grade_timing.tcl \
 			> $(GRADE_PATHS_DIR)/$$stage.log 2>&1 || { tail -5 $(GRADE_PATHS_DIR)/$$stage.log; exit 1; }; \
 		for side in max min; do \
 			python3 scripts/grade_paths.py --side $$side $(GRADE_PATHS_DIR)/$$stage \
 				$(if $(GRADE_COMPARE),--compare $(GRADE_COMPARE)/$$stage) > $(GRADE_PATHS_DIR)/$${stage}_$$side.tsv || exit 1; \
 		done; \
+	done
+
+# The same tables after global routing, with the parasitics of the global routes. Those are held
+# only in the router's own database, which its own timer reads.
+GRADE_GRT_TIMER ?= $(OPENROAD_EXE)
+
+.PHONY: grade-paths-grt
+
+grade-paths-grt: $(LAYOUT_RESULTS_DIR)/5_1_grt.odb scripts/grade_timing.tcl scripts/grade_paths.py
+	rm -rf $(GRADE_PATHS_DIR)/grt
+	mkdir -p $(GRADE_PATHS_DIR)
+	$(GRADE_TIMING_ENV) TIMING_DB=$< TIMING_TREE=1 TIMING_SDC=constraints/func.sdc TIMING_OUT=$(GRADE_PATHS_DIR)/grt \
+		$(GRADE_GRT_TIMER) -no_init -threads $(SIGNOFF_CORES) -exit scripts/grade_timing.tcl \
+		> $(GRADE_PATHS_DIR)/grt.log 2>&1 || { tail -5 $(GRADE_PATHS_DIR)/grt.log; exit 1; }
+	for side in max min; do \
+		python3 scripts/grade_paths.py --side $$side $(GRADE_PATHS_DIR)/grt \
+			$(if $(GRADE_COMPARE),--compare $(GRADE_COMPARE)/grt) > $(GRADE_PATHS_DIR)/grt_$$side.tsv || exit 1; \
 	done
 
 # CONTINUOUS INTEGRATION
@@ -291,9 +316,10 @@ ci: model-test check-cases cases-check sram-window-check grade-design-check benc
 ci-nw: synth
 	$(MAKE) --no-print-directory LAYOUT=nw flow-place floorplan-check scan-check-placed early
 
-# The cost-down chip's bench at both clocks, synthesis and reset check.
+# The cost-down chip's bench at both clocks, synthesis and reset check, its placement and the
+# placement's checks.
 ci-cir512:
-	$(MAKE) --no-print-directory LAYOUT=cir512 bench bench-150 synth xcheck
+	$(MAKE) --no-print-directory LAYOUT=cir512 bench bench-150 synth xcheck flow-place floorplan-check scan-check-placed early
 
 # HAND-OFF VIEWS
 handoff: flow-handoff
