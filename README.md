@@ -117,7 +117,7 @@ names them with their versions and the steps that each one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` (`.ci/run`) | model and case checks, both benches, mutants, coverage, reset and clock gate checks, mutant proofs, synthesis, placement and its checks, early sign-off, for mainline's layout and the derivative's, and the cost-down chip's benches, synthesis and reset check |
+| `make ci` (`.ci/run`) | model and case checks, both benches, mutants, coverage, reset and clock gate checks, mutant proofs, synthesis, placement and its checks, early sign-off, for mainline's layout and the derivative's, and the cost-down chip's benches, synthesis, reset check, placement and its checks |
 | `make bench`, `make bench-150` | lock, design and bench under `signoff/lory_aoa.toml` (133 MHz) and `signoff/lory_aoa_150.toml` |
 | `make grade-design-check` | `design_150.json` against `design.json`, and `design_cir512_150.json` against `design_cir512.json`, each pair differing in `clk`'s period alone |
 | `make cases`, `make cases-check` | write `tests/cases/` from the model, or check that they are its output |
