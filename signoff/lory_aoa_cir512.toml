@@ -155,6 +155,20 @@ patch = "tests/faults/early_core_reset.patch"
 fails = "bench"
 release = true
 
+# An unload refuses the finder's reads of its own antenna alone, as in mainline: pair_stall's
+# compare of tap 22 keeps cycle 202, so its read a cycle later finds floor_rejected set.
+[[fault]]
+name = "pair_read_granted"
+patch = "tests/faults/pair_read_granted.patch"
+fails = "bench"
+
+# A bridge read waits for an unload of its own antenna alone: the stall runs' reads of a pair's
+# window during its unload get the SRAM at once and return the word being written.
+[[fault]]
+name = "pair_bridge_granted"
+patch = "tests/faults/pair_bridge_granted.patch"
+fails = "bench"
+
 # The finder and the CIR read port leave their reset two cycles after the rest of the core, so the
 # finder loads the word of a read that the reset cut at the macro. Mainline's patch applies to the
 # chip's RTL unchanged. The bench passes, and the gate checks' gap rule fails in the markers run.
