@@ -349,7 +349,7 @@ in the interface specification, sections *STATUS* and *Resets*.
 
 Each compare comes in a cycle that follows from the pins, and the bench checks it. Counting the
 ``seg_end`` beat of slot ``L`` at the pins as cycle 0, the finder compares tap ``t`` in cycle
-``2W + 22 + 6t`` (82 + 6t at ``W = 24``). A STATUS read whose access cycle is that cycle still
+``2W + 22 + 6t`` (70 + 6t at ``W = 24``). A STATUS read whose access cycle is that cycle still
 returns the bit as it was, a read in any later cycle sees the set, and a clear in that cycle
 leaves the bit set. The cycle follows from the pipeline:
 
