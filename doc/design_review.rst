@@ -1481,9 +1481,10 @@ section as of the commit that adds this table.
      - medium
      - The section states the read cycle ``2W + 10 + 6t + a``, the order and the delay formula
        for both memory sets.
-     - ``finder_compare_cycles`` in the model and its unit tests; the bench's ``floor_stall`` and
-       ``pair_stall`` runs on the derivative
-     - open
+     - ``finder_compare_cycles`` in the model, whose unit test holds every run start of both
+       memory sets to the delay table (``make model-test``); the bench's ``floor_stall`` and
+       ``pair_stall`` runs on the derivative at both clocks
+     - closed
    * - C2
      - ``pair_stall`` with an odd reference antenna (``r = 1``, pair 0, read first). Mainline then
        waits at ``r`` in the same tap, so the difference is one cycle, not the wait to the next
@@ -1491,8 +1492,8 @@ section as of the commit that adds this table.
      - medium
      - The section gives both parities. The case takes ``r = 0``, where the difference is
        ``W`` against ``W - 5``.
-     - The bench's ``pair_stall`` run
-     - open
+     - The bench's ``pair_stall`` run: tap 22's compare in cycle 226, not 202
+     - closed
    * - C3
      - AHB read of antenna 1 during the finder's reads of antennas 0 and 1: granted two cycles
        later at most. Checked, but the cycle from which the wait counts was not defined.
@@ -1507,16 +1508,19 @@ section as of the commit that adds this table.
      - high
      - The section and the interface specification state at most ``W + 4`` cycles, then 3 for
        data, with this case.
-     - The bench's CIR readback in the derivative, with the AHB monitor's stall bound
-     - open
+     - The derivative's bench times every CIR read against its SRAM grant and holds it to
+       ``W + 4`` cycles (longest seen 26 of 28); the model's unit test gives ``W + 2`` and
+       ``W + 4`` for the two memory sets
+     - closed
    * - C5
      - One read data register serves two antennas, so the finder's word of antenna 0 is held for
        one cycle before antenna 1's replaces it.
      - medium
      - The section states that each reader takes its word in the cycle it is valid, three cycles
        after the grant, as mainline's units do.
-     - The bench's runs on the derivative (any reader taking a word late reads its pair's)
-     - open
+     - The derivative's bench at both clocks, with each antenna read through AHB while the
+       finder holds its SRAM and each pair's window read during an unload
+     - closed
    * - C6
      - An unload of the reference's pair in the next frame during the drift corrector's reads of
        the reference: a new refusal in the derivative, whose effect was not stated.

@@ -1285,8 +1285,10 @@ So the derivative differs from mainline only where the run begins at the pair's 
 reference antenna that read comes after ``r``'s, and the derivative delays by ``W`` where mainline
 delays by ``W - 5``. For an odd one it comes before, and the difference is one cycle. The model
 gives the compare cycles of both memory sets (``finder_compare_cycles``). The bench's
-``pair_stall`` case, generated from it, takes ``r = 0`` and times slot 7 so that the first refused
-read is antenna 1, and checks the moved compare's cycle.
+``pair_stall`` case, generated from it, takes ``r = 0`` and ends slot 7 160 cycles after slot 6,
+so that its first write meets the finder's read of antenna 1 at tap 22. The compare of tap 22
+then moves from cycle 202 to 226, where one SRAM to an antenna would keep it at 202, and the
+bench reads STATUS bit 6 clear in cycles 203 and 226 and set in cycle 227.
 
 The drift corrector's reads can be refused in the same way by an unload of the next frame,
 including one of the reference antenna's pair, which it reads at each visit. Each refused cycle
