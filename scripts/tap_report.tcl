@@ -174,8 +174,25 @@ foreach inst [[ord::get_db_block] getInsts] {
     [list [llength $starts] [dict keys [registers_reached $starts]]]
 }
 
+# LATE READ REGISTERS
+# The read data registers of the SRAMs whose masters TAP_LATE_READS names are clocked late on
+# purpose, behind delay cells, and the read window holds them. They are reported apart from the
+# other registers of their clock.
+set late_registers {}
+if {[info exists ::env(TAP_LATE_READS)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock] && [lsearch -exact $::env(TAP_LATE_READS) [[$inst getMaster] getName]] >= 0} {
+      foreach register [lindex [dict get $read_registers [string map {\\ ""} [$inst getName]]] 1] {
+        dict set late_registers $register 1
+      }
+    }
+  }
+}
+
 foreach clock {clk hclk} {
   set registers {}
+  set others {}
+  set late {}
   set at_ports {}
   set srams {}
   set arrivals {}
@@ -192,6 +209,11 @@ foreach clock {clk hclk} {
     } else {
       set name [string map {\\ ""} [get_full_name $cell]]
       lappend registers $time
+      if {[dict exists $late_registers $name]} {
+        lappend late $time
+      } else {
+        lappend others $time
+      }
       dict set arrivals $name $time
       if {[dict exists $port_registers $name]} {
         lappend at_ports $time
@@ -206,6 +228,20 @@ foreach clock {clk hclk} {
   set mean [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
   puts $report [format "clock %s registers %d %d %.4f %.4f %.4f" $clock [llength $sorted] $unread [lindex $sorted 0] \
     $mean [lindex $sorted end]]
+  if {[info exists ::env(TAP_LATE_READS)]} {
+    if {[llength $others] > 0} {
+      set sorted [lsort -real $others]
+      set others_mean [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
+      puts $report [format "clock %s others %d %.4f %.4f %.4f" $clock [llength $sorted] [lindex $sorted 0] $others_mean \
+        [lindex $sorted end]]
+    }
+    if {[llength $late] > 0} {
+      set sorted [lsort -real $late]
+      puts $report [format "clock %s late %d %.4f %.4f" $clock [llength $sorted] [lindex $sorted 0] [lindex $sorted end]]
+    } else {
+      puts $report "clock $clock late 0"
+    }
+  }
   if {[llength $at_ports] > 0} {
     set sorted [lsort -real $at_ports]
     puts $report [format "clock %s ports %d %.4f %.4f" $clock [llength $sorted] [lindex $sorted 0] [lindex $sorted end]]
