@@ -88,6 +88,9 @@ LAYOUT_PLAN := cir512
 LAYOUT_OWN_CTS_FILES := $(CURDIR)/flow/cir512/clock_finish.tcl
 LAYOUT_OWN_FILES := $(filter-out $(LAYOUT_OWN_CTS_FILES),$(LAYOUT_OWN_FILES))
 GRADE_TIMING_ENV := TIMING_MACROS="$(SYNTH_MACROS)" TIMING_WRAPPERS="$(SYNTH_INSTANCES)" TIMING_SRAM_READS=1
+# The targets' sessions report the read registers of the 512-word SRAMs apart, since the read
+# window holds their clock and the skew budget the others.
+TARGETS_LATE_READS := RM_IHPSG13_1P_512x32_c2_bm_bist
 endif
 else
 LAYOUT_NAME := $(TOP)
@@ -384,7 +387,8 @@ mutant-proofs:
 # sign-off's own layout, parasitics and Liberty, one for each mode and corner, unless
 # TARGETS_TIMING names a folder of reports. At the 150 MHz grade's period, whether set by GRADE or
 # CLK_PERIOD_NS, the step reads the sign-off run of the grade's configuration and keeps its
-# sessions apart.
+# sessions apart. The cost-down chip is held to its own plan: its SRAMs and their read windows,
+# its routed utilization and its die area goal.
 TARGETS_GRADE := $(if $(filter $(GRADE_PERIOD_150),$(CLK_PERIOD_NS)),_150)
 TARGETS_DIR ?= build/targets$(LAYOUT_SUFFIX)$(TARGETS_GRADE)
 TARGETS_SIGNOFF ?= build/signoff/$(LAYOUT_NAME)$(TARGETS_GRADE)
@@ -408,7 +412,8 @@ targets: $(if $(TARGETS_TIMED),$(TARGETS_SESSIONS))
 		--synth-settings $(TARGETS_SYNTH_SETTINGS) --rtl rtl/$(TOP).sv --sizing runs/sizing.rst \
 		--floorplan-def $(TARGETS_FLOORPLAN_DEF) --def $(TARGETS_DEF) --lef $(LAYOUT_LEFS) \
 		--report $(TARGETS_REPORT) --timing $(TARGETS_TIMING) $(if $(TARGETS_ONLY),--only $(TARGETS_ONLY)) \
-		$(if $(SPARES_USED),--spares-used $(SPARES_USED)) $(if $(CLK_PERIOD_NS),--clk-period $(CLK_PERIOD_NS))$(if $(LAYOUT_NOTCH), --notch $(LAYOUT_NOTCH))
+		$(if $(SPARES_USED),--spares-used $(SPARES_USED)) $(if $(CLK_PERIOD_NS),--clk-period $(CLK_PERIOD_NS))$(if $(LAYOUT_NOTCH), --notch $(LAYOUT_NOTCH))$(strip \
+		)$(if $(LAYOUT_PLAN), --plan $(LAYOUT_PLAN) --limits signoff/$(LAYOUT_NAME).limits.toml)
 
 # A session that cannot read sign-off's files leaves no report, which the check then fails.
 # OpenROAD times them, as sign-off does: the router's timer takes the early clock arrival at an
@@ -422,5 +427,5 @@ $(TARGETS_SESSIONS): $(TARGETS_DIR)/timing/%.rpt: $(wildcard $(TARGETS_REPORT)) 
 	TAP_MODE=$$mode TAP_CORNER=$$corner TAP_SESSION=$(TARGETS_SIGNOFF)/timing/$$mode/$$corner \
 		TAP_SPEF=$(TARGETS_SIGNOFF)/parasitics/$$corner.spef TAP_DEF=$(TARGETS_SIGNOFF)/layout/final.def \
 		TAP_LEFS="$(LAYOUT_LEFS)" TAP_ROOT=$(CURDIR) TAP_SDC=constraints/$$mode.sdc TAP_REPORT=$(abspath $@) \
-		$(TARGETS_TIMER) -no_init -threads 1 -exit scripts/tap_report.tcl > $(@:.rpt=.log) 2>&1 \
+		$(if $(TARGETS_LATE_READS),TAP_LATE_READS="$(TARGETS_LATE_READS)" )$(TARGETS_TIMER) -no_init -threads 1 -exit scripts/tap_report.tcl > $(@:.rpt=.log) 2>&1 \
 		|| tail -3 $(@:.rpt=.log)

@@ -6,7 +6,8 @@ import os
 import re
 import sys
 
-from check_floorplan import NORTH_EAST, NORTH_WEST, CheckError, l_area, notch_of, overlap_area, read_def, read_lef
+from check_floorplan import CIR512, CIR512_MASTER, CIR512_PLAN, NORTH_EAST, NORTH_WEST, STEER_MASTER, CheckError, \
+    l_area, notch_of, overlap_area, read_def, read_die_area_limit, read_lef
 from spares_used import read_spares_used
 
 # SPECIFICATION'S TARGETS
@@ -45,6 +46,26 @@ def clock_budgets(clk_period_ns):
 # corners: no later than the earliest, for the steering reads at 150 MHz, and no more than 1 ns
 # before the latest, for the read registers' hold at the fast corner and the macro's input setup.
 SRAM_READ_WINDOW_NS = (-1.0, 0.0)
+
+# THE COST-DOWN CHIP
+# Its three 512-word CIR SRAMs need an earlier clock for their read at 150 MHz, so they have a
+# window of their own at each corner, and the steering SRAMs keep mainline's.
+CIR512_SRAMS = len(CIR512_PLAN)
+CIR512_READ_WINDOWS_NS = {
+    CIR512_MASTER: {"slow_1p08V_125C": (-1.8, -0.9), "fast_1p32V_m40C": (-1.8, 0.0)},
+    STEER_MASTER: {corner: SRAM_READ_WINDOW_NS for corner in CORNERS},
+}
+CIR512_WINDOW_NAMES = {CIR512_MASTER: "512x32", STEER_MASTER: "256x48"}
+
+# The read data registers of the 512-word SRAMs are clocked late on purpose, behind delay cells in
+# front of their read gates. The read window holds them, and the skew budget the other registers.
+CIR512_LATE_REGISTERS = {"clk": 3 * 32, "hclk": 0}  # 32 a wrapper
+
+# The routed bound is derived as mainline's. The five macros with their 40 um channel and 20 um
+# halos take 3 x 456.64 x 251.34 + 2 x 636.48 x 178.78 = 571,895 um2 of the die's L of
+# 1,817,517 um2. At a density of 62% in the rest the cells fill at most 772,285 um2, which with
+# the SRAMs' 380,859 um2 is 63.4% of the L.
+CIR512_ROUTED_UTILIZATION_MAX = 63.4
 
 GROUPS = ("size", "spares", "utilization", "outline", "timing")
 NETLIST_KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0",
@@ -291,10 +312,11 @@ def check_utilization(report, args, macros, floorplan, final):
     spares = sum(1 for name in final["components"] if is_spare(name) and name not in taken)
     value = utilization(final, macros)
     bare = utilization(final, macros, spares=False, taken=taken)
-    report.target("routed_utilization", value <= ROUTED_UTILIZATION_MAX,
+    bound = CIR512_ROUTED_UTILIZATION_MAX if args.plan == CIR512 else ROUTED_UTILIZATION_MAX
+    report.target("routed_utilization", value <= bound,
                   f"{value:.2f}% of the L in cells and SRAMs, {bare:.2f}% without the {spares} "
                   f"{'free ' if taken else ''}spare cells and ties, "
-                  f"{fill} fill cells aside", f"at most {ROUTED_UTILIZATION_MAX}% with the spares", args.def_file)
+                  f"{fill} fill cells aside", f"at most {bound}% with the spares", args.def_file)
 
 
 # SPARE CELLS
@@ -365,6 +387,13 @@ def check_outline(report, args, technology, floorplan, final):
                   + ("" if same else ", not the floorplan's die"),
                   f"{ASPECT_RATIO} +/- {100 * ASPECT_TOLERANCE:.0f}%", args.def_file)
 
+    if args.plan == CIR512:
+        limit = read_die_area_limit(args.limits)
+        area = (x1 - x0) * (y1 - y0)
+        report.target("die_area", area <= limit and same, f"die {area:,.0f} um2"
+                      + ("" if same else ", not the floorplan's die"),
+                      f"at most {limit:,.0f} um2, the goal of {args.limits}", args.def_file)
+
     notch = notch_of(final, args.notch)
     found = []
     found += [f"cell {n}" for n, c in final["components"].items() if c["rect"] and overlap_area(c["rect"], notch) > 0]
@@ -412,6 +441,10 @@ def read_session(path):
             elif words[0] == "clock" and words[2] == "registers" and len(words) == 8:
                 session["clocks"][(words[1], "registers")] = [float(v) for v in words[5:]] + [int(words[3])]
                 session["clocks"][(words[1], "unread")] = int(words[4])
+            elif words[0] == "clock" and words[2] == "others" and len(words) == 7:
+                session["clocks"][(words[1], "others")] = [float(v) for v in words[4:]] + [int(words[3])]
+            elif words[0] == "clock" and words[2] == "late" and len(words) in (4, 6):
+                session["clocks"][(words[1], "late")] = [float(v) for v in words[4:]] + [int(words[3])]
             elif words[0] == "clock" and words[2] == "ports" and len(words) == 6:
                 session["clocks"][(words[1], "ports")] = [float(v) for v in words[4:]] + [int(words[3])]
             elif words[0] == "clock" and words[2] == "sram" and len(words) == 5:
@@ -487,12 +520,16 @@ def check_timing(report, args, signoff, accumulators):
                             f"({unread} pins) in {source}")
                 continue
             low, mean, high, count = registers
-            report.target(f"latency_{clock}_{corner}", mean <= LATENCY_MAX_NS[clock],
-                          f"mean {mean:.3f} ns at {count} registers", f"at most {LATENCY_MAX_NS[clock]:.2f} ns",
-                          source)
-            report.target(f"skew_{clock}_{corner}", high - low <= skew_max[clock],
-                          f"{high - low:.3f} ns ({low:.3f} to {high:.3f} ns)", f"at most {skew_max[clock]:.3f} ns",
-                          source)
+            if args.plan == CIR512:
+                if not check_late_reads(report, session, clock, corner, skew_max[clock], source):
+                    continue
+            else:
+                report.target(f"latency_{clock}_{corner}", mean <= LATENCY_MAX_NS[clock],
+                              f"mean {mean:.3f} ns at {count} registers", f"at most {LATENCY_MAX_NS[clock]:.2f} ns",
+                              source)
+                report.target(f"skew_{clock}_{corner}", high - low <= skew_max[clock],
+                              f"{high - low:.3f} ns ({low:.3f} to {high:.3f} ns)", f"at most {skew_max[clock]:.3f} ns",
+                              source)
             port_low, port_high, port_count = ports
             offset = max(port_high - mean, mean - port_low)
             report.target(f"port_offset_{clock}_{corner}", offset <= port_offset_max[clock],
@@ -504,8 +541,9 @@ def check_timing(report, args, signoff, accumulators):
                               f"mean {mean:.4f} ns", f"sign-off's {theirs:.4f} ns within "
                               f"{1000 * SESSION_TOLERANCE_NS:.0f} ps", source)
                 srams = session["srams"].get(clock, {})
-                if len(srams) != 8:
-                    report.fail(f"srams_{corner}", f"{len(srams)} SRAM clock pins in {source}, not 8")
+                planned = CIR512_SRAMS if args.plan == CIR512 else 8
+                if len(srams) != planned:
+                    report.fail(f"srams_{corner}", f"{len(srams)} SRAM clock pins in {source}, not {planned}")
                     continue
                 # An SRAM after the register mean needs more hold delay at its inputs. Before
                 # it, the read window below is the bound.
@@ -514,11 +552,63 @@ def check_timing(report, args, signoff, accumulators):
                 report.target(f"sram_offset_{corner}", offsets[worst] <= sram_offset_max,
                               f"{min(offsets.values()):+.3f} to {offsets[worst]:+.3f} ns from the register "
                               f"mean, latest {worst}", f"at most {sram_offset_max:.3f} ns after it", source)
-                check_read_offsets(report, corner, srams, session["reads"].get(clock, {}), SRAM_READ_WINDOW_NS,
-                                   source)
+                if args.plan == CIR512:
+                    check_read_windows(report, corner, srams, session["reads"].get(clock, {}), source)
+                else:
+                    check_read_offsets(report, corner, srams, session["reads"].get(clock, {}), SRAM_READ_WINDOW_NS,
+                                       source)
 
 
-def check_read_offsets(report, corner, srams, reads, window, source):
+# The mean latency and the port registers count from the mean over every register of the clock,
+# the late read registers among them, as sign-off's clock arrival does. The skew is taken over the
+# other registers and given with them beside.
+def check_late_reads(report, session, clock, corner, skew_max, source):
+    low, mean, high, count = session["clocks"][(clock, "registers")]
+    others = session["clocks"].get((clock, "others"))
+    late = session["clocks"].get((clock, "late"))
+    if others is None or late is None:
+        report.fail(f"clock_{clock}_{corner}", f"no arrivals apart from the late read registers in {source}")
+        return False
+    late_count = late[-1]
+    planned = CIR512_LATE_REGISTERS[clock]
+    other_low, other_mean, other_high, other_count = others
+    report.target(f"latency_{clock}_{corner}", mean <= LATENCY_MAX_NS[clock],
+                  f"mean {mean:.3f} ns at {count} registers"
+                  + (f", {late_count} late read registers among them ({other_mean:.3f} ns without)" if late_count else ""),
+                  f"at most {LATENCY_MAX_NS[clock]:.2f} ns", source)
+    spread = f"{other_high - other_low:.3f} ns ({other_low:.3f} to {other_high:.3f} ns)"
+    if late_count:
+        spread += (f" at the {other_count} registers other than the {late_count} late read registers, "
+                   f"{high - low:.3f} ns ({low:.3f} to {high:.3f} ns) with them")
+    bound = f"at most {skew_max:.3f} ns"
+    if planned:
+        bound += f" without the {planned} read registers of the 512-word SRAMs"
+    report.target(f"skew_{clock}_{corner}", other_high - other_low <= skew_max and late_count == planned,
+                  spread + ("" if late_count == planned else f", {late_count} late read registers, not {planned}"),
+                  bound, source)
+    return True
+
+
+# The 512-word SRAMs and the steering SRAMs of the cost-down chip, each kind in its own window.
+def check_read_windows(report, corner, srams, reads, source):
+    kinds = {}
+    for name, time in srams.items():
+        master = CIR512_PLAN.get(name.split("/")[0], (None,))[0]
+        if master not in CIR512_READ_WINDOWS_NS:
+            report.fail(f"sram_read_offset_{corner}", f"{name} in {source} is no SRAM of the plan")
+            return
+        kinds.setdefault(master, {})[name] = time
+    missing = sorted(f"{wrapper}/u_macro" for wrapper in CIR512_PLAN if f"{wrapper}/u_macro" not in srams)
+    if missing:
+        report.fail(f"sram_read_offset_{corner}", f"no clock arrival of {', '.join(missing)} in {source}")
+        return
+    for master, windows in CIR512_READ_WINDOWS_NS.items():
+        check_read_offsets(report, corner, kinds[master], reads, windows[corner], source,
+                           f"sram_read_offset_{CIR512_WINDOW_NAMES[master]}_{corner}")
+
+
+def check_read_offsets(report, corner, srams, reads, window, source, label=None):
+    label = label or f"sram_read_offset_{corner}"
     offsets = {}
     faults = []
     for name, time in sorted(srams.items()):
@@ -531,14 +621,14 @@ def check_read_offsets(report, corner, srams, reads, window, source):
         else:
             offsets[name] = (time - arrivals[-1], time - arrivals[0])
     if faults:
-        report.fail(f"sram_read_offset_{corner}", f"{'; '.join(faults)} in {source}")
+        report.fail(label, f"{'; '.join(faults)} in {source}")
         return
 
     # The read's setup is set by the earliest read register, its hold by the latest.
     low, high = window
     outside = sorted(name for name, (to_latest, to_earliest) in offsets.items()
                      if to_earliest > high or to_latest < low)
-    report.target(f"sram_read_offset_{corner}", not outside,
+    report.target(label, not outside,
                   f"{min(to_latest for to_latest, _ in offsets.values()):+.3f} ns from the latest and "
                   f"{max(to_earliest for _, to_earliest in offsets.values()):+.3f} ns from the earliest own read "
                   f"register at worst, {len(outside)} of {len(offsets)} SRAMs outside"
@@ -565,7 +655,12 @@ def main():
                         help="period of clk in func, in ns, for the clock tree budgets")
     parser.add_argument("--notch", choices=(NORTH_EAST, NORTH_WEST), default=NORTH_EAST,
                         help="the notched quarter: north-east for mainline's layout, north-west for the derivative's")
+    parser.add_argument("--plan", choices=(CIR512,),
+                        help="a derivative's own memory set: cir512 for the cost-down chip's 512-word CIR SRAMs")
+    parser.add_argument("--limits", help="limits file whose die area goal the cost-down chip is held to")
     args = parser.parse_args()
+    if args.plan == CIR512 and (args.notch != NORTH_EAST or not args.limits):
+        parser.error("the cir512 plan has the north-east notch and needs --limits")
     groups = args.only or GROUPS
 
     print(f"Targets of {args.run}: {', '.join(groups)}")
