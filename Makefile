@@ -88,9 +88,6 @@ LAYOUT_PLAN := cir512
 LAYOUT_OWN_CTS_FILES := $(CURDIR)/flow/cir512/clock_finish.tcl
 LAYOUT_OWN_FILES := $(filter-out $(LAYOUT_OWN_CTS_FILES),$(LAYOUT_OWN_FILES))
 GRADE_TIMING_ENV := TIMING_MACROS="$(SYNTH_MACROS)" TIMING_WRAPPERS="$(SYNTH_INSTANCES)" TIMING_SRAM_READS=1
-# The targets' sessions report the read registers of the 512-word SRAMs apart, since the read
-# window holds their clock and the skew budget the others.
-TARGETS_LATE_READS := RM_IHPSG13_1P_512x32_c2_bm_bist
 endif
 else
 LAYOUT_NAME := $(TOP)
@@ -400,6 +397,9 @@ TARGETS_DEF ?= $(FINAL_DEF)
 TARGETS_TIMING ?= $(TARGETS_DIR)/timing
 TARGETS_ONLY ?=
 TARGETS_RUN ?= commit $(or $(shell git rev-parse --short HEAD 2>/dev/null),not known), sign-off run $(abspath $(TARGETS_SIGNOFF))
+# The cost-down chip's sessions report the read registers of its 512-word SRAMs apart, since the
+# read window holds their clock and the skew budget the other registers.
+TARGETS_LATE_READS ?= $(if $(filter cir512,$(LAYOUT_PLAN)),RM_IHPSG13_1P_512x32_c2_bm_bist)
 TARGETS_SESSIONS := $(foreach mode,func shift,$(addprefix $(TARGETS_DIR)/timing/$(mode)_,\
 	slow_1p08V_125C.rpt fast_1p32V_m40C.rpt))
 
