@@ -109,6 +109,10 @@ cir512_trial_1  cost-down, global route,   +0.053  0     +0.100  0         n/a  
                 first run
 cir512_trial_1  cost-down, clock tree      +0.084  0     +0.101  n/a       n/a  664,895, 57.5%     e5b7d8c
 cir512_trial_1  cost-down, global route    +0.360  0     +0.102  0         n/a  665,332, 57.6%     e5b7d8c
+targets512_1    cost-down, targets, 150    +0.646  0     +0.073  0         0    665,408, 57.6%     7b8e259
+                MHz, all pass
+targets512_1    cost-down, targets, 133    +1.497  0     +0.073  0         0    665,408, 57.6%     7b8e259
+                MHz, all pass
 ==============  =========================  ======  ====  ======  ========  ===  =================  =======
 
 The bench_2 rows are runs of the bench alone (``make bench-150`` and ``make bench``), and the
@@ -116,6 +120,9 @@ gates_1 and gates_2 rows are ``make gate-checks``, with no layout. The scan_en_1
 sign-off's timing group alone on release 1.4's layout, whose shift mode now times ``scan_en``
 (+2.021 ns of setup there). The equiv_1 row is the equivalence runs of the synthesized, placed
 and final netlists of release 1.4 against the RTL, rebuilt byte-equal, with no layout run.
+
+The targets512_1 rows are ``make LAYOUT=cir512 targets`` on sign-off's own extraction of the
+cost-down chip's routed layout, whose whole runs failed checks that the targets do not read.
 
 The cir512_trial_1 rows are the flow's own reports on the cost-down chip's layout at 6.667 ns.
 The first run's SRAM clocks had neither repeaters nor read delay.
