@@ -1568,8 +1568,9 @@ section as of the commit that adds this table.
      - high
      - A window per corner: slow -1.8 to -0.9 ns, fast -1.8 to 0.0 ns. The hook measures at the
        slow corner.
-     - ``make LAYOUT=cir512 targets`` with the per-corner window, at both corners and clocks
-     - open
+     - ``make LAYOUT=cir512 targets`` at both clocks (run record *Targets of the cost-down
+       chip*): -1.414 to -1.739 ns slow, -0.614 to -0.755 ns fast; ``make sram-window-check``
+     - closed
    * - C13
      - The worst macro input for hold is ``A_DIN`` and ``A_ADDR``, not ``A_MEN``.
      - medium

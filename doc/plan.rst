@@ -1482,6 +1482,32 @@ The clock tree, scan chains and spare cells are built by mainline's hooks, with 
 above. The placed-design check holds the derivative to this section and must fail on a planted
 fault of its own.
 
+Targets of the cost-down chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make LAYOUT=cir512 targets`` holds the chip to the targets of section *Targets that sign-off
+does not measure*, with these of its own:
+
+===============================  ===============================================================
+Target                           Cost-down chip
+===============================  ===============================================================
+SRAM read window                 The three 512-word SRAMs: slow corner -1.8 to -0.9 ns, fast
+                                 corner -1.8 to 0.0 ns. The steering SRAMs: -1.0 to 0.0 ns
+``clk`` skew                     4% of the period, over the registers other than the 96 read
+                                 data registers of the 512-word SRAMs, of which there must be
+                                 exactly 32 per wrapper
+Mean latency, port registers     Mainline's budgets, from the mean over every register, as
+                                 sign-off's clock arrival counts it
+Routed utilization over the L    At most 63.4%
+Die area                         At most 2,500,000 um2
+===============================  ===============================================================
+
+The routed bound is derived as mainline's 61.7%. The five macros with their channels and halos
+take 571,895 um2 of the L's 1,817,517 um2, and 62% of the rest for cells, with the SRAMs' 380,859
+um2, is 63.4% of the L. ``make sram-window-check`` also holds the chip's windows to this table and
+fails them on a late, an early, an unread and a missing 512-word SRAM (run record *Targets of the
+cost-down chip*).
+
 Power grid and IR drop
 ----------------------
 
