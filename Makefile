@@ -88,6 +88,8 @@ LAYOUT_PLAN := cir512
 LAYOUT_OWN_CTS_FILES := $(CURDIR)/flow/cir512/clock_finish.tcl
 LAYOUT_OWN_FILES := $(filter-out $(LAYOUT_OWN_CTS_FILES),$(LAYOUT_OWN_FILES))
 GRADE_TIMING_ENV := TIMING_MACROS="$(SYNTH_MACROS)" TIMING_WRAPPERS="$(SYNTH_INSTANCES)" TIMING_SRAM_READS=1
+# Its notch is mainline's, so its hand-off SDCs name the chip in their title line.
+HANDOFF_TITLE := Lory-AOA cost-down chip
 endif
 else
 LAYOUT_NAME := $(TOP)

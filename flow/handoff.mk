@@ -1,23 +1,26 @@
 # HAND-OFF VIEWS
-# The chip's views of the routed block, in build/handoff, and those of the
-# derivative layout in build/nw/handoff. Each Liberty model is written in a
-# session of its own corner, from the functional constraints without the
-# driving cell. The kit's extraction rules give one RC corner, so both
-# corners get the same parasitics.
+# The chip's views of the routed block, in build/handoff, those of the
+# derivative layout in build/nw/handoff and those of the cost-down chip in
+# build/cir512/handoff. Each Liberty model is written in a session of its own
+# corner, from the functional constraints without the driving cell. The kit's
+# extraction rules give one RC corner, so both corners get the same
+# parasitics.
 HANDOFF_DIR ?= $(LAYOUT_PROJECT_DIR)/build/handoff
 
-# Each file name starts with the layout's name, lory_aoa for mainline's and
-# lory_aoa_nw for the derivative's, so that the two sets cannot be mixed up.
-# The macro, Liberty cell and module inside keep the design's name.
+# Each file name starts with the layout's name, lory_aoa for mainline's,
+# lory_aoa_nw for the derivative's and lory_aoa_cir512 for the cost-down
+# chip's, so that the sets cannot be mixed up. The macro, Liberty cell and
+# module inside keep the design's name.
 HANDOFF_NAME := $(or $(LAYOUT_NAME),lory_aoa)
 HANDOFF_NOTCH := $(or $(LAYOUT_NOTCH),north-east)
-HANDOFF_TITLE := Lory-AOA$(if $(LAYOUT), $(HANDOFF_NOTCH) layout)
+HANDOFF_TITLE ?= Lory-AOA$(if $(LAYOUT), $(HANDOFF_NOTCH) layout)
 HANDOFF_SCRIPTS_DIR := $(LAYOUT_DIR)/handoff
 HANDOFF_DATABASE := $(LAYOUT_RESULTS_DIR)/6_final.odb
 HANDOFF_SPEF := $(LAYOUT_RESULTS_DIR)/6_final.spef
 HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/$(HANDOFF_NAME)_model.sdc
 HANDOFF_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-HANDOFF_SRAM_LIBS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist)
+HANDOFF_SRAM_LIBS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/,$(or $(SYNTH_MACROS),\
+	RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist))
 HANDOFF_LIBS_slow := $(HANDOFF_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(addsuffix _slow_1p08V_125C.lib,$(HANDOFF_SRAM_LIBS))
 HANDOFF_LIBS_fast := $(HANDOFF_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(addsuffix _fast_1p32V_m55C.lib,$(HANDOFF_SRAM_LIBS))
 HANDOFF_RUN = $(if $(OPENROAD_EXE),,$(error OPENROAD_EXE is not set))$(OPENROAD_EXE) -no_init -exit
@@ -51,8 +54,9 @@ $(HANDOFF_INPUTS): $(HANDOFF_CONSTRAINTS) $(LAYOUT_DIR)/handoff_sdc.py $(HANDOFF
 	$(LAYOUT_STAMP_RECIPE)
 
 # Mainline's released Liberty pair is timed at 133 MHz alone. The derivative
-# gets a pair for each grade: lory_aoa_nw_CORNER.lib at 133 MHz and
-# lory_aoa_nw_150_CORNER.lib at 150 MHz. The two grades' models are the same
+# and the cost-down chip get a pair for each grade: lory_aoa_nw_CORNER.lib at
+# 133 MHz and lory_aoa_nw_150_CORNER.lib at 150 MHz, and the same for
+# lory_aoa_cir512. The two grades' models are the same
 # but for the library name, because the arcs and checks that the model holds
 # do not depend on clk's period; only the sessions' slack reports differ.
 HANDOFF_LIB_GRADES := 133 $(if $(LAYOUT),150)
