@@ -90,9 +90,72 @@ defines = ["GATE_CHECKS_IN_BENCH"]
 plusargs = ["+test=markers,antenna"]
 timescale = "1ns/1ps"
 
+# HAND-OFF VIEWS
+# The chip's abstract, Liberty models of both grades and SDCs of both grades, as make LAYOUT=cir512
+# handoff wrote them from its routed layout. A release copies them to lory_aoa_cir512_RELEASE*.
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_cir512.lef"
+built = "build/cir512/handoff/lory_aoa_cir512.lef"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_cir512_slow.lib"
+built = "build/cir512/handoff/lory_aoa_cir512_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_cir512_fast.lib"
+built = "build/cir512/handoff/lory_aoa_cir512_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_cir512_150_slow.lib"
+built = "build/cir512/handoff/lory_aoa_cir512_150_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_cir512_150_fast.lib"
+built = "build/cir512/handoff/lory_aoa_cir512_150_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_cir512_func_slow.sdc"
+built = "build/cir512/handoff/lory_aoa_cir512_func_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_cir512_func_fast.sdc"
+built = "build/cir512/handoff/lory_aoa_cir512_func_fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_cir512_shift_slow.sdc"
+built = "build/cir512/handoff/lory_aoa_cir512_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_cir512_shift_fast.sdc"
+built = "build/cir512/handoff/lory_aoa_cir512_shift_fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_cir512_150_func_slow.sdc"
+built = "build/cir512/handoff/lory_aoa_cir512_150_func_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_cir512_150_func_fast.sdc"
+built = "build/cir512/handoff/lory_aoa_cir512_150_func_fast.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_cir512_150_shift_slow.sdc"
+built = "build/cir512/handoff/lory_aoa_cir512_150_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "handoff/lory_aoa_cir512_150_shift_fast.sdc"
+built = "build/cir512/handoff/lory_aoa_cir512_150_shift_fast.sdc"
+
 # FAULTS
-# Each of the project's own checks fails on a planted fault. The routed layout's faults and the
-# hand-off views wait for the chip's routed layout.
+# Each of the project's own checks fails on a planted fault.
+[[fault]]
+name = "cut_scan_chain"
+build = "python3 tests/faults/cut_scan_chain.py build/cir512/flow/lory_aoa_final.v"
+command = "make --no-print-directory LAYOUT=cir512 scan-sim-final"
+says = "SCAN SHIFT FAILED"
+needs = ["build/cir512/flow/lory_aoa_final.v", "build/cir512/checks/scan/final/scan_chains.svh"]
+release = true
+
 [[fault]]
 name = "unreset_valid"
 patch = "tests/faults/unreset_valid.patch"
@@ -121,6 +184,27 @@ build = "python3 tests/faults/pin_east_edge.py build/cir512/flow/lory_aoa_placed
 command = "make --no-print-directory LAYOUT=cir512 placed-check"
 says = "FAIL pins_clock_reset_scan"
 needs = ["build/cir512/flow/lory_aoa_floorplan.def", "build/cir512/flow/lory_aoa_placed.def"]
+
+[[fault]]
+name = "routed_cell_in_notch"
+build = "python3 tests/faults/notch_cell.py build/cir512/flow/lory_aoa_final.def build/cir512/flow/lory_aoa_final.def"
+command = "make --no-print-directory LAYOUT=cir512 targets TARGETS_ONLY=outline"
+says = "FAIL notch"
+needs = ["build/cir512/flow/lory_aoa_floorplan.def", "build/cir512/flow/lory_aoa_final.def"]
+
+[[fault]]
+name = "floorplan_too_wide"
+build = "python3 tests/faults/floorplan_wide.py build/cir512/flow/lory_aoa_floorplan.def build/cir512/flow/lory_aoa_floorplan.def"
+command = "make --no-print-directory LAYOUT=cir512 targets TARGETS_ONLY=utilization"
+says = "FAIL floorplan_utilization"
+needs = ["build/cir512/flow/lory_aoa_floorplan.def", "build/cir512/flow/lory_aoa_final.def"]
+
+[[fault]]
+name = "abstract_without_pin"
+build = "python3 tests/faults/drop_abstract_pin.py build/cir512/handoff/lory_aoa_cir512.lef"
+command = "make --no-print-directory LAYOUT=cir512 handoff-lef-check"
+says = "of the netlist has no pin in the abstract"
+needs = ["build/cir512/handoff/lory_aoa_cir512.lef", "build/cir512/handoff/lory_aoa_cir512.v"]
 
 [[fault]]
 name = "floor_ignored"
