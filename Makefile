@@ -331,25 +331,35 @@ handoff: flow-handoff
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) signoff/$(LAYOUT_NAME).power.toml
 
-# Both layouts are built one after the other, and their own checks run. The four configurations
-# (each layout at both clocks) then judge them side by side, each with SIGNOFF_CORES threads, and
-# the targets are held for each layout at both clocks. The function's own checks (reset check,
-# clock gate checks, mutant proofs) and the comparison with the released abstract are mainline's
-# alone, since the derivative holds the same design.
+# The three layouts are built one after the other, and their own checks run. The six
+# configurations (each layout at both clocks) then judge them, each with SIGNOFF_CORES threads,
+# mainline's and the derivative's four side by side and then the cost-down chip's pair, and the
+# targets are held for each layout at both clocks. Mainline's function checks (reset check, clock
+# gate checks, mutant proofs) cover the derivative, which holds the same design, and the
+# comparison with the released abstract is mainline's alone. The cost-down chip's RTL is its own,
+# so its reset check and clock gate checks run too.
 signoff: flow-final power-sources handoff
 	$(MAKE) --no-print-directory LAYOUT=nw flow-final power-sources handoff
+	$(MAKE) --no-print-directory LAYOUT=cir512 flow-final power-sources handoff
 	$(MAKE) --no-print-directory xcheck scan-check floorplan-check gate-checks mutant-proofs abstract-check
 	$(MAKE) --no-print-directory LAYOUT=nw scan-check floorplan-check
+	$(MAKE) --no-print-directory LAYOUT=cir512 xcheck scan-check floorplan-check gate-checks
 	$(MAKE) --no-print-directory -j 4 signoff-133 signoff-150 signoff-nw-133 signoff-nw-150
+	$(MAKE) --no-print-directory -j 2 signoff-cir512-133 signoff-cir512-150
 	$(MAKE) --no-print-directory -j 4 targets CLK_PERIOD_NS=$(GRADE_PERIOD_133)
 	$(MAKE) --no-print-directory -j 4 targets CLK_PERIOD_NS=$(GRADE_PERIOD_150)
 	$(MAKE) --no-print-directory -j 4 LAYOUT=nw targets CLK_PERIOD_NS=$(GRADE_PERIOD_133)
 	$(MAKE) --no-print-directory -j 4 LAYOUT=nw targets CLK_PERIOD_NS=$(GRADE_PERIOD_150)
+	$(MAKE) --no-print-directory -j 4 LAYOUT=cir512 targets CLK_PERIOD_NS=$(GRADE_PERIOD_133)
+	$(MAKE) --no-print-directory -j 4 LAYOUT=cir512 targets CLK_PERIOD_NS=$(GRADE_PERIOD_150)
 
-.PHONY: signoff-133 signoff-150 signoff-nw-133 signoff-nw-150
+.PHONY: signoff-133 signoff-150 signoff-nw-133 signoff-nw-150 signoff-cir512-133 signoff-cir512-150
 
 signoff-nw-133 signoff-nw-150: signoff-nw-%:
 	$(MAKE) --no-print-directory LAYOUT=nw signoff-$*
+
+signoff-cir512-133 signoff-cir512-150: signoff-cir512-%:
+	$(MAKE) --no-print-directory LAYOUT=cir512 signoff-$*
 
 signoff-133:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_133$(LAYOUT_SUFFIX).log 2>&1; \

@@ -203,9 +203,9 @@ handoff-lef-check:
 # RELEASED VIEWS
 # A release commits its abstract, Liberty models and SDCs under handoff/ with its number in the
 # name, copied from the views just built, and sign-off's rebuilt check compares each build with
-# them. RELEASE names the release. Both layouts are released together, each from its own build:
-# lory_aoa_RELEASE*.lef, .lib and .sdc from mainline's and lory_aoa_nw_RELEASE* from the
-# derivative's.
+# them. RELEASE names the release. The three layouts are released together, each from its own
+# build: lory_aoa_RELEASE*.lef, .lib and .sdc from mainline's, lory_aoa_nw_RELEASE* from the
+# derivative's and lory_aoa_cir512_RELEASE* from the cost-down chip's.
 RELEASE ?=
 HANDOFF_RELEASED := $(notdir $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_SDCS))
 
@@ -215,6 +215,7 @@ handoff-release:
 	test -n "$(RELEASE)"
 	$(MAKE) --no-print-directory LAYOUT= handoff-release-views
 	$(MAKE) --no-print-directory LAYOUT=nw handoff-release-views
+	$(MAKE) --no-print-directory LAYOUT=cir512 handoff-release-views
 
 handoff-release-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_RELEASED))
 	test -n "$(RELEASE)"
