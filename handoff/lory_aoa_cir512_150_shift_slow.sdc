@@ -30,39 +30,39 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
 # CLOCK ARRIVAL
 # The tree is built, so the clocks are propagated. Port budgets count from the mean clock
-# arrival at the registers, which is 1.517 ns for clk and 0.710 ns for hclk at the slow corner.
+# arrival at the registers, which is 1.493 ns for clk and 0.722 ns for hclk at the slow corner.
 # Each port delay names the register nearest that mean as its reference pin.
 set_propagated_clock [all_clocks]
 
 # CORE CLOCK: BEATS, SIGNS AND MARKERS
-set_input_delay -clock clk -reference_pin [get_pins {u_drift/phasor_q[27]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {rx_* seg_*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_drift/phasor_q[27]$_DFFE_PN0P_/CLK}] -min 0 [get_ports {rx_* seg_*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_drift/phasor_q[27]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports sts_*]
-set_input_delay -clock clk -reference_pin [get_pins {u_drift/phasor_q[27]$_DFFE_PN0P_/CLK}] -min 0 [get_ports sts_*]
+set_input_delay -clock clk -reference_pin [get_pins {u_frame/event_frame_abandoned$_DFF_PN0_/CLK}] -max 16.0 [get_ports {rx_* seg_*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_frame/event_frame_abandoned$_DFF_PN0_/CLK}] -min 0 [get_ports {rx_* seg_*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_frame/event_frame_abandoned$_DFF_PN0_/CLK}] -max 16.0 [get_ports sts_*]
+set_input_delay -clock clk -reference_pin [get_pins {u_frame/event_frame_abandoned$_DFF_PN0_/CLK}] -min 0 [get_ports sts_*]
 
 # CORE CLOCK: ANGLE RECORD
-set_input_delay -clock clk -reference_pin [get_pins {u_drift/phasor_q[27]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports aoa_ready]
-set_input_delay -clock clk -reference_pin [get_pins {u_drift/phasor_q[27]$_DFFE_PN0P_/CLK}] -min 0 [get_ports aoa_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_drift/phasor_q[27]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {aoa_valid aoa_record*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_drift/phasor_q[27]$_DFFE_PN0P_/CLK}] -min 0 [get_ports {aoa_valid aoa_record*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_frame/event_frame_abandoned$_DFF_PN0_/CLK}] -max 16.0 [get_ports aoa_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_frame/event_frame_abandoned$_DFF_PN0_/CLK}] -min 0 [get_ports aoa_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_frame/event_frame_abandoned$_DFF_PN0_/CLK}] -max 16.0 [get_ports {aoa_valid aoa_record*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_frame/event_frame_abandoned$_DFF_PN0_/CLK}] -min 0 [get_ports {aoa_valid aoa_record*}]
 
 # CORE CLOCK: SCAN CHAINS 0 TO 7 AND TEST CONTROLS
-set_input_delay -clock clk -reference_pin [get_pins {u_drift/phasor_q[27]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_drift/phasor_q[27]$_DFFE_PN0P_/CLK}] -min 0 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_drift/phasor_q[27]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_drift/phasor_q[27]$_DFFE_PN0P_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_frame/event_frame_abandoned$_DFF_PN0_/CLK}] -max 16.0 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_frame/event_frame_abandoned$_DFF_PN0_/CLK}] -min 0 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_frame/event_frame_abandoned$_DFF_PN0_/CLK}] -max 16.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_frame/event_frame_abandoned$_DFF_PN0_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # AHB CLOCK: BUS AND RESET
-set_input_delay -clock hclk -reference_pin [get_pins {u_ahb/u_core_reset/first$_DFF_P_/CLK}] -max 16.0 [get_ports {ahb_* hresetn} -filter "direction == input"]
-set_input_delay -clock hclk -reference_pin [get_pins {u_ahb/u_core_reset/first$_DFF_P_/CLK}] -min 0 [get_ports {ahb_* hresetn} -filter "direction == input"]
-set_output_delay -clock hclk -reference_pin [get_pins {u_ahb/u_core_reset/first$_DFF_P_/CLK}] -max 16.0 [get_ports ahb_* -filter "direction == output"]
-set_output_delay -clock hclk -reference_pin [get_pins {u_ahb/u_core_reset/first$_DFF_P_/CLK}] -min 0 [get_ports ahb_* -filter "direction == output"]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb/ahb_rdata[22]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {ahb_* hresetn} -filter "direction == input"]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb/ahb_rdata[22]$_DFFE_PN0P_/CLK}] -min 0 [get_ports {ahb_* hresetn} -filter "direction == input"]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb/ahb_rdata[22]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports ahb_* -filter "direction == output"]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb/ahb_rdata[22]$_DFFE_PN0P_/CLK}] -min 0 [get_ports ahb_* -filter "direction == output"]
 
 # AHB CLOCK: SCAN CHAIN 8
-set_input_delay -clock hclk -reference_pin [get_pins {u_ahb/u_core_reset/first$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_in[8]}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_ahb/u_core_reset/first$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[8]}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_ahb/u_core_reset/first$_DFF_P_/CLK}] -max 16.0 [get_ports {scan_out[8]}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_ahb/u_core_reset/first$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[8]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb/ahb_rdata[22]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {scan_in[8]}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb/ahb_rdata[22]$_DFFE_PN0P_/CLK}] -min 0 [get_ports {scan_in[8]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb/ahb_rdata[22]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports {scan_out[8]}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_ahb/ahb_rdata[22]$_DFFE_PN0P_/CLK}] -min 0 [get_ports {scan_out[8]}]
 
 # CLOCK DOMAIN CROSSINGS
 # clk and hclk are asynchronous, and every path between them ends at a two-flop synchronizer
@@ -86,13 +86,13 @@ set_max_delay 22.667 -ignore_clock_latency -from [get_ports hresetn] -to [get_cl
 # one that counts the port delay, as rst_n's below. The bound, the port budget and one clk
 # period, ends well inside the shift period, so it is tighter than the setup check that it
 # replaces on a path within one clock.
-set_input_delay -clock hclk -reference_pin [get_pins {u_ahb/u_core_reset/first$_DFF_P_/CLK}] -max 16.0 -add_delay [get_ports scan_en]
-set_input_delay -clock hclk -reference_pin [get_pins {u_ahb/u_core_reset/first$_DFF_P_/CLK}] -min 0 -add_delay [get_ports scan_en]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb/ahb_rdata[22]$_DFFE_PN0P_/CLK}] -max 16.0 -add_delay [get_ports scan_en]
+set_input_delay -clock hclk -reference_pin [get_pins {u_ahb/ahb_rdata[22]$_DFFE_PN0P_/CLK}] -min 0 -add_delay [get_ports scan_en]
 set_max_delay 22.667 -ignore_clock_latency -from [get_ports scan_en]
 
 # CORE RESET
 # The tester drives rst_n as a clk input, and the bypass takes it straight to the reset pins of
 # both halves. Its path into the hclk half is a crossing whose bound counts the port delay.
-set_input_delay -clock clk -reference_pin [get_pins {u_drift/phasor_q[27]$_DFFE_PN0P_/CLK}] -max 16.0 [get_ports rst_n]
-set_input_delay -clock clk -reference_pin [get_pins {u_drift/phasor_q[27]$_DFFE_PN0P_/CLK}] -min 0 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_frame/event_frame_abandoned$_DFF_PN0_/CLK}] -max 16.0 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_frame/event_frame_abandoned$_DFF_PN0_/CLK}] -min 0 [get_ports rst_n]
 set_max_delay 22.667 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk]

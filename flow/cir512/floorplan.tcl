@@ -216,3 +216,6 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 # PINS
 # Placed and fixed here, after the macros, so the pin placer leaves them.
 source [file join [file dirname [info script]] pins.tcl]
+
+# NETLIST
+source [file join [file dirname [info script]] reset_bypass.tcl]
