@@ -235,13 +235,14 @@ GRADE_TIMING_ENV ?=
 
 .PHONY: grade-paths
 
-# The same tables on the routed layout, with the parasitics of the grade's sign-off run.
+# The same tables on the routed layout, with the parasitics of the grade's sign-off run. A layout
+# with other SRAMs gets its SRAM reads at both corners here too.
 GRADE_SIGNOFF ?= build/signoff/$(LAYOUT_NAME)_150
 
 grade-paths-routed: scripts/grade_timing.tcl scripts/grade_paths.py
 	rm -rf $(GRADE_PATHS_DIR)/routed
 	mkdir -p $(GRADE_PATHS_DIR)
-	CLK_PERIOD_NS=$(GRADE_PERIOD_150) TIMING_DEF=$(GRADE_SIGNOFF)/layout/final.def TIMING_TREE=1 \
+	$(GRADE_TIMING_ENV) CLK_PERIOD_NS=$(GRADE_PERIOD_150) TIMING_DEF=$(GRADE_SIGNOFF)/layout/final.def TIMING_TREE=1 \
 		TIMING_SPEF_SLOW=$(GRADE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 		TIMING_SPEF_FAST=$(GRADE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
 		TIMING_SDC=constraints/func.sdc TIMING_OUT=$(GRADE_PATHS_DIR)/routed \
