@@ -29,6 +29,36 @@ lory_aoa_150,setup_slack_ns,0.212655
 lory_aoa_150,synth_cells,35878
 lory_aoa_150,timed_endpoints,35578
 lory_aoa_150,wire_length_um,2.24202e+06
+lory_aoa_cir512,bench_angle_latency_cycles,906
+lory_aoa_cir512,bench_unload_cycles,69
+lory_aoa_cir512,cell_area_um2,661064
+lory_aoa_cir512,core_area_um2,2.35551e+06
+lory_aoa_cir512,die_area_um2,2.42336e+06
+lory_aoa_cir512,excepted_endpoints,15124
+lory_aoa_cir512,exceptions,12
+lory_aoa_cir512,hold_slack_ns,0.073535
+lory_aoa_cir512,max_delays_ns,48.554
+lory_aoa_cir512,period_ns,7.518
+lory_aoa_cir512,power_mw,20.0806
+lory_aoa_cir512,setup_slack_ns,1.3495
+lory_aoa_cir512,synth_cells,35163
+lory_aoa_cir512,timed_endpoints,34162
+lory_aoa_cir512,wire_length_um,1.97675e+06
+lory_aoa_cir512_150,bench_angle_latency_cycles,906
+lory_aoa_cir512_150,bench_unload_cycles,71
+lory_aoa_cir512_150,cell_area_um2,661064
+lory_aoa_cir512_150,core_area_um2,2.35551e+06
+lory_aoa_cir512_150,die_area_um2,2.42336e+06
+lory_aoa_cir512_150,excepted_endpoints,15124
+lory_aoa_cir512_150,exceptions,12
+lory_aoa_cir512_150,hold_slack_ns,0.073535
+lory_aoa_cir512_150,max_delays_ns,46.001
+lory_aoa_cir512_150,period_ns,6.667
+lory_aoa_cir512_150,power_mw,22.4006
+lory_aoa_cir512_150,setup_slack_ns,0.498496
+lory_aoa_cir512_150,synth_cells,35163
+lory_aoa_cir512_150,timed_endpoints,34162
+lory_aoa_cir512_150,wire_length_um,1.97675e+06
 lory_aoa_eco,bench_angle_latency_cycles,906
 lory_aoa_eco,bench_unload_cycles,69
 lory_aoa_eco,cell_area_um2,675465
