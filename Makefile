@@ -88,6 +88,8 @@ LAYOUT_PLAN := cir512
 LAYOUT_OWN_CTS_FILES := $(CURDIR)/flow/cir512/clock_finish.tcl
 LAYOUT_OWN_FILES := $(filter-out $(LAYOUT_OWN_CTS_FILES),$(LAYOUT_OWN_FILES))
 GRADE_TIMING_ENV := TIMING_MACROS="$(SYNTH_MACROS)" TIMING_WRAPPERS="$(SYNTH_INSTANCES)" TIMING_SRAM_READS=1
+# Its notch is mainline's, so its hand-off SDCs name the chip in their title line.
+HANDOFF_TITLE := Lory-AOA cost-down chip
 endif
 else
 LAYOUT_NAME := $(TOP)
@@ -233,13 +235,14 @@ GRADE_TIMING_ENV ?=
 
 .PHONY: grade-paths
 
-# The same tables on the routed layout, with the parasitics of the grade's sign-off run.
+# The same tables on the routed layout, with the parasitics of the grade's sign-off run. A layout
+# with other SRAMs gets its SRAM reads at both corners here too.
 GRADE_SIGNOFF ?= build/signoff/$(LAYOUT_NAME)_150
 
 grade-paths-routed: scripts/grade_timing.tcl scripts/grade_paths.py
 	rm -rf $(GRADE_PATHS_DIR)/routed
 	mkdir -p $(GRADE_PATHS_DIR)
-	CLK_PERIOD_NS=$(GRADE_PERIOD_150) TIMING_DEF=$(GRADE_SIGNOFF)/layout/final.def TIMING_TREE=1 \
+	$(GRADE_TIMING_ENV) CLK_PERIOD_NS=$(GRADE_PERIOD_150) TIMING_DEF=$(GRADE_SIGNOFF)/layout/final.def TIMING_TREE=1 \
 		TIMING_SPEF_SLOW=$(GRADE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 		TIMING_SPEF_FAST=$(GRADE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
 		TIMING_SDC=constraints/func.sdc TIMING_OUT=$(GRADE_PATHS_DIR)/routed \
@@ -330,25 +333,35 @@ handoff: flow-handoff
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) signoff/$(LAYOUT_NAME).power.toml
 
-# Both layouts are built one after the other, and their own checks run. The four configurations
-# (each layout at both clocks) then judge them side by side, each with SIGNOFF_CORES threads, and
-# the targets are held for each layout at both clocks. The function's own checks (reset check,
-# clock gate checks, mutant proofs) and the comparison with the released abstract are mainline's
-# alone, since the derivative holds the same design.
+# The three layouts are built one after the other, and their own checks run. The six
+# configurations (each layout at both clocks) then judge them, each with SIGNOFF_CORES threads,
+# mainline's and the derivative's four side by side and then the cost-down chip's pair, and the
+# targets are held for each layout at both clocks. Mainline's function checks (reset check, clock
+# gate checks, mutant proofs) cover the derivative, which holds the same design, and the
+# comparison with the released abstract is mainline's alone. The cost-down chip's RTL is its own,
+# so its reset check and clock gate checks run too.
 signoff: flow-final power-sources handoff
 	$(MAKE) --no-print-directory LAYOUT=nw flow-final power-sources handoff
+	$(MAKE) --no-print-directory LAYOUT=cir512 flow-final power-sources handoff
 	$(MAKE) --no-print-directory xcheck scan-check floorplan-check gate-checks mutant-proofs abstract-check
 	$(MAKE) --no-print-directory LAYOUT=nw scan-check floorplan-check
+	$(MAKE) --no-print-directory LAYOUT=cir512 xcheck scan-check floorplan-check gate-checks
 	$(MAKE) --no-print-directory -j 4 signoff-133 signoff-150 signoff-nw-133 signoff-nw-150
+	$(MAKE) --no-print-directory -j 2 signoff-cir512-133 signoff-cir512-150
 	$(MAKE) --no-print-directory -j 4 targets CLK_PERIOD_NS=$(GRADE_PERIOD_133)
 	$(MAKE) --no-print-directory -j 4 targets CLK_PERIOD_NS=$(GRADE_PERIOD_150)
 	$(MAKE) --no-print-directory -j 4 LAYOUT=nw targets CLK_PERIOD_NS=$(GRADE_PERIOD_133)
 	$(MAKE) --no-print-directory -j 4 LAYOUT=nw targets CLK_PERIOD_NS=$(GRADE_PERIOD_150)
+	$(MAKE) --no-print-directory -j 4 LAYOUT=cir512 targets CLK_PERIOD_NS=$(GRADE_PERIOD_133)
+	$(MAKE) --no-print-directory -j 4 LAYOUT=cir512 targets CLK_PERIOD_NS=$(GRADE_PERIOD_150)
 
-.PHONY: signoff-133 signoff-150 signoff-nw-133 signoff-nw-150
+.PHONY: signoff-133 signoff-150 signoff-nw-133 signoff-nw-150 signoff-cir512-133 signoff-cir512-150
 
 signoff-nw-133 signoff-nw-150: signoff-nw-%:
 	$(MAKE) --no-print-directory LAYOUT=nw signoff-$*
+
+signoff-cir512-133 signoff-cir512-150: signoff-cir512-%:
+	$(MAKE) --no-print-directory LAYOUT=cir512 signoff-$*
 
 signoff-133:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_133$(LAYOUT_SUFFIX).log 2>&1; \
