@@ -41,7 +41,11 @@ configurations again with SIGNOFF PASS and nothing pending (run record *Release 
 keeps 1.5's design and mainline's layout and adds a second layout of the same design, notched at
 the north-west for the anchor's derivative chip (section *Derivative layout with the north-west
 notch* and section *Release 1.6*). Its release run rebuilt both layouts and signed them off under
-four configurations, each layout at 150 and at 133 MHz (run record *Release 1.6*). One
+four configurations, each layout at 150 and at 133 MHz (run record *Release 1.6*). Release 1.7
+is commit 4ad4fa6. It keeps 1.6's two layouts and adds the cost-down chip, with three 512-word CIR
+SRAMs in a smaller L (section *Cost-down derivative with 512-word CIR memories* and section
+*Release 1.7*). Its release run rebuilt the three layouts and signed them off under six
+configurations with nothing pending (run record *Release 1.7*). One
 weakness of this specification stays listed: the frame control's ``post_busy_seen`` mutant
 survives the bench and is proved equivalent only at frame control's ports, with the environment
 of that proof proved of the units around it and the step to the block's ports argued (section
@@ -3669,3 +3673,38 @@ Static IR drop, 150 / 133 MHz               0.067% / 0.060%       0.046% / 0.041
 The derivative's worst setup path is mainline's, in the search's products, with 0.31 ns more in
 hand, and its longer clock trunk costs 0.19 ns of mean latency inside the 2.25 ns budget. The
 release run of both layouts is run record *Release 1.6*.
+
+Release 1.7
+-----------
+
+Release 1.7 keeps release 1.6's two layouts, mainline's and the north-west derivative's, whose
+synthesized netlist, final DEFs and hand-off views are 1.6's, and adds the cost-down chip of
+section *Cost-down derivative with 512-word CIR memories*. The chip has its own RTL (the define
+``LORY_CIR512``), netlist, layout (``make LAYOUT=cir512``, hooks in ``flow/cir512``), sign-off
+configurations (``signoff/lory_aoa_cir512.toml`` at 133 MHz and ``signoff/lory_aoa_cir512_150.toml``
+at 150 MHz) and hand-off views (``lory_aoa_cir512*``). ``make signoff`` builds the three layouts and
+judges them under six configurations.
+
+The chip's figures beside mainline's, from the chip's whole runs (run record *Routed layout of
+the cost-down chip*) and mainline's release 1.5 (run record *Release 1.5*). Setup is at the slow
+corner and hold at the fast corner.
+
+==========================================  ====================  ====================
+Figure                                      Mainline              Cost-down chip
+==========================================  ====================  ====================
+Setup in ``func``, 150 / 133 MHz            +0.213 / +1.064 ns    +0.498 / +1.349 ns
+Setup in ``shift``, 150 / 133 MHz           +2.021 / +2.872 ns    +1.915 / +2.766 ns
+Hold, both modes and clocks                 +0.047 ns             +0.074 ns
+Worst SRAM read, slow, 150 MHz              +0.561 ns             +0.498 ns (``u_steer1``)
+``clk`` mean latency, slow corner           1.570 ns              1.579 ns
+Clock slew at the register pins, typical    63.9 ps               58.7 ps
+Power on the workload, 150 / 133 MHz        23.00 / 20.61 mW      22.40 / 20.08 mW
+Static IR drop, 150 / 133 MHz               0.067% / 0.060%       0.040% / 0.036%
+Logic cells, standard-cell area routed      33,922, 691,410 um2   33,361, 661,064 um2
+Die area                                    2,589,221 um2         2,423,356 um2
+Utilization over the L, start / routed      54.7% / 58.19%        54.2% / 57.33%
+Angle latency, unload, 150 MHz              906, 71 cycles        906, 71 cycles
+==========================================  ====================  ====================
+
+The chip's worst setup path is a steering read, and every 512-word read has more in hand, so the
+early macro clocks close the longer access with room. Its die is 6.4% smaller than mainline's.

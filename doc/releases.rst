@@ -1,7 +1,8 @@
-Lory-AOA has been released seven times in the L-shaped outline of the specification: four times
+Lory-AOA has been released eight times in the L-shaped outline of the specification: four times
 as a layout at 133 MHz, as releases 1.4 and 1.5, one layout signed off at 150 MHz and at 133 MHz,
-and as release 1.6, that layout and a derivative layout of the same design notched at the
-north-west, each signed off at both clocks. A
+as release 1.6, that layout and a derivative layout of the same design notched at the north-west,
+and as release 1.7, those two and the cost-down chip with three 512-word CIR SRAMs, each layout
+signed off at both clocks. A
 release is a commit of mainline whose release run, ``make signoff SIGNOFF_FLAGS=--release`` on a
 clean checkout with an empty ``build/``, gave SIGNOFF PASS with nothing pending and passed every
 check and target of our own.
@@ -19,23 +20,28 @@ Release  Commit   Layout                                           Release run
                   mode and the listed test gaps closed
 1.6      05e761a  1.5 and mainline's layout, with a derivative      run record *Release 1.6*
                   layout notched at the north-west
+1.7      4ad4fa6  1.6's two layouts and the cost-down chip, three  run record *Release 1.7*
+                  512-word CIR SRAMs in a smaller L
 =======  =======  ===============================================  ===========================
 
 Rebuilding a release
 --------------------
 
-A release is rebuilt from its commit: ``git checkout 05e761a`` (or 17784b9, ddb07ac, 7c458af,
-c52ecc2, e8910ad, 9130409), an empty ``build/`` and ``make signoff``. At ddb07ac this builds 1.0 and then
+A release is rebuilt from its commit: ``git checkout 4ad4fa6`` (or 17784b9, ddb07ac, 7c458af,
+c52ecc2, e8910ad, 9130409, 05e761a), an empty ``build/`` and ``make signoff``. At ddb07ac this builds 1.0 and then
 its ECO, and at c52ecc2 it builds 1.2 and then its ECO. At e8910ad and 9130409 it builds the one
 layout of 1.4 and 1.5 and signs it off under both configurations. At 05e761a it builds mainline's
-layout and the derivative's and signs each off under its two configurations.
+layout and the derivative's and signs each off under its two configurations, and at 4ad4fa6 the
+three layouts under six.
 
 The sign-off lock check fails at the release commits before 1.6. The lock has since taken in the
 limits of the 150 MHz grade (``signoff/lory_aoa_150.limits.toml``), which no commit before 1.4
 holds, and the derivative's limits at both clocks (``signoff/lory_aoa_nw.limits.toml`` and
 ``signoff/lory_aoa_nw_150.limits.toml``), which no commit before 1.6 holds. ``signoff lock`` on a
-checkout of 9130409 (1.5) reports ``2 of 4 locked files are missing or changed``, naming the
-derivative's two, and on 7c458af (1.2) ``3 of 4``. Every other check stands as released.
+checkout of 9130409 (1.5) reported ``2 of 4 locked files are missing or changed``, naming the
+derivative's two, and on 7c458af (1.2) ``3 of 4``, before the lock took in the cost-down chip's
+two limits files, which no commit before 1.7 holds. On a checkout of 05e761a (1.6) it now reports
+``2 of 6 locked files are missing or changed``, naming those two. Every other check stands as released.
 
 Release 1.0
 -----------
@@ -339,6 +345,39 @@ Utilization, floorplan / routed          54.7% / 58.16%          54.7% / 58.16%
                                          (54.7% / 58.19%)        (54.7% / 58.19%)
 =======================================  ======================  ======================
 
+Release 1.7
+-----------
+
+Release 1.7 keeps release 1.6's design and both of its layouts, and adds the cost-down chip, whose
+three 512-word CIR SRAMs each hold two antennas (specification, section *Cost-down derivative
+with 512-word CIR memories*).
+
+* Mainline's synthesized netlist and both 1.6 layouts are rebuilt unchanged: the same final DEFs,
+  and views equal to 1.6's. The RTL selects the memory set with the define ``LORY_CIR512``, and
+  without it every file elaborates as before.
+* The chip arbitrates each SRAM between the two antennas' requests, so an unload of one antenna
+  refuses the finder's and drift corrector's reads of its pair, and an AHB read of the CIR window
+  waits up to ``W + 4`` cycles. The model gives the moved compare cycles, and the bench's
+  ``pair_stall`` case and CIR readback check them at both clocks.
+* The 512x32 macro's access (6.45 ns at the slow corner) does not fit 150 MHz with its read
+  register clocked with it, so each macro is clocked 1.4 to 1.7 ns ahead of its read registers,
+  by the tree's structure and a delay cell in front of the read gate. No cycle changes.
+* The outline is derived anew at 54%: 1,842.24 x 1,315.44 um, 2,423,356 um2 against the limit of
+  2,500,000 um2.
+* A review of the plan by concrete cases found 24 points, 5 of them high (review table, *Review of
+  the cost-down derivative's plan*).
+* The chip has its own configurations, targets, faults, thirteen hand-off views and CI steps
+  (bench at both clocks, synthesis, placement, placed check and early sign-off).
+
+The release run of commit 4ad4fa6 (66 min 23 s, run record *Release 1.7*) rebuilt the three
+layouts from a clean checkout and gave SIGNOFF PASS under all six configurations, 32 passed each
+and nothing pending, with the views of every layout rebuilt equal to the committed ones, and every
+target of our own passed for each layout at both clocks. Mainline's final DEF
+(``7b6c70763cbdacb6``), the derivative's (``909884912b7d03e6``) and mainline's synthesized netlist
+(``63b3ad351fa160b7``) are 1.6's. The cost-down chip's final DEF has SHA-256
+``166a6d0b38893f4a``, the same as in its whole runs, whose figures stand (specification, section
+*Release 1.7*).
+
 Weaknesses
 ----------
 
@@ -451,3 +490,31 @@ read*), the bench's time (run record *Release 1.5*), and the partial proof of th
 * Our own proof of the derivative's routed netlist against the RTL (``make LAYOUT=nw
   final-equiv``, 1,564 of 1,564 compare points, EQUIVALENT, exit 0, run record *Release 1.6*) ran
   after the release run on a build of the same final DEF, outside CI and sign-off, as mainline's.
+
+Release 1.7 added these, for the cost-down chip:
+
+* Its 96 read data registers of the 512-word SRAMs are clocked 1.4 to 1.7 ns after their macros,
+  behind a delay cell each, and lie outside the skew budget, which the read window holds for them
+  instead. With them the skew is 0.70 ns at the slow corner.
+* A hook of its layout (``flow/cir512/reset_bypass.tcl``) moves a redundant ``rst_n`` input that
+  synthesis built past the scan bypass onto the bypass mux's output, the same function, which
+  sign-off's crossing search had found reaching seven ``hclk`` registers. It matches that one
+  shape. Another netlist could build the logic otherwise, and the crossings check would then fail
+  again (run record *Routed layout of the cost-down chip*).
+* No bench case has the drift corrector's reads refused by an unload of the next frame, of the
+  reference antenna or its pair (review finding C6). The rule is stated and the finder's case is
+  checked.
+* The chip's mutants and coverage were run under its configuration (30 of 30 and 18 of 20, 100% of
+  lines and 99.4% of branches, with the clock gate checks as second bench) but are not in CI, which
+  runs mainline's. The same two mutants survive as in mainline.
+* Its floorplan, pin, grid and outline hooks in ``flow/cir512`` repeat much of mainline's, as the
+  derivative's in ``flow/nw`` do, so that mainline's scripts and stamps stay as released.
+* Its extra DRC rules run under the 150 MHz configuration alone, both configurations judging the
+  same GDS, and a release leaves them out, as for the other layouts.
+* The chip's 512-word SRAMs lie 1.400 to 1.679 ns ahead of their read registers at the slow
+  corner, 0.121 ns inside the window's lower bound of -1.8 ns at worst (``make LAYOUT=cir512
+  targets`` in the release run).
+* The trial of the north-west derivative (run record *Trial of the derivative layout*) gives its
+  unit tables as timed at 6.667 ns, but ``make grade-paths`` without ``CLK_PERIOD_NS`` times at
+  7.518 ns, and those tables equal a run at 7.518 ns. The record is left as it was.
+* The lock check fails at every release commit before 1.7, which lacks the cost-down chip's limits.

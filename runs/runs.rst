@@ -118,6 +118,10 @@ cir512_layout_1  cost-down, 150 MHz, whole  +0.646  0     +0.073  0         0   
                  run, crossings fail
 cir512_layout_1  cost-down, 133 MHz, whole  +1.497  0     +0.073  0         0    665,410, 57.6%     12a14ff
                  run, crossings fail
+release_8        release 1.7, cost-down,    +0.498  0     +0.074  0         0    661,064, 57.3%     4ad4fa6
+                 150 MHz, SIGNOFF PASS
+release_8        release 1.7, cost-down,    +1.349  0     +0.074  0         0    661,064, 57.3%     4ad4fa6
+                 133 MHz, SIGNOFF PASS
 cir512_layout_1  cost-down, routed, rst_n   +0.293  0     +0.089  0         0    661,064, 57.3%     cf86cd2
                  term moved
 cir512_layout_1  cost-down, 150 MHz, whole  +0.498  0     +0.074  0         0    661,064, 57.3%     e8bc4f9
@@ -164,7 +168,7 @@ at the slow corner, minimum at the fast); the other rows are the flow's. The ab2
 flow's final report on the layout whose sign-off clocks check failed (run record *Release run of
 make signoff*).
 
-The base_2, release_5, release_6, nw_layout_1 and release_7 rows are sign-off's own extraction at
+The base_2, release_5, release_6, nw_layout_1, release_7 and release_8 rows are sign-off's own extraction at
 6.667 ns unless marked 133 MHz. The cir512_layout_1 rows marked 150 or 133 MHz are sign-off's own
 extraction at that clock, and its routed rows are the flow's final report at 6.667 ns. The
 grade150_2 rows are the flow's, except the sign-off row of commit deef18c.
