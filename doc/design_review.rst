@@ -1646,8 +1646,9 @@ section as of the commit that adds this table.
        was taken from mainline without a check.
      - medium
      - The section asks for sign-off's IR drop check on the derivative's own grid.
-     - Sign-off's IR drop check under both configurations
-     - open
+     - Sign-off's IR drop check on the chip's own grid: 0.040% (150 MHz) and 0.036% (133 MHz)
+       of the 3% (run record *Release 1.7*)
+     - closed
    * - C24
      - "Without the define every file elaborates exactly as before" had no check.
      - medium
