@@ -142,7 +142,8 @@ with OKAY, without effect.
 
 The slave handles one transfer at a time. SEQ beats of a burst are separate transfers with their
 own wait states. A transfer whose address phase arrives while the previous handshake is still
-closing gets wait states until the handshake is closed.
+closing gets wait states until the handshake is closed, while an illegal one, or one that arrives
+while the ``hclk`` half sees the core in reset, gets its ERROR at once.
 
 Address map
 -----------
@@ -194,6 +195,19 @@ frame_active     8     RO      0      Frame control is in IN_FRAME
 post_busy        9     RO      0      Post-processing runs, from the finder's start to the record
 aoa_valid        10    RO      0      The ``aoa_valid`` port in the access cycle
 ===============  ====  ======  =====  ==================================================================
+
+A change is seen from cycle ``k`` when a read whose access cycle is ``k`` returns it, and for a
+sticky bit a W1C in cycle ``k - 1`` then leaves the bit set. Cycle 0 is the beat at the pins, and
+cycle ``A`` is the first cycle in which ``aoa_record`` holds a record, the cycle after the record
+arrives, or for a dropped record the cycle in which it would have been held.
+
+* marker_error, overrun, frame_abandoned and schedule_error are seen from cycle 3 after the marker
+  beat that causes them, and frame_active from cycle 2 after the beat that changes it.
+* saturated is seen from cycle ``2W + 8`` (56) after the segment's ``seg_end`` beat, and the
+  segment's SHIFT0 or SHIFT1 entry from cycle ``2W + 7``.
+* post_busy is 1 from cycle ``2W + 9`` (57) after the ``seg_end`` beat of slot ``L``, and 0 from
+  cycle ``A``, or from cycle 3 after a beat that stops the post-processing.
+* record_overrun, RECORD_LO, RECORD_HI and COUNTS are seen from cycle ``A + 1``.
 
 Release 1.3 added ``floor_rejected`` to release 1.2 as a metal-only change. The bit is set in the
 cycle in which the finder compares a tap, that is, with ``tap_valid`` in ``u_finder``, when all of
@@ -338,8 +352,9 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - The search is served first, AHB waits for a free cycle.
    * - Steering write during a search
      - Points not yet read take the new value in this search, points already read keep the old
-       one. The record of that search may mix both. Software loads the table while
-       CTRL.enable = 0.
+       one. The search reads point ``g`` ``780 - 3g`` cycles before ``aoa_record`` holds, or would
+       hold, its record, and takes a write whose SRAM access comes earlier. The record of that
+       search may mix both. Software loads the table while CTRL.enable = 0.
    * - CIR read of the frame being written
      - Returns what the SRAM holds at that moment, the new word if it was written before the
        read, else the old one.
@@ -348,9 +363,10 @@ Where two requests meet on one address or resource, the outcome is as follows.
        the front end's segment lengths the record is out long before, so only a test with short
        segments and failing frames can meet this, and that record is then not defined.
    * - Register write and frame snapshot in one cycle
-     - The snapshot takes the value before the write. SCHEDULE and REFERENCE reach the schedule
-       check through a register, so for them a write one cycle before the snapshot is not taken
-       either.
+     - The snapshot cycle is the cycle after the ``seg_start`` beat at the pins, and CTRL.enable
+       and FRAME_GAP are compared in it too. The snapshot and the compares take the value before
+       the write. SCHEDULE and REFERENCE reach the schedule check through a register, so for them
+       a write one cycle before the snapshot is not taken either.
    * - Status event and W1C clear of the same bit in one cycle
      - The bit stays set.
    * - Compare that sets ``floor_rejected`` and a STATUS write with bit 6 set, in the write's
@@ -373,7 +389,9 @@ Segment errors
 --------------
 
 A failed frame gives no record, its post-processing stops, and control waits for a gap. An unload
-that has started always completes.
+that has started always completes. The checks of a ``seg_start`` run in the order of the
+specification, section *Frames and schedule*. Only the first check that fails sets its status bit.
+A frame start that abandons an open frame also sets frame_abandoned.
 
 .. list-table::
    :header-rows: 1
@@ -387,8 +405,9 @@ that has started always completes.
      - Frame fails, segment dropped, the open segment closed without an unload
    * - ``seg_start`` of a ninth segment (no gap after slot 7)
      - marker_error
-     - Segment dropped, control stays in COMPLETE. A post-processing that still runs is stopped
-       and the frame gives no record. A record already in the output register stays.
+     - Segment dropped, control stays in COMPLETE. A post-processing that still runs is stopped if
+       the beat comes three or more cycles before ``aoa_record`` would hold the record, and the
+       frame gives no record. A record already in the output register stays.
    * - ``seg_end`` with no segment open, in a frame
      - marker_error
      - Frame fails
@@ -402,7 +421,8 @@ that has started always completes.
      - overrun
      - Frame fails, segment dropped, the unload completes
    * - ``seg_end`` of the last non-reference slot ``L`` while the previous frame's
-       post-processing is busy
+       post-processing is busy, that is, with its beat two or more cycles before ``aoa_record``
+       holds the previous record
      - overrun
      - Slot ``L`` is unloaded, then the frame fails. The previous frame keeps its record.
    * - ``seg_start`` after a gap while a frame is open
@@ -450,7 +470,8 @@ First access after ``rst_n``     ERROR for an address phase sampled at the first
 Transfer in flight, ``hresetn``  Done once or without effect. A register or SRAM word holds its old or
                                  its new value.
 First access after ``hresetn``   Accepted in the first cycle after release and completed with OKAY
-                                 after the handshake.
+                                 after the handshake, which first waits for the ``clk`` half to end
+                                 a transfer that ``hresetn`` cut, at most one SRAM access.
 ===============================  ======================================================================
 
 Integration rules
@@ -462,7 +483,8 @@ Integration rules
   never taken as the first path.
 * The ``rst_n`` pulse lasts at least 4 ``hclk`` cycles, and ``clk`` runs for at least 3 cycles
   with ``rst_n`` low.
-* ``hresetn`` is released synchronously to ``hclk``, as AMBA requires of the system.
+* ``hresetn`` stays low for at least one ``hclk`` cycle. It is released synchronously to
+  ``hclk``, as AMBA requires of the system.
 * The steering table is loaded while CTRL.enable = 0.
 * A ``seg_start`` follows the previous ``seg_end`` by 136 cycles or more.
 * FRAME_GAP lies above the longest gap between the segments of a frame and below the shortest gap

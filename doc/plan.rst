@@ -124,8 +124,8 @@ Let ``o`` be the segment's ``seg_offset`` and :math:`h = \lfloor o/2 \rfloor`. P
 
 This is :math:`\sum_q w[q]\,x[2q+L_j]` over the pulses of the segment. :math:`c_j(b)` lies in
 [-256, 256] and is held in a 10-bit pre-sum register. The oldest pulse in use lies at most
-:math:`h + d + 1 \le 31 + W/2 + 1 = 44` pulses behind the newest, so the sign history holds 45
-pulses.
+:math:`h + d + 1 \le W/2 + 32` pulses behind the newest, so the sign history holds
+:math:`W/2 + 33` pulses (45 at ``W = 24``).
 
 Window tap ``k`` (0 to ``W - 1``) is physical tap :math:`(o \mathrm{\ mod\ } 2) + k` and has the lag
 :math:`o + k`. Odd and even offsets thus use one variable head delay and fixed tap wiring.
@@ -211,8 +211,9 @@ a gap. A beat with ``seg_start = 1`` is handled by the first rule that applies:
 #. IN_FRAME with a segment open: marker error. The open segment is discarded without an unload.
 #. IN_FRAME: the segment takes slot ``n`` (1 to 7) after the antenna and unload checks.
 #. COMPLETE: marker error (a ninth segment). Control stays in COMPLETE. If the frame's
-   post-processing still runs, it is stopped and the frame gives no record. A record already in
-   the output register is not affected.
+   post-processing still runs (the interface specification, section *Segment errors*, gives the
+   last cycle), it is stopped and the frame gives no record. A record already in the output
+   register is not affected.
 #. WAIT: the segment is dropped without status.
 
 A segment taken in rules 2 or 4 must carry ``seg_antenna = schedule[n]``, which is checked first.
@@ -223,8 +224,8 @@ overrun. The new segment is dropped, control goes to WAIT and the running unload
 segment are ignored.
 
 The ``seg_end`` of slot ``L`` (see below) while the previous frame's post-processing is still busy
-is an overrun too. Slot ``L`` is still unloaded, but the frame fails, and the previous frame keeps
-its record.
+is an overrun too (the interface specification, section *Segment errors*, gives the last cycle).
+Slot ``L`` is still unloaded, but the frame fails, and the previous frame keeps its record.
 
 A frame *fails* on a marker error in IN_FRAME, an antenna mismatch, an invalid schedule, an
 overrun, abandonment, or a ``seg_start`` with ``CTRL.enable = 0`` in IN_FRAME. A failed frame gives
